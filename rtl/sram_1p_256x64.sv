@@ -1,0 +1,50 @@
+// ============================================================================
+// sram_1p_256x64.sv: label accumulator macro wrapper
+// ============================================================================
+
+module sram_1p_256x64 (
+    input  logic        clk,
+    input  logic        men,
+    input  logic        wen,
+    input  logic        ren,
+    input  logic [7:0]  addr,
+    input  logic [63:0] wdata,
+    output logic [63:0] rdata,
+    input  logic        func_allow,
+    input  logic        bist_en,
+    input  logic        bist_men,
+    input  logic        bist_wen,
+    input  logic        bist_ren,
+    input  logic [7:0]  bist_addr,
+    input  logic [63:0] bist_wdata
+);
+
+    logic [63:0] dout;
+
+    RM_IHPSG13_1P_256x64_c2_bm_bist u_macro (
+        .A_CLK       (clk),
+        .A_MEN       (men & func_allow),
+        .A_WEN       (wen),
+        .A_REN       (ren),
+        .A_ADDR      (addr),
+        .A_DIN       (wdata),
+        .A_DLY       (1'b1),
+        .A_DOUT      (dout),
+        .A_BM        ({64{1'b1}}),
+        .A_BIST_CLK  (clk),
+        .A_BIST_EN   (bist_en),
+        .A_BIST_MEN  (bist_men),
+        .A_BIST_WEN  (bist_wen),
+        .A_BIST_REN  (bist_ren),
+        .A_BIST_ADDR (bist_addr),
+        .A_BIST_DIN  (bist_wdata),
+        .A_BIST_BM   ({64{1'b1}})
+    );
+
+    // The macro output arrives 5.3 ns after the edge at the slow corner, so
+    // it is captured here with no logic in front of the register.
+    always_ff @(posedge clk) begin
+        rdata <= dout;
+    end
+
+endmodule

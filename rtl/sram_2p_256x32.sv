@@ -1,0 +1,82 @@
+// ============================================================================
+// sram_2p_256x32.sv: two-port line buffer macro wrapper
+// ============================================================================
+
+module sram_2p_256x32 (
+    input  logic        clk,
+    input  logic        a_men,
+    input  logic        a_wen,
+    input  logic        a_ren,
+    input  logic [7:0]  a_addr,
+    input  logic [31:0] a_wdata,
+    output logic [31:0] a_rdata,
+    input  logic        b_men,
+    input  logic        b_wen,
+    input  logic        b_ren,
+    input  logic [7:0]  b_addr,
+    input  logic [31:0] b_wdata,
+    output logic [31:0] b_rdata,
+    input  logic        func_allow,
+    input  logic        bist_en,
+    input  logic        a_bist_men,
+    input  logic        a_bist_wen,
+    input  logic        a_bist_ren,
+    input  logic [7:0]  a_bist_addr,
+    input  logic [31:0] a_bist_wdata,
+    input  logic        b_bist_men,
+    input  logic        b_bist_wen,
+    input  logic        b_bist_ren,
+    input  logic [7:0]  b_bist_addr,
+    input  logic [31:0] b_bist_wdata
+);
+
+    logic [31:0] a_dout;
+    logic [31:0] b_dout;
+
+    // The macro has no conflict logic: its users never read and write one
+    // address on the same edge.
+    RM_IHPSG13_2P_256x32_c2_bm_bist u_macro (
+        .A_CLK       (clk),
+        .A_MEN       (a_men & func_allow),
+        .A_WEN       (a_wen),
+        .A_REN       (a_ren),
+        .A_ADDR      (a_addr),
+        .A_DIN       (a_wdata),
+        .A_DLY       (1'b1),
+        .A_DOUT      (a_dout),
+        .A_BM        ({32{1'b1}}),
+        .A_BIST_CLK  (clk),
+        .A_BIST_EN   (bist_en),
+        .A_BIST_MEN  (a_bist_men),
+        .A_BIST_WEN  (a_bist_wen),
+        .A_BIST_REN  (a_bist_ren),
+        .A_BIST_ADDR (a_bist_addr),
+        .A_BIST_DIN  (a_bist_wdata),
+        .A_BIST_BM   ({32{1'b1}}),
+        .B_CLK       (clk),
+        .B_MEN       (b_men & func_allow),
+        .B_WEN       (b_wen),
+        .B_REN       (b_ren),
+        .B_ADDR      (b_addr),
+        .B_DIN       (b_wdata),
+        .B_DLY       (1'b1),
+        .B_DOUT      (b_dout),
+        .B_BM        ({32{1'b1}}),
+        .B_BIST_CLK  (clk),
+        .B_BIST_EN   (bist_en),
+        .B_BIST_MEN  (b_bist_men),
+        .B_BIST_WEN  (b_bist_wen),
+        .B_BIST_REN  (b_bist_ren),
+        .B_BIST_ADDR (b_bist_addr),
+        .B_BIST_DIN  (b_bist_wdata),
+        .B_BIST_BM   ({32{1'b1}})
+    );
+
+    // The macro outputs arrive 5.2 ns after the edge at the slow corner, so
+    // they are captured here with no logic in front of the registers.
+    always_ff @(posedge clk) begin
+        a_rdata <= a_dout;
+        b_rdata <= b_dout;
+    end
+
+endmodule
