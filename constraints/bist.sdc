@@ -1,0 +1,15 @@
+# ============================================================================
+# bist.sdc: at-speed memory BIST mode
+# ============================================================================
+
+# BIST differs from function only in the collars' enable registers, which
+# the host sets over SPI. The SRAMs' Liberty times the functional and BIST
+# ports apart, with no arc that depends on BIST_EN, so a constant on those
+# registers would remove no path. The mode therefore keeps the functional
+# constraints, and its own report holds the BIST paths at 8.68 ns.
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+set constraints_dir [file dirname [info script]]
+source [file join $constraints_dir environment.sdc]
+source [file join $constraints_dir interfaces.sdc]
