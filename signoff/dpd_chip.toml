@@ -1,0 +1,84 @@
+# ============================================================================
+# dpd_chip.toml: sign-off configuration of the chip
+# ============================================================================
+
+include = "signoff/dpd_chip.limits.toml"
+design  = "design.json"
+
+[files]
+synth = "build/syn/dpd_chip.v"
+def   = "build/flow/final.def"
+gds   = "build/flow/final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+
+[[mode]]
+name = "bist"
+sdc  = ["constraints/bist.sdc"]
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x16_c2_bm_bist"
+
+# ----------------------------------------------------------------------------
+# Pads
+# ----------------------------------------------------------------------------
+[[timing.macro_pin]]
+name   = ["u_pad_pix_*/pad", "u_pad_spi_miso/pad", "u_pad_irq/pad", "u_pad_scan_out*/pad"]
+reason = "Output pads drive the 10 pF board load, which their delay tables cover while their Liberty limits stop at 2.1 pF and 1.2 ns; the SDC holds them to 10.5 pF and 4 ns"
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "The layout swaps every flop for its scan twin and stitches four chains by location after global placement"
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+modes  = ["func", "bist"]
+reason = "Pad reset, asserted asynchronously and released through sync_2ff in the clk domain"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n"]
+modes  = ["shift"]
+reason = "Test mode bypasses the reset synchronizer, and the tester changes rst_n only while clk is stopped"
+
+[[crossing]]
+scheme = "other"
+from   = ["spi_cs_n"]
+reason = "Chip select resets the SPI domain asynchronously while high, and the host changes it only while spi_sck is low"
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+[power]
+workload = "test=workload"
+mode     = "func"
