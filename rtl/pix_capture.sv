@@ -33,6 +33,8 @@ module pix_capture (
     logic       sample_lval;
     logic       last_fval;
     logic       last_line;
+    logic       sampled;
+    logic       primed;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -41,12 +43,16 @@ module pix_capture (
             sample_lval <= 1'b0;
             last_fval   <= 1'b0;
             last_line   <= 1'b0;
+            sampled     <= 1'b0;
+            primed      <= 1'b0;
         end else if (phase0) begin
             sample_data <= pix_d;
             sample_fval <= pix_fval;
             sample_lval <= pix_lval;
             last_fval   <= sample_fval;
             last_line   <= sample_fval & sample_lval;
+            sampled     <= 1'b1;
+            primed      <= sampled;
         end
     end
 
@@ -61,6 +67,8 @@ module pix_capture (
     // ------------------------------------------------------------------------
 
     // Events are taken in the phase-1 cycle, the one right after the sample.
+    // They wait for two samples after reset, so a frame already under way
+    // when reset ends is not taken for a new one.
     logic in_line;
     logic frame_rise;
     logic line_fall;
@@ -70,9 +78,9 @@ module pix_capture (
     logic [7:0] column;
 
     assign in_line    = sample_fval & sample_lval;
-    assign frame_rise = phase1 & sample_fval & ~last_fval;
-    assign frame_fall = phase1 & ~sample_fval & last_fval;
-    assign line_fall  = phase1 & ~in_line & last_line;
+    assign frame_rise = phase1 & primed & sample_fval & ~last_fval;
+    assign frame_fall = phase1 & primed & ~sample_fval & last_fval;
+    assign line_fall  = phase1 & primed & ~in_line & last_line;
     assign accept     = frame_rise & capture_en & ~active;
     assign taking     = receiving | accept;
     assign input_done = active & ~receiving;
