@@ -24,12 +24,40 @@ check_placement -verbose
 
 estimate_parasitics -placement
 report_design_area
+
+set placed_cells 0
+set placed_area  0.0
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {![$master isCore]} continue
+    incr placed_cells
+    set placed_area [expr {$placed_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+}
+puts [format "Placement: %d placed cells, %.0f um2" $placed_cells $placed_area]
 report_worst_slack -max
 report_worst_slack -min
 report_tns
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_checks -path_delay max -group_path_count 20 -format end > $results/4_place_ends.rpt
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} > $results/4_place_paths.rpt
+
+# Port paths are timed against ideal clocks here, while their budgets count
+# the clock pad and tree on both sides, so register paths are reported alone.
+report_checks -path_delay max -from [all_registers] -to [all_registers] \
+    -group_path_count 5 -fields {slew cap fanout} > $results/4_place_internal.rpt
+set internal_wns 1e30
+set internal_tns 0.0
+foreach path_end [find_timing_paths -from [all_registers] -to [all_registers] -path_delay max \
+                      -group_path_count 100000 -endpoint_path_count 1 -sort_by_slack] {
+    set slack [$path_end slack]
+    set internal_wns [expr {min($internal_wns, $slack)}]
+    if {$slack < 0} {
+        set internal_tns [expr {$internal_tns + $slack}]
+    }
+}
+puts "Placement: register paths worst slack [sta::format_time $internal_wns 3], total negative [sta::format_time $internal_tns 3]"
+
 
 write_db      $results/4_place.odb
 write_def     $results/4_place.def

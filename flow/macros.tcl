@@ -46,6 +46,12 @@ lassign [macro_size [dict get $macros u_dots_ram0]] dots_width  dots_height
 lassign [macro_size [dict get $macros u_acc_ram]]   acc_width   acc_height
 lassign [macro_size [dict get $macros u_xtab_ram]]  table_width table_height
 
+set north_row [expr {$ram2p_width + $dots_width + 2 * $halo}]
+if {$north_row > $core_ux - $core_lx} {
+    error [format "macros: the north row needs %.1f um, the core is %.1f um wide" \
+        $north_row [expr {$core_ux - $core_lx}]]
+}
+
 # The accumulator's centre lies at 0.4 of the core width, so that the front
 # end keeps a strip along the west edge.
 set acc_centre 0.40
