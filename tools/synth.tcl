@@ -75,17 +75,17 @@ write_netlist -flat -paths $out/$top.v
 # ----------------------------------------------------------------------------
 
 # Units are the instances of the core, read from the netlist's cell names.
-# Cells of the core's own level count under its name, and the pad ring and
-# the macros are left out.
+# Cells of the core's own level count as core, and the pad ring and the
+# macros are left out.
 set netlist [open $out/$top.v]
 while {[gets $netlist line] >= 0} {
     if {![regexp {^  (sg13g2_\w+) \\?(\S+)} $line -> ref name]} continue
-    set path [split $name .]
-    if {[llength $path] == 1} continue
-    if {[llength $path] == 2} {
-        set unit [lindex $path 0]
+    if {[string match u_pad_* $name]} continue
+    set path [split [regsub {^u_core\.} $name {}] .]
+    if {[llength $path] == 1} {
+        set unit core
     } else {
-        set unit [regsub {\[[0-9]+\]$} [lindex $path 1] {}]
+        set unit [regsub {\[[0-9]+\]$} [lindex $path 0] {}]
     }
     if {![info exists count($unit)]} {
         set count($unit) 0
