@@ -1,0 +1,168 @@
+======================================
+Chitinar-DPD Design Review Findings
+======================================
+
+1. Scope
+========
+
+The plan of Chitinar-DPD was reviewed before design work, from the requirements
+and the plan alone, by working concrete cases through it: ordinary operation,
+limits and mode changes, and budgets. A second review of the same plan added
+six cases (R2-1 to R2-6). The plan was fixed as each row states, and every row
+names the testbench run (``+test=NAME``), unit test or layout run that covers
+it. Testbench runs are described in the test plan, section 3.
+
+2. Findings
+===========
+
+The following table holds one row for each finding.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - DR-1
+     - A mode-0 SPI read that returns data right after the address must launch
+       the first data bit on the edge that samples the last address bit, while
+       the word still has to cross into ``clk`` and back. Every read returns a
+       wrong MSB.
+     - Serious
+     - One turnaround byte between address and read data. The core answers
+       within 5 ``clk`` cycles, and the SPI side loads the word on a fixed SCK
+       edge. The request is held as a level.
+     - ``+test=registers``: every register class read back to back and checked
+       bit for bit.
+   * - DR-2
+     - A 10x10 symbol matrix anchored at its lowest grid index keeps only 3
+       adjacent full columns of a grid turned 30 degrees, and 2 differences
+       cannot separate 2^20 positions.
+     - Serious
+     - The matrix is indexed from the dot nearest the image centre. A decode
+       needs 4 adjacent full columns and rows, and 3 differences give the
+       20-bit coordinate.
+     - ``+test=rotations``: 0 to 45 degrees in 15 degree steps at 11 to
+       13.2 px, each decoded to the model's position.
+   * - DR-3
+     - A core reset in mid-transfer releases the SPI domain between SCK
+       edges, so the host's later bits decode as a new command.
+     - Serious
+     - A core reset holds the SPI domain in reset until ``spi_cs_n`` next
+       rises. A cut transfer is dropped whole and returns zeros.
+     - ``+test=resets``: core reset in a read and in a burst write, then a
+       transfer in the first cycle after each reset ends.
+   * - DR-4
+     - A BIST start during the table build or during a streaming frame
+       changes the BIST enables under functional accesses, against the
+       macros' operation tables.
+     - Serious
+     - BIST starts only with capture disabled and the back end and table
+       generator idle, otherwise it is refused with a flag. Collars hold MEN
+       at 0 around every BIST enable edge.
+     - ``+test=bist``: refused starts, then a clean run read over SPI. A
+       collar assertion checks MEN around every BIST enable edge.
+   * - DR-5
+     - Position tables built only after reset hold March data after BIST, and
+       later coefficient writes never reach them.
+     - Serious
+     - The generator also runs after BIST and on command, with a busy flag.
+       Coefficient writes while busy are refused, and a frame decoded during
+       a rebuild is reported undecodable.
+     - ``+test=tables``
+   * - DR-6
+     - A host clear that meets a frame completion either pulses ``irq`` low for
+       one cycle or loses the next frame's interrupt.
+     - Serious
+     - ``irq`` is high while the completed and acknowledged frame counts
+       differ, and the host acknowledges with a frame number.
+     - ``+test=irq``: an acknowledge on each cycle around a completion.
+   * - DR-7
+     - The flop and the 16 mA pad into 10 pF take 4.76 ns of the 4.95 ns that
+       a 40% output delay leaves, before the clock pad and tree.
+     - Serious
+     - The ``irq`` register loads only on phase 0, so its output is a 4-cycle
+       path (hold 3) with the 40% budget kept.
+     - Bench assertion that ``irq`` changes only on phase-0 edges, and
+       ``irq`` slack at both corners in every mode.
+   * - DR-8
+     - The die was sized on too small a cell area and gives 55 to 59%
+       utilization instead of 53%.
+     - Serious
+     - The die is sized from the synthesized netlist's area.
+     - Utilization check on the trial placement (53% within one point).
+   * - DR-9
+     - The back-end cycle items did not add up, and the reciprocals do not
+       divide by ``LANES``.
+     - Minor
+     - The budget is lane work divided by ``LANES`` plus serial work.
+     - ``FIGURE decode_cycles`` of ``+test=workload`` against the goal.
+   * - DR-10
+     - A 16-bit weight sum, two 23-bit weighted sums and an alias need 70 bits
+       of a 64-bit entry.
+     - Minor
+     - 7-bit weights, a saturating 13-bit weight sum with a flag, and 20-bit
+       weighted sums.
+     - ``+test=extremes``: a large high-contrast dot, against the model.
+   * - DR-11
+     - Speckle fills the 256-word dot bank before the centred dots close.
+     - Minor
+     - Only dots inside a centred window are written, and a full bank is
+       flagged as overflowed.
+     - ``+test=extremes``: a frame with more than 256 blobs.
+   * - DR-12
+     - Pixel outputs launched with the forwarded clock race the sensor's hold
+       through identical pads (about -0.6 ns at the fast corner).
+     - Minor
+     - Pixel outputs change on phase 1, one core cycle after ``pix_clk``
+       rises.
+     - ``+test=pixel`` assertions, and pixel output slack in ``func`` and
+       ``bist``.
+   * - DR-13
+     - A 200 um spare grid is 150 um from every cell only in a straight line.
+     - Minor
+     - A 150 um grid with points moved out of macros and halos.
+     - Spare-distance check on the placed design.
+   * - R2-1
+     - A late host reads x of one frame and y of the next, because each word
+       is fetched by its own request while a new result lands.
+     - Serious
+     - The first word of every read burst into the result block copies the
+       whole result into holding registers, and the burst is served from them.
+     - ``+test=snapshot``
+   * - R2-2
+     - A square grid cannot tell a pen turned 60 degrees from one turned -30
+       degrees, so a quarter-turn error reads wrong symbols as a good position.
+     - Serious
+     - The decoder tries all four quarter-turns and accepts only the one whose
+       differences are legal in both axes.
+     - ``+test=rotations``: frames at 60, 150, 240 and 330 degrees.
+   * - R2-3
+     - A merge in slot R+1 reads a label whose run update is still pending
+       and loses that run's sums.
+     - Serious
+     - A merge that involves the label being updated takes its sums from the
+       update's adder.
+     - Blob extractor unit test of the hazard slot, against the model.
+   * - R2-4
+     - With ``scan_en`` fixed at 1, no mode times the capture paths between
+       SPI and core registers that the clock mux makes synchronous.
+     - Serious
+     - The shift mode leaves ``scan_en`` free, so shift and capture paths are
+       both timed on ``clk``.
+     - Setup and hold in mode ``shift`` at both corners.
+   * - R2-5
+     - At 6 lanes, 2,500 serial cycles miss the 8,000-cycle budget.
+     - Minor
+     - Serial work is held to 2,160 cycles, and a reciprocal takes at most
+       12 cycles.
+     - Grid fitter cycle count per step at 2, 4 and 6 lanes.
+   * - R2-6
+     - A rebuild command in the middle of a frame's table lookups mixes old
+       and new sequence positions into a good-looking result.
+     - Serious
+     - A commanded rebuild waits until the decoder is idle.
+     - ``+test=tables``: the rebuild command issued during a decode.

@@ -1,0 +1,274 @@
+=====================================
+Chitinar-DPD Specification
+=====================================
+
+1. Design
+=========
+
+Chitinar-DPD is the position decoder of a camera pen. The pen's tip camera
+images a page printed with a pattern of dots, each dot offset from a square
+grid in one of four directions. The chip receives 128x128 frames of 8-bit
+pixels, extracts the dots, fits the grid and its perspective, reads one 2-bit
+symbol per dot, and decodes the symbols into the absolute page position of the
+frame as 20-bit x and y. A host reads results and registers over an SPI slave
+and receives one interrupt per decoded frame.
+
+The chip is one level, ``dpd_chip``, in IHP SG13G2. It holds the 50 pads and
+one flat core, ``dpd_core``, with seven SRAMs. The core clock ``clk`` runs at
+115.2 MHz (8.68 ns). The sensor is clocked by ``pix_clk``, the core clock
+divided by 4 (28.8 MHz, 34.72 ns), which the chip forwards through a pad.
+
+The ports, the host protocol and every register are specified in the interface
+document. This document covers the function, the clocking and the physical
+plan.
+
+2. Data flow
+============
+
+Pixels flow through a front end that works at the sensor's rate and a back end
+that works once per frame. A double-buffered dot list separates the two, so
+the back end decodes frame n while the front end extracts frame n+1.
+
+The units are listed in the following table with the cell counts planned for
+``LANES`` = 4. Measured counts are given in the floorplan section.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 44 16
+
+   * - Unit
+     - Module, instance
+     - Function
+     - Planned cells
+   * - Pixel front end
+     - ``pix_fe``, ``u_fe``
+     - Samples the pixel bus, estimates the background with a separable
+       maximum filter, thresholds each pixel and passes dark pixels with their
+       weight
+     - 2,200
+   * - Blob extractor
+     - ``blob_ext``, ``u_blob``
+     - Labels dark runs, accumulates weighted sums per label, merges touching
+       labels and writes each closed label's centroid to the dot list
+     - 5,200
+   * - Grid fitter
+     - ``grid_fit``, ``u_gfit``
+     - Neighbour search, grid directions and spacing, least-squares
+       perspective fit and dot mapping, as microcode on ``LANES``
+       multiply-accumulate lanes (``mac_lane``, ``u_lane[k]``) and one shared
+       reciprocal unit
+     - 3,000 + 2,400 per lane
+   * - Symbol reader
+     - ``sym_read``, ``u_sym``
+     - Snaps each mapped dot to its grid point and reads its offset as a 2-bit
+       symbol into a 10x10 matrix centred on the dot nearest the image centre
+     - 1,200
+   * - Sequence decoder
+     - ``seq_dec``, ``u_seqd``
+     - Looks up symbol windows in the position tables in all four
+       quarter-turns and combines the differences into x and y. Its table
+       generator fills both tables from the coefficient registers
+     - 2,200
+   * - Host interface
+     - ``spi_slave`` ``u_spi``, ``host_regs`` ``u_regs``
+     - SPI mode 0 slave, registers, result snapshot and interrupt
+     - 1,800
+   * - Memory BIST
+     - ``mbist_ctrl`` ``u_mbist``, ``mbist_collar`` x7
+     - March C- at speed on every SRAM through its BIST port
+     - 1,800
+   * - Clocks and resets
+     - ``clk_rst``, ``u_clkrst``
+     - Pixel clock divider, reset synchronizer, unit clock gates, test clock
+       mux
+     - 200
+
+SRAMs, clock gates (``sg13g2_slgcp_1``), synchronizers and the clock mux are
+instantiated only through the wrappers ``sram_2p_256x32``, ``sram_1p_256x64``,
+``sram_1p_256x48``, ``sram_1p_512x16``, ``clk_gate``, ``sync_2ff`` and
+``clk_mux``.
+
+The units are specified in the following sections.
+
+.. include:: units/pix_fe.rst
+.. include:: units/blob_ext.rst
+.. include:: units/grid_fit.rst
+.. include:: units/sym_read.rst
+.. include:: units/seq_dec.rst
+.. include:: units/host.rst
+
+3. Memories
+===========
+
+The seven SRAMs are the kit's macros and are listed in the following table.
+Each is tied ``A_DLY``/``B_DLY`` = 1, and its BIST port is driven only by its
+collar.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 36 16 30
+
+   * - Instance
+     - Macro
+     - Size (um)
+     - Use
+   * - ``u_raw_ram``
+     - ``RM_IHPSG13_2P_256x32_c2_bm_bist``
+     - 702.8 x 137.0
+     - Last 8 raw lines, 4 pixels a word. Port A writes, port B reads
+   * - ``u_bkg_ram``
+     - ``RM_IHPSG13_2P_256x32_c2_bm_bist``
+     - 702.8 x 137.0
+     - Last 8 horizontally filtered lines. Port A writes, port B reads
+   * - ``u_acc_ram``
+     - ``RM_IHPSG13_1P_256x64_c2_bm_bist``
+     - 784.5 x 118.8
+     - One entry per blob label
+   * - ``u_dots_ram0``, ``u_dots_ram1``
+     - ``RM_IHPSG13_1P_256x48_c2_bm_bist``
+     - 596.5 x 118.8
+     - Dot list banks, one dot per word
+   * - ``u_xtab_ram``, ``u_ytab_ram``
+     - ``RM_IHPSG13_1P_512x16_c2_bm_bist``
+     - 236.8 x 191.3
+     - Position tables, indexed by a 9-symbol window
+
+Four rules hold for every SRAM:
+
+- A two-port SRAM never reads and writes one address on the same edge, because
+  the macro has no conflict handling.
+- Every read data output is captured in a register inside the wrapper with no
+  logic in front of it, because clock-to-output at the slow corner is 5.2 to
+  6.3 ns of the 8.68 ns period. A read requested in cycle t is usable by logic
+  in cycle t+2.
+- Inputs need 0.7 to 1.0 ns of hold at the slow corner, so the clock tree and
+  hold repair must allow for about 700 driven SRAM inputs.
+- No access is made in the cycle before or after a BIST enable changes, so the
+  collar holds every functional ``MEN`` at 0 around each BIST enable edge.
+
+4. Throughput
+=============
+
+The front end takes one pixel every 4 core cycles, so the 16,384 active pixels
+of a frame take 65,536 cycles. At 500 frames/s a frame period is 230,400
+cycles.
+
+The back end's budget for a frame of up to 100 dots is 48,000 / ``LANES``
+cycles. Its work is split into lane work, which divides by ``LANES``, and
+serial work, which does not (reciprocals and hand-overs between steps). Serial
+work must stay under 2,160 cycles, so that 6 lanes meet 48,000/6 = 8,000
+cycles with lane work of 35,000 cycles. Every lane receives the same dot word
+from the one read port of the dot list. The cycle count of each step is given
+in the grid fitter's section. Frames with more than 100 dots keep the 100
+dots nearest the image centre.
+
+The testbench's sustained workload streams dense frames back to back and
+prints three figures, which the sign-off goals read: ``FIGURE decode_cycles``
+(the longest back-end time of a frame, from the CYCLES result), ``FIGURE
+lanes`` and ``FIGURE frame_cycles`` (core cycles between interrupts). The goals
+are decode_cycles x lanes of at most 48,000 and at least 500 frames/s.
+
+5. Clocks
+=========
+
+The clocks are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 20 36
+
+   * - Clock
+     - Source
+     - Period
+     - Sinks
+   * - ``clk``
+     - Pad ``clk``
+     - 8.68 ns, 40 ns in shift
+     - Every register and SRAM
+   * - ``pix_clk``
+     - Generated on output port ``pix_clk``, divide by 4
+     - 34.72 ns
+     - None inside, forwarded to the sensor
+   * - ``spi_sck``
+     - Pad ``spi_sck``
+     - 100 ns
+     - SPI shift and bit-count registers
+
+A 2-bit phase counter in ``clk_rst`` is 0 on the core edge that raises
+``pix_clk``. Pixel inputs are sampled only on phase-0 edges, one full
+``pix_clk`` period after the sensor launches them. Pixel outputs change only on
+phase-1 edges, one core cycle after ``pix_clk`` rises, because data launched
+with the clock edge would race the sensor's hold through identical pads. The
+``irq`` register loads only on phase-0 edges. These three rules make the paths
+between ``clk`` and ``pix_clk``, and the ``irq`` output, multicycle paths. Each
+is checked by an assertion (the front end's sampling registers and output
+registers in the RTL, ``irq`` and the pixel outputs at the pins in the
+testbench).
+
+Unit clock gates stop the front end, blob extractor, back end, decoder and
+BIST controller while they idle. In test mode every gate is open.
+
+6. Resets
+=========
+
+Each reset acts as follows:
+
+- ``rst_n`` (pad) is asserted asynchronously and released through
+  ``sync_2ff`` in the ``clk`` domain. It resets the whole core, and the SPI
+  domain as described below. In test mode the synchronizer is bypassed.
+- The SPI domain is reset while ``spi_cs_n`` is high. A core reset also
+  resets it and holds it in reset until ``spi_cs_n`` next goes high, so a
+  transfer cut by a core reset is dropped whole and returns zeros, and the SPI
+  domain only ever leaves reset on a falling ``spi_cs_n``.
+- The sensor is held in reset by ``pix_rst_n`` from a control register. The
+  sensor's own reset does not reset the chip, and the front end restarts at
+  the next rising ``pix_fval``.
+
+Neither side of the SPI crossing accepts a transfer while the logic behind it
+is in reset.
+
+7. Modes
+========
+
+The design has three modes, each with its own constraints:
+
+- ``func``: all clocks run, ``test_mode`` and ``scan_en`` are 0 and every BIST
+  enable is 0.
+- ``bist``: the core runs at speed with the BIST enables at 1. It is started
+  and read over SPI.
+- ``shift``: ``test_mode`` is 1 and ``clk`` runs at 40 ns. The clock mux feeds
+  ``clk`` to the SPI registers, every clock gate is open and the reset
+  synchronizer is bypassed. ``scan_en`` is left free in the constraints, so
+  shift and capture paths are both timed. Four chains of about 1,150 flops run
+  from ``scan_in[3:0]`` on the north edge to ``scan_out[3:0]`` on the south
+  edge, stitched by location. No chain ends on a synchronizer's first stage.
+
+8. Pins and budgets
+===================
+
+The 32 signal pads and 18 supply pads and their order are given in the
+interface document. Output pads are ``sg13g2_IOPadOut16mA`` and inputs
+``sg13g2_IOPadIn``. Every output drives 10 pF.
+
+The port budgets are derived as follows:
+
+- Pixel ports are timed against ``pix_clk`` at its own pad, with 22.5 ns
+  input and output delay (65% of 34.72 ns). An output must reach its pin
+  within 34.72 - 22.5 = 12.22 ns of the forwarded clock edge. Launched on
+  phase 1, it leaves 8.68 ns after that edge, and the clock pad and tree stand
+  on both the clock and the data side, so it arrives about 8.9 ns after the
+  edge at the slow corner, 3.3 ns inside the budget. Its hold margin is one
+  core cycle.
+- ``spi_miso`` changes on the rising SCK edge on which the host samples the
+  previous bit, which gives a full 100 ns period against its 45 ns output
+  delay. Launched on the falling edge, it would leave 5 ns against about
+  6.3 ns of pad, tree, flop and 10 pF pad.
+- ``irq`` at 40% of the core period in one cycle leaves 8.68 - 3.47 - 0.26 =
+  4.95 ns, against 4.76 ns for the flop and the pad into 10 pF alone. As a
+  4-cycle path it has 4 x 8.68 - 3.47 - 0.26 = 30.99 ns.
+- ``rst_n`` has an input delay of 3.47 ns (40%) against ``clk``. Its release
+  is synchronized, so only the synchronizer's recovery is timed.
+- Core clock insertion delay from the ``clk`` pad is at most 3.5 ns, so the
+  clock pad sits in the middle of the north edge.
+
+.. include:: units/floorplan.rst
