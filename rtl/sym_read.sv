@@ -117,7 +117,8 @@ module sym_read (
         end
     end
 
-    logic [CELLS-1:0] hit;
+    // A cell holds {valid, code}. A cell hit by a dot that gives no code, or
+    // by a second dot, is marked by valid 0 with code 1 and reads as 0.
     logic [CELLS-1:0] valid;
     logic [1:0]       cell_code [CELLS];
 
@@ -129,27 +130,18 @@ module sym_read (
             logic hit_before;
 
             assign select     = s1_valid && s1_col_hot[col] && s1_row_hot[row];
-            assign hit_before = hit[C] && !wipe;
-
-            // a second dot in the cell makes it invalid
-            always_ff @(posedge clk or negedge rst_n) begin
-                if (!rst_n) begin
-                    hit[C]   <= 1'b0;
-                    valid[C] <= 1'b0;
-                end else if (select) begin
-                    hit[C]   <= 1'b1;
-                    valid[C] <= !hit_before && s1_code_ok;
-                end else if (wipe) begin
-                    hit[C]   <= 1'b0;
-                    valid[C] <= 1'b0;
-                end
-            end
+            assign hit_before = (valid[C] || cell_code[C] != 2'd0) && !wipe;
 
             always_ff @(posedge clk or negedge rst_n) begin
                 if (!rst_n) begin
+                    valid[C]     <= 1'b0;
                     cell_code[C] <= 2'd0;
-                end else if (select && !hit_before) begin
-                    cell_code[C] <= s1_code;
+                end else if (select) begin
+                    valid[C]     <= !hit_before && s1_code_ok;
+                    cell_code[C] <= (!hit_before && s1_code_ok) ? s1_code : 2'd1;
+                end else if (wipe) begin
+                    valid[C]     <= 1'b0;
+                    cell_code[C] <= 2'd0;
                 end
             end
 
