@@ -8,6 +8,7 @@ module pix_capture (
     input  logic        phase0,
     input  logic        phase1,
     input  logic        capture_en,
+    input  logic        sensor_run,
     input  logic [7:0]  pix_d,
     input  logic        pix_fval,
     input  logic        pix_lval,
@@ -51,8 +52,8 @@ module pix_capture (
             sample_lval <= pix_lval;
             last_fval   <= sample_fval;
             last_line   <= sample_fval & sample_lval;
-            sampled     <= 1'b1;
-            primed      <= sampled;
+            sampled     <= sensor_run;
+            primed      <= sampled & sensor_run;
         end
     end
 
@@ -67,8 +68,8 @@ module pix_capture (
     // ------------------------------------------------------------------------
 
     // Events are taken in the phase-1 cycle, the one right after the sample.
-    // They wait for two samples after reset, so a frame already under way
-    // when reset ends is not taken for a new one.
+    // They wait for two samples after reset or after the sensor is started,
+    // so a frame already under way then is not taken for a new one.
     logic in_line;
     logic frame_rise;
     logic line_fall;
@@ -97,7 +98,7 @@ module pix_capture (
                 if (frame_done) begin
                     active <= 1'b0;
                 end
-                if (frame_fall) begin
+                if (frame_fall | ~sensor_run) begin
                     receiving <= 1'b0;
                 end
             end

@@ -58,6 +58,7 @@ module pix_fe (
         .phase0      (phase0),
         .phase1      (phase1),
         .capture_en  (capture_en),
+        .sensor_run  (sensor_run),
         .pix_d       (pix_d),
         .pix_fval    (pix_fval),
         .pix_lval    (pix_lval),

@@ -23,11 +23,11 @@ module pix_strobe (
 
     // The strobe rises on the phase-1 edge right after the sample that sees
     // pix_fval low and stays high for EXPOSE pixel clock periods. A new fall
-    // restarts the count.
+    // restarts the count, and a stopped sensor ends it.
     logic [15:0] exposure_left;
     logic        exposure_next;
 
-    assign exposure_next = frame_fall ? (expose != 16'd0) : (exposure_left != 16'd0);
+    assign exposure_next = sensor_run & (frame_fall ? (expose != 16'd0) : (exposure_left != 16'd0));
 
     // ------------------------------------------------------------------------
     // Output registers
@@ -43,7 +43,9 @@ module pix_strobe (
             pix_rst_n     <= 1'b0;
             pix_stby      <= 1'b0;
         end else if (phase1) begin
-            if (frame_fall) begin
+            if (!sensor_run) begin
+                exposure_left <= 16'd0;
+            end else if (frame_fall) begin
                 exposure_left <= (expose != 16'd0) ? expose - 16'd1 : 16'd0;
             end else if (exposure_left != 16'd0) begin
                 exposure_left <= exposure_left - 16'd1;

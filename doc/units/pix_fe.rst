@@ -150,11 +150,15 @@ falling during a captured frame does not cut it short. Columns past 127 and
 lines past 127 are ignored. A frame whose ``pix_fval`` falls after fewer than
 128 lines ends early, with the rows it has, as described below.
 
-Edges are found by comparing two samples, so after a reset the front end
-takes no edge until it has sampled the bus twice. A frame whose ``pix_fval``
-is already high on the first phase-0 edge after reset is skipped. A frame
-that raises ``pix_fval`` on the first pixel clock after reset is first seen
-high on the second sample and is captured.
+Edges are found by comparing two samples, so after a reset, and after
+``sensor_run`` rises, the front end takes no edge until it has sampled the
+bus twice with ``sensor_run`` at 1. A frame whose ``pix_fval`` is already high
+on the first phase-0 edge after reset is skipped. A frame that raises
+``pix_fval`` on the first pixel clock after reset is first seen high on the
+second sample and is captured. Clearing ``sensor_run`` during a captured
+frame ends its input as a falling ``pix_fval`` would. The lines received in
+full are then put out as a short frame, and the rest of that frame is
+ignored.
 
 2.1.3 Background and threshold
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -260,7 +264,8 @@ phase-1 edges. All four are low in reset.
      - Exposure strobe. Rises on the phase-1 edge right after the sample that
        sees ``pix_fval`` fall, and stays high for EXPOSE pixel clock periods.
        A new fall of ``pix_fval`` restarts the count. EXPOSE = 0 gives no
-       strobe. The strobe follows every frame, captured or not
+       strobe. The strobe follows every frame, captured or not, and is held
+       low while ``sensor_run`` is 0
    * - ``pix_led``
      - ``pix_exp`` while ``led_en`` is 1
    * - ``pix_rst_n``
@@ -268,8 +273,11 @@ phase-1 edges. All four are low in reset.
    * - ``pix_stby``
      - ``standby``
 
-The front end samples the bus and drives these outputs in every cycle, so its
-clock must not be gated off while the sensor runs.
+The front end samples the bus and counts the strobe in every cycle, so its
+clock must run while ``sensor_run`` is 1, while ``fe_busy`` is 1, and in the
+cycle of ``px_frame_end``. It may be gated off otherwise, provided it runs for
+at least one phase-0 and one phase-1 edge after any change of the control
+inputs.
 
 2.1.7 Verification
 ~~~~~~~~~~~~~~~~~~
@@ -298,10 +306,12 @@ runs are listed in the following table.
    * - ``control``
      - Capture disabled and enabled in mid-frame, ``pix_fval`` and
        ``pix_lval`` rising together, capture disabled in mid-frame, frame
-       blanking of 200 periods, a 40-line frame, a frame of 130 lines of 130
-       pixels, a core reset in mid-frame, reset ending with ``pix_fval`` high
-       and a frame on the first pixel clock after reset
-     - Pass, 6 frames, longest ``px_frame_end`` delay 2,807 edges
+       blanking of 200 periods, a 40-line frame, the sensor stopped after 40
+       lines, in an exposure strobe and on the sample of a rising
+       ``pix_fval``, a frame of 130 lines of 130 pixels, a core reset in
+       mid-frame, reset ending with ``pix_fval`` high and a frame on the first
+       pixel clock after reset
+     - Pass, 8 frames, longest ``px_frame_end`` delay 2,807 edges
 
 Each check was seen to fail once on a faulty copy of the RTL, built apart
 from the design. The faults and the check that caught each are listed in the
@@ -331,8 +341,14 @@ following table.
      - Sensor output model
    * - Edges taken at the first sample after reset
      - Skipped-frame check (``control`` only)
+   * - Input not ended by a stopped sensor
+     - Stream compare (``control`` only)
+   * - Strobe not ended by a stopped sensor
+     - Sensor output model (``control`` only)
+   * - Edges taken on the first sample of a stopped sensor
+     - Skipped-frame check (``control`` only)
 
-Trial synthesis of ``pix_fe`` alone at 8.68 ns on the slow corner gave 2,061
+Trial synthesis of ``pix_fe`` alone at 8.68 ns on the slow corner gave 2,078
 cells, 471 of them registers, with the period met by an estimate of the
 layout. Only the unit has been simulated here. The chip-level testbench,
 gate-level simulation and the layout have not yet been run on it.

@@ -246,7 +246,11 @@ module pix_fe_tb;
         end
     endtask
 
-    // Lines and columns past the frame's 128 carry random pixels.
+    // Lines and columns past the frame's 128 carry random pixels. The sensor
+    // is stopped for a few periods in the blanking after line stop_line when
+    // that is set.
+    int stop_line = -1;
+
     task automatic send_frame(input int index, input int lines, input int columns,
                               input int lead, input int lag, input int blank);
         for (int k = 0; k < lead; k++) begin
@@ -262,6 +266,9 @@ module pix_fe_tb;
             end
             if (line != lines - 1) begin
                 for (int k = 0; k < LINE_BLANK; k++) begin
+                    if (line == stop_line) begin
+                        sensor_run = (k < 2 || k >= 10);
+                    end
                     launch(1'b1, 1'b0, 8'($urandom));
                 end
             end
@@ -284,7 +291,10 @@ module pix_fe_tb;
     int end_latency = 0;
     int frames_checked = 0;
     logic sensor_fval = 1'b0;
+    logic sensor_on = 1'b0;
 
+    // A frame's input ends at the sample that sees pix_fval low, or when
+    // sensor_run falls.
     always @(posedge clk) begin
         if (phase0) begin
             if (sensor_fval && !pix_fval) begin
@@ -292,6 +302,10 @@ module pix_fe_tb;
             end
             sensor_fval = pix_fval;
         end
+        if (sensor_on && !sensor_run) begin
+            fall_cycle = cycle;
+        end
+        sensor_on = sensor_run;
         if (!rst_n) begin
             current = -1;
             count = 0;
@@ -387,7 +401,9 @@ module pix_fe_tb;
             {model_exp, model_led, model_rst_n, model_stby} = 4'b0000;
         end else begin
             if (phase1) begin
-                if (seen_samples >= 2 && last_seen_fval && !seen_fval) begin
+                if (!sensor_run) begin
+                    exposure_left = 0;
+                end else if (seen_samples >= 2 && last_seen_fval && !seen_fval) begin
                     exposure_left = int'(expose);
                     if (expose != 0) begin
                         strobes++;
@@ -404,7 +420,7 @@ module pix_fe_tb;
             if (phase0) begin
                 last_seen_fval = seen_fval;
                 seen_fval = pix_fval;
-                seen_samples++;
+                seen_samples = sensor_run ? seen_samples + 1 : 0;
             end
         end
     end
@@ -509,6 +525,48 @@ module pix_fe_tb;
         expected.push_back(6);
         send_frame(6, frame_lines(6), 128, 4, 2, FRAME_BLANK);
 
+        // the sensor stopped after 40 lines of a frame: the frame ends there
+        // and its later lines are ignored
+        expected.push_back(6);
+        stop_line = 39;
+        send_frame(6, 128, 128, 4, 2, FRAME_BLANK);
+        stop_line = -1;
+
+        // the sensor stopped during an exposure strobe: the strobe ends
+        threshold = setup[5][7:0];
+        expose = 16'd600;
+        expected.push_back(5);
+        fork
+            send_frame(5, 128, 128, 4, 2, FRAME_BLANK);
+            begin
+                wait (pix_exp);
+                repeat (400) @(posedge clk);
+                #1;
+                sensor_run = 1'b0;
+                repeat (40) @(posedge clk);
+                #1;
+                sensor_run = 1'b1;
+            end
+        join
+
+        // pix_fval first seen high on the sample that finds the sensor
+        // stopped: no frame starts, and none later in that frame
+        expose = 16'd3;
+        fork
+            send_frame(5, 128, 128, 4, 2, FRAME_BLANK);
+            begin
+                do begin
+                    @(posedge clk);
+                    #1;
+                end while (phase != 2'd0);
+                #30;
+                sensor_run = 1'b0;
+                repeat (40) @(posedge clk);
+                #1;
+                sensor_run = 1'b1;
+            end
+        join
+
         // a frame of 130 lines of 130 pixels keeps its first 128 of each
         threshold = setup[3][7:0];
         expose = 16'd2;
@@ -527,8 +585,8 @@ module pix_fe_tb;
                 reset_for(12);
             end
         join
-        if (frames_checked != 5) begin
-            fail($sformatf("%0d frames checked before the reset case, expected 5", frames_checked));
+        if (frames_checked != 7) begin
+            fail($sformatf("%0d frames checked before the reset case, expected 7", frames_checked));
         end
 
         // reset ends while pix_fval is already high: the frame is skipped
@@ -574,7 +632,7 @@ module pix_fe_tb;
             expected_frames = FRAMES;
         end else if (test == "control") begin
             run_control();
-            expected_frames = 6;
+            expected_frames = 8;
         end else begin
             fail($sformatf("unknown test %s", test));
             expected_frames = 0;
