@@ -2,10 +2,11 @@
 # func.sdc: functional mode
 # ============================================================================
 
-# Test controls are tied low on the board, so the clock mux gives spi_sck to
+# Test pins are tied low on the board, so the clock mux gives spi_sck to
 # the SPI registers and every scan flop takes its functional input.
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports {scan_in[*]}]
 
 set constraints_dir [file dirname [info script]]
 source [file join $constraints_dir environment.sdc]

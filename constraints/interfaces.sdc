@@ -18,10 +18,24 @@ create_clock -name clk -period $core_period [get_ports clk]
 # tree, divider register and output pad, and pixel data counts from that pin.
 create_generated_clock -name pix_clk -source [get_ports clk] -divide_by 4 [get_ports pix_clk]
 
+# Before the clock tree is built the clocks are ideal, and pix_clk would lack
+# the divider register and output pad (5.1 ns at the slow corner) that the
+# pixel data paths carry. That delay stands in as its source latency until
+# the tree exists, and is then measured.
+if {![info exists ::clock_tree_built] || !$::clock_tree_built} {
+    set_clock_latency -source 5.1 [get_clocks pix_clk]
+}
+
 # ----------------------------------------------------------------------------
 # SPI clock
 # ----------------------------------------------------------------------------
-create_clock -name spi_sck -period 100.0 [get_ports spi_sck]
+set spi_period 100.0
+create_clock -name spi_sck -period $spi_period [get_ports spi_sck]
+
+# test_mode selects spi_sck at the SPI clock mux, and the mux's clk arc is cut
+# too, because the timer's clock search does not follow the constant and
+# would give the SPI registers both clocks.
+set_disable_timing -from A1 -to X [get_cells u_core.u_clkrst.u_spi_clk_mux.u_cell]
 
 set_clock_uncertainty -setup 0.26 [all_clocks]
 set_clock_uncertainty -hold  0.05 [all_clocks]
@@ -38,18 +52,18 @@ set_input_delay  -clock pix_clk -min 0.0           $pixel_inputs
 set_output_delay -clock pix_clk -max $pixel_budget $pixel_outputs
 set_output_delay -clock pix_clk -min 0.0           $pixel_outputs
 
-# The front end's input registers load only with phase0, on the core edge
-# that raises pix_clk next, a full pixel period after the sensor's launch, and
-# an RTL assertion in pix_fe holds them to it. Setup moves to the fourth core
-# edge, and hold stays on the launch edge.
+# The front end's sampling registers load only on the phase-0 edge that
+# follows the sensor's launch, a full pixel period later (assertion
+# sampled_on_phase0 in pix_capture). Setup moves to the fourth core edge, and
+# hold stays on the launch edge.
 set_multicycle_path 4 -setup -end -from $pixel_inputs -to [get_clocks clk]
 set_multicycle_path 3 -hold  -end -from $pixel_inputs -to [get_clocks clk]
 
 # The sensor outputs are registers that load only on phase-1 edges, one core
-# cycle after pix_clk rises, and the bench's pin monitor fails a run on any
-# other change. Setup is launched from the phase-1 edge and captured by the
-# next pix_clk edge, and hold is judged against the pix_clk edge one core
-# cycle before the launch.
+# cycle after pix_clk rises (assertion outputs_on_phase1 in pix_strobe, and
+# the testbench's pin monitor). Setup runs from the phase-1 edge to the next
+# pix_clk edge, and hold is judged against the pix_clk edge one core cycle
+# before the launch.
 set_multicycle_path 3 -setup -start -from [get_clocks clk] -to $pixel_outputs
 set_multicycle_path 3 -hold  -start -from [get_clocks clk] -to $pixel_outputs
 
@@ -67,8 +81,9 @@ set_output_delay -clock spi_sck -min 0.0         [get_ports spi_miso]
 # Requests, addresses and data cross between the SPI and core registers as
 # held words qualified by a sync_2ff level, so each path is bounded to one
 # core period and has no hold check.
-set_max_delay $core_period -ignore_clock_latency -from [get_clocks spi_sck] -to [get_clocks clk]
-set_false_path -hold -from [get_clocks spi_sck] -to [get_clocks clk]
+set spi_registers [all_registers -clock spi_sck]
+set_max_delay $core_period -ignore_clock_latency -from $spi_registers -to [get_clocks clk]
+set_false_path -hold -from $spi_registers -to [get_clocks clk]
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks spi_sck]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks spi_sck]
 
@@ -82,12 +97,14 @@ set_input_delay  -clock clk -min 0.0          [get_ports rst_n]
 set_output_delay -clock clk -max $host_budget [get_ports irq]
 set_output_delay -clock clk -min 0.0          [get_ports irq]
 
-# The release of rst_n is resynchronized by sync_2ff, whose first stage may
-# go metastable, so only recovery is timed.
+# rst_n is asynchronous, and its release is resynchronized by sync_2ff,
+# whose first stage may go metastable. It is bounded to one core period from
+# the board's edge, its input delay included, and has no removal check.
+set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
-# The irq register loads only on phase-0 edges, and the bench's pin monitor
-# fails a run on any other change, so the output has four core cycles and
-# hold stays on the launch edge.
+# The irq register loads only on phase-0 edges (assertion irq_on_phase0 in
+# host_regs, and the testbench's pin monitor), so the output has four core
+# cycles and hold stays on the launch edge.
 set_multicycle_path 4 -setup -to [get_ports irq]
 set_multicycle_path 3 -hold  -to [get_ports irq]
