@@ -12,12 +12,16 @@
     "rtl/clk_rst.sv",
     "rtl/pix_capture.sv",
     "rtl/pix_filter.sv",
+    "rtl/pix_strobe.sv",
     "rtl/pix_fe.sv",
+    "rtl/blob_run_list.sv",
+    "rtl/blob_div.sv",
     "rtl/blob_ext.sv",
     "rtl/mac_lane.sv",
     "rtl/grid_fit.sv",
     "rtl/sym_read.sv",
     "rtl/table_gen.sv",
+    "rtl/seq_axis.sv",
     "rtl/seq_dec.sv",
     "rtl/spi_slave.sv",
     "rtl/host_regs.sv",
@@ -83,9 +87,7 @@
   "flow": {
     "config": "flow/setup.tcl",
     "sdc": [
-      "constraints/func.sdc",
-      "constraints/shift.sdc",
-      "constraints/bist.sdc"
+      "constraints/func.sdc"
     ]
   },
   "goal": {

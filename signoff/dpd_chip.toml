@@ -26,6 +26,25 @@ name = "bist"
 sdc  = ["constraints/bist.sdc"]
 
 # ----------------------------------------------------------------------------
+# Corners
+# ----------------------------------------------------------------------------
+# The kit's corners, each with its pad library.
+[[corner]]
+name      = "slow_1p08V_125C"
+role      = "slow"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
+
+[[corner]]
+name      = "typ_1p20V_25C"
+role      = "typical"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
+
+[[corner]]
+name      = "fast_1p32V_m40C"
+role      = "fast"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+
+# ----------------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------------
 [[macro]]
@@ -41,8 +60,22 @@ name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 name = "RM_IHPSG13_1P_512x16_c2_bm_bist"
 
 # ----------------------------------------------------------------------------
-# Pads
+# Ports
 # ----------------------------------------------------------------------------
+# The board drives every input, clocks included, like a buffer of drive 4.
+[[timing.port]]
+name   = ["*"]
+driver = "sg13g2_buf_4"
+
+# The tester's budgets in scan, from the interface's test timing: inputs
+# settle 4 to 16 ns after the rising clk at its pin, and outputs are strobed
+# 16 ns before the next one.
+[[timing.port]]
+name      = ["*"]
+modes     = ["shift"]
+input_ns  = [4.0, 16.0]
+output_ns = [0.0, 16.0]
+
 [[timing.macro_pin]]
 name   = ["u_pad_pix_*/pad", "u_pad_spi_miso/pad", "u_pad_irq/pad", "u_pad_scan_out*/pad"]
 reason = "Output pads drive the 10 pF board load, which their delay tables cover while their Liberty limits stop at 2.1 pF and 1.2 ns; the SDC holds them to 10.5 pF and 4 ns"
