@@ -1,0 +1,51 @@
+#!/bin/sh
+# ============================================================================
+# run.sh: builds and runs the blob extractor unit testbench
+# ============================================================================
+
+set -e
+root=$(cd "$(dirname "$0")/../../.." && pwd)
+work=$root/build/blob/unit
+sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+
+mkdir -p "$work"
+cd "$root"
+verilator --binary --timing --assert -j 2 -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
+    --top-module blob_tb --Mdir "$work" -o blob_tb \
+    "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
+    "$sram/RM_IHPSG13_1P_256x64_c2_bm_bist.v" \
+    rtl/sram_1p_256x64.sv rtl/blob_div.sv rtl/blob_run_list.sv rtl/blob_ext.sv \
+    tb/unit/blob_ext/blob_tb.sv > "$work/build.log"
+
+# Each run: case and timing options
+runs="
++case=basic
++case=hazard
++case=saturate
++case=overflow
++case=dense
++case=noise
++case=sensor
++case=dense +line_gap=8 +frame_gap=700
++case=noise +cadence=5 +jitter=3 +seed=7
++case=basic +reset_at=3000
+"
+
+rm -f "$work/failed"
+echo "$runs" | while read -r args; do
+    [ -n "$args" ] || continue
+    name=$(echo "$args" | tr -d '+' | tr ' =' '_-')
+    # Verilator prints its own report after the bench's last line
+    if "$work/blob_tb" $args > "$work/$name.log" 2>&1 \
+        && grep -q "^BENCH PASS$" "$work/$name.log" \
+        && ! grep -Eq "BENCH FAIL|ERROR|%Error|Assertion failed" "$work/$name.log"; then
+        echo "pass $args"
+    else
+        echo "FAIL $args (see $work/$name.log)"
+        echo fail >> "$work/failed"
+    fi
+done
+if [ -f "$work/failed" ]; then
+    rm -f "$work/failed"
+    exit 1
+fi
