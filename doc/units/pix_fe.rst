@@ -148,7 +148,9 @@ A frame is captured from a rising ``pix_fval`` that is seen while
 already under way when ``capture_en`` rises is skipped, and ``capture_en``
 falling during a captured frame does not cut it short. Columns past 127 and
 lines past 127 are ignored. A frame whose ``pix_fval`` falls after fewer than
-128 lines ends early, with the rows it has, as described below.
+128 lines ends early, with the rows it has, as described below. A line of
+fewer than 128 pixels is still counted, and its missing pixels are
+undefined.
 
 Edges are found by comparing two samples, so after a reset, and after
 ``sensor_run`` rises, the front end takes no edge until it has sampled the
@@ -170,7 +172,8 @@ first along each line and then down the columns of the filtered lines.
 
 A pixel of value p and background b is dark when b - p > THRESH. Its weight
 is (b - p) >> 1 when it is dark, and 0 otherwise. Because the window holds the
-pixel itself, b is never below p, so the weight fits in 7 bits.
+pixel itself, b is never below p, so the weight fits in 7 bits. THRESH is read
+as each pixel is classified, so a change takes effect inside a frame.
 
 2.1.4 Line buffers
 ~~~~~~~~~~~~~~~~~~
@@ -348,7 +351,9 @@ following table.
    * - Edges taken on the first sample of a stopped sensor
      - Skipped-frame check (``control`` only)
 
-Trial synthesis of ``pix_fe`` alone at 8.68 ns on the slow corner gave 2,078
-cells, 471 of them registers, with the period met by an estimate of the
-layout. Only the unit has been simulated here. The chip-level testbench,
-gate-level simulation and the layout have not yet been run on it.
+Both runs also pass in the four-state simulator, from unknown and from
+random register contents, and on the netlist of the unit's trial synthesis
+with the kit's cell models and no delays. That synthesis, of ``pix_fe``
+alone at 8.68 ns on the slow corner, gave 2,078 cells, 471 of them
+registers, with the period met by an estimate of the layout. The chip-level
+testbench and the layout have not yet been run on the front end.
