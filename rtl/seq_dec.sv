@@ -60,6 +60,7 @@ module seq_dec (
     // Table generator
     // ------------------------------------------------------------------------
 
+    logic       tg_busy;
     logic       tg_write;
     logic [8:0] tg_xaddr;
     logic [8:0] tg_yaddr;
@@ -74,7 +75,7 @@ module seq_dec (
         .bist_active (bist_active),
         .bist_done   (bist_done),
         .hold        (sd_busy || sym_ready),
-        .busy        (tab_busy),
+        .busy        (tg_busy),
         .write       (tg_write),
         .xaddr       (tg_xaddr),
         .yaddr       (tg_yaddr),
@@ -312,6 +313,9 @@ module seq_dec (
         end
     end
 
+    // Busy holds through the last write, so that a gated clock still clears
+    // the port registers after it.
+    assign tab_busy   = tg_busy || table_wen;
     assign xtab_wen   = table_wen;
     assign ytab_wen   = table_wen;
     assign xtab_ren   = 1'b1;

@@ -190,8 +190,9 @@ module dec_tb;
         end
     end
 
-    // No table access may follow a cycle with BIST active, and a frame that
-    // meets a table write must be reported as met by a rebuild.
+    // No table access may follow a cycle with BIST active or happen while
+    // both busy flags are low (the clock may then be gated off), and a frame
+    // that meets a table write must be reported as met by a rebuild.
     always @(posedge clk) begin
         if (rst_n) begin
             if (bist_seen && (xtab_men || ytab_men)) begin
@@ -199,6 +200,9 @@ module dec_tb;
             end
             if (res_valid && written_in_decode && !res_status[5]) begin
                 fail("tables written during a decode");
+            end
+            if (!tab_busy && !sd_busy && (xtab_men || ytab_men)) begin
+                fail("table access while the decoder reports idle");
             end
             if (xtab_men && ytab_men && (xtab_wen != ytab_wen)) begin
                 fail("tables accessed in different directions");
