@@ -1,0 +1,370 @@
+2.2 Blob extractor
+------------------
+
+The blob extractor ``blob_ext`` (instance ``u_blob``) takes the front end's
+pixel stream, labels the dark runs of each line against the line above,
+keeps intensity-weighted sums for every label in the accumulator SRAM
+``u_acc_ram``, and writes the centroid of each finished blob to the dot list
+bank that the back end is not reading. It runs on ``clk`` and keeps up with
+one pixel every four cycles.
+
+The extractor is built from three modules, listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 16 66
+
+   * - Module
+     - Instance
+     - Function
+   * - ``blob_ext``
+     - ``u_blob``
+     - Slots, touches and merges, run sums, accumulator port, label
+       allocation, close queue, window and dot list
+   * - ``blob_run_list``
+     - ``u_list``
+     - Labels of the runs of the line above and of the current line, with a
+       relabel and a search over all of them
+   * - ``blob_div``
+     - ``u_div_x``, ``u_div_y``
+     - Centroid dividers, two quotient bits a cycle
+
+2.2.1 Ports
+~~~~~~~~~~~
+
+The ports are listed in the following table. All are in the ``clk`` domain,
+and ``rst_n`` is the core reset, asserted asynchronously.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 8 8 60
+
+   * - Port
+     - Dir
+     - Width
+     - Function
+   * - ``clk``, ``rst_n``
+     - in
+     - 1
+     - Core clock and reset
+   * - ``window``
+     - in
+     - 7
+     - WINDOW register, half size of the dot window in pixels
+   * - ``px_valid``
+     - in
+     - 1
+     - One cycle per pixel of the stream
+   * - ``px_row``, ``px_col``
+     - in
+     - 7
+     - Position of the pixel
+   * - ``px_dark``, ``px_weight``
+     - in
+     - 1, 7
+     - Dark flag and weight of the pixel
+   * - ``px_last_col``
+     - in
+     - 1
+     - The pixel is in column 127
+   * - ``px_frame_end``
+     - in
+     - 1
+     - One cycle after the last pixel of a frame
+   * - ``acc_men``, ``acc_wen``, ``acc_ren``
+     - out
+     - 1
+     - Accumulator SRAM enables, active high
+   * - ``acc_addr``, ``acc_wdata``
+     - out
+     - 8, 64
+     - Accumulator SRAM address (the label) and write data
+   * - ``acc_rdata``
+     - in
+     - 64
+     - The wrapper's read data register, two cycles after the read
+   * - ``dot_we``, ``dot_addr``, ``dot_wdata``
+     - out
+     - 1, 8, 48
+     - Dot write to the current bank: {weight, y, x}
+   * - ``frame_done``
+     - out
+     - 1
+     - One cycle when the last dot of the frame has been written
+   * - ``dot_count``, ``dot_overflow``
+     - out
+     - 9, 1
+     - Dots written and the overflow flag, valid with ``frame_done``
+   * - ``blob_busy``
+     - out
+     - 1
+     - High from the first pixel or ``px_frame_end`` of a frame through
+       ``frame_done``
+
+2.2.2 Labelling
+~~~~~~~~~~~~~~~
+
+Blobs are 8-connected. A run is a maximal sequence of dark pixels in one
+line, and a run from column s to e touches every run of the line above that
+has a dark pixel in columns s-1 to e+1. Runs that touch belong to one blob.
+
+Each run of the line above carries the label of its blob. A run takes the
+label of the first run above that it touches, in column order. When it
+touches a second run with another label, the two labels merge. The run's own
+label survives, every copy of the other label in the line list is replaced,
+and the other label's sums are read once and added to the run's sums. A run
+that touches nothing gets a new label when it ends.
+
+The line list holds one label for each run of the line above that a later
+pixel can still touch, followed by one label for each run of the current
+line that has ended, in column order. Because a merge relabels every copy,
+the list never holds a label that has merged away. The run of the line above
+that ends at column c-1 leaves the list at column c of the current line.
+After column c the list holds the runs above that reach column c or beyond,
+at most ceil((128 - c) / 2), and the current runs that end before c, at most
+ceil(c / 2), which is 65 entries for odd c. The list has 65 entries.
+
+The dark flags of the line above are kept in a 128-slot delay line. Each line
+takes 129 slots, the 128 pixels and one line-end slot, so at column c the
+delay line gives column c+1 of the line above and column 0 of the current
+line once the line-end slot has passed. Rows are taken in stream order, and
+the first row of a frame sees a blank line above it.
+
+2.2.3 Accumulator entries
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each label owns one 64-bit entry of ``u_acc_ram``, laid out as in the
+following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 68
+
+   * - Bits
+     - Field
+     - Content
+   * - 12:0
+     - weight sum
+     - Sum of the pixel weights of the label, at most 8,191
+   * - 32:13
+     - x sum
+     - Sum of weight times column
+   * - 52:33
+     - y sum
+     - Sum of weight times row
+   * - 60:53
+     - link (alias)
+     - Next label of the freed list while the label is free, 0 while it is
+       in use
+   * - 61
+     - saturated
+     - Set when an add would take the weight sum past 8,191
+   * - 63:62
+     - reserved
+     - Written as 0 and never read
+
+The weight and position sums are unsigned. With the weight sum held to 8,191
+a position sum is at most 8,191 x 127 = 1,040,257, so 20 bits never
+overflow.
+
+Every add into a run's sums or into an entry follows one rule. A saturated
+target takes nothing more. An add that brings a saturated source, or that
+would take the weight sum past 8,191, leaves the target's sums as they are
+and sets its saturated flag. A saturated blob therefore reports the centroid
+and weight of the part that was summed before the limit was reached. The adds
+come in this order: each pixel into its run, then the sums of a label merged
+at that pixel into the run, then, when the run ends, the run into its label's
+entry. A new label takes a copy of its run's sums and flag.
+
+2.2.4 Closing and centroids
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+When a run of the line above leaves the line list, its label closes unless
+another list entry, the open run, or a run ending in the same slot holds the
+label. Closed labels enter a 16-entry close queue in the order in which they
+close, and this order is the bank order. A frame's last line is followed by a
+blank line of 129 slots, in which every remaining label closes.
+
+For each closed label, the entry is read and both centroid coordinates are
+computed as x = floor(x sum x 512 / weight sum) and y = floor(y sum x 512 /
+weight sum), unsigned 7.9 pixels with the pixel centre at the integer value.
+The two dividers take 8 cycles, and a queue entry is served every 9 cycles
+while the queue holds work. A label with a weight sum of 0 gives no dot.
+
+A dot is kept when both coordinates lie inside the window, that is when
+(64 - WINDOW) x 512 <= x <= (64 + WINDOW) x 512, and likewise for y, with x
+and y in 7.9 units. A WINDOW of 64 or more keeps every dot. Kept dots are
+written to consecutive addresses from 0 as {weight sum (16 bits, top 3 bits
+0), y, x}. Once 256 dots have been written, a further kept dot is dropped and
+sets ``dot_overflow``.
+
+2.2.5 Label allocation
+~~~~~~~~~~~~~~~~~~~~~~
+
+A run that needs a new label takes labels 0, 1, 2 and so on until all 256
+have served in the frame, then the label at the head of the freed list. A
+label is freed when it merges away, and when its entry has been read for the
+centroid. The freed list runs through the link fields of the free entries.
+
+Labels never run out, so no run is ever dropped for want of one. At most 65
+labels are in the line list, the open run's label is one of them, at most 16
+wait in the close queue, and one more is being read or freed, so fewer than
+100 labels are in use at any time. Once the 256 fresh labels have been handed
+out, the freed list therefore holds more than 156 labels and is never read
+to its end.
+
+2.2.6 Pipeline and accumulator slots
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each pixel and each line-end or blank-line slot enters a five-stage pipeline,
+and the accumulator port serves it in fixed cycles after the slot, as listed
+in the following table. A slot that ends a run (R is its update read) never
+merges, so a slot takes at most two of the four cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 26 62
+
+   * - Cycle
+     - Port access
+     - Work
+   * - 1
+     - none
+     - Touches, merge decision, run end, weight x column
+   * - 2 (R)
+     - update read
+     - Relabel of a merge, label allocation, weight x row
+   * - 3 (R+1)
+     - merge read
+     - Line list retire, search and close, append of an ended run, pixel
+       added to the run
+   * - 4 (R+2)
+     - update write
+     - Entry plus run sums written, freed list head taken from a reused
+       label
+   * - 5 (R+3)
+     - freed label write
+     - Merged label's sums added to the run, merged label freed
+
+A run's update reads its entry at R, adds at R+2 and writes at R+2, so the
+read-modify-write ends within the four cycles of one pixel, and the next run
+(read at R+4 at the earliest) sees the written entry without a bypass.
+
+A merge never writes an entry. It reads only the label that merges away, and
+adds that label's sums to the run's registers, which reach the entry with the
+run's own update. The label that merges away is a label of the line above.
+Its last update came from a run of the current line that ended at least two
+pixels before the merging pixel: that run's slot R+2 is at least 7 cycles
+before the merge read at R+1 of the merging slot. The nearest case is a run
+that ends and is followed, after two blank pixels, by a run whose first pixel
+touches another label first and the ended run's label second. A merge read
+therefore never meets a pending update of its label, and no bypass is
+needed. An assertion checks this on every merge read.
+
+The cycles that slots leave free serve the close queue, one entry read every
+9 cycles at most, and the write that frees each closed label. A freed label
+is written in a free cycle that is not between a reused label's read and the
+write of R+2, so that the freed list head is taken before it is replaced.
+
+2.2.7 Line and frame ends
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Four cycles after a pixel with ``px_last_col``, the extractor runs a line-end
+slot. It ends a run that reaches column 127 and retires the run above that
+ends at column 127. After ``px_frame_end``, and after any pending line-end
+slot, the extractor runs the blank line of 129 slots, four cycles apart. When
+the blank line is done and every queued label has been divided and written,
+``frame_done`` is high for one cycle with ``dot_count`` and ``dot_overflow``.
+On the same edge the count, the flag and the label counter clear for the next
+frame.
+
+The stream must meet the following rules, which the front end's output
+stream does:
+
+- Pixels come at least 4 cycles apart.
+- The first pixel of a row comes at least 8 cycles after the last pixel of
+  the row before.
+- ``px_frame_end`` comes at least one cycle after the last pixel, and the
+  next frame's first pixel comes after ``frame_done``.
+
+``frame_done`` follows ``px_frame_end`` within 620 cycles: up to 8 for the
+line-end slot, 516 for the blank line, up to 80 for the 8 labels that can
+remain queued after 64 labels close in the blank line, and up to 12 to divide
+and write the last dot. The ``dense`` run of the unit testbench measured 591.
+Assertions check the first two rules, and that neither a pixel nor
+``px_frame_end`` arrives during the blank line.
+
+2.2.8 Size
+~~~~~~~~~~
+
+The extractor synthesizes alone to 7,621 cells, 1,259 of them registers, at
+8.68 ns at the slow corner (synthesis estimate). The line list takes about
+4,200 of them: 65 labels with a comparator each, so that a merge relabels and
+a close search covers the whole list in one cycle. This is 2,400 cells above
+the 5,200 planned.
+
+2.2.9 Verification
+~~~~~~~~~~~~~~~~~~
+
+The reference model gives the dot list of a frame in bank order, with its
+count and overflow flag, from the dark and weight planes or from the front
+end's stream. It follows the rules of this section slot by slot. On every
+frame that does not saturate, its dot list was checked against an 8-connected
+flood fill that sums each blob and orders blobs by their last line and the
+last column of their last run on it.
+
+The unit testbench drives the stream from the model's planes into
+``blob_ext`` and the kit's SRAM model behind ``sram_1p_256x64``, and checks
+every dot word and address, ``dot_count``, ``dot_overflow``, ``frame_done``
+before the next frame, and ``blob_busy`` after it. Its runs are listed in the
+following table. All passed in the run of the commit that added this section.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 52 22
+
+   * - Run
+     - Content
+     - Result
+   * - ``basic``
+     - Single dots, the four corner pixels, WINDOW 127 and 40, merging U,
+       spiral and comb shapes, zero-weight blobs, an empty frame
+     - Pass, 5 frames
+   * - ``hazard``
+     - The merge nearest a pending update of its label, five times, and the
+       merging shapes at WINDOW 64
+     - Pass, 2 frames
+   * - ``saturate``
+     - Saturation in one run, over several lines, and only once merged
+     - Pass, 1 frame
+   * - ``overflow``
+     - 1,849 single-pixel blobs at WINDOW 127 and 20, then single dots
+     - Pass, 3 frames
+   * - ``dense``
+     - 64 runs on every other line, a checkerboard (65-entry line list), half
+       dark noise, 64 runs on the last line
+     - Pass, 4 frames, close queue peak 8, ``frame_done`` 591 cycles after
+       ``px_frame_end``
+   * - ``noise``
+     - Random planes at densities 0.05 to 0.4, a 57-line and a 1-line frame
+     - Pass, 6 frames
+   * - ``sensor``
+     - Rendered dot patterns through the front-end model, with noise and
+       speckle
+     - Pass, 3 frames
+   * - ``dense``, line gap 8
+     - The dense frames with 8 cycles between rows and 700 between frames
+     - Pass
+   * - ``noise``, cadence 5 to 8
+     - Pixels 5 to 8 cycles apart at random
+     - Pass
+   * - ``basic``, reset
+     - A core reset after 3,000 pixels, then the frames from the first cycle
+       after the reset ends
+     - Pass
+
+The dot check was seen to fail on a copy of the expected list with one wrong
+word, and the pixel spacing assertion on a run with pixels 3 cycles apart.
+The merge assertion was not seen to fail, because no stream that meets the
+rules of section 2.2.7 reaches it. Mutants and coverage were not run on this
+testbench.
