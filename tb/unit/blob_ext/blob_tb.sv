@@ -120,6 +120,14 @@ module blob_tb;
     longint      cycle = 0;
     longint      frame_end_cycle = 0;
     longint      drain_max = 0;
+    int          queue_peak = 0;
+
+    // Close queue depth, for the record only
+    always @(posedge clk) begin
+        if (int'(dut.queue_count) > queue_peak) begin
+            queue_peak = int'(dut.queue_count);
+        end
+    end
 
     always @(posedge clk) begin
         cycle <= cycle + 1;
@@ -309,6 +317,7 @@ module blob_tb;
             errors++;
         end
         $display("FIGURE blob_drain_cycles %0d", drain_max);
+        $display("FIGURE blob_queue_peak %0d", queue_peak);
         if (errors == 0) begin
             $display("BENCH PASS");
         end else begin

@@ -163,6 +163,16 @@ def dense_runs():
     return planes
 
 
+def last_line_runs():
+    """64 runs on the last line, which all close in the blank line after
+    the frame, and 64 runs on a line above a blank one."""
+    planes = empty()
+    for col in range(0, SIZE, 2):
+        paint(planes, 127, col, 1 + col % 127)
+        paint(planes, 60, col + 1, 127 - col % 127)
+    return planes
+
+
 def checkerboard():
     planes = empty()
     for row in range(SIZE):
@@ -327,7 +337,8 @@ def main():
     write_case("hazard", [(merge_hazard(), 127), (u_shapes(), 64)])
     write_case("saturate", [(saturating(), 127)])
     write_case("overflow", [(many_blobs(), 127), (many_blobs(), 20), (single_dots(), 127)])
-    write_case("dense", [(dense_runs(), 127), (checkerboard(), 127), (noise(3, 0.5), 127)])
+    write_case("dense", [(dense_runs(), 127), (checkerboard(), 127), (noise(3, 0.5), 127),
+                         (last_line_runs(), 127)])
     write_case("noise", [(noise(seed, density, rows), window)
                          for seed, density, rows, window in
                          ((1, 0.1, 128, 127), (2, 0.3, 128, 127), (4, 0.2, 57, 50), (5, 0.05, 128, 3),
