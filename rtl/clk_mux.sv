@@ -1,5 +1,5 @@
 // ============================================================================
-// clk_mux.sv: clock selection mux cell wrapper
+// clk_mux.sv: kit mux cell for clock and reset selection
 // ============================================================================
 
 module clk_mux (
@@ -9,8 +9,8 @@ module clk_mux (
     output logic y
 );
 
-    // Only switched while both clocks are idle (test mode is static), so a
-    // plain mux cell serves. It is a kit cell so synthesis keeps it whole.
+    // The select is static in every mode, so a plain mux cell serves. It is a
+    // kit cell so that synthesis keeps it whole and free of hazards.
     sg13g2_mux2_2 u_cell (
         .A0 (a),
         .A1 (b),

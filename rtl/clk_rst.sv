@@ -43,27 +43,42 @@ module clk_rst (
         .q     (rst_sync_n)
     );
 
-    // Scan controls every asynchronous reset from the pad.
-    assign core_rst_n = test_mode ? rst_n : rst_sync_n;
+    // Scan controls every asynchronous reset from the pad. The bypass is a
+    // kit mux cell, because gates built by synthesis can pass rst_n through
+    // a consensus term whatever test_mode is.
+    clk_mux u_rst_mux (
+        .a      (rst_sync_n),
+        .b      (rst_n),
+        .select (test_mode),
+        .y      (core_rst_n)
+    );
 
     // ------------------------------------------------------------------------
     // Pixel clock and phase strobes
     // ------------------------------------------------------------------------
     // phase is 0 in the cycle that follows the edge raising pix_clk, so
-    // phase0 (phase 3) enables the registers that load on that edge.
+    // phase0 (phase 3) enables the registers that load on that edge. Reset
+    // leaves phase at 3, so the first edge raises a full pix_clk pulse. The
+    // counter and phase0 are kept inverted to reset to those values.
+    logic [1:0] phase_n;
+    logic       phase0_n;
+
     always_ff @(posedge clk or negedge core_rst_n) begin
         if (!core_rst_n) begin
-            phase   <= 2'd0;
-            phase0  <= 1'b0;
-            phase1  <= 1'b0;
-            pix_clk <= 1'b0;
+            phase_n  <= 2'd0;
+            phase0_n <= 1'b0;
+            phase1   <= 1'b0;
+            pix_clk  <= 1'b0;
         end else begin
-            phase   <= phase + 2'd1;
-            phase0  <= (phase == 2'd2);
-            phase1  <= (phase == 2'd3);
-            pix_clk <= (phase == 2'd3) || (phase == 2'd0);
+            phase_n  <= phase_n - 2'd1;
+            phase0_n <= (phase != 2'd2);
+            phase1   <= (phase == 2'd3);
+            pix_clk  <= (phase == 2'd3) || (phase == 2'd0);
         end
     end
+
+    assign phase  = ~phase_n;
+    assign phase0 = ~phase0_n;
 
     // ------------------------------------------------------------------------
     // Start-up window
@@ -92,19 +107,36 @@ module clk_rst (
         .y      (spi_clk)
     );
 
-    // A core reset clears spi_armed, and only a falling spi_cs_n sets it
-    // again, so a transfer cut by a core reset stays in reset to its end.
+    // A core reset clears spi_armed, and only spi_cs_n seen high sets it
+    // again, so a frame cut by a core reset stays in reset to its end. The
+    // SPI domain then leaves reset only on a falling spi_cs_n.
+    logic cs_high;
     logic spi_armed;
+    logic spi_frame_rst_n;
 
-    always_ff @(negedge spi_cs_n or negedge core_rst_n) begin
+    sync_2ff u_cs_sync (
+        .clk   (clk),
+        .rst_n (core_rst_n),
+        .d     (spi_cs_n),
+        .q     (cs_high)
+    );
+
+    always_ff @(posedge clk or negedge core_rst_n) begin
         if (!core_rst_n) begin
             spi_armed <= 1'b0;
-        end else begin
+        end else if (cs_high) begin
             spi_armed <= 1'b1;
         end
     end
 
-    assign spi_rst_n = test_mode ? rst_n : (spi_armed & ~spi_cs_n);
+    assign spi_frame_rst_n = spi_armed & ~spi_cs_n;
+
+    clk_mux u_spi_rst_mux (
+        .a      (spi_frame_rst_n),
+        .b      (rst_n),
+        .select (test_mode),
+        .y      (spi_rst_n)
+    );
 
     // ------------------------------------------------------------------------
     // Unit clock gates

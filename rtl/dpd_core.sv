@@ -151,7 +151,7 @@ module dpd_core
     // ------------------------------------------------------------------------
     // Each enable also covers the unit's own output strobes, so that a strobe
     // never outlives its cycle behind a stopped clock.
-    assign fe_wake   = capture_en | fe_busy | ctrl_wake | px_valid | px_frame_end;
+    assign fe_wake   = capture_en | sensor_run | fe_busy | ctrl_wake | px_valid | px_frame_end;
     assign blob_wake = blob_busy | px_valid | px_frame_end | frame_done;
     assign gf_wake   = be_start | gf_busy | map_valid | map_done;
     assign dec_wake  = be_busy | map_valid | map_done | sym_ready | res_valid | sd_busy | tab_busy

@@ -516,13 +516,21 @@ module host_tb;
         check_reg("WINDOW after cut burst", ADDR_WINDOW, {25'd0, WINDOW_RESET});
         check_reg("EXPOSE after cut burst", ADDR_EXPOSE, {16'd0, EXPOSE_RESET});
 
-        // A transfer that starts in the first cycle after reset ends
+        // The first frame that the port accepts after a reset starts 70 ns
+        // after rst_n rises, and one that starts sooner is ignored whole.
         rst_n = 1'b0;
         #(5 * CLK_HALF * 2);
         rst_n = 1'b1;
-        wait (core_rst_n);
+        #(20.0);
+        data_words[0] = 32'h0000_0044;
+        spi_frame(1'b0, 8'h00, ADDR_THRESH, 1);
+        check_reg("THRESH after a write 20 ns after reset", ADDR_THRESH, {24'd0, THRESH_RESET});
+        rst_n = 1'b0;
+        #(5 * CLK_HALF * 2);
+        rst_n = 1'b1;
+        #(70.0);
         write_one(ADDR_THRESH, 32'h0000_005A);
-        check_reg("THRESH written right after reset", ADDR_THRESH, 32'h5A);
+        check_reg("THRESH written 70 ns after reset", ADDR_THRESH, 32'h5A);
 
         // A transfer that starts during reset is dropped whole
         rst_n = 1'b0;
