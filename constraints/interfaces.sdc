@@ -87,6 +87,12 @@ set_false_path -hold -from $spi_registers -to [get_clocks clk]
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks spi_sck]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks spi_sck]
 
+# spi_cs_n also reaches the core through sync_2ff, which arms the SPI reset.
+# It is bounded to half an SCK period from the falling edge that it is timed
+# against, its input delay included, and has no hold check there.
+set_max_delay [expr {$spi_period / 2}] -ignore_clock_latency -from [get_ports spi_cs_n] -to [get_clocks clk]
+set_false_path -hold -from [get_ports spi_cs_n] -to [get_clocks clk]
+
 # ----------------------------------------------------------------------------
 # Reset and interrupt
 # ----------------------------------------------------------------------------

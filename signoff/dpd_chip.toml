@@ -102,12 +102,32 @@ reason = "Pad reset, asserted asynchronously and released through sync_2ff in th
 scheme = "other"
 from   = ["rst_n"]
 modes  = ["shift"]
-reason = "Test mode bypasses the reset synchronizer, and the tester changes rst_n only while clk is stopped"
+reason = "Test mode bypasses the reset synchronizer through a mux cell, and the tester changes rst_n only while clk is stopped"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["spi_cs_n"]
+reason = "Chip select reaches the core through u_cs_sync, which arms the SPI reset after a core reset"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core.u_spi.req_toggle"]
+reason = "Request toggle of the SPI domain, held until the core has taken it"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_core.u_spi.req_write", "u_core.u_spi.req_first", "u_core.u_spi.req_addr", "u_core.u_spi.req_wdata"]
+reason = "Held request words, taken into the core only on a change of the synchronized request toggle"
 
 [[crossing]]
 scheme = "other"
-from   = ["spi_cs_n"]
-reason = "Chip select resets the SPI domain asynchronously while high, and the host changes it only while spi_sck is low"
+from   = ["u_core.u_spi.rsp_data"]
+reason = "Read word of the core, which answers within 5 clk cycles; the SPI side loads it on a fixed SCK edge at least 800 ns after its request"
+
+[[crossing]]
+scheme = "other"
+from   = ["u_core.u_clkrst.spi_armed", "u_core.u_clkrst.u_rst_mux.u_cell"]
+reason = "The SPI domain is reset asynchronously by the core reset and leaves reset only on a falling spi_cs_n, before the first SCK edge"
 
 # ----------------------------------------------------------------------------
 # Power
