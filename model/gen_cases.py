@@ -10,7 +10,7 @@ from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
-from dpd import page, seqdec                      # noqa: E402
+from dpd import chip, frames, page, seqdec       # noqa: E402
 from dpd.symread import read_symbols              # noqa: E402
 
 ROOT = Path(__file__).resolve().parent.parent
@@ -68,28 +68,37 @@ def pose_frame(rng, decoder, page_pattern, name, noise=0.02, flags=FLAG_FIT_OK, 
 
 
 def edge_maps():
-    """Rounding, dead zone, tie, collision and range cases, one per cell."""
+    """Rounding, dead zone, speckle, tie, collision and range cases."""
     maps = []
-    # half rounds up: 0.5 goes to index 1 with offset -0.5 (left)
+    # a half rounds up, and a dot half way between grid points is dropped
     maps.append((q88(0.5), q88(0.0)))
     maps.append((q88(-0.5), q88(2.0)))
-    maps.append((q88(-5.5), q88(0.0)))
-    maps.append((q88(4.49), q88(-1.0)))
-    maps.append((q88(4.5), q88(1.0)))
-    maps.append((q88(1.0), q88(-5.51)))
-    maps.append((q88(2.0), q88(-5.5)))
-    # dead zone edge: 15/256 is dead, 16/256 is read
+    maps.append((q88(-5.3), q88(0.0)))
+    maps.append((q88(4.3), q88(-1.0)))
+    maps.append((q88(4.7), q88(1.0)))
+    maps.append((q88(-3.0), q88(-5.3)))
+    maps.append((q88(2.0), q88(-5.7)))
+    # dead zone edge: a major offset of 15/256 is dropped, 16/256 is read
     maps.append(((3 << 8) + 15, (2 << 8) - 14))
     maps.append(((3 << 8) + 16, (3 << 8) - 15))
     maps.append(((-3 << 8) - 16 & 0xFFFF, (3 << 8) + 15))
     maps.append(((-4 << 8) + 3 & 0xFFFF, (1 << 8) - 15))
     maps.append(((-4 << 8) - 2 & 0xFFFF, (2 << 8) + 16))
+    # major offset limit 80, minor limit 32
+    maps.append(((1 << 8) + 80, (-1 << 8) + 5 & 0xFFFF))
+    maps.append(((2 << 8) + 81, (-1 << 8) + 5 & 0xFFFF))
+    maps.append(((1 << 8) - 80, (1 << 8) + 32))
+    maps.append(((2 << 8) - 60, (1 << 8) + 33))
+    maps.append(((-2 << 8) + 32 & 0xFFFF, (3 << 8) - 50))
+    maps.append(((-1 << 8) + 33 & 0xFFFF, (3 << 8) - 50))
     # ties
     maps.append(((2 << 8) + 40, (-2 << 8) + 40 & 0xFFFF))
-    maps.append(((-2 << 8) - 40 & 0xFFFF, (-1 << 8) + 40 & 0xFFFF))
-    # collision: two dots in cell (u, v) = (-4, -4)
+    maps.append(((-2 << 8) - 30 & 0xFFFF, (-1 << 8) + 30 & 0xFFFF))
+    # collision: two coded dots in cell (-4, -4), one coded and one speckle in (3, -3)
     maps.append((q88(-4.2), q88(-4.0)))
     maps.append((q88(-3.8), q88(-4.1)))
+    maps.append((q88(3.2), q88(-3.0)))
+    maps.append((q88(2.6), q88(-2.6)))
     # three dots in cell (0, 4)
     maps.append((q88(0.2), q88(4.0)))
     maps.append((q88(-0.2), q88(4.0)))
@@ -98,9 +107,7 @@ def edge_maps():
     maps.append((0x7FFF, 0x8000))
     maps.append((0x8000, 0x7FFF))
     maps.append((q88(100.0), q88(-3.0)))
-    # largest magnitudes inside a cell
-    maps.append(((-1 << 8) + 127 & 0xFFFF, (-2 << 8) & 0xFFFF))
-    maps.append(((1 << 8) - 128, (3 << 8) + 127))
+    maps.append((q88(-4.8), q88(5.0)))
     return maps
 
 
@@ -176,6 +183,110 @@ def decoder_unit_cases(out_dir, seed=3):
 
 
 # ----------------------------------------------------------------------------
+# Chip cases
+# ----------------------------------------------------------------------------
+
+class ChipCase:
+    def __init__(self, name, image, pose=None, note=""):
+        self.name = name
+        self.image = image
+        self.pose = pose
+        self.note = note
+
+    @property
+    def truth(self):
+        if self.pose is None:
+            return None
+        anchor = page.pose_dots(self.pose).anchor_dot
+        return (anchor.col, anchor.row)
+
+
+def pose_case(rng, name, style=None, note="", **pose_args):
+    pose = page.random_pose(rng, **pose_args)
+    image = frames.render_pose(pose, style=style)
+    return ChipCase(name, image, pose, note)
+
+
+def chip_cases(seed=5):
+    rng = random.Random(seed)
+    cases = []
+
+    # rotations at the spacing limits
+    for angle in (0, 15, 30, 45):
+        for spacing in (11.0, 12.0, 13.2):
+            cases.append(pose_case(rng, f"rot{angle:02d}_s{int(spacing * 10)}",
+                                   note=f"{angle} degrees, {spacing} px",
+                                   angle=float(angle), spacing=spacing, tilt_max=5.0, noise=0.1))
+
+    # quarter turns
+    for angle in (60, 150, 240, 330):
+        cases.append(pose_case(rng, f"turn{angle:03d}", note=f"{angle} degrees",
+                               angle=float(angle), spacing=12.0, tilt_max=5.0, noise=0.1))
+
+    cases.append(pose_case(rng, "tilt25", note="pen tilted 25 degrees",
+                           spacing=12.0, tilt_max=0.0, noise=0.1))
+    cases[-1].pose.tilt = 25.0
+    cases[-1].image = frames.render_pose(cases[-1].pose)
+
+    cases.append(pose_case(rng, "noisy", note="pixel noise and 10 speckles",
+                           style=frames.Style(noise=3.0, speckle=10), noise=0.15))
+    cases.append(pose_case(rng, "speckle", note="pixel noise and 25 speckles",
+                           style=frames.Style(noise=4.0, speckle=25), noise=0.15))
+
+    cases.append(pose_case(rng, "saturate", note="one large dark dot that saturates its weight sum",
+                           style=frames.Style(large_dots=1, large_radius=7.0, large_darkness=200.0),
+                           tilt_max=5.0, noise=0.1))
+
+    # more blobs than a bank holds
+    spots = [(2.0 + 7.0 * i + 1.5 * (j % 2), 2.0 + 7.0 * j) for j in range(18) for i in range(18)]
+    cases.append(ChipCase("blobs300", frames.render(spots, seed=9, style=frames.Style(radius=1.2)),
+                          note=f"{len(spots)} blobs on a 7 px grid"))
+
+    cases.append(ChipCase("empty", frames.render([], seed=11), note="paper without dots"))
+
+    # dense frames for streaming
+    for index in range(3):
+        cases.append(pose_case(rng, f"dense{index}", note="dense dots, tilt and noise",
+                               style=frames.Style(noise=2.0), spacing=11.0, tilt_max=20.0, noise=0.15))
+    return cases
+
+
+def write_chip_cases(out_dir):
+    out_dir.mkdir(parents=True, exist_ok=True)
+    model = chip.Chip()
+    summary = []
+    for case in chip_cases():
+        frame = model.run(case.image)
+        truth = case.truth
+        lines = [HEADER, f"// {case.name}: {case.note}"]
+        lines += [f"{value:02x}" for value in frames.flat_bytes(case.image)]
+        (out_dir / f"{case.name}.pix").write_text("\n".join(lines) + "\n")
+
+        lines = [HEADER, f"// {case.name}: {case.note}",
+                 "// dot count, overflow, status, x, y, symbol rows 0..9"]
+        if truth is not None:
+            lines.append(f"// page position of the pose: x {truth[0]}, y {truth[1]}")
+        lines += [f"{value:x}" for value in frame.expected()]
+        (out_dir / f"{case.name}.exp").write_text("\n".join(lines) + "\n")
+
+        right = truth is not None and frame.result.decoded and (frame.x, frame.y) == truth
+        summary.append(f"{case.name:12s} dots {frame.dot_count:3d} overflow {int(frame.overflow)} "
+                       f"fit {int(frame.fit.fit_ok)} symbols {frame.matrix.valid_count():3d} "
+                       f"status {frame.status:#04x} x {frame.x:7d} y {frame.y:7d} "
+                       f"{'pose position' if right else 'truth ' + str(truth)}")
+
+    write_hex(out_dir / "coef.hex",
+              [chip_register(page.XCOEF_DEFAULT), chip_register(page.YCOEF_DEFAULT)], 8,
+              "XCOEF and YCOEF registers: taps bits 8..0, seed bits 24..16")
+    return summary
+
+
+def chip_register(coef):
+    taps, seed = page.coef_fields(coef)
+    return (seed << 16) | taps
+
+
+# ----------------------------------------------------------------------------
 # Main
 # ----------------------------------------------------------------------------
 
@@ -186,6 +297,7 @@ def main():
     args = parser.parse_args()
     out = Path(args.out)
     summary = decoder_unit_cases(out / "decoder")
+    summary += write_chip_cases(out)
     if args.verbose:
         print("\n".join(summary))
 

@@ -31,8 +31,10 @@ module sym_read (
     logic        [7:0] size_u;
     logic        [7:0] size_v;
     logic              in_matrix;
-    logic              dead_zone;
-    logic              tie;
+    logic              u_major;
+    logic        [7:0] major;
+    logic        [7:0] minor;
+    logic              code_ok;
     logic        [1:0] code;
     logic        [SIZE-1:0] col_hot;
     logic        [SIZE-1:0] row_hot;
@@ -45,12 +47,18 @@ module sym_read (
     assign offset_v  = signed'(map_v[7:0]);
     assign size_u    = offset_u[7] ? 8'(-offset_u) : 8'(offset_u);
     assign size_v    = offset_v[7] ? 8'(-offset_v) : 8'(offset_v);
-    assign dead_zone = (size_u < 8'd16) && (size_v < 8'd16);
-    assign tie       = (size_u == size_v);
+    assign u_major   = (size_u > size_v);
+    assign major     = u_major ? size_u : size_v;
+    assign minor     = u_major ? size_v : size_u;
+
+    // A printed dot sits about 43/256 along one axis. Offsets in the dead
+    // zone, on the diagonal, or beyond the limits give no code, and such a
+    // dot (mostly speckle) is dropped without touching its cell.
+    assign code_ok   = (major >= 8'd16) && (major <= 8'd80) && (minor <= 8'd32) && (size_u != size_v);
 
     // 0 right, 1 up, 2 left, 3 down
     always_comb begin
-        if (size_u > size_v) begin
+        if (u_major) begin
             code = offset_u[7] ? 2'd2 : 2'd0;
         end else begin
             code = offset_v[7] ? 2'd1 : 2'd3;
@@ -71,7 +79,6 @@ module sym_read (
     logic            s1_valid;
     logic            s1_done;
     logic            s1_fit_ok;
-    logic            s1_code_ok;
     logic [1:0]      s1_code;
     logic [SIZE-1:0] s1_col_hot;
     logic [SIZE-1:0] s1_row_hot;
@@ -81,15 +88,13 @@ module sym_read (
             s1_valid   <= 1'b0;
             s1_done    <= 1'b0;
             s1_fit_ok  <= 1'b0;
-            s1_code_ok <= 1'b0;
             s1_code    <= 2'd0;
             s1_col_hot <= '0;
             s1_row_hot <= '0;
         end else begin
-            s1_valid   <= map_valid && in_matrix;
+            s1_valid   <= map_valid && in_matrix && code_ok;
             s1_done    <= map_done;
             s1_fit_ok  <= fit_ok;
-            s1_code_ok <= !dead_zone && !tie;
             s1_code    <= code;
             s1_col_hot <= col_hot;
             s1_row_hot <= row_hot;
@@ -117,8 +122,8 @@ module sym_read (
         end
     end
 
-    // A cell holds {valid, code}. A cell hit by a dot that gives no code, or
-    // by a second dot, is marked by valid 0 with code 1 and reads as 0.
+    // A cell holds {valid, code}. A cell hit by a second dot is marked by
+    // valid 0 with code 1 and reads as 0.
     logic [CELLS-1:0] valid;
     logic [1:0]       cell_code [CELLS];
 
@@ -137,8 +142,8 @@ module sym_read (
                     valid[C]     <= 1'b0;
                     cell_code[C] <= 2'd0;
                 end else if (select) begin
-                    valid[C]     <= !hit_before && s1_code_ok;
-                    cell_code[C] <= (!hit_before && s1_code_ok) ? s1_code : 2'd1;
+                    valid[C]     <= !hit_before;
+                    cell_code[C] <= hit_before ? 2'd1 : s1_code;
                 end else if (wipe) begin
                     valid[C]     <= 1'b0;
                     cell_code[C] <= 2'd0;

@@ -84,19 +84,28 @@ codes are given in the following table, with v growing downward in the image.
      - down
      - \|dv\| > \|du\| and dv > 0
 
-A dot gives no code, and its cell is invalid, when both \|du\| and \|dv\| are
-below 16 (1/16 grid unit, the dead zone) or when \|du\| equals \|dv\|. The
-printed offset is about 1/6 grid unit (43), so the dead zone only catches dots
-that the fit placed far from their true offset. The x-bit of a symbol is d[0]
-and its y-bit is d[1].
+A printed dot sits about 1/6 grid unit (43) from its grid point along one
+axis. Let the major offset be the larger of \|du\| and \|dv\| and the minor
+offset the smaller. A dot gives a code only when all of the following hold,
+and a dot without a code is dropped without touching its cell.
+
+1. The major offset is at least 16 (1/16 grid unit, the dead zone).
+2. The major offset is at most 80 and the minor offset at most 32.
+3. \|du\| differs from \|dv\|.
+
+The second rule drops most speckle, which lands anywhere in a cell, before it
+can spoil the cell of a printed dot. On 2,000 mapped dots of 20 model frames
+(tilt up to 25 degrees, position noise 0.2 px) the major offsets ran from 14
+to 61 and the minor offsets up to 22. The x-bit of a symbol is d[0] and its
+y-bit is d[1].
 
 2.4.3 Matrix and hand-over
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A dot takes one cycle to snap and is written into its cell in the next. A cell
-is valid when exactly one dot of the frame fell into it and that dot gave a
-code. A second dot in a cell makes it invalid for the rest of the frame. An
-invalid cell reads 000, whatever hit it.
+is valid when exactly one coded dot of the frame fell into it. A second coded
+dot in a cell makes it invalid for the rest of the frame. An invalid cell
+reads 000.
 
 ``sym_ready`` pulses two cycles after ``map_done``, when the last dot has been
 written. The matrix then holds until the next frame's first dot reaches its
@@ -106,5 +115,5 @@ without dots hands over an empty matrix. ``sym_ok`` is the ``fit_ok`` sampled
 with ``map_done``, and a failed fit still hands over whatever matrix its dots
 built.
 
-The reader keeps 300 cell registers (valid and code of 100 cells) and 25
+The reader keeps 300 cell registers (valid and code of 100 cells) and 24
 registers of its snapping stage.

@@ -7,6 +7,8 @@ from dataclasses import dataclass, field
 MATRIX_SIZE = 10
 ANCHOR_INDEX = 5
 DEAD_ZONE = 16
+MAJOR_LIMIT = 80
+MINOR_LIMIT = 32
 CELL_VALID = 4
 
 
@@ -51,10 +53,13 @@ def snap(coordinate):
 
 
 def direction(offset_u, offset_v):
-    """Code from the offset, or None in the dead zone or on a tie."""
+    """Code from the offset, or None in the dead zone, on a tie, or where no
+    printed dot can be (speckle)."""
     size_u = abs(offset_u)
     size_v = abs(offset_v)
-    if size_u < DEAD_ZONE and size_v < DEAD_ZONE:
+    major = max(size_u, size_v)
+    minor = min(size_u, size_v)
+    if major < DEAD_ZONE or major > MAJOR_LIMIT or minor > MINOR_LIMIT:
         return None
     if size_u == size_v:
         return None
@@ -65,7 +70,8 @@ def direction(offset_u, offset_v):
 
 def read_symbols(maps, fit_ok):
     """maps: (u, v) pairs in Q8.8, as 16-bit words or signed ints, in the
-    order the grid fitter streams them."""
+    order the grid fitter streams them. A dot that gives no code is dropped,
+    and a cell that two coded dots hit is invalid."""
     hits = [0] * (MATRIX_SIZE * MATRIX_SIZE)
     codes = [None] * (MATRIX_SIZE * MATRIX_SIZE)
 
@@ -76,14 +82,15 @@ def read_symbols(maps, fit_ok):
         index_v, offset_v = snap(v)
         col = index_u + ANCHOR_INDEX
         row = index_v + ANCHOR_INDEX
-        if not (0 <= col < MATRIX_SIZE and 0 <= row < MATRIX_SIZE):
+        code = direction(offset_u, offset_v)
+        if code is None or not (0 <= col < MATRIX_SIZE and 0 <= row < MATRIX_SIZE):
             continue
         cell = row * MATRIX_SIZE + col
         hits[cell] += 1
-        codes[cell] = direction(offset_u, offset_v)
+        codes[cell] = code
 
     result = SymbolMatrix(ok=bool(fit_ok))
     for cell in range(MATRIX_SIZE * MATRIX_SIZE):
-        if hits[cell] == 1 and codes[cell] is not None:
+        if hits[cell] == 1:
             result.cells[cell] = CELL_VALID | codes[cell]
     return result
