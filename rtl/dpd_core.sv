@@ -217,6 +217,7 @@ module dpd_core
         .bist_busy     (bist_busy),
         .bist_done     (bist_done),
         .bist_fail     (bist_fail),
+        .frame_done    (frame_done),
         .frame_dropped (frame_dropped),
         .be_start      (be_start),
         .be_frame      (be_frame),

@@ -40,6 +40,7 @@ module host_regs
     input  logic         bist_done,
     input  logic [6:0]   bist_fail,
 
+    input  logic         frame_done,
     input  logic         frame_dropped,
     input  logic         be_start,
     input  logic [15:0]  be_frame,
@@ -154,7 +155,7 @@ module host_regs
     logic bist_refused;
     logic bist_finished;
 
-    assign bist_allowed = !ctrl_capture && !fe_busy && !blob_busy && !be_busy && !tab_busy && !bist_busy;
+    assign bist_allowed = !ctrl_capture && !fe_busy && !blob_busy && !frame_done && !be_busy && !tab_busy && !bist_busy;
     assign bist_refused = write_command && reg_wdata[1] && !bist_allowed;
 
     // A rebuild written together with an accepted BIST start is left to the

@@ -149,6 +149,7 @@ module host_tb;
         .bist_busy     (bist_busy),
         .bist_done     (bist_done),
         .bist_fail     (bist_fail),
+        .frame_done    (1'b0),
         .frame_dropped (frame_dropped),
         .be_start      (be_start),
         .be_frame      (be_frame),
