@@ -114,6 +114,3 @@ cell, which is two cycles after that frame's first ``map_valid``. The first
 without dots hands over an empty matrix. ``sym_ok`` is the ``fit_ok`` sampled
 with ``map_done``, and a failed fit still hands over whatever matrix its dots
 built.
-
-The reader keeps 300 cell registers (valid and code of 100 cells) and 24
-registers of its snapping stage.

@@ -2,6 +2,8 @@
 # seqdec.py: sequence decoder, symbol matrix to page position
 # ============================================================================
 
+import math
+import random
 from dataclasses import dataclass
 
 from . import page
@@ -176,8 +178,6 @@ def ideal_maps(pose, seen, noise=0.0, rng=None):
     """(u, v) in Q8.8 of every dot inside the image, as a perfect grid fit
     would give them: u is the page direction nearest image +x on screen at
     the image centre, v is u turned toward image +y."""
-    import math
-
     best = None
     best_angle = 180.0
     for page_dir in ((1, 0), (0, 1), (-1, 0), (0, -1)):
@@ -209,7 +209,6 @@ def self_check(poses=400, seed=11):
     """Every pose decodes on exact maps. With noise of 0.03 grid units a
     symbol can flip, so there only a wrong position counts as a failure and
     the undecodable frames are counted."""
-    import random
     from .symread import read_symbols
 
     rng = random.Random(seed)
