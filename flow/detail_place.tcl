@@ -62,3 +62,16 @@ puts "Placement: register paths worst slack [sta::format_time $internal_wns 3], 
 write_db      $results/4_place.odb
 write_def     $results/4_place.def
 write_verilog $results/4_place.v
+
+# ----------------------------------------------------------------------------
+# Routability
+# ----------------------------------------------------------------------------
+
+# A global route of a copy tells whether the floorplan leaves room for the
+# wires. Metal2 and Metal3 lose most capacity to cell pins and the grid's vias.
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.50
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
+set routable [check_routability -report_file $results/4_place_congestion.rpt]
+puts "Placement: global route [expr {$routable ? {clean} : {overflows, see 4_place_congestion.rpt}}]"
