@@ -14,6 +14,8 @@ module dpd_tb;
   localparam logic [15:0] REG_THRESH  = 16'h0003;
   localparam logic [15:0] REG_WINDOW  = 16'h0004;
   localparam logic [15:0] REG_EXPOSE  = 16'h0005;
+  localparam logic [15:0] REG_CONFIG  = 16'h0006;
+  localparam logic [15:0] REG_DROPPED = 16'h0007;
   localparam logic [15:0] REG_XCOEF   = 16'h0008;
   localparam logic [15:0] REG_YCOEF   = 16'h0009;
   localparam logic [15:0] REG_COMMAND = 16'h000A;
@@ -26,8 +28,36 @@ module dpd_tb;
   localparam logic [15:0] REG_BIST    = 16'h0018;
   localparam logic [15:0] REG_SYMBOLS = 16'h0020;
 
-  localparam logic [31:0] CHIP_ID     = 32'h4450_4431;
-  localparam int          RESULT_WORDS = 26;
+  localparam logic [31:0] CHIP_ID = 32'h4450_4431;
+
+  // CTRL bits
+  localparam int CTRL_CAPTURE = 0;
+  localparam int CTRL_SENSOR  = 1;
+  localparam int CTRL_STANDBY = 2;
+  localparam int CTRL_LED     = 3;
+  localparam logic [31:0] CTRL_RUN = 32'h0000_000B;
+
+  // STATUS bits
+  localparam int STATUS_CAPTURE      = 0;
+  localparam int STATUS_BACK_END     = 1;
+  localparam int STATUS_TABLE        = 2;
+  localparam int STATUS_BIST         = 3;
+  localparam int STATUS_BIST_REFUSED = 8;
+  localparam int STATUS_COEF_REFUSED = 9;
+  localparam int STATUS_DROPPED      = 10;
+
+  // COMMAND bits
+  localparam logic [31:0] COMMAND_REBUILD = 32'h0000_0001;
+  localparam logic [31:0] COMMAND_BIST    = 32'h0000_0002;
+
+  // Result block, read as one burst from FRAME
+  localparam int RESULT_WORDS = 26;
+  localparam int WORD_FRAME   = 0;
+  localparam int WORD_RESULT  = 1;
+  localparam int WORD_POS_X   = 2;
+  localparam int WORD_POS_Y   = 3;
+  localparam int WORD_CYCLES  = 4;
+  localparam int WORD_SYMBOLS = 16;
 
   // ==========================================================================
   // Pins
@@ -105,7 +135,7 @@ module dpd_tb;
   );
 
   // ==========================================================================
-  // Core clock and watchdog
+  // Core clock, watchdog and verdict
   // ==========================================================================
   real    period_ns = 8.68;
   longint cycle = 0;
@@ -122,18 +152,19 @@ module dpd_tb;
   always @(posedge clk) begin
     cycle++;
     if (cycle > watchdog_cycles) begin
-      fail($sformatf("watchdog: run %s still going after %0d cycles", test_name, watchdog_cycles));
+      fail($sformatf("watchdog: still running after %0d cycles", watchdog_cycles));
       finish();
     end
   end
 
   function automatic void fail(input string message);
     failures++;
-    $display("BENCH FAIL %0t %s: %s", $time, test_name, message);
+    if (failures <= 40)
+      $display("BENCH FAIL %0t %s: %s", $time, test_name, message);
   endfunction
 
   function automatic void check(input logic condition, input string message);
-    if (!condition)
+    if (condition !== 1'b1)
       fail(message);
   endfunction
 
@@ -166,31 +197,920 @@ module dpd_tb;
 
   task automatic read_reg(input logic [15:0] address, output logic [31:0] data);
     u_host.read_word(address, data);
+    check_header();
   endtask
 
   task automatic write_reg(input logic [15:0] address, input logic [31:0] data);
     u_host.write_word(address, data);
+    note_write(address, data);
+    check_header();
   endtask
+
+  task automatic write_burst(input logic [15:0] address, input logic [31:0] data [$]);
+    foreach (data[i])
+      u_host.words[i] = data[i];
+    u_host.write_burst(address, data.size());
+    foreach (data[i])
+      note_write(address + 16'(i), data[i]);
+    check_header();
+  endtask
+
+  // spi_miso is low while the command, address and turnaround shift in.
+  function automatic void check_header();
+    if (u_host.header_miso !== 32'h0)
+      fail($sformatf("spi_miso not low during command and address: 0x%08h", u_host.header_miso));
+  endfunction
 
   task automatic expect_reg(input logic [15:0] address, input logic [31:0] expected, input logic [31:0] mask,
                             input string what);
     logic [31:0] data;
     read_reg(address, data);
     if ((data & mask) !== (expected & mask))
-      fail($sformatf("%s: register 0x%04h read 0x%08h, expected 0x%08h under mask 0x%08h",
+      fail($sformatf("%s: 0x%04h read 0x%08h, expected 0x%08h under mask 0x%08h",
                      what, address, data, expected, mask));
   endtask
 
-  // ==========================================================================
-  // Runs
-  // ==========================================================================
-  task automatic run_registers();
-    watchdog_cycles = 200_000;
-    pulse_reset(16);
-    cycles(8);
-    expect_reg(REG_ID, CHIP_ID, '1, "ID after reset");
+  task automatic wait_status_clear(input int bit_index, input int limit, input string what);
+    logic [31:0] status;
+    int          polls;
+    polls = 0;
+    do begin
+      read_reg(REG_STATUS, status);
+      polls++;
+    end while (status[bit_index] && polls < limit);
+    if (status[bit_index])
+      fail($sformatf("%s: STATUS bit %0d still set after %0d polls", what, bit_index, polls));
   endtask
 
+  // ==========================================================================
+  // Expected results
+  // ==========================================================================
+  localparam int EXPECT_WORDS  = 15;
+  localparam int EXPECT_DOTS   = 0;
+  localparam int EXPECT_OVER   = 1;
+  localparam int EXPECT_STATUS = 2;
+  localparam int EXPECT_X      = 3;
+  localparam int EXPECT_Y      = 4;
+  localparam int EXPECT_ROW0   = 5;
+
+  typedef struct {
+    string       name;
+    logic [31:0] word [EXPECT_WORDS];
+  } expected_t;
+
+  // A value with bit 32 set cannot come from an eight-digit entry, so it marks
+  // words that the file did not supply.
+  task automatic load_expected(input string name, output expected_t result);
+    logic [32:0] staging [EXPECT_WORDS];
+    string       path;
+    int          handle;
+
+    path = {"tests/cases/", name, ".exp"};
+    handle = $fopen(path, "r");
+    if (handle == 0)
+      $fatal(1, "BENCH FAIL cannot read %s", path);
+    $fclose(handle);
+    for (int i = 0; i < EXPECT_WORDS; i++)
+      staging[i] = {1'b1, 32'h0};
+    $readmemh(path, staging);
+    result.name = name;
+    for (int i = 0; i < EXPECT_WORDS; i++) begin
+      if (staging[i][32])
+        $fatal(1, "BENCH FAIL %s has fewer than %0d values", path, EXPECT_WORDS);
+      result.word[i] = staging[i][31:0];
+    end
+  endtask
+
+  task automatic load_image(input string name);
+    u_sensor.load({"tests/cases/", name, ".pix"});
+  endtask
+
+  // ==========================================================================
+  // Result scoreboard
+  // ==========================================================================
+  logic [31:0] result_block [RESULT_WORDS];
+  int          frames_checked = 0;
+  longint      max_decode_cycles = 0;
+
+  task automatic read_results();
+    u_host.read_burst(REG_FRAME, RESULT_WORDS);
+    check_header();
+    for (int i = 0; i < RESULT_WORDS; i++)
+      result_block[i] = u_host.words[i];
+  endtask
+
+  function automatic logic [31:0] result_word(input expected_t expected);
+    return {15'h0, expected.word[EXPECT_DOTS][8:0], expected.word[EXPECT_STATUS][7:0]};
+  endfunction
+
+  function automatic void compare_results(input expected_t expected, input logic [31:0] frame_number);
+    string tag;
+    tag = $sformatf("frame %0d (%s)", frame_number, expected.name);
+    check(result_block[WORD_FRAME] === frame_number,
+          $sformatf("%s: FRAME read %0d", tag, result_block[WORD_FRAME]));
+    check(result_block[WORD_RESULT] === result_word(expected),
+          $sformatf("%s: RESULT read 0x%08h, expected 0x%08h", tag, result_block[WORD_RESULT], result_word(expected)));
+    check(result_block[WORD_POS_X] === {12'h0, expected.word[EXPECT_X][19:0]},
+          $sformatf("%s: POS_X read 0x%08h, expected 0x%05h", tag, result_block[WORD_POS_X], expected.word[EXPECT_X]));
+    check(result_block[WORD_POS_Y] === {12'h0, expected.word[EXPECT_Y][19:0]},
+          $sformatf("%s: POS_Y read 0x%08h, expected 0x%05h", tag, result_block[WORD_POS_Y], expected.word[EXPECT_Y]));
+    for (int row = 0; row < 10; row++)
+      check(result_block[WORD_SYMBOLS + row] === {2'b00, expected.word[EXPECT_ROW0 + row][29:0]},
+            $sformatf("%s: SYMBOLS row %0d read 0x%08h, expected 0x%08h", tag, row,
+                      result_block[WORD_SYMBOLS + row], expected.word[EXPECT_ROW0 + row]));
+    check(result_block[WORD_CYCLES] > 0 && result_block[WORD_CYCLES] < 48_000,
+          $sformatf("%s: CYCLES read %0d", tag, result_block[WORD_CYCLES]));
+    if (result_block[WORD_CYCLES] > max_decode_cycles)
+      max_decode_cycles = result_block[WORD_CYCLES];
+  endfunction
+
+  task automatic acknowledge(input logic [31:0] frame_number);
+    write_reg(REG_IRQ_ACK, frame_number);
+  endtask
+
+  task automatic wait_irq(input longint limit, input string what);
+    longint start;
+    start = cycle;
+    while (irq !== 1'b1 && cycle - start < limit)
+      @(posedge clk);
+    if (irq !== 1'b1)
+      fail($sformatf("%s: no interrupt within %0d cycles", what, limit));
+  endtask
+
+  // ==========================================================================
+  // Chip bring-up and streaming
+  // ==========================================================================
+  localparam int FRAME_CYCLES = 86_016;
+  localparam int TABLE_POLLS  = 8;
+
+  logic [31:0] next_frame = 1;
+
+  task automatic start_chip();
+    pulse_reset(16);
+    cycles(8);
+    wait_status_clear(STATUS_TABLE, TABLE_POLLS, "table build after reset");
+    write_reg(REG_CTRL, CTRL_RUN);
+    next_frame = 1;
+  endtask
+
+  string stream_names [$];
+  logic  stream_done = 1'b0;
+
+  task automatic stream_frames();
+    logic cut;
+    stream_done = 1'b0;
+    foreach (stream_names[i]) begin
+      load_image(stream_names[i]);
+      u_sensor.send_frame(cut);
+    end
+    stream_done = 1'b1;
+  endtask
+
+  // Frames go out back to back while the host takes each interrupt, reads the
+  // result in one burst, checks it and acknowledges it.
+  task automatic decode_stream(input string names [$]);
+    expected_t expected [$];
+    expected_t one;
+
+    foreach (names[i]) begin
+      load_expected(names[i], one);
+      expected.push_back(one);
+    end
+    stream_names = names;
+    fork
+      stream_frames();
+    join_none
+    foreach (expected[i]) begin
+      wait_irq(3 * FRAME_CYCLES, $sformatf("frame %0d (%s)", next_frame, expected[i].name));
+      read_results();
+      compare_results(expected[i], next_frame);
+      acknowledge(next_frame);
+      frames_checked++;
+      next_frame++;
+    end
+    wait (stream_done);
+  endtask
+
+
+  // ==========================================================================
+  // Sensor control outputs
+  // ==========================================================================
+  // The bench keeps its own copy of CTRL and EXPOSE as last written. Once a
+  // transfer has been over for SETTLE cycles, the pixel outputs must follow it.
+  localparam logic [31:0] CTRL_RESET   = 32'h0000_0000;
+  localparam logic [31:0] EXPOSE_RESET = 32'h0000_0100;
+  localparam int          SETTLE       = 4;
+
+  logic [31:0] shadow_ctrl = CTRL_RESET;
+  logic [31:0] shadow_expose = EXPOSE_RESET;
+  int          quiet_cycles = 0;
+  longint      exposure_start = -1;
+  int          exposures = 0;
+  longint      fval_fall_cycle = 0;
+
+  always @(negedge rst_n) begin
+    shadow_ctrl = CTRL_RESET;
+    shadow_expose = EXPOSE_RESET;
+  end
+
+  function automatic void note_write(input logic [15:0] address, input logic [31:0] data);
+    if (address == REG_CTRL)
+      shadow_ctrl = data & 32'h0000_000F;
+    if (address == REG_EXPOSE)
+      shadow_expose = data & 32'h0000_FFFF;
+  endfunction
+
+  always @(negedge clk) begin
+    if (u_host.busy || rst_n !== 1'b1)
+      quiet_cycles = 0;
+    else
+      quiet_cycles++;
+    if (u_pins.armed && quiet_cycles > SETTLE) begin
+      if (pix_rst_n !== shadow_ctrl[CTRL_SENSOR])
+        fail($sformatf("pix_rst_n is %b with CTRL 0x%0h", pix_rst_n, shadow_ctrl));
+      if (pix_stby !== shadow_ctrl[CTRL_STANDBY])
+        fail($sformatf("pix_stby is %b with CTRL 0x%0h", pix_stby, shadow_ctrl));
+      if (pix_led !== (pix_exp & shadow_ctrl[CTRL_LED]))
+        fail($sformatf("pix_led is %b with pix_exp %b and CTRL 0x%0h", pix_led, pix_exp, shadow_ctrl));
+    end
+  end
+
+  // Every fall of pix_fval that the chip samples with the sensor running
+  // starts a strobe on the phase-1 edge after that sample, EXPOSE pix_clk
+  // periods long. The sensor launches the fall just after a phase-0 edge, so
+  // the chip samples it 4 cycles later and the strobe rises 5 cycles later.
+  localparam int EXPOSE_DELAY = 5;
+
+  always @(negedge clk) begin
+    if (!u_pins.armed || quiet_cycles <= SETTLE) begin
+      exposure_start = pix_exp === 1'b1 ? 0 : -1;
+    end else if (pix_exp === 1'b1 && exposure_start < 0) begin
+      exposure_start = cycle;
+      if (cycle != fval_fall_cycle + EXPOSE_DELAY)
+        fail($sformatf("pix_exp rose %0d cycles after pix_fval fell", cycle - fval_fall_cycle));
+    end else if (pix_exp === 1'b0 && exposure_start >= 0) begin
+      if (exposure_start > 0) begin
+        exposures++;
+        if (cycle - exposure_start != 4 * shadow_expose)
+          fail($sformatf("pix_exp lasted %0d cycles with EXPOSE %0d", cycle - exposure_start, shadow_expose));
+      end
+      exposure_start = -1;
+    end
+    if (u_pins.armed && quiet_cycles > SETTLE && cycle == fval_fall_cycle + EXPOSE_DELAY + 1 &&
+        fval_fall_cycle > 0 && shadow_ctrl[CTRL_SENSOR] && shadow_expose != 0 && pix_exp !== 1'b1)
+      fail("no exposure strobe after pix_fval fell");
+  end
+
+  // ==========================================================================
+  // Register classes
+  // ==========================================================================
+  typedef struct packed {
+    logic [15:0] address;
+    logic [31:0] reset_value;
+    logic [31:0] writable;
+  } register_t;
+
+  register_t register_list [$];
+
+  function automatic void add_register(input logic [15:0] address, input logic [31:0] reset_value,
+                                       input logic [31:0] writable);
+    register_t entry;
+    entry.address = address;
+    entry.reset_value = reset_value;
+    entry.writable = writable;
+    register_list.push_back(entry);
+  endfunction
+
+  function automatic void build_register_list();
+    register_list.delete();
+    add_register(REG_ID,      CHIP_ID,      32'h0000_0000);
+    add_register(REG_CTRL,    CTRL_RESET,   32'h0000_000F);
+    add_register(REG_THRESH,  32'h0000_0020, 32'h0000_00FF);
+    add_register(REG_WINDOW,  32'h0000_0040, 32'h0000_007F);
+    add_register(REG_EXPOSE,  EXPOSE_RESET, 32'h0000_FFFF);
+    add_register(REG_CONFIG,  32'h0000_0004, 32'h0000_0000);
+    add_register(REG_DROPPED, 32'h0000_0000, 32'h0000_0000);
+    add_register(REG_XCOEF,   32'h0001_0110, 32'h01FF_01FF);
+    add_register(REG_YCOEF,   32'h0001_012C, 32'h01FF_01FF);
+    add_register(REG_COMMAND, 32'h0000_0000, 32'h0000_0000);
+    add_register(REG_FRAME,   32'h0000_0000, 32'h0000_0000);
+    add_register(REG_RESULT,  32'h0000_0000, 32'h0000_0000);
+    add_register(REG_POS_X,   32'h0000_0000, 32'h0000_0000);
+    add_register(REG_POS_Y,   32'h0000_0000, 32'h0000_0000);
+    add_register(REG_CYCLES,  32'h0000_0000, 32'h0000_0000);
+    add_register(REG_IRQ_ACK, 32'h0000_0000, 32'h0000_0000);
+    add_register(REG_BIST,    32'h0000_0000, 32'h0000_0000);
+    for (int row = 0; row < 10; row++)
+      add_register(REG_SYMBOLS + 16'(row), 32'h0000_0000, 32'h0000_0000);
+  endfunction
+
+  // ==========================================================================
+  // Run: registers
+  // ==========================================================================
+  localparam logic [15:0] UNMAPPED [10] = '{16'h000C, 16'h000D, 16'h000B, 16'h000F, 16'h0016,
+                                            16'h0019, 16'h001F, 16'h002A, 16'h0103, 16'hFFFF};
+
+  function automatic logic skip_pattern(input logic [15:0] address);
+    return address == REG_COMMAND || address == REG_IRQ_ACK || address == REG_STATUS;
+  endfunction
+
+  task automatic expect_all_registers(input string what, input logic [31:0] values [$]);
+    foreach (register_list[i])
+      expect_reg(register_list[i].address, values[i], '1, what);
+  endtask
+
+  task automatic run_registers();
+    logic [31:0] patterns [4];
+    logic [31:0] values [$];
+    logic [31:0] burst [$];
+    logic [31:0] data;
+
+    watchdog_cycles = 900_000;
+    build_register_list();
+    pulse_reset(16);
+    cycles(8);
+    wait_status_clear(STATUS_TABLE, TABLE_POLLS, "table build after reset");
+
+    // reset values, read back to back
+    values.delete();
+    foreach (register_list[i])
+      values.push_back(register_list[i].reset_value);
+    expect_all_registers("reset value", values);
+    expect_reg(REG_STATUS, 32'h0, '1, "STATUS after the table build");
+
+    // stuck and bridged bits
+    patterns = '{32'hFFFF_FFFF, 32'h0000_0000, 32'hAAAA_AAAA, 32'h5555_5555};
+    foreach (patterns[p]) begin
+      values.delete();
+      foreach (register_list[i]) begin
+        if (!skip_pattern(register_list[i].address))
+          write_reg(register_list[i].address, patterns[p]);
+        values.push_back((patterns[p] & register_list[i].writable) |
+                         (register_list[i].reset_value & ~register_list[i].writable));
+      end
+      expect_all_registers($sformatf("after writing 0x%08h", patterns[p]), values);
+    end
+
+    // address decode, one value per register
+    values.delete();
+    foreach (register_list[i]) begin
+      data = {register_list[i].address ^ 16'h5A3C, ~register_list[i].address};
+      if (!skip_pattern(register_list[i].address))
+        write_reg(register_list[i].address, data);
+      values.push_back((data & register_list[i].writable) |
+                       (register_list[i].reset_value & ~register_list[i].writable));
+    end
+    expect_all_registers("distinct values", values);
+
+    // unmapped addresses
+    foreach (UNMAPPED[i]) begin
+      write_reg(UNMAPPED[i], 32'hFFFF_FFFF);
+      expect_reg(UNMAPPED[i], 32'h0, '1, "unmapped address");
+    end
+    expect_all_registers("after writes to unmapped addresses", values);
+
+    // bursts
+    burst = '{32'h0000_0031, 32'h0000_0019, 32'h0000_0123};
+    write_burst(REG_THRESH, burst);
+    u_host.read_burst(REG_ID, 11);
+    check_header();
+    check(u_host.words[0] === CHIP_ID, $sformatf("burst word ID read 0x%08h", u_host.words[0]));
+    check(u_host.words[3] === 32'h31, $sformatf("burst word THRESH read 0x%08h", u_host.words[3]));
+    check(u_host.words[4] === 32'h19, $sformatf("burst word WINDOW read 0x%08h", u_host.words[4]));
+    check(u_host.words[5] === 32'h123, $sformatf("burst word EXPOSE read 0x%08h", u_host.words[5]));
+    check(u_host.words[6] === 32'h4 && u_host.words[7] === 32'h0,
+          $sformatf("burst words CONFIG and DROPPED read 0x%08h 0x%08h", u_host.words[6], u_host.words[7]));
+    check(u_host.words[10] === 32'h0, $sformatf("burst word COMMAND read 0x%08h", u_host.words[10]));
+    expect_reg(REG_THRESH, 32'h31, '1, "THRESH after burst");
+    expect_reg(REG_EXPOSE, 32'h123, '1, "EXPOSE after burst");
+
+    // sticky flag, set by a refused coefficient write
+    write_reg(REG_XCOEF, 32'h0001_0110);
+    write_reg(REG_COMMAND, COMMAND_REBUILD);
+    write_reg(REG_XCOEF, 32'h0003_0185);
+    read_reg(REG_STATUS, data);
+    check(data[STATUS_COEF_REFUSED] === 1'b1, $sformatf("coefficient write during a build not flagged: 0x%08h", data));
+    wait_status_clear(STATUS_TABLE, TABLE_POLLS, "table rebuild");
+    expect_reg(REG_XCOEF, 32'h0001_0110, '1, "XCOEF after a refused write");
+    write_reg(REG_STATUS, 32'h0);
+    expect_reg(REG_STATUS, 32'h0 | (32'h1 << STATUS_COEF_REFUSED), '1, "STATUS after writing 0");
+    write_reg(REG_STATUS, 32'h1 << STATUS_COEF_REFUSED);
+    expect_reg(REG_STATUS, 32'h0, '1, "STATUS after clearing the flag");
+  endtask
+
+  // ==========================================================================
+  // Run: bist
+  // ==========================================================================
+  localparam int          BIST_DONE   = 31;
+  localparam logic [31:0] BIST_PASSED = 32'h8000_007F;
+  localparam int          BIST_POLLS  = 40;
+
+  task automatic expect_bist_refused(input string what);
+    logic [31:0] status;
+    read_reg(REG_STATUS, status);
+    check(status[STATUS_BIST_REFUSED] === 1'b1, $sformatf("%s: BIST start not refused, STATUS 0x%08h", what, status));
+    check(status[STATUS_BIST] === 1'b0, $sformatf("%s: BIST running, STATUS 0x%08h", what, status));
+    expect_reg(REG_BIST, 32'h0, '1, {what, ": BIST result after a refused start"});
+    write_reg(REG_STATUS, 32'h1 << STATUS_BIST_REFUSED);
+  endtask
+
+  task automatic run_clean_bist();
+    logic [31:0] data;
+    int          polls;
+
+    write_reg(REG_COMMAND, COMMAND_BIST);
+    read_reg(REG_STATUS, data);
+    check(data[STATUS_BIST] === 1'b1, $sformatf("BIST not running after its start, STATUS 0x%08h", data));
+    check(data[STATUS_BIST_REFUSED] === 1'b0, $sformatf("idle BIST start refused, STATUS 0x%08h", data));
+    polls = 0;
+    do begin
+      cycles(2000);
+      read_reg(REG_BIST, data);
+      polls++;
+    end while (!data[BIST_DONE] && polls < BIST_POLLS);
+    check(data === BIST_PASSED, $sformatf("BIST result 0x%08h, expected 0x%08h", data, BIST_PASSED));
+    wait_status_clear(STATUS_BIST, TABLE_POLLS, "BIST end");
+    wait_status_clear(STATUS_TABLE, TABLE_POLLS, "table rebuild after BIST");
+  endtask
+
+  task automatic run_bist();
+    expected_t   expected;
+    logic        cut;
+
+    watchdog_cycles = 6 * FRAME_CYCLES;
+    load_expected("bist_frame", expected);
+    load_image("bist_frame");
+
+    // start during the table build after reset
+    pulse_reset(16);
+    write_reg(REG_COMMAND, COMMAND_BIST);
+    expect_bist_refused("start during the table build after reset");
+    wait_status_clear(STATUS_TABLE, TABLE_POLLS, "table build after reset");
+
+    // start during a streaming frame
+    write_reg(REG_CTRL, CTRL_RUN);
+    fork
+      u_sensor.send_frame(cut);
+    join_none
+    wait (u_sensor.row_now == 40);
+    write_reg(REG_COMMAND, COMMAND_BIST);
+    expect_bist_refused("start during a streaming frame");
+    wait_irq(2 * FRAME_CYCLES, "frame under a refused BIST start");
+    read_results();
+    compare_results(expected, 1);
+    acknowledge(1);
+    wait (!u_sensor.streaming);
+
+    // clean run with capture disabled
+    write_reg(REG_CTRL, CTRL_RUN & ~(32'h1 << CTRL_CAPTURE));
+    wait_status_clear(STATUS_BACK_END, TABLE_POLLS, "back end idle");
+    run_clean_bist();
+
+    // frame after BIST
+    write_reg(REG_CTRL, CTRL_RUN);
+    u_sensor.send_frame(cut);
+    wait_irq(2 * FRAME_CYCLES, "frame after BIST");
+    read_results();
+    compare_results(expected, 2);
+    acknowledge(2);
+  endtask
+
+  // ==========================================================================
+  // Run: tables
+  // ==========================================================================
+  // A case's coefficients follow its expected results in the file.
+  localparam int EXPECT_XCOEF = 15;
+  localparam int EXPECT_YCOEF = 16;
+
+  task automatic run_tables();
+    expected_t   plain;
+    expected_t   other;
+    logic [31:0] data;
+    logic [31:0] coefficients [$];
+    logic        cut;
+    longint      fall;
+    longint      lead;
+
+    watchdog_cycles = 9 * FRAME_CYCLES;
+    load_expected("tables_default", plain);
+    load_expected("tables_other", other);
+    start_chip();
+
+    // BIST then a frame
+    write_reg(REG_CTRL, CTRL_RUN & ~(32'h1 << CTRL_CAPTURE));
+    run_clean_bist();
+    write_reg(REG_CTRL, CTRL_RUN);
+    load_image("tables_default");
+    u_sensor.send_frame(cut);
+    wait_irq(2 * FRAME_CYCLES, "frame after BIST");
+    read_results();
+    compare_results(plain, 1);
+    acknowledge(1);
+
+    // coefficient write during a build
+    write_reg(REG_COMMAND, COMMAND_REBUILD);
+    write_reg(REG_XCOEF, other.word[EXPECT_XCOEF]);
+    read_reg(REG_STATUS, data);
+    check(data[STATUS_COEF_REFUSED] === 1'b1, $sformatf("coefficient write during a build not refused: 0x%08h", data));
+    wait_status_clear(STATUS_TABLE, TABLE_POLLS, "commanded rebuild");
+    expect_reg(REG_XCOEF, plain.word[EXPECT_XCOEF], '1, "XCOEF after a refused write");
+    write_reg(REG_STATUS, 32'h1 << STATUS_COEF_REFUSED);
+
+    // new sequence
+    coefficients = '{other.word[EXPECT_XCOEF], other.word[EXPECT_YCOEF]};
+    write_burst(REG_XCOEF, coefficients);
+    write_reg(REG_COMMAND, COMMAND_REBUILD);
+    wait_status_clear(STATUS_TABLE, TABLE_POLLS, "rebuild with new coefficients");
+    load_image("tables_other");
+    u_sensor.send_frame(cut);
+    fall = cycle;
+    wait_irq(2 * FRAME_CYCLES, "frame with the new sequence");
+    lead = u_pins.irq_rise_cycle[$] - fall;
+    read_results();
+    compare_results(other, 2);
+    acknowledge(2);
+
+    // rebuild command in the last cycles of the next decode
+    coefficients = '{plain.word[EXPECT_XCOEF], plain.word[EXPECT_YCOEF]};
+    write_burst(REG_XCOEF, coefficients);
+    fork
+      u_sensor.send_frame(cut);
+    join_none
+    wait (u_sensor.row_now == -1 && pix_fval === 1'b0);
+    fall = cycle;
+    while (cycle < fall + lead - 700)
+      @(posedge clk);
+    write_reg(REG_COMMAND, COMMAND_REBUILD);
+    check(irq === 1'b0, "rebuild command landed after the decode, not during it");
+    wait_irq(2 * FRAME_CYCLES, "frame decoded across a rebuild command");
+    read_results();
+    compare_results(other, 3);
+    acknowledge(3);
+    wait (!u_sensor.streaming);
+    wait_status_clear(STATUS_TABLE, TABLE_POLLS, "rebuild after the decode");
+
+    // default sequence again
+    load_image("tables_default");
+    u_sensor.send_frame(cut);
+    wait_irq(2 * FRAME_CYCLES, "frame with the default sequence");
+    read_results();
+    compare_results(plain, 4);
+    acknowledge(4);
+  endtask
+
+  // ==========================================================================
+  // Timing helpers
+  // ==========================================================================
+  always @(negedge pix_fval)
+    fval_fall_cycle = cycle;
+
+  task automatic wait_until(input longint target);
+    while (cycle < target)
+      @(posedge clk);
+  endtask
+
+  task automatic wait_frame_end();
+    @(negedge pix_fval);
+    fval_fall_cycle = cycle;
+  endtask
+
+  // ==========================================================================
+  // Run: irq
+  // ==========================================================================
+  // The acknowledge of frame k-1 is timed to reach the core on each cycle
+  // from SWEEP before to SWEEP after frame k completes. Frame k must still
+  // interrupt, and no low pulse may be shorter than a pix_clk period, which
+  // the pin monitor's phase rule enforces.
+  localparam int SWEEP = 6;
+
+  task automatic run_irq();
+    expected_t expected;
+    string     names [$];
+    longint    lead;
+    longint    latency;
+    longint    start;
+    longint    target;
+    int        falls;
+    int        frame_number;
+
+    watchdog_cycles = (2 * SWEEP + 5) * FRAME_CYCLES;
+    load_expected("irq_frame", expected);
+    for (int i = 0; i < 2 * SWEEP + 3; i++)
+      names.push_back("irq_frame");
+    start_chip();
+    stream_names = names;
+    fork
+      stream_frames();
+    join_none
+
+    // frame 1: completion time after the frame's end, and acknowledge latency
+    wait_frame_end();
+    wait_irq(2 * FRAME_CYCLES, "frame 1");
+    lead = u_pins.irq_rise_cycle[$] - fval_fall_cycle;
+    read_results();
+    compare_results(expected, 1);
+    start = cycle;
+    acknowledge(1);
+    while (irq !== 1'b0 && cycle < start + 4000)
+      @(posedge clk);
+    latency = cycle - start;
+    check(irq === 1'b0, "irq still high after acknowledging frame 1");
+    $display("bench: frame completes %0d cycles after pix_fval falls, acknowledge takes %0d cycles", lead, latency);
+
+    // frame 2 stays unacknowledged
+    wait_irq(2 * FRAME_CYCLES, "frame 2");
+    read_results();
+    compare_results(expected, 2);
+
+    for (int offset = -SWEEP; offset <= SWEEP; offset++) begin
+      frame_number = offset + SWEEP + 3;
+      wait_frame_end();
+      target = fval_fall_cycle + lead + offset - latency;
+      wait_until(target);
+      falls = u_pins.irq_falls;
+      acknowledge(frame_number - 1);
+      wait_until(fval_fall_cycle + lead + 64);
+      check(irq === 1'b1, $sformatf("frame %0d lost its interrupt, acknowledge at offset %0d", frame_number, offset));
+      check(u_pins.irq_falls - falls <= 1,
+            $sformatf("irq fell %0d times around frame %0d", u_pins.irq_falls - falls, frame_number));
+      read_results();
+      compare_results(expected, frame_number);
+    end
+
+    // last acknowledge clears it
+    acknowledge(2 * SWEEP + 3);
+    cycles(64);
+    check(irq === 1'b0, "irq still high after acknowledging the last frame");
+    falls = u_pins.irq_falls;
+    cycles(2000);
+    check(irq === 1'b0 && u_pins.irq_falls == falls, "irq moved with no new frame");
+  endtask
+
+  // ==========================================================================
+  // Run: snapshot
+  // ==========================================================================
+  // A burst into the result block copies the whole result at its first word,
+  // so a burst that overlaps a completion returns one frame or the other.
+  localparam int SNAPSHOT_DELAY = 285;
+
+  function automatic void compare_either(input expected_t older, input expected_t newer, input int frame_number,
+                                         output int seen);
+    seen = result_block[WORD_FRAME];
+    if (seen == frame_number - 1)
+      compare_results(older, frame_number - 1);
+    else
+      compare_results(newer, frame_number);
+  endfunction
+
+  task automatic run_snapshot();
+    expected_t cases [2];
+    string     names [$];
+    longint    lead;
+    int        offsets [3];
+    int        seen;
+
+    watchdog_cycles = 8 * FRAME_CYCLES;
+    load_expected("snapshot_a", cases[0]);
+    load_expected("snapshot_b", cases[1]);
+    names = '{"snapshot_a", "snapshot_b", "snapshot_a", "snapshot_b", "snapshot_a"};
+    start_chip();
+    stream_names = names;
+    fork
+      stream_frames();
+    join_none
+
+    wait_frame_end();
+    wait_irq(2 * FRAME_CYCLES, "frame 1");
+    lead = u_pins.irq_rise_cycle[$] - fval_fall_cycle;
+    read_results();
+    compare_results(cases[0], 1);
+    acknowledge(1);
+
+    // burst that spans the completion of frame 2
+    wait_frame_end();
+    wait_until(fval_fall_cycle + lead - 4000);
+    read_results();
+    check(irq === 1'b1, "frame 2 completed outside the long burst");
+    compare_results(cases[0], 1);
+    read_results();
+    compare_results(cases[1], 2);
+    acknowledge(2);
+
+    // bursts whose first word meets the completion
+    offsets = '{-6, 0, 6};
+    foreach (offsets[i]) begin
+      wait_frame_end();
+      wait_until(fval_fall_cycle + lead - SNAPSHOT_DELAY + offsets[i]);
+      read_results();
+      compare_either(cases[(i + 1) % 2], cases[i % 2], i + 3, seen);
+      $display("bench: burst at offset %0d returned frame %0d", offsets[i], seen);
+      read_results();
+      compare_results(cases[i % 2], i + 3);
+      acknowledge(i + 3);
+    end
+  endtask
+
+  // ==========================================================================
+  // Run: resets
+  // ==========================================================================
+  // Pulses rst_n while the host is at the given bit of its transfer.
+  task automatic reset_at_bit(input int bit_number);
+    wait (u_host.busy && u_host.bits_done == bit_number);
+    pulse_reset(3);
+  endtask
+
+  task automatic run_resets();
+    expected_t   cases [3];
+    logic [31:0] data;
+    logic [31:0] burst [$];
+    string       names [$];
+    logic        cut;
+
+    watchdog_cycles = 8 * FRAME_CYCLES;
+    load_expected("reset_a", cases[0]);
+    load_expected("reset_b", cases[1]);
+    load_expected("reset_c", cases[2]);
+    start_chip();
+
+    // core reset in a read: bits after the reset read as zero
+    fork
+      u_host.read_word(REG_ID, data);
+      reset_at_bit(44);
+    join
+    check(data === (CHIP_ID & 32'hFFF0_0000), $sformatf("read cut by a core reset returned 0x%08h", data));
+    expect_reg(REG_ID, CHIP_ID, '1, "first read after a core reset in a read");
+
+    // core reset in a burst write: the later words look like a write command
+    burst = '{32'h0000_0044, 32'h0000_0300, 32'h5A00_0003, 32'h0000_0099};
+    foreach (burst[i])
+      u_host.words[i] = burst[i];
+    fork
+      u_host.write_burst(REG_THRESH, 4);
+      reset_at_bit(40);
+    join
+    shadow_ctrl = CTRL_RESET;
+    expect_reg(REG_THRESH, 32'h20, '1, "THRESH after a core reset in a burst write");
+    expect_reg(REG_WINDOW, 32'h40, '1, "WINDOW after a core reset in a burst write");
+    expect_reg(REG_EXPOSE, EXPOSE_RESET, '1, "EXPOSE after a core reset in a burst write");
+    burst = '{32'h0000_0033, 32'h0000_0022, 32'h0000_0011};
+    write_burst(REG_THRESH, burst);
+    u_host.read_burst(REG_THRESH, 3);
+    check(u_host.words[0] === 32'h33 && u_host.words[1] === 32'h22 && u_host.words[2] === 32'h11,
+          "burst write after a core reset in a burst write");
+
+    // core reset with spi_cs_n high, then an access at once
+    pulse_reset(16);
+    write_reg(REG_THRESH, 32'h0000_0077);
+    expect_reg(REG_THRESH, 32'h77, '1, "first write after a core reset");
+    pulse_reset(16);
+    expect_reg(REG_ID, CHIP_ID, '1, "first read after a core reset");
+    wait_status_clear(STATUS_TABLE, TABLE_POLLS, "table build after reset");
+
+    // spi_cs_n cut in a header, in a word and in a burst
+    u_host.cut_at_bit = 10;
+    u_host.read_word(REG_ID, data);
+    expect_reg(REG_ID, CHIP_ID, '1, "read after a cut header");
+    u_host.cut_at_bit = 40;
+    u_host.write_word(REG_THRESH, 32'h0000_0055);
+    expect_reg(REG_THRESH, 32'h20, '1, "THRESH after a cut write word");
+    u_host.cut_at_bit = 44;
+    u_host.read_word(REG_ID, data);
+    expect_reg(REG_ID, CHIP_ID, '1, "read after a cut read word");
+    burst = '{32'h0000_0041, 32'h0000_0042};
+    foreach (burst[i])
+      u_host.words[i] = burst[i];
+    u_host.cut_at_bit = 24 + 32 + 20;
+    u_host.write_burst(REG_THRESH, 2);
+    expect_reg(REG_THRESH, 32'h41, '1, "first word of a cut burst");
+    expect_reg(REG_WINDOW, 32'h40, '1, "cut second word of a burst");
+
+    // core reset while frames stream
+    write_reg(REG_CTRL, CTRL_RUN);
+    names = '{"reset_a", "reset_b", "reset_c"};
+    stream_names = names;
+    fork
+      stream_frames();
+    join_none
+    wait_irq(2 * FRAME_CYCLES, "frame before the core reset");
+    read_results();
+    compare_results(cases[0], 1);
+    acknowledge(1);
+    wait (u_sensor.row_now == 64);
+    pulse_reset(16);
+    read_reg(REG_STATUS, data);
+    check(irq === 1'b0, "irq high after a core reset");
+    expect_reg(REG_FRAME, 32'h0, '1, "FRAME after a core reset");
+    wait_status_clear(STATUS_TABLE, TABLE_POLLS, "table build after reset");
+    write_reg(REG_CTRL, CTRL_RUN);
+    wait_irq(3 * FRAME_CYCLES, "first frame after a core reset");
+    read_results();
+    compare_results(cases[2], 1);
+    acknowledge(1);
+    wait (stream_done);
+
+    // sensor reset and standby in a frame: the next whole frame decodes
+    names = '{"reset_a", "reset_b"};
+    stream_names = names;
+    fork
+      stream_frames();
+    join_none
+    wait (u_sensor.row_now == 30);
+    write_reg(REG_CTRL, CTRL_RUN & ~(32'h1 << CTRL_SENSOR));
+    write_reg(REG_CTRL, CTRL_RUN);
+    wait (u_sensor.row_now == 30);
+    write_reg(REG_CTRL, CTRL_RUN | (32'h1 << CTRL_STANDBY));
+    write_reg(REG_CTRL, CTRL_RUN);
+    wait (stream_done);
+    check(u_sensor.frames_cut == 3, $sformatf("%0d frames cut by the sensor's reset, standby and core reset",
+                                              u_sensor.frames_cut));
+    names = '{"reset_c"};
+    stream_names = names;
+    stream_frames();
+    wait_irq(2 * FRAME_CYCLES, "frame after sensor reset");
+    read_results();
+    data = result_block[WORD_FRAME];
+    compare_results(cases[2], data);
+    check(data >= 2 && data <= 4, $sformatf("frame number %0d after two cut frames", data));
+    acknowledge(data);
+  endtask
+
+  // ==========================================================================
+  // Run: rotations, extremes and workload
+  // ==========================================================================
+  task automatic run_rotations();
+    string names [$];
+    names = '{"rot00_s110", "rot15_s110", "rot30_s110", "rot45_s110",
+              "rot00_s120", "rot15_s120", "rot30_s120", "rot45_s120",
+              "rot00_s132", "rot15_s132", "rot30_s132", "rot45_s132",
+              "rot060_s128", "rot150_s128", "rot240_s128", "rot330_s128"};
+    watchdog_cycles = (names.size() + 3) * FRAME_CYCLES;
+    start_chip();
+    decode_stream(names);
+  endtask
+
+  task automatic run_extremes();
+    string names [$];
+    names = '{"saturated_dot", "many_blobs", "empty"};
+    watchdog_cycles = (names.size() + 3) * FRAME_CYCLES;
+    start_chip();
+    decode_stream(names);
+  endtask
+
+  task automatic run_workload();
+    string names [$];
+    names = '{"dense_0", "dense_1", "dense_2", "dense_3", "dense_4"};
+    watchdog_cycles = (names.size() + 3) * FRAME_CYCLES;
+    start_chip();
+    decode_stream(names);
+    check(u_pins.irq_rises == names.size(), $sformatf("%0d interrupts for %0d frames", u_pins.irq_rises, names.size()));
+    $display("FIGURE decode_cycles %0d", max_decode_cycles);
+    $display("FIGURE frame_cycles %0d", u_pins.max_irq_interval(0));
+    $display("FIGURE cycles %0d", cycle);
+  endtask
+
+  // ==========================================================================
+  // Run: pixel
+  // ==========================================================================
+  task automatic run_pixel();
+    logic [31:0] lengths [3];
+    logic        cut;
+    int          strobes_before;
+
+    watchdog_cycles = 400_000;
+    pulse_reset(16);
+    cycles(16);
+    check(pix_rst_n === 1'b0 && pix_stby === 1'b0 && pix_exp === 1'b0 && pix_led === 1'b0,
+          $sformatf("sensor outputs after reset rst_n=%b stby=%b exp=%b led=%b", pix_rst_n, pix_stby, pix_exp, pix_led));
+
+    // every CTRL value, each bit set and cleared
+    for (int value = 0; value < 16; value++) begin
+      write_reg(REG_CTRL, 32'(value ^ (value >> 1)));
+      cycles(SETTLE + 2);
+    end
+
+    // exposure strobes after short frames
+    lengths = '{32'd1, 32'd2, 32'd37};
+    u_sensor.rows = 2;
+    u_sensor.frame_blank = 64;
+    foreach (lengths[i]) begin
+      write_reg(REG_EXPOSE, lengths[i]);
+      write_reg(REG_CTRL, i == 1 ? (CTRL_RUN & ~(32'h1 << CTRL_LED)) : CTRL_RUN);
+      strobes_before = exposures;
+      fork
+        u_sensor.send_frame(cut);
+      join_none
+      wait_frame_end();
+      cycles(EXPOSE_DELAY + 2);
+      check(pix_exp === 1'b1, $sformatf("no exposure strobe after the frame with EXPOSE %0d", lengths[i]));
+      wait (!u_sensor.streaming);
+      cycles(4 * lengths[i] + 16);
+      check(exposures == strobes_before + 1, $sformatf("%0d exposure strobes after one frame", exposures - strobes_before));
+    end
+  endtask
+
+  // ==========================================================================
+  // Run selection
+  // ==========================================================================
   initial begin
     if (!$value$plusargs("test=%s", test_name))
       test_name = "none";
@@ -198,7 +1118,16 @@ module dpd_tb;
     cycles(4);
 
     case (test_name)
+      "workload":  run_workload();
       "registers": run_registers();
+      "bist":      run_bist();
+      "resets":    run_resets();
+      "tables":    run_tables();
+      "irq":       run_irq();
+      "rotations": run_rotations();
+      "extremes":  run_extremes();
+      "snapshot":  run_snapshot();
+      "pixel":     run_pixel();
       default:     fail($sformatf("no run named %s", test_name));
     endcase
 

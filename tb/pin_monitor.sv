@@ -118,7 +118,8 @@ module pin_monitor (
 
   function automatic void fail(input string message);
     failures++;
-    $display("BENCH FAIL %0t pins: %s", $time, message);
+    if (failures <= 40)
+      $display("BENCH FAIL %0t pins: %s", $time, message);
   endfunction
 
   // ==========================================================================

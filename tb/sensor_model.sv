@@ -22,11 +22,13 @@ module sensor_model (
   int frame_blank = 1024;
   int fval_lead   = 8;
   int fval_trail  = 8;
+  int rows        = SIDE;
 
   logic [7:0] image [SIDE * SIDE];
   int         frames_sent = 0;
   int         frames_cut = 0;
   logic       streaming = 1'b0;
+  int         row_now = -1;
   logic       stop = 1'b0;
 
   initial begin
@@ -95,12 +97,13 @@ module sensor_model (
       cut = !running();
     end
 
-    for (int row = 0; row < SIDE && !cut; row++) begin
+    for (int row = 0; row < rows && !cut; row++) begin
+      row_now = row;
       for (int col = 0; col < SIDE && !cut; col++) begin
         tick(1'b1, 1'b1, image[row * SIDE + col]);
         cut = !running();
       end
-      for (int i = 0; i < line_blank && !cut && row < SIDE - 1; i++) begin
+      for (int i = 0; i < line_blank && !cut && row < rows - 1; i++) begin
         tick(1'b1, 1'b0, 8'($urandom));
         cut = !running();
       end
@@ -112,6 +115,7 @@ module sensor_model (
     end
 
     tick(1'b0, 1'b0, 8'($urandom));
+    row_now = -1;
     if (cut)
       frames_cut++;
     else

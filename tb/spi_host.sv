@@ -24,6 +24,7 @@ module spi_host (
   logic        cut;
   logic        busy = 1'b0;
   int          transfers = 0;
+  int          bits_done = 0;
   realtime     last_rise = 0.0;
   realtime     last_cs_edge = 0.0;
 
@@ -44,6 +45,7 @@ module spi_host (
     in_bit = spi_miso;
     spi_sck = 1'b1;
     last_rise = $realtime;
+    bits_done++;
     #(HALF_PERIOD);
     spi_sck = 1'b0;
   endtask
@@ -77,6 +79,7 @@ module spi_host (
     header_bits = read ? READ_HEADER : WRITE_HEADER;
     header_miso = '0;
     bit_index = 0;
+    bits_done = 0;
     select();
     #(HALF_PERIOD);
 
