@@ -148,6 +148,13 @@ def decoder_unit_cases(out_dir, seed=3):
     first.append(pose_frame(rng, decoder, default_page, "noisy", noise=0.05))
     first.append(pose_frame(rng, decoder, alt_page, "new_page_on_old_tables"))
 
+    # the grid fitter's own maps of the chip cases
+    model = chip.Chip()
+    for case in chip_cases():
+        frame = model.run(case.image)
+        flags = (FLAG_FIT_OK if frame.fit.fit_ok else 0) | (FLAG_OVERFLOW if frame.overflow else 0)
+        first.append(UnitFrame(f"chip_{case.name}", frame.fit.maps, flags, decoder))
+
     # second set: alternative tables
     second = unit_frames(alt_decoder, alt_page, rng, 4)
     second.append(pose_frame(rng, alt_decoder, default_page, "old_page_on_new_tables"))
@@ -159,7 +166,7 @@ def decoder_unit_cases(out_dir, seed=3):
             record = [len(maps), len(frame.maps), frame.flags, frame.result.status,
                       frame.result.x, frame.result.y]
             record += [frame.matrix.row_word(row) for row in range(10)]
-            maps += [(u << 16) | v for u, v in frame.maps]
+            maps += [((u & 0xFFFF) << 16) | (v & 0xFFFF) for u, v in frame.maps]
             records.append(record)
 
     write_hex(out_dir / "maps.hex", maps or [0], 8, "map words {u[15:0], v[15:0]} in Q8.8")

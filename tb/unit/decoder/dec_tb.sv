@@ -8,7 +8,7 @@ module dec_tb;
 
     localparam int FRAME_WORDS  = 16;
     localparam int MAX_FRAMES   = 64;
-    localparam int MAX_MAPS     = 8192;
+    localparam int MAX_MAPS     = 16384;
     localparam int TABLE_WORDS  = 6 * 512;
     localparam int BUILD_CYCLES = 1023;
 
@@ -376,7 +376,7 @@ module dec_tb;
                 rebuild_frame = f;
             end
         end
-        if (first_count == 0 || rebuild_frame < 0) begin
+        if (first_count == 0 || rebuild_frame < 0 || first_count + second_count > MAX_FRAMES) begin
             fail("case files missing or incomplete");
         end
 
