@@ -332,7 +332,7 @@ module host_regs
     end
 
     always_ff @(posedge clk) begin
-        irq_on_phase0 : assert (!rst_n || !$past(rst_n) || $past(phase0) || irq == $past(irq));
+        irq_on_phase0 : assert (rst_n !== 1'b1 || $past(rst_n) !== 1'b1 || $past(phase0) || irq == $past(irq));
     end
 
     // ------------------------------------------------------------------------

@@ -117,10 +117,10 @@ module mbist_collar #(
     // The macros allow no access in the cycle before or after BIST_EN
     // changes, functional or BIST.
     always_ff @(posedge clk) begin
-        no_access_around_enable_edge : assert (!rst_n || !$past(rst_n) || bist_en == $past(bist_en)
+        no_access_around_enable_edge : assert (rst_n !== 1'b1 || $past(rst_n) !== 1'b1 || bist_en == $past(bist_en)
             || (!func_allow && !a_bist_men && !b_bist_men
                 && !$past(func_allow) && !$past(a_bist_men) && !$past(b_bist_men)));
-        no_access_after_enable_edge : assert (!rst_n || !$past(rst_n, 2) || $past(bist_en) == $past(bist_en, 2)
+        no_access_after_enable_edge : assert (rst_n !== 1'b1 || $past(rst_n, 2) !== 1'b1 || $past(bist_en) == $past(bist_en, 2)
             || (!func_allow && !a_bist_men && !b_bist_men));
     end
 

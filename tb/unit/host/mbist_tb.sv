@@ -331,17 +331,29 @@ module mbist_tb;
     // ------------------------------------------------------------------------
     logic [6:0] expected_fail;
     int         cycles;
+    int         waited;
+
+    // Cycles from the edge that takes start to the edge that raises done
+    always @(posedge clk) begin
+        if (start) begin
+            cycles <= 1;
+        end else if (!done) begin
+            cycles <= cycles + 1;
+        end
+    end
 
     task automatic run_bist(input string what, input logic [6:0] wanted);
         @(posedge clk);
         start <= 1'b1;
         @(posedge clk);
-        start <= 1'b0;
-        cycles = 1;
+        start  <= 1'b0;
+        waited = 0;
+        #1;
         while (!done) begin
             @(posedge clk);
-            cycles++;
-            if (cycles > 20000) begin
+            #1;
+            waited++;
+            if (waited > 20000) begin
                 $display("FAIL %s: BIST did not finish", what);
                 errors++;
                 break;
