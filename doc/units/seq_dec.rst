@@ -199,13 +199,13 @@ A turn is legal when both axes decode. The frame is decoded when exactly one
 turn is legal, and its x and y are that turn's. Frames that miss four full
 columns or rows in every turn, or have two legal turns, are undecodable.
 
-A wrong turn reads windows that are not the page's, and it passes the legality
-rules of both axes in well under 1% of frames, which the ambiguous status then
-catches. In the model's chip self-check (120 random poses with tilt up to 25
+A wrong turn reads windows that are not the page's, and seldom passes the
+legality rules of both axes. Where it does, the frame is ambiguous and is not
+decoded. In the model's chip self-check (120 random poses with tilt up to 25
 degrees, 0.15 px position noise, pixel noise and up to 10 speckles), 114
 frames decoded to the pose's position, 6 were undecodable and none gave a
-wrong position. The decoder's own self-check decodes 400 random poses from
-exact maps in all four turns.
+wrong position. The decoder's own self-check decodes all of 400 random poses from exact maps,
+with every turn taken about 100 times and no second legal turn.
 
 Each turn takes 17 cycles: the group search, four x lookups, four y lookups,
 and the difference pipeline, which takes the x words 8 cycles and the y words
