@@ -339,12 +339,13 @@ module dpd_core
     // ------------------------------------------------------------------------
     // The extractor fills bank[bank_sel] while the back end works on the
     // other bank. A frame that completes while the back end is busy is
-    // dropped, and its bank is filled again by the next frame.
+    // dropped, and its bank is filled again by the next frame. The back end
+    // is free again in the cycle of its result.
     logic        bank_sel;
     logic [15:0] frame_number;
     logic        accept;
 
-    assign accept = frame_done && !be_busy;
+    assign accept = frame_done && (!be_busy || res_valid);
 
     always_ff @(posedge clk or negedge core_rst_n) begin
         if (!core_rst_n) begin
@@ -358,7 +359,7 @@ module dpd_core
             frame_dropped <= 1'b0;
         end else begin
             be_start      <= accept;
-            frame_dropped <= frame_done && be_busy;
+            frame_dropped <= frame_done && !accept;
             if (frame_done) begin
                 frame_number <= frame_number + 16'd1;
             end
