@@ -573,6 +573,8 @@ a hardware update returns either the old or the new value.
      - The start is refused
    * - A frame completion while the back end is busy
      - The frame is dropped and counted
+   * - A frame completion in the cycle of the previous frame's result
+     - The back end takes the frame
    * - A CTRL.CAPTURE write during BIST
      - Stored, and acted on when BIST ends
    * - Accesses within one SPI frame
