@@ -105,8 +105,8 @@ module sym_read (
     // Matrix cells
     // ------------------------------------------------------------------------
 
-    // Fresh is set once a matrix is handed over; the next frame's first dot, or
-    // its done strobe if it has no dots, then clears every cell.
+    // Fresh is set once a matrix is handed over. The next frame's first dot,
+    // or its done strobe if it has no dots, then clears every cell.
     logic fresh;
     logic wipe;
 
