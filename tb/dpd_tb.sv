@@ -195,6 +195,15 @@ module dpd_tb;
     rst_n = 1'b1;
   endtask
 
+  // The SPI port takes frames whose spi_cs_n falls at least 70 ns after
+  // rst_n rises, so this is the first moment for an access.
+  localparam realtime RESET_TO_SELECT = 71.0;
+
+  task automatic reset_chip(input int length);
+    pulse_reset(length);
+    #(RESET_TO_SELECT);
+  endtask
+
   task automatic read_reg(input logic [15:0] address, output logic [31:0] data);
     u_host.read_word(address, data);
     check_header();
@@ -215,10 +224,12 @@ module dpd_tb;
     check_header();
   endtask
 
-  // spi_miso is low while the command, address and turnaround shift in.
+  // spi_miso is low until the chip launches read data, and in write frames.
   function automatic void check_header();
     if (u_host.header_miso !== 32'h0)
       fail($sformatf("spi_miso not low during command and address: 0x%08h", u_host.header_miso));
+    if (u_host.write_miso !== 1'b0)
+      fail("spi_miso not low in a write frame");
   endfunction
 
   task automatic expect_reg(input logic [15:0] address, input logic [31:0] expected, input logic [31:0] mask,
@@ -300,7 +311,7 @@ module dpd_tb;
   endtask
 
   function automatic logic [31:0] result_word(input expected_t expected);
-    return {15'h0, expected.word[EXPECT_DOTS][8:0], expected.word[EXPECT_STATUS][7:0]};
+    return {6'h0, expected.word[EXPECT_OVER][0], expected.word[EXPECT_DOTS][8:0], 8'h0, expected.word[EXPECT_STATUS][7:0]};
   endfunction
 
   function automatic void compare_results(input expected_t expected, input logic [31:0] frame_number);
@@ -318,11 +329,20 @@ module dpd_tb;
       check(result_block[WORD_SYMBOLS + row] === {2'b00, expected.word[EXPECT_ROW0 + row][29:0]},
             $sformatf("%s: SYMBOLS row %0d read 0x%08h, expected 0x%08h", tag, row,
                       result_block[WORD_SYMBOLS + row], expected.word[EXPECT_ROW0 + row]));
-    check(result_block[WORD_CYCLES] > 0 && result_block[WORD_CYCLES] < 48_000,
-          $sformatf("%s: CYCLES read %0d", tag, result_block[WORD_CYCLES]));
+    check(result_block[WORD_CYCLES] > 0 && result_block[WORD_CYCLES] <= 32'hF_FFFF,
+          $sformatf("%s: CYCLES read 0x%08h", tag, result_block[WORD_CYCLES]));
     if (result_block[WORD_CYCLES] > max_decode_cycles)
       max_decode_cycles = result_block[WORD_CYCLES];
   endfunction
+
+  // FRAME and RESULT alone, where the frames come too fast for whole reads
+  task automatic expect_frame_head(input expected_t expected, input logic [31:0] frame_number);
+    u_host.read_burst(REG_FRAME, 2);
+    check_header();
+    check(u_host.words[0] === frame_number, $sformatf("FRAME read %0d, expected %0d", u_host.words[0], frame_number));
+    check(u_host.words[1] === result_word(expected),
+          $sformatf("frame %0d: RESULT read 0x%08h, expected 0x%08h", frame_number, u_host.words[1], result_word(expected)));
+  endtask
 
   task automatic acknowledge(input logic [31:0] frame_number);
     write_reg(REG_IRQ_ACK, frame_number);
@@ -344,10 +364,17 @@ module dpd_tb;
   localparam int TABLE_POLLS  = 8;
 
   logic [31:0] next_frame = 1;
+  logic [31:0] lanes = 32'h4;
+
+  // LANES is the design's choice, so the bench reads it and checks only its
+  // range.
+  task automatic read_lanes();
+    read_reg(REG_CONFIG, lanes);
+    check(lanes >= 2 && lanes <= 6, $sformatf("CONFIG reports %0d lanes", lanes));
+  endtask
 
   task automatic start_chip();
-    pulse_reset(16);
-    cycles(8);
+    reset_chip(16);
     wait_status_clear(STATUS_TABLE, TABLE_POLLS, "table build after reset");
     write_reg(REG_CTRL, CTRL_RUN);
     next_frame = 1;
@@ -488,7 +515,7 @@ module dpd_tb;
     add_register(REG_THRESH,  32'h0000_0020, 32'h0000_00FF);
     add_register(REG_WINDOW,  32'h0000_0040, 32'h0000_007F);
     add_register(REG_EXPOSE,  EXPOSE_RESET, 32'h0000_FFFF);
-    add_register(REG_CONFIG,  32'h0000_0004, 32'h0000_0000);
+    add_register(REG_CONFIG,  lanes,        32'h0000_0000);
     add_register(REG_DROPPED, 32'h0000_0000, 32'h0000_0000);
     add_register(REG_XCOEF,   32'h0001_0110, 32'h01FF_01FF);
     add_register(REG_YCOEF,   32'h0001_012C, 32'h01FF_01FF);
@@ -527,11 +554,11 @@ module dpd_tb;
 
     watchdog_cycles = 900_000;
     build_register_list();
-    pulse_reset(16);
-    cycles(8);
+    reset_chip(16);
     wait_status_clear(STATUS_TABLE, TABLE_POLLS, "table build after reset");
 
     // reset values, read back to back
+    read_lanes();
     values.delete();
     foreach (register_list[i])
       values.push_back(register_list[i].reset_value);
@@ -569,7 +596,21 @@ module dpd_tb;
     end
     expect_all_registers("after writes to unmapped addresses", values);
 
-    // bursts
+    // interrupt against the acknowledged number
+    check(irq === 1'b0, "irq high with no frame");
+    write_reg(REG_IRQ_ACK, 32'hFFFF_A5C3);
+    cycles(6);
+    check(irq === 1'b1, "irq low with IRQ_ACK 0xA5C3 and FRAME 0");
+    expect_reg(REG_IRQ_ACK, 32'h0000_A5C3, '1, "IRQ_ACK read back");
+    write_reg(REG_IRQ_ACK, 32'h0001_0000);
+    cycles(6);
+    check(irq === 1'b0, "irq high with IRQ_ACK 0 and FRAME 0");
+
+    // bursts, and the address wrapping from 0xFFFF
+    u_host.read_burst(16'hFFFF, 2);
+    check_header();
+    check(u_host.words[0] === 32'h0 && u_host.words[1] === CHIP_ID,
+          $sformatf("burst from 0xFFFF read 0x%08h 0x%08h", u_host.words[0], u_host.words[1]));
     burst = '{32'h0000_0031, 32'h0000_0019, 32'h0000_0123};
     write_burst(REG_THRESH, burst);
     u_host.read_burst(REG_ID, 11);
@@ -578,7 +619,7 @@ module dpd_tb;
     check(u_host.words[3] === 32'h31, $sformatf("burst word THRESH read 0x%08h", u_host.words[3]));
     check(u_host.words[4] === 32'h19, $sformatf("burst word WINDOW read 0x%08h", u_host.words[4]));
     check(u_host.words[5] === 32'h123, $sformatf("burst word EXPOSE read 0x%08h", u_host.words[5]));
-    check(u_host.words[6] === 32'h4 && u_host.words[7] === 32'h0,
+    check(u_host.words[6] === lanes && u_host.words[7] === 32'h0,
           $sformatf("burst words CONFIG and DROPPED read 0x%08h 0x%08h", u_host.words[6], u_host.words[7]));
     check(u_host.words[10] === 32'h0, $sformatf("burst word COMMAND read 0x%08h", u_host.words[10]));
     expect_reg(REG_THRESH, 32'h31, '1, "THRESH after burst");
@@ -601,8 +642,9 @@ module dpd_tb;
   // ==========================================================================
   // Run: bist
   // ==========================================================================
-  localparam int          BIST_DONE   = 31;
-  localparam logic [31:0] BIST_PASSED = 32'h8000_007F;
+  localparam int          BIST_DONE   = 0;
+  localparam int          BIST_BUSY   = 2;
+  localparam logic [31:0] BIST_PASSED = 32'h0000_0003;
   localparam int          BIST_POLLS  = 40;
 
   task automatic expect_bist_refused(input string what);
@@ -638,11 +680,11 @@ module dpd_tb;
     logic        cut;
 
     watchdog_cycles = 6 * FRAME_CYCLES;
-    load_expected("bist_frame", expected);
-    load_image("bist_frame");
+    load_expected("rot00_s120", expected);
+    load_image("rot00_s120");
 
     // start during the table build after reset
-    pulse_reset(16);
+    reset_chip(16);
     write_reg(REG_COMMAND, COMMAND_BIST);
     expect_bist_refused("start during the table build after reset");
     wait_status_clear(STATUS_TABLE, TABLE_POLLS, "table build after reset");
@@ -678,29 +720,50 @@ module dpd_tb;
   // ==========================================================================
   // Run: tables
   // ==========================================================================
-  // A case's coefficients follow its expected results in the file.
-  localparam int EXPECT_XCOEF = 15;
-  localparam int EXPECT_YCOEF = 16;
+  // A coefficient file holds the XCOEF and YCOEF values of its cases.
+  task automatic load_coefficients(input string name, output logic [31:0] values [$]);
+    logic [32:0] staging [2];
+    string       path;
+    int          handle;
+
+    path = {"tests/cases/", name, ".hex"};
+    handle = $fopen(path, "r");
+    if (handle == 0)
+      $fatal(1, "BENCH FAIL cannot read %s", path);
+    $fclose(handle);
+    staging = '{{1'b1, 32'h0}, {1'b1, 32'h0}};
+    $readmemh(path, staging);
+    values.delete();
+    foreach (staging[i]) begin
+      if (staging[i][32])
+        $fatal(1, "BENCH FAIL %s has fewer than 2 values", path);
+      values.push_back(staging[i][31:0]);
+    end
+  endtask
 
   task automatic run_tables();
     expected_t   plain;
     expected_t   other;
     logic [31:0] data;
     logic [31:0] coefficients [$];
+    logic [31:0] plain_coefficients [$];
+    logic [31:0] other_coefficients [$];
     logic        cut;
     longint      fall;
     longint      lead;
 
     watchdog_cycles = 9 * FRAME_CYCLES;
-    load_expected("tables_default", plain);
-    load_expected("tables_other", other);
+    load_expected("rot15_s110", plain);
+    load_expected("altseq0", other);
+    load_coefficients("coef", plain_coefficients);
+    load_coefficients("altseq", other_coefficients);
     start_chip();
 
     // BIST then a frame
     write_reg(REG_CTRL, CTRL_RUN & ~(32'h1 << CTRL_CAPTURE));
     run_clean_bist();
     write_reg(REG_CTRL, CTRL_RUN);
-    load_image("tables_default");
+    load_image("rot15_s110");
     u_sensor.send_frame(cut);
     wait_irq(2 * FRAME_CYCLES, "frame after BIST");
     read_results();
@@ -709,19 +772,19 @@ module dpd_tb;
 
     // coefficient write during a build
     write_reg(REG_COMMAND, COMMAND_REBUILD);
-    write_reg(REG_XCOEF, other.word[EXPECT_XCOEF]);
+    write_reg(REG_XCOEF, other_coefficients[0]);
     read_reg(REG_STATUS, data);
     check(data[STATUS_COEF_REFUSED] === 1'b1, $sformatf("coefficient write during a build not refused: 0x%08h", data));
     wait_status_clear(STATUS_TABLE, TABLE_POLLS, "commanded rebuild");
-    expect_reg(REG_XCOEF, plain.word[EXPECT_XCOEF], '1, "XCOEF after a refused write");
+    expect_reg(REG_XCOEF, plain_coefficients[0], '1, "XCOEF after a refused write");
     write_reg(REG_STATUS, 32'h1 << STATUS_COEF_REFUSED);
 
     // new sequence
-    coefficients = '{other.word[EXPECT_XCOEF], other.word[EXPECT_YCOEF]};
+    coefficients = '{other_coefficients[0], other_coefficients[1]};
     write_burst(REG_XCOEF, coefficients);
     write_reg(REG_COMMAND, COMMAND_REBUILD);
     wait_status_clear(STATUS_TABLE, TABLE_POLLS, "rebuild with new coefficients");
-    load_image("tables_other");
+    load_image("altseq0");
     u_sensor.send_frame(cut);
     fall = cycle;
     wait_irq(2 * FRAME_CYCLES, "frame with the new sequence");
@@ -731,7 +794,7 @@ module dpd_tb;
     acknowledge(2);
 
     // rebuild command in the last cycles of the next decode
-    coefficients = '{plain.word[EXPECT_XCOEF], plain.word[EXPECT_YCOEF]};
+    coefficients = '{plain_coefficients[0], plain_coefficients[1]};
     write_burst(REG_XCOEF, coefficients);
     fork
       u_sensor.send_frame(cut);
@@ -750,7 +813,7 @@ module dpd_tb;
     wait_status_clear(STATUS_TABLE, TABLE_POLLS, "rebuild after the decode");
 
     // default sequence again
-    load_image("tables_default");
+    load_image("rot15_s110");
     u_sensor.send_frame(cut);
     wait_irq(2 * FRAME_CYCLES, "frame with the default sequence");
     read_results();
@@ -780,8 +843,13 @@ module dpd_tb;
   // The acknowledge of frame k-1 is timed to reach the core on each cycle
   // from SWEEP before to SWEEP after frame k completes. Frame k must still
   // interrupt, and no low pulse may be shorter than a pix_clk period, which
-  // the pin monitor's phase rule enforces.
-  localparam int SWEEP = 6;
+  // the pin monitor's phase rule enforces. The frames are 8 lines of the
+  // empty case, which completes like the whole frame and takes a ninth of
+  // the time.
+  localparam int SWEEP       = 6;
+  localparam int SHORT_LINES = 8;
+  localparam int SHORT_BLANK  = 2560;
+  localparam int SHORT_CYCLES = 16_000;
 
   task automatic run_irq();
     expected_t expected;
@@ -793,10 +861,12 @@ module dpd_tb;
     int        falls;
     int        frame_number;
 
-    watchdog_cycles = (2 * SWEEP + 5) * FRAME_CYCLES;
-    load_expected("irq_frame", expected);
+    watchdog_cycles = (2 * SWEEP + 6) * SHORT_CYCLES;
+    load_expected("empty", expected);
     for (int i = 0; i < 2 * SWEEP + 3; i++)
-      names.push_back("irq_frame");
+      names.push_back("empty");
+    u_sensor.rows = SHORT_LINES;
+    u_sensor.frame_blank = SHORT_BLANK;
     start_chip();
     stream_names = names;
     fork
@@ -805,22 +875,24 @@ module dpd_tb;
 
     // frame 1: completion time after the frame's end, and acknowledge latency
     wait_frame_end();
-    wait_irq(2 * FRAME_CYCLES, "frame 1");
+    wait_irq(2 * SHORT_CYCLES, "frame 1");
     lead = u_pins.irq_rise_cycle[$] - fval_fall_cycle;
     read_results();
     compare_results(expected, 1);
     start = cycle;
-    acknowledge(1);
+    fork
+      acknowledge(1);
+    join_none
     while (irq !== 1'b0 && cycle < start + 4000)
       @(posedge clk);
     latency = cycle - start;
     check(irq === 1'b0, "irq still high after acknowledging frame 1");
+    wait (!u_host.busy);
     $display("bench: frame completes %0d cycles after pix_fval falls, acknowledge takes %0d cycles", lead, latency);
 
     // frame 2 stays unacknowledged
-    wait_irq(2 * FRAME_CYCLES, "frame 2");
-    read_results();
-    compare_results(expected, 2);
+    wait_irq(2 * SHORT_CYCLES, "frame 2");
+    expect_frame_head(expected, 2);
 
     for (int offset = -SWEEP; offset <= SWEEP; offset++) begin
       frame_number = offset + SWEEP + 3;
@@ -833,8 +905,7 @@ module dpd_tb;
       check(irq === 1'b1, $sformatf("frame %0d lost its interrupt, acknowledge at offset %0d", frame_number, offset));
       check(u_pins.irq_falls - falls <= 1,
             $sformatf("irq fell %0d times around frame %0d", u_pins.irq_falls - falls, frame_number));
-      read_results();
-      compare_results(expected, frame_number);
+      expect_frame_head(expected, frame_number);
     end
 
     // last acknowledge clears it
@@ -844,6 +915,7 @@ module dpd_tb;
     falls = u_pins.irq_falls;
     cycles(2000);
     check(irq === 1'b0 && u_pins.irq_falls == falls, "irq moved with no new frame");
+    check(u_pins.irq_rises <= 2 * SWEEP + 3, $sformatf("%0d interrupts for %0d frames", u_pins.irq_rises, 2 * SWEEP + 3));
   endtask
 
   // ==========================================================================
@@ -870,9 +942,9 @@ module dpd_tb;
     int        seen;
 
     watchdog_cycles = 8 * FRAME_CYCLES;
-    load_expected("snapshot_a", cases[0]);
-    load_expected("snapshot_b", cases[1]);
-    names = '{"snapshot_a", "snapshot_b", "snapshot_a", "snapshot_b", "snapshot_a"};
+    load_expected("rot00_s110", cases[0]);
+    load_expected("rot45_s132", cases[1]);
+    names = '{"rot00_s110", "rot45_s132", "rot00_s110", "rot45_s132", "rot00_s110"};
     start_chip();
     stream_names = names;
     fork
@@ -927,9 +999,9 @@ module dpd_tb;
     logic        cut;
 
     watchdog_cycles = 8 * FRAME_CYCLES;
-    load_expected("reset_a", cases[0]);
-    load_expected("reset_b", cases[1]);
-    load_expected("reset_c", cases[2]);
+    load_expected("dense0", cases[0]);
+    load_expected("rot15_s120", cases[1]);
+    load_expected("rot30_s132", cases[2]);
     start_chip();
 
     // core reset in a read: bits after the reset read as zero
@@ -958,11 +1030,21 @@ module dpd_tb;
     check(u_host.words[0] === 32'h33 && u_host.words[1] === 32'h22 && u_host.words[2] === 32'h11,
           "burst write after a core reset in a burst write");
 
+    // a frame that starts while rst_n is low writes nothing
+    fork
+      reset_chip(16);
+      begin
+        wait (rst_n === 1'b0);
+        write_reg(REG_THRESH, 32'h0000_0066);
+      end
+    join
+    expect_reg(REG_THRESH, 32'h20, '1, "THRESH after a write that started in reset");
+
     // core reset with spi_cs_n high, then an access at once
-    pulse_reset(16);
+    reset_chip(16);
     write_reg(REG_THRESH, 32'h0000_0077);
     expect_reg(REG_THRESH, 32'h77, '1, "first write after a core reset");
-    pulse_reset(16);
+    reset_chip(16);
     expect_reg(REG_ID, CHIP_ID, '1, "first read after a core reset");
     wait_status_clear(STATUS_TABLE, TABLE_POLLS, "table build after reset");
 
@@ -986,7 +1068,7 @@ module dpd_tb;
 
     // core reset while frames stream
     write_reg(REG_CTRL, CTRL_RUN);
-    names = '{"reset_a", "reset_b", "reset_c"};
+    names = '{"dense0", "rot15_s120", "rot30_s132"};
     stream_names = names;
     fork
       stream_frames();
@@ -996,7 +1078,7 @@ module dpd_tb;
     compare_results(cases[0], 1);
     acknowledge(1);
     wait (u_sensor.row_now == 64);
-    pulse_reset(16);
+    reset_chip(16);
     read_reg(REG_STATUS, data);
     check(irq === 1'b0, "irq high after a core reset");
     expect_reg(REG_FRAME, 32'h0, '1, "FRAME after a core reset");
@@ -1009,7 +1091,7 @@ module dpd_tb;
     wait (stream_done);
 
     // sensor reset and standby in a frame: the next whole frame decodes
-    names = '{"reset_a", "reset_b"};
+    names = '{"dense0", "rot15_s120"};
     stream_names = names;
     fork
       stream_frames();
@@ -1023,7 +1105,7 @@ module dpd_tb;
     wait (stream_done);
     check(u_sensor.frames_cut == 3, $sformatf("%0d frames cut by the sensor's reset, standby and core reset",
                                               u_sensor.frames_cut));
-    names = '{"reset_c"};
+    names = '{"rot30_s132"};
     stream_names = names;
     stream_frames();
     wait_irq(2 * FRAME_CYCLES, "frame after sensor reset");
@@ -1042,7 +1124,7 @@ module dpd_tb;
     names = '{"rot00_s110", "rot15_s110", "rot30_s110", "rot45_s110",
               "rot00_s120", "rot15_s120", "rot30_s120", "rot45_s120",
               "rot00_s132", "rot15_s132", "rot30_s132", "rot45_s132",
-              "rot060_s128", "rot150_s128", "rot240_s128", "rot330_s128"};
+              "turn060", "turn150", "turn240", "turn330", "tilt25"};
     watchdog_cycles = (names.size() + 3) * FRAME_CYCLES;
     start_chip();
     decode_stream(names);
@@ -1050,7 +1132,7 @@ module dpd_tb;
 
   task automatic run_extremes();
     string names [$];
-    names = '{"saturated_dot", "many_blobs", "empty"};
+    names = '{"saturate", "blobs300", "empty", "noisy", "speckle"};
     watchdog_cycles = (names.size() + 3) * FRAME_CYCLES;
     start_chip();
     decode_stream(names);
@@ -1058,7 +1140,7 @@ module dpd_tb;
 
   task automatic run_workload();
     string names [$];
-    names = '{"dense_0", "dense_1", "dense_2", "dense_3", "dense_4"};
+    names = '{"dense0", "dense1", "dense2", "dense0"};
     watchdog_cycles = (names.size() + 3) * FRAME_CYCLES;
     start_chip();
     decode_stream(names);
@@ -1077,7 +1159,7 @@ module dpd_tb;
     int          strobes_before;
 
     watchdog_cycles = 400_000;
-    pulse_reset(16);
+    reset_chip(16);
     cycles(16);
     check(pix_rst_n === 1'b0 && pix_stby === 1'b0 && pix_exp === 1'b0 && pix_led === 1'b0,
           $sformatf("sensor outputs after reset rst_n=%b stby=%b exp=%b led=%b", pix_rst_n, pix_stby, pix_exp, pix_led));

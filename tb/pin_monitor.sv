@@ -83,6 +83,8 @@ module pin_monitor (
       if (pixel_out !== last_pixel_out && phase != 1)
         fail($sformatf("pixel outputs {exp,led,rst_n,stby} changed %b -> %b on a phase-%0d edge, only phase 1 is allowed",
                        last_pixel_out, pixel_out, phase));
+      if (spi_cs_n === 1'b1 && spi_miso !== 1'b0)
+        fail("spi_miso not low while spi_cs_n is high");
       if (irq === 1'b1 && last_irq === 1'b0) begin
         irq_rise_cycle.push_back(cycle);
         irq_rises++;

@@ -23,6 +23,7 @@ module sensor_model (
   int fval_lead   = 8;
   int fval_trail  = 8;
   int rows        = SIDE;
+  int wake        = 16;
 
   logic [7:0] image [SIDE * SIDE];
   int         frames_sent = 0;
@@ -89,8 +90,11 @@ module sensor_model (
   task automatic send_frame(output logic cut);
     cut = 1'b0;
     streaming = 1'b1;
-    while (!running())
-      idle(1);
+    if (!running()) begin
+      while (!running())
+        idle(1);
+      idle(wake);
+    end
 
     for (int i = 0; i < fval_lead && !cut; i++) begin
       tick(1'b1, 1'b0, 8'($urandom));

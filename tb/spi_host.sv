@@ -20,6 +20,7 @@ module spi_host (
   // ==========================================================================
   logic [31:0] words [MAX_WORDS];
   logic [31:0] header_miso;
+  logic        write_miso;
   int          cut_at_bit = -1;
   logic        cut;
   logic        busy = 1'b0;
@@ -78,6 +79,7 @@ module spi_host (
     header = {command, address, 8'h00};
     header_bits = read ? READ_HEADER : WRITE_HEADER;
     header_miso = '0;
+    write_miso = 1'b0;
     bit_index = 0;
     bits_done = 0;
     select();
@@ -104,6 +106,8 @@ module spi_host (
         shift_bit(read ? 1'b0 : words[w][b], in_bit);
         if (read)
           words[w][b] = in_bit;
+        else
+          write_miso |= in_bit;
         bit_index++;
       end
     end
