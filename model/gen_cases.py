@@ -258,6 +258,19 @@ def chip_cases(seed=5):
     return cases
 
 
+def write_chip_case(out_dir, name, image, frame, note, truth):
+    lines = [HEADER, f"// {name}: {note}"]
+    lines += [f"{value:02x}" for value in frames.flat_bytes(image)]
+    (out_dir / f"{name}.pix").write_text("\n".join(lines) + "\n")
+
+    lines = [HEADER, f"// {name}: {note}",
+             "// dot count, overflow, status, x, y, symbol rows 0..9"]
+    if truth is not None:
+        lines.append(f"// page position of the pose: x {truth[0]}, y {truth[1]}")
+    lines += [f"{value:x}" for value in frame.expected()]
+    (out_dir / f"{name}.exp").write_text("\n".join(lines) + "\n")
+
+
 def write_chip_cases(out_dir):
     out_dir.mkdir(parents=True, exist_ok=True)
     model = chip.Chip()
@@ -265,16 +278,7 @@ def write_chip_cases(out_dir):
     for case in chip_cases():
         frame = model.run(case.image)
         truth = case.truth
-        lines = [HEADER, f"// {case.name}: {case.note}"]
-        lines += [f"{value:02x}" for value in frames.flat_bytes(case.image)]
-        (out_dir / f"{case.name}.pix").write_text("\n".join(lines) + "\n")
-
-        lines = [HEADER, f"// {case.name}: {case.note}",
-                 "// dot count, overflow, status, x, y, symbol rows 0..9"]
-        if truth is not None:
-            lines.append(f"// page position of the pose: x {truth[0]}, y {truth[1]}")
-        lines += [f"{value:x}" for value in frame.expected()]
-        (out_dir / f"{case.name}.exp").write_text("\n".join(lines) + "\n")
+        write_chip_case(out_dir, case.name, case.image, frame, case.note, truth)
 
         right = truth is not None and frame.result.decoded and (frame.x, frame.y) == truth
         summary.append(f"{case.name:12s} dots {frame.dot_count:3d} overflow {int(frame.overflow)} "
@@ -285,6 +289,22 @@ def write_chip_cases(out_dir):
     write_hex(out_dir / "coef.hex",
               [chip_register(page.XCOEF_DEFAULT), chip_register(page.YCOEF_DEFAULT)], 8,
               "XCOEF and YCOEF registers: taps bits 8..0, seed bits 24..16")
+
+    # a page printed with other sequences, for a rebuild with new coefficients
+    rng = random.Random(23)
+    alt_page = page.Page(ALT_XCOEF, ALT_YCOEF)
+    alt_chip = chip.Chip(xcoef=ALT_XCOEF, ycoef=ALT_YCOEF)
+    pose = page.random_pose(rng, spacing=12.0, tilt_max=10.0, noise=0.1)
+    image = frames.render_pose(pose, page=alt_page)
+    anchor = page.pose_dots(pose, page=alt_page).anchor_dot
+    frame = alt_chip.run(image)
+    note = "page of the alternative sequences, decoded after a rebuild with altseq.hex"
+    write_chip_case(out_dir, "altseq0", image, frame, note, (anchor.col, anchor.row))
+    right = frame.result.decoded and (frame.x, frame.y) == (anchor.col, anchor.row)
+    summary.append(f"{'altseq0':12s} status {frame.status:#04x} x {frame.x:7d} y {frame.y:7d} "
+                   f"{'pose position' if right else 'truth ' + str((anchor.col, anchor.row))}")
+    write_hex(out_dir / "altseq.hex", [chip_register(ALT_XCOEF), chip_register(ALT_YCOEF)], 8,
+              "XCOEF and YCOEF registers of altseq0: taps bits 8..0, seed bits 24..16")
     return summary
 
 

@@ -297,6 +297,9 @@ they share.
    * - ``coef.hex``
      - XCOEF and YCOEF register values (taps in bits 8..0, seed in bits
        24..16)
+   * - ``altseq.hex``
+     - XCOEF and YCOEF values of the case ``altseq0``, whose page is printed
+       with other sequences and which decodes only after a rebuild with them
 
 The decoder's unit cases are in the folder ``decoder``. ``maps.hex`` holds one
 dot a line as {u[15:0], v[15:0]}. ``frames.hex`` holds 16 values a frame:
