@@ -1,0 +1,2025 @@
+// ============================================================================
+// grid_fit.sv: grid fitter sequencer and transform lanes
+// ============================================================================
+
+module grid_fit #(
+    parameter int LANES = 4
+) (
+    input  logic        clk,
+    input  logic        rst_n,
+    input  logic        be_start,
+    input  logic [8:0]  dot_count,
+    output logic        be_dot_re,
+    output logic        be_dot_we,
+    output logic [7:0]  be_dot_addr,
+    output logic [47:0] be_dot_wdata,
+    input  logic [47:0] be_dot_rdata,
+    output logic        map_valid,
+    output logic [15:0] map_u,
+    output logic [15:0] map_v,
+    output logic        map_done,
+    output logic        fit_ok,
+    output logic        gf_busy
+);
+
+    // ------------------------------------------------------------------------
+    // Constants
+    // ------------------------------------------------------------------------
+
+    localparam int          MAX_KEPT    = 100;
+    localparam int          MIN_DOTS    = 8;
+    localparam logic [7:0]  MATRIX_BASE = 8'd200;
+    localparam int          LANE_BITS   = (LANES > 4) ? 3 : 2;
+    localparam int          GROUP_CYCLES = 24;
+
+    // phases
+    localparam logic [4:0] P_IDLE       = 5'd0;
+    localparam logic [4:0] P_RING       = 5'd1;
+    localparam logic [4:0] P_MOVE       = 5'd2;
+    localparam logic [4:0] P_CENTRE     = 5'd3;
+    localparam logic [4:0] P_ANCHOR     = 5'd4;
+    localparam logic [4:0] P_SEARCH     = 5'd5;
+    localparam logic [4:0] P_POWER      = 5'd6;
+    localparam logic [4:0] P_FOLD       = 5'd7;
+    localparam logic [4:0] P_INIT       = 5'd8;
+    localparam logic [4:0] P_ASSIGN     = 5'd9;
+    localparam logic [4:0] P_ACCUMULATE = 5'd10;
+    localparam logic [4:0] P_STORE      = 5'd11;
+    localparam logic [4:0] P_SOLVE      = 5'd12;
+    localparam logic [4:0] P_COEF       = 5'd13;
+    localparam logic [4:0] P_OUTPUT     = 5'd14;
+    localparam logic [4:0] P_FINISH     = 5'd15;
+
+    // read kinds carried with each request
+    localparam logic [1:0] K_DOT    = 2'd0;
+    localparam logic [1:0] K_QUERY  = 2'd1;
+    localparam logic [1:0] K_MATRIX = 2'd2;
+    localparam logic [1:0] K_REREAD = 2'd3;
+
+    // feature modes
+    localparam logic [2:0] MODE_FIT    = 3'd0;
+    localparam logic [2:0] MODE_RAW    = 3'd1;
+    localparam logic [2:0] MODE_CENTRE = 3'd2;
+    localparam logic [2:0] MODE_POWER  = 3'd3;
+    localparam logic [2:0] MODE_FOLD   = 3'd4;
+
+    // lane operations and operand codes
+    localparam logic [1:0] OP_IDLE       = 2'd0;
+    localparam logic [1:0] OP_PRODUCT    = 2'd1;
+    localparam logic [1:0] OP_ACCUMULATE = 2'd2;
+    localparam logic [4:0] SRC_CONST_A   = 5'd9;
+    localparam logic [4:0] SRC_CONST_B   = 5'd10;
+    localparam logic [4:0] SRC_REGISTER  = 5'd16;
+
+    // floating-point destinations
+    localparam logic [1:0] DEST_NONE = 2'd0;
+    localparam logic [1:0] DEST_FPR  = 2'd1;
+    localparam logic [1:0] DEST_BANK = 2'd2;
+    localparam logic [1:0] DEST_COEF = 2'd3;
+
+    // floating-point constants
+    localparam logic [1:0] CONST_SIXTH = 2'd0;
+    localparam logic [1:0] CONST_INIT  = 2'd1;
+    localparam logic [1:0] CONST_ONE   = 2'd2;
+
+    // ------------------------------------------------------------------------
+    // Tables
+    // ------------------------------------------------------------------------
+
+    // Stage table: radius, projective, compensated, tolerance, minimum used.
+    function automatic logic [4:0] stage_radius(input logic [1:0] stage);
+        return (stage == 2'd0) ? 5'd2 : (stage == 2'd1) ? 5'd3 : 5'd15;
+    endfunction
+
+    function automatic logic [8:0] stage_tolerance(input logic [1:0] stage);
+        return (stage == 2'd0) ? 9'd128 : (stage == 2'd3) ? 9'd184 : 9'd90;
+    endfunction
+
+    function automatic logic [6:0] stage_minimum(input logic [1:0] stage);
+        return (stage == 2'd0) ? 7'd4 : 7'd8;
+    endfunction
+
+    // Lane sums: operand slots {a, b} and, for a double sum, {c, d}. Slots:
+    // 0 one, 1 x, 2 y, 3 u, 4 v, 5 xu, 6 yu, 7 xv, 8 yv.
+    function automatic logic [16:0] sum_terms(input logic [4:0] index);
+        case (index)
+            5'd0:    return {1'b0, 4'd1, 4'd1, 8'd0};
+            5'd1:    return {1'b0, 4'd1, 4'd2, 8'd0};
+            5'd2:    return {1'b0, 4'd2, 4'd2, 8'd0};
+            5'd3:    return {1'b0, 4'd1, 4'd0, 8'd0};
+            5'd4:    return {1'b0, 4'd2, 4'd0, 8'd0};
+            5'd5:    return {1'b0, 4'd5, 4'd0, 8'd0};
+            5'd6:    return {1'b0, 4'd6, 4'd0, 8'd0};
+            5'd7:    return {1'b0, 4'd3, 4'd0, 8'd0};
+            5'd8:    return {1'b0, 4'd7, 4'd0, 8'd0};
+            5'd9:    return {1'b0, 4'd8, 4'd0, 8'd0};
+            5'd10:   return {1'b0, 4'd4, 4'd0, 8'd0};
+            5'd11:   return {1'b0, 4'd1, 4'd5, 8'd0};
+            5'd12:   return {1'b0, 4'd1, 4'd6, 8'd0};
+            5'd13:   return {1'b0, 4'd2, 4'd6, 8'd0};
+            5'd14:   return {1'b0, 4'd1, 4'd7, 8'd0};
+            5'd15:   return {1'b0, 4'd1, 4'd8, 8'd0};
+            5'd16:   return {1'b0, 4'd2, 4'd8, 8'd0};
+            5'd17:   return {1'b1, 4'd5, 4'd5, 4'd7, 4'd7};
+            5'd18:   return {1'b1, 4'd5, 4'd6, 4'd7, 4'd8};
+            5'd19:   return {1'b1, 4'd6, 4'd6, 4'd8, 4'd8};
+            5'd20:   return {1'b1, 4'd5, 4'd3, 4'd7, 4'd4};
+            default: return {1'b1, 4'd6, 4'd3, 4'd8, 4'd4};
+        endcase
+    endfunction
+
+    // Fourth-power sums of the neighbour vectors a, b from slots 5 a*a,
+    // 6 a*b, 7 b*b: a^4, a^2 b^2, b^4, a^3 b, a b^3.
+    function automatic logic [7:0] power_terms(input logic [2:0] index);
+        case (index)
+            3'd0:    return {4'd5, 4'd5};
+            3'd1:    return {4'd6, 4'd6};
+            3'd2:    return {4'd7, 4'd7};
+            3'd3:    return {4'd5, 4'd6};
+            default: return {4'd6, 4'd7};
+        endcase
+    endfunction
+
+    // Matrix entries of each sum: {valid, row, column, negate, exponent}.
+    // The projective system is 8 x 9 (g1..g6 in sixths, h7, h8 and the right
+    // side), the affine one 3 x 5 with two right sides.
+    function automatic logic [15:0] sum_entry(input logic [4:0] index, input logic second,
+                                              input logic projective);
+        logic [15:0] first_entry;
+        logic [15:0] second_entry;
+        first_entry  = 16'd0;
+        second_entry = 16'd0;
+        if (projective) begin
+            case (index)
+                5'd0:  begin first_entry = {1'b1, 3'd0, 4'd0, 1'b0, 7'(-14)}; second_entry = {1'b1, 3'd3, 4'd3, 1'b0, 7'(-14)}; end
+                5'd1:  begin first_entry = {1'b1, 3'd0, 4'd1, 1'b0, 7'(-14)}; second_entry = {1'b1, 3'd3, 4'd4, 1'b0, 7'(-14)}; end
+                5'd2:  begin first_entry = {1'b1, 3'd1, 4'd1, 1'b0, 7'(-14)}; second_entry = {1'b1, 3'd4, 4'd4, 1'b0, 7'(-14)}; end
+                5'd3:  begin first_entry = {1'b1, 3'd0, 4'd2, 1'b0, 7'(-7)};  second_entry = {1'b1, 3'd3, 4'd5, 1'b0, 7'(-7)};  end
+                5'd4:  begin first_entry = {1'b1, 3'd1, 4'd2, 1'b0, 7'(-7)};  second_entry = {1'b1, 3'd4, 4'd5, 1'b0, 7'(-7)};  end
+                5'd5:  begin first_entry = {1'b1, 3'd0, 4'd8, 1'b0, 7'(-2)};  second_entry = {1'b1, 3'd2, 4'd6, 1'b1, 7'(-2)};  end
+                5'd6:  begin first_entry = {1'b1, 3'd1, 4'd8, 1'b0, 7'(-2)};  second_entry = {1'b1, 3'd2, 4'd7, 1'b1, 7'(-2)};  end
+                5'd7:  begin first_entry = {1'b1, 3'd2, 4'd8, 1'b0, 7'(0)};   end
+                5'd8:  begin first_entry = {1'b1, 3'd3, 4'd8, 1'b0, 7'(-2)};  second_entry = {1'b1, 3'd5, 4'd6, 1'b1, 7'(-2)};  end
+                5'd9:  begin first_entry = {1'b1, 3'd4, 4'd8, 1'b0, 7'(-2)};  second_entry = {1'b1, 3'd5, 4'd7, 1'b1, 7'(-2)};  end
+                5'd10: begin first_entry = {1'b1, 3'd5, 4'd8, 1'b0, 7'(0)};   end
+                5'd11: begin first_entry = {1'b1, 3'd0, 4'd6, 1'b1, 7'(-9)};  end
+                5'd12: begin first_entry = {1'b1, 3'd0, 4'd7, 1'b1, 7'(-9)};  second_entry = {1'b1, 3'd1, 4'd6, 1'b1, 7'(-9)};  end
+                5'd13: begin first_entry = {1'b1, 3'd1, 4'd7, 1'b1, 7'(-9)};  end
+                5'd14: begin first_entry = {1'b1, 3'd3, 4'd6, 1'b1, 7'(-9)};  end
+                5'd15: begin first_entry = {1'b1, 3'd3, 4'd7, 1'b1, 7'(-9)};  second_entry = {1'b1, 3'd4, 4'd6, 1'b1, 7'(-9)};  end
+                5'd16: begin first_entry = {1'b1, 3'd4, 4'd7, 1'b1, 7'(-9)};  end
+                5'd17: begin first_entry = {1'b1, 3'd6, 4'd6, 1'b0, 7'(-4)};  end
+                5'd18: begin first_entry = {1'b1, 3'd6, 4'd7, 1'b0, 7'(-4)};  end
+                5'd19: begin first_entry = {1'b1, 3'd7, 4'd7, 1'b0, 7'(-4)};  end
+                5'd20: begin first_entry = {1'b1, 3'd6, 4'd8, 1'b1, 7'(-2)};  end
+                default: begin first_entry = {1'b1, 3'd7, 4'd8, 1'b1, 7'(-2)}; end
+            endcase
+        end else begin
+            case (index)
+                5'd0:    first_entry = {1'b1, 3'd0, 4'd0, 1'b0, 7'(-14)};
+                5'd1:    first_entry = {1'b1, 3'd0, 4'd1, 1'b0, 7'(-14)};
+                5'd2:    first_entry = {1'b1, 3'd1, 4'd1, 1'b0, 7'(-14)};
+                5'd3:    first_entry = {1'b1, 3'd0, 4'd2, 1'b0, 7'(-7)};
+                5'd4:    first_entry = {1'b1, 3'd1, 4'd2, 1'b0, 7'(-7)};
+                5'd5:    first_entry = {1'b1, 3'd0, 4'd3, 1'b0, 7'(-2)};
+                5'd6:    first_entry = {1'b1, 3'd1, 4'd3, 1'b0, 7'(-2)};
+                5'd7:    first_entry = {1'b1, 3'd2, 4'd3, 1'b0, 7'(0)};
+                5'd8:    first_entry = {1'b1, 3'd0, 4'd4, 1'b0, 7'(-2)};
+                5'd9:    first_entry = {1'b1, 3'd1, 4'd4, 1'b0, 7'(-2)};
+                default: first_entry = {1'b1, 3'd2, 4'd4, 1'b0, 7'(0)};
+            endcase
+        end
+        return second ? second_entry : first_entry;
+    endfunction
+
+    // Upper triangle, row by row, from MATRIX_BASE.
+    function automatic logic [7:0] matrix_address(input logic [2:0] row, input logic [3:0] column,
+                                                  input logic projective);
+        logic [7:0] base;
+        case (row)
+            3'd0:    base = 8'd0;
+            3'd1:    base = projective ? 8'd9  : 8'd5;
+            3'd2:    base = projective ? 8'd17 : 8'd9;
+            3'd3:    base = 8'd24;
+            3'd4:    base = 8'd30;
+            3'd5:    base = 8'd35;
+            3'd6:    base = 8'd39;
+            default: base = 8'd42;
+        endcase
+        return MATRIX_BASE + base + 8'(column) - 8'(row);
+    endfunction
+
+    // Reference directions for the octants of the fourth-power sum, 127 times
+    // (cos, sin) of (22.5 + 45 k) / 4 degrees.
+    function automatic logic [15:0] reference_direction(input logic [2:0] octant);
+        case (octant)
+            3'd0:    return {8'sd12,  8'sd126};
+            3'd1:    return {8'sd37,  8'sd122};
+            3'd2:    return {8'sd60,  8'sd112};
+            3'd3:    return {8'sd81,  8'sd98};
+            3'd4:    return {8'sd98,  8'sd81};
+            3'd5:    return {8'sd112, 8'sd60};
+            3'd6:    return {8'sd122, 8'sd37};
+            default: return {8'sd126, 8'sd12};
+        endcase
+    endfunction
+
+    // Coefficient formats: fraction bits of h1..h8 in the lanes.
+    function automatic logic [4:0] coef_fraction(input logic [2:0] index);
+        case (index)
+            3'd2, 3'd5: return 5'd12;
+            3'd6, 3'd7: return 5'd21;
+            default:    return 5'd17;
+        endcase
+    endfunction
+
+    function automatic logic [25:0] fp_constant(input logic [1:0] select);
+        case (select)
+            CONST_SIXTH: return {10'(-17), 16'd21845};
+            CONST_INIT:  return {10'(-13), 16'd27768};
+            default:     return {10'(-14), 16'd16384};
+        endcase
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Lanes
+    // ------------------------------------------------------------------------
+
+    logic [143:0]              features;
+    logic                      feature_use;
+    logic signed [16:0]        feature_along;
+    logic signed [16:0]        feature_across;
+    logic [15:0]               constant_a;
+    logic [15:0]               constant_b;
+    logic [4:0]                lane_select_a [LANES];
+    logic [4:0]                lane_select_b [LANES];
+    logic [1:0]                lane_operation [LANES];
+    logic                      lane_negate [LANES];
+    logic                      lane_capture [LANES];
+    logic                      lane_query [LANES];
+    logic                      lane_write_enable;
+    logic [2:0]                lane_write_register;
+    logic [1:0]                lane_write_shift;
+    logic                      lane_clear;
+    logic                      search_clear;
+    logic                      search_valid;
+    logic [7:0]                search_address;
+    logic signed [39:0]        lane_accumulator [LANES];
+    logic signed [15:0]        lane_shifted [LANES];
+    logic [31:0]               lane_query_position [LANES];
+    logic signed [15:0]        lane_neighbour_x [LANES];
+    logic signed [15:0]        lane_neighbour_y [LANES];
+
+    for (genvar lane = 0; lane < LANES; lane++) begin : u_lane
+        mac_lane u_mac (
+            .clk            (clk),
+            .rst_n          (rst_n),
+            .features       (features),
+            .constant_a     (constant_a),
+            .constant_b     (constant_b),
+            .select_a       (lane_select_a[lane]),
+            .select_b       (lane_select_b[lane]),
+            .operation      (lane_operation[lane]),
+            .negate         (lane_negate[lane]),
+            .write_enable   (lane_write_enable),
+            .write_register (lane_write_register),
+            .write_shift    (lane_write_shift),
+            .capture        (lane_capture[lane]),
+            .clear          (lane_clear),
+            .search_clear   (search_clear),
+            .search_query   (lane_query[lane]),
+            .search_valid   (search_valid),
+            .search_address (search_address),
+            .accumulator    (lane_accumulator[lane]),
+            .shifted        (lane_shifted[lane]),
+            .query_position (lane_query_position[lane]),
+            .neighbour_x    (lane_neighbour_x[lane]),
+            .neighbour_y    (lane_neighbour_y[lane])
+        );
+    end
+
+    // ------------------------------------------------------------------------
+    // State
+    // ------------------------------------------------------------------------
+
+    logic [4:0]  phase;
+    logic [8:0]  count;
+    logic [6:0]  kept;
+    logic [7:0]  anchor;
+    logic [15:0] anchor_x;
+    logic [15:0] anchor_y;
+    logic        failed;
+
+    // read stream
+    logic        stream_run;
+    logic [7:0]  stream_address;
+    logic [7:0]  stream_end;
+    logic        stream_double;
+    logic        stream_slot;
+    logic [1:0]  stream_kind;
+
+    // request registers drive the bank port
+    logic        request_read;
+    logic        request_write;
+    logic [7:0]  request_address;
+    logic [47:0] request_data;
+
+    // read tags, index = cycles after the request
+    logic        tag_valid [1:7];
+    logic [7:0]  tag_address [1:7];
+    logic [1:0]  tag_kind [1:7];
+    logic        tag_last [1:7];
+    logic        request_last;
+    logic [1:0]  request_kind;
+    logic [47:0] read_data;
+
+    logic [2:0]  feature_mode;
+
+    assign be_dot_re    = request_read;
+    assign be_dot_we    = request_write;
+    assign be_dot_addr  = request_address;
+    assign be_dot_wdata = request_data;
+    assign gf_busy      = (phase != P_IDLE);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            for (int stage = 1; stage <= 7; stage++) begin
+                tag_valid[stage]   <= 1'b0;
+                tag_address[stage] <= 8'd0;
+                tag_kind[stage]    <= K_DOT;
+                tag_last[stage]    <= 1'b0;
+            end
+            read_data <= 48'd0;
+        end else begin
+            tag_valid[1]   <= request_read;
+            tag_address[1] <= request_address;
+            tag_kind[1]    <= request_kind;
+            tag_last[1]    <= request_last;
+            for (int stage = 2; stage <= 7; stage++) begin
+                tag_valid[stage]   <= tag_valid[stage - 1];
+                tag_address[stage] <= tag_address[stage - 1];
+                tag_kind[stage]    <= tag_kind[stage - 1];
+                tag_last[stage]    <= tag_last[stage - 1];
+            end
+            read_data <= be_dot_rdata;
+        end
+    end
+
+    gf_feature u_feature (
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .enable      (tag_valid[3]),
+        .mode        (feature_mode),
+        .word        (read_data),
+        .anchor_x    (anchor_x),
+        .anchor_y    (anchor_y),
+        .reference_x (reference_x),
+        .reference_y (reference_y),
+        .features    (features),
+        .use_dot     (feature_use),
+        .along       (feature_along),
+        .across      (feature_across)
+    );
+
+    // ------------------------------------------------------------------------
+    // Floating-point registers and pipeline
+    // ------------------------------------------------------------------------
+
+    // FPR 0..8 hold the pivot row during elimination and the solution
+    // afterwards, 9 the pivot inverse, 10 the row factor, 11 a running total.
+    logic signed [15:0] fpr_mantissa [12];
+    logic signed [9:0]  fpr_exponent [12];
+    logic signed [15:0] coef [8];
+
+    logic               issue_valid;
+    logic [3:0]         issue_b;
+    logic               issue_b_bank;
+    logic [3:0]         issue_c;
+    logic               issue_c_constant;
+    logic [1:0]         issue_constant;
+    logic [1:0]         issue_addend;
+    logic [3:0]         issue_addend_index;
+    logic               issue_negate;
+    logic [11:0]        issue_tag;
+
+    localparam logic [1:0] ADD_ZERO = 2'd0;
+    localparam logic [1:0] ADD_FPR  = 2'd1;
+    localparam logic [1:0] ADD_BANK = 2'd2;
+
+    logic signed [15:0] operand_b_mantissa;
+    logic signed [9:0]  operand_b_exponent;
+    logic signed [15:0] operand_c_mantissa;
+    logic signed [9:0]  operand_c_exponent;
+    logic [25:0]        constant_value;
+
+    assign constant_value     = fp_constant(issue_constant);
+    assign operand_b_mantissa = issue_b_bank ? signed'(read_data[15:0]) : fpr_mantissa[issue_b];
+    assign operand_b_exponent = issue_b_bank ? signed'(read_data[25:16]) : fpr_exponent[issue_b];
+    assign operand_c_mantissa = issue_c_constant ? signed'(constant_value[15:0]) : fpr_mantissa[issue_c];
+    assign operand_c_exponent = issue_c_constant ? signed'(constant_value[25:16]) : fpr_exponent[issue_c];
+
+    // issue to the FPU input, three cycles
+    logic               delay_valid [1:3];
+    logic signed [9:0]  delay_exponent [1:3];
+    logic [1:0]         delay_addend [1:3];
+    logic [3:0]         delay_addend_index [1:3];
+    logic               delay_negate [1:3];
+    logic [11:0]        delay_tag [1:3];
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            for (int stage = 1; stage <= 3; stage++) begin
+                delay_valid[stage]        <= 1'b0;
+                delay_exponent[stage]     <= 10'sd0;
+                delay_addend[stage]       <= ADD_ZERO;
+                delay_addend_index[stage] <= 4'd0;
+                delay_negate[stage]       <= 1'b0;
+                delay_tag[stage]          <= 12'd0;
+            end
+        end else begin
+            delay_valid[1]        <= issue_valid;
+            delay_exponent[1]     <= operand_b_exponent + operand_c_exponent;
+            delay_addend[1]       <= issue_addend;
+            delay_addend_index[1] <= issue_addend_index;
+            delay_negate[1]       <= issue_negate;
+            delay_tag[1]          <= issue_tag;
+            for (int stage = 2; stage <= 3; stage++) begin
+                delay_valid[stage]        <= delay_valid[stage - 1];
+                delay_exponent[stage]     <= delay_exponent[stage - 1];
+                delay_addend[stage]       <= delay_addend[stage - 1];
+                delay_addend_index[stage] <= delay_addend_index[stage - 1];
+                delay_negate[stage]       <= delay_negate[stage - 1];
+                delay_tag[stage]          <= delay_tag[stage - 1];
+            end
+        end
+    end
+
+    // integer conversions enter the FPU directly
+    logic               convert_valid;
+    logic signed [39:0] convert_value;
+    logic signed [9:0]  convert_exponent;
+    logic               convert_negate;
+    logic [11:0]        convert_tag;
+
+    logic               fpu_valid;
+    logic               fpu_convert;
+    logic signed [39:0] fpu_product;
+    logic signed [9:0]  fpu_exponent;
+    logic               fpu_negate;
+    logic signed [15:0] fpu_addend_mantissa;
+    logic signed [9:0]  fpu_addend_exponent;
+    logic [11:0]        fpu_tag;
+    logic               result_valid;
+    logic signed [15:0] result_mantissa;
+    logic signed [9:0]  result_exponent;
+    logic [11:0]        result_tag;
+
+    always_comb begin
+        fpu_valid           = convert_valid | delay_valid[3];
+        fpu_convert         = convert_valid;
+        fpu_product         = convert_valid ? convert_value : lane_accumulator[0];
+        fpu_exponent        = convert_valid ? convert_exponent : delay_exponent[3];
+        fpu_negate          = convert_valid ? convert_negate : delay_negate[3];
+        fpu_tag             = convert_valid ? convert_tag : delay_tag[3];
+        fpu_addend_mantissa = 16'sd0;
+        fpu_addend_exponent = 10'sd0;
+        if (!convert_valid) begin
+            if (delay_addend[3] == ADD_FPR) begin
+                fpu_addend_mantissa = fpr_mantissa[delay_addend_index[3]];
+                fpu_addend_exponent = fpr_exponent[delay_addend_index[3]];
+            end else if (delay_addend[3] == ADD_BANK) begin
+                fpu_addend_mantissa = signed'(read_data[15:0]);
+                fpu_addend_exponent = signed'(read_data[25:16]);
+            end
+        end
+    end
+
+    gf_fpu u_fpu (
+        .clk              (clk),
+        .rst_n            (rst_n),
+        .valid            (fpu_valid),
+        .convert          (fpu_convert),
+        .product          (fpu_product),
+        .product_exponent (fpu_exponent),
+        .negate           (fpu_negate),
+        .addend_mantissa  (fpu_addend_mantissa),
+        .addend_exponent  (fpu_addend_exponent),
+        .tag_in           (fpu_tag),
+        .result_valid     (result_valid),
+        .result_mantissa  (result_mantissa),
+        .result_exponent  (result_exponent),
+        .tag_out          (result_tag)
+    );
+
+    // reciprocal
+    logic               recip_start;
+    logic [3:0]         recip_source;
+    logic [3:0]         recip_destination;
+    logic               recip_done;
+    logic signed [15:0] recip_mantissa;
+    logic signed [9:0]  recip_exponent;
+
+    recip_unit u_recip (
+        .clk             (clk),
+        .rst_n           (rst_n),
+        .start           (recip_start),
+        .mantissa        (fpr_mantissa[recip_source]),
+        .exponent        (fpr_exponent[recip_source]),
+        .done            (recip_done),
+        .result_mantissa (recip_mantissa),
+        .result_exponent (recip_exponent)
+    );
+
+    // fixed-point coefficient from a result: 16-bit saturated, with a flag
+    logic signed [10:0] fix_shift;
+    logic signed [31:0] fix_wide;
+    logic signed [15:0] fix_value;
+    logic               fix_clipped;
+
+    always_comb begin
+        fix_shift   = 11'(result_exponent) + 11'(coef_fraction(result_tag[2:0]));
+        fix_wide    = 32'sd0;
+        fix_clipped = 1'b0;
+        if (result_mantissa == 16'sd0) begin
+            fix_wide = 32'sd0;
+        end else if (fix_shift > 11'sd16) begin
+            fix_clipped = 1'b1;
+            fix_wide    = result_mantissa[15] ? -32'sd32768 : 32'sd32767;
+        end else if (fix_shift >= 11'sd0) begin
+            fix_wide = 32'(result_mantissa) <<< fix_shift[4:0];
+        end else if (fix_shift < -11'sd31) begin
+            fix_wide = result_mantissa[15] ? -32'sd1 : 32'sd0;
+        end else begin
+            fix_wide = 32'(result_mantissa) >>> 5'(-fix_shift);
+        end
+        if (fix_wide > 32'sd32767) begin
+            fix_value   = 16'sh7FFF;
+            fix_clipped = 1'b1;
+        end else if (fix_wide < -32'sd32768) begin
+            fix_value   = 16'sh8000;
+            fix_clipped = 1'b1;
+        end else begin
+            fix_value = fix_wide[15:0];
+        end
+    end
+
+    // coefficient writes and the clip flag
+    logic coef_clipped;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            coef_clipped <= 1'b0;
+        end else if (phase == P_IDLE) begin
+            coef_clipped <= 1'b0;
+        end else if (result_valid && (result_tag[11:10] == DEST_COEF) && fix_clipped) begin
+            coef_clipped <= 1'b1;
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Sequencer state
+    // ------------------------------------------------------------------------
+
+    logic [3:0]         step;
+    logic [4:0]         wait_count;
+
+    // nearest-centre selection
+    logic [2:0]         ring_bit;
+    logic [6:0]         ring_limit;
+    logic [8:0]         ring_counter;
+    logic [8:0]         ring_inside;
+    logic [6:0]         edge_left;
+    logic [7:0]         move_target;
+    logic               move_pending;
+    logic [7:0]         move_address;
+    logic [47:0]        move_word;
+    logic [6:0]         ring;
+    logic [6:0]         ring_trial;
+    logic [6:0]         ring_x;
+    logic [6:0]         ring_y;
+
+    // anchor and neighbours
+    logic [34:0]        best_distance;
+    logic               best_found;
+    logic [6:0]         group_base;
+    logic [3:0]         group_size;
+    logic [2:0]         write_index;
+
+    // directions
+    logic [4:0]         chunk;
+    logic signed [43:0] power_p;
+    logic signed [43:0] power_q;
+    logic               fold_strict;
+    logic signed [7:0]  reference_x;
+    logic signed [7:0]  reference_y;
+    logic signed [15:0] u_sum_x;
+    logic signed [15:0] u_sum_y;
+    logic signed [15:0] v_sum_x;
+    logic signed [15:0] v_sum_y;
+    logic [6:0]         u_count;
+    logic [6:0]         v_count;
+    logic signed [15:0] axis_u_x;
+    logic signed [15:0] axis_u_y;
+    logic signed [15:0] axis_v_x;
+    logic signed [15:0] axis_v_y;
+    logic [6:0]         axis_u_count;
+    logic [6:0]         axis_v_count;
+    logic [4:0]         init_step;
+    logic               init_wait;
+
+    // stages
+    logic [1:0]         stage;
+    logic               projective;
+    logic [6:0]         used;
+    logic [4:0]         sum_total;
+
+    // map groups
+    logic signed [9:0]  base;
+    logic signed [9:0]  kept_signed;
+    logic signed [9:0]  next_base;
+    logic signed [9:0]  result_base;
+    logic [4:0]         group_cycle;
+    logic signed [15:0] u_result [LANES];
+    logic signed [15:0] v_result [LANES];
+    logic [15:0]        field_result [LANES];
+    logic [6:0]         group_count;
+
+    // matrix store and elimination
+    logic [LANE_BITS-1:0] store_lane;
+    logic               store_second;
+    logic [3:0]         pivot;
+    logic [3:0]         row;
+    logic [3:0]         column;
+    logic               rhs;
+    logic [3:0]         load_return;
+    logic               update_slot;
+    logic [3:0]         variables;
+    logic [3:0]         width;
+
+    assign variables = projective ? 4'd8 : 4'd3;
+    assign width     = projective ? 4'd9 : 4'd5;
+    assign sum_total = projective ? 5'd22 : 5'd11;
+
+    // ring of a dot in whole pixels, Chebyshev distance to pixel 64
+    assign ring_x     = (read_data[15:9] >= 7'd64) ? (read_data[15:9] - 7'd64) : (7'd64 - read_data[15:9]);
+    assign ring_y     = (read_data[31:25] >= 7'd64) ? (read_data[31:25] - 7'd64) : (7'd64 - read_data[31:25]);
+    assign ring       = (ring_x > ring_y) ? ring_x : ring_y;
+    assign ring_trial = ring_limit | (7'd1 << ring_bit);
+
+    // ------------------------------------------------------------------------
+    // Map step: per dot assignment of a grid point
+    // ------------------------------------------------------------------------
+
+    // (u, v) in Q8.8 give the nearest grid point and the offset from it; the
+    // compensated stage moves the target by one sixth along the larger offset.
+    logic [LANE_BITS-1:0] result_lane;
+    logic signed [15:0]   assign_u;
+    logic signed [15:0]   assign_v;
+    logic signed [16:0]   rounded_u;
+    logic signed [16:0]   rounded_v;
+    logic signed [8:0]    index_u;
+    logic signed [8:0]    index_v;
+    logic signed [8:0]    fraction_u;
+    logic signed [8:0]    fraction_v;
+    logic [8:0]           size_fraction_u;
+    logic [8:0]           size_fraction_v;
+    logic signed [12:0]   target_u;
+    logic signed [12:0]   target_v;
+    logic signed [21:0]   residual_u;
+    logic signed [21:0]   residual_v;
+    logic [21:0]          size_residual_u;
+    logic [21:0]          size_residual_v;
+    logic                 assign_fits;
+    logic                 assign_inside;
+    logic                 assign_valid;
+    logic                 assign_use;
+    logic [15:0]          assign_field;
+    logic [8:0]           size_index_u;
+    logic [8:0]           size_index_v;
+
+    assign result_lane     = LANE_BITS'(group_cycle - 5'd2);
+    assign assign_u        = u_result[result_lane];
+    assign assign_v        = v_result[result_lane];
+    assign rounded_u       = 17'(assign_u) + 17'sd128;
+    assign rounded_v       = 17'(assign_v) + 17'sd128;
+    assign index_u         = 9'(rounded_u >>> 8);
+    assign index_v         = 9'(rounded_v >>> 8);
+    assign fraction_u      = 9'(rounded_u[7:0]) - 9'sd128;
+    assign fraction_v      = 9'(rounded_v[7:0]) - 9'sd128;
+    assign size_fraction_u = fraction_u[8] ? 9'(-fraction_u) : 9'(fraction_u);
+    assign size_fraction_v = fraction_v[8] ? 9'(-fraction_v) : 9'(fraction_v);
+    assign size_index_u    = index_u[8] ? 9'(-index_u) : 9'(index_u);
+    assign size_index_v    = index_v[8] ? 9'(-index_v) : 9'(index_v);
+
+    always_comb begin
+        target_u = 13'(index_u) * 13'sd6;
+        target_v = 13'(index_v) * 13'sd6;
+        if (stage == 2'd3) begin
+            if (size_fraction_u >= size_fraction_v) begin
+                target_u = target_u + ((fraction_u > 9'sd0) ? 13'sd1 : (fraction_u < 9'sd0) ? -13'sd1 : 13'sd0);
+            end else begin
+                target_v = target_v + ((fraction_v > 9'sd0) ? 13'sd1 : (fraction_v < 9'sd0) ? -13'sd1 : 13'sd0);
+            end
+        end
+    end
+
+    assign residual_u      = 22'(assign_u) * 22'sd6 - 22'(target_u) * 22'sd256;
+    assign residual_v      = 22'(assign_v) * 22'sd6 - 22'(target_v) * 22'sd256;
+    assign size_residual_u = residual_u[21] ? 22'(-residual_u) : 22'(residual_u);
+    assign size_residual_v = residual_v[21] ? 22'(-residual_v) : 22'(residual_v);
+    assign assign_fits     = (stage == 2'd3)
+                           ? ((size_residual_u <= 22'(stage_tolerance(stage))) && (size_residual_v <= 22'(stage_tolerance(stage))))
+                           : ((size_fraction_u <= stage_tolerance(stage)) && (size_fraction_v <= stage_tolerance(stage)));
+    assign assign_inside   = (size_index_u <= 9'(stage_radius(stage))) && (size_index_v <= 9'(stage_radius(stage)));
+    assign assign_valid    = (size_index_u <= 9'd10) && (size_index_v <= 9'd10);
+    assign assign_use      = assign_fits && assign_inside && assign_valid;
+    assign assign_field    = assign_valid ? {assign_use, 1'b0, target_v[6:0], target_u[6:0]} : 16'd0;
+
+    // dot of a lane in the group whose results are handled in this period
+    logic [7:0] result_dot;
+    assign kept_signed = signed'({3'd0, kept});
+    assign next_base   = base + 10'(LANES);
+    assign result_base = base - 10'(LANES);
+    assign result_dot  = 8'(result_base) + 8'(result_lane);
+
+    // port slots of a period: re-read of lane k at 3k + 1, its write-back at
+    // 3k + 5, loads for the next group at the remaining slots below.
+    function automatic logic [4:0] capture_slot(input logic [2:0] index);
+        case (index)
+            3'd0:    return 5'd5;
+            3'd1:    return 5'd8;
+            3'd2:    return 5'd11;
+            3'd3:    return 5'd14;
+            3'd4:    return 5'd17;
+            default: return 5'd18;
+        endcase
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Sequencer
+    // ------------------------------------------------------------------------
+
+    logic signed [34:0] centre_distance;
+    logic signed [16:0] fold_along_size;
+    logic signed [16:0] fold_across_size;
+    logic signed [15:0] fold_a;
+    logic signed [15:0] fold_b;
+    logic               fold_u_class;
+    logic               fold_keep;
+    logic               fold_sign;
+    logic signed [7:0]  neighbour_a [LANES];
+    logic signed [7:0]  neighbour_b [LANES];
+    logic signed [39:0] collect_value;
+    logic [2:0]         collect_sum;
+    logic [2:0]         octant;
+    logic [15:0]        entry;
+
+    assign centre_distance  = 35'(lane_accumulator[0]) + 35'(lane_accumulator[1]);
+    assign fold_a           = signed'(features[48 +: 16]);
+    assign fold_b           = signed'(features[64 +: 16]);
+    assign fold_along_size  = feature_along[16] ? -feature_along : feature_along;
+    assign fold_across_size = feature_across[16] ? -feature_across : feature_across;
+    assign fold_u_class     = (fold_along_size >= fold_across_size);
+    assign fold_keep        = !((fold_a == 16'sd0) && (fold_b == 16'sd0))
+                           && (!fold_strict || (fold_u_class ? (fold_along_size >= (fold_across_size <<< 1))
+                                                              : (fold_across_size >= (fold_along_size <<< 1))));
+    assign fold_sign        = fold_u_class ? feature_along[16] : feature_across[16];
+
+    for (genvar lane = 0; lane < LANES; lane++) begin : g_neighbour
+        logic signed [15:0] scaled_x;
+        logic signed [15:0] scaled_y;
+        assign scaled_x          = lane_neighbour_x[lane] >>> 4;
+        assign scaled_y          = lane_neighbour_y[lane] >>> 4;
+        assign neighbour_a[lane] = (scaled_x > 16'sd127) ? 8'sd127 : (scaled_x < -16'sd128) ? -8'sd128 : 8'(scaled_x);
+        assign neighbour_b[lane] = (scaled_y > 16'sd127) ? 8'sd127 : (scaled_y < -16'sd128) ? -8'sd128 : 8'(scaled_y);
+    end
+
+    assign collect_value = lane_accumulator[LANE_BITS'(write_index)];
+    assign collect_sum   = 3'(chunk) + write_index;
+
+    always_comb begin
+        if (power_q >= 44'sd0) begin
+            if (power_p > 44'sd0) begin
+                octant = (power_q < power_p) ? 3'd0 : 3'd1;
+            end else begin
+                octant = (power_q > -power_p) ? 3'd2 : 3'd3;
+            end
+        end else begin
+            if (power_p < 44'sd0) begin
+                octant = (power_q > power_p) ? 3'd4 : 3'd5;
+            end else begin
+                octant = (-power_q > power_p) ? 3'd6 : 3'd7;
+            end
+        end
+    end
+
+    assign entry = sum_entry(chunk + 5'(store_lane), store_second, projective);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            phase          <= P_IDLE;
+            step           <= 4'd0;
+            wait_count     <= 5'd0;
+            count          <= 9'd0;
+            kept           <= 7'd0;
+            anchor         <= 8'd0;
+            anchor_x       <= 16'd0;
+            anchor_y       <= 16'd0;
+            failed         <= 1'b0;
+            stream_run     <= 1'b0;
+            stream_address <= 8'd0;
+            stream_end     <= 8'd0;
+            stream_double  <= 1'b0;
+            stream_slot    <= 1'b0;
+            stream_kind    <= K_DOT;
+            request_read   <= 1'b0;
+            request_write  <= 1'b0;
+            request_address <= 8'd0;
+            request_data   <= 48'd0;
+            request_kind   <= K_DOT;
+            request_last   <= 1'b0;
+            ring_bit       <= 3'd0;
+            ring_limit     <= 7'd0;
+            ring_counter   <= 9'd0;
+            ring_inside    <= 9'd0;
+            edge_left      <= 7'd0;
+            move_target    <= 8'd0;
+            move_pending   <= 1'b0;
+            move_address   <= 8'd0;
+            move_word      <= 48'd0;
+            best_distance  <= 35'd0;
+            best_found     <= 1'b0;
+            group_base     <= 7'd0;
+            group_size     <= 4'd0;
+            write_index    <= 3'd0;
+            chunk          <= 5'd0;
+            power_p        <= 44'sd0;
+            power_q        <= 44'sd0;
+            fold_strict    <= 1'b0;
+            reference_x    <= 8'sd0;
+            reference_y    <= 8'sd0;
+            u_sum_x        <= 16'sd0;
+            u_sum_y        <= 16'sd0;
+            v_sum_x        <= 16'sd0;
+            v_sum_y        <= 16'sd0;
+            u_count        <= 7'd0;
+            v_count        <= 7'd0;
+            axis_u_x       <= 16'sd0;
+            axis_u_y       <= 16'sd0;
+            axis_v_x       <= 16'sd0;
+            axis_v_y       <= 16'sd0;
+            axis_u_count   <= 7'd0;
+            axis_v_count   <= 7'd0;
+            init_step      <= 5'd0;
+            init_wait      <= 1'b0;
+            stage          <= 2'd0;
+            projective     <= 1'b0;
+            used           <= 7'd0;
+            base           <= 10'sd0;
+            group_cycle    <= 5'd0;
+            group_count    <= 7'd0;
+            store_lane     <= '0;
+            store_second   <= 1'b0;
+            pivot          <= 4'd0;
+            row            <= 4'd0;
+            column         <= 4'd0;
+            rhs            <= 1'b0;
+            load_return    <= 4'd0;
+            update_slot    <= 1'b0;
+            issue_valid    <= 1'b0;
+            issue_b        <= 4'd0;
+            issue_b_bank   <= 1'b0;
+            issue_c        <= 4'd0;
+            issue_c_constant <= 1'b0;
+            issue_constant <= CONST_SIXTH;
+            issue_addend   <= ADD_ZERO;
+            issue_addend_index <= 4'd0;
+            issue_negate   <= 1'b0;
+            issue_tag      <= 12'd0;
+            convert_valid  <= 1'b0;
+            convert_value  <= 40'sd0;
+            convert_exponent <= 10'sd0;
+            convert_negate <= 1'b0;
+            convert_tag    <= 12'd0;
+            recip_start    <= 1'b0;
+            recip_source   <= 4'd0;
+            recip_destination <= 4'd0;
+            lane_clear     <= 1'b0;
+            search_clear   <= 1'b0;
+            map_valid      <= 1'b0;
+            map_u          <= 16'd0;
+            map_v          <= 16'd0;
+            map_done       <= 1'b0;
+            fit_ok         <= 1'b0;
+            for (int index = 0; index < 12; index++) begin
+                fpr_mantissa[index] <= 16'sd0;
+                fpr_exponent[index] <= 10'sd0;
+            end
+            for (int index = 0; index < 8; index++) begin
+                coef[index] <= 16'sd0;
+            end
+            for (int lane = 0; lane < LANES; lane++) begin
+                u_result[lane]     <= 16'sd0;
+                v_result[lane]     <= 16'sd0;
+                field_result[lane] <= 16'd0;
+            end
+        end else begin
+
+            // defaults
+            request_read  <= 1'b0;
+            request_write <= 1'b0;
+            request_last  <= 1'b0;
+            issue_valid   <= 1'b0;
+            convert_valid <= 1'b0;
+            recip_start   <= 1'b0;
+            lane_clear    <= 1'b0;
+            search_clear  <= 1'b0;
+            map_valid     <= 1'b0;
+            map_done      <= 1'b0;
+
+            // read stream
+            if (stream_run) begin
+                stream_slot <= stream_double ? !stream_slot : 1'b0;
+                if (!stream_slot) begin
+                    request_read    <= 1'b1;
+                    request_address <= stream_address;
+                    request_kind    <= stream_kind;
+                    request_last    <= (stream_address == stream_end);
+                    stream_address  <= stream_address + 8'd1;
+                    if (stream_address == stream_end) begin
+                        stream_run <= 1'b0;
+                    end
+                end
+            end
+
+            // floating-point results
+            if (result_valid) begin
+                case (result_tag[11:10])
+                    DEST_FPR: begin
+                        fpr_mantissa[result_tag[3:0]] <= result_mantissa;
+                        fpr_exponent[result_tag[3:0]] <= result_exponent;
+                    end
+                    DEST_BANK: begin
+                        request_write   <= 1'b1;
+                        request_address <= result_tag[7:0];
+                        request_data    <= {22'd0, result_exponent, result_mantissa};
+                    end
+                    DEST_COEF: begin
+                        coef[result_tag[2:0]] <= fix_value;
+                    end
+                    default: begin
+                    end
+                endcase
+            end
+            if (recip_done) begin
+                fpr_mantissa[recip_destination] <= recip_mantissa;
+                fpr_exponent[recip_destination] <= recip_exponent;
+            end
+
+            case (phase)
+
+                // ------------------------------------------------------------
+                P_IDLE: begin
+                    if (be_start) begin
+                        count  <= dot_count;
+                        failed <= 1'b0;
+                        fit_ok <= 1'b0;
+                        if (dot_count > 9'(MAX_KEPT)) begin
+                            phase          <= P_RING;
+                            ring_bit       <= 3'd6;
+                            ring_limit     <= 7'd0;
+                            ring_counter   <= 9'd0;
+                            ring_inside    <= 9'd0;
+                            stream_run     <= 1'b1;
+                            stream_address <= 8'd0;
+                            stream_end     <= 8'(dot_count - 9'd1);
+                            stream_double  <= 1'b0;
+                            stream_slot    <= 1'b0;
+                            stream_kind    <= K_DOT;
+                        end else if (dot_count < 9'(MIN_DOTS)) begin
+                            kept   <= 7'(dot_count);
+                            failed <= 1'b1;
+                            phase  <= P_FINISH;
+                        end else begin
+                            kept           <= 7'(dot_count);
+                            phase          <= P_CENTRE;
+                            best_found     <= 1'b0;
+                            stream_run     <= 1'b1;
+                            stream_address <= 8'd0;
+                            stream_end     <= 8'(dot_count - 9'd1);
+                            stream_double  <= 1'b0;
+                            stream_slot    <= 1'b0;
+                            stream_kind    <= K_DOT;
+                        end
+                    end
+                end
+
+                // ------------------------------------------------------------
+                // Bisection of the ring limit, largest limit with at most
+                // 100 dots strictly inside
+                P_RING: begin
+                    if (tag_valid[3]) begin
+                        if (tag_last[3]) begin
+                            if ((ring_counter + 9'(ring < ring_trial)) <= 9'(MAX_KEPT)) begin
+                                ring_limit  <= ring_trial;
+                                ring_inside <= ring_counter + 9'(ring < ring_trial);
+                                edge_left   <= 7'(9'(MAX_KEPT) - ring_counter - 9'(ring < ring_trial));
+                            end else begin
+                                edge_left   <= 7'(9'(MAX_KEPT) - ring_inside);
+                            end
+                            ring_counter <= 9'd0;
+                            if (ring_bit == 3'd0) begin
+                                phase          <= P_MOVE;
+                                move_target    <= 8'd0;
+                                stream_double  <= 1'b1;
+                            end else begin
+                                ring_bit <= ring_bit - 3'd1;
+                            end
+                            stream_run     <= 1'b1;
+                            stream_address <= 8'd0;
+                            stream_slot    <= 1'b0;
+                        end else begin
+                            ring_counter <= ring_counter + 9'(ring < ring_trial);
+                        end
+                    end
+                end
+
+                // Keep the dots inside the limit and, in address order, those
+                // on it while room is left; move them down to the list start.
+                P_MOVE: begin
+                    move_pending <= 1'b0;
+                    if (tag_valid[3]) begin
+                        if ((ring < ring_limit) || ((ring == ring_limit) && (edge_left != 7'd0))) begin
+                            move_pending <= 1'b1;
+                            move_address <= move_target;
+                            move_word    <= read_data;
+                            move_target  <= move_target + 8'd1;
+                            if (ring == ring_limit) begin
+                                edge_left <= edge_left - 7'd1;
+                            end
+                        end
+                    end
+                    if (move_pending) begin
+                        request_write   <= 1'b1;
+                        request_address <= move_address;
+                        request_data    <= move_word;
+                    end
+                    if (!stream_run && !tag_valid[1] && !tag_valid[2] && !tag_valid[3] && !tag_valid[4]
+                        && !tag_valid[5] && !tag_valid[6] && !tag_valid[7] && !move_pending && !request_read) begin
+                        kept           <= 7'(move_target);
+                        phase          <= P_CENTRE;
+                        best_found     <= 1'b0;
+                        stream_run     <= 1'b1;
+                        stream_address <= 8'd0;
+                        stream_end     <= move_target - 8'd1;
+                        stream_double  <= 1'b0;
+                        stream_slot    <= 1'b0;
+                        stream_kind    <= K_DOT;
+                    end
+                end
+
+                // ------------------------------------------------------------
+                // Anchor: exact squared distance to the centre, the first
+                // nearest dot in address order
+                P_CENTRE: begin
+                    if (tag_valid[7]) begin
+                        if (!best_found || (centre_distance < best_distance)) begin
+                            best_distance <= centre_distance;
+                            anchor        <= tag_address[7];
+                            best_found    <= 1'b1;
+                        end
+                        if (tag_last[7]) begin
+                            phase <= P_ANCHOR;
+                            step  <= 4'd0;
+                        end
+                    end
+                end
+
+                P_ANCHOR: begin
+                    if (step == 4'd0) begin
+                        request_read    <= 1'b1;
+                        request_address <= anchor;
+                        request_kind    <= K_QUERY;
+                        step            <= 4'd1;
+                    end else if (tag_valid[3]) begin
+                        anchor_x   <= read_data[15:0];
+                        anchor_y   <= read_data[31:16];
+                        phase      <= P_SEARCH;
+                        step       <= 4'd0;
+                        group_base <= 7'd0;
+                    end
+                end
+
+                // ------------------------------------------------------------
+                // Neighbour search, one query dot a lane
+                P_SEARCH: begin
+                    case (step)
+                        4'd0: begin
+                            search_clear   <= 1'b1;
+                            group_size     <= ((kept - group_base) > 7'(LANES)) ? 4'(LANES) : 4'(kept - group_base);
+                            stream_run     <= 1'b1;
+                            stream_address <= 8'(group_base);
+                            stream_end     <= 8'(group_base) + (((kept - group_base) > 7'(LANES)) ? 8'(LANES) : 8'(kept - group_base)) - 8'd1;
+                            stream_double  <= 1'b0;
+                            stream_slot    <= 1'b0;
+                            stream_kind    <= K_QUERY;
+                            step           <= 4'd1;
+                        end
+                        4'd1: begin
+                            if (!stream_run) begin
+                                stream_run     <= 1'b1;
+                                stream_address <= 8'd0;
+                                stream_end     <= 8'(kept) - 8'd1;
+                                stream_kind    <= K_DOT;
+                                step           <= 4'd2;
+                            end
+                        end
+                        4'd2: begin
+                            if (tag_valid[4] && tag_last[4] && (tag_kind[4] == K_DOT)) begin
+                                step       <= 4'd3;
+                                wait_count <= 5'd2;
+                            end
+                        end
+                        4'd3: begin
+                            if (wait_count != 5'd0) begin
+                                wait_count <= wait_count - 5'd1;
+                            end else begin
+                                step        <= 4'd4;
+                                write_index <= 3'd0;
+                            end
+                        end
+                        default: begin
+                            request_write   <= 1'b1;
+                            request_address <= 8'(group_base) + 8'(write_index);
+                            request_data    <= {neighbour_b[LANE_BITS'(write_index)], neighbour_a[LANE_BITS'(write_index)],
+                                                lane_query_position[LANE_BITS'(write_index)]};
+                            write_index     <= write_index + 3'd1;
+                            if (4'(write_index) == group_size - 4'd1) begin
+                                step <= 4'd0;
+                                if ((group_base + 7'(LANES)) >= kept) begin
+                                    phase   <= P_POWER;
+                                    chunk   <= 5'd0;
+                                    power_p <= 44'sd0;
+                                    power_q <= 44'sd0;
+                                end else begin
+                                    group_base <= group_base + 7'(LANES);
+                                end
+                            end
+                        end
+                    endcase
+                end
+
+                // ------------------------------------------------------------
+                // Fourth-power sums of the neighbour vectors
+                P_POWER: begin
+                    case (step)
+                        4'd0: begin
+                            lane_clear     <= 1'b1;
+                            stream_run     <= 1'b1;
+                            stream_address <= 8'd0;
+                            stream_end     <= 8'(kept) - 8'd1;
+                            stream_double  <= 1'b0;
+                            stream_slot    <= 1'b0;
+                            stream_kind    <= K_DOT;
+                            step           <= 4'd1;
+                        end
+                        4'd1: begin
+                            if (tag_valid[7] && tag_last[7]) begin
+                                step        <= 4'd2;
+                                write_index <= 3'd0;
+                            end
+                        end
+                        4'd2: begin
+                            case (collect_sum)
+                                3'd0, 3'd2: power_p <= power_p + 44'(collect_value);
+                                3'd1:       power_p <= power_p - (44'(collect_value) <<< 2) - (44'(collect_value) <<< 1);
+                                3'd3:       power_q <= power_q + (44'(collect_value) <<< 2);
+                                default:    power_q <= power_q - (44'(collect_value) <<< 2);
+                            endcase
+                            write_index <= write_index + 3'd1;
+                            if (collect_sum == 3'd4) begin
+                                step <= 4'd3;
+                            end else if (write_index == 3'(LANES - 1)) begin
+                                chunk <= chunk + 5'(LANES);
+                                step  <= 4'd0;
+                            end
+                        end
+                        default: begin
+                            {reference_y, reference_x} <= reference_direction(octant);
+                            phase       <= P_FOLD;
+                            step        <= 4'd0;
+                            fold_strict <= 1'b0;
+                        end
+                    endcase
+                end
+
+                // ------------------------------------------------------------
+                // Fold the neighbour vectors onto the two grid directions
+                P_FOLD: begin
+                    case (step)
+                        4'd0: begin
+                            u_sum_x        <= 16'sd0;
+                            u_sum_y        <= 16'sd0;
+                            v_sum_x        <= 16'sd0;
+                            v_sum_y        <= 16'sd0;
+                            u_count        <= 7'd0;
+                            v_count        <= 7'd0;
+                            stream_run     <= 1'b1;
+                            stream_address <= 8'd0;
+                            stream_end     <= 8'(kept) - 8'd1;
+                            stream_double  <= 1'b0;
+                            stream_slot    <= 1'b0;
+                            stream_kind    <= K_DOT;
+                            step           <= 4'd1;
+                        end
+                        4'd1: begin
+                            if (tag_valid[4]) begin
+                                if (fold_keep) begin
+                                    if (fold_u_class) begin
+                                        u_sum_x <= fold_sign ? (u_sum_x - fold_a) : (u_sum_x + fold_a);
+                                        u_sum_y <= fold_sign ? (u_sum_y - fold_b) : (u_sum_y + fold_b);
+                                        u_count <= u_count + 7'd1;
+                                    end else begin
+                                        v_sum_x <= fold_sign ? (v_sum_x - fold_a) : (v_sum_x + fold_a);
+                                        v_sum_y <= fold_sign ? (v_sum_y - fold_b) : (v_sum_y + fold_b);
+                                        v_count <= v_count + 7'd1;
+                                    end
+                                end
+                                if (tag_last[4]) begin
+                                    step <= 4'd2;
+                                end
+                            end
+                        end
+                        4'd2: begin
+                            if (!fold_strict) begin
+                                if (u_count == 7'd0) begin
+                                    failed <= 1'b1;
+                                    phase  <= P_FINISH;
+                                end else begin
+                                    axis_u_x <= u_sum_x;
+                                    axis_u_y <= u_sum_y;
+                                    step     <= 4'd3;
+                                end
+                            end else if ((u_count == 7'd0) || (v_count == 7'd0)) begin
+                                failed <= 1'b1;
+                                phase  <= P_FINISH;
+                            end else begin
+                                step       <= 4'd4;
+                                wait_count <= 5'd4;
+                            end
+                        end
+                        4'd3: begin
+                            // shrink the first direction to a byte reference
+                            if ((axis_u_x > 16'sd127) || (axis_u_x < -16'sd127)
+                                || (axis_u_y > 16'sd127) || (axis_u_y < -16'sd127)) begin
+                                axis_u_x <= axis_u_x >>> 1;
+                                axis_u_y <= axis_u_y >>> 1;
+                            end else begin
+                                reference_x <= 8'(axis_u_x);
+                                reference_y <= 8'(axis_u_y);
+                                fold_strict <= 1'b1;
+                                step        <= 4'd0;
+                            end
+                        end
+                        4'd4: begin
+                            // lane 0 forms u x v, then the quarter turn follows
+                            if (wait_count != 5'd0) begin
+                                wait_count <= wait_count - 5'd1;
+                            end else begin
+                                phase     <= P_INIT;
+                                init_step <= 5'd0;
+                                init_wait <= 1'b0;
+                                if (lane_accumulator[0] < 40'sd0) begin
+                                    v_sum_x <= -v_sum_x;
+                                    v_sum_y <= -v_sum_y;
+                                end
+                                step <= 4'd5;
+                            end
+                        end
+                        default: begin
+                        end
+                    endcase
+                end
+
+                // ------------------------------------------------------------
+                // Initial affine coefficients from the two directions
+                P_INIT: begin
+                    if (step == 4'd5) begin
+                        // quarter turn from the cone of u
+                        if ((u_sum_y <= u_sum_x) && (u_sum_y > -u_sum_x)) begin
+                            axis_u_x <= u_sum_x;  axis_u_y <= u_sum_y;  axis_u_count <= u_count;
+                            axis_v_x <= v_sum_x;  axis_v_y <= v_sum_y;  axis_v_count <= v_count;
+                        end else if ((u_sum_y > u_sum_x) && (u_sum_y >= -u_sum_x)) begin
+                            axis_u_x <= -v_sum_x; axis_u_y <= -v_sum_y; axis_u_count <= v_count;
+                            axis_v_x <= u_sum_x;  axis_v_y <= u_sum_y;  axis_v_count <= u_count;
+                        end else if ((u_sum_y < -u_sum_x) && (u_sum_y >= u_sum_x)) begin
+                            axis_u_x <= -u_sum_x; axis_u_y <= -u_sum_y; axis_u_count <= u_count;
+                            axis_v_x <= -v_sum_x; axis_v_y <= -v_sum_y; axis_v_count <= v_count;
+                        end else begin
+                            axis_u_x <= v_sum_x;  axis_u_y <= v_sum_y;  axis_u_count <= v_count;
+                            axis_v_x <= -u_sum_x; axis_v_y <= -u_sum_y; axis_v_count <= u_count;
+                        end
+                        step <= 4'd6;
+                    end else if (!init_wait) begin
+                        init_wait <= 1'b1;
+                        case (init_step)
+                            5'd0, 5'd1, 5'd2, 5'd3, 5'd4, 5'd5: begin
+                                convert_valid    <= 1'b1;
+                                convert_exponent <= 10'sd0;
+                                convert_negate   <= 1'b0;
+                                convert_tag      <= {DEST_FPR, 6'd0, 4'(init_step)};
+                                case (init_step)
+                                    5'd0:    convert_value <= 40'(axis_u_x);
+                                    5'd1:    convert_value <= 40'(axis_u_y);
+                                    5'd2:    convert_value <= 40'(axis_v_x);
+                                    5'd3:    convert_value <= 40'(axis_v_y);
+                                    5'd4:    convert_value <= 40'(axis_u_count);
+                                    default: convert_value <= 40'(axis_v_count);
+                                endcase
+                            end
+                            5'd8: begin
+                                recip_start       <= 1'b1;
+                                recip_source      <= 4'd6;
+                                recip_destination <= 4'd6;
+                            end
+                            default: begin
+                                issue_valid      <= 1'b1;
+                                issue_b_bank     <= 1'b0;
+                                issue_c_constant <= 1'b0;
+                                issue_addend     <= ADD_ZERO;
+                                issue_negate     <= 1'b0;
+                                case (init_step)
+                                    5'd6: begin issue_b <= 4'd0; issue_c <= 4'd3; issue_tag <= {DEST_FPR, 6'd0, 4'd6}; end
+                                    5'd7: begin issue_b <= 4'd1; issue_c <= 4'd2; issue_addend <= ADD_FPR; issue_addend_index <= 4'd6;
+                                                issue_negate <= 1'b1; issue_tag <= {DEST_FPR, 6'd0, 4'd6}; end
+                                    5'd9: begin issue_b <= 4'd6; issue_c_constant <= 1'b1; issue_constant <= CONST_INIT;
+                                                issue_tag <= {DEST_FPR, 6'd0, 4'd6}; end
+                                    5'd10: begin issue_b <= 4'd6; issue_c <= 4'd4; issue_tag <= {DEST_FPR, 6'd0, 4'd4}; end
+                                    5'd11: begin issue_b <= 4'd6; issue_c <= 4'd5; issue_tag <= {DEST_FPR, 6'd0, 4'd5}; end
+                                    5'd12: begin issue_b <= 4'd4; issue_c <= 4'd3; issue_tag <= {DEST_COEF, 7'd0, 3'd0}; end
+                                    5'd13: begin issue_b <= 4'd4; issue_c <= 4'd2; issue_negate <= 1'b1; issue_tag <= {DEST_COEF, 7'd0, 3'd1}; end
+                                    5'd14: begin issue_b <= 4'd5; issue_c <= 4'd1; issue_negate <= 1'b1; issue_tag <= {DEST_COEF, 7'd0, 3'd3}; end
+                                    default: begin issue_b <= 4'd5; issue_c <= 4'd0; issue_tag <= {DEST_COEF, 7'd0, 3'd4}; end
+                                endcase
+                            end
+                        endcase
+                    end else if (result_valid || recip_done) begin
+                        init_wait <= 1'b0;
+                        init_step <= init_step + 5'd1;
+                        if ((init_step == 5'd7) && (result_mantissa <= 16'sd0)) begin
+                            failed <= 1'b1;
+                            phase  <= P_FINISH;
+                        end
+                        if (init_step == 5'd15) begin
+                            coef[2] <= 16'sd0;
+                            coef[5] <= 16'sd0;
+                            coef[6] <= 16'sd0;
+                            coef[7] <= 16'sd0;
+                            phase   <= P_ASSIGN;
+                            stage   <= 2'd0;
+                            step    <= 4'd0;
+                        end
+                    end
+                end
+
+                // ------------------------------------------------------------
+                // Map step: each lane maps one dot of a group through the
+                // coefficients; the assignment writes targets back, the
+                // output streams the map.
+                P_ASSIGN, P_OUTPUT: begin
+                    if (step == 4'd0) begin
+                        if (coef_clipped) begin
+                            failed <= 1'b1;
+                            phase  <= P_FINISH;
+                        end
+                        base        <= -10'(LANES);
+                        group_cycle <= 5'd0;
+                        used        <= 7'd0;
+                        step        <= 4'd1;
+                        if (phase == P_OUTPUT) begin
+                            coef[2] <= coef[2] - 16'(((17'(coef[2]) + 17'sd2048) >>> 12) <<< 12);
+                            coef[5] <= coef[5] - 16'(((17'(coef[5]) + 17'sd2048) >>> 12) <<< 12);
+                        end
+                    end else begin
+                        group_cycle <= (group_cycle == 5'(GROUP_CYCLES - 1)) ? 5'd0 : group_cycle + 5'd1;
+                        if (group_cycle == 5'(GROUP_CYCLES - 1)) begin
+                            base <= next_base;
+                        end
+
+                        // loads of the next group
+                        for (int lane = 0; lane < LANES; lane++) begin
+                            if ((group_cycle == capture_slot(3'(lane)))
+                                && ((next_base + signed'(10'(lane))) < kept_signed)) begin
+                                request_read    <= 1'b1;
+                                request_address <= 8'(next_base) + 8'(lane);
+                                request_kind    <= K_DOT;
+                            end
+                        end
+
+                        // results of the previous group
+                        if ((result_base >= 10'sd0) && (result_base < kept_signed)) begin
+                            if (group_cycle == 5'd0) begin
+                                for (int lane = 0; lane < LANES; lane++) begin
+                                    u_result[lane] <= lane_shifted[lane];
+                                end
+                            end
+                            if (group_cycle == 5'd1) begin
+                                for (int lane = 0; lane < LANES; lane++) begin
+                                    v_result[lane] <= lane_shifted[lane];
+                                end
+                            end
+                            if ((group_cycle >= 5'd2) && (group_cycle < 5'(2 + LANES))
+                                && ((result_base + signed'(10'(result_lane))) < kept_signed)) begin
+                                if (phase == P_ASSIGN) begin
+                                    field_result[result_lane] <= assign_field;
+                                    used                      <= used + 7'(assign_use);
+                                end else begin
+                                    map_valid <= 1'b1;
+                                    map_u     <= assign_u;
+                                    map_v     <= assign_v;
+                                end
+                            end
+                            if (phase == P_ASSIGN) begin
+                                for (int lane = 0; lane < LANES; lane++) begin
+                                    if ((group_cycle == 5'(3 * lane))
+                                        && ((result_base + signed'(10'(lane))) < kept_signed)) begin
+                                        request_read    <= 1'b1;
+                                        request_address <= 8'(result_base) + 8'(lane);
+                                        request_kind    <= K_REREAD;
+                                    end
+                                end
+                            end
+                        end
+
+                        // write-back after the re-read
+                        if (tag_valid[3] && (tag_kind[3] == K_REREAD)) begin
+                            request_write   <= 1'b1;
+                            request_address <= tag_address[3];
+                            request_data    <= {field_result[LANE_BITS'(tag_address[3] - 8'(result_base))],
+                                                read_data[31:0]};
+                        end
+
+                        // done once no group is left for results
+                        if ((group_cycle == 5'(GROUP_CYCLES - 1)) && (base >= kept_signed)) begin
+                            step <= 4'd0;
+                            if (phase == P_OUTPUT) begin
+                                phase <= P_FINISH;
+                            end else if (used < stage_minimum(stage)) begin
+                                failed <= 1'b1;
+                                phase  <= P_FINISH;
+                            end else begin
+                                phase      <= P_ACCUMULATE;
+                                projective <= (stage != 2'd0);
+                                chunk      <= 5'd0;
+                            end
+                        end
+                    end
+                end
+
+                // ------------------------------------------------------------
+                // Normal equations: each lane sums one product over the used
+                // dots; a chunk of sums holds one pass over the dots.
+                P_ACCUMULATE: begin
+                    case (step)
+                        4'd0: begin
+                            lane_clear     <= 1'b1;
+                            stream_run     <= 1'b1;
+                            stream_address <= 8'd0;
+                            stream_end     <= 8'(kept) - 8'd1;
+                            stream_double  <= projective && ((chunk + 5'(LANES)) > 5'd17);
+                            stream_slot    <= 1'b0;
+                            stream_kind    <= K_DOT;
+                            step           <= 4'd1;
+                        end
+                        4'd1: begin
+                            if (tag_valid[7] && tag_last[7]) begin
+                                step <= 4'd2;
+                            end
+                        end
+                        default: begin
+                            phase        <= P_STORE;
+                            step         <= 4'd0;
+                            store_lane   <= '0;
+                            store_second <= 1'b0;
+                        end
+                    endcase
+                end
+
+                // Sums to floating point, into the matrix
+                P_STORE: begin
+                    case (step)
+                        4'd0: begin
+                            if (((chunk + 5'(store_lane)) < sum_total) && entry[15]) begin
+                                convert_valid    <= 1'b1;
+                                convert_value    <= lane_accumulator[store_lane];
+                                convert_exponent <= 10'(signed'(entry[6:0]));
+                                convert_negate   <= entry[7];
+                                convert_tag      <= {DEST_BANK, 2'd0, matrix_address(entry[14:12], entry[11:8], projective)};
+                            end
+                            store_second <= !store_second;
+                            if (store_second) begin
+                                store_lane <= store_lane + 1'b1;
+                                if (32'(store_lane) == LANES - 1) begin
+                                    step       <= 4'd5;
+                                    wait_count <= 5'd6;
+                                end
+                            end
+                        end
+                        4'd1: begin
+                            if (wait_count != 5'd0) begin
+                                wait_count <= wait_count - 5'd1;
+                            end else if (projective && (row < 4'd3)) begin
+                                request_write   <= 1'b1;
+                                request_address <= matrix_address(3'(row), column, 1'b1);
+                                request_data    <= 48'd0;
+                                if (column == 4'd5) begin
+                                    column <= 4'd3;
+                                    row    <= row + 4'd1;
+                                end else begin
+                                    column <= column + 4'd1;
+                                end
+                            end else begin
+                                step <= 4'd2;
+                            end
+                        end
+                        4'd2: begin
+                            convert_valid    <= 1'b1;
+                            convert_value    <= 40'(used);
+                            convert_exponent <= 10'sd0;
+                            convert_negate   <= 1'b0;
+                            convert_tag      <= {DEST_BANK, 2'd0, matrix_address(3'd2, 4'd2, projective)};
+                            step             <= projective ? 4'd3 : 4'd4;
+                        end
+                        4'd3: begin
+                            convert_valid    <= 1'b1;
+                            convert_value    <= 40'(used);
+                            convert_exponent <= 10'sd0;
+                            convert_negate   <= 1'b0;
+                            convert_tag      <= {DEST_BANK, 2'd0, matrix_address(3'd5, 4'd5, 1'b1)};
+                            step             <= 4'd4;
+                        end
+                        4'd4: begin
+                            step       <= 4'd0;
+                            wait_count <= 5'd6;
+                            pivot      <= 4'd0;
+                            phase      <= P_SOLVE;
+                        end
+                        default: begin
+                            // the chunk's writes leave the FPU before the port is read again
+                            if (wait_count != 5'd0) begin
+                                wait_count <= wait_count - 5'd1;
+                            end else if ((chunk + 5'(LANES)) >= sum_total) begin
+                                step   <= 4'd1;
+                                column <= 4'd3;
+                                row    <= 4'd0;
+                            end else begin
+                                chunk <= chunk + 5'(LANES);
+                                phase <= P_ACCUMULATE;
+                                step  <= 4'd0;
+                            end
+                        end
+                    endcase
+                end
+
+                // ------------------------------------------------------------
+                // Elimination without pivoting on the symmetric system, then
+                // back substitution
+                P_SOLVE: begin
+                    case (step)
+                        4'd0: begin
+                            if (wait_count != 5'd0) begin
+                                wait_count <= wait_count - 5'd1;
+                            end else begin
+                                column      <= pivot;
+                                load_return <= pivot;
+                                step        <= 4'd1;
+                            end
+                        end
+                        4'd1: begin
+                            request_read    <= 1'b1;
+                            request_address <= matrix_address(3'(pivot), column, projective);
+                            request_kind    <= K_MATRIX;
+                            column          <= column + 4'd1;
+                            if (column == width - 4'd1) begin
+                                step <= 4'd2;
+                            end
+                        end
+                        4'd2: begin
+                            if (load_return == width) begin
+                                recip_start       <= 1'b1;
+                                recip_source      <= pivot;
+                                recip_destination <= 4'd9;
+                                step              <= 4'd3;
+                            end
+                        end
+                        4'd3: begin
+                            if (recip_done) begin
+                                if (fpr_mantissa[pivot] <= 16'sd0) begin
+                                    failed <= 1'b1;
+                                    phase  <= P_FINISH;
+                                end
+                                request_write   <= 1'b1;
+                                request_address <= matrix_address(3'(pivot), pivot, projective);
+                                request_data    <= {22'd0, recip_exponent, recip_mantissa};
+                                row             <= pivot + 4'd1;
+                                step            <= ((pivot + 4'd1) < variables) ? 4'd4 : 4'd7;
+                            end
+                        end
+                        4'd4: begin
+                            issue_valid      <= 1'b1;
+                            issue_b          <= row;
+                            issue_b_bank     <= 1'b0;
+                            issue_c          <= 4'd9;
+                            issue_c_constant <= 1'b0;
+                            issue_addend     <= ADD_ZERO;
+                            issue_negate     <= 1'b0;
+                            issue_tag        <= {DEST_FPR, 6'd0, 4'd10};
+                            wait_count       <= 5'd6;
+                            step             <= 4'd5;
+                        end
+                        4'd5: begin
+                            if (wait_count != 5'd0) begin
+                                wait_count <= wait_count - 5'd1;
+                            end else begin
+                                column      <= row;
+                                update_slot <= 1'b0;
+                                step        <= 4'd6;
+                            end
+                        end
+                        4'd6: begin
+                            update_slot <= !update_slot;
+                            if (!update_slot) begin
+                                request_read       <= 1'b1;
+                                request_address    <= matrix_address(3'(row), column, projective);
+                                request_kind       <= K_DOT;
+                                issue_valid        <= 1'b1;
+                                issue_b            <= 4'd10;
+                                issue_b_bank       <= 1'b0;
+                                issue_c            <= column;
+                                issue_c_constant   <= 1'b0;
+                                issue_addend       <= ADD_BANK;
+                                issue_negate       <= 1'b1;
+                                issue_tag          <= {DEST_BANK, 2'd0, matrix_address(3'(row), column, projective)};
+                                column             <= column + 4'd1;
+                                if (column == width - 4'd1) begin
+                                    row <= row + 4'd1;
+                                    if ((row + 4'd1) < variables) begin
+                                        step <= 4'd4;
+                                    end else begin
+                                        pivot      <= pivot + 4'd1;
+                                        wait_count <= 5'd8;
+                                        step       <= 4'd0;
+                                    end
+                                end
+                            end
+                        end
+                        4'd7: begin
+                            pivot      <= variables - 4'd1;
+                            rhs        <= 1'b0;
+                            wait_count <= 5'd8;
+                            step       <= 4'd8;
+                        end
+                        4'd8: begin
+                            if (wait_count != 5'd0) begin
+                                wait_count <= wait_count - 5'd1;
+                            end else begin
+                                request_read    <= 1'b1;
+                                request_address <= matrix_address(3'(pivot), variables + 4'(rhs), projective);
+                                request_kind    <= K_MATRIX;
+                                step            <= 4'd9;
+                            end
+                        end
+                        4'd9: begin
+                            request_read    <= 1'b1;
+                            request_address <= matrix_address(3'(pivot), pivot, projective);
+                            request_kind    <= K_QUERY;
+                            column          <= pivot + 4'd1;
+                            wait_count      <= 5'd4;
+                            step            <= 4'd10;
+                        end
+                        4'd10: begin
+                            if (wait_count != 5'd0) begin
+                                wait_count <= wait_count - 5'd1;
+                            end else if (column < variables) begin
+                                request_read    <= 1'b1;
+                                request_address <= matrix_address(3'(pivot), column, projective);
+                                request_kind    <= K_DOT;
+                                step            <= 4'd11;
+                            end else begin
+                                issue_valid      <= 1'b1;
+                                issue_b          <= 4'd11;
+                                issue_b_bank     <= 1'b0;
+                                issue_c          <= 4'd9;
+                                issue_c_constant <= 1'b0;
+                                issue_addend     <= ADD_ZERO;
+                                issue_negate     <= 1'b0;
+                                issue_tag        <= {DEST_FPR, 6'd0, pivot + (rhs ? 4'd3 : 4'd0)};
+                                wait_count       <= 5'd7;
+                                step             <= 4'd12;
+                            end
+                        end
+                        4'd11: begin
+                            if (tag_valid[2]) begin
+                                issue_valid        <= 1'b1;
+                                issue_b_bank       <= 1'b1;
+                                issue_c            <= column + (rhs ? 4'd3 : 4'd0);
+                                issue_c_constant   <= 1'b0;
+                                issue_addend       <= ADD_FPR;
+                                issue_addend_index <= 4'd11;
+                                issue_negate       <= 1'b1;
+                                issue_tag          <= {DEST_FPR, 6'd0, 4'd11};
+                                column             <= column + 4'd1;
+                                wait_count         <= 5'd7;
+                                step               <= 4'd10;
+                            end
+                        end
+                        default: begin
+                            if (wait_count != 5'd0) begin
+                                wait_count <= wait_count - 5'd1;
+                            end else if (!projective && !rhs) begin
+                                rhs  <= 1'b1;
+                                step <= 4'd8;
+                            end else if (pivot == 4'd0) begin
+                                phase <= P_COEF;
+                                step  <= 4'd0;
+                            end else begin
+                                rhs   <= 1'b0;
+                                pivot <= pivot - 4'd1;
+                                step  <= 4'd8;
+                            end
+                        end
+                    endcase
+                    if (tag_valid[3] && (tag_kind[3] == K_MATRIX)) begin
+                        if (step <= 4'd2) begin
+                            fpr_mantissa[load_return] <= signed'(read_data[15:0]);
+                            fpr_exponent[load_return] <= signed'(read_data[25:16]);
+                            load_return               <= load_return + 4'd1;
+                        end else begin
+                            fpr_mantissa[11] <= signed'(read_data[15:0]);
+                            fpr_exponent[11] <= signed'(read_data[25:16]);
+                        end
+                    end
+                    if (tag_valid[3] && (tag_kind[3] == K_QUERY)) begin
+                        fpr_mantissa[9] <= signed'(read_data[15:0]);
+                        fpr_exponent[9] <= signed'(read_data[25:16]);
+                    end
+                end
+
+                // ------------------------------------------------------------
+                // Coefficients for the lanes
+                P_COEF: begin
+                    if (step < 4'd8) begin
+                        if (projective || (step < 4'd6)) begin
+                            issue_valid      <= 1'b1;
+                            issue_b          <= step;
+                            issue_b_bank     <= 1'b0;
+                            issue_c_constant <= 1'b1;
+                            issue_constant   <= (step < 4'd6) ? CONST_SIXTH : CONST_ONE;
+                            issue_addend     <= ADD_ZERO;
+                            issue_negate     <= 1'b0;
+                            issue_tag        <= {DEST_COEF, 7'd0, 3'(step)};
+                        end else begin
+                            coef[3'(step)] <= 16'sd0;
+                        end
+                        step       <= step + 4'd1;
+                        wait_count <= 5'd8;
+                    end else if (wait_count != 5'd0) begin
+                        wait_count <= wait_count - 5'd1;
+                    end else if (coef_clipped) begin
+                        failed <= 1'b1;
+                        phase  <= P_FINISH;
+                    end else begin
+                        step <= 4'd0;
+                        if (stage == 2'd3) begin
+                            phase <= P_OUTPUT;
+                        end else begin
+                            stage <= stage + 2'd1;
+                            phase <= P_ASSIGN;
+                        end
+                    end
+                end
+
+                // ------------------------------------------------------------
+                P_FINISH: begin
+                    map_done <= 1'b1;
+                    fit_ok   <= !failed;
+                    phase    <= P_IDLE;
+                    step     <= 4'd0;
+                end
+
+                default: begin
+                    phase <= P_IDLE;
+                end
+            endcase
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Lane control
+    // ------------------------------------------------------------------------
+
+    logic                 program_active;
+    logic [LANE_BITS-1:0] capture_lane;
+    logic [4:0]           chunk_sum [LANES];
+    logic [16:0]          chunk_terms [LANES];
+
+    assign program_active = (base >= 10'sd0) && (base < kept_signed);
+    assign capture_lane   = LANE_BITS'(tag_address[4] - 8'(next_base));
+
+    for (genvar lane = 0; lane < LANES; lane++) begin : g_chunk
+        assign chunk_sum[lane]   = chunk + 5'(lane);
+        assign chunk_terms[lane] = sum_terms(chunk_sum[lane]);
+    end
+
+    always_comb begin
+        feature_mode        = MODE_FIT;
+        constant_a          = 16'd0;
+        constant_b          = 16'd0;
+        lane_write_enable   = 1'b0;
+        lane_write_register = 3'd0;
+        lane_write_shift    = 2'd3;
+        search_valid        = 1'b0;
+        search_address      = tag_address[4];
+        for (int lane = 0; lane < LANES; lane++) begin
+            lane_select_a[lane]  = 5'd0;
+            lane_select_b[lane]  = 5'd0;
+            lane_operation[lane] = OP_IDLE;
+            lane_negate[lane]    = 1'b0;
+            lane_capture[lane]   = 1'b0;
+            lane_query[lane]     = 1'b0;
+        end
+
+        case (phase)
+            P_RING, P_MOVE, P_ANCHOR: begin
+                feature_mode = MODE_RAW;
+            end
+
+            P_CENTRE: begin
+                feature_mode = MODE_CENTRE;
+                if (tag_valid[4]) begin
+                    lane_operation[0] = OP_PRODUCT;
+                    lane_select_a[0]  = 5'd1;
+                    lane_select_b[0]  = 5'd1;
+                    lane_operation[1] = OP_PRODUCT;
+                    lane_select_a[1]  = 5'd2;
+                    lane_select_b[1]  = 5'd2;
+                end
+            end
+
+            P_SEARCH: begin
+                feature_mode = MODE_RAW;
+                if (tag_valid[4]) begin
+                    if (tag_kind[4] == K_QUERY) begin
+                        for (int lane = 0; lane < LANES; lane++) begin
+                            lane_query[lane] = (tag_address[4] == 8'(group_base) + 8'(lane));
+                        end
+                    end else begin
+                        search_valid = 1'b1;
+                    end
+                end
+            end
+
+            P_POWER: begin
+                feature_mode = MODE_POWER;
+                if (tag_valid[4]) begin
+                    for (int lane = 0; lane < LANES; lane++) begin
+                        if (chunk_sum[lane] < 5'd5) begin
+                            lane_operation[lane] = OP_ACCUMULATE;
+                            lane_select_a[lane]  = 5'(power_terms(3'(chunk_sum[lane]))[7:4]);
+                            lane_select_b[lane]  = 5'(power_terms(3'(chunk_sum[lane]))[3:0]);
+                        end
+                    end
+                end
+            end
+
+            P_FOLD: begin
+                feature_mode = MODE_FOLD;
+                if ((step == 4'd4) && (wait_count == 5'd4)) begin
+                    lane_operation[0] = OP_PRODUCT;
+                    lane_select_a[0]  = SRC_CONST_A;
+                    lane_select_b[0]  = SRC_CONST_B;
+                    constant_a        = u_sum_x;
+                    constant_b        = v_sum_y;
+                end
+                if ((step == 4'd4) && (wait_count == 5'd3)) begin
+                    lane_operation[0] = OP_ACCUMULATE;
+                    lane_negate[0]    = 1'b1;
+                    lane_select_a[0]  = SRC_CONST_A;
+                    lane_select_b[0]  = SRC_CONST_B;
+                    constant_a        = u_sum_y;
+                    constant_b        = v_sum_x;
+                end
+            end
+
+            P_ASSIGN, P_OUTPUT: begin
+                feature_mode = MODE_FIT;
+                if (tag_valid[4] && (tag_kind[4] == K_DOT)) begin
+                    lane_capture[capture_lane] = 1'b1;
+                end
+                if (program_active) begin
+                    for (int lane = 0; lane < LANES; lane++) begin
+                        case (group_cycle)
+                            5'd0:  begin lane_operation[lane] = OP_PRODUCT;    lane_select_a[lane] = SRC_REGISTER + 5'd0; lane_select_b[lane] = SRC_CONST_A; end
+                            5'd1:  begin lane_operation[lane] = OP_ACCUMULATE; lane_select_a[lane] = SRC_REGISTER + 5'd1; lane_select_b[lane] = SRC_CONST_A; end
+                            5'd2:  begin lane_operation[lane] = OP_PRODUCT;    lane_select_a[lane] = SRC_REGISTER + 5'd0; lane_select_b[lane] = SRC_CONST_A; end
+                            5'd3:  begin lane_operation[lane] = OP_ACCUMULATE; lane_select_a[lane] = SRC_REGISTER + 5'd1; lane_select_b[lane] = SRC_CONST_A; end
+                            5'd4:  begin lane_operation[lane] = OP_ACCUMULATE; lane_select_a[lane] = SRC_CONST_B;         lane_select_b[lane] = SRC_CONST_A; end
+                            5'd5:  begin lane_operation[lane] = OP_PRODUCT;    lane_select_a[lane] = SRC_REGISTER + 5'd2; lane_select_b[lane] = SRC_REGISTER + 5'd2; end
+                            5'd6:  begin lane_operation[lane] = OP_ACCUMULATE; lane_select_a[lane] = SRC_REGISTER + 5'd2; lane_select_b[lane] = SRC_CONST_B; lane_negate[lane] = 1'b1; end
+                            5'd7:  begin lane_operation[lane] = OP_ACCUMULATE; lane_select_a[lane] = SRC_CONST_B;         lane_select_b[lane] = SRC_CONST_B; end
+                            5'd8:  begin lane_operation[lane] = OP_PRODUCT;    lane_select_a[lane] = SRC_REGISTER + 5'd0; lane_select_b[lane] = SRC_CONST_A; end
+                            5'd9:  begin lane_operation[lane] = OP_ACCUMULATE; lane_select_a[lane] = SRC_REGISTER + 5'd1; lane_select_b[lane] = SRC_CONST_A; end
+                            5'd10: begin lane_operation[lane] = OP_ACCUMULATE; lane_select_a[lane] = SRC_CONST_B;         lane_select_b[lane] = SRC_CONST_A; end
+                            5'd11: begin lane_operation[lane] = OP_PRODUCT;    lane_select_a[lane] = SRC_REGISTER + 5'd5; lane_select_b[lane] = SRC_CONST_B; end
+                            5'd12: begin lane_operation[lane] = OP_ACCUMULATE; lane_select_a[lane] = SRC_REGISTER + 5'd2; lane_select_b[lane] = SRC_REGISTER + 5'd5; end
+                            5'd16: begin lane_operation[lane] = OP_PRODUCT;    lane_select_a[lane] = SRC_REGISTER + 5'd5; lane_select_b[lane] = SRC_CONST_B; end
+                            5'd17: begin lane_operation[lane] = OP_ACCUMULATE; lane_select_a[lane] = SRC_REGISTER + 5'd5; lane_select_b[lane] = SRC_REGISTER + 5'd6; lane_negate[lane] = 1'b1; end
+                            5'd21: begin lane_operation[lane] = OP_PRODUCT;    lane_select_a[lane] = SRC_REGISTER + 5'd3; lane_select_b[lane] = SRC_REGISTER + 5'd2; end
+                            5'd22: begin lane_operation[lane] = OP_PRODUCT;    lane_select_a[lane] = SRC_REGISTER + 5'd4; lane_select_b[lane] = SRC_REGISTER + 5'd2; end
+                            default: begin
+                            end
+                        endcase
+                    end
+                    case (group_cycle)
+                        5'd0:  constant_a = coef[6];
+                        5'd1:  constant_a = coef[7];
+                        5'd2:  constant_a = coef[0];
+                        5'd3:  constant_a = coef[1];
+                        5'd4:  constant_a = coef[2];
+                        5'd8:  constant_a = coef[3];
+                        5'd9:  constant_a = coef[4];
+                        5'd10: constant_a = coef[5];
+                        default: constant_a = 16'd0;
+                    endcase
+                    case (group_cycle)
+                        5'd4, 5'd10:               constant_b = 16'd4096;
+                        5'd6, 5'd7, 5'd11, 5'd16:  constant_b = 16'd16384;
+                        default:                   constant_b = 16'd0;
+                    endcase
+                    case (group_cycle)
+                        5'd4:  begin lane_write_enable = 1'b1; lane_write_register = 3'd2; lane_write_shift = 2'd1; end
+                        5'd7:  begin lane_write_enable = 1'b1; lane_write_register = 3'd3; lane_write_shift = 2'd0; end
+                        5'd10: begin lane_write_enable = 1'b1; lane_write_register = 3'd5; lane_write_shift = 2'd2; end
+                        5'd13: begin lane_write_enable = 1'b1; lane_write_register = 3'd4; lane_write_shift = 2'd0; end
+                        5'd15: begin lane_write_enable = 1'b1; lane_write_register = 3'd6; lane_write_shift = 2'd1; end
+                        5'd20: begin lane_write_enable = 1'b1; lane_write_register = 3'd2; lane_write_shift = 2'd0; end
+                        default: begin
+                        end
+                    endcase
+                end
+            end
+
+            P_ACCUMULATE: begin
+                feature_mode = MODE_FIT;
+                for (int lane = 0; lane < LANES; lane++) begin
+                    if (chunk_sum[lane] < sum_total) begin
+                        if (tag_valid[4] && feature_use) begin
+                            lane_operation[lane] = OP_ACCUMULATE;
+                            lane_select_a[lane]  = 5'(chunk_terms[lane][15:12]);
+                            lane_select_b[lane]  = 5'(chunk_terms[lane][11:8]);
+                        end
+                        if (tag_valid[5] && stream_double && feature_use && chunk_terms[lane][16]) begin
+                            lane_operation[lane] = OP_ACCUMULATE;
+                            lane_select_a[lane]  = 5'(chunk_terms[lane][7:4]);
+                            lane_select_b[lane]  = 5'(chunk_terms[lane][3:0]);
+                        end
+                    end
+                end
+            end
+
+            default: begin
+            end
+        endcase
+
+        // floating-point products on lane 0
+        if (issue_valid) begin
+            lane_operation[0] = OP_PRODUCT;
+            lane_select_a[0]  = SRC_CONST_A;
+            lane_select_b[0]  = SRC_CONST_B;
+            constant_a        = operand_b_mantissa;
+            constant_b        = operand_c_mantissa;
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Assertions
+    // ------------------------------------------------------------------------
+
+    // one access a cycle on the single port
+    assert property (@(posedge clk) disable iff (!rst_n) !(be_dot_re && be_dot_we));
+
+    // dot reads stay inside the frame's list, matrix accesses inside scratch
+    assert property (@(posedge clk) disable iff (!rst_n)
+                     (be_dot_re && (phase != P_SOLVE)) |-> (9'(be_dot_addr) < count));
+    assert property (@(posedge clk) disable iff (!rst_n)
+                     ((be_dot_re || be_dot_we) && (phase == P_SOLVE)) |-> (be_dot_addr >= MATRIX_BASE));
+    assert property (@(posedge clk) disable iff (!rst_n)
+                     (be_dot_we && ((phase == P_SEARCH) || (phase == P_ASSIGN))) |-> (be_dot_addr < 8'(kept)));
+
+    // the FPU takes one operation a cycle
+    assert property (@(posedge clk) disable iff (!rst_n) !(convert_valid && delay_valid[3]));
+
+    // the map is only streamed in the output phase
+    assert property (@(posedge clk) disable iff (!rst_n) map_valid |-> (phase == P_OUTPUT));
+
+endmodule

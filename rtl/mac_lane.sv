@@ -1,0 +1,254 @@
+// ============================================================================
+// mac_lane.sv: transform lane, multiply-accumulate and neighbour search
+// ============================================================================
+
+module mac_lane (
+    input  logic               clk,
+    input  logic               rst_n,
+
+    // operand sources
+    input  logic [143:0]       features,
+    input  logic [15:0]        constant_a,
+    input  logic [15:0]        constant_b,
+    input  logic [4:0]         select_a,
+    input  logic [4:0]         select_b,
+
+    // multiply-accumulate control
+    input  logic [1:0]         operation,
+    input  logic               negate,
+    input  logic               write_enable,
+    input  logic [2:0]         write_register,
+    input  logic [1:0]         write_shift,
+    input  logic               capture,
+    input  logic               clear,
+
+    // neighbour search
+    input  logic               search_clear,
+    input  logic               search_query,
+    input  logic               search_valid,
+    input  logic [7:0]         search_address,
+
+    output logic signed [39:0] accumulator,
+    output logic signed [15:0] shifted,
+    output logic [31:0]        query_position,
+    output logic signed [15:0] neighbour_x,
+    output logic signed [15:0] neighbour_y
+);
+
+    localparam logic [1:0] OP_IDLE       = 2'd0;
+    localparam logic [1:0] OP_PRODUCT    = 2'd1;
+    localparam logic [1:0] OP_ACCUMULATE = 2'd2;
+
+    // ------------------------------------------------------------------------
+    // Register file
+    // ------------------------------------------------------------------------
+
+    // R0 and R1 capture the feature bus x and y of the lane's own dot; the
+    // others take the accumulator through a saturating shift.
+    logic signed [15:0] registers [8];
+    logic signed [39:0] shift_source;
+    logic signed [39:0] shift_result;
+    logic               overflow;
+
+    always_comb begin
+        case (write_shift)
+            2'd0:    shift_result = accumulator >>> 13;
+            2'd1:    shift_result = accumulator >>> 14;
+            2'd2:    shift_result = accumulator >>> 15;
+            default: shift_result = accumulator >>> 16;
+        endcase
+    end
+
+    assign shift_source = shift_result;
+    assign overflow     = (shift_source[39:15] != {25{1'b0}}) && (shift_source[39:15] != {25{1'b1}});
+    assign shifted      = overflow ? (shift_source[39] ? 16'sh8000 : 16'sh7FFF) : shift_source[15:0];
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            for (int index = 0; index < 8; index++) begin
+                registers[index] <= 16'sd0;
+            end
+        end else begin
+            if (capture) begin
+                registers[0] <= features[16 +: 16];
+                registers[1] <= features[32 +: 16];
+            end
+            if (write_enable) begin
+                registers[write_register] <= shifted;
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Operand stage
+    // ------------------------------------------------------------------------
+
+    logic signed [15:0] source_a;
+    logic signed [15:0] source_b;
+    logic signed [15:0] operand_a;
+    logic signed [15:0] operand_b;
+
+    always_comb begin
+        if (select_a[4]) begin
+            source_a = registers[select_a[2:0]];
+        end else if (select_a < 5'd9) begin
+            source_a = features[16 * select_a[3:0] +: 16];
+        end else if (select_a == 5'd9) begin
+            source_a = constant_a;
+        end else begin
+            source_a = constant_b;
+        end
+    end
+
+    always_comb begin
+        if (select_b[4]) begin
+            source_b = registers[select_b[2:0]];
+        end else if (select_b < 5'd9) begin
+            source_b = features[16 * select_b[3:0] +: 16];
+        end else if (select_b == 5'd9) begin
+            source_b = constant_a;
+        end else begin
+            source_b = constant_b;
+        end
+    end
+
+    logic        [1:0]  stage1_operation;
+    logic        [1:0]  stage2_operation;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            operand_a        <= 16'sd0;
+            operand_b        <= 16'sd0;
+            stage1_operation <= OP_IDLE;
+        end else begin
+            stage1_operation <= operation;
+            if (operation != OP_IDLE) begin
+                operand_a <= negate ? -source_a : source_a;
+                operand_b <= source_b;
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Partial products
+    // ------------------------------------------------------------------------
+
+    // Two 16x8 halves go to the accumulator as a carry-save pair, so no path
+    // holds more than one half multiply.
+    logic signed [24:0] product_low;
+    logic signed [24:0] product_high;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            product_low      <= 25'sd0;
+            product_high     <= 25'sd0;
+            stage2_operation <= OP_IDLE;
+        end else begin
+            stage2_operation <= stage1_operation;
+            if (stage1_operation != OP_IDLE) begin
+                product_low  <= operand_a * $signed({1'b0, operand_b[7:0]});
+                product_high <= operand_a * $signed(operand_b[15:8]);
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Accumulator
+    // ------------------------------------------------------------------------
+
+    logic signed [39:0] addend;
+    logic signed [39:0] term_low;
+    logic signed [39:0] term_high;
+
+    assign addend    = (stage2_operation == OP_ACCUMULATE) ? accumulator : 40'sd0;
+    assign term_low  = 40'(product_low);
+    assign term_high = 40'(product_high) <<< 8;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            accumulator <= 40'sd0;
+        end else if (clear) begin
+            accumulator <= 40'sd0;
+        end else if (stage2_operation != OP_IDLE) begin
+            accumulator <= addend + term_low + term_high;
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Neighbour search
+    // ------------------------------------------------------------------------
+
+    // Octagonal distance max + 3/8 min, within 8 % of the Euclidean one, in
+    // 1/64 pixel. The first strictly nearer dot in address order wins.
+    logic        [15:0] query_x;
+    logic        [15:0] query_y;
+    logic        [7:0]  query_address;
+    logic signed [16:0] difference_x;
+    logic signed [16:0] difference_y;
+    logic signed [13:0] step_x;
+    logic signed [13:0] step_y;
+    logic        [13:0] size_x;
+    logic        [13:0] size_y;
+    logic        [13:0] larger;
+    logic        [13:0] smaller;
+    logic        [15:0] distance;
+    logic               candidate_valid;
+    logic        [15:0] candidate_distance;
+    logic signed [13:0] candidate_x;
+    logic signed [13:0] candidate_y;
+    logic        [15:0] best_distance;
+    logic               found;
+
+    assign difference_x = $signed({1'b0, features[16 +: 16]}) - $signed({1'b0, query_x});
+    assign difference_y = $signed({1'b0, features[32 +: 16]}) - $signed({1'b0, query_y});
+    assign step_x       = 14'(difference_x >>> 3);
+    assign step_y       = 14'(difference_y >>> 3);
+    assign size_x       = step_x[13] ? 14'(-step_x) : 14'(step_x);
+    assign size_y       = step_y[13] ? 14'(-step_y) : 14'(step_y);
+    assign larger       = (size_x > size_y) ? size_x : size_y;
+    assign smaller      = (size_x > size_y) ? size_y : size_x;
+    assign distance       = 16'(larger) + 16'(smaller >> 2) + 16'(smaller >> 3);
+    assign query_position = {query_y, query_x};
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            query_x            <= 16'd0;
+            query_y            <= 16'd0;
+            query_address      <= 8'd0;
+            candidate_valid    <= 1'b0;
+            candidate_distance <= 16'd0;
+            candidate_x        <= 14'sd0;
+            candidate_y        <= 14'sd0;
+        end else begin
+            if (search_query) begin
+                query_x       <= features[16 +: 16];
+                query_y       <= features[32 +: 16];
+                query_address <= search_address;
+            end
+            candidate_valid    <= search_valid && (search_address != query_address);
+            candidate_distance <= distance;
+            candidate_x        <= step_x;
+            candidate_y        <= step_y;
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            best_distance <= 16'hFFFF;
+            found         <= 1'b0;
+            neighbour_x   <= 16'sd0;
+            neighbour_y   <= 16'sd0;
+        end else if (search_clear) begin
+            best_distance <= 16'hFFFF;
+            found         <= 1'b0;
+            neighbour_x   <= 16'sd0;
+            neighbour_y   <= 16'sd0;
+        end else if (candidate_valid && (!found || (candidate_distance < best_distance))) begin
+            best_distance <= candidate_distance;
+            found         <= 1'b1;
+            neighbour_x   <= 16'(candidate_x);
+            neighbour_y   <= 16'(candidate_y);
+        end
+    end
+
+endmodule
