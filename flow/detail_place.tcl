@@ -16,6 +16,11 @@ estimate_parasitics -placement
 repair_design -slew_margin 10 -cap_margin 10
 
 detailed_placement
+
+# Setup against ideal clocks, mostly by sizing the cells of long logic paths.
+estimate_parasitics -placement
+repair_timing -setup
+detailed_placement
 check_placement -verbose
 
 # ----------------------------------------------------------------------------
