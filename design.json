@@ -17,6 +17,9 @@
     "rtl/blob_run_list.sv",
     "rtl/blob_div.sv",
     "rtl/blob_ext.sv",
+    "rtl/gf_feature.sv",
+    "rtl/recip_unit.sv",
+    "rtl/gf_fpu.sv",
     "rtl/mac_lane.sv",
     "rtl/grid_fit.sv",
     "rtl/sym_read.sv",
