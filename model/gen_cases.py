@@ -84,13 +84,13 @@ def edge_maps():
     maps.append(((-3 << 8) - 16 & 0xFFFF, (3 << 8) + 15))
     maps.append(((-4 << 8) + 3 & 0xFFFF, (1 << 8) - 15))
     maps.append(((-4 << 8) - 2 & 0xFFFF, (2 << 8) + 16))
-    # major offset limit 80, minor limit 32
-    maps.append(((1 << 8) + 80, (-1 << 8) + 5 & 0xFFFF))
-    maps.append(((2 << 8) + 81, (-1 << 8) + 5 & 0xFFFF))
-    maps.append(((1 << 8) - 80, (1 << 8) + 32))
-    maps.append(((2 << 8) - 60, (1 << 8) + 33))
-    maps.append(((-2 << 8) + 32 & 0xFFFF, (3 << 8) - 50))
-    maps.append(((-1 << 8) + 33 & 0xFFFF, (3 << 8) - 50))
+    # major offset limit 72, minor limit 24
+    maps.append(((1 << 8) + 72, (-1 << 8) + 5 & 0xFFFF))
+    maps.append(((2 << 8) + 73, (-1 << 8) + 5 & 0xFFFF))
+    maps.append(((1 << 8) - 72, (1 << 8) + 24))
+    maps.append(((2 << 8) - 60, (1 << 8) + 25))
+    maps.append(((-2 << 8) + 24 & 0xFFFF, (3 << 8) - 50))
+    maps.append(((-1 << 8) + 25 & 0xFFFF, (3 << 8) - 50))
     # ties
     maps.append(((2 << 8) + 40, (-2 << 8) + 40 & 0xFFFF))
     maps.append(((-2 << 8) - 30 & 0xFFFF, (-1 << 8) + 30 & 0xFFFF))

@@ -54,7 +54,7 @@ module sym_read (
     // A printed dot sits about 43/256 along one axis. Offsets in the dead
     // zone, on the diagonal, or beyond the limits give no code, and such a
     // dot (mostly speckle) is dropped without touching its cell.
-    assign code_ok   = (major >= 8'd16) && (major <= 8'd80) && (minor <= 8'd32) && (size_u != size_v);
+    assign code_ok   = (major >= 8'd16) && (major <= 8'd72) && (minor <= 8'd24) && (size_u != size_v);
 
     // 0 right, 1 up, 2 left, 3 down
     always_comb begin

@@ -90,13 +90,16 @@ offset the smaller. A dot gives a code only when all of the following hold,
 and a dot without a code is dropped without touching its cell.
 
 1. The major offset is at least 16 (1/16 grid unit, the dead zone).
-2. The major offset is at most 80 and the minor offset at most 32.
+2. The major offset is at most 72 and the minor offset at most 24.
 3. \|du\| differs from \|dv\|.
 
 The second rule drops most speckle, which lands anywhere in a cell, before it
-can spoil the cell of a printed dot. On 2,000 mapped dots of 20 model frames
-(tilt up to 25 degrees, position noise 0.2 px) the major offsets ran from 14
-to 61 and the minor offsets up to 22. The x-bit of a symbol is d[0] and its
+can spoil the cell of a printed dot. A dot dropped there leaves its cell
+invalid, so the decoder's window search passes around it, whereas a wrong
+code would spoil the window. On 2,000 mapped dots of 20 model frames (tilt up
+to 25 degrees, position noise 0.2 px) the major offsets ran from 14 to 61 and
+the minor offsets up to 22. With the limits at 80 and 32 instead, the model's
+chip self-check decoded 114 of its 120 frames rather than 117. The x-bit of a symbol is d[0] and its
 y-bit is d[1].
 
 2.4.3 Matrix and hand-over

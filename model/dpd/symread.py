@@ -7,8 +7,8 @@ from dataclasses import dataclass, field
 MATRIX_SIZE = 10
 ANCHOR_INDEX = 5
 DEAD_ZONE = 16
-MAJOR_LIMIT = 80
-MINOR_LIMIT = 32
+MAJOR_LIMIT = 72
+MINOR_LIMIT = 24
 CELL_VALID = 4
 
 
