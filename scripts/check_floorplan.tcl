@@ -310,19 +310,20 @@ report keep_outs [expr {![llength $crossing_rows] && ![llength $covering]}] \
 # Scan chains
 # ----------------------------------------------------------------------------
 # A chain runs from a scan_in pad through SCD and Q of each scan flop to a
-# scan_out pad. Buffers, delay cells and the test-mode gate at its end are
-# followed, and nothing else.
+# scan_out pad. Buffers, delay cells, inverters (in pairs) and the test-mode
+# gate at its end are followed, and nothing else.
 set chain_count  4
 set balance      0.02
-set passing_cell {^sg13g2_(buf|dlygate|dlyb|and2)_}
+set passing_cell {^sg13g2_(buf|dlygate|dlyb|inv|and2)_}
 
 proc next_links {net} {
     global passing_cell
     set found {}
     set visited {}
-    set queue [list $net]
+    set queue [list [list $net 0]]
     while {[llength $queue]} {
-        set queue [lassign $queue net]
+        set queue [lassign $queue item]
+        lassign $item net parity
         if {$net eq "NULL" || [dict exists $visited [$net getName]]} continue
         dict set visited [$net getName] 1
         foreach iterm [$net getITerms] {
@@ -331,13 +332,14 @@ proc next_links {net} {
             set master [[$inst getMaster] getName]
             set pin [[$iterm getMTerm] getName]
             if {$pin eq "SCD"} {
-                lappend found $inst
+                lappend found [list $inst $parity]
             } elseif {[string match u_pad_scan_out* [$inst getName]] && $pin eq "c2p"} {
-                lappend found $inst
-            } elseif {[regexp $passing_cell $master]} {
+                lappend found [list $inst $parity]
+            } elseif {[regexp $passing_cell $master -> kind]} {
+                set next [expr {$kind eq "inv" ? !$parity : $parity}]
                 foreach out [$inst getITerms] {
                     if {[$out isOutputSignal]} {
-                        lappend queue [$out getNet]
+                        lappend queue [list [$out getNet] $next]
                     }
                 }
             }
@@ -371,8 +373,11 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
             lappend chain_faults "chain $chain splits or stops after [expr {$last eq "" ? "scan_in$chain" : $last}] ([llength $links] successors)"
             break
         }
-        set inst [lindex $links 0]
+        lassign [lindex $links 0] inst parity
         set name [$inst getName]
+        if {$parity} {
+            lappend chain_faults "chain $chain is inverted before $name"
+        }
         if {[string match u_pad_scan_out* $name]} {
             if {$name ne "u_pad_scan_out$chain"} {
                 lappend chain_faults "chain $chain ends at $name"
