@@ -379,7 +379,8 @@ cleared by writing 1 to them, and writing 0 leaves them.
      - The back end is decoding a frame
    * - 2
      - TABLES
-     - The table generator is building, or a rebuild waits for the decoder
+     - The table generator is building, a rebuild waits for the decoder, or
+       BIST runs
    * - 3
      - BIST
      - BIST is running

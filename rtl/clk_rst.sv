@@ -83,8 +83,9 @@ module clk_rst (
     // ------------------------------------------------------------------------
     // Start-up window
     // ------------------------------------------------------------------------
-    // Keeps the decoder clock running after reset, so that the table
-    // generator starts its first build without a wake-up of its own.
+    // Every unit clock runs during reset and for 15 cycles after it, so that
+    // each unit sees its reset on clock edges and the table generator starts
+    // its first build without a wake-up of its own.
     logic [3:0] boot_count;
 
     always_ff @(posedge clk or negedge core_rst_n) begin
@@ -143,21 +144,21 @@ module clk_rst (
     // ------------------------------------------------------------------------
     clk_gate u_fe_gate (
         .clk         (clk),
-        .enable      (fe_wake),
+        .enable      (fe_wake | booting),
         .test_enable (test_mode),
         .gated_clk   (fe_clk)
     );
 
     clk_gate u_blob_gate (
         .clk         (clk),
-        .enable      (blob_wake),
+        .enable      (blob_wake | booting),
         .test_enable (test_mode),
         .gated_clk   (blob_clk)
     );
 
     clk_gate u_gf_gate (
         .clk         (clk),
-        .enable      (gf_wake),
+        .enable      (gf_wake | booting),
         .test_enable (test_mode),
         .gated_clk   (gf_clk)
     );
@@ -171,7 +172,7 @@ module clk_rst (
 
     clk_gate u_bist_gate (
         .clk         (clk),
-        .enable      (bist_wake),
+        .enable      (bist_wake | booting),
         .test_enable (test_mode),
         .gated_clk   (bist_clk)
     );

@@ -108,13 +108,16 @@ following table.
      - ``u_sym``, ``u_seqd``
      - back end busy, ``map_valid``, ``map_done``, ``sym_ready``,
        ``res_valid``, ``sd_busy``, ``tab_busy``, ``rebuild_cmd``,
-       ``bist_done``, and the first 15 cycles after reset
+       ``bist_done``
    * - ``u_bist_gate``
      - ``u_mbist`` and the collars
      - ``bist_start``, ``bist_busy``, ``bist_done``
 
-The host registers, the dot bank switch, the SPI handshake and the SRAM
-wrappers run on the ungated ``clk``.
+Every gate is also open during reset and for 15 cycles after it. Each unit
+then sees its reset on clock edges, so assertions that look one edge back
+never compare a value from before a reset with one after it, and the table
+generator starts its first build on its own. The host registers, the dot bank
+switch, the SPI handshake and the SRAM wrappers run on the ungated ``clk``.
 
 The SPI registers are clocked through the kit mux cell ``u_spi_clk_mux``:
 ``spi_sck`` in function and BIST, ``clk`` in test mode. The SPI frame state is
