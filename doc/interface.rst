@@ -210,11 +210,11 @@ edge, as a mode 0 master does.
 4.3 Word timing
 ---------------
 
-Each word is passed to the core as one access. A write takes effect on the
-fourth or fifth ``clk`` edge after the SCK edge that samples its last bit. A
-read takes the register's value on the fourth or fifth ``clk`` edge after the
-SCK edge that requests it: edge 24 for word 0 and edge 32k for word k of 1 or
-more. A read frame therefore requests one word more than the host clocks out.
+Each word is passed to the core as one access. A written register holds its
+new value from the fourth or fifth ``clk`` edge after the SCK edge that
+samples the word's last bit. A read returns the value that the register holds
+just after the fourth or fifth ``clk`` edge after the SCK edge that requests
+it: edge 24 for word 0 and edge 32k for word k of 1 or more. A read frame therefore requests one word more than the host clocks out.
 No read has a side effect other than the result snapshot of section 6.2.
 
 5. Registers
@@ -224,8 +224,9 @@ No read has a side effect other than the result snapshot of section 6.2.
 -------
 
 The registers are listed in the following table. An address that is not
-listed reads 0 and ignores writes, and so does a write to a read-only
-register. RS marks read-only registers served from the result snapshot (section 6.2).
+listed reads 0 and ignores writes, and a write to a read-only register is
+ignored. RS marks read-only registers served from the result snapshot
+(section 6.2). STATUS reads ``0x4`` while the tables are built after reset.
 
 .. list-table::
    :header-rows: 1
