@@ -30,7 +30,8 @@ module grid_fit #(
     localparam int          MIN_DOTS    = 8;
     localparam logic [7:0]  MATRIX_BASE = 8'd200;
     localparam int          LANE_BITS   = (LANES > 4) ? 3 : 2;
-    localparam int          GROUP_CYCLES = 24;
+    localparam int          GROUP_CYCLES = (LANES > 4) ? 21 : 18;
+    localparam int          PROGRAM_OFFSET = GROUP_CYCLES - 18;
 
     // phases
     localparam logic [4:0] P_IDLE       = 5'd0;
@@ -246,6 +247,8 @@ module grid_fit #(
     // ------------------------------------------------------------------------
 
     logic [143:0]              features;
+    logic signed [7:0]         reference_x;
+    logic signed [7:0]         reference_y;
     logic                      feature_use;
     logic signed [16:0]        feature_along;
     logic signed [16:0]        feature_across;
@@ -331,6 +334,8 @@ module grid_fit #(
     logic        tag_last [1:7];
     logic        request_last;
     logic [1:0]  request_kind;
+    logic [9:0]  request_info;
+    logic [9:0]  tag_info [1:3];
     logic [47:0] read_data;
 
     logic [2:0]  feature_mode;
@@ -350,7 +355,13 @@ module grid_fit #(
                 tag_last[stage]    <= 1'b0;
             end
             read_data <= 48'd0;
+            for (int stage = 1; stage <= 3; stage++) begin
+                tag_info[stage] <= 10'd0;
+            end
         end else begin
+            tag_info[1]    <= request_info;
+            tag_info[2]    <= tag_info[1];
+            tag_info[3]    <= tag_info[2];
             tag_valid[1]   <= request_read;
             tag_address[1] <= request_address;
             tag_kind[1]    <= request_kind;
@@ -610,8 +621,6 @@ module grid_fit #(
     logic signed [43:0] power_p;
     logic signed [43:0] power_q;
     logic               fold_strict;
-    logic signed [7:0]  reference_x;
-    logic signed [7:0]  reference_y;
     logic signed [15:0] u_sum_x;
     logic signed [15:0] u_sum_y;
     logic signed [15:0] v_sum_x;
@@ -651,11 +660,17 @@ module grid_fit #(
     logic [3:0]         row;
     logic [3:0]         column;
     logic               rhs;
-    logic [3:0]         load_return;
-    logic               update_slot;
+    logic [3:0]         settle;
+    logic [2:0]         factor_wait;
+    logic [2:0]         next_wait;
+    logic               next_issued;
+    logic               inverse_pending;
+    logic [8:0]         loaded;
+    logic               bank_result;
     logic [3:0]         variables;
     logic [3:0]         width;
 
+    assign bank_result = result_valid && (result_tag[11:10] == DEST_BANK);
     assign variables = projective ? 4'd8 : 4'd3;
     assign width     = projective ? 4'd9 : 4'd5;
     assign sum_total = projective ? 5'd22 : 5'd11;
@@ -697,7 +712,7 @@ module grid_fit #(
     logic [8:0]           size_index_u;
     logic [8:0]           size_index_v;
 
-    assign result_lane     = LANE_BITS'(group_cycle - 5'd2);
+    assign result_lane     = LANE_BITS'(group_cycle - 5'd3);
     assign assign_u        = u_result[result_lane];
     assign assign_v        = v_result[result_lane];
     assign rounded_u       = 17'(assign_u) + 17'sd128;
@@ -742,16 +757,29 @@ module grid_fit #(
     assign result_base = base - 10'(LANES);
     assign result_dot  = 8'(result_base) + 8'(result_lane);
 
-    // port slots of a period: re-read of lane k at 3k + 1, its write-back at
-    // 3k + 5, loads for the next group at the remaining slots below.
+    // Port slots of a period, as the cycles that load the request: the loads
+    // of the next group's dots, and the re-reads of this group's words, each
+    // written back with its target four cycles after the read.
     function automatic logic [4:0] capture_slot(input logic [2:0] index);
+        return 5'(6 + PROGRAM_OFFSET) + 5'(index);
+    endfunction
+
+    function automatic logic [4:0] reread_slot(input logic [2:0] index);
+        if (LANES > 4) begin
+            case (index)
+                3'd0:    return 5'd0;
+                3'd1:    return 5'd1;
+                3'd2:    return 5'd2;
+                3'd3:    return 5'd3;
+                3'd4:    return 5'd15;
+                default: return 5'd16;
+            endcase
+        end
         case (index)
-            3'd0:    return 5'd5;
-            3'd1:    return 5'd8;
+            3'd0:    return 5'd0;
+            3'd1:    return 5'd1;
             3'd2:    return 5'd11;
-            3'd3:    return 5'd14;
-            3'd4:    return 5'd17;
-            default: return 5'd18;
+            default: return 5'd12;
         endcase
     endfunction
 
@@ -884,8 +912,13 @@ module grid_fit #(
             row            <= 4'd0;
             column         <= 4'd0;
             rhs            <= 1'b0;
-            load_return    <= 4'd0;
-            update_slot    <= 1'b0;
+            settle         <= 4'd0;
+            factor_wait    <= 3'd0;
+            next_wait      <= 3'd0;
+            next_issued    <= 1'b0;
+            inverse_pending <= 1'b0;
+            loaded         <= 9'd0;
+            request_info   <= 10'd0;
             issue_valid    <= 1'b0;
             issue_b        <= 4'd0;
             issue_b_bank   <= 1'b0;
@@ -1418,17 +1451,17 @@ module grid_fit #(
 
                         // results of the previous group
                         if ((result_base >= 10'sd0) && (result_base < kept_signed)) begin
-                            if (group_cycle == 5'd0) begin
+                            if (group_cycle == 5'd1) begin
                                 for (int lane = 0; lane < LANES; lane++) begin
                                     u_result[lane] <= lane_shifted[lane];
                                 end
                             end
-                            if (group_cycle == 5'd1) begin
+                            if (group_cycle == 5'd2) begin
                                 for (int lane = 0; lane < LANES; lane++) begin
                                     v_result[lane] <= lane_shifted[lane];
                                 end
                             end
-                            if ((group_cycle >= 5'd2) && (group_cycle < 5'(2 + LANES))
+                            if ((group_cycle >= 5'd3) && (group_cycle < 5'(3 + LANES))
                                 && ((result_base + signed'(10'(result_lane))) < kept_signed)) begin
                                 if (phase == P_ASSIGN) begin
                                     field_result[result_lane] <= assign_field;
@@ -1441,7 +1474,7 @@ module grid_fit #(
                             end
                             if (phase == P_ASSIGN) begin
                                 for (int lane = 0; lane < LANES; lane++) begin
-                                    if ((group_cycle == 5'(3 * lane))
+                                    if ((group_cycle == reread_slot(3'(lane)))
                                         && ((result_base + signed'(10'(lane))) < kept_signed)) begin
                                         request_read    <= 1'b1;
                                         request_address <= 8'(result_base) + 8'(lane);
@@ -1582,30 +1615,42 @@ module grid_fit #(
                 end
 
                 // ------------------------------------------------------------
-                // Elimination without pivoting on the symmetric system, then
-                // back substitution
+                // Elimination without pivoting on the symmetric system. A row
+                // update reads its entry and issues its product in one cycle,
+                // and the FPU writes it back seven cycles later, so reads wait
+                // for cycles in which no result is written.
                 P_SOLVE: begin
+                    if (settle != 4'd0) begin
+                        settle <= settle - 4'd1;
+                    end
+                    if (factor_wait != 3'd0) begin
+                        factor_wait <= factor_wait - 3'd1;
+                    end
+                    if (next_wait != 3'd0) begin
+                        next_wait <= next_wait - 3'd1;
+                    end
                     case (step)
                         4'd0: begin
-                            if (wait_count != 5'd0) begin
-                                wait_count <= wait_count - 5'd1;
-                            end else begin
-                                column      <= pivot;
-                                load_return <= pivot;
-                                step        <= 4'd1;
+                            if (settle == 4'd0) begin
+                                column <= pivot;
+                                loaded <= 9'd0;
+                                step   <= 4'd1;
                             end
                         end
                         4'd1: begin
-                            request_read    <= 1'b1;
-                            request_address <= matrix_address(3'(pivot), column, projective);
-                            request_kind    <= K_MATRIX;
-                            column          <= column + 4'd1;
-                            if (column == width - 4'd1) begin
-                                step <= 4'd2;
+                            if (!bank_result) begin
+                                request_read    <= 1'b1;
+                                request_address <= matrix_address(3'(pivot), column, projective);
+                                request_kind    <= K_MATRIX;
+                                request_info    <= {6'd0, column};
+                                column          <= column + 4'd1;
+                                if (column == width - 4'd1) begin
+                                    step <= 4'd2;
+                                end
                             end
                         end
                         4'd2: begin
-                            if (load_return == width) begin
+                            if (loaded[pivot]) begin
                                 recip_start       <= 1'b1;
                                 recip_source      <= pivot;
                                 recip_destination <= 4'd9;
@@ -1618,150 +1663,179 @@ module grid_fit #(
                                     failed <= 1'b1;
                                     phase  <= P_FINISH;
                                 end
-                                request_write   <= 1'b1;
-                                request_address <= matrix_address(3'(pivot), pivot, projective);
-                                request_data    <= {22'd0, recip_exponent, recip_mantissa};
+                                inverse_pending <= 1'b1;
                                 row             <= pivot + 4'd1;
-                                step            <= ((pivot + 4'd1) < variables) ? 4'd4 : 4'd7;
+                                next_issued     <= 1'b0;
+                                step            <= ((pivot + 4'd1) < variables) ? 4'd4 : 4'd6;
                             end
                         end
                         4'd4: begin
-                            issue_valid      <= 1'b1;
-                            issue_b          <= row;
-                            issue_b_bank     <= 1'b0;
-                            issue_c          <= 4'd9;
-                            issue_c_constant <= 1'b0;
-                            issue_addend     <= ADD_ZERO;
-                            issue_negate     <= 1'b0;
-                            issue_tag        <= {DEST_FPR, 6'd0, 4'd10};
-                            wait_count       <= 5'd6;
-                            step             <= 4'd5;
-                        end
-                        4'd5: begin
-                            if (wait_count != 5'd0) begin
-                                wait_count <= wait_count - 5'd1;
-                            end else begin
-                                column      <= row;
-                                update_slot <= 1'b0;
-                                step        <= 4'd6;
-                            end
-                        end
-                        4'd6: begin
-                            update_slot <= !update_slot;
-                            if (!update_slot) begin
-                                request_read       <= 1'b1;
-                                request_address    <= matrix_address(3'(row), column, projective);
-                                request_kind       <= K_DOT;
-                                issue_valid        <= 1'b1;
-                                issue_b            <= 4'd10;
-                                issue_b_bank       <= 1'b0;
-                                issue_c            <= column;
-                                issue_c_constant   <= 1'b0;
-                                issue_addend       <= ADD_BANK;
-                                issue_negate       <= 1'b1;
-                                issue_tag          <= {DEST_BANK, 2'd0, matrix_address(3'(row), column, projective)};
-                                column             <= column + 4'd1;
-                                if (column == width - 4'd1) begin
-                                    row <= row + 4'd1;
-                                    if ((row + 4'd1) < variables) begin
-                                        step <= 4'd4;
-                                    end else begin
-                                        pivot      <= pivot + 4'd1;
-                                        wait_count <= 5'd8;
-                                        step       <= 4'd0;
-                                    end
-                                end
-                            end
-                        end
-                        4'd7: begin
-                            pivot      <= variables - 4'd1;
-                            rhs        <= 1'b0;
-                            wait_count <= 5'd8;
-                            step       <= 4'd8;
-                        end
-                        4'd8: begin
-                            if (wait_count != 5'd0) begin
-                                wait_count <= wait_count - 5'd1;
-                            end else begin
-                                request_read    <= 1'b1;
-                                request_address <= matrix_address(3'(pivot), variables + 4'(rhs), projective);
-                                request_kind    <= K_MATRIX;
-                                step            <= 4'd9;
-                            end
-                        end
-                        4'd9: begin
-                            request_read    <= 1'b1;
-                            request_address <= matrix_address(3'(pivot), pivot, projective);
-                            request_kind    <= K_QUERY;
-                            column          <= pivot + 4'd1;
-                            wait_count      <= 5'd4;
-                            step            <= 4'd10;
-                        end
-                        4'd10: begin
-                            if (wait_count != 5'd0) begin
-                                wait_count <= wait_count - 5'd1;
-                            end else if (column < variables) begin
-                                request_read    <= 1'b1;
-                                request_address <= matrix_address(3'(pivot), column, projective);
-                                request_kind    <= K_DOT;
-                                step            <= 4'd11;
-                            end else begin
+                            // factor of the first row of the pivot
+                            if (loaded[row]) begin
                                 issue_valid      <= 1'b1;
-                                issue_b          <= 4'd11;
+                                issue_b          <= row;
                                 issue_b_bank     <= 1'b0;
                                 issue_c          <= 4'd9;
                                 issue_c_constant <= 1'b0;
                                 issue_addend     <= ADD_ZERO;
                                 issue_negate     <= 1'b0;
-                                issue_tag        <= {DEST_FPR, 6'd0, pivot + (rhs ? 4'd3 : 4'd0)};
-                                wait_count       <= 5'd7;
-                                step             <= 4'd12;
+                                issue_tag        <= {DEST_FPR, 6'd0, 3'd5, row[0]};
+                                factor_wait      <= 3'd7;
+                                column           <= row;
+                                step             <= 4'd5;
                             end
                         end
-                        4'd11: begin
-                            if (tag_valid[2]) begin
-                                issue_valid        <= 1'b1;
-                                issue_b_bank       <= 1'b1;
-                                issue_c            <= column + (rhs ? 4'd3 : 4'd0);
-                                issue_c_constant   <= 1'b0;
-                                issue_addend       <= ADD_FPR;
-                                issue_addend_index <= 4'd11;
-                                issue_negate       <= 1'b1;
-                                issue_tag          <= {DEST_FPR, 6'd0, 4'd11};
-                                column             <= column + 4'd1;
-                                wait_count         <= 5'd7;
-                                step               <= 4'd10;
+                        4'd5: begin
+                            if (inverse_pending && !bank_result) begin
+                                request_write   <= 1'b1;
+                                request_address <= matrix_address(3'(pivot), pivot, projective);
+                                request_data    <= {22'd0, recip_exponent, recip_mantissa};
+                                inverse_pending <= 1'b0;
+                            end else if ((factor_wait == 3'd0) && loaded[column] && !bank_result) begin
+                                request_read     <= 1'b1;
+                                request_address  <= matrix_address(3'(row), column, projective);
+                                request_kind     <= K_DOT;
+                                issue_valid      <= 1'b1;
+                                issue_b          <= {3'd5, row[0]};
+                                issue_b_bank     <= 1'b0;
+                                issue_c          <= column;
+                                issue_c_constant <= 1'b0;
+                                issue_addend     <= ADD_BANK;
+                                issue_negate     <= 1'b1;
+                                issue_tag        <= {DEST_BANK, 2'd0, matrix_address(3'(row), column, projective)};
+                                column           <= column + 4'd1;
+                                if (column == width - 4'd1) begin
+                                    if (row == pivot + 4'd1) begin
+                                        settle <= 4'd8;
+                                    end
+                                    row <= row + 4'd1;
+                                    if ((row + 4'd1) < variables) begin
+                                        column      <= row + 4'd1;
+                                        factor_wait <= next_issued ? next_wait : 3'd0;
+                                        next_issued <= 1'b0;
+                                        if (!next_issued) begin
+                                            step <= 4'd4;
+                                        end
+                                    end else begin
+                                        pivot <= pivot + 4'd1;
+                                        step  <= 4'd0;
+                                    end
+                                end
+                            end else if (!next_issued && ((row + 4'd1) < variables) && loaded[row + 4'd1]) begin
+                                // the next row's factor goes in while this row waits on the port
+                                issue_valid      <= 1'b1;
+                                issue_b          <= row + 4'd1;
+                                issue_b_bank     <= 1'b0;
+                                issue_c          <= 4'd9;
+                                issue_c_constant <= 1'b0;
+                                issue_addend     <= ADD_ZERO;
+                                issue_negate     <= 1'b0;
+                                issue_tag        <= {DEST_FPR, 6'd0, 3'd5, !row[0]};
+                                next_issued      <= 1'b1;
+                                next_wait        <= 3'd7;
+                            end
+                        end
+                        4'd6: begin
+                            // last pivot: its inverse, then the right sides
+                            if (!bank_result) begin
+                                request_write   <= 1'b1;
+                                request_address <= matrix_address(3'(pivot), pivot, projective);
+                                request_data    <= {22'd0, recip_exponent, recip_mantissa};
+                                inverse_pending <= 1'b0;
+                                settle          <= 4'd8;
+                                column          <= 4'd0;
+                                rhs             <= 1'b0;
+                                step            <= 4'd7;
+                            end
+                        end
+                        4'd7: begin
+                            // right sides into FPR p + 3k
+                            if (settle == 4'd0) begin
+                                request_read    <= 1'b1;
+                                request_address <= matrix_address(3'(column), variables + 4'(rhs), projective);
+                                request_kind    <= K_MATRIX;
+                                request_info    <= {6'd0, column + (rhs ? 4'd3 : 4'd0)};
+                                if (!projective && !rhs) begin
+                                    rhs <= 1'b1;
+                                end else begin
+                                    rhs    <= 1'b0;
+                                    column <= column + 4'd1;
+                                    if (column == variables - 4'd1) begin
+                                        pivot  <= variables - 4'd1;
+                                        settle <= 4'd4;
+                                        step   <= 4'd8;
+                                    end
+                                end
+                            end
+                        end
+                        4'd8: begin
+                            // unknown of this column: right side times the pivot inverse
+                            if (settle == 4'd0) begin
+                                request_read    <= 1'b1;
+                                request_address <= matrix_address(3'(pivot), pivot, projective);
+                                request_kind    <= K_QUERY;
+                                request_info    <= {1'b1, 1'b0, 4'd0, pivot + (rhs ? 4'd3 : 4'd0)};
+                                if (!projective && !rhs) begin
+                                    rhs <= 1'b1;
+                                end else begin
+                                    rhs    <= 1'b0;
+                                    row    <= pivot;
+                                    settle <= (pivot == 4'd0) ? 4'd10 : (projective ? 4'd7 : 4'd8);
+                                    column <= 4'd14;
+                                    step   <= (pivot == 4'd0) ? 4'd10 : 4'd9;
+                                end
+                            end
+                        end
+                        4'd9: begin
+                            // take it out of the right sides above, the nearest first
+                            if (settle == 4'd0) begin
+                                request_read    <= 1'b1;
+                                request_address <= matrix_address(3'(row - 4'd1), pivot, projective);
+                                request_kind    <= K_QUERY;
+                                request_info    <= {1'b0, 1'b0, pivot + (rhs ? 4'd3 : 4'd0), row - 4'd1 + (rhs ? 4'd3 : 4'd0)};
+                                if (row == pivot) begin
+                                    column <= 4'd7;
+                                end
+                                if (!projective && !rhs) begin
+                                    rhs <= 1'b1;
+                                end else begin
+                                    rhs <= 1'b0;
+                                    row <= row - 4'd1;
+                                    if (row == 4'd1) begin
+                                        pivot  <= pivot - 4'd1;
+                                        settle <= (column > 4'd7) ? 4'd7 : column;
+                                        step   <= 4'd8;
+                                    end
+                                end
+                            end
+                            if (column != 4'd0 && column <= 4'd7) begin
+                                column <= column - 4'd1;
                             end
                         end
                         default: begin
-                            if (wait_count != 5'd0) begin
-                                wait_count <= wait_count - 5'd1;
-                            end else if (!projective && !rhs) begin
-                                rhs  <= 1'b1;
-                                step <= 4'd8;
-                            end else if (pivot == 4'd0) begin
+                            // the last unknown leaves the FPU, then the coefficients
+                            if (settle == 4'd0) begin
                                 phase <= P_COEF;
                                 step  <= 4'd0;
-                            end else begin
-                                rhs   <= 1'b0;
-                                pivot <= pivot - 4'd1;
-                                step  <= 4'd8;
                             end
                         end
                     endcase
+
+                    // matrix loads, and products whose first operand is read
                     if (tag_valid[3] && (tag_kind[3] == K_MATRIX)) begin
-                        if (step <= 4'd2) begin
-                            fpr_mantissa[load_return] <= signed'(read_data[15:0]);
-                            fpr_exponent[load_return] <= signed'(read_data[25:16]);
-                            load_return               <= load_return + 4'd1;
-                        end else begin
-                            fpr_mantissa[11] <= signed'(read_data[15:0]);
-                            fpr_exponent[11] <= signed'(read_data[25:16]);
-                        end
+                        fpr_mantissa[tag_info[3][3:0]] <= signed'(read_data[15:0]);
+                        fpr_exponent[tag_info[3][3:0]] <= signed'(read_data[25:16]);
+                        loaded[tag_info[3][3:0]]       <= 1'b1;
                     end
-                    if (tag_valid[3] && (tag_kind[3] == K_QUERY)) begin
-                        fpr_mantissa[9] <= signed'(read_data[15:0]);
-                        fpr_exponent[9] <= signed'(read_data[25:16]);
+                    if (tag_valid[2] && (tag_kind[2] == K_QUERY)) begin
+                        issue_valid        <= 1'b1;
+                        issue_b_bank       <= 1'b1;
+                        issue_c            <= tag_info[2][9] ? tag_info[2][3:0] : tag_info[2][7:4];
+                        issue_c_constant   <= 1'b0;
+                        issue_addend       <= tag_info[2][9] ? ADD_ZERO : ADD_FPR;
+                        issue_addend_index <= tag_info[2][3:0];
+                        issue_negate       <= !tag_info[2][9];
+                        issue_tag          <= {DEST_FPR, 6'd0, tag_info[2][3:0]};
                     end
                 end
 
@@ -1819,11 +1893,13 @@ module grid_fit #(
     // ------------------------------------------------------------------------
 
     logic                 program_active;
+    logic [4:0]           program_cycle;
     logic [LANE_BITS-1:0] capture_lane;
     logic [4:0]           chunk_sum [LANES];
     logic [16:0]          chunk_terms [LANES];
 
-    assign program_active = (base >= 10'sd0) && (base < kept_signed);
+    assign program_active = (base >= 10'sd0) && (base < kept_signed) && (group_cycle >= 5'(PROGRAM_OFFSET));
+    assign program_cycle  = group_cycle - 5'(PROGRAM_OFFSET);
     assign capture_lane   = LANE_BITS'(tag_address[4] - 8'(next_base));
 
     for (genvar lane = 0; lane < LANES; lane++) begin : g_chunk
@@ -1918,51 +1994,49 @@ module grid_fit #(
                 end
                 if (program_active) begin
                     for (int lane = 0; lane < LANES; lane++) begin
-                        case (group_cycle)
+                        case (program_cycle)
                             5'd0:  begin lane_operation[lane] = OP_PRODUCT;    lane_select_a[lane] = SRC_REGISTER + 5'd0; lane_select_b[lane] = SRC_CONST_A; end
                             5'd1:  begin lane_operation[lane] = OP_ACCUMULATE; lane_select_a[lane] = SRC_REGISTER + 5'd1; lane_select_b[lane] = SRC_CONST_A; end
                             5'd2:  begin lane_operation[lane] = OP_PRODUCT;    lane_select_a[lane] = SRC_REGISTER + 5'd0; lane_select_b[lane] = SRC_CONST_A; end
                             5'd3:  begin lane_operation[lane] = OP_ACCUMULATE; lane_select_a[lane] = SRC_REGISTER + 5'd1; lane_select_b[lane] = SRC_CONST_A; end
                             5'd4:  begin lane_operation[lane] = OP_ACCUMULATE; lane_select_a[lane] = SRC_CONST_B;         lane_select_b[lane] = SRC_CONST_A; end
-                            5'd5:  begin lane_operation[lane] = OP_PRODUCT;    lane_select_a[lane] = SRC_REGISTER + 5'd2; lane_select_b[lane] = SRC_REGISTER + 5'd2; end
+                            5'd5:  begin lane_operation[lane] = OP_PRODUCT;    lane_select_a[lane] = SRC_CONST_B;         lane_select_b[lane] = SRC_CONST_B; end
                             5'd6:  begin lane_operation[lane] = OP_ACCUMULATE; lane_select_a[lane] = SRC_REGISTER + 5'd2; lane_select_b[lane] = SRC_CONST_B; lane_negate[lane] = 1'b1; end
-                            5'd7:  begin lane_operation[lane] = OP_ACCUMULATE; lane_select_a[lane] = SRC_CONST_B;         lane_select_b[lane] = SRC_CONST_B; end
-                            5'd8:  begin lane_operation[lane] = OP_PRODUCT;    lane_select_a[lane] = SRC_REGISTER + 5'd0; lane_select_b[lane] = SRC_CONST_A; end
-                            5'd9:  begin lane_operation[lane] = OP_ACCUMULATE; lane_select_a[lane] = SRC_REGISTER + 5'd1; lane_select_b[lane] = SRC_CONST_A; end
-                            5'd10: begin lane_operation[lane] = OP_ACCUMULATE; lane_select_a[lane] = SRC_CONST_B;         lane_select_b[lane] = SRC_CONST_A; end
-                            5'd11: begin lane_operation[lane] = OP_PRODUCT;    lane_select_a[lane] = SRC_REGISTER + 5'd5; lane_select_b[lane] = SRC_CONST_B; end
-                            5'd12: begin lane_operation[lane] = OP_ACCUMULATE; lane_select_a[lane] = SRC_REGISTER + 5'd2; lane_select_b[lane] = SRC_REGISTER + 5'd5; end
-                            5'd16: begin lane_operation[lane] = OP_PRODUCT;    lane_select_a[lane] = SRC_REGISTER + 5'd5; lane_select_b[lane] = SRC_CONST_B; end
-                            5'd17: begin lane_operation[lane] = OP_ACCUMULATE; lane_select_a[lane] = SRC_REGISTER + 5'd5; lane_select_b[lane] = SRC_REGISTER + 5'd6; lane_negate[lane] = 1'b1; end
-                            5'd21: begin lane_operation[lane] = OP_PRODUCT;    lane_select_a[lane] = SRC_REGISTER + 5'd3; lane_select_b[lane] = SRC_REGISTER + 5'd2; end
-                            5'd22: begin lane_operation[lane] = OP_PRODUCT;    lane_select_a[lane] = SRC_REGISTER + 5'd4; lane_select_b[lane] = SRC_REGISTER + 5'd2; end
+                            5'd7:  begin lane_operation[lane] = OP_PRODUCT;    lane_select_a[lane] = SRC_REGISTER + 5'd2; lane_select_b[lane] = SRC_REGISTER + 5'd2; end
+                            5'd8:  begin lane_operation[lane] = OP_ACCUMULATE; lane_select_a[lane] = SRC_CONST_B;         lane_select_b[lane] = SRC_CONST_B; end
+                            5'd9:  begin lane_operation[lane] = OP_PRODUCT;    lane_select_a[lane] = SRC_REGISTER + 5'd0; lane_select_b[lane] = SRC_CONST_A; end
+                            5'd10: begin lane_operation[lane] = OP_ACCUMULATE; lane_select_a[lane] = SRC_REGISTER + 5'd1; lane_select_b[lane] = SRC_CONST_A; end
+                            5'd11: begin lane_operation[lane] = OP_ACCUMULATE; lane_select_a[lane] = SRC_CONST_B;         lane_select_b[lane] = SRC_CONST_A; end
+                            5'd12: begin lane_operation[lane] = OP_PRODUCT;    lane_select_a[lane] = SRC_REGISTER + 5'd5; lane_select_b[lane] = SRC_REGISTER + 5'd6; end
+                            5'd16: begin lane_operation[lane] = OP_PRODUCT;    lane_select_a[lane] = SRC_REGISTER + 5'd3; lane_select_b[lane] = SRC_REGISTER + 5'd2; end
+                            5'd17: begin lane_operation[lane] = OP_PRODUCT;    lane_select_a[lane] = SRC_REGISTER + 5'd4; lane_select_b[lane] = SRC_REGISTER + 5'd2; end
                             default: begin
                             end
                         endcase
                     end
-                    case (group_cycle)
+                    case (program_cycle)
                         5'd0:  constant_a = coef[6];
                         5'd1:  constant_a = coef[7];
                         5'd2:  constant_a = coef[0];
                         5'd3:  constant_a = coef[1];
                         5'd4:  constant_a = coef[2];
-                        5'd8:  constant_a = coef[3];
-                        5'd9:  constant_a = coef[4];
-                        5'd10: constant_a = coef[5];
+                        5'd9:  constant_a = coef[3];
+                        5'd10: constant_a = coef[4];
+                        5'd11: constant_a = coef[5];
                         default: constant_a = 16'd0;
                     endcase
-                    case (group_cycle)
-                        5'd4, 5'd10:               constant_b = 16'd4096;
-                        5'd6, 5'd7, 5'd11, 5'd16:  constant_b = 16'd16384;
-                        default:                   constant_b = 16'd0;
+                    case (program_cycle)
+                        5'd4, 5'd11:         constant_b = 16'd4096;
+                        5'd5, 5'd6, 5'd8:    constant_b = 16'd16384;
+                        default:             constant_b = 16'd0;
                     endcase
-                    case (group_cycle)
+                    case (program_cycle)
                         5'd4:  begin lane_write_enable = 1'b1; lane_write_register = 3'd2; lane_write_shift = 2'd1; end
                         5'd7:  begin lane_write_enable = 1'b1; lane_write_register = 3'd3; lane_write_shift = 2'd0; end
-                        5'd10: begin lane_write_enable = 1'b1; lane_write_register = 3'd5; lane_write_shift = 2'd2; end
-                        5'd13: begin lane_write_enable = 1'b1; lane_write_register = 3'd4; lane_write_shift = 2'd0; end
-                        5'd15: begin lane_write_enable = 1'b1; lane_write_register = 3'd6; lane_write_shift = 2'd1; end
-                        5'd20: begin lane_write_enable = 1'b1; lane_write_register = 3'd2; lane_write_shift = 2'd0; end
+                        5'd9:  begin lane_write_enable = 1'b1; lane_write_register = 3'd5; lane_write_shift = 2'd2; end
+                        5'd11: begin lane_write_enable = 1'b1; lane_write_register = 3'd6; lane_write_shift = 2'd2; end
+                        5'd14: begin lane_write_enable = 1'b1; lane_write_register = 3'd4; lane_write_shift = 2'd0; end
+                        5'd15: begin lane_write_enable = 1'b1; lane_write_register = 3'd2; lane_write_shift = 2'd0; end
                         default: begin
                         end
                     endcase
@@ -1973,12 +2047,12 @@ module grid_fit #(
                 feature_mode = MODE_FIT;
                 for (int lane = 0; lane < LANES; lane++) begin
                     if (chunk_sum[lane] < sum_total) begin
-                        if (tag_valid[4] && feature_use) begin
+                        if (tag_valid[4] && (tag_kind[4] == K_DOT) && feature_use) begin
                             lane_operation[lane] = OP_ACCUMULATE;
                             lane_select_a[lane]  = 5'(chunk_terms[lane][15:12]);
                             lane_select_b[lane]  = 5'(chunk_terms[lane][11:8]);
                         end
-                        if (tag_valid[5] && stream_double && feature_use && chunk_terms[lane][16]) begin
+                        if (tag_valid[5] && (tag_kind[5] == K_DOT) && stream_double && feature_use && chunk_terms[lane][16]) begin
                             lane_operation[lane] = OP_ACCUMULATE;
                             lane_select_a[lane]  = 5'(chunk_terms[lane][7:4]);
                             lane_select_b[lane]  = 5'(chunk_terms[lane][3:0]);
@@ -2010,16 +2084,16 @@ module grid_fit #(
 
     // dot reads stay inside the frame's list, matrix accesses inside scratch
     assert property (@(posedge clk) disable iff (!rst_n)
-                     (be_dot_re && (phase != P_SOLVE)) |-> (9'(be_dot_addr) < count));
+                     !(be_dot_re && (phase != P_SOLVE)) || (9'(be_dot_addr) < count));
     assert property (@(posedge clk) disable iff (!rst_n)
-                     ((be_dot_re || be_dot_we) && (phase == P_SOLVE)) |-> (be_dot_addr >= MATRIX_BASE));
+                     !((be_dot_re || be_dot_we) && (phase == P_SOLVE)) || (be_dot_addr >= MATRIX_BASE));
     assert property (@(posedge clk) disable iff (!rst_n)
-                     (be_dot_we && ((phase == P_SEARCH) || (phase == P_ASSIGN))) |-> (be_dot_addr < 8'(kept)));
+                     !(be_dot_we && ((phase == P_SEARCH) || (phase == P_ASSIGN))) || (be_dot_addr < 8'(kept)));
 
     // the FPU takes one operation a cycle
     assert property (@(posedge clk) disable iff (!rst_n) !(convert_valid && delay_valid[3]));
 
     // the map is only streamed in the output phase
-    assert property (@(posedge clk) disable iff (!rst_n) map_valid |-> (phase == P_OUTPUT));
+    assert property (@(posedge clk) disable iff (!rst_n) !map_valid || (phase == P_OUTPUT));
 
 endmodule

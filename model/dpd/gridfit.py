@@ -153,18 +153,19 @@ def negated(value):
 
 
 def map_dot(coef, x_rel, y_rel):
-    """Lane program of one map step: perspective divide by one series term and
-    one Newton step. Returns (u, v) in Q8.8."""
+    """Lane program of one map step. The perspective divide uses
+    1 / (1 + e) ~ (1 - e)(1 + e^2), which is within e^4 for the |e| < 0.3
+    that a 25 degree tilt gives. Returns (u, v) in Q8.8."""
     h1, h2, h3, h4, h5, h6, h7, h8 = coef
     one = 1 << 14
     unit = 1 << 12
 
     error = lane_write(x_rel * h7 + y_rel * h8, 14)
     numer_u = lane_write(x_rel * h1 + y_rel * h2 + unit * h3, 13)
+    first = lane_write(one * one + negated(error) * one, 15)
+    second = lane_write(error * error + one * one, 15)
     numer_v = lane_write(x_rel * h4 + y_rel * h5 + unit * h6, 13)
-    series = lane_write(error * error + negated(error) * one + one * one, 15)
-    product = lane_write(series * one + error * series, 14)
-    recip = lane_write(series * one + negated(series) * product, 13)
+    recip = lane_write(first * second, 13)
     u = lane_write(numer_u * recip, 16)
     v = lane_write(numer_v * recip, 16)
     return u, v
@@ -483,13 +484,15 @@ class GridFit:
                 factor = fp_mul(matrix[p][q], inverse)
                 for c in range(q, size + columns):
                     matrix[q][c] = fp_fma(matrix[q][c], factor, matrix[p][c], negate=True)
-        solution = [[ZERO] * columns for _ in range(size)]
-        for p in range(size - 1, -1, -1):
+        # back substitution by columns: each solved unknown is taken out of
+        # the right sides above it
+        solution = [[matrix[p][size + k] for k in range(columns)] for p in range(size)]
+        for c in range(size - 1, -1, -1):
             for k in range(columns):
-                total = matrix[p][size + k]
-                for c in range(p + 1, size):
-                    total = fp_fma(total, matrix[p][c], solution[c][k], negate=True)
-                solution[p][k] = fp_mul(total, matrix[p][p])
+                solution[c][k] = fp_mul(solution[c][k], matrix[c][c])
+            for p in range(c):
+                for k in range(columns):
+                    solution[p][k] = fp_fma(solution[p][k], matrix[p][c], solution[c][k], negate=True)
         return solution
 
     def solve_affine(self, used):
