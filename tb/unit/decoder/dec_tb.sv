@@ -25,6 +25,28 @@ module dec_tb;
 
     always #4.34 clk = ~clk;
 
+    // The units run on a gated clock with the core's wake terms, so that a
+    // register that changes outside them shows up here.
+    logic dec_clk;
+    logic dec_wake;
+    logic frame_busy = 1'b0;
+    int   boot_count = 0;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            boot_count <= 0;
+        end else if (boot_count < 15) begin
+            boot_count <= boot_count + 1;
+        end
+    end
+
+    clk_gate u_dec_gate (
+        .clk         (clk),
+        .enable      (dec_wake),
+        .test_enable (1'b0),
+        .gated_clk   (dec_clk)
+    );
+
     logic         map_valid = 1'b0;
     logic [15:0]  map_u = '0;
     logic [15:0]  map_v = '0;
@@ -63,12 +85,15 @@ module dec_tb;
     logic [15:0]  ytab_wdata;
     logic [15:0]  ytab_rdata;
 
+    assign dec_wake = frame_busy || map_valid || map_done || sym_ready || res_valid || sd_busy
+                      || tab_busy || rebuild_cmd || bist_done || !rst_n || boot_count < 15;
+
     // ------------------------------------------------------------------------
     // Units and tables
     // ------------------------------------------------------------------------
 
     sym_read u_sym (
-        .clk        (clk),
+        .clk        (dec_clk),
         .rst_n      (rst_n),
         .map_valid  (map_valid),
         .map_u      (map_u),
@@ -81,7 +106,7 @@ module dec_tb;
     );
 
     seq_dec u_seqd (
-        .clk            (clk),
+        .clk            (dec_clk),
         .rst_n          (rst_n),
         .sym_matrix     (sym_matrix),
         .sym_ready      (sym_ready),
@@ -277,6 +302,9 @@ module dec_tb;
         y      = frames[base + 5][19:0];
 
         frame_overflow = flags[1];
+        @(negedge clk);
+        frame_busy = 1'b1;
+        repeat (index % 3) @(negedge clk);
         for (int n = 0; n < count; n++) begin
             @(negedge clk);
             map_valid = 1'b1;
@@ -340,6 +368,7 @@ module dec_tb;
                 return;
             end
         end
+        frame_busy = 1'b0;
         checks++;
         if (cycles > decode_cycles_max) begin
             decode_cycles_max = cycles;
@@ -476,6 +505,7 @@ module dec_tb;
         map_valid = 1'b0;
         map_done = 1'b0;
         rebuild_cmd = 1'b0;
+        frame_busy = 1'b0;
         repeat (3) @(negedge clk);
         if (sd_busy || res_valid || sym_ready || res_status != 8'd0 || xtab_men || ytab_men) begin
             fail("outputs not cleared by reset");
