@@ -798,6 +798,14 @@ module grid_fit #(
     logic signed [7:0]  neighbour_a [LANES];
     logic signed [7:0]  neighbour_b [LANES];
     logic signed [39:0] collect_value;
+    logic               term_valid;
+    logic signed [39:0] term_value;
+    logic [2:0]         term_sum;
+    logic               fold_valid;
+    logic               fold_u;
+    logic               fold_minus;
+    logic signed [15:0] fold_x;
+    logic signed [15:0] fold_y;
     logic [2:0]         collect_sum;
     logic [2:0]         octant;
     logic [15:0]        entry;
@@ -883,6 +891,14 @@ module grid_fit #(
             chunk          <= 5'd0;
             power_p        <= 44'sd0;
             power_q        <= 44'sd0;
+            term_valid     <= 1'b0;
+            term_value     <= 40'sd0;
+            term_sum       <= 3'd0;
+            fold_valid     <= 1'b0;
+            fold_u         <= 1'b0;
+            fold_minus     <= 1'b0;
+            fold_x         <= 16'sd0;
+            fold_y         <= 16'sd0;
             fold_strict    <= 1'b0;
             reference_x    <= 8'sd0;
             reference_y    <= 8'sd0;
@@ -1205,6 +1221,15 @@ module grid_fit #(
                 // ------------------------------------------------------------
                 // Fourth-power sums of the neighbour vectors
                 P_POWER: begin
+                    if (term_valid) begin
+                        term_valid <= 1'b0;
+                        case (term_sum)
+                            3'd0, 3'd2: power_p <= power_p + 44'(term_value);
+                            3'd1:       power_p <= power_p - (44'(term_value) <<< 2) - (44'(term_value) <<< 1);
+                            3'd3:       power_q <= power_q + (44'(term_value) <<< 2);
+                            default:    power_q <= power_q - (44'(term_value) <<< 2);
+                        endcase
+                    end
                     case (step)
                         4'd0: begin
                             lane_clear     <= 1'b1;
@@ -1223,25 +1248,28 @@ module grid_fit #(
                             end
                         end
                         4'd2: begin
-                            case (collect_sum)
-                                3'd0, 3'd2: power_p <= power_p + 44'(collect_value);
-                                3'd1:       power_p <= power_p - (44'(collect_value) <<< 2) - (44'(collect_value) <<< 1);
-                                3'd3:       power_q <= power_q + (44'(collect_value) <<< 2);
-                                default:    power_q <= power_q - (44'(collect_value) <<< 2);
-                            endcase
+                            // one lane's sum a cycle, added a cycle later
+                            term_valid  <= 1'b1;
+                            term_value  <= collect_value;
+                            term_sum    <= collect_sum;
                             write_index <= write_index + 3'd1;
                             if (collect_sum == 3'd4) begin
                                 step <= 4'd3;
                             end else if (write_index == 3'(LANES - 1)) begin
                                 chunk <= chunk + 5'(LANES);
-                                step  <= 4'd0;
+                                step  <= 4'd4;
+                            end
+                        end
+                        4'd3: begin
+                            if (!term_valid) begin
+                                {reference_y, reference_x} <= reference_direction(octant);
+                                phase       <= P_FOLD;
+                                step        <= 4'd0;
+                                fold_strict <= 1'b0;
                             end
                         end
                         default: begin
-                            {reference_y, reference_x} <= reference_direction(octant);
-                            phase       <= P_FOLD;
-                            step        <= 4'd0;
-                            fold_strict <= 1'b0;
+                            step <= 4'd0;
                         end
                     endcase
                 end
@@ -1266,24 +1294,22 @@ module grid_fit #(
                             step           <= 4'd1;
                         end
                         4'd1: begin
-                            if (tag_valid[4]) begin
-                                if (fold_keep) begin
-                                    if (fold_u_class) begin
-                                        u_sum_x <= fold_sign ? (u_sum_x - fold_a) : (u_sum_x + fold_a);
-                                        u_sum_y <= fold_sign ? (u_sum_y - fold_b) : (u_sum_y + fold_b);
-                                        u_count <= u_count + 7'd1;
-                                    end else begin
-                                        v_sum_x <= fold_sign ? (v_sum_x - fold_a) : (v_sum_x + fold_a);
-                                        v_sum_y <= fold_sign ? (v_sum_y - fold_b) : (v_sum_y + fold_b);
-                                        v_count <= v_count + 7'd1;
-                                    end
-                                end
-                                if (tag_last[4]) begin
-                                    step <= 4'd2;
-                                end
+                            // classify at the feature stage, add a cycle later
+                            fold_valid <= tag_valid[4] && fold_keep;
+                            fold_u     <= fold_u_class;
+                            fold_minus <= fold_sign;
+                            fold_x     <= fold_a;
+                            fold_y     <= fold_b;
+                            if (tag_valid[4] && tag_last[4]) begin
+                                step <= 4'd6;
                             end
                         end
+                        4'd6: begin
+                            fold_valid <= 1'b0;
+                            step       <= 4'd2;
+                        end
                         4'd2: begin
+                            fold_valid <= 1'b0;
                             if (!fold_strict) begin
                                 if (u_count == 7'd0) begin
                                     failed <= 1'b1;
@@ -1332,6 +1358,17 @@ module grid_fit #(
                         default: begin
                         end
                     endcase
+                    if (fold_valid) begin
+                        if (fold_u) begin
+                            u_sum_x <= fold_minus ? (u_sum_x - fold_x) : (u_sum_x + fold_x);
+                            u_sum_y <= fold_minus ? (u_sum_y - fold_y) : (u_sum_y + fold_y);
+                            u_count <= u_count + 7'd1;
+                        end else begin
+                            v_sum_x <= fold_minus ? (v_sum_x - fold_x) : (v_sum_x + fold_x);
+                            v_sum_y <= fold_minus ? (v_sum_y - fold_y) : (v_sum_y + fold_y);
+                            v_count <= v_count + 7'd1;
+                        end
+                    end
                 end
 
                 // ------------------------------------------------------------
@@ -1898,7 +1935,7 @@ module grid_fit #(
     logic [4:0]           chunk_sum [LANES];
     logic [16:0]          chunk_terms [LANES];
 
-    assign program_active = (base >= 10'sd0) && (base < kept_signed) && (group_cycle >= 5'(PROGRAM_OFFSET));
+    assign program_active = (base >= 10'sd0) && (base < kept_signed) && ((PROGRAM_OFFSET == 0) || (32'(group_cycle) >= PROGRAM_OFFSET));
     assign program_cycle  = group_cycle - 5'(PROGRAM_OFFSET);
     assign capture_lane   = LANE_BITS'(tag_address[4] - 8'(next_base));
 
