@@ -6,6 +6,7 @@
 import argparse
 import random
 import sys
+import tempfile
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
@@ -317,11 +318,36 @@ def chip_register(coef):
 # Main
 # ----------------------------------------------------------------------------
 
+def stale_files(written, committed):
+    """Files under written whose copy under committed differs or is missing."""
+    stale = []
+    for path in sorted(written.rglob("*")):
+        if path.is_file():
+            other = committed / path.relative_to(written)
+            if not other.is_file() or other.read_bytes() != path.read_bytes():
+                stale.append(str(path.relative_to(written)))
+    return stale
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", default=str(ROOT / "tests" / "cases"))
+    parser.add_argument("--check", action="store_true",
+                        help="write into a scratch folder and fail if a case differs")
     parser.add_argument("-v", "--verbose", action="store_true")
     args = parser.parse_args()
+
+    if args.check:
+        with tempfile.TemporaryDirectory() as scratch:
+            out = Path(scratch)
+            decoder_unit_cases(out / "decoder")
+            write_chip_cases(out)
+            stale = stale_files(out, Path(args.out))
+        for name in stale:
+            print(f"stale case file: {name}")
+        print("cases", "FAIL" if stale else "PASS")
+        raise SystemExit(1 if stale else 0)
+
     out = Path(args.out)
     summary = decoder_unit_cases(out / "decoder")
     summary += write_chip_cases(out)
