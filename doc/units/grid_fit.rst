@@ -1,0 +1,529 @@
+2.3 Grid fitter
+---------------
+
+The grid fitter ``grid_fit`` (instance ``u_gfit``) reads the dot list of a
+frame from the back end's dot bank, finds the two grid directions and fits a
+perspective map from image to grid coordinates. It then streams every kept
+dot's grid position to the symbol reader. All arithmetic runs on ``LANES``
+multiply-accumulate lanes and one shared reciprocal unit under a sequencer.
+The lanes also hold the neighbour search. Every lane sees the same dot word
+from the bank's single port, one word a cycle.
+
+The fitter is built from the modules listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 18 64
+
+   * - Module
+     - Instance
+     - Function
+   * - ``grid_fit``
+     - ``u_gfit``
+     - Sequencer: dot streams, selection, folds, assignment, matrix store,
+       elimination and output
+   * - ``mac_lane``
+     - ``u_lane[k].u_mac``
+     - 16x16 multiply-accumulate in three stages, eight 16-bit registers,
+       octagonal neighbour search
+   * - ``recip_unit``
+     - ``u_recip``
+     - Floating-point reciprocal, two quotient bits a cycle, 10 cycles
+   * - ``gf_fpu``
+     - ``u_fpu``
+     - Floating-point align, add and normalize behind lane 0's product
+   * - ``gf_feature``
+     - ``u_feature``
+     - Register stage from the bank word to the lanes' operand bus
+
+2.3.1 Ports
+~~~~~~~~~~~
+
+The ports of ``grid_fit`` are listed in the following table. Every port is in
+the ``clk`` domain and ``rst_n`` is the core reset, asserted asynchronously. A
+frame can be stopped only by reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 8 8 60
+
+   * - Port
+     - Dir
+     - Width
+     - Function
+   * - ``be_start``
+     - in
+     - 1
+     - One-cycle start of a frame, taken only while ``gf_busy`` is low
+   * - ``dot_count``
+     - in
+     - 9
+     - Number of dots in the bank (0 to 256), sampled with ``be_start``
+   * - ``be_dot_re``, ``be_dot_we``
+     - out
+     - 1
+     - Read and write of the bank, never both in one cycle
+   * - ``be_dot_addr``
+     - out
+     - 8
+     - Bank address
+   * - ``be_dot_wdata``
+     - out
+     - 48
+     - Write data
+   * - ``be_dot_rdata``
+     - in
+     - 48
+     - Read data, valid in the second cycle after the read
+   * - ``map_valid``
+     - out
+     - 1
+     - One kept dot's grid position this cycle
+   * - ``map_u``, ``map_v``
+     - out
+     - 16
+     - Grid position, signed Q8.8 grid units from the anchor's grid point
+   * - ``map_done``
+     - out
+     - 1
+     - One-cycle end of the frame, after the last ``map_valid``
+   * - ``fit_ok``
+     - out
+     - 1
+     - Valid with ``map_done``: 1 when the fit succeeded
+   * - ``gf_busy``
+     - out
+     - 1
+     - High from the cycle after ``be_start`` to ``map_done``
+
+Parameter ``LANES`` (2 to 6) sets the number of lanes. A dot word is
+{weight[15:0], y[15:0], x[15:0]} with x and y in unsigned 7.9 pixels, the
+pixel centre at the integer value. The fitter rewrites the weight field of
+the kept dots and uses bank words 200 to 243 as scratch, so the bank holds no
+frame data after ``map_done``.
+
+2.3.2 Operation
+~~~~~~~~~~~~~~~
+
+A frame runs through the steps of the following table, in this order. Each
+step is a pass over the kept dots unless the table says otherwise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Step
+     - Function
+   * - Selection
+     - Only when the frame has more than 100 dots: seven bisection passes find
+       the ring limit, one pass moves the kept dots to words 0 to N-1
+   * - Anchor
+     - The dot nearest the image centre, on lanes 0 and 1
+   * - Neighbour search
+     - Each lane takes one query dot and streams all kept dots; the nearest
+       neighbour's vector is written into the query dot's weight field
+   * - Reference
+     - Fourth-power sums of the neighbour vectors give a reference direction
+   * - Folds
+     - Two passes sort the neighbour vectors into the two grid directions
+   * - Initial map
+     - An affine map from the two mean directions
+   * - Fit stages 0 to 3
+     - Each stage maps every dot, writes its grid target into the weight
+       field, sums the normal equations on the lanes and solves them
+   * - Output
+     - Every kept dot is mapped through the final coefficients and streamed
+
+2.3.3 Selection and anchor
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A frame with at most 100 dots keeps all of them. Otherwise each dot's ring is
+taken as r = max(\|xi - 64\|, \|yi - 64\|), where xi and yi are the integer
+pixel parts (x >> 9, y >> 9). The limit T is the largest value in 0 to 127
+for which at most 100 dots have r < T. Every dot with r < T is kept, and dots
+with r = T are kept in address order until 100 are kept. The kept dots keep
+their order and move to words 0 to N-1. A frame keeping fewer than 8 dots ends
+at once with ``fit_ok`` low.
+
+The anchor is the kept dot with the smallest dx² + dy², where
+dx = (x >> 1) - 16384 and dy = (y >> 1) - 16384 (1/256 pixel from the image
+centre, 64.0). On a tie the lower address wins. The anchor's grid point is
+(0, 0) of the map.
+
+2.3.4 Neighbour search
+~~~~~~~~~~~~~~~~~~~~~~
+
+The distance from a query dot q to a dot p is the octagonal distance
+max(\|dx\|, \|dy\|) + (min >> 2) + (min >> 3), with dx = (xp - xq) >>> 3 and
+dy = (yp - yq) >>> 3 in 1/64 pixel. It is within 8 % of the Euclidean
+distance and needs no multiplier. A dot is never its own neighbour, and the
+first strictly nearer dot in address order wins. The neighbour vector is
+stored in the query dot's weight field as a = sat8(dx >>> 4) in bits 7:0 and
+b = sat8(dy >>> 4) in bits 15:8 (1/4 pixel, saturated to -128..127). A dot
+with no other dot gets (0, 0).
+
+2.3.5 Grid directions
+~~~~~~~~~~~~~~~~~~~~~
+
+The reference direction comes from the fourth power of the neighbour vectors,
+which folds the four grid directions onto one. With sums over all kept dots,
+p = Σa⁴ - 6Σa²b² + Σb⁴ and q = 4(Σa³b - Σab³) give the angle 4θ. The octant
+k of (p, q) is taken by signs and by comparing \|p\| with \|q\|, and the
+reference is the vector of the following table, 127 (cos, sin) of
+(22.5 + 45 k) / 4 degrees.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 12 12 12 12 12 12 12
+
+   * - Octant k
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+   * - (rx, ry)
+     - 126, 12
+     - 122, 37
+     - 112, 60
+     - 98, 81
+     - 81, 98
+     - 60, 112
+     - 37, 122
+     - 12, 126
+
+The first fold takes, for every non-zero vector w, c = w·r and s = w×r. When
+\|c\| ≥ \|s\| the vector is added to the u sum with the sign of c, else to
+the v sum with the sign of s, and the sum's count goes up by one. The u sum,
+shifted right until both parts lie in -127..127, is the reference of the
+second fold, which also drops every vector whose minor part is more than half
+its major part. Either fold with an empty u sum, or a second fold with an
+empty v sum, ends the frame with ``fit_ok`` low.
+
+The quarter turn of the map is then fixed as follows. When u × v < 0 the v sum
+is negated. The cone of the u sum decides which vector becomes the map's u
+axis, as the following table gives (x, y of the u sum).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Cone of the u sum
+     - u axis
+     - v axis
+   * - -x < y ≤ x
+     - u
+     - v
+   * - y > x and y ≥ -x
+     - -v
+     - u
+   * - y < -x and y ≥ x
+     - -u
+     - -v
+   * - otherwise
+     - v
+     - -u
+
+So the map's u axis lies within (-45, 45] degrees of image +x, judged from the
+first direction, and v is u turned toward image +y. The decoder resolves the
+remaining quarter turn.
+
+2.3.6 Initial map
+~~~~~~~~~~~~~~~~~
+
+With the chosen sums U and V (1/4 pixel) and their counts nu and nv, the
+initial map is affine: h1 = 4 nu Vy / (1.18 X), h2 = -4 nu Vx / (1.18 X),
+h4 = -4 nv Uy / (1.18 X), h5 = 4 nv Ux / (1.18 X), with X = Ux Vy - Uy Vx, and
+h3 = h6 = h7 = h8 = 0. The factor 1.18 makes up for nearest neighbours, whose
+mean is shorter than the grid pitch because every dot sits off its grid point.
+X ≤ 0 ends the frame with ``fit_ok`` low.
+
+2.3.7 Fit stages
+~~~~~~~~~~~~~~~~
+
+The map from image to grid coordinates is u = (h1 X + h2 Y + h3) / w and
+v = (h4 X + h5 Y + h6) / w with w = 1 + h7 X + h8 Y, where X and Y are a dot's
+pixel offsets from the anchor. It is fitted in the four stages of the
+following table. Each stage maps every kept dot with the coefficients of the
+stage before, takes the nearest grid point (i, j), keeps the dot if the test
+passes, and fits the stage's model by least squares to the kept dots.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 16 44 16
+
+   * - Stage
+     - Radius
+     - Model
+     - Target and test
+     - Minimum dots
+   * - 0
+     - 2
+     - Affine
+     - (i, j), offsets within 0.5
+     - 4
+   * - 1
+     - 3
+     - Perspective
+     - (i, j), offsets within 90/256
+     - 8
+   * - 2
+     - 15
+     - Perspective
+     - (i, j), offsets within 90/256
+     - 8
+   * - 3
+     - 15
+     - Perspective
+     - Grid point plus 1/6 along the larger offset, within 184/1536
+     - 8
+
+The radius bounds \|i\| and \|j\|, and a dot beyond 10 in either index is
+never kept. Stage 3 moves the target by one sixth of a grid unit toward the
+dot's own offset (the symbol's printed displacement), so the last fit sees
+only the position noise. Targets are held in sixths of a grid unit, t = 6 i +
+o with o in -1..1, and written into the weight field as in the following
+table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Bits
+     - Content
+   * - 15
+     - Dot used in this stage's fit
+   * - 14
+     - 0
+   * - 13:7
+     - v target, signed sixths
+   * - 6:0
+     - u target, signed sixths
+
+The least-squares system is linear in the unknowns g1..g6 = 6 h1..6 h6 and h7,
+h8. Each used dot adds the rows [X, Y, 1, 0, 0, 0, -X tu, -Y tu] = tu and
+[0, 0, 0, X, Y, 1, -X tv, -Y tv] = tv. The lanes form the 22 distinct sums of
+the normal equations from the dot's features X, Y (Q8.7, 1/128 pixel), tu, tv
+and the products X tu >>> 5 and so on. A lane sums one product, or for five
+sums two, over the used dots in a pass, so a stage needs ceil(22 / LANES)
+passes. The affine stage needs 11 sums. Each sum is converted to floating
+point and written into the upper triangle of the system in bank words 200 and
+up.
+
+Numbers in the solver are floating point with a 16-bit two's-complement
+mantissa m (bits 15 and 14 differ unless m = 0) and a 10-bit exponent e, the
+value being m 2^e. A multiply-add r = a ± b c forms the exact product of the
+mantissas on lane 0, aligns the smaller of the product and a 2^15 to the
+larger by an arithmetic shift of at most 31 bits, dropping the bits shifted
+out, adds, and normalizes by an arithmetic shift (floor). A reciprocal gives
+floor(2^29 / \|m\|) with the sign of m and the exponent -29 - e, normalized.
+
+The system is solved by elimination without pivoting, since its matrix is
+symmetric positive definite. For each pivot p the pivot's reciprocal
+replaces it, each later row q takes the factor M[p][q] / M[p][p] and
+M[q][c] -= factor M[p][c] for c ≥ q. Back substitution runs by columns: the
+unknown of column c is its right side times the pivot's reciprocal, and is
+then taken out of the right sides of rows 0..c-1. A pivot that is not positive
+ends the frame with ``fit_ok`` low. The coefficients pass to the lanes in the
+fixed-point formats of the following table, and one that saturates ends the
+frame with ``fit_ok`` low.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Coefficients
+     - Value
+     - Format (16 bits)
+   * - h1, h2, h4, h5
+     - g / 6
+     - 2^-17 grid unit per pixel
+   * - h3, h6
+     - g / 6
+     - 2^-12 grid unit
+   * - h7, h8
+     - h
+     - 2^-21 per pixel
+
+2.3.8 Map step
+~~~~~~~~~~~~~~
+
+In a map pass each lane takes one dot of a group of ``LANES`` and runs the
+same program of 18 cycles on its own registers. The divide uses
+1 / w ≈ (1 - e)(1 + e²) with e = h7 X + h8 Y, within e⁴, which is below
+0.001 for the \|e\| < 0.17 of a 25 degree tilt at the image edge. The
+program's values and their formats are listed in the following table. A lane
+register write takes the accumulator shifted right arithmetically and
+saturated to 16 bits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 44 26
+
+   * - Value
+     - Products
+     - Register
+   * - e
+     - X h7 + Y h8
+     - >>> 14, Q1.14
+   * - nu
+     - X h1 + Y h2 + 4096 h3
+     - >>> 13, 2^-11 grid unit
+   * - 1 - e
+     - 16384² - e 16384
+     - >>> 15, Q2.13
+   * - 1 + e²
+     - e e + 16384²
+     - >>> 15, Q2.13
+   * - nv
+     - X h4 + Y h5 + 4096 h6
+     - >>> 13, 2^-11 grid unit
+   * - r
+     - (1 - e)(1 + e²)
+     - >>> 13, Q2.13
+   * - u, v
+     - nu r, nv r
+     - >>> 16, Q8.8
+
+Before the output pass h3 and h6 lose their nearest multiple of 4096, so that
+the anchor's grid point is (0, 0). The output streams every kept dot in word
+order, one ``map_valid`` a cycle for each lane's dot of a group. A frame whose
+fit failed streams no dot: ``map_done`` comes with ``fit_ok`` low.
+
+2.3.9 Lanes and pipelines
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A lane's multiply-accumulate has three stages: operand registers, two 16x8
+partial products, and the 40-bit add of both into the accumulator. The
+accumulate loop closes in one cycle, so a lane takes one product a cycle, and
+a result can be read three cycles after its last product. The operand buses
+are the dot's features from ``gf_feature``, two constants and the lane's
+registers. The neighbour search of a lane compares each streamed dot with its
+query in two further register stages.
+
+Bank reads are registered in the fitter, so a dot read in cycle t reaches the
+features in cycle t + 4 and a lane's accumulator in cycle t + 7. A row update
+of the elimination reads its entry, issues its product in the same cycle, and
+its result is written back seven cycles later, so the port is shared by
+reads and writes in alternate cycles.
+
+2.3.10 Cycles
+~~~~~~~~~~~~~
+
+The following table gives the cycles of each step for a 100-dot frame (unit
+case 15) at 2, 4 and 6 lanes, from the unit testbench on the RTL. A frame with
+more than 100 dots adds about 8 passes over its dots for the selection.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Step
+     - 2 lanes
+     - 4 lanes
+     - 6 lanes
+   * - Anchor
+     - 113
+     - 113
+     - 113
+   * - Neighbour search
+     - 5,700
+     - 2,950
+     - 2,070
+   * - Reference and folds
+     - 563
+     - 453
+     - 343
+   * - Initial map
+     - 115
+     - 115
+     - 115
+   * - Map passes (4 stages and output)
+     - 4,685
+     - 2,435
+     - 2,000
+   * - Sums and matrix store
+     - 5,652
+     - 3,261
+     - 2,442
+   * - Elimination and coefficients
+     - 2,057
+     - 2,057
+     - 2,057
+   * - Total
+     - 18,885
+     - 11,384
+     - 9,140
+
+Lane work is about 30,000 lane cycles and serial work about 3,900 cycles. The
+fitter meets the back end's 48,000 / ``LANES`` at 2 lanes, but not the 10,500
+planned for it at 4 lanes nor, with the decoder, 8,000 at 6 lanes, because
+the floating-point eliminations (about 2,000 cycles) exceed the 2,160 cycles
+of serial work on their own.
+
+2.3.11 Robustness
+~~~~~~~~~~~~~~~~~
+
+The reference model was run on synthetic dot lists from the page geometry
+(spacing 11 to 13.2 pixels at the image centre, any rotation, tilt up to 25
+degrees about a random axis, 0.3 pixel position noise, 5 % missing dots and 3
+speckle dots), with the symbol reader's rules applied to the map. An error is
+a kept pattern dot inside the 10x10 matrix whose cell or direction is wrong.
+The results are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 14 14 14 14
+
+   * - Set (200 poses each)
+     - Fit failed
+     - Frames with errors
+     - Symbol errors
+     - Symbols
+   * - Full conditions, seed 11
+     - 0
+     - 11
+     - 107
+     - 16,479
+   * - Full conditions, seed 12
+     - 0
+     - 18
+     - 164
+     - 16,457
+   * - Full conditions, seed 13
+     - 0
+     - 14
+     - 95
+     - 16,146
+   * - No tilt, seed 21
+     - 0
+     - 10
+     - 10
+     - 16,334
+   * - Tilt, no noise, missing dots or speckle, seed 22
+     - 0
+     - 2
+     - 98
+     - 17,088
+
+The symbol error rate under full conditions is 0.6 to 1.0 %, and 5 to 9 % of
+frames hold at least one wrong symbol. Most errors lie in the matrix corners
+of strongly tilted frames, where the third stage's map is still too far off
+for the offset-compensated fit to keep those dots. Without tilt the errors are
+single symbols that the position noise moves across the reader's dead zone.
+
+2.3.12 Verification
+~~~~~~~~~~~~~~~~~~~
+
+The unit testbench runs the RTL against the reference model on 25 dot lists:
+16 random poses, rotations of 0, 15, 30 and 45 degrees at 11 pixels, a 13.2
+pixel pitch with tilt, 60 scattered dots with no grid, 5 dots, 256 dots and an
+empty list. It compares ``fit_ok`` and every map word. It passes at 2, 4 and 6
+lanes. Assertions in the RTL check that the port never reads and writes in one
+cycle, that dot reads stay below the frame's dot count, that the elimination
+stays in the scratch words, that write-backs stay in the kept list, that the
+FPU takes one operation a cycle, and that map words leave only in the output
+pass.
