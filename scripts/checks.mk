@@ -8,10 +8,12 @@ CHECK_DIR      ?= build/sig
 
 .PHONY: ci ci-sources early check-floorplan
 
+include tools/sim.mk
+
 # ----------------------------------------------------------------------------
 # CI
 # ----------------------------------------------------------------------------
-ci: ci-sources ci-flow place early check-floorplan
+ci: ci-sources ci-flow place early check-floorplan check-scan check-four-state
 
 ci-sources:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
