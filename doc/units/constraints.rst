@@ -272,6 +272,21 @@ following table.
        supply wires use TopMetal1 and TopMetal2, with Metal1 follow-pins and
        Metal5 only within 40 um of an SRAM
 
+Two netlist simulations of the placed design run in four states with the
+kit's cell and SRAM models and no timing (``make check-scan`` and ``make
+check-four-state``):
+
+- **Scan shift.** With ``test_mode`` and ``scan_en`` high at 40 ns, every
+  flop is reset, zeros are shifted through, and then at least 512 random bits
+  more than the longest chain. Each chain's output must equal its input
+  delayed by exactly the length that the layout's chain report gives.
+- **Four states.** From an unknown start, ``rst_n`` is held low for 16 core
+  cycles. From the eighth cycle after its release, no output pin may be
+  unknown at any falling ``clk`` (``spi_miso`` while ``spi_cs_n`` is low),
+  while the host reads ID, writes CTRL to 0xE and reads it back. ID must read
+  0x44504431, CTRL its written value, and ``pix_rst_n`` and ``pix_stby`` must
+  then be high.
+
 Each rule was seen to fail on a bad input, a copy of a placed DEF changed by a
 short OpenROAD script, as listed in the following table.
 
@@ -315,3 +330,12 @@ short OpenROAD script, as listed in the following table.
      - One stage of the flow set to Metal2 to TopMetal1
    * - ``grid_layers``
      - A Metal5 supply stripe added in the middle of the core
+   * - Scan shift
+     - One scan flop's SCD tied low, which stopped chain 3. On the first
+       trial layout the check also stopped chain 3 at a flop clocked by
+       ``spi_cs_n``, which the RTL then moved onto ``clk``
+   * - Four states
+     - The input of the ``pix_led`` pad left open, which gave ``z`` in every
+       sample. Two weaker changes passed, because only pins are judged: the
+       ``irq`` register without reset (it loads 0 within four cycles) and the
+       standby register without reset (masked before its pin)
