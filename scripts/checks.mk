@@ -16,6 +16,7 @@ include tools/sim.mk
 ci: ci-sources ci-flow place early check-floorplan check-scan check-four-state
 
 ci-sources:
+	python3 model/gen_cases.py --check
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
 
 # ----------------------------------------------------------------------------
