@@ -77,7 +77,8 @@ input_ns  = [4.0, 16.0]
 output_ns = [0.0, 16.0]
 
 [[timing.macro_pin]]
-name   = ["u_pad_pix_*/pad", "u_pad_spi_miso/pad", "u_pad_irq/pad", "u_pad_scan_out*/pad"]
+name   = ["u_pad_pix_clk/pad", "u_pad_pix_exp/pad", "u_pad_pix_led/pad", "u_pad_pix_rst_n/pad",
+          "u_pad_pix_stby/pad", "u_pad_spi_miso/pad", "u_pad_irq/pad", "u_pad_scan_out*/pad"]
 reason = "Output pads drive the 10 pF board load, which their delay tables cover while their Liberty limits stop at 2.1 pF and 1.2 ns; the SDC holds them to 10.5 pF and 4 ns"
 
 # ----------------------------------------------------------------------------
