@@ -70,7 +70,6 @@ module blob_ext (
 
     logic       frame_active;
     logic       line_end_pending;
-    logic       blank_pending;
     logic       blank_running;
     logic       draining;
     logic [7:0] blank_col;
@@ -84,7 +83,6 @@ module blob_ext (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             line_end_pending <= 1'b0;
-            blank_pending    <= 1'b0;
             blank_running    <= 1'b0;
             draining         <= 1'b0;
             blank_col        <= 8'd0;
@@ -102,15 +100,11 @@ module blob_ext (
                 line_end_pending <= 1'b0;
             end
 
+            // A pending line-end slot goes first, and the blank line follows
             if (px_frame_end) begin
-                blank_pending <= 1'b1;
-            end else if (blank_pending && !line_end_pending) begin
-                blank_pending <= 1'b0;
                 blank_running <= 1'b1;
                 blank_col     <= 8'd0;
-            end
-
-            if (virtual_fire && !line_end_pending) begin
+            end else if (virtual_fire && !line_end_pending) begin
                 blank_col <= blank_col + 8'd1;
                 if (blank_col == 8'd128) begin
                     blank_running <= 1'b0;
@@ -143,8 +137,8 @@ module blob_ext (
             s1_row    <= 7'd0;
         end else begin
             s1_valid  <= slot_fire;
-            s1_dark   <= px_valid & px_dark;
-            s1_weight <= (px_valid & px_dark) ? px_weight : 7'd0;
+            s1_dark   <= px_dark;
+            s1_weight <= px_weight;
             s1_col    <= px_col;
             s1_row    <= px_row;
         end
@@ -472,7 +466,10 @@ module blob_ext (
     // Pixel slots own fixed cycles: update read, merge read, update write and
     // freed loser, at 2, 3, 4 and 5 cycles after the slot. A slot that ends a
     // run never merges, so at most two of them are taken, and the rest go to
-    // the close queue's fetches and freed labels.
+    // the close queue's fetches and freed labels. A freed label is not
+    // written in the cycle after a reused label's read, because the list head
+    // is then replaced by that label's link and the freed label would be
+    // lost. The cycle after that is the update write.
     logic       port_busy;
     logic       fetch;
     logic       fetch_first;
@@ -489,7 +486,7 @@ module blob_ext (
     logic       div_load;
 
     assign port_busy     = update_read | s3_merge | s4_end | s5_merge;
-    assign push_now      = push_pending & ~port_busy & ~s3_pop & ~s4_pop;
+    assign push_now      = push_pending & ~port_busy & ~s3_pop;
     assign divider_ready = ~div_busy | (div_count <= 4'd2);
     assign fetch         = (queue_count != 5'd0) & ~port_busy & ~push_pending
                          & ~fetch_first & ~fetch_second & divider_ready;
@@ -680,7 +677,7 @@ module blob_ext (
     logic quiet;
 
     assign quiet = ~s1_valid & ~s2_valid & ~s3_valid & ~s4_end & ~s4_merge & ~s5_merge
-                 & (queue_count == 5'd0) & ~fetch_first & ~fetch_second & ~push_pending
+                 & (queue_count == 5'd0) & ~fetch_first & ~fetch_second
                  & ~div_busy & ~div_done & ~result_valid & ~dot_we;
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -703,12 +700,14 @@ module blob_ext (
     // Assertions
     // ------------------------------------------------------------------------
 
-    // Pixels come at least 4 cycles apart, and the next line's first pixel
-    // waits for the line-end slot.
+    // Pixels come at least 4 cycles apart, the next line's first pixel waits
+    // for the line-end slot, and the stream's fields are 0 outside a pixel
+    // and the weight 0 for a light pixel.
     always_ff @(posedge clk) begin
         pixel_spacing : assert (!rst_n || !px_valid || (slot_wait == 2'd0 && !line_end_pending));
-        pixel_outside_blank : assert (!rst_n || !(px_valid || px_frame_end)
-            || (!blank_pending && !blank_running && !draining));
+        pixel_outside_blank : assert (!rst_n || !(px_valid || px_frame_end) || (!blank_running && !draining));
+        stream_zero_outside : assert (!rst_n || px_valid || (!px_dark && px_weight == 7'd0));
+        light_weight_zero : assert (!rst_n || px_dark || px_weight == 7'd0);
         queue_never_full : assert (!rst_n || !close_label || queue_count != 5'(QUEUE_DEPTH) || queue_take);
         merge_after_update : assert (!rst_n || !s3_merge || !(s4_end && s4_label == s3_loser));
     end
