@@ -43,11 +43,22 @@ module blob_tb;
     logic        blob_busy;
 
     // ------------------------------------------------------------------------
-    // Unit and accumulator SRAM
+    // Unit, its clock gate and the accumulator SRAM
     // ------------------------------------------------------------------------
 
+    // The unit runs on its gated clock with the core's enable, and the SRAM
+    // on the free-running clock, as in the core.
+    logic blob_clk;
+
+    clk_gate u_gate (
+        .clk         (clk),
+        .enable      (blob_busy | px_valid | px_frame_end | frame_done),
+        .test_enable (1'b0),
+        .gated_clk   (blob_clk)
+    );
+
     blob_ext dut (
-        .clk          (clk),
+        .clk          (blob_clk),
         .rst_n        (rst_n),
         .window       (window),
         .px_valid     (px_valid),
@@ -102,6 +113,7 @@ module blob_tb;
     int          line_gap;
     int          frame_gap;
     int          reset_at;
+    int          end_gap;
     int          seed;
     int          errors = 0;
     int          frames_checked = 0;
@@ -124,7 +136,7 @@ module blob_tb;
 
     // Close queue depth, for the record only
     always @(posedge clk) begin
-        if (int'(dut.queue_count) > queue_peak) begin
+        if (rst_n && int'(dut.queue_count) > queue_peak) begin
             queue_peak = int'(dut.queue_count);
         end
     end
@@ -152,7 +164,7 @@ module blob_tb;
                 $display("ERROR frame %0d: extra dot %012h at %0d", frames_checked, dot_wdata, dot_addr);
                 errors++;
             end else begin
-                if (dot_addr != 8'(dots_seen) || dot_wdata != expected[expect_base + 1 + dots_seen]) begin
+                if (dot_addr !== 8'(dots_seen) || dot_wdata !== expected[expect_base + 1 + dots_seen]) begin
                     $display("ERROR frame %0d dot %0d: got %012h at %0d, expected %012h", frames_checked,
                              dots_seen, dot_wdata, dot_addr, expected[expect_base + 1 + dots_seen]);
                     errors++;
@@ -161,7 +173,7 @@ module blob_tb;
             dots_seen++;
         end
         if (rst_n && checking && frame_done) begin
-            if (dots_seen != expect_count || dot_count != 9'(expect_count) || dot_overflow != expect_overflow) begin
+            if (dots_seen != expect_count || dot_count !== 9'(expect_count) || dot_overflow !== expect_overflow) begin
                 $display("ERROR frame %0d: %0d dots written, dot_count %0d overflow %0d, expected %0d overflow %0d",
                          frames_checked, dots_seen, dot_count, dot_overflow, expect_count, expect_overflow);
                 errors++;
@@ -182,24 +194,32 @@ module blob_tb;
     // Stimulus
     // ------------------------------------------------------------------------
 
+    // Stimulus changes 1 ns after a rising edge. The unit runs on a clock
+    // gated from that edge, and the Verilator scheduler lets a gated clock's
+    // registers see a testbench assignment made at the same edge.
+    task automatic step();
+        @(posedge clk);
+        #1;
+    endtask
+
     task automatic idle(input int cycles);
-        repeat (cycles) @(posedge clk);
+        repeat (cycles) step();
     endtask
 
     task automatic send_pixel(input int row, input int col, input logic [7:0] value);
-        px_valid    <= 1'b1;
-        px_row      <= 7'(row);
-        px_col      <= 7'(col);
-        px_dark     <= value[7];
-        px_weight   <= value[7] ? value[6:0] : 7'd0;
-        px_last_col <= (col == 127);
-        @(posedge clk);
-        px_valid    <= 1'b0;
-        px_row      <= 7'd0;
-        px_col      <= 7'd0;
-        px_dark     <= 1'b0;
-        px_weight   <= 7'd0;
-        px_last_col <= 1'b0;
+        px_valid    = 1'b1;
+        px_row      = 7'(row);
+        px_col      = 7'(col);
+        px_dark     = value[7];
+        px_weight   = value[7] ? value[6:0] : 7'd0;
+        px_last_col = (col == 127);
+        step();
+        px_valid    = 1'b0;
+        px_row      = 7'd0;
+        px_col      = 7'd0;
+        px_dark     = 1'b0;
+        px_weight   = 7'd0;
+        px_last_col = 1'b0;
     endtask
 
     // Sends one frame. With a positive limit, stops after that many pixels
@@ -209,7 +229,7 @@ module blob_tb;
         int sent;
         int spacing;
         rows    = int'(stim[position][14:7]);
-        window  <= stim[position][6:0];
+        window   = stim[position][6:0];
         sent    = 0;
         for (int row = 0; row < rows; row++) begin
             for (int col = 0; col < 128; col++) begin
@@ -219,13 +239,16 @@ module blob_tb;
                     return;
                 end
                 spacing = (col == 127) ? line_gap : cadence + ((jitter > 0) ? $urandom_range(jitter) : 0);
+                if (end_gap > 0 && row == rows - 1 && col == 127) begin
+                    spacing = end_gap;
+                end
                 idle(spacing - 1);
             end
         end
-        px_frame_end <= 1'b1;
-        @(posedge clk);
-        px_frame_end    <= 1'b0;
-        frame_end_cycle  = cycle;
+        px_frame_end = 1'b1;
+        step();
+        px_frame_end    = 1'b0;
+        frame_end_cycle = cycle;
     endtask
 
     task automatic run_frames(input int stop_after);
@@ -281,6 +304,9 @@ module blob_tb;
         if (!$value$plusargs("frame_gap=%d", frame_gap)) begin
             frame_gap = 1024;
         end
+        if (!$value$plusargs("end_gap=%d", end_gap)) begin
+            end_gap = 0;
+        end
         if (!$value$plusargs("reset_at=%d", reset_at)) begin
             reset_at = 0;
         end
@@ -294,7 +320,7 @@ module blob_tb;
                  case_name, stim[0], cadence, jitter, line_gap, frame_gap);
 
         idle(3);
-        rst_n <= 1'b1;
+        rst_n = 1'b1;
         idle(2);
 
         // Reset in the middle of a frame, then the case from the first cycle
@@ -302,11 +328,10 @@ module blob_tb;
         if (reset_at > 0) begin
             run_frames(reset_at);
             idle(3);
-            rst_n    <= 1'b0;
-            checking  = 1'b0;
+            rst_n    = 1'b0;
+            checking = 1'b0;
             idle(2);
-            rst_n <= 1'b1;
-            @(posedge clk);
+            rst_n = 1'b1;
         end
 
         run_frames(0);

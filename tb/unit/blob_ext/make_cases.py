@@ -173,6 +173,21 @@ def last_line_runs():
     return planes
 
 
+def churn(seed):
+    """Single-pixel blobs on every line, offset by half a period from the
+    line above, so that labels close and new labels are handed out in the
+    same line. Every tenth blob has zero weight, and the spacing varies so
+    that closes meet reused labels at every offset."""
+    rng = random.Random(seed)
+    planes = empty()
+    for row in range(SIZE):
+        col = 3 * (row % 2) + rng.randrange(2)
+        while col < SIZE:
+            paint(planes, row, col, 0 if rng.randrange(10) == 0 else rng.randrange(1, 128))
+            col += 6 + 2 * rng.randrange(2)
+    return planes
+
+
 def checkerboard():
     planes = empty()
     for row in range(SIZE):
@@ -337,6 +352,7 @@ def main():
     write_case("hazard", [(merge_hazard(), 127), (u_shapes(), 64)])
     write_case("saturate", [(saturating(), 127)])
     write_case("overflow", [(many_blobs(), 127), (many_blobs(), 20), (single_dots(), 127)])
+    write_case("churn", [(churn(seed), window) for seed, window in ((1, 10), (2, 2), (3, 0))])
     write_case("dense", [(dense_runs(), 127), (checkerboard(), 127), (noise(3, 0.5), 127),
                          (last_line_runs(), 127)])
     write_case("noise", [(noise(seed, density, rows), window)

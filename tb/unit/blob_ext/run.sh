@@ -7,14 +7,17 @@ set -e
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 work=$root/build/blob/unit
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 
 mkdir -p "$work"
 cd "$root"
 verilator --binary --timing --assert -j 2 -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
+    --x-assign unique --x-initial unique \
     --top-module blob_tb --Mdir "$work" -o blob_tb \
     "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
     "$sram/RM_IHPSG13_1P_256x64_c2_bm_bist.v" \
-    rtl/sram_1p_256x64.sv rtl/blob_div.sv rtl/blob_run_list.sv rtl/blob_ext.sv \
+    "$cells/sg13g2_udp.v" "$cells/sg13g2_stdcell.v" \
+    rtl/clk_gate.sv rtl/sram_1p_256x64.sv rtl/blob_div.sv rtl/blob_run_list.sv rtl/blob_ext.sv \
     tb/unit/blob_ext/blob_tb.sv > "$work/build.log"
 
 # Each run: case and timing options
@@ -23,10 +26,12 @@ runs="
 +case=hazard
 +case=saturate
 +case=overflow
++case=churn
++case=churn +cadence=4 +jitter=2 +seed=3
 +case=dense
 +case=noise
 +case=sensor
-+case=dense +line_gap=8 +frame_gap=700
++case=dense +line_gap=8 +frame_gap=700 +end_gap=1
 +case=noise +cadence=5 +jitter=3 +seed=7
 +case=basic +reset_at=3000
 "
@@ -36,7 +41,8 @@ echo "$runs" | while read -r args; do
     [ -n "$args" ] || continue
     name=$(echo "$args" | tr -d '+' | tr ' =' '_-')
     # Verilator prints its own report after the bench's last line
-    if "$work/blob_tb" $args > "$work/$name.log" 2>&1 \
+    # Registers and the SRAM start from random values
+    if "$work/blob_tb" $args +verilator+rand+reset+2 +verilator+seed+11 > "$work/$name.log" 2>&1 \
         && grep -q "^BENCH PASS$" "$work/$name.log" \
         && ! grep -Eq "BENCH FAIL|ERROR|%Error|Assertion failed" "$work/$name.log"; then
         echo "pass $args"
