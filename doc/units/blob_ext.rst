@@ -286,18 +286,21 @@ stream does:
   the row before.
 - ``px_frame_end`` comes at least one cycle after the last pixel, and the
   next frame's first pixel comes after ``frame_done``.
+- ``px_dark`` and ``px_weight`` are 0 outside ``px_valid``, and
+  ``px_weight`` is 0 for a light pixel.
 
 ``frame_done`` follows ``px_frame_end`` within 620 cycles: up to 8 for the
 line-end slot, 516 for the blank line, up to 80 for the 8 labels that can
 remain queued after 64 labels close in the blank line, and up to 12 to divide
-and write the last dot. The ``dense`` run of the unit testbench measured 591.
-Assertions check the first two rules, and that neither a pixel nor
-``px_frame_end`` arrives during the blank line.
+and write the last dot. The unit testbench measured 596 at most, in the
+``dense`` run with the frame end one cycle after the last pixel.
+Assertions check the first, second and last rules, and that neither a pixel
+nor ``px_frame_end`` arrives during the blank line.
 
 2.2.8 Size
 ~~~~~~~~~~
 
-The extractor synthesizes alone to 7,621 cells, 1,259 of them registers, at
+The extractor synthesizes alone to 7,596 cells, 1,258 of them registers, at
 8.68 ns at the slow corner (synthesis estimate). The line list takes about
 4,200 of them: 65 labels with a comparator each, so that a merge relabels and
 a close search covers the whole list in one cycle. This is 2,400 cells above
@@ -316,8 +319,11 @@ last column of their last run on it.
 The unit testbench drives the stream from the model's planes into
 ``blob_ext`` and the kit's SRAM model behind ``sram_1p_256x64``, and checks
 every dot word and address, ``dot_count``, ``dot_overflow``, ``frame_done``
-before the next frame, and ``blob_busy`` after it. Its runs are listed in the
-following table. All passed in the run of the commit that added this section.
+before the next frame, and ``blob_busy`` after it. The unit runs on its clock
+gate with the core's enable (``blob_busy``, ``px_valid``, ``px_frame_end``
+and ``frame_done``), so a register that changes outside ``blob_busy`` would
+show. Registers and the SRAM start from random values. Its runs are listed in the following table, with
+the results of the run of the commit that last changed this section.
 
 .. list-table::
    :header-rows: 1
@@ -340,11 +346,15 @@ following table. All passed in the run of the commit that added this section.
    * - ``overflow``
      - 1,849 single-pixel blobs at WINDOW 127 and 20, then single dots
      - Pass, 3 frames
+   * - ``churn``, twice
+     - About 1,450 blobs a frame, each line closing the labels of the line
+       above while it takes reused ones, one in ten with zero weight. The
+       second run has pixels 4 to 6 cycles apart
+     - Pass, 3 frames each
    * - ``dense``
      - 64 runs on every other line, a checkerboard (65-entry line list), half
        dark noise, 64 runs on the last line
-     - Pass, 4 frames, close queue peak 8, ``frame_done`` 591 cycles after
-       ``px_frame_end``
+     - Pass, 4 frames, close queue peak 8
    * - ``noise``
      - Random planes at densities 0.05 to 0.4, a 57-line and a 1-line frame
      - Pass, 6 frames
@@ -352,9 +362,10 @@ following table. All passed in the run of the commit that added this section.
      - Rendered dot patterns through the front-end model, with noise and
        speckle
      - Pass, 3 frames
-   * - ``dense``, line gap 8
-     - The dense frames with 8 cycles between rows and 700 between frames
-     - Pass
+   * - ``dense``, short gaps
+     - 8 cycles between rows, the frame end one cycle after the last pixel,
+       700 cycles between frames
+     - Pass, ``frame_done`` 596 cycles after ``px_frame_end``
    * - ``noise``, cadence 5 to 8
      - Pixels 5 to 8 cycles apart at random
      - Pass
@@ -363,8 +374,50 @@ following table. All passed in the run of the commit that added this section.
        after the reset ends
      - Pass
 
+The same runs pass in the four-state simulator. The ``hazard``, ``dense``,
+``sensor`` and reset runs also pass on the synthesized netlist of the
+extractor alone, with the kit's cell models and from unknown register
+values.
+
 The dot check was seen to fail on a copy of the expected list with one wrong
 word, and the pixel spacing assertion on a run with pixels 3 cycles apart.
-The merge assertion was not seen to fail, because no stream that meets the
-rules of section 2.2.7 reaches it. Mutants and coverage were not run on this
-testbench.
+Faults put one at a time into copies of the RTL, built apart from the design,
+were each caught by a run, as listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 62 38
+
+   * - Fault
+     - Caught by
+   * - Retire without the blank column after the up-run
+     - ``basic``
+   * - First touch ignored at a run's start
+     - ``basic``
+   * - Right touch taken from the list's second entry always
+     - ``basic``
+   * - Close search blind to the run that ends in the same slot
+     - ``basic``
+   * - Merge fold dropped, or saturated source ignored
+     - ``basic``, ``dense``
+   * - Reused label's link not taken as the list head
+     - ``overflow``
+   * - Dot written past the 256th, or overflow flag always set
+     - ``overflow``, ``basic``
+   * - Divider started for 7 steps, or fetched one cycle early
+     - ``basic``, ``dense``
+   * - Window bound one unit low
+     - ``overflow``
+   * - Blank line held while a line-end slot is pending
+     - ``dense``, short gaps
+   * - Reset of the open-run flag lost
+     - ``hazard``
+
+Two guards were not seen to fail: the one that keeps a freed label's write
+out of the cycle after a reused label's read, and the one that keeps a fetch
+from replacing a freed label that is still waiting for its write. Without
+either, a freed label can drop out of the freed list. Because more than 156
+labels stay free and the list starts afresh in each frame, no frame of the
+runs above shows such a loss. The merge assertion was not seen to fail,
+because no stream that meets the rules of section 2.2.7 reaches it. Mutants
+and coverage were not run on this testbench.
