@@ -423,11 +423,6 @@ module grid_fit #(
     logic signed [9:0]  operand_c_exponent;
     logic [25:0]        constant_value;
 
-    assign constant_value     = fp_constant(issue_constant);
-    assign operand_b_mantissa = issue_b_bank ? signed'(read_data[15:0]) : fpr_mantissa[issue_b];
-    assign operand_b_exponent = issue_b_bank ? signed'(read_data[25:16]) : fpr_exponent[issue_b];
-    assign operand_c_mantissa = issue_c_constant ? signed'(constant_value[15:0]) : fpr_mantissa[issue_c];
-    assign operand_c_exponent = issue_c_constant ? signed'(constant_value[25:16]) : fpr_exponent[issue_c];
 
     // issue to the FPU input, three cycles
     logic               delay_valid [1:3];
@@ -465,6 +460,47 @@ module grid_fit #(
         end
     end
 
+    // reciprocal
+    logic               recip_start;
+    logic [3:0]         recip_source;
+    logic [3:0]         recip_destination;
+    logic               recip_done;
+    logic signed [15:0] recip_mantissa;
+    logic signed [9:0]  recip_exponent;
+
+    // register reads, with every index past the file reading zero
+    logic [25:0] fpr_b;
+    logic [25:0] fpr_c;
+    logic [25:0] fpr_addend;
+    logic [25:0] fpr_recip;
+
+    always_comb begin
+        fpr_b      = 26'd0;
+        fpr_c      = 26'd0;
+        fpr_addend = 26'd0;
+        fpr_recip  = 26'd0;
+        for (int position = 0; position < 12; position++) begin
+            if (issue_b == 4'(position)) begin
+                fpr_b = {fpr_exponent[position], fpr_mantissa[position]};
+            end
+            if (issue_c == 4'(position)) begin
+                fpr_c = {fpr_exponent[position], fpr_mantissa[position]};
+            end
+            if (delay_addend_index[3] == 4'(position)) begin
+                fpr_addend = {fpr_exponent[position], fpr_mantissa[position]};
+            end
+            if (recip_source == 4'(position)) begin
+                fpr_recip = {fpr_exponent[position], fpr_mantissa[position]};
+            end
+        end
+    end
+
+    assign constant_value     = fp_constant(issue_constant);
+    assign operand_b_mantissa = issue_b_bank ? signed'(read_data[15:0]) : signed'(fpr_b[15:0]);
+    assign operand_b_exponent = issue_b_bank ? signed'(read_data[25:16]) : signed'(fpr_b[25:16]);
+    assign operand_c_mantissa = issue_c_constant ? signed'(constant_value[15:0]) : signed'(fpr_c[15:0]);
+    assign operand_c_exponent = issue_c_constant ? signed'(constant_value[25:16]) : signed'(fpr_c[25:16]);
+
     // integer conversions enter the FPU directly
     logic               convert_valid;
     logic signed [39:0] convert_value;
@@ -496,8 +532,8 @@ module grid_fit #(
         fpu_addend_exponent = 10'sd0;
         if (!convert_valid) begin
             if (delay_addend[3] == ADD_FPR) begin
-                fpu_addend_mantissa = fpr_mantissa[delay_addend_index[3]];
-                fpu_addend_exponent = fpr_exponent[delay_addend_index[3]];
+                fpu_addend_mantissa = signed'(fpr_addend[15:0]);
+                fpu_addend_exponent = signed'(fpr_addend[25:16]);
             end else if (delay_addend[3] == ADD_BANK) begin
                 fpu_addend_mantissa = signed'(read_data[15:0]);
                 fpu_addend_exponent = signed'(read_data[25:16]);
@@ -522,20 +558,12 @@ module grid_fit #(
         .tag_out          (result_tag)
     );
 
-    // reciprocal
-    logic               recip_start;
-    logic [3:0]         recip_source;
-    logic [3:0]         recip_destination;
-    logic               recip_done;
-    logic signed [15:0] recip_mantissa;
-    logic signed [9:0]  recip_exponent;
-
     recip_unit u_recip (
         .clk             (clk),
         .rst_n           (rst_n),
         .start           (recip_start),
-        .mantissa        (fpr_mantissa[recip_source]),
-        .exponent        (fpr_exponent[recip_source]),
+        .mantissa        (signed'(fpr_recip[15:0])),
+        .exponent        (signed'(fpr_recip[25:16])),
         .done            (recip_done),
         .result_mantissa (recip_mantissa),
         .result_exponent (recip_exponent)
@@ -603,7 +631,6 @@ module grid_fit #(
     logic [7:0]         move_target;
     logic               move_pending;
     logic [7:0]         move_address;
-    logic [47:0]        move_word;
     logic [6:0]         ring;
     logic [6:0]         ring_trial;
     logic [6:0]         ring_x;
@@ -671,6 +698,15 @@ module grid_fit #(
     logic [3:0]         width;
 
     assign bank_result = result_valid && (result_tag[11:10] == DEST_BANK);
+
+    function automatic logic is_loaded(input logic [3:0] index);
+        for (int position = 0; position < 9; position++) begin
+            if (index == 4'(position)) begin
+                return loaded[position];
+            end
+        end
+        return 1'b0;
+    endfunction
     assign variables = projective ? 4'd8 : 4'd3;
     assign width     = projective ? 4'd9 : 4'd5;
     assign sum_total = projective ? 5'd22 : 5'd11;
@@ -713,8 +749,16 @@ module grid_fit #(
     logic [8:0]           size_index_v;
 
     assign result_lane     = LANE_BITS'(group_cycle - 5'd3);
-    assign assign_u        = u_result[result_lane];
-    assign assign_v        = v_result[result_lane];
+    always_comb begin
+        assign_u = 16'sd0;
+        assign_v = 16'sd0;
+        for (int lane = 0; lane < LANES; lane++) begin
+            if (result_lane == LANE_BITS'(lane)) begin
+                assign_u = u_result[lane];
+                assign_v = v_result[lane];
+            end
+        end
+    end
     assign rounded_u       = 17'(assign_u) + 17'sd128;
     assign rounded_v       = 17'(assign_v) + 17'sd128;
     assign index_u         = 9'(rounded_u >>> 8);
@@ -830,7 +874,32 @@ module grid_fit #(
         assign neighbour_b[lane] = (scaled_y > 16'sd127) ? 8'sd127 : (scaled_y < -16'sd128) ? -8'sd128 : 8'(scaled_y);
     end
 
-    assign collect_value = lane_accumulator[LANE_BITS'(write_index)];
+    // lane-indexed reads, with every index past the lanes reading zero
+    logic signed [39:0] store_value;
+    logic [47:0]        neighbour_word;
+    logic [15:0]        writeback_field;
+    logic [LANE_BITS-1:0] writeback_lane;
+
+    assign writeback_lane = LANE_BITS'(tag_address[3] - 8'(result_base));
+
+    always_comb begin
+        collect_value   = 40'sd0;
+        store_value     = 40'sd0;
+        neighbour_word  = 48'd0;
+        writeback_field = 16'd0;
+        for (int lane = 0; lane < LANES; lane++) begin
+            if (write_index == 3'(lane)) begin
+                collect_value  = lane_accumulator[lane];
+                neighbour_word = {neighbour_b[lane], neighbour_a[lane], lane_query_position[lane]};
+            end
+            if (store_lane == LANE_BITS'(lane)) begin
+                store_value = lane_accumulator[lane];
+            end
+            if (writeback_lane == LANE_BITS'(lane)) begin
+                writeback_field = field_result[lane];
+            end
+        end
+    end
     assign collect_sum   = 3'(chunk) + write_index;
 
     always_comb begin
@@ -882,7 +951,6 @@ module grid_fit #(
             move_target    <= 8'd0;
             move_pending   <= 1'b0;
             move_address   <= 8'd0;
-            move_word      <= 48'd0;
             best_distance  <= 35'd0;
             best_found     <= 1'b0;
             group_base     <= 7'd0;
@@ -1005,8 +1073,12 @@ module grid_fit #(
             if (result_valid) begin
                 case (result_tag[11:10])
                     DEST_FPR: begin
-                        fpr_mantissa[result_tag[3:0]] <= result_mantissa;
-                        fpr_exponent[result_tag[3:0]] <= result_exponent;
+                        for (int position = 0; position < 12; position++) begin
+                            if (result_tag[3:0] == 4'(position)) begin
+                                fpr_mantissa[position] <= result_mantissa;
+                                fpr_exponent[position] <= result_exponent;
+                            end
+                        end
                     end
                     DEST_BANK: begin
                         request_write   <= 1'b1;
@@ -1021,8 +1093,12 @@ module grid_fit #(
                 endcase
             end
             if (recip_done) begin
-                fpr_mantissa[recip_destination] <= recip_mantissa;
-                fpr_exponent[recip_destination] <= recip_exponent;
+                for (int position = 0; position < 12; position++) begin
+                    if (recip_destination == 4'(position)) begin
+                        fpr_mantissa[position] <= recip_mantissa;
+                        fpr_exponent[position] <= recip_exponent;
+                    end
+                end
             end
 
             case (phase)
@@ -1101,17 +1177,17 @@ module grid_fit #(
                         if ((ring < ring_limit) || ((ring == ring_limit) && (edge_left != 7'd0))) begin
                             move_pending <= 1'b1;
                             move_address <= move_target;
-                            move_word    <= read_data;
                             move_target  <= move_target + 8'd1;
                             if (ring == ring_limit) begin
                                 edge_left <= edge_left - 7'd1;
                             end
                         end
                     end
+                    // the bank's read data holds for both cycles of a slot
                     if (move_pending) begin
                         request_write   <= 1'b1;
                         request_address <= move_address;
-                        request_data    <= move_word;
+                        request_data    <= read_data;
                     end
                     if (!stream_run && !tag_valid[1] && !tag_valid[2] && !tag_valid[3] && !tag_valid[4]
                         && !tag_valid[5] && !tag_valid[6] && !tag_valid[7] && !move_pending && !request_read) begin
@@ -1200,8 +1276,7 @@ module grid_fit #(
                         default: begin
                             request_write   <= 1'b1;
                             request_address <= 8'(group_base) + 8'(write_index);
-                            request_data    <= {neighbour_b[LANE_BITS'(write_index)], neighbour_a[LANE_BITS'(write_index)],
-                                                lane_query_position[LANE_BITS'(write_index)]};
+                            request_data    <= neighbour_word;
                             write_index     <= write_index + 3'd1;
                             if (4'(write_index) == group_size - 4'd1) begin
                                 step <= 4'd0;
@@ -1501,7 +1576,11 @@ module grid_fit #(
                             if ((group_cycle >= 5'd3) && (group_cycle < 5'(3 + LANES))
                                 && ((result_base + signed'(10'(result_lane))) < kept_signed)) begin
                                 if (phase == P_ASSIGN) begin
-                                    field_result[result_lane] <= assign_field;
+                                    for (int lane = 0; lane < LANES; lane++) begin
+                                        if (result_lane == LANE_BITS'(lane)) begin
+                                            field_result[lane] <= assign_field;
+                                        end
+                                    end
                                     used                      <= used + 7'(assign_use);
                                 end else begin
                                     map_valid <= 1'b1;
@@ -1525,8 +1604,7 @@ module grid_fit #(
                         if (tag_valid[3] && (tag_kind[3] == K_REREAD)) begin
                             request_write   <= 1'b1;
                             request_address <= tag_address[3];
-                            request_data    <= {field_result[LANE_BITS'(tag_address[3] - 8'(result_base))],
-                                                read_data[31:0]};
+                            request_data    <= {writeback_field, read_data[31:0]};
                         end
 
                         // done once no group is left for results
@@ -1581,7 +1659,7 @@ module grid_fit #(
                         4'd0: begin
                             if (((chunk + 5'(store_lane)) < sum_total) && entry[15]) begin
                                 convert_valid    <= 1'b1;
-                                convert_value    <= lane_accumulator[store_lane];
+                                convert_value    <= store_value;
                                 convert_exponent <= 10'(signed'(entry[6:0]));
                                 convert_negate   <= entry[7];
                                 convert_tag      <= {DEST_BANK, 2'd0, matrix_address(entry[14:12], entry[11:8], projective)};
@@ -1687,7 +1765,7 @@ module grid_fit #(
                             end
                         end
                         4'd2: begin
-                            if (loaded[pivot]) begin
+                            if (is_loaded(pivot)) begin
                                 recip_start       <= 1'b1;
                                 recip_source      <= pivot;
                                 recip_destination <= 4'd9;
@@ -1696,7 +1774,7 @@ module grid_fit #(
                         end
                         4'd3: begin
                             if (recip_done) begin
-                                if (fpr_mantissa[pivot] <= 16'sd0) begin
+                                if (signed'(fpr_recip[15:0]) <= 16'sd0) begin
                                     failed <= 1'b1;
                                     phase  <= P_FINISH;
                                 end
@@ -1708,7 +1786,7 @@ module grid_fit #(
                         end
                         4'd4: begin
                             // factor of the first row of the pivot
-                            if (loaded[row]) begin
+                            if (is_loaded(row)) begin
                                 issue_valid      <= 1'b1;
                                 issue_b          <= row;
                                 issue_b_bank     <= 1'b0;
@@ -1728,7 +1806,7 @@ module grid_fit #(
                                 request_address <= matrix_address(3'(pivot), pivot, projective);
                                 request_data    <= {22'd0, recip_exponent, recip_mantissa};
                                 inverse_pending <= 1'b0;
-                            end else if ((factor_wait == 3'd0) && loaded[column] && !bank_result) begin
+                            end else if ((factor_wait == 3'd0) && is_loaded(column) && !bank_result) begin
                                 request_read     <= 1'b1;
                                 request_address  <= matrix_address(3'(row), column, projective);
                                 request_kind     <= K_DOT;
@@ -1758,7 +1836,7 @@ module grid_fit #(
                                         step  <= 4'd0;
                                     end
                                 end
-                            end else if (!next_issued && ((row + 4'd1) < variables) && loaded[row + 4'd1]) begin
+                            end else if (!next_issued && ((row + 4'd1) < variables) && is_loaded(row + 4'd1)) begin
                                 // the next row's factor goes in while this row waits on the port
                                 issue_valid      <= 1'b1;
                                 issue_b          <= row + 4'd1;
@@ -1860,9 +1938,17 @@ module grid_fit #(
 
                     // matrix loads, and products whose first operand is read
                     if (tag_valid[3] && (tag_kind[3] == K_MATRIX)) begin
-                        fpr_mantissa[tag_info[3][3:0]] <= signed'(read_data[15:0]);
-                        fpr_exponent[tag_info[3][3:0]] <= signed'(read_data[25:16]);
-                        loaded[tag_info[3][3:0]]       <= 1'b1;
+                        for (int position = 0; position < 12; position++) begin
+                            if (tag_info[3][3:0] == 4'(position)) begin
+                                fpr_mantissa[position] <= signed'(read_data[15:0]);
+                                fpr_exponent[position] <= signed'(read_data[25:16]);
+                            end
+                        end
+                        for (int position = 0; position < 9; position++) begin
+                            if (tag_info[3][3:0] == 4'(position)) begin
+                                loaded[position] <= 1'b1;
+                            end
+                        end
                     end
                     if (tag_valid[2] && (tag_kind[2] == K_QUERY)) begin
                         issue_valid        <= 1'b1;

@@ -89,26 +89,25 @@ module mac_lane (
     logic signed [15:0] operand_b;
 
     always_comb begin
+        source_a = constant_b;
+        source_b = constant_b;
         if (select_a[4]) begin
             source_a = registers[select_a[2:0]];
-        end else if (select_a < 5'd9) begin
-            source_a = features[16 * select_a[3:0] +: 16];
         end else if (select_a == 5'd9) begin
             source_a = constant_a;
-        end else begin
-            source_a = constant_b;
         end
-    end
-
-    always_comb begin
         if (select_b[4]) begin
             source_b = registers[select_b[2:0]];
-        end else if (select_b < 5'd9) begin
-            source_b = features[16 * select_b[3:0] +: 16];
         end else if (select_b == 5'd9) begin
             source_b = constant_a;
-        end else begin
-            source_b = constant_b;
+        end
+        for (int slot = 0; slot < 9; slot++) begin
+            if (select_a == 5'(slot)) begin
+                source_a = features[16 * slot +: 16];
+            end
+            if (select_b == 5'(slot)) begin
+                source_b = features[16 * slot +: 16];
+            end
         end
     end
 
