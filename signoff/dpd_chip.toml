@@ -136,3 +136,14 @@ reason = "The SPI domain is reset asynchronously by the core reset and leaves re
 [power]
 workload = "test=workload"
 mode     = "func"
+
+# ----------------------------------------------------------------------------
+# Platform
+# ----------------------------------------------------------------------------
+# The layout is built on the kit's own LEF views, whose technology file has
+# the via rules that the power grid's TopMetal arrays name.
+[platform]
+lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef",
+       "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef",
+       "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lef/sg13g2_io.lef",
+       "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef"]
