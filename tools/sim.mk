@@ -25,8 +25,7 @@ check-scan: place
 	    $(PLACED_NETLIST) scripts/sim/scan_shift_tb.sv \
 	    $$(awk 'NR > 1 {printf "+length%d=%d ", $$1, $$2}' $(FLOW_DIR)/scan_chains.rpt) \
 	    > $(SIM_DIR)/scan/run.log 2>&1; status=$$?; grep '^SCAN' $(SIM_DIR)/scan/run.log; \
-	    test $$status -eq 0 && grep -q '^SCAN PASS' $(SIM_DIR)/scan/run.log \
-	    || { tail -5 $(SIM_DIR)/scan/run.log; exit 1; }
+	    scripts/judge.sh check-scan $$status $(SIM_DIR)/scan/run.log '^SCAN PASS'
 
 check-four-state: place
 	mkdir -p $(SIM_DIR)/four_state
@@ -34,5 +33,4 @@ check-four-state: place
 	$(NETLIST_SIM) --top four_state_tb $(CELL_MODELS) $(SIM_DIR)/four_state/stubs.v $(SRAM_MODELS) \
 	    $(PLACED_NETLIST) tb/spi_host.sv scripts/sim/four_state_tb.sv \
 	    > $(SIM_DIR)/four_state/run.log 2>&1; status=$$?; grep 'FOUR-STATE' $(SIM_DIR)/four_state/run.log; \
-	    test $$status -eq 0 && grep -q 'FOUR-STATE PASS' $(SIM_DIR)/four_state/run.log \
-	    || { tail -5 $(SIM_DIR)/four_state/run.log; exit 1; }
+	    scripts/judge.sh check-four-state $$status $(SIM_DIR)/four_state/run.log 'FOUR-STATE PASS'
