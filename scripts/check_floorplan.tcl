@@ -6,10 +6,26 @@ set kit      $env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set def_file $env(CHECK_DEF)
 set failures 0
 
+# A rule listed in the pending file as check-floorplan/RULE is printed as open
+# and lets the run pass. A listed rule that passes fails the run instead.
+set pending {}
+if {[file exists signoff/pending]} {
+    set file [open signoff/pending]
+    foreach line [split [read $file] \n] {
+        if {[regexp {^check-floorplan/(\S+)} $line -> rule]} {
+            dict set pending $rule 0
+        }
+    }
+    close $file
+}
+
 proc report {name ok text} {
-    global failures
+    global failures pending
     if {$ok} {
         puts "PASS $name: $text"
+    } elseif {[dict exists $pending $name]} {
+        puts "OPEN $name: $text"
+        dict set pending $name 1
     } else {
         puts "FAIL $name: $text"
         incr failures
@@ -502,9 +518,16 @@ report grid_layers [expr {"TopMetal1" in $grid_layers && "TopMetal2" in $grid_la
 # ----------------------------------------------------------------------------
 # Verdict
 # ----------------------------------------------------------------------------
+dict for {rule seen} $pending {
+    if {!$seen} {
+        puts "FAIL pending: check-floorplan/$rule is listed as pending but did not fail"
+        incr failures
+    }
+}
 if {$failures} {
     puts "FLOORPLAN CHECK FAIL: $failures failed"
     exit 1
 }
-puts "FLOORPLAN CHECK PASS"
+set open [llength [lsearch -all [dict values $pending] 1]]
+puts "FLOORPLAN CHECK PASS[expr {$open ? ", $open pending" : ""}]"
 exit 0
