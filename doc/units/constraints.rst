@@ -272,6 +272,11 @@ following table.
        supply wires use TopMetal1 and TopMetal2, with Metal1 follow-pins and
        Metal5 only within 40 um of an SRAM
 
+A known miss stands in ``signoff/pending`` under the check's name
+(``check-floorplan/RULE``, ``check-scan`` or ``check-four-state``) with its
+figure. It is then printed as open and the run passes, and a listed check that
+passes fails the run until its row is removed.
+
 Two netlist simulations of the placed design run in four states with the
 kit's cell and SRAM models and no timing (``make check-scan`` and ``make
 check-four-state``):
