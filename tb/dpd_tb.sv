@@ -105,6 +105,7 @@ module dpd_tb;
   );
 
   spi_host u_host (
+    .clk      (clk),
     .spi_sck  (spi_sck),
     .spi_cs_n (spi_cs_n),
     .spi_mosi (spi_mosi),
@@ -362,6 +363,13 @@ module dpd_tb;
   // ==========================================================================
   localparam int FRAME_CYCLES = 86_016;
   localparam int TABLE_POLLS  = 8;
+
+  // Short frames of 8 lines of the empty case complete like a whole blank
+  // frame in a sixth of the time, where a run needs many completions but no
+  // particular result. Their longer blanking leaves the host time to read.
+  localparam int SHORT_LINES  = 8;
+  localparam int SHORT_BLANK  = 2560;
+  localparam int SHORT_CYCLES = 16_000;
 
   logic [31:0] next_frame = 1;
   logic [31:0] lanes = 32'h4;
@@ -625,18 +633,37 @@ module dpd_tb;
     expect_reg(REG_THRESH, 32'h31, '1, "THRESH after burst");
     expect_reg(REG_EXPOSE, 32'h123, '1, "EXPOSE after burst");
 
-    // sticky flag, set by a refused coefficient write
+    // other command bytes are ignored to the end of the frame
+    u_host.command_override = 8'h40;
+    u_host.words[0] = 32'h0000_0099;
+    u_host.write_burst(REG_THRESH, 1);
+    u_host.command_override = 8'h81;
+    u_host.read_burst(REG_ID, 1);
+    check(u_host.words[0] === 32'h0 && u_host.header_miso === 32'h0,
+          $sformatf("read with command 0x81 returned 0x%08h", u_host.words[0]));
+    u_host.command_override = 8'hC0;
+    u_host.words[0] = 32'h0000_0099;
+    u_host.write_burst(REG_THRESH, 1);
+    expect_reg(REG_THRESH, 32'h31, '1, "THRESH after frames with other command bytes");
+
+    // sticky flags: a coefficient write during a rebuild and a BIST start with
+    // CTRL.CAPTURE set, each cleared alone
+    write_reg(REG_CTRL, 32'h1 << CTRL_CAPTURE);
     write_reg(REG_XCOEF, 32'h0001_0110);
     write_reg(REG_COMMAND, COMMAND_REBUILD);
     write_reg(REG_XCOEF, 32'h0003_0185);
+    write_reg(REG_COMMAND, COMMAND_BIST);
     read_reg(REG_STATUS, data);
-    check(data[STATUS_COEF_REFUSED] === 1'b1, $sformatf("coefficient write during a build not flagged: 0x%08h", data));
+    check(data[10:8] === 3'b011, $sformatf("STATUS 0x%08h after a refused coefficient write and BIST start", data));
     wait_status_clear(STATUS_TABLE, TABLE_POLLS, "table rebuild");
     expect_reg(REG_XCOEF, 32'h0001_0110, '1, "XCOEF after a refused write");
     write_reg(REG_STATUS, 32'h0);
-    expect_reg(REG_STATUS, 32'h0 | (32'h1 << STATUS_COEF_REFUSED), '1, "STATUS after writing 0");
+    expect_reg(REG_STATUS, 32'h300, '1, "STATUS after writing 0");
     write_reg(REG_STATUS, 32'h1 << STATUS_COEF_REFUSED);
-    expect_reg(REG_STATUS, 32'h0, '1, "STATUS after clearing the flag");
+    expect_reg(REG_STATUS, 32'h100, '1, "STATUS after clearing COEF_REFUSED");
+    write_reg(REG_STATUS, 32'h1 << STATUS_BIST_REFUSED);
+    expect_reg(REG_STATUS, 32'h0, '1, "STATUS after clearing BIST_REFUSED");
+    write_reg(REG_CTRL, 32'h0);
   endtask
 
   // ==========================================================================
@@ -645,71 +672,95 @@ module dpd_tb;
   localparam int          BIST_DONE   = 0;
   localparam int          BIST_BUSY   = 2;
   localparam logic [31:0] BIST_PASSED = 32'h0000_0003;
-  localparam int          BIST_POLLS  = 40;
+  localparam int          BIST_POLLS  = 20;
 
   task automatic expect_bist_refused(input string what);
     logic [31:0] status;
     read_reg(REG_STATUS, status);
     check(status[STATUS_BIST_REFUSED] === 1'b1, $sformatf("%s: BIST start not refused, STATUS 0x%08h", what, status));
     check(status[STATUS_BIST] === 1'b0, $sformatf("%s: BIST running, STATUS 0x%08h", what, status));
-    expect_reg(REG_BIST, 32'h0, '1, {what, ": BIST result after a refused start"});
+    expect_reg(REG_BIST, 32'h0, '1, {what, ": BIST register after a refused start"});
     write_reg(REG_STATUS, 32'h1 << STATUS_BIST_REFUSED);
+    read_reg(REG_STATUS, status);
+    check(status[10:8] === 3'b000, $sformatf("%s: STATUS 0x%08h after clearing BIST_REFUSED", what, status));
   endtask
 
-  task automatic run_clean_bist();
+  // BIST takes 10,252 cycles and ends with a table rebuild of about 1,025.
+  // STATUS is polled back to back, about 750 cycles apart, so the first poll
+  // without BIST still sees the rebuild. TABLES stays set through BIST.
+  task automatic run_clean_bist(input logic [31:0] command, input logic [31:0] ctrl_meanwhile);
     logic [31:0] data;
     int          polls;
 
-    write_reg(REG_COMMAND, COMMAND_BIST);
+    write_reg(REG_COMMAND, command);
     read_reg(REG_STATUS, data);
-    check(data[STATUS_BIST] === 1'b1, $sformatf("BIST not running after its start, STATUS 0x%08h", data));
+    check(data[3:0] === 4'b1100, $sformatf("STATUS 0x%08h after a BIST start, expected BIST and TABLES", data));
     check(data[STATUS_BIST_REFUSED] === 1'b0, $sformatf("idle BIST start refused, STATUS 0x%08h", data));
+    expect_reg(REG_BIST, 32'h1 << BIST_BUSY, '1, "BIST register while running");
+    write_reg(REG_COMMAND, COMMAND_BIST);
+    expect_reg(REG_STATUS, 32'h1 << STATUS_BIST_REFUSED | 32'hC, '1, "STATUS after a start during BIST");
+    write_reg(REG_STATUS, 32'h1 << STATUS_BIST_REFUSED);
+    write_reg(REG_CTRL, ctrl_meanwhile);
+    expect_reg(REG_CTRL, ctrl_meanwhile, '1, "CTRL written during BIST");
     polls = 0;
     do begin
-      cycles(2000);
-      read_reg(REG_BIST, data);
+      read_reg(REG_STATUS, data);
       polls++;
-    end while (!data[BIST_DONE] && polls < BIST_POLLS);
-    check(data === BIST_PASSED, $sformatf("BIST result 0x%08h, expected 0x%08h", data, BIST_PASSED));
-    wait_status_clear(STATUS_BIST, TABLE_POLLS, "BIST end");
+    end while (data[STATUS_BIST] && polls < BIST_POLLS);
+    check(data[3:0] === 4'b0100, $sformatf("STATUS 0x%08h after BIST, expected the table rebuild alone", data));
+    expect_reg(REG_BIST, BIST_PASSED, '1, "BIST result");
     wait_status_clear(STATUS_TABLE, TABLE_POLLS, "table rebuild after BIST");
   endtask
 
   task automatic run_bist();
     expected_t   expected;
+    logic [31:0] data;
     logic        cut;
 
-    watchdog_cycles = 6 * FRAME_CYCLES;
+    watchdog_cycles = 5 * FRAME_CYCLES;
     load_expected("rot00_s120", expected);
     load_image("rot00_s120");
 
-    // start during the table build after reset
+    // refused during the table build after reset
     reset_chip(16);
     write_reg(REG_COMMAND, COMMAND_BIST);
     expect_bist_refused("start during the table build after reset");
     wait_status_clear(STATUS_TABLE, TABLE_POLLS, "table build after reset");
 
-    // start during a streaming frame
+    // refused with CTRL.CAPTURE set on an idle chip
+    write_reg(REG_CTRL, 32'h1 << CTRL_CAPTURE);
+    write_reg(REG_COMMAND, COMMAND_BIST);
+    expect_bist_refused("start with CTRL.CAPTURE set");
+
+    // refused while a frame streams, while it is still captured after
+    // CTRL.CAPTURE falls, and while the back end decodes it
     write_reg(REG_CTRL, CTRL_RUN);
     fork
       u_sensor.send_frame(cut);
     join_none
-    wait (u_sensor.row_now == 40);
+    wait (u_sensor.row_now == 30);
     write_reg(REG_COMMAND, COMMAND_BIST);
     expect_bist_refused("start during a streaming frame");
-    wait_irq(2 * FRAME_CYCLES, "frame under a refused BIST start");
+    write_reg(REG_CTRL, CTRL_RUN & ~(32'h1 << CTRL_CAPTURE));
+    wait (u_sensor.row_now == 90);
+    write_reg(REG_COMMAND, COMMAND_BIST);
+    expect_bist_refused("start during a frame captured after CTRL.CAPTURE fell");
+    wait_frame_end();
+    cycles(4000);
+    read_reg(REG_STATUS, data);
+    check(data[3:0] === 4'b0010, $sformatf("STATUS 0x%08h while the back end decodes", data));
+    write_reg(REG_COMMAND, COMMAND_BIST);
+    expect_bist_refused("start while the back end decodes");
+    wait_irq(2 * FRAME_CYCLES, "frame under refused BIST starts");
     read_results();
     compare_results(expected, 1);
     acknowledge(1);
     wait (!u_sensor.streaming);
 
-    // clean run with capture disabled
-    write_reg(REG_CTRL, CTRL_RUN & ~(32'h1 << CTRL_CAPTURE));
-    wait_status_clear(STATUS_BACK_END, TABLE_POLLS, "back end idle");
-    run_clean_bist();
+    // clean run, with CTRL.CAPTURE set again while it runs
+    run_clean_bist(COMMAND_BIST, CTRL_RUN);
 
     // frame after BIST
-    write_reg(REG_CTRL, CTRL_RUN);
     u_sensor.send_frame(cut);
     wait_irq(2 * FRAME_CYCLES, "frame after BIST");
     read_results();
@@ -741,6 +792,11 @@ module dpd_tb;
     end
   endtask
 
+  // A write takes effect about 650 cycles after its frame starts, and the
+  // decoder reads the tables in the last 70 cycles before a result.
+  localparam int WRITE_LATENCY  = 650;
+  localparam int DECODE_WINDOW  = 70;
+
   task automatic run_tables();
     expected_t   plain;
     expected_t   other;
@@ -749,23 +805,23 @@ module dpd_tb;
     logic [31:0] plain_coefficients [$];
     logic [31:0] other_coefficients [$];
     logic        cut;
-    longint      fall;
-    longint      lead;
+    longint      plain_lead;
+    longint      other_lead;
 
-    watchdog_cycles = 9 * FRAME_CYCLES;
+    watchdog_cycles = 8 * FRAME_CYCLES;
     load_expected("rot15_s110", plain);
     load_expected("altseq0", other);
     load_coefficients("coef", plain_coefficients);
     load_coefficients("altseq", other_coefficients);
     start_chip();
 
-    // BIST then a frame
+    // BIST with a rebuild in the same command, then a frame
     write_reg(REG_CTRL, CTRL_RUN & ~(32'h1 << CTRL_CAPTURE));
-    run_clean_bist();
-    write_reg(REG_CTRL, CTRL_RUN);
+    run_clean_bist(COMMAND_BIST | COMMAND_REBUILD, CTRL_RUN);
     load_image("rot15_s110");
     u_sensor.send_frame(cut);
     wait_irq(2 * FRAME_CYCLES, "frame after BIST");
+    plain_lead = u_pins.irq_rise_cycle[$] - fval_fall_cycle;
     read_results();
     compare_results(plain, 1);
     acknowledge(1);
@@ -778,31 +834,27 @@ module dpd_tb;
     wait_status_clear(STATUS_TABLE, TABLE_POLLS, "commanded rebuild");
     expect_reg(REG_XCOEF, plain_coefficients[0], '1, "XCOEF after a refused write");
     write_reg(REG_STATUS, 32'h1 << STATUS_COEF_REFUSED);
+    expect_reg(REG_STATUS, 32'h0, '1, "STATUS after clearing the refused flag");
 
     // new sequence
-    coefficients = '{other_coefficients[0], other_coefficients[1]};
-    write_burst(REG_XCOEF, coefficients);
+    write_burst(REG_XCOEF, other_coefficients);
     write_reg(REG_COMMAND, COMMAND_REBUILD);
     wait_status_clear(STATUS_TABLE, TABLE_POLLS, "rebuild with new coefficients");
     load_image("altseq0");
     u_sensor.send_frame(cut);
-    fall = cycle;
     wait_irq(2 * FRAME_CYCLES, "frame with the new sequence");
-    lead = u_pins.irq_rise_cycle[$] - fall;
+    other_lead = u_pins.irq_rise_cycle[$] - fval_fall_cycle;
     read_results();
     compare_results(other, 2);
     acknowledge(2);
 
-    // rebuild command in the last cycles of the next decode
-    coefficients = '{plain_coefficients[0], plain_coefficients[1]};
-    write_burst(REG_XCOEF, coefficients);
+    // rebuild command while the decoder reads the tables: it waits
+    write_burst(REG_XCOEF, plain_coefficients);
     fork
       u_sensor.send_frame(cut);
     join_none
-    wait (u_sensor.row_now == -1 && pix_fval === 1'b0);
-    fall = cycle;
-    while (cycle < fall + lead - 700)
-      @(posedge clk);
+    wait_frame_end();
+    wait_until(fval_fall_cycle + other_lead - DECODE_WINDOW / 2 - WRITE_LATENCY);
     write_reg(REG_COMMAND, COMMAND_REBUILD);
     check(irq === 1'b0, "rebuild command landed after the decode, not during it");
     wait_irq(2 * FRAME_CYCLES, "frame decoded across a rebuild command");
@@ -812,13 +864,31 @@ module dpd_tb;
     wait (!u_sensor.streaming);
     wait_status_clear(STATUS_TABLE, TABLE_POLLS, "rebuild after the decode");
 
-    // default sequence again
+    // rebuild command just before the decoder starts: the frame is not decoded
     load_image("rot15_s110");
+    fork
+      u_sensor.send_frame(cut);
+    join_none
+    wait_frame_end();
+    wait_until(fval_fall_cycle + plain_lead - 4 * DECODE_WINDOW - WRITE_LATENCY);
+    write_reg(REG_COMMAND, COMMAND_REBUILD);
+    wait_irq(2 * FRAME_CYCLES, "frame that met a rebuild");
+    read_results();
+    check(result_block[WORD_FRAME] === 4, $sformatf("FRAME read %0d, expected 4", result_block[WORD_FRAME]));
+    check(result_block[WORD_RESULT] === {6'h0, plain.word[EXPECT_OVER][0], plain.word[EXPECT_DOTS][8:0], 16'h0022},
+          $sformatf("frame that met a rebuild: RESULT read 0x%08h", result_block[WORD_RESULT]));
+    check(result_block[WORD_POS_X] === 32'h0 && result_block[WORD_POS_Y] === 32'h0,
+          "frame that met a rebuild has a position");
+    acknowledge(4);
+    wait (!u_sensor.streaming);
+    wait_status_clear(STATUS_TABLE, TABLE_POLLS, "rebuild before the decode");
+
+    // default sequence again
     u_sensor.send_frame(cut);
     wait_irq(2 * FRAME_CYCLES, "frame with the default sequence");
     read_results();
-    compare_results(plain, 4);
-    acknowledge(4);
+    compare_results(plain, 5);
+    acknowledge(5);
   endtask
 
   // ==========================================================================
@@ -843,13 +913,8 @@ module dpd_tb;
   // The acknowledge of frame k-1 is timed to reach the core on each cycle
   // from SWEEP before to SWEEP after frame k completes. Frame k must still
   // interrupt, and no low pulse may be shorter than a pix_clk period, which
-  // the pin monitor's phase rule enforces. The frames are 8 lines of the
-  // empty case, which completes like the whole frame and takes a ninth of
-  // the time.
-  localparam int SWEEP       = 6;
-  localparam int SHORT_LINES = 8;
-  localparam int SHORT_BLANK  = 2560;
-  localparam int SHORT_CYCLES = 16_000;
+  // the pin monitor's phase rule enforces.
+  localparam int SWEEP = 6;
 
   task automatic run_irq();
     expected_t expected;
@@ -992,16 +1057,16 @@ module dpd_tb;
   endtask
 
   task automatic run_resets();
-    expected_t   cases [3];
+    expected_t   blank;
+    expected_t   whole [2];
     logic [31:0] data;
     logic [31:0] burst [$];
-    string       names [$];
     logic        cut;
 
-    watchdog_cycles = 8 * FRAME_CYCLES;
-    load_expected("dense0", cases[0]);
-    load_expected("rot15_s120", cases[1]);
-    load_expected("rot30_s132", cases[2]);
+    watchdog_cycles = 4 * FRAME_CYCLES;
+    load_expected("empty", blank);
+    load_expected("rot30_s132", whole[0]);
+    load_expected("rot15_s120", whole[1]);
     start_chip();
 
     // core reset in a read: bits after the reset read as zero
@@ -1066,54 +1131,77 @@ module dpd_tb;
     expect_reg(REG_THRESH, 32'h41, '1, "first word of a cut burst");
     expect_reg(REG_WINDOW, 32'h40, '1, "cut second word of a burst");
 
-    // core reset while frames stream
+    // core reset in a short blank frame, then a whole frame
     write_reg(REG_CTRL, CTRL_RUN);
-    names = '{"dense0", "rot15_s120", "rot30_s132"};
-    stream_names = names;
-    fork
-      stream_frames();
-    join_none
-    wait_irq(2 * FRAME_CYCLES, "frame before the core reset");
+    load_image("empty");
+    u_sensor.rows = SHORT_LINES;
+    u_sensor.frame_blank = SHORT_BLANK;
+    u_sensor.send_frame(cut);
+    wait_irq(SHORT_CYCLES, "blank frame before the core reset");
     read_results();
-    compare_results(cases[0], 1);
+    compare_results(blank, 1);
     acknowledge(1);
-    wait (u_sensor.row_now == 64);
+    fork
+      u_sensor.send_frame(cut);
+    join_none
+    wait (u_sensor.row_now == SHORT_LINES / 2);
     reset_chip(16);
     read_reg(REG_STATUS, data);
+    check(data === 32'h1 << STATUS_TABLE, $sformatf("STATUS 0x%08h in the first access after a core reset", data));
     check(irq === 1'b0, "irq high after a core reset");
     expect_reg(REG_FRAME, 32'h0, '1, "FRAME after a core reset");
+    wait (!u_sensor.streaming);
+    check(cut === 1'b1, "sensor not stopped by the core reset");
     wait_status_clear(STATUS_TABLE, TABLE_POLLS, "table build after reset");
     write_reg(REG_CTRL, CTRL_RUN);
-    wait_irq(3 * FRAME_CYCLES, "first frame after a core reset");
+    load_image(whole[0].name);
+    u_sensor.rows = 128;
+    u_sensor.frame_blank = 1024;
+    u_sensor.send_frame(cut);
+    wait_irq(2 * FRAME_CYCLES, "first frame after a core reset");
     read_results();
-    compare_results(cases[2], 1);
+    compare_results(whole[0], 1);
     acknowledge(1);
-    wait (stream_done);
 
-    // sensor reset and standby in a frame: the next whole frame decodes
-    names = '{"dense0", "rot15_s120"};
-    stream_names = names;
+    // sensor reset, then standby, each in a short blank frame: the lines
+    // received in full still make a frame
+    load_image("empty");
+    u_sensor.rows = SHORT_LINES;
+    u_sensor.frame_blank = SHORT_BLANK;
     fork
-      stream_frames();
+      u_sensor.send_frame(cut);
     join_none
-    wait (u_sensor.row_now == 30);
+    wait (u_sensor.row_now == SHORT_LINES / 2);
     write_reg(REG_CTRL, CTRL_RUN & ~(32'h1 << CTRL_SENSOR));
+    wait (!u_sensor.streaming);
+    check(cut === 1'b1, "sensor not stopped by pix_rst_n");
     write_reg(REG_CTRL, CTRL_RUN);
-    wait (u_sensor.row_now == 30);
-    write_reg(REG_CTRL, CTRL_RUN | (32'h1 << CTRL_STANDBY));
-    write_reg(REG_CTRL, CTRL_RUN);
-    wait (stream_done);
-    check(u_sensor.frames_cut == 3, $sformatf("%0d frames cut by the sensor's reset, standby and core reset",
-                                              u_sensor.frames_cut));
-    names = '{"rot30_s132"};
-    stream_names = names;
-    stream_frames();
-    wait_irq(2 * FRAME_CYCLES, "frame after sensor reset");
+    wait_irq(SHORT_CYCLES, "frame cut by the sensor reset");
     read_results();
-    data = result_block[WORD_FRAME];
-    compare_results(cases[2], data);
-    check(data >= 2 && data <= 4, $sformatf("frame number %0d after two cut frames", data));
-    acknowledge(data);
+    compare_results(blank, 2);
+    acknowledge(2);
+
+    fork
+      u_sensor.send_frame(cut);
+    join_none
+    wait (u_sensor.row_now == SHORT_LINES / 2);
+    write_reg(REG_CTRL, CTRL_RUN | (32'h1 << CTRL_STANDBY));
+    wait (!u_sensor.streaming);
+    check(cut === 1'b1, "sensor not stopped by pix_stby");
+    write_reg(REG_CTRL, CTRL_RUN);
+    wait_irq(SHORT_CYCLES, "frame cut by the sensor standby");
+    read_results();
+    compare_results(blank, 3);
+    acknowledge(3);
+
+    load_image(whole[1].name);
+    u_sensor.rows = 128;
+    u_sensor.frame_blank = 1024;
+    u_sensor.send_frame(cut);
+    wait_irq(2 * FRAME_CYCLES, "frame after the sensor reset and standby");
+    read_results();
+    compare_results(whole[1], 4);
+    acknowledge(4);
   endtask
 
   // ==========================================================================
@@ -1121,21 +1209,51 @@ module dpd_tb;
   // ==========================================================================
   task automatic run_rotations();
     string names [$];
-    names = '{"rot00_s110", "rot15_s110", "rot30_s110", "rot45_s110",
-              "rot00_s120", "rot15_s120", "rot30_s120", "rot45_s120",
-              "rot00_s132", "rot15_s132", "rot30_s132", "rot45_s132",
-              "turn060", "turn150", "turn240", "turn330", "tilt25"};
+    names = '{"rot30_s110", "rot45_s110", "rot30_s120", "rot45_s120", "rot00_s132", "rot15_s132",
+              "turn060", "turn150", "turn240", "turn330"};
     watchdog_cycles = (names.size() + 3) * FRAME_CYCLES;
     start_chip();
     decode_stream(names);
   endtask
 
+  // A 2-line frame that follows a whole frame completes about 5,000 cycles
+  // after it, long before any back end at 2 to 6 lanes is done, so it is
+  // dropped. One sent after the result is taken.
   task automatic run_extremes();
-    string names [$];
-    names = '{"saturate", "blobs300", "empty", "noisy", "speckle"};
+    string       names [$];
+    expected_t   whole;
+    expected_t   blank;
+    logic [31:0] data;
+    logic        cut;
+
+    names = '{"saturate", "blobs300", "empty", "noisy", "speckle", "tilt25"};
     watchdog_cycles = (names.size() + 3) * FRAME_CYCLES;
+    load_expected("rot45_s120", whole);
+    load_expected("empty", blank);
     start_chip();
     decode_stream(names);
+
+    // a frame dropped while the back end is busy
+    expect_reg(REG_DROPPED, 32'h0, '1, "DROPPED before any drop");
+    load_image(whole.name);
+    u_sensor.send_frame(cut);
+    load_image("empty");
+    u_sensor.rows = 2;
+    u_sensor.send_frame(cut);
+    wait_irq(FRAME_CYCLES, "whole frame before the dropped one");
+    read_results();
+    compare_results(whole, next_frame);
+    acknowledge(next_frame);
+    u_sensor.send_frame(cut);
+    wait_irq(SHORT_CYCLES, "frame after the dropped one");
+    read_results();
+    compare_results(blank, next_frame + 2);
+    acknowledge(next_frame + 2);
+    expect_reg(REG_DROPPED, 32'h1, '1, "DROPPED after one drop");
+    read_reg(REG_STATUS, data);
+    check(data[10:8] === 3'b100, $sformatf("STATUS 0x%08h after a dropped frame", data));
+    write_reg(REG_STATUS, 32'h1 << STATUS_DROPPED);
+    expect_reg(REG_STATUS, 32'h0, '1, "STATUS after clearing DROPPED");
   endtask
 
   task automatic run_workload();
@@ -1143,9 +1261,11 @@ module dpd_tb;
     names = '{"dense0", "dense1", "dense2", "dense0"};
     watchdog_cycles = (names.size() + 3) * FRAME_CYCLES;
     start_chip();
+    read_lanes();
     decode_stream(names);
     check(u_pins.irq_rises == names.size(), $sformatf("%0d interrupts for %0d frames", u_pins.irq_rises, names.size()));
     $display("FIGURE decode_cycles %0d", max_decode_cycles);
+    $display("FIGURE lanes %0d", lanes);
     $display("FIGURE frame_cycles %0d", u_pins.max_irq_interval(0));
     $display("FIGURE cycles %0d", cycle);
   endtask

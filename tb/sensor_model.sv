@@ -42,6 +42,7 @@ module sensor_model (
     return pix_rst_n === 1'b1 && pix_stby === 1'b0;
   endfunction
 
+
   // A value of 9'h100 cannot come from a two-digit entry, so it marks pixels
   // that the file did not supply.
   task automatic load(input string path);
@@ -85,8 +86,9 @@ module sensor_model (
   // ==========================================================================
   // One frame
   // ==========================================================================
-  // A sensor held in reset or standby drops the frame at once and returns
-  // with cut set.
+  // A sensor held in reset drops the frame at once. One put in standby
+  // finishes the line under way first, because the front end takes only
+  // whole lines of 128 pixels. Either returns with cut set.
   task automatic send_frame(output logic cut);
     cut = 1'b0;
     streaming = 1'b1;
@@ -105,8 +107,9 @@ module sensor_model (
       row_now = row;
       for (int col = 0; col < SIDE && !cut; col++) begin
         tick(1'b1, 1'b1, image[row * SIDE + col]);
-        cut = !running();
+        cut = pix_rst_n !== 1'b1;
       end
+      cut |= !running();
       for (int i = 0; i < line_blank && !cut && row < rows - 1; i++) begin
         tick(1'b1, 1'b0, 8'($urandom));
         cut = !running();

@@ -4,6 +4,7 @@
 `timescale 1ns/1ps
 
 module spi_host (
+  input  logic clk,
   output logic spi_sck,
   output logic spi_cs_n,
   output logic spi_mosi,
@@ -15,6 +16,11 @@ module spi_host (
   localparam int      READ_HEADER = 32;
   localparam int      WRITE_HEADER = 24;
 
+  // A frame starts a little after a core clock edge, at one of four offsets.
+  // No offset is a multiple of 20 ps, so no SCK or select edge ever falls on
+  // a core clock edge, where the order of events would be a simulator race.
+  localparam realtime ALIGN [4] = '{1.003, 3.173, 5.343, 7.513};
+
   // ==========================================================================
   // Transfer state
   // ==========================================================================
@@ -22,6 +28,7 @@ module spi_host (
   logic [31:0] header_miso;
   logic        write_miso;
   int          cut_at_bit = -1;
+  logic [7:0]  command_override = 8'h00;
   logic        cut;
   logic        busy = 1'b0;
   int          transfers = 0;
@@ -52,6 +59,8 @@ module spi_host (
   endtask
 
   task automatic select();
+    @(posedge clk);
+    #(ALIGN[transfers % 4]);
     spi_cs_n = 1'b0;
     last_cs_edge = $realtime;
   endtask
@@ -75,7 +84,7 @@ module spi_host (
 
     busy = 1'b1;
     cut = 1'b0;
-    command = {read, 7'b0};
+    command = command_override != 8'h00 ? command_override : {read, 7'b0};
     header = {command, address, 8'h00};
     header_bits = read ? READ_HEADER : WRITE_HEADER;
     header_miso = '0;
@@ -114,6 +123,7 @@ module spi_host (
 
     deselect();
     cut_at_bit = -1;
+    command_override = 8'h00;
     transfers++;
     busy = 1'b0;
   endtask
