@@ -87,17 +87,25 @@ module grid_fit #(
     // Tables
     // ------------------------------------------------------------------------
 
-    // Stage table: radius, projective, compensated, tolerance, minimum used.
-    function automatic logic [4:0] stage_radius(input logic [1:0] stage);
-        return (stage == 2'd0) ? 5'd2 : (stage == 2'd1) ? 5'd3 : 5'd15;
+    // Stage table: radius, tolerance, minimum used. Stage 0 is affine, the
+    // last one is offset-compensated.
+    localparam logic [2:0] LAST_STAGE = 3'd4;
+
+    function automatic logic [4:0] stage_radius(input logic [2:0] stage);
+        case (stage)
+            3'd0:    return 5'd2;
+            3'd1:    return 5'd3;
+            3'd2:    return 5'd5;
+            default: return 5'd15;
+        endcase
     endfunction
 
-    function automatic logic [8:0] stage_tolerance(input logic [1:0] stage);
-        return (stage == 2'd0) ? 9'd128 : (stage == 2'd3) ? 9'd184 : 9'd90;
+    function automatic logic [8:0] stage_tolerance(input logic [2:0] stage);
+        return (stage == 3'd0) ? 9'd128 : (stage == LAST_STAGE) ? 9'd184 : 9'd90;
     endfunction
 
-    function automatic logic [6:0] stage_minimum(input logic [1:0] stage);
-        return (stage == 2'd0) ? 7'd4 : 7'd8;
+    function automatic logic [6:0] stage_minimum(input logic [2:0] stage);
+        return (stage == 3'd0) ? 7'd4 : 7'd8;
     endfunction
 
     // Lane sums: operand slots {a, b} and, for a double sum, {c, d}. Slots:
@@ -664,7 +672,7 @@ module grid_fit #(
     logic               init_wait;
 
     // stages
-    logic [1:0]         stage;
+    logic [2:0]         stage;
     logic               projective;
     logic [6:0]         used;
     logic [4:0]         sum_total;
@@ -773,7 +781,7 @@ module grid_fit #(
     always_comb begin
         target_u = 13'(index_u) * 13'sd6;
         target_v = 13'(index_v) * 13'sd6;
-        if (stage == 2'd3) begin
+        if (stage == LAST_STAGE) begin
             if (size_fraction_u >= size_fraction_v) begin
                 target_u = target_u + ((fraction_u > 9'sd0) ? 13'sd1 : (fraction_u < 9'sd0) ? -13'sd1 : 13'sd0);
             end else begin
@@ -786,7 +794,7 @@ module grid_fit #(
     assign residual_v      = 22'(assign_v) * 22'sd6 - 22'(target_v) * 22'sd256;
     assign size_residual_u = residual_u[21] ? 22'(-residual_u) : 22'(residual_u);
     assign size_residual_v = residual_v[21] ? 22'(-residual_v) : 22'(residual_v);
-    assign assign_fits     = (stage == 2'd3)
+    assign assign_fits     = (stage == LAST_STAGE)
                            ? ((size_residual_u <= 22'(stage_tolerance(stage))) && (size_residual_v <= 22'(stage_tolerance(stage))))
                            : ((size_fraction_u <= stage_tolerance(stage)) && (size_fraction_v <= stage_tolerance(stage)));
     assign assign_inside   = (size_index_u <= 9'(stage_radius(stage))) && (size_index_v <= 9'(stage_radius(stage)));
@@ -984,7 +992,7 @@ module grid_fit #(
             axis_v_count   <= 7'd0;
             init_step      <= 5'd0;
             init_wait      <= 1'b0;
-            stage          <= 2'd0;
+            stage          <= 3'd0;
             projective     <= 1'b0;
             used           <= 7'd0;
             base           <= 10'sd0;
@@ -1521,7 +1529,7 @@ module grid_fit #(
                             coef[6] <= 16'sd0;
                             coef[7] <= 16'sd0;
                             phase   <= P_ASSIGN;
-                            stage   <= 2'd0;
+                            stage   <= 3'd0;
                             step    <= 4'd0;
                         end
                     end
@@ -1617,7 +1625,7 @@ module grid_fit #(
                                 phase  <= P_FINISH;
                             end else begin
                                 phase      <= P_ACCUMULATE;
-                                projective <= (stage != 2'd0);
+                                projective <= (stage != 3'd0);
                                 chunk      <= 5'd0;
                             end
                         end
@@ -1987,10 +1995,10 @@ module grid_fit #(
                         phase  <= P_FINISH;
                     end else begin
                         step <= 4'd0;
-                        if (stage == 2'd3) begin
+                        if (stage == LAST_STAGE) begin
                             phase <= P_OUTPUT;
                         end else begin
-                            stage <= stage + 2'd1;
+                            stage <= stage + 3'd1;
                             phase <= P_ASSIGN;
                         end
                     end

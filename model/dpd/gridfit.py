@@ -19,10 +19,11 @@ INDEX_LIMIT = 10
 STAGES = (
     (2, False, False, 128),
     (3, True, False, 90),
+    (5, True, False, 90),
     (15, True, False, 90),
     (15, True, True, 184),
 )
-MIN_USED = (4, 8, 8, 8)
+MIN_USED = (4, 8, 8, 8, 8)
 
 # reference directions for the eight octants of the fourth-power sum,
 # 127 * (cos, sin) of (22.5 + 45 k) / 4 degrees
