@@ -100,12 +100,6 @@ modes  = ["func", "bist"]
 reason = "Pad reset, asserted asynchronously and released through sync_2ff in the clk domain"
 
 [[crossing]]
-scheme = "other"
-from   = ["rst_n"]
-modes  = ["shift"]
-reason = "Test mode bypasses the reset synchronizer through a mux cell, and the tester changes rst_n only while clk is stopped"
-
-[[crossing]]
 scheme = "synchroniser"
 from   = ["spi_cs_n"]
 reason = "Chip select reaches the core through u_cs_sync, which arms the SPI reset after a core reset"
@@ -127,8 +121,14 @@ reason = "Read word of the core, which answers within 5 clk cycles; the SPI side
 
 [[crossing]]
 scheme = "other"
-from   = ["u_core.u_clkrst.spi_armed", "u_core.u_clkrst.u_rst_mux.u_cell"]
-reason = "The SPI domain is reset asynchronously by the core reset and leaves reset only on a falling spi_cs_n, before the first SCK edge"
+from   = ["u_core.u_clkrst.spi_armed"]
+reason = "Arms the SPI reset: it falls with a core reset and rises only while spi_cs_n is high, so the SPI domain leaves reset on a falling spi_cs_n, before the first SCK edge"
+
+[[crossing]]
+scheme = "other"
+from   = ["u_core.u_clkrst.u_rst_sync.q"]
+to     = ["u_core.u_spi.req_toggle", "u_core.u_spi.req_write", "u_core.u_spi.req_first", "u_core.u_spi.req_addr", "u_core.u_spi.req_wdata"]
+reason = "The held request registers clear with the core; they load only at the end of an SPI word, and the SPI domain is held in reset from a core reset until spi_cs_n has been high, so no SCK edge loads them near the release"
 
 # ----------------------------------------------------------------------------
 # Power
