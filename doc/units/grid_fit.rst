@@ -128,7 +128,7 @@ step is a pass over the kept dots unless the table says otherwise.
      - Two passes sort the neighbour vectors into the two grid directions
    * - Initial map
      - An affine map from the two mean directions
-   * - Fit stages 0 to 3
+   * - Fit stages 0 to 4
      - Each stage maps every dot, writes its grid target into the weight
        field, sums the normal equations on the lanes and solves them
    * - Output
@@ -246,7 +246,7 @@ X ≤ 0 ends the frame with ``fit_ok`` low.
 
 The map from image to grid coordinates is u = (h1 X + h2 Y + h3) / w and
 v = (h4 X + h5 Y + h6) / w with w = 1 + h7 X + h8 Y, where X and Y are a dot's
-pixel offsets from the anchor. It is fitted in the four stages of the
+pixel offsets from the anchor. It is fitted in the five stages of the
 following table. Each stage maps every kept dot with the coefficients of the
 stage before, takes the nearest grid point (i, j), keeps the dot if the test
 passes, and fits the stage's model by least squares to the kept dots.
@@ -271,18 +271,23 @@ passes, and fits the stage's model by least squares to the kept dots.
      - (i, j), offsets within 90/256
      - 8
    * - 2
-     - 15
+     - 5
      - Perspective
      - (i, j), offsets within 90/256
      - 8
    * - 3
      - 15
      - Perspective
+     - (i, j), offsets within 90/256
+     - 8
+   * - 4
+     - 15
+     - Perspective
      - Grid point plus 1/6 along the larger offset, within 184/1536
      - 8
 
 The radius bounds \|i\| and \|j\|, and a dot beyond 10 in either index is
-never kept. Stage 3 moves the target by one sixth of a grid unit toward the
+never kept. Stage 4 moves the target by one sixth of a grid unit toward the
 dot's own offset (the symbol's printed displacement), so the last fit sees
 only the position noise. Targets are held in sixths of a grid unit, t = 6 i +
 o with o in -1..1, and written into the weight field as in the following
@@ -441,28 +446,30 @@ more than 100 dots adds about 8 passes over its dots for the selection.
      - 115
      - 115
      - 115
-   * - Map passes (4 stages and output)
-     - 4,685
-     - 2,435
-     - 2,000
+   * - Map passes (5 stages and output)
+     - 5,622
+     - 2,922
+     - 2,400
    * - Sums and matrix store
-     - 5,652
-     - 3,261
-     - 2,442
+     - 7,293
+     - 4,222
+     - 3,169
    * - Elimination and coefficients
-     - 2,057
-     - 2,057
-     - 2,057
+     - 2,682
+     - 2,682
+     - 2,682
    * - Total
-     - 18,885
-     - 11,384
-     - 9,140
+     - 22,088
+     - 13,457
+     - 10,892
 
-Lane work is about 30,000 lane cycles and serial work about 3,900 cycles. The
-fitter meets the back end's 48,000 / ``LANES`` at 2 lanes, but not the 10,500
-planned for it at 4 lanes nor, with the decoder, 8,000 at 6 lanes, because
-the floating-point eliminations (about 2,000 cycles) exceed the 2,160 cycles
-of serial work on their own.
+Lane work is about 34,500 lane cycles and serial work about 4,800 cycles. At
+the chip's 2 lanes a frame takes 22,088 cycles, and with the symbol reader's 2
+and the decoder's 70 cycles after ``map_done`` the back end stays within its
+48,000 / 2 = 24,000. The fitter misses the 10,500 cycles planned for it at 4
+lanes and, with the decoder, the 8,000 at 6 lanes, because its serial work is
+more than twice the 2,160 cycles allowed: the five floating-point eliminations
+alone take about 2,700 cycles.
 
 2.3.11 Robustness
 ~~~~~~~~~~~~~~~~~
@@ -485,35 +492,39 @@ The results are given in the following table.
      - Symbols
    * - Full conditions, seed 11
      - 0
-     - 11
-     - 107
+     - 9
+     - 57
      - 16,479
    * - Full conditions, seed 12
      - 0
-     - 18
-     - 164
+     - 11
+     - 15
      - 16,457
    * - Full conditions, seed 13
      - 0
-     - 14
-     - 95
+     - 6
+     - 29
      - 16,146
    * - No tilt, seed 21
      - 0
-     - 10
-     - 10
+     - 7
+     - 7
      - 16,334
    * - Tilt, no noise, missing dots or speckle, seed 22
      - 0
      - 2
-     - 98
+     - 88
      - 17,088
 
-The symbol error rate under full conditions is 0.6 to 1.0 %, and 5 to 9 % of
-frames hold at least one wrong symbol. Most errors lie in the matrix corners
-of strongly tilted frames, where the third stage's map is still too far off
-for the offset-compensated fit to keep those dots. Without tilt the errors are
-single symbols that the position noise moves across the reader's dead zone.
+The symbol error rate under full conditions is 0.2 % (101 of 49,082), and 4 %
+of frames hold at least one wrong symbol, so the requirement of reading every
+symbol is not met. Without tilt the errors are single symbols that the
+position noise moves across the reader's dead zone. The large misses come
+from strongly tilted frames turned near 45 degrees: the mean neighbour
+direction is then far enough off that the first stages settle on a
+consistent but wrong assignment of a corner of the image, which the later
+stages never leave. The figures come from ``python3 -m dpd.gridfit_testgen``
+(``survey``) on the reference model, which the RTL matches bit for bit.
 
 2.3.12 Verification
 ~~~~~~~~~~~~~~~~~~~
