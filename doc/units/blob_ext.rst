@@ -252,14 +252,17 @@ read-modify-write ends within the four cycles of one pixel, and the next run
 
 A merge never writes an entry. It reads only the label that merges away, and
 adds that label's sums to the run's registers, which reach the entry with the
-run's own update. The label that merges away is a label of the line above.
-Its last update came from a run of the current line that ended at least two
-pixels before the merging pixel: that run's slot R+2 is at least 7 cycles
-before the merge read at R+1 of the merging slot. The nearest case is a run
-that ends and is followed, after two blank pixels, by a run whose first pixel
-touches another label first and the ended run's label second. A merge read
-therefore never meets a pending update of its label, and no bypass is
-needed. An assertion checks this on every merge read.
+run's own update. The label that merges away may have been updated by an
+earlier run of the current line. A run whose end slot comes just before the
+merging slot touched the same column of the line above as the merging run's
+first pixel, so a merge there keeps that run's label rather than removing it.
+The update that a merge can meet therefore belongs to an end slot two slots
+earlier or more, and its write at R+2 comes at least 7 cycles before the
+merge read at R+1. The nearest case is a run that ends and is followed, after
+two light pixels, by a run whose first pixel touches another label first and
+the ended run's label second. A merge read never meets a pending update of
+its label, so no bypass is needed, and an assertion checks this on every
+merge read.
 
 The cycles that slots leave free serve the close queue, one entry read every
 9 cycles at most, and the write that frees each closed label. A freed label
