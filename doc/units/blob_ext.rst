@@ -193,7 +193,8 @@ while the queue holds work. A label with a weight sum of 0 gives no dot.
 
 A dot is kept when both coordinates lie inside the window, that is when
 (64 - WINDOW) x 512 <= x <= (64 + WINDOW) x 512, and likewise for y, with x
-and y in 7.9 units. A WINDOW of 64 or more keeps every dot. Kept dots are
+and y in 7.9 units. A WINDOW of 64 or more keeps every dot. WINDOW is read
+as each dot is checked, so a change takes effect inside a frame. Kept dots are
 written to consecutive addresses from 0 as {weight sum (16 bits, top 3 bits
 0), y, x}. Once 256 dots have been written, a further kept dot is dropped and
 sets ``dot_overflow``.
