@@ -144,9 +144,13 @@ The following table holds one row for each finding.
      - A merge in slot R+1 reads a label whose run update is still pending
        and loses that run's sums.
      - Serious
-     - A merge that involves the label being updated takes its sums from the
-       update's adder.
-     - Blob extractor unit test of the hazard slot, against the model.
+     - The blob extractor never lets the two meet. A merge adds the
+       merged-away label's sums into the open run's registers and writes no
+       entry, and the entry that it reads was last written at least 7 cycles
+       earlier (proof in the blob extractor's section on merges).
+     - Blob extractor unit bench, run ``hazard`` (the nearest merge to a
+       pending update, against the model), and an assertion on every merge
+       read.
    * - R2-4
      - With ``scan_en`` fixed at 1, no mode times the capture paths between
        SPI and core registers that the clock mux makes synchronous.
