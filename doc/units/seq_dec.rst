@@ -202,8 +202,8 @@ columns or rows in every turn, or have two legal turns, are undecodable.
 A wrong turn reads windows that are not the page's, and seldom passes the
 legality rules of both axes. Where it does, the frame is ambiguous and is not
 decoded. In the model's chip self-check (120 random poses with tilt up to 25
-degrees, 0.15 px position noise, pixel noise and up to 10 speckles), 117
-frames decoded to the pose's position, 3 were undecodable and none gave a
+degrees, 0.15 px position noise, pixel noise and up to 10 speckles), 118
+frames decoded to the pose's position, 2 were undecodable and none gave a
 wrong position. The decoder's own self-check decodes all of 400 random poses from exact maps,
 with every turn taken about 100 times and no second legal turn.
 

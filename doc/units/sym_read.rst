@@ -97,7 +97,7 @@ The second rule drops most speckle, which lands anywhere in a cell, before it
 can spoil the cell of a printed dot. A dot dropped there leaves its cell
 invalid, so the decoder's window search passes around it, whereas a wrong
 code would spoil the window. With the limits at 80 and 32 instead, the
-model's chip self-check decoded 114 of its 120 frames rather than 117. The
+model's chip self-check decoded 115 of its 120 frames rather than 118. The
 x-bit of a symbol is d[0] and its y-bit is d[1].
 
 2.4.3 Matrix and hand-over
