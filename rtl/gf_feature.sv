@@ -106,7 +106,7 @@ module gf_feature (
     // Slots: 0 one, 1 x, 2 y, 3 u, 4 v, 5 xu, 6 yu, 7 xv, 8 yv in fit mode.
     // Raw mode gives the unsigned dot position in slots 1 and 2, centre mode
     // its offset from the image centre in 1/256 pixel, power mode the
-    // neighbour vector's squares and product in slots 5 to 7, fold mode the
+    // neighbour vector's a^2 - b^2 and 2ab in slots 5 and 6, fold mode the
     // vector itself in slots 3 and 4.
     logic signed [15:0] slot [9];
 
@@ -134,9 +134,8 @@ module gf_feature (
                 slot[4] = 16'(vector_b);
             end
             MODE_POWER: begin
-                slot[5] = 16'(product[0]);
-                slot[6] = 16'(product[1]);
-                slot[7] = 16'(product[2]);
+                slot[5] = 16'(product[0] - product[2]);
+                slot[6] = 16'(product[1] <<< 1);
             end
             default: begin
             end

@@ -137,18 +137,6 @@ module grid_fit #(
         endcase
     endfunction
 
-    // Fourth-power sums of the neighbour vectors a, b from slots 5 a*a,
-    // 6 a*b, 7 b*b: a^4, a^2 b^2, b^4, a^3 b, a b^3.
-    function automatic logic [7:0] power_terms(input logic [2:0] index);
-        case (index)
-            3'd0:    return {4'd5, 4'd5};
-            3'd1:    return {4'd6, 4'd6};
-            3'd2:    return {4'd7, 4'd7};
-            3'd3:    return {4'd5, 4'd6};
-            default: return {4'd6, 4'd7};
-        endcase
-    endfunction
-
     // Matrix entries of each sum: {valid, row, column, negate, exponent}.
     // The projective system is 8 x 9 (g1..g6 in sixths, h7, h8 and the right
     // side), the affine one 3 x 5 with two right sides.
@@ -653,8 +641,6 @@ module grid_fit #(
 
     // directions
     logic [4:0]         chunk;
-    logic signed [43:0] power_p;
-    logic signed [43:0] power_q;
     logic               fold_strict;
     logic signed [15:0] u_sum_x;
     logic signed [15:0] u_sum_y;
@@ -849,16 +835,11 @@ module grid_fit #(
     logic               fold_sign;
     logic signed [7:0]  neighbour_a [LANES];
     logic signed [7:0]  neighbour_b [LANES];
-    logic signed [39:0] collect_value;
-    logic               term_valid;
-    logic signed [39:0] term_value;
-    logic [2:0]         term_sum;
     logic               fold_valid;
     logic               fold_u;
     logic               fold_minus;
     logic signed [15:0] fold_x;
     logic signed [15:0] fold_y;
-    logic [2:0]         collect_sum;
     logic [2:0]         octant;
     logic [15:0]        entry;
 
@@ -878,8 +859,8 @@ module grid_fit #(
         logic signed [15:0] scaled_y;
         assign scaled_x          = lane_neighbour_x[lane] >>> 4;
         assign scaled_y          = lane_neighbour_y[lane] >>> 4;
-        assign neighbour_a[lane] = (scaled_x > 16'sd127) ? 8'sd127 : (scaled_x < -16'sd128) ? -8'sd128 : 8'(scaled_x);
-        assign neighbour_b[lane] = (scaled_y > 16'sd127) ? 8'sd127 : (scaled_y < -16'sd128) ? -8'sd128 : 8'(scaled_y);
+        assign neighbour_a[lane] = (scaled_x > 16'sd127) ? 8'sd127 : (scaled_x < -16'sd127) ? -8'sd127 : 8'(scaled_x);
+        assign neighbour_b[lane] = (scaled_y > 16'sd127) ? 8'sd127 : (scaled_y < -16'sd127) ? -8'sd127 : 8'(scaled_y);
     end
 
     // lane-indexed reads, with every index past the lanes reading zero
@@ -891,13 +872,11 @@ module grid_fit #(
     assign writeback_lane = LANE_BITS'(tag_address[3] - 8'(result_base));
 
     always_comb begin
-        collect_value   = 40'sd0;
         store_value     = 40'sd0;
         neighbour_word  = 48'd0;
         writeback_field = 16'd0;
         for (int lane = 0; lane < LANES; lane++) begin
             if (write_index == 3'(lane)) begin
-                collect_value  = lane_accumulator[lane];
                 neighbour_word = {neighbour_b[lane], neighbour_a[lane], lane_query_position[lane]};
             end
             if (store_lane == LANE_BITS'(lane)) begin
@@ -908,17 +887,23 @@ module grid_fit #(
             end
         end
     end
-    assign collect_sum   = 3'(chunk) + write_index;
+
+    // octant of (p, q) with q = 2 sum(c d)
+    logic signed [40:0] power_p;
+    logic signed [40:0] power_q;
+
+    assign power_p = 41'(lane_accumulator[0]);
+    assign power_q = 41'(lane_accumulator[1]) <<< 1;
 
     always_comb begin
-        if (power_q >= 44'sd0) begin
-            if (power_p > 44'sd0) begin
+        if (power_q >= 41'sd0) begin
+            if (power_p > 41'sd0) begin
                 octant = (power_q < power_p) ? 3'd0 : 3'd1;
             end else begin
                 octant = (power_q > -power_p) ? 3'd2 : 3'd3;
             end
         end else begin
-            if (power_p < 44'sd0) begin
+            if (power_p < 41'sd0) begin
                 octant = (power_q > power_p) ? 3'd4 : 3'd5;
             end else begin
                 octant = (-power_q > power_p) ? 3'd6 : 3'd7;
@@ -965,11 +950,6 @@ module grid_fit #(
             group_size     <= 4'd0;
             write_index    <= 3'd0;
             chunk          <= 5'd0;
-            power_p        <= 44'sd0;
-            power_q        <= 44'sd0;
-            term_valid     <= 1'b0;
-            term_value     <= 40'sd0;
-            term_sum       <= 3'd0;
             fold_valid     <= 1'b0;
             fold_u         <= 1'b0;
             fold_minus     <= 1'b0;
@@ -1291,8 +1271,6 @@ module grid_fit #(
                                 if ((group_base + 7'(LANES)) >= kept) begin
                                     phase   <= P_POWER;
                                     chunk   <= 5'd0;
-                                    power_p <= 44'sd0;
-                                    power_q <= 44'sd0;
                                 end else begin
                                     group_base <= group_base + 7'(LANES);
                                 end
@@ -1302,57 +1280,30 @@ module grid_fit #(
                 end
 
                 // ------------------------------------------------------------
-                // Fourth-power sums of the neighbour vectors
+                // Fourth-power sum of the neighbour vectors in one double pass:
+                // lane 0 sums c^2 - d^2 and lane 1 sums c d
                 P_POWER: begin
-                    if (term_valid) begin
-                        term_valid <= 1'b0;
-                        case (term_sum)
-                            3'd0, 3'd2: power_p <= power_p + 44'(term_value);
-                            3'd1:       power_p <= power_p - (44'(term_value) <<< 2) - (44'(term_value) <<< 1);
-                            3'd3:       power_q <= power_q + (44'(term_value) <<< 2);
-                            default:    power_q <= power_q - (44'(term_value) <<< 2);
-                        endcase
-                    end
                     case (step)
                         4'd0: begin
                             lane_clear     <= 1'b1;
                             stream_run     <= 1'b1;
                             stream_address <= 8'd0;
                             stream_end     <= 8'(kept) - 8'd1;
-                            stream_double  <= 1'b0;
+                            stream_double  <= 1'b1;
                             stream_slot    <= 1'b0;
                             stream_kind    <= K_DOT;
                             step           <= 4'd1;
                         end
                         4'd1: begin
                             if (tag_valid[7] && tag_last[7]) begin
-                                step        <= 4'd2;
-                                write_index <= 3'd0;
-                            end
-                        end
-                        4'd2: begin
-                            // one lane's sum a cycle, added a cycle later
-                            term_valid  <= 1'b1;
-                            term_value  <= collect_value;
-                            term_sum    <= collect_sum;
-                            write_index <= write_index + 3'd1;
-                            if (collect_sum == 3'd4) begin
-                                step <= 4'd3;
-                            end else if (write_index == 3'(LANES - 1)) begin
-                                chunk <= chunk + 5'(LANES);
-                                step  <= 4'd4;
-                            end
-                        end
-                        4'd3: begin
-                            if (!term_valid) begin
-                                {reference_y, reference_x} <= reference_direction(octant);
-                                phase       <= P_FOLD;
-                                step        <= 4'd0;
-                                fold_strict <= 1'b0;
+                                step <= 4'd2;
                             end
                         end
                         default: begin
-                            step <= 4'd0;
+                            {reference_y, reference_x} <= reference_direction(octant);
+                            phase       <= P_FOLD;
+                            step        <= 4'd0;
+                            fold_strict <= 1'b0;
                         end
                     endcase
                 end
@@ -2088,14 +2039,19 @@ module grid_fit #(
 
             P_POWER: begin
                 feature_mode = MODE_POWER;
-                if (tag_valid[4]) begin
-                    for (int lane = 0; lane < LANES; lane++) begin
-                        if (chunk_sum[lane] < 5'd5) begin
-                            lane_operation[lane] = OP_ACCUMULATE;
-                            lane_select_a[lane]  = 5'(power_terms(3'(chunk_sum[lane]))[7:4]);
-                            lane_select_b[lane]  = 5'(power_terms(3'(chunk_sum[lane]))[3:0]);
-                        end
-                    end
+                if (tag_valid[4] && (tag_kind[4] == K_DOT)) begin
+                    lane_operation[0] = OP_ACCUMULATE;
+                    lane_select_a[0]  = 5'd5;
+                    lane_select_b[0]  = 5'd5;
+                    lane_operation[1] = OP_ACCUMULATE;
+                    lane_select_a[1]  = 5'd5;
+                    lane_select_b[1]  = 5'd6;
+                end
+                if (tag_valid[5] && (tag_kind[5] == K_DOT)) begin
+                    lane_operation[0] = OP_ACCUMULATE;
+                    lane_negate[0]    = 1'b1;
+                    lane_select_a[0]  = 5'd6;
+                    lane_select_b[0]  = 5'd6;
                 end
             end
 

@@ -273,8 +273,8 @@ class GridFit:
                 if best is None or distance < best:
                     best = distance
                     vector = (dx, dy)
-            a = saturate(vector[0] >> 4, 8)
-            b = saturate(vector[1] >> 4, 8)
+            a = max(-127, min(127, vector[0] >> 4))
+            b = max(-127, min(127, vector[1] >> 4))
             self.bank[query] = with_field(self.bank[query], ((b & 0xFF) << 8) | (a & 0xFF))
 
     def vectors(self):
@@ -287,16 +287,15 @@ class GridFit:
     # grid directions -----------------------------------------------------
 
     def reference(self, vectors):
-        s40 = s22 = s04 = s31 = s13 = 0
+        """Octant of the fourth-power sum: with c = a^2 - b^2 and d = 2ab,
+        p = sum(c^2 - d^2) and q = 2 sum(c d) are the parts of sum (a + ib)^4."""
+        p = half_q = 0
         for a, b in vectors:
-            aa, ab, bb = a * a, a * b, b * b
-            s40 += aa * aa
-            s22 += ab * ab
-            s04 += bb * bb
-            s31 += aa * ab
-            s13 += ab * bb
-        p = s40 - 6 * s22 + s04
-        q = 4 * (s31 - s13)
+            c = a * a - b * b
+            d = 2 * a * b
+            p += c * c - d * d
+            half_q += c * d
+        q = 2 * half_q
         if q >= 0:
             if p > 0:
                 octant = 0 if q < p else 1
