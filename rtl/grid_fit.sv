@@ -458,7 +458,6 @@ module grid_fit #(
 
     // reciprocal
     logic               recip_start;
-    logic [3:0]         recip_source;
     logic [3:0]         recip_destination;
     logic               recip_done;
     logic signed [15:0] recip_mantissa;
@@ -468,13 +467,11 @@ module grid_fit #(
     logic [25:0] fpr_b;
     logic [25:0] fpr_c;
     logic [25:0] fpr_addend;
-    logic [25:0] fpr_recip;
 
     always_comb begin
         fpr_b      = 26'd0;
         fpr_c      = 26'd0;
         fpr_addend = 26'd0;
-        fpr_recip  = 26'd0;
         for (int position = 0; position < 12; position++) begin
             if (issue_b == 4'(position)) begin
                 fpr_b = {fpr_exponent[position], fpr_mantissa[position]};
@@ -484,9 +481,6 @@ module grid_fit #(
             end
             if (delay_addend_index[3] == 4'(position)) begin
                 fpr_addend = {fpr_exponent[position], fpr_mantissa[position]};
-            end
-            if (recip_source == 4'(position)) begin
-                fpr_recip = {fpr_exponent[position], fpr_mantissa[position]};
             end
         end
     end
@@ -558,8 +552,8 @@ module grid_fit #(
         .clk             (clk),
         .rst_n           (rst_n),
         .start           (recip_start),
-        .mantissa        (signed'(fpr_recip[15:0])),
-        .exponent        (signed'(fpr_recip[25:16])),
+        .mantissa        (signed'(fpr_b[15:0])),
+        .exponent        (signed'(fpr_b[25:16])),
         .done            (recip_done),
         .result_mantissa (recip_mantissa),
         .result_exponent (recip_exponent)
@@ -1007,7 +1001,6 @@ module grid_fit #(
             convert_negate <= 1'b0;
             convert_tag    <= 12'd0;
             recip_start    <= 1'b0;
-            recip_source   <= 4'd0;
             recip_destination <= 4'd0;
             lane_clear     <= 1'b0;
             search_clear   <= 1'b0;
@@ -1443,7 +1436,8 @@ module grid_fit #(
                             end
                             5'd8: begin
                                 recip_start       <= 1'b1;
-                                recip_source      <= 4'd6;
+                                issue_b           <= 4'd6;
+                                issue_b_bank      <= 1'b0;
                                 recip_destination <= 4'd6;
                             end
                             default: begin
@@ -1726,14 +1720,15 @@ module grid_fit #(
                         4'd2: begin
                             if (is_loaded(pivot)) begin
                                 recip_start       <= 1'b1;
-                                recip_source      <= pivot;
+                                issue_b           <= pivot;
+                                issue_b_bank      <= 1'b0;
                                 recip_destination <= 4'd9;
                                 step              <= 4'd3;
                             end
                         end
                         4'd3: begin
                             if (recip_done) begin
-                                if (signed'(fpr_recip[15:0]) <= 16'sd0) begin
+                                if (signed'(fpr_b[15:0]) <= 16'sd0) begin
                                     failed <= 1'b1;
                                     phase  <= P_FINISH;
                                 end
