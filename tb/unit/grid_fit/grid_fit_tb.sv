@@ -131,12 +131,42 @@ module grid_fit_tb;
                  cycles);
     endtask
 
+    // a frame cut by reset: the fitter must drop it and take the next one whole
+    task automatic cut_by_reset(input int number, input int after);
+        string name;
+        $sformat(name, "%s/case_%02d.dots", folder, number);
+        $readmemh(name, dots_file);
+        for (int address = 0; address < 256; address++) begin
+            bank[address] = dots_file[address + 1];
+        end
+        @(negedge clk);
+        dot_count = dots_file[0][8:0];
+        be_start  = 1'b1;
+        @(negedge clk);
+        be_start  = 1'b0;
+        repeat (after) @(negedge clk);
+        rst_n = 1'b0;
+        maps.delete();
+        repeat (3) @(negedge clk);
+        if (gf_busy || map_valid || map_done) begin
+            $display("case %0d: outputs active in reset", number);
+            errors++;
+        end
+        rst_n = 1'b1;
+        $display("case %0d: cut by reset after %0d cycles", number, after);
+    endtask
+
     initial begin
+        int reset_at = 0;
         void'($value$plusargs("cases=%d", cases));
         void'($value$plusargs("first=%d", first));
+        void'($value$plusargs("reset_at=%d", reset_at));
         repeat (4) @(negedge clk);
         rst_n = 1'b1;
         repeat (4) @(negedge clk);
+        if (reset_at > 0) begin
+            cut_by_reset(first, reset_at);
+        end
         for (int number = first; number < cases; number++) begin
             run_case(number);
         end
