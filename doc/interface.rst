@@ -273,7 +273,7 @@ ignored. RS marks read-only registers served from the result snapshot
      - CONFIG
      - RO
      - ``LANES``
-     - Bits 3:0, the number of transform lanes (``LANES``, 4)
+     - Bits 3:0, the number of transform lanes (``LANES``, 2)
    * - ``0x0007``
      - DROPPED
      - RO

@@ -3,7 +3,6 @@
 # run.sh: host interface and memory BIST unit testbenches
 # ============================================================================
 
-set -e
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 work=$root/build/host/unit
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
@@ -11,28 +10,33 @@ cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 mkdir -p "$work"
 cd "$root"
 
-status=0
+passed=0
+failed=0
 
 check() {
     if grep -q '^BENCH PASS$' "$1" && ! grep -q 'BENCH FAIL\|%Error' "$1"; then
         echo "$2: PASS"
+        passed=$((passed + 1))
     else
         grep 'FAIL\|%Error' "$1" | head -5
         echo "$2: FAIL"
-        status=1
+        failed=$((failed + 1))
     fi
 }
 
 # ----------------------------------------------------------------------------
 # SPI slave and registers
 # ----------------------------------------------------------------------------
-verilator --binary --timing --assert -j 2 -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
+if verilator --binary --timing --assert -j 2 -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
     --top-module host_tb --Mdir "$work/host" -o host_tb \
     rtl/dpd_pkg.sv rtl/sync_2ff.sv rtl/clk_gate.sv rtl/clk_mux.sv rtl/clk_rst.sv \
     rtl/spi_slave.sv rtl/host_regs.sv tb/unit/host/host_tb.sv \
-    "$cells/sg13g2_stdcell.v" "$cells/sg13g2_udp.v" > "$work/host_build.log" 2>&1 \
-    || { tail -20 "$work/host_build.log"; exit 1; }
-"$work/host/host_tb" > "$work/host.log" 2>&1 || true
+    "$cells/sg13g2_stdcell.v" "$cells/sg13g2_udp.v" > "$work/host_build.log" 2>&1; then
+    "$work/host/host_tb" > "$work/host.log" 2>&1 || true
+else
+    tail -20 "$work/host_build.log"
+    echo "BENCH FAIL: build" > "$work/host.log"
+fi
 check "$work/host.log" "host_tb"
 
 # ----------------------------------------------------------------------------
@@ -48,6 +52,7 @@ sed 's/dr_b_r<=mem_arr\[B_ADDR_MUX\];/dr_b_r<=mem_arr[B_ADDR_MUX] \& ~((B_ADDR_M
 if cmp -s "$work/faulty_1p_core.v" "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
     || cmp -s "$work/faulty_2p_core.v" "$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"; then
     echo "mbist_tb: the fault was not injected"
+    echo "$passed passed, $((failed + 1)) failed"
     exit 1
 fi
 
@@ -61,17 +66,21 @@ for variant in clean faulty; do
         core_2p=$work/faulty_2p_core.v
         expect=0000111
     fi
-    verilator --binary --timing --assert -j 2 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -DFUNCTIONAL \
+    if verilator --binary --timing --assert -j 2 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -DFUNCTIONAL \
         --top-module mbist_tb --Mdir "$work/mbist_$variant" -o mbist_tb \
         "$core_1p" "$core_2p" \
         "$sram/RM_IHPSG13_2P_256x32_c2_bm_bist.v" "$sram/RM_IHPSG13_1P_256x64_c2_bm_bist.v" \
         "$sram/RM_IHPSG13_1P_256x48_c2_bm_bist.v" "$sram/RM_IHPSG13_1P_512x16_c2_bm_bist.v" \
         rtl/sram_2p_256x32.sv rtl/sram_1p_256x64.sv rtl/sram_1p_256x48.sv rtl/sram_1p_512x16.sv \
-        rtl/mbist_ctrl.sv rtl/mbist_collar.sv tb/unit/host/mbist_tb.sv > "$work/mbist_${variant}_build.log" 2>&1 \
-        || { tail -20 "$work/mbist_${variant}_build.log"; exit 1; }
-    "$work/mbist_$variant/mbist_tb" +expect_fail=$expect > "$work/mbist_$variant.log" 2>&1 || true
+        rtl/mbist_ctrl.sv rtl/mbist_collar.sv tb/unit/host/mbist_tb.sv > "$work/mbist_${variant}_build.log" 2>&1; then
+        "$work/mbist_$variant/mbist_tb" +expect_fail=$expect > "$work/mbist_$variant.log" 2>&1 || true
+    else
+        tail -20 "$work/mbist_${variant}_build.log"
+        echo "BENCH FAIL: build" > "$work/mbist_$variant.log"
+    fi
     grep 'run:' "$work/mbist_$variant.log" || true
     check "$work/mbist_$variant.log" "mbist_tb ($variant models)"
 done
 
-exit $status
+echo "$passed passed, $failed failed"
+[ $failed -eq 0 ]
