@@ -126,7 +126,7 @@ module spi_slave (
     // ------------------------------------------------------------------------
     // Requests to the core
     // ------------------------------------------------------------------------
-    // These registers reset with the core, not with spi_cs_n: they must stay
+    // These registers reset with the core, not with spi_cs_n, so they stay
     // stable after a transfer ends until the core has taken the request.
     logic        req_toggle;
     logic        req_write;
