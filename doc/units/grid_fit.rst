@@ -158,19 +158,20 @@ max(\|dx\|, \|dy\|) + (min >> 2) + (min >> 3), with dx = (xp - xq) >>> 3 and
 dy = (yp - yq) >>> 3 in 1/64 pixel. It is within 8 % of the Euclidean
 distance and needs no multiplier. A dot is never its own neighbour, and the
 first strictly nearer dot in address order wins. The neighbour vector is
-stored in the query dot's weight field as a = sat8(dx >>> 4) in bits 7:0 and
-b = sat8(dy >>> 4) in bits 15:8 (1/4 pixel, saturated to -128..127). A dot
+stored in the query dot's weight field as a = sat(dx >>> 4) in bits 7:0 and
+b = sat(dy >>> 4) in bits 15:8 (1/4 pixel, saturated to -127..127). A dot
 with no other dot gets (0, 0).
 
 2.3.5 Grid directions
 ~~~~~~~~~~~~~~~~~~~~~
 
 The reference direction comes from the fourth power of the neighbour vectors,
-which folds the four grid directions onto one. With sums over all kept dots,
-p = Σa⁴ - 6Σa²b² + Σb⁴ and q = 4(Σa³b - Σab³) give the angle 4θ. The octant
-k of (p, q) is taken by signs and by comparing \|p\| with \|q\|, and the
-reference is the vector of the following table, 127 (cos, sin) of
-(22.5 + 45 k) / 4 degrees.
+which folds the four grid directions onto one. With c = a² - b² and d = 2ab
+from the feature stage, lane 0 sums p = Σ(c² - d²) and lane 1 sums Σcd over
+all kept dots in one pass, and q = 2 Σcd. So p + iq = Σ(a + ib)⁴, whose angle
+is 4θ. The octant k of (p, q) is taken by signs and by comparing \|p\| with
+\|q\|, and the reference is the vector of the following table, 127 (cos, sin)
+of (22.5 + 45 k) / 4 degrees.
 
 .. list-table::
    :header-rows: 1
@@ -439,9 +440,9 @@ more than 100 dots adds about 8 passes over its dots for the selection.
      - 2,950
      - 2,070
    * - Reference and folds
-     - 563
-     - 453
-     - 343
+     - 436
+     - 436
+     - 436
    * - Initial map
      - 115
      - 115
@@ -458,13 +459,17 @@ more than 100 dots adds about 8 passes over its dots for the selection.
      - 2,682
      - 2,682
      - 2,682
+   * - Start and end
+     - 2
+     - 2
+     - 2
    * - Total
-     - 22,088
-     - 13,457
-     - 10,892
+     - 21,963
+     - 13,442
+     - 10,987
 
-Lane work is about 34,500 lane cycles and serial work about 4,800 cycles. At
-the chip's 2 lanes a frame takes 22,088 cycles, and with the symbol reader's 2
+Lane work is about 34,100 lane cycles and serial work about 4,900 cycles. At
+the chip's 2 lanes a frame takes 21,963 cycles, and with the symbol reader's 2
 and the decoder's 70 cycles after ``map_done`` the back end stays within its
 48,000 / 2 = 24,000. The fitter misses the 10,500 cycles planned for it at 4
 lanes and, with the decoder, the 8,000 at 6 lanes, because its serial work is
