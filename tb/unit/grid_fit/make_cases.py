@@ -35,6 +35,13 @@ def cases():
     result.append(("spacing 13.2 tilt", case.words, case.count))
     words = spread(rng, 60)
     result.append(("no grid", words, len(words)))
+    case = gridfit_testgen.random_case(rng, tilt_max=10.0, speckle=0)
+    mirror = [gridfit_testgen.to_word(64.25, 63.75), gridfit_testgen.to_word(63.75, 64.25)]
+    words = mirror + case.words[:98]
+    result.append(("anchor tie", words, len(words)))
+    case = gridfit_testgen.random_case(rng, tilt_max=10.0, speckle=0)
+    words = case.words[:50] + case.words[40:45] + case.words[50:]
+    result.append(("repeated dots", words[:256], min(len(words), 256)))
     words = spread(rng, 5)
     result.append(("five dots", words, len(words)))
     words = spread(rng, 256)
