@@ -534,17 +534,17 @@ stages never leave. The figures come from ``python3 -m dpd.gridfit_testgen``
 2.3.12 Verification
 ~~~~~~~~~~~~~~~~~~~
 
-The unit testbench runs the RTL against the reference model on 27 dot lists:
+The unit testbench runs the RTL against the reference model on 32 dot lists:
 16 random poses, rotations of 0, 15, 30 and 45 degrees at 11 pixels, a 13.2
 pixel pitch with tilt, 60 scattered dots with no grid, two dots tied as the
-anchor, repeated dots, 5 dots, 256 dots and an empty list. It compares
-``fit_ok`` and every map word. It passes at 2, 4 and 6 lanes from random
-register states, and after frames cut by reset early and late. Assertions in
-the RTL check that the port never reads and writes in one cycle, that dot
-reads stay below the frame's dot count, that the elimination stays in the
-scratch words, that write-backs stay in the kept list, that the FPU takes one
-operation a cycle, and that map words leave only in the output pass.
-
-The failure paths are only partly reached: the unit cases end frames for too
-few dots, but no case has an empty fold, a non-positive pivot or a saturated
-coefficient, so those branches are checked by reasoning alone.
+anchor, repeated dots, 256 dots, and lists that end the fit on each failure
+check (all dots in one place, one line, a line and a pair, a 3-pixel grid, two
+lines, 5 dots and an empty list). It compares ``fit_ok`` and every map word.
+It passes at 2, 4 and 6 lanes from random register states, and after frames
+cut by reset early and late. Assertions in the RTL check that the port never
+reads and writes in one cycle, that dot reads stay below the frame's dot
+count, that the elimination stays in the scratch words, that write-backs stay
+in the kept list, that the FPU takes one operation a cycle, and that map words
+leave only in the output pass. No case reaches the check on a non-positive
+cross product of the two directions, which the folds' choice of sign leaves
+only for parallel directions.

@@ -42,6 +42,18 @@ def cases():
     case = gridfit_testgen.random_case(rng, tilt_max=10.0, speckle=0)
     words = case.words[:50] + case.words[40:45] + case.words[50:]
     result.append(("repeated dots", words[:256], min(len(words), 256)))
+    # lists that end the fit on each of its failure checks
+    to_word = gridfit_testgen.to_word
+    failures = (
+        ("same place", [(64.0, 64.0)] * 20),
+        ("one line", [(20.0 + 8 * k, 64.0) for k in range(12)]),
+        ("line and a pair", [(24.0 + 8 * k, 64.0) for k in range(11)] + [(64.0, 110.0), (64.0, 118.0)]),
+        ("three pixel grid", [(50.0 + 3 * i, 50.0 + 3 * j) for i in range(10) for j in range(10)]),
+        ("two lines", [(20.0 + 8 * k, 64.0) for k in range(12)] + [(20.0 + 8 * k, 72.0) for k in range(12)]),
+    )
+    for name, points in failures:
+        words = [to_word(x, y) for x, y in points]
+        result.append((name, words, len(words)))
     words = spread(rng, 5)
     result.append(("five dots", words, len(words)))
     words = spread(rng, 256)
