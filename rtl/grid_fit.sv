@@ -1565,7 +1565,9 @@ module grid_fit #(
                             step <= 4'd0;
                             if (phase == P_OUTPUT) begin
                                 phase <= P_FINISH;
-                            end else if (used < stage_minimum(stage)) begin
+                            end else if ((used < stage_minimum(stage))
+                                         || ((stage == LAST_STAGE) && ({used, 1'b0} < {1'b0, kept}))) begin
+                                // the last fit must also hold at least half of the kept dots
                                 failed <= 1'b1;
                                 phase  <= P_FINISH;
                             end else begin

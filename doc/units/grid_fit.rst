@@ -288,7 +288,10 @@ passes, and fits the stage's model by least squares to the kept dots.
      - 8
 
 The radius bounds \|i\| and \|j\|, and a dot beyond 10 in either index is
-never kept. Stage 4 moves the target by one sixth of a grid unit toward the
+never kept. A stage that keeps fewer dots than its minimum ends the frame with
+``fit_ok`` low, and so does a last stage that keeps fewer than half of the
+kept dots: on 600 random poses no frame failed this way, while 95 % of random
+lists with no grid do. Stage 4 moves the target by one sixth of a grid unit toward the
 dot's own offset (the symbol's printed displacement), so the last fit sees
 only the position noise. Targets are held in sixths of a grid unit, t = 6 i +
 o with o in -1..1, and written into the weight field as in the following
@@ -539,7 +542,8 @@ The unit testbench runs the RTL against the reference model on 32 dot lists:
 pixel pitch with tilt, 60 scattered dots with no grid, two dots tied as the
 anchor, repeated dots, 256 dots, and lists that end the fit on each failure
 check (all dots in one place, one line, a line and a pair, a 3-pixel grid, two
-lines, 5 dots and an empty list). It compares ``fit_ok`` and every map word.
+lines, 5 dots and an empty list; the scattered dots and the 256 dots fail the
+last stage's half rule). It compares ``fit_ok`` and every map word.
 It passes at 2, 4 and 6 lanes from random register states, and after frames
 cut by reset early and late. Assertions in the RTL check that the port never
 reads and writes in one cycle, that dot reads stay below the frame's dot

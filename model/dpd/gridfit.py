@@ -555,6 +555,9 @@ class GridFit:
                 self.used.append(used)
                 if used < MIN_USED[stage]:
                     raise FitFail(f"stage {stage} used {used}")
+                # the last fit must hold at least half of the kept dots
+                if stage == len(STAGES) - 1 and 2 * used < self.kept:
+                    raise FitFail(f"last stage used {used} of {self.kept}")
                 coef = self.solve_projective(used) if projective else self.solve_affine(used)
         except FitFail as failure:
             result.reason = str(failure)
