@@ -22,6 +22,7 @@ estimate_parasitics -placement
 repair_timing -setup
 detailed_placement
 check_placement -verbose
+source flow/supply.tcl
 
 # ----------------------------------------------------------------------------
 # Reports

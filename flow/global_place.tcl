@@ -20,6 +20,7 @@ global_placement -timing_driven -density 0.62 -random_seed 1
 # ----------------------------------------------------------------------------
 
 source flow/scan_stitch.tcl
+source flow/supply.tcl
 global_placement -incremental -density 0.62 -random_seed 1
 
 estimate_parasitics -placement

@@ -60,10 +60,7 @@ if {$all_pads != $found} {
 # Ring
 # ----------------------------------------------------------------------------
 
-add_global_connection -net VDD   -pin_pattern {^vdd$}   -power
-add_global_connection -net VSS   -pin_pattern {^vss$}   -ground
-add_global_connection -net IOVDD -pin_pattern {^iovdd$} -power
-add_global_connection -net IOVSS -pin_pattern {^iovss$} -ground
+source flow/supply.tcl
 
 make_io_sites -horizontal_site sg13g2_ioSite -vertical_site sg13g2_ioSite \
     -corner_site sg13g2_cornerSite -offset $ring_offset

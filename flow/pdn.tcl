@@ -12,31 +12,22 @@ set dbu   [$block getDbUnitsPerMicron]
 # Supply nets
 # ----------------------------------------------------------------------------
 
-add_global_connection -net VDD   -pin_pattern {^VDD$}       -power
-add_global_connection -net VDD   -pin_pattern {^VDD!$}
-add_global_connection -net VDD   -pin_pattern {^VDDARRAY!$}
-add_global_connection -net VDD   -pin_pattern {^vdd$}
-add_global_connection -net VSS   -pin_pattern {^VSS$}       -ground
-add_global_connection -net VSS   -pin_pattern {^VSS!$}
-add_global_connection -net VSS   -pin_pattern {^vss$}
-add_global_connection -net IOVDD -pin_pattern {^iovdd$}     -power
-add_global_connection -net IOVSS -pin_pattern {^iovss$}     -ground
-global_connect
+source flow/supply.tcl
 
 # ----------------------------------------------------------------------------
 # Supply pins on the pads
 # ----------------------------------------------------------------------------
 
-# Each core supply pad gets a pin of its net where the bond pad lands (70 by
-# 3 um on TopMetal2, as the signal pads' terminals), so that the grid is fed
-# from the ten pads alone.
+# Each supply pad gets a pin of its net where the bond pad lands (70 by 3 um
+# on TopMetal2, as the signal pads' terminals), so that the core grid is fed
+# from the ten core supply pads alone and the pad ring from its own eight.
 set die [$block getDieArea]
 set top_layer [[ord::get_db_tech] findLayer TopMetal2]
-foreach {net_name kind} {VDD vdd VSS vss} {
+foreach {net_name kind type} {VDD vdd POWER VSS vss GROUND IOVDD iovdd POWER IOVSS iovss GROUND} {
     set net [$block findNet $net_name]
     set terminal [odb::dbBTerm_create $net $net_name]
     $terminal setIoType INOUT
-    $terminal setSigType [expr {$net_name eq "VDD" ? "POWER" : "GROUND"}]
+    $terminal setSigType $type
     foreach inst [$block getInsts] {
         if {![regexp "^u_pad_\[a-z\]+_${kind}\[0-9\]+$" [$inst getName]]} continue
         set box [$inst getBBox]
