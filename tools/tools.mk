@@ -36,7 +36,7 @@ $(SYN_DIR)/dpd_chip.v: tools/synth.tcl $(RTL_FILES) $(CONSTRAINTS)
 LAYOUT_ENV := FLOW_DIR=$(FLOW_DIR) FLOW_THREADS=$(THREADS) \
               FLOW_NETLIST=$(SYN_DIR)/dpd_chip.v FLOW_SDC=$(FLOW_SDC)
 
-$(FLOW_DIR)/1_floorplan.odb: $(SYN_DIR)/dpd_chip.v flow/setup.tcl flow/floorplan.tcl \
+$(FLOW_DIR)/1_floorplan.odb: $(SYN_DIR)/dpd_chip.v flow/setup.tcl flow/supply.tcl flow/floorplan.tcl \
                              flow/scan_swap.tcl flow/pads.tcl flow/macros.tcl
 	mkdir -p $(FLOW_DIR)
 	$(LAYOUT_ENV) $(LAYOUT) -exit flow/floorplan.tcl > $(FLOW_DIR)/1_floorplan.log 2>&1 \
@@ -65,14 +65,17 @@ $(FLOW_DIR)/4_place.odb: $(FLOW_DIR)/3_gplace.odb flow/detail_place.tcl
 
 # The checker refuses inputs in its working folder and paths through links,
 # so it runs in the build folder's real path with its inputs one folder
-# below. Pads are read as plain logic, and the scan outputs, which the RTL
-# ties low, are taken off both designs.
+# below. Pads are read as plain logic, also in the synthesis stages that
+# guide the search, and the scan outputs, which the RTL ties low, are taken
+# off both designs. Reads past the end of an array are x in the reference,
+# which the netlist may fill with any value.
 EQ_DIR := $(FLOW_DIR)/eqcheck
 
 $(EQ_DIR)/verdict.txt: $(FLOW_DIR)/3_gplace.odb tools/eq_pads.v tools/eq_supply_pads.v tools/drop_ports.py
 	rm -rf $(EQ_DIR)
 	mkdir -p $(EQ_DIR)/in
 	cp -r $(SYN_DIR)/stages $(EQ_DIR)/in/stages
+	for stage in $(EQ_DIR)/in/stages/*.v; do cat tools/eq_pads.v >> $$stage; done
 	cp tools/eq_pads.v $(EQ_DIR)/in/pads.v
 	python3 tools/drop_ports.py $(FLOW_DIR)/3_gplace.v $(EQ_DIR)/in/net.v scan_out
 	$(SYNTHESIS) ref --top dpd_chip $(foreach lib,$(SLOW_LIBS),--lib $(lib)) --all-boxes \
@@ -86,11 +89,13 @@ $(EQ_DIR)/verdict.txt: $(FLOW_DIR)/3_gplace.odb tools/eq_pads.v tools/eq_supply_
 	  echo "verilog_design2_top: dpd_chip"; \
 	  echo "liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(SLOW_LIBS),'$(lib)'))]"; \
 	  echo "mode: replace"; \
-	  echo "golden_x: free"; \
+	  echo "golden_x: dont_care"; \
 	  echo "coarse_cells: true"; \
 	  echo "clock: [clk, spi_sck]"; \
 	  echo "control_rule: off"; \
 	  echo "constants: {scan_en: 0}"; \
+	  echo "reset: {rst_n: 0}"; \
+	  echo "reset_cycles: 2"; \
 	  echo "ignored_cells: [sg13g2_IOPadVdd, sg13g2_IOPadVss, sg13g2_IOPadIOVdd, sg13g2_IOPadIOVss]"; \
 	  echo "hints: ['in/stages']"; \
 	  echo "threads: $(THREADS)"; \
