@@ -615,14 +615,15 @@ module grid_fit #(
     // nearest-centre selection
     logic [2:0]         ring_bit;
     logic [6:0]         ring_limit;
-    logic [8:0]         ring_counter;
+    logic [8:0]         ring_counter [3];
+    logic [8:0]         ring_next [3];
     logic [8:0]         ring_inside;
     logic [6:0]         edge_left;
     logic [7:0]         move_target;
     logic               move_pending;
     logic [7:0]         move_address;
     logic [6:0]         ring;
-    logic [6:0]         ring_trial;
+    logic [7:0]         ring_trial [3];
     logic [6:0]         ring_x;
     logic [6:0]         ring_y;
 
@@ -703,7 +704,12 @@ module grid_fit #(
     assign ring_x     = (read_data[15:9] >= 7'd64) ? (read_data[15:9] - 7'd64) : (7'd64 - read_data[15:9]);
     assign ring_y     = (read_data[31:25] >= 7'd64) ? (read_data[31:25] - 7'd64) : (7'd64 - read_data[31:25]);
     assign ring       = (ring_x > ring_y) ? ring_x : ring_y;
-    assign ring_trial = ring_limit | (7'd1 << ring_bit);
+    // Each bisection pass tries three limits, limit + k 2^b for k = 1..3, so
+    // that the seven bits take four passes (b = 5, 3, 1, 0; the last uses one).
+    for (genvar trial = 0; trial < 3; trial++) begin : g_ring
+        assign ring_trial[trial] = 8'(ring_limit) + (8'(trial + 1) << ring_bit);
+        assign ring_next[trial]  = ring_counter[trial] + 9'(8'(ring) < ring_trial[trial]);
+    end
 
     // ------------------------------------------------------------------------
     // Map step: per dot assignment of a grid point
@@ -932,7 +938,9 @@ module grid_fit #(
             request_last   <= 1'b0;
             ring_bit       <= 3'd0;
             ring_limit     <= 7'd0;
-            ring_counter   <= 9'd0;
+            for (int trial = 0; trial < 3; trial++) begin
+                ring_counter[trial] <= 9'd0;
+            end
             ring_inside    <= 9'd0;
             edge_left      <= 7'd0;
             move_target    <= 8'd0;
@@ -1092,9 +1100,11 @@ module grid_fit #(
                         fit_ok <= 1'b0;
                         if (dot_count > 9'(MAX_KEPT)) begin
                             phase          <= P_RING;
-                            ring_bit       <= 3'd6;
+                            ring_bit       <= 3'd5;
                             ring_limit     <= 7'd0;
-                            ring_counter   <= 9'd0;
+                            for (int trial = 0; trial < 3; trial++) begin
+                ring_counter[trial] <= 9'd0;
+            end
                             ring_inside    <= 9'd0;
                             stream_run     <= 1'b1;
                             stream_address <= 8'd0;
@@ -1126,26 +1136,39 @@ module grid_fit #(
                 P_RING: begin
                     if (tag_valid[3]) begin
                         if (tag_last[3]) begin
-                            if ((ring_counter + 9'(ring < ring_trial)) <= 9'(MAX_KEPT)) begin
-                                ring_limit  <= ring_trial;
-                                ring_inside <= ring_counter + 9'(ring < ring_trial);
-                                edge_left   <= 7'(9'(MAX_KEPT) - ring_counter - 9'(ring < ring_trial));
+                            // the largest trial with at most 100 dots inside
+                            if (ring_next[2] <= 9'(MAX_KEPT)) begin
+                                ring_limit  <= 7'(ring_trial[2]);
+                                ring_inside <= ring_next[2];
+                                edge_left   <= 7'(9'(MAX_KEPT) - ring_next[2]);
+                            end else if (ring_next[1] <= 9'(MAX_KEPT)) begin
+                                ring_limit  <= 7'(ring_trial[1]);
+                                ring_inside <= ring_next[1];
+                                edge_left   <= 7'(9'(MAX_KEPT) - ring_next[1]);
+                            end else if (ring_next[0] <= 9'(MAX_KEPT)) begin
+                                ring_limit  <= 7'(ring_trial[0]);
+                                ring_inside <= ring_next[0];
+                                edge_left   <= 7'(9'(MAX_KEPT) - ring_next[0]);
                             end else begin
                                 edge_left   <= 7'(9'(MAX_KEPT) - ring_inside);
                             end
-                            ring_counter <= 9'd0;
+                            for (int trial = 0; trial < 3; trial++) begin
+                                ring_counter[trial] <= 9'd0;
+                            end
                             if (ring_bit == 3'd0) begin
                                 phase          <= P_MOVE;
                                 move_target    <= 8'd0;
                                 stream_double  <= 1'b1;
                             end else begin
-                                ring_bit <= ring_bit - 3'd1;
+                                ring_bit <= (ring_bit == 3'd1) ? 3'd0 : ring_bit - 3'd2;
                             end
                             stream_run     <= 1'b1;
                             stream_address <= 8'd0;
                             stream_slot    <= 1'b0;
                         end else begin
-                            ring_counter <= ring_counter + 9'(ring < ring_trial);
+                            for (int trial = 0; trial < 3; trial++) begin
+                                ring_counter[trial] <= ring_next[trial];
+                            end
                         end
                     end
                 end

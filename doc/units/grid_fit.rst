@@ -115,7 +115,7 @@ step is a pass over the kept dots unless the table says otherwise.
    * - Step
      - Function
    * - Selection
-     - Only when the frame has more than 100 dots: seven bisection passes find
+     - Only when the frame has more than 100 dots: four search passes find
        the ring limit, one pass moves the kept dots to words 0 to N-1
    * - Anchor
      - The dot nearest the image centre, on lanes 0 and 1
@@ -140,7 +140,9 @@ step is a pass over the kept dots unless the table says otherwise.
 A frame with at most 100 dots keeps all of them. Otherwise each dot's ring is
 taken as r = max(\|xi - 64\|, \|yi - 64\|), where xi and yi are the integer
 pixel parts (x >> 9, y >> 9). The limit T is the largest value in 0 to 127
-for which at most 100 dots have r < T. Every dot with r < T is kept, and dots
+for which at most 100 dots have r < T. It is found in four passes, each of
+which counts the dots inside three trial limits (T + k 2^b for k = 1 to 3, with
+b = 5, 3, 1 and 0). Every dot with r < T is kept, and dots
 with r = T are kept in address order until 100 are kept. The kept dots keep
 their order and move to words 0 to N-1. A frame keeping fewer than 8 dots ends
 at once with ``fit_ok`` low.
@@ -424,7 +426,9 @@ reads and writes in alternate cycles.
 
 The following table gives the cycles of each step for a 100-dot frame (unit
 case 15) at 2, 4 and 6 lanes, from the unit testbench on the RTL. A frame with
-more than 100 dots adds about 8 passes over its dots for the selection.
+more than 100 dots adds its selection, four passes over its dots and a move at
+two cycles a dot: 899 cycles for 146 dots (unit case 12, 22,862 cycles at 2
+lanes), and about 1,550 for a full bank of 256.
 
 .. list-table::
    :header-rows: 1
