@@ -18,7 +18,6 @@ module gf_feature (
     output logic signed [16:0] across
 );
 
-    localparam logic [2:0] MODE_FIT    = 3'd0;
     localparam logic [2:0] MODE_RAW    = 3'd1;
     localparam logic [2:0] MODE_CENTRE = 3'd2;
     localparam logic [2:0] MODE_POWER  = 3'd3;

@@ -73,7 +73,6 @@ module grid_fit #(
     localparam logic [4:0] SRC_REGISTER  = 5'd16;
 
     // floating-point destinations
-    localparam logic [1:0] DEST_NONE = 2'd0;
     localparam logic [1:0] DEST_FPR  = 2'd1;
     localparam logic [1:0] DEST_BANK = 2'd2;
     localparam logic [1:0] DEST_COEF = 2'd3;
@@ -667,7 +666,6 @@ module grid_fit #(
     logic signed [15:0] u_result [LANES];
     logic signed [15:0] v_result [LANES];
     logic [15:0]        field_result [LANES];
-    logic [6:0]         group_count;
 
     // matrix store and elimination
     logic [LANE_BITS-1:0] store_lane;
@@ -788,12 +786,10 @@ module grid_fit #(
     assign assign_use      = assign_fits && assign_inside && assign_valid;
     assign assign_field    = assign_valid ? {assign_use, 1'b0, target_v[6:0], target_u[6:0]} : 16'd0;
 
-    // dot of a lane in the group whose results are handled in this period
-    logic [7:0] result_dot;
+    // first dots of this, the next and the previous group
     assign kept_signed = signed'({3'd0, kept});
     assign next_base   = base + 10'(LANES);
     assign result_base = base - 10'(LANES);
-    assign result_dot  = 8'(result_base) + 8'(result_lane);
 
     // Port slots of a period, as the cycles that load the request: the loads
     // of the next group's dots, and the re-reads of this group's words, each
@@ -979,7 +975,6 @@ module grid_fit #(
             used           <= 7'd0;
             base           <= 10'sd0;
             group_cycle    <= 5'd0;
-            group_count    <= 7'd0;
             store_lane     <= '0;
             store_second   <= 1'b0;
             pivot          <= 4'd0;

@@ -36,7 +36,6 @@ module mac_lane (
 );
 
     localparam logic [1:0] OP_IDLE       = 2'd0;
-    localparam logic [1:0] OP_PRODUCT    = 2'd1;
     localparam logic [1:0] OP_ACCUMULATE = 2'd2;
 
     // ------------------------------------------------------------------------

@@ -17,7 +17,7 @@ module recip_unit (
     // quotient bits 15..0 come from restoring division of 2^29, whose bits
     // below 29 are all zero.
     logic        [15:0] divisor;
-    logic        [16:0] remainder;
+    logic        [15:0] remainder;
     logic        [15:0] quotient;
     logic        [3:0]  count;
     logic               busy;
@@ -29,7 +29,7 @@ module recip_unit (
     logic               bit_first;
     logic               bit_second;
 
-    assign trial_first  = {remainder[15:0], 1'b0};
+    assign trial_first  = {remainder, 1'b0};
     assign bit_first    = (trial_first >= {1'b0, divisor});
     assign after_first  = bit_first ? (trial_first - {1'b0, divisor}) : trial_first;
     assign trial_second = {after_first[15:0], 1'b0};
@@ -38,7 +38,7 @@ module recip_unit (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             divisor       <= 16'd0;
-            remainder     <= 17'd0;
+            remainder     <= 16'd0;
             quotient      <= 16'd0;
             count         <= 4'd0;
             busy          <= 1'b0;
@@ -46,14 +46,14 @@ module recip_unit (
             base_exponent <= 10'sd0;
         end else if (start) begin
             divisor       <= mantissa[15] ? 16'(-mantissa) : 16'(mantissa);
-            remainder     <= 17'd8192;
+            remainder     <= 16'd8192;
             quotient      <= 16'd0;
             count         <= 4'd0;
             busy          <= 1'b1;
             negative      <= mantissa[15];
             base_exponent <= -10'sd29 - exponent;
         end else if (busy) begin
-            remainder <= bit_second ? (trial_second - {1'b0, divisor}) : trial_second;
+            remainder <= 16'(bit_second ? (trial_second - {1'b0, divisor}) : trial_second);
             quotient  <= {quotient[13:0], bit_first, bit_second};
             count     <= count + 4'd1;
             busy      <= (count != 4'd7);
