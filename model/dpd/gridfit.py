@@ -11,8 +11,6 @@ from dataclasses import dataclass, field
 MAX_KEPT = 100
 MIN_DOTS = 8
 CENTRE = 0x8000
-SCRATCH = 128
-ROW_STRIDE = 16
 INDEX_LIMIT = 10
 
 # stage table: radius, projective, compensated, tolerance
