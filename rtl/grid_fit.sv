@@ -3,7 +3,7 @@
 // ============================================================================
 
 module grid_fit #(
-    parameter int LANES = 4
+    parameter int LANES = 2
 ) (
     input  logic        clk,
     input  logic        rst_n,

@@ -6,7 +6,7 @@
 
 module grid_fit_tb;
 
-    parameter int LANES = 4;
+    parameter int LANES = 2;
 
     logic        clk = 1'b0;
     logic        rst_n = 1'b0;
