@@ -28,7 +28,7 @@ module grid_fit #(
 
     localparam int          MAX_KEPT    = 100;
     localparam int          MIN_DOTS    = 8;
-    localparam logic [7:0]  MATRIX_BASE = 8'd200;
+    localparam logic [7:0]  MATRIX_BASE = 8'd128;
     localparam int          LANE_BITS   = (LANES > 4) ? 3 : 2;
     localparam int          GROUP_CYCLES = (LANES > 4) ? 21 : 18;
     localparam int          PROGRAM_OFFSET = GROUP_CYCLES - 18;
@@ -188,21 +188,10 @@ module grid_fit #(
         return second ? second_entry : first_entry;
     endfunction
 
-    // Upper triangle, row by row, from MATRIX_BASE.
-    function automatic logic [7:0] matrix_address(input logic [2:0] row, input logic [3:0] column,
-                                                  input logic projective);
-        logic [7:0] base;
-        case (row)
-            3'd0:    base = 8'd0;
-            3'd1:    base = projective ? 8'd9  : 8'd5;
-            3'd2:    base = projective ? 8'd17 : 8'd9;
-            3'd3:    base = 8'd24;
-            3'd4:    base = 8'd30;
-            3'd5:    base = 8'd35;
-            3'd6:    base = 8'd39;
-            default: base = 8'd42;
-        endcase
-        return MATRIX_BASE + base + 8'(column) - 8'(row);
+    // Entry (row, column) of the system sits in bank word 128 + 16 row + column,
+    // above every kept dot.
+    function automatic logic [7:0] matrix_address(input logic [2:0] row, input logic [3:0] column);
+        return {1'b1, row, column};
     endfunction
 
     // Reference directions for the octants of the fourth-power sum, 127 times
@@ -726,8 +715,8 @@ module grid_fit #(
     logic signed [8:0]    fraction_v;
     logic [8:0]           size_fraction_u;
     logic [8:0]           size_fraction_v;
-    logic signed [12:0]   target_u;
-    logic signed [12:0]   target_v;
+    logic signed [6:0]    target_u;
+    logic signed [6:0]    target_v;
     logic signed [21:0]   residual_u;
     logic signed [21:0]   residual_v;
     logic [21:0]          size_residual_u;
@@ -762,20 +751,26 @@ module grid_fit #(
     assign size_index_u    = index_u[8] ? 9'(-index_u) : 9'(index_u);
     assign size_index_v    = index_v[8] ? 9'(-index_v) : 9'(index_v);
 
+    logic signed [1:0]    offset_u;
+    logic signed [1:0]    offset_v;
+
     always_comb begin
-        target_u = 13'(index_u) * 13'sd6;
-        target_v = 13'(index_v) * 13'sd6;
+        offset_u = 2'sd0;
+        offset_v = 2'sd0;
         if (stage == LAST_STAGE) begin
             if (size_fraction_u >= size_fraction_v) begin
-                target_u = target_u + ((fraction_u > 9'sd0) ? 13'sd1 : (fraction_u < 9'sd0) ? -13'sd1 : 13'sd0);
+                offset_u = (fraction_u > 9'sd0) ? 2'sd1 : (fraction_u < 9'sd0) ? -2'sd1 : 2'sd0;
             end else begin
-                target_v = target_v + ((fraction_v > 9'sd0) ? 13'sd1 : (fraction_v < 9'sd0) ? -13'sd1 : 13'sd0);
+                offset_v = (fraction_v > 9'sd0) ? 2'sd1 : (fraction_v < 9'sd0) ? -2'sd1 : 2'sd0;
             end
         end
     end
 
-    assign residual_u      = 22'(assign_u) * 22'sd6 - 22'(target_u) * 22'sd256;
-    assign residual_v      = 22'(assign_v) * 22'sd6 - 22'(target_v) * 22'sd256;
+    // 6u - 256 target = 6 fraction - 256 offset, since the target is 6 index + offset
+    assign target_u        = 7'(index_u) * 7'sd6 + 7'(offset_u);
+    assign target_v        = 7'(index_v) * 7'sd6 + 7'(offset_v);
+    assign residual_u      = 22'(fraction_u) * 22'sd6 - 22'(offset_u) * 22'sd256;
+    assign residual_v      = 22'(fraction_v) * 22'sd6 - 22'(offset_v) * 22'sd256;
     assign size_residual_u = residual_u[21] ? 22'(-residual_u) : 22'(residual_u);
     assign size_residual_v = residual_v[21] ? 22'(-residual_v) : 22'(residual_v);
     assign assign_fits     = (stage == LAST_STAGE)
@@ -1635,7 +1630,7 @@ module grid_fit #(
                                 convert_value    <= store_value;
                                 convert_exponent <= 10'(signed'(entry[6:0]));
                                 convert_negate   <= entry[7];
-                                convert_tag      <= {DEST_BANK, 2'd0, matrix_address(entry[14:12], entry[11:8], projective)};
+                                convert_tag      <= {DEST_BANK, 2'd0, matrix_address(entry[14:12], entry[11:8])};
                             end
                             store_second <= !store_second;
                             if (store_second) begin
@@ -1651,7 +1646,7 @@ module grid_fit #(
                                 wait_count <= wait_count - 5'd1;
                             end else if (projective && (row < 4'd3)) begin
                                 request_write   <= 1'b1;
-                                request_address <= matrix_address(3'(row), column, 1'b1);
+                                request_address <= matrix_address(3'(row), column);
                                 request_data    <= 48'd0;
                                 if (column == 4'd5) begin
                                     column <= 4'd3;
@@ -1668,7 +1663,7 @@ module grid_fit #(
                             convert_value    <= 40'(used);
                             convert_exponent <= 10'sd0;
                             convert_negate   <= 1'b0;
-                            convert_tag      <= {DEST_BANK, 2'd0, matrix_address(3'd2, 4'd2, projective)};
+                            convert_tag      <= {DEST_BANK, 2'd0, matrix_address(3'd2, 4'd2)};
                             step             <= projective ? 4'd3 : 4'd4;
                         end
                         4'd3: begin
@@ -1676,7 +1671,7 @@ module grid_fit #(
                             convert_value    <= 40'(used);
                             convert_exponent <= 10'sd0;
                             convert_negate   <= 1'b0;
-                            convert_tag      <= {DEST_BANK, 2'd0, matrix_address(3'd5, 4'd5, 1'b1)};
+                            convert_tag      <= {DEST_BANK, 2'd0, matrix_address(3'd5, 4'd5)};
                             step             <= 4'd4;
                         end
                         4'd4: begin
@@ -1728,7 +1723,7 @@ module grid_fit #(
                         4'd1: begin
                             if (!bank_result) begin
                                 request_read    <= 1'b1;
-                                request_address <= matrix_address(3'(pivot), column, projective);
+                                request_address <= matrix_address(3'(pivot), column);
                                 request_kind    <= K_MATRIX;
                                 request_info    <= {6'd0, column};
                                 column          <= column + 4'd1;
@@ -1777,12 +1772,12 @@ module grid_fit #(
                         4'd5: begin
                             if (inverse_pending && !bank_result) begin
                                 request_write   <= 1'b1;
-                                request_address <= matrix_address(3'(pivot), pivot, projective);
+                                request_address <= matrix_address(3'(pivot), pivot);
                                 request_data    <= {22'd0, recip_exponent, recip_mantissa};
                                 inverse_pending <= 1'b0;
                             end else if ((factor_wait == 3'd0) && is_loaded(column) && !bank_result) begin
                                 request_read     <= 1'b1;
-                                request_address  <= matrix_address(3'(row), column, projective);
+                                request_address  <= matrix_address(3'(row), column);
                                 request_kind     <= K_DOT;
                                 issue_valid      <= 1'b1;
                                 issue_b          <= {3'd5, row[0]};
@@ -1791,7 +1786,7 @@ module grid_fit #(
                                 issue_c_constant <= 1'b0;
                                 issue_addend     <= ADD_BANK;
                                 issue_negate     <= 1'b1;
-                                issue_tag        <= {DEST_BANK, 2'd0, matrix_address(3'(row), column, projective)};
+                                issue_tag        <= {DEST_BANK, 2'd0, matrix_address(3'(row), column)};
                                 column           <= column + 4'd1;
                                 if (column == width - 4'd1) begin
                                     if (row == pivot + 4'd1) begin
@@ -1828,7 +1823,7 @@ module grid_fit #(
                             // last pivot: its inverse, then the right sides
                             if (!bank_result) begin
                                 request_write   <= 1'b1;
-                                request_address <= matrix_address(3'(pivot), pivot, projective);
+                                request_address <= matrix_address(3'(pivot), pivot);
                                 request_data    <= {22'd0, recip_exponent, recip_mantissa};
                                 inverse_pending <= 1'b0;
                                 settle          <= 4'd8;
@@ -1841,7 +1836,7 @@ module grid_fit #(
                             // right sides into FPR p + 3k
                             if (settle == 4'd0) begin
                                 request_read    <= 1'b1;
-                                request_address <= matrix_address(3'(column), variables + 4'(rhs), projective);
+                                request_address <= matrix_address(3'(column), variables + 4'(rhs));
                                 request_kind    <= K_MATRIX;
                                 request_info    <= {6'd0, column + (rhs ? 4'd3 : 4'd0)};
                                 if (!projective && !rhs) begin
@@ -1861,7 +1856,7 @@ module grid_fit #(
                             // unknown of this column: right side times the pivot inverse
                             if (settle == 4'd0) begin
                                 request_read    <= 1'b1;
-                                request_address <= matrix_address(3'(pivot), pivot, projective);
+                                request_address <= matrix_address(3'(pivot), pivot);
                                 request_kind    <= K_QUERY;
                                 request_info    <= {1'b1, 1'b0, 4'd0, pivot + (rhs ? 4'd3 : 4'd0)};
                                 if (!projective && !rhs) begin
@@ -1879,7 +1874,7 @@ module grid_fit #(
                             // take it out of the right sides above, the nearest first
                             if (settle == 4'd0) begin
                                 request_read    <= 1'b1;
-                                request_address <= matrix_address(3'(row - 4'd1), pivot, projective);
+                                request_address <= matrix_address(3'(row - 4'd1), pivot);
                                 request_kind    <= K_QUERY;
                                 request_info    <= {1'b0, 1'b0, pivot + (rhs ? 4'd3 : 4'd0), row - 4'd1 + (rhs ? 4'd3 : 4'd0)};
                                 if (row == pivot) begin
@@ -2091,8 +2086,10 @@ module grid_fit #(
 
             P_ASSIGN, P_OUTPUT: begin
                 feature_mode = MODE_FIT;
-                if (tag_valid[4] && (tag_kind[4] == K_DOT)) begin
-                    lane_capture[capture_lane] = 1'b1;
+                for (int lane = 0; lane < LANES; lane++) begin
+                    if (tag_valid[4] && (tag_kind[4] == K_DOT) && (capture_lane == LANE_BITS'(lane))) begin
+                        lane_capture[lane] = 1'b1;
+                    end
                 end
                 if (program_active) begin
                     for (int lane = 0; lane < LANES; lane++) begin

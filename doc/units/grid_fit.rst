@@ -99,7 +99,7 @@ frame can be stopped only by reset.
 Parameter ``LANES`` (2 to 6) sets the number of lanes. A dot word is
 {weight[15:0], y[15:0], x[15:0]} with x and y in unsigned 7.9 pixels, the
 pixel centre at the integer value. The fitter rewrites the weight field of
-the kept dots and uses bank words 200 to 243 as scratch, so the bank holds no
+the kept dots and uses bank words 128 to 255 as scratch, so the bank holds no
 frame data after ``map_done``.
 
 2.3.2 Operation
@@ -321,8 +321,8 @@ the normal equations from the dot's features X, Y (Q8.7, 1/128 pixel), tu, tv
 and the products X tu >>> 5 and so on. A lane sums one product, or for five
 sums two, over the used dots in a pass, so a stage needs ceil(22 / LANES)
 passes. The affine stage needs 11 sums. Each sum is converted to floating
-point and written into the upper triangle of the system in bank words 200 and
-up.
+point and written into the upper triangle of the system, entry (row, column) in
+bank word 128 + 16 row + column, above every kept dot.
 
 Numbers in the solver are floating point with a 16-bit two's-complement
 mantissa m (bits 15 and 14 differ unless m = 0) and a 10-bit exponent e, the
