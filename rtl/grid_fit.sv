@@ -147,22 +147,55 @@ module grid_fit #(
         second_entry = 16'd0;
         if (projective) begin
             case (index)
-                5'd0:  begin first_entry = {1'b1, 3'd0, 4'd0, 1'b0, 7'(-14)}; second_entry = {1'b1, 3'd3, 4'd3, 1'b0, 7'(-14)}; end
-                5'd1:  begin first_entry = {1'b1, 3'd0, 4'd1, 1'b0, 7'(-14)}; second_entry = {1'b1, 3'd3, 4'd4, 1'b0, 7'(-14)}; end
-                5'd2:  begin first_entry = {1'b1, 3'd1, 4'd1, 1'b0, 7'(-14)}; second_entry = {1'b1, 3'd4, 4'd4, 1'b0, 7'(-14)}; end
-                5'd3:  begin first_entry = {1'b1, 3'd0, 4'd2, 1'b0, 7'(-7)};  second_entry = {1'b1, 3'd3, 4'd5, 1'b0, 7'(-7)};  end
-                5'd4:  begin first_entry = {1'b1, 3'd1, 4'd2, 1'b0, 7'(-7)};  second_entry = {1'b1, 3'd4, 4'd5, 1'b0, 7'(-7)};  end
-                5'd5:  begin first_entry = {1'b1, 3'd0, 4'd8, 1'b0, 7'(-2)};  second_entry = {1'b1, 3'd2, 4'd6, 1'b1, 7'(-2)};  end
-                5'd6:  begin first_entry = {1'b1, 3'd1, 4'd8, 1'b0, 7'(-2)};  second_entry = {1'b1, 3'd2, 4'd7, 1'b1, 7'(-2)};  end
+                5'd0: begin
+                    first_entry = {1'b1, 3'd0, 4'd0, 1'b0, 7'(-14)};
+                    second_entry = {1'b1, 3'd3, 4'd3, 1'b0, 7'(-14)};
+                end
+                5'd1: begin
+                    first_entry = {1'b1, 3'd0, 4'd1, 1'b0, 7'(-14)};
+                    second_entry = {1'b1, 3'd3, 4'd4, 1'b0, 7'(-14)};
+                end
+                5'd2: begin
+                    first_entry = {1'b1, 3'd1, 4'd1, 1'b0, 7'(-14)};
+                    second_entry = {1'b1, 3'd4, 4'd4, 1'b0, 7'(-14)};
+                end
+                5'd3: begin
+                    first_entry = {1'b1, 3'd0, 4'd2, 1'b0, 7'(-7)};
+                    second_entry = {1'b1, 3'd3, 4'd5, 1'b0, 7'(-7)};
+                end
+                5'd4: begin
+                    first_entry = {1'b1, 3'd1, 4'd2, 1'b0, 7'(-7)};
+                    second_entry = {1'b1, 3'd4, 4'd5, 1'b0, 7'(-7)};
+                end
+                5'd5: begin
+                    first_entry = {1'b1, 3'd0, 4'd8, 1'b0, 7'(-2)};
+                    second_entry = {1'b1, 3'd2, 4'd6, 1'b1, 7'(-2)};
+                end
+                5'd6: begin
+                    first_entry = {1'b1, 3'd1, 4'd8, 1'b0, 7'(-2)};
+                    second_entry = {1'b1, 3'd2, 4'd7, 1'b1, 7'(-2)};
+                end
                 5'd7:  begin first_entry = {1'b1, 3'd2, 4'd8, 1'b0, 7'(0)};   end
-                5'd8:  begin first_entry = {1'b1, 3'd3, 4'd8, 1'b0, 7'(-2)};  second_entry = {1'b1, 3'd5, 4'd6, 1'b1, 7'(-2)};  end
-                5'd9:  begin first_entry = {1'b1, 3'd4, 4'd8, 1'b0, 7'(-2)};  second_entry = {1'b1, 3'd5, 4'd7, 1'b1, 7'(-2)};  end
+                5'd8: begin
+                    first_entry = {1'b1, 3'd3, 4'd8, 1'b0, 7'(-2)};
+                    second_entry = {1'b1, 3'd5, 4'd6, 1'b1, 7'(-2)};
+                end
+                5'd9: begin
+                    first_entry = {1'b1, 3'd4, 4'd8, 1'b0, 7'(-2)};
+                    second_entry = {1'b1, 3'd5, 4'd7, 1'b1, 7'(-2)};
+                end
                 5'd10: begin first_entry = {1'b1, 3'd5, 4'd8, 1'b0, 7'(0)};   end
                 5'd11: begin first_entry = {1'b1, 3'd0, 4'd6, 1'b1, 7'(-9)};  end
-                5'd12: begin first_entry = {1'b1, 3'd0, 4'd7, 1'b1, 7'(-9)};  second_entry = {1'b1, 3'd1, 4'd6, 1'b1, 7'(-9)};  end
+                5'd12: begin
+                    first_entry = {1'b1, 3'd0, 4'd7, 1'b1, 7'(-9)};
+                    second_entry = {1'b1, 3'd1, 4'd6, 1'b1, 7'(-9)};
+                end
                 5'd13: begin first_entry = {1'b1, 3'd1, 4'd7, 1'b1, 7'(-9)};  end
                 5'd14: begin first_entry = {1'b1, 3'd3, 4'd6, 1'b1, 7'(-9)};  end
-                5'd15: begin first_entry = {1'b1, 3'd3, 4'd7, 1'b1, 7'(-9)};  second_entry = {1'b1, 3'd4, 4'd6, 1'b1, 7'(-9)};  end
+                5'd15: begin
+                    first_entry = {1'b1, 3'd3, 4'd7, 1'b1, 7'(-9)};
+                    second_entry = {1'b1, 3'd4, 4'd6, 1'b1, 7'(-9)};
+                end
                 5'd16: begin first_entry = {1'b1, 3'd4, 4'd7, 1'b1, 7'(-9)};  end
                 5'd17: begin first_entry = {1'b1, 3'd6, 4'd6, 1'b0, 7'(-4)};  end
                 5'd18: begin first_entry = {1'b1, 3'd6, 4'd7, 1'b0, 7'(-4)};  end
@@ -1417,17 +1450,33 @@ module grid_fit #(
                     if (step == 4'd5) begin
                         // quarter turn from the cone of u
                         if ((u_sum_y <= u_sum_x) && (u_sum_y > -u_sum_x)) begin
-                            axis_u_x <= u_sum_x;  axis_u_y <= u_sum_y;  axis_u_count <= u_count;
-                            axis_v_x <= v_sum_x;  axis_v_y <= v_sum_y;  axis_v_count <= v_count;
+                            axis_u_x <= u_sum_x;
+                            axis_u_y <= u_sum_y;
+                            axis_u_count <= u_count;
+                            axis_v_x <= v_sum_x;
+                            axis_v_y <= v_sum_y;
+                            axis_v_count <= v_count;
                         end else if ((u_sum_y > u_sum_x) && (u_sum_y >= -u_sum_x)) begin
-                            axis_u_x <= -v_sum_x; axis_u_y <= -v_sum_y; axis_u_count <= v_count;
-                            axis_v_x <= u_sum_x;  axis_v_y <= u_sum_y;  axis_v_count <= u_count;
+                            axis_u_x <= -v_sum_x;
+                            axis_u_y <= -v_sum_y;
+                            axis_u_count <= v_count;
+                            axis_v_x <= u_sum_x;
+                            axis_v_y <= u_sum_y;
+                            axis_v_count <= u_count;
                         end else if ((u_sum_y < -u_sum_x) && (u_sum_y >= u_sum_x)) begin
-                            axis_u_x <= -u_sum_x; axis_u_y <= -u_sum_y; axis_u_count <= u_count;
-                            axis_v_x <= -v_sum_x; axis_v_y <= -v_sum_y; axis_v_count <= v_count;
+                            axis_u_x <= -u_sum_x;
+                            axis_u_y <= -u_sum_y;
+                            axis_u_count <= u_count;
+                            axis_v_x <= -v_sum_x;
+                            axis_v_y <= -v_sum_y;
+                            axis_v_count <= v_count;
                         end else begin
-                            axis_u_x <= v_sum_x;  axis_u_y <= v_sum_y;  axis_u_count <= v_count;
-                            axis_v_x <= -u_sum_x; axis_v_y <= -u_sum_y; axis_v_count <= u_count;
+                            axis_u_x <= v_sum_x;
+                            axis_u_y <= v_sum_y;
+                            axis_u_count <= v_count;
+                            axis_v_x <= -u_sum_x;
+                            axis_v_y <= -u_sum_y;
+                            axis_v_count <= u_count;
                         end
                         step <= 4'd6;
                     end else if (!init_wait) begin
@@ -1460,17 +1509,54 @@ module grid_fit #(
                                 issue_addend     <= ADD_ZERO;
                                 issue_negate     <= 1'b0;
                                 case (init_step)
-                                    5'd6: begin issue_b <= 4'd0; issue_c <= 4'd3; issue_tag <= {DEST_FPR, 6'd0, 4'd6}; end
-                                    5'd7: begin issue_b <= 4'd1; issue_c <= 4'd2; issue_addend <= ADD_FPR; issue_addend_index <= 4'd6;
-                                                issue_negate <= 1'b1; issue_tag <= {DEST_FPR, 6'd0, 4'd6}; end
-                                    5'd9: begin issue_b <= 4'd6; issue_c_constant <= 1'b1; issue_constant <= CONST_INIT;
+                                    5'd6: begin
+                                        issue_b <= 4'd0;
+                                        issue_c <= 4'd3;
+                                        issue_tag <= {DEST_FPR, 6'd0, 4'd6};
+                                    end
+                                    5'd7: begin issue_b <= 4'd1;
+                                    issue_c <= 4'd2;
+                                    issue_addend <= ADD_FPR;
+                                    issue_addend_index <= 4'd6;
+                                                issue_negate <= 1'b1;
+                                                issue_tag <= {DEST_FPR, 6'd0, 4'd6};
+                                                end
+                                    5'd9: begin issue_b <= 4'd6;
+                                    issue_c_constant <= 1'b1;
+                                    issue_constant <= CONST_INIT;
                                                 issue_tag <= {DEST_FPR, 6'd0, 4'd6}; end
-                                    5'd10: begin issue_b <= 4'd6; issue_c <= 4'd4; issue_tag <= {DEST_FPR, 6'd0, 4'd4}; end
-                                    5'd11: begin issue_b <= 4'd6; issue_c <= 4'd5; issue_tag <= {DEST_FPR, 6'd0, 4'd5}; end
-                                    5'd12: begin issue_b <= 4'd4; issue_c <= 4'd3; issue_tag <= {DEST_COEF, 7'd0, 3'd0}; end
-                                    5'd13: begin issue_b <= 4'd4; issue_c <= 4'd2; issue_negate <= 1'b1; issue_tag <= {DEST_COEF, 7'd0, 3'd1}; end
-                                    5'd14: begin issue_b <= 4'd5; issue_c <= 4'd1; issue_negate <= 1'b1; issue_tag <= {DEST_COEF, 7'd0, 3'd3}; end
-                                    default: begin issue_b <= 4'd5; issue_c <= 4'd0; issue_tag <= {DEST_COEF, 7'd0, 3'd4}; end
+                                    5'd10: begin
+                                        issue_b <= 4'd6;
+                                        issue_c <= 4'd4;
+                                        issue_tag <= {DEST_FPR, 6'd0, 4'd4};
+                                    end
+                                    5'd11: begin
+                                        issue_b <= 4'd6;
+                                        issue_c <= 4'd5;
+                                        issue_tag <= {DEST_FPR, 6'd0, 4'd5};
+                                    end
+                                    5'd12: begin
+                                        issue_b <= 4'd4;
+                                        issue_c <= 4'd3;
+                                        issue_tag <= {DEST_COEF, 7'd0, 3'd0};
+                                    end
+                                    5'd13: begin
+                                        issue_b <= 4'd4;
+                                        issue_c <= 4'd2;
+                                        issue_negate <= 1'b1;
+                                        issue_tag <= {DEST_COEF, 7'd0, 3'd1};
+                                    end
+                                    5'd14: begin
+                                        issue_b <= 4'd5;
+                                        issue_c <= 4'd1;
+                                        issue_negate <= 1'b1;
+                                        issue_tag <= {DEST_COEF, 7'd0, 3'd3};
+                                    end
+                                    default: begin
+                                        issue_b <= 4'd5;
+                                        issue_c <= 4'd0;
+                                        issue_tag <= {DEST_COEF, 7'd0, 3'd4};
+                                    end
                                 endcase
                             end
                         endcase
@@ -2094,21 +2180,82 @@ module grid_fit #(
                 if (program_active) begin
                     for (int lane = 0; lane < LANES; lane++) begin
                         case (program_cycle)
-                            5'd0:  begin lane_operation[lane] = OP_PRODUCT;    lane_select_a[lane] = SRC_REGISTER + 5'd0; lane_select_b[lane] = SRC_CONST_A; end
-                            5'd1:  begin lane_operation[lane] = OP_ACCUMULATE; lane_select_a[lane] = SRC_REGISTER + 5'd1; lane_select_b[lane] = SRC_CONST_A; end
-                            5'd2:  begin lane_operation[lane] = OP_PRODUCT;    lane_select_a[lane] = SRC_REGISTER + 5'd0; lane_select_b[lane] = SRC_CONST_A; end
-                            5'd3:  begin lane_operation[lane] = OP_ACCUMULATE; lane_select_a[lane] = SRC_REGISTER + 5'd1; lane_select_b[lane] = SRC_CONST_A; end
-                            5'd4:  begin lane_operation[lane] = OP_ACCUMULATE; lane_select_a[lane] = SRC_CONST_B;         lane_select_b[lane] = SRC_CONST_A; end
-                            5'd5:  begin lane_operation[lane] = OP_PRODUCT;    lane_select_a[lane] = SRC_CONST_B;         lane_select_b[lane] = SRC_CONST_B; end
-                            5'd6:  begin lane_operation[lane] = OP_ACCUMULATE; lane_select_a[lane] = SRC_REGISTER + 5'd2; lane_select_b[lane] = SRC_CONST_B; lane_negate[lane] = 1'b1; end
-                            5'd7:  begin lane_operation[lane] = OP_PRODUCT;    lane_select_a[lane] = SRC_REGISTER + 5'd2; lane_select_b[lane] = SRC_REGISTER + 5'd2; end
-                            5'd8:  begin lane_operation[lane] = OP_ACCUMULATE; lane_select_a[lane] = SRC_CONST_B;         lane_select_b[lane] = SRC_CONST_B; end
-                            5'd9:  begin lane_operation[lane] = OP_PRODUCT;    lane_select_a[lane] = SRC_REGISTER + 5'd0; lane_select_b[lane] = SRC_CONST_A; end
-                            5'd10: begin lane_operation[lane] = OP_ACCUMULATE; lane_select_a[lane] = SRC_REGISTER + 5'd1; lane_select_b[lane] = SRC_CONST_A; end
-                            5'd11: begin lane_operation[lane] = OP_ACCUMULATE; lane_select_a[lane] = SRC_CONST_B;         lane_select_b[lane] = SRC_CONST_A; end
-                            5'd12: begin lane_operation[lane] = OP_PRODUCT;    lane_select_a[lane] = SRC_REGISTER + 5'd5; lane_select_b[lane] = SRC_REGISTER + 5'd6; end
-                            5'd16: begin lane_operation[lane] = OP_PRODUCT;    lane_select_a[lane] = SRC_REGISTER + 5'd3; lane_select_b[lane] = SRC_REGISTER + 5'd2; end
-                            5'd17: begin lane_operation[lane] = OP_PRODUCT;    lane_select_a[lane] = SRC_REGISTER + 5'd4; lane_select_b[lane] = SRC_REGISTER + 5'd2; end
+                            5'd0: begin
+                                lane_operation[lane] = OP_PRODUCT;
+                                lane_select_a[lane] = SRC_REGISTER + 5'd0;
+                                lane_select_b[lane] = SRC_CONST_A;
+                            end
+                            5'd1: begin
+                                lane_operation[lane] = OP_ACCUMULATE;
+                                lane_select_a[lane] = SRC_REGISTER + 5'd1;
+                                lane_select_b[lane] = SRC_CONST_A;
+                            end
+                            5'd2: begin
+                                lane_operation[lane] = OP_PRODUCT;
+                                lane_select_a[lane] = SRC_REGISTER + 5'd0;
+                                lane_select_b[lane] = SRC_CONST_A;
+                            end
+                            5'd3: begin
+                                lane_operation[lane] = OP_ACCUMULATE;
+                                lane_select_a[lane] = SRC_REGISTER + 5'd1;
+                                lane_select_b[lane] = SRC_CONST_A;
+                            end
+                            5'd4: begin
+                                lane_operation[lane] = OP_ACCUMULATE;
+                                lane_select_a[lane] = SRC_CONST_B;
+                                lane_select_b[lane] = SRC_CONST_A;
+                            end
+                            5'd5: begin
+                                lane_operation[lane] = OP_PRODUCT;
+                                lane_select_a[lane] = SRC_CONST_B;
+                                lane_select_b[lane] = SRC_CONST_B;
+                            end
+                            5'd6: begin
+                                lane_operation[lane] = OP_ACCUMULATE;
+                                lane_select_a[lane] = SRC_REGISTER + 5'd2;
+                                lane_select_b[lane] = SRC_CONST_B;
+                                lane_negate[lane] = 1'b1;
+                            end
+                            5'd7: begin
+                                lane_operation[lane] = OP_PRODUCT;
+                                lane_select_a[lane] = SRC_REGISTER + 5'd2;
+                                lane_select_b[lane] = SRC_REGISTER + 5'd2;
+                            end
+                            5'd8: begin
+                                lane_operation[lane] = OP_ACCUMULATE;
+                                lane_select_a[lane] = SRC_CONST_B;
+                                lane_select_b[lane] = SRC_CONST_B;
+                            end
+                            5'd9: begin
+                                lane_operation[lane] = OP_PRODUCT;
+                                lane_select_a[lane] = SRC_REGISTER + 5'd0;
+                                lane_select_b[lane] = SRC_CONST_A;
+                            end
+                            5'd10: begin
+                                lane_operation[lane] = OP_ACCUMULATE;
+                                lane_select_a[lane] = SRC_REGISTER + 5'd1;
+                                lane_select_b[lane] = SRC_CONST_A;
+                            end
+                            5'd11: begin
+                                lane_operation[lane] = OP_ACCUMULATE;
+                                lane_select_a[lane] = SRC_CONST_B;
+                                lane_select_b[lane] = SRC_CONST_A;
+                            end
+                            5'd12: begin
+                                lane_operation[lane] = OP_PRODUCT;
+                                lane_select_a[lane] = SRC_REGISTER + 5'd5;
+                                lane_select_b[lane] = SRC_REGISTER + 5'd6;
+                            end
+                            5'd16: begin
+                                lane_operation[lane] = OP_PRODUCT;
+                                lane_select_a[lane] = SRC_REGISTER + 5'd3;
+                                lane_select_b[lane] = SRC_REGISTER + 5'd2;
+                            end
+                            5'd17: begin
+                                lane_operation[lane] = OP_PRODUCT;
+                                lane_select_a[lane] = SRC_REGISTER + 5'd4;
+                                lane_select_b[lane] = SRC_REGISTER + 5'd2;
+                            end
                             default: begin
                             end
                         endcase
@@ -2130,12 +2277,36 @@ module grid_fit #(
                         default:             constant_b = 16'd0;
                     endcase
                     case (program_cycle)
-                        5'd4:  begin lane_write_enable = 1'b1; lane_write_register = 3'd2; lane_write_shift = 2'd1; end
-                        5'd7:  begin lane_write_enable = 1'b1; lane_write_register = 3'd3; lane_write_shift = 2'd0; end
-                        5'd9:  begin lane_write_enable = 1'b1; lane_write_register = 3'd5; lane_write_shift = 2'd2; end
-                        5'd11: begin lane_write_enable = 1'b1; lane_write_register = 3'd6; lane_write_shift = 2'd2; end
-                        5'd14: begin lane_write_enable = 1'b1; lane_write_register = 3'd4; lane_write_shift = 2'd0; end
-                        5'd15: begin lane_write_enable = 1'b1; lane_write_register = 3'd2; lane_write_shift = 2'd0; end
+                        5'd4: begin
+                            lane_write_enable = 1'b1;
+                            lane_write_register = 3'd2;
+                            lane_write_shift = 2'd1;
+                        end
+                        5'd7: begin
+                            lane_write_enable = 1'b1;
+                            lane_write_register = 3'd3;
+                            lane_write_shift = 2'd0;
+                        end
+                        5'd9: begin
+                            lane_write_enable = 1'b1;
+                            lane_write_register = 3'd5;
+                            lane_write_shift = 2'd2;
+                        end
+                        5'd11: begin
+                            lane_write_enable = 1'b1;
+                            lane_write_register = 3'd6;
+                            lane_write_shift = 2'd2;
+                        end
+                        5'd14: begin
+                            lane_write_enable = 1'b1;
+                            lane_write_register = 3'd4;
+                            lane_write_shift = 2'd0;
+                        end
+                        5'd15: begin
+                            lane_write_enable = 1'b1;
+                            lane_write_register = 3'd2;
+                            lane_write_shift = 2'd0;
+                        end
                         default: begin
                         end
                     endcase
