@@ -330,7 +330,7 @@ report keep_outs [expr {![llength $crossing_rows] && ![llength $covering]}] \
 # gate at its end are followed, and nothing else.
 set chain_count  4
 set balance      0.02
-set passing_cell {^sg13g2_(buf|dlygate|dlyb|inv|and2)_}
+set passing_cell {^sg13g2_(buf|dlygate|inv|and2)}
 
 proc next_links {net} {
     global passing_cell
@@ -364,9 +364,10 @@ proc next_links {net} {
     return $found
 }
 
+# Spare groups hold scan flops with tied inputs, which belong to no chain.
 set scan_flops {}
 foreach inst [$block getInsts] {
-    if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+    if {[string match sg13g2_sdf* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
         dict set scan_flops [$inst getName] 0
     }
 }
@@ -435,8 +436,8 @@ set bad_ends [lsearch -all -inline -regexp $chain_ends {\.meta($|[$\[]|_reg)}]
 report scan_chain_ends [expr {![llength $bad_ends] && [llength $chain_ends] == $chain_count}] \
     "last flops [join $chain_ends { }]"
 
-# Every scan enable pin hangs on the scan_en pad through buffers and an even
-# number of inverters.
+# Every scan enable pin hangs on the scan_en pad through buffers, delay cells
+# and an even number of inverters.
 set enable_pad [$block findInst u_pad_scan_en]
 set enabled {}
 set inverted {}
@@ -452,7 +453,7 @@ if {$enable_pad ne "NULL"} {
             set master [[$inst getMaster] getName]
             if {[[$iterm getMTerm] getName] eq "SCE"} {
                 dict set [expr {$parity ? "inverted" : "enabled"}] [$inst getName] 1
-            } elseif {[regexp {^sg13g2_(buf|inv)_} $master -> kind]} {
+            } elseif {[regexp {^sg13g2_(buf|dlygate|inv)} $master -> kind]} {
                 set next [expr {$kind eq "inv" ? !$parity : $parity}]
                 foreach out [$inst getITerms] {
                     if {[$out isOutputSignal]} { lappend queue [list [$out getNet] $next] }
