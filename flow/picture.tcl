@@ -13,10 +13,13 @@ foreach master {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
 }
 read_def $env(PICTURE_DEF)
 
-# Cell rails and pins would hide the placement at this scale.
+# Rails, pins and the power straps would hide the placement at this scale.
 save_image -width $env(PICTURE_WIDTH) \
     -display_option {Layers/Metal1 false} \
     -display_option {Layers/Metal2 false} \
     -display_option {Layers/Metal3 false} \
+    -display_option {Layers/Metal5 false} \
+    -display_option {Layers/TopMetal1 false} \
+    -display_option {Layers/TopMetal2 false} \
     -display_option {Misc/Instances/names false} \
     $env(PICTURE_PNG)
