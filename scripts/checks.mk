@@ -6,18 +6,30 @@ SIGNOFF_CONFIG ?= signoff/dpd_chip.toml
 PLACED_DEF     ?= build/flow/4_place.def
 CHECK_DIR      ?= build/sig
 
-.PHONY: ci ci-sources early check-floorplan
+.PHONY: ci ci-sources ci-units early check-floorplan checks-final
 
 include tools/sim.mk
+-include scripts/verify.mk
 
 # ----------------------------------------------------------------------------
 # CI
 # ----------------------------------------------------------------------------
-ci: ci-sources ci-flow place early check-floorplan check-scan check-four-state
+ci: ci-sources ci-units ci-flow place early check-floorplan check-scan check-four-state
 
 ci-sources:
 	python3 model/gen_cases.py --check
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+
+# Each unit bench ends with a line 'N passed, N failed'.
+UNIT_BENCHES := $(wildcard tb/unit/*/run.sh)
+
+ci-units:
+	mkdir -p $(CHECK_DIR)/units
+	status=0; for bench in $(UNIT_BENCHES); do \
+	    unit=$$(basename $$(dirname $$bench)); \
+	    bash $$bench > $(CHECK_DIR)/units/$$unit.log 2>&1; result=$$?; \
+	    scripts/judge.sh unit-$$unit $$result $(CHECK_DIR)/units/$$unit.log '^[0-9]* passed, 0 failed$$' || status=1; \
+	done; exit $$status
 
 # ----------------------------------------------------------------------------
 # Placed design
@@ -30,3 +42,13 @@ check-floorplan: place
 	CHECK_DEF=$(PLACED_DEF) openroad -exit -no_init -threads 2 scripts/check_floorplan.tcl \
 	    > $(CHECK_DIR)/floorplan.log 2>&1; status=$$?; cat $(CHECK_DIR)/floorplan.log; \
 	    test $$status -eq 0 && grep -q '^FLOORPLAN CHECK PASS' $(CHECK_DIR)/floorplan.log
+
+# ----------------------------------------------------------------------------
+# Final layout
+# ----------------------------------------------------------------------------
+# Checks of the routed design, which CI does not build.
+checks-final: check-clock-insertion check-spares verify
+	mkdir -p $(CHECK_DIR)
+	CHECK_DEF=$(FLOW_DIR)/final.def openroad -exit -no_init -threads 2 scripts/check_floorplan.tcl \
+	    > $(CHECK_DIR)/floorplan_final.log 2>&1; status=$$?; cat $(CHECK_DIR)/floorplan_final.log; \
+	    test $$status -eq 0 && grep -q '^FLOORPLAN CHECK PASS' $(CHECK_DIR)/floorplan_final.log
