@@ -100,7 +100,7 @@ module grid_fit #(
     endfunction
 
     function automatic logic [8:0] stage_tolerance(input logic [2:0] stage);
-        return (stage == 3'd0) ? 9'd128 : (stage == LAST_STAGE) ? 9'd184 : 9'd90;
+        return (stage == 3'd0) ? 9'd128 : (stage == LAST_STAGE) ? 9'd320 : 9'd90;
     endfunction
 
     function automatic logic [6:0] stage_minimum(input logic [2:0] stage);
@@ -1665,8 +1665,8 @@ module grid_fit #(
                             if (phase == P_OUTPUT) begin
                                 phase <= P_FINISH;
                             end else if ((used < stage_minimum(stage))
-                                         || ((stage == LAST_STAGE) && ({used, 1'b0} < {1'b0, kept}))) begin
-                                // the last fit must also hold at least half of the kept dots
+                                         || ((stage == LAST_STAGE) && ({used, 4'd0} < 11'(kept) * 11'd11))) begin
+                                // the last fit must also hold at least 11/16 of the kept dots
                                 failed <= 1'b1;
                                 phase  <= P_FINISH;
                             end else begin

@@ -19,7 +19,7 @@ STAGES = (
     (3, True, False, 90),
     (5, True, False, 90),
     (15, True, False, 90),
-    (15, True, True, 184),
+    (15, True, True, 320),
 )
 MIN_USED = (4, 8, 8, 8, 8)
 
@@ -553,8 +553,8 @@ class GridFit:
                 self.used.append(used)
                 if used < MIN_USED[stage]:
                     raise FitFail(f"stage {stage} used {used}")
-                # the last fit must hold at least half of the kept dots
-                if stage == len(STAGES) - 1 and 2 * used < self.kept:
+                # the last fit must hold at least 11/16 of the kept dots
+                if stage == len(STAGES) - 1 and 16 * used < 11 * self.kept:
                     raise FitFail(f"last stage used {used} of {self.kept}")
                 coef = self.solve_projective(used) if projective else self.solve_affine(used)
         except FitFail as failure:

@@ -27,8 +27,8 @@ for lanes in 2 4 6; do
         tb/unit/grid_fit/grid_fit_tb.sv > "$work/lanes$lanes/build.log" 2>&1
 done
 
-: > "$work/passed"
-: > "$work/failed"
+: > "$work/passed.$$"
+: > "$work/failed.$$"
 echo "$runs" | while read -r lanes args; do
     [ -n "$lanes" ] || continue
     name=$(echo "lanes$lanes $args" | tr -d '+' | tr ' =' '_-')
@@ -37,14 +37,15 @@ echo "$runs" | while read -r lanes args; do
         && grep -q "^BENCH PASS" "$work/$name.log" \
         && ! grep -Eq "BENCH FAIL|%Error|Assertion failed" "$work/$name.log"; then
         echo "pass lanes $lanes $args"
-        echo "$name" >> "$work/passed"
+        echo "$name" >> "$work/passed.$$"
     else
         echo "FAIL lanes $lanes $args (see build/gf/unit/$name.log)"
-        echo "$name" >> "$work/failed"
+        echo "$name" >> "$work/failed.$$"
     fi
 done
 
-passed=$(wc -l < "$work/passed")
-failed=$(wc -l < "$work/failed")
+passed=$(wc -l < "$work/passed.$$")
+failed=$(wc -l < "$work/failed.$$")
+rm -f "$work/passed.$$" "$work/failed.$$"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
