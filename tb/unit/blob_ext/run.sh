@@ -36,7 +36,8 @@ runs="
 +case=basic +reset_at=3000
 "
 
-rm -f "$work/failed"
+: > "$work/passed"
+: > "$work/failed"
 echo "$runs" | while read -r args; do
     [ -n "$args" ] || continue
     name=$(echo "$args" | tr -d '+' | tr ' =' '_-')
@@ -46,12 +47,14 @@ echo "$runs" | while read -r args; do
         && grep -q "^BENCH PASS$" "$work/$name.log" \
         && ! grep -Eq "BENCH FAIL|ERROR|%Error|Assertion failed" "$work/$name.log"; then
         echo "pass $args"
+        echo pass >> "$work/passed"
     else
         echo "FAIL $args (see $work/$name.log)"
         echo fail >> "$work/failed"
     fi
 done
-if [ -f "$work/failed" ]; then
-    rm -f "$work/failed"
-    exit 1
-fi
+passed=$(wc -l < "$work/passed")
+failed=$(wc -l < "$work/failed")
+rm -f "$work/passed" "$work/failed"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]

@@ -18,6 +18,11 @@ verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEM
     "$cells/sg13g2_udp.v" "$cells/sg13g2_stdcell.v" \
     rtl/clk_gate.sv rtl/sram_1p_512x16.sv rtl/table_gen.sv rtl/seq_axis.sv rtl/seq_dec.sv rtl/sym_read.sv \
     tb/unit/decoder/dec_tb.sv > "$work/build.log"
-"$work/dec_tb" | tee "$work/run.log"
-grep -q "^BENCH PASS$" "$work/run.log"
-! grep -q "BENCH FAIL" "$work/run.log"
+"$work/dec_tb" > "$work/run.log" 2>&1 || true
+tail -4 "$work/run.log"
+if grep -q "^BENCH PASS$" "$work/run.log" && ! grep -Eq "BENCH FAIL|%Error|Assertion failed" "$work/run.log"; then
+    echo "1 passed, 0 failed"
+else
+    echo "0 passed, 1 failed"
+    exit 1
+fi

@@ -21,15 +21,18 @@ verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style \
     || { tail -30 "$BUILD/build.log"; exit 1; }
 
 # Runs
-status=0
+passed=0
+failed=0
 for test in stream control; do
     "$BUILD/pix_fe_tb" +test=$test > "$BUILD/$test.log" 2>&1 || true
     grep -v '^- ' "$BUILD/$test.log" | tail -4
     if ! grep -q '^BENCH PASS$' "$BUILD/$test.log" || grep -q 'BENCH FAIL\|%Error' "$BUILD/$test.log"; then
         echo "pix_fe unit test $test: FAIL"
-        status=1
+        failed=$((failed + 1))
     else
         echo "pix_fe unit test $test: PASS"
+        passed=$((passed + 1))
     fi
 done
-exit $status
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
