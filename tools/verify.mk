@@ -1,0 +1,30 @@
+# ============================================================================
+# verify.mk: four-state simulator runs of the chip and its netlist
+# ============================================================================
+
+FOUR_STATE_DIR   := $(VERIFY_DIR)/four_state
+FOUR_STATE_SIM   := poppy sim -nospecify +define+FUNCTIONAL --threads 1 --top four_state_tb
+FOUR_STATE_BENCH := tb/spi_host.sv tests/four_state/four_state_tb.sv
+
+# The kit's cell models serve the RTL's clock gates and muxes, and the whole
+# netlist. Both runs start with every register unknown.
+FOUR_STATE_MODELS = $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+                    $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+                    $(KIT_REF)/sg13g2_io/verilog/sg13g2_io.v $(SRAM_MODELS)
+
+.PHONY: verify-four-state-rtl verify-four-state-netlist
+
+verify-four-state: verify-four-state-rtl verify-four-state-netlist
+
+verify-four-state-rtl:
+	mkdir -p $(FOUR_STATE_DIR)
+	$(FOUR_STATE_SIM) $(FOUR_STATE_MODELS) $(RTL_FILES) $(FOUR_STATE_BENCH) \
+	    > $(FOUR_STATE_DIR)/rtl.log 2>&1; status=$$?; grep "FOUR-STATE" $(FOUR_STATE_DIR)/rtl.log; \
+	    scripts/judge.sh verify-four-state-rtl $$status $(FOUR_STATE_DIR)/rtl.log 'FOUR-STATE PASS'
+
+verify-four-state-netlist: $(VERIFY_NETLIST)
+	mkdir -p $(FOUR_STATE_DIR)
+	python3 scripts/sim/physical_stubs.py $(VERIFY_NETLIST) $(FOUR_STATE_DIR)/stubs.v $(FOUR_STATE_MODELS)
+	$(FOUR_STATE_SIM) $(FOUR_STATE_MODELS) $(FOUR_STATE_DIR)/stubs.v $(VERIFY_NETLIST) $(FOUR_STATE_BENCH) \
+	    > $(FOUR_STATE_DIR)/netlist.log 2>&1; status=$$?; grep "FOUR-STATE" $(FOUR_STATE_DIR)/netlist.log; \
+	    scripts/judge.sh verify-four-state-netlist $$status $(FOUR_STATE_DIR)/netlist.log 'FOUR-STATE PASS'
