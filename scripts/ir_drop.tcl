@@ -1,0 +1,110 @@
+# ============================================================================
+# ir_drop.tcl: static drop per core rail on one load
+# ============================================================================
+
+set kit     $env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set load    $env(IR_LOAD)
+set out_dir $env(IR_DIR)
+set_thread_count $env(IR_THREADS)
+
+set sram_masters {
+    RM_IHPSG13_2P_256x32_c2_bm_bist
+    RM_IHPSG13_1P_256x64_c2_bm_bist
+    RM_IHPSG13_1P_256x48_c2_bm_bist
+    RM_IHPSG13_1P_512x16_c2_bm_bist
+}
+
+# ----------------------------------------------------------------------------
+# Layout and typical libraries
+# ----------------------------------------------------------------------------
+
+read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
+read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+read_lef $kit/sg13g2_io/lef/sg13g2_io.lef
+read_lef $env(FLOW_HOME)/platforms/ihp-sg13g2/lef/bondpad_70x70.lef
+foreach master $sram_masters {
+    read_lef $kit/sg13g2_sram/lef/$master.lef
+}
+
+read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+read_liberty $kit/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib
+foreach master $sram_masters {
+    read_liberty $kit/sg13g2_sram/lib/${master}_typ_1p20V_25C.lib
+}
+
+read_def $env(IR_DEF)
+read_sdc $env(IR_SDC)
+
+# Wires are estimated from placement with the technology LEF's values.
+set_wire_rc -signal -layer Metal3
+set_wire_rc -clock  -layer Metal4
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Activity
+# ----------------------------------------------------------------------------
+
+if {$load eq "functional"} {
+    read_saif -scope $env(IR_SCOPE) $env(IR_SAIF)
+} elseif {$load eq "scan"} {
+    # Random fill leaves each chain holding independent bits, so each scan
+    # flop's output changes in half of the shift cycles. The scan inputs do
+    # the same, and the tester holds every functional input.
+    set_case_analysis 1 [get_ports scan_en]
+    set_power_activity -input -activity 0.0 -duty 0.5
+    set_power_activity -input_ports [get_ports scan_in*] -activity 0.5 -duty 0.5
+    set_power_activity -pins [all_registers -edge_triggered -output_pins] -activity 0.5 -duty 0.5
+} else {
+    error "IR_LOAD must be functional or scan, not $load"
+}
+
+# Output pads draw their drive current from the I/O supply, so their own
+# power is left out of the core rails.
+set_power_activity -pins [get_pins u_pad_*/pad] -activity 0.0 -duty 0.0
+
+report_power
+
+# ----------------------------------------------------------------------------
+# Drop per rail
+# ----------------------------------------------------------------------------
+
+set supply 1.2
+set scale  $env(IR_SCALE)
+set limit  [expr {$env(IR_LIMIT_PCT) / 100.0 * $supply}]
+set_pdnsim_net_voltage -net VDD -voltage $supply
+set_pdnsim_net_voltage -net VSS -voltage 0.0
+
+set result [open $out_dir/result.txt w]
+foreach {net nominal} [list VDD $supply VSS 0.0] {
+    analyze_power_grid -net $net -voltage_file $out_dir/$net.csv -error_file $out_dir/$net.err
+
+    # The worst node is found in the node voltages, not in the printed
+    # summary, so that its place is known too.
+    set worst  -1.0
+    set where  ""
+    set nodes  0
+    set csv [open $out_dir/$net.csv r]
+    gets $csv
+    while {[gets $csv line] >= 0} {
+        lassign [split $line ,] instance terminal layer x y voltage
+        set drop [expr {abs($voltage - $nominal)}]
+        incr nodes
+        if {$drop > $worst} {
+            set worst $drop
+            set where "$instance ($x, $y)"
+        }
+    }
+    close $csv
+    if {$nodes == 0} {
+        error "no node voltages for $net"
+    }
+
+    set scaled  [expr {$worst * $scale}]
+    set verdict [expr {$scaled <= $limit ? "PASS" : "FAIL"}]
+    set line [format "IR %s %s worst %.2f mV scaled %.2f mV (%.2f%% of %.1f V) limit %.1f mV %s at %s" \
+        $load $net [expr {$worst * 1e3}] [expr {$scaled * 1e3}] [expr {$scaled / $supply * 100}] \
+        $supply [expr {$limit * 1e3}] $verdict $where]
+    puts $line
+    puts $result $line
+}
+close $result

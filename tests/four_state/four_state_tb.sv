@@ -1,0 +1,132 @@
+// ============================================================================
+// four_state_tb.sv: control outputs known from reset release on
+// ============================================================================
+`timescale 1ns/1ps
+
+module four_state_tb;
+
+    localparam real PERIOD       = 8.68;
+    localparam int  RESET_CYCLES = 16;
+
+    logic       clk = 1'b0;
+    logic       rst_n = 1'b0;
+    wire        spi_sck, spi_cs_n, spi_mosi, spi_miso;
+    wire        pix_clk, pix_exp, pix_led, pix_rst_n, pix_stby, irq;
+    wire  [3:0] scan_out;
+
+    dpd_chip dut (
+        .clk       (clk),
+        .rst_n     (rst_n),
+        .pix_d     (8'h00),
+        .pix_fval  (1'b0),
+        .pix_lval  (1'b0),
+        .pix_clk   (pix_clk),
+        .pix_exp   (pix_exp),
+        .pix_led   (pix_led),
+        .pix_rst_n (pix_rst_n),
+        .pix_stby  (pix_stby),
+        .spi_sck   (spi_sck),
+        .spi_cs_n  (spi_cs_n),
+        .spi_mosi  (spi_mosi),
+        .spi_miso  (spi_miso),
+        .irq       (irq),
+        .test_mode (1'b0),
+        .scan_en   (1'b0),
+        .scan_in   (4'h0),
+        .scan_out  (scan_out)
+    );
+
+    spi_host u_host (
+        .clk      (clk),
+        .spi_sck  (spi_sck),
+        .spi_cs_n (spi_cs_n),
+        .spi_mosi (spi_mosi),
+        .spi_miso (spi_miso)
+    );
+
+    always #(PERIOD / 2) clk = ~clk;
+
+    // ------------------------------------------------------------------------
+    // Output watch
+    // ------------------------------------------------------------------------
+    // Every control output is judged at each clk edge and each SCK edge from
+    // the release of rst_n on, spi_miso with chip select high as well.
+    logic [11:0] outputs;
+    logic        watching = 1'b0;
+    int          samples = 0;
+    int          unknowns = 0;
+    realtime     first_known = -1.0;
+
+    assign outputs = {irq, spi_miso, pix_exp, pix_led, pix_rst_n, pix_stby, pix_clk, scan_out};
+
+    task automatic sample(input string edge_name);
+        if (!$isunknown(outputs) && first_known < 0.0) begin
+            first_known = $realtime;
+        end
+        if (!watching) begin
+            return;
+        end
+        samples++;
+        if ($isunknown(outputs)) begin
+            unknowns++;
+            if (unknowns <= 10) begin
+                $display("FOUR-STATE unknown at %0.2f ns (%s): irq=%b miso=%b exp=%b led=%b rst_n=%b stby=%b pix_clk=%b scan_out=%b",
+                         $realtime, edge_name, irq, spi_miso, pix_exp, pix_led, pix_rst_n, pix_stby, pix_clk, scan_out);
+            end
+        end
+    endtask
+
+    always @(posedge clk) sample("clk rising");
+    always @(negedge clk) sample("clk falling");
+    always @(posedge spi_sck) sample("sck rising");
+
+    // ------------------------------------------------------------------------
+    // Run
+    // ------------------------------------------------------------------------
+    logic [31:0] id;
+    logic [31:0] control;
+    logic [31:0] status;
+
+    initial begin
+        repeat (RESET_CYCLES) @(negedge clk);
+        rst_n = 1'b1;
+        watching = 1'b1;
+
+        // SPI traffic and every sensor control output driven both ways
+        repeat (12) @(negedge clk);
+        u_host.read_word(16'h0000, id);
+        u_host.write_word(16'h0001, 32'h0000_000e);
+        u_host.read_word(16'h0001, control);
+        repeat (64) @(negedge clk);
+        if (pix_rst_n !== 1'b1 || pix_stby !== 1'b1) begin
+            $error("FOUR-STATE FAIL: pix_rst_n=%b pix_stby=%b after CTRL = 0xe", pix_rst_n, pix_stby);
+        end
+        u_host.write_word(16'h0001, 32'h0000_0000);
+        u_host.read_word(16'h0002, status);
+        repeat (64) @(negedge clk);
+        if (pix_rst_n !== 1'b0 || pix_stby !== 1'b0) begin
+            $error("FOUR-STATE FAIL: pix_rst_n=%b pix_stby=%b after CTRL = 0", pix_rst_n, pix_stby);
+        end
+
+        if (id !== 32'h4450_4431) begin
+            $error("FOUR-STATE FAIL: ID read 0x%h", id);
+        end
+        if (control !== 32'h0000_000e) begin
+            $error("FOUR-STATE FAIL: CTRL read 0x%h after writing 0x0000000e", control);
+        end
+        if ($isunknown(status)) begin
+            $error("FOUR-STATE FAIL: STATUS read 0x%h", status);
+        end
+        if (samples < 1000) begin
+            $error("FOUR-STATE FAIL: only %0d samples", samples);
+        end
+        if (unknowns != 0) begin
+            $error("FOUR-STATE FAIL: %0d of %0d samples held an unknown output", unknowns, samples);
+        end else begin
+            $display("FOUR-STATE PASS: %0d samples from %0.2f ns on, no unknown output, all known from %0.2f ns",
+                     samples, RESET_CYCLES * PERIOD, first_known);
+        end
+        $finish;
+    end
+
+endmodule
