@@ -286,14 +286,14 @@ passes, and fits the stage's model by least squares to the kept dots.
    * - 4
      - 15
      - Perspective
-     - Grid point plus 1/6 along the larger offset, within 184/1536
+     - Grid point plus 1/6 along the larger offset, within 320/1536
      - 8
 
 The radius bounds \|i\| and \|j\|, and a dot beyond 10 in either index is
 never kept. A stage that keeps fewer dots than its minimum ends the frame with
-``fit_ok`` low, and so does a last stage that keeps fewer than half of the
-kept dots: on 600 random poses no frame failed this way, while 95 % of random
-lists with no grid do. Stage 4 moves the target by one sixth of a grid unit toward the
+``fit_ok`` low, and so does a last stage that keeps fewer than 11/16 of the
+kept dots: on 600 random poses no frame failed this way, while 189 of 200
+random lists with no grid do. Stage 4 moves the target by one sixth of a grid unit toward the
 dot's own offset (the symbol's printed displacement), so the last fit sees
 only the position noise. Targets are held in sixths of a grid unit, t = 6 i +
 o with o in -1..1, and written into the weight field as in the following
@@ -504,31 +504,31 @@ The results are given in the following table.
      - Symbols
    * - Full conditions, seed 11
      - 0
-     - 9
-     - 57
+     - 6
+     - 52
      - 16,479
    * - Full conditions, seed 12
      - 0
      - 11
-     - 15
+     - 12
      - 16,457
    * - Full conditions, seed 13
      - 0
-     - 6
-     - 29
+     - 4
+     - 23
      - 16,146
    * - No tilt, seed 21
      - 0
-     - 7
-     - 7
+     - 8
+     - 8
      - 16,334
    * - Tilt, no noise, missing dots or speckle, seed 22
      - 0
      - 2
-     - 88
+     - 90
      - 17,088
 
-The symbol error rate under full conditions is 0.2 % (101 of 49,082), and 4 %
+The symbol error rate under full conditions is 0.18 % (87 of 49,082), and 3.5 %
 of frames hold at least one wrong symbol, so the requirement of reading every
 symbol is not met. Without tilt the errors are single symbols that the
 position noise moves across the reader's dead zone. The large misses come
@@ -547,7 +547,7 @@ pixel pitch with tilt, 60 scattered dots with no grid, two dots tied as the
 anchor, repeated dots, 256 dots, and lists that end the fit on each failure
 check (all dots in one place, one line, a line and a pair, a 3-pixel grid, two
 lines, 5 dots and an empty list; the scattered dots and the 256 dots fail the
-last stage's half rule). It compares ``fit_ok`` and every map word.
+last stage's 11/16 rule). It compares ``fit_ok`` and every map word.
 It passes at 2, 4 and 6 lanes from random register states, and after frames
 cut by reset early and late. Assertions in the RTL check that the port never
 reads and writes in one cycle, that dot reads stay below the frame's dot
