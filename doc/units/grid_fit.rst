@@ -238,11 +238,11 @@ remaining quarter turn.
 ~~~~~~~~~~~~~~~~~
 
 With the chosen sums U and V (1/4 pixel) and their counts nu and nv, the
-initial map is affine: h1 = 4 nu Vy / (1.18 X), h2 = -4 nu Vx / (1.18 X),
-h4 = -4 nv Uy / (1.18 X), h5 = 4 nv Ux / (1.18 X), with X = Ux Vy - Uy Vx, and
+initial map is affine: h1 = 4 nu Vy / (1.18 C), h2 = -4 nu Vx / (1.18 C),
+h4 = -4 nv Uy / (1.18 C), h5 = 4 nv Ux / (1.18 C), with C = Ux Vy - Uy Vx, and
 h3 = h6 = h7 = h8 = 0. The factor 1.18 makes up for nearest neighbours, whose
 mean is shorter than the grid pitch because every dot sits off its grid point.
-X ≤ 0 ends the frame with ``fit_ok`` low.
+C ≤ 0 ends the frame with ``fit_ok`` low.
 
 2.3.7 Fit stages
 ~~~~~~~~~~~~~~~~
