@@ -1278,7 +1278,8 @@ module grid_fit #(
                             step           <= 4'd1;
                         end
                         4'd1: begin
-                            if (!stream_run) begin
+                            // the candidates follow the last query without a gap
+                            if (stream_address == stream_end) begin
                                 stream_run     <= 1'b1;
                                 stream_address <= 8'd0;
                                 stream_end     <= 8'(kept) - 8'd1;
@@ -1287,9 +1288,11 @@ module grid_fit #(
                             end
                         end
                         4'd2: begin
+                            // the lanes' nearest dots are final two cycles after the last
+                            // candidate reaches them, when the first write-back is loaded
                             if (tag_valid[4] && tag_last[4] && (tag_kind[4] == K_DOT)) begin
                                 step       <= 4'd3;
-                                wait_count <= 5'd2;
+                                wait_count <= 5'd0;
                             end
                         end
                         4'd3: begin

@@ -427,7 +427,7 @@ reads and writes in alternate cycles.
 The following table gives the cycles of each step for a 100-dot frame (unit
 case 15) at 2, 4 and 6 lanes, from the unit testbench on the RTL. A frame with
 more than 100 dots adds its selection, four passes over its dots and a move at
-two cycles a dot: 899 cycles for 146 dots (unit case 12, 22,862 cycles at 2
+two cycles a dot: 899 cycles for 146 dots (unit case 12, 22,712 cycles at 2
 lanes), and about 1,550 for a full bank of 256.
 
 .. list-table::
@@ -443,9 +443,9 @@ lanes), and about 1,550 for a full bank of 256.
      - 113
      - 113
    * - Neighbour search
-     - 5,700
-     - 2,950
-     - 2,070
+     - 5,550
+     - 2,875
+     - 2,019
    * - Reference and folds
      - 436
      - 436
@@ -471,12 +471,12 @@ lanes), and about 1,550 for a full bank of 256.
      - 2
      - 2
    * - Total
-     - 21,963
-     - 13,442
-     - 10,987
+     - 21,813
+     - 13,367
+     - 10,936
 
-Lane work is about 34,100 lane cycles and serial work about 4,900 cycles. At
-the chip's 2 lanes a frame takes 21,963 cycles, and with the symbol reader's 2
+Lane work is about 33,800 lane cycles and serial work about 4,900 cycles. At
+the chip's 2 lanes a frame takes 21,813 cycles, and with the symbol reader's 2
 and the decoder's 70 cycles after ``map_done`` the back end stays within its
 48,000 / 2 = 24,000. The fitter misses the 10,500 cycles planned for it at 4
 lanes and, with the decoder, the 8,000 at 6 lanes, because its serial work is
