@@ -13,12 +13,12 @@ set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
 # Global route
 # ----------------------------------------------------------------------------
 
-# Metal2 carries the pin access of every cell and is the slowest layer to
-# clear in detailed routing, so the global router leaves most of it free.
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.15
+# Metal2 carries the pin access of every cell, so the global router leaves
+# part of it and of Metal3 free for the detailed router.
+set_global_routing_layer_adjustment Metal2 0.4
+set_global_routing_layer_adjustment Metal3 0.3
+set_global_routing_layer_adjustment Metal4 0.1
+set_global_routing_layer_adjustment Metal5 0.1
 
 global_route -congestion_report_file $results/6_1_congestion.rpt -verbose
 estimate_parasitics -global_routing

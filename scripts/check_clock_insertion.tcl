@@ -36,9 +36,13 @@ set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 set_propagated_clock [all_clocks]
 
-# The flow's extraction rules, as sign-off uses them; the rules' first
-# corner is the one with maximum RC.
+# The flow's extraction rules hold one nominal corner. The slow corner's
+# maximum RC lies about 11% above it, so resistance and capacitance are
+# scaled by 1.11 before the wires are written to the timer.
 extract_parasitics -ext_model_file $env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
+adjust_rc -res_factor 1.11 -cc_factor 1.11 -gndc_factor 1.11
+write_spef $env(CHECK_SPEF)
+read_spef $env(CHECK_SPEF)
 
 # ----------------------------------------------------------------------------
 # Clock pins of clk
