@@ -704,12 +704,12 @@ module blob_ext (
     // for the line-end slot, and the stream's fields are 0 outside a pixel
     // and the weight 0 for a light pixel.
     always_ff @(posedge clk) begin
-        pixel_spacing : assert (!rst_n || !px_valid || (slot_wait == 2'd0 && !line_end_pending));
-        pixel_outside_blank : assert (!rst_n || !(px_valid || px_frame_end) || (!blank_running && !draining));
-        stream_zero_outside : assert (!rst_n || px_valid || (!px_dark && px_weight == 7'd0));
-        light_weight_zero : assert (!rst_n || px_dark || px_weight == 7'd0);
-        queue_never_full : assert (!rst_n || !close_label || queue_count != 5'(QUEUE_DEPTH) || queue_take);
-        merge_after_update : assert (!rst_n || !s3_merge || !(s4_end && s4_label == s3_loser));
+        pixel_spacing : assert (rst_n !== 1'b1 || !px_valid || (slot_wait == 2'd0 && !line_end_pending));
+        pixel_outside_blank : assert (rst_n !== 1'b1 || !(px_valid || px_frame_end) || (!blank_running && !draining));
+        stream_zero_outside : assert (rst_n !== 1'b1 || px_valid || (!px_dark && px_weight == 7'd0));
+        light_weight_zero : assert (rst_n !== 1'b1 || px_dark || px_weight == 7'd0);
+        queue_never_full : assert (rst_n !== 1'b1 || !close_label || queue_count != 5'(QUEUE_DEPTH) || queue_take);
+        merge_after_update : assert (rst_n !== 1'b1 || !s3_merge || !(s4_end && s4_label == s3_loser));
     end
 
 endmodule

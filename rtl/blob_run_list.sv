@@ -105,9 +105,9 @@ module blob_run_list (
     // ------------------------------------------------------------------------
 
     always_ff @(posedge clk) begin
-        list_never_full : assert (!rst_n || !push || !valid[tail] || (pop && head == tail));
-        list_pop_holds_entry : assert (!rst_n || !pop || valid[head]);
-        list_relabel_alone : assert (!rst_n || !(relabel && (push || pop)));
+        list_never_full : assert (rst_n !== 1'b1 || !push || !valid[tail] || (pop && head == tail));
+        list_pop_holds_entry : assert (rst_n !== 1'b1 || !pop || valid[head]);
+        list_relabel_alone : assert (rst_n !== 1'b1 || !(relabel && (push || pop)));
     end
 
 endmodule

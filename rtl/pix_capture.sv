@@ -58,7 +58,7 @@ module pix_capture (
     end
 
     always_ff @(posedge clk) begin
-        sampled_on_phase0 : assert (!rst_n || !$past(rst_n) || $past(phase0)
+        sampled_on_phase0 : assert (rst_n !== 1'b1 || $past(rst_n) !== 1'b1 || $past(phase0)
             || ({sample_data, sample_fval, sample_lval, last_fval, last_line}
                 == $past({sample_data, sample_fval, sample_lval, last_fval, last_line})));
     end

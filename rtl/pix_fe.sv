@@ -122,7 +122,7 @@ module pix_fe (
     // The raw line buffer has no conflict logic. The writer stays at least
     // one line ahead of both reads while the sensor keeps its line blanking.
     always_ff @(posedge clk) begin
-        raw_write_apart : assert (!rst_n || !(raw_a_men & raw_b_men & (raw_a_addr == raw_b_addr)));
+        raw_write_apart : assert (rst_n !== 1'b1 || !(raw_a_men & raw_b_men & (raw_a_addr == raw_b_addr)));
     end
 
 endmodule

@@ -379,7 +379,7 @@ module pix_filter (
     end
 
     always_ff @(posedge clk) begin
-        filtered_write_apart : assert (!rst_n || !(bkg_a_men & bkg_b_men & (bkg_a_addr == bkg_b_addr)));
+        filtered_write_apart : assert (rst_n !== 1'b1 || !(bkg_a_men & bkg_b_men & (bkg_a_addr == bkg_b_addr)));
     end
 
 endmodule

@@ -58,7 +58,7 @@ module pix_strobe (
     end
 
     always_ff @(posedge clk) begin
-        outputs_on_phase1 : assert (!rst_n || !$past(rst_n) || $past(phase1)
+        outputs_on_phase1 : assert (rst_n !== 1'b1 || $past(rst_n) !== 1'b1 || $past(phase1)
             || ({pix_exp, pix_led, pix_rst_n, pix_stby} == $past({pix_exp, pix_led, pix_rst_n, pix_stby})));
     end
 
