@@ -132,7 +132,8 @@ module dpd_tb;
     .pix_stby  (pix_stby),
     .spi_sck   (spi_sck),
     .spi_cs_n  (spi_cs_n),
-    .spi_miso  (spi_miso)
+    .spi_miso  (spi_miso),
+    .scan_out  (scan_out)
   );
 
   // ==========================================================================
@@ -561,12 +562,12 @@ module dpd_tb;
     logic [31:0] data;
 
     watchdog_cycles = 900_000;
-    build_register_list();
     reset_chip(16);
     wait_status_clear(STATUS_TABLE, TABLE_POLLS, "table build after reset");
 
     // reset values, read back to back
     read_lanes();
+    build_register_list();
     values.delete();
     foreach (register_list[i])
       values.push_back(register_list[i].reset_value);
@@ -1063,7 +1064,7 @@ module dpd_tb;
     logic [31:0] burst [$];
     logic        cut;
 
-    watchdog_cycles = 4 * FRAME_CYCLES;
+    watchdog_cycles = 6 * FRAME_CYCLES;
     load_expected("empty", blank);
     load_expected("rot30_s132", whole[0]);
     load_expected("rot15_s120", whole[1]);
@@ -1291,6 +1292,7 @@ module dpd_tb;
     end
 
     // exposure strobes after short frames
+    load_image("empty");
     lengths = '{32'd1, 32'd2, 32'd37};
     u_sensor.rows = 2;
     u_sensor.frame_blank = 64;

@@ -14,7 +14,8 @@ module pin_monitor (
   input logic pix_stby,
   input logic spi_sck,
   input logic spi_cs_n,
-  input logic spi_miso
+  input logic spi_miso,
+  input logic [3:0] scan_out
 );
 
   localparam int SETTLE_CYCLES = 8;
@@ -74,8 +75,10 @@ module pin_monitor (
     end
 
     if (armed && judged) begin
-      if ($isunknown({pix_clk, irq, pixel_out}))
-        fail($sformatf("unknown output pix_clk=%b irq=%b pixel=%b", pix_clk, irq, pixel_out));
+      if ($isunknown({pix_clk, irq, pixel_out, spi_miso}))
+        fail($sformatf("unknown output pix_clk=%b irq=%b pixel=%b spi_miso=%b", pix_clk, irq, pixel_out, spi_miso));
+      if (scan_out !== 4'h0)
+        fail($sformatf("scan_out is %b with test_mode low", scan_out));
       if (phase > 3 || pix_clk !== (phase < 2))
         fail($sformatf("pix_clk=%b at phase %0d, expected high in phases 0 and 1 of 4", pix_clk, phase));
       if (irq !== last_irq && phase != 0)

@@ -36,6 +36,7 @@ module sensor_model (
     pix_d    = 8'h00;
     pix_fval = 1'b0;
     pix_lval = 1'b0;
+    fill(8'hC8);
   end
 
   function automatic logic running();
