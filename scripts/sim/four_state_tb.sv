@@ -36,6 +36,7 @@ module four_state_tb;
     );
 
     spi_host u_host (
+        .clk      (clk),
         .spi_sck  (spi_sck),
         .spi_cs_n (spi_cs_n),
         .spi_mosi (spi_mosi),
@@ -43,6 +44,13 @@ module four_state_tb;
     );
 
     always #(PERIOD / 2) clk = ~clk;
+
+    // A run that stalls fails instead of hanging.
+    initial begin
+        #1ms;
+        $error("FOUR-STATE FAIL: no end after 1 ms");
+        $finish;
+    end
 
     // ------------------------------------------------------------------------
     // Output watch

@@ -39,6 +39,13 @@ module scan_shift_tb;
 
     always #(PERIOD / 2) clk = ~clk;
 
+    // A run that stalls fails instead of hanging.
+    initial begin
+        #20ms;
+        $error("SCAN FAIL: no end after 20 ms");
+        $finish;
+    end
+
     // ------------------------------------------------------------------------
     // Expected lengths
     // ------------------------------------------------------------------------
