@@ -161,9 +161,12 @@ The following table holds one row for each finding.
    * - R2-5
      - At 6 lanes, 2,500 serial cycles miss the 8,000-cycle budget.
      - Minor
-     - Serial work is held to 2,160 cycles, and a reciprocal takes at most
-       12 cycles.
-     - Grid fitter cycle count per step at 2, 4 and 6 lanes.
+     - Open. The reciprocal takes 10 cycles, but the grid fitter's serial
+       work is about 4,900 cycles, mostly its five eliminations, so only 2
+       lanes meet the budget. The chip is built with ``LANES`` = 2, which the
+       first synthesis set, and meets its budget there.
+     - Grid fitter cycle count per step at 2, 4 and 6 lanes (grid fitter
+       section), and ``FIGURE decode_cycles`` of ``+test=workload``.
    * - R2-6
      - A rebuild command in the middle of a frame's table lookups mixes old
        and new sequence positions into a good-looking result.
