@@ -341,6 +341,48 @@ short OpenROAD script, as listed in the following table.
        ``spi_cs_n``, which the RTL then moved onto ``clk``
    * - Four states
      - The input of the ``pix_led`` pad left open, which gave ``z`` in every
-       sample. Two weaker changes passed, because only pins are judged: the
+       sample. The host model's clock left open stalled the run, which its
+       watchdog failed after 1 ms. Two weaker changes passed, because only pins are judged: the
        ``irq`` register without reset (it loads 0 within four cycles) and the
        standby register without reset (masked before its pin)
+
+7. Continuous Integration
+========================
+
+CI runs ``bash .ci/run`` in a fresh clone. It installs ``numpy`` for the
+reference model where it is missing and runs ``make -k ci``, so that every
+step runs and all misses show. The steps are listed in the following table
+with their times in the dry run of commit 3ff332f at two threads, which took
+6.5 minutes apart from a four-state run that stalled and was stopped (the
+fault that the watchdog now catches).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 56 24
+
+   * - Target
+     - Content
+     - Time
+   * - ``ci-sources``
+     - Test cases against the reference model, then the sign-off checks
+       ``lock``, ``design`` and ``bench``
+     - 2.7 min
+   * - ``ci-units``
+     - Every unit testbench, each ending with ``N passed, 0 failed``
+     - 1.8 min
+   * - ``ci-flow``, ``place``
+     - Synthesis, floorplan, power grid, global placement with the scan
+       stitch, equivalence of that netlist with the RTL, legal placement
+     - 1 min
+   * - ``early``
+     - ``signoff run --early`` on the placed DEF: ``sdc``, ``constrained``
+       and ``exceptions`` in every mode
+     - 1 min
+   * - ``check-floorplan``, ``check-scan``, ``check-four-state``
+     - The project checks of section 6 on the placed design
+     - 0.3 min
+
+In that run the bench failed two runs (``registers`` and ``resets``),
+utilization was 54.3% (listed as pending) and every other step passed. The
+mutant check is not yet part of CI, because the bench does not yet pass in
+full and a mutant run repeats it many times.
