@@ -57,8 +57,9 @@ data therefore counts from the forwarded edge at the pin, as the sensor sees
 it. Before the clock tree is built the clocks are ideal, and the divider
 register and output pad (5.1 ns at the slow corner) stand in as the source
 latency of ``pix_clk``. Once the tree exists (``::clock_tree_built`` set), that
-latency is measured instead. In ``shift`` the tester times every pin against ``clk``, so ``pix_clk`` is
-plain data there, and ``spi_sck`` reaches no register.
+latency is measured instead. In ``shift`` the tester times every pin against
+``clk``, so ``pix_clk`` is plain data there, and ``spi_sck`` reaches no
+register.
 
 3. Port Budgets
 ===============
@@ -93,7 +94,7 @@ derived below it. Every ``-min`` delay is 0.
    * - ``rst_n`` (in)
      - 3.47 ns
      - ``clk`` rising
-     - Recovery only
+     - One core period, no removal check
    * - ``irq`` (out)
      - 3.47 ns
      - ``clk`` rising
@@ -105,15 +106,14 @@ chip's pin, and the front end samples it on the phase-0 core edge that raises
 (65% of the period) leaves 12.22 ns for the input pad and wire, plus the
 difference between the core clock at the sampling register and the forwarded
 edge. The forwarded edge trails the core clock by the divider register and the
-output pad (about 5.1 ns at the slow corner), so about 5.5 ns of slack remain.
+output pad (about 5.1 ns at the slow corner), which the input path gains.
 
 **Pixel outputs.** The sensor captures on the next rising ``pix_clk``, so an
 output must reach its pin within 34.72 - 22.5 = 12.22 ns of the forwarded
 edge. Launched on phase 1, 8.68 ns after that edge, through the same kind of
 register and pad as the forwarded clock, it arrives about 8.9 ns after the
-edge. That leaves about 3.3 ns, or about 2.7 ns with the 5% derates. The hold
-margin is one core cycle, because no output changes on the edge that raises
-``pix_clk``.
+edge, which leaves about 3.3 ns. The hold margin is one core cycle, because no
+output changes on the edge that raises ``pix_clk``.
 
 **SPI.** ``spi_mosi`` and ``spi_cs_n`` change on the falling SCK edge and are
 sampled on the rising edge, so 45 ns (45% of 100 ns) leave 5 ns plus the SCK
@@ -143,6 +143,48 @@ timed against, its 45 ns input delay included.
 most 3.5 ns. It stands inside the ``irq`` and ``rst_n`` budgets and on both
 sides of the pixel paths, where it cancels to the skew between the divider
 register and the pixel registers.
+
+The worst slack of each port group in ``func`` is listed in the following
+table, from the sign-off timing run ``layout_full_t1`` of the first routed
+layout at two lanes. The ``rst_n`` and ``spi_cs_n`` rows hold their recovery
+checks and maximum delays as well.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Ports
+     - Setup, slow (ns)
+     - Setup, fast (ns)
+     - Hold, fast (ns)
+   * - Pixel inputs
+     - 4.17
+     - not reported
+     - not reported
+   * - Pixel outputs
+     - 3.27
+     - 3.20
+     - 7.81
+   * - ``spi_mosi``, ``spi_cs_n``
+     - 3.26
+     - 4.14
+     - 49.68
+   * - ``spi_miso``
+     - 47.39
+     - 51.70
+     - 2.29
+   * - ``rst_n``
+     - 3.11
+     - 4.35
+     - cut
+   * - ``irq``
+     - 23.29
+     - 27.74
+     - 2.50
+
+The run's report lists only the worst path of each endpoint, and at the pixel
+sampling registers that is an internal path for hold and, at the fast corner,
+for setup, so the pixel inputs' own figures there were not read.
 
 **Shift.** The tester drives every input and strobes every output against
 ``clk`` at its pin, with a 40 ns period. Inputs settle between 4 ns (10%) and
