@@ -6,7 +6,7 @@ SIGNOFF_CONFIG ?= signoff/dpd_chip.toml
 PLACED_DEF     ?= build/flow/4_place.def
 CHECK_DIR      ?= build/sig
 
-.PHONY: ci ci-sources ci-units early check-floorplan checks-final
+.PHONY: ci ci-sources ci-units early check-floorplan checks-final signoff
 
 include tools/sim.mk
 -include scripts/verify.mk
@@ -52,3 +52,12 @@ checks-final: check-clock-insertion check-spares verify
 	CHECK_DEF=$(FLOW_DIR)/final.def openroad -exit -no_init -threads 2 scripts/check_floorplan.tcl \
 	    > $(CHECK_DIR)/floorplan_final.log 2>&1; status=$$?; cat $(CHECK_DIR)/floorplan_final.log; \
 	    test $$status -eq 0 && grep -q '^FLOORPLAN CHECK PASS' $(CHECK_DIR)/floorplan_final.log
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+# The whole sign-off run of the rebuilt layout, then the project's checks of
+# it. Both always run, and either failing fails the target.
+signoff: gds
+	status=0; signoff run $(SIGNOFF_CONFIG) -j 2 || status=1; \
+	$(MAKE) -k checks-final || status=1; exit $$status
