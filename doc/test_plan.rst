@@ -21,104 +21,146 @@ The bench is made of the modules listed in the following table.
    * - Module
      - Function
    * - ``dpd_tb``
-     - Core clock, reset, watchdog, runs and the result scoreboard
+     - Core clock, reset, watchdog, runs, the result scoreboard and the model
+       of the sensor control outputs
    * - ``spi_host``
-     - SPI mode 0 master at 10 MHz: register reads, writes and bursts, and
-       transfers cut after a given number of bits
+     - SPI mode 0 master at 10 MHz: register reads, writes and bursts,
+       frames cut after a given number of bits and frames with other command
+       bytes
    * - ``sensor_model``
      - Sensor that sends frames from case images on the chip's ``pix_clk``,
        and stops while ``pix_rst_n`` is low or ``pix_stby`` is high
    * - ``pin_monitor``
-     - Timing assertions on ``irq``, the pixel outputs, ``pix_clk`` and
-       ``spi_miso``, and the interrupt spacing
+     - Timing assertions on ``irq``, the pixel outputs, ``pix_clk``,
+       ``spi_miso`` and ``scan_out``, and the interrupt spacing
 
 2. Stimulus
 ===========
 
 The core clock period is taken from ``+period_ns`` (8.68 ns in every run).
 ``rst_n`` is asserted for 16 cycles at the start of each run and changes only
-on falling ``clk``. ``test_mode``, ``scan_en`` and ``scan_in`` are held at 0,
-because scan is exercised by the flow's own shift simulation.
+on falling ``clk``. The first SPI frame after a reset starts 71 ns after
+``rst_n`` rises, the earliest that the interface document allows.
+``test_mode``, ``scan_en`` and ``scan_in`` are held at 0, because scan is
+exercised by the flow's own shift simulation.
 
 The sensor launches ``pix_d``, ``pix_fval`` and ``pix_lval`` 2 ns after each
 rising edge of ``pix_clk`` at the chip's pin and holds them for one
 ``pix_clk`` period, following the sensor timing of the pixel front end's
-specification. A frame is 128 lines of 128 pixels, with 32 periods of line
-blanking and 1,024 periods of frame blanking, so a frame takes 86,016 core
-cycles. Bus values outside active pixels are random.
+specification. ``pix_fval`` leads and trails the lines by 8 periods. A whole
+frame has 128 lines of 128 pixels, with 32 periods of line blanking and 1,024
+of frame blanking, so frames follow each other every 21,488 periods (85,952
+cycles). Bus values outside active pixels are random. A sensor released from
+reset or standby waits 16 periods before its next frame. Put in standby, it
+finishes the line under way, because a line must have 128 pixels.
+
+Runs that need many completions but no particular result use short frames of
+the empty case: 8 lines with 2,560 periods of blanking (about 15,000 cycles a
+frame), or 2 lines.
 
 The host runs ``spi_sck`` at 100 ns in mode 0. It changes ``spi_mosi`` on the
 falling edge and samples ``spi_miso`` just before each rising edge, on which
-the chip launches the next bit.
+the chip launches the next bit. ``spi_cs_n`` is high for 100 ns between
+frames. Every frame starts 1.003, 3.173, 5.343 or 7.513 ns after a rising
+``clk`` edge, in turn. None of these is a multiple of 20 ps, the greatest
+common divisor of the two periods, so no SPI edge ever meets a ``clk`` edge,
+where the order of events would be a simulator race.
 
 3. Runs
 =======
 
 Each run is selected by ``+test=NAME`` and ends with ``BENCH PASS`` only when
-no check failed. The runs are listed in the following table with the design
-review findings that they cover.
+no check failed. The runs are listed in the following table with their cases
+and the design review findings that they cover.
 
 .. list-table::
    :header-rows: 1
-   :widths: 13 45 27 15
+   :widths: 12 44 30 14
 
    * - Run
-     - Stimulus
+     - Stimulus and cases
      - Checks
      - Finding
    * - ``workload``
-     - Dense frames streamed back to back, each result read in one burst and
-       acknowledged
-     - Every result against the model, one interrupt per frame, the three
-       figures of section 5
+     - Dense frames back to back (dense0, dense1, dense2, dense0), each
+       result read in one burst and acknowledged
+     - Every result against the model, one interrupt per frame, the figures
+       of section 5
      - DR-9
    * - ``registers``
-     - Every register class read back to back, written with walking
-       patterns, and read and written in bursts
+     - Every register read back to back after reset, written with all ones,
+       all zeros, 0xAAAAAAAA, 0x55555555 and a value per address, unmapped
+       addresses, bursts, a burst across 0xFFFF, command bytes 0x40, 0x81 and
+       0xC0, IRQ_ACK against FRAME, both sticky flags set and cleared one at a
+       time
      - Every bit of every word, reset values, read-only and write-only
-       behaviour, unmapped addresses
+       behaviour, ``irq`` from IRQ_ACK, ``spi_miso`` low outside read data
      - DR-1
    * - ``bist``
-     - BIST start during the table build and during a streaming frame, then
-       a clean BIST with capture disabled
-     - Both starts refused with the flag, the clean run passes on every SRAM,
-       a frame after BIST decodes
-     - DR-4
+     - BIST start during the table build after reset, with CTRL.CAPTURE set
+       on an idle chip, during a streaming frame, during a frame still
+       captured after CTRL.CAPTURE falls, while the back end decodes, and
+       during BIST. Then a clean BIST with CTRL written meanwhile, and a frame
+       (rot00_s120)
+     - Each start refused with BIST_REFUSED and no BIST, the clean run passes
+       on every SRAM, TABLES set through BIST and its rebuild, the frames
+       before and after BIST decode
+     - DR-4, DR-5
    * - ``resets``
-     - Core reset in a read and in a burst write, core reset while frames
-       stream, ``spi_cs_n`` cut in mid-word, sensor reset and standby
-     - Cut transfers dropped whole, no stray write, a transfer in the first
-       cycle after each reset ends, decoding resumes
+     - Core reset in a read and in a burst write whose later words look like
+       a write command, a frame started during reset, core reset with
+       ``spi_cs_n`` high, ``spi_cs_n`` cut in a header, in a word and in a
+       burst, core reset in a short frame, then sensor reset and standby in
+       short frames (rot30_s132, rot15_s120, empty)
+     - Bits after a core reset read 0, no stray or early write, the first
+       access after each reset, part words dropped, STATUS, FRAME and ``irq``
+       after reset, the first frame after each reset decodes
      - DR-3
    * - ``tables``
-     - BIST then a frame, a coefficient write during a build, new
-       coefficients and a rebuild, a rebuild command during a decode
-     - Refused write flagged, frame decoded with the new sequence, the
-       rebuild waits for the decoder
+     - BIST with a rebuild in the same command, a coefficient write during a
+       build, new coefficients and a rebuild, a rebuild command timed into
+       the decoder's last 70 cycles, and one timed before the decoder starts
+       (rot15_s110, altseq0)
+     - Refused write flagged and the register kept, a frame decoded with the
+       new sequence, the frame under the late command decoded with the old
+       tables, the early one reported with status 0x22 and no position
      - DR-5, R2-6
    * - ``irq``
-     - An acknowledge on each cycle around a frame completion
-     - ``irq`` never pulses low and never loses a frame, one interrupt per
-       decoded frame
+     - 15 short frames. The acknowledge of frame k-1 reaches the core on each
+       cycle from 6 before to 6 after frame k completes
+     - ``irq`` high after every completion, at most one fall around it,
+       FRAME and RESULT of every frame, ``irq`` low after the last
+       acknowledge
      - DR-6, DR-7
    * - ``rotations``
-     - Frames at 0 to 45 degrees in 15 degree steps at 11, 12 and 13.2 px,
-       and at 60, 150, 240 and 330 degrees
+     - rot30_s110, rot45_s110, rot30_s120, rot45_s120, rot00_s132,
+       rot15_s132, turn060, turn150, turn240, turn330
      - Position, status and symbol matrix against the model
      - DR-2, R2-2
    * - ``extremes``
-     - A saturating high-contrast dot, more than 256 blobs, an empty frame
-     - Dot count, overflow flag and status against the model
+     - saturate, blobs300, empty, noisy, speckle, tilt25, then a whole frame
+       (rot45_s120) followed at once by a 2-line frame, which is dropped
+     - Dot count, overflow and status against the model, DROPPED, the
+       DROPPED flag and FRAME skipping the dropped frame
      - DR-10, DR-11
    * - ``snapshot``
-     - A result burst read that is in progress while the next frame completes
-     - Every word of the burst belongs to one frame
+     - rot00_s110 and rot45_s132 in turn. A 26-word burst spans the next
+       completion, and three bursts take their copy 6 cycles before, at and
+       6 cycles after it
+     - Every word of a burst belongs to one frame, and the next burst reads
+       the newer one
      - R2-1
    * - ``pixel``
-     - Control register writes to the sensor outputs and exposure lengths
-     - ``pix_exp``, ``pix_led``, ``pix_rst_n`` and ``pix_stby`` values and
-       their phase-1 timing
+     - Every CTRL value, and 2-line frames with EXPOSE 1, 2 and 37, the LED
+       off for one of them
+     - Sensor outputs after reset and after each write, strobe start and
+       length
      - DR-12
+
+The twelve rotation cases of DR-2 are spread over the runs that need a
+decoded frame, to keep the runs short: rot00_s110 and rot45_s132 in
+``snapshot``, rot15_s110 in ``tables``, rot00_s120 in ``bist``, rot15_s120
+and rot30_s132 in ``resets``, and the other six in ``rotations``.
 
 4. Checks in every run
 ======================
@@ -131,15 +173,28 @@ edge lies between two samples, and it fails a run on any of the following:
 - ``pix_clk`` not high in phases 0 and 1 and low in phases 2 and 3 of every
   group of four core edges.
 - ``irq`` changing on an edge other than phase 0, the edge that raises
-  ``pix_clk``.
+  ``pix_clk``. This is the assertion on which the 4-cycle path of ``irq``
+  rests.
 - ``pix_exp``, ``pix_led``, ``pix_rst_n`` or ``pix_stby`` changing on an
   edge other than phase 1.
 - ``spi_miso`` changing while ``spi_cs_n`` is low at any time other than a
-  rising ``spi_sck``, a ``spi_cs_n`` edge or the assertion of ``rst_n``.
+  rising ``spi_sck``, a ``spi_cs_n`` edge or the assertion of ``rst_n``, or
+  high while ``spi_cs_n`` is high.
+- ``scan_out`` other than 0.
 - An unknown value on any of these outputs.
 
-A watchdog ends each run with a failure after a limit in core cycles set by
-the run.
+The bench keeps a copy of CTRL and EXPOSE as last written. Once no SPI frame
+has been under way for 4 cycles, ``pix_rst_n`` and ``pix_stby`` must equal
+their CTRL bits and ``pix_led`` must equal ``pix_exp`` while CTRL.LED is 1 and
+be 0 otherwise. Every fall of ``pix_fval`` with the sensor running must start
+a strobe on ``pix_exp`` exactly 5 cycles after the sensor launched it, and
+the strobe must last 4 x EXPOSE cycles.
+
+Every SPI frame must keep ``spi_miso`` low during its command, address and
+turnaround, and through a write. Every result read compares FRAME, RESULT,
+POS_X, POS_Y and the ten SYMBOLS rows with the case, and requires CYCLES to be
+above 0. A watchdog ends each run with a failure after a limit in core cycles
+set by the run.
 
 5. Figures
 ==========
@@ -147,12 +202,127 @@ the run.
 The workload run prints the figures that the sign-off goals read:
 
 - ``FIGURE decode_cycles N``, the largest CYCLES result of the run's frames.
-- ``FIGURE lanes N``, from the chip's register that reports ``LANES``.
-- ``FIGURE frame_cycles N``, the longest spacing of rising ``irq`` edges
-  between consecutive decoded frames, in core cycles.
+- ``FIGURE lanes N``, read from CONFIG.
+- ``FIGURE frame_cycles N``, the longest spacing of rising ``irq`` edges in
+  core cycles.
 
-6. Open items
+With the sensor at its minimum blanking, frame_cycles is the sensor's frame
+period, not a limit of the chip.
+
+6. Results
+==========
+
+All ten runs were built with Verilator 5.046 (``--binary --timing -O2``, the
+kit's SRAM models with FUNCTIONAL) on the RTL of commit fd9c594 with
+``LANES`` = 2, and run one at a time on one thread. The results are listed in
+the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - Run
+     - Cycles
+     - Time (s)
+     - Result
+   * - ``workload``
+     - 379,484
+     - 1.75
+     - Pass
+   * - ``registers``
+     - 268,981
+     - 0.58
+     - Pass
+   * - ``bist``
+     - 259,600
+     - 1.12
+     - Pass
+   * - ``resets``
+     - 347,674
+     - 1.98
+     - Pass
+   * - ``tables``
+     - 619,548
+     - 3.70
+     - Pass
+   * - ``irq``
+     - 228,658
+     - 1.20
+     - Pass
+   * - ``rotations``
+     - 894,255
+     - 4.58
+     - Pass
+   * - ``extremes``
+     - 688,612
+     - 2.81
+     - Pass
+   * - ``snapshot``
+     - 474,270
+     - 2.31
+     - Pass
+   * - ``pixel``
+     - 19,478
+     - 0.08
+     - Pass
+
+The runs take 20.1 s together. The workload run gave decode_cycles 22,838,
+lanes 2 and frame_cycles 85,996, so decode_cycles x lanes is 45,676 against
+the goal of 48,000, and the sensor's 1,340 frames/s against 500. In the
+``irq`` run an acknowledge 4 or more cycles ahead of the completion let
+``irq`` fall for one ``pix_clk`` period, and one 3 or fewer ahead kept it
+high. In the ``snapshot`` run the burst 6 cycles early read the older frame
+and the other two the newer one, so both outcomes were reached.
+
+The same ten runs also pass in the four-state simulator (seed 1, about 44 s
+together), where the pin monitor finds no unknown output after reset.
+
+The bench was seen to fail on faulty copies of the RTL, built apart from the
+design with the RTL's own assertions removed, as the mutant check removes
+them. The faults and the runs that caught them are listed in the following
+table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - Fault
+     - Caught by
+   * - ``irq`` register loaded on every edge
+     - ``irq`` and ``workload``, pin monitor
+   * - Result snapshot taken on every word
+     - ``snapshot``, symbol rows of another frame
+   * - BIST start accepted during a table build
+     - ``bist``, refused-start check
+   * - Coefficient write accepted during a table build
+     - ``tables`` and ``registers``, XCOEF read back
+   * - SPI domain not held in reset by a core reset
+     - ``resets``, cut read and stray burst write
+   * - Dropped frame not counted
+     - ``extremes``, DROPPED and STATUS
+   * - Table rebuild started during a decode
+     - Not caught, see section 7
+
+The pin monitor's phase rules were also seen to fail on a stand-in chip whose
+``irq`` and ``pix_exp`` changed on phase 3.
+
+7. Open items
 =============
 
 Known misses stand in ``tb/pending``, one row each, with the failing run and
-its figure. A failing run stays in the list of runs.
+its figure. A failing run stays in the list of runs. There is none at
+present. The following weaknesses are known:
+
+- A table generator that starts a commanded rebuild during a decode is not
+  caught. Within the decoder's 70 cycles the rebuild clears only the lowest
+  70 of 512 table entries, so a frame is hurt only when a window that it
+  looks up late falls among them, which the present cases do not do.
+- A BIST failure cannot be made from the pins with fault-free SRAM models,
+  so the collars' compare logic and the fail bits are exercised only by the
+  memory BIST unit testbench.
+- The host runs at 10 MHz alone, and the sensor at its minimum blanking
+  alone.
+- A line cut short by the sensor is outside the sensor limits and is not
+  sent. With such a line the chip was seen to report dots in a blank frame.
+- Gate-level runs, coverage and mutants are judged by the sign-off command
+  and were not run here.
