@@ -306,9 +306,11 @@ following table.
      - No standard cell lies within 40 um of an SRAM
    * - ``scan_chains``, ``scan_balance``, ``scan_chain_ends``, ``scan_enable``
      - Four chains run from ``scan_in[i]`` to ``scan_out[i]`` through every
-       scan flop once, their lengths lie within 2% of each other, none ends on
-       a synchronizer's first stage, and every scan enable hangs on the
-       ``scan_en`` tree
+       scan flop once (the spare groups' tied flops aside), without
+       inversion, their lengths lie within 2% of each other, none ends on a
+       synchronizer's first stage, and every scan enable hangs on the
+       ``scan_en`` tree. Buffers, hold delay cells, inverters and the
+       test-mode gate before each ``scan_out`` pad are followed
    * - ``signal_layers``, ``grid_layers``
      - Every signal layer setting of the flow is Metal2 to Metal5, and the
        supply wires use TopMetal1 and TopMetal2, with Metal1 follow-pins and
