@@ -99,7 +99,7 @@ $(EQ_DIR)/verdict.txt: $(FLOW_DIR)/3_gplace.odb tools/eq_pads.v tools/eq_supply_
 	  echo "ignored_cells: [sg13g2_IOPadVdd, sg13g2_IOPadVss, sg13g2_IOPadIOVdd, sg13g2_IOPadIOVss]"; \
 	  echo "hints: ['in/stages']"; \
 	  echo "threads: $(THREADS)"; \
-	  echo "budget_wall_s: 1200"; \
+	  echo "budget_wall_s: 600"; \
 	  echo "report_json: report.json"; \
 	  echo "log_file: eqcheck.log"; } > $(EQ_DIR)/job.yaml
 	cd $$(realpath $(EQ_DIR)) && $(EQUIVALENCE) --config job.yaml > run.log 2>&1; \
