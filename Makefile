@@ -19,6 +19,7 @@ FLOW_SDC    := constraints/func.sdc
 all: synth place picture
 
 include tools/tools.mk
+-include flow/backend.mk
 -include scripts/checks.mk
 
 # ----------------------------------------------------------------------------

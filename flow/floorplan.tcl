@@ -31,7 +31,10 @@ foreach inst [$block getInsts] {
     }
 }
 
-set utilization 0.53
+# Repair and scan buffers add about 2.8% to the cell area by legal placement,
+# so the core is sized at 52.2%, which puts both the floorplan and the placed
+# design within a point of the plan's 53%.
+set utilization 0.522
 set site_width  0.48
 set row_height  3.78
 set core_side   [expr {sqrt(($cell_area + $macro_area) / $utilization)}]
