@@ -1,0 +1,52 @@
+================================
+Run lanes_trial: choice of LANES
+================================
+
+1. Run
+======
+
+The first synthesis of the whole chip was made at ``LANES`` = 2, 4 and 6 from
+the working tree as the grid fitter was committed (f62e593), with the functional
+constraints and registers kept by name. ``LANES`` was set in a copy of
+``dpd_core`` for each run. The netlist at 2 lanes was then taken through the
+floorplan, power grid, scan stitching, global placement, repair and legal
+placement.
+
+2. Results
+==========
+
+The following table gives the synthesized cells by unit, without pads and
+macros, from ``build/syn/units.rpt`` of each run.
+
+======================  ========  ========  ========
+Unit                    LANES=2   LANES=4   LANES=6
+======================  ========  ========  ========
+u_gfit                  26,928    35,651    44,193
+u_blob                  7,200     7,262     7,315
+u_regs                  3,860     3,829     3,860
+u_fe                    2,153     2,149     2,159
+u_seqd                  2,207     2,188     2,247
+u_sym                   1,719     1,713     1,726
+u_spi                   662       664       662
+SRAM wrappers and BIST  1,851     1,894     1,870
+Core level and clocks   771       749       751
+Total                   47,351    56,099    64,783
+======================  ========  ========  ========
+
+Each lane adds about 4,360 cells (3,600 in ``mac_lane`` and the rest in the
+sequencer's lane selects). The grid fitter's own level is 13,500 cells, against
+3,000 planned, and every ``LANES`` value is far above the 31,000 that the plan
+estimated. The placement at 2 lanes held 52,660 cells after design repair::
+
+    Placement: 52660 placed cells, 842725 um2
+    Placement: register paths worst slack -0.520, total negative -1.494
+
+3. Decision
+===========
+
+``LANES`` = 2 comes nearest 31,000, and it is the smallest value that the
+plan allows, so it was set as the default of ``dpd_core`` and ``grid_fit``.
+At 4 lanes the placed design would pass the specification's limit of 62,000
+cells. The throughput at 2 lanes is the bench's to show (decode cycles times
+lanes at most 48,000). The worst path of this run is treated in the record of
+run setup_repair.

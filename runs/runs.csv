@@ -1,0 +1,5 @@
+run,source,lanes,stage,placed_cells,wns_ns,tns_ns,hold_ns,overflow,drc,utilization_pct,die_um,record
+lanes_trial,working tree at f62e593,2,legal placement,52660,-0.520,-1.494,-0.56,none,not routed,54.45,2292,lanes.rst
+setup_repair,working tree at f62e593,2,legal placement,52500,1.008,0.000,-0.56,none,not routed,54.49,2292,setup_repair.rst
+first_commit,d8aeb01,2,legal placement,50187,1.100,0.000,-0.56,none,not routed,54.36,2281,utilization.rst
+core_sizing,4523ecf,2,legal placement,50407,1.245,0.000,-0.53,none,not routed,53.50,2295,utilization.rst
