@@ -136,9 +136,10 @@ The pads are spread evenly along each edge, and every gap is filled with the
 kit's I/O fillers down to 1 um, because some supply pads break the kit's rules
 where they abut another pad. ``sg13g2_Corner`` fills the four corners, and the
 pad cells' rails are joined by abutment. Each signal port gets its terminal on
-its pad's bond-side pin, and each core supply pad gets a terminal of its net
-(``VDD`` or ``VSS``) at the same place, so that the power grid is fed from the
-ten core supply pads alone.
+its pad's bond-side pin, and each supply pad gets a terminal of its net
+(``VDD``, ``VSS``, ``IOVDD`` or ``IOVSS``) at the same place, so that the core
+grid is fed from the ten core supply pads alone and the pad ring from its own
+eight.
 
 The kit provides the bond pad only as a layout generator, with no abstract
 view, so the layout database holds no bond pads. The 70 um that they need is
@@ -229,8 +230,8 @@ pads, so that the trunk to the core's centre is short. ``pix_clk`` leaves
 through its pad in the middle of the west edge, beside the pixel data pads.
 ``spi_sck`` enters on the east edge beside the SPI pads and reaches only the
 SPI registers, through the clock mux of ``clk_rst``. The unit clock gates sit
-in ``clk_rst``. Their placement and the clock tree are set by the clock tree
-stage, which is not yet part of the flow.
+in ``clk_rst``. The clock tree is built after placement by the clock tree
+stage, from the placed design of this section.
 
 9.6 Scan chains
 ---------------
