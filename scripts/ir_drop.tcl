@@ -60,7 +60,7 @@ if {$load eq "functional"} {
 
 # Output pads draw their drive current from the I/O supply, so their own
 # power is left out of the core rails.
-set_power_activity -pins [get_pins u_pad_*/pad] -activity 0.0 -duty 0.0
+set_power_activity -pins [get_pins u_pad_*/pad] -density 0.0 -duty 0.5
 
 report_power
 

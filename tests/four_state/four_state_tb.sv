@@ -83,6 +83,12 @@ module four_state_tb;
     // ------------------------------------------------------------------------
     // Run
     // ------------------------------------------------------------------------
+    initial begin
+        #100_000;
+        $error("FOUR-STATE FAIL: watchdog at %0.2f ns", $realtime);
+        $finish;
+    end
+
     logic [31:0] id;
     logic [31:0] control;
     logic [31:0] status;

@@ -8,7 +8,7 @@ module netlist_tb;
     dpd_tb bench ();
 
     // The chip's switching activity is written only when a file is named,
-    // because the record slows the run several times over.
+    // because the record makes the run about twenty times slower.
     string activity_file;
 
     initial begin
