@@ -16,7 +16,7 @@ FLOW_SDC    := constraints/func.sdc
 
 .PHONY: all synth floorplan place picture ci-flow eqcheck clean-flow
 
-all: synth place picture
+all: synth place eqcheck picture
 
 include tools/tools.mk
 -include flow/backend.mk

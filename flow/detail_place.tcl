@@ -64,7 +64,6 @@ foreach path_end [find_timing_paths -from [all_registers] -to [all_registers] -p
 }
 puts "Placement: register paths worst slack [sta::format_time $internal_wns 3], total negative [sta::format_time $internal_tns 3]"
 
-
 write_db      $results/4_place.odb
 write_def     $results/4_place.def
 write_verilog $results/4_place.v

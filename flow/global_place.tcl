@@ -11,8 +11,8 @@ set_routing_layers -signal Metal2-Metal5
 # Placement
 # ----------------------------------------------------------------------------
 
-# The density leaves the cells about two fifths of the room that the macros
-# and their halos leave free, for buffers, the clock tree and repair.
+# The target density keeps about two fifths of the rows beside the macros
+# and halos free for buffers, the clock tree and repair.
 global_placement -timing_driven -density 0.62 -random_seed 1
 
 # ----------------------------------------------------------------------------
