@@ -85,5 +85,11 @@ add_pdn_connect -grid sram_grid -layers {Metal5 TopMetal1}
 
 pdngen
 
+foreach net {VDD VSS IOVDD IOVSS} {
+    if {![check_power_grid -net $net -floorplanning -error_file $results/2_pdn_$net.rpt]} {
+        error "grid: $net has shapes that are not joined, see 2_pdn_$net.rpt"
+    }
+}
+
 write_db  $results/2_pdn.odb
 write_def $results/2_pdn.def
