@@ -14,7 +14,7 @@ include tools/sim.mk
 # ----------------------------------------------------------------------------
 # CI
 # ----------------------------------------------------------------------------
-ci: ci-sources ci-units ci-flow place early check-floorplan check-scan check-four-state
+ci: ci-sources ci-units ci-flow place early check-floorplan check-scan check-four-state verify-four-state
 
 ci-sources:
 	python3 model/gen_cases.py --check
