@@ -380,7 +380,8 @@ short OpenROAD script, as listed in the following table.
    * - ``grid_layers``
      - A Metal5 supply stripe added in the middle of the core
    * - Scan shift
-     - One scan flop's SCD tied low, which stopped chain 3. On the first
+     - One scan flop's SCD tied low, which stopped chain 3. The pads of
+       ``scan_out0`` and ``scan_out1`` swapped, which failed chains 0 and 1. On the first
        trial layout the check also stopped chain 3 at a flop clocked by
        ``spi_cs_n``, which the RTL then moved onto ``clk``
    * - Four states
