@@ -78,7 +78,7 @@ set and_master [[ord::get_db] findMaster sg13g2_and2_1]
 set test_mode [[[$block findInst u_pad_test_mode] findITerm p2c] getNet]
 
 set report [open $results/scan_chains.rpt w]
-puts $report [format "%-6s %6s  %-40s %-40s" chain flops first last]
+puts $report [format "%-6s %6s %10s  %-40s %-40s" chain flops length_um first last]
 for {set chain 0} {$chain < $chains} {incr chain} {
     set order [lindex $orders $chain]
 
@@ -113,7 +113,19 @@ for {set chain 0} {$chain < $chains} {incr chain} {
         odb::dbNet_destroy $tie_net
     }
 
-    puts $report [format "%-6d %6d  %-40s %-40s" $chain [llength $order] \
+    # Manhattan length of the links between flop centres
+    set length 0.0
+    set previous_box ""
+    foreach inst $order {
+        set box [$inst getBBox]
+        if {$previous_box ne ""} {
+            set length [expr {$length + (abs([$box xCenter] - [$previous_box xCenter]) \
+                                         + abs([$box yCenter] - [$previous_box yCenter])) / double($dbu)}]
+        }
+        set previous_box $box
+    }
+
+    puts $report [format "%-6d %6d %10.0f  %-40s %-40s" $chain [llength $order] $length \
         [[lindex $order 0] getName] [[lindex $order end] getName]]
 }
 close $report
