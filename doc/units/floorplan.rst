@@ -251,7 +251,9 @@ the first stage of a synchronizer (``*.meta``), which would reach the pad
 unsynchronized. The chain report (``build/flow/scan_chains.rpt``) gives the
 length and the first and last flop of each chain. At ``LANES`` = 2 each
 chain holds 1,691 flops, more than the plan's 1,150, because the design has
-6,764 flops against the 4,600 planned.
+6,764 flops against the 4,600 planned. The links of each chain, from flop
+centre to flop centre, come to 30.8 to 32.1 mm on the placement of run
+core_sizing, about 19 um a link.
 
 9.7 Placement
 -------------
