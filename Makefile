@@ -16,11 +16,11 @@ FLOW_SDC    := constraints/func.sdc
 
 .PHONY: all synth floorplan place picture ci-flow eqcheck clean-flow
 
-all: synth place eqcheck picture
+all: synth place eqcheck picture gds
 
 include tools/tools.mk
--include flow/backend.mk
--include scripts/checks.mk
+include flow/backend.mk
+include scripts/checks.mk
 
 # ----------------------------------------------------------------------------
 # Targets
