@@ -20,7 +20,7 @@ SLOW_LIBS   := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib 
 # Synthesis
 # ----------------------------------------------------------------------------
 
-$(SYN_DIR)/dpd_chip.v: tools/synth.tcl $(RTL_FILES) $(CONSTRAINTS)
+$(SYN_DIR)/dpd_chip.v: tools/synth.tcl design.json $(RTL_FILES) $(CONSTRAINTS)
 	rm -rf $(SYN_DIR)
 	mkdir -p $(SYN_DIR)
 	SYN_DIR=$(SYN_DIR) SYN_TOP=dpd_chip SYN_THREADS=$(THREADS) SYN_SDC=$(SYN_SDC) \
