@@ -33,7 +33,7 @@ foreach inst [$block getInsts] {
 
 # Repair and scan buffers add about 2.8% to the cell area by legal placement,
 # so the core is sized at 52.2%, which puts both the floorplan and the placed
-# design within a point of the plan's 53%.
+# design within a point of 53%.
 set utilization 0.522
 set site_width  0.48
 set row_height  3.78

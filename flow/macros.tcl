@@ -26,7 +26,7 @@ foreach inst [$block getInsts] {
     dict set macros $owner $inst
 }
 if {[dict size $macros] != 7} {
-    error "macros: found [dict size $macros] SRAMs, the plan has 7"
+    error "macros: found [dict size $macros] SRAMs, the core has 7"
 }
 
 proc macro_size {inst} {

@@ -1,5 +1,5 @@
 # ============================================================================
-# pads.tcl: pad ring in the plan's order
+# pads.tcl: pad ring, corners and fillers in pin order
 # ============================================================================
 
 # Each edge lists its pads in placement order: west and east from north to

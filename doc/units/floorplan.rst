@@ -22,7 +22,7 @@ swapped to its scan twin:
 Design repair, setup repair and the buffer tree of ``scan_en`` add about 2.8%
 to the cell area by legal placement, so the core is sized at 52.2% rather
 than 53%. The floorplan then starts at 52.2% and the placed design stands at
-about 53.5%, both within a point of the plan's 53%. The core is square to
+about 53.5%, both within a point of the specified 53%. The core is square to
 within one row. Around it the die holds the core ring (35 um) and the pad
 ring, whose 320 um a side are 180 um of pad, 70 um of bond pad and 70 um of
 seal ring offset. The core's lower left corner goes up to the next site in x
@@ -124,7 +124,7 @@ setup repair.
 9.2 Pad ring
 ------------
 
-The pads are placed in the order of the pin table of the interface document,
+The pads are placed in the order given in Chitinar-DPD Interface, section 2.2,
 west and east edges from north to south, north and south edges from west to
 east. They are found by instance name: ``u_pad_<port>`` for signal pads (bits
 of a bus carry the index, as ``u_pad_pix_d7``) and
@@ -250,8 +250,8 @@ functional and BIST modes, where the source ties it low. A chain never ends on
 the first stage of a synchronizer (``*.meta``), which would reach the pad
 unsynchronized. The chain report (``build/flow/scan_chains.rpt``) gives the
 length and the first and last flop of each chain. At ``LANES`` = 2 each
-chain holds 1,691 flops, more than the plan's 1,150, because the design has
-6,764 flops against the 4,600 planned. The links of each chain, from flop
+chain holds 1,691 flops, more than the 1,150 first estimated, because the
+design has 6,764 flops against the 4,600 estimated. The links of each chain, from flop
 centre to flop centre, come to 30.8 to 32.1 mm on the placement of run
 core_sizing, about 19 um a link.
 
