@@ -402,17 +402,44 @@ module dpd_tb;
     stream_done = 1'b1;
   endtask
 
+  // The front end and the blob extractor take almost the same time from the
+  // end of a whole frame to the back end's start, and irq follows the result
+  // by 1 to 4 cycles. So the interrupt's delay after pix_fval falls, less
+  // CYCLES, is the same for every whole frame within a few cycles, which
+  // checks CYCLES itself. 3,300 to 3,308 cycles were seen over the cases.
+  localparam int CYCLES_SPREAD = 12;
+
+  longint handover = -1;
+
+  function automatic void check_handover(input int fall_index, input int rise_index, input string tag);
+    longint delay;
+    if (fall_index >= fval_falls.size() || rise_index >= u_pins.irq_rise_cycle.size()) begin
+      fail($sformatf("%s: no pix_fval fall or irq rise to time CYCLES against", tag));
+      return;
+    end
+    delay = u_pins.irq_rise_cycle[rise_index] - fval_falls[fall_index] - longint'(result_block[WORD_CYCLES]);
+    if (handover < 0)
+      handover = delay;
+    else if (delay > handover + CYCLES_SPREAD || delay < handover - CYCLES_SPREAD)
+      fail($sformatf("%s: irq came %0d cycles after pix_fval fell and CYCLES is %0d, so the hand-over took %0d cycles, against %0d for an earlier frame",
+                     tag, delay + result_block[WORD_CYCLES], result_block[WORD_CYCLES], delay, handover));
+  endfunction
+
   // Frames go out back to back while the host takes each interrupt, reads the
   // result in one burst, checks it and acknowledges it.
   task automatic decode_stream(input string names [$]);
     expected_t expected [$];
     expected_t one;
+    int        fall_base;
+    int        rise_base;
 
     foreach (names[i]) begin
       load_expected(names[i], one);
       expected.push_back(one);
     end
     stream_names = names;
+    fall_base = fval_falls.size();
+    rise_base = u_pins.irq_rise_cycle.size();
     fork
       stream_frames();
     join_none
@@ -420,6 +447,7 @@ module dpd_tb;
       wait_irq(3 * FRAME_CYCLES, $sformatf("frame %0d (%s)", next_frame, expected[i].name));
       read_results();
       compare_results(expected[i], next_frame);
+      check_handover(fall_base + i, rise_base + i, $sformatf("frame %0d (%s)", next_frame, expected[i].name));
       acknowledge(next_frame);
       frames_checked++;
       next_frame++;
@@ -443,6 +471,7 @@ module dpd_tb;
   longint      exposure_start = -1;
   int          exposures = 0;
   longint      fval_fall_cycle = 0;
+  longint      fval_falls [$];
 
   always @(negedge rst_n) begin
     shadow_ctrl = CTRL_RESET;
@@ -895,8 +924,10 @@ module dpd_tb;
   // ==========================================================================
   // Timing helpers
   // ==========================================================================
-  always @(negedge pix_fval)
+  always @(negedge pix_fval) begin
     fval_fall_cycle = cycle;
+    fval_falls.push_back(cycle);
+  end
 
   task automatic wait_until(input longint target);
     while (cycle < target)
