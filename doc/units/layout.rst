@@ -1,0 +1,240 @@
+10. Clock Tree, Routing and Finishing
+=====================================
+
+The back end takes the legally placed design and builds, in order, the spare
+groups and the clock trees, the global and detailed routes, a timing repair on
+extracted wires, and the GDS with bond pads, seal ring and density fill. Each
+stage reads the database of the stage before it and writes its own, so that a
+change restarts at the stage that it touches. The stages and their databases
+are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 60
+
+   * - Stage
+     - Database
+     - Work
+   * - Clock tree
+     - ``5_cts``
+     - Spare groups, clock trees, constraints read again behind the tree,
+       repair of slew, setup and hold
+   * - Route
+     - ``6_1_grt``, ``6_route``
+     - Global route, repair on global routes, decap and fill in the rows,
+       antenna repair, detailed route
+   * - ECO
+     - ``6_2_eco``
+     - Repair of setup, hold and slew on extracted wires, routing of the
+       changed nets
+   * - Finish
+     - ``7_finish``, ``final``
+     - Checks of the rows, wiring and antennas, timing on extracted wires,
+       netlists
+   * - GDS
+     - ``final.gds``
+     - Cell layouts, bond pads, seal ring, density fill
+
+10.1 Timing scenes
+------------------
+
+Every back-end stage times all three modes (``func``, ``shift``, ``bist``)
+at the slow corner (1.08 V, 125 C, SRAMs at 1.08 V, 125 C) and the fast
+corner (1.32 V, -40 C, SRAMs at 1.32 V, -55 C), six scenes in one session.
+Hold repair therefore covers the scan shift paths, whose ``scan_en`` is held
+by case analysis only in the shift constraints, and the SRAM inputs at the
+corner where each is worst.
+
+Before the tree is built, the constraints give ``pix_clk`` a source latency
+of 5.1 ns for its divider and pad. Behind the tree every SDC is read again
+with the tree flagged as built, and clocks are propagated. A second reading of
+an SDC does not remove a latency set by the first, so that latency is removed
+by hand before the second reading. Without this step the pixel outputs stay
+timed against the 5.1 ns stand-in in place of the measured latency (7.13 ns
+on the trial layout), and their setup and hold slack are off by 2 ns.
+
+10.2 Spare groups
+-----------------
+
+Spare groups are placed on the legal placement, before the clock tree. The
+core is cut into equal squares of at most 150 um a side, and a group is placed
+at the centre of each, so every point of a square lies within its side
+(Manhattan) of the group:
+
+.. math::
+
+   n = \left\lceil \frac{W_{core}}{150\ \mu m} \right\rceil, \qquad
+   d_{max} = \frac{W_{core}}{n}
+
+For the 1,580.6 um core this gives 11 x 11 = 121 groups on a 143.7 um pitch.
+A centre that falls in a macro or its 40 um halo moves to the nearest free
+point, found on growing Manhattan circles in 5 um steps.
+
+Each group holds the cells given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 15 55
+
+   * - Cell
+     - Count
+     - Inputs
+   * - ``sg13g2_sdfrbpq_1``
+     - 2
+     - D, SCD, SCE, CLK and RESET_B tied low
+   * - ``sg13g2_nand2_1``
+     - 4
+     - tied low
+   * - ``sg13g2_nor2_1``
+     - 2
+     - tied low
+   * - ``sg13g2_inv_1``
+     - 2
+     - tied low
+   * - ``sg13g2_mux2_1``
+     - 1
+     - tied low
+   * - ``sg13g2_tielo``
+     - 4
+     - drives at most 8 inputs, the kit's fanout limit
+
+Instances are named ``spare_<row>_<column>_<cell>``. The gates, tie cells and
+tie nets are ``dont_touch``. The flops are not, because the tree builder stops
+at a flop under ``dont_touch``, and their clocks are tied anyway.
+
+10.3 Clock tree
+---------------
+
+The tree of ``clk`` starts at the ``clk`` pad's core pin in the middle of the
+north edge and reaches about 6,700 register clock pins, the 18 SRAM clock
+pins and the five unit clock gates, behind which each gated branch gets a
+tree of its own, balanced against the rest. Its settings are given in the
+following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 25 40
+
+   * - Setting
+     - Value
+     - Reason
+   * - Cells
+     - ``sg13g2_buf_2`` to ``_16``
+     - No inverters, so gated branches keep the edge that the clock gates'
+       latches expect
+   * - Root cell
+     - ``sg13g2_buf_16``
+     - Drives the trunk from the pad
+   * - Sinks per leaf buffer
+     - 8
+     - The kit's fanout limit holds on clock nets too
+   * - Skew limit
+     - 0.25 ns
+     - Within the 300 ps that sign-off allows at port registers
+   * - Trunk layers
+     - Metal4, Metal5
+     - Lower resistance for the nets that reach no register
+
+``spi_sck`` reaches about 100 SPI registers through the clock mux of
+``clk_rst`` and a buffer tree behind the mux.
+
+After the tree, slew and capacitance are repaired with 10% in hand, setup with
+0.05 ns and hold with 0.1 ns. The hold margin covers the SRAM inputs, which
+need up to 0.9 ns of hold at the slow corner, against the wire delay that the
+estimate before routing misses.
+
+10.4 Routing
+------------
+
+Signals route on Metal2 to Metal5, and nets of the tree that reach no
+register on Metal4 and Metal5. The global router keeps part of each layer for
+the detailed router, as the following table gives.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Layer
+     - Capacity kept back
+     - Reason
+   * - Metal2
+     - 40%
+     - Pin access of every cell
+   * - Metal3
+     - 30%
+     - Pin access and short jogs
+   * - Metal4, Metal5
+     - 10%
+     - Long wires
+
+After global routing, slew, setup (0.05 ns) and hold (0.1 ns) are repaired
+on the global routes, and the changed nets are routed again. Decap cells
+(``sg13g2_decap_8``, ``sg13g2_decap_4``) then fill the gaps in the rows,
+and plain fill cells close what is left, before detailed routing, because
+decap placed after routing breaks the kit's Metal1 spacing rule M1.b against
+the wires. Antennas are repaired on the global routes with
+``sg13g2_antennanp`` diodes and a 30% margin, since the pads' abstract gives
+no antenna values for their inputs.
+
+The ECO stage extracts the routed wires with the flow's extraction rules,
+takes out decap and fill, repairs slew (5% in hand), setup (0.02 ns) and hold
+(0.05 ns), puts the decap and fill back and routes the changed nets.
+
+10.5 GDS
+--------
+
+The routed DEF is turned into GDS with the kit's layouts of the cells, pads
+and SRAMs. The kit gives the bond pad only as a generator, so the GDS stage
+makes a 70 um square bond pad and places one at each of the 50 pads, centred
+on the pad pin and abutting the pad's outer edge. The kit's seal ring spans
+the die. Fill is added in three parts, given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 35 40
+
+   * - Layers
+     - Pattern
+     - Room
+   * - Activ, GatPoly
+     - Tiles of 10.6 x 4.5 um: an Activ square of 3.4 um and a GatPoly
+       block of 5.0 x 3.6 um 1.1 um beside it (24.2% and 37.7% of the tile)
+     - Outside every cell outline by 1.5 um, which covers the fill's spacing
+       to Activ, GatPoly, Cont, NWell and the implants
+   * - Metal1 to Metal5
+     - Squares of 2.5 um on a 3.1 um pitch, then 1 um squares on a 1.6 um
+       pitch in the rest
+     - 0.6 um from drawn metal (the rule asks 0.42 um)
+   * - TopMetal1, TopMetal2
+     - The kit's filler
+     - The kit's filler
+
+The lower metals are filled by the project's own script, because the kit's
+filler keeps 1.5 to 2 um from the wires and left two or three 800 um windows
+of the wired core under the 25% local minimum on each of Metal2 to Metal5 of
+the trial layout. The rows of cells
+leave GatPoly under 10% of the die, so the front-end tile is weighted towards
+GatPoly.
+
+10.6 Checks
+-----------
+
+Two checks of the project cover targets that sign-off does not measure. Both
+read the final DEF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 40 35
+
+   * - Check
+     - Rule
+     - Seen to fail on
+   * - ``check-clock-insertion``
+     - Every clock pin of ``clk`` (registers and SRAMs) within 3.5 ns of the
+       ``clk`` pin at the slow corner, with wires extracted and scaled by 1.11
+       to maximum RC
+     - The placed design routed without a clock tree: 71.0 ns
+   * - ``check-spares``
+     - Every logic cell within 150 um (Manhattan, centre to outline) of a
+       complete spare group whose every input is tied low
+     - A routed trial layout built before the spare groups existed: 0 groups
