@@ -272,3 +272,5 @@ The port budgets are derived as follows:
   clock pad sits in the middle of the north edge.
 
 .. include:: units/floorplan.rst
+.. include:: units/layout.rst
+.. include:: units/verification.rst
