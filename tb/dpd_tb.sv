@@ -449,6 +449,7 @@ module dpd_tb;
       compare_results(expected[i], next_frame);
       check_handover(fall_base + i, rise_base + i, $sformatf("frame %0d (%s)", next_frame, expected[i].name));
       acknowledge(next_frame);
+      check(irq === 1'b0, $sformatf("irq still high after acknowledging frame %0d", next_frame));
       frames_checked++;
       next_frame++;
     end
