@@ -46,6 +46,7 @@ estimate_parasitics -placement
 
 if {$load eq "functional"} {
     read_saif -scope $env(IR_SCOPE) $env(IR_SAIF)
+    report_activity_annotation -report_unannotated
 } elseif {$load eq "scan"} {
     # Random fill leaves each chain holding independent bits, so each scan
     # flop's output changes in half of the shift cycles. The scan inputs do

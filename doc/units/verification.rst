@@ -1,0 +1,219 @@
+10. Project checks
+==================
+
+The sign-off command does not trace scan chains, judge unknown values at the
+pins, run BIST on the netlist or hold the grid to the scan load. The project's
+own checks cover these items, each as a make target that prints one verdict
+line and fails the run on a miss. The floorplan rules and the scan shift
+simulation are described in the constraints document (Timing Constraints and
+Project Checks, section 6). The checks of this section are listed in the
+following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 42 30
+
+   * - Target
+     - Run
+     - Pass condition
+   * - ``verify-four-state-rtl``
+     - Four-state simulation of the chip RTL
+     - No control output unknown from the release of ``rst_n`` on, and no
+       failed assertion
+   * - ``verify-four-state-netlist``
+     - The same bench on the netlist, with the kit's cell models
+     - As above
+   * - ``verify-bist-netlist``
+     - The chip bench's ``bist`` run on the netlist
+     - ``BENCH PASS``
+   * - ``verify-ir``
+     - Static drop per core rail on the functional and the scan load
+     - Each rail within 2% of 1.2 V at 1.25 times each load
+
+``make verify`` runs all four. The netlist is the routed one
+(``final.v``, ``final.def``) once the layout has one, and the placed one
+(``4_place.v``, ``4_place.def``) until then. A known miss stands in
+``signoff/pending`` under its target's name, as for the other project checks.
+
+10.1 Four-state simulation
+--------------------------
+
+The bench ``four_state_tb`` drives ``dpd_chip`` at its pins in the
+simulator's four-state mode, with every register and memory unknown at the
+start. ``rst_n`` is low from time 0 for 16 core cycles and then released.
+``test_mode``, ``scan_en`` and ``scan_in`` are held at 0. The host then reads
+ID, writes CTRL to 0xE and back to 0, and reads CTRL and STATUS, so that the
+sensor control outputs change both ways.
+
+From the release of ``rst_n`` on, the outputs listed in the following table
+are sampled at both edges of ``clk`` and at each rising SCK edge. One unknown
+or high-impedance bit in any sample fails the run, as does a failed assertion
+in the RTL, a wrong ID or CTRL value, or fewer than 1,000 samples.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Output
+     - Condition
+   * - ``irq``, ``pix_clk``, ``pix_exp``, ``pix_led``
+     - Known in every sample
+   * - ``pix_rst_n``, ``pix_stby``
+     - Known in every sample, high after CTRL = 0xE, low after CTRL = 0
+   * - ``spi_miso``
+     - Known in every sample, with ``spi_cs_n`` high as well as low
+   * - ``scan_out[3:0]``
+     - Known in every sample
+
+10.2 Memory BIST on the netlist
+-------------------------------
+
+The chip bench (the test plan's ``bist`` run) runs unchanged on the netlist in
+Verilator. Cell models are made from the kit's typical Liberty by Yosys, and
+the clock gate, which that leaves out, has a model of its own: a latch that
+is open while ``CLK`` is low, followed by an AND with ``CLK``. The SRAMs use
+the kit's models with ``FUNCTIONAL`` defined. The run refuses BIST during the
+table build, with capture enabled, during a streaming frame and while the
+back end decodes, then runs March C- on all seven SRAMs, checks the BIST
+register's pass bits, and decodes a frame before and after BIST against the
+model.
+
+10.3 IR drop
+------------
+
+The grid is judged at 1.25 times each of two loads, against 2% of 1.2 V
+(24 mV) per rail. Both loads are taken at the typical corner, because the
+limit is stated against the typical supply. The grid is fed only at the pins
+that the power grid stage places on the ten core supply pads, where the bond
+pads land. The drop is solved by the power grid analysis of OpenROAD for
+``VDD`` and ``VSS`` in turn, at 1.0 times the load, and the worst node drop
+is then scaled by 1.25. That is exact, because the grid is a resistive network
+driven by fixed currents. Output pads draw their drive current from the I/O
+supply, so their own power is left out. Wire loads are estimated from
+placement with the technology LEF's values.
+
+**Functional load.** The chip bench's ``workload`` run (dense frames decoded
+back to back, each result read and acknowledged) runs on the netlist in
+Verilator and records the switching activity of every net as SAIF. The power
+analysis reads it with the functional constraints (``clk`` at 8.68 ns).
+
+**Scan load.** Random-fill patterns are shifted at 25 MHz (``clk`` at 40 ns,
+the shift constraints, ``scan_en`` at 1). The toggle rate follows the global
+shift power analysis of "Power-Aware Testing for Low-Power VLSI Circuits"
+(section "Power Analysis for Power-Aware Test"), which weighs each transition
+in a scan vector by the number of flops that it passes on its way into the
+chain. For a chain of L flops with random fill, two adjacent bits differ with
+a probability of 1/2, so a vector holds about (L - 1)/2 transitions. A
+transition at position p passes L - p flops, so loading one vector makes
+
+.. math::
+
+   \sum_{p=1}^{L-1} \frac{1}{2}(L - p) \approx \frac{L^2}{4}
+
+flop transitions. The response that leaves the chain during the same L shift
+cycles adds about as many again, for a response as random as the fill. That
+is L/2 transitions a shift cycle, so each scan flop's output toggles in half
+of the shift cycles. The analysis is therefore given an activity of 0.5 per
+clock period on every flop output and on ``scan_in[3:0]``, none on the other
+inputs, which the tester holds, and it propagates the activity through the
+logic behind the flops. Every clock gate is open in test mode, so the whole
+clock tree switches at 25 MHz.
+
+The grid was also seen to be fed from the pad pins alone. With four of the
+five ``VDD`` pins taken out of a copy of the placed trial layout, the ``VDD``
+drop on the scan load rose from 6.25 to 10.14 mV while ``VSS`` stayed at
+6.17 mV.
+
+The results on the routed trial layout (``LANES`` = 2, run record "Project
+checks on the routed trial layout") are given in the following table, at 1.25
+times each load. The scan load binds on both rails. The run record "Project
+checks on the placed trial layout" gives the same order on the placed design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 14 20 22 24
+
+   * - Load
+     - Rail
+     - Power (mW)
+     - Drop (mV)
+     - Drop (% of 1.2 V)
+   * - Functional
+     - ``VDD``
+     - 25.8
+     - 3.89
+     - 0.32
+   * - Functional
+     - ``VSS``
+     - 25.8
+     - 3.10
+     - 0.26
+   * - Scan
+     - ``VDD``
+     - 40.8
+     - 7.81
+     - 0.65
+   * - Scan
+     - ``VSS``
+     - 40.8
+     - 4.73
+     - 0.39
+
+The functional load is drawn mostly by the clock tree and the flops' clock
+pins, because most units are clock-gated for most of each frame, while the
+scan load switches every flop and the logic behind it with every clock gate
+open. SRAM power comes from the kit's typical Liberty views.
+
+10.4 Bad inputs
+---------------
+
+Each check was seen to fail on a bad input, as listed in the following table.
+The scan shift simulation of the constraints document was also run on a
+swapped pair of chains, which it must catch as well as a broken one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Check
+     - Bad input and result
+   * - Four-state, RTL
+     - A copy of ``clk_rst`` whose phase counter has no reset value. The
+       counter stays unknown, so ``pix_clk`` and the sensor outputs are
+       unknown in 7,820 of 7,826 samples, and CTRL = 0xE never reaches
+       ``pix_rst_n``. The first runs also failed on the front end's and the
+       blob extractor's assertions, which fired while the core reset was still
+       unknown. Those assertions now wait for a known reset.
+   * - Four-state, netlist
+     - A copy of the placed netlist whose ``spi_miso`` register has its reset
+       pin tied high. The register stays unknown with ``spi_cs_n`` high until
+       the first SCK edge, and 50 samples fail. A rule that judged
+       ``spi_miso`` only during a transfer would pass this netlist.
+   * - BIST on the netlist
+     - A copy of the kit's single-port SRAM model whose read data bit 0 is
+       stuck at 0. The BIST register reads 0x7C01 (done, no pass, the five
+       single-port SRAMs failed, both two-port SRAMs passed) against 0x0003,
+       and the frames before and after BIST decode wrongly, so the run ends
+       with 7 failed checks.
+   * - IR drop
+     - The scan load with ``clk`` at 8.68 ns in place of 40 ns (a copy of the
+       shift constraints), which is shifting at the functional rate. The drop
+       rises from 6.25 to 27.71 mV, or 34.64 mV at 1.25 times, and both rails
+       fail. A grid copy without its TopMetal stripes stops the analysis on
+       unconnected rails (PSM-0069), which also fails the check.
+   * - Scan shift
+     - A copy of the placed netlist with the ``scan_out0`` and ``scan_out1``
+       pads swapped. Chains 0 and 1 find no delay at which their output
+       follows their input, and the run fails on both. Chains 2 and 3 pass.
+
+10.5 Limits
+-----------
+
+The netlist simulations have no delays, so BIST at speed rests on the timing
+of the ``bist`` mode, not on these runs. The four-state run covers the
+functional mode (``test_mode`` at 0) and one register sequence. The IR drop
+uses wire loads estimated from placement, and the functional activity of the
+whole workload run, reset and table build included, as the sign-off power
+check takes it. The decode window alone was not judged. The figures above
+come from trial layouts, so they must be taken again on the layout that is
+handed over.
