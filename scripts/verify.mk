@@ -3,8 +3,9 @@
 # ============================================================================
 
 VERIFY_DIR     ?= build/verify
-VERIFY_NETLIST ?= $(firstword $(wildcard $(FLOW_DIR)/final.v) $(FLOW_DIR)/4_place.v)
-VERIFY_DEF     ?= $(firstword $(wildcard $(FLOW_DIR)/final.def) $(FLOW_DIR)/4_place.def)
+VERIFY_STAGE   ?= final
+VERIFY_NETLIST ?= $(FLOW_DIR)/$(VERIFY_STAGE).v
+VERIFY_DEF     ?= $(FLOW_DIR)/$(VERIFY_STAGE).def
 
 # The specification's limit: 2% of 1.2 V per core rail at 1.25 times the
 # higher of the two loads.
@@ -16,6 +17,13 @@ IR_SCALE     := 1.25
 verify: verify-four-state verify-bist-netlist verify-ir
 
 include tools/verify.mk
+
+# The netlist and DEF of each stage are written with its database.
+$(FLOW_DIR)/final.v: $(FLOW_DIR)/final.def
+	test -f $@
+
+$(FLOW_DIR)/4_place.v $(FLOW_DIR)/4_place.def: $(FLOW_DIR)/4_place.odb
+	test -f $@
 
 # ----------------------------------------------------------------------------
 # Netlist bench

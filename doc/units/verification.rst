@@ -30,9 +30,8 @@ following table.
      - Static drop per core rail on the functional and the scan load
      - Each rail within 2% of 1.2 V at 1.25 times each load
 
-``make verify`` runs all four. The netlist is the routed one
-(``final.v``, ``final.def``) once the layout has one, and the placed one
-(``4_place.v``, ``4_place.def``) until then. A known miss stands in
+``make verify`` runs all four on the routed layout (``final.v``,
+``final.def``), and ``make verify VERIFY_STAGE=4_place`` on the placed one. A known miss stands in
 ``signoff/pending`` under its target's name, as for the other project checks.
 
 10.1 Four-state simulation
