@@ -75,7 +75,7 @@ set limit  [expr {$env(IR_LIMIT_PCT) / 100.0 * $supply}]
 set_pdnsim_net_voltage -net VDD -voltage $supply
 set_pdnsim_net_voltage -net VSS -voltage 0.0
 
-set result [open $out_dir/result.txt w]
+set result [open $out_dir/result.txt.part w]
 foreach {net nominal} [list VDD $supply VSS 0.0] {
     analyze_power_grid -net $net -voltage_file $out_dir/$net.csv -error_file $out_dir/$net.err
 
@@ -109,3 +109,4 @@ foreach {net nominal} [list VDD $supply VSS 0.0] {
     puts $result $line
 }
 close $result
+file rename -force $out_dir/result.txt.part $out_dir/result.txt
