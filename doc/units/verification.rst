@@ -1,4 +1,4 @@
-10. Project checks
+11. Project Checks
 ==================
 
 The sign-off command does not trace scan chains, judge unknown values at the
@@ -18,7 +18,7 @@ following table.
      - Pass condition
    * - ``verify-four-state-rtl``
      - Four-state simulation of the chip RTL
-     - No control output unknown from the release of ``rst_n`` on, and no
+     - No control output unknown from the first ``clk`` edge on, and no
        failed assertion
    * - ``verify-four-state-netlist``
      - The same bench on the netlist, with the kit's cell models
@@ -34,18 +34,20 @@ following table.
 ``final.def``), and ``make verify VERIFY_STAGE=4_place`` on the placed one. A known miss stands in
 ``signoff/pending`` under its target's name, as for the other project checks.
 
-10.1 Four-state simulation
+11.1 Four-state simulation
 --------------------------
 
 The bench ``four_state_tb`` drives ``dpd_chip`` at its pins in the
 simulator's four-state mode, with every register and memory unknown at the
-start. ``rst_n`` is low from time 0 for 16 core cycles and then released.
+start. ``rst_n`` falls from unknown to 0 at time 0, so the asynchronous resets
+act before the first clock edge, and it is released after 16 core cycles.
 ``test_mode``, ``scan_en`` and ``scan_in`` are held at 0. The host then reads
 ID, writes CTRL to 0xE and back to 0, and reads CTRL and STATUS, so that the
 sensor control outputs change both ways.
 
-From the release of ``rst_n`` on, the outputs listed in the following table
-are sampled at both edges of ``clk`` and at each rising SCK edge. One unknown
+From the first rising edge of ``clk`` on (4.34 ns, in reset), the outputs
+listed in the following table are sampled at both edges of ``clk`` and at
+each rising SCK edge. One unknown
 or high-impedance bit in any sample fails the run, as does a failed assertion
 in the RTL, a wrong ID or CTRL value, or fewer than 1,000 samples.
 
@@ -64,7 +66,7 @@ in the RTL, a wrong ID or CTRL value, or fewer than 1,000 samples.
    * - ``scan_out[3:0]``
      - Known in every sample
 
-10.2 Memory BIST on the netlist
+11.2 Memory BIST on the netlist
 -------------------------------
 
 The chip bench (the test plan's ``bist`` run) runs unchanged on the netlist in
@@ -77,7 +79,7 @@ back end decodes, then runs March C- on all seven SRAMs, checks the BIST
 register's pass bits, and decodes a frame before and after BIST against the
 model.
 
-10.3 IR drop
+11.3 IR drop
 ------------
 
 The grid is judged at 1.25 times each of two loads, against 2% of 1.2 V
@@ -163,7 +165,7 @@ pins, because most units are clock-gated for most of each frame, while the
 scan load switches every flop and the logic behind it with every clock gate
 open. SRAM power comes from the kit's typical Liberty views.
 
-10.4 Bad inputs
+11.4 Bad inputs
 ---------------
 
 Each check was seen to fail on a bad input, as listed in the following table.
@@ -179,14 +181,14 @@ swapped pair of chains, which it must catch as well as a broken one.
    * - Four-state, RTL
      - A copy of ``clk_rst`` whose phase counter has no reset value. The
        counter stays unknown, so ``pix_clk`` and the sensor outputs are
-       unknown in 7,820 of 7,826 samples, and CTRL = 0xE never reaches
+       unknown in 7,820 of 7,857 samples, and CTRL = 0xE never reaches
        ``pix_rst_n``. The first runs also failed on the front end's and the
        blob extractor's assertions, which fired while the core reset was still
        unknown. Those assertions now wait for a known reset.
    * - Four-state, netlist
      - A copy of the placed netlist whose ``spi_miso`` register has its reset
        pin tied high. The register stays unknown with ``spi_cs_n`` high until
-       the first SCK edge, and 50 samples fail. A rule that judged
+       the first SCK edge, and 81 samples fail. A rule that judged
        ``spi_miso`` only during a transfer would pass this netlist.
    * - BIST on the netlist
      - A copy of the kit's single-port SRAM model whose read data bit 0 is
@@ -205,7 +207,7 @@ swapped pair of chains, which it must catch as well as a broken one.
        pads swapped. Chains 0 and 1 find no delay at which their output
        follows their input, and the run fails on both. Chains 2 and 3 pass.
 
-10.5 Limits
+11.5 Limits
 -----------
 
 The netlist simulations have no delays, so BIST at speed rests on the timing

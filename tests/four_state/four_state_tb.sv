@@ -9,7 +9,7 @@ module four_state_tb;
     localparam int  RESET_CYCLES = 16;
 
     logic       clk = 1'b0;
-    logic       rst_n = 1'b0;
+    logic       rst_n;
     wire        spi_sck, spi_cs_n, spi_mosi, spi_miso;
     wire        pix_clk, pix_exp, pix_led, pix_rst_n, pix_stby, irq;
     wire  [3:0] scan_out;
@@ -50,22 +50,15 @@ module four_state_tb;
     // Output watch
     // ------------------------------------------------------------------------
     // Every control output is judged at each clk edge and each SCK edge from
-    // the release of rst_n on, spi_miso with chip select high as well.
+    // the first clk edge on, reset included, and spi_miso with chip select
+    // high as well.
     logic [11:0] outputs;
-    logic        watching = 1'b0;
     int          samples = 0;
     int          unknowns = 0;
-    realtime     first_known = -1.0;
 
     assign outputs = {irq, spi_miso, pix_exp, pix_led, pix_rst_n, pix_stby, pix_clk, scan_out};
 
     task automatic sample(input string edge_name);
-        if (!$isunknown(outputs) && first_known < 0.0) begin
-            first_known = $realtime;
-        end
-        if (!watching) begin
-            return;
-        end
         samples++;
         if ($isunknown(outputs)) begin
             unknowns++;
@@ -93,10 +86,12 @@ module four_state_tb;
     logic [31:0] control;
     logic [31:0] status;
 
+    // rst_n falls from unknown at time 0, so the asynchronous resets act
+    // before the first clk edge.
     initial begin
+        rst_n = 1'b0;
         repeat (RESET_CYCLES) @(negedge clk);
         rst_n = 1'b1;
-        watching = 1'b1;
 
         // SPI traffic and every sensor control output driven both ways
         repeat (12) @(negedge clk);
@@ -129,8 +124,7 @@ module four_state_tb;
         if (unknowns != 0) begin
             $error("FOUR-STATE FAIL: %0d of %0d samples held an unknown output", unknowns, samples);
         end else begin
-            $display("FOUR-STATE PASS: %0d samples from %0.2f ns on, no unknown output, all known from %0.2f ns",
-                     samples, RESET_CYCLES * PERIOD, first_known);
+            $display("FOUR-STATE PASS: %0d samples from the first clk edge on, no unknown output", samples);
         end
         $finish;
     end
