@@ -35,10 +35,14 @@ Netlist                             Verdict         Time
 ==================================  ==============  ===============
 Stitched, 4523ecf                   EQUIVALENT      about 10 s
 Same, one NAND2 made a NOR2         INCONCLUSIVE    1,200 s (exit 2)
+Another NAND2 made a NOR2 (note)    INCONCLUSIVE    600 s (exit 2)
 ==================================  ==============  ===============
 
-The changed netlist fails the check, as it must, but only when the budget runs
-out, with the changed gate named as the suspect. The check does not look for
-glitches on clocks and resets (``control_rule: off``, two clocks), and it
-compares with ``scan_en`` held at 0 and the scan outputs removed, so the scan
-path itself is left to the scan shift simulation.
+The changed netlists fail the check, as they must, but only when the budget
+runs out, with the changed gate named as the suspect. The second was run with
+the settling ticks counted on both clocks (``settle_on: two_clocks``, one reset
+cycle), which brought no counterexample either, so the job keeps two reset
+cycles. The check does not look for glitches on clocks and resets
+(``control_rule: off``, two clocks), and it compares with ``scan_en`` held at 0
+and the scan outputs removed, so the scan path itself is left to the scan
+shift simulation.
