@@ -81,3 +81,20 @@ connect_by_abutment
 
 place_io_terminals u_pad_*/pad
 remove_io_rows
+
+# The terminals land on the pad pin's top layer, TopMetal2, but signals may
+# not rise above Metal5. The pin has the same rectangle on every layer, so each
+# terminal moves down to Metal5 in place.
+set signal_layer [[ord::get_db_tech] findLayer Metal5]
+foreach terminal [$block getBTerms] {
+    if {[$terminal getSigType] in {POWER GROUND}} continue
+    foreach pin [$terminal getBPins] {
+        set shapes [lmap box [$pin getBoxes] {list [$box xMin] [$box yMin] [$box xMax] [$box yMax]}]
+        odb::dbBPin_destroy $pin
+        set pin [odb::dbBPin_create $terminal]
+        foreach shape $shapes {
+            odb::dbBox_create $pin $signal_layer {*}$shape
+        }
+        $pin setPlacementStatus FIRM
+    }
+}
