@@ -136,7 +136,8 @@ The pads are spread evenly along each edge, and every gap is filled with the
 kit's I/O fillers down to 1 um, because some supply pads break the kit's rules
 where they abut another pad. ``sg13g2_Corner`` fills the four corners, and the
 pad cells' rails are joined by abutment. Each signal port gets its terminal on
-its pad's bond-side pin, and each supply pad gets a terminal of its net
+its pad's bond-side pin, on Metal5 because signals may not rise above it, and
+each supply pad gets a terminal of its net on TopMetal2
 (``VDD``, ``VSS``, ``IOVDD`` or ``IOVSS``) at the same place, so that the core
 grid is fed from the ten core supply pads alone and the pad ring from its own
 eight.
