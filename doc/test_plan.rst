@@ -196,6 +196,13 @@ POS_X, POS_Y and the ten SYMBOLS rows with the case, and requires CYCLES to be
 above 0. A watchdog ends each run with a failure after a limit in core cycles
 set by the run.
 
+In a stream of whole frames, ``irq`` must fall after each acknowledge, and
+CYCLES is timed against the pins. The front end and the blob extractor take
+almost the same time from the end of a whole frame to the back end's start,
+so the delay from the fall of ``pix_fval`` to the rise of ``irq``, less CYCLES,
+must stay within 12 cycles of the first frame's. Over the cases it lies
+between 3,300 and 3,308 cycles.
+
 5. Figures
 ==========
 
@@ -300,6 +307,8 @@ table.
      - ``resets``, cut read and stray burst write
    * - Dropped frame not counted
      - ``extremes``, DROPPED and STATUS
+   * - CYCLES with bit 4 forced high
+     - ``workload``, CYCLES against the interrupt
    * - Table rebuild started during a decode
      - Not caught, see section 7
 
