@@ -724,8 +724,9 @@ module grid_fit #(
     assign ring_x     = (read_data[15:9] >= 7'd64) ? (read_data[15:9] - 7'd64) : (7'd64 - read_data[15:9]);
     assign ring_y     = (read_data[31:25] >= 7'd64) ? (read_data[31:25] - 7'd64) : (7'd64 - read_data[31:25]);
     assign ring       = (ring_x > ring_y) ? ring_x : ring_y;
+
     // Each bisection pass tries three limits, limit + k 2^b for k = 1..3, so
-    // that the seven bits take four passes (b = 5, 3, 1, 0; the last uses one).
+    // the seven bits take four passes (b = 5, 3, 1 and 0, the last using one).
     for (genvar trial = 0; trial < 3; trial++) begin : g_ring
         assign ring_trial[trial] = 8'(ring_limit) + (8'(trial + 1) << ring_bit);
         assign ring_next[trial]  = ring_counter[trial] + 9'(8'(ring) < ring_trial[trial]);
@@ -735,7 +736,7 @@ module grid_fit #(
     // Map step: per dot assignment of a grid point
     // ------------------------------------------------------------------------
 
-    // (u, v) in Q8.8 give the nearest grid point and the offset from it; the
+    // (u, v) in Q8.8 give the nearest grid point and the offset from it. The
     // compensated stage moves the target by one sixth along the larger offset.
     logic [LANE_BITS-1:0] result_lane;
     logic signed [15:0]   assign_u;
@@ -1196,8 +1197,8 @@ module grid_fit #(
                     end
                 end
 
-                // Keep the dots inside the limit and, in address order, those
-                // on it while room is left; move them down to the list start.
+                // Dots inside the limit are kept, and in address order those on
+                // it while room is left. They move down to the list start.
                 P_MOVE: begin
                     move_pending <= 1'b0;
                     if (tag_valid[3]) begin
@@ -1517,17 +1518,20 @@ module grid_fit #(
                                         issue_c <= 4'd3;
                                         issue_tag <= {DEST_FPR, 6'd0, 4'd6};
                                     end
-                                    5'd7: begin issue_b <= 4'd1;
-                                    issue_c <= 4'd2;
-                                    issue_addend <= ADD_FPR;
-                                    issue_addend_index <= 4'd6;
-                                                issue_negate <= 1'b1;
-                                                issue_tag <= {DEST_FPR, 6'd0, 4'd6};
-                                                end
-                                    5'd9: begin issue_b <= 4'd6;
-                                    issue_c_constant <= 1'b1;
-                                    issue_constant <= CONST_INIT;
-                                                issue_tag <= {DEST_FPR, 6'd0, 4'd6}; end
+                                    5'd7: begin
+                                        issue_b <= 4'd1;
+                                        issue_c <= 4'd2;
+                                        issue_addend <= ADD_FPR;
+                                        issue_addend_index <= 4'd6;
+                                        issue_negate <= 1'b1;
+                                        issue_tag <= {DEST_FPR, 6'd0, 4'd6};
+                                    end
+                                    5'd9: begin
+                                        issue_b <= 4'd6;
+                                        issue_c_constant <= 1'b1;
+                                        issue_constant <= CONST_INIT;
+                                        issue_tag <= {DEST_FPR, 6'd0, 4'd6};
+                                    end
                                     5'd10: begin
                                         issue_b <= 4'd6;
                                         issue_c <= 4'd4;
@@ -1583,9 +1587,9 @@ module grid_fit #(
                 end
 
                 // ------------------------------------------------------------
-                // Map step: each lane maps one dot of a group through the
-                // coefficients; the assignment writes targets back, the
-                // output streams the map.
+                // Map step. Each lane maps one dot of a group through the
+                // coefficients. The assignment writes targets back, and the
+                // output phase streams the map.
                 P_ASSIGN, P_OUTPUT: begin
                     if (step == 4'd0) begin
                         if (coef_clipped) begin
@@ -1682,8 +1686,8 @@ module grid_fit #(
                 end
 
                 // ------------------------------------------------------------
-                // Normal equations: each lane sums one product over the used
-                // dots; a chunk of sums holds one pass over the dots.
+                // Normal equations. Each lane sums one product over the used
+                // dots, and a chunk of sums takes one pass over the dots.
                 P_ACCUMULATE: begin
                     case (step)
                         4'd0: begin

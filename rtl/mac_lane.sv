@@ -42,7 +42,7 @@ module mac_lane (
     // Register file
     // ------------------------------------------------------------------------
 
-    // R0 and R1 capture the feature bus x and y of the lane's own dot; the
+    // R0 and R1 capture the feature bus x and y of the lane's own dot. The
     // others take the accumulator through a saturating shift.
     logic signed [15:0] registers [8];
     logic signed [39:0] shift_source;

@@ -133,7 +133,7 @@ module pix_filter (
     // Raw line reads
     // ------------------------------------------------------------------------
 
-    // Output row L-4 is read at tick 10 and line L at tick 11; the words are
+    // Output row L-4 is read at tick 10 and line L at tick 11. The words are
     // taken from the read register at ticks 13 and 14, after the last pixel
     // of the period has left them.
     logic [31:0] raw_word;

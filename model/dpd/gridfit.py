@@ -204,7 +204,7 @@ class GridFit:
         self.anchor = 0
         self.used = []
 
-    # keep the dots nearest the centre ------------------------------------
+    # Dots nearest the centre
 
     @staticmethod
     def ring(word):
@@ -235,7 +235,7 @@ class GridFit:
                 write += 1
         self.kept = write
 
-    # anchor: exact squared distance to the centre ------------------------
+    # Anchor by exact squared distance
 
     def find_anchor(self):
         best = None
@@ -248,7 +248,7 @@ class GridFit:
                 best = distance
                 self.anchor = address
 
-    # nearest neighbour of every kept dot ---------------------------------
+    # Nearest neighbour of each dot
 
     @staticmethod
     def octagon(dx, dy):
@@ -282,7 +282,7 @@ class GridFit:
             result.append((signed(value, 8), signed(value >> 8, 8)))
         return result
 
-    # grid directions -----------------------------------------------------
+    # Grid directions
 
     def reference(self, vectors):
         """Octant of the fourth-power sum: with c = a^2 - b^2 and d = 2ab,
@@ -399,7 +399,7 @@ class GridFit:
             coef.append(fixed)
         return tuple(coef)
 
-    # assignment ----------------------------------------------------------
+    # Grid point assignment
 
     def relative(self, address):
         word = self.bank[address]
@@ -438,7 +438,7 @@ class GridFit:
             self.bank[address] = with_field(self.bank[address], value)
         return used
 
-    # normal equations ----------------------------------------------------
+    # Normal equations
 
     def features(self, address):
         x_rel, y_rel = self.relative(address)
@@ -466,7 +466,7 @@ class GridFit:
             assert -(1 << 39) <= total < (1 << 39), name
         return totals
 
-    # elimination ---------------------------------------------------------
+    # Elimination
 
     @staticmethod
     def eliminate(matrix, size, columns):
@@ -535,7 +535,7 @@ class GridFit:
         values += [solution[6][0], solution[7][0]]
         return self.to_coef(values)
 
-    # run -----------------------------------------------------------------
+    # Whole fit
 
     def run(self):
         result = Fit()

@@ -14,7 +14,7 @@ CELL_VALID = 4
 
 @dataclass
 class SymbolMatrix:
-    """cells[j * 10 + i] = {valid, d[1:0]} for column i and row j; an invalid
+    """cells[j * 10 + i] = {valid, d[1:0]} for column i and row j. An invalid
     cell reads 0."""
     cells: list = field(default_factory=lambda: [0] * (MATRIX_SIZE * MATRIX_SIZE))
     ok: bool = False
@@ -46,7 +46,7 @@ def to_signed16(value):
 
 
 def snap(coordinate):
-    """Grid index and Q8.8 offset; a half rounds up, so the offset is in
+    """Grid index and Q8.8 offset. A half rounds up, so the offset is in
     -128..127."""
     index = (coordinate + 128) >> 8
     return index, coordinate - (index << 8)

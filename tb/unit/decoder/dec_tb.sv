@@ -461,7 +461,7 @@ module dec_tb;
         wait_build("non-primitive coefficients");
         check_tables(2);
 
-        // BIST overwrites the tables; a frame meanwhile is refused
+        // Frame refused during BIST
         xcoef = coefs[0][17:0];
         ycoef = coefs[1][17:0];
         @(negedge clk);
