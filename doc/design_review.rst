@@ -5,12 +5,13 @@ Chitinar-DPD Design Review Findings
 1. Scope
 ========
 
-The plan of Chitinar-DPD was reviewed before design work, from the requirements
-and the plan alone, by working concrete cases through it: ordinary operation,
-limits and mode changes, and budgets. A second review of the same plan added
-six cases (R2-1 to R2-6). The plan was fixed as each row states, and every row
-names the testbench run (``+test=NAME``), unit test or layout run that covers
-it. Testbench runs are described in the test plan, section 3.
+The Chitinar-DPD Specification was reviewed before design work, from the
+requirements and the specification alone, by working concrete cases of three
+kinds through it: ordinary operation, limits and mode changes, and budgets.
+A second review of the same specification added six cases (R2-1 to R2-6). The
+specification was fixed as each row states, and every row names the
+testbench run (``+test=NAME``), unit test or layout run that covers it.
+Testbench runs are described in the Chitinar-DPD Test Plan, section 3.
 
 2. Findings
 ===========
@@ -147,7 +148,7 @@ The following table holds one row for each finding.
      - The blob extractor never lets the two meet. A merge adds the
        merged-away label's sums into the open run's registers and writes no
        entry, and the entry that it reads was last written at least 7 cycles
-       earlier (proof in the blob extractor's section on merges).
+       earlier (proof in the Chitinar-DPD Specification, section 2.2.6).
      - Blob extractor unit bench, run ``hazard`` (the nearest merge to a
        pending update, against the model), and an assertion on every merge
        read.
@@ -165,8 +166,9 @@ The following table holds one row for each finding.
        work is about 4,900 cycles, mostly its five eliminations, so only 2
        lanes meet the budget. The chip is built with ``LANES`` = 2, which the
        first synthesis set, and meets its budget there.
-     - Grid fitter cycle count per step at 2, 4 and 6 lanes (grid fitter
-       section), and ``FIGURE decode_cycles`` of ``+test=workload``.
+     - Grid fitter cycle count per step at 2, 4 and 6 lanes (Chitinar-DPD
+       Specification, section 2.3.10), and ``FIGURE decode_cycles`` of
+       ``+test=workload``.
    * - R2-6
      - A rebuild command in the middle of a frame's table lookups mixes old
        and new sequence positions into a good-looking result.

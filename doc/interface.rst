@@ -14,8 +14,8 @@ acknowledged.
 
 The core clock ``clk`` runs at 115.2 MHz (8.68 ns), and all cycle counts in
 this document are ``clk`` cycles. The SPI clock ``spi_sck`` runs at up to
-10 MHz and is asynchronous to ``clk``. The sensor timing is given in the pixel
-front end section of the specification.
+10 MHz and is asynchronous to ``clk``. The sensor timing is given in the
+Chitinar-DPD Specification, section 2.1.2.
 
 2. Pins
 =======
@@ -136,7 +136,7 @@ tables-busy status.
 
 The SPI port accepts a frame whose ``spi_cs_n`` falls at least 70 ns after
 ``rst_n`` rises, with ``spi_cs_n`` high in between. A frame that starts
-earlier, or that is under way when ``rst_n`` falls, is ignored to its end: it
+earlier, or that is under way when ``rst_n`` falls, is ignored to its end. It
 returns zeros and writes nothing, and the port accepts the next frame once
 ``spi_cs_n`` has been high for at least 40 ns.
 
@@ -214,8 +214,9 @@ Each word is passed to the core as one access. A written register holds its
 new value from the fourth or fifth ``clk`` edge after the SCK edge that
 samples the word's last bit. A read returns the value that the register holds
 just after the fourth or fifth ``clk`` edge after the SCK edge that requests
-it: edge 24 for word 0 and edge 32k for word k of 1 or more. A read frame therefore requests one word more than the host clocks out.
-No read has a side effect other than the result snapshot of section 6.2.
+it, which is edge 24 for word 0 and edge 32k for word k of 1 or more. A read
+frame therefore requests one word more than the host clocks out. No read has
+a side effect other than the result snapshot of section 6.2.
 
 5. Registers
 ============
@@ -387,7 +388,7 @@ cleared by writing 1 to them, and writing 0 leaves them.
      - BIST is running
    * - 8
      - BIST_REFUSED
-     - A BIST start was refused (section 7)
+     - A BIST start was refused (section 8)
    * - 9
      - COEF_REFUSED
      - A write to XCOEF or YCOEF was refused because TABLES was 1, and the
@@ -398,7 +399,7 @@ cleared by writing 1 to them, and writing 0 leaves them.
 
 The coefficients are written as one word. The table generator steps a 9-bit
 Fibonacci LFSR from the seed with the taps given, as described in the
-sequence decoder section of the specification. New coefficients are used by
+Chitinar-DPD Specification, section 2.5.2. New coefficients are used by
 the next build, which follows a COMMAND rebuild, a BIST run or a reset.
 
 6. Results
@@ -545,8 +546,8 @@ reaches an SRAM in the cycle before or after its BIST enable changes.
 =====================
 
 Where two requests can meet on one register or resource, the outcome is given
-in the following table. Any order not listed is free: a read in the cycle of
-a hardware update returns either the old or the new value.
+in the following table. Any order not listed is free. For example, a read in
+the cycle of a hardware update returns either the old or the new value.
 
 .. list-table::
    :header-rows: 1

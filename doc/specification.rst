@@ -18,9 +18,8 @@ one flat core, ``dpd_core``, with seven SRAMs. The core clock ``clk`` runs at
 115.2 MHz (8.68 ns). The sensor is clocked by ``pix_clk``, the core clock
 divided by 4 (28.8 MHz, 34.72 ns), which the chip forwards through a pad.
 
-The ports, the host protocol and every register are specified in the interface
-document. This document covers the function, the clocking and the physical
-plan.
+The ports, the host protocol and every register are specified in the
+Chitinar-DPD Interface.
 
 2. Data flow
 ============
@@ -30,7 +29,7 @@ that works once per frame. A double-buffered dot list separates the two, so
 the back end decodes frame n while the front end extracts frame n+1.
 
 The units are listed in the following table with the cell counts planned for
-``LANES`` = 4. Measured counts are given in the floorplan section.
+``LANES`` = 4. Measured counts are given in section 9.1.
 
 .. list-table::
    :header-rows: 1
@@ -159,7 +158,7 @@ serial work, which does not (reciprocals and hand-overs between steps). Serial
 work must stay under 2,160 cycles, so that 6 lanes meet 48,000/6 = 8,000
 cycles with lane work of 35,000 cycles. Every lane receives the same dot word
 from the one read port of the dot list. The cycle count of each step is given
-in the grid fitter's section. Frames with more than 100 dots keep the 100
+in section 2.3.10. Frames with more than 100 dots keep the 100
 dots nearest the image centre.
 
 The testbench's sustained workload streams dense frames back to back and
@@ -247,7 +246,7 @@ The design has three modes, each with its own constraints:
 ===================
 
 The 32 signal pads and 18 supply pads and their order are given in the
-interface document. Output pads are ``sg13g2_IOPadOut16mA`` and inputs
+Chitinar-DPD Interface, section 2. Output pads are ``sg13g2_IOPadOut16mA`` and inputs
 ``sg13g2_IOPadIn``. Every output drives 10 pF.
 
 The port budgets are derived as follows:

@@ -326,8 +326,9 @@ every dot word and address, ``dot_count``, ``dot_overflow``, ``frame_done``
 before the next frame, and ``blob_busy`` after it. The unit runs on its clock
 gate with the core's enable (``blob_busy``, ``px_valid``, ``px_frame_end``
 and ``frame_done``), so a register that changes outside ``blob_busy`` would
-show. Registers and the SRAM start from random values. Its runs are listed in the following table, with
-the results of the run of the commit that last changed this section.
+show. Registers and the SRAM start from random values. The runs are listed in
+the following table, with the results of the run of the commit that last
+changed this section.
 
 .. list-table::
    :header-rows: 1

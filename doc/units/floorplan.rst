@@ -151,7 +151,7 @@ added in the GDS.
 ----------
 
 The SRAMs are found by instance name (``u_core.<owner>.u_macro``) and placed
-by script. Each faces its Metal2 pins towards the logic that uses it: R0 puts
+by script. Each faces its Metal2 pins towards the logic that uses it. R0 puts
 the pins on the south edge and MX on the north edge. Places are snapped down
 to the core's site and row grid. The places are given in the following table.
 
@@ -185,7 +185,7 @@ to the core's site and row grid. The places are given in the following table.
      - R0
      - East edge, directly below ``u_xtab_ram``, back to back with it
 
-Every macro has a halo of 40 um: rows are cut back by 40 um around it and a
+Every macro has a halo of 40 um. Rows are cut back by 40 um around it, and a
 placement blockage covers it with its halo. Macros are placed FIRM.
 
 9.4 Power grid
@@ -238,23 +238,22 @@ stage, from the placed design of this section.
 ---------------
 
 After the floorplan, every flip-flop is replaced by its scan twin
-(``sg13g2_dfrbp_1`` by ``sg13g2_sdfrbp_1`` and likewise for the other sizes
-and for the flops with one output), with SCE on the ``scan_en`` pad's net.
-After the first global placement four chains are stitched by location. The
-flops are sorted from west to east and cut into four strips of equal count,
-and chain k runs from ``scan_in[k]`` on the north edge through its strip in
-bands from north to south, alternately eastwards and westwards, to
-``scan_out[k]`` on the south edge. A band is about as high as one flop's share
-of the strip is wide. The last flop drives its scan-out pad through an AND2
-with ``test_mode`` (``scan_out_gate<k>``), so that the pad is held low in the
-functional and BIST modes, where the source ties it low. A chain never ends on
-the first stage of a synchronizer (``*.meta``), which would reach the pad
-unsynchronized. The chain report (``build/flow/scan_chains.rpt``) gives the
-length and the first and last flop of each chain. At ``LANES`` = 2 each
-chain holds 1,691 flops, more than the 1,150 first estimated, because the
-design has 6,764 flops against the 4,600 estimated. The links of each chain, from flop
-centre to flop centre, come to 30.8 to 32.1 mm on the placement of run
-core_sizing, about 19 um a link.
+(``sg13g2_dfrbp_1`` by ``sg13g2_sdfrbp_1`` and likewise for the other sizes and
+for the flops with one output), with SCE on the ``scan_en`` pad's net. After
+the first global placement four chains are stitched by location. The flops are
+sorted from west to east and cut into four strips of equal count, and chain k
+runs from ``scan_in[k]`` on the north edge through its strip in bands from
+north to south, alternately eastwards and westwards, to ``scan_out[k]`` on the
+south edge. A band is about as high as one flop's share of the strip is wide.
+The last flop drives its scan-out pad through an AND2 with ``test_mode``
+(``scan_out_gate<k>``), so that the pad is held low in the functional and BIST
+modes, where the source ties it low. A chain never ends on the first stage of a
+synchronizer (``*.meta``), which would reach the pad unsynchronized. The chain
+report (``build/flow/scan_chains.rpt``) gives the length and the first and last
+flop of each chain. At ``LANES`` = 2 each chain holds 1,691 flops, more than
+the 1,150 first estimated, because the design has 6,764 flops against the 4,600
+estimated. The links of each chain, from flop centre to flop centre, come to
+30.8 to 32.1 mm on the placement of run core_sizing, about 19 um a link.
 
 9.7 Placement
 -------------

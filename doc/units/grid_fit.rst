@@ -115,12 +115,12 @@ step is a pass over the kept dots unless the table says otherwise.
    * - Step
      - Function
    * - Selection
-     - Only when the frame has more than 100 dots: four search passes find
-       the ring limit, one pass moves the kept dots to words 0 to N-1
+     - Only when the frame has more than 100 dots. Four search passes find
+       the ring limit, and one pass moves the kept dots to words 0 to N-1
    * - Anchor
      - The dot nearest the image centre, on lanes 0 and 1
    * - Neighbour search
-     - Each lane takes one query dot and streams all kept dots; the nearest
+     - Each lane takes one query dot and streams all kept dots. The nearest
        neighbour's vector is written into the query dot's weight field
    * - Reference
      - Fourth-power sums of the neighbour vectors give a reference direction
@@ -141,11 +141,11 @@ A frame with at most 100 dots keeps all of them. Otherwise each dot's ring is
 taken as r = max(\|xi - 64\|, \|yi - 64\|), where xi and yi are the integer
 pixel parts (x >> 9, y >> 9). The limit T is the largest value in 0 to 127
 for which at most 100 dots have r < T. It is found in four passes, each of
-which counts the dots inside three trial limits (T + k 2^b for k = 1 to 3, with
-b = 5, 3, 1 and 0). Every dot with r < T is kept, and dots
-with r = T are kept in address order until 100 are kept. The kept dots keep
-their order and move to words 0 to N-1. A frame keeping fewer than 8 dots ends
-at once with ``fit_ok`` low.
+which counts the dots inside three trial limits (T + k 2^b for k = 1 to 3,
+with b = 5, 3, 1 and 0). Every dot with r < T is kept, and dots with r = T
+are kept in address order until 100 are kept. The kept dots keep their order
+and move to words 0 to N-1. A frame keeping fewer than 8 dots ends at once
+with ``fit_ok`` low.
 
 The anchor is the kept dot with the smallest dx² + dy², where
 dx = (x >> 1) - 16384 and dy = (y >> 1) - 16384 (1/256 pixel from the image
@@ -292,12 +292,12 @@ passes, and fits the stage's model by least squares to the kept dots.
 The radius bounds \|i\| and \|j\|, and a dot beyond 10 in either index is
 never kept. A stage that keeps fewer dots than its minimum ends the frame with
 ``fit_ok`` low, and so does a last stage that keeps fewer than 11/16 of the
-kept dots: on 600 random poses no frame failed this way, while 189 of 200
-random lists with no grid do. Stage 4 moves the target by one sixth of a grid unit toward the
-dot's own offset (the symbol's printed displacement), so the last fit sees
-only the position noise. Targets are held in sixths of a grid unit, t = 6 i +
-o with o in -1..1, and written into the weight field as in the following
-table.
+kept dots. On 600 random poses no frame failed this way, while 189 of 200
+random lists with no grid do. Stage 4 moves the target by one sixth of a grid
+unit toward the dot's own offset (the symbol's printed displacement), so the
+last fit sees only the position noise. Targets are held in sixths of a grid
+unit, t = 6 i + o with o in -1..1, and written into the weight field as in
+the following table.
 
 .. list-table::
    :header-rows: 1
@@ -335,7 +335,7 @@ floor(2^29 / \|m\|) with the sign of m and the exponent -29 - e, normalized.
 The system is solved by elimination without pivoting, since its matrix is
 symmetric positive definite. For each pivot p the pivot's reciprocal
 replaces it, each later row q takes the factor M[p][q] / M[p][p] and
-M[q][c] -= factor M[p][c] for c ≥ q. Back substitution runs by columns: the
+M[q][c] -= factor M[p][c] for c ≥ q. Back substitution runs by columns. The
 unknown of column c is its right side times the pivot's reciprocal, and is
 then taken out of the right sides of rows 0..c-1. A pivot that is not positive
 ends the frame with ``fit_ok`` low. The coefficients pass to the lanes in the
@@ -402,7 +402,7 @@ saturated to 16 bits.
 Before the output pass h3 and h6 lose their nearest multiple of 4096, so that
 the anchor's grid point is (0, 0). The output streams every kept dot in word
 order, one ``map_valid`` a cycle for each lane's dot of a group. A frame whose
-fit failed streams no dot: ``map_done`` comes with ``fit_ok`` low.
+fit failed streams no dot, and ``map_done`` comes with ``fit_ok`` low.
 
 2.3.9 Lanes and pipelines
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -480,8 +480,8 @@ the chip's 2 lanes a frame takes 21,813 cycles, and with the symbol reader's 2
 and the decoder's 70 cycles after ``map_done`` the back end stays within its
 48,000 / 2 = 24,000. The fitter misses the 10,500 cycles planned for it at 4
 lanes and, with the decoder, the 8,000 at 6 lanes, because its serial work is
-more than twice the 2,160 cycles allowed: the five floating-point eliminations
-alone take about 2,700 cycles.
+more than twice the 2,160 cycles allowed. The five floating-point
+eliminations alone take about 2,700 cycles.
 
 2.3.11 Robustness
 ~~~~~~~~~~~~~~~~~
@@ -532,7 +532,7 @@ The symbol error rate under full conditions is 0.18 % (87 of 49,082), and 3.5 %
 of frames hold at least one wrong symbol, so the requirement of reading every
 symbol is not met. Without tilt the errors are single symbols that the
 position noise moves across the reader's dead zone. The large misses come
-from strongly tilted frames turned near 45 degrees: the mean neighbour
+from strongly tilted frames turned near 45 degrees. The mean neighbour
 direction is then far enough off that the first stages settle on a
 consistent but wrong assignment of a corner of the image, which the later
 stages never leave. The figures come from ``python3 -m dpd.gridfit_testgen``
@@ -545,10 +545,10 @@ The unit testbench runs the RTL against the reference model on 32 dot lists:
 16 random poses, rotations of 0, 15, 30 and 45 degrees at 11 pixels, a 13.2
 pixel pitch with tilt, 60 scattered dots with no grid, two dots tied as the
 anchor, repeated dots, 256 dots, and lists that end the fit on each failure
-check (all dots in one place, one line, a line and a pair, a 3-pixel grid, two
-lines, 5 dots and an empty list; the scattered dots and the 256 dots fail the
-last stage's 11/16 rule). It compares ``fit_ok`` and every map word.
-It passes at 2, 4 and 6 lanes from random register states, and after frames
+check (all dots in one place, one line, a line and a pair, a 3-pixel grid,
+two lines, 5 dots and an empty list). The scattered dots and the 256 dots
+fail the last stage's 11/16 rule. The testbench compares ``fit_ok`` and every
+map word. It passes at 2, 4 and 6 lanes from random register states, and after frames
 cut by reset early and late. Assertions in the RTL check that the port never
 reads and writes in one cycle, that dot reads stay below the frame's dot
 count, that the elimination stays in the scratch words, that write-backs stay

@@ -1,11 +1,11 @@
 2.6 Host interface, clocks, resets and BIST
 -------------------------------------------
 
-This section covers the logic around the processing units: the clock and
-reset block, the SPI slave, the host registers, the dot bank switch, the
-memory BIST and the wrappers. What the host sees of it is specified in the
-interface document, which this section does not repeat. The modules are
-listed in the following table.
+The logic around the processing units is made up of the clock and reset
+block, the SPI slave, the host registers, the dot bank switch, the memory
+BIST and the SRAM wrappers. What the host sees of it is specified in the
+Chitinar-DPD Interface and is not repeated here. The modules are listed in
+the following table.
 
 .. list-table::
    :header-rows: 1
@@ -119,16 +119,16 @@ never compare a value from before a reset with one after it, and the table
 generator starts its first build on its own. The host registers, the dot bank
 switch, the SPI handshake and the SRAM wrappers run on the ungated ``clk``.
 
-The SPI registers are clocked through the kit mux cell ``u_spi_clk_mux``:
-``spi_sck`` in function and BIST, ``clk`` in test mode. The SPI frame state is
-reset by ``spi_rst_n``, which is low while ``spi_cs_n`` is high or while
-``spi_armed`` is 0. A core reset clears ``spi_armed``, and it is set again
-only when ``u_cs_sync`` sees ``spi_cs_n`` high. A frame cut by a core reset
-therefore stays in reset to its end, and the SPI domain leaves reset only on a
-falling ``spi_cs_n``. The synchronizer and the flag take up to four cycles,
-which sets the 40 ns of ``spi_cs_n`` high that the interface document asks
-for after a reset. In test mode ``u_spi_rst_mux`` gives ``rst_n`` to the SPI
-domain.
+The SPI registers are clocked through the kit mux cell ``u_spi_clk_mux``, which
+selects ``spi_sck`` in function and BIST and ``clk`` in test mode. The SPI
+frame state is reset by ``spi_rst_n``, which is low while ``spi_cs_n`` is high
+or while ``spi_armed`` is 0. A core reset clears ``spi_armed``, and it is set
+again only when ``u_cs_sync`` sees ``spi_cs_n`` high. A frame cut by a core
+reset therefore stays in reset to its end, and the SPI domain leaves reset only
+on a falling ``spi_cs_n``. The synchronizer and the flag take up to four
+cycles, which sets the 40 ns of ``spi_cs_n`` high that the Chitinar-DPD
+Interface, section 3, asks for after a reset. In test mode ``u_spi_rst_mux``
+gives ``rst_n`` to the SPI domain.
 
 2.6.2 SPI slave
 ~~~~~~~~~~~~~~~
@@ -186,7 +186,7 @@ margin rests on this timing. The crossings are listed in the following table.
 ~~~~~~~~~~~~~~~
 
 ``host_regs`` decodes a write in the cycle of ``reg_req`` and loads the
-register on the next edge. A read takes two cycles: the address is held in
+register on the next edge. A read takes two cycles. The address is held in
 ``read_addr``, and the read multiplexer, one 32-bit word out of 27 sources, is
 registered into ``reg_rdata``.
 

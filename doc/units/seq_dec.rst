@@ -204,8 +204,9 @@ legality rules of both axes. Where it does, the frame is ambiguous and is not
 decoded. In the model's chip self-check (120 random poses with tilt up to 25
 degrees, 0.15 px position noise, pixel noise and up to 10 speckles), 118
 frames decoded to the pose's position, 2 were undecodable and none gave a
-wrong position. The decoder's own self-check decodes all of 400 random poses from exact maps,
-with every turn taken about 100 times and no second legal turn.
+wrong position. The decoder's own self-check decodes all of 400 random poses
+from exact maps, with every turn taken about 100 times and no second legal
+turn.
 
 Each turn takes 17 cycles: the group search, four x lookups, four y lookups,
 and the difference pipeline, which takes the x words 8 cycles and the y words
