@@ -25,7 +25,7 @@ copies made for the purpose and are not kept.
    * - Joined grid (power grid stage)
      - The placed design with every TopMetal1 shape of ``VDD`` removed
      - ``PSM-0069 Check connectivity failed on VDD``, 199 parts cut off
-   * - Equivalence (``make eqcheck``)
+   * - Equivalence check
      - The stitched netlist with one NAND2 of ``u_regs`` made a NOR2
      - INCONCLUSIVE, exit 2, the changed gate named as the suspect
 

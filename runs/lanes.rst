@@ -35,8 +35,9 @@ Total                   47,351    56,099    64,783
 
 Each lane adds about 4,360 cells (3,600 in ``mac_lane`` and the rest in the
 sequencer's lane selects). The grid fitter's own level is 13,500 cells, against
-3,000 estimated in Chitinar-DPD Specification, section 2, and every ``LANES``
-value is far above the 31,000 cells estimated for the chip. The placement at 2 lanes held 52,660 cells after design repair::
+3,000 estimated in the Chitinar-DPD Specification, section 2, and every
+``LANES`` value is far above the 31,000 cells estimated for the chip. The
+placement at 2 lanes held 52,660 cells after design repair::
 
     Placement: 52660 placed cells, 842725 um2
     Placement: register paths worst slack -0.520, total negative -1.494
@@ -45,8 +46,8 @@ value is far above the 31,000 cells estimated for the chip. The placement at 2 l
 ===========
 
 ``LANES`` = 2 comes nearest 31,000, and it is the smallest value that the
-specification allows, so it was set as the default of ``dpd_core`` and ``grid_fit``.
-At 4 lanes the placed design would pass the specification's limit of 62,000
-cells. The throughput at 2 lanes is the bench's to show (decode cycles times
-lanes at most 48,000). The worst path of this run is treated in the record of
-run setup_repair.
+specification allows, so it was set as the default of ``dpd_core`` and
+``grid_fit``. At 4 lanes the placed design would pass the specification's limit
+of 62,000 cells. The throughput at 2 lanes is measured by the testbench's
+workload run (decode cycles times lanes at most 48,000). The worst path of this
+run is treated in the record of run setup_repair.

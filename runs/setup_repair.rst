@@ -16,8 +16,8 @@ Its cells were small for their loads: an ``sg13g2_a22oi_1`` drove 53 fF with a
     ...
                                     -0.520   slack (VIOLATED)
 
-The path is long in logic, but its excess was in sizing, which the flow owns,
-so no change was asked of the RTL.
+The path is long in logic, but its excess was in sizing, which the flow
+controls, so the RTL was left unchanged.
 
 2. Fix
 ======

@@ -78,6 +78,6 @@ The following table compares the two trial layouts.
 
 Wire loads are still estimated from placement, not extracted from the routed
 wires. The read of the workload activity annotated 204,268 pins of the routed
-netlist, and the power analysis listed no pin without activity. The functional activity covers the whole
-workload run, reset and table build included, so the decode window alone was
-not judged.
+netlist, and the power analysis listed no pin without activity. The functional
+activity covers the whole workload run, reset and table build included, so the
+decode window alone was not judged.
