@@ -410,7 +410,7 @@ the next build, which follows a COMMAND rebuild, a BIST run or a reset.
 
 Every frame that the blob extractor completes gets the next frame number,
 starting from 1 after reset and wrapping after ``0xFFFF``. If the back end is
-idle, it takes the frame at once. Otherwise the frame is dropped: its number
+idle, it takes the frame at once. Otherwise the frame is dropped. Its number
 is used up, DROPPED counts it and ``STATUS.DROPPED`` is set. The back end
 works on one frame at a time, so frames are completed in number order.
 

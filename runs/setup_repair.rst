@@ -40,5 +40,5 @@ Placed cells                   52,660      52,500
 Utilization (%)                54.45       54.49
 =============================  ==========  ==========
 
-Hold reads -0.56 ns in both, against ideal clocks; it is repaired after the
+Hold reads -0.56 ns in both, against ideal clocks. It is repaired after the
 clock tree, which this run does not reach. Routing and DRC were not run.

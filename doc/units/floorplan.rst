@@ -2,7 +2,7 @@
 ============
 
 The chip is a square die with the pad ring on its edge and one flat core
-inside a supply ring. Data flows from west to east: the sensor pads and the
+inside a supply ring. Data flows from west to east. The sensor pads and the
 front end lie on the west side, the back end in the middle and the position
 tables, host interface and BIST controller on the east side. The seven SRAMs
 lie along the north and south edges of the core, with the accumulator west of
