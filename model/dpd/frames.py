@@ -107,7 +107,7 @@ def render(dots, seed=1, style=None):
     plane = paper_plane(style, rng)
     shade = [[0.0] * IMAGE_SIZE for _ in range(IMAGE_SIZE)]
 
-    # dots, darkest cover wins where two overlap
+    # Dots, darkest cover wins where two overlap
     spots = [as_spot(dot, style) for dot in dots] + disturbance_spots(style, rng)
     for spot in spots:
         reach = int(math.ceil(spot.radius + 1.0))
@@ -122,7 +122,7 @@ def render(dots, seed=1, style=None):
                 if amount > shade[y][x]:
                     shade[y][x] = amount
 
-    # sensor noise and quantisation
+    # Sensor noise and quantisation
     image = []
     for y in range(IMAGE_SIZE):
         row = []

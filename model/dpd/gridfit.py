@@ -13,7 +13,7 @@ MIN_DOTS = 8
 CENTRE = 0x8000
 INDEX_LIMIT = 10
 
-# stage table: radius, projective, compensated, tolerance
+# Stage table: radius, projective, compensated, tolerance
 STAGES = (
     (2, False, False, 128),
     (3, True, False, 90),
@@ -23,16 +23,16 @@ STAGES = (
 )
 MIN_USED = (4, 8, 8, 8, 8)
 
-# reference directions for the eight octants of the fourth-power sum,
+# Reference directions for the eight octants of the fourth-power sum,
 # 127 * (cos, sin) of (22.5 + 45 k) / 4 degrees
 REFERENCE = ((126, 12), (122, 37), (112, 60), (98, 81),
              (81, 98), (60, 112), (37, 122), (12, 126))
 
-# floating-point constants (mantissa, exponent)
+# Floating-point constants (mantissa, exponent)
 INIT_SCALE = (27768, -13)       # 4 / 1.18
 SIXTH = (21845, -17)            # 1 / 6
 
-# map coefficient formats (fraction bits)
+# Map coefficient formats (fraction bits)
 COEF_FRACTION = (17, 17, 12, 17, 17, 12, 21, 21)
 
 
@@ -351,7 +351,7 @@ class GridFit:
         if u_count == 0 or v_count == 0:
             raise FitFail("no second fold")
 
-        # quarter turn from the first direction's cone, so that u lies
+        # Quarter turn from the first direction's cone, so that u lies
         # within (-45, 45] degrees of image +x
         if u_sum[0] * v_sum[1] - u_sum[1] * v_sum[0] < 0:
             v_sum = [-v_sum[0], -v_sum[1]]
@@ -482,7 +482,7 @@ class GridFit:
                 factor = fp_mul(matrix[p][q], inverse)
                 for c in range(q, size + columns):
                     matrix[q][c] = fp_fma(matrix[q][c], factor, matrix[p][c], negate=True)
-        # back substitution by columns: each solved unknown is taken out of
+        # Back substitution by columns: each solved unknown is taken out of
         # the right sides above it
         solution = [[matrix[p][size + k] for k in range(columns)] for p in range(size)]
         for c in range(size - 1, -1, -1):
@@ -553,7 +553,7 @@ class GridFit:
                 self.used.append(used)
                 if used < MIN_USED[stage]:
                     raise FitFail(f"stage {stage} used {used}")
-                # the last fit must hold at least 11/16 of the kept dots
+                # The last fit must hold at least 11/16 of the kept dots
                 if stage == len(STAGES) - 1 and 16 * used < 11 * self.kept:
                     raise FitFail(f"last stage used {used} of {self.kept}")
                 coef = self.solve_projective(used) if projective else self.solve_affine(used)
@@ -563,7 +563,7 @@ class GridFit:
             result.bank = self.bank
             return result
 
-        # anchor's grid point becomes (0, 0)
+        # Anchor's grid point becomes (0, 0)
         coef = list(coef)
         coef[2] -= ((coef[2] + 2048) >> 12) << 12
         coef[5] -= ((coef[5] + 2048) >> 12) << 12

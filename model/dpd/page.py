@@ -148,7 +148,7 @@ def pos_difference(pos_a, pos_b):
 # Page pattern
 # ----------------------------------------------------------------------------
 
-# direction codes: 0 right (+u), 1 up (-v), 2 left (-u), 3 down (+v)
+# Direction codes: 0 right (+u), 1 up (-v), 2 left (-u), 3 down (+v)
 DIRECTION_VECTORS = ((1.0, 0.0), (0.0, -1.0), (-1.0, 0.0), (0.0, 1.0))
 
 
@@ -228,7 +228,7 @@ def project(pose, gu, gv):
     cos_a = math.cos(angle)
     sin_a = math.sin(angle)
 
-    # turn counter-clockwise on screen, y down
+    # Turn counter-clockwise on screen, y down
     px = pose.spacing * (cos_a * gu + sin_a * gv)
     py = pose.spacing * (-sin_a * gu + cos_a * gv)
 
@@ -276,7 +276,7 @@ def pose_dots(pose, page=None, margin=4.0, reach=9):
                 continue
             result.dots.append(Dot(x, y, col, row, code))
 
-    # anchor by distance to the image centre
+    # Anchor by distance to the image centre
     ranked = sorted(range(len(result.dots)),
                     key=lambda k: math.hypot(result.dots[k].x - IMAGE_CENTRE,
                                              result.dots[k].y - IMAGE_CENTRE))
@@ -319,7 +319,7 @@ def self_check(samples=20000, seed=7):
     rng = random.Random(seed)
     failures = []
 
-    # sequences and tables
+    # Sequences and tables
     for coef in (XCOEF_DEFAULT, YCOEF_DEFAULT):
         taps, seed_value = coef_fields(coef)
         if not is_primitive(taps, seed_value):
@@ -334,7 +334,7 @@ def self_check(samples=20000, seed=7):
         if table[0] != 0:
             failures.append("all-zero window marked valid")
 
-    # every sampled line decodes
+    # Every sampled line decodes
     starts = [rng.randrange(PAGE_SIZE - 3) for _ in range(samples)]
     starts += [0, 1, 2, PAGE_SIZE - 6, PAGE_SIZE - 5, PAGE_SIZE - 4]
     for j in starts:
@@ -342,7 +342,7 @@ def self_check(samples=20000, seed=7):
         if decode_differences(*diffs) != j:
             failures.append(f"line {j} decodes to {decode_differences(*diffs)}")
 
-    # illegal differences are refused
+    # Illegal differences are refused
     refused = [(384, 0, 128), (0, 128, 400), (0, 0, 0), (128, 0, 256),
                (256, 128, 0), (0, 256, 128), (300, 0, 128)]
     for diffs in refused:

@@ -12,7 +12,7 @@ from .symread import MATRIX_SIZE, CELL_VALID
 WINDOW = 9
 GROUP = 4
 
-# status bits
+# Status bits
 DECODED = 1 << 0
 UNDECODABLE = 1 << 1
 ORIENTATION_SHIFT = 2
@@ -21,7 +21,7 @@ TABLE_REBUILDING = 1 << 5
 OVERFLOW = 1 << 6
 AMBIGUOUS = 1 << 7
 
-# anchor cell (col, row) of the turned matrix for each quarter turn
+# Anchor cell (col, row) of the turned matrix for each quarter turn
 ANCHOR = ((5, 5), (5, 4), (4, 4), (4, 5))
 
 

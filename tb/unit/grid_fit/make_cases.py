@@ -42,7 +42,7 @@ def cases():
     case = gridfit_testgen.random_case(rng, tilt_max=10.0, speckle=0)
     words = case.words[:50] + case.words[40:45] + case.words[50:]
     result.append(("repeated dots", words[:256], min(len(words), 256)))
-    # lists that end the fit on each of its failure checks
+    # Lists that end the fit on each of its failure checks
     to_word = gridfit_testgen.to_word
     failures = (
         ("same place", [(64.0, 64.0)] * 20),

@@ -61,7 +61,7 @@ def main():
     os.makedirs(CASES, exist_ok=True)
     setup = []
     for index, (image, lines, threshold) in enumerate(frame_set()):
-        # the bench sends only the first lines of a short frame
+        # The bench sends only the first lines of a short frame
         write_lines(os.path.join(CASES, "frame%d.hex" % index), frames.hex_lines(image))
         write_lines(os.path.join(CASES, "stream%d.hex" % index),
                     frontend.stream_lines(image[:lines], threshold))
