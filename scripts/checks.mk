@@ -16,9 +16,13 @@ include tools/sim.mk
 # ----------------------------------------------------------------------------
 ci: ci-sources ci-units ci-flow place early check-floorplan check-scan check-four-state verify-four-state
 
+# The mutant runs repeat the bench about fifty times, so they take most of
+# the CI time.
+SIGNOFF_JOBS ?= 2
+
 ci-sources:
 	python3 model/gen_cases.py --check
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_JOBS)
 
 # Each unit bench ends with a line 'N passed, N failed'.
 UNIT_BENCHES := $(wildcard tb/unit/*/run.sh)
