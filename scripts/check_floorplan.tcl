@@ -76,10 +76,16 @@ foreach inst [$block getInsts] {
         incr cell_count
     }
 }
+# The target holds for the placement. Clock tree, hold repair and spares add
+# to a routed layout, whose figure is printed and not judged.
 set utilization [expr {100.0 * ($cell_area + $macro_area) / [box_area $core]}]
-report utilization [expr {abs($utilization - $utilization_target) <= $utilization_margin}] \
-    [format "%.2f%% of the core (%d cells, %.0f um2 of cells, %.0f um2 of SRAM), target %.0f%% +- %.0f" \
-        $utilization $cell_count $cell_area $macro_area $utilization_target $utilization_margin]
+set utilization_text [format "%.2f%% of the core (%d cells, %.0f um2 of cells, %.0f um2 of SRAM), target %.0f%% +- %.0f" \
+    $utilization $cell_count $cell_area $macro_area $utilization_target $utilization_margin]
+if {[info exists env(CHECK_ROUTED)] && $env(CHECK_ROUTED)} {
+    puts "NOTE utilization: $utilization_text, judged at placement only"
+} else {
+    report utilization [expr {abs($utilization - $utilization_target) <= $utilization_margin}] $utilization_text
+}
 
 # ----------------------------------------------------------------------------
 # Pad order

@@ -53,7 +53,7 @@ check-floorplan: place
 # Checks of the routed design, which CI does not build.
 checks-final: check-clock-insertion check-spares verify
 	mkdir -p $(CHECK_DIR)
-	CHECK_DEF=$(FLOW_DIR)/final.def openroad -exit -no_init -threads 2 scripts/check_floorplan.tcl \
+	CHECK_DEF=$(FLOW_DIR)/final.def CHECK_ROUTED=1 openroad -exit -no_init -threads 2 scripts/check_floorplan.tcl \
 	    > $(CHECK_DIR)/floorplan_final.log 2>&1; status=$$?; cat $(CHECK_DIR)/floorplan_final.log; \
 	    test $$status -eq 0 && grep -q '^FLOORPLAN CHECK PASS' $(CHECK_DIR)/floorplan_final.log
 

@@ -288,7 +288,8 @@ following table.
      - Pass condition
    * - ``utilization``
      - Cells (without fill and decap) and SRAMs cover 53% of the core, within
-       one point
+       one point, at placement. On the routed layout the figure is printed
+       and not judged
    * - ``pad_order_EDGE``, ``pad_count``, ``pad_cells``
      - The 50 pads lie on their edges in the plan's order, inputs are
        ``sg13g2_IOPadIn``, outputs ``sg13g2_IOPadOut16mA``, and each supply pad
