@@ -88,12 +88,14 @@ module blob_ext (
             blank_col        <= 8'd0;
             slot_wait        <= 2'd0;
         end else begin
+            // Slot spacing
             if (slot_fire) begin
                 slot_wait <= 2'd3;
             end else if (slot_wait != 2'd0) begin
                 slot_wait <= slot_wait - 2'd1;
             end
 
+            // Line-end slot
             if (px_valid && px_last_col) begin
                 line_end_pending <= 1'b1;
             end else if (virtual_fire && line_end_pending) begin
@@ -112,6 +114,7 @@ module blob_ext (
                 end
             end
 
+            // Drain until frame_done
             if (frame_done) begin
                 draining <= 1'b0;
             end
@@ -203,6 +206,7 @@ module blob_ext (
     assign retire          = s1_valid & up_left & ~up_middle;
     assign run_end         = s1_valid & ~s1_dark & run_open;
 
+    // Open run and its label
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             run_open     <= 1'b0;
@@ -356,6 +360,7 @@ module blob_ext (
                         | (s3_end & (s3_label == list_head));
     assign close_label  = s3_retire & ~held;
 
+    // Line list
     blob_run_list u_list (
         .clk         (clk),
         .rst_n       (rst_n),
@@ -425,6 +430,7 @@ module blob_ext (
         end
     end
 
+    // Entry update
     sums_t update_sums;
 
     assign update_sums = s4_copy ? run_sums : accumulate(entry_sums(acc_rdata), run_sums);
@@ -492,6 +498,7 @@ module blob_ext (
                          & ~fetch_first & ~fetch_second & divider_ready;
     assign queue_take    = fetch;
 
+    // Port priority
     always_comb begin
         acc_men   = 1'b0;
         acc_wen   = 1'b0;
@@ -539,12 +546,14 @@ module blob_ext (
             fetch_first  <= 1'b0;
             fetch_second <= 1'b0;
         end else begin
+            // Fresh labels
             if (frame_done) begin
                 fresh <= 9'd0;
             end else if (s2_end && !s2_labelled && !fresh[8]) begin
                 fresh <= fresh + 9'd1;
             end
 
+            // Freed list head
             if (s4_pop) begin
                 free_head <= acc_rdata[60:53];
             end else if (s5_merge) begin
@@ -553,6 +562,7 @@ module blob_ext (
                 free_head <= push_label;
             end
 
+            // Freed label write
             if (fetch) begin
                 push_pending <= 1'b1;
                 push_label   <= queue_labels[queue_head];
@@ -560,6 +570,7 @@ module blob_ext (
                 push_pending <= 1'b0;
             end
 
+            // Fetch delay
             fetch_first  <= fetch;
             fetch_second <= fetch_first;
         end
@@ -572,6 +583,7 @@ module blob_ext (
     logic [15:0] quotient_x;
     logic [15:0] quotient_y;
 
+    // Divider start
     assign div_load = fetch_second & (acc_rdata[12:0] != 13'd0);
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -652,6 +664,7 @@ module blob_ext (
                 result_y      <= quotient_y;
                 result_weight <= div_weight;
             end
+            // Dot write and count
             dot_we <= keep & ~dot_count[8];
             if (frame_done) begin
                 dot_count    <= 9'd0;
@@ -676,6 +689,7 @@ module blob_ext (
 
     logic quiet;
 
+    // Pipeline empty
     assign quiet = ~s1_valid & ~s2_valid & ~s3_valid & ~s4_end & ~s4_merge & ~s5_merge
                  & (queue_count == 5'd0) & ~fetch_first & ~fetch_second
                  & ~div_busy & ~div_done & ~result_valid & ~dot_we;

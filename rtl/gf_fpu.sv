@@ -6,7 +6,7 @@ module gf_fpu (
     input  logic               clk,
     input  logic               rst_n,
 
-    // product from lane 0, with the addend
+    // Product from lane 0, with the addend
     input  logic               valid,
     input  logic               convert,
     input  logic signed [39:0] product,

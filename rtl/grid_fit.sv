@@ -33,7 +33,7 @@ module grid_fit #(
     localparam int          GROUP_CYCLES = (LANES > 4) ? 21 : 18;
     localparam int          PROGRAM_OFFSET = GROUP_CYCLES - 18;
 
-    // phases
+    // Phases
     localparam logic [4:0] P_IDLE       = 5'd0;
     localparam logic [4:0] P_RING       = 5'd1;
     localparam logic [4:0] P_MOVE       = 5'd2;
@@ -51,20 +51,20 @@ module grid_fit #(
     localparam logic [4:0] P_OUTPUT     = 5'd14;
     localparam logic [4:0] P_FINISH     = 5'd15;
 
-    // read kinds carried with each request
+    // Read kinds carried with each request
     localparam logic [1:0] K_DOT    = 2'd0;
     localparam logic [1:0] K_QUERY  = 2'd1;
     localparam logic [1:0] K_MATRIX = 2'd2;
     localparam logic [1:0] K_REREAD = 2'd3;
 
-    // feature modes
+    // Feature modes
     localparam logic [2:0] MODE_FIT    = 3'd0;
     localparam logic [2:0] MODE_RAW    = 3'd1;
     localparam logic [2:0] MODE_CENTRE = 3'd2;
     localparam logic [2:0] MODE_POWER  = 3'd3;
     localparam logic [2:0] MODE_FOLD   = 3'd4;
 
-    // lane operations and operand codes
+    // Lane operations and operand codes
     localparam logic [1:0] OP_IDLE       = 2'd0;
     localparam logic [1:0] OP_PRODUCT    = 2'd1;
     localparam logic [1:0] OP_ACCUMULATE = 2'd2;
@@ -72,12 +72,12 @@ module grid_fit #(
     localparam logic [4:0] SRC_CONST_B   = 5'd10;
     localparam logic [4:0] SRC_REGISTER  = 5'd16;
 
-    // floating-point destinations
+    // Floating-point destinations
     localparam logic [1:0] DEST_FPR  = 2'd1;
     localparam logic [1:0] DEST_BANK = 2'd2;
     localparam logic [1:0] DEST_COEF = 2'd3;
 
-    // floating-point constants
+    // Floating-point constants
     localparam logic [1:0] CONST_SIXTH = 2'd0;
     localparam logic [1:0] CONST_INIT  = 2'd1;
     localparam logic [1:0] CONST_ONE   = 2'd2;
@@ -330,7 +330,7 @@ module grid_fit #(
     logic [15:0] anchor_y;
     logic        failed;
 
-    // read stream
+    // Read stream
     logic        stream_run;
     logic [7:0]  stream_address;
     logic [7:0]  stream_end;
@@ -338,13 +338,13 @@ module grid_fit #(
     logic        stream_slot;
     logic [1:0]  stream_kind;
 
-    // request registers drive the bank port
+    // Request registers drive the bank port
     logic        request_read;
     logic        request_write;
     logic [7:0]  request_address;
     logic [47:0] request_data;
 
-    // read tags, index = cycles after the request
+    // Read tags, index = cycles after the request
     logic        tag_valid [1:7];
     logic [7:0]  tag_address [1:7];
     logic [1:0]  tag_kind [1:7];
@@ -441,7 +441,7 @@ module grid_fit #(
     logic [25:0]        constant_value;
 
 
-    // issue to the FPU input, three cycles
+    // Issue to the FPU input, three cycles
     logic               delay_valid [1:3];
     logic signed [9:0]  delay_exponent [1:3];
     logic [1:0]         delay_addend [1:3];
@@ -477,14 +477,14 @@ module grid_fit #(
         end
     end
 
-    // reciprocal
+    // Reciprocal
     logic               recip_start;
     logic [3:0]         recip_destination;
     logic               recip_done;
     logic signed [15:0] recip_mantissa;
     logic signed [9:0]  recip_exponent;
 
-    // register reads, with every index past the file reading zero
+    // Register reads, with every index past the file reading zero
     logic [25:0] fpr_b;
     logic [25:0] fpr_c;
     logic [25:0] fpr_addend;
@@ -512,7 +512,7 @@ module grid_fit #(
     assign operand_c_mantissa = issue_c_constant ? signed'(constant_value[15:0]) : signed'(fpr_c[15:0]);
     assign operand_c_exponent = issue_c_constant ? signed'(constant_value[25:16]) : signed'(fpr_c[25:16]);
 
-    // integer conversions enter the FPU directly
+    // Integer conversions enter the FPU directly
     logic               convert_valid;
     logic signed [39:0] convert_value;
     logic signed [9:0]  convert_exponent;
@@ -580,7 +580,7 @@ module grid_fit #(
         .result_exponent (recip_exponent)
     );
 
-    // fixed-point coefficient from a result: 16-bit saturated, with a flag
+    // Fixed-point coefficient from a result: 16-bit saturated, with a flag
     logic signed [10:0] fix_shift;
     logic signed [31:0] fix_wide;
     logic signed [15:0] fix_value;
@@ -613,7 +613,7 @@ module grid_fit #(
         end
     end
 
-    // coefficient writes and the clip flag
+    // Coefficient writes and the clip flag
     logic coef_clipped;
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -633,7 +633,7 @@ module grid_fit #(
     logic [3:0]         step;
     logic [4:0]         wait_count;
 
-    // nearest-centre selection
+    // Nearest-centre selection
     logic [2:0]         ring_bit;
     logic [6:0]         ring_limit;
     logic [8:0]         ring_counter [3];
@@ -648,14 +648,14 @@ module grid_fit #(
     logic [6:0]         ring_x;
     logic [6:0]         ring_y;
 
-    // anchor and neighbours
+    // Anchor and neighbours
     logic [34:0]        best_distance;
     logic               best_found;
     logic [6:0]         group_base;
     logic [3:0]         group_size;
     logic [2:0]         write_index;
 
-    // directions
+    // Directions
     logic [4:0]         chunk;
     logic               fold_strict;
     logic signed [15:0] u_sum_x;
@@ -673,13 +673,13 @@ module grid_fit #(
     logic [4:0]         init_step;
     logic               init_wait;
 
-    // stages
+    // Stages
     logic [2:0]         stage;
     logic               projective;
     logic [6:0]         used;
     logic [4:0]         sum_total;
 
-    // map groups
+    // Map groups
     logic signed [9:0]  base;
     logic signed [9:0]  kept_signed;
     logic signed [9:0]  next_base;
@@ -689,7 +689,7 @@ module grid_fit #(
     logic signed [15:0] v_result [LANES];
     logic [15:0]        field_result [LANES];
 
-    // matrix store and elimination
+    // Matrix store and elimination
     logic [LANE_BITS-1:0] store_lane;
     logic               store_second;
     logic [3:0]         pivot;
@@ -720,7 +720,7 @@ module grid_fit #(
     assign width     = projective ? 4'd9 : 4'd5;
     assign sum_total = projective ? 5'd22 : 5'd11;
 
-    // ring of a dot in whole pixels, Chebyshev distance to pixel 64
+    // Ring of a dot in whole pixels, Chebyshev distance to pixel 64
     assign ring_x     = (read_data[15:9] >= 7'd64) ? (read_data[15:9] - 7'd64) : (7'd64 - read_data[15:9]);
     assign ring_y     = (read_data[31:25] >= 7'd64) ? (read_data[31:25] - 7'd64) : (7'd64 - read_data[31:25]);
     assign ring       = (ring_x > ring_y) ? ring_x : ring_y;
@@ -815,7 +815,7 @@ module grid_fit #(
     assign assign_use      = assign_fits && assign_inside && assign_valid;
     assign assign_field    = assign_valid ? {assign_use, 1'b0, target_v[6:0], target_u[6:0]} : 16'd0;
 
-    // first dots of this, the next and the previous group
+    // First dots of this, the next and the previous group
     assign kept_signed = signed'({3'd0, kept});
     assign next_base   = base + 10'(LANES);
     assign result_base = base - 10'(LANES);
@@ -888,7 +888,7 @@ module grid_fit #(
         assign neighbour_b[lane] = (scaled_y > 16'sd127) ? 8'sd127 : (scaled_y < -16'sd127) ? -8'sd127 : 8'(scaled_y);
     end
 
-    // lane-indexed reads, with every index past the lanes reading zero
+    // Lane-indexed reads, with every index past the lanes reading zero
     logic signed [39:0] store_value;
     logic [47:0]        neighbour_word;
     logic [15:0]        writeback_field;
@@ -913,7 +913,7 @@ module grid_fit #(
         end
     end
 
-    // octant of (p, q) with q = 2 sum(c d)
+    // Octant of (p, q) with q = 2 sum(c d)
     logic signed [40:0] power_p;
     logic signed [40:0] power_q;
 
@@ -1055,7 +1055,7 @@ module grid_fit #(
             end
         end else begin
 
-            // defaults
+            // Defaults
             request_read  <= 1'b0;
             request_write <= 1'b0;
             request_last  <= 1'b0;
@@ -1067,7 +1067,7 @@ module grid_fit #(
             map_valid     <= 1'b0;
             map_done      <= 1'b0;
 
-            // read stream
+            // Read stream
             if (stream_run) begin
                 stream_slot <= stream_double ? !stream_slot : 1'b0;
                 if (!stream_slot) begin
@@ -1082,7 +1082,7 @@ module grid_fit #(
                 end
             end
 
-            // floating-point results
+            // Floating-point results
             if (result_valid) begin
                 case (result_tag[11:10])
                     DEST_FPR: begin
@@ -1160,7 +1160,7 @@ module grid_fit #(
                 P_RING: begin
                     if (tag_valid[3]) begin
                         if (tag_last[3]) begin
-                            // the largest trial with at most 100 dots inside
+                            // The largest trial with at most 100 dots inside
                             if (ring_next[2] <= 9'(MAX_KEPT)) begin
                                 ring_limit  <= 7'(ring_trial[2]);
                                 ring_inside <= ring_next[2];
@@ -1211,7 +1211,7 @@ module grid_fit #(
                             end
                         end
                     end
-                    // the bank's read data holds for both cycles of a slot
+                    // The bank's read data holds for both cycles of a slot
                     if (move_pending) begin
                         request_write   <= 1'b1;
                         request_address <= move_address;
@@ -1279,7 +1279,7 @@ module grid_fit #(
                             step           <= 4'd1;
                         end
                         4'd1: begin
-                            // the candidates follow the last query without a gap
+                            // The candidates follow the last query without a gap
                             if (stream_address == stream_end) begin
                                 stream_run     <= 1'b1;
                                 stream_address <= 8'd0;
@@ -1289,7 +1289,7 @@ module grid_fit #(
                             end
                         end
                         4'd2: begin
-                            // the lanes' nearest dots are final two cycles after the last
+                            // The lanes' nearest dots are final two cycles after the last
                             // candidate reaches them, when the first write-back is loaded
                             if (tag_valid[4] && tag_last[4] && (tag_kind[4] == K_DOT)) begin
                                 step       <= 4'd3;
@@ -1371,7 +1371,7 @@ module grid_fit #(
                             step           <= 4'd1;
                         end
                         4'd1: begin
-                            // classify at the feature stage, add a cycle later
+                            // Classify at the feature stage, add a cycle later
                             fold_valid <= tag_valid[4] && fold_keep;
                             fold_u     <= fold_u_class;
                             fold_minus <= fold_sign;
@@ -1405,7 +1405,7 @@ module grid_fit #(
                             end
                         end
                         4'd3: begin
-                            // shrink the first direction to a byte reference
+                            // Shrink the first direction to a byte reference
                             if ((axis_u_x > 16'sd127) || (axis_u_x < -16'sd127)
                                 || (axis_u_y > 16'sd127) || (axis_u_y < -16'sd127)) begin
                                 axis_u_x <= axis_u_x >>> 1;
@@ -1418,7 +1418,7 @@ module grid_fit #(
                             end
                         end
                         4'd4: begin
-                            // lane 0 forms u x v, then the quarter turn follows
+                            // Lane 0 forms u x v, then the quarter turn follows
                             if (wait_count != 5'd0) begin
                                 wait_count <= wait_count - 5'd1;
                             end else begin
@@ -1452,7 +1452,7 @@ module grid_fit #(
                 // Initial affine coefficients from the two directions
                 P_INIT: begin
                     if (step == 4'd5) begin
-                        // quarter turn from the cone of u
+                        // Quarter turn from the cone of u
                         if ((u_sum_y <= u_sum_x) && (u_sum_y > -u_sum_x)) begin
                             axis_u_x <= u_sum_x;
                             axis_u_y <= u_sum_y;
@@ -1610,7 +1610,7 @@ module grid_fit #(
                             base <= next_base;
                         end
 
-                        // loads of the next group
+                        // Loads of the next group
                         for (int lane = 0; lane < LANES; lane++) begin
                             if ((group_cycle == capture_slot(3'(lane)))
                                 && ((next_base + signed'(10'(lane))) < kept_signed)) begin
@@ -1620,7 +1620,7 @@ module grid_fit #(
                             end
                         end
 
-                        // results of the previous group
+                        // Results of the previous group
                         if ((result_base >= 10'sd0) && (result_base < kept_signed)) begin
                             if (group_cycle == 5'd1) begin
                                 for (int lane = 0; lane < LANES; lane++) begin
@@ -1659,21 +1659,21 @@ module grid_fit #(
                             end
                         end
 
-                        // write-back after the re-read
+                        // Write-back after the re-read
                         if (tag_valid[3] && (tag_kind[3] == K_REREAD)) begin
                             request_write   <= 1'b1;
                             request_address <= tag_address[3];
                             request_data    <= {writeback_field, read_data[31:0]};
                         end
 
-                        // done once no group is left for results
+                        // Done once no group is left for results
                         if ((group_cycle == 5'(GROUP_CYCLES - 1)) && (base >= kept_signed)) begin
                             step <= 4'd0;
                             if (phase == P_OUTPUT) begin
                                 phase <= P_FINISH;
                             end else if ((used < stage_minimum(stage))
                                          || ((stage == LAST_STAGE) && ({used, 4'd0} < 11'(kept) * 11'd11))) begin
-                                // the last fit must also hold at least 11/16 of the kept dots
+                                // The last fit must also hold at least 11/16 of the kept dots
                                 failed <= 1'b1;
                                 phase  <= P_FINISH;
                             end else begin
@@ -1774,7 +1774,7 @@ module grid_fit #(
                             phase      <= P_SOLVE;
                         end
                         default: begin
-                            // the chunk's writes leave the FPU before the port is read again
+                            // The chunk's writes leave the FPU before the port is read again
                             if (wait_count != 5'd0) begin
                                 wait_count <= wait_count - 5'd1;
                             end else if ((chunk + 5'(LANES)) >= sum_total) begin
@@ -1847,7 +1847,7 @@ module grid_fit #(
                             end
                         end
                         4'd4: begin
-                            // factor of the first row of the pivot
+                            // Factor of the first row of the pivot
                             if (is_loaded(row)) begin
                                 issue_valid      <= 1'b1;
                                 issue_b          <= row;
@@ -1899,7 +1899,7 @@ module grid_fit #(
                                     end
                                 end
                             end else if (!next_issued && ((row + 4'd1) < variables) && is_loaded(row + 4'd1)) begin
-                                // the next row's factor goes in while this row waits on the port
+                                // The next row's factor goes in while this row waits on the port
                                 issue_valid      <= 1'b1;
                                 issue_b          <= row + 4'd1;
                                 issue_b_bank     <= 1'b0;
@@ -1913,7 +1913,7 @@ module grid_fit #(
                             end
                         end
                         4'd6: begin
-                            // last pivot: its inverse, then the right sides
+                            // Last pivot: its inverse, then the right sides
                             if (!bank_result) begin
                                 request_write   <= 1'b1;
                                 request_address <= matrix_address(3'(pivot), pivot);
@@ -1926,7 +1926,7 @@ module grid_fit #(
                             end
                         end
                         4'd7: begin
-                            // right sides into FPR p + 3k
+                            // Right sides into FPR p + 3k
                             if (settle == 4'd0) begin
                                 request_read    <= 1'b1;
                                 request_address <= matrix_address(3'(column), variables + 4'(rhs));
@@ -1946,7 +1946,7 @@ module grid_fit #(
                             end
                         end
                         4'd8: begin
-                            // unknown of this column: right side times the pivot inverse
+                            // Unknown of this column: right side times the pivot inverse
                             if (settle == 4'd0) begin
                                 request_read    <= 1'b1;
                                 request_address <= matrix_address(3'(pivot), pivot);
@@ -1964,7 +1964,7 @@ module grid_fit #(
                             end
                         end
                         4'd9: begin
-                            // take it out of the right sides above, the nearest first
+                            // Take it out of the right sides above, the nearest first
                             if (settle == 4'd0) begin
                                 request_read    <= 1'b1;
                                 request_address <= matrix_address(3'(row - 4'd1), pivot);
@@ -1990,7 +1990,7 @@ module grid_fit #(
                             end
                         end
                         default: begin
-                            // the last unknown leaves the FPU, then the coefficients
+                            // The last unknown leaves the FPU, then the coefficients
                             if (settle == 4'd0) begin
                                 phase <= P_COEF;
                                 step  <= 4'd0;
@@ -1998,7 +1998,7 @@ module grid_fit #(
                         end
                     endcase
 
-                    // matrix loads, and products whose first operand is read
+                    // Matrix loads, and products whose first operand is read
                     if (tag_valid[3] && (tag_kind[3] == K_MATRIX)) begin
                         for (int position = 0; position < 12; position++) begin
                             if (tag_info[3][3:0] == 4'(position)) begin
@@ -2342,7 +2342,7 @@ module grid_fit #(
             end
         endcase
 
-        // floating-point products on lane 0
+        // Floating-point products on lane 0
         if (issue_valid) begin
             lane_operation[0] = OP_PRODUCT;
             lane_select_a[0]  = SRC_CONST_A;
@@ -2356,10 +2356,10 @@ module grid_fit #(
     // Assertions
     // ------------------------------------------------------------------------
 
-    // one access a cycle on the single port
+    // One access a cycle on the single port
     assert property (@(posedge clk) disable iff (!rst_n) !(be_dot_re && be_dot_we));
 
-    // dot reads stay inside the frame's list, matrix accesses inside scratch
+    // Dot reads stay inside the frame's list, matrix accesses inside scratch
     assert property (@(posedge clk) disable iff (!rst_n)
                      !(be_dot_re && (phase != P_SOLVE)) || (9'(be_dot_addr) < count));
     assert property (@(posedge clk) disable iff (!rst_n)
@@ -2367,10 +2367,10 @@ module grid_fit #(
     assert property (@(posedge clk) disable iff (!rst_n)
                      !(be_dot_we && ((phase == P_SEARCH) || (phase == P_ASSIGN))) || (be_dot_addr < 8'(kept)));
 
-    // the FPU takes one operation a cycle
+    // The FPU takes one operation a cycle
     assert property (@(posedge clk) disable iff (!rst_n) !(convert_valid && delay_valid[3]));
 
-    // the map is only streamed in the output phase
+    // The map is only streamed in the output phase
     assert property (@(posedge clk) disable iff (!rst_n) !map_valid || (phase == P_OUTPUT));
 
 endmodule

@@ -6,14 +6,14 @@ module mac_lane (
     input  logic               clk,
     input  logic               rst_n,
 
-    // operand sources
+    // Operand sources
     input  logic [143:0]       features,
     input  logic [15:0]        constant_a,
     input  logic [15:0]        constant_b,
     input  logic [4:0]         select_a,
     input  logic [4:0]         select_b,
 
-    // multiply-accumulate control
+    // Multiply-accumulate control
     input  logic [1:0]         operation,
     input  logic               negate,
     input  logic               write_enable,
@@ -22,7 +22,7 @@ module mac_lane (
     input  logic               capture,
     input  logic               clear,
 
-    // neighbour search
+    // Neighbour search
     input  logic               search_clear,
     input  logic               search_query,
     input  logic               search_valid,

@@ -119,7 +119,7 @@ module seq_axis (
     logic [19:0] s3_line;
     logic        s3_ok;
 
-    // the four lines must lie on the page, j0 + 3 < 2^20
+    // The four lines must lie on the page, j0 + 3 < 2^20
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             s3_line <= 20'd0;

@@ -37,7 +37,7 @@ module seq_dec (
     localparam int SIZE = 10;
     localparam int LAST = SIZE - 1;
 
-    // steps of one quarter-turn trial
+    // Steps of one quarter-turn trial
     localparam logic [4:0] STEP_SELECT   = 5'd0;
     localparam logic [4:0] STEP_ISSUE_X  = 5'd1;
     localparam logic [4:0] STEP_ISSUE_Y  = 5'd5;
@@ -144,7 +144,7 @@ module seq_dec (
     // Group search
     // ------------------------------------------------------------------------
 
-    // first group in order: window start 0 before 1, lines ascending
+    // First group in order: window start 0 before 1, lines ascending
     logic       column_found;
     logic [2:0] column_first;
     logic       column_window;
@@ -362,7 +362,7 @@ module seq_dec (
     logic       axis_legal;
     logic [19:0] axis_line;
 
-    // anchor cell (5, 5) lands on (5, 5), (5, 4), (4, 4), (4, 5) by turn
+    // Anchor cell (5, 5) lands on (5, 5), (5, 4), (4, 4), (4, 5) by turn
     assign anchor_col  = turn[1] ? 4'd4 : 4'd5;
     assign anchor_row  = (turn[1] ^ turn[0]) ? 4'd4 : 4'd5;
     assign axis_y      = (step >= STEP_AXIS_Y);

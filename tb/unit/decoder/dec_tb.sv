@@ -409,7 +409,7 @@ module dec_tb;
             fail("case files missing or incomplete");
         end
 
-        // build after reset
+        // Build after reset
         xcoef = coefs[0][17:0];
         ycoef = coefs[1][17:0];
         repeat (4) @(negedge clk);
@@ -422,7 +422,7 @@ module dec_tb;
         wait_build("reset");
         check_tables(0);
 
-        // default tables
+        // Default tables
         for (int f = 0; f < first_count; f++) begin
             run_frame(f, frames[f * FRAME_WORDS + 2][2] ? 1 : 0, 3'b000, 1'b0);
             if (tab_busy) begin
@@ -436,7 +436,7 @@ module dec_tb;
         wait_build("rebuild command during a decode");
         check_tables(0);
 
-        // new coefficients
+        // New coefficients
         xcoef = coefs[2][17:0];
         ycoef = coefs[3][17:0];
         @(negedge clk);
@@ -450,7 +450,7 @@ module dec_tb;
             run_frame(first_count + f, 0, 3'b000, 1'b0);
         end
 
-        // taps that are not primitive still end
+        // Taps that are not primitive still end
         xcoef = coefs[4][17:0];
         ycoef = coefs[5][17:0];
         @(negedge clk);
@@ -492,7 +492,7 @@ module dec_tb;
         check_tables(0);
         run_frame(0, 0, 3'b000, 1'b0);
 
-        // reset in the middle of a decode
+        // Reset in the middle of a decode
         fork
             run_frame(1, 0, 3'b000, 1'b0);
             begin

@@ -131,7 +131,7 @@ module grid_fit_tb;
                  cycles);
     endtask
 
-    // a frame cut by reset: the fitter must drop it and take the next one whole
+    // A frame cut by reset is dropped, and the next one is taken whole
     task automatic cut_by_reset(input int number, input int after);
         string name;
         $sformat(name, "%s/case_%02d.dots", folder, number);

@@ -358,7 +358,7 @@ module pix_fe_tb;
             if (current >= 0 && count != frame_lines(current) * 128) begin
                 fail($sformatf("frame %0d ended after %0d pixels", current, count));
             end
-            // the check sees registers one edge after they load
+            // The check sees registers one edge after they load
             if (cycle - 1 - fall_cycle > FRAME_END_LIMIT) begin
                 fail($sformatf("px_frame_end %0d cycles after pix_fval fell", cycle - 1 - fall_cycle));
             end
@@ -476,7 +476,7 @@ module pix_fe_tb;
     task automatic run_control();
         sensor_run = 1'b1;
 
-        // capture disabled, then enabled in mid-frame: both skipped
+        // Capture disabled, then enabled in mid-frame: both skipped
         capture_en = 1'b0;
         expose = 16'd0;
         send_frame(1, 128, 128, 4, 2, FRAME_BLANK);
@@ -495,7 +495,7 @@ module pix_fe_tb;
         expected.push_back(2);
         send_frame(2, 128, 128, 0, 0, FRAME_BLANK);
 
-        // capture disabled in mid-frame: the frame completes, the next is skipped
+        // Capture disabled in mid-frame: the frame completes, the next is skipped
         threshold = setup[0][7:0];
         expose = 16'd5;
         led_en = 1'b0;
@@ -512,7 +512,7 @@ module pix_fe_tb;
         capture_en = 1'b1;
         standby = 1'b0;
 
-        // frame blanking too short for the flush: the next frame is skipped
+        // Frame blanking too short for the flush: the next frame is skipped
         threshold = setup[4][7:0];
         expose = 16'd300;
         led_en = 1'b1;
@@ -520,19 +520,19 @@ module pix_fe_tb;
         send_frame(4, 128, 128, 4, 2, 200);
         send_frame(5, 128, 128, 4, 2, FRAME_BLANK);
 
-        // a short frame of 40 lines
+        // A short frame of 40 lines
         threshold = setup[6][7:0];
         expected.push_back(6);
         send_frame(6, frame_lines(6), 128, 4, 2, FRAME_BLANK);
 
-        // the sensor stopped after 40 lines of a frame: the frame ends there
+        // The sensor stopped after 40 lines of a frame: the frame ends there
         // and its later lines are ignored
         expected.push_back(6);
         stop_line = 39;
         send_frame(6, 128, 128, 4, 2, FRAME_BLANK);
         stop_line = -1;
 
-        // the sensor stopped during an exposure strobe: the strobe ends
+        // The sensor stopped during an exposure strobe: the strobe ends
         threshold = setup[5][7:0];
         expose = 16'd600;
         expected.push_back(5);
@@ -567,14 +567,14 @@ module pix_fe_tb;
             end
         join
 
-        // a frame of 130 lines of 130 pixels keeps its first 128 of each
+        // A frame of 130 lines of 130 pixels keeps its first 128 of each
         threshold = setup[3][7:0];
         expose = 16'd2;
         expected.push_back(3);
         send_frame(3, 130, 130, 4, 2, FRAME_BLANK);
         wait_frame_end();
 
-        // core reset in mid-frame: the frame is dropped, the rest of it skipped
+        // Core reset in mid-frame: the frame is dropped, the rest of it skipped
         threshold = setup[0][7:0];
         expected.push_back(0);
         fork
@@ -589,7 +589,7 @@ module pix_fe_tb;
             fail($sformatf("%0d frames checked before the reset case, expected 7", frames_checked));
         end
 
-        // reset ends while pix_fval is already high: the frame is skipped
+        // Reset ends while pix_fval is already high: the frame is skipped
         rst_n = 1'b0;
         fork
             send_frame(1, 128, 128, 4, 2, FRAME_BLANK);
@@ -603,7 +603,7 @@ module pix_fe_tb;
             end
         join
 
-        // the frame starts on the first pixel clock after reset: it is taken
+        // The frame starts on the first pixel clock after reset: it is taken
         rst_n = 1'b0;
         repeat (6) @(posedge clk);
         do begin
