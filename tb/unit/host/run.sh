@@ -27,6 +27,7 @@ check() {
 # ----------------------------------------------------------------------------
 # SPI slave and registers
 # ----------------------------------------------------------------------------
+
 if verilator --binary --timing --assert -j 2 -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
     --top-module host_tb --Mdir "$work/host" -o host_tb \
     rtl/dpd_pkg.sv rtl/sync_2ff.sv rtl/clk_gate.sv rtl/clk_mux.sv rtl/clk_rst.sv \
@@ -42,6 +43,7 @@ check "$work/host.log" "host_tb"
 # ----------------------------------------------------------------------------
 # Memory BIST, on the kit's models and on two faulty copies
 # ----------------------------------------------------------------------------
+
 # The faulty copies are made here and never kept: one reads bit 5 of word 77
 # of the 64-bit macro stuck at 1, the other reads bit 3 of word 200 of the
 # two-port macros' port B stuck at 0.
