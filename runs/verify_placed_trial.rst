@@ -1,8 +1,9 @@
+=========================================
 Project checks on the placed trial layout
 =========================================
 
 1. Run
-------
+======
 
 The test-mode and power checks were first run on a trial layout placed at
 ``LANES`` = 4 from the RTL of commit 8b13918 (61,837 placed instances, four
@@ -12,7 +13,7 @@ its clock gate. The runs used ``VERIFY_NETLIST`` and ``VERIFY_DEF`` pointed at
 that layout's ``4_place.v`` and ``4_place.def``.
 
 2. Results
-----------
+==========
 
 The results are listed in the following table. Drops are given at 1.25 times
 the load.
@@ -58,7 +59,7 @@ most of each frame. These lines of the power reports show the split:
    IR scan       VDD worst 6.25 mV scaled 7.81 mV (0.65% of 1.2 V) limit 24.0 mV PASS
 
 3. Limits of this run
----------------------
+=====================
 
 Without a clock tree, the switching power of each gated clock net is drawn at
 its clock gate, so the functional load's worst node lies at

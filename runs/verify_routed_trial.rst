@@ -1,8 +1,9 @@
+=========================================
 Project checks on the routed trial layout
 =========================================
 
 1. Run
-------
+======
 
 The netlist and grid checks were repeated on the first routed trial layout of
 the back-end stages, at ``LANES`` = 2, with its clock tree, spare groups,
@@ -12,7 +13,7 @@ the flow from the committed files, so the figures must be taken again on the
 hand-over layout.
 
 2. Results
-----------
+==========
 
 The results are listed in the following table. Drops are given at 1.25 times
 the load, against 24 mV.
@@ -74,7 +75,7 @@ The following table compares the two trial layouts.
      - 7.81 mV
 
 3. Limits of this run
----------------------
+=====================
 
 Wire loads are still estimated from placement, not extracted from the routed
 wires. The read of the workload activity annotated 204,268 pins of the routed
