@@ -34,6 +34,7 @@ module clk_rst (
     // ------------------------------------------------------------------------
     // Core reset
     // ------------------------------------------------------------------------
+
     logic rst_sync_n;
 
     sync_2ff u_rst_sync (
@@ -56,6 +57,7 @@ module clk_rst (
     // ------------------------------------------------------------------------
     // Pixel clock and phase strobes
     // ------------------------------------------------------------------------
+
     // phase is 0 in the cycle that follows the edge raising pix_clk, so
     // phase0 (phase 3) enables the registers that load on that edge. Reset
     // leaves phase at 3, so the first edge raises a full pix_clk pulse. The
@@ -83,6 +85,7 @@ module clk_rst (
     // ------------------------------------------------------------------------
     // Start-up window
     // ------------------------------------------------------------------------
+
     // Every unit clock runs during reset and for 15 cycles after it, so that
     // each unit sees its reset on clock edges and the table generator starts
     // its first build without a wake-up of its own.
@@ -101,6 +104,7 @@ module clk_rst (
     // ------------------------------------------------------------------------
     // SPI clock and reset
     // ------------------------------------------------------------------------
+
     clk_mux u_spi_clk_mux (
         .a      (spi_sck),
         .b      (clk),
@@ -142,6 +146,7 @@ module clk_rst (
     // ------------------------------------------------------------------------
     // Unit clock gates
     // ------------------------------------------------------------------------
+
     clk_gate u_fe_gate (
         .clk         (clk),
         .enable      (fe_wake | booting),

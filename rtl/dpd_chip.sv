@@ -47,6 +47,7 @@ module dpd_chip (
     // ------------------------------------------------------------------------
     // Pads in placement order
     // ------------------------------------------------------------------------
+
     // West edge, north to south
     sg13g2_IOPadOut16mA u_pad_pix_rst_n        (.pad(pix_rst_n), .c2p(core_pix_rst_n));
     sg13g2_IOPadOut16mA u_pad_pix_stby         (.pad(pix_stby), .c2p(core_pix_stby));
@@ -108,6 +109,7 @@ module dpd_chip (
     // ------------------------------------------------------------------------
     // Core
     // ------------------------------------------------------------------------
+
     dpd_core u_core (
         .clk       (core_clk),
         .rst_n     (core_rst_n),

@@ -31,6 +31,7 @@ module dpd_core
     // ------------------------------------------------------------------------
     // Clocks and resets
     // ------------------------------------------------------------------------
+
     logic        core_rst_n;
     logic        spi_clk;
     logic        spi_rst_n;
@@ -82,6 +83,7 @@ module dpd_core
     // ------------------------------------------------------------------------
     // Signals between units
     // ------------------------------------------------------------------------
+
     logic        capture_en;
     logic        sensor_run;
     logic        standby;
@@ -149,6 +151,7 @@ module dpd_core
     // ------------------------------------------------------------------------
     // Clock gate enables
     // ------------------------------------------------------------------------
+
     // Each enable also covers the unit's own output strobes, so that a strobe
     // never outlives its cycle behind a stopped clock.
     assign fe_wake   = capture_en | sensor_run | fe_busy | ctrl_wake | px_valid | px_frame_end;
@@ -161,6 +164,7 @@ module dpd_core
     // ------------------------------------------------------------------------
     // Host interface
     // ------------------------------------------------------------------------
+
     logic        reg_req;
     logic        reg_write;
     logic        reg_first;
@@ -234,6 +238,7 @@ module dpd_core
     // ------------------------------------------------------------------------
     // Pixel front end and line buffers
     // ------------------------------------------------------------------------
+
     logic        raw_a_men;
     logic        raw_a_wen;
     logic [7:0]  raw_a_addr;
@@ -301,6 +306,7 @@ module dpd_core
     // ------------------------------------------------------------------------
     // Blob extractor
     // ------------------------------------------------------------------------
+
     logic        acc_men;
     logic        acc_wen;
     logic        acc_ren;
@@ -337,6 +343,7 @@ module dpd_core
     // ------------------------------------------------------------------------
     // Dot bank switch
     // ------------------------------------------------------------------------
+
     // The extractor fills bank[bank_sel] while the back end works on the
     // other bank. A frame that completes while the back end is busy is
     // dropped, and its bank is filled again by the next frame. The back end
@@ -405,6 +412,7 @@ module dpd_core
     // ------------------------------------------------------------------------
     // Grid fitter
     // ------------------------------------------------------------------------
+
     grid_fit #(
         .LANES (LANES)
     ) u_gfit (
@@ -428,6 +436,7 @@ module dpd_core
     // ------------------------------------------------------------------------
     // Symbol reader and sequence decoder
     // ------------------------------------------------------------------------
+
     logic        xtab_men;
     logic        xtab_wen;
     logic        xtab_ren;
@@ -489,6 +498,7 @@ module dpd_core
     // ------------------------------------------------------------------------
     // Memory BIST controller
     // ------------------------------------------------------------------------
+
     logic        mbist_block;
     logic        mbist_en;
     logic        op_valid;
@@ -515,6 +525,7 @@ module dpd_core
     // ------------------------------------------------------------------------
     // Memories and their collars
     // ------------------------------------------------------------------------
+
     // Raw lines
     logic        raw_allow;
     logic        raw_bist_en;

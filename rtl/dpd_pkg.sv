@@ -7,6 +7,7 @@ package dpd_pkg;
     // ------------------------------------------------------------------------
     // Frame and dot list
     // ------------------------------------------------------------------------
+
     localparam int           FRAME_SIZE        = 128;
     localparam int           DOT_WIDTH         = 48;
     localparam int           DOT_DEPTH         = 256;
@@ -17,6 +18,7 @@ package dpd_pkg;
     // ------------------------------------------------------------------------
     // Results
     // ------------------------------------------------------------------------
+
     localparam int           POS_BITS          = 20;
     localparam int           STATUS_BITS       = 8;
     localparam int           MATRIX_SIZE       = 10;
@@ -26,6 +28,7 @@ package dpd_pkg;
     // ------------------------------------------------------------------------
     // Memories in BIST order
     // ------------------------------------------------------------------------
+
     localparam int           SRAM_COUNT        = 7;
     localparam int           SRAM_RAW          = 0;
     localparam int           SRAM_BKG          = 1;
@@ -38,6 +41,7 @@ package dpd_pkg;
     // ------------------------------------------------------------------------
     // Host interface
     // ------------------------------------------------------------------------
+
     localparam int           REG_ADDR_BITS     = 16;
     localparam int           REG_DATA_BITS     = 32;
 
@@ -67,6 +71,7 @@ package dpd_pkg;
     // ------------------------------------------------------------------------
     // Register reset values
     // ------------------------------------------------------------------------
+
     localparam logic [7:0]   THRESH_RESET      = 8'h20;
     localparam logic [6:0]   WINDOW_RESET      = 7'h40;
     localparam logic [15:0]  EXPOSE_RESET      = 16'h0100;

@@ -58,6 +58,7 @@ module host_regs
     // ------------------------------------------------------------------------
     // Write decode
     // ------------------------------------------------------------------------
+
     logic write_ctrl;
     logic write_status;
     logic write_thresh;
@@ -81,6 +82,7 @@ module host_regs
     // ------------------------------------------------------------------------
     // Control registers
     // ------------------------------------------------------------------------
+
     logic       ctrl_capture;
     logic [2:0] wake_count;
 
@@ -130,6 +132,7 @@ module host_regs
     // ------------------------------------------------------------------------
     // Coefficients
     // ------------------------------------------------------------------------
+
     logic coef_refused;
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -151,6 +154,7 @@ module host_regs
     // ------------------------------------------------------------------------
     // Commands
     // ------------------------------------------------------------------------
+
     logic bist_allowed;
     logic bist_refused;
     logic bist_finished;
@@ -183,6 +187,7 @@ module host_regs
     // ------------------------------------------------------------------------
     // Status flags and counters
     // ------------------------------------------------------------------------
+
     logic        sticky_bist;
     logic        sticky_coef;
     logic        sticky_drop;
@@ -212,6 +217,7 @@ module host_regs
     // ------------------------------------------------------------------------
     // Decode time
     // ------------------------------------------------------------------------
+
     logic [19:0] cycle_count;
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -227,6 +233,7 @@ module host_regs
     // ------------------------------------------------------------------------
     // Newest result
     // ------------------------------------------------------------------------
+
     logic [15:0]  live_frame;
     logic [7:0]   live_status;
     logic [8:0]   live_dots;
@@ -261,6 +268,7 @@ module host_regs
     // ------------------------------------------------------------------------
     // Result snapshot
     // ------------------------------------------------------------------------
+
     // The first read of the result block in a burst copies the newest result,
     // and the rest of the burst is served from the copy.
     logic         result_block;
@@ -312,6 +320,7 @@ module host_regs
     // ------------------------------------------------------------------------
     // Interrupt
     // ------------------------------------------------------------------------
+
     logic [15:0] ack_frame;
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -338,6 +347,7 @@ module host_regs
     // ------------------------------------------------------------------------
     // Read data
     // ------------------------------------------------------------------------
+
     logic        read_pending;
     logic [15:0] read_addr;
     logic [31:0] read_word;

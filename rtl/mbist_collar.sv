@@ -38,6 +38,7 @@ module mbist_collar #(
     // ------------------------------------------------------------------------
     // Operation stage
     // ------------------------------------------------------------------------
+
     // The shared sequence runs over 512 addresses and two passes, and each
     // collar takes only the operations that fit its macro.
     logic in_range;
@@ -80,6 +81,7 @@ module mbist_collar #(
     // ------------------------------------------------------------------------
     // Read check
     // ------------------------------------------------------------------------
+
     // Read data reaches the wrapper's register two edges after the macro
     // pins, so the expected value follows the same delay.
     logic [2:0] check;
@@ -114,6 +116,7 @@ module mbist_collar #(
     // ------------------------------------------------------------------------
     // Enable hand-over
     // ------------------------------------------------------------------------
+
     // The macros allow no access in the cycle before or after BIST_EN
     // changes, functional or BIST.
     always_ff @(posedge clk) begin

@@ -30,6 +30,7 @@ module mbist_ctrl (
     // ------------------------------------------------------------------------
     // Sequence state
     // ------------------------------------------------------------------------
+
     // March C- elements: 0 up(w0), 1 up(r0,w1), 2 up(r1,w0), 3 down(r0,w1),
     // 4 down(r1,w0), 5 up(r0). Pass 0 runs on port A, pass 1 on port B.
     state_t     state;
@@ -118,6 +119,7 @@ module mbist_ctrl (
     // ------------------------------------------------------------------------
     // Operation out
     // ------------------------------------------------------------------------
+
     logic       descending;
     logic       read_data;
     logic       write_data;

@@ -57,6 +57,7 @@ module pix_capture (
         end
     end
 
+    // Sampling only on phase 0
     always_ff @(posedge clk) begin
         sampled_on_phase0 : assert (rst_n !== 1'b1 || $past(rst_n) !== 1'b1 || $past(phase0)
             || ({sample_data, sample_fval, sample_lval, last_fval, last_line}
@@ -86,6 +87,7 @@ module pix_capture (
     assign taking     = receiving | accept;
     assign input_done = active & ~receiving;
 
+    // Frame state
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             active    <= 1'b0;
@@ -119,6 +121,7 @@ module pix_capture (
     assign pixel    = phase1 & in_line & taking & ~column[7] & ~lines_done[7];
     assign line_end = line_fall & receiving & (column != 8'd0) & ~lines_done[7];
 
+    // Column and line counts
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             column     <= 8'd0;
@@ -134,7 +137,7 @@ module pix_capture (
         end
     end
 
-    // Four pixels are packed into one word, byte 0 holding the lowest column.
+    // Four pixels a word, lowest column in byte 0
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             raw_a_men   <= 1'b0;

@@ -31,6 +31,7 @@ module spi_slave (
     // ------------------------------------------------------------------------
     // Bit framing, spi_sck domain
     // ------------------------------------------------------------------------
+
     field_t      field;
     logic [4:0]  bit_count;
     logic [30:0] shift_in;
@@ -99,6 +100,7 @@ module spi_slave (
     // ------------------------------------------------------------------------
     // Read data out
     // ------------------------------------------------------------------------
+
     // Each bit is launched on the rising edge on which the master samples
     // the bit before it, so it is held for a full SCK period. A word is taken
     // from the core on the last edge of the turnaround byte or of the word
@@ -126,6 +128,7 @@ module spi_slave (
     // ------------------------------------------------------------------------
     // Requests to the core
     // ------------------------------------------------------------------------
+
     // These registers reset with the core, not with spi_cs_n, so they stay
     // stable after a transfer ends until the core has taken the request.
     logic        req_toggle;
@@ -164,6 +167,7 @@ module spi_slave (
     // ------------------------------------------------------------------------
     // Request capture, clk domain
     // ------------------------------------------------------------------------
+
     logic req_sync;
     logic req_seen;
 

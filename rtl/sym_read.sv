@@ -43,6 +43,7 @@ module sym_read (
     assign row_index = 10'(signed'(map_v[15:8])) + 10'(map_v[7]) + 10'sd5;
     assign in_matrix = !col_index[9] && (col_index < 10'sd10) && !row_index[9] && (row_index < 10'sd10);
 
+    // Offsets and their sizes
     assign offset_u  = signed'(map_u[7:0]);
     assign offset_v  = signed'(map_v[7:0]);
     assign size_u    = offset_u[7] ? 8'(-offset_u) : 8'(offset_u);
@@ -65,6 +66,7 @@ module sym_read (
         end
     end
 
+    // One-hot cell position
     always_comb begin
         for (int i = 0; i < SIZE; i++) begin
             col_hot[i] = (col_index == 10'(i));

@@ -14,6 +14,7 @@ module host_tb;
     // ------------------------------------------------------------------------
     // Clocks and pins
     // ------------------------------------------------------------------------
+
     logic clk       = 1'b0;
     logic rst_n     = 1'b0;
     logic spi_sck   = 1'b0;
@@ -27,6 +28,7 @@ module host_tb;
     // ------------------------------------------------------------------------
     // Core-side stimulus
     // ------------------------------------------------------------------------
+
     logic         fe_busy       = 1'b0;
     logic         blob_busy     = 1'b0;
     logic         be_busy       = 1'b0;
@@ -48,6 +50,7 @@ module host_tb;
     // ------------------------------------------------------------------------
     // Design under test
     // ------------------------------------------------------------------------
+
     logic        core_rst_n;
     logic        spi_clk;
     logic        spi_rst_n;
@@ -167,6 +170,7 @@ module host_tb;
     // ------------------------------------------------------------------------
     // Checking
     // ------------------------------------------------------------------------
+
     int errors = 0;
     int checks = 0;
 
@@ -181,6 +185,7 @@ module host_tb;
     // ------------------------------------------------------------------------
     // SPI master, mode 0
     // ------------------------------------------------------------------------
+
     // MOSI changes after the falling edge and is sampled on the rising edge.
     // MISO is sampled just before the rising edge, which is where the slave
     // promises the bit launched on the edge before.
@@ -258,6 +263,7 @@ module host_tb;
     // ------------------------------------------------------------------------
     // Result delivery as the back end gives it
     // ------------------------------------------------------------------------
+
     task automatic deliver_result(input logic [15:0] frame, input logic [19:0] x, input logic [19:0] y,
                                   input logic [7:0] status, input int decode_cycles);
         @(posedge clk);
@@ -305,6 +311,7 @@ module host_tb;
     // ------------------------------------------------------------------------
     // Interrupt pin timing
     // ------------------------------------------------------------------------
+
     // irq may change only on the edge that raises pix_clk.
     logic irq_before;
     logic pix_clk_before;
@@ -324,6 +331,7 @@ module host_tb;
     // ------------------------------------------------------------------------
     // Tests
     // ------------------------------------------------------------------------
+
     logic [31:0] value;
     int          bist_starts = 0;
     int          rebuilds    = 0;

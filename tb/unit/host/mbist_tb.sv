@@ -16,6 +16,7 @@ module mbist_tb;
     // ------------------------------------------------------------------------
     // Controller
     // ------------------------------------------------------------------------
+
     logic       start = 1'b0;
     logic       busy;
     logic       done;
@@ -46,6 +47,7 @@ module mbist_tb;
     // ------------------------------------------------------------------------
     // Functional traffic
     // ------------------------------------------------------------------------
+
     // Every functional port reads all the time, so that only the collars'
     // enable gating keeps it off the macros around the BIST hand-over.
     logic       func_men   = 1'b0;
@@ -56,6 +58,7 @@ module mbist_tb;
     // ------------------------------------------------------------------------
     // Two-port line buffers
     // ------------------------------------------------------------------------
+
     logic [31:0] two_port_a_rdata [2];
     logic [31:0] two_port_b_rdata [2];
     logic        two_port_allow   [2];
@@ -132,6 +135,7 @@ module mbist_tb;
     // ------------------------------------------------------------------------
     // Single-port memories
     // ------------------------------------------------------------------------
+
     logic [63:0] acc_rdata;
     logic        acc_allow;
     logic        acc_en;
@@ -307,6 +311,7 @@ module mbist_tb;
     // ------------------------------------------------------------------------
     // Hand-over check at the macro pins
     // ------------------------------------------------------------------------
+
     // Any access, functional or BIST, in the cycle before, of or after a
     // BIST_EN change is an error. Read here on the accumulator macro, whose
     // functional port is busy throughout.
@@ -330,6 +335,7 @@ module mbist_tb;
     // ------------------------------------------------------------------------
     // Test
     // ------------------------------------------------------------------------
+
     logic [6:0] expected_fail;
     int         cycles;
     int         waited;
