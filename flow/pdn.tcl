@@ -18,9 +18,10 @@ source flow/supply.tcl
 # Supply pins on the pads
 # ----------------------------------------------------------------------------
 
-# Each supply pad gets a pin of its net where the bond pad lands (70 by 3 um
-# on TopMetal2, as the signal pads' terminals), so that the core grid is fed
-# from the ten core supply pads alone and the pad ring from its own eight.
+# Each supply pad gets a pin of its net on TopMetal2 where the bond pad lands
+# (70 by 3 um, where a signal pad has its terminal on Metal5), so that the core
+# grid is fed from the ten core supply pads alone and the pad ring from its own
+# eight.
 set die [$block getDieArea]
 set top_layer [[ord::get_db_tech] findLayer TopMetal2]
 foreach {net_name kind type} {VDD vdd POWER VSS vss GROUND IOVDD iovdd POWER IOVSS iovss GROUND} {
