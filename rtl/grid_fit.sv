@@ -242,7 +242,7 @@ module grid_fit #(
         endcase
     endfunction
 
-    // Coefficient formats: fraction bits of h1..h8 in the lanes.
+    // Fraction bits of h1..h8 in the lanes
     function automatic logic [4:0] coef_fraction(input logic [2:0] index);
         case (index)
             3'd2, 3'd5: return 5'd12;
@@ -1155,8 +1155,7 @@ module grid_fit #(
                 end
 
                 // ------------------------------------------------------------
-                // Bisection of the ring limit, largest limit with at most
-                // 100 dots strictly inside
+                // Ring limit by bisection
                 P_RING: begin
                     if (tag_valid[3]) begin
                         if (tag_last[3]) begin
@@ -1352,7 +1351,7 @@ module grid_fit #(
                 end
 
                 // ------------------------------------------------------------
-                // Fold the neighbour vectors onto the two grid directions
+                // Folds onto the two grid directions
                 P_FOLD: begin
                     case (step)
                         4'd0: begin
@@ -1449,7 +1448,7 @@ module grid_fit #(
                 end
 
                 // ------------------------------------------------------------
-                // Initial affine coefficients from the two directions
+                // Initial affine coefficients
                 P_INIT: begin
                     if (step == 4'd5) begin
                         // Quarter turn from the cone of u
@@ -1714,7 +1713,7 @@ module grid_fit #(
                     endcase
                 end
 
-                // Sums to floating point, into the matrix
+                // Sums into the matrix
                 P_STORE: begin
                     case (step)
                         4'd0: begin
