@@ -47,8 +47,8 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     }
     set order [lmap entry [lsort -integer -index 0 [lsort -real -index 1 $keyed]] {lindex $entry 2}]
 
-    # A first stage at the end changes places with the latest flop before it
-    # that is none.
+    # A chain that would end on a first stage swaps it with the last flop
+    # before it that is not one.
     if {[regexp $first_stage [[lindex $order end] getName]]} {
         for {set i [expr {[llength $order] - 2}]} {$i >= 0} {incr i -1} {
             if {![regexp $first_stage [[lindex $order $i] getName]]} break
@@ -77,11 +77,13 @@ proc output_net {inst} {
 set and_master [[ord::get_db] findMaster sg13g2_and2_1]
 set test_mode [[[$block findInst u_pad_test_mode] findITerm p2c] getNet]
 
+# Chain report
 set report [open $results/scan_chains.rpt w]
 puts $report [format "%-6s %6s %10s  %-40s %-40s" chain flops length_um first last]
 for {set chain 0} {$chain < $chains} {incr chain} {
     set order [lindex $orders $chain]
 
+    # Scan input and links
     set in_pin [[$block findInst u_pad_scan_in$chain] findITerm p2c]
     set source [$in_pin getNet]
     if {$source eq "NULL"} {
