@@ -124,7 +124,7 @@ listed in placement order. ``VDD`` and ``VSS`` are core supply pads, and
 3. Reset and start-up
 =====================
 
-While ``rst_n`` is low every register of the chip holds its reset value,
+While ``rst_n`` is low all registers of the chip hold their reset values,
 ``pix_clk`` is low and the SPI port is idle. The core leaves reset on the
 second or third ``clk`` edge after ``rst_n`` rises. On the first edge after
 that, ``pix_clk`` rises with a full-width pulse.

@@ -18,7 +18,7 @@ one flat core, ``dpd_core``, with seven SRAMs. The core clock ``clk`` runs at
 115.2 MHz (8.68 ns). The sensor is clocked by ``pix_clk``, the core clock
 divided by 4 (28.8 MHz, 34.72 ns), which the chip forwards through a pad.
 
-The ports, the host protocol and every register are specified in the
+The ports, the host protocol and all registers are specified in the
 Chitinar-DPD Interface.
 
 2. Data flow
@@ -132,11 +132,11 @@ collar.
      - 236.8 x 191.3
      - Position tables, indexed by a 9-symbol window
 
-Four rules hold for every SRAM:
+Four rules hold for all SRAMs:
 
 - A two-port SRAM never reads and writes one address on the same edge, because
   the macro has no conflict handling.
-- Every read data output is captured in a register inside the wrapper with no
+- Each read data output is captured in a register inside the wrapper with no
   logic in front of it, because clock-to-output at the slow corner is 5.2 to
   6.3 ns of the 8.68 ns period. A read requested in cycle t is usable by logic
   in cycle t+2.
@@ -155,11 +155,11 @@ cycles.
 The back end's budget for a frame of up to 100 dots is 48,000 / ``LANES``
 cycles. Its work is split into lane work, which divides by ``LANES``, and
 serial work, which does not (reciprocals and hand-overs between steps). Serial
-work must stay under 2,160 cycles, so that 6 lanes meet 48,000/6 = 8,000
-cycles with lane work of 35,000 cycles. Every lane receives the same dot word
-from the one read port of the dot list. The cycle count of each step is given
-in section 2.3.10. Frames with more than 100 dots keep the 100
-dots nearest the image centre.
+work must stay under 2,160 cycles, so that 6 lanes meet 48,000/6 = 8,000 cycles
+with lane work of 35,000 cycles. All lanes receive the same dot word from the
+one read port of the dot list. The cycle count of each step is given in section
+2.3.10. Frames with more than 100 dots keep the 100 dots nearest the image
+centre.
 
 The testbench's sustained workload streams dense frames back to back and
 prints three figures, which the sign-off goals read: ``FIGURE decode_cycles``
@@ -183,7 +183,7 @@ The clocks are listed in the following table.
    * - ``clk``
      - Pad ``clk``
      - 8.68 ns, 40 ns in shift
-     - Every register and SRAM
+     - All registers and SRAMs
    * - ``pix_clk``
      - Generated on output port ``pix_clk``, divide by 4
      - 34.72 ns
@@ -205,7 +205,7 @@ registers in the RTL, ``irq`` and the pixel outputs at the pins in the
 testbench).
 
 Unit clock gates stop the front end, blob extractor, back end, decoder and
-BIST controller while they idle. In test mode every gate is open.
+BIST controller while they idle. In test mode all gates are open.
 
 6. Resets
 =========
@@ -247,7 +247,7 @@ The design has three modes, each with its own constraints:
 
 The 32 signal pads and 18 supply pads and their order are given in the
 Chitinar-DPD Interface, section 2. Output pads are ``sg13g2_IOPadOut16mA`` and inputs
-``sg13g2_IOPadIn``. Every output drives 10 pF.
+``sg13g2_IOPadIn``. Each output drives 10 pF.
 
 The port budgets are derived as follows:
 

@@ -185,7 +185,7 @@ to the core's site and row grid. The places are given in the following table.
      - R0
      - East edge, directly below ``u_xtab_ram``, back to back with it
 
-Every macro has a halo of 40 um. Rows are cut back by 40 um around it, and a
+Each macro has a halo of 40 um. Rows are cut back by 40 um around it, and a
 placement blockage covers it with its halo. Macros are placed FIRM.
 
 9.4 Power grid

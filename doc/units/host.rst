@@ -38,7 +38,7 @@ the following table.
 2.6.1 Clocks and resets
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-``clk_rst`` holds every clock and reset structure of the core. The pad reset
+``clk_rst`` holds all clock and reset structures of the core. The pad reset
 ``rst_n`` clears the two stages of ``u_rst_sync`` asynchronously, and the core
 reset ``core_rst_n`` rises two edges after ``rst_n``. In test mode the kit mux
 cell ``u_rst_mux`` passes ``rst_n`` instead. The bypass is a kit cell on
