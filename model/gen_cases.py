@@ -23,6 +23,10 @@ ALT_YCOEF = page.make_coef(0x16D, 0x13C)
 BAD_XCOEF = page.make_coef(0x0F0, 0x021)
 BAD_YCOEF = page.make_coef(0x000, 0x000)
 
+# Threshold and window of the setting case
+SETTING_THRESH = 0x53
+SETTING_WINDOW = 0x38
+
 
 def write_hex(path, values, digits, note=None):
     lines = [HEADER]
@@ -306,6 +310,22 @@ def write_chip_cases(out_dir):
                    f"{'pose position' if right else 'truth ' + str((anchor.col, anchor.row))}")
     write_hex(out_dir / "altseq.hex", [chip_register(ALT_XCOEF), chip_register(ALT_YCOEF)], 8,
               "XCOEF and YCOEF registers of altseq0: taps bits 8..0, seed bits 24..16")
+
+    # Other threshold and window
+    rng = random.Random(31)
+    set_chip = chip.Chip(threshold=SETTING_THRESH, window=SETTING_WINDOW)
+    pose = page.random_pose(rng, spacing=11.0, tilt_max=5.0, noise=0.05)
+    image = frames.render_pose(pose)
+    anchor = page.pose_dots(pose).anchor_dot
+    frame = set_chip.run(image)
+    note = "decoded with THRESH and WINDOW from setting0.hex, fewer dots than at the defaults"
+    write_chip_case(out_dir, "setting0", image, frame, note, (anchor.col, anchor.row))
+    right = frame.result.decoded and (frame.x, frame.y) == (anchor.col, anchor.row)
+    summary.append(f"{'setting0':12s} dots {frame.dot_count:3d} status {frame.status:#04x} "
+                   f"x {frame.x:7d} y {frame.y:7d} "
+                   f"{'pose position' if right else 'truth ' + str((anchor.col, anchor.row))}")
+    write_hex(out_dir / "setting0.hex", [SETTING_THRESH, SETTING_WINDOW], 2,
+              "THRESH and WINDOW registers of setting0, one a line")
     return summary
 
 
