@@ -1,5 +1,5 @@
 # ============================================================================
-# route.tcl: global route, repair, decap, antennas and detailed route
+# route.tcl: global route, repair, antennas, decap and detailed route
 # ============================================================================
 
 set ::clock_tree_built 1
@@ -41,6 +41,45 @@ report_scenes "Global route"
 report_tns
 
 # ----------------------------------------------------------------------------
+# Antennas
+# ----------------------------------------------------------------------------
+
+# The pads' LEF gives their inputs no gate area, so neither the repair nor
+# the check sees the long wire from the core to an output pad. Each such net
+# gets a diode at the point of the core nearest its pad pin.
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set core  [$block getCoreArea]
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+set pad_diodes 0
+
+global_route -start_incremental
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "sg13g2_IOPadOut16mA"} continue
+    set pin [$inst findITerm c2p]
+    set net [$pin getNet]
+    if {$net eq "NULL"} continue
+    set box [$pin getBBox]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - 2 * $dbu)}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - 4 * $dbu)}]
+    set diode [odb::dbInst_create $block $diode_master [$inst getName]_diode]
+    $diode setLocation $x $y
+    $diode setPlacementStatus PLACED
+    [$diode findITerm A] connect $net
+    incr pad_diodes
+}
+global_connect
+detailed_placement
+puts "Antennas: $pad_diodes diodes at output pad inputs"
+
+# A margin keeps the repaired nets clear of the limit, which the GDS check
+# judges on drawn shapes.
+repair_antennas sg13g2_antennanp -ratio_margin 30
+detailed_placement
+global_route -end_incremental
+check_antennas -report_file $results/6_1_antennas.rpt
+
+# ----------------------------------------------------------------------------
 # Decap
 # ----------------------------------------------------------------------------
 
@@ -51,18 +90,6 @@ report_tns
 filler_placement -prefix FILLER_ {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement -verbose
-
-# ----------------------------------------------------------------------------
-# Antennas
-# ----------------------------------------------------------------------------
-
-# The pads' LEF has no antenna values, so wires into an output pad are
-# judged by the GDS alone. A margin keeps them clear of the limit.
-global_route -start_incremental
-repair_antennas sg13g2_antennanp -ratio_margin 30
-detailed_placement
-global_route -end_incremental
-check_antennas -report_file $results/6_1_antennas.rpt
 
 write_db  $results/6_1_grt.odb
 write_def $results/6_1_grt.def

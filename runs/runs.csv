@@ -3,3 +3,6 @@ lanes_trial,working tree at f62e593,2,legal placement,52660,-0.520,-1.494,-0.56,
 setup_repair,working tree at f62e593,2,legal placement,52500,1.008,0.000,-0.56,none,not routed,54.49,2292,setup_repair.rst
 first_commit,d8aeb01,2,legal placement,50187,1.100,0.000,-0.56,none,not routed,54.36,2281,utilization.rst
 core_sizing,4523ecf,2,legal placement,50407,1.245,0.000,-0.53,none,not routed,53.50,2295,utilization.rst
+layout_full_trial,working tree at f62e593,2,routed and extracted,56458,0.887,0.000,0.110,58 gcell edges,0,56.75,2292,layout_full_trial.rst
+layout_full_trial_signoff,working tree at f62e593,2,sign-off timing,56458,1.017,0.000,0.107,58 gcell edges,0,56.75,2292,layout_full_trial.rst
+layout_route_capacity,working tree at f62e593,2,global and detailed route,56458,1.023,0.000,0.100,4 gcell edges,0,56.75,2292,layout_full_trial.rst
