@@ -158,10 +158,10 @@ serial work, which does not (reciprocals and hand-overs between steps). For 6
 lanes to meet 48,000/6 = 8,000 cycles with lane work of 35,000 cycles, serial
 work would have to stay under 2,160 cycles. The grid fitter's serial work is
 about 4,900 cycles, mostly its five eliminations, so only ``LANES`` = 2 meets
-the budget. The chip is built with 2 lanes (section 9). All lanes receive the same dot word from the
-one read port of the dot list. The cycle count of each step is given in section
-2.3.10. Frames with more than 100 dots keep the 100 dots nearest the image
-centre.
+the budget. The chip is built with 2 lanes (section 9). All lanes receive the
+same dot word from the one read port of the dot list. The cycle count of each
+step is given in section 2.3.10. Frames with more than 100 dots keep the 100
+dots nearest the image centre.
 
 The testbench's sustained workload streams dense frames back to back and
 prints three figures, which the sign-off goals read: ``FIGURE decode_cycles``
@@ -240,9 +240,10 @@ The design has three modes, each with its own constraints:
 - ``shift``: ``test_mode`` is 1 and ``clk`` runs at 40 ns. The clock mux feeds
   ``clk`` to the SPI registers, every clock gate is open and the reset
   synchronizer is bypassed. ``scan_en`` is left free in the constraints, so
-  shift and capture paths are both timed. Four chains of about 1,690 flops each run
-  from ``scan_in[3:0]`` on the north edge to ``scan_out[3:0]`` on the south
-  edge, stitched by location. No chain ends on a synchronizer's first stage.
+  shift and capture paths are both timed. Four chains of about 1,690 flops
+  each run from ``scan_in[3:0]`` on the north edge to ``scan_out[3:0]`` on the
+  south edge, stitched by location. No chain ends on a synchronizer's first
+  stage.
 
 8. Pins and budgets
 ===================
