@@ -125,10 +125,10 @@ five ``VDD`` pins taken out of a copy of the placed trial layout, the ``VDD``
 drop on the scan load rose from 6.25 to 10.14 mV while ``VSS`` stayed at
 6.17 mV.
 
-The results on the routed trial layout (``LANES`` = 2, run record "Project
-checks on the routed trial layout") are given in the following table, at 1.25
-times each load. The scan load binds on both rails. The run record "Project
-checks on the placed trial layout" gives the same order on the placed design.
+The results on the first routed layout of the flow (``LANES`` = 2, run record
+"Project checks on the first routed layout of the flow") are given in the
+following table, at 1.25 times each load. The scan load binds on both rails.
+The run records of the two trial layouts give the same order.
 
 .. list-table::
    :header-rows: 1
@@ -141,24 +141,24 @@ checks on the placed trial layout" gives the same order on the placed design.
      - Drop (% of 1.2 V)
    * - Functional
      - ``VDD``
-     - 25.8
-     - 3.89
+     - 25.6
+     - 3.87
      - 0.32
    * - Functional
      - ``VSS``
-     - 25.8
-     - 3.10
+     - 25.6
+     - 3.13
      - 0.26
    * - Scan
      - ``VDD``
-     - 40.8
-     - 7.81
-     - 0.65
+     - 41.1
+     - 8.26
+     - 0.69
    * - Scan
      - ``VSS``
-     - 40.8
-     - 4.73
-     - 0.39
+     - 41.1
+     - 5.65
+     - 0.47
 
 The functional load is drawn mostly by the clock tree and the flops' clock
 pins, because most units are clock-gated for most of each frame, while the
@@ -216,5 +216,4 @@ functional mode (``test_mode`` at 0) and one register sequence. The IR drop
 uses wire loads estimated from placement, and the functional activity of the
 whole workload run, reset and table build included, as the sign-off power
 check takes it. The decode window alone was not judged. The figures above
-come from trial layouts, so they must be taken again on the layout that is
-handed over.
+come from the first routed layout and must be taken again on each later one.

@@ -1,0 +1,102 @@
+Project checks on the first routed layout of the flow
+=====================================================
+
+1. Run
+------
+
+``make verify`` was run on the first routed layout that the flow built in its
+own folder, at ``LANES`` = 2, with four chains of 1,691 scan flops. The
+layout's ``final.v`` and ``final.def`` were copied aside first, so that a
+later build of the layout could not change them under the run, and the run
+was pointed at the copies with ``VERIFY_NETLIST`` and ``VERIFY_DEF``. The
+whole run took 20 minutes, of which the netlist bench's build took 5 and the
+workload with its activity record 5. The scan shift simulation of the
+constraints document was run on the same netlist with the layout's chain
+report.
+
+2. Results
+----------
+
+Every check passed, as listed in the following table. Drops are given at
+1.25 times the load, against 24 mV.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 56
+
+   * - Check
+     - Result
+     - Figures
+   * - Four-state, RTL
+     - Pass
+     - 7,857 samples from the first ``clk`` edge on
+   * - Four-state, netlist
+     - Pass
+     - 7,857 samples from the first ``clk`` edge on
+   * - BIST on the netlist
+     - Pass
+     - 259,600 cycles, all seven SRAMs
+   * - Workload on the netlist
+     - Pass
+     - 379,484 cycles, ``decode_cycles`` 22,838, ``lanes`` 2,
+       ``frame_cycles`` 85,996
+   * - IR drop, functional
+     - Pass
+     - 25.6 mW, ``VDD`` 3.87 mV, ``VSS`` 3.13 mV
+   * - IR drop, scan
+     - Pass
+     - 41.1 mW, ``VDD`` 8.26 mV, ``VSS`` 5.65 mV
+   * - Scan shift
+     - Pass
+     - Four chains of 1,691 flops, 512 random bits through each
+
+The scan load binds on both rails and uses about a third of the limit. These
+lines come from the run:
+
+.. code-block:: text
+
+   IR functional VDD worst 3.10 mV scaled 3.87 mV (0.32% of 1.2 V) limit 24.0 mV PASS
+   IR functional VSS worst 2.51 mV scaled 3.13 mV (0.26% of 1.2 V) limit 24.0 mV PASS
+   IR scan VDD worst 6.61 mV scaled 8.26 mV (0.69% of 1.2 V) limit 24.0 mV PASS
+   IR scan VSS worst 4.52 mV scaled 5.65 mV (0.47% of 1.2 V) limit 24.0 mV PASS
+   IR scan binds on VDD: 8.26 mV
+   IR scan binds on VSS: 5.65 mV
+
+The scan shift ran through the clock tree without losing a bit in the
+simulator's zero-delay cell models, so each chain shifted exactly its listed
+length.
+
+The figures of the three layouts checked so far are compared in the
+following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure
+     - Placed trial
+     - Routed trial
+     - First routed
+   * - Functional power
+     - 17.2 mW
+     - 25.8 mW
+     - 25.6 mW
+   * - Scan power
+     - 45.3 mW
+     - 40.8 mW
+     - 41.1 mW
+   * - Worst drop, functional, at 1.25 times
+     - 3.74 mV
+     - 3.89 mV
+     - 3.87 mV
+   * - Worst drop, scan, at 1.25 times
+     - 7.81 mV
+     - 7.81 mV
+     - 8.26 mV
+
+3. Limits of this run
+---------------------
+
+Wire loads are estimated from placement, although the layout's own extracted
+parasitics exist. The functional activity covers the whole workload run, so
+the decode window alone was not judged.
