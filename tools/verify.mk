@@ -12,7 +12,7 @@ FOUR_STATE_MODELS = $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v \
                     $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
                     $(KIT_REF)/sg13g2_io/verilog/sg13g2_io.v $(SRAM_MODELS)
 
-.PHONY: verify-four-state-rtl verify-four-state-netlist
+.PHONY: verify-four-state-rtl verify-four-state-netlist verify-scan
 
 verify-four-state: verify-four-state-rtl verify-four-state-netlist
 
@@ -28,3 +28,17 @@ verify-four-state-netlist: $(VERIFY_NETLIST)
 	$(FOUR_STATE_SIM) $(FOUR_STATE_MODELS) $(FOUR_STATE_DIR)/stubs.v $(VERIFY_NETLIST) $(FOUR_STATE_BENCH) \
 	    > $(FOUR_STATE_DIR)/netlist.log 2>&1; status=$$?; grep "FOUR-STATE" $(FOUR_STATE_DIR)/netlist.log; \
 	    scripts/judge.sh verify-four-state-netlist $$status $(FOUR_STATE_DIR)/netlist.log 'FOUR-STATE PASS'
+
+# ----------------------------------------------------------------------------
+# Scan shift through the layout's chains
+# ----------------------------------------------------------------------------
+SCAN_DIR := $(VERIFY_DIR)/scan
+
+verify-scan: $(VERIFY_NETLIST) $(VERIFY_CHAINS)
+	mkdir -p $(SCAN_DIR)
+	python3 scripts/sim/physical_stubs.py $(VERIFY_NETLIST) $(SCAN_DIR)/stubs.v $(FOUR_STATE_MODELS)
+	poppy sim -nospecify +define+FUNCTIONAL --threads 1 --top scan_shift_tb $(FOUR_STATE_MODELS) \
+	    $(SCAN_DIR)/stubs.v $(VERIFY_NETLIST) scripts/sim/scan_shift_tb.sv \
+	    $$(awk 'NR > 1 {printf "+length%d=%d ", $$1, $$2}' $(VERIFY_CHAINS)) \
+	    > $(SCAN_DIR)/run.log 2>&1; status=$$?; grep '^SCAN' $(SCAN_DIR)/run.log; \
+	    scripts/judge.sh verify-scan $$status $(SCAN_DIR)/run.log '^SCAN PASS'
