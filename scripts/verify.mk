@@ -6,6 +6,8 @@ VERIFY_DIR     ?= build/verify
 VERIFY_STAGE   ?= final
 VERIFY_NETLIST ?= $(FLOW_DIR)/$(VERIFY_STAGE).v
 VERIFY_DEF     ?= $(FLOW_DIR)/$(VERIFY_STAGE).def
+VERIFY_SPEF    ?= $(if $(filter final,$(VERIFY_STAGE)),$(FLOW_DIR)/final.spef)
+VERIFY_CHAINS  ?= $(FLOW_DIR)/scan_chains.rpt
 
 # The specification's limit: 2% of 1.2 V per core rail at 1.25 times the
 # higher of the two loads.
@@ -14,7 +16,7 @@ IR_SCALE     := 1.25
 
 .PHONY: verify verify-four-state verify-bist-netlist verify-ir
 
-verify: verify-four-state verify-bist-netlist verify-ir
+verify: verify-four-state verify-scan verify-bist-netlist verify-ir
 
 include tools/verify.mk
 
@@ -63,7 +65,8 @@ verify-bist-netlist: $(NETLIST_BENCH)
 # the scan load the shift of random-fill patterns at 25 MHz.
 IR_DIR      := $(VERIFY_DIR)/ir
 IR_ACTIVITY := $(NETLIST_SIM_DIR)/workload.saif
-IR_ENV       = IR_DEF=$(VERIFY_DEF) IR_THREADS=$(IR_THREADS) IR_SCALE=$(IR_SCALE) IR_LIMIT_PCT=$(IR_LIMIT_PCT)
+IR_ENV       = IR_DEF=$(VERIFY_DEF) IR_SPEF=$(VERIFY_SPEF) IR_THREADS=$(IR_THREADS) IR_SCALE=$(IR_SCALE) \
+               IR_LIMIT_PCT=$(IR_LIMIT_PCT)
 IR_THREADS  ?= 2
 
 $(IR_ACTIVITY): $(NETLIST_BENCH)
@@ -72,14 +75,14 @@ $(IR_ACTIVITY): $(NETLIST_BENCH)
 	    test $$status -eq 0 && grep -q '^BENCH PASS' $(NETLIST_SIM_DIR)/workload.log
 	mv $@.part $@
 
-$(IR_DIR)/functional/result.txt: $(IR_ACTIVITY) $(VERIFY_DEF) scripts/ir_drop.tcl
+$(IR_DIR)/functional/result.txt: $(IR_ACTIVITY) $(VERIFY_DEF) $(VERIFY_SPEF) scripts/ir_drop.tcl
 	mkdir -p $(IR_DIR)/functional
 	$(IR_ENV) IR_LOAD=functional IR_DIR=$(IR_DIR)/functional IR_SDC=constraints/func.sdc \
 	    IR_SAIF=$(IR_ACTIVITY) IR_SCOPE=netlist_tb/bench/dut \
 	    openroad -exit -no_init -threads $(IR_THREADS) scripts/ir_drop.tcl > $(IR_DIR)/functional/run.log 2>&1 \
 	    || { tail -20 $(IR_DIR)/functional/run.log; exit 1; }
 
-$(IR_DIR)/scan/result.txt: $(VERIFY_DEF) scripts/ir_drop.tcl
+$(IR_DIR)/scan/result.txt: $(VERIFY_DEF) $(VERIFY_SPEF) scripts/ir_drop.tcl
 	mkdir -p $(IR_DIR)/scan
 	$(IR_ENV) IR_LOAD=scan IR_DIR=$(IR_DIR)/scan IR_SDC=constraints/shift.sdc \
 	    openroad -exit -no_init -threads $(IR_THREADS) scripts/ir_drop.tcl > $(IR_DIR)/scan/run.log 2>&1 \
