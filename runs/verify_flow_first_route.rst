@@ -94,9 +94,43 @@ following table.
      - 7.81 mV
      - 8.26 mV
 
-3. Limits of this run
+3. Extracted wires
+------------------
+
+The first IR runs estimated the wire loads from placement. The layout's own
+extracted parasitics were then read instead (the same netlist, with the DEF
+and SPEF of a later run of the finishing stage), which raised both loads by
+about 8% and the drops with them. The following table gives both.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Estimated wires
+     - Extracted wires
+   * - Functional power
+     - 25.6 mW
+     - 27.7 mW
+   * - Scan power
+     - 41.1 mW
+     - 44.0 mW
+   * - Functional, ``VDD`` / ``VSS``, at 1.25 times
+     - 3.87 / 3.13 mV
+     - 4.26 / 3.42 mV
+   * - Scan, ``VDD`` / ``VSS``, at 1.25 times
+     - 8.26 / 5.65 mV
+     - 8.86 / 6.02 mV
+
+.. code-block:: text
+
+   IR scan VDD worst 7.09 mV scaled 8.86 mV (0.74% of 1.2 V) limit 24.0 mV PASS
+   IR scan VSS worst 4.82 mV scaled 6.02 mV (0.50% of 1.2 V) limit 24.0 mV PASS
+   IR scan binds on VDD: 8.86 mV
+   IR scan binds on VSS: 6.02 mV
+
+4. Limits of this run
 ---------------------
 
-Wire loads are estimated from placement, although the layout's own extracted
-parasitics exist. The functional activity covers the whole workload run, so
-the decode window alone was not judged.
+The functional activity covers the whole workload run, so the decode window
+alone was not judged.

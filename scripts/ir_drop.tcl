@@ -35,10 +35,15 @@ foreach master $sram_masters {
 read_def $env(IR_DEF)
 read_sdc $env(IR_SDC)
 
-# Wires are estimated from placement with the technology LEF's values.
-set_wire_rc -signal -layer Metal3
-set_wire_rc -clock  -layer Metal4
-estimate_parasitics -placement
+# A routed layout brings its extracted wires. Before routing, wires are
+# estimated from placement with the technology LEF's values.
+if {$env(IR_SPEF) ne ""} {
+    read_spef $env(IR_SPEF)
+} else {
+    set_wire_rc -signal -layer Metal3
+    set_wire_rc -clock  -layer Metal4
+    estimate_parasitics -placement
+}
 
 # ----------------------------------------------------------------------------
 # Activity

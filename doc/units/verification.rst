@@ -90,7 +90,8 @@ pads land. The drop is solved by the power grid analysis of OpenROAD for
 ``VDD`` and ``VSS`` in turn, at 1.0 times the load, and the worst node drop
 is then scaled by 1.25. That is exact, because the grid is a resistive network
 driven by fixed currents. Output pads draw their drive current from the I/O
-supply, so their own power is left out. Wire loads are estimated from
+supply, so their own power is left out. A routed layout is read with its
+extracted parasitics, and a placed one with wire loads estimated from
 placement with the technology LEF's values.
 
 **Functional load.** The chip bench's ``workload`` run (dense frames decoded
@@ -141,24 +142,24 @@ The run records of the two trial layouts give the same order.
      - Drop (% of 1.2 V)
    * - Functional
      - ``VDD``
-     - 25.6
-     - 3.87
-     - 0.32
+     - 27.7
+     - 4.26
+     - 0.35
    * - Functional
      - ``VSS``
-     - 25.6
-     - 3.13
-     - 0.26
+     - 27.7
+     - 3.42
+     - 0.28
    * - Scan
      - ``VDD``
-     - 41.1
-     - 8.26
-     - 0.69
+     - 44.0
+     - 8.86
+     - 0.74
    * - Scan
      - ``VSS``
-     - 41.1
-     - 5.65
-     - 0.47
+     - 44.0
+     - 6.02
+     - 0.50
 
 The functional load is drawn mostly by the clock tree and the flops' clock
 pins, because most units are clock-gated for most of each frame, while the
@@ -212,8 +213,8 @@ swapped pair of chains, which it must catch as well as a broken one.
 
 The netlist simulations have no delays, so BIST at speed rests on the timing
 of the ``bist`` mode, not on these runs. The four-state run covers the
-functional mode (``test_mode`` at 0) and one register sequence. The IR drop
-uses wire loads estimated from placement, and the functional activity of the
-whole workload run, reset and table build included, as the sign-off power
-check takes it. The decode window alone was not judged. The figures above
-come from the first routed layout and must be taken again on each later one.
+functional mode (``test_mode`` at 0) and one register sequence. The
+functional activity covers the whole workload run, reset and table build
+included, as the sign-off power check takes it, so the decode window alone
+was not judged. The figures above come from the first routed layout and must
+be taken again on each later one.
