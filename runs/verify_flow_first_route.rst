@@ -100,7 +100,7 @@ following table.
 The first IR runs estimated the wire loads from placement. The layout's own
 extracted parasitics were then read instead (the same netlist, with the DEF
 and SPEF of a later run of the finishing stage), which raised both loads by
-about 8% and the drops with them. The following table gives both.
+7 to 8% and the drops with them. The following table gives both.
 
 .. list-table::
    :header-rows: 1

@@ -5,9 +5,9 @@ The sign-off command does not trace scan chains, judge unknown values at the
 pins, run BIST on the netlist or hold the grid to the scan load. The project's
 own checks cover these items, each as a make target that prints one verdict
 line and fails the run on a miss. The floorplan rules and the scan shift
-simulation are described in the constraints document (Timing Constraints and
-Project Checks, section 6). The checks of this section are listed in the
-following table.
+simulation of the placed netlist are described in the constraints document
+(Timing Constraints and Project Checks, section 6). The checks of this
+section are listed in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -23,6 +23,10 @@ following table.
    * - ``verify-four-state-netlist``
      - The same bench on the netlist, with the kit's cell models
      - As above
+   * - ``verify-scan``
+     - The scan shift simulation on the routed netlist, with the layout's
+       chain report
+     - Every chain shifts through exactly its listed length
    * - ``verify-bist-netlist``
      - The chip bench's ``bist`` run on the netlist
      - ``BENCH PASS``
@@ -30,7 +34,7 @@ following table.
      - Static drop per core rail on the functional and the scan load
      - Each rail within 2% of 1.2 V at 1.25 times each load
 
-``make verify`` runs all four on the routed layout (``final.v``,
+``make verify`` runs all five on the routed layout (``final.v``,
 ``final.def``), and ``make verify VERIFY_STAGE=4_place`` on the placed one. A known miss stands in
 ``signoff/pending`` under its target's name, as for the other project checks.
 
@@ -66,6 +70,17 @@ in the RTL, a wrong ID or CTRL value, or fewer than 1,000 samples.
    * - ``scan_out[3:0]``
      - Known in every sample
 
+11.2 Scan shift on the routed netlist
+-------------------------------------
+
+The scan shift bench of the constraints document also runs on the routed
+netlist, where every clock reaches the flops through the clock tree. With
+``test_mode`` and ``scan_en`` at 1 and ``clk`` at 40 ns, zeros and then
+random bits are shifted in, at least 512 more than the longest chain, and
+each ``scan_out[i]`` must repeat ``scan_in[i]`` delayed by exactly the length
+that the layout's chain report gives. On the first routed layout the four
+chains of 1,691 flops passed, so no bit was lost or doubled behind the tree.
+
 11.2 Memory BIST on the netlist
 -------------------------------
 
@@ -79,7 +94,7 @@ back end decodes, then runs March C- on all seven SRAMs, checks the BIST
 register's pass bits, and decodes a frame before and after BIST against the
 model.
 
-11.3 IR drop
+11.4 IR drop
 ------------
 
 The grid is judged at 1.25 times each of two loads, against 2% of 1.2 V
@@ -166,7 +181,7 @@ pins, because most units are clock-gated for most of each frame, while the
 scan load switches every flop and the logic behind it with every clock gate
 open. SRAM power comes from the kit's typical Liberty views.
 
-11.4 Bad inputs
+11.5 Bad inputs
 ---------------
 
 Each check was seen to fail on a bad input, as listed in the following table.
@@ -208,7 +223,7 @@ swapped pair of chains, which it must catch as well as a broken one.
        pads swapped. Chains 0 and 1 find no delay at which their output
        follows their input, and the run fails on both. Chains 2 and 3 pass.
 
-11.5 Limits
+11.6 Limits
 -----------
 
 The netlist simulations have no delays, so BIST at speed rests on the timing
