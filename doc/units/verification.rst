@@ -81,7 +81,7 @@ each ``scan_out[i]`` must repeat ``scan_in[i]`` delayed by exactly the length
 that the layout's chain report gives. On the first routed layout the four
 chains of 1,691 flops passed, so no bit was lost or doubled behind the tree.
 
-11.2 Memory BIST on the netlist
+11.3 Memory BIST on the netlist
 -------------------------------
 
 The chip bench (the test plan's ``bist`` run) runs unchanged on the netlist in
