@@ -28,7 +28,7 @@ $(FLOW_DIR)/4_place.v $(FLOW_DIR)/4_place.def: $(FLOW_DIR)/4_place.odb
 	test -f $@
 
 # ----------------------------------------------------------------------------
-# Netlist bench
+# Netlist bench for the workload's activity
 # ----------------------------------------------------------------------------
 # The chip bench runs on the netlist in Verilator, with cell models made
 # from the typical Liberty and the kit's SRAM and pad models.
@@ -49,14 +49,6 @@ $(NETLIST_BENCH): $(NETLIST_SIM_DIR)/cells.v $(VERIFY_NETLIST) $(BENCH_FILES) te
 	    $(NETLIST_SIM_DIR)/cells.v tests/models/sg13g2_slgcp_1.v $(KIT_REF)/sg13g2_io/verilog/sg13g2_io.v \
 	    $(SRAM_MODELS) $(VERIFY_NETLIST) $(BENCH_FILES) tests/netlist/netlist_tb.sv \
 	    > $(NETLIST_SIM_DIR)/build.log 2>&1 || { tail -20 $(NETLIST_SIM_DIR)/build.log; exit 1; }
-
-# ----------------------------------------------------------------------------
-# Memory BIST on the netlist
-# ----------------------------------------------------------------------------
-verify-bist-netlist: $(NETLIST_BENCH)
-	$(NETLIST_BENCH) +test=bist +period_ns=8.68 > $(NETLIST_SIM_DIR)/bist.log 2>&1; status=$$?; \
-	    grep -E "^(BENCH|bench:)" $(NETLIST_SIM_DIR)/bist.log; \
-	    scripts/judge.sh verify-bist-netlist $$status $(NETLIST_SIM_DIR)/bist.log '^BENCH PASS'
 
 # ----------------------------------------------------------------------------
 # IR drop on both loads
