@@ -12,7 +12,7 @@ FOUR_STATE_MODELS = $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v \
                     $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
                     $(KIT_REF)/sg13g2_io/verilog/sg13g2_io.v $(SRAM_MODELS)
 
-.PHONY: verify-four-state-rtl verify-four-state-netlist verify-scan
+.PHONY: verify-four-state-rtl verify-four-state-netlist verify-scan verify-bist-netlist
 
 verify-four-state: verify-four-state-rtl verify-four-state-netlist
 
@@ -42,3 +42,16 @@ verify-scan: $(VERIFY_NETLIST) $(VERIFY_CHAINS)
 	    $$(awk 'NR > 1 {printf "+length%d=%d ", $$1, $$2}' $(VERIFY_CHAINS)) \
 	    > $(SCAN_DIR)/run.log 2>&1; status=$$?; grep '^SCAN' $(SCAN_DIR)/run.log; \
 	    scripts/judge.sh verify-scan $$status $(SCAN_DIR)/run.log '^SCAN PASS'
+
+# ----------------------------------------------------------------------------
+# Memory BIST on the netlist
+# ----------------------------------------------------------------------------
+BIST_DIR := $(VERIFY_DIR)/bist
+
+verify-bist-netlist: $(VERIFY_NETLIST)
+	mkdir -p $(BIST_DIR)
+	python3 scripts/sim/physical_stubs.py $(VERIFY_NETLIST) $(BIST_DIR)/stubs.v $(FOUR_STATE_MODELS)
+	poppy sim -nospecify +define+FUNCTIONAL --threads 1 --top dpd_tb $(FOUR_STATE_MODELS) \
+	    $(BIST_DIR)/stubs.v $(VERIFY_NETLIST) $(BENCH_FILES) +test=bist +period_ns=8.68 \
+	    > $(BIST_DIR)/run.log 2>&1; status=$$?; grep -E '^(BENCH|bench:)' $(BIST_DIR)/run.log; \
+	    scripts/judge.sh verify-bist-netlist $$status $(BIST_DIR)/run.log '^BENCH PASS'
