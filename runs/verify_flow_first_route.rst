@@ -35,7 +35,8 @@ Every check passed, as listed in the following table. Drops are given at
      - 7,857 samples from the first ``clk`` edge on
    * - BIST on the netlist
      - Pass
-     - 259,600 cycles, all seven SRAMs
+     - 259,600 cycles, all seven SRAMs, in Verilator and again in the
+       four-state simulator with the kit's cell models (36 s)
    * - Workload on the netlist
      - Pass
      - 379,484 cycles, ``decode_cycles`` 22,838, ``lanes`` 2,

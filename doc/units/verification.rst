@@ -85,14 +85,19 @@ chains of 1,691 flops passed, so no bit was lost or doubled behind the tree.
 -------------------------------
 
 The chip bench (the test plan's ``bist`` run) runs unchanged on the netlist in
-Verilator. Cell models are made from the kit's typical Liberty by Yosys, and
-the clock gate, which that leaves out, has a model of its own: a latch that
-is open while ``CLK`` is low, followed by an AND with ``CLK``. The SRAMs use
-the kit's models with ``FUNCTIONAL`` defined. The run refuses BIST during the
-table build, with capture enabled, during a streaming frame and while the
-back end decodes, then runs March C- on all seven SRAMs, checks the BIST
-register's pass bits, and decodes a frame before and after BIST against the
-model.
+the simulator's four-state mode, with the kit's cell, pad and SRAM models,
+``FUNCTIONAL`` defined and timing checks off, from an unknown start. The run
+refuses BIST during the table build, with capture enabled, during a streaming
+frame and while the back end decodes, then runs March C- on all seven SRAMs,
+checks the BIST register's pass bits, and decodes a frame before and after
+BIST against the model. On the first routed layout it passed in 259,600 core
+cycles (36 s).
+
+For the workload's activity (section 11.4) the same bench runs on the netlist
+in Verilator, which writes SAIF. Its cell models are made from the kit's
+typical Liberty by Yosys, and the clock gate, which that leaves out, has a
+model of its own: a latch that is open while ``CLK`` is low, followed by an
+AND with ``CLK``. The BIST run also passes there.
 
 11.4 IR drop
 ------------
@@ -208,10 +213,10 @@ swapped pair of chains, which it must catch as well as a broken one.
        ``spi_miso`` only during a transfer would pass this netlist.
    * - BIST on the netlist
      - A copy of the kit's single-port SRAM model whose read data bit 0 is
-       stuck at 0. The BIST register reads 0x7C01 (done, no pass, the five
-       single-port SRAMs failed, both two-port SRAMs passed) against 0x0003,
-       and the frames before and after BIST decode wrongly, so the run ends
-       with 7 failed checks.
+       stuck at 0, in both simulators. The BIST register reads 0x7C01 (done,
+       no pass, the five single-port SRAMs failed, both two-port SRAMs
+       passed) against 0x0003, and the frames before and after BIST decode
+       wrongly, so the run ends with 7 failed checks.
    * - IR drop
      - The scan load with ``clk`` at 8.68 ns in place of 40 ns (a copy of the
        shift constraints), which is shifting at the functional rate. The drop
