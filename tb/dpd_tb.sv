@@ -650,7 +650,14 @@ module dpd_tb;
     check_header();
     check(u_host.words[0] === 32'h0 && u_host.words[1] === CHIP_ID,
           $sformatf("burst from 0xFFFF read 0x%08h 0x%08h", u_host.words[0], u_host.words[1]));
+    u_host.read_burst(16'h7FFF, 2);
+    check(u_host.words[0] === 32'h0 && u_host.words[1] === 32'h0,
+          $sformatf("burst from 0x7FFF read 0x%08h 0x%08h", u_host.words[0], u_host.words[1]));
+    u_host.words[0] = 32'h0000_00E1;
+    u_host.words[1] = 32'h0000_00E2;
+    u_host.write_burst(16'h8002, 2);
     burst = '{32'h0000_0031, 32'h0000_0019, 32'h0000_0123};
+    expect_all_registers("after a burst write from 0x8002", values);
     write_burst(REG_THRESH, burst);
     u_host.read_burst(REG_ID, 11);
     check_header();
@@ -1110,8 +1117,10 @@ module dpd_tb;
     check(data === (CHIP_ID & 32'hFFF0_0000), $sformatf("read cut by a core reset returned 0x%08h", data));
     expect_reg(REG_ID, CHIP_ID, '1, "first read after a core reset in a read");
 
-    // core reset in a burst write: the later words look like a write command
-    burst = '{32'h0000_0044, 32'h0000_0300, 32'h5A00_0003, 32'h0000_0099};
+    // core reset in a burst write. From the bit after the reset the frame
+    // reads as a write of 0x77 to THRESH, and from the bit before it as a
+    // write of 0xB to CTRL, so an SPI port that restarts there is seen.
+    burst = '{32'h0044_0000, 32'h0300_0000, 32'h7700_0000, 32'h0000_0099};
     foreach (burst[i])
       u_host.words[i] = burst[i];
     fork
@@ -1119,6 +1128,7 @@ module dpd_tb;
       reset_at_bit(40);
     join
     shadow_ctrl = CTRL_RESET;
+    expect_reg(REG_CTRL, CTRL_RESET, '1, "CTRL after a core reset in a burst write");
     expect_reg(REG_THRESH, 32'h20, '1, "THRESH after a core reset in a burst write");
     expect_reg(REG_WINDOW, 32'h40, '1, "WINDOW after a core reset in a burst write");
     expect_reg(REG_EXPOSE, EXPOSE_RESET, '1, "EXPOSE after a core reset in a burst write");
