@@ -220,9 +220,9 @@ period, not a limit of the chip.
 ==========
 
 All ten runs were built with Verilator 5.046 (``--binary --timing -O2``, the
-kit's SRAM models with FUNCTIONAL) on the RTL of commit fd9c594 with
-``LANES`` = 2, and run one at a time on one thread. The results are listed in
-the following table.
+kit's SRAM models with FUNCTIONAL) on the RTL of commit 79ce8c1 with
+``LANES`` = 2 and the bench of commit 909efa4, and run one at a time on one
+thread of a shared machine. The results are listed in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -234,46 +234,46 @@ the following table.
      - Result
    * - ``workload``
      - 379,484
-     - 1.75
+     - 2.38
      - Pass
    * - ``registers``
-     - 268,981
-     - 0.58
+     - 291,702
+     - 0.93
      - Pass
    * - ``bist``
      - 259,600
-     - 1.12
+     - 1.56
      - Pass
    * - ``resets``
-     - 347,674
-     - 1.98
+     - 348,437
+     - 1.37
      - Pass
    * - ``tables``
      - 619,548
-     - 3.70
+     - 2.74
      - Pass
    * - ``irq``
      - 228,658
-     - 1.20
+     - 1.08
      - Pass
    * - ``rotations``
      - 894,255
-     - 4.58
+     - 4.53
      - Pass
    * - ``extremes``
      - 688,612
-     - 2.81
+     - 3.14
      - Pass
    * - ``snapshot``
      - 474,270
-     - 2.31
+     - 2.15
      - Pass
    * - ``pixel``
      - 19,478
-     - 0.08
+     - 0.09
      - Pass
 
-The runs take 20.1 s together. The workload run gave decode_cycles 22,838,
+The runs take 20.0 s together. The workload run gave decode_cycles 22,838,
 lanes 2 and frame_cycles 85,996, so decode_cycles x lanes is 45,676 against
 the goal of 48,000, and the sensor's 1,340 frames/s against 500. In the
 ``irq`` run an acknowledge 4 or more cycles ahead of the completion let
@@ -309,11 +309,22 @@ table.
      - ``extremes``, DROPPED and STATUS
    * - CYCLES with bit 4 forced high
      - ``workload``, CYCLES against the interrupt
+   * - SPI domain re-armed while ``spi_cs_n`` is low
+     - ``resets``, THRESH written by the rest of a cut burst
+   * - Carry into SPI address bit 15 lost
+     - ``registers``, bursts across 0x7FFF and from 0x8002
    * - Table rebuild started during a decode
      - Not caught, see section 7
 
 The pin monitor's phase rules were also seen to fail on a stand-in chip whose
 ``irq`` and ``pix_exp`` changed on phase 3.
+
+The sign-off mutant check was run once on the bench of commit f13209b (24
+minutes with two threads). It passed the control draw with 17 of 20 caught
+and failed the draw over all modules with 21 of 30, against the 26 required.
+Two survivors, the lost carry into address bit 15 and the SPI domain re-armed
+in a frame, led to the checks of the last two rows above. The others are
+listed in section 7.
 
 7. Open items
 =============
@@ -333,5 +344,14 @@ present. The following weaknesses are known:
   alone.
 - A line cut short by the sensor is outside the sensor limits and is not
   sent. With such a line the chip was seen to report dots in a blank frame.
-- Gate-level runs, coverage and mutants are judged by the sign-off command
-  and were not run here.
+- Mutants that the pins cannot see, or that the decode's tolerance hides,
+  survived the mutant check: registers rewritten in every cycle with their
+  reset lost (``sym_read`` s1_code, ``mbist_ctrl`` pass and done), bit 0 of a
+  line buffer's BIST address inverted (March C- still passes), the blob
+  extractor's fresh[8] stuck at 0, a lane's negated operand bit 5 stuck at 0,
+  the reciprocal's exponent bit 8 stuck at 1, one symbol cell's valid bit
+  inverted in a row-full test, and the table-valid test of the sequence
+  decoder stuck at 1. They need frames whose result turns on them.
+- Gate-level runs and coverage are judged by the sign-off command and were
+  not run here. A Verilator line coverage run of all ten runs reached 94% of
+  the lines and branch points that it counts, bench included.
