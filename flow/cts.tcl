@@ -38,8 +38,9 @@ report_cts -out_file $results/5_cts_tree.rpt
 # Constraints behind the tree
 # ----------------------------------------------------------------------------
 
-# Port budgets count from the clock's mean arrival at the registers once the
-# tree exists, so every mode's SDC is read again with the tree flagged.
+# Until the tree exists the SDC gives pix_clk a stand-in latency for its
+# divider and pad, so every mode's SDC is read again with the tree flagged,
+# and its clocks are propagated.
 set ::clock_tree_built 1
 read_modes
 estimate_parasitics -placement

@@ -106,19 +106,26 @@ print(f"Fill: Activ {density(1):.1f}%, GatPoly {density(5):.1f}%, from {mm2(fron
 # Metal1 to Metal5
 # ----------------------------------------------------------------------------
 
-# Squares keep 0.6 um from drawn metal (the rule asks 0.42) and from one
-# another. Large squares go first and small ones take the narrow channels
-# between wires. An empty area ends near 65% (large) or 39% (small), within
-# the 75% local maximum, and the wired core keeps the global figure under
-# 60%.
+# Fill keeps 0.5 um from drawn metal (the rule asks 0.42) and from other
+# fill. Large squares go first and 1 um squares take what is left. On
+# Metal2 and Metal3, 1 um strips along the wiring direction come between
+# the two and take the channels between parallel wires: with squares
+# alone, 800 um windows of the wired core over the blob extractor stayed at
+# 23.6% (Metal2) and 24.6% (Metal3) against the 25% local minimum. The
+# other layers do without them, to stay clear of the 60% global maximum.
+strips = {"Metal2": (1.0, 4.5, 1.5, 5.0), "Metal3": (4.5, 1.0, 5.0, 1.5)}
 for number, name in [(8, "Metal1"), (10, "Metal2"), (30, "Metal3"), (50, "Metal4"), (67, "Metal5")]:
     drawn = shapes(number) + shapes(number, 2)
-    room = inside - drawn.sized(um(0.6)) - trans.sized(um(1.0)) - shapes(160) \
+    room = inside - drawn.sized(um(0.5)) - trans.sized(um(1.0)) - shapes(160) \
         - shapes(number, 23) - shapes(number, 24)
     large = fill_cell(f"FILL_{name.upper()}_LARGE", [(number, 22, (0.0, 0.0, 2.5, 2.5))])
     small = fill_cell(f"FILL_{name.upper()}_SMALL", [(number, 22, (0.0, 0.0, 1.0, 1.0))])
-    remaining = fill(room, large, 3.1, 3.1, margin=0.6)
-    fill(remaining, small, 1.6, 1.6)
+    remaining = fill(room, large, 3.0, 3.0, margin=0.5)
+    if name in strips:
+        width, height, pitch_x, pitch_y = strips[name]
+        strip = fill_cell(f"FILL_{name.upper()}_STRIP", [(number, 22, (0.0, 0.0, width, height))])
+        remaining = fill(remaining, strip, pitch_x, pitch_y, margin=0.5)
+    fill(remaining, small, 1.5, 1.5)
     print(f"Fill: {name} {density(number):.1f}%, from {mm2(room):.3f} mm2 of room")
 
 save = db.SaveLayoutOptions()
