@@ -138,8 +138,9 @@ and the design review findings that they cover.
      - Position, status and symbol matrix against the model
      - DR-2, R2-2
    * - ``extremes``
-     - saturate, blobs300, empty, noisy, speckle, tilt25, then a whole frame
-       (rot45_s120) followed at once by a 2-line frame, which is dropped
+     - saturate, blobs300, empty, noisy, speckle, tilt25, setting0 with
+       THRESH and WINDOW from its own file, then a whole frame (rot45_s120)
+       followed at once by a 2-line frame, which is dropped
      - Dot count, overflow and status against the model, DROPPED, the
        DROPPED flag and FRAME skipping the dropped frame
      - DR-10, DR-11

@@ -809,7 +809,8 @@ module dpd_tb;
   // ==========================================================================
   // Run: tables
   // ==========================================================================
-  // A coefficient file holds the XCOEF and YCOEF values of its cases.
+  // A register file holds two values: XCOEF and YCOEF of its cases, or
+  // THRESH and WINDOW.
   task automatic load_coefficients(input string name, output logic [31:0] values [$]);
     logic [32:0] staging [2];
     string       path;
@@ -1267,14 +1268,23 @@ module dpd_tb;
     expected_t   whole;
     expected_t   blank;
     logic [31:0] data;
+    logic [31:0] settings [$];
     logic        cut;
 
     names = '{"saturate", "blobs300", "empty", "noisy", "speckle", "tilt25"};
-    watchdog_cycles = (names.size() + 3) * FRAME_CYCLES;
+    watchdog_cycles = (names.size() + 5) * FRAME_CYCLES;
     load_expected("rot45_s120", whole);
     load_expected("empty", blank);
     start_chip();
     decode_stream(names);
+
+    // another threshold and window
+    load_coefficients("setting0", settings);
+    write_reg(REG_THRESH, settings[0]);
+    write_reg(REG_WINDOW, settings[1]);
+    decode_stream('{"setting0"});
+    write_reg(REG_THRESH, 32'h20);
+    write_reg(REG_WINDOW, 32'h40);
 
     // a frame dropped while the back end is busy
     expect_reg(REG_DROPPED, 32'h0, '1, "DROPPED before any drop");
