@@ -168,13 +168,16 @@ the detailed router, as the following table gives.
      - Long wires
 
 After global routing, slew, setup (0.05 ns) and hold (0.1 ns) are repaired
-on the global routes, and the changed nets are routed again. Decap cells
-(``sg13g2_decap_8``, ``sg13g2_decap_4``) then fill the gaps in the rows,
-and plain fill cells close what is left, before detailed routing, because
-decap placed after routing breaks the kit's Metal1 spacing rule M1.b against
-the wires. Antennas are repaired on the global routes with
-``sg13g2_antennanp`` diodes and a 30% margin, since the pads' abstract gives
-no antenna values for their inputs.
+on the global routes, and the changed nets are routed again. Antennas are
+then repaired with ``sg13g2_antennanp`` diodes and a 30% margin. The pads'
+abstract gives their inputs no gate area, so neither the repair nor the check
+sees the wire from the core to an output pad, and each of the 11 such nets
+gets a diode at the point of the core nearest its pad pin.
+
+Decap cells (``sg13g2_decap_8``, ``sg13g2_decap_4``) then fill the gaps in
+the rows, and plain fill cells close what is left, before detailed routing,
+because decap placed after routing breaks the kit's Metal1 spacing rule M1.b
+against the wires.
 
 The ECO stage extracts the routed wires with the flow's extraction rules,
 takes out decap and fill, repairs slew (5% in hand), setup (0.02 ns) and hold
@@ -202,9 +205,10 @@ the die. Fill is added in three parts, given in the following table.
      - Outside every cell outline by 1.5 um, which covers the fill's spacing
        to Activ, GatPoly, Cont, NWell and the implants
    * - Metal1 to Metal5
-     - Squares of 2.5 um on a 3.1 um pitch, then 1 um squares on a 1.6 um
+     - Squares of 2.5 um on a 3.0 um pitch; on Metal2 and Metal3 strips of
+       1 x 4.5 um along the wiring direction; then 1 um squares on a 1.5 um
        pitch in the rest
-     - 0.6 um from drawn metal (the rule asks 0.42 um)
+     - 0.5 um from drawn metal (the rule asks 0.42 um)
    * - TopMetal1, TopMetal2
      - The kit's filler
      - The kit's filler
@@ -212,7 +216,10 @@ the die. Fill is added in three parts, given in the following table.
 The lower metals are filled by the project's own script, because the kit's
 filler keeps 1.5 to 2 um from the wires and left two or three 800 um windows
 of the wired core under the 25% local minimum on each of Metal2 to Metal5 of
-the trial layout. The rows of cells
+the trial layout. Squares alone, 0.6 um from the wires, still left Metal2
+and Metal3 windows over the blob extractor at 23.6% and 24.6%, which the
+strips lift over 26%. Metal4 and Metal5 get no strips, so that their global
+density stays clear of the 60% maximum. The rows of cells
 leave GatPoly under 10% of the die, so the front-end tile is weighted towards
 GatPoly.
 
