@@ -18,4 +18,21 @@ module netlist_tb;
         end
     end
 
+    // Window of the run
+    // The simulator's SAIF counts every net from time 0, so a window of the
+    // run is taken as the difference of two records that stop at its edges.
+    real stop_ns;
+
+    initial begin
+        if ($value$plusargs("stop_ns=%f", stop_ns)) begin
+            #(stop_ns);
+            $display("ACTIVITY stopped at %0.3f ns", $realtime);
+            $finish;
+        end
+    end
+
+    always @(posedge bench.irq) begin
+        $display("ACTIVITY irq rises at %0.3f ns, cycle %0d", $realtime, bench.cycle);
+    end
+
 endmodule
