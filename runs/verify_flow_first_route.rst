@@ -130,8 +130,57 @@ and SPEF of a later run of the finishing stage), which raised both loads by
    IR scan binds on VDD: 8.86 mV
    IR scan binds on VSS: 6.02 mV
 
-4. Limits of this run
+4. Decode window
+----------------
+
+The whole-run activity hides the back end's decode, which runs in about a
+quarter of each frame period. The netlist bench printed the interrupts at
+cycles 110,979, 196,851, 282,839 and 368,835. Three records of the workload
+were taken, stopping at 963,300 ns (the first interrupt), 1,518,000 ns and
+1,708,600 ns (just before the second interrupt), and the windows between them
+were formed as differences. The following table gives the results on the same
+layout with extracted wires, at 1.25 times each load.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Window
+     - Power (mW)
+     - ``VDD`` (mV)
+     - ``VSS`` (mV)
+   * - Whole run
+     - 27.7
+     - 4.26
+     - 3.42
+   * - 963,300 to 1,708,600 ns (one frame period)
+     - 30.5
+     - 4.69
+     - 3.74
+   * - 1,518,000 to 1,708,600 ns (decode of frame 2)
+     - 50.0
+     - 7.14
+     - 5.26
+   * - Scan shift
+     - 44.0
+     - 8.86
+     - 6.02
+
+.. code-block:: text
+
+   decode   Sequential 3.01e-02  Combinational 3.50e-03  Clock 1.28e-02  Macro 3.53e-03  Total 5.00e-02
+   IR functional VDD worst 5.71 mV scaled 7.14 mV (0.60% of 1.2 V) limit 24.0 mV PASS at clkbuf_leaf_125_u_core__1537_
+   IR functional VSS worst 4.21 mV scaled 5.26 mV (0.44% of 1.2 V) limit 24.0 mV PASS
+
+The decode window draws 14% more power than the scan load, so the scan load
+is the higher of the two by drop, not by power.
+Its worst node lies at a leaf clock buffer, and the scan load's in the grid
+fitter's feature logic, where every flop toggles in shift. The scan load
+still binds on both rails.
+
+5. Limits of this run
 ---------------------
 
-The functional activity covers the whole workload run, so the decode window
-alone was not judged.
+The records for the window were taken with a copy of the netlist bench that
+stopped at a given time, before ``+stop_ns`` was added to the bench itself.
+Only the second frame's decode was judged.

@@ -181,10 +181,45 @@ The run records of the two trial layouts give the same order.
      - 6.02
      - 0.50
 
-The functional load is drawn mostly by the clock tree and the flops' clock
-pins, because most units are clock-gated for most of each frame, while the
-scan load switches every flop and the logic behind it with every clock gate
-open. SRAM power comes from the kit's typical Liberty views.
+Over the whole run the functional load is drawn mostly by the clock tree and
+the flops' clock pins, because most units are clock-gated for most of each
+frame. The busiest window of the workload, the back end's decode of one frame
+while the front end takes the next, was also judged alone. Its activity is
+the difference of two records of the same run that stop at the window's
+edges (the netlist bench's ``+stop_ns`` and ``scripts/saif_window.py``),
+with the window found from the interrupt times that the bench prints. The
+windows are compared in the following table, at 1.25 times each load.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Window
+     - Power (mW)
+     - ``VDD`` (mV)
+     - ``VSS`` (mV)
+   * - Whole workload run (379,484 cycles)
+     - 27.7
+     - 4.26
+     - 3.42
+   * - One frame period, second to third interrupt
+     - 30.5
+     - 4.69
+     - 3.74
+   * - Decode of the second frame (21,958 cycles)
+     - 50.0
+     - 7.14
+     - 5.26
+   * - Scan shift
+     - 44.0
+     - 8.86
+     - 6.02
+
+The decode window draws more power than the scan load, but its current is
+spread over the clock tree and the grid fitter's lanes, while the scan load
+switches every flop and the logic behind it with every clock gate open. The
+scan load's drop is the higher on both rails, so it binds. SRAM power comes
+from the kit's typical Liberty views.
 
 11.5 Bad inputs
 ---------------
@@ -233,8 +268,8 @@ swapped pair of chains, which it must catch as well as a broken one.
 
 The netlist simulations have no delays, so BIST at speed rests on the timing
 of the ``bist`` mode, not on these runs. The four-state run covers the
-functional mode (``test_mode`` at 0) and one register sequence. The
-functional activity covers the whole workload run, reset and table build
-included, as the sign-off power check takes it, so the decode window alone
-was not judged. The figures above come from the first routed layout and must
-be taken again on each later one.
+functional mode (``test_mode`` at 0) and one register sequence. ``make
+verify`` judges the functional load over the whole workload run, reset and
+table build included, as the sign-off power check takes it. The decode window
+is judged by hand, as described in section 11.4. The figures above come from
+the first routed layout and must be taken again on each later one.
