@@ -1,5 +1,5 @@
 # ============================================================================
-# verify.mk: four-state simulator runs of the chip and its netlist
+# verify.mk: simulator runs of the chip RTL and netlist
 # ============================================================================
 
 FOUR_STATE_DIR   := $(VERIFY_DIR)/four_state
@@ -7,7 +7,7 @@ FOUR_STATE_SIM   := poppy sim -nospecify +define+FUNCTIONAL --threads 1 --top fo
 FOUR_STATE_BENCH := tb/spi_host.sv tests/four_state/four_state_tb.sv
 
 # The kit's cell models serve the RTL's clock gates and muxes, and the whole
-# netlist. Both runs start with every register unknown.
+# netlist. Every run starts with each register unknown.
 FOUR_STATE_MODELS = $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v \
                     $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
                     $(KIT_REF)/sg13g2_io/verilog/sg13g2_io.v $(SRAM_MODELS)
