@@ -1,5 +1,5 @@
 # ============================================================================
-# verify.mk: four-state, netlist BIST and IR drop checks
+# verify.mk: test-mode, netlist and power checks
 # ============================================================================
 
 VERIFY_DIR     ?= build/verify
