@@ -35,8 +35,9 @@ section are listed in the following table.
      - Each rail within 2% of 1.2 V at 1.25 times each load
 
 ``make verify`` runs all five on the routed layout (``final.v``,
-``final.def``), and ``make verify VERIFY_STAGE=4_place`` on the placed one. A known miss stands in
-``signoff/pending`` under its target's name, as for the other project checks.
+``final.def``), and ``make verify VERIFY_STAGE=4_place`` on the placed one. A
+known miss stands in ``signoff/pending`` under its target's name, as for the
+other project checks.
 
 11.1 Four-state simulation
 --------------------------
@@ -50,10 +51,10 @@ ID, writes CTRL to 0xE and back to 0, and reads CTRL and STATUS, so that the
 sensor control outputs change both ways.
 
 From the first rising edge of ``clk`` on (4.34 ns, in reset), the outputs
-listed in the following table are sampled at both edges of ``clk`` and at
-each rising SCK edge. One unknown
-or high-impedance bit in any sample fails the run, as does a failed assertion
-in the RTL, a wrong ID or CTRL value, or fewer than 1,000 samples.
+listed in the following table are sampled at both edges of ``clk`` and at each
+rising SCK edge. One unknown or high-impedance bit in any sample fails the
+run, as does a failed assertion in the RTL, a wrong ID or CTRL value, or fewer
+than 1,000 samples.
 
 .. list-table::
    :header-rows: 1
@@ -215,18 +216,17 @@ windows are compared in the following table, at 1.25 times each load.
      - 8.86
      - 6.02
 
-The decode window draws more power than the scan load, but its current is
-spread over the clock tree and the grid fitter's lanes, while the scan load
-switches every flop and the logic behind it with every clock gate open. The
-scan load's drop is the higher on both rails, so it binds. SRAM power comes
-from the kit's typical Liberty views.
+The decode window draws more power than the scan load, but its worst drop is
+lower on both rails, so the scan load binds. The decode window's worst node
+lies at a leaf clock buffer, and the scan load's in the grid fitter's feature
+logic. SRAM power comes from the kit's typical Liberty views.
 
 11.5 Bad inputs
 ---------------
 
 Each check was seen to fail on a bad input, as listed in the following table.
-The scan shift simulation of the constraints document was also run on a
-swapped pair of chains, which it must catch as well as a broken one.
+The scan shift bench must catch a swapped pair of chains as well as the
+broken chain of the constraints document.
 
 .. list-table::
    :header-rows: 1
