@@ -85,6 +85,12 @@ module four_state_tb;
     logic [31:0] id;
     logic [31:0] control;
     logic [31:0] status;
+    int          failures = 0;
+
+    task automatic fail(input string message);
+        failures++;
+        $error("FOUR-STATE FAIL: %s", message);
+    endtask
 
     // rst_n falls from unknown at time 0, so the asynchronous resets act
     // before the first clk edge.
@@ -100,30 +106,31 @@ module four_state_tb;
         u_host.read_word(16'h0001, control);
         repeat (64) @(negedge clk);
         if (pix_rst_n !== 1'b1 || pix_stby !== 1'b1) begin
-            $error("FOUR-STATE FAIL: pix_rst_n=%b pix_stby=%b after CTRL = 0xe", pix_rst_n, pix_stby);
+            fail($sformatf("pix_rst_n=%b pix_stby=%b after CTRL = 0xe", pix_rst_n, pix_stby));
         end
         u_host.write_word(16'h0001, 32'h0000_0000);
         u_host.read_word(16'h0002, status);
         repeat (64) @(negedge clk);
         if (pix_rst_n !== 1'b0 || pix_stby !== 1'b0) begin
-            $error("FOUR-STATE FAIL: pix_rst_n=%b pix_stby=%b after CTRL = 0", pix_rst_n, pix_stby);
+            fail($sformatf("pix_rst_n=%b pix_stby=%b after CTRL = 0", pix_rst_n, pix_stby));
         end
 
         if (id !== 32'h4450_4431) begin
-            $error("FOUR-STATE FAIL: ID read 0x%h", id);
+            fail($sformatf("ID read 0x%h", id));
         end
         if (control !== 32'h0000_000e) begin
-            $error("FOUR-STATE FAIL: CTRL read 0x%h after writing 0x0000000e", control);
+            fail($sformatf("CTRL read 0x%h after writing 0x0000000e", control));
         end
         if ($isunknown(status)) begin
-            $error("FOUR-STATE FAIL: STATUS read 0x%h", status);
+            fail($sformatf("STATUS read 0x%h", status));
         end
         if (samples < 1000) begin
-            $error("FOUR-STATE FAIL: only %0d samples", samples);
+            fail($sformatf("only %0d samples", samples));
         end
         if (unknowns != 0) begin
-            $error("FOUR-STATE FAIL: %0d of %0d samples held an unknown output", unknowns, samples);
-        end else begin
+            fail($sformatf("%0d of %0d samples held an unknown output", unknowns, samples));
+        end
+        if (failures == 0) begin
             $display("FOUR-STATE PASS: %0d samples from the first clk edge on, no unknown output", samples);
         end
         $finish;
