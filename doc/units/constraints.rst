@@ -398,9 +398,8 @@ short OpenROAD script, as listed in the following table.
 CI runs ``bash .ci/run`` in a fresh clone. It installs ``numpy`` for the
 reference model where it is missing and runs ``make -k ci``, so that every
 step runs and all misses show. The steps are listed in the following table
-with their times in the dry run of commit 3ff332f at two threads, which took
-6.5 minutes apart from a four-state run that stalled and was stopped (the
-fault that the watchdog now catches).
+with their times in the dry run of commit 93a5052 at two threads, which took
+34 minutes.
 
 .. list-table::
    :header-rows: 1
@@ -411,11 +410,11 @@ fault that the watchdog now catches).
      - Time
    * - ``ci-sources``
      - Test cases against the reference model, then the sign-off checks
-       ``lock``, ``design`` and ``bench``
-     - 2.7 min
+       ``lock``, ``design``, ``bench`` and ``mutants``
+     - 3 min, and 26 min of mutants
    * - ``ci-units``
      - Every unit testbench, each ending with ``N passed, 0 failed``
-     - 1.8 min
+     - 2.5 min
    * - ``ci-flow``, ``place``
      - Synthesis, floorplan, power grid, global placement with the scan
        stitch, equivalence of that netlist with the RTL, legal placement
@@ -423,12 +422,15 @@ fault that the watchdog now catches).
    * - ``early``
      - ``signoff run --early`` on the placed DEF: ``sdc``, ``constrained``
        and ``exceptions`` in every mode
-     - 1 min
+     - 0.7 min
    * - ``check-floorplan``, ``check-scan``, ``check-four-state``
      - The project checks of section 6 on the placed design
      - 0.3 min
+   * - ``verify-four-state``
+     - The four-state runs of the chip RTL and of the placed netlist, from
+       the project checks' document
+     - 3.4 min
 
-In that run the bench failed two runs (``registers`` and ``resets``),
-utilization was 54.3% (listed as pending) and every other step passed. The
-mutant check is not yet part of CI, because the bench does not yet pass in
-full and a mutant run repeats it many times.
+In that run every step passed but the mutant check, which caught 21 of 30
+mutants in the draw over all modules against the 26 required (17 of 20 in
+control logic passed). That miss stands in the pending list.
