@@ -67,9 +67,9 @@ name = "RM_IHPSG13_1P_512x16_c2_bm_bist"
 name   = ["*"]
 driver = "sg13g2_buf_4"
 
-# The tester's budgets in scan (Timing Constraints and Project Checks,
-# section 3): inputs settle 4 to 16 ns after the rising clk at its pin, and
-# outputs are strobed 16 ns before the next one.
+# The tester's budgets in scan (Chitinar-DPD Specification, section 12.3):
+# inputs settle 4 to 16 ns after the rising clk at its pin, and outputs are
+# strobed 16 ns before the next one.
 [[timing.port]]
 name      = ["*"]
 modes     = ["shift"]

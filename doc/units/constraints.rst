@@ -1,9 +1,8 @@
-=====================================
-Timing Constraints and Project Checks
-=====================================
+12. Constraints and Layout Checks
+=================================
 
-1. Design
-=========
+12.1 Design
+-----------
 
 The chip is timed in three modes, each with its own SDC in ``constraints/``:
 ``func.sdc``, ``bist.sdc`` and ``shift.sdc``. The functional modes share
@@ -20,8 +19,8 @@ delay tables reach 15 pF, so each output is held to 10.5 pF and 4 ns instead.
 A ``sg13g2_IOPadOut16mA`` into 10 pF has a rising transition of 3.75 ns at the
 slow corner.
 
-2. Clocks
-=========
+12.2 Clocks
+-----------
 
 The clocks of each mode are listed in the following table. Setup uncertainty
 is 0.26 ns and hold uncertainty 0.05 ns on every clock.
@@ -61,8 +60,8 @@ latency is measured instead. In ``shift`` the tester times every pin against
 ``clk``, so ``pix_clk`` is plain data there, and ``spi_sck`` reaches no
 register.
 
-3. Port Budgets
-===============
+12.3 Port budgets
+-----------------
 
 The budgets of the functional modes are listed in the following table and
 derived below it. Every ``-min`` delay is 0.
@@ -193,8 +192,8 @@ the next one. A scan output then has 40 - 16 - 0.26 = 23.74 ns for the clock
 pad and tree, the last register and the 10 pF pad. ``test_mode`` is held at 1
 by case analysis and needs no delay.
 
-4. Exceptions
-=============
+12.4 Exceptions
+---------------
 
 Each exception stands in the SDC with its reason, and rests on the check named
 in the following table.
@@ -240,8 +239,8 @@ edge for setup and 8.68 ns after the preceding one for hold. A pixel input is
 captured 34.72 ns after its launch for setup and on its launch edge for hold,
 as is ``irq``.
 
-5. Modes
-========
+12.5 Modes
+----------
 
 The modes differ in the case analysis and clocks listed in the following
 table.
@@ -272,8 +271,8 @@ and the capture paths (``scan_en`` low, ``test_mode`` high) are timed. In a
 capture the SPI registers and the core registers share ``clk``, and the paths
 between them are timed for setup and hold like any other.
 
-6. Project Checks
-=================
+12.6 Layout checks
+------------------
 
 The checks that the sign-off command does not make are scripts in
 ``scripts/``, run by ``make check-floorplan`` on the placed DEF. Each prints
@@ -392,8 +391,8 @@ short OpenROAD script, as listed in the following table.
        ``irq`` register without reset (it loads 0 within four cycles) and the
        standby register without reset (masked before its pin)
 
-7. Continuous Integration
-========================
+12.7 Continuous integration
+---------------------------
 
 CI runs ``bash .ci/run`` in a fresh clone. It installs ``numpy`` for the
 reference model where it is missing and runs ``make -k ci``, so that every
@@ -424,11 +423,11 @@ with their times in the dry run of commit 93a5052 at two threads, which took
        and ``exceptions`` in every mode
      - 0.7 min
    * - ``check-floorplan``, ``check-scan``, ``check-four-state``
-     - The project checks of section 6 on the placed design
+     - The layout checks of section 12.6 on the placed design
      - 0.3 min
    * - ``verify-four-state``
-     - The four-state runs of the chip RTL and of the placed netlist, from
-       the project checks' document
+     - The four-state runs of the chip RTL and of the placed netlist
+       (section 11.1)
      - 3.4 min
 
 In that run every step passed but the mutant check, which caught 21 of 30
