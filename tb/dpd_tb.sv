@@ -38,8 +38,6 @@ module dpd_tb;
   localparam logic [31:0] CTRL_RUN = 32'h0000_000B;
 
   // STATUS bits
-  localparam int STATUS_CAPTURE      = 0;
-  localparam int STATUS_BACK_END     = 1;
   localparam int STATUS_TABLE        = 2;
   localparam int STATUS_BIST         = 3;
   localparam int STATUS_BIST_REFUSED = 8;
@@ -57,6 +55,8 @@ module dpd_tb;
   localparam int WORD_POS_X   = 2;
   localparam int WORD_POS_Y   = 3;
   localparam int WORD_CYCLES  = 4;
+  localparam int WORD_IRQ_ACK = 5;
+  localparam int WORD_BIST    = 8;
   localparam int WORD_SYMBOLS = 16;
 
   // ==========================================================================
@@ -302,8 +302,14 @@ module dpd_tb;
   // Result scoreboard
   // ==========================================================================
   logic [31:0] result_block [RESULT_WORDS];
-  int          frames_checked = 0;
   longint      max_decode_cycles = 0;
+  logic [31:0] acknowledged = 32'h0;
+  logic [31:0] bist_word = 32'h0;
+
+  always @(negedge rst_n) begin
+    acknowledged = 32'h0;
+    bist_word = 32'h0;
+  end
 
   task automatic read_results();
     u_host.read_burst(REG_FRAME, RESULT_WORDS);
@@ -327,6 +333,12 @@ module dpd_tb;
           $sformatf("%s: POS_X read 0x%08h, expected 0x%05h", tag, result_block[WORD_POS_X], expected.word[EXPECT_X]));
     check(result_block[WORD_POS_Y] === {12'h0, expected.word[EXPECT_Y][19:0]},
           $sformatf("%s: POS_Y read 0x%08h, expected 0x%05h", tag, result_block[WORD_POS_Y], expected.word[EXPECT_Y]));
+    check(result_block[WORD_IRQ_ACK] === acknowledged && result_block[WORD_BIST] === bist_word,
+          $sformatf("%s: IRQ_ACK and BIST in the result burst read 0x%08h 0x%08h, expected 0x%08h 0x%08h", tag,
+                    result_block[WORD_IRQ_ACK], result_block[WORD_BIST], acknowledged, bist_word));
+    for (int i = WORD_IRQ_ACK + 1; i < WORD_SYMBOLS; i++)
+      check(i == WORD_BIST || result_block[i] === 32'h0,
+            $sformatf("%s: unmapped word 0x%04h of the result burst read 0x%08h", tag, REG_FRAME + 16'(i), result_block[i]));
     for (int row = 0; row < 10; row++)
       check(result_block[WORD_SYMBOLS + row] === {2'b00, expected.word[EXPECT_ROW0 + row][29:0]},
             $sformatf("%s: SYMBOLS row %0d read 0x%08h, expected 0x%08h", tag, row,
@@ -348,6 +360,7 @@ module dpd_tb;
 
   task automatic acknowledge(input logic [31:0] frame_number);
     write_reg(REG_IRQ_ACK, frame_number);
+    acknowledged = frame_number & 32'hFFFF;
   endtask
 
   task automatic wait_irq(input longint limit, input string what);
@@ -450,7 +463,6 @@ module dpd_tb;
       check_handover(fall_base + i, rise_base + i, $sformatf("frame %0d (%s)", next_frame, expected[i].name));
       acknowledge(next_frame);
       check(irq === 1'b0, $sformatf("irq still high after acknowledging frame %0d", next_frame));
-      frames_checked++;
       next_frame++;
     end
     wait (stream_done);
@@ -707,7 +719,6 @@ module dpd_tb;
   // ==========================================================================
   // Run: bist
   // ==========================================================================
-  localparam int          BIST_DONE   = 0;
   localparam int          BIST_BUSY   = 2;
   localparam logic [31:0] BIST_PASSED = 32'h0000_0003;
   localparam int          BIST_POLLS  = 20;
@@ -747,6 +758,7 @@ module dpd_tb;
     end while (data[STATUS_BIST] && polls < BIST_POLLS);
     check(data[3:0] === 4'b0100, $sformatf("STATUS 0x%08h after BIST, expected the table rebuild alone", data));
     expect_reg(REG_BIST, BIST_PASSED, '1, "BIST result");
+    bist_word = BIST_PASSED;
     wait_status_clear(STATUS_TABLE, TABLE_POLLS, "table rebuild after BIST");
   endtask
 
@@ -1319,7 +1331,7 @@ module dpd_tb;
     check(u_pins.irq_rises == names.size(), $sformatf("%0d interrupts for %0d frames", u_pins.irq_rises, names.size()));
     $display("FIGURE decode_cycles %0d", max_decode_cycles);
     $display("FIGURE lanes %0d", lanes);
-    $display("FIGURE frame_cycles %0d", u_pins.max_irq_interval(0));
+    $display("FIGURE frame_cycles %0d", u_pins.max_irq_interval());
     $display("FIGURE cycles %0d", cycle);
   endtask
 

@@ -130,9 +130,9 @@ module pin_monitor (
   // ==========================================================================
   // Interrupt spacing
   // ==========================================================================
-  function automatic longint max_irq_interval(input int first);
+  function automatic longint max_irq_interval();
     longint longest = 0;
-    for (int i = first + 1; i < irq_rise_cycle.size(); i++)
+    for (int i = 1; i < irq_rise_cycle.size(); i++)
       if (irq_rise_cycle[i] - irq_rise_cycle[i - 1] > longest)
         longest = irq_rise_cycle[i] - irq_rise_cycle[i - 1];
     return longest;

@@ -26,11 +26,8 @@ module sensor_model (
   int wake        = 16;
 
   logic [7:0] image [SIDE * SIDE];
-  int         frames_sent = 0;
-  int         frames_cut = 0;
   logic       streaming = 1'b0;
   int         row_now = -1;
-  logic       stop = 1'b0;
 
   initial begin
     pix_d    = 8'h00;
@@ -124,10 +121,6 @@ module sensor_model (
 
     tick(1'b0, 1'b0, 8'($urandom));
     row_now = -1;
-    if (cut)
-      frames_cut++;
-    else
-      frames_sent++;
     idle(frame_blank - 1);
     streaming = 1'b0;
   endtask
