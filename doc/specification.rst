@@ -276,3 +276,4 @@ The port budgets are derived as follows:
 .. include:: units/floorplan.rst
 .. include:: units/layout.rst
 .. include:: units/verification.rst
+.. include:: units/constraints.rst
