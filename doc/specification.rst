@@ -249,29 +249,11 @@ The design has three modes, each with its own constraints:
 ===================
 
 The 32 signal pads and 18 supply pads and their order are given in the
-Chitinar-DPD Interface, section 2. Output pads are ``sg13g2_IOPadOut16mA`` and inputs
-``sg13g2_IOPadIn``. Each output drives 10 pF.
-
-The port budgets are derived as follows:
-
-- Pixel ports are timed against ``pix_clk`` at its own pad, with 22.5 ns
-  input and output delay (65% of 34.72 ns). An output must reach its pin
-  within 34.72 - 22.5 = 12.22 ns of the forwarded clock edge. Launched on
-  phase 1, it leaves 8.68 ns after that edge, and the clock pad and tree stand
-  on both the clock and the data side, so it arrives about 8.9 ns after the
-  edge at the slow corner, 3.3 ns inside the budget. Its hold margin is one
-  core cycle.
-- ``spi_miso`` changes on the rising SCK edge on which the host samples the
-  previous bit, which gives a full 100 ns period against its 45 ns output
-  delay. Launched on the falling edge, it would leave 5 ns against about
-  6.3 ns of pad, tree, flop and 10 pF pad.
-- ``irq`` at 40% of the core period in one cycle leaves 8.68 - 3.47 - 0.26 =
-  4.95 ns, against 4.76 ns for the flop and the pad into 10 pF alone. As a
-  4-cycle path it has 4 x 8.68 - 3.47 - 0.26 = 30.99 ns.
-- ``rst_n`` has an input delay of 3.47 ns (40%) against ``clk``. Its release
-  is synchronized, so only the synchronizer's recovery is timed.
-- Core clock insertion delay from the ``clk`` pad is at most 3.5 ns, so the
-  clock pad sits in the middle of the north edge.
+Chitinar-DPD Interface, section 2. Output pads are
+``sg13g2_IOPadOut16mA`` and inputs ``sg13g2_IOPadIn``. Every output drives
+10 pF. The port budgets and their derivation are given in section 12.3. The
+core clock insertion delay from the ``clk`` pad is at most 3.5 ns, so the clock
+pad sits in the middle of the north edge.
 
 .. include:: units/floorplan.rst
 .. include:: units/layout.rst
