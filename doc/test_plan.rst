@@ -138,9 +138,10 @@ and the design review findings that they cover.
      - Position, status and symbol matrix against the model
      - DR-2, R2-2
    * - ``extremes``
-     - saturate, blobs300, empty, noisy, speckle, tilt25, setting0 with
-       THRESH and WINDOW from its own file, then a whole frame (rot45_s120)
-       followed at once by a 2-line frame, which is dropped
+     - saturate, blobs300, empty, noisy, speckle, tilt25, margin0, then
+       setting0 and setting1 with THRESH and WINDOW from their own files,
+       then a whole frame (rot45_s120) followed at once by a 2-line frame,
+       which is dropped
      - Dot count, overflow and status against the model, DROPPED, the
        DROPPED flag and FRAME skipping the dropped frame
      - DR-10, DR-11
@@ -314,6 +315,10 @@ table.
      - ``resets``, THRESH written by the rest of a cut burst
    * - Carry into SPI address bit 15 lost
      - ``registers``, bursts across 0x7FFF and from 0x8002
+   * - Valid flag of symbol cell (8, 5) inverted in the row search
+     - ``extremes``, noisy decoded as undecodable
+   * - Blob extractor never reuses a freed label
+     - ``extremes``, dot count of setting0
    * - Table rebuild started during a decode
      - Not caught, see section 7
 
@@ -348,11 +353,12 @@ present. The following weaknesses are known:
 - Mutants that the pins cannot see, or that the decode's tolerance hides,
   survived the mutant check: registers rewritten in every cycle with their
   reset lost (``sym_read`` s1_code, ``mbist_ctrl`` pass and done), bit 0 of a
-  line buffer's BIST address inverted (March C- still passes), the blob
-  extractor's fresh[8] stuck at 0, a lane's negated operand bit 5 stuck at 0,
-  the reciprocal's exponent bit 8 stuck at 1, one symbol cell's valid bit
-  inverted in a row-full test, and the table-valid test of the sequence
-  decoder stuck at 1. They need frames whose result turns on them.
+  line buffer's BIST address inverted (March C- still passes), a lane's
+  negated operand bit 5 stuck at 0, the reciprocal's exponent bit 8 stuck at
+  1, and the table-valid test of the sequence decoder stuck at 1. The last
+  three need frames whose result turns on them. The survivors in the row
+  search and the blob extractor's label reuse led to the cases margin0 and
+  setting0.
 - Gate-level runs and coverage are judged by the sign-off command and were
   not run here. A Verilator line coverage run of all ten runs reached 94% of
   the lines and branch points that it counts, bench included.

@@ -1281,20 +1281,25 @@ module dpd_tb;
     expected_t   blank;
     logic [31:0] data;
     logic [31:0] settings [$];
+    string       setting_names [2];
     logic        cut;
 
-    names = '{"saturate", "blobs300", "empty", "noisy", "speckle", "tilt25"};
-    watchdog_cycles = (names.size() + 5) * FRAME_CYCLES;
+    names = '{"saturate", "blobs300", "empty", "noisy", "speckle", "tilt25", "margin0"};
+    watchdog_cycles = (names.size() + 6) * FRAME_CYCLES;
+    setting_names = '{"setting0", "setting1"};
     load_expected("rot45_s120", whole);
     load_expected("empty", blank);
     start_chip();
     decode_stream(names);
 
-    // another threshold and window
-    load_coefficients("setting0", settings);
-    write_reg(REG_THRESH, settings[0]);
-    write_reg(REG_WINDOW, settings[1]);
-    decode_stream('{"setting0"});
+    // other thresholds and windows: setting0 has more blobs than labels but
+    // keeps fewer dots than a bank holds
+    foreach (setting_names[i]) begin
+      load_coefficients(setting_names[i], settings);
+      write_reg(REG_THRESH, settings[0]);
+      write_reg(REG_WINDOW, settings[1]);
+      decode_stream('{setting_names[i]});
+    end
     write_reg(REG_THRESH, 32'h20);
     write_reg(REG_WINDOW, 32'h40);
 
