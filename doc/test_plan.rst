@@ -222,9 +222,10 @@ period, not a limit of the chip.
 ==========
 
 All ten runs were built with Verilator 5.046 (``--binary --timing -O2``, the
-kit's SRAM models with FUNCTIONAL) on the RTL of commit 79ce8c1 with
-``LANES`` = 2 and the bench of commit 909efa4, and run one at a time on one
-thread of a shared machine. The results are listed in the following table.
+kit's SRAM models with FUNCTIONAL) on the RTL of commit efecd65 with
+``LANES`` = 2, and run one at a time on one thread of the shared machine,
+while a mutant check used two more. The results are listed in the following
+table.
 
 .. list-table::
    :header-rows: 1
@@ -236,46 +237,47 @@ thread of a shared machine. The results are listed in the following table.
      - Result
    * - ``workload``
      - 379,484
-     - 2.38
+     - 2.80
      - Pass
    * - ``registers``
      - 291,702
-     - 0.93
+     - 1.24
      - Pass
    * - ``bist``
      - 259,600
-     - 1.56
+     - 1.55
      - Pass
    * - ``resets``
      - 348,437
-     - 1.37
+     - 1.58
      - Pass
    * - ``tables``
      - 619,548
-     - 2.74
+     - 2.95
      - Pass
    * - ``irq``
      - 228,658
-     - 1.08
+     - 0.85
      - Pass
    * - ``rotations``
      - 894,255
-     - 4.53
+     - 5.86
      - Pass
    * - ``extremes``
-     - 688,612
-     - 3.14
+     - 999,812
+     - 6.11
      - Pass
    * - ``snapshot``
      - 474,270
-     - 2.15
+     - 2.71
      - Pass
    * - ``pixel``
      - 19,478
-     - 0.09
+     - 0.08
      - Pass
 
-The runs take 20.0 s together. The workload run gave decode_cycles 22,838,
+The runs take 25.7 s together (20 s on an idle machine before the extremes
+run gained its last three cases). The workload run gave decode_cycles 22,838,
 lanes 2 and frame_cycles 85,996, so decode_cycles x lanes is 45,676 against
 the goal of 48,000, and the sensor's 1,340 frames/s against 500. In the
 ``irq`` run an acknowledge 4 or more cycles ahead of the completion let

@@ -40,7 +40,6 @@ module sensor_model (
     return pix_rst_n === 1'b1 && pix_stby === 1'b0;
   endfunction
 
-
   // A value of 9'h100 cannot come from a two-digit entry, so it marks pixels
   // that the file did not supply.
   task automatic load(input string path);

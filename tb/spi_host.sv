@@ -11,9 +11,9 @@ module spi_host (
   input  logic spi_miso
 );
 
-  localparam realtime HALF_PERIOD = 50.0;
-  localparam int      MAX_WORDS   = 64;
-  localparam int      READ_HEADER = 32;
+  localparam realtime HALF_PERIOD  = 50.0;
+  localparam int      MAX_WORDS    = 64;
+  localparam int      READ_HEADER  = 32;
   localparam int      WRITE_HEADER = 24;
 
   // A frame starts a little after a core clock edge, at one of four offsets.
@@ -33,8 +33,6 @@ module spi_host (
   logic        busy = 1'b0;
   int          transfers = 0;
   int          bits_done = 0;
-  realtime     last_rise = 0.0;
-  realtime     last_cs_edge = 0.0;
 
   initial begin
     spi_sck  = 1'b0;
@@ -52,7 +50,6 @@ module spi_host (
     #(HALF_PERIOD);
     in_bit = spi_miso;
     spi_sck = 1'b1;
-    last_rise = $realtime;
     bits_done++;
     #(HALF_PERIOD);
     spi_sck = 1'b0;
@@ -62,13 +59,11 @@ module spi_host (
     @(posedge clk);
     #(ALIGN[transfers % 4]);
     spi_cs_n = 1'b0;
-    last_cs_edge = $realtime;
   endtask
 
   task automatic deselect();
     #(HALF_PERIOD);
     spi_cs_n = 1'b1;
-    last_cs_edge = $realtime;
     spi_mosi = 1'b0;
     #(2.0 * HALF_PERIOD);
   endtask
