@@ -178,7 +178,26 @@ Its worst node lies at a leaf clock buffer, and the scan load's in the grid
 fitter's feature logic, where every flop toggles in shift. The scan load
 still binds on both rails.
 
-5. Limits of this run
+5. Repeat on the next routed layout
+-----------------------------------
+
+``make verify`` was repeated with the committed checks on the flow's next
+routed layout (a new netlist, the same four chains of 1,691 flops), from
+copies of its ``final.v``, ``final.def``, ``final.spef`` and chain report,
+with the working tree's chip bench. All five targets passed in 20.6 minutes,
+7 of them for the netlist bench's build. The workload's figures and interrupt
+times were those of the first layout.
+
+.. code-block:: text
+
+   IR functional VDD worst 3.41 mV scaled 4.26 mV (0.35% of 1.2 V) limit 24.0 mV PASS
+   IR functional VSS worst 2.73 mV scaled 3.42 mV (0.28% of 1.2 V) limit 24.0 mV PASS
+   IR scan VDD worst 7.14 mV scaled 8.92 mV (0.74% of 1.2 V) limit 24.0 mV PASS
+   IR scan VSS worst 4.81 mV scaled 6.02 mV (0.50% of 1.2 V) limit 24.0 mV PASS
+   IR scan binds on VDD: 8.92 mV
+   IR scan binds on VSS: 6.02 mV
+
+6. Limits of this run
 ---------------------
 
 The records for the window were taken with a copy of the netlist bench that
