@@ -31,6 +31,14 @@ SETTING_WINDOW_NARROW = 0x2D
 # Matrix cell (8, 5), whose valid flag the margin case turns on
 MARGIN_CELL = 5 * 10 + 8
 
+# Poses of margin1 and margin3, as random_pose seeds
+LANE_MARGIN_SEED = 2068
+WINDOW_MARGIN_SEED = 131
+
+# Page cells of margin3 whose x-bits are cleared
+WINDOW_MARGIN_COLUMN = 330769
+WINDOW_MARGIN_ROWS = range(390553, 390562)
+
 
 def write_hex(path, values, digits, note=None):
     lines = [HEADER]
@@ -290,6 +298,39 @@ def margin_case(model, seed=41):
             return case, frame
 
 
+class ClearedPage(page.Page):
+    """Default page with the x-bit of some cells cleared."""
+
+    def __init__(self, cells):
+        super().__init__()
+        self.cells = set(cells)
+
+    def x_bit(self, col, row):
+        if (col, row) in self.cells:
+            return 0
+        return super().x_bit(col, row)
+
+
+def lane_margin_case():
+    """Tilted pose whose symbol row 1 and decode turn on bit 5 of the
+    negated perspective error in the map step. The dot concerned is mapped
+    on lane 0 only at two lanes, so the pose must be found again if LANES
+    changes."""
+    pose = page.random_pose(random.Random(LANE_MARGIN_SEED), tilt_max=25.0, noise=0.1)
+    note = "tilted pose whose decode turns on the low bits of the map step's negated perspective error"
+    return ChipCase("margin1", frames.render_pose(pose), pose, note)
+
+
+def window_margin_case():
+    """Pose whose column group has one window of nine x-bits cleared, so its
+    table word is the invalid entry and the frame is undecodable."""
+    pose = page.random_pose(random.Random(WINDOW_MARGIN_SEED), tilt_max=15.0, noise=0.1)
+    cells = [(WINDOW_MARGIN_COLUMN, row) for row in WINDOW_MARGIN_ROWS]
+    note = (f"x-bits of page column {WINDOW_MARGIN_COLUMN}, rows {WINDOW_MARGIN_ROWS[0]} to "
+            f"{WINDOW_MARGIN_ROWS[-1]} cleared, so a column window reads the table's invalid entry")
+    return ChipCase("margin3", frames.render_pose(pose, page=ClearedPage(cells)), pose, note)
+
+
 def write_chip_case(out_dir, name, image, frame, note, truth):
     lines = [HEADER, f"// {name}: {note}"]
     lines += [f"{value:02x}" for value in frames.flat_bytes(image)]
@@ -369,6 +410,13 @@ def write_chip_cases(out_dir):
     write_chip_case(out_dir, "margin0", case.image, frame, case.note, case.truth)
     summary.append(f"{'margin0':12s} status {frame.status:#04x} x {frame.x:7d} y {frame.y:7d} "
                    f"row group {frame.result.trials[frame.result.orientation].row_group}")
+
+    # Decodes that turn on a lane's negated operand or on a table word's valid bit
+    for case in (lane_margin_case(), window_margin_case()):
+        frame = model.run(case.image)
+        write_chip_case(out_dir, case.name, case.image, frame, case.note, case.truth)
+        summary.append(f"{case.name:12s} dots {frame.dot_count:3d} status {frame.status:#04x} "
+                       f"x {frame.x:7d} y {frame.y:7d} truth {case.truth}")
     return summary
 
 
