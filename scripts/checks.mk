@@ -22,7 +22,7 @@ SIGNOFF_JOBS ?= 2
 
 ci-sources:
 	python3 model/gen_cases.py --check
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_JOBS)
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS)
 
 # Each unit bench ends with a line 'N passed, N failed'.
 UNIT_BENCHES := $(wildcard tb/unit/*/run.sh)

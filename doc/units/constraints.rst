@@ -409,8 +409,9 @@ with their times in the dry run of commit 93a5052 at two threads, which took
      - Time
    * - ``ci-sources``
      - Test cases against the reference model, then the sign-off checks
-       ``lock``, ``design``, ``bench`` and ``mutants``
-     - 3 min, and 26 min of mutants
+       ``lock``, ``design``, ``bench``, ``coverage`` and ``mutants``
+     - 3 min, 26 min of mutants, and about 4 min of coverage (not in that
+       run)
    * - ``ci-units``
      - Every unit testbench, each ending with ``N passed, 0 failed``
      - 2.5 min
