@@ -138,8 +138,8 @@ and the design review findings that they cover.
      - Position, status and symbol matrix against the model
      - DR-2, R2-2
    * - ``extremes``
-     - saturate, blobs300, empty, noisy, speckle, tilt25, margin0, then
-       setting0 and setting1 with THRESH and WINDOW from their own files,
+     - saturate, blobs300, empty, noisy, speckle, tilt25, margin0, margin1,
+       margin3, then setting0 and setting1 with THRESH and WINDOW from their own files,
        then a whole frame (rot45_s120) followed at once by a 2-line frame,
        which is dropped
      - Dot count, overflow and status against the model, DROPPED, the
@@ -321,6 +321,10 @@ table.
      - ``extremes``, noisy decoded as undecodable
    * - Blob extractor never reuses a freed label
      - ``extremes``, dot count of setting0
+   * - Bit 5 of every lane's negated operand forced to 0
+     - ``extremes``, margin1 not decoded
+   * - Table-valid test of the sequence decoder stuck at 1
+     - ``extremes``, margin3 decoded to a position
    * - Table rebuild started during a decode
      - Not caught, see section 7
 
@@ -355,12 +359,12 @@ present. The following weaknesses are known:
 - Mutants that the pins cannot see, or that the decode's tolerance hides,
   survived the mutant check: registers rewritten in every cycle with their
   reset lost (``sym_read`` s1_code, ``mbist_ctrl`` pass and done), bit 0 of a
-  line buffer's BIST address inverted (March C- still passes), a lane's
-  negated operand bit 5 stuck at 0, the reciprocal's exponent bit 8 stuck at
-  1, and the table-valid test of the sequence decoder stuck at 1. The last
-  three need frames whose result turns on them. The survivors in the row
-  search and the blob extractor's label reuse led to the cases margin0 and
-  setting0.
+  line buffer's BIST address inverted (March C- still passes), and the
+  reciprocal's exponent bit 8 stuck at 1, which needs an input exponent of
+  -29 or below, a near-singular fit that no case and no random pose reached.
+  The other survivors led to the cases margin0 (row search), setting0 (label
+  reuse), margin1 (lane 0's negated operand, which shows at 2 lanes alone)
+  and margin3 (table-valid test).
 - Gate-level runs and coverage are judged by the sign-off command and were
   not run here. A Verilator line coverage run of all ten runs reached 94% of
   the lines and branch points that it counts, bench included.
