@@ -14,9 +14,9 @@ CONSTRAINTS := $(wildcard constraints/*.sdc)
 SYN_SDC     := constraints/func.sdc
 FLOW_SDC    := constraints/func.sdc
 
-.PHONY: all synth floorplan place picture ci-flow eqcheck clean-flow
+.PHONY: all synth floorplan place picture ci-flow equivalence clean-flow
 
-all: synth place eqcheck picture gds
+all: synth place equivalence picture gds
 
 include tools/tools.mk
 include flow/backend.mk
@@ -32,11 +32,11 @@ floorplan: $(FLOW_DIR)/2_pdn.odb
 
 place: $(FLOW_DIR)/4_place.odb
 
-eqcheck: $(EQ_DIR)/verdict.txt
+equivalence: $(EQ_DIR)/verdict.txt
 
 # The flow through global placement and the equivalence check of its
 # stitched netlist, as CI runs them.
-ci-flow: $(FLOW_DIR)/3_gplace.odb eqcheck
+ci-flow: $(FLOW_DIR)/3_gplace.odb equivalence
 
 # ----------------------------------------------------------------------------
 # Picture
