@@ -128,9 +128,10 @@ gave the figures in the following table (global density over the die).
 
 ``check-clock-insertion`` gave 2.19 ns at its worst clock pin, against the
 3.5 ns limit. Its first version read no wires into the timer and gave
-1.63 ns; it now writes the extracted wires, scaled by 1.11 to maximum RC, to
-SPEF and reads them back. On the same placement routed without a clock tree
-it fails with 71.0 ns. ``check-spares`` found 121 groups and every logic cell
+1.63 ns; it now writes the extracted wires, scaled to maximum RC (then 1.11
+on resistance and capacitance, later 1.12 on capacitance alone, as sign-off
+takes it), to SPEF and reads them back. On the same placement routed without
+a clock tree it fails with 71.0 ns (70.8 ns with the later scaling). ``check-spares`` found 121 groups and every logic cell
 within 128.3 um of one. On a routed trial layout made before the spare
 groups existed it fails with 0 groups and 28,197 cells out of reach.
 

@@ -36,11 +36,12 @@ set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 set_propagated_clock [all_clocks]
 
-# The flow's extraction rules hold one nominal corner. The slow corner's
-# maximum RC lies about 11% above it, so resistance and capacitance are
-# scaled by 1.11 before the wires are written to the timer.
+# The flow's extraction rules hold one nominal corner, and the slow corner's
+# maximum RC is taken as its capacitance times 1.12, as sign-off takes it.
+# The wires go to the timer through SPEF, which the extractor alone does not
+# hand over.
 extract_parasitics -ext_model_file $env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
-adjust_rc -res_factor 1.11 -cc_factor 1.11 -gndc_factor 1.11
+adjust_rc -res_factor 1.0 -cc_factor 1.12 -gndc_factor 1.12
 write_spef $env(CHECK_SPEF)
 read_spef $env(CHECK_SPEF)
 

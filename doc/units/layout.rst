@@ -238,9 +238,9 @@ read the final DEF.
      - Seen to fail on
    * - ``check-clock-insertion``
      - Every clock pin of ``clk`` (registers and SRAMs) within 3.5 ns of the
-       ``clk`` pin at the slow corner, with wires extracted and scaled by 1.11
-       to maximum RC
-     - The placed design routed without a clock tree: 71.0 ns
+       ``clk`` pin at the slow corner, with wires extracted and their
+       capacitance scaled by 1.12 to maximum RC
+     - The placed design routed without a clock tree: 70.8 ns
    * - ``check-spares``
      - Every logic cell within 150 um (Manhattan, centre to outline) of a
        complete spare group whose every input is tied low
