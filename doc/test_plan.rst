@@ -222,7 +222,7 @@ period, not a limit of the chip.
 ==========
 
 All ten runs were built with Verilator 5.046 (``--binary --timing -O2``, the
-kit's SRAM models with FUNCTIONAL) on the RTL of commit efecd65 with
+kit's SRAM models with FUNCTIONAL) on the RTL of commit 5664bec with
 ``LANES`` = 2, and run one at a time on one thread of the shared machine,
 while a mutant check used two more. The results are listed in the following
 table.
@@ -264,8 +264,8 @@ table.
      - 5.86
      - Pass
    * - ``extremes``
-     - 999,812
-     - 6.11
+     - 1,171,792
+     - 7.47
      - Pass
    * - ``snapshot``
      - 474,270
@@ -276,8 +276,8 @@ table.
      - 0.08
      - Pass
 
-The runs take 25.7 s together (20 s on an idle machine before the extremes
-run gained its last three cases). The workload run gave decode_cycles 22,838,
+The runs take 27.1 s together (20 s on an idle machine before the extremes
+run gained its last five cases). The workload run gave decode_cycles 22,838,
 lanes 2 and frame_cycles 85,996, so decode_cycles x lanes is 45,676 against
 the goal of 48,000, and the sensor's 1,340 frames/s against 500. In the
 ``irq`` run an acknowledge 4 or more cycles ahead of the completion let
@@ -331,12 +331,15 @@ table.
 The pin monitor's phase rules were also seen to fail on a stand-in chip whose
 ``irq`` and ``pix_exp`` changed on phase 3.
 
-The sign-off mutant check was run once on the bench of commit f13209b (24
-minutes with two threads). It passed the control draw with 17 of 20 caught
-and failed the draw over all modules with 21 of 30, against the 26 required.
-Two survivors, the lost carry into address bit 15 and the SPI domain re-armed
-in a frame, led to the checks of the last two rows above. The others are
-listed in section 7.
+The sign-off mutant check was run three times, each for about 22 minutes
+with two threads. On the bench of commit f13209b it passed the control draw
+with 17 of 20 caught and failed the draw over all modules with 21 of 30,
+against the 26 required. On commits d8352c2 and efecd65 the all draw gave 23
+of 30. The survivors led to the checks and cases in the rows above. The
+mutated build of the last run, rebuilt with the bench and cases of commit
+5664bec, fails ``extremes`` under the lane negation and table-valid mutants
+and passes with no mutant, so the all draw is expected to give 25 of 30
+there. The others are listed in section 7.
 
 7. Open items
 =============
@@ -356,13 +359,15 @@ present. The following weaknesses are known:
   alone.
 - A line cut short by the sensor is outside the sensor limits and is not
   sent. With such a line the chip was seen to report dots in a blank frame.
-- Mutants that the pins cannot see, or that the decode's tolerance hides,
-  survived the mutant check: registers rewritten in every cycle with their
+- The all draw of the mutant check misses its bar by one. A mutant that
+  inverts the valid flag of symbol cell (8, 5) in the row search's window of
+  columns 0 to 8 alone survives, because margin0 turns on both windows of that
+  row. Mutants that the pins cannot see survived too: registers rewritten in every cycle with their
   reset lost (``sym_read`` s1_code, ``mbist_ctrl`` pass and done), bit 0 of a
   line buffer's BIST address inverted (March C- still passes), and the
   reciprocal's exponent bit 8 stuck at 1, which needs an input exponent of
   -29 or below, a near-singular fit that no case and no random pose reached.
-  The other survivors led to the cases margin0 (row search), setting0 (label
+  Other survivors led to the cases margin0 (row search), setting0 (label
   reuse), margin1 (lane 0's negated operand, which shows at 2 lanes alone)
   and margin3 (table-valid test).
 - Gate-level runs and coverage are judged by the sign-off command and were
