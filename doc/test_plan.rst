@@ -317,7 +317,8 @@ table.
      - ``resets``, THRESH written by the rest of a cut burst
    * - Carry into SPI address bit 15 lost
      - ``registers``, bursts across 0x7FFF and from 0x8002
-   * - Valid flag of symbol cell (8, 5) inverted in the row search
+   * - Valid flag of symbol cell (8, 5) inverted in both row windows of the
+       row search
      - ``extremes``, noisy decoded as undecodable
    * - Blob extractor never reuses a freed label
      - ``extremes``, dot count of setting0
@@ -361,12 +362,13 @@ present. The following weaknesses are known:
   sent. With such a line the chip was seen to report dots in a blank frame.
 - The all draw of the mutant check misses its bar by one. A mutant that
   inverts the valid flag of symbol cell (8, 5) in the row search's window of
-  columns 0 to 8 alone survives, because margin0 turns on both windows of that
-  row. Mutants that the pins cannot see survived too: registers rewritten in every cycle with their
-  reset lost (``sym_read`` s1_code, ``mbist_ctrl`` pass and done), bit 0 of a
-  line buffer's BIST address inverted (March C- still passes), and the
-  reciprocal's exponent bit 8 stuck at 1, which needs an input exponent of
-  -29 or below, a near-singular fit that no case and no random pose reached.
+  columns 0 to 8 alone survives, because margin0 and noisy turn on both
+  windows of that row. Mutants that the pins cannot see survived too:
+  registers rewritten in every cycle with their reset lost (``sym_read``
+  s1_code, ``mbist_ctrl`` pass and done), bit 0 of a line buffer's BIST
+  address inverted (March C- still passes), and the reciprocal's exponent
+  bit 8 stuck at 1, which needs an input exponent of -29 or below, a
+  near-singular fit that no case and no random pose reached.
   Other survivors led to the cases margin0 (row search), setting0 (label
   reuse), margin1 (lane 0's negated operand, which shows at 2 lanes alone)
   and margin3 (table-valid test).
