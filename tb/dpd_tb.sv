@@ -1284,7 +1284,7 @@ module dpd_tb;
     string       setting_names [2];
     logic        cut;
 
-    names = '{"saturate", "blobs300", "empty", "noisy", "speckle", "tilt25", "margin0", "margin1", "margin3"};
+    names = '{"saturate", "blobs300", "empty", "noisy", "speckle", "tilt25", "margin0", "margin1", "margin2", "margin3"};
     watchdog_cycles = (names.size() + 6) * FRAME_CYCLES;
     setting_names = '{"setting0", "setting1"};
     load_expected("rot45_s120", whole);
