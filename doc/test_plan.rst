@@ -222,7 +222,7 @@ period, not a limit of the chip.
 ==========
 
 All ten runs were built with Verilator 5.046 (``--binary --timing -O2``, the
-kit's SRAM models with FUNCTIONAL) on the RTL of commit 5664bec with
+kit's SRAM models with FUNCTIONAL) on the RTL and bench of commit 648b7e6 with
 ``LANES`` = 2, and run one at a time on one thread of the shared machine,
 while a mutant check used two more. The results are listed in the following
 table.
@@ -237,47 +237,46 @@ table.
      - Result
    * - ``workload``
      - 379,484
-     - 2.80
+     - 1.60
      - Pass
    * - ``registers``
      - 291,702
-     - 1.24
+     - 1.08
      - Pass
    * - ``bist``
      - 259,600
-     - 1.55
+     - 0.97
      - Pass
    * - ``resets``
      - 348,437
-     - 1.58
+     - 1.82
      - Pass
    * - ``tables``
      - 619,548
-     - 2.95
+     - 3.90
      - Pass
    * - ``irq``
      - 228,658
-     - 0.85
+     - 1.19
      - Pass
    * - ``rotations``
      - 894,255
-     - 5.86
+     - 5.16
      - Pass
    * - ``extremes``
-     - 1,171,792
-     - 7.47
+     - 1,257,743
+     - 7.37
      - Pass
    * - ``snapshot``
      - 474,270
-     - 2.71
+     - 2.22
      - Pass
    * - ``pixel``
      - 19,478
-     - 0.08
+     - 0.05
      - Pass
 
-The runs take 27.1 s together (20 s on an idle machine before the extremes
-run gained its last five cases). The workload run gave decode_cycles 22,838,
+The runs take 25.4 s together. The workload run gave decode_cycles 22,838,
 lanes 2 and frame_cycles 85,996, so decode_cycles x lanes is 45,676 against
 the goal of 48,000, and the sensor's 1,340 frames/s against 500. In the
 ``irq`` run an acknowledge 4 or more cycles ahead of the completion let
