@@ -1,0 +1,133 @@
+First back end of the flow and whole sign-off
+=============================================
+
+1. Run
+------
+
+``make gds`` built the whole chip from commit f4e2d28 at four threads: synthesis
+and the stages to legal placement (50,407 cells, die 2,295 um), then the clock
+tree, routing, ECO, finishing and GDS stages of this folder's first record,
+with the fixes that it names: 40%, 30% and 10% of global-route capacity kept
+back, diodes at the output pads' inputs, antenna repair before the rows are
+filled, and strips in the Metal2 and Metal3 fill. The whole run of the
+sign-off command followed on that build, at three cores.
+
+2. Layout
+---------
+
+The back-end stages took 2.5 minutes together and the GDS 8 minutes. Their
+results are given in the following table (worst over the three modes; setup
+at the slow corner, hold at the fast corner).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Stage
+     - Setup (ns)
+     - Hold (ns)
+     - Source
+   * - Clock tree
+     - +1.191
+     - +0.100
+     - estimate
+   * - Global route, after repair
+     - +1.312
+     - +0.100
+     - global routes
+   * - Routed, before ECO
+     - +1.380
+     - +0.063
+     - extracted
+   * - Routed, after ECO
+     - +1.380
+     - +0.108
+     - extracted
+
+The tree of ``clk`` has 1,136 buffers. Hold repair added 525 buffers after the
+tree, 265 on the global routes and 129 in the ECO. Global routing ended with
+no overflow (tightest area 108% at (1440, 706) um, in the lanes), detailed
+routing with no marker, and the finish stage found no wiring fault or
+antenna violation. The routed design holds 54,728 cells, fill and decap
+aside, among them 121 spare groups of 15 cells and 11 pad-input diodes.
+
+The GDS fill gave the global densities listed in the following table, by the
+fill script's own sums.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 50
+
+   * - Layer
+     - Density
+     - Limits
+   * - Activ
+     - 37.2%
+     - 35% to 55%
+   * - GatPoly
+     - 16.6%
+     - at least 15%
+   * - Metal1 to Metal5
+     - 45.9% to 56.6%
+     - 35% to 60%
+
+``check-clock-insertion`` gave 2.382 ns at its worst pin
+(``u_core.u_acc_ram.rdata[46]``), against 3.5 ns. ``check-spares`` found every
+logic cell within 133.0 um of a group, against 150 um. Both pass.
+
+3. Sign-off
+-----------
+
+The whole run of the sign-off command on this build gave the results listed in
+the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Checks
+     - Result
+     - Figures
+   * - lock, design, size, structure, equiv, crossings, constrained, sdc,
+       exceptions
+     - PASS
+     - 2, 14, 2, 6, 6, 13, 26, 30 and 3 items
+   * - placement, macros, grid, routing, antenna
+     - PASS
+     - routing 6 of 6, Metal5 the top signal layer; antenna not checked at the
+       output pads' inputs, which have no gate area in the LEF
+   * - slack, electrical, clocks, corners, parasitics
+     - PASS
+     - 63, 28, 21, 15 and 3 items
+   * - power, ir
+     - PASS
+     - 4 and 2 items
+   * - lvs
+     - PASS
+     - 26 items; SRAMs and pads black boxes
+   * - drc
+     - FAIL
+     - 66 markers of NW.b1; the density deck and the extra-rule decks 1 to 5
+       gave none
+   * - frozen, rebuilt
+     - N/A
+     - nothing frozen, no view listed
+
+4. NWell markers between the position tables
+--------------------------------------------
+
+The kit's DRC deck found 66 markers of NW.b1 (PWell between NWell regions
+of different nets narrower than 1.8 um), all inside the two position-table
+SRAMs, which stand back to back at the east edge:
+
+.. code-block:: text
+
+   NW.b1  (1936.44,999.44;1936.44,1291.24;1938.1,1291.24;1938.1,999.44)
+   NW.b1  (1933.63,999.44;1933.63,1291.24;1935.29,1291.24;1935.29,999.44)
+   markers span x 1702.86 to 1938.10 um, y 999.44 to 1291.24 um
+
+Abutting, ``u_ytab_ram`` (R0) and ``u_xtab_ram`` (MX) join their NWell columns
+across the shared edge. The kit's NWell deck on a test layout of two such
+macros gave 68 markers of NW.b when they abut and none for one macro alone or
+for the two 3 um apart. The fix is a row between the two macros in the
+floorplan, which was not rebuilt and checked within this run.
