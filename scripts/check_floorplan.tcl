@@ -242,11 +242,14 @@ if {[dict size $macros] == 7} {
     set ytab  [dict get $macros u_ytab_ram]
     report place_acc_west [expr {[centre $acc x] < $core_cx}] \
         [format "accumulator centre at x %.1f, core centre %.1f" [centre $acc x] $core_cx]
+    # The tables stand one above the other, at most two rows apart, because
+    # abutted NWell columns of the two macros break the kit's spacing rule.
     set seam [microns [[$ytab getBBox] yMax]]
-    report place_tables [expr {abs([microns [[$xtab getBBox] yMin]] - $seam) <= $edge_tolerance
+    set gap [expr {[microns [[$xtab getBBox] yMin]] - $seam}]
+    report place_tables [expr {$gap >= -0.001 && $gap <= 2 * $edge_tolerance + 0.001
                               && $seam - $core_ly > 0.25 * ($core_uy - $core_ly)
                               && $core_uy - $seam > 0.25 * ($core_uy - $core_ly)}] \
-        [format "xtab on ytab at y %.1f, core %.1f to %.1f" $seam $core_ly $core_uy]
+        [format "xtab %.2f um above ytab at y %.1f, core %.1f to %.1f" $gap $seam $core_ly $core_uy]
 }
 
 # ----------------------------------------------------------------------------

@@ -296,7 +296,8 @@ following table.
    * - ``orientation_*``, ``place_*``, ``place_acc_west``, ``place_tables``
      - Each SRAM has the plan's orientation (R0 or MX) and touches the plan's
        core edges, the accumulator lies west of the core's centre, and the
-       position tables stand back to back at the east edge, away from its ends
+       position tables stand one above the other at the east edge, at most two
+       rows apart and away from its ends
    * - ``pin_side_*``
      - The signal pins of each SRAM lie on the side that faces its logic
    * - ``macro_legal``, ``supplies``
