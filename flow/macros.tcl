@@ -68,7 +68,9 @@ set places [list \
 ]
 
 # Places go down onto the site and row grid of the core, so that the cut rows
-# end cleanly. The tables stay back to back at the row edge nearest the middle.
+# end cleanly. The tables stay back to back at the row edge nearest the middle,
+# one row apart: abutting, their NWell columns join across the shared edge
+# and break the kit's NWell rules (NW.b, NW.b1).
 set site_width 0.48
 set row_height 3.78
 set table_row [expr {$core_ly + floor(($core_cy - $core_ly) / $row_height) * $row_height}]
@@ -77,7 +79,7 @@ foreach {owner orient x y} $places {
     if {$owner eq "u_xtab_ram"} {
         set y $table_row
     } elseif {$owner eq "u_ytab_ram"} {
-        set y [expr {$table_row - $table_height}]
+        set y [expr {$table_row - $row_height - $table_height}]
     } else {
         set y [expr {$core_ly + floor(($y - $core_ly) / $row_height + 1e-6) * $row_height}]
     }

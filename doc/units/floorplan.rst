@@ -183,7 +183,9 @@ to the core's site and row grid. The places are given in the following table.
      - East edge, its south edge on the row nearest the core's middle
    * - ``u_ytab_ram``
      - R0
-     - East edge, directly below ``u_xtab_ram``, back to back with it
+     - East edge, below ``u_xtab_ram``, back to back with it and one row
+       (3.78 um) apart, because abutting macros join their NWell columns and
+       break the kit's NWell spacing rules
 
 Each macro has a halo of 40 um. Rows are cut back by 40 um around it, and a
 placement blockage covers it with its halo. Macros are placed FIRM.
