@@ -129,5 +129,9 @@ SRAMs, which stand back to back at the east edge:
 Abutting, ``u_ytab_ram`` (R0) and ``u_xtab_ram`` (MX) join their NWell columns
 across the shared edge. The kit's NWell deck on a test layout of two such
 macros gave 68 markers of NW.b when they abut and none for one macro alone or
-for the two 3 um apart. The fix is a row between the two macros in the
-floorplan, which was not rebuilt and checked within this run.
+for the two 3 um apart. The floorplan now leaves one row (3.78 um) between
+the two macros (``u_ytab_ram`` at y = 950.22 um in place of 954.00 um). The
+chip was rebuilt with it to GDS: setup +1.082 ns at the slow corner, hold
++0.107 ns at the fast corner, no routing marker, wiring fault or antenna
+violation. The DRC of that GDS was not run before the landing, so the item
+stays open in the pending list.
