@@ -128,6 +128,27 @@ for number, name in [(8, "Metal1"), (10, "Metal2"), (30, "Metal3"), (50, "Metal4
     fill(remaining, small, 1.5, 1.5)
     print(f"Fill: {name} {density(number):.1f}%, from {mm2(room):.3f} mm2 of room")
 
+# ----------------------------------------------------------------------------
+# Grid
+# ----------------------------------------------------------------------------
+
+# Each fill pattern is fitted to its own polygon, which can leave it off the
+# kit's 5 nm drawing grid, so every fill instance is moved to the nearest
+# grid point. The move is at most 2.5 nm, well inside the spacings above.
+grid = um(0.005)
+moved = 0
+for instance in list(top.each_inst()):
+    if not instance.cell.name.startswith("FILL_"):
+        continue
+    displacement = instance.trans.disp
+    snapped = db.Vector(round(displacement.x / grid) * grid, round(displacement.y / grid) * grid)
+    if snapped != displacement:
+        array = instance.cell_inst
+        array.trans = db.Trans(instance.trans.rot, instance.trans.is_mirror(), snapped)
+        instance.cell_inst = array
+        moved += 1
+print(f"Fill: {moved} fill instances moved onto the 5 nm grid")
+
 save = db.SaveLayoutOptions()
 save.write_context_info = False
 layout.write(args.output, save)
