@@ -107,18 +107,53 @@ the following table.
      - 26 items; SRAMs and pads black boxes
    * - drc
      - FAIL
-     - 66 markers of NW.b1; the density deck and the extra-rule decks 1 to 5
-       gave none
+     - 3 of 12 items pass; Pad.fR on Metal3 to TopMetal2 and fill off the
+       5 nm grid on Metal1, Metal3, Metal4 and Metal5 fail
    * - frozen, rebuilt
      - N/A
      - nothing frozen, no view listed
 
-4. NWell markers between the position tables
+4. DRC
+------
+
+The kit's decks gave the failing items listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Rule
+     - Markers
+     - Cause
+   * - Pad.fR_M3, _M4, _M5, _TM1
+     - 50 each
+     - The GDS stage's bond pads abut the pads' outer edge, with none of the
+       7 um of exit metal that the rule recommends
+   * - Pad.fR_TM2
+     - 77
+     - The same, and the supply pads' pin shapes at that edge
+   * - metal1_filler_Offgrid to metal5_filler_Offgrid (not Metal2)
+     - 19,504 to 744,624
+     - Each fill pattern is fitted to its own polygon, which leaves it off
+       the 5 nm drawing grid
+
+.. code-block:: text
+
+   fail rule/Pad.fR_M3: 50 of '6.9. Pad.fR_M3 : Min. recommended M3 exit length is 7.0 um' at (413.00, 145.00)
+   fail rule/metal5_filler_Offgrid: 744624 of '3.1 metal5_filler_Offgrid: metal5_filler layer is Offgrid'
+
+The fill script now moves every fill instance onto the 5 nm grid (at most
+2.5 nm). The bond pads need 7 um of metal between the pad and the bond pad on
+Metal3 to TopMetal2, which is not done. Both stay in the pending list.
+
+5. NWell markers between the position tables
 --------------------------------------------
 
-The kit's DRC deck found 66 markers of NW.b1 (PWell between NWell regions
-of different nets narrower than 1.8 um), all inside the two position-table
-SRAMs, which stand back to back at the east edge:
+The kit's wells deck also found 66 markers of NW.b1 (PWell between NWell
+regions of different nets narrower than 1.8 um), all inside the two
+position-table SRAMs, which stand back to back at the east edge. Sign-off
+does not count them, since they lie inside the kit's macros, but they are
+real in the GDS:
 
 .. code-block:: text
 
@@ -133,5 +168,6 @@ for the two 3 um apart. The floorplan now leaves one row (3.78 um) between
 the two macros (``u_ytab_ram`` at y = 950.22 um in place of 954.00 um). The
 chip was rebuilt with it to GDS: setup +1.082 ns at the slow corner, hold
 +0.107 ns at the fast corner, no routing marker, wiring fault or antenna
-violation. The DRC of that GDS was not run before the landing, so the item
-stays open in the pending list.
+violation, insertion 2.081 ns at worst and every cell within 129.8 um of a
+spare group. The DRC of that GDS, with the fill on the grid, was not run
+before the landing.
