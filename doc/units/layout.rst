@@ -189,8 +189,10 @@ takes out decap and fill, repairs slew (5% in hand), setup (0.02 ns) and hold
 The routed DEF is turned into GDS with the kit's layouts of the cells, pads
 and SRAMs. The kit gives the bond pad only as a generator, so the GDS stage
 makes a 70 um square bond pad and places one at each of the 50 pads, centred
-on the pad pin and abutting the pad's outer edge. The kit's seal ring spans
-the die. Fill is added in three parts, given in the following table.
+on the pad pin and abutting the pad's outer edge. The kit's rule Pad.fR asks
+for 7 um of exit metal between pad and bond pad on Metal3 to TopMetal2,
+which this placement does not give; the item is open. The kit's seal ring
+spans the die. Fill is added in three parts, given in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -219,7 +221,9 @@ of the wired core under the 25% local minimum on each of Metal2 to Metal5 of
 the trial layout. Squares alone, 0.6 um from the wires, still left Metal2
 and Metal3 windows over the blob extractor at 23.6% and 24.6%, which the
 strips lift over 26%. Metal4 and Metal5 get no strips, so that their global
-density stays clear of the 60% maximum. The rows of cells
+density stays clear of the 60% maximum. Each fill pattern is fitted to its
+own polygon, so every fill instance is then moved onto the kit's 5 nm
+drawing grid, by 2.5 nm at most. The rows of cells
 leave GatPoly under 10% of the die, so the front-end tile is weighted towards
 GatPoly.
 
