@@ -78,8 +78,12 @@ logic cell within 133.0 um of a group, against 150 um. Both pass.
 3. Sign-off
 -----------
 
-The whole run of the sign-off command on this build gave the results listed in
-the following table.
+The whole run of the sign-off command on this build took 100 minutes at three
+cores and ended with SIGNOFF FAIL: 26 checks passed, four failed (drc, rtl,
+mutants, record) and four had nothing to judge. Its figures include a setup
+slack of 1.452 ns, a hold slack of 0.104 ns, 30.6 mW, 45,676 decode cycles
+times lanes and 1,340 frames/s. The results are listed in the following
+table.
 
 .. list-table::
    :header-rows: 1
@@ -94,7 +98,7 @@ the following table.
      - 2, 14, 2, 6, 6, 13, 26, 30 and 3 items
    * - placement, macros, grid, routing, antenna
      - PASS
-     - routing 6 of 6, Metal5 the top signal layer; antenna not checked at the
+     - 3, 19, 11, 6 and 1 items, Metal5 the top signal layer; antenna not checked at the
        output pads' inputs, which have no gate area in the LEF
    * - slack, electrical, clocks, corners, parasitics
      - PASS
@@ -109,9 +113,24 @@ the following table.
      - FAIL
      - 3 of 12 items pass; Pad.fR on Metal3 to TopMetal2 and fill off the
        5 nm grid on Metal1, Metal3, Metal4 and Metal5 fail
-   * - frozen, rebuilt
+   * - rtl
+     - FAIL
+     - 1,226 of 4,842 registers (the first of the grid fitter) and 8 of
+       1,518 SRAM inputs differ from the RTL as sign-off reads it; equiv,
+       final against synthesized netlist, passed, so the gap lies before
+       the layout
+   * - mutants
+     - FAIL
+     - 23 of 30 caught in the all draw (26 needed); the bench's own item
+   * - record
+     - ERROR
+     - no row for the chip in the record of sign-off figures yet
+   * - bench, coverage, gatesim, goals
+     - PASS
+     - 14, 3, 20 and 2 items
+   * - frozen, rebuilt, levels, faults
      - N/A
-     - nothing frozen, no view listed
+     - nothing frozen, no view, block or fault listed
 
 4. DRC
 ------
