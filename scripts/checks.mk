@@ -14,7 +14,7 @@ include tools/sim.mk
 # ----------------------------------------------------------------------------
 # CI
 # ----------------------------------------------------------------------------
-ci: ci-sources ci-units ci-flow place early check-floorplan check-scan check-four-state verify-four-state
+ci: ci-sources ci-units ci-flow place early check-floorplan check-scan check-four-state verify-four-state-rtl
 
 # The mutant runs repeat the bench about fifty times, so they take most of
 # the CI time.

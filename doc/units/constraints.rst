@@ -427,9 +427,9 @@ with their times in the dry run of commit 93a5052 at two threads, which took
    * - ``check-floorplan``, ``check-scan``, ``check-four-state``
      - The layout checks of section 12.6 on the placed design
      - 0.3 min
-   * - ``verify-four-state``
-     - The four-state runs of the chip RTL and of the placed netlist
-       (section 11.1)
+   * - ``verify-four-state-rtl``
+     - The four-state run of the chip RTL (section 11.1). The placed
+       netlist's run is ``check-four-state``, with the same bench
      - 3.4 min
 
 In that run every step passed but the mutant check, which caught 21 of 30

@@ -79,13 +79,15 @@ The test command, which CI runs on every landing, is
 
     make ci
 
-It checks that the model's cases are current, runs the sign-off command's lock,
-design, bench and mutant checks, every unit testbench, the layout flow through
-global placement with an equivalence check of its netlist against the RTL,
-the sign-off command's early checks on the placed design, and the project's
-floorplan, scan and four-state checks. `make` alone rebuilds every result from
-the committed files, through the merged GDS. `make signoff` rebuilds the layout
-and runs the whole sign-off and the project's checks of the routed design.
+It checks that the model's cases are current, runs the sign-off command's
+lock, design, bench, coverage and mutant checks and every unit testbench, runs
+the layout flow through global placement with an equivalence check of its
+netlist against the RTL, and runs the sign-off command's early checks and the
+project's floorplan, scan and four-state checks on the placed design. It takes
+about 40 minutes, most of it in the mutant check. `make` alone rebuilds every
+result from the committed files, through the merged GDS. `make signoff`
+rebuilds the layout and runs the whole sign-off and the project's checks of
+the routed design.
 
 ## Tools
 
