@@ -8,7 +8,7 @@ results, registers and memory BIST over an SPI slave and gets one interrupt per
 decoded frame. The chip, `dpd_chip`, is built in IHP SG13G2 at 115.2 MHz: one
 flat core with seven SRAMs inside a 50-pad ring.
 
-![Placed and routed chip](doc/layout.png)
+![Placed chip, drawn by make picture at commit 0e248ec](doc/layout.png)
 
 ## Status
 
