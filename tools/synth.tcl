@@ -49,7 +49,10 @@ set_design_rules -same_polarity
 # that it serves, so that the flat netlist names cells by unit.
 set_keep_hierarchy -all -across
 
-read_rtl -top $top {*}$env(SYN_RTL)
+# Bits of unpacked arrays are named as the sign-off RTL reader names them: a
+# memory by row and bit, any other array by its bit over the whole array, so
+# that the RTL comparison pairs every register by name.
+read_rtl -top $top -arrays bits {*}$env(SYN_RTL)
 link_design
 
 # Pads of inputs that only the scan chains read are kept as well.
