@@ -64,7 +64,13 @@ if empty:
 
 # The layout database holds no bond pads, because the kit gives them only
 # as a layout. Each pad cell gets one, centred on its pad pin (5 to 75 um
-# along the cell's outer edge) and abutting that edge from outside.
+# along the cell's outer edge). The kit's design rules recommend that metal
+# leave a bond pad for at least 7 um (rule Pad.fR, section 6.9), and the pad
+# cell's own metal at its outer edge is 3 um deep, so each bond pad stands
+# 8 um out from the cell's edge and a strip of that length joins the two on
+# every metal layer of the bond pad.
+EXIT_UM = 8.0
+METAL_LAYERS = [(8, 0), (10, 0), (30, 0), (50, 0), (67, 0), (126, 0), (134, 0)]
 if args.bondpad:
     cells_before = {cell.cell_index() for cell in layout.each_cell()}
     layout.read(args.bondpad)
@@ -74,11 +80,24 @@ if args.bondpad:
         sys.exit(f"gds_merge: {args.bondpad} must hold one top cell")
     bondpad = bondpads[0]
     half = bondpad.bbox().height() / 2
+    width = bondpad.bbox().width()
+    exit_dbu = int(round(EXIT_UM / layout.dbu))
+    centre_x = int(round(40.0 / layout.dbu))
+    exit_layers = []
+    for number, datatype in METAL_LAYERS:
+        index = layout.find_layer(number, datatype)
+        if index is not None and not bondpad.bbox_per_layer(index).empty():
+            exit_layers.append(index)
+    if not exit_layers:
+        sys.exit("gds_merge: the bond pad holds no metal layer")
+    strip = db.Box(centre_x - width // 2, -exit_dbu, centre_x + width // 2, 0)
     pads = [instance for instance in top.each_inst() if instance.cell.name.startswith("sg13g2_IOPad")]
     for instance in pads:
-        centre = instance.trans * db.Point(int(40.0 / layout.dbu), -half)
+        centre = instance.trans * db.Point(centre_x, -half - exit_dbu)
         top.insert(db.CellInstArray(bondpad.cell_index(), db.Trans(db.Vector(centre.x, centre.y))))
-    print(f"GDS: {len(pads)} bond pads")
+        for index in exit_layers:
+            top.shapes(index).insert(instance.trans * strip)
+    print(f"GDS: {len(pads)} bond pads, {EXIT_UM} um exit strips on {len(exit_layers)} metal layers")
 
 tops = [cell.name for cell in layout.top_cells()]
 if tops != [args.top]:

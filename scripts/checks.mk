@@ -61,7 +61,11 @@ checks-final: check-clock-insertion check-spares verify
 # Sign-off
 # ----------------------------------------------------------------------------
 # The whole sign-off run of the rebuilt layout, then the project's checks of
-# it. Both always run, and either failing fails the target.
+# it. Both always run, and either failing fails the target. The run records
+# its figures in runs/signoff.csv, which is committed after a deciding run;
+# SIGNOFF_RECORD= leaves the record out.
+SIGNOFF_JOBS_FULL ?= 3
+SIGNOFF_RECORD    ?= --record
 signoff: gds
-	status=0; signoff run $(SIGNOFF_CONFIG) -j 2 || status=1; \
+	status=0; signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS_FULL) $(SIGNOFF_RECORD) || status=1; \
 	$(MAKE) -k checks-final || status=1; exit $$status
