@@ -21,6 +21,7 @@ all: synth place equivalence picture gds
 include tools/tools.mk
 include flow/backend.mk
 include scripts/checks.mk
+include eco/eco.mk
 
 # ----------------------------------------------------------------------------
 # Targets
@@ -44,8 +45,8 @@ ci-flow: $(FLOW_DIR)/3_gplace.odb equivalence
 
 picture: doc/layout.png
 
-doc/layout.png: $(FLOW_DIR)/4_place.odb flow/picture.tcl
-	PICTURE_DEF=$(FLOW_DIR)/4_place.def PICTURE_PNG=$(FLOW_DIR)/layout.png PICTURE_WIDTH=600 \
+doc/layout.png: $(FLOW_DIR)/final.def flow/picture.tcl
+	PICTURE_DEF=$(FLOW_DIR)/final.def PICTURE_PNG=$(FLOW_DIR)/layout.png PICTURE_WIDTH=600 \
 	QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1 \
 	    || { tail -20 $(FLOW_DIR)/picture.log; exit 1; }
 	cp $(FLOW_DIR)/layout.png $@

@@ -1,5 +1,5 @@
 # ============================================================================
-# picture.tcl: small picture of the placed layout
+# picture.tcl: small picture of the layout
 # ============================================================================
 
 set kit $env(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -13,7 +13,8 @@ foreach master {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
 }
 read_def $env(PICTURE_DEF)
 
-# Rails, pins and the power straps would hide the placement at this scale.
+# Only Metal4 is drawn, because the rails and power straps of the other
+# layers hide the placement at this scale.
 save_image -width $env(PICTURE_WIDTH) \
     -display_option {Layers/Metal1 false} \
     -display_option {Layers/Metal2 false} \
