@@ -12,9 +12,9 @@ ECO_CONFIG  := signoff/dpd_chip_eco.toml
 ECO_SIGNOFF_JOBS   ?= 3
 ECO_SIGNOFF_RECORD ?= --record
 
-.PHONY: eco eco-sources signoff-eco
+.PHONY: led-eco eco-sources signoff-eco
 
-eco: eco-sources $(ECO_SYN)/synth.done $(ECO_DIR)/final.gds
+led-eco: eco-sources $(ECO_SYN)/synth.done $(ECO_DIR)/final.gds
 
 eco-sources: $(ECO_DIR)/design.json
 
@@ -101,6 +101,6 @@ check-eco-layers: $(ECO_DIR)/final.gds
 
 # The whole sign-off run of the ECO, then its layer check. Both always run,
 # and either failing fails the target.
-signoff-eco: eco
+signoff-eco: led-eco
 	status=0; signoff run $(ECO_CONFIG) -j $(ECO_SIGNOFF_JOBS) $(ECO_SIGNOFF_RECORD) --out $(ECO_DIR)/signoff || status=1; \
 	$(MAKE) --no-print-directory check-eco-layers || status=1; exit $$status

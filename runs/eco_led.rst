@@ -9,7 +9,7 @@ the register behind it stays as it was. The RTL patch in ``eco/`` inverts the
 front end's LED output after its register, so the register keeps its name,
 its reset value and its scan position, and the LED is off (high) in reset.
 The testbench patch expects the inverted level in the pin check of every run
-and after reset in the ``pixel`` run. ``make eco`` applies both patches to a
+and after reset in the ``pixel`` run. ``make led-eco`` applies both patches to a
 copy of ``rtl/`` and ``tb/`` under ``build/eco/src``, synthesizes the patched
 RTL as the frozen design is synthesized, runs the ECO stage on the frozen
 routed chip and writes the GDS by the frozen recipe.

@@ -60,12 +60,14 @@ checks-final: check-clock-insertion check-spares verify
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
-# The whole sign-off run of the rebuilt layout, then the project's checks of
-# it. Both always run, and either failing fails the target. The run records
-# its figures in runs/signoff.csv, which is committed after a deciding run;
+# The whole sign-off run of the rebuilt layout, the project's checks of it,
+# and then the LED ECO's build and whole run. Each always runs, and any
+# failing fails the target. The runs record their figures in
+# runs/signoff.csv, which is committed after a deciding run, and
 # SIGNOFF_RECORD= leaves the record out.
 SIGNOFF_JOBS_FULL ?= 3
 SIGNOFF_RECORD    ?= --record
 signoff: gds
 	status=0; signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS_FULL) $(SIGNOFF_RECORD) || status=1; \
-	$(MAKE) -k checks-final || status=1; exit $$status
+	$(MAKE) -k checks-final || status=1; \
+	$(MAKE) signoff-eco ECO_SIGNOFF_RECORD=$(SIGNOFF_RECORD) || status=1; exit $$status
