@@ -57,7 +57,8 @@ The signal pins are listed in the following table. Inputs use
    * - ``pix_exp``, ``pix_led``
      - out
      - west
-     - Exposure and LED strobes
+     - Exposure and LED strobes, active high (``pix_led`` is active low after
+       the LED ECO)
    * - ``pix_rst_n``, ``pix_stby``
      - out
      - west

@@ -189,10 +189,11 @@ takes out decap and fill, repairs slew (5% in hand), setup (0.02 ns) and hold
 The routed DEF is turned into GDS with the kit's layouts of the cells, pads
 and SRAMs. The kit gives the bond pad only as a generator, so the GDS stage
 makes a 70 um square bond pad and places one at each of the 50 pads, centred
-on the pad pin and abutting the pad's outer edge. The kit's rule Pad.fR asks
-for 7 um of exit metal between pad and bond pad on Metal3 to TopMetal2,
-which this placement does not give; the item is open. The kit's seal ring
-spans the die. Fill is added in three parts, given in the following table.
+on the pad pin. The kit's recommended rule Pad.fR asks for 7 um of exit
+metal from a bond pad, and the pad cell's own metal at its outer edge is only
+3 um deep. Each bond pad therefore stands 8 um out from the pad's outer edge,
+joined to it by a 70 x 8 um strip on each of its metal layers (Metal3 to
+TopMetal2). The kit's seal ring spans the die. Fill is added in three parts, given in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -249,3 +250,23 @@ read the final DEF.
      - Every logic cell within 150 um (Manhattan, centre to outline) of a
        complete spare group whose every input is tied low
      - A routed trial layout built before the spare groups existed: 0 groups
+
+10.7 LED ECO
+------------
+
+After the freeze, ``pix_led`` is made active low as a metal-only ECO. The RTL
+and testbench changes stand as patches in ``eco/``, which ``make led-eco``
+applies to a copy of the sources, so that the frozen design still rebuilds
+from ``rtl/``. The ECO stage (``eco/eco_led.tcl``) reads the frozen routed
+database, finds the net into ``u_pad_pix_led/c2p`` by query and puts the
+nearest spare inverter between that net's driver and the pad pin, with its
+input taken off the group's tie net. Only the wires of the three nets that
+change are routed again, and the stage stops with an error if a cell was
+added, moved or resized. The GDS is then built by the frozen design's
+recipe.
+
+The ECO has its own sign-off configuration, ``signoff/dpd_chip_eco.toml``,
+with the chip's limits, modes, corners and ports and a ``[frozen]`` table on
+the base layers, placement, clock tree, pins, outline and top metals.
+``check-eco-layers`` compares the ECO's GDS with the frozen GDS by an XOR
+and fails on any difference outside Metal1 to Metal5 and Via1 to Via4.

@@ -270,7 +270,8 @@ phase-1 edges. All four are low in reset.
        strobe. The strobe follows every frame, captured or not, and is held
        low while ``sensor_run`` is 0
    * - ``pix_led``
-     - ``pix_exp`` while ``led_en`` is 1
+     - ``pix_exp`` while ``led_en`` is 1 (active high). The LED ECO makes it
+       active low, the inverse of the same register, so the LED is off in reset
    * - ``pix_rst_n``
      - ``sensor_run``, so the sensor is held in reset until the host sets it
    * - ``pix_stby``
