@@ -117,6 +117,11 @@ foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![regexp {^u_pad_(.+)$} $name -> label]} continue
     set master [[$inst getMaster] getName]
+
+    # The routing stages put an antenna diode beside each output pad's
+    # input, named after its pad. It stands in the core, not in the ring.
+    if {[string match *_diode $label] && $master eq "sg13g2_antennanp"} continue
+
     set box [$inst getBBox]
     set x [expr {([microns [$box xMin]] + [microns [$box xMax]]) / 2}]
     set y [expr {([microns [$box yMin]] + [microns [$box yMax]]) / 2}]
