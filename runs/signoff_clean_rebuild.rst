@@ -181,7 +181,10 @@ are listed in the following table.
      - The check took the eleven antenna diodes beside the output pads'
        inputs, which are named after their pads, for pads of the ring (61
        pads, wrong order and cells). It was mended at 13175d1 and passed on
-       the same build, with the other final checks run again
+       the same build. ``make checks-final`` was then run again there and
+       passed. It ran the insertion, spare, four-state, scan and BIST checks
+       anew and kept the IR results of the first pass, whose inputs had not
+       changed
 
 5. Change against the first whole run
 -------------------------------------
