@@ -85,7 +85,7 @@ ECO_ROUTING_LAYERS := 8 19 10 29 30 49 50 66 67
 
 .PHONY: check-eco-layers
 
-check-eco-layers: $(ECO_DIR)/final.gds
+check-eco-layers: $(ECO_DIR)/final.gds $(ECO_FROZEN_GDS)
 	strmxor -u -n 2 $(ECO_FROZEN_GDS) $(ECO_DIR)/final.gds > $(ECO_DIR)/layers.log 2>&1; \
 	    status=$$?; cat $(ECO_DIR)/layers.log; test $$status -le 1 \
 	    && grep -q -E "^(Result summary|No differences found)" $(ECO_DIR)/layers.log
