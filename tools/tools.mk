@@ -78,7 +78,7 @@ $(EQ_DIR)/verdict.txt: $(FLOW_DIR)/3_gplace.odb tools/eq_pads.v tools/eq_supply_
 	for stage in $(EQ_DIR)/in/stages/*.v; do cat tools/eq_pads.v >> $$stage; done
 	cp tools/eq_pads.v $(EQ_DIR)/in/pads.v
 	python3 tools/drop_ports.py $(FLOW_DIR)/3_gplace.v $(EQ_DIR)/in/net.v scan_out
-	$(SYNTHESIS) ref --top dpd_chip $(foreach lib,$(SLOW_LIBS),--lib $(lib)) --all-boxes \
+	$(SYNTHESIS) ref --top dpd_chip $(foreach lib,$(SLOW_LIBS),--lib $(lib)) --all-boxes --names slang \
 	    --remove-port scan_out --findings $(EQ_DIR)/in/findings.txt -o $(EQ_DIR)/in/ref.v \
 	    tools/eq_pads.v tools/eq_supply_pads.v $(RTL_FILES) > $(EQ_DIR)/ref.log 2>&1 \
 	    || { tail -20 $(EQ_DIR)/ref.log; exit 1; }
