@@ -186,13 +186,42 @@ With Metal1 added to the frozen layers, the frozen check fails on the moved
 pin vias of the pad net, so Metal1 is left out of that list although its
 drawn shapes are equal in the GDS.
 
-6. Not run
-----------
+6. Whole sign-off run
+---------------------
 
-DRC and LVS of the ECO's GDS, the whole sign-off run and its other groups
-(coverage, mutants, gatesim, rtl, crossings, placement, power, ir, clocks and
-the rest) were not run here, so the ECO is not signed off. ``make
-signoff-eco`` runs them all, with the layer check, and records the figures.
+``make signoff-eco`` ran on a fresh clone of commit 416954f: it rebuilt the
+frozen chip, the patched sources, their synthesis and the ECO's database and
+GDS, and the whole run of ``signoff/dpd_chip_eco.toml`` at three jobs with
+``--record`` ended as follows.
+
+.. code-block:: text
+
+   PASS  frozen       11 of 11 items passed, 1548 s
+   PASS  lvs          26 of 26 items passed, 3244 s
+   PASS  gatesim      20 of 20 items passed, 4461 s
+   N/A   record       20 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS dpd_chip_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+
+DRC found no marker in 863 rules and density, LVS compared the whole chip
+clean, and the router, antenna, IR (VDD 0.278%, VSS 0.221%) and slack checks
+(setup +1.016 ns at the slow corner, hold +0.084 ns at the fast corner)
+passed as on the frozen chip. The RTL comparison proved 6,508 of 6,766
+register next states against the patched RTL and found no difference in 64
+random runs for the rest. Coverage (97.8% of lines, 97.2% of branches) and
+mutants (26 of 30, 19 of 20) were measured on the patched sources.
+
+The layer check in the same target failed, because the frozen GDS was not
+its prerequisite and the fresh clone had built only the frozen DEF. With
+the prerequisite added (310b100), ``make check-eco-layers`` on that clone
+built the frozen GDS and passed: only Metal2 to Metal5, Via1 to Via4 and the
+fill of Metal2 to Metal5 differ, as listed below.
+
+.. code-block:: text
+
+   10/0 32   10/22 15   19/0 3   29/0 9   30/0 19   30/22 194
+   49/0 2    50/0 6     50/22 12 66/0 2   67/0 3    67/22 509
+   ECO LAYER CHECK PASS: only routing layers differ from the frozen GDS
+
 The antenna check does not see the 163 um wire from the inverter to the pad,
 whose input has no gate area in the LEF. The flow's diode at the pad input
 stays on that net, as on the frozen chip.

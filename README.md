@@ -8,70 +8,71 @@ results, registers and memory BIST over an SPI slave and gets one interrupt per
 decoded frame. The chip, `dpd_chip`, is built in IHP SG13G2 at 115.2 MHz: one
 flat core with seven SRAMs inside a 50-pad ring.
 
-![Placed chip, drawn by make picture at commit 0e248ec](doc/layout.png)
+![Routed chip with its pad ring, SRAMs and Metal4 wiring, drawn by make picture from the layout of commit 47c1d43](doc/layout.png)
 
 ## Status
 
-The design is **not signed off**. The one whole run of the sign-off command
-(on the layout that `make gds` built from commit f4e2d28) ended SIGNOFF FAIL:
-every timing, layout, LVS, power, IR, bench, coverage and gate-level check
-passed, and DRC, the RTL-to-netlist comparison, the mutant check and the run
-record failed. The mutant check has passed since (commit 9950025), and each
-remaining miss stands in `signoff/pending` with its figure. The figures below
-come from that whole run unless the table names another run. `runs/runs.csv`
-lists every layout run.
+`dpd_chip` is **signed off**: `make signoff` on a fresh clone of commit
+55d8043 rebuilt the chip from the committed files to the merged GDS, and the
+whole run of the sign-off command ended SIGNOFF PASS (29 checks passed, five
+had nothing to judge), with its figures recorded in `runs/signoff.csv`. The
+project's own checks of the routed chip passed on the same build, after the
+floorplan check was mended (it took the output pads' antenna diodes for
+pads). The LED ECO (`signoff/dpd_chip_eco.toml`) is signed off as well, by a
+whole run on a fresh clone of 416954f. The figures below come from the
+chip's run (`runs/signoff_clean_rebuild.rst`) unless the table names another.
+`runs/runs.csv` lists every layout run.
 
 **RTL freeze** is declared at commit 79ce8c1, the last commit that touched
 `rtl/`. From here on an RTL change needs a reason from a report, a review or
-a failing test.
+a failing test. The LED ECO changes the RTL only as a patch in `eco/`.
 
 The following table gives each target of the specification against the
 measured result.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 8.68 ns (115.2 MHz) | setup slack +1.452 ns, slow corner, all modes | whole sign-off |
-| Hold | met at the fast corner | +0.104 ns (fast), +0.271 ns (slow) | whole sign-off |
+| Core clock | 8.68 ns (115.2 MHz) | setup slack +1.016 ns at the slow corner, TNS 0 in every mode | whole sign-off |
+| Hold | met at the fast corner | +0.084 ns (fast), +0.190 ns (typical), +0.349 ns (slow) | whole sign-off |
 | Port budgets (pixel 22.5 ns, SPI 45 ns, `rst_n`/`irq` 40%) | met in every mode | met (slack check 63 of 63 items) | whole sign-off |
-| Clock insertion from the `clk` pad | at most 3.5 ns | 2.09 ns mean arrival, slow corner | whole sign-off |
+| Clock insertion from the `clk` pad | at most 3.5 ns | 2.384 ns at the latest pin, 2.124 ns mean, slow corner | `make check-clock-insertion`, whole sign-off |
 | Back-end cycles x lanes | at most 48,000 | 22,838 x 2 = 45,676 | `+test=workload` |
 | Frame rate | at least 500 frames/s | 1,340 frames/s (85,996 cycles a frame) | `+test=workload` |
-| Placed cells | about 31,000 (estimate) | 54,728 routed (50,407 at placement), `LANES` = 2 | whole sign-off |
-| Starting utilization | 53% | 53.5% at legal placement | `runs/utilization.rst` |
-| Static IR drop, 1.25 x the higher load | at most 2% (24 mV) per rail | scan load binds: VDD 8.92 mV, VSS 6.02 mV | `make verify`, `runs/verify_flow_first_route.rst` |
-| Static IR drop, functional load | at most 2% | 0.28% (3.3 mV) | whole sign-off |
-| DRC | clean, no waiver | **fails**: bond-pad exit metal (Pad.fR) and off-grid fill | whole sign-off |
-| LVS | clean | clean (26 items) | whole sign-off |
+| Placed cells | about 31,000 (estimate) | 54,844 routed (50,445 at placement), `LANES` = 2 | whole sign-off |
+| Starting utilization | 53% | 53% at legal placement, 55.9% routed | layout flow, whole sign-off |
+| Static IR drop, 1.25 x the higher load | at most 2% (24 mV) per rail | scan shift binds: VDD 7.59 mV (0.63%), VSS 5.36 mV (0.45%); functional 4.29 / 3.40 mV | `make verify` |
+| Static IR drop, functional load | at most 2% | VDD 0.278% (3.34 mV), VSS 0.221% (2.65 mV) | whole sign-off |
+| DRC | clean, no waiver | clean (863 rules and density) | whole sign-off |
+| LVS | clean | clean (143,680 instances, 55,204 nets) | whole sign-off |
 | Antennas | clean | clean | whole sign-off |
-| Spare groups | every cell within 150 um | 133 um worst | `make check-spares` |
-| Scan | four chains | 4 x 1,691 flops, shift simulated through each | `make verify` |
+| Routing | no violation, no open net | 0 violations, 0 opens | whole sign-off |
+| Spare groups | every cell within 150 um | 131.1 um worst | `make check-spares` |
+| Scan | four chains | 4 chains of 1,687 to 1,688 flops, shift simulated through each | `make verify` |
 | Memory BIST on the final netlist | passes | passes (259,600 cycles) | `make verify` |
+| RTL against the final netlist | equal | 6,514 of 6,766 registers proved, the rest equal over 64 random runs | whole sign-off |
 | Coverage | 90% lines and branches | 97.8% lines, 97.2% branches | whole sign-off |
-| Mutants | 26 of 30, 14 of 20 | 26 of 30, 19 of 20 | `--only mutants` at 9950025 |
-| Metal-only LED ECO | base layers equal to the frozen GDS | not built | |
+| Mutants | 26 of 30, 14 of 20 | 26 of 30, 19 of 20 | whole sign-off |
+| Metal-only LED ECO | base layers equal to the frozen GDS | signed off: SIGNOFF PASS with the frozen table (0 cells added or moved, 3 nets rerouted); only Metal2 to Metal5 and their vias differ from the frozen GDS | `make signoff-eco` at 416954f, `runs/eco_led.rst` |
 
 ## Open items
 
-The open items stand in `signoff/pending`, and the test plan and the run
-records give their details:
+The design is signed off, and the remaining items stand in `signoff/pending`
+or in the test plan:
 
-- DRC: the bond pads abut the pad cells without the 7 um of exit metal that
-  rule Pad.fR asks for. The fill is now snapped to the 5 nm grid, and one row
-  now separates the two position-table SRAMs, whose abutted NWells broke NW.b1
-  inside the macros. The kit's DRC has not yet run on the layout rebuilt with
-  these fixes.
-- RTL-to-netlist comparison: 1,226 of 4,842 registers and 8 SRAM address inputs
-  are reported different, because about 1,900 registers of each side (bits of
-  unpacked arrays) find no partner by name. The equivalence checker proves the
-  same netlist equal to the RTL (`runs/equivalence.rst`).
-- The run record `runs/signoff.csv` waits for a whole run with `--record`.
 - The grid fitter is about three times its planned size, so the chip holds
   about 55,000 cells instead of the estimated 31,000, and its serial work of
   about 4,900 cycles lets only `LANES` = 2 meet the back-end budget.
 - The locked limits give a planned size of 62,000 cells, twice the
   specification's estimate of 31,000.
-- The metal-only ECO that makes `pix_led` active low has not been built; the
-  spare groups are in place.
+- In the model, 3.5% of strongly tilted random frames carry a wrong symbol,
+  which the decoder mostly reports as an undecodable frame.
+- The testbench does not start a table rebuild in the middle of a decode.
+- The sign-off antenna check cannot see the output pads' inputs, whose LEF
+  gives no gate area. Each of them carries a diode.
+- `make signoff` has not yet run end to end in one piece with the LED ECO in
+  it: the chip's run (55d8043) and the ECO's `make signoff-eco` (416954f) ran
+  from fresh clones one after the other, and each target's one failure lay in
+  a project check, mended since (13175d1, 310b100).
 
 ## Building and testing
 
@@ -87,7 +88,9 @@ project's floorplan, scan and four-state checks on the placed design. It takes
 about 40 minutes, most of it in the mutant check. `make` alone rebuilds every
 result from the committed files, through the merged GDS. `make signoff`
 rebuilds the layout and runs the whole sign-off and the project's checks of
-the routed design.
+the routed design, then builds the LED ECO and runs its whole sign-off and
+layer comparison (`make signoff-eco`; `make led-eco` builds the ECO alone).
+The two whole runs take about 95 and 85 minutes at three jobs.
 
 ## Tools
 
@@ -111,6 +114,7 @@ The repository holds one design, as listed in the following table.
 | `tests/` | Generated cases and the project's own check benches |
 | `constraints/` | SDC for the modes `func`, `shift` and `bist` |
 | `flow/` | Floorplan, pads, power grid, scan, placement, clock tree, routing, ECO and GDS scripts |
+| `eco/` | The LED ECO: RTL and testbench patches, its layout stage and make rules |
 | `tools/` | Everything specific to the synthesis, layout, simulation and equivalence tools |
 | `scripts/` | The project's checks and the CI and sign-off make rules |
 | `signoff/` | Sign-off configuration, locked limits and the pending list |
