@@ -27,6 +27,10 @@ chip's run (`runs/signoff_clean_rebuild.rst`) unless the table names another.
 `rtl/`. From here on an RTL change needs a reason from a report, a review or
 a failing test. The LED ECO changes the RTL only as a patch in `eco/`.
 
+The chip is one flat level with no hardened partition, so the sign-off
+command times it whole and the project's flat timing across a hierarchy does
+not apply.
+
 The following table gives each target of the specification against the
 measured result.
 
@@ -72,7 +76,9 @@ or in the test plan:
 - `make signoff` has not yet run end to end in one piece with the LED ECO in
   it: the chip's run (55d8043) and the ECO's `make signoff-eco` (416954f) ran
   from fresh clones one after the other, and each target's one failure lay in
-  a project check, mended since (13175d1, 310b100).
+  a project check, mended since (13175d1, 310b100). The equivalence
+  reference that CI proves the placed netlist against was renamed after these
+  runs (3b46562), which leaves the layout as it was.
 
 ## Building and testing
 
