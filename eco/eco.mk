@@ -56,21 +56,8 @@ $(ECO_DIR)/final.def: $(FLOW_DIR)/final.def eco/eco_led.tcl $(BACKEND_TCL)
 
 # The frozen design's recipe, step for step, so that the seal ring and the
 # front-end fill come out as in the frozen GDS.
-eco_die_side = $(shell awk '/^DIEAREA/ {print $$7 / 1000; exit}' $(ECO_DIR)/final.def)
-
 $(ECO_DIR)/final.gds: $(ECO_DIR)/final.def $(FLOW_DIR)/bondpad_70x70.gds flow/gds_merge.py flow/fill.py
-	$(PYTHON) flow/gds_merge.py --tech $(KIT_KLAYOUT)/tech/sg13g2.lyt --top dpd_chip \
-	    --def $(ECO_DIR)/final.def $(addprefix --lef ,$(GDS_LEFS)) $(addprefix --gds ,$(GDS_CELLS)) \
-	    --bondpad $(FLOW_DIR)/bondpad_70x70.gds --out $(ECO_DIR)/8_merged.gds > $(ECO_DIR)/8_gds.log 2>&1 \
-	    || { grep -v BLOCKAGE $(ECO_DIR)/8_gds.log | tail -20; exit 1; }
-	$(KLAYOUT) -r $(KIT_SCRIPTS)/sealring.py -rd width=$(eco_die_side) -rd height=$(eco_die_side) \
-	    -rd input=$(ECO_DIR)/8_merged.gds -rd output=$(ECO_DIR)/8_sealed.gds >> $(ECO_DIR)/8_gds.log 2>&1 \
-	    || { tail -20 $(ECO_DIR)/8_gds.log; exit 1; }
-	$(PYTHON) flow/fill.py --top dpd_chip --input $(ECO_DIR)/8_sealed.gds --output $(ECO_DIR)/8_filled.gds \
-	    >> $(ECO_DIR)/8_gds.log 2>&1 || { tail -20 $(ECO_DIR)/8_gds.log; exit 1; }
-	$(KLAYOUT) -r $(KIT_SCRIPTS)/filler.py -rd no_activ -rd no_metal -rd output_file=$(ECO_DIR)/final.gds \
-	    $(ECO_DIR)/8_filled.gds >> $(ECO_DIR)/8_gds.log 2>&1 || { tail -20 $(ECO_DIR)/8_gds.log; exit 1; }
-	grep -E "^(GDS|Fill):" $(ECO_DIR)/8_gds.log
+	$(call merge_gds,$(ECO_DIR))
 
 # ----------------------------------------------------------------------------
 # Layers against the frozen GDS

@@ -64,26 +64,32 @@ GDS_CELLS := $(KIT_CELLS)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
 # squares, 1.5 to 2 um from the wires, left 800 um windows of the wired core
 # under the 25% local minimum. flow/fill.py fills Activ, GatPoly and
 # Metal1 to Metal5.
-die_side = $(shell awk '/^DIEAREA/ {print $$7 / 1000; exit}' $(FLOW_DIR)/final.def)
+die_side = $(shell awk '/^DIEAREA/ {print $$7 / 1000; exit}' $(1)/final.def)
 
 # The kit gives the 70 um bond pad as a generator only.
 $(FLOW_DIR)/bondpad_70x70.gds:
 	$(KLAYOUT) -r $(KIT_SCRIPTS)/bondpad.py -rd diameter=70.0 -rd shape=square -rd output=$@ \
 	    > $(FLOW_DIR)/bondpad.log 2>&1 || { tail -20 $(FLOW_DIR)/bondpad.log; exit 1; }
 
-$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def $(FLOW_DIR)/bondpad_70x70.gds flow/gds_merge.py flow/fill.py
+# Merged GDS of the routed chip in folder $(1), from its final.def. The LED
+# ECO builds its GDS with the same steps.
+define merge_gds
 	$(PYTHON) flow/gds_merge.py --tech $(KIT_KLAYOUT)/tech/sg13g2.lyt --top dpd_chip \
-	    --def $(FLOW_DIR)/final.def $(addprefix --lef ,$(GDS_LEFS)) $(addprefix --gds ,$(GDS_CELLS)) \
-	    --bondpad $(FLOW_DIR)/bondpad_70x70.gds --out $(FLOW_DIR)/8_merged.gds > $(FLOW_DIR)/8_gds.log 2>&1 \
-	    || { grep -v BLOCKAGE $(FLOW_DIR)/8_gds.log | tail -20; exit 1; }
-	$(KLAYOUT) -r $(KIT_SCRIPTS)/sealring.py -rd width=$(die_side) -rd height=$(die_side) \
-	    -rd input=$(FLOW_DIR)/8_merged.gds -rd output=$(FLOW_DIR)/8_sealed.gds >> $(FLOW_DIR)/8_gds.log 2>&1 \
-	    || { tail -20 $(FLOW_DIR)/8_gds.log; exit 1; }
-	$(PYTHON) flow/fill.py --top dpd_chip --input $(FLOW_DIR)/8_sealed.gds --output $(FLOW_DIR)/8_filled.gds \
-	    >> $(FLOW_DIR)/8_gds.log 2>&1 || { tail -20 $(FLOW_DIR)/8_gds.log; exit 1; }
-	$(KLAYOUT) -r $(KIT_SCRIPTS)/filler.py -rd no_activ -rd no_metal -rd output_file=$(FLOW_DIR)/final.gds \
-	    $(FLOW_DIR)/8_filled.gds >> $(FLOW_DIR)/8_gds.log 2>&1 || { tail -20 $(FLOW_DIR)/8_gds.log; exit 1; }
-	grep -E "^(GDS|Fill):" $(FLOW_DIR)/8_gds.log
+	    --def $(1)/final.def $(addprefix --lef ,$(GDS_LEFS)) $(addprefix --gds ,$(GDS_CELLS)) \
+	    --bondpad $(FLOW_DIR)/bondpad_70x70.gds --out $(1)/8_merged.gds > $(1)/8_gds.log 2>&1 \
+	    || { grep -v BLOCKAGE $(1)/8_gds.log | tail -20; exit 1; }
+	$(KLAYOUT) -r $(KIT_SCRIPTS)/sealring.py -rd width=$(call die_side,$(1)) -rd height=$(call die_side,$(1)) \
+	    -rd input=$(1)/8_merged.gds -rd output=$(1)/8_sealed.gds >> $(1)/8_gds.log 2>&1 \
+	    || { tail -20 $(1)/8_gds.log; exit 1; }
+	$(PYTHON) flow/fill.py --top dpd_chip --input $(1)/8_sealed.gds --output $(1)/8_filled.gds \
+	    >> $(1)/8_gds.log 2>&1 || { tail -20 $(1)/8_gds.log; exit 1; }
+	$(KLAYOUT) -r $(KIT_SCRIPTS)/filler.py -rd no_activ -rd no_metal -rd output_file=$(1)/final.gds \
+	    $(1)/8_filled.gds >> $(1)/8_gds.log 2>&1 || { tail -20 $(1)/8_gds.log; exit 1; }
+	grep -E "^(GDS|Fill):" $(1)/8_gds.log
+endef
+
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def $(FLOW_DIR)/bondpad_70x70.gds flow/gds_merge.py flow/fill.py
+	$(call merge_gds,$(FLOW_DIR))
 
 # ----------------------------------------------------------------------------
 # Timing sign-off between layouts
