@@ -91,7 +91,7 @@ lock, design, bench, coverage and mutant checks and every unit testbench, runs
 the layout flow through global placement with an equivalence check of its
 netlist against the RTL, and runs the sign-off command's early checks and the
 project's floorplan, scan and four-state checks on the placed design. It takes
-about 40 minutes, most of it in the mutant check. `make` alone rebuilds every
+about 30 minutes, most of it in the mutant check. `make` alone rebuilds every
 result from the committed files, through the merged GDS. `make signoff`
 rebuilds the layout and runs the whole sign-off and the project's checks of
 the routed design, then builds the LED ECO and runs its whole sign-off and
