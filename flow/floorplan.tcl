@@ -16,8 +16,27 @@ set dbu   [$block getDbUnitsPerMicron]
 source flow/scan_swap.tcl
 
 # ----------------------------------------------------------------------------
-# Die size
+# Outline
 # ----------------------------------------------------------------------------
+
+# The outline was derived from the scanned netlist of the frozen RTL (freeze
+# declared at commit 79ce8c1) at 52.2% starting utilization, last in the
+# clean rebuild of commit 55d8043, which put the placed design within a point
+# of 53% (Chitinar-DPD Specification, section 9.1). Since then it is an input
+# of the layout: the core is 3,298 sites by 419 rows, and the
+# pad ring (70 um seal ring offset, 70 um bond pad, 180 um pad) and the core
+# ring (35 um) stand 355 um beside it, rounded up to the next site in x and
+# the next row in y. The floorplan check holds the placed design to the same
+# outline and to 53% +- 1 point.
+set site_width  0.48
+set row_height  3.78
+set core_sites  3298
+set core_rows   419
+set margin_x    [expr {740 * $site_width}]
+set margin_y    [expr {94 * $row_height}]
+set die_side    2295.0
+set core_width  [expr {$core_sites * $site_width}]
+set core_height [expr {$core_rows * $row_height}]
 
 set cell_area  0.0
 set macro_area 0.0
@@ -29,41 +48,6 @@ foreach inst [$block getInsts] {
     } elseif {[$master isCore]} {
         set cell_area [expr {$cell_area + $area}]
     }
-}
-
-# Repair and scan buffers add about 2.8% to the cell area by legal placement,
-# so the core is sized at 52.2%, which puts both the floorplan and the placed
-# design within a point of 53%.
-set utilization 0.522
-set site_width  0.48
-set row_height  3.78
-set core_side   [expr {sqrt(($cell_area + $macro_area) / $utilization)}]
-set core_sites  [expr {int(round($core_side / $site_width))}]
-set core_rows   [expr {int(round($core_side / $row_height))}]
-set core_width  [expr {$core_sites * $site_width}]
-set core_height [expr {$core_rows * $row_height}]
-
-# The pad ring takes 320 um a side (70 um seal ring offset, 70 um bond pad,
-# 180 um pad) and the core ring 35 um more. The core's corner goes up to the
-# next site in x and the next row in y, where the rows need it to stand.
-set ring_offset 140.0
-set pad_depth   180.0
-set core_ring   35.0
-set core_space  [expr {$ring_offset + $pad_depth + $core_ring}]
-set margin_x    [expr {ceil($core_space / $site_width) * $site_width}]
-set margin_y    [expr {ceil($core_space / $row_height) * $row_height}]
-set die_side    [expr {ceil(max($core_width + 2 * $margin_x, $core_height + 2 * $margin_y))}]
-
-# The west edge holds 15 pads of 80 um with a filler of at least 1 um beside
-# each. Where that needs the larger die, the core grows to fill it.
-set pad_side [expr {2 * ($ring_offset + $pad_depth) + 15 * 80.0 + 16 * 1.0}]
-if {$pad_side > $die_side} {
-    set die_side    [expr {ceil($pad_side)}]
-    set core_sites  [expr {int(($die_side - 2 * $margin_x) / $site_width)}]
-    set core_rows   [expr {int(($die_side - 2 * $margin_y) / $row_height)}]
-    set core_width  [expr {$core_sites * $site_width}]
-    set core_height [expr {$core_rows * $row_height}]
-    puts "Floorplan: the pad ring sets the die"
 }
 
 initialize_floorplan -site CoreSite \

@@ -88,6 +88,29 @@ if {[info exists env(CHECK_ROUTED)] && $env(CHECK_ROUTED)} {
 }
 
 # ----------------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------------
+# The outline frozen with the RTL (Chitinar-DPD Specification, section 9.1):
+# a 2,295 um square die, and a core of 3,298 sites by 419 rows whose lower
+# left corner stands 355.20 um and 355.32 um in from the die's. The figures
+# are written out here rather than read from the floorplan script, so that a
+# changed script shows as a failure.
+set frozen_die  {0.0 0.0 2295.0 2295.0}
+set frozen_core {355.20 355.32 1938.24 1939.14}
+set die_now  [list [microns [$die xMin]] [microns [$die yMin]] [microns [$die xMax]] [microns [$die yMax]]]
+set core_now [list [microns [$core xMin]] [microns [$core yMin]] [microns [$core xMax]] [microns [$core yMax]]]
+proc same_box {a b} {
+    foreach x $a y $b {
+        if {abs($x - $y) > 0.0005} { return 0 }
+    }
+    return 1
+}
+report outline_die [same_box $die_now $frozen_die] \
+    [format "die (%.3f %.3f) to (%.3f %.3f) um, frozen (%.3f %.3f) to (%.3f %.3f) um" {*}$die_now {*}$frozen_die]
+report outline_core [same_box $core_now $frozen_core] \
+    [format "core (%.3f %.3f) to (%.3f %.3f) um, frozen (%.3f %.3f) to (%.3f %.3f) um" {*}$core_now {*}$frozen_core]
+
+# ----------------------------------------------------------------------------
 # Pad order
 # ----------------------------------------------------------------------------
 # Each edge in placement order: west and east from north to south, north and

@@ -61,13 +61,21 @@ checks-final: check-clock-insertion check-spares verify
 # Sign-off
 # ----------------------------------------------------------------------------
 # The whole sign-off run of the rebuilt layout, the project's checks of it,
-# and then the LED ECO's build and whole run. Each always runs, and any
-# failing fails the target. The runs record their figures in
-# runs/signoff.csv, which is committed after a deciding run, and
-# SIGNOFF_RECORD= leaves the record out.
+# and the LED ECO's build, whole run and layer check. The chip's run goes on
+# in the background while the project's checks and the ECO run beside it;
+# neither writes what the other reads. Each always runs, and any failing
+# fails the target. The runs record their figures in runs/signoff.csv, which
+# is committed after a deciding run, and SIGNOFF_RECORD= leaves the record
+# out. The chip's run ends well before the ECO's, whose build waits for the
+# project's checks, so the two records are not written at once.
 SIGNOFF_JOBS_FULL ?= 3
 SIGNOFF_RECORD    ?= --record
 signoff: gds
-	status=0; signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS_FULL) $(SIGNOFF_RECORD) || status=1; \
+	mkdir -p $(CHECK_DIR)
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS_FULL) $(SIGNOFF_RECORD) > $(CHECK_DIR)/signoff_chip.log 2>&1 & chip=$$!; \
 	$(MAKE) -k checks-final || status=1; \
-	$(MAKE) signoff-eco ECO_SIGNOFF_RECORD=$(SIGNOFF_RECORD) || status=1; exit $$status
+	$(MAKE) signoff-eco ECO_SIGNOFF_RECORD=$(SIGNOFF_RECORD) || status=1; \
+	wait $$chip || status=1; \
+	echo "Sign-off run of the chip (log $(CHECK_DIR)/signoff_chip.log):"; tail -60 $(CHECK_DIR)/signoff_chip.log; \
+	exit $$status

@@ -2,7 +2,7 @@
 
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 62000
+cells = 55000
 
 [limits]
 ir_drop_pct = 2.0
@@ -89,3 +89,8 @@ max = 48000
 figure = "frames_per_s"
 value = "115200000.0 / bench_frame_cycles"
 min = 500
+
+# Outline at RTL freeze: 53% starting utilization of the frozen netlist
+[[goal]]
+figure = "die_area_um2"
+max = 5267025
