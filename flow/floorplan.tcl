@@ -23,11 +23,13 @@ source flow/scan_swap.tcl
 # declared at commit 79ce8c1) at 52.2% starting utilization, last in the
 # clean rebuild of commit 55d8043, which put the placed design within a point
 # of 53% (Chitinar-DPD Specification, section 9.1). Since then it is an input
-# of the layout: the core is 3,298 sites by 419 rows, and the
-# pad ring (70 um seal ring offset, 70 um bond pad, 180 um pad) and the core
-# ring (35 um) stand 355 um beside it, rounded up to the next site in x and
-# the next row in y. The floorplan check holds the placed design to the same
+# of the layout: the core is 3,298 sites by 419 rows. The pad ring stands
+# 140 um in from the die edge (70 um seal ring offset and 70 um bond pad)
+# with pads 180 um deep, and the core ring takes 35 um more, so the core's
+# lower left corner lies 355 um in, rounded up to the next site in x and the
+# next row in y. The floorplan check holds the placed design to the same
 # outline and to 53% +- 1 point.
+set ring_offset 140.0
 set site_width  0.48
 set row_height  3.78
 set core_sites  3298
