@@ -93,8 +93,10 @@ The following table holds one row for each finding.
      - The die was sized on too small a cell area and gives 55 to 59%
        utilization instead of 53%.
      - Serious
-     - The die is sized from the synthesized netlist's area.
-     - Utilization check on the trial placement (53% within one point).
+     - The die was sized from the synthesized netlist's area and frozen
+       with the RTL (Chitinar-DPD Specification, section 9.1).
+     - Floorplan check on every placement: the frozen outline, and 53%
+       within one point (53.42% in run signoff_clean_rebuild).
    * - DR-9
      - The back-end cycle items did not add up, and the reciprocals do not
        divide by ``LANES``.
@@ -162,10 +164,12 @@ The following table holds one row for each finding.
    * - R2-5
      - At 6 lanes, 2,500 serial cycles miss the 8,000-cycle budget.
      - Minor
-     - Open. The reciprocal takes 10 cycles, but the grid fitter's serial
-       work is about 4,900 cycles, mostly its five eliminations, so only 2
-       lanes meet the budget. The chip is built with ``LANES`` = 2, which the
-       first synthesis set, and meets its budget there.
+     - Accepted as a limit of the design (Chitinar-DPD Specification,
+       section 4). The reciprocal takes 10 cycles, but the grid fitter's
+       serial work is about 4,900 cycles, mostly its five eliminations, so
+       only 2 lanes meet the budget. The chip is built with ``LANES`` = 2 and
+       meets its budget there, with 45,676 decode cycles times lanes in run
+       signoff_clean_rebuild.
      - Grid fitter cycle count per step at 2, 4 and 6 lanes (Chitinar-DPD
        Specification, section 2.3.10), and ``FIGURE decode_cycles`` of
        ``+test=workload``.

@@ -158,7 +158,11 @@ serial work, which does not (reciprocals and hand-overs between steps). For 6
 lanes to meet 48,000/6 = 8,000 cycles with lane work of 35,000 cycles, serial
 work would have to stay under 2,160 cycles. The grid fitter's serial work is
 about 4,900 cycles, mostly its five eliminations, so only ``LANES`` = 2 meets
-the budget. The chip is built with 2 lanes (section 9). All lanes receive the
+the budget. The chip is built with 2 lanes (section 9.1), and the workload
+gave 22,838 decode cycles, or 45,676 times the lanes against 48,000, in run
+signoff_clean_rebuild. The serial work is a limit of the design rather than
+a missed target, because any number of lanes from 2 to 6 is allowed. It
+stops the chip from using 4 lanes, the planned value. All lanes receive the
 same dot word from the one read port of the dot list. The cycle count of each
 step is given in section 2.3.10. Frames with more than 100 dots keep the 100
 dots nearest the image centre.

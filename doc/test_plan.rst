@@ -202,8 +202,7 @@ In a stream of whole frames, ``irq`` must fall after each acknowledge, and
 CYCLES is timed against the pins. The front end and the blob extractor take
 almost the same time from the end of a whole frame to the back end's start,
 so the delay from the fall of ``pix_fval`` to the rise of ``irq``, less CYCLES,
-must stay within 12 cycles of the first frame's. Over the cases it lies
-between 3,300 and 3,308 cycles.
+must stay within 12 cycles of the first frame's.
 
 5. Figures
 ==========
@@ -221,71 +220,43 @@ period, not a limit of the chip.
 6. Results
 ==========
 
-All ten runs were built with Verilator 5.046 (``--binary --timing -O2``, the
-kit's SRAM models with FUNCTIONAL) on the RTL and bench of commit 648b7e6 with
-``LANES`` = 2, and run one at a time on one thread of the shared machine,
-while a mutant check used two more. The results are listed in the following
+All ten runs pass on the RTL, built with Verilator 5.046 (``--binary
+--timing -O2``, the kit's SRAM models with FUNCTIONAL), and in the four-state
+simulator, where the pin monitor finds no unknown output after reset. In run
+signoff_clean_rebuild, at ``LANES`` = 2, the sign-off bench check passed
+14 of 14 items, and the workload run gave the figures listed in the following
 table.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 20 20 40
+   :widths: 40 30 30
 
-   * - Run
-     - Cycles
-     - Time (s)
-     - Result
-   * - ``workload``
+   * - Figure
+     - Value
+     - Goal
+   * - decode_cycles
+     - 22,838
+     - none
+   * - lanes
+     - 2
+     - 2 to 6
+   * - decode_cycles x lanes
+     - 45,676
+     - at most 48,000
+   * - frame_cycles
+     - 85,996
+     - none
+   * - Frames/s (sensor at minimum blanking)
+     - 1,340
+     - at least 500
+   * - Core cycles of the run
      - 379,484
-     - 1.60
-     - Pass
-   * - ``registers``
-     - 291,702
-     - 1.08
-     - Pass
-   * - ``bist``
-     - 259,600
-     - 0.97
-     - Pass
-   * - ``resets``
-     - 348,437
-     - 1.82
-     - Pass
-   * - ``tables``
-     - 619,548
-     - 3.90
-     - Pass
-   * - ``irq``
-     - 228,658
-     - 1.19
-     - Pass
-   * - ``rotations``
-     - 894,255
-     - 5.16
-     - Pass
-   * - ``extremes``
-     - 1,257,743
-     - 7.37
-     - Pass
-   * - ``snapshot``
-     - 474,270
-     - 2.22
-     - Pass
-   * - ``pixel``
-     - 19,478
-     - 0.05
-     - Pass
+     - none
 
-The runs take 25.4 s together. The workload run gave decode_cycles 22,838,
-lanes 2 and frame_cycles 85,996, so decode_cycles x lanes is 45,676 against
-the goal of 48,000, and the sensor's 1,340 frames/s against 500. In the
-``irq`` run an acknowledge 4 or more cycles ahead of the completion let
-``irq`` fall for one ``pix_clk`` period, and one 3 or fewer ahead kept it
+In the ``irq`` run an acknowledge 4 or more cycles ahead of the completion
+let ``irq`` fall for one ``pix_clk`` period, and one 3 or fewer ahead kept it
 high. In the ``snapshot`` run the burst 6 cycles early read the older frame
 and the other two the newer one, so both outcomes were reached.
-
-The same ten runs also pass in the four-state simulator (seed 1, about 44 s
-together), where the pin monitor finds no unknown output after reset.
 
 The bench was seen to fail on faulty copies of the RTL, built apart from the
 design with the RTL's own assertions removed, as the mutant check removes
@@ -334,21 +305,17 @@ table.
 The pin monitor's phase rules were also seen to fail on a stand-in chip whose
 ``irq`` and ``pix_exp`` changed on phase 3.
 
-The sign-off mutant check was run three times, each for about 22 minutes
-with two threads. On the bench of commit f13209b it passed the control draw
-with 17 of 20 caught and failed the draw over all modules with 21 of 30,
-against the 26 required. On commits d8352c2 and efecd65 the all draw gave 23
-of 30. The survivors led to the checks and cases in the rows above. The
-mutated build of the last run, rebuilt with the present bench and cases,
-fails ``extremes`` under the lane negation, table-valid and single-window
-mutants and passes with no mutant, so the all draw is expected to give 26 of
-30, the bar, without a fresh run. The others are listed in section 7.
+The sign-off mutant check measured 19 of 20 mutants caught in the control
+draw and 26 of 30 in the draw over all modules, the bar, in run
+signoff_clean_rebuild. Earlier runs of the all draw fell short of 26, and
+their survivors led to the checks and cases in the rows above. The four
+mutants that survive are listed in section 7.
 
 The case margin2 is written by the bench's own generator, ``tb/gen_margin2.py``.
 It searches seeded random poses with the reference model for the first one
 whose decode is lost when the valid flag of cell (8, 5) is inverted in that
 one window, using a copy of the model's decoder that was seen to agree with
-the model on about 700 poses.
+the model.
 
 7. Open items
 =============
@@ -368,15 +335,17 @@ present. The following weaknesses are known:
   alone.
 - A line cut short by the sensor is outside the sensor limits and is not
   sent. With such a line the chip was seen to report dots in a blank frame.
-- Four mutants of the all draw are left, none visible at the pins:
-  registers rewritten in every cycle with their reset lost (``sym_read``
-  s1_code, ``mbist_ctrl`` pass and done), bit 0 of a line buffer's BIST
-  address inverted (March C- still passes), and the reciprocal's exponent
-  bit 8 stuck at 1, which needs an input exponent of -29 or below, a
-  near-singular fit that no case and no random pose reached.
+- In run signoff_clean_rebuild four mutants of the all draw and one of the
+  control draw survived, none visible at the pins. Three are registers
+  rewritten in every cycle with their reset lost (``sym_read`` s1_code in
+  the all draw, ``mbist_ctrl`` pass in the all draw and done in the control
+  draw). The others are bit 0 of a line buffer's BIST address inverted
+  (March C- still passes) and the reciprocal's exponent bit 8 stuck at 1,
+  which needs an input exponent of -29 or below, a near-singular fit that no
+  case and no random pose reached.
   Other survivors led to the cases margin0 and margin2 (row search),
   setting0 (label reuse), margin1 (lane 0's negated operand, which shows at
   2 lanes alone) and margin3 (table-valid test).
-- Gate-level runs and coverage are judged by the sign-off command and were
-  not run here. A Verilator line coverage run of all ten runs reached 94% of
-  the lines and branch points that it counts, bench included.
+- Gate-level runs and coverage are judged by the sign-off command. In run
+  signoff_clean_rebuild its coverage check measured 97.8% of lines and
+  97.2% of branches.

@@ -12,6 +12,17 @@ stages ran at four threads, and the final DEF came out byte for byte equal to
 the one built in the working checkout from the same sources. The layout
 stages and the GDS took about 9 minutes and the sign-off run 93 minutes.
 
+The floorplan, which still sized the core from the scanned netlist at 52.2%,
+and the legal placement printed the following lines. This outline was frozen
+afterwards and is set as an input of the floorplan since commit dc0101a.
+
+.. code-block:: text
+
+   Floorplan: cells 790108 um2, macros 518032 um2, utilization 0.522
+   Floorplan: core 1583.04 x 1583.82 um (419 rows of 3298 sites), die 2295 um square
+   Placement: 50445 placed cells, 821312 um2
+   Placement: register paths worst slack 1.121, total negative 0.000
+
 Two fixes came before this run, both found by the first whole run
 (``layout_flow_first.rst``):
 

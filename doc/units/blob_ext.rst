@@ -304,11 +304,11 @@ nor ``px_frame_end`` arrives during the blank line.
 2.2.8 Size
 ~~~~~~~~~~
 
-The extractor synthesizes alone to 7,596 cells, 1,258 of them registers, at
-8.68 ns at the slow corner (synthesis estimate). The line list takes about
-4,200 of them: 65 labels with a comparator each, so that a merge relabels and
-a close search covers the whole list in one cycle. This is 2,400 cells above
-the 5,200 planned.
+In the chip's synthesis of run core_sizing the extractor holds 7,240 cells,
+1,259 of them registers (section 9.1). Most of them lie in the line list: 65
+labels with a comparator each, so that a merge relabels and a close search
+covers the whole list in one cycle. This is about 2,000 cells above the 5,200
+planned.
 
 2.2.9 Verification
 ~~~~~~~~~~~~~~~~~~

@@ -12,61 +12,89 @@ the README shows the placed design.
 9.1 Die and core
 ----------------
 
-The core is sized from the synthesized netlist after every flip-flop has been
-swapped to its scan twin:
+The chip holds about 55,000 placed cells. The 31,000 cells of the
+requirements were an estimate made before any synthesis. The first synthesis
+of the whole chip (run lanes_trial) gave 47,351, 56,099 and 64,783 cells at
+``LANES`` = 2, 4 and 6, so the chip is built with 2 lanes and the planned
+size was corrected to about 55,000 placed cells. The clean rebuild (run
+signoff_clean_rebuild) synthesizes to 45,829 cells and holds 54,844 placed
+cells after routing.
+
+The outline is an input of the layout. It was derived once from the
+synthesized netlist of the frozen RTL, after every flip-flop had been swapped
+to its scan twin:
 
 .. math::
 
    A_{core} = \frac{A_{cells} + A_{SRAM}}{0.522}
 
-Design repair, setup repair and the buffer tree of ``scan_en`` add about 2.8%
-to the cell area by legal placement, so the core is sized at 52.2% rather
-than 53%. The floorplan then starts at 52.2% and the placed design stands at
-about 53.5%, both within a point of the specified 53%. The core is square to
-within one row. Around it the die holds the core ring (35 um) and the pad
-ring, whose 320 um a side are 180 um of pad, 70 um of bond pad and 70 um of
-seal ring offset. The core's lower left corner goes up to the next site in x
-(0.48 um) and the next row in y (3.78 um), and the die is rounded up to a
-whole micron. The west edge carries 15 pads of 80 um and a filler beside
-each, so the die is never smaller than 1,856 um. The floorplan stage prints
-the derivation, and the following table gives it for run core_sizing of the
-run table, at ``LANES`` = 2.
+Design repair, setup repair and the buffer tree of ``scan_en`` added
+36,500 um2 of cells by legal placement in run first_commit, 2.8% of the cell
+and SRAM area, so the core was sized at 52.2% rather than 53%. The core is
+square to within one row. Around it the die holds the core ring (35 um) and
+the pad ring, whose 320 um a side are 180 um of pad, 70 um of bond pad and
+70 um of seal ring offset. The core's lower left corner goes up to the next site in x (0.48 um)
+and the next row in y (3.78 um), and the die is rounded up to a whole micron.
+The west edge carries 15 pads of 80 um and a filler beside each, so the die
+is never smaller than 1,856 um.
+
+The derivation is given in the following table for run core_sizing, which
+first sized the core at 52.2%, and for run signoff_clean_rebuild, whose
+netlist and outline were frozen. Both are at ``LANES`` = 2.
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 25 25
+   :widths: 34 24 24 18
 
    * - Quantity
-     - Value
+     - core_sizing
+     - signoff_clean_rebuild
      - Source
    * - Cell area after the scan swap
      - 791,617 um2
+     - 790,108 um2
      - netlist
    * - SRAM area (seven macros)
      - 518,032 um2
+     - 518,032 um2
      - macro LEF
    * - Core, at 52.2%
-     - 1,584.00 x 1,583.82 um
+     - 1,584.00 x 1,583.82 um (3,300 sites, 419 rows)
+     - 1,583.04 x 1,583.82 um (3,298 sites, 419 rows)
      - derived
    * - Margin from die edge to core (x, y)
+     - 355.20 um, 355.32 um
      - 355.20 um, 355.32 um
      - pad ring, core ring, grid
    * - Die
      - 2,295 um square
+     - 2,295 um square
      - derived
-   * - Cell area after legal placement
-     - 824,099 um2
+   * - Cells after legal placement
+     - 50,407 cells, 824,099 um2
+     - 50,445 cells, 821,312 um2
      - placement
    * - Placed utilization
      - 53.50%
+     - 53.42%
      - placement
+
+The outline of run signoff_clean_rebuild is frozen. Its die is 2,295 um
+square (5,267,025 um2, the sign-off limit on die area), and its core of 3,298
+sites by 419 rows (1,583.04 x 1,583.82 um) has its lower left corner 355.20 um
+and 355.32 um in from the die's. The floorplan stage
+sets this outline whatever the netlist, and prints the netlist's cell area
+and the utilization that follows from it. The floorplan check (section 12.6)
+fails when the die or the core differs from the frozen outline and when the
+placed utilization leaves 53% by more than one point, so a netlist that grows
+or shrinks shows as a change of utilization.
 
 The north edge must hold ``u_raw_ram`` and ``u_dots_ram0`` with 80 um of
 halo between them, which needs a core of at least 1,379.3 um. The floorplan
 stops with an error on a narrower core rather than moving a macro.
 
 The synthesized cells of each unit at ``LANES`` = 2, without pads and macros,
-are given in the following table, from the same run. Register counts are
+are given in the following table, from run core_sizing. Register counts are
 those before the scan swap.
 
 .. list-table::
@@ -118,8 +146,8 @@ those before the scan swap.
      - 6,764
      - 693,144
 
-Legal placement holds 50,407 cells, with the buffers and sizes of design and
-setup repair.
+Legal placement of that run held 50,407 cells, with the buffers and sizes of
+design and setup repair.
 
 9.2 Pad ring
 ------------
@@ -252,10 +280,11 @@ The last flop drives its scan-out pad through an AND2 with ``test_mode``
 modes, where the source ties it low. A chain never ends on the first stage of a
 synchronizer (``*.meta``), which would reach the pad unsynchronized. The chain
 report (``build/flow/scan_chains.rpt``) gives the length and the first and last
-flop of each chain. At ``LANES`` = 2 each chain holds 1,691 flops, more than
-the 1,150 first estimated, because the design has 6,764 flops against the 4,600
-estimated. The links of each chain, from flop centre to flop centre, come to
-30.8 to 32.1 mm on the placement of run core_sizing, about 19 um a link.
+flop of each chain. In run core_sizing each chain held 1,691 flops, more than
+the 1,150 first estimated, because the netlist had 6,764 flops against the
+4,600 estimated, and the links of each chain, from flop centre to flop centre,
+came to 30.8 to 32.1 mm, about 19 um a link. In run signoff_clean_rebuild the
+chains hold 1,687 to 1,688 flops.
 
 9.7 Placement
 -------------

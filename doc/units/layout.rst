@@ -50,8 +50,8 @@ of 5.1 ns for its divider and pad. Behind the tree every SDC is read again
 with the tree flagged as built, and clocks are propagated. A second reading of
 an SDC does not remove a latency set by the first, so that latency is removed
 by hand before the second reading. Without this step the pixel outputs stay
-timed against the 5.1 ns stand-in in place of the measured latency (7.13 ns
-on the trial layout), and their setup and hold slack are off by 2 ns.
+timed against the 5.1 ns stand-in in place of the measured latency, and their
+setup and hold slack are off by the difference.
 
 10.2 Spare groups
 -----------------
@@ -66,7 +66,8 @@ at the centre of each, so every point of a square lies within its side
    n = \left\lceil \frac{W_{core}}{150\ \mu m} \right\rceil, \qquad
    d_{max} = \frac{W_{core}}{n}
 
-For the 1,580.6 um core this gives 11 x 11 = 121 groups on a 143.7 um pitch.
+For the frozen core of 1,583.04 x 1,583.82 um (section 9.1) this gives
+11 x 11 = 121 groups on a pitch of 143.9 um by 144.0 um.
 A centre that falls in a macro or its 40 um halo moves to the nearest free
 point, found on growing Manhattan circles in 5 um steps.
 
@@ -130,10 +131,89 @@ following table.
      - The kit's fanout limit holds on clock nets too
    * - Skew limit
      - 0.25 ns
-     - Within the 300 ps that sign-off allows at port registers
+     - Keeps every port register near the mean clock arrival
    * - Trunk layers
      - Metal4, Metal5
      - Lower resistance for the nets that reach no register
+   * - Wire rule on the trunk
+     - None
+     - The trunk's wire delay is small against the insertion limit
+
+Sign-off holds every register on a port path within 300 ps of the mean clock
+arrival at those registers. Without a limit the tree builder trades skew for
+the slack of single paths, which can move a port register out of that window.
+A spread of at most 0.25 ns keeps every clock pin of the tree within 0.25 ns
+of the mean wherever the port registers lie, 50 ps inside that window.
+
+The trunk, the nets of the tree that reach no register, is routed at the
+default width and spacing. The ``clk`` pad sits in the middle of the north
+edge, and the chain from the pad to the tree's first branch runs 3.2 mm on
+Metal4 and Metal5 across the 2,295 um die, with 0.21 ns of wire delay at
+maximum RC. Wires of double width would save about half of that, 0.1 ns,
+against 1.1 ns of room under the 3.5 ns insertion limit. A delay in the trunk
+is common to every register below it, so it moves their arrivals together and
+does not widen the skew. At the slow corner the slew stays under 0.24 ns on
+the trunk and at most 0.09 ns at the clock pins. A rule of double width and
+spacing would instead take two to three tracks in place of one along the
+70 mm of trunk, on the two layers that also carry the long signal routes.
+Crosstalk onto the trunk is not analysed, because the sign-off timer has no
+coupling analysis, and the 5% derate on nets is the only allowance for it.
+
+The clock tree of the routed layout of commit dc0101a gives the figures in
+the following table, printed by ``make clock-tree-report`` at the slow corner.
+The first column reads the flow's own extraction of the final layout, and the
+second the extraction of ``check-clock-insertion``, whose capacitance is
+scaled by 1.12 to maximum RC. The two differ mostly in wire resistance, which
+the second puts 40 to 95% higher on the long trunk nets. A spread is the
+latest minus the earliest late arrival.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 32 32
+
+   * - Figure
+     - Flow's extraction
+     - Maximum RC
+   * - Clock pins of ``clk``
+     - 6,626 registers, 18 SRAM pins
+     - 6,626 registers, 18 SRAM pins
+   * - Arrival at the registers
+     - 2.077 to 2.215 ns
+     - 2.199 to 2.384 ns
+   * - Arrival at the SRAM clock pins
+     - 2.082 to 2.129 ns
+     - 2.242 to 2.346 ns
+   * - Spread over all clock pins
+     - 0.138 ns
+     - 0.185 ns
+   * - Insertion from the ``clk`` pin, mean and worst
+     - 2.154 ns, 2.215 ns
+     - 2.279 ns, 2.384 ns
+   * - Pad to first branch (``_009_``, ``clknet_0__009_``,
+       ``clknet_leaf_0__009_``)
+     - 3,205 um, 0.108 ns of wire delay
+     - 3,205 um, 0.206 ns of wire delay
+   * - Longest net of that chain
+     - ``clknet_leaf_0__009_``, 1,676 um (Metal5 927, Metal4 725, Metal3 24)
+     - as for the flow's extraction
+   * - Longest trunk net, the root of the memory BIST branch
+     - ``clknet_0_u_core__1538_``, 2,170 um (Metal5 1,175, Metal4 993)
+     - as for the flow's extraction
+   * - Longest straight trunk segment
+     - 446.5 um on Metal4 (``clknet_6_2_0__009_``)
+     - as for the flow's extraction
+   * - Trunk, all nets
+     - 219 nets, 69.7 mm, 99.2% on Metal4 and Metal5
+     - as for the flow's extraction
+   * - Worst slew on the trunk, at a clock pin
+     - 0.168 ns, 0.089 ns
+     - 0.238 ns, 0.090 ns
+
+The spread stays under the 0.25 ns limit with either extraction, and the 16
+port registers of ``clk`` lie within 0.067 ns of their mean at maximum RC.
+In the flow's final timing of the same layout, setup keeps 0.946 ns at the
+slow corner and hold 0.114 ns at the fast corner, so neither the skew nor the
+trunk's slew takes the margin away.
 
 ``spi_sck`` reaches about 100 SPI registers through the clock mux of
 ``clk_rst`` and a buffer tree behind the mux.
@@ -217,11 +297,11 @@ TopMetal2). The kit's seal ring spans the die. Fill is added in three parts, giv
      - The kit's filler
 
 The lower metals are filled by the project's own script, because the kit's
-filler keeps 1.5 to 2 um from the wires and left two or three 800 um windows
-of the wired core under the 25% local minimum on each of Metal2 to Metal5 of
-the trial layout. Squares alone, 0.6 um from the wires, still left Metal2
-and Metal3 windows over the blob extractor at 23.6% and 24.6%, which the
-strips lift over 26%. Metal4 and Metal5 get no strips, so that their global
+filler keeps 1.5 to 2 um from the wires and left 800 um windows of the wired
+core under the 25% local minimum on each of Metal2 to Metal5 (run
+layout_full_trial). Squares alone, 0.6 um from the wires, still left Metal2
+and Metal3 windows over the blob extractor under 25%, which the strips
+lift. Metal4 and Metal5 get no strips, so that their global
 density stays clear of the 60% maximum. Each fill pattern is fitted to its
 own polygon, so every fill instance is then moved onto the kit's 5 nm
 drawing grid, by 2.5 nm at most. The rows of cells
@@ -245,11 +325,13 @@ read the final DEF.
      - Every clock pin of ``clk`` (registers and SRAMs) within 3.5 ns of the
        ``clk`` pin at the slow corner, with wires extracted and their
        capacitance scaled by 1.12 to maximum RC
-     - The placed design routed without a clock tree: 70.8 ns
+     - The placed design routed without a clock tree: 70.8 ns (run
+       layout_full_trial)
    * - ``check-spares``
      - Every logic cell within 150 um (Manhattan, centre to outline) of a
        complete spare group whose every input is tied low
      - A routed trial layout built before the spare groups existed: 0 groups
+       (run layout_full_trial)
 
 10.7 LED ECO
 ------------

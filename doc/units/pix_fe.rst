@@ -354,8 +354,8 @@ following table.
 
 Both runs also pass in the four-state simulator, from unknown and from
 random register contents, and on the netlist of the unit's trial synthesis
-with the kit's cell models and no delays. That synthesis, of ``pix_fe``
-alone at 8.68 ns on the slow corner, gave 2,078 cells, 471 of them
-registers, with the period met by an estimate of the layout. Results of the
+with the kit's cell models and no delays. In the chip's synthesis of run
+core_sizing the front end holds 2,131 cells, 471 of them registers
+(section 9.1). Results of the
 chip-level testbench, which drives the front end through the pins, are given
 in the Chitinar-DPD Test Plan, section 6.

@@ -79,8 +79,9 @@ netlist, where every clock reaches the flops through the clock tree. With
 ``test_mode`` and ``scan_en`` at 1 and ``clk`` at 40 ns, zeros and then
 random bits are shifted in, at least 512 more than the longest chain, and
 each ``scan_out[i]`` must repeat ``scan_in[i]`` delayed by exactly the length
-that the layout's chain report gives. On the first routed layout the four
-chains of 1,691 flops passed, so no bit was lost or doubled behind the tree.
+that the layout's chain report gives. In run signoff_clean_rebuild the four
+chains of 1,687 to 1,688 flops passed, so no bit was lost or doubled behind
+the tree.
 
 11.3 Memory BIST on the netlist
 -------------------------------
@@ -92,7 +93,7 @@ refuses BIST during the table build, with capture enabled, during a streaming
 frame and while the back end decodes, then runs March C- on all seven SRAMs,
 checks the BIST register's pass bits, and decodes a frame before and after
 BIST against the model. On the first routed layout it passed in 259,600 core
-cycles (36 s).
+cycles (run record "Project checks on the first routed layout of the flow").
 
 For the workload's activity (section 11.4) the same bench runs on the netlist
 in Verilator, which writes SAIF. Its cell models are made from the kit's
@@ -144,8 +145,7 @@ clock tree switches at 25 MHz.
 
 The grid was also seen to be fed from the pad pins alone. With four of the
 five ``VDD`` pins taken out of a copy of the placed trial layout, the ``VDD``
-drop on the scan load rose from 6.25 to 10.14 mV while ``VSS`` stayed at
-6.17 mV.
+drop on the scan load rose while the ``VSS`` drop stayed as it was.
 
 The results on the first routed layout of the flow (``LANES`` = 2, run record
 "Project checks on the first routed layout of the flow") are given in the
@@ -221,6 +221,10 @@ lower on both rails, so the scan load binds. The decode window's worst node
 lies at a leaf clock buffer, and the scan load's in the grid fitter's feature
 logic. SRAM power comes from the kit's typical Liberty views.
 
+In run signoff_clean_rebuild, on the frozen layout, the scan load gave
+7.59 mV on ``VDD`` and 5.36 mV on ``VSS`` and the functional load 4.29 and
+3.40 mV, all at 1.25 times the load, so the scan load still binds.
+
 11.5 Bad inputs
 ---------------
 
@@ -237,27 +241,27 @@ broken chain of the constraints document.
    * - Four-state, RTL
      - A copy of ``clk_rst`` whose phase counter has no reset value. The
        counter stays unknown, so ``pix_clk`` and the sensor outputs are
-       unknown in 7,820 of 7,857 samples, and CTRL = 0xE never reaches
+       unknown in almost every sample, and CTRL = 0xE never reaches
        ``pix_rst_n``. The first runs also failed on the front end's and the
        blob extractor's assertions, which fired while the core reset was still
        unknown. Those assertions now wait for a known reset.
    * - Four-state, netlist
      - A copy of the placed netlist whose ``spi_miso`` register has its reset
        pin tied high. The register stays unknown with ``spi_cs_n`` high until
-       the first SCK edge, and 81 samples fail. A rule that judged
+       the first SCK edge, and the samples before that edge fail. A rule that judged
        ``spi_miso`` only during a transfer would pass this netlist.
    * - BIST on the netlist
      - A copy of the kit's single-port SRAM model whose read data bit 0 is
-       stuck at 0, in both simulators. The BIST register reads 0x7C01 (done,
-       no pass, the five single-port SRAMs failed, both two-port SRAMs
-       passed) against 0x0003, and the frames before and after BIST decode
-       wrongly, so the run ends with 7 failed checks.
+       stuck at 0, in both simulators. The BIST register reads done without
+       pass, with the five single-port SRAMs failed and both two-port SRAMs
+       passed, and the frames before and after BIST decode wrongly, so the
+       run fails.
    * - IR drop
      - The scan load with ``clk`` at 8.68 ns in place of 40 ns (a copy of the
        shift constraints), which is shifting at the functional rate. The drop
-       rises from 6.25 to 27.71 mV, or 34.64 mV at 1.25 times, and both rails
-       fail. A grid copy without its TopMetal stripes stops the analysis on
-       unconnected rails (PSM-0069), which also fails the check.
+       rises above 24 mV at 1.25 times, and both rails fail. A grid copy
+       without its TopMetal stripes stops the analysis on unconnected rails
+       (PSM-0069), which also fails the check.
    * - Scan shift
      - A copy of the placed netlist with the ``scan_out0`` and ``scan_out1``
        pads swapped. Chains 0 and 1 find no delay at which their output
@@ -271,5 +275,6 @@ of the ``bist`` mode, not on these runs. The four-state run covers the
 functional mode (``test_mode`` at 0) and one register sequence. ``make
 verify`` judges the functional load over the whole workload run, reset and
 table build included, as the sign-off power check takes it. The decode window
-is judged by hand, as described in section 11.4. The figures above come from
-the first routed layout and must be taken again on each later one.
+is judged by hand, as described in section 11.4. The decode window was
+judged on the first routed layout alone and must be taken again on each later
+one.
