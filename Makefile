@@ -16,12 +16,15 @@ FLOW_SDC    := constraints/func.sdc
 
 .PHONY: all synth floorplan place picture ci-flow equivalence clean-flow
 
-all: synth place equivalence picture gds
+all: synth place equivalence picture gds views
 
 include tools/tools.mk
 include flow/backend.mk
 include scripts/checks.mk
 include eco/eco.mk
+-include flow/views.mk
+-include scripts/bist.mk
+-include scripts/docs.mk
 
 # ----------------------------------------------------------------------------
 # Targets

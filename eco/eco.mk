@@ -86,8 +86,9 @@ check-eco-layers: $(ECO_DIR)/final.gds $(ECO_FROZEN_GDS)
 # Sign-off
 # ----------------------------------------------------------------------------
 
-# The whole sign-off run of the ECO, then its layer check. Both always run,
-# and either failing fails the target.
-signoff-eco: led-eco
+# The whole sign-off run of the ECO, then its layer check and the check of
+# its views. Each always runs, and any failing fails the target.
+signoff-eco: led-eco views-eco
 	status=0; signoff run $(ECO_CONFIG) -j $(ECO_SIGNOFF_JOBS) $(ECO_SIGNOFF_RECORD) --out $(ECO_DIR)/signoff || status=1; \
-	$(MAKE) --no-print-directory check-eco-layers || status=1; exit $$status
+	$(MAKE) --no-print-directory check-eco-layers || status=1; \
+	$(MAKE) --no-print-directory check-views-eco || status=1; exit $$status

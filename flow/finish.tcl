@@ -64,10 +64,6 @@ write_def     $results/final.def
 write_verilog $results/final.v
 write_verilog -include_pwr_gnd $results/final_pg.v
 write_spef    $results/final.spef
-write_abstract_lef $results/final.lef
 foreach mode $modes {
     write_sdc -mode $mode $results/final_$mode.sdc
-}
-foreach corner {slow fast} {
-    write_timing_model -scene func_$corner -library_name dpd_chip_$corner $results/final_$corner.lib
 }

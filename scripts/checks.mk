@@ -51,7 +51,7 @@ check-floorplan: place
 # Final layout
 # ----------------------------------------------------------------------------
 # Checks of the routed design, which CI does not build.
-checks-final: check-clock-insertion check-spares verify
+checks-final: check-clock-insertion check-spares verify check-views-chip
 	mkdir -p $(CHECK_DIR)
 	CHECK_DEF=$(FLOW_DIR)/final.def CHECK_ROUTED=1 openroad -exit -no_init -threads 2 scripts/check_floorplan.tcl \
 	    > $(CHECK_DIR)/floorplan_final.log 2>&1; status=$$?; cat $(CHECK_DIR)/floorplan_final.log; \
@@ -70,7 +70,7 @@ checks-final: check-clock-insertion check-spares verify
 # project's checks, so the two records are not written at once.
 SIGNOFF_JOBS_FULL ?= 3
 SIGNOFF_RECORD    ?= --record
-signoff: gds
+signoff: gds views-chip
 	mkdir -p $(CHECK_DIR)
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS_FULL) $(SIGNOFF_RECORD) > $(CHECK_DIR)/signoff_chip.log 2>&1 & chip=$$!; \

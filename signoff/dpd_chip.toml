@@ -138,6 +138,18 @@ workload = "test=workload"
 mode     = "func"
 
 # ----------------------------------------------------------------------------
+# Committed views
+# ----------------------------------------------------------------------------
+# The abstract and the timing models that 'make views' writes.
+[[rebuilt]]
+committed = "views/chip/dpd_chip.lef"
+built     = "build/views/chip/dpd_chip.lef"
+
+[[rebuilt]]
+committed = "views/chip/dpd_chip_*.lib"
+built     = "build/views/chip/dpd_chip_*.lib"
+
+# ----------------------------------------------------------------------------
 # Platform
 # ----------------------------------------------------------------------------
 # The layout is built on the kit's own LEF views, whose technology file has

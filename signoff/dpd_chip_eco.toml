@@ -152,6 +152,18 @@ workload = "test=workload"
 mode     = "func"
 
 # ----------------------------------------------------------------------------
+# Committed views
+# ----------------------------------------------------------------------------
+# The abstract and the timing models that 'make views' writes.
+[[rebuilt]]
+committed = "views/eco/dpd_chip.lef"
+built     = "build/views/eco/dpd_chip.lef"
+
+[[rebuilt]]
+committed = "views/eco/dpd_chip_*.lib"
+built     = "build/views/eco/dpd_chip_*.lib"
+
+# ----------------------------------------------------------------------------
 # Platform
 # ----------------------------------------------------------------------------
 # The layout is built on the kit's own LEF views, whose technology file has
