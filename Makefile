@@ -46,13 +46,41 @@ ci-flow: $(FLOW_DIR)/3_gplace.odb equivalence
 # Picture
 # ----------------------------------------------------------------------------
 
-picture: doc/layout.png
+picture: doc/layout.png doc/layout_wiring.png
 
-doc/layout.png: $(FLOW_DIR)/final.def flow/picture.tcl
-	PICTURE_DEF=$(FLOW_DIR)/final.def PICTURE_PNG=$(FLOW_DIR)/layout.png PICTURE_WIDTH=600 \
-	QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1 \
+PICTURE_SRAMS := RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist \
+                 RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_512x16_c2_bm_bist
+PICTURE_LEFS  := $(KIT_CELLS)/sg13g2_stdcell/lef/sg13g2_tech.lef \
+                 $(KIT_CELLS)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+                 $(KIT_CELLS)/sg13g2_io/lef/sg13g2_io.lef \
+                 $(foreach sram,$(PICTURE_SRAMS),$(KIT_CELLS)/sg13g2_sram/lef/$(sram).lef)
+
+# Placed cells coloured by unit, without wiring
+doc/layout.png: $(FLOW_DIR)/final.def flow/unit_picture.py
+	$(PYTHON) flow/unit_picture.py --def $(FLOW_DIR)/final.def $(addprefix --lef ,$(PICTURE_LEFS)) \
+	    --out $(FLOW_DIR)/layout.png > $(FLOW_DIR)/picture.log 2>&1 \
 	    || { tail -20 $(FLOW_DIR)/picture.log; exit 1; }
+	grep "^Picture:" $(FLOW_DIR)/picture.log
 	cp $(FLOW_DIR)/layout.png $@
+
+# Metal4 wiring of the routed chip
+doc/layout_wiring.png: $(FLOW_DIR)/final.def flow/picture.tcl
+	PICTURE_DEF=$(FLOW_DIR)/final.def PICTURE_PNG=$(FLOW_DIR)/layout_wiring.png PICTURE_WIDTH=600 \
+	QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl > $(FLOW_DIR)/picture_wiring.log 2>&1 \
+	    || { tail -20 $(FLOW_DIR)/picture_wiring.log; exit 1; }
+	cp $(FLOW_DIR)/layout_wiring.png $@
+
+# Skew, insertion and trunk wires of clk, once on the flow's extraction and
+# once on the maximum-RC extraction of the insertion check
+.PHONY: clock-tree-report
+clock-tree-report: check-clock-insertion
+	CLOCK_DEF=$(FLOW_DIR)/final.def CLOCK_SPEF=$(FLOW_DIR)/final.spef \
+	    openroad -exit -no_init -threads $(THREADS) scripts/clock_tree_report.tcl \
+	    > $(BACKEND_CHECKS)/clock_tree.log 2>&1 || { tail -20 $(BACKEND_CHECKS)/clock_tree.log; exit 1; }
+	CLOCK_DEF=$(FLOW_DIR)/final.def CLOCK_SPEF=$(BACKEND_CHECKS)/insertion.spef \
+	    openroad -exit -no_init -threads $(THREADS) scripts/clock_tree_report.tcl \
+	    > $(BACKEND_CHECKS)/clock_tree_max_rc.log 2>&1 || { tail -20 $(BACKEND_CHECKS)/clock_tree_max_rc.log; exit 1; }
+	grep -h -E "^(Clock|Trunk):" $(BACKEND_CHECKS)/clock_tree.log $(BACKEND_CHECKS)/clock_tree_max_rc.log
 
 clean-flow:
 	rm -rf $(SYN_DIR) $(FLOW_DIR)

@@ -1,5 +1,5 @@
 # ============================================================================
-# picture.tcl: small picture of the layout
+# picture.tcl: Metal4 wiring of the routed layout
 # ============================================================================
 
 set kit $env(PDK_ROOT)/ihp-sg13g2/libs.ref
