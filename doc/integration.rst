@@ -1,0 +1,644 @@
+=====================================
+Chitinar-DPD Integration Notes
+=====================================
+
+1. Design
+=========
+
+Chitinar-DPD is the position decoder of a camera pen. It takes 128x128 frames
+of 8-bit pixels from the pen's tip camera and reports the absolute page
+position of each frame as 20-bit x and y. The host reads results, registers
+and memory BIST over an SPI slave and gets one interrupt per decoded frame.
+The chip, ``dpd_chip``, is built in IHP SG13G2 with a core clock of
+115.2 MHz. It is one flat core with seven SRAMs inside a ring of 50 pads.
+
+After the freeze the LED strobe ``pix_led`` was made active low by a
+metal-only ECO (Chitinar-DPD Specification, section 10.7). The frozen chip
+and the ECO's share their pads, pins, timing constraints and base layers,
+and ``pix_led`` is the only pin that behaves differently.
+
+The design is handed over as listed in the following table. Each item is
+rebuilt from the repository by the make target given.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 18 20
+
+   * - Item
+     - Content
+     - Target
+     - Folder
+   * - Final GDS, frozen
+     - Merged layout with bond pads, seal ring and fill
+     - ``make gds``
+     - ``build/flow``
+   * - Final GDS, LED ECO
+     - The same after the ECO, with only Metal2 to Metal5 and Via1 to Via4
+       changed
+     - ``make led-eco``
+     - ``build/eco``
+   * - Views
+     - GDS, LEF, Liberty, netlists, SPEF and SDC of both (section 10)
+     - ``make views``
+     - ``build/views/chip``, ``build/views/eco``
+   * - Pinout
+     - Section 2, generated from the final GDS and DEF
+     - ``make pinout``
+     - ``doc``
+   * - BIST results
+     - BIST started and read over SPI on the final netlists of both (section 8)
+     - ``make bist-record``
+     - ``build/bist``
+
+The figures in this document come from the runs named beside them. The
+whole sign-off run ``signoff_clean_rebuild`` built the frozen chip from a
+clean clone and ended SIGNOFF PASS, and ``eco_led`` did the same for the ECO.
+Figures that rest on the kit's typical SRAM views alone are marked as
+estimates.
+
+2. Pinout
+=========
+
+The chip has 32 signal pads, ten core supply pads and eight pad ring supply
+pads. Signal inputs use ``sg13g2_IOPadIn`` and outputs
+``sg13g2_IOPadOut16mA``. The function of each pin is given in the
+Chitinar-DPD Interface, section 2.1. The layout database holds no bond pads,
+because the kit provides them only as a layout. They are added to the GDS, a
+70 um square per pad, each 8 um beyond the outer edge of its pad cell and
+joined to it on every metal layer of the bond pad. The LED ECO moves no pad,
+so the table below holds for both chips.
+
+.. include:: pinout.rst
+
+3. Supplies
+===========
+
+The chip has two supply domains, given in the following table. Each supply
+pad feeds only the net of its name. The core grid is fed from the ten core
+supply pads alone, through the core ring on TopMetal1 and TopMetal2, and
+reaches every cell and SRAM from there. The pad cells' own rails run round
+the ring by abutment and through the corners, so the west side, which has
+no supply pad, takes its rails from its neighbours.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 16 16 16 16
+
+   * - Net
+     - Rail
+     - Nominal
+     - North pads
+     - East pads
+     - South pads
+   * - ``VDD``
+     - Core supply
+     - 1.2 V
+     - 2
+     - 1
+     - 2
+   * - ``VSS``
+     - Core ground
+     - 0 V
+     - 2
+     - 1
+     - 2
+   * - ``IOVDD``
+     - Pad ring supply
+     - 3.3 V
+     - 1
+     - 1
+     - 2
+   * - ``IOVSS``
+     - Pad ring ground
+     - 0 V
+     - 1
+     - 1
+     - 2
+
+Timing is signed off at the slow corner (1.08 V, 125 C, pads at 3.0 V), the
+typical corner (1.2 V, 25 C, pads at 3.3 V) and the fast corner (1.32 V,
+-40 C, pads at 3.6 V). No sequence between the two supplies is specified,
+and none was simulated.
+
+4. Clock and reset
+==================
+
+4.1 Core clock
+--------------
+
+The board drives ``clk`` from a 115.2 MHz source. The requirements on it are
+given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - Function and BIST
+     - Scan shift
+   * - Frequency
+     - 115.2 MHz (8.68 ns)
+     - 25 MHz (40 ns)
+   * - Duty cycle
+     - 50% (tolerance not measured)
+     - 50% (tolerance not measured)
+   * - Period jitter, peak, over any one to four periods
+     - at most 0.26 ns
+     - at most 0.26 ns
+
+The constraints define ``clk`` at its pin as a square wave that rises at 0
+and falls at half the period. Every clock carries a setup uncertainty of
+0.26 ns and a hold uncertainty of 0.05 ns (Chitinar-DPD Specification,
+section 12.2). Sign-off times the clock tree as built, so its insertion
+delay and skew, and the 5% on-chip variation, are counted apart from the
+uncertainty. The 0.26 ns is therefore all that is left for the source.
+
+Every register and SRAM and the pixel clock divider act on the rising edge,
+and the clock gates' latches close on it, so every setup check runs from one
+rising edge to a later one. The pixel inputs and ``irq`` are four-cycle
+paths that carry the uncertainty once, so the limit also holds for a span of
+four periods. A hold check compares two events on one edge, which jitter
+does not move.
+
+The falling edge times no path. It enters only the cells' minimum pulse
+widths, which sign-off checks at the 50% waveform (``slack`` check of
+``signoff_clean_rebuild``). The margin to those widths was not measured, so
+no range of duty cycle around 50% is given.
+
+The clock reaches its latest register or SRAM pin 2.384 ns after the ``clk``
+pin at the slow corner, against the specification's 3.5 ns
+(``check-clock-insertion``, ``signoff_clean_rebuild``).
+
+4.2 Reset
+---------
+
+``rst_n`` is asserted asynchronously and resets every register of the chip,
+so it needs no timing against ``clk``. Its release passes through a two-stage
+synchronizer, and the core leaves reset on the second or third ``clk`` edge
+after ``rst_n`` rises. The clock must therefore run at the release. The
+constraints time the release with 3.47 ns (40% of the period) of board delay
+after a rising ``clk`` at the pin. A release at any other time is safe as
+well, because of the synchronizer, and moves the exit from reset by one
+cycle at most. Every simulation holds ``rst_n`` low for 16 core cycles with the
+clock running. A shorter pulse was not simulated.
+
+While ``rst_n`` is low the outputs hold the levels given in the following
+table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Pin
+     - Level in reset
+   * - ``pix_clk``, ``pix_exp``, ``pix_stby``, ``irq``
+     - Low
+   * - ``pix_rst_n``
+     - Low, which holds the sensor in reset until CTRL.SENSOR_RUN is set
+   * - ``pix_led``
+     - Low on the frozen design, high (LED off) after the ECO
+   * - ``spi_miso``, ``scan_out[3:0]``
+     - Low
+
+After the release the first ``pix_clk`` pulse is a full one. The sequence
+decoder then builds its position tables for about 1,025 cycles, with
+``STATUS.TABLES`` at 1. The SPI port accepts a frame whose ``spi_cs_n``
+falls at least 70 ns after ``rst_n`` rises, with ``spi_cs_n`` high in
+between (Chitinar-DPD Interface, section 3). In scan mode the synchronizer
+is bypassed and ``rst_n`` resets the core directly.
+
+5. Pixel interface
+==================
+
+The chip clocks the sensor with ``pix_clk``, the core clock divided by 4
+(28.8 MHz, 34.72 ns), high for two core cycles. The sensor launches
+``pix_d[7:0]``, ``pix_fval`` and ``pix_lval`` on the rising edge of
+``pix_clk``, and the chip samples them one pixel period later, on the core
+edge that raises ``pix_clk`` again. Data therefore makes a round trip on the
+forwarded clock. The clock leaves through the ``pix_clk`` pad and crosses
+the board to the sensor, the sensor launches the data after its
+clock-to-output delay, and the data crosses the board back to the chip's
+input pads. The chip changes ``pix_exp``, ``pix_led``, ``pix_rst_n`` and
+``pix_stby`` one core cycle after a rising ``pix_clk``, and the sensor
+captures them on the next rising ``pix_clk``.
+
+Both directions are timed against ``pix_clk`` at the chip's own pin, so the
+clock pad and tree stand on both sides of each path within the chip. The
+board and the sensor get 65% of the pixel period in each direction, as given
+in the following table. The chip's own part, 12.22 ns, is derived in the
+Chitinar-DPD Specification, section 12.3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 64 18 18
+
+   * - Board and sensor budget, at the chip's pins
+     - Minimum
+     - Maximum
+   * - Input arrival after the rising ``pix_clk`` (clock flight to the
+       sensor, the sensor's clock-to-output delay and data flight back)
+     - 0 ns
+     - 22.5 ns
+   * - Sensor setup time plus output data flight, less clock flight
+     - 
+     - 22.5 ns
+   * - Sensor hold time plus clock flight, less output data flight
+     - 
+     - 0 ns
+   * - Load on each output pin
+     - 
+     - 10 pF
+
+Each output takes its new value within 12.22 ns of a rising ``pix_clk`` at
+the chip's pin and holds it until after the next rising edge. The measured
+margins within the chip's part are given in the following table, at the slow
+corner for setup and the fast corner for hold. The sensor's own frame limits (line and frame blanking) are
+given in the Chitinar-DPD Specification, section 2.1.2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Path
+     - Setup (ns)
+     - Hold (ns)
+     - Run
+   * - Pixel inputs
+     - +4.17
+     - not read
+     - ``layout_full_trial_signoff``
+   * - Pixel outputs
+     - +3.27
+     - +7.81
+     - ``layout_full_trial_signoff``
+   * - ``pix_led`` after the ECO
+     - +2.851
+     - +7.827
+     - ``eco_led``
+
+The first two rows come from the trial layout, because the run records of
+the final layouts give the worst path alone. On the final frozen layout every
+port budget was met (``signoff_clean_rebuild``, 63 of 63 slack items).
+
+6. SPI port
+===========
+
+The SPI port is a mode 0 slave at up to 10 MHz, asynchronous to ``clk``. Its
+frame, bit numbering and word timing are given in the Chitinar-DPD
+Interface, section 4. The host changes ``spi_mosi`` and ``spi_cs_n`` on the
+falling edge of ``spi_sck``, and the chip samples them on the rising edge.
+The chip launches each ``spi_miso`` bit on the rising edge on which the host
+samples the bit before, so the host has a full SCK period for each bit. The
+requirements at the chip's pins are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Item
+     - Value
+   * - ``spi_sck`` period
+     - at least 100 ns, 50% duty cycle
+   * - ``spi_mosi``, ``spi_cs_n`` after the falling ``spi_sck``
+     - change no earlier than the edge, settle within 45 ns
+   * - ``spi_miso`` after the rising ``spi_sck`` that launches it
+     - changes no earlier than the edge, valid within 55 ns
+   * - ``spi_cs_n`` high between frames
+     - at least one SCK period, at least 40 ns after a frame cut by a reset
+   * - First frame after a reset
+     - ``spi_cs_n`` falls at least 70 ns after ``rst_n`` rises
+   * - Load on ``spi_miso``
+     - at most 10 pF
+
+At 10 MHz the input budget leaves the chip 5 ns before the rising edge,
+which ``spi_mosi`` and ``spi_cs_n`` met with +3.26 ns. ``spi_miso``
+showed +47.39 ns of setup and +2.29 ns of hold (``layout_full_trial_signoff``,
+setup at the slow corner, hold at the fast corner). A faster SCK than 10 MHz
+was neither timed nor simulated.
+
+``irq`` is high while a completed frame has not been acknowledged
+(Chitinar-DPD Interface, section 7). It changes only on the ``clk`` edges
+that raise ``pix_clk``, and it is valid at its pin within four core cycles,
+less 3.47 ns, of such an edge. The host should read it as a level.
+
+7. Scan test
+============
+
+The chip has full scan in four chains, shifted at 25 MHz from dedicated
+pads. The tester holds the pins as given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 18 42
+
+   * - Pin
+     - Shift
+     - Capture
+     - Function and BIST
+   * - ``test_mode``
+     - 1
+     - 1
+     - 0
+   * - ``scan_en``
+     - 1
+     - 0
+     - 0
+   * - ``scan_in[3:0]``
+     - chain data
+     - any
+     - 0
+   * - ``clk``
+     - 40 ns
+     - 40 ns
+     - 8.68 ns
+   * - ``spi_sck``
+     - 0
+     - 0
+     - from the host
+   * - ``rst_n``
+     - 1
+     - 1
+     - from the board
+   * - ``scan_out[3:0]``
+     - chain data
+     - chain data
+     - 0
+
+With ``test_mode`` at 1 every clock gate is open, the SPI registers run on
+``clk`` and ``rst_n`` resets the core directly. Chain k runs from
+``scan_in[k]`` on the north side to ``scan_out[k]`` on the south side. The
+four chains hold 1,687 to 1,688 flops each (``signoff_clean_rebuild``). The
+spare groups' flops are tied and lie in no chain. The length and the first and
+last flop of each chain are written by the layout to
+``build/flow/scan_chains.rpt``. One load of the longest chain takes 1,688
+shift cycles, 67.5 us at 25 MHz.
+
+The tester drives every input between 4 ns and 16 ns after the rising
+``clk`` at the pin, and strobes every output 16 ns before the next rising
+edge. The shift mode met these budgets with +15.774 ns of setup slack at the
+slow corner and +0.084 ns of hold at the fast corner
+(``signoff_clean_rebuild``). Capture cycles are timed at 40 ns as well, not
+at 115.2 MHz. A shift simulation of the routed netlist passed each chain
+through exactly its listed length. No test patterns or fault coverage figures
+are delivered.
+
+8. Memory BIST
+==============
+
+The host runs March C- on all seven SRAMs at speed through the SPI port. The
+registers are given in the Chitinar-DPD Interface, sections 5 and 8. The
+sequence is given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 52
+
+   * - Step
+     - Access
+     - Purpose
+   * - 1
+     - Write CTRL (``0x0001``) with CAPTURE (bit 0) at 0
+     - Stop capture. The other bits keep the sensor as wanted
+   * - 2
+     - Read STATUS (``0x0002``) until bits 3:0 are 0
+     - Wait until no frame is captured or decoded and the tables are built
+   * - 3
+     - Write COMMAND (``0x000A``) with ``0x2``
+     - Start BIST
+   * - 4
+     - Read STATUS
+     - BIST_REFUSED (bit 8) at 1 means the start was refused. Clear it by
+       writing ``0x100`` to STATUS and go back to step 2
+   * - 5
+     - Read BIST (``0x0018``) until DONE (bit 0) is 1
+     - A run takes 10,252 cycles from the start, 89 us at 115.2 MHz
+   * - 6
+     - Check BIST
+     - ``0x00000003`` (DONE and PASS) means every SRAM passed. Bits 14:8 name
+       each SRAM that failed
+   * - 7
+     - Read STATUS until TABLES (bit 2) is 0, then set CTRL.CAPTURE
+     - BIST leaves test data in every SRAM, so the position tables are
+       rebuilt after it. Capture resumes at the next rising ``pix_fval``
+
+The run time of 10,252 cycles comes from the memory BIST unit testbench
+with the kit's SRAM models (Chitinar-DPD Interface, section 8).
+
+The chip testbench's ``bist`` run takes these steps at the pins and also
+checks that a start is refused during a table build, with capture enabled,
+during a streaming frame and while the back end decodes. It decodes a frame
+before and after BIST. It passed on the routed netlist of the frozen chip,
+with the kit's cell, pad and SRAM models, as ``verify-bist-netlist`` of
+``signoff_clean_rebuild``, and the ECO's netlist passed the sign-off
+command's gate-level runs (``eco_led``, 20 of 20 items).
+
+``make bist-record`` starts BIST over SPI on the routed netlists of the
+frozen chip and of the ECO and counts the operations at every SRAM port. In
+the run of the record "Memory BIST on the final netlists", both netlists read
+``0x00000003``, and every port saw five reads and five writes of each word,
+as the following table gives. ``BIST_EN`` stood high for 10,246 cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 12 22 22
+
+   * - SRAM
+     - Macro
+     - Port
+     - Operations
+     - Result
+   * - ``u_raw_ram``
+     - 2P 256x32
+     - A, B
+     - 2,560 each
+     - pass
+   * - ``u_bkg_ram``
+     - 2P 256x32
+     - A, B
+     - 2,560 each
+     - pass
+   * - ``u_acc_ram``
+     - 1P 256x64
+     - A
+     - 2,560
+     - pass
+   * - ``u_dots_ram0``, ``u_dots_ram1``
+     - 1P 256x48
+     - A
+     - 2,560 each
+     - pass
+   * - ``u_xtab_ram``, ``u_ytab_ram``
+     - 1P 512x16
+     - A
+     - 5,120 each
+     - pass
+
+``make bist-fault`` repeats the run with one cell of ``u_dots_ram1`` stuck
+at 0 in a copy of the SRAM model. Both netlists then read ``0x00001001``
+(done, no pass, ``u_dots_ram1`` failed alone), while ``u_dots_ram0``, built
+from the same macro, passed.
+
+9. Power and IR drop
+====================
+
+The power of each load is given in the following table, at the typical
+corner. Every figure is an estimate, because the SRAMs' power comes from the
+kit's typical Liberty views alone. The I/O supply is left out, because the
+output pads draw their drive current from it, and its power was not
+measured.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 16 38
+
+   * - Load
+     - Core power
+     - Run
+   * - Functional, ``+test=workload`` (dense frames decoded back to back),
+       whole run
+     - 30.9 mW
+     - ``signoff_clean_rebuild``
+   * - Functional, the decode of one frame while the next is captured
+     - 50.0 mW
+     - Project checks on the first routed layout of the flow
+   * - Scan shift with random fill at 25 MHz
+     - 44.0 mW
+     - Project checks on the first routed layout of the flow
+
+The core grid is fed from the five ``VDD`` and five ``VSS`` pads alone. The
+static IR drop of each rail is given in the following table, against the
+specification's 2% of 1.2 V (24 mV) at 1.25 times the load. These figures
+are estimates as well, since they rest on the loads above. Dynamic drop was
+not analysed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 16 16 32
+
+   * - Load
+     - ``VDD``
+     - ``VSS``
+     - Run
+   * - Scan shift, 1.25 times
+     - 7.59 mV (0.63%)
+     - 5.36 mV (0.45%)
+     - ``signoff_clean_rebuild``, ``verify-ir``
+   * - Functional, whole run, 1.25 times
+     - 4.29 mV (0.36%)
+     - 3.40 mV (0.28%)
+     - ``signoff_clean_rebuild``, ``verify-ir``
+   * - Functional, whole run, 1.0 times
+     - 3.34 mV (0.28%)
+     - 2.65 mV (0.22%)
+     - ``signoff_clean_rebuild``, sign-off ``ir``
+   * - Functional, one frame's decode, 1.25 times
+     - 7.14 mV (0.60%)
+     - 5.26 mV (0.44%)
+     - Project checks on the first routed layout of the flow
+
+The scan load binds on both rails. The decode window draws more power than
+the scan load, but its worst drop is lower on both rails.
+
+10. Views
+=========
+
+``make views`` writes the views of the frozen chip to ``build/views/chip``
+and those of the ECO to ``build/views/eco``, from the routed layout that
+``make gds`` and ``make led-eco`` build. The views are given in the
+following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 56 30
+
+   * - View
+     - Content
+     - Corners and modes
+   * - GDS
+     - The merged final layout with bond pads, seal ring and fill
+     - 
+   * - Netlist
+     - Routed Verilog twice: with physical cells and supply connections, as
+       LVS reads it, and without them, for simulation and timing
+     - 
+   * - SPEF
+     - Parasitics extracted with the kit's rules, as the flow's timing
+       reads them
+     - Slow, typical, fast
+   * - SDC
+     - Each mode's constraints as the routed chip is timed, clocks
+       propagated
+     - ``func``, ``shift``, ``bist``
+   * - LEF
+     - Abstract of the chip: outline, pins and obstructions by layer
+     - 
+   * - Liberty
+     - Timing model of the chip in functional mode
+     - Slow (1.08 V, 125 C), typical (1.2 V, 25 C), fast (1.32 V, -40 C)
+
+The LEF and the three Liberty models of each chip are also kept in the
+repository under ``views/chip`` and ``views/eco``. Each whole sign-off run
+rebuilds them and proves the kept files equal to the new ones, and two
+builds of the views came out byte for byte equal.
+
+The LEF places each of the 50 pins on its bond pad on TopMetal2, where the
+merged GDS draws it, and blocks the bond pads and their exit strips on
+Metal3 to TopMetal2. ``make check-views`` compares the pins with the bond
+pads of the GDS. The abstract carries no antenna figures.
+
+The kit's extraction rules hold one model, so the three SPEF files are
+equal. The sign-off command scales the parasitics by its own factors at the
+slow and fast corners, which the files do not hold.
+
+Each timing model is written in a session that loads only its corner, from
+the functional constraints without a driving cell on any input, since the
+board's driver would otherwise be counted into every arc. The models keep
+the following interfaces:
+
+- ``clk`` with its insertion, minimum period and pulse width, and
+  ``spi_sck`` likewise. ``pix_clk`` is an output clock with an arc from
+  ``clk``.
+- The pixel inputs (``pix_d[7:0]``, ``pix_fval``, ``pix_lval``) with setup
+  and hold against ``clk``, and the pixel outputs with delays from ``clk``.
+- ``spi_mosi`` with setup and hold against ``spi_sck``, ``spi_cs_n``
+  against ``spi_sck`` and ``clk``, and ``spi_miso`` with a delay from
+  ``spi_sck``.
+- ``rst_n`` with setup against ``clk`` (its hold is a false path) and
+  ``irq`` with a delay from ``clk``.
+
+The scan pins are held in functional mode and carry only their capacitance,
+and the shift and BIST modes are not modelled. The models hold no
+exception, so an integrator's constraints must apply the pixel multicycles
+(inputs 4 for setup and 3 for hold, outputs 3 and 3), the ``irq``
+multicycle (4 and 3), the maximum delays between the SPI and core clocks
+and on ``rst_n``, and the divided clock on ``pix_clk``. The output pins
+carry the pad cell's own limits (2.1 pF, 1.2 ns), below a 10 pF board load,
+and the models' voltage map gives the I/O supply the core voltage.
+
+11. Known limits
+================
+
+The following limits of the design are known:
+
+- The grid fitter is about three times its planned size, so the chip holds
+  about 55,000 cells against the estimated 31,000. Its serial work of about
+  4,900 cycles lets only two transform lanes meet the back-end budget.
+- In the reference model, 3.5% of strongly tilted random frames carry a
+  wrong symbol, which the decoder mostly reports as undecodable.
+- The testbench does not start a table rebuild in the middle of a decode.
+  A rebuild commanded during a decode is therefore not covered.
+- A sensor line cut short is outside the sensor limits. With such a line the
+  chip was seen to report dots in a blank frame.
+- The host was simulated at 10 MHz alone, and the sensor at its minimum
+  blanking alone.
+- The sign-off antenna check cannot see the output pads' inputs, whose LEF
+  gives no gate area. Each of them carries a diode.
+- The duty cycle tolerance of ``clk``, the power of the I/O supply, dynamic
+  IR drop and the sequence of the two supplies were not measured.
+- Capture in scan mode is timed at 40 ns only, and no test patterns are
+  delivered.
+- The slack of each pixel and SPI port group was read on the trial layout.
+  The final layouts' runs record only that every port budget was met.
+- ``make signoff`` has not yet run end to end in one piece with the LED ECO
+  in it. The chip's and the ECO's whole sign-off runs were made one after the
+  other, from fresh clones of two commits.
