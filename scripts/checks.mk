@@ -6,7 +6,7 @@ SIGNOFF_CONFIG ?= signoff/dpd_chip.toml
 PLACED_DEF     ?= build/flow/4_place.def
 CHECK_DIR      ?= build/sig
 
-.PHONY: ci ci-sources ci-units early check-floorplan checks-final signoff
+.PHONY: ci ci-cases ci-sources ci-units early check-floorplan checks-final signoff
 
 include tools/sim.mk
 -include scripts/verify.mk
@@ -14,15 +14,23 @@ include tools/sim.mk
 # ----------------------------------------------------------------------------
 # CI
 # ----------------------------------------------------------------------------
-ci: ci-sources ci-units ci-flow place early check-floorplan check-scan check-four-state verify-four-state-rtl
+# .ci/run makes these with -k and several jobs. The sign-off run of the
+# sources takes longest, so it is named first and starts at once, and the
+# flow, the unit benches and the checks of the placed design run beside it.
+ci: ci-sources ci-cases ci-flow ci-units verify-four-state-rtl place early check-floorplan check-scan check-four-state
 
 # The mutant runs repeat the bench about fifty times, so they take most of
-# the CI time.
-SIGNOFF_JOBS ?= 2
+# the CI time. The run gets every core but those of one flow step and one
+# unit bench.
+SIGNOFF_JOBS ?= $(shell jobs=$$(( $$(nproc) - $(THREADS) - 2 )); echo $$(( jobs > 2 ? jobs : 2 )))
+SOURCES_DIR  ?= $(BUILD)/signoff/dpd_chip.sources
+
+# A stale case fails on its own, so that the sign-off run still goes on.
+ci-cases:
+	python3 model/gen_cases.py --check
 
 ci-sources:
-	python3 model/gen_cases.py --check
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS)
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(SOURCES_DIR)
 
 # Each unit bench ends with a line 'N passed, N failed'.
 UNIT_BENCHES := $(wildcard tb/unit/*/run.sh)
@@ -61,21 +69,26 @@ checks-final: check-clock-insertion check-spares verify check-views-chip
 # Sign-off
 # ----------------------------------------------------------------------------
 # The whole sign-off run of the rebuilt layout, the project's checks of it,
-# and the LED ECO's build, whole run and layer check. The chip's run goes on
-# in the background while the project's checks and the ECO run beside it;
-# neither writes what the other reads. Each always runs, and any failing
-# fails the target. The runs record their figures in runs/signoff.csv, which
-# is committed after a deciding run, and SIGNOFF_RECORD= leaves the record
-# out. The chip's run ends well before the ECO's, whose build waits for the
-# project's checks, so the two records are not written at once.
+# and the LED ECO's build, whole run, layer and view checks, then memory
+# BIST over SPI on both final netlists. The chip's run goes on in the
+# background while the project's checks and the ECO run beside it; neither
+# writes what the other reads. Each always runs, and any failing fails the
+# target. The runs record their figures in runs/signoff.csv, which is
+# committed after a deciding run, and SIGNOFF_RECORD= leaves the record out.
+# The ECO's run starts once the project's checks and the ECO's build are
+# done, so the chip's run, of about the same length, records first.
+# SIGNOFF_RELEASE=--release applies the release bars to both runs.
 SIGNOFF_JOBS_FULL ?= 3
 SIGNOFF_RECORD    ?= --record
+SIGNOFF_RELEASE   ?=
 signoff: gds views-chip
 	mkdir -p $(CHECK_DIR)
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS_FULL) $(SIGNOFF_RECORD) > $(CHECK_DIR)/signoff_chip.log 2>&1 & chip=$$!; \
-	$(MAKE) -k checks-final || status=1; \
-	$(MAKE) signoff-eco ECO_SIGNOFF_RECORD=$(SIGNOFF_RECORD) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS_FULL) $(SIGNOFF_RECORD) $(SIGNOFF_RELEASE) \
+	    > $(CHECK_DIR)/signoff_chip.log 2>&1 & chip=$$!; \
+	$(MAKE) -k checks-final check-pinout || status=1; \
+	$(MAKE) signoff-eco ECO_SIGNOFF_RECORD="$(SIGNOFF_RECORD) $(SIGNOFF_RELEASE)" || status=1; \
+	$(MAKE) -k bist-record bist-fault || status=1; \
 	wait $$chip || status=1; \
 	echo "Sign-off run of the chip (log $(CHECK_DIR)/signoff_chip.log):"; tail -60 $(CHECK_DIR)/signoff_chip.log; \
 	exit $$status

@@ -400,8 +400,12 @@ short OpenROAD script, as listed in the following table.
 ---------------------------
 
 CI runs ``bash .ci/run`` in a fresh clone. It installs ``numpy`` for the
-reference model where it is missing and runs ``make -k ci``, so that every
-step runs and all misses show. The steps are listed in the following table.
+reference model where it is missing and runs ``make -k -j 4
+--output-sync=target ci``, so that every step runs, all misses show, and the
+flow, the unit testbenches and the checks of the placed design run beside
+the sign-off run of the sources. That run takes every core but six for its
+own jobs (nine on a machine of 15 cores). The steps are listed in the
+following table.
 
 .. list-table::
    :header-rows: 1
@@ -409,9 +413,11 @@ step runs and all misses show. The steps are listed in the following table.
 
    * - Target
      - Content
+   * - ``ci-cases``
+     - Test cases against the reference model
    * - ``ci-sources``
-     - Test cases against the reference model, then the sign-off checks
-       ``lock``, ``design``, ``bench``, ``coverage`` and ``mutants``
+     - The sign-off checks ``lock``, ``design``, ``bench``, ``coverage`` and
+       ``mutants``
    * - ``ci-units``
      - Every unit testbench, each ending with ``N passed, 0 failed``
    * - ``ci-flow``, ``place``
@@ -426,6 +432,7 @@ step runs and all misses show. The steps are listed in the following table.
      - The four-state run of the chip RTL (section 11.1). The placed
        netlist's run is ``check-four-state``, with the same bench
 
-Most of the time of a CI run goes to the mutant check. Its draws over all
+Most of the time of a CI run goes to the mutant check, which ends after
+about ten minutes while the other steps are done within three. Its draws over all
 modules and over control logic caught 26 of 30 and 19 of 20 mutants in run
 signoff_clean_rebuild, and the pending list holds no row for them.
