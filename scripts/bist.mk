@@ -3,7 +3,7 @@
 # ============================================================================
 
 BIST_RECORD_DIR   ?= $(BUILD)/bist
-BIST_RECORD_BENCH := tb/spi_host.sv tests/bist/bist_port_probe.sv tests/bist/bist_record_tb.sv
+BIST_RECORD_BENCH := tb/spi_host.sv tests/common/chip_host.sv tests/bist/bist_port_probe.sv tests/bist/bist_record_tb.sv
 BIST_TABLE        := scripts/sim/bist_table.py
 
 # Planted fault: one cell of u_dots_ram1 stuck at 0. Its twin u_dots_ram0

@@ -32,35 +32,7 @@ module bist_record_tb;
     wire        pix_clk, pix_exp, pix_led, pix_rst_n, pix_stby, irq;
     wire  [3:0] scan_out;
 
-    dpd_chip dut (
-        .clk       (clk),
-        .rst_n     (rst_n),
-        .pix_d     (8'h00),
-        .pix_fval  (1'b0),
-        .pix_lval  (1'b0),
-        .pix_clk   (pix_clk),
-        .pix_exp   (pix_exp),
-        .pix_led   (pix_led),
-        .pix_rst_n (pix_rst_n),
-        .pix_stby  (pix_stby),
-        .spi_sck   (spi_sck),
-        .spi_cs_n  (spi_cs_n),
-        .spi_mosi  (spi_mosi),
-        .spi_miso  (spi_miso),
-        .irq       (irq),
-        .test_mode (1'b0),
-        .scan_en   (1'b0),
-        .scan_in   (4'h0),
-        .scan_out  (scan_out)
-    );
-
-    spi_host u_host (
-        .clk      (clk),
-        .spi_sck  (spi_sck),
-        .spi_cs_n (spi_cs_n),
-        .spi_mosi (spi_mosi),
-        .spi_miso (spi_miso)
-    );
+    chip_host u_chip (.*);
 
     always #(PERIOD / 2) clk = ~clk;
 
@@ -129,29 +101,29 @@ module bist_record_tb;
         repeat (12) @(negedge clk);
 
         // identity and the table build after reset
-        u_host.read_word(REG_ID, data);
+        u_chip.u_host.read_word(REG_ID, data);
         if (data !== CHIP_ID)
             fail($sformatf("ID read 0x%08h", data));
         polls = 0;
         do begin
-            u_host.read_word(REG_STATUS, data);
+            u_chip.u_host.read_word(REG_STATUS, data);
             polls++;
         end while (data[STATUS_TABLES] !== 1'b0 && polls < TABLE_POLLS);
         if (data[3:0] !== 4'b0000)
             fail($sformatf("STATUS 0x%08h after %0d polls, expected an idle chip", data, polls));
-        u_host.read_word(REG_BIST, data);
+        u_chip.u_host.read_word(REG_BIST, data);
         if (data !== 32'h0)
             fail($sformatf("BIST 0x%08h before the first start", data));
 
         // start, then poll BIST until DONE
-        u_host.write_word(REG_COMMAND, COMMAND_BIST);
+        u_chip.u_host.write_word(REG_COMMAND, COMMAND_BIST);
         start_cycle = cycle;
-        u_host.read_word(REG_STATUS, data);
+        u_chip.u_host.read_word(REG_STATUS, data);
         if (data[STATUS_BIST] !== 1'b1 || data[STATUS_BIST_REFUSED] !== 1'b0)
             fail($sformatf("STATUS 0x%08h after the start, expected BIST and no refusal", data));
         polls = 0;
         do begin
-            u_host.read_word(REG_BIST, data);
+            u_chip.u_host.read_word(REG_BIST, data);
             polls++;
         end while (data[BIST_DONE] !== 1'b1 && polls < BIST_POLLS);
         done_cycle = cycle;

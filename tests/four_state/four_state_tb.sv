@@ -14,35 +14,7 @@ module four_state_tb;
     wire        pix_clk, pix_exp, pix_led, pix_rst_n, pix_stby, irq;
     wire  [3:0] scan_out;
 
-    dpd_chip dut (
-        .clk       (clk),
-        .rst_n     (rst_n),
-        .pix_d     (8'h00),
-        .pix_fval  (1'b0),
-        .pix_lval  (1'b0),
-        .pix_clk   (pix_clk),
-        .pix_exp   (pix_exp),
-        .pix_led   (pix_led),
-        .pix_rst_n (pix_rst_n),
-        .pix_stby  (pix_stby),
-        .spi_sck   (spi_sck),
-        .spi_cs_n  (spi_cs_n),
-        .spi_mosi  (spi_mosi),
-        .spi_miso  (spi_miso),
-        .irq       (irq),
-        .test_mode (1'b0),
-        .scan_en   (1'b0),
-        .scan_in   (4'h0),
-        .scan_out  (scan_out)
-    );
-
-    spi_host u_host (
-        .clk      (clk),
-        .spi_sck  (spi_sck),
-        .spi_cs_n (spi_cs_n),
-        .spi_mosi (spi_mosi),
-        .spi_miso (spi_miso)
-    );
+    chip_host u_chip (.*);
 
     always #(PERIOD / 2) clk = ~clk;
 
@@ -101,15 +73,15 @@ module four_state_tb;
 
         // SPI traffic and every sensor control output driven both ways
         repeat (12) @(negedge clk);
-        u_host.read_word(16'h0000, id);
-        u_host.write_word(16'h0001, 32'h0000_000e);
-        u_host.read_word(16'h0001, control);
+        u_chip.u_host.read_word(16'h0000, id);
+        u_chip.u_host.write_word(16'h0001, 32'h0000_000e);
+        u_chip.u_host.read_word(16'h0001, control);
         repeat (64) @(negedge clk);
         if (pix_rst_n !== 1'b1 || pix_stby !== 1'b1) begin
             fail($sformatf("pix_rst_n=%b pix_stby=%b after CTRL = 0xe", pix_rst_n, pix_stby));
         end
-        u_host.write_word(16'h0001, 32'h0000_0000);
-        u_host.read_word(16'h0002, status);
+        u_chip.u_host.write_word(16'h0001, 32'h0000_0000);
+        u_chip.u_host.read_word(16'h0002, status);
         repeat (64) @(negedge clk);
         if (pix_rst_n !== 1'b0 || pix_stby !== 1'b0) begin
             fail($sformatf("pix_rst_n=%b pix_stby=%b after CTRL = 0", pix_rst_n, pix_stby));
