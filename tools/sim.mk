@@ -31,6 +31,6 @@ check-four-state: place
 	mkdir -p $(SIM_DIR)/four_state
 	python3 scripts/sim/physical_stubs.py $(PLACED_NETLIST) $(SIM_DIR)/four_state/stubs.v $(CELL_MODELS)
 	$(NETLIST_SIM) --top four_state_tb $(CELL_MODELS) $(SIM_DIR)/four_state/stubs.v $(SRAM_MODELS) \
-	    $(PLACED_NETLIST) tb/spi_host.sv tests/four_state/four_state_tb.sv \
+	    $(PLACED_NETLIST) tb/spi_host.sv tests/common/chip_host.sv tests/four_state/four_state_tb.sv \
 	    > $(SIM_DIR)/four_state/run.log 2>&1; status=$$?; grep 'FOUR-STATE' $(SIM_DIR)/four_state/run.log; \
 	    scripts/judge.sh check-four-state $$status $(SIM_DIR)/four_state/run.log 'FOUR-STATE PASS'

@@ -4,7 +4,7 @@
 
 FOUR_STATE_DIR   := $(VERIFY_DIR)/four_state
 FOUR_STATE_SIM   := poppy sim -nospecify +define+FUNCTIONAL --threads 1 --top four_state_tb
-FOUR_STATE_BENCH := tb/spi_host.sv tests/four_state/four_state_tb.sv
+FOUR_STATE_BENCH := tb/spi_host.sv tests/common/chip_host.sv tests/four_state/four_state_tb.sv
 
 # The kit's cell models serve the RTL's clock gates and muxes, and the whole
 # netlist. Every run starts with each register unknown.
