@@ -7,34 +7,14 @@
 # at the slow corner. The routed DEF is extracted here and timed with the
 # functional SDC, derates included.
 
-set kit      $env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set limit_ns 3.5
-
-set sram_masters {
-    RM_IHPSG13_2P_256x32_c2_bm_bist
-    RM_IHPSG13_1P_256x64_c2_bm_bist
-    RM_IHPSG13_1P_256x48_c2_bm_bist
-    RM_IHPSG13_1P_512x16_c2_bm_bist
-}
 
 # ----------------------------------------------------------------------------
 # Design at the slow corner
 # ----------------------------------------------------------------------------
 
-read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
-read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
-read_lef $kit/sg13g2_io/lef/sg13g2_io.lef
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty $kit/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
-foreach master $sram_masters {
-    read_lef $kit/sg13g2_sram/lef/$master.lef
-    read_liberty $kit/sg13g2_sram/lib/${master}_slow_1p08V_125C.lib
-}
-read_def $env(CHECK_DEF)
-
-set ::clock_tree_built 1
-read_sdc constraints/func.sdc
-set_propagated_clock [all_clocks]
+set design_def $env(CHECK_DEF)
+source scripts/slow_design.tcl
 
 # The flow's extraction rules hold one nominal corner, and the slow corner's
 # maximum RC is taken as its capacitance times 1.12, as sign-off takes it.
@@ -49,6 +29,8 @@ read_spef $env(CHECK_SPEF)
 # Clock pins of clk
 # ----------------------------------------------------------------------------
 
+# The registers of clk include the SRAMs' clock pins where the timer sees
+# them as registers, so each pin is taken once by name.
 set clock_pins [get_pins -of_objects [all_registers -clock clk] -filter "is_clock"]
 foreach inst [[ord::get_db_block] getInsts] {
     if {![[$inst getMaster] isBlock]} continue
@@ -56,6 +38,11 @@ foreach inst [[ord::get_db_block] getInsts] {
         lappend clock_pins $pin
     }
 }
+set unique_pins [dict create]
+foreach pin $clock_pins {
+    dict set unique_pins [get_full_name $pin] $pin
+}
+set clock_pins [dict values $unique_pins]
 
 set count   0
 set worst   -1.0

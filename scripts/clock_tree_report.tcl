@@ -2,33 +2,12 @@
 # clock_tree_report.tcl: skew, insertion and trunk wires of clk
 # ============================================================================
 
-set kit $env(PDK_ROOT)/ihp-sg13g2/libs.ref
-
-set sram_masters {
-    RM_IHPSG13_2P_256x32_c2_bm_bist
-    RM_IHPSG13_1P_256x64_c2_bm_bist
-    RM_IHPSG13_1P_256x48_c2_bm_bist
-    RM_IHPSG13_1P_512x16_c2_bm_bist
-}
-
 # ----------------------------------------------------------------------------
 # Design at the slow corner
 # ----------------------------------------------------------------------------
 
-read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
-read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
-read_lef $kit/sg13g2_io/lef/sg13g2_io.lef
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty $kit/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
-foreach master $sram_masters {
-    read_lef $kit/sg13g2_sram/lef/$master.lef
-    read_liberty $kit/sg13g2_sram/lib/${master}_slow_1p08V_125C.lib
-}
-read_def $env(CLOCK_DEF)
-
-set ::clock_tree_built 1
-read_sdc constraints/func.sdc
-set_propagated_clock [all_clocks]
+set design_def $env(CLOCK_DEF)
+source scripts/slow_design.tcl
 read_spef $env(CLOCK_SPEF)
 puts "Clock: parasitics from $env(CLOCK_SPEF)"
 
