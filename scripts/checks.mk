@@ -77,10 +77,12 @@ checks-final: check-clock-insertion check-spares verify check-views-chip
 # committed after a deciding run, and SIGNOFF_RECORD= leaves the record out.
 # The ECO's run starts once the project's checks and the ECO's build are
 # done, so the chip's run, of about the same length, records first.
-# SIGNOFF_RELEASE=--release applies the release bars to both runs.
+# SIGNOFF_RELEASE=--release applies the release bars to both runs. A release
+# run compares its figures with the record and cannot write it, so it runs
+# without --record.
 SIGNOFF_JOBS_FULL ?= 3
-SIGNOFF_RECORD    ?= --record
 SIGNOFF_RELEASE   ?=
+SIGNOFF_RECORD    ?= $(if $(SIGNOFF_RELEASE),,--record)
 signoff: gds views-chip
 	mkdir -p $(CHECK_DIR)
 	status=0; \
