@@ -68,18 +68,18 @@ checks-final: check-clock-insertion check-spares verify check-views-chip
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
-# The whole sign-off run of the rebuilt layout, the project's checks of it,
-# and the LED ECO's build, whole run, layer and view checks, then memory
-# BIST over SPI on both final netlists. The chip's run goes on in the
-# background while the project's checks and the ECO run beside it; neither
-# writes what the other reads. Each always runs, and any failing fails the
-# target. The runs record their figures in runs/signoff.csv, which is
-# committed after a deciding run, and SIGNOFF_RECORD= leaves the record out.
-# The ECO's run starts once the project's checks and the ECO's build are
-# done, so the chip's run, of about the same length, records first.
-# SIGNOFF_RELEASE=--release applies the release bars to both runs. A release
-# run compares its figures with the record and cannot write it, so it runs
-# without --record.
+# The whole sign-off run of the rebuilt layout, the project's checks of it
+# and of its placement, and the LED ECO's build, whole run, layer and view
+# checks, then memory BIST over SPI on both final netlists. The chip's run
+# goes on in the background while the project's checks and the ECO run
+# beside it; neither writes what the other reads. Each always runs, and any
+# failing fails the target. The runs record their figures in
+# runs/signoff.csv, which is committed after a deciding run, and
+# SIGNOFF_RECORD= leaves the record out. The ECO's run starts once the
+# project's checks and the ECO's build are done, so the chip's run, of about
+# the same length, records first. SIGNOFF_RELEASE=--release applies the
+# release bars to both runs. A release run compares its figures with the
+# record and cannot write it, so it runs without --record.
 SIGNOFF_JOBS_FULL ?= 3
 SIGNOFF_RELEASE   ?=
 SIGNOFF_RECORD    ?= $(if $(SIGNOFF_RELEASE),,--record)
@@ -88,7 +88,7 @@ signoff: gds views-chip
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS_FULL) $(SIGNOFF_RECORD) $(SIGNOFF_RELEASE) \
 	    > $(CHECK_DIR)/signoff_chip.log 2>&1 & chip=$$!; \
-	$(MAKE) -k checks-final check-pinout || status=1; \
+	$(MAKE) -k checks-final check-floorplan check-pinout || status=1; \
 	$(MAKE) signoff-eco ECO_SIGNOFF_RECORD="$(SIGNOFF_RECORD) $(SIGNOFF_RELEASE)" || status=1; \
 	$(MAKE) -k bist-record bist-fault || status=1; \
 	wait $$chip || status=1; \
