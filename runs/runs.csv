@@ -9,3 +9,5 @@ layout_route_capacity,working tree at f62e593,2,global and detailed route,56458,
 layout_flow_first,f4e2d28,2,GDS and sign-off,54728,1.380,0.000,0.108,none,9 of 12 deck items fail (Pad.fR; fill off grid),53.50,2295,layout_flow_first.rst
 signoff_clean_rebuild,55d8043 (clean clone),2,GDS and sign-off,54844,1.016,0.000,0.084,none,0,55.86,2295,signoff_clean_rebuild.rst
 eco_led,416954f (clean clone) on the 55d8043 layout,2,metal-only ECO and sign-off,54844,1.016,0.000,0.084,none,0,55.86,2295,eco_led.rst
+signoff_one_piece,dc0101a (clean clone),2,GDS and sign-off,54844,1.015,0.000,0.084,none,0,55.86,2295,signoff_one_piece.rst
+signoff_one_piece_eco,dc0101a (clean clone) on the same layout,2,metal-only ECO and sign-off,54844,1.015,0.000,0.084,none,0,55.86,2295,signoff_one_piece.rst
