@@ -8,20 +8,29 @@ results, registers and memory BIST over an SPI slave and gets one interrupt per
 decoded frame. The chip, `dpd_chip`, is built in IHP SG13G2 at 115.2 MHz: one
 flat core with seven SRAMs inside a 50-pad ring.
 
-![Routed chip with its pad ring, SRAMs and Metal4 wiring, drawn by make picture from the layout of commit 47c1d43](doc/layout.png)
+![Placed chip with its standard cells coloured by unit (legend in the picture), the seven SRAMs and the pad ring, drawn by make picture from the layout of commit dc0101a](doc/layout.png)
+
+`doc/layout_wiring.png` shows the Metal4 wiring of the same layout.
 
 ## Status
 
-`dpd_chip` is **signed off**: `make signoff` on a fresh clone of commit
-55d8043 rebuilt the chip from the committed files to the merged GDS, and the
-whole run of the sign-off command ended SIGNOFF PASS (29 checks passed, five
-had nothing to judge), with its figures recorded in `runs/signoff.csv`. The
-project's own checks of the routed chip passed on the same build, after the
-floorplan check was mended (it took the output pads' antenna diodes for
-pads). The LED ECO (`signoff/dpd_chip_eco.toml`) is signed off as well, by a
-whole run on a fresh clone of 416954f. The figures below come from the
-chip's run (`runs/signoff_clean_rebuild.rst`) unless the table names another.
-`runs/runs.csv` lists every layout run.
+`dpd_chip` and its LED ECO are **signed off** in one run: `make signoff` on
+a fresh clone of commit dc0101a, with an empty build folder, rebuilt the
+chip from the committed files to the merged GDS, ran the whole sign-off of
+`dpd_chip` (SIGNOFF PASS, 29 checks passed, five had nothing to judge) and
+beside it the project's checks of the routed chip, then built the ECO and
+ran its whole sign-off (`signoff/dpd_chip_eco.toml`, SIGNOFF PASS, 30
+passed) and its layer comparison, all of which passed
+(`runs/signoff_one_piece.rst`, run signoff_one_piece). Its figures, written by
+`--record` into `runs/signoff.csv`, equal those of the clean rebuild of
+55d8043, whose layout it reproduced byte for byte. The figures below come from
+that run unless the table names another. `runs/runs.csv` lists every layout
+run.
+
+The hand-off views, the pinout, the integration notes and the BIST record
+were added after that run. They were built and checked from the same
+layout, and a release run of `make signoff` with the release bars, which
+includes them, is still to come.
 
 **RTL freeze** is declared at commit 79ce8c1, the last commit that touched
 `rtl/`. From here on an RTL change needs a reason from a report, a review or
@@ -36,67 +45,103 @@ measured result.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 8.68 ns (115.2 MHz) | setup slack +1.016 ns at the slow corner, TNS 0 in every mode | whole sign-off |
-| Hold | met at the fast corner | +0.084 ns (fast), +0.190 ns (typical), +0.349 ns (slow) | whole sign-off |
-| Port budgets (pixel 22.5 ns, SPI 45 ns, `rst_n`/`irq` 40%) | met in every mode | met (slack check 63 of 63 items) | whole sign-off |
-| Clock insertion from the `clk` pad | at most 3.5 ns | 2.384 ns at the latest pin, 2.124 ns mean, slow corner | `make check-clock-insertion`, whole sign-off |
-| Back-end cycles x lanes | at most 48,000 | 22,838 x 2 = 45,676 | `+test=workload` |
-| Frame rate | at least 500 frames/s | 1,340 frames/s (85,996 cycles a frame) | `+test=workload` |
-| Placed cells | about 31,000 (estimate) | 54,844 routed (50,445 at placement), `LANES` = 2 | whole sign-off |
-| Starting utilization | 53% | 53% at legal placement, 55.9% routed | layout flow, whole sign-off |
-| Static IR drop, 1.25 x the higher load | at most 2% (24 mV) per rail | scan shift binds: VDD 7.59 mV (0.63%), VSS 5.36 mV (0.45%); functional 4.29 / 3.40 mV | `make verify` |
-| Static IR drop, functional load | at most 2% | VDD 0.278% (3.34 mV), VSS 0.221% (2.65 mV) | whole sign-off |
-| DRC | clean, no waiver | clean (863 rules and density) | whole sign-off |
-| LVS | clean | clean (143,680 instances, 55,204 nets) | whole sign-off |
-| Antennas | clean | clean | whole sign-off |
-| Routing | no violation, no open net | 0 violations, 0 opens | whole sign-off |
-| Spare groups | every cell within 150 um | 131.1 um worst | `make check-spares` |
-| Scan | four chains | 4 chains of 1,687 to 1,688 flops, shift simulated through each | `make verify` |
-| Memory BIST on the final netlist | passes | passes (259,600 cycles) | `make verify` |
-| RTL against the final netlist | equal | 6,514 of 6,766 registers proved, the rest equal over 64 random runs | whole sign-off |
-| Coverage | 90% lines and branches | 97.8% lines, 97.2% branches | whole sign-off |
-| Mutants | 26 of 30, 14 of 20 | 26 of 30, 19 of 20 | whole sign-off |
-| Metal-only LED ECO | base layers equal to the frozen GDS | signed off: SIGNOFF PASS with the frozen table (0 cells added or moved, 3 nets rerouted); only Metal2 to Metal5 and their vias differ from the frozen GDS | `make signoff-eco` at 416954f, `runs/eco_led.rst` |
+| Core clock | 8.68 ns (115.2 MHz) | setup slack +1.015 ns at the slow corner, TNS 0 in every mode | signoff_one_piece |
+| Hold | met at the fast corner | +0.084 ns (fast), +0.190 ns (typical), +0.349 ns (slow) | signoff_one_piece |
+| Port budgets (pixel 22.5 ns, SPI 45 ns, `rst_n`/`irq` 40%) | met in every mode | met (slack check 63 of 63 items) | signoff_one_piece |
+| Clock insertion from the `clk` pad | at most 3.5 ns | 2.384 ns at the latest pin, 2.124 ns mean, slow corner | `make check-clock-insertion`, signoff_one_piece |
+| Back-end cycles x lanes | at most 48,000 | 22,838 x 2 = 45,676 | `+test=workload` in signoff_one_piece |
+| Frame rate | at least 500 frames/s | 1,340 frames/s (85,996 cycles a frame) | `+test=workload` in signoff_one_piece |
+| Placed cells | about 55,000 planned (the requirements' 31,000 was an estimate) | 54,844 routed (50,445 at placement), `LANES` = 2 | signoff_one_piece |
+| Die | 2,295 um square, at most 5,267,025 um2 | 2,295 um square, the frozen outline | signoff_one_piece |
+| Starting utilization | 53% | 53.4% at legal placement, 55.9% routed | floorplan check (`runs/outline_check.rst`), signoff_one_piece |
+| Static IR drop, 1.25 x the higher load | at most 2% (24 mV) per rail | scan shift binds: VDD 7.59 mV (0.63%), VSS 5.36 mV (0.45%); functional 4.29 / 3.40 mV | `make verify` in signoff_one_piece |
+| Static IR drop, functional load | at most 2% | VDD 0.278% (3.34 mV), VSS 0.221% (2.65 mV) | signoff_one_piece |
+| DRC | clean, no waiver | clean (863 rules and density) | signoff_one_piece |
+| LVS | clean | clean | signoff_one_piece |
+| Antennas | clean | clean | signoff_one_piece |
+| Routing | no violation, no open net | 0 violations, 0 opens | signoff_one_piece |
+| Spare groups | every cell within 150 um | 131.1 um worst | `make check-spares` in signoff_one_piece |
+| Scan | four chains | 4 chains of 1,687 to 1,688 flops, shift simulated through each | `make verify` in signoff_one_piece |
+| Memory BIST on the final netlists | passes, read over SPI | all seven SRAMs pass on the frozen and the ECO netlist; a planted fault in `u_dots_ram1` is read as that SRAM's failure alone | `make bist-record bist-fault`, `runs/bist_final.rst` |
+| RTL against the final netlist | equal | 6,514 of 6,766 registers proved, the rest equal over 64 random runs | signoff_one_piece |
+| Coverage | 90% lines and branches | 97.8% lines, 97.2% branches | signoff_one_piece |
+| Mutants | 26 of 30, 14 of 20 | 26 of 30, 19 of 20 | signoff_one_piece |
+| Metal-only LED ECO | base layers equal to the frozen GDS | SIGNOFF PASS with the frozen table (0 cells added or moved, 3 nets rerouted); only Metal2 to Metal5 and their vias differ from the frozen GDS | signoff_one_piece (ECO) |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | built for the chip and the ECO by `make views`; the committed LEF and Liberty files equal a fresh build | `make views`, sign-off command's rebuilt check |
+| CI | within 20 minutes | 545 s (9.1 min) at commit ec0aa4b, beside a whole sign-off run on the same machine | `.ci/run` on a fresh clone with an empty HOME |
 
 ## Open items
 
-The design is signed off, and the remaining items stand in `signoff/pending`
-or in the test plan:
+The design is signed off, and `signoff/pending` holds no row. The following
+items are open or are limits of the design.
 
+- Release 1.0 is not yet run: `make signoff SIGNOFF_RELEASE=--release` on a
+  fresh clone of main, with the views, the pinout check and the BIST runs in
+  it. A release run cannot write the record, so it is judged against the
+  figures of run signoff_one_piece.
 - The grid fitter is about three times its planned size, so the chip holds
-  about 55,000 cells instead of the estimated 31,000, and its serial work of
-  about 4,900 cycles lets only `LANES` = 2 meet the back-end budget.
-- The locked limits give a planned size of 62,000 cells, twice the
-  specification's estimate of 31,000.
+  about 55,000 cells against the first estimate of 31,000. Its serial work of
+  about 4,900 cycles lets only `LANES` = 2 meet the back-end budget, which
+  the requirements accept (2 to 6 lanes) and which 2 lanes meet.
 - In the model, 3.5% of strongly tilted random frames carry a wrong symbol,
   which the decoder mostly reports as an undecodable frame.
 - The testbench does not start a table rebuild in the middle of a decode.
+- Four mutants of the all-module draw and one of the control draw survive,
+  none visible at the pins (test plan, section 7). The all-module draw
+  catches 26 of 30, exactly the bar.
 - The sign-off antenna check cannot see the output pads' inputs, whose LEF
   gives no gate area. Each of them carries a diode.
-- `make signoff` has not yet run end to end in one piece with the LED ECO in
-  it: the chip's run (55d8043) and the ECO's `make signoff-eco` (416954f) ran
-  from fresh clones one after the other, and each target's one failure lay in
-  a project check, mended since (13175d1, 310b100). The equivalence
-  reference that CI proves the placed netlist against was renamed after these
-  runs (3b46562), which leaves the layout as it was.
+- The flow's own extraction gives the long clock trunk nets 40 to 95% less
+  wire resistance than the extraction of the insertion check, so the flow's
+  timing may be optimistic on long wires. Sign-off extracts afresh.
+- Crosstalk is not analysed, on the clock trunk or elsewhere: the sign-off
+  timer has no coupling analysis, and the 5% derate on nets is the only
+  allowance.
+- The host registers lie north of the core's centre, not at the east edge
+  that the floorplan plans for the host interface.
+- The timing models carry the output pad cell's own limits (2.1 pF), below a
+  10 pF board load, give the I/O supply the core voltage, and hold none of
+  the chip's exceptions, which the integrator applies (integration notes,
+  section 10). The three SPEF views are equal, because the kit's extraction
+  rules hold one corner.
+- The BIST record runs without delays and plants only single stuck-at cells.
+  The clock's duty-cycle tolerance is not measured.
 
 ## Building and testing
 
 The test command, which CI runs on every landing, is
 
-    make ci
+    make -k -j 4 --output-sync=target ci
 
 It checks that the model's cases are current, runs the sign-off command's
 lock, design, bench, coverage and mutant checks and every unit testbench, runs
 the layout flow through global placement with an equivalence check of its
 netlist against the RTL, and runs the sign-off command's early checks and the
-project's floorplan, scan and four-state checks on the placed design. It takes
-about 30 minutes, most of it in the mutant check. `make` alone rebuilds every
-result from the committed files, through the merged GDS. `make signoff`
-rebuilds the layout and runs the whole sign-off and the project's checks of
-the routed design, then builds the LED ECO and runs its whole sign-off and
-layer comparison (`make signoff-eco`; `make led-eco` builds the ECO alone).
-The two whole runs take about 95 and 85 minutes at three jobs.
+project's floorplan, scan and four-state checks on the placed design. The
+steps run side by side, and the mutant check takes most of the time. CI
+passed in 545 seconds on a fresh clone of commit ec0aa4b with an empty HOME,
+while a whole sign-off run went on beside it. `make`
+alone rebuilds every result from the committed files, through the merged GDS
+and the hand-off views of the chip and of the LED ECO.
+
+`make signoff` rebuilds the layout and runs the whole sign-off of the chip,
+beside it the project's checks of the routed design and the pinout check,
+then builds the LED ECO and runs its whole sign-off, layer comparison and
+view check, and last runs memory BIST over SPI on both final netlists, with
+and without a planted fault. `SIGNOFF_RELEASE=--release` adds the release
+bars to both whole runs. Each whole run takes 90 to 100 minutes at three
+jobs, and the two overlap.
+
+Other targets are listed in the following table.
+
+| Target | Result |
+|---|---|
+| `make views` | Hand-off views of the chip (`build/views/chip`) and of the ECO (`build/views/eco`): GDS, netlists with and without physical cells, SPEF and Liberty for each corner, SDC for each mode, abstract LEF. The LEF and Liberty files are kept in `views/`, and each whole run proves them equal to a fresh build |
+| `make led-eco` | The LED ECO alone, to its merged GDS |
+| `make pinout`, `make check-pinout` | The pinout table `doc/pinout.rst` from the final GDS and DEF, and its comparison with the committed table |
+| `make bist-record`, `make bist-fault` | Memory BIST over SPI on both final netlists, and the run with one planted SRAM fault |
+| `make clock-tree-report` | Skew, insertion and trunk wires of `clk` on the final layout |
+| `make picture` | The layout pictures in `doc/` |
 
 ## Tools
 
@@ -113,7 +158,7 @@ The repository holds one design, as listed in the following table.
 
 | Path | Content |
 |---|---|
-| `doc/` | Specification, interface, design review, test plan, constraints, layout picture |
+| `doc/` | Specification, interface, integration notes and pinout, design review, test plan, layout pictures |
 | `rtl/` | SystemVerilog RTL, one module per file |
 | `model/` | Reference model and the case generator |
 | `tb/` | Chip testbench (`tb/dpd_tb.sv`) and unit testbenches (`tb/unit/`) |
@@ -124,4 +169,5 @@ The repository holds one design, as listed in the following table.
 | `tools/` | Everything specific to the synthesis, layout, simulation and equivalence tools |
 | `scripts/` | The project's checks and the CI and sign-off make rules |
 | `signoff/` | Sign-off configuration, locked limits and the pending list |
+| `views/` | The committed abstract LEF and timing models of the chip and of the ECO, generated by `make views` |
 | `runs/` | Table of layout runs and a record of each run that decided something |
