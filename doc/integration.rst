@@ -38,9 +38,10 @@ rebuilt from the repository by the make target given.
      - ``make led-eco``
      - ``build/eco``
    * - Views
-     - GDS, LEF, Liberty, netlists, SPEF and SDC of both (section 10)
+     - GDS, LEF, Liberty, netlists, SPEF and SDC of both (section 10). The
+       LEF and Liberty files are also kept in the repository
      - ``make views``
-     - ``build/views/chip``, ``build/views/eco``
+     - ``build/views/chip``, ``build/views/eco``, ``views``
    * - Pinout
      - Section 2, generated from the final GDS and DEF
      - ``make pinout``
@@ -53,6 +54,8 @@ rebuilt from the repository by the make target given.
 The figures in this document come from the runs named beside them. The
 whole sign-off run ``signoff_clean_rebuild`` built the frozen chip from a
 clean clone and ended SIGNOFF PASS, and ``eco_led`` did the same for the ECO.
+Run ``signoff_one_piece`` later built and signed off both in one
+``make signoff`` with the same layout and the same figures.
 Figures that rest on the kit's typical SRAM views alone are marked as
 estimates.
 
