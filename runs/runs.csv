@@ -11,3 +11,4 @@ signoff_clean_rebuild,55d8043 (clean clone),2,GDS and sign-off,54844,1.016,0.000
 eco_led,416954f (clean clone) on the 55d8043 layout,2,metal-only ECO and sign-off,54844,1.016,0.000,0.084,none,0,55.86,2295,eco_led.rst
 signoff_one_piece,dc0101a (clean clone),2,GDS and sign-off,54844,1.015,0.000,0.084,none,0,55.86,2295,signoff_one_piece.rst
 signoff_one_piece_eco,dc0101a (clean clone) on the same layout,2,metal-only ECO and sign-off,54844,1.015,0.000,0.084,none,0,55.86,2295,signoff_one_piece.rst
+release_rehearsal,f4e38b4 (clean clone) with release bars,2,GDS and sign-off of the chip and the ECO,54844,1.015,0.000,0.084,none,0,55.86,2295,release_rehearsal.rst

@@ -28,9 +28,13 @@ that run unless the table names another. `runs/runs.csv` lists every layout
 run.
 
 The hand-off views, the pinout, the integration notes and the BIST record
-were added after that run. They were built and checked from the same
-layout, and a release run of `make signoff` with the release bars, which
-includes them, is still to come.
+were added after that run. A rehearsal of the release,
+`make signoff SIGNOFF_RELEASE=--release` on a fresh clone of f4e38b4, built
+and checked them too and passed everything: SIGNOFF PASS under the release
+bars for both configurations, with the committed views proved equal to a
+fresh build and every figure within 2% of the record
+(`runs/release_rehearsal.rst`). Release 1.0 itself is still to run on the
+landed main.
 
 **RTL freeze** is declared at commit 79ce8c1, the last commit that touched
 `rtl/`. From here on an RTL change needs a reason from a report, a review or
@@ -76,9 +80,10 @@ The design is signed off, and `signoff/pending` holds no row. The following
 items are open or are limits of the design.
 
 - Release 1.0 is not yet run: `make signoff SIGNOFF_RELEASE=--release` on a
-  fresh clone of main, with the views, the pinout check and the BIST runs in
-  it. A release run cannot write the record, so it is judged against the
-  figures of run signoff_one_piece.
+  fresh clone of the landed main, and the tag `v1.0`. A release run cannot
+  write the record, so it is judged against the figures of run
+  signoff_one_piece. Under the release bars the DRC check runs 591 rules,
+  without the kit's extra rules, which the ordinary run passes.
 - The grid fitter is about three times its planned size, so the chip holds
   about 55,000 cells against the first estimate of 31,000. Its serial work of
   about 4,900 cycles lets only `LANES` = 2 meet the back-end budget, which
