@@ -72,7 +72,7 @@ measured result.
 | Mutants | 26 of 30, 14 of 20 | 26 of 30, 19 of 20 | signoff_one_piece |
 | Metal-only LED ECO | base layers equal to the frozen GDS | SIGNOFF PASS with the frozen table (0 cells added or moved, 3 nets rerouted); only Metal2 to Metal5 and their vias differ from the frozen GDS | signoff_one_piece (ECO) |
 | Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | built for the chip and the ECO by `make views`; the committed LEF and Liberty files equal a fresh build | `make views`, sign-off command's rebuilt check |
-| CI | within 20 minutes | 545 s (9.1 min) at commit ec0aa4b, beside a whole sign-off run on the same machine | `.ci/run` on a fresh clone with an empty HOME |
+| CI | within 20 minutes | 489 s (8.2 min) at commit b51554c; 545 s at ec0aa4b beside a whole sign-off run | `.ci/run` on a fresh clone with an empty HOME |
 
 ## Open items
 
@@ -124,8 +124,8 @@ the layout flow through global placement with an equivalence check of its
 netlist against the RTL, and runs the sign-off command's early checks and the
 project's floorplan, scan and four-state checks on the placed design. The
 steps run side by side, and the mutant check takes most of the time. CI
-passed in 545 seconds on a fresh clone of commit ec0aa4b with an empty HOME,
-while a whole sign-off run went on beside it. `make`
+passed in 489 seconds on a fresh clone of commit b51554c with an empty HOME,
+and in 545 seconds at ec0aa4b while a whole sign-off run went on beside it. `make`
 alone rebuilds every result from the committed files, through the merged GDS
 and the hand-off views of the chip and of the LED ECO.
 
