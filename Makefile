@@ -82,5 +82,16 @@ clock-tree-report: check-clock-insertion
 	    > $(BACKEND_CHECKS)/clock_tree_max_rc.log 2>&1 || { tail -20 $(BACKEND_CHECKS)/clock_tree_max_rc.log; exit 1; }
 	grep -h -E "^(Clock|Trunk):" $(BACKEND_CHECKS)/clock_tree.log $(BACKEND_CHECKS)/clock_tree_max_rc.log
 
+# Timing of the routed chip with clk's high phase at 20 to 80% of its period,
+# and the duty-cycle range that the pulse widths allow, read from the whole
+# sign-off run of the chip (make signoff)
+.PHONY: duty-cycle-report
+duty-cycle-report: check-clock-insertion
+	DUTY_DEF=$(FLOW_DIR)/final.def DUTY_SPEF=$(BACKEND_CHECKS)/insertion.spef \
+	    openroad -exit -no_init -threads $(THREADS) scripts/duty_cycle.tcl \
+	    > $(BACKEND_CHECKS)/duty_cycle.log 2>&1; status=$$?; grep -E "^Duty|DUTY" $(BACKEND_CHECKS)/duty_cycle.log; \
+	    test $$status -eq 0 && grep -q '^DUTY CYCLE REPORT DONE' $(BACKEND_CHECKS)/duty_cycle.log
+	python3 scripts/pulse_width_margin.py $(SIGNOFF_DIR)/dpd_chip/report.json --design design.json
+
 clean-flow:
 	rm -rf $(SYN_DIR) $(FLOW_DIR)
