@@ -55,7 +55,9 @@ The figures in this document come from the runs named beside them. The
 whole sign-off run ``signoff_clean_rebuild`` built the frozen chip from a
 clean clone and ended SIGNOFF PASS, and ``eco_led`` did the same for the ECO.
 Run ``signoff_one_piece`` later built and signed off both in one
-``make signoff`` with the same layout and the same figures.
+``make signoff`` with the same layout and the same figures, and run
+``release_1_0`` did so again under the release bars for release 1.0 (commit
+1e12371, tag ``v1.0``), with every project check, the views and BIST.
 Figures that rest on the kit's typical SRAM views alone are marked as
 estimates.
 
@@ -142,9 +144,9 @@ given in the following table.
    * - Frequency
      - 115.2 MHz (8.68 ns)
      - 25 MHz (40 ns)
-   * - Duty cycle
-     - 50% (tolerance not measured)
-     - 50% (tolerance not measured)
+   * - Duty cycle at the ``clk`` pin
+     - 20% to 80% (timed), nominal 50%
+     - 50% (range not timed)
    * - Period jitter, peak, over any one to four periods
      - at most 0.26 ns
      - at most 0.26 ns
@@ -163,10 +165,21 @@ paths that carry the uncertainty once, so the limit also holds for a span of
 four periods. A hold check compares two events on one edge, which jitter
 does not move.
 
-The falling edge times no path. It enters only the cells' minimum pulse
-widths, which sign-off checks at the 50% waveform (``slack`` check of
-``signoff_clean_rebuild``). The margin to those widths was not measured, so
-no range of duty cycle around 50% is given.
+The falling edge times no path. ``make duty-cycle-report`` timed the routed
+chip at the slow corner, on the maximum-RC wires of the insertion check, with
+the high phase of ``clk`` at 20, 30, 40, 50, 60, 70 and 80% of the period.
+The worst setup slack (+0.8987 ns on those wires, against +1.015 ns at
+sign-off) and the worst hold slack (+0.3143 ns) stayed the same at every
+step, while the falling edge at a register's clock pin moved with the
+waveform. The falling edge enters only the cells' minimum pulse widths,
+which the sign-off command checks at the 50% waveform. In functional mode
+they leave at least 3.3655 ns in either phase at the slow corner (3.7177 ns
+typical, 3.9439 ns fast), so either phase may shrink at the pin to
+0.974 ns, a duty cycle of 11.2% to 88.8%. The chip is therefore specified
+for a duty cycle of 20% to 80% at the ``clk`` pin, the range that was
+timed. These figures come from run ``duty_cycle_1_0``, on the layout and
+the sign-off report of run ``release_1_0``. In scan shift only the 50%
+waveform was timed.
 
 The clock reaches its latest register or SRAM pin 2.384 ns after the ``clk``
 pin at the slow corner, against the specification's 3.5 ns
@@ -636,12 +649,13 @@ The following limits of the design are known:
   blanking alone.
 - The sign-off antenna check cannot see the output pads' inputs, whose LEF
   gives no gate area. Each of them carries a diode.
-- The duty cycle tolerance of ``clk``, the power of the I/O supply, dynamic
-  IR drop and the sequence of the two supplies were not measured.
+- The power of the I/O supply, dynamic IR drop and the sequence of the two
+  supplies were not measured. The duty cycle of ``clk`` was timed from 20% to
+  80% in functional mode alone, by the timer, without the pad and board.
 - Capture in scan mode is timed at 40 ns only, and no test patterns are
   delivered.
 - The slack of each pixel and SPI port group was read on the trial layout.
   The final layouts' runs record only that every port budget was met.
-- ``make signoff`` has not yet run end to end in one piece with the LED ECO
-  in it. The chip's and the ECO's whole sign-off runs were made one after the
-  other, from fresh clones of two commits.
+- Under the release bars the DRC check of run ``release_1_0`` ran 591 of the
+  kit's rules, without its extra rules. All 863 ran and passed on the same
+  layout in run ``signoff_one_piece``.

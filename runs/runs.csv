@@ -12,3 +12,5 @@ eco_led,416954f (clean clone) on the 55d8043 layout,2,metal-only ECO and sign-of
 signoff_one_piece,dc0101a (clean clone),2,GDS and sign-off,54844,1.015,0.000,0.084,none,0,55.86,2295,signoff_one_piece.rst
 signoff_one_piece_eco,dc0101a (clean clone) on the same layout,2,metal-only ECO and sign-off,54844,1.015,0.000,0.084,none,0,55.86,2295,signoff_one_piece.rst
 release_rehearsal,f4e38b4 (clean clone) with release bars,2,GDS and sign-off of the chip and the ECO,54844,1.015,0.000,0.084,none,0,55.86,2295,release_rehearsal.rst
+release_1_0,1e12371 (clean clone, tag v1.0) with release bars,2,GDS and sign-off of the chip,54844,1.015,0.000,0.084,none,0,55.86,2295,release_1_0.rst
+release_1_0_eco,1e12371 (clean clone) with release bars on the same layout,2,metal-only ECO and sign-off,54844,1.015,0.000,0.084,none,0,55.86,2295,release_1_0.rst

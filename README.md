@@ -14,27 +14,23 @@ flat core with seven SRAMs inside a 50-pad ring.
 
 ## Status
 
-`dpd_chip` and its LED ECO are **signed off** in one run: `make signoff` on
-a fresh clone of commit dc0101a, with an empty build folder, rebuilt the
-chip from the committed files to the merged GDS, ran the whole sign-off of
-`dpd_chip` (SIGNOFF PASS, 29 checks passed, five had nothing to judge) and
-beside it the project's checks of the routed chip, then built the ECO and
-ran its whole sign-off (`signoff/dpd_chip_eco.toml`, SIGNOFF PASS, 30
-passed) and its layer comparison, all of which passed
-(`runs/signoff_one_piece.rst`, run signoff_one_piece). Its figures, written by
-`--record` into `runs/signoff.csv`, equal those of the clean rebuild of
-55d8043, whose layout it reproduced byte for byte. The figures below come from
-that run unless the table names another. `runs/runs.csv` lists every layout
-run.
-
-The hand-off views, the pinout, the integration notes and the BIST record
-were added after that run. A rehearsal of the release,
-`make signoff SIGNOFF_RELEASE=--release` on a fresh clone of f4e38b4, built
-and checked them too and passed everything: SIGNOFF PASS under the release
-bars for both configurations, with the committed views proved equal to a
-fresh build and every figure within 2% of the record
-(`runs/release_rehearsal.rst`). Release 1.0 itself is still to run on the
-landed main.
+**Release 1.0** is commit 1e12371, tagged `v1.0`. On a fresh clone of it,
+with an empty build folder, `make signoff SIGNOFF_RELEASE=--release` rebuilt
+the chip from the committed files to the merged GDS and the hand-off views,
+ran the whole sign-off of `dpd_chip` under the release bars (SIGNOFF PASS,
+31 checks passed, three had nothing to judge) and beside it the project's
+checks of the routed chip, the floorplan and the pinout checks. It then
+built the LED ECO and ran its whole sign-off under the release bars
+(`signoff/dpd_chip_eco.toml`, SIGNOFF PASS, 32 passed), its layer and view
+checks, and memory BIST over SPI on both final netlists, with and without a
+planted fault. Everything passed, and make ended with status 0 after 118
+minutes (`runs/release_1_0.rst`, run release_1_0). The sign-off command
+writes no record in a release run, so its record check compared the figures
+with those that run signoff_one_piece wrote into `runs/signoff.csv`, and
+every one was equal. The figures below come from run release_1_0 unless the
+table names another, and `runs/runs.csv` lists every layout run. The
+commits after 1e12371 add the release record, the duty-cycle report and
+documents. None of them changes the RTL, the constraints or the layout.
 
 **RTL freeze** is declared at commit 79ce8c1, the last commit that touched
 `rtl/`. From here on an RTL change needs a reason from a report, a review or
@@ -49,29 +45,29 @@ measured result.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 8.68 ns (115.2 MHz) | setup slack +1.015 ns at the slow corner, TNS 0 in every mode | signoff_one_piece |
-| Hold | met at the fast corner | +0.084 ns (fast), +0.190 ns (typical), +0.349 ns (slow) | signoff_one_piece |
-| Port budgets (pixel 22.5 ns, SPI 45 ns, `rst_n`/`irq` 40%) | met in every mode | met (slack check 63 of 63 items) | signoff_one_piece |
-| Clock insertion from the `clk` pad | at most 3.5 ns | 2.384 ns at the latest pin, 2.124 ns mean, slow corner | `make check-clock-insertion`, signoff_one_piece |
-| Back-end cycles x lanes | at most 48,000 | 22,838 x 2 = 45,676 | `+test=workload` in signoff_one_piece |
-| Frame rate | at least 500 frames/s | 1,340 frames/s (85,996 cycles a frame) | `+test=workload` in signoff_one_piece |
-| Placed cells | about 55,000 planned (the requirements' 31,000 was an estimate) | 54,844 routed (50,445 at placement), `LANES` = 2 | signoff_one_piece |
-| Die | 2,295 um square, at most 5,267,025 um2 | 2,295 um square, the frozen outline | signoff_one_piece |
-| Starting utilization | 53% | 53.4% at legal placement, 55.9% routed | floorplan check (`runs/outline_check.rst`), signoff_one_piece |
-| Static IR drop, 1.25 x the higher load | at most 2% (24 mV) per rail | scan shift binds: VDD 7.59 mV (0.63%), VSS 5.36 mV (0.45%); functional 4.29 / 3.40 mV | `make verify` in signoff_one_piece |
-| Static IR drop, functional load | at most 2% | VDD 0.278% (3.34 mV), VSS 0.221% (2.65 mV) | signoff_one_piece |
-| DRC | clean, no waiver | clean (863 rules and density) | signoff_one_piece |
-| LVS | clean | clean | signoff_one_piece |
-| Antennas | clean | clean | signoff_one_piece |
-| Routing | no violation, no open net | 0 violations, 0 opens | signoff_one_piece |
-| Spare groups | every cell within 150 um | 131.1 um worst | `make check-spares` in signoff_one_piece |
-| Scan | four chains | 4 chains of 1,687 to 1,688 flops, shift simulated through each | `make verify` in signoff_one_piece |
-| Memory BIST on the final netlists | passes, read over SPI | all seven SRAMs pass on the frozen and the ECO netlist; a planted fault in `u_dots_ram1` is read as that SRAM's failure alone | `make bist-record bist-fault`, `runs/bist_final.rst` |
-| RTL against the final netlist | equal | 6,514 of 6,766 registers proved, the rest equal over 64 random runs | signoff_one_piece |
-| Coverage | 90% lines and branches | 97.8% lines, 97.2% branches | signoff_one_piece |
-| Mutants | 26 of 30, 14 of 20 | 26 of 30, 19 of 20 | signoff_one_piece |
-| Metal-only LED ECO | base layers equal to the frozen GDS | SIGNOFF PASS with the frozen table (0 cells added or moved, 3 nets rerouted); only Metal2 to Metal5 and their vias differ from the frozen GDS | signoff_one_piece (ECO) |
-| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | built for the chip and the ECO by `make views`; the committed LEF and Liberty files equal a fresh build | `make views`, sign-off command's rebuilt check |
+| Core clock | 8.68 ns (115.2 MHz) | setup slack +1.015 ns at the slow corner, TNS 0 in every mode | release_1_0 |
+| Hold | met at the fast corner | +0.084 ns (fast), +0.190 ns (typical), +0.349 ns (slow) | release_1_0 |
+| Port budgets (pixel 22.5 ns, SPI 45 ns, `rst_n`/`irq` 40%) | met in every mode | met (slack check 63 of 63 items) | release_1_0 |
+| Clock insertion from the `clk` pad | at most 3.5 ns | 2.384 ns at the latest pin, 2.124 ns mean, slow corner | `make check-clock-insertion`, release_1_0 |
+| Back-end cycles x lanes | at most 48,000 | 22,838 x 2 = 45,676 | `+test=workload` in release_1_0 |
+| Frame rate | at least 500 frames/s | 1,340 frames/s (85,996 cycles a frame) | `+test=workload` in release_1_0 |
+| Placed cells | about 55,000 planned (the requirements' 31,000 was an estimate) | 54,844 routed (50,445 at placement), `LANES` = 2 | release_1_0 |
+| Die | 2,295 um square, at most 5,267,025 um2 | 2,295 um square, the frozen outline | release_1_0 |
+| Starting utilization | 53% | 53.4% at legal placement, 55.9% routed | floorplan check, release_1_0 |
+| Static IR drop, 1.25 x the higher load | at most 2% (24 mV) per rail | scan shift binds: VDD 7.59 mV (0.63%), VSS 5.36 mV (0.45%); functional 4.29 / 3.40 mV | `make verify` in release_1_0 |
+| Static IR drop, functional load | at most 2% | VDD 0.278% (3.34 mV), VSS 0.221% (2.65 mV) | release_1_0 |
+| DRC | clean, no waiver | clean: 591 rules and density under the release bars, all 863 rules on the same layout in signoff_one_piece | release_1_0, signoff_one_piece |
+| LVS | clean | clean | release_1_0 |
+| Antennas | clean | clean | release_1_0 |
+| Routing | no violation, no open net | 0 violations, 0 opens | release_1_0 |
+| Spare groups | every cell within 150 um | 131.1 um worst | `make check-spares` in release_1_0 |
+| Scan | four chains | 4 chains of 1,687 to 1,688 flops, shift simulated through each | `make verify` in release_1_0 |
+| Memory BIST on the final netlists | passes, read over SPI | all seven SRAMs pass on the frozen and the ECO netlist; a planted fault in `u_dots_ram1` is read as that SRAM's failure alone | `make bist-record bist-fault` in release_1_0, `runs/bist_final.rst` |
+| RTL against the final netlist | equal | 6,514 of 6,766 registers proved, the rest equal over 64 random runs | release_1_0 |
+| Coverage | 90% lines and branches | 97.8% lines, 97.2% branches | release_1_0 |
+| Mutants | 26 of 30, 14 of 20 | 26 of 30, 19 of 20 | release_1_0 |
+| Metal-only LED ECO | base layers equal to the frozen GDS | SIGNOFF PASS with the frozen table (0 cells added or moved, 3 nets rerouted); only Metal2 to Metal5 and their vias differ from the frozen GDS | release_1_0 (ECO) |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | built for the chip and the ECO by `make views`; the committed LEF and Liberty files equal a fresh build | `make views` and the rebuilt check (4 of 4 for each) in release_1_0 |
 | CI | within 20 minutes | 489 s (8.2 min) at commit b51554c; 545 s at ec0aa4b beside a whole sign-off run | `.ci/run` on a fresh clone with an empty HOME |
 
 ## Open items
@@ -79,11 +75,11 @@ measured result.
 The design is signed off, and `signoff/pending` holds no row. The following
 items are open or are limits of the design.
 
-- Release 1.0 is not yet run: `make signoff SIGNOFF_RELEASE=--release` on a
-  fresh clone of the landed main, and the tag `v1.0`. A release run cannot
-  write the record, so it is judged against the figures of run
-  signoff_one_piece. Under the release bars the DRC check runs 591 rules,
-  without the kit's extra rules, which the ordinary run passes.
+- Under the release bars the DRC check runs 591 rules, without the kit's
+  extra rules for designs of over 10,000 cells. Those ran only in the
+  ordinary run signoff_one_piece, which passed all 863 on the same layout.
+  A release run cannot write the record, so release 1.0 was judged against
+  the figures of that run.
 - The grid fitter is about three times its planned size, so the chip holds
   about 55,000 cells against the first estimate of 31,000. Its serial work of
   about 4,900 cycles lets only `LANES` = 2 meet the back-end budget, which
@@ -110,7 +106,9 @@ items are open or are limits of the design.
   section 10). The three SPEF views are equal, because the kit's extraction
   rules hold one corner.
 - The BIST record runs without delays and plants only single stuck-at cells.
-  The clock's duty-cycle tolerance is not measured.
+- The duty cycle of `clk` was timed from 20% to 80% in functional mode alone
+  (`make duty-cycle-report`), by the timer, without the pad's and the
+  board's own distortion.
 
 ## Building and testing
 
@@ -134,7 +132,7 @@ beside it the project's checks of the routed design and the pinout check,
 then builds the LED ECO and runs its whole sign-off, layer comparison and
 view check, and last runs memory BIST over SPI on both final netlists, with
 and without a planted fault. `SIGNOFF_RELEASE=--release` adds the release
-bars to both whole runs. Each whole run takes 90 to 100 minutes at three
+bars to both whole runs. Each whole run takes 75 to 100 minutes at three
 jobs, and the two overlap.
 
 Other targets are listed in the following table.
