@@ -200,9 +200,11 @@ this run's sign-off report. Some of its lines follow.
    Pulse width: narrowest margin 3.3655 ns (slow_1p08V_125C); either phase of the 8.68 ns clock may shrink to 0.974 ns, a duty cycle of 11.2% to 88.8%
 
 The worst setup and hold slacks stayed the same at every step from 20% to
-80%, so the falling edge times no path. The report's two scripts were run
-by hand on this run's build folder, because the make target joined the
-project after commit 1e12371. Copies of the script with a wrong clock period
+80%, so the falling edge times no path. The report's two scripts were first
+run by hand on this run's build folder, because the make target joined the
+project after commit 1e12371. ``make duty-cycle-report`` at commit 3bc750b,
+on the same build folder, then printed the same lines and ended with status
+0. Copies of the script with a wrong clock period
 and with a shortened high phase were seen to fail it.
 
 6. Not covered
@@ -210,5 +212,5 @@ and with a shortened high phase were seen to fail it.
 
 The ECO's own IR scan, spare and scan checks were not run, because the ECO
 changes only routing layers and three nets. The duty cycle was swept in
-functional mode alone. CI was not part of this run; its time is given in the
-README.
+functional mode alone. CI was not part of this run. It passed in 517 s on a
+fresh clone of commit 3bc750b with an empty HOME.
