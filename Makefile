@@ -93,5 +93,22 @@ duty-cycle-report: check-clock-insertion
 	    test $$status -eq 0 && grep -q '^DUTY CYCLE REPORT DONE' $(BACKEND_CHECKS)/duty_cycle.log
 	python3 scripts/pulse_width_margin.py $(SIGNOFF_DIR)/dpd_chip/report.json --design design.json
 
+# Worst setup and hold slack of each port group at the slow and fast
+# corners, on the wires that the whole sign-off run of the chip extracted
+PORT_CORNERS := slow:slow_1p08V_125C fast:fast_1p32V_m40C
+
+.PHONY: port-slack-report
+port-slack-report: $(FLOW_DIR)/final.def
+	mkdir -p $(BACKEND_CHECKS)
+	for pair in $(PORT_CORNERS); do \
+	    corner=$${pair%%:*}; spef=$(SIGNOFF_DIR)/dpd_chip/parasitics/$${pair#*:}.spef; \
+	    test -f $$spef || { echo "PORT SLACK REPORT FAIL: $$spef is missing (run make signoff)"; exit 1; }; \
+	    PORT_CORNER=$$corner PORT_DEF=$(FLOW_DIR)/final.def PORT_SPEF=$$spef \
+	        openroad -exit -no_init -threads $(THREADS) scripts/port_slack.tcl \
+	        > $(BACKEND_CHECKS)/port_slack_$$corner.log 2>&1; status=$$?; \
+	    grep -E "^Port|PORT" $(BACKEND_CHECKS)/port_slack_$$corner.log; \
+	    test $$status -eq 0 && grep -q '^PORT SLACK REPORT DONE' $(BACKEND_CHECKS)/port_slack_$$corner.log || exit 1; \
+	done
+
 clean-flow:
 	rm -rf $(SYN_DIR) $(FLOW_DIR)

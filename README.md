@@ -144,6 +144,7 @@ Other targets are listed in the following table.
 | `make pinout`, `make check-pinout` | The pinout table `doc/pinout.rst` from the final GDS and DEF, and its comparison with the committed table |
 | `make bist-record`, `make bist-fault` | Memory BIST over SPI on both final netlists, and the run with one planted SRAM fault |
 | `make clock-tree-report` | Skew, insertion and trunk wires of `clk` on the final layout |
+| `make port-slack-report` | Worst setup and hold slack of each port group at the slow and fast corners (after `make signoff`) |
 | `make duty-cycle-report` | Worst setup and hold slack of the final layout with the high phase of `clk` at 20 to 80% of its period, and the duty-cycle range that the sign-off run's pulse widths leave (after `make signoff`) |
 | `make picture` | The layout pictures in `doc/` |
 
