@@ -193,7 +193,8 @@ so it needs no timing against ``clk``. Its release passes through a two-stage
 synchronizer, and the core leaves reset on the second or third ``clk`` edge
 after ``rst_n`` rises. The clock must therefore run at the release. The
 constraints time the release with 3.47 ns (40% of the period) of board delay
-after a rising ``clk`` at the pin. A release at any other time is safe as
+after a rising ``clk`` at the pin, and the chip met that with +2.155 ns at
+the slow corner (``port_slack_1_0``). A release at any other time is safe as
 well, because of the synchronizer, and moves the exit from reset by one
 cycle at most. Every simulation holds ``rst_n`` low for 16 core cycles with the
 clock running. A shorter pulse was not simulated.
@@ -280,21 +281,24 @@ given in the Chitinar-DPD Specification, section 2.1.2.
      - Hold (ns)
      - Run
    * - Pixel inputs
-     - +4.17
-     - not read
-     - ``layout_full_trial_signoff``
+     - +4.041
+     - +2.364
+     - ``port_slack_1_0``
    * - Pixel outputs
-     - +3.27
-     - +7.81
-     - ``layout_full_trial_signoff``
+     - +3.164
+     - +7.705
+     - ``port_slack_1_0``
    * - ``pix_led`` after the ECO
      - +2.851
      - +7.827
      - ``eco_led``
 
-The first two rows come from the trial layout, because the run records of
-the final layouts give the worst path alone. On the final frozen layout every
-port budget was met (``signoff_clean_rebuild``, 63 of 63 slack items).
+The first two rows come from ``make port-slack-report`` on the layout and
+the sign-off extraction of release 1.0 (run ``port_slack_1_0``), because the
+sign-off report gives the worst port path of each kind alone. Its worst
+output setup slack (+3.164 ns at ``pix_rst_n``) is 0.06 ns below the
+sign-off command's (+3.225 ns), and every port budget was met in the release
+run (``release_1_0``, 63 of 63 slack items).
 
 6. SPI port
 ===========
@@ -327,15 +331,16 @@ requirements at the chip's pins are given in the following table.
      - at most 10 pF
 
 At 10 MHz the input budget leaves the chip 5 ns before the rising edge,
-which ``spi_mosi`` and ``spi_cs_n`` met with +3.26 ns. ``spi_miso``
-showed +47.39 ns of setup and +2.29 ns of hold (``layout_full_trial_signoff``,
-setup at the slow corner, hold at the fast corner). A faster SCK than 10 MHz
+which ``spi_mosi`` and ``spi_cs_n`` met with +3.263 ns. ``spi_miso``
+showed +47.79 ns of setup and +2.216 ns of hold (``port_slack_1_0``, setup at
+the slow corner, hold at the fast corner). A faster SCK than 10 MHz
 was neither timed nor simulated.
 
 ``irq`` is high while a completed frame has not been acknowledged
 (Chitinar-DPD Interface, section 7). It changes only on the ``clk`` edges
 that raise ``pix_clk``, and it is valid at its pin within four core cycles,
-less 3.47 ns, of such an edge. The host should read it as a level.
+less 3.47 ns, of such an edge, which it met with +23.14 ns of setup and
++2.640 ns of hold (``port_slack_1_0``). The host should read it as a level.
 
 7. Scan test
 ============
@@ -654,8 +659,10 @@ The following limits of the design are known:
   80% in functional mode alone, by the timer, without the pad and board.
 - Capture in scan mode is timed at 40 ns only, and no test patterns are
   delivered.
-- The slack of each pixel and SPI port group was read on the trial layout.
-  The final layouts' runs record only that every port budget was met.
+- The slack of each port group comes from the project's own report on the
+  sign-off extraction, which reads up to 0.06 ns below the sign-off
+  command's worst path of each kind. The ECO's port groups other than
+  ``pix_led`` were not reported apart.
 - Under the release bars the DRC check of run ``release_1_0`` ran 591 of the
   kit's rules, without its extra rules. All 863 ran and passed on the same
   layout in run ``signoff_one_piece``.

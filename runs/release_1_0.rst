@@ -207,7 +207,38 @@ on the same build folder, then printed the same lines and ended with status
 0. Copies of the script with a wrong clock period
 and with a shortened high phase were seen to fail it.
 
-6. Not covered
+6. Port groups
+--------------
+
+``make port-slack-report`` at commit e6176f9 timed each port group of the
+release's routed chip at the slow and fast corners, on the wires of this
+run's sign-off extraction (run port_slack_1_0). Its figures go into the
+integration notes, because the sign-off report gives the worst port path of
+each kind alone. The main lines follow.
+
+.. code-block:: text
+
+   Port: pixel_inputs  slow setup   +4.0414 ns  pix_lval to u_core.u_fe.u_capture.sample_lval$_DFFE_PN0P_/D
+   Port: pixel_outputs slow setup   +3.1637 ns  u_core.u_fe.u_strobe.pix_rst_n$_DFFE_PN0P_/Q to pix_rst_n
+   Port: spi_inputs    slow setup   +3.2627 ns  spi_cs_n to u_core.u_spi.shift_in[0]$_DFF_PN0_/RESET_B
+   Port: spi_miso      slow setup  +47.7922 ns  u_core.u_spi.spi_miso$_DFF_PN0_/Q to spi_miso
+   Port: rst_n         slow setup   +2.1553 ns  rst_n to u_core.u_clkrst.u_rst_mux.u_cell/A1
+   Port: irq           slow setup  +23.1358 ns  u_core.u_regs.irq$_DFFE_PN0P_/Q to irq
+   Port: pixel_inputs  fast hold    +2.3637 ns  pix_d[7] to u_core.u_fe.u_capture.sample_data[7]$_DFFE_PN0P_/D
+   Port: pixel_outputs fast hold    +7.7050 ns  u_core.u_fe.u_strobe.pix_stby$_DFFE_PN0P_/Q to pix_stby
+   Port: spi_inputs    fast hold   +49.7076 ns  spi_mosi to u_core.u_spi.shift_in[0]$_DFF_PN0_/D
+   Port: spi_miso      fast hold    +2.2159 ns  u_core.u_spi.spi_miso$_DFF_PN0_/Q to spi_miso
+   Port: rst_n         fast hold  no timed path
+   Port: irq           fast hold    +2.6404 ns  u_core.u_regs.irq$_DFFE_PN0P_/Q to irq
+
+The worst output setup slack (+3.1637 ns) reads 0.06 ns below the sign-off
+command's (+3.2254 ns, the same path) and the worst output hold slack at the
+fast corner (+2.2159 ns) 0.01 ns below its +2.2279 ns. The report fails on an
+unknown corner and on a port group that matches no port (both seen).
+``rst_n`` has no hold path, because the constraints cut its hold and removal
+checks at the synchronizer.
+
+7. Not covered
 --------------
 
 The ECO's own IR scan, spare and scan checks were not run, because the ECO
