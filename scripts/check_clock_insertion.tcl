@@ -14,7 +14,7 @@ set limit_ns 3.5
 # ----------------------------------------------------------------------------
 
 set design_def $env(CHECK_DEF)
-source scripts/slow_design.tcl
+source scripts/routed_design.tcl
 
 # The flow's extraction rules hold one nominal corner, and the slow corner's
 # maximum RC is taken as its capacitance times 1.12, as sign-off takes it.

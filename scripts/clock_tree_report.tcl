@@ -7,7 +7,7 @@
 # ----------------------------------------------------------------------------
 
 set design_def $env(CLOCK_DEF)
-source scripts/slow_design.tcl
+source scripts/routed_design.tcl
 read_spef $env(CLOCK_SPEF)
 puts "Clock: parasitics from $env(CLOCK_SPEF)"
 

@@ -11,7 +11,7 @@
 # ----------------------------------------------------------------------------
 
 set design_def $env(DUTY_DEF)
-source scripts/slow_design.tcl
+source scripts/routed_design.tcl
 read_spef $env(DUTY_SPEF)
 
 set period [get_property [get_clocks clk] period]
