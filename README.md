@@ -68,7 +68,7 @@ measured result.
 | Mutants | 26 of 30, 14 of 20 | 26 of 30, 19 of 20 | release_1_0 |
 | Metal-only LED ECO | base layers equal to the frozen GDS | SIGNOFF PASS with the frozen table (0 cells added or moved, 3 nets rerouted); only Metal2 to Metal5 and their vias differ from the frozen GDS | release_1_0 (ECO) |
 | Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | built for the chip and the ECO by `make views`; the committed LEF and Liberty files equal a fresh build | `make views` and the rebuilt check (4 of 4 for each) in release_1_0 |
-| CI | within 20 minutes | 450 s (7.5 min) at commit 9978d48; 545 s at ec0aa4b beside a whole sign-off run | `.ci/run` on a fresh clone with an empty HOME |
+| CI | within 20 minutes | 473 s (7.9 min) at commit 21d8640; 545 s at ec0aa4b beside a whole sign-off run | `.ci/run` on a fresh clone with an empty HOME |
 
 ## Open items
 
@@ -122,7 +122,7 @@ the layout flow through global placement with an equivalence check of its
 netlist against the RTL, and runs the sign-off command's early checks and the
 project's floorplan, scan and four-state checks on the placed design. The
 steps run side by side, and the mutant check takes most of the time. CI
-passed in 450 seconds on a fresh clone of commit 9978d48 with an empty HOME,
+passed in 473 seconds on a fresh clone of commit 21d8640 with an empty HOME,
 and in 545 seconds at ec0aa4b while a whole sign-off run went on beside it. `make`
 alone rebuilds every result from the committed files, through the merged GDS
 and the hand-off views of the chip and of the LED ECO.
