@@ -106,3 +106,19 @@ $(EQ_DIR)/verdict.txt: $(FLOW_DIR)/3_gplace.odb tools/eq_pads.v tools/eq_supply_
 	    status=$$?; grep "Verdict:" run.log | tee verdict.txt.part; \
 	    if [ $$status -ne 0 ]; then echo "equivalence check failed with exit $$status"; exit 1; fi
 	mv $(EQ_DIR)/verdict.txt.part $(EQ_DIR)/verdict.txt
+
+# ----------------------------------------------------------------------------
+# Unit synthesis
+# ----------------------------------------------------------------------------
+
+# The grid fitter alone, with its submodules kept, for its area breakdown
+GFIT_RTL := rtl/dpd_pkg.sv rtl/gf_feature.sv rtl/recip_unit.sv rtl/gf_fpu.sv rtl/mac_lane.sv rtl/grid_fit.sv
+GFIT_DIR := $(BUILD)/gfit
+
+$(GFIT_DIR)/synth/stat.rpt: tools/synth_unit.tcl $(GFIT_RTL)
+	rm -rf $(GFIT_DIR)/synth
+	mkdir -p $(GFIT_DIR)/synth
+	UNIT_DIR=$(GFIT_DIR)/synth UNIT_TOP=grid_fit UNIT_PARAMETERS="LANES=2" UNIT_PERIOD=8.68 \
+	UNIT_THREADS=$(THREADS) UNIT_RTL="$(GFIT_RTL)" $(SYNTHESIS) tools/synth_unit.tcl \
+	    > $(GFIT_DIR)/synth/synth.log 2>&1 || { tail -20 $(GFIT_DIR)/synth/synth.log; exit 1; }
+	grep -E "FLOW-040" $(GFIT_DIR)/synth/synth.log
