@@ -94,3 +94,24 @@ signoff: gds views-chip
 	wait $$chip || status=1; \
 	echo "Sign-off run of the chip (log $(CHECK_DIR)/signoff_chip.log):"; tail -60 $(CHECK_DIR)/signoff_chip.log; \
 	exit $$status
+
+# ----------------------------------------------------------------------------
+# Grid fitter area by function
+# ----------------------------------------------------------------------------
+# The unit synthesis counts cells by module and names the own level's
+# registers. An elaboration by the open synthesis tool gives each source
+# line's operators, by which the own level's other cells are shared out.
+.PHONY: gfit-breakdown
+gfit-breakdown: $(GFIT_DIR)/breakdown.txt
+
+$(GFIT_DIR)/words.json: $(GFIT_RTL)
+	mkdir -p $(GFIT_DIR)
+	TMPDIR=/tmp yosys -q -l $(GFIT_DIR)/elaborate.log -p "read_slang -G LANES=2 --top grid_fit $(GFIT_RTL); \
+	    hierarchy -top grid_fit; proc; opt -full; wreduce; peepopt; opt_clean; write_json $@" > /dev/null
+
+$(GFIT_DIR)/breakdown.txt: $(GFIT_DIR)/synth/stat.rpt $(GFIT_DIR)/words.json scripts/gfit_breakdown.py
+	python3 scripts/gfit_breakdown.py --stat $(GFIT_DIR)/synth/stat.rpt --netlist $(GFIT_DIR)/synth/grid_fit.v \
+	    --words $(GFIT_DIR)/words.json --source rtl/grid_fit.sv \
+	    $(if $(wildcard $(SYN_DIR)/units.rpt),--units $(SYN_DIR)/units.rpt) > $@.tmp
+	mv $@.tmp $@
+	cat $@
