@@ -33,8 +33,12 @@ $(SYN_DIR)/dpd_chip.v: tools/synth.tcl design.json $(RTL_FILES) $(CONSTRAINTS)
 # Layout stages
 # ----------------------------------------------------------------------------
 
+# laypnr's extractor keeps no parasitics of a layout with an open net unless
+# it gets -allow_connection_faults, and every port net ends on its pad's pin
+# shape without a wire.
 LAYOUT_ENV := FLOW_DIR=$(FLOW_DIR) FLOW_THREADS=$(THREADS) \
-              FLOW_NETLIST=$(SYN_DIR)/dpd_chip.v FLOW_SDC=$(FLOW_SDC)
+              FLOW_NETLIST=$(SYN_DIR)/dpd_chip.v FLOW_SDC=$(FLOW_SDC) \
+              FLOW_EXTRACT_OPTIONS=-allow_connection_faults
 
 $(FLOW_DIR)/1_floorplan.odb: $(SYN_DIR)/dpd_chip.v flow/setup.tcl flow/supply.tcl flow/floorplan.tcl \
                              flow/scan_swap.tcl flow/pads.tcl flow/macros.tcl
