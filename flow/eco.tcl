@@ -9,10 +9,6 @@ source flow/scenes.tcl
 
 set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
 
-# The flow's extraction rules, which sign-off uses as well.
-set rcx_rules $env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
-
-
 # ----------------------------------------------------------------------------
 # Routed timing
 # ----------------------------------------------------------------------------
@@ -20,7 +16,7 @@ set rcx_rules $env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
 # Port nets end on the pads' own pin shapes without a wire, which the
 # extractor counts as open, so it only warns here. check_wiring and the
 # router's check judge the wiring.
-extract_parasitics -for_timing -ext_model_file $rcx_rules
+extract_scenes $results/6_2_eco_before.spef
 report_scenes "ECO before"
 report_tns
 report_check_types -max_slew -max_capacitance -max_fanout -violators
@@ -52,7 +48,7 @@ detailed_route \
 check_antennas -report_file $results/6_2_eco_antennas.rpt
 check_wiring
 
-extract_parasitics -for_timing -ext_model_file $rcx_rules
+extract_scenes $results/6_2_eco.spef
 report_scenes "ECO after"
 report_tns
 

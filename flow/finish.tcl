@@ -44,8 +44,7 @@ puts "Finish: $wiring_faults wiring faults, $antenna_count antenna violations"
 
 # Port nets end on the pads' own pin shapes without a wire, which the
 # extractor counts as open, so it only warns here.
-set rcx_rules $env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
-extract_parasitics -for_timing -ext_model_file $rcx_rules
+extract_scenes $results/final.spef
 report_scenes "Finish"
 report_tns
 report_clock_latency -clock clk
@@ -63,7 +62,6 @@ write_db      $results/final.odb
 write_def     $results/final.def
 write_verilog $results/final.v
 write_verilog -include_pwr_gnd $results/final_pg.v
-write_spef    $results/final.spef
 foreach mode $modes {
     write_sdc -mode $mode $results/final_$mode.sdc
 }

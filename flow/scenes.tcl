@@ -8,10 +8,10 @@
 # sign-off judges it.
 
 set slow_libs [list \
-    $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+    $platform_libs/sg13g2_stdcell_slow_1p08V_125C.lib \
     $kit/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib]
 set fast_libs [list \
-    $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+    $platform_libs/sg13g2_stdcell_fast_1p32V_m40C.lib \
     $kit/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib]
 foreach master $sram_masters {
     lappend slow_libs $kit/sg13g2_sram/lib/${master}_slow_1p08V_125C.lib
@@ -50,6 +50,88 @@ read_modes
 foreach mode $modes {
     define_scene ${mode}_slow -mode $mode -liberty $slow_libs
     define_scene ${mode}_fast -mode $mode -liberty $fast_libs
+}
+
+# ----------------------------------------------------------------------------
+# Extracted wires
+# ----------------------------------------------------------------------------
+
+# The via values of setup.tcl are kept in the database, and the extractor
+# reads them too, at a tenth of the kit's cut resistance. Each extraction
+# first restores the cut resistance of the kit's technology LEF, in ohms.
+set cut_resistance {
+    Via1     20.0
+    Via2     20.0
+    Via3     20.0
+    Via4     20.0
+    TopVia1   4.0
+    TopVia2   2.2
+}
+
+# The rules hold one nominal model. Each corner times its own copy of the
+# wires with the capacitance scaled as sign-off scales it.
+set corner_capacitance {
+    slow 1.12
+    fast 0.88
+}
+
+# The router's own extractor options, if any, come from the make include of
+# tools/.
+set rcx_rules $env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
+set extract_options [expr {[info exists env(FLOW_EXTRACT_OPTIONS)] ? $env(FLOW_EXTRACT_OPTIONS) : {}}]
+
+proc scale_spef_capacitance {source target factor} {
+    set input  [open $source r]
+    set output [open $target w]
+    set scaled 0
+    while {[gets $input line] >= 0} {
+        if {[regexp {^\*C_UNIT\s+(\S+)\s+(\S+)\s*$} $line -> value unit]} {
+            puts $output "*C_UNIT [expr {$value * $factor}] $unit"
+            set scaled 1
+            break
+        }
+        puts $output $line
+    }
+    fcopy $input $output
+    close $input
+    close $output
+    if {!$scaled} {
+        error "no C_UNIT line in $source"
+    }
+}
+
+# Writes the nominal wires to $spef and times each scene on its corner's copy.
+# A port net holds no routed wire, only its pad's pin shape, which the
+# extractor prices at about 21 fF. Sign-off's extraction leaves these nets
+# out, and so does the file.
+proc extract_scenes {spef} {
+    set tech [ord::get_db_tech]
+    dict for {layer ohms} $::cut_resistance {
+        [$tech findLayer $layer] setResistance $ohms
+    }
+    extract_parasitics {*}$::extract_options -ext_model_file $::rcx_rules
+
+    set port_nets [dict create]
+    foreach net [get_nets -of_objects [get_ports *]] {
+        dict set port_nets [get_full_name $net] 1
+    }
+    set routed_nets {}
+    foreach net [get_nets *] {
+        if {![dict exists $port_nets [get_full_name $net]]} {
+            lappend routed_nets $net
+        }
+    }
+    write_spef -nets $routed_nets $spef
+
+    dict for {corner factor} $::corner_capacitance {
+        set corner_spef [file rootname $spef]_$corner.spef
+        scale_spef_capacitance $spef $corner_spef $factor
+        read_spef -name wires_$corner $corner_spef
+    }
+    foreach mode $::modes {
+        define_scene ${mode}_slow -mode $mode -liberty $::slow_libs -spef wires_slow
+        define_scene ${mode}_fast -mode $mode -liberty $::fast_libs -spef wires_fast
+    }
 }
 
 # ----------------------------------------------------------------------------

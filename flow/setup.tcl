@@ -17,7 +17,13 @@ set sram_masters {
     RM_IHPSG13_1P_512x16_c2_bm_bist
 }
 
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+# The cells are timed with the Liberty of the kit's OpenROAD platform, which
+# sign-off reads. The copy under libs.ref has other delay tables, and on the
+# release 1.0 layout it read the slow corner's setup slack 0.12 ns lower
+# (run extraction_correlation).
+set platform_libs $env(FLOW_HOME)/platforms/ihp-sg13g2/lib
+
+read_liberty $platform_libs/sg13g2_stdcell_slow_1p08V_125C.lib
 read_liberty $kit/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
 foreach master $sram_masters {
     read_liberty $kit/sg13g2_sram/lib/${master}_slow_1p08V_125C.lib
