@@ -164,8 +164,10 @@ the following table, printed by ``make clock-tree-report`` at the slow corner.
 The first column reads the flow's own extraction of the final layout, and the
 second the extraction of ``check-clock-insertion``, whose capacitance is
 scaled by 1.12 to maximum RC. The two differ mostly in wire resistance, which
-the second puts 40 to 95% higher on the long trunk nets. A spread is the
-latest minus the earliest late arrival.
+the second puts 40 to 95% higher on the long trunk nets. The flow's extraction
+then read the estimates' via resistance, a tenth of the kit's, and since run
+extraction_correlation it reads the kit's, within 8% of the second on every
+trunk net. A spread is the latest minus the earliest late arrival.
 
 .. list-table::
    :header-rows: 1
