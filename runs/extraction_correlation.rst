@@ -37,7 +37,7 @@ LEF, writes the nominal wires without the port nets, and times each slow
 scene on a copy with capacitance times 1.12 and each fast scene on one times
 0.88. Setup and scenes read the platform's cell Liberty. The router's own
 extractor option moved to ``tools/tools.mk``, so that the flow keeps to
-OpenROAD commands (commits 6970af9 and e356738).
+OpenROAD commands (commits fbfea51 and 2257f22).
 
 A port net holds no routed wire, only its pad's pin shape, which the
 router's extractor prices at about 21 fF and sign-off's leaves out. With it
@@ -50,7 +50,7 @@ at the ``clk`` input (load in pF for the flow, in fF for sign-off)::
 3. Results
 ==========
 
-The finishing stage was run again at commit e356738 on the release's ECO
+The finishing stage was run again at commit 2257f22 on the release's ECO
 database, so the layout is that of release 1.0 (final DEF MD5
 1f3057d15cc4c839cec3dcaeb5301b89). The trunk nets' wires are given in the
 following table, resistance in ohms and nominal capacitance in fF. The
