@@ -110,5 +110,28 @@ port-slack-report: $(FLOW_DIR)/final.def
 	    test $$status -eq 0 && grep -q '^PORT SLACK REPORT DONE' $(BACKEND_CHECKS)/port_slack_$$corner.log || exit 1; \
 	done
 
+# Worst setup and hold slack with the coupling capacitors grounded at a Miller
+# factor: 2 on every net at the slow corner, 0 on data and 2 on clock nets at
+# the fast corner. The wires are the whole sign-off run's extraction, which
+# keeps its coupling capacitors. The layout is only read, so that a report of
+# another build can be written elsewhere.
+CROSSTALK_CORNERS     := slow:slow_1p08V_125C fast:fast_1p32V_m40C
+CROSSTALK_DEF         ?= $(FLOW_DIR)/final.def
+CROSSTALK_PARASITICS  ?= $(SIGNOFF_DIR)/dpd_chip/parasitics
+CROSSTALK_DIR         ?= $(BACKEND_CHECKS)/crosstalk
+
+.PHONY: crosstalk-report
+crosstalk-report:
+	mkdir -p $(CROSSTALK_DIR)
+	test -f $(CROSSTALK_DEF) || { echo "CROSSTALK REPORT FAIL: $(CROSSTALK_DEF) is missing"; exit 1; }
+	for pair in $(CROSSTALK_CORNERS); do \
+	    corner=$${pair%%:*}; \
+	    XTALK_CORNER=$$corner XTALK_DEF=$(CROSSTALK_DEF) XTALK_SPEF=$(CROSSTALK_PARASITICS)/$${pair#*:}.spef \
+	    XTALK_OUT=$(CROSSTALK_DIR) openroad -exit -no_init -threads $(THREADS) scripts/crosstalk_bound.tcl \
+	        > $(CROSSTALK_DIR)/crosstalk_$$corner.log 2>&1; status=$$?; \
+	    grep -E "^(Crosstalk|Bound|Net|Failing|Victim):|CROSSTALK" $(CROSSTALK_DIR)/crosstalk_$$corner.log; \
+	    test $$status -eq 0 && grep -q '^CROSSTALK BOUND DONE' $(CROSSTALK_DIR)/crosstalk_$$corner.log || exit 1; \
+	done
+
 clean-flow:
 	rm -rf $(SYN_DIR) $(FLOW_DIR)
