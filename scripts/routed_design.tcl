@@ -4,6 +4,10 @@
 
 set kit $env(PDK_ROOT)/ihp-sg13g2/libs.ref
 
+# The cells are timed with the Liberty of the kit's OpenROAD platform, as in
+# the flow and sign-off. The copy under libs.ref has other delay tables.
+set platform_libs $env(FLOW_HOME)/platforms/ihp-sg13g2/lib
+
 # The kit's fast SRAM views are characterised at -55 C, the nearest to the
 # cells' -40 C.
 set corner_libs {
@@ -29,7 +33,7 @@ set sram_masters {
 read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
 read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 read_lef $kit/sg13g2_io/lef/sg13g2_io.lef
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_corner.lib
+read_liberty $platform_libs/sg13g2_stdcell_$cell_corner.lib
 read_liberty $kit/sg13g2_io/lib/sg13g2_io_$pad_corner.lib
 foreach master $sram_masters {
     read_lef $kit/sg13g2_sram/lef/$master.lef
