@@ -112,21 +112,24 @@ port-slack-report: $(FLOW_DIR)/final.def
 
 # Worst setup and hold slack with the coupling capacitors grounded at a Miller
 # factor: 2 on every net at the slow corner, 0 on data and 2 on clock nets at
-# the fast corner. The wires are the whole sign-off run's extraction, which
-# keeps its coupling capacitors. The layout is only read, so that a report of
-# another build can be written elsewhere.
-CROSSTALK_CORNERS     := slow:slow_1p08V_125C fast:fast_1p32V_m40C
+# the fast corner. The wires are by default the whole sign-off run's
+# extraction, which keeps its coupling capacitors. CROSSTALK_SPEFS can name
+# other files of each corner, such as the flow's final_slow.spef and
+# final_fast.spef. The layout is only read, so that a report of another build
+# can be written elsewhere.
 CROSSTALK_DEF         ?= $(FLOW_DIR)/final.def
 CROSSTALK_PARASITICS  ?= $(SIGNOFF_DIR)/dpd_chip/parasitics
+CROSSTALK_SPEFS       ?= slow:$(CROSSTALK_PARASITICS)/slow_1p08V_125C.spef \
+                         fast:$(CROSSTALK_PARASITICS)/fast_1p32V_m40C.spef
 CROSSTALK_DIR         ?= $(BACKEND_CHECKS)/crosstalk
 
 .PHONY: crosstalk-report
 crosstalk-report:
 	mkdir -p $(CROSSTALK_DIR)
 	test -f $(CROSSTALK_DEF) || { echo "CROSSTALK REPORT FAIL: $(CROSSTALK_DEF) is missing"; exit 1; }
-	for pair in $(CROSSTALK_CORNERS); do \
+	for pair in $(CROSSTALK_SPEFS); do \
 	    corner=$${pair%%:*}; \
-	    XTALK_CORNER=$$corner XTALK_DEF=$(CROSSTALK_DEF) XTALK_SPEF=$(CROSSTALK_PARASITICS)/$${pair#*:}.spef \
+	    XTALK_CORNER=$$corner XTALK_DEF=$(CROSSTALK_DEF) XTALK_SPEF=$${pair#*:} \
 	    XTALK_OUT=$(CROSSTALK_DIR) openroad -exit -no_init -threads $(THREADS) scripts/crosstalk_bound.tcl \
 	        > $(CROSSTALK_DIR)/crosstalk_$$corner.log 2>&1; status=$$?; \
 	    grep -E "^(Crosstalk|Bound|Net|Failing|Victim):|CROSSTALK" $(CROSSTALK_DIR)/crosstalk_$$corner.log; \
