@@ -9,7 +9,7 @@ KIT_CELLS    := $(KIT_ROOT)/libs.ref
 PYTHON       ?= $(or $(PYTHON_EXE),python3)
 KLAYOUT      := PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) klayout -n sg13g2 -zz
 
-BACKEND_TCL  := flow/setup.tcl flow/scenes.tcl $(CONSTRAINTS)
+BACKEND_TCL  := flow/setup.tcl flow/scenes.tcl flow/wires.tcl $(CONSTRAINTS)
 SIGNOFF_DIR  := $(BUILD)/signoff
 
 .PHONY: cts route eco finish gds backend signoff-timing
@@ -35,10 +35,10 @@ $(FLOW_DIR)/6_route.odb: $(FLOW_DIR)/5_cts.odb flow/route.tcl $(BACKEND_TCL)
 	    || { tail -20 $(FLOW_DIR)/6_route.log; exit 1; }
 	grep -E "^Global route|GRT-9011|DRT-0199|DRT-9905|ANT-0002" $(FLOW_DIR)/6_route.log | tail -20
 
-$(FLOW_DIR)/6_2_eco.odb: $(FLOW_DIR)/6_route.odb flow/eco.tcl $(BACKEND_TCL)
+$(FLOW_DIR)/6_2_eco.odb: $(FLOW_DIR)/6_route.odb flow/eco.tcl scripts/crosstalk_spef.py $(BACKEND_TCL)
 	$(LAYOUT_ENV) $(LAYOUT) -exit flow/eco.tcl > $(FLOW_DIR)/6_2_eco.log 2>&1 \
 	    || { tail -20 $(FLOW_DIR)/6_2_eco.log; exit 1; }
-	grep -E "^ECO|DRT-0199|DRT-9905|ANT-0002" $(FLOW_DIR)/6_2_eco.log | tail -20
+	grep -E "^ECO|DRT-0199|DRT-9905|ANT-0002" $(FLOW_DIR)/6_2_eco.log | tail -40
 
 $(FLOW_DIR)/final.def: $(FLOW_DIR)/6_2_eco.odb flow/finish.tcl $(BACKEND_TCL)
 	$(LAYOUT_ENV) $(LAYOUT) -exit flow/finish.tcl > $(FLOW_DIR)/7_finish.log 2>&1 \

@@ -18,8 +18,13 @@ set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
 # router's check judge the wiring.
 extract_scenes $results/6_2_eco_before.spef
 report_scenes "ECO before"
-report_tns
 report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# The repair works on the coupling bound, so that setup at the slow corner
+# and hold at the fast corner still close with every aggressor switching.
+bound_scenes $results/6_2_eco_before.spef
+report_bounds "ECO bound before"
+report_tns
 
 # ----------------------------------------------------------------------------
 # Repair
@@ -30,7 +35,10 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 remove_fillers
 global_route -start_incremental
 repair_design -slew_margin 5 -cap_margin 5
-repair_timing -setup -setup_margin 0.02
+# The repair prices new and moved nets on global routes without coupling,
+# and the bound lost up to 0.06 ns to the detailed routes that followed, so
+# both checks keep a margin.
+repair_timing -setup -setup_margin 0.1
 repair_timing -hold  -hold_margin 0.05
 detailed_placement
 global_route -end_incremental
@@ -50,6 +58,8 @@ check_wiring
 
 extract_scenes $results/6_2_eco.spef
 report_scenes "ECO after"
+bound_scenes $results/6_2_eco.spef
+report_bounds "ECO bound after"
 report_tns
 
 write_db  $results/6_2_eco.odb

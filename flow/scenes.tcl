@@ -56,82 +56,90 @@ foreach mode $modes {
 # Extracted wires
 # ----------------------------------------------------------------------------
 
-# The via values of setup.tcl are kept in the database, and the extractor
-# reads them too, at a tenth of the kit's cut resistance. Each extraction
-# first restores the cut resistance of the kit's technology LEF, in ohms.
-set cut_resistance {
-    Via1     20.0
-    Via2     20.0
-    Via3     20.0
-    Via4     20.0
-    TopVia1   4.0
-    TopVia2   2.2
-}
+source flow/wires.tcl
 
-# The rules hold one nominal model. Each corner times its own copy of the
-# wires with the capacitance scaled as sign-off scales it.
-set corner_capacitance {
-    slow 1.12
-    fast 0.88
-}
-
-# The router's own extractor options, if any, come from the make include of
-# tools/.
-set rcx_rules $env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
-set extract_options [expr {[info exists env(FLOW_EXTRACT_OPTIONS)] ? $env(FLOW_EXTRACT_OPTIONS) : {}}]
-
-proc scale_spef_capacitance {source target factor} {
-    set input  [open $source r]
-    set output [open $target w]
-    set scaled 0
-    while {[gets $input line] >= 0} {
-        if {[regexp {^\*C_UNIT\s+(\S+)\s+(\S+)\s*$} $line -> value unit]} {
-            puts $output "*C_UNIT [expr {$value * $factor}] $unit"
-            set scaled 1
-            break
-        }
-        puts $output $line
-    }
-    fcopy $input $output
-    close $input
-    close $output
-    if {!$scaled} {
-        error "no C_UNIT line in $source"
-    }
-}
-
-# Writes the nominal wires to $spef and times each scene on its corner's copy.
-# A port net holds no routed wire, only its pad's pin shape, which the
-# extractor prices at about 21 fF. Sign-off's extraction leaves these nets
-# out, and so does the file.
+# Each scene reads its corner's copy of the wires. A second define_scene of a
+# name would leave the first scene timed as well, without wires, so the
+# scenes stay as defined above and only their parasitics change.
 proc extract_scenes {spef} {
-    set tech [ord::get_db_tech]
-    dict for {layer ohms} $::cut_resistance {
-        [$tech findLayer $layer] setResistance $ohms
-    }
-    extract_parasitics {*}$::extract_options -ext_model_file $::rcx_rules
-
-    set port_nets [dict create]
-    foreach net [get_nets -of_objects [get_ports *]] {
-        dict set port_nets [get_full_name $net] 1
-    }
-    set routed_nets {}
-    foreach net [get_nets *] {
-        if {![dict exists $port_nets [get_full_name $net]]} {
-            lappend routed_nets $net
+    extract_wires $spef
+    foreach corner {slow fast} {
+        set corner_spef [corner_wires $spef $corner]
+        foreach mode $::modes {
+            read_spef -corner ${mode}_$corner $corner_spef
         }
     }
-    write_spef -nets $routed_nets $spef
+}
 
-    dict for {corner factor} $::corner_capacitance {
-        set corner_spef [file rootname $spef]_$corner.spef
-        scale_spef_capacitance $spef $corner_spef $factor
-        read_spef -name wires_$corner $corner_spef
+# ----------------------------------------------------------------------------
+# Coupling bound
+# ----------------------------------------------------------------------------
+
+# The timer grounds every coupling capacitor at its own value, as if each
+# aggressor were quiet. For the bound each one is grounded on its victim's
+# side at a Miller factor: 2 on every net for setup at the slow corner, and
+# 0 on data nets and 2 on clock nets for hold at the fast corner, as make
+# crosstalk-report takes it. The slow scenes' setup and the fast scenes' hold
+# then read the bound, and their other side keeps the nominal wires. A net is
+# a clock net where its driver carries a clock of the mode.
+set coupling_bound {
+    slow {max 2 2}
+    fast {min 0 2}
+}
+
+proc bound_scenes {spef} {
+    set base [file rootname $spef]
+    set design_nets [open ${base}_nets.txt w]
+    foreach net [get_nets *] {
+        puts $design_nets [get_full_name $net]
     }
+    close $design_nets
+
+    set bound_files [dict create]
     foreach mode $::modes {
-        define_scene ${mode}_slow -mode $mode -liberty $::slow_libs -spef wires_slow
-        define_scene ${mode}_fast -mode $mode -liberty $::fast_libs -spef wires_fast
+        set_mode $mode
+        find_timing_paths -path_delay max -group_path_count 1
+        set clock_nets {}
+        foreach net [get_nets *] {
+            set pins [get_pins -quiet -of_objects $net -filter "direction==output"]
+            if {$pins eq ""} {
+                set pins [get_pins -quiet -of_objects $net]
+            }
+            foreach pin $pins {
+                if {[llength [get_property $pin clocks]] > 0} {
+                    lappend clock_nets [get_full_name $net]
+                    break
+                }
+            }
+        }
+        if {[llength $clock_nets] == 0} {
+            error "no clock net in mode $mode"
+        }
+        set clock_nets [lsort $clock_nets]
+
+        # Modes with the same clock nets share their files
+        if {![dict exists $bound_files $clock_nets]} {
+            set clock_file ${base}_clock_nets_$mode.txt
+            set handle [open $clock_file w]
+            puts $handle [join $clock_nets "\n"]
+            close $handle
+            set files {}
+            dict for {corner bound} $::coupling_bound {
+                lassign $bound side data_factor clock_factor
+                set bound_spef ${base}_${corner}_bound_$mode.spef
+                puts [exec python3 scripts/crosstalk_spef.py --spef ${base}_$corner.spef \
+                          --design-nets ${base}_nets.txt --clock-nets $clock_file \
+                          --data-factor $data_factor --clock-factor $clock_factor \
+                          --out $bound_spef --nets ${base}_${corner}_bound_$mode.tsv]
+                lappend files $corner $bound_spef
+            }
+            dict set bound_files $clock_nets $files
+        }
+        dict for {corner bound_spef} [dict get $bound_files $clock_nets] {
+            read_spef -corner ${mode}_$corner -[lindex [dict get $::coupling_bound $corner] 0] $bound_spef
+        }
     }
+    set_mode func
 }
 
 # ----------------------------------------------------------------------------
@@ -153,6 +161,16 @@ proc report_scenes {title} {
             set scene ${mode}_$corner
             puts [format "%s: %-11s setup %7.3f ns  hold %7.3f ns" $title $scene \
                 [expr {[worst_slack_of $scene max] * 1e9}] [expr {[worst_slack_of $scene min] * 1e9}]]
+        }
+    }
+}
+
+proc report_bounds {title} {
+    foreach mode $::modes {
+        dict for {corner bound} $::coupling_bound {
+            set side [lindex $bound 0]
+            puts [format "%s: %-11s %-5s %7.3f ns" $title ${mode}_$corner \
+                [dict get {max setup min hold} $side] [expr {[worst_slack_of ${mode}_$corner $side] * 1e9}]]
         }
     }
 }
