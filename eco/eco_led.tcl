@@ -13,13 +13,11 @@ set dbu     [$block getDbUnitsPerMicron]
 
 set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
 
-set rcx_rules $env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
-
 # ----------------------------------------------------------------------------
 # Frozen timing and placement
 # ----------------------------------------------------------------------------
 
-extract_parasitics -for_timing -ext_model_file $rcx_rules
+extract_scenes $eco_dir/eco_led_before.spef
 report_scenes "ECO before"
 report_checks -to [get_ports pix_led] -scenes func_slow -path_delay min_max -fields {slew cap fanout} > $eco_dir/eco_led_before.rpt
 report_checks -to [get_ports pix_led] -scenes func_fast -path_delay min_max -fields {slew cap fanout} >> $eco_dir/eco_led_before.rpt
@@ -165,7 +163,7 @@ puts "ECO: $cell_count cells, none added, moved or resized"
 # Timing on extracted wires
 # ----------------------------------------------------------------------------
 
-extract_parasitics -for_timing -ext_model_file $rcx_rules
+extract_scenes $eco_dir/final.spef
 report_scenes "ECO after"
 report_tns
 report_checks -to [get_ports pix_led] -scenes func_slow -path_delay min_max -fields {slew cap fanout} > $eco_dir/eco_led_after.rpt

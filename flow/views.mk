@@ -46,7 +46,7 @@ $(VIEWS_DIR)/$(1)/dpd_chip.gds: $(2)/final.gds
 $(VIEWS_DIR)/$(1)/dpd_chip.v $(VIEWS_DIR)/$(1)/dpd_chip_pg.v $(VIEWS_DIR)/$(1)/dpd_chip.lef \
 $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(1)/dpd_chip_$(corner).spef) \
 $(foreach mode,$(VIEWS_MODES),$(VIEWS_DIR)/$(1)/dpd_chip_$(mode).sdc) &: \
-        $(2)/final.def flow/views.tcl $(CONSTRAINTS)
+        $(2)/final.def flow/views.tcl flow/wires.tcl $(CONSTRAINTS)
 	mkdir -p $(VIEWS_DIR)/$(1)
 	VIEWS_DB=$(2)/final.odb VIEWS_DIR=$(VIEWS_DIR)/$(1) $(LAYOUT_ENV) \
 	    $(LAYOUT) -exit flow/views.tcl > $(VIEWS_DIR)/$(1)/layout.log 2>&1 \

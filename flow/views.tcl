@@ -26,9 +26,11 @@ set corner_views {
 }
 
 # One corner's libraries only, so that no arc of the model mixes corners.
+# The cells are timed with the Liberty of the kit's OpenROAD platform, as in
+# the flow and sign-off.
 set corner [expr {[info exists env(VIEWS_CORNER)] ? $env(VIEWS_CORNER) : "slow"}]
 lassign [dict get $corner_views $corner] cell_corner pad_corner sram_corner
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_corner.lib
+read_liberty $env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$cell_corner.lib
 read_liberty $kit/sg13g2_io/lib/sg13g2_io_$pad_corner.lib
 foreach master $sram_masters {
     read_liberty $kit/sg13g2_sram/lib/${master}_$sram_corner.lib
@@ -94,13 +96,14 @@ puts "Views: netlist without [join [lsort $physical_masters] {, }]"
 # Parasitics
 # ----------------------------------------------------------------------------
 
-# The kit's extraction rules hold one model, which the flow times at every
-# corner, so each corner's file carries the same values.
-set rcx_rules $env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
-extract_parasitics -for_timing -ext_model_file $rcx_rules
+# The flow's own extraction, whose nominal wires each corner scales as
+# sign-off does. Only the corners' copies are handed off.
+source flow/wires.tcl
+extract_wires $views/dpd_chip.spef
 foreach name [dict keys $corner_views] {
-    write_spef $views/dpd_chip_$name.spef
+    corner_wires $views/dpd_chip.spef $name
 }
+file delete $views/dpd_chip.spef
 
 # ----------------------------------------------------------------------------
 # Constraints
