@@ -42,7 +42,7 @@ table.
 
 The wires are those of the whole sign-off run, whose extraction keeps
 491,728 coupling capacitors (listed twice, once in each net). The flow's
-``final.spef`` holds none, so it cannot be used. Rewritten at factor 1, the
+``final.spef`` held none at the time, so it could not be used. Rewritten at factor 1, the
 SPEF gave the same slacks as the SPEF as read (+0.8987 ns setup, +0.3147 ns
 hold at the slow corner), which shows that the rewrite changes nothing but
 the factor. The timer's own ``read_spef -coupling_reduction_factor 2`` left
@@ -96,10 +96,10 @@ fail, as given in the following table.
 
 The nominal figures are those of the project's own load of the routed chip
 (the duty-cycle report gives the same +0.8987 ns). They lie below the
-sign-off run's +1.015 ns setup and +0.084 ns hold on the same wires, and
-the worst setup path differs as well. That difference was not traced, so
-the changes above are measured from the project's nominal and not from the
-sign-off figures.
+sign-off run's +1.015 ns setup and +0.084 ns hold on the same wires, because
+that load read the kit's cell Liberty under ``libs.ref`` and sign-off reads
+the copy of the kit's OpenROAD platform. Section 5 gives the bounds again
+with the platform's Liberty.
 
 3. Coupling share
 -----------------
@@ -310,7 +310,172 @@ corner was not checked against the added delay.
 
 No flow file was changed here.
 
-5. Failing inputs
+5. Fix (run crosstalk_fix)
+--------------------------
+
+**Liberty.** ``scripts/routed_design.tcl`` now reads the platform's cell
+Liberty, as the flow and sign-off do (commit 903b6b2). On the release 1.0
+layout and the sign-off run's wires every own report then gives sign-off's
+nominal slacks, as the following table shows (run crosstalk_1_0_platform).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Source
+     - Setup slow
+     - Hold slow
+     - Setup fast
+     - Hold fast
+   * - Sign-off, release 1.0
+     - +1.0155 ns
+     - +0.3491 ns
+     - +3.2562 ns
+     - +0.0837 ns
+   * - Crosstalk report, nominal
+     - +1.0155 ns
+     - +0.3491 ns
+     - +3.2562 ns
+     - +0.0837 ns
+   * - Duty-cycle report at 50%
+     - +1.0155 ns
+     - +0.3491 ns
+     - not timed
+     - not timed
+   * - Port-slack report, pixel outputs
+     - +3.2254 ns
+     - +7.0602 ns
+     - +3.2562 ns
+     - +7.7344 ns
+
+The duty-cycle report gave the same figures on its own extraction
+(``insertion.spef``) and on sign-off's. With this Liberty the release's
+setup bound is +0.1276 ns with no failing endpoint, so the setup failure of
+section 2 came from the kit's slower delay tables. The hold bound still
+fails at -0.0206 ns on 6 endpoints, all SRAM inputs (``A_DIN[17]`` of
+``u_acc_ram`` worst, then ``A_DIN`` of both dot banks and ``B_ADDR[6]`` of
+``u_bkg_ram``).
+
+**Repair on the bound.** The failing paths are few and short of margin
+rather than close to particular aggressors, so the flow repairs against the
+bound itself instead of spacing or shielding chosen nets. A spacing rule
+would have to be set before global routing on nets that are known only after
+detailed routing, and would take tracks on the layers of the long signal
+routes. The ECO stage (``flow/eco.tcl``) extracts its routed wires with
+coupling, grounds each coupling capacitor with ``scripts/crosstalk_spef.py``
+at this report's factors, and reads the result as the setup wires of the
+slow scenes and the hold wires of the fast scenes, in every mode. The other
+side of each corner keeps the nominal wires. The repair's setup margin was
+raised from 0.02 to 0.1 ns, because the bound lost 0.027 ns between the
+repair's estimate and the extraction after detailed routing in a first try
+(-0.011 ns). The finishing stage still times the nominal wires alone
+(commit ec33db9).
+
+A fault was found on the way. ``extract_scenes`` defined the six scenes
+again, and the timer kept the first six as well, timed without wires
+(hold -0.60 ns on the release's routed database). The ECO's hold repair
+worked on those too. Each scene now reads its wires with ``read_spef
+-corner``. The router does not take more than eight scenes, so the bound
+replaces the nominal wires on one side of each scene rather than adding
+scenes of its own.
+
+**Results.** The ECO and finishing stages were run again from the release
+1.0 routed database (``6_route.odb``) with the flow's environment at four
+threads, and took 2.7 minutes and 10 seconds. The stage's own bound, on the
+router's extraction, went from -0.639 ns setup and -0.261 ns hold to
++0.057 ns and +0.048 ns::
+
+    ECO bound before: func_slow   setup  -0.639 ns
+    ECO bound before: func_fast   hold   -0.261 ns
+    ECO bound after: func_slow   setup   0.057 ns
+    ECO bound after: func_fast   hold    0.048 ns
+
+The router's extraction puts 49% of the wire capacitance into coupling
+capacitors, where sign-off's puts 28% at almost the same total (498 against
+482 pF at the slow corner), so the flow's bound is the more pessimistic of
+the two. This report was run on the finished layout, once on the flow's
+``final_slow.spef`` and ``final_fast.spef`` and once on the parasitics of
+the sign-off run below, with the results in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Run and wires
+     - Setup bound
+     - Failing
+     - Hold bound
+     - Failing
+   * - crosstalk_1_0, kit's Liberty
+     - -0.1200 ns
+     - 28
+     - -0.0565 ns
+     - 34
+   * - crosstalk_1_0_platform, sign-off's wires
+     - +0.1276 ns
+     - 0
+     - -0.0206 ns
+     - 6
+   * - crosstalk_fix, sign-off's wires
+     - +0.6956 ns
+     - 0
+     - +0.1312 ns
+     - 0
+   * - crosstalk_fix, flow's wires
+     - +0.1344 ns
+     - 0
+     - +0.0909 ns
+     - 0
+
+On sign-off's wires the worst hold under the bound is now a scan path
+between two ``u_regs`` registers, not an SRAM input, and lies above its
+nominal slack. The report, run in OpenROAD, reads the flow's wires 0.04 to
+0.08 ns more optimistically than the ECO stage does in the router. Part of
+this is the clock side, because the stage times the capturing branch on the
+nominal wires. The rest was not traced.
+
+The repair resized 145 cells for slew and setup, inserted 9 buffers for
+slew and 1,343 hold buffers, and resized 230 cells for hold. The layout
+holds 56,328 instances other than fill and decap, 1,221 more than release
+1.0 (55,107) and 813 more than the ECO stage of run
+extraction_correlation (55,515). The hold repair raised the cell area by
+0.9%. The router reported no violation, ``check_wiring`` no fault and the
+antenna check none. ``signoff run signoff/dpd_chip.toml --only
+slack,electrical`` on the finished DEF passed 63 of 63 slack items and 28 of
+28 electrical items, with the following slacks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Source
+     - Setup slow
+     - Hold slow
+     - Setup fast
+     - Hold fast
+   * - Sign-off, release 1.0
+     - +1.0155 ns
+     - +0.3491 ns
+     - +3.2562 ns
+     - +0.0837 ns
+   * - Sign-off, crosstalk_fix
+     - +1.0166 ns
+     - +0.3912 ns
+     - +3.2561 ns
+     - +0.1303 ns
+   * - Finishing stage, crosstalk_fix
+     - +1.008 ns
+     - +0.394 ns
+     - +3.252 ns
+     - +0.130 ns
+
+The LED ECO's script and ``flow/views.tcl`` now extract through
+``flow/wires.tcl`` (commit 6bf81c3). On the finished layout of this run the
+LED ECO gave the finishing stage's slacks before its change, and the views
+wrote their three corner SPEF files (capacitance units 1.12, 1.0 and 0.88 pF)
+and the typical timing model.
+
+6. Failing inputs
 -----------------
 
 The report was run on bad inputs. Each run failed with status 2 from make
@@ -341,7 +506,7 @@ section, and only the names of nets with parasitics are checked against the
 design. An unparsed line of the SPEF or of the timer's annotation report
 fails the run as well, but neither was tried on a bad file.
 
-6. Not checked
+7. Not checked
 --------------
 
 - Timing windows are not used, so every aggressor switches in the worst
@@ -359,3 +524,11 @@ fails the run as well, but neither was tried on a bad file.
   nominal one scaled by 1.12 (slow) and 0.88 (fast), as sign-off takes it.
 - The 28 and 34 failing endpoints were counted, but only the worst ten of
   each were traced.
+- Run crosstalk_fix re-ran only the ECO and finishing stages on the release
+  1.0 routed database. The placement, clock tree and routing stages, the
+  GDS, the whole sign-off run, the LED ECO's sign-off and CI were not run on
+  the fixed flow, and the bound of a new layout is not known until its ECO
+  stage has run. The views' slow and fast timing models and the LED ECO's
+  routed result were not compared with the committed ones.
+- The router's extraction and sign-off's differ in their coupling share (49
+  against 28%), and neither was checked against a field solver.

@@ -156,8 +156,9 @@ does not widen the skew. At the slow corner the slew stays under 0.24 ns on
 the trunk and at most 0.09 ns at the clock pins. A rule of double width and
 spacing would instead take two to three tracks in place of one along the
 70 mm of trunk, on the two layers that also carry the long signal routes.
-Crosstalk onto the trunk is not analysed, because the sign-off timer has no
-coupling analysis, and the 5% derate on nets is the only allowance for it.
+The sign-off timer has no coupling analysis. Crosstalk is bounded by the
+project's own timing with coupling at Miller factors, which the ECO stage
+repairs against (section 10.4), and no noise glitch is analysed.
 
 The clock tree of the routed layout of commit dc0101a gives the figures in
 the following table, printed by ``make clock-tree-report`` at the slow corner.
@@ -262,8 +263,15 @@ because decap placed after routing breaks the kit's Metal1 spacing rule M1.b
 against the wires.
 
 The ECO stage extracts the routed wires with the flow's extraction rules,
-takes out decap and fill, repairs slew (5% in hand), setup (0.02 ns) and hold
-(0.05 ns), puts the decap and fill back and routes the changed nets.
+takes out decap and fill, repairs slew (5% in hand), setup (0.1 ns) and hold
+(0.05 ns), puts the decap and fill back and routes the changed nets. Setup
+and hold are repaired on the project's crosstalk bound. The coupling
+capacitors of the stage's extraction are grounded at a Miller factor of 2 on
+every net for setup at the slow corner, and at 0 on data nets and 2 on clock
+nets for hold at the fast corner. The other side of each corner keeps the
+nominal wires, and the finishing stage times the nominal wires alone. The
+setup margin covers the wires of the changed nets, which the repair prices
+on global routes without coupling (run crosstalk_fix).
 
 10.5 GDS
 --------

@@ -95,9 +95,10 @@ items are open or are limits of the design.
 - The flow's own extraction gives the long clock trunk nets 40 to 95% less
   wire resistance than the extraction of the insertion check, so the flow's
   timing may be optimistic on long wires. Sign-off extracts afresh.
-- Crosstalk is not analysed, on the clock trunk or elsewhere: the sign-off
-  timer has no coupling analysis, and the 5% derate on nets is the only
-  allowance.
+- The sign-off timer has no coupling analysis. Crosstalk is bounded only by
+  the project's own timing with coupling grounded at Miller factors of 0 and
+  2 (``make crosstalk-report``), which the flow's ECO stage repairs against.
+  No timing windows and no noise glitches are analysed.
 - The host registers lie north of the core's centre, not at the east edge
   that the floorplan plans for the host interface.
 - The timing models carry the output pad cell's own limits (2.1 pF), below a
