@@ -314,7 +314,7 @@ No flow file was changed here.
 --------------------------
 
 **Liberty.** ``scripts/routed_design.tcl`` now reads the platform's cell
-Liberty, as the flow and sign-off do (commit 903b6b2). On the release 1.0
+Liberty, as the flow and sign-off do (commit 5822b76). On the release 1.0
 layout and the sign-off run's wires every own report then gives sign-off's
 nominal slacks, as the following table shows (run crosstalk_1_0_platform).
 
@@ -369,7 +369,7 @@ side of each corner keeps the nominal wires. The repair's setup margin was
 raised from 0.02 to 0.1 ns, because the bound lost 0.027 ns between the
 repair's estimate and the extraction after detailed routing in a first try
 (-0.011 ns). The finishing stage still times the nominal wires alone
-(commit ec33db9).
+(commit f4aa600).
 
 A fault was found on the way. ``extract_scenes`` defined the six scenes
 again, and the timer kept the first six as well, timed without wires
@@ -470,7 +470,7 @@ slack,electrical`` on the finished DEF passed 63 of 63 slack items and 28 of
      - +0.130 ns
 
 The LED ECO's script and ``flow/views.tcl`` now extract through
-``flow/wires.tcl`` (commit 6bf81c3). On the finished layout of this run the
+``flow/wires.tcl`` (commit 0910e67). On the finished layout of this run the
 LED ECO gave the finishing stage's slacks before its change, and the views
 wrote their three corner SPEF files (capacitance units 1.12, 1.0 and 0.88 pF)
 and the typical timing model.
