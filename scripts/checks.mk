@@ -104,9 +104,13 @@ signoff: gds views-chip
 .PHONY: gfit-breakdown
 gfit-breakdown: $(GFIT_DIR)/breakdown.txt
 
-$(GFIT_DIR)/words.json: $(GFIT_RTL)
+# The open tool's reader takes no property implication, so it reads copies
+# with the assertions blanked.
+$(GFIT_DIR)/words.json: $(GFIT_RTL) scripts/gfit_breakdown.py
 	mkdir -p $(GFIT_DIR)
-	TMPDIR=/tmp yosys -q -l $(GFIT_DIR)/elaborate.log -p "read_slang -G LANES=2 --top grid_fit $(GFIT_RTL); \
+	python3 scripts/gfit_breakdown.py --strip-assertions $(GFIT_DIR)/rtl $(GFIT_RTL)
+	TMPDIR=/tmp yosys -q -l $(GFIT_DIR)/elaborate.log -p "read_slang -G LANES=2 --top grid_fit \
+	    $(addprefix $(GFIT_DIR)/rtl/,$(notdir $(GFIT_RTL))); \
 	    hierarchy -top grid_fit; proc; opt -full; wreduce; peepopt; opt_clean; write_json $@" > /dev/null
 
 $(GFIT_DIR)/breakdown.txt: $(GFIT_DIR)/synth/stat.rpt $(GFIT_DIR)/words.json scripts/gfit_breakdown.py

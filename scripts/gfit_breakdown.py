@@ -13,6 +13,7 @@ source line elaborates to, so that split is an estimate.
 import argparse
 import collections
 import json
+import os
 import re
 import sys
 
@@ -38,7 +39,10 @@ REGION_FUNCTIONS = [
     (r"^(Sequencer state|Nearest-centre|Ring of a dot|Each bisection)", "Selection and move"),
     (r"^(Anchor and neighbours)", "Anchor and neighbour search"),
     (r"^(Directions|Octant)", "Reference direction and folds"),
-    (r"^(Stages|Map groups|Map step|First dots|Port slots)", "Assignment (map step) and output"),
+    (r"^(Stages|Map groups|Map step|First dots|Port slots|Rounding to the nearest|Dots from this group)",
+     "Assignment (map step) and output"),
+    (r"^One adder pair for both sums", "Reference direction and folds"),
+    (r"^Initial map operands", "Initial map"),
     (r"^Matrix store and elimination", "Matrix store: sums and elimination control"),
     (r"^Sequencer$", "Sequencer, bank port and stream"),
     (r"^Lane-indexed reads", "Lane selects"),
@@ -216,11 +220,50 @@ def own_level_costs(words, source):
     return costs
 
 
+def strip_assertions(sources, folder):
+    """Copies of the sources with every concurrent assertion blanked.
+
+    The open tool's reader takes no property implication, and the copies keep
+    every line in its place, so that source lines still name their regions.
+    """
+    os.makedirs(folder, exist_ok=True)
+    for source in sources:
+        text = open(source).read()
+        output = []
+        position = 0
+        for match in re.finditer(r"\bassert\s+property\s*\(", text):
+            if match.start() < position:
+                continue
+            depth = 0
+            end = match.end() - 1
+            while True:
+                if end >= len(text):
+                    sys.exit(f"gfit_breakdown: unterminated assertion in {source}")
+                depth += {"(": 1, ")": -1}.get(text[end], 0)
+                end += 1
+                if depth == 0:
+                    break
+            tail = re.match(r"\s*(else[^;]*)?;", text[end:], re.S)
+            if not tail:
+                sys.exit(f"gfit_breakdown: assertion without an end in {source}")
+            end += tail.end()
+            output.append(text[position:match.start()])
+            output.append(re.sub(r"[^\n]", " ", text[match.start():end]))
+            position = end
+        output.append(text[position:])
+        with open(os.path.join(folder, os.path.basename(source)), "w") as copy:
+            copy.write("".join(output))
+
+
 # ----------------------------------------------------------------------------
 # Report
 # ----------------------------------------------------------------------------
 
 def main():
+    if len(sys.argv) > 2 and sys.argv[1] == "--strip-assertions":
+        strip_assertions(sys.argv[3:], sys.argv[2])
+        return
+
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--stat", required=True)
     parser.add_argument("--netlist", required=True)
