@@ -556,3 +556,106 @@ in the kept list, that the FPU takes one operation a cycle, and that map words
 leave only in the output pass. No case reaches the check on a non-positive
 cross product of the two directions, which the folds' choice of sign leaves
 only for parallel directions.
+
+2.3.13 Area recovery
+~~~~~~~~~~~~~~~~~~~~
+
+Release 1.0's fitter is 25,125 cells in the chip's synthesis, against 3,000
+estimated for its own level in the Chitinar-DPD Specification, section 2. Run
+gfit_breakdown_1_0 splits it by function: the two lanes hold 30%, the feature
+stage 12%, the floating-point side (pivot-row registers, adder path,
+elimination control, coefficients, reciprocal) 33% and the other phases
+about 25%. Release 1.1 takes the fitter to at most 17,500 cells with every
+output bit of every frame unchanged, so that the chip's locked testbench
+passes as it stands.
+
+The cycle budget of the back end is 48,000 / ``LANES`` = 24,000 cycles at 2
+lanes. The symbol reader and the decoder take 72 cycles after ``map_done``, so
+the fitter may take 23,928. A full bank of 256 dots takes about 23,360, which
+leaves about 560 cycles for all changes together, and every change below is
+planned at no added cycle.
+
+Every change keeps each floating-point operation, its operands and its order,
+since the results are rounded at each step. The planned changes are listed in
+the following table with the cells that each should remove, by the breakdown,
+and their effect on the worst paths. The worst path of the fitter is the
+lanes' accumulate loop, which none of them lengthens.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 44 12 38
+
+   * - No.
+     - Change
+     - Cells
+     - Paths
+   * - 1
+     - Each lane operand's multiplexer takes only the sources that the lane
+       programs select (feature slots, constants, registers), from a list
+       taken from the sequencer's lane control
+     - 800
+     - Shorter operand stage
+   * - 2
+     - Lane registers and write shifts trimmed to those that are written and
+       read
+     - 300
+     - None
+   * - 3
+     - Neighbour search and feature products narrowed to the ranges of their
+       operands (7-bit targets, 8-bit vectors, 14-bit steps)
+     - 600
+     - Shorter feature and search stages
+   * - 4
+     - Pivot-row registers written through one port, with the write sources
+       of a cycle chosen by today's priority
+     - 900
+     - None
+   * - 5
+     - Pivot-row read ports restricted to the entries that each can address
+     - 400
+     - Shorter adder-path issue
+   * - 6
+     - Coefficient conversion from a shift bounded by the exponents that can
+       reach it, or by the adder path's own normalizer
+     - 500
+     - Shorter coefficient path
+   * - 7
+     - Adder path and reciprocal narrowed where the formats bound the values
+     - 300
+     - None
+   * - 8
+     - Elimination control with shared row and column counters and fewer
+       compare widths, issuing the same operations in the same cycles
+     - 500
+     - None
+   * - 9
+     - Sequencer registers and compares narrowed to their ranges (anchor
+       distance, residuals, fourth-power compares, ring counters, sums)
+     - 800
+     - Shorter assignment path
+   * - 10
+     - Datapaths shared between phases that never run together (fold sums,
+       axes, initial map steps)
+     - 500
+     - None
+   * - 11
+     - Lane control as a table indexed by the step of the group, giving each
+       lane the same fields in the same cycle
+     - 300
+     - None
+
+The changes total about 5,900 cells in the unit synthesis, and the chip's
+synthesis has shown about 6% more than the unit synthesis. The least-squares
+matrix already lies in the bank's scratch words. Moving the pivot row there
+too would save a further 1,500 cells but adds a bank access to every row
+update, whose port is already busy in alternate cycles, so it is held back
+unless the listed changes fall short.
+
+Each change is verified in the same way. The unit testbench compares every map
+word and ``fit_ok`` with the reference model at 2, 4 and 6 lanes and after
+resets mid-frame, and the chip's locked testbench runs its ten runs on the
+RTL and on the final netlist. A change that rests on a property of the
+sequencer, such as a select that never takes some value or two register
+writes that never meet in one cycle, adds an assertion for it, which both
+testbenches check. The cycles of every unit case are compared with release
+1.0's.
