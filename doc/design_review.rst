@@ -179,3 +179,88 @@ The following table holds one row for each finding.
      - Serious
      - A commanded rebuild waits until the decoder is idle.
      - ``+test=tables``: the rebuild command issued during a decode.
+
+3. Area recovery of the grid fitter
+===================================
+
+The plan of the grid fitter's area recovery (Chitinar-DPD Specification,
+section 2.3.13) was reviewed in the same way, from the requirements and the
+plan alone, with the RTL, the reference model and the unit testbench at hand
+to work cases through. Five faulty variants of the fitter were run against
+the unit testbench for it. The following table holds one row for each
+finding.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - AR-1
+     - The planned changes total about 5,900 cells in the unit synthesis,
+       about 6,240 in the chip's, which leaves the fitter near 18,900
+       against 17,500. Only R7 of the lane registers is unused, since every
+       write shift is taken, so change 2 saves about 130 cells, not 300.
+     - Serious
+     - The pivot row and the solve move into the bank's scratch words as a
+       planned second attempt, with its cycles counted against the budget.
+       The fitter's cells are given by the chip's synthesis after each
+       attempt.
+     - Units report of the chip's synthesis and ``make gfit-breakdown``;
+       the unit testbench's cycle check on every case.
+   * - AR-2
+     - A lane operand multiplexer restricted wrongly passes all 32 unit
+       cases: lane 1 taking slot 5 for slot 6 in the fourth-power pass, or
+       idle there, changes only the reference octant of a few frames. The
+       random poses 5 (118 dots) and 89 (111 dots) of seed 7 give 100 and 76
+       of 100 map words wrong.
+     - Serious
+     - The unit testbench checks every lane's operand registers against
+       release 1.0's full multiplexer in every cycle that the lane works,
+       and the two poses are unit cases 32 and 33.
+     - Unit testbench: lane operand check in every ``mac_lane``, cases 32
+       and 33; seen to fail on a lane without slot 6 on operand b.
+   * - AR-3
+     - The 32 unit cases never reach the stage minimum of any stage, a
+       non-positive pivot of a perspective stage, or a coefficient out of
+       range after a stage's solve. A fitter without the stage minimum, or
+       without the pivot check of the perspective stages, passes them all.
+     - Serious
+     - Unit cases 34 to 45 reach each of these checks at each stage where
+       the model can reach it (the pivot check at stages 1 and 2), and the
+       testbench compares each case's cycles with an expected count.
+     - Unit testbench, cases 34 to 45 and the cycle check.
+   * - AR-4
+     - The breakdown counts four write sources of the pivot-row registers.
+       There are three (adder results, reciprocal, matrix loads), which never
+       meet in one cycle. Coefficient zeroing writes other registers, and
+       would meet an adder result in 54 cycles of a frame if it shared the
+       port.
+     - Minor
+     - The single write port takes the three sources only, with an
+       assertion that one writes at a time. Coefficient writes stay apart.
+     - Assertion in ``grid_fit`` on the register file's write port.
+   * - AR-5
+     - The plan names the lanes' accumulate loop as the fitter's worst path.
+       Run setup_repair showed it from the sequencer's step counter through a
+       lane operand select into a lane operand register, which changes 1 and
+       11 touch.
+     - Minor
+     - The worst paths of the new fitter are read from the synthesis and the
+       layout's reports.
+     - Slack of ``u_gfit`` at the slow corner in the layout runs.
+   * - AR-6
+     - The plan compares each unit case's cycles with release 1.0's, but
+       the testbench holds no expected cycles.
+     - Minor
+     - Expected cycles per case and ``LANES`` value, written from release
+       1.0's RTL, are compared exactly.
+     - Unit testbench cycle check.
+
+No fault was found for a memory BIST start, a table rebuild or a reset in
+the middle of a frame: BIST is refused while the back end is busy, a rebuild
+does not touch the fitter, and the fitter has only the core's asynchronous
+reset. The review did not run the chip's testbench, synthesis or timing.
