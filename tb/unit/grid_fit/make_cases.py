@@ -3,6 +3,7 @@
 # make_cases.py: grid fitter unit cases from the reference model
 # ============================================================================
 
+import math
 import os
 import random
 import sys
@@ -59,7 +60,122 @@ def cases():
     words = spread(rng, 256)
     result.append(("full bank", words, len(words)))
     result.append(("empty", [], 0))
+
+    # Poses whose fourth-power sum needs both lanes
+    rng = random.Random(7)
+    poses = [gridfit_testgen.random_case(rng) for _ in range(90)]
+    for index in (5, 89):
+        result.append((f"seed 7 pose {index}", poses[index].words, poses[index].count))
+
+    # Lists that end the fit on a stage's own checks
+    for (check, stage, index), words in zip(FAILURE_LISTS, failure_lists()):
+        result.append((f"{describe(check, stage)}, search list {index}", words, len(words)))
     return result
+
+
+# ----------------------------------------------------------------------------
+# Failure search
+# ----------------------------------------------------------------------------
+
+# Checks that no pose reaches, the stage they end and the first list of the
+# search that ends there. Run with --search 30000 to repeat the search. None of
+# its first 30,000 lists ends on a pivot in stage 3 or 4.
+FAILURE_LISTS = (
+    ("stage minimum", 0, 78),
+    ("stage minimum", 1, 2),
+    ("stage minimum", 2, 388),
+    ("stage minimum", 3, 704),
+    ("stage minimum", 4, 0),
+    ("pivot", 1, 2796),
+    ("pivot", 2, 25076),
+    ("coefficient range", 0, 588),
+    ("coefficient range", 1, 61),
+    ("coefficient range", 2, 132),
+    ("coefficient range", 3, 140),
+    ("coefficient range", 4, 445),
+)
+SEARCH_SEED = 3
+
+
+def failure_check(fit):
+    """Check that ended the fit and the stage it ended in, -1 before stage 0."""
+    stage = len(fit.used) - 1
+    if fit.reason.startswith("stage "):
+        return "stage minimum", stage
+    if fit.reason.startswith("last stage"):
+        return "11/16 rule", stage
+    return fit.reason, stage
+
+
+def describe(check, stage):
+    if stage < 0:
+        return "coefficient range in the initial map" if check == "coefficient range" else check
+    if check == "pivot":
+        return f"non-positive pivot in stage {stage}"
+    if check == "coefficient range":
+        return f"coefficient range after stage {stage}"
+    return f"{check} in stage {stage}"
+
+
+def search_list(rng, kind):
+    """Small noisy grid, two lines, scattered dots or a noisy pose."""
+    if kind == 3:
+        case = gridfit_testgen.random_case(rng, noise=rng.uniform(1, 3), speckle=rng.randint(0, 30))
+        return case.words
+    if kind == 0:
+        columns, rows = rng.randint(2, 5), rng.randint(2, 5)
+        pitch = rng.uniform(6, 16)
+        angle = math.radians(rng.uniform(0, 90))
+        noise = rng.uniform(0, 3)
+        points = []
+        for i in range(columns):
+            for j in range(rows):
+                x = (64 + pitch * (i - columns / 2) * math.cos(angle) - pitch * (j - rows / 2) * math.sin(angle)
+                     + rng.gauss(0, noise))
+                y = (64 + pitch * (i - columns / 2) * math.sin(angle) + pitch * (j - rows / 2) * math.cos(angle)
+                     + rng.gauss(0, noise))
+                points.append((x, y))
+        points += [(rng.uniform(0, 127), rng.uniform(0, 127)) for _ in range(rng.randint(0, 6))]
+    elif kind == 1:
+        length = rng.randint(5, 14)
+        pitch = rng.uniform(6, 14)
+        gap = rng.uniform(4, 20)
+        points = [(20 + pitch * i + rng.gauss(0, 0.5), 64 + rng.gauss(0, 0.5)) for i in range(length)]
+        points += [(20 + pitch * i + rng.gauss(0, 0.5), 64 + gap + rng.gauss(0, 0.5)) for i in range(length)]
+        points += [(rng.uniform(0, 127), rng.uniform(0, 127)) for _ in range(rng.randint(0, 4))]
+    else:
+        points = [(rng.uniform(0, 127), rng.uniform(0, 127)) for _ in range(rng.randint(8, 40))]
+    return [gridfit_testgen.to_word(min(127.9, max(0, x)), min(127.9, max(0, y))) for x, y in points]
+
+
+def failure_lists():
+    """Words of each list in FAILURE_LISTS, after checking with the model that
+    it ends on the check and stage given."""
+    wanted = {index: (check, stage) for check, stage, index in FAILURE_LISTS}
+    found = {}
+    rng = random.Random(SEARCH_SEED)
+    for index in range(max(wanted) + 1):
+        words = search_list(rng, index % 4)
+        if index in wanted:
+            reached = failure_check(gridfit.fit(words, len(words)))
+            if reached != wanted[index]:
+                sys.exit(f"make_cases.py: search list {index} ends on {describe(*reached)}, "
+                         f"not {describe(*wanted[index])}")
+            found[index] = words
+    return [found[index] for _, _, index in FAILURE_LISTS]
+
+
+def search(count):
+    """First list of the search that ends on each check and stage."""
+    first = {}
+    rng = random.Random(SEARCH_SEED)
+    for index in range(count):
+        words = search_list(rng, index % 4)
+        fit = gridfit.fit(words, len(words))
+        if fit.reason:
+            first.setdefault(failure_check(fit), index)
+    for (check, stage), index in sorted(first.items(), key=lambda item: item[1]):
+        print(f"list {index:5d} {describe(check, stage)}")
 
 
 def write_case(number, name, words, count):
@@ -79,10 +195,13 @@ def write_case(number, name, words, count):
 
 
 def main():
+    if len(sys.argv) == 3 and sys.argv[1] == "--search":
+        search(int(sys.argv[2]))
+        return
     os.makedirs(OUTPUT, exist_ok=True)
     for number, (name, words, count) in enumerate(cases()):
         fit = write_case(number, name, words, count)
-        print(f"case {number:2d} {name:24s} dots {count:3d} kept {fit.kept:3d} fit_ok {int(fit.fit_ok)} {fit.reason}")
+        print(f"case {number:2d} {name:56s} dots {count:3d} kept {fit.kept:3d} fit_ok {int(fit.fit_ok)} {fit.reason}")
 
 
 if __name__ == "__main__":
