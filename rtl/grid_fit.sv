@@ -99,8 +99,17 @@ module grid_fit #(
         endcase
     endfunction
 
-    function automatic logic [8:0] stage_tolerance(input logic [2:0] stage);
-        return (stage == 3'd0) ? 9'd128 : (stage == LAST_STAGE) ? 9'd320 : 9'd90;
+    // Largest offset kept, in 1/256 grid unit. The last stage holds the
+    // residual 6 f - 256 o within 320/1536, which is |f| <= 96 on the axis
+    // whose target moved (o = sign f) and |f| <= 53 on the other (o = 0).
+    function automatic logic [7:0] stage_tolerance(input logic [2:0] stage, input logic moved);
+        if (stage == 3'd0) begin
+            return 8'd128;
+        end
+        if (stage == LAST_STAGE) begin
+            return moved ? 8'd96 : 8'd53;
+        end
+        return 8'd90;
     endfunction
 
     function automatic logic [6:0] stage_minimum(input logic [2:0] stage);
@@ -741,20 +750,14 @@ module grid_fit #(
     logic [LANE_BITS-1:0] result_lane;
     logic signed [15:0]   assign_u;
     logic signed [15:0]   assign_v;
-    logic signed [16:0]   rounded_u;
-    logic signed [16:0]   rounded_v;
     logic signed [8:0]    index_u;
     logic signed [8:0]    index_v;
-    logic signed [8:0]    fraction_u;
-    logic signed [8:0]    fraction_v;
+    logic signed [7:0]    fraction_u;
+    logic signed [7:0]    fraction_v;
     logic [8:0]           size_fraction_u;
     logic [8:0]           size_fraction_v;
     logic signed [6:0]    target_u;
     logic signed [6:0]    target_v;
-    logic signed [21:0]   residual_u;
-    logic signed [21:0]   residual_v;
-    logic [21:0]          size_residual_u;
-    logic [21:0]          size_residual_v;
     logic                 assign_fits;
     logic                 assign_inside;
     logic                 assign_valid;
@@ -774,14 +777,13 @@ module grid_fit #(
             end
         end
     end
-    assign rounded_u       = 17'(assign_u) + 17'sd128;
-    assign rounded_v       = 17'(assign_v) + 17'sd128;
-    assign index_u         = 9'(rounded_u >>> 8);
-    assign index_v         = 9'(rounded_v >>> 8);
-    assign fraction_u      = 9'(rounded_u[7:0]) - 9'sd128;
-    assign fraction_v      = 9'(rounded_v[7:0]) - 9'sd128;
-    assign size_fraction_u = fraction_u[8] ? 9'(-fraction_u) : 9'(fraction_u);
-    assign size_fraction_v = fraction_v[8] ? 9'(-fraction_v) : 9'(fraction_v);
+    // Rounding to the nearest index leaves the low byte as the signed offset
+    assign index_u         = 9'(signed'(assign_u[15:8])) + 9'(assign_u[7]);
+    assign index_v         = 9'(signed'(assign_v[15:8])) + 9'(assign_v[7]);
+    assign fraction_u      = signed'(assign_u[7:0]);
+    assign fraction_v      = signed'(assign_v[7:0]);
+    assign size_fraction_u = fraction_u[7] ? 9'(-9'(fraction_u)) : 9'(fraction_u);
+    assign size_fraction_v = fraction_v[7] ? 9'(-9'(fraction_v)) : 9'(fraction_v);
     assign size_index_u    = index_u[8] ? 9'(-index_u) : 9'(index_u);
     assign size_index_v    = index_v[8] ? 9'(-index_v) : 9'(index_v);
 
@@ -793,23 +795,17 @@ module grid_fit #(
         offset_v = 2'sd0;
         if (stage == LAST_STAGE) begin
             if (size_fraction_u >= size_fraction_v) begin
-                offset_u = (fraction_u > 9'sd0) ? 2'sd1 : (fraction_u < 9'sd0) ? -2'sd1 : 2'sd0;
+                offset_u = (fraction_u > 8'sd0) ? 2'sd1 : (fraction_u < 8'sd0) ? -2'sd1 : 2'sd0;
             end else begin
-                offset_v = (fraction_v > 9'sd0) ? 2'sd1 : (fraction_v < 9'sd0) ? -2'sd1 : 2'sd0;
+                offset_v = (fraction_v > 8'sd0) ? 2'sd1 : (fraction_v < 8'sd0) ? -2'sd1 : 2'sd0;
             end
         end
     end
 
-    // 6u - 256 target = 6 fraction - 256 offset, since the target is 6 index + offset
     assign target_u        = 7'(index_u) * 7'sd6 + 7'(offset_u);
     assign target_v        = 7'(index_v) * 7'sd6 + 7'(offset_v);
-    assign residual_u      = 22'(fraction_u) * 22'sd6 - 22'(offset_u) * 22'sd256;
-    assign residual_v      = 22'(fraction_v) * 22'sd6 - 22'(offset_v) * 22'sd256;
-    assign size_residual_u = residual_u[21] ? 22'(-residual_u) : 22'(residual_u);
-    assign size_residual_v = residual_v[21] ? 22'(-residual_v) : 22'(residual_v);
-    assign assign_fits     = (stage == LAST_STAGE)
-                           ? ((size_residual_u <= 22'(stage_tolerance(stage))) && (size_residual_v <= 22'(stage_tolerance(stage))))
-                           : ((size_fraction_u <= stage_tolerance(stage)) && (size_fraction_v <= stage_tolerance(stage)));
+    assign assign_fits     = (size_fraction_u <= 9'(stage_tolerance(stage, offset_u != 2'sd0)))
+                           && (size_fraction_v <= 9'(stage_tolerance(stage, offset_v != 2'sd0)));
     assign assign_inside   = (size_index_u <= 9'(stage_radius(stage))) && (size_index_v <= 9'(stage_radius(stage)));
     assign assign_valid    = (size_index_u <= 9'd10) && (size_index_v <= 9'd10);
     assign assign_use      = assign_fits && assign_inside && assign_valid;
@@ -1600,8 +1596,9 @@ module grid_fit #(
                         used        <= 7'd0;
                         step        <= 4'd1;
                         if (phase == P_OUTPUT) begin
-                            coef[2] <= coef[2] - 16'(((17'(coef[2]) + 17'sd2048) >>> 12) <<< 12);
-                            coef[5] <= coef[5] - 16'(((17'(coef[5]) + 17'sd2048) >>> 12) <<< 12);
+                            // Less the nearest multiple of 4096: the low 12 bits, signed
+                            coef[2] <= 16'(signed'(coef[2][11:0]));
+                            coef[5] <= 16'(signed'(coef[5][11:0]));
                         end
                     end else begin
                         group_cycle <= (group_cycle == 5'(GROUP_CYCLES - 1)) ? 5'd0 : group_cycle + 5'd1;
