@@ -909,28 +909,22 @@ module grid_fit #(
         end
     end
 
-    // Octant of (p, q) with q = 2 sum(c d)
+    // Octant of (p, q) with q = 2 sum(c d). Within each quadrant the octant
+    // follows |q| against |p|, so one sum or difference of p and q decides:
+    // q - p where p is non-zero and of the sign of q, else q + p.
     logic signed [40:0] power_p;
     logic signed [40:0] power_q;
+    logic               power_subtract;
+    logic signed [41:0] power_difference;
+    logic               power_above;
 
-    assign power_p = 41'(lane_accumulator[0]);
-    assign power_q = 41'(lane_accumulator[1]) <<< 1;
-
-    always_comb begin
-        if (power_q >= 41'sd0) begin
-            if (power_p > 41'sd0) begin
-                octant = (power_q < power_p) ? 3'd0 : 3'd1;
-            end else begin
-                octant = (power_q > -power_p) ? 3'd2 : 3'd3;
-            end
-        end else begin
-            if (power_p < 41'sd0) begin
-                octant = (power_q > power_p) ? 3'd4 : 3'd5;
-            end else begin
-                octant = (-power_q > power_p) ? 3'd6 : 3'd7;
-            end
-        end
-    end
+    assign power_p          = 41'(lane_accumulator[0]);
+    assign power_q          = 41'(lane_accumulator[1]) <<< 1;
+    assign power_subtract   = (power_q[40] == power_p[40]) && (power_p != 41'sd0);
+    assign power_difference = 42'(power_q) + (power_subtract ? ~42'(power_p) : 42'(power_p)) + 42'(power_subtract);
+    assign power_above      = !power_difference[41] && (power_difference != 42'sd0);
+    assign octant           = {power_q[40], !power_subtract,
+                               (power_subtract == power_q[40]) ? !power_above : !power_difference[41]};
 
     assign entry = sum_entry(chunk + 5'(store_lane), store_second, projective);
 
