@@ -673,12 +673,12 @@ module grid_fit #(
     logic signed [15:0] v_sum_y;
     logic [6:0]         u_count;
     logic [6:0]         v_count;
-    logic signed [15:0] axis_u_x;
-    logic signed [15:0] axis_u_y;
-    logic signed [15:0] axis_v_x;
-    logic signed [15:0] axis_v_y;
-    logic [6:0]         axis_u_count;
-    logic [6:0]         axis_v_count;
+    logic               v_reversed;
+    logic               axis_swap;
+    logic               axis_u_negate;
+    logic               axis_v_negate;
+    logic signed [15:0] init_sum;
+    logic [6:0]         init_count;
     logic [4:0]         init_step;
     logic               init_wait;
 
@@ -928,6 +928,17 @@ module grid_fit #(
 
     assign entry = sum_entry(chunk + 5'(store_lane), store_second, projective);
 
+    // Initial map operands: an axis component or count from the chosen sum,
+    // its sign going to the FPU as a negated conversion
+    always_comb begin
+        if (init_step[1] == axis_swap) begin
+            init_sum = init_step[0] ? u_sum_y : u_sum_x;
+        end else begin
+            init_sum = init_step[0] ? v_sum_y : v_sum_x;
+        end
+        init_count = (init_step[0] == axis_swap) ? u_count : v_count;
+    end
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             phase          <= P_IDLE;
@@ -981,12 +992,10 @@ module grid_fit #(
             v_sum_y        <= 16'sd0;
             u_count        <= 7'd0;
             v_count        <= 7'd0;
-            axis_u_x       <= 16'sd0;
-            axis_u_y       <= 16'sd0;
-            axis_v_x       <= 16'sd0;
-            axis_v_y       <= 16'sd0;
-            axis_u_count   <= 7'd0;
-            axis_v_count   <= 7'd0;
+            v_reversed     <= 1'b0;
+            axis_swap      <= 1'b0;
+            axis_u_negate  <= 1'b0;
+            axis_v_negate  <= 1'b0;
             init_step      <= 5'd0;
             init_wait      <= 1'b0;
             stage          <= 3'd0;
@@ -1381,9 +1390,7 @@ module grid_fit #(
                                     failed <= 1'b1;
                                     phase  <= P_FINISH;
                                 end else begin
-                                    axis_u_x <= u_sum_x;
-                                    axis_u_y <= u_sum_y;
-                                    step     <= 4'd3;
+                                    step <= 4'd3;
                                 end
                             end else if ((u_count == 7'd0) || (v_count == 7'd0)) begin
                                 failed <= 1'b1;
@@ -1394,14 +1401,15 @@ module grid_fit #(
                             end
                         end
                         4'd3: begin
-                            // Shrink the first direction to a byte reference
-                            if ((axis_u_x > 16'sd127) || (axis_u_x < -16'sd127)
-                                || (axis_u_y > 16'sd127) || (axis_u_y < -16'sd127)) begin
-                                axis_u_x <= axis_u_x >>> 1;
-                                axis_u_y <= axis_u_y >>> 1;
+                            // Shrink the first direction to a byte reference, in
+                            // place because the second fold clears the sums
+                            if ((u_sum_x > 16'sd127) || (u_sum_x < -16'sd127)
+                                || (u_sum_y > 16'sd127) || (u_sum_y < -16'sd127)) begin
+                                u_sum_x <= u_sum_x >>> 1;
+                                u_sum_y <= u_sum_y >>> 1;
                             end else begin
-                                reference_x <= 8'(axis_u_x);
-                                reference_y <= 8'(axis_u_y);
+                                reference_x <= 8'(u_sum_x);
+                                reference_y <= 8'(u_sum_y);
                                 fold_strict <= 1'b1;
                                 step        <= 4'd0;
                             end
@@ -1414,10 +1422,7 @@ module grid_fit #(
                                 phase     <= P_INIT;
                                 init_step <= 5'd0;
                                 init_wait <= 1'b0;
-                                if (lane_accumulator[0] < 40'sd0) begin
-                                    v_sum_x <= -v_sum_x;
-                                    v_sum_y <= -v_sum_y;
-                                end
+                                v_reversed <= (lane_accumulator[0] < 40'sd0);
                                 step <= 4'd5;
                             end
                         end
@@ -1441,53 +1446,43 @@ module grid_fit #(
                 // Initial affine coefficients
                 P_INIT: begin
                     if (step == 4'd5) begin
-                        // Quarter turn from the cone of u
+                        // Quarter turn from the cone of u: which sum is the u
+                        // axis, and the sign of each axis with the reversal of v
                         if ((u_sum_y <= u_sum_x) && (u_sum_y > -u_sum_x)) begin
-                            axis_u_x <= u_sum_x;
-                            axis_u_y <= u_sum_y;
-                            axis_u_count <= u_count;
-                            axis_v_x <= v_sum_x;
-                            axis_v_y <= v_sum_y;
-                            axis_v_count <= v_count;
+                            axis_swap     <= 1'b0;
+                            axis_u_negate <= 1'b0;
+                            axis_v_negate <= v_reversed;
                         end else if ((u_sum_y > u_sum_x) && (u_sum_y >= -u_sum_x)) begin
-                            axis_u_x <= -v_sum_x;
-                            axis_u_y <= -v_sum_y;
-                            axis_u_count <= v_count;
-                            axis_v_x <= u_sum_x;
-                            axis_v_y <= u_sum_y;
-                            axis_v_count <= u_count;
+                            axis_swap     <= 1'b1;
+                            axis_u_negate <= !v_reversed;
+                            axis_v_negate <= 1'b0;
                         end else if ((u_sum_y < -u_sum_x) && (u_sum_y >= u_sum_x)) begin
-                            axis_u_x <= -u_sum_x;
-                            axis_u_y <= -u_sum_y;
-                            axis_u_count <= u_count;
-                            axis_v_x <= -v_sum_x;
-                            axis_v_y <= -v_sum_y;
-                            axis_v_count <= v_count;
+                            axis_swap     <= 1'b0;
+                            axis_u_negate <= 1'b1;
+                            axis_v_negate <= !v_reversed;
                         end else begin
-                            axis_u_x <= v_sum_x;
-                            axis_u_y <= v_sum_y;
-                            axis_u_count <= v_count;
-                            axis_v_x <= -u_sum_x;
-                            axis_v_y <= -u_sum_y;
-                            axis_v_count <= u_count;
+                            axis_swap     <= 1'b1;
+                            axis_u_negate <= v_reversed;
+                            axis_v_negate <= 1'b1;
                         end
                         step <= 4'd6;
                     end else if (!init_wait) begin
                         init_wait <= 1'b1;
                         case (init_step)
-                            5'd0, 5'd1, 5'd2, 5'd3, 5'd4, 5'd5: begin
+                            5'd0, 5'd1, 5'd2, 5'd3: begin
+                                // u axis x and y, then v axis x and y
                                 convert_valid    <= 1'b1;
+                                convert_value    <= 40'(init_sum);
+                                convert_exponent <= 10'sd0;
+                                convert_negate   <= init_step[1] ? axis_v_negate : axis_u_negate;
+                                convert_tag      <= {DEST_FPR, 6'd0, 4'(init_step)};
+                            end
+                            5'd4, 5'd5: begin
+                                convert_valid    <= 1'b1;
+                                convert_value    <= 40'(init_count);
                                 convert_exponent <= 10'sd0;
                                 convert_negate   <= 1'b0;
                                 convert_tag      <= {DEST_FPR, 6'd0, 4'(init_step)};
-                                case (init_step)
-                                    5'd0:    convert_value <= 40'(axis_u_x);
-                                    5'd1:    convert_value <= 40'(axis_u_y);
-                                    5'd2:    convert_value <= 40'(axis_v_x);
-                                    5'd3:    convert_value <= 40'(axis_v_y);
-                                    5'd4:    convert_value <= 40'(axis_u_count);
-                                    default: convert_value <= 40'(axis_v_count);
-                                endcase
                             end
                             5'd8: begin
                                 recip_start       <= 1'b1;
