@@ -859,8 +859,11 @@ module grid_fit #(
     logic               fold_valid;
     logic               fold_u;
     logic               fold_minus;
-    logic signed [15:0] fold_x;
-    logic signed [15:0] fold_y;
+    logic signed [7:0]  fold_x;
+    logic signed [7:0]  fold_y;
+    logic signed [15:0] fold_sum_x;
+    logic signed [15:0] fold_sum_y;
+    logic [6:0]         fold_count;
     logic [2:0]         octant;
     logic [15:0]        entry;
 
@@ -870,10 +873,26 @@ module grid_fit #(
     assign fold_along_size  = feature_along[16] ? -feature_along : feature_along;
     assign fold_across_size = feature_across[16] ? -feature_across : feature_across;
     assign fold_u_class     = (fold_along_size >= fold_across_size);
-    assign fold_keep        = !((fold_a == 16'sd0) && (fold_b == 16'sd0))
+    assign fold_keep        = !((fold_a[7:0] == 8'd0) && (fold_b[7:0] == 8'd0))
                            && (!fold_strict || (fold_u_class ? (fold_along_size >= (fold_across_size <<< 1))
                                                               : (fold_across_size >= (fold_along_size <<< 1))));
     assign fold_sign        = fold_u_class ? feature_along[16] : feature_across[16];
+
+    // One adder pair for both sums, as a vector goes to one of them
+    always_comb begin
+        if (fold_u) begin
+            fold_sum_x = u_sum_x;
+            fold_sum_y = u_sum_y;
+            fold_count = u_count;
+        end else begin
+            fold_sum_x = v_sum_x;
+            fold_sum_y = v_sum_y;
+            fold_count = v_count;
+        end
+        fold_sum_x = fold_minus ? (fold_sum_x - 16'(fold_x)) : (fold_sum_x + 16'(fold_x));
+        fold_sum_y = fold_minus ? (fold_sum_y - 16'(fold_y)) : (fold_sum_y + 16'(fold_y));
+        fold_count = fold_count + 7'd1;
+    end
 
     for (genvar lane = 0; lane < LANES; lane++) begin : g_neighbour
         logic signed [15:0] scaled_x;
@@ -981,8 +1000,8 @@ module grid_fit #(
             fold_valid     <= 1'b0;
             fold_u         <= 1'b0;
             fold_minus     <= 1'b0;
-            fold_x         <= 16'sd0;
-            fold_y         <= 16'sd0;
+            fold_x         <= 8'sd0;
+            fold_y         <= 8'sd0;
             fold_strict    <= 1'b0;
             reference_x    <= 8'sd0;
             reference_y    <= 8'sd0;
@@ -1373,8 +1392,8 @@ module grid_fit #(
                             fold_valid <= tag_valid[4] && fold_keep;
                             fold_u     <= fold_u_class;
                             fold_minus <= fold_sign;
-                            fold_x     <= fold_a;
-                            fold_y     <= fold_b;
+                            fold_x     <= 8'(fold_a);
+                            fold_y     <= 8'(fold_b);
                             if (tag_valid[4] && tag_last[4]) begin
                                 step <= 4'd6;
                             end
@@ -1431,13 +1450,13 @@ module grid_fit #(
                     endcase
                     if (fold_valid) begin
                         if (fold_u) begin
-                            u_sum_x <= fold_minus ? (u_sum_x - fold_x) : (u_sum_x + fold_x);
-                            u_sum_y <= fold_minus ? (u_sum_y - fold_y) : (u_sum_y + fold_y);
-                            u_count <= u_count + 7'd1;
+                            u_sum_x <= fold_sum_x;
+                            u_sum_y <= fold_sum_y;
+                            u_count <= fold_count;
                         end else begin
-                            v_sum_x <= fold_minus ? (v_sum_x - fold_x) : (v_sum_x + fold_x);
-                            v_sum_y <= fold_minus ? (v_sum_y - fold_y) : (v_sum_y + fold_y);
-                            v_count <= v_count + 7'd1;
+                            v_sum_x <= fold_sum_x;
+                            v_sum_y <= fold_sum_y;
+                            v_count <= fold_count;
                         end
                     end
                 end
@@ -2354,6 +2373,11 @@ module grid_fit #(
 
     // The FPU takes one operation a cycle
     assert property (@(posedge clk) disable iff (!rst_n) !(convert_valid && delay_valid[3]));
+
+    // Fold vectors are bytes, sign-extended on the feature bus
+    assert property (@(posedge clk) disable iff (!rst_n)
+                     !((phase == P_FOLD) && tag_valid[4])
+                     || ((fold_a == 16'(signed'(fold_a[7:0]))) && (fold_b == 16'(signed'(fold_b[7:0])))));
 
     // The map is only streamed in the output phase
     assert property (@(posedge clk) disable iff (!rst_n) !map_valid || (phase == P_OUTPUT));
