@@ -658,8 +658,7 @@ module grid_fit #(
     logic [6:0]         ring_y;
 
     // Anchor and neighbours
-    logic [34:0]        best_distance;
-    logic               best_found;
+    logic [29:0]        best_distance;
     logic [6:0]         group_base;
     logic [3:0]         group_size;
     logic [2:0]         write_index;
@@ -846,7 +845,7 @@ module grid_fit #(
     // Sequencer
     // ------------------------------------------------------------------------
 
-    logic signed [34:0] centre_distance;
+    logic [29:0]        centre_distance;
     logic signed [16:0] fold_along_size;
     logic signed [16:0] fold_across_size;
     logic signed [15:0] fold_a;
@@ -867,7 +866,7 @@ module grid_fit #(
     logic [2:0]         octant;
     logic [15:0]        entry;
 
-    assign centre_distance  = 35'(lane_accumulator[0]) + 35'(lane_accumulator[1]);
+    assign centre_distance  = 30'(lane_accumulator[0][28:0]) + 30'(lane_accumulator[1][28:0]);
     assign fold_a           = signed'(features[48 +: 16]);
     assign fold_b           = signed'(features[64 +: 16]);
     assign fold_along_size  = feature_along[16] ? -feature_along : feature_along;
@@ -991,8 +990,7 @@ module grid_fit #(
             move_target    <= 8'd0;
             move_pending   <= 1'b0;
             move_address   <= 8'd0;
-            best_distance  <= 35'd0;
-            best_found     <= 1'b0;
+            best_distance  <= 30'd0;
             group_base     <= 7'd0;
             group_size     <= 4'd0;
             write_index    <= 3'd0;
@@ -1161,7 +1159,7 @@ module grid_fit #(
                         end else begin
                             kept           <= 7'(dot_count);
                             phase          <= P_CENTRE;
-                            best_found     <= 1'b0;
+                            best_distance  <= '1;
                             stream_run     <= 1'b1;
                             stream_address <= 8'd0;
                             stream_end     <= 8'(dot_count - 9'd1);
@@ -1238,7 +1236,7 @@ module grid_fit #(
                         && !tag_valid[5] && !tag_valid[6] && !tag_valid[7] && !move_pending && !request_read) begin
                         kept           <= 7'(move_target);
                         phase          <= P_CENTRE;
-                        best_found     <= 1'b0;
+                        best_distance  <= '1;
                         stream_run     <= 1'b1;
                         stream_address <= 8'd0;
                         stream_end     <= move_target - 8'd1;
@@ -1252,11 +1250,14 @@ module grid_fit #(
                 // Anchor: exact squared distance to the centre, the first
                 // nearest dot in address order
                 P_CENTRE: begin
-                    if (tag_valid[7]) begin
-                        if (!best_found || (centre_distance < best_distance)) begin
+                    // Only the stream's own reads: a frame that ends in its
+                    // last map pass can leave re-reads in flight
+                    if (tag_valid[7] && (tag_kind[7] == K_DOT)) begin
+                        // A squared offset is at most 2^28, so the first dot
+                        // is always below the starting all-ones distance
+                        if (centre_distance < best_distance) begin
                             best_distance <= centre_distance;
                             anchor        <= tag_address[7];
-                            best_found    <= 1'b1;
                         end
                         if (tag_last[7]) begin
                             phase <= P_ANCHOR;
@@ -2373,6 +2374,13 @@ module grid_fit #(
 
     // The FPU takes one operation a cycle
     assert property (@(posedge clk) disable iff (!rst_n) !(convert_valid && delay_valid[3]));
+
+    // Squared centre offsets fit in 29 bits
+    for (genvar lane = 0; lane < 2; lane++) begin : g_centre_check
+        assert property (@(posedge clk) disable iff (!rst_n)
+                         !((phase == P_CENTRE) && tag_valid[7] && (tag_kind[7] == K_DOT))
+                         || ((lane_accumulator[lane] >= 40'sd0) && (lane_accumulator[lane] <= 40'sd268435456)));
+    end
 
     // Fold vectors are bytes, sign-extended on the feature bus
     assert property (@(posedge clk) disable iff (!rst_n)
