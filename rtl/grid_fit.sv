@@ -853,8 +853,13 @@ module grid_fit #(
     logic               fold_u_class;
     logic               fold_keep;
     logic               fold_sign;
-    logic signed [7:0]  neighbour_a [LANES];
-    logic signed [7:0]  neighbour_b [LANES];
+    logic signed [15:0] neighbour_x;
+    logic signed [15:0] neighbour_y;
+    logic [31:0]        neighbour_position;
+    logic signed [15:0] neighbour_scaled_x;
+    logic signed [15:0] neighbour_scaled_y;
+    logic signed [7:0]  neighbour_a;
+    logic signed [7:0]  neighbour_b;
     logic               fold_valid;
     logic               fold_u;
     logic               fold_minus;
@@ -893,15 +898,6 @@ module grid_fit #(
         fold_count = fold_count + 7'd1;
     end
 
-    for (genvar lane = 0; lane < LANES; lane++) begin : g_neighbour
-        logic signed [15:0] scaled_x;
-        logic signed [15:0] scaled_y;
-        assign scaled_x          = lane_neighbour_x[lane] >>> 4;
-        assign scaled_y          = lane_neighbour_y[lane] >>> 4;
-        assign neighbour_a[lane] = (scaled_x > 16'sd127) ? 8'sd127 : (scaled_x < -16'sd127) ? -8'sd127 : 8'(scaled_x);
-        assign neighbour_b[lane] = (scaled_y > 16'sd127) ? 8'sd127 : (scaled_y < -16'sd127) ? -8'sd127 : 8'(scaled_y);
-    end
-
     // Lane-indexed reads, with every index past the lanes reading zero
     logic signed [39:0] store_value;
     logic [47:0]        neighbour_word;
@@ -911,12 +907,16 @@ module grid_fit #(
     assign writeback_lane = LANE_BITS'(tag_address[3] - 8'(result_base));
 
     always_comb begin
-        store_value     = 40'sd0;
-        neighbour_word  = 48'd0;
-        writeback_field = 16'd0;
+        store_value        = 40'sd0;
+        neighbour_x        = 16'sd0;
+        neighbour_y        = 16'sd0;
+        neighbour_position = 32'd0;
+        writeback_field    = 16'd0;
         for (int lane = 0; lane < LANES; lane++) begin
             if (write_index == 3'(lane)) begin
-                neighbour_word = {neighbour_b[lane], neighbour_a[lane], lane_query_position[lane]};
+                neighbour_x        = lane_neighbour_x[lane];
+                neighbour_y        = lane_neighbour_y[lane];
+                neighbour_position = lane_query_position[lane];
             end
             if (store_lane == LANE_BITS'(lane)) begin
                 store_value = lane_accumulator[lane];
@@ -926,6 +926,15 @@ module grid_fit #(
             end
         end
     end
+
+    // Neighbour vector of the lane being written back, in 1/4 pixel
+    assign neighbour_scaled_x = neighbour_x >>> 4;
+    assign neighbour_scaled_y = neighbour_y >>> 4;
+    assign neighbour_a        = (neighbour_scaled_x > 16'sd127) ? 8'sd127
+                              : (neighbour_scaled_x < -16'sd127) ? -8'sd127 : 8'(neighbour_scaled_x);
+    assign neighbour_b        = (neighbour_scaled_y > 16'sd127) ? 8'sd127
+                              : (neighbour_scaled_y < -16'sd127) ? -8'sd127 : 8'(neighbour_scaled_y);
+    assign neighbour_word     = {neighbour_b, neighbour_a, neighbour_position};
 
     // Octant of (p, q) with q = 2 sum(c d). Within each quadrant the octant
     // follows |q| against |p|, so one sum or difference of p and q decides:
