@@ -692,6 +692,7 @@ module grid_fit #(
     logic signed [9:0]  kept_signed;
     logic signed [9:0]  next_base;
     logic signed [9:0]  result_base;
+    logic signed [9:0]  base_left;
     logic [4:0]         group_cycle;
     logic signed [15:0] u_result [LANES];
     logic signed [15:0] v_result [LANES];
@@ -814,6 +815,10 @@ module grid_fit #(
     assign kept_signed = signed'({3'd0, kept});
     assign next_base   = base + 10'(LANES);
     assign result_base = base - 10'(LANES);
+
+    // Dots from this group's first to the list end, against which the lanes
+    // of this, the next and the previous group are checked
+    assign base_left   = kept_signed - base;
 
     // Port slots of a period, as the cycles that load the request: the loads
     // of the next group's dots, and the re-reads of this group's words, each
@@ -1627,7 +1632,7 @@ module grid_fit #(
                         // Loads of the next group
                         for (int lane = 0; lane < LANES; lane++) begin
                             if ((group_cycle == capture_slot(3'(lane)))
-                                && ((next_base + signed'(10'(lane))) < kept_signed)) begin
+                                && (signed'(10'(lane + LANES)) < base_left)) begin
                                 request_read    <= 1'b1;
                                 request_address <= 8'(next_base) + 8'(lane);
                                 request_kind    <= K_DOT;
@@ -1635,7 +1640,7 @@ module grid_fit #(
                         end
 
                         // Results of the previous group
-                        if ((result_base >= 10'sd0) && (result_base < kept_signed)) begin
+                        if ((base >= signed'(10'(LANES))) && (base_left > -signed'(10'(LANES)))) begin
                             if (group_cycle == 5'd1) begin
                                 for (int lane = 0; lane < LANES; lane++) begin
                                     u_result[lane] <= lane_shifted[lane];
@@ -1647,7 +1652,7 @@ module grid_fit #(
                                 end
                             end
                             if ((group_cycle >= 5'd3) && (group_cycle < 5'(3 + LANES))
-                                && ((result_base + signed'(10'(result_lane))) < kept_signed)) begin
+                                && ((signed'(10'(result_lane)) - signed'(10'(LANES))) < base_left)) begin
                                 if (phase == P_ASSIGN) begin
                                     for (int lane = 0; lane < LANES; lane++) begin
                                         if (result_lane == LANE_BITS'(lane)) begin
@@ -1664,7 +1669,7 @@ module grid_fit #(
                             if (phase == P_ASSIGN) begin
                                 for (int lane = 0; lane < LANES; lane++) begin
                                     if ((group_cycle == reread_slot(3'(lane)))
-                                        && ((result_base + signed'(10'(lane))) < kept_signed)) begin
+                                        && (signed'(10'(lane - LANES)) < base_left)) begin
                                         request_read    <= 1'b1;
                                         request_address <= 8'(result_base) + 8'(lane);
                                         request_kind    <= K_REREAD;
@@ -1681,7 +1686,7 @@ module grid_fit #(
                         end
 
                         // Done once no group is left for results
-                        if ((group_cycle == 5'(GROUP_CYCLES - 1)) && (base >= kept_signed)) begin
+                        if ((group_cycle == 5'(GROUP_CYCLES - 1)) && (base_left <= 10'sd0)) begin
                             step <= 4'd0;
                             if (phase == P_OUTPUT) begin
                                 phase <= P_FINISH;
@@ -2097,7 +2102,7 @@ module grid_fit #(
     logic [4:0]           chunk_sum [LANES];
     logic [16:0]          chunk_terms [LANES];
 
-    assign program_active = (base >= 10'sd0) && (base < kept_signed) && ((PROGRAM_OFFSET == 0) || (32'(group_cycle) >= PROGRAM_OFFSET));
+    assign program_active = (base >= 10'sd0) && (base_left > 10'sd0) && ((PROGRAM_OFFSET == 0) || (32'(group_cycle) >= PROGRAM_OFFSET));
     assign program_cycle  = group_cycle - 5'(PROGRAM_OFFSET);
     assign capture_lane   = LANE_BITS'(tag_address[4] - 8'(next_base));
 
