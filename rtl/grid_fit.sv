@@ -645,9 +645,9 @@ module grid_fit #(
     // Nearest-centre selection
     logic [2:0]         ring_bit;
     logic [6:0]         ring_limit;
-    logic [8:0]         ring_counter [3];
-    logic [8:0]         ring_next [3];
-    logic [8:0]         ring_inside;
+    logic [6:0]         ring_counter [3];
+    logic [6:0]         ring_next [3];
+    logic [6:0]         ring_inside;
     logic [6:0]         edge_left;
     logic [7:0]         move_target;
     logic               move_pending;
@@ -738,7 +738,9 @@ module grid_fit #(
     // the seven bits take four passes (b = 5, 3, 1 and 0, the last using one).
     for (genvar trial = 0; trial < 3; trial++) begin : g_ring
         assign ring_trial[trial] = 8'(ring_limit) + (8'(trial + 1) << ring_bit);
-        assign ring_next[trial]  = ring_counter[trial] + 9'(8'(ring) < ring_trial[trial]);
+        // A count stops at 101, past which its trial fails in any case
+        assign ring_next[trial]  = ring_counter[trial]
+                                 + 7'((8'(ring) < ring_trial[trial]) && (ring_counter[trial] <= 7'(MAX_KEPT)));
     end
 
     // ------------------------------------------------------------------------
@@ -997,9 +999,9 @@ module grid_fit #(
             ring_bit       <= 3'd0;
             ring_limit     <= 7'd0;
             for (int trial = 0; trial < 3; trial++) begin
-                ring_counter[trial] <= 9'd0;
+                ring_counter[trial] <= 7'd0;
             end
-            ring_inside    <= 9'd0;
+            ring_inside    <= 7'd0;
             edge_left      <= 7'd0;
             move_target    <= 8'd0;
             move_pending   <= 1'b0;
@@ -1157,9 +1159,9 @@ module grid_fit #(
                             ring_bit       <= 3'd5;
                             ring_limit     <= 7'd0;
                             for (int trial = 0; trial < 3; trial++) begin
-                ring_counter[trial] <= 9'd0;
+                ring_counter[trial] <= 7'd0;
             end
-                            ring_inside    <= 9'd0;
+                            ring_inside    <= 7'd0;
                             stream_run     <= 1'b1;
                             stream_address <= 8'd0;
                             stream_end     <= 8'(dot_count - 9'd1);
@@ -1190,23 +1192,23 @@ module grid_fit #(
                     if (tag_valid[3]) begin
                         if (tag_last[3]) begin
                             // The largest trial with at most 100 dots inside
-                            if (ring_next[2] <= 9'(MAX_KEPT)) begin
+                            if (ring_next[2] <= 7'(MAX_KEPT)) begin
                                 ring_limit  <= 7'(ring_trial[2]);
                                 ring_inside <= ring_next[2];
-                                edge_left   <= 7'(9'(MAX_KEPT) - ring_next[2]);
-                            end else if (ring_next[1] <= 9'(MAX_KEPT)) begin
+                                edge_left   <= 7'(MAX_KEPT) - ring_next[2];
+                            end else if (ring_next[1] <= 7'(MAX_KEPT)) begin
                                 ring_limit  <= 7'(ring_trial[1]);
                                 ring_inside <= ring_next[1];
-                                edge_left   <= 7'(9'(MAX_KEPT) - ring_next[1]);
-                            end else if (ring_next[0] <= 9'(MAX_KEPT)) begin
+                                edge_left   <= 7'(MAX_KEPT) - ring_next[1];
+                            end else if (ring_next[0] <= 7'(MAX_KEPT)) begin
                                 ring_limit  <= 7'(ring_trial[0]);
                                 ring_inside <= ring_next[0];
-                                edge_left   <= 7'(9'(MAX_KEPT) - ring_next[0]);
+                                edge_left   <= 7'(MAX_KEPT) - ring_next[0];
                             end else begin
-                                edge_left   <= 7'(9'(MAX_KEPT) - ring_inside);
+                                edge_left   <= 7'(MAX_KEPT) - ring_inside;
                             end
                             for (int trial = 0; trial < 3; trial++) begin
-                                ring_counter[trial] <= 9'd0;
+                                ring_counter[trial] <= 7'd0;
                             end
                             if (ring_bit == 3'd0) begin
                                 phase          <= P_MOVE;
