@@ -2271,8 +2271,8 @@ module grid_fit #(
                             end
                             5'd12: begin
                                 lane_operation[lane] = OP_PRODUCT;
-                                lane_select_a[lane] = SRC_REGISTER + 5'd5;
-                                lane_select_b[lane] = SRC_REGISTER + 5'd6;
+                                lane_select_a[lane] = SRC_REGISTER + 5'd4;
+                                lane_select_b[lane] = SRC_REGISTER + 5'd2;
                             end
                             5'd16: begin
                                 lane_operation[lane] = OP_PRODUCT;
@@ -2317,12 +2317,12 @@ module grid_fit #(
                         end
                         5'd9: begin
                             lane_write_enable = 1'b1;
-                            lane_write_register = 3'd5;
+                            lane_write_register = 3'd4;
                             lane_write_shift = 2'd2;
                         end
                         5'd11: begin
                             lane_write_enable = 1'b1;
-                            lane_write_register = 3'd6;
+                            lane_write_register = 3'd2;
                             lane_write_shift = 2'd2;
                         end
                         5'd14: begin

@@ -35,16 +35,17 @@ module mac_lane (
     output logic signed [15:0] neighbour_y
 );
 
-    localparam logic [1:0] OP_IDLE       = 2'd0;
-    localparam logic [1:0] OP_ACCUMULATE = 2'd2;
+    localparam logic [1:0] OP_IDLE         = 2'd0;
+    localparam logic [1:0] OP_ACCUMULATE   = 2'd2;
+    localparam logic [4:0] SOURCE_REGISTER = 5'd16;
 
     // ------------------------------------------------------------------------
     // Register file
     // ------------------------------------------------------------------------
 
-    // R0 and R1 capture the feature bus x and y of the lane's own dot. The
-    // others take the accumulator through a saturating shift.
-    logic signed [15:0] registers [8];
+    // R0 and R1 capture the feature bus x and y of the lane's own dot. R2 to
+    // R4 take the accumulator through a saturating shift.
+    logic signed [15:0] registers [5];
     logic signed [39:0] shift_source;
     logic signed [39:0] shift_result;
     logic               overflow;
@@ -64,7 +65,7 @@ module mac_lane (
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            for (int index = 0; index < 8; index++) begin
+            for (int index = 0; index < 5; index++) begin
                 registers[index] <= 16'sd0;
             end
         end else begin
@@ -72,8 +73,10 @@ module mac_lane (
                 registers[0] <= features[16 +: 16];
                 registers[1] <= features[32 +: 16];
             end
-            if (write_enable) begin
-                registers[write_register] <= shifted;
+            for (int index = 2; index < 5; index++) begin
+                if (write_enable && (write_register == 3'(index))) begin
+                    registers[index] <= shifted;
+                end
             end
         end
     end
@@ -90,13 +93,16 @@ module mac_lane (
     always_comb begin
         source_a = constant_b;
         source_b = constant_b;
-        if (select_a[4]) begin
-            source_a = registers[select_a[2:0]];
-        end else if (select_a == 5'd9) begin
+        for (int index = 0; index < 5; index++) begin
+            if (select_a == SOURCE_REGISTER + 5'(index)) begin
+                source_a = registers[index];
+            end
+        end
+        if (select_a == 5'd9) begin
             source_a = constant_a;
         end
-        if (select_b[4]) begin
-            source_b = registers[select_b[2:0]];
+        if (select_b == SOURCE_REGISTER + 5'd2) begin
+            source_b = registers[2];
         end else if (select_b == 5'd9) begin
             source_b = constant_a;
         end
@@ -248,5 +254,18 @@ module mac_lane (
             neighbour_y   <= 16'(candidate_y);
         end
     end
+
+    // ------------------------------------------------------------------------
+    // Assertions
+    // ------------------------------------------------------------------------
+
+    // Sources the operand multiplexers hold
+    assert property (@(posedge clk) disable iff (!rst_n)
+                     (operation == OP_IDLE) || (select_a inside {[5'd0 : 5'd10], [5'd16 : 5'd20]}));
+    assert property (@(posedge clk) disable iff (!rst_n)
+                     (operation == OP_IDLE) || (select_b inside {[5'd0 : 5'd10], 5'd18}));
+
+    // Only R2 to R4 take the accumulator
+    assert property (@(posedge clk) disable iff (!rst_n) !write_enable || (write_register inside {[3'd2 : 3'd4]}));
 
 endmodule
