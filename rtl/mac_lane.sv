@@ -35,9 +35,11 @@ module mac_lane (
     output logic signed [15:0] neighbour_y
 );
 
-    localparam logic [1:0] OP_IDLE         = 2'd0;
-    localparam logic [1:0] OP_ACCUMULATE   = 2'd2;
-    localparam logic [4:0] SOURCE_REGISTER = 5'd16;
+    localparam logic [1:0] OP_IDLE           = 2'd0;
+    localparam logic [1:0] OP_ACCUMULATE     = 2'd2;
+    localparam logic [4:0] SOURCE_CONSTANT_A = 5'd9;
+    localparam logic [4:0] SOURCE_CONSTANT_B = 5'd10;
+    localparam logic [4:0] SOURCE_REGISTER   = 5'd16;
 
     // ------------------------------------------------------------------------
     // Register file
@@ -90,30 +92,23 @@ module mac_lane (
     logic signed [15:0] operand_a;
     logic signed [15:0] operand_b;
 
+    // Only the sources the lane control issues are wired. Slot 0 of the
+    // feature bus always holds one, so operand b takes the constant instead.
     always_comb begin
-        source_a = constant_b;
-        source_b = constant_b;
+        source_a = 16'sd0;
+        source_b = (select_b == 5'd0) ? 16'sd1 : 16'sd0;
+        for (int slot = 1; slot < 9; slot++) begin
+            source_a |= (select_a == 5'(slot)) ? features[16 * slot +: 16] : 16'sd0;
+            source_b |= (select_b == 5'(slot)) ? features[16 * slot +: 16] : 16'sd0;
+        end
         for (int index = 0; index < 5; index++) begin
-            if (select_a == SOURCE_REGISTER + 5'(index)) begin
-                source_a = registers[index];
-            end
+            source_a |= (select_a == SOURCE_REGISTER + 5'(index)) ? registers[index] : 16'sd0;
         end
-        if (select_a == 5'd9) begin
-            source_a = constant_a;
-        end
-        if (select_b == SOURCE_REGISTER + 5'd2) begin
-            source_b = registers[2];
-        end else if (select_b == 5'd9) begin
-            source_b = constant_a;
-        end
-        for (int slot = 0; slot < 9; slot++) begin
-            if (select_a == 5'(slot)) begin
-                source_a = features[16 * slot +: 16];
-            end
-            if (select_b == 5'(slot)) begin
-                source_b = features[16 * slot +: 16];
-            end
-        end
+        source_a |= (select_a == SOURCE_CONSTANT_A) ? constant_a : 16'sd0;
+        source_a |= (select_a == SOURCE_CONSTANT_B) ? constant_b : 16'sd0;
+        source_b |= (select_b == SOURCE_CONSTANT_A) ? constant_a : 16'sd0;
+        source_b |= (select_b == SOURCE_CONSTANT_B) ? constant_b : 16'sd0;
+        source_b |= (select_b == SOURCE_REGISTER + 5'd2) ? registers[2] : 16'sd0;
     end
 
     logic        [1:0]  stage1_operation;
@@ -261,9 +256,13 @@ module mac_lane (
 
     // Sources the operand multiplexers hold
     assert property (@(posedge clk) disable iff (!rst_n)
-                     (operation == OP_IDLE) || (select_a inside {[5'd0 : 5'd10], [5'd16 : 5'd20]}));
+                     (operation == OP_IDLE) || (select_a inside {[5'd1 : 5'd10], [5'd16 : 5'd20]}));
     assert property (@(posedge clk) disable iff (!rst_n)
                      (operation == OP_IDLE) || (select_b inside {[5'd0 : 5'd10], 5'd18}));
+
+    // Slot 0 holds one whenever operand b takes it
+    assert property (@(posedge clk) disable iff (!rst_n)
+                     (operation == OP_IDLE) || (select_b != 5'd0) || (features[15:0] == 16'd1));
 
     // Only R2 to R4 take the accumulator
     assert property (@(posedge clk) disable iff (!rst_n) !write_enable || (write_register inside {[3'd2 : 3'd4]}));
