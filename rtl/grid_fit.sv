@@ -272,7 +272,7 @@ module grid_fit #(
     // Lanes
     // ------------------------------------------------------------------------
 
-    logic [143:0]              features;
+    logic [143:16]             features;
     logic signed [7:0]         reference_x;
     logic signed [7:0]         reference_y;
     logic                      feature_use;

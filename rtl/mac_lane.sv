@@ -7,7 +7,7 @@ module mac_lane (
     input  logic               rst_n,
 
     // Operand sources
-    input  logic [143:0]       features,
+    input  logic [143:16]      features,
     input  logic [15:0]        constant_a,
     input  logic [15:0]        constant_b,
     input  logic [4:0]         select_a,
@@ -92,8 +92,8 @@ module mac_lane (
     logic signed [15:0] operand_a;
     logic signed [15:0] operand_b;
 
-    // Only the sources the lane control issues are wired. Slot 0 of the
-    // feature bus always holds one, so operand b takes the constant instead.
+    // Only the sources the lane control issues are wired. Slot 0, the
+    // constant one, is not on the feature bus.
     always_comb begin
         source_a = 16'sd0;
         source_b = (select_b == 5'd0) ? 16'sd1 : 16'sd0;
@@ -259,10 +259,6 @@ module mac_lane (
                      (operation == OP_IDLE) || (select_a inside {[5'd1 : 5'd10], [5'd16 : 5'd20]}));
     assert property (@(posedge clk) disable iff (!rst_n)
                      (operation == OP_IDLE) || (select_b inside {[5'd0 : 5'd10], 5'd18}));
-
-    // Slot 0 holds one whenever operand b takes it
-    assert property (@(posedge clk) disable iff (!rst_n)
-                     (operation == OP_IDLE) || (select_b != 5'd0) || (features[15:0] == 16'd1));
 
     // Only R2 to R4 take the accumulator
     assert property (@(posedge clk) disable iff (!rst_n) !write_enable || (write_register inside {[3'd2 : 3'd4]}));
