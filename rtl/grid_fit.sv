@@ -296,8 +296,8 @@ module grid_fit #(
     logic signed [39:0]        lane_accumulator [LANES];
     logic signed [15:0]        lane_shifted [LANES];
     logic [31:0]               lane_query_position [LANES];
-    logic signed [15:0]        lane_neighbour_x [LANES];
-    logic signed [15:0]        lane_neighbour_y [LANES];
+    logic signed [7:0]         lane_neighbour_x [LANES];
+    logic signed [7:0]         lane_neighbour_y [LANES];
 
     for (genvar lane = 0; lane < LANES; lane++) begin : u_lane
         mac_lane u_mac (
@@ -860,13 +860,6 @@ module grid_fit #(
     logic               fold_u_class;
     logic               fold_keep;
     logic               fold_sign;
-    logic signed [15:0] neighbour_x;
-    logic signed [15:0] neighbour_y;
-    logic [31:0]        neighbour_position;
-    logic signed [15:0] neighbour_scaled_x;
-    logic signed [15:0] neighbour_scaled_y;
-    logic signed [7:0]  neighbour_a;
-    logic signed [7:0]  neighbour_b;
     logic               fold_valid;
     logic               fold_u;
     logic               fold_minus;
@@ -914,16 +907,12 @@ module grid_fit #(
     assign writeback_lane = LANE_BITS'(tag_address[3] - 8'(result_base));
 
     always_comb begin
-        store_value        = 40'sd0;
-        neighbour_x        = 16'sd0;
-        neighbour_y        = 16'sd0;
-        neighbour_position = 32'd0;
-        writeback_field    = 16'd0;
+        store_value     = 40'sd0;
+        neighbour_word  = 48'd0;
+        writeback_field = 16'd0;
         for (int lane = 0; lane < LANES; lane++) begin
             if (write_index == 3'(lane)) begin
-                neighbour_x        = lane_neighbour_x[lane];
-                neighbour_y        = lane_neighbour_y[lane];
-                neighbour_position = lane_query_position[lane];
+                neighbour_word = {lane_neighbour_y[lane], lane_neighbour_x[lane], lane_query_position[lane]};
             end
             if (store_lane == LANE_BITS'(lane)) begin
                 store_value = lane_accumulator[lane];
@@ -934,14 +923,6 @@ module grid_fit #(
         end
     end
 
-    // Neighbour vector of the lane being written back, in 1/4 pixel
-    assign neighbour_scaled_x = neighbour_x >>> 4;
-    assign neighbour_scaled_y = neighbour_y >>> 4;
-    assign neighbour_a        = (neighbour_scaled_x > 16'sd127) ? 8'sd127
-                              : (neighbour_scaled_x < -16'sd127) ? -8'sd127 : 8'(neighbour_scaled_x);
-    assign neighbour_b        = (neighbour_scaled_y > 16'sd127) ? 8'sd127
-                              : (neighbour_scaled_y < -16'sd127) ? -8'sd127 : 8'(neighbour_scaled_y);
-    assign neighbour_word     = {neighbour_b, neighbour_a, neighbour_position};
 
     // Octant of (p, q) with q = 2 sum(c d). Within each quadrant the octant
     // follows |q| against |p|, so one sum or difference of p and q decides:

@@ -31,8 +31,8 @@ module mac_lane (
     output logic signed [39:0] accumulator,
     output logic signed [15:0] shifted,
     output logic [31:0]        query_position,
-    output logic signed [15:0] neighbour_x,
-    output logic signed [15:0] neighbour_y
+    output logic signed [7:0]  neighbour_x,
+    output logic signed [7:0]  neighbour_y
 );
 
     localparam logic [1:0] OP_IDLE           = 2'd0;
@@ -178,7 +178,8 @@ module mac_lane (
     // ------------------------------------------------------------------------
 
     // Octagonal distance max + 3/8 min, within 8 % of the Euclidean one, in
-    // 1/64 pixel. The first strictly nearer dot in address order wins.
+    // 1/64 pixel. The first strictly nearer dot in address order wins. The
+    // neighbour vector leaves in 1/4 pixel, saturated to -127..127.
     logic        [15:0] query_x;
     logic        [15:0] query_y;
     logic        [7:0]  query_address;
@@ -186,27 +187,30 @@ module mac_lane (
     logic signed [16:0] difference_y;
     logic signed [13:0] step_x;
     logic signed [13:0] step_y;
+    logic signed [9:0]  scaled_x;
+    logic signed [9:0]  scaled_y;
     logic        [13:0] size_x;
     logic        [13:0] size_y;
     logic        [13:0] larger;
     logic        [13:0] smaller;
-    logic        [15:0] distance;
+    logic        [13:0] distance;
     logic               candidate_valid;
-    logic        [15:0] candidate_distance;
-    logic signed [13:0] candidate_x;
-    logic signed [13:0] candidate_y;
-    logic        [15:0] best_distance;
-    logic               found;
+    logic        [13:0] candidate_distance;
+    logic signed [7:0]  candidate_x;
+    logic signed [7:0]  candidate_y;
+    logic        [13:0] best_distance;
 
-    assign difference_x = $signed({1'b0, features[16 +: 16]}) - $signed({1'b0, query_x});
-    assign difference_y = $signed({1'b0, features[32 +: 16]}) - $signed({1'b0, query_y});
-    assign step_x       = 14'(difference_x >>> 3);
-    assign step_y       = 14'(difference_y >>> 3);
-    assign size_x       = step_x[13] ? 14'(-step_x) : 14'(step_x);
-    assign size_y       = step_y[13] ? 14'(-step_y) : 14'(step_y);
-    assign larger       = (size_x > size_y) ? size_x : size_y;
-    assign smaller      = (size_x > size_y) ? size_y : size_x;
-    assign distance       = 16'(larger) + 16'(smaller >> 2) + 16'(smaller >> 3);
+    assign difference_x   = $signed({1'b0, features[16 +: 16]}) - $signed({1'b0, query_x});
+    assign difference_y   = $signed({1'b0, features[32 +: 16]}) - $signed({1'b0, query_y});
+    assign step_x         = 14'(difference_x >>> 3);
+    assign step_y         = 14'(difference_y >>> 3);
+    assign scaled_x       = step_x[13:4];
+    assign scaled_y       = step_y[13:4];
+    assign size_x         = step_x[13] ? 14'(-step_x) : 14'(step_x);
+    assign size_y         = step_y[13] ? 14'(-step_y) : 14'(step_y);
+    assign larger         = (size_x > size_y) ? size_x : size_y;
+    assign smaller        = (size_x > size_y) ? size_y : size_x;
+    assign distance       = larger + (smaller >> 2) + (smaller >> 3);
     assign query_position = {query_y, query_x};
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -215,9 +219,9 @@ module mac_lane (
             query_y            <= 16'd0;
             query_address      <= 8'd0;
             candidate_valid    <= 1'b0;
-            candidate_distance <= 16'd0;
-            candidate_x        <= 14'sd0;
-            candidate_y        <= 14'sd0;
+            candidate_distance <= 14'd0;
+            candidate_x        <= 8'sd0;
+            candidate_y        <= 8'sd0;
         end else begin
             if (search_query) begin
                 query_x       <= features[16 +: 16];
@@ -226,27 +230,26 @@ module mac_lane (
             end
             candidate_valid    <= search_valid && (search_address != query_address);
             candidate_distance <= distance;
-            candidate_x        <= step_x;
-            candidate_y        <= step_y;
+            candidate_x        <= (scaled_x > 10'sd127) ? 8'sd127 : (scaled_x < -10'sd127) ? -8'sd127 : 8'(scaled_x);
+            candidate_y        <= (scaled_y > 10'sd127) ? 8'sd127 : (scaled_y < -10'sd127) ? -8'sd127 : 8'(scaled_y);
         end
     end
 
+    // A distance is at most 8192 + 3072, so the all-ones start value loses to
+    // the first candidate.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            best_distance <= 16'hFFFF;
-            found         <= 1'b0;
-            neighbour_x   <= 16'sd0;
-            neighbour_y   <= 16'sd0;
+            best_distance <= 14'h3FFF;
+            neighbour_x   <= 8'sd0;
+            neighbour_y   <= 8'sd0;
         end else if (search_clear) begin
-            best_distance <= 16'hFFFF;
-            found         <= 1'b0;
-            neighbour_x   <= 16'sd0;
-            neighbour_y   <= 16'sd0;
-        end else if (candidate_valid && (!found || (candidate_distance < best_distance))) begin
+            best_distance <= 14'h3FFF;
+            neighbour_x   <= 8'sd0;
+            neighbour_y   <= 8'sd0;
+        end else if (candidate_valid && (candidate_distance < best_distance)) begin
             best_distance <= candidate_distance;
-            found         <= 1'b1;
-            neighbour_x   <= 16'(candidate_x);
-            neighbour_y   <= 16'(candidate_y);
+            neighbour_x   <= candidate_x;
+            neighbour_y   <= candidate_y;
         end
     end
 
@@ -259,6 +262,10 @@ module mac_lane (
                      (operation == OP_IDLE) || (select_a inside {[5'd1 : 5'd10], [5'd16 : 5'd20]}));
     assert property (@(posedge clk) disable iff (!rst_n)
                      (operation == OP_IDLE) || (select_b inside {[5'd0 : 5'd10], 5'd18}));
+
+    // The distance fits its 14 bits and stays below the start value
+    assert property (@(posedge clk) disable iff (!rst_n)
+                     (17'(larger) + 17'(smaller >> 2) + 17'(smaller >> 3)) < 17'h3FFF);
 
     // Only R2 to R4 take the accumulator
     assert property (@(posedge clk) disable iff (!rst_n) !write_enable || (write_register inside {[3'd2 : 3'd4]}));
