@@ -291,8 +291,7 @@ module grid_fit #(
     logic [1:0]                lane_write_shift;
     logic                      lane_clear;
     logic                      search_clear;
-    logic                      search_valid;
-    logic [7:0]                search_address;
+    logic                      search_valid [LANES];
     logic signed [39:0]        lane_accumulator [LANES];
     logic signed [15:0]        lane_shifted [LANES];
     logic [31:0]               lane_query_position [LANES];
@@ -317,8 +316,7 @@ module grid_fit #(
             .clear          (lane_clear),
             .search_clear   (search_clear),
             .search_query   (lane_query[lane]),
-            .search_valid   (search_valid),
-            .search_address (search_address),
+            .search_valid   (search_valid[lane]),
             .accumulator    (lane_accumulator[lane]),
             .shifted        (lane_shifted[lane]),
             .query_position (lane_query_position[lane]),
@@ -2101,8 +2099,6 @@ module grid_fit #(
         lane_write_enable   = 1'b0;
         lane_write_register = 3'd0;
         lane_write_shift    = 2'd3;
-        search_valid        = 1'b0;
-        search_address      = tag_address[4];
         for (int lane = 0; lane < LANES; lane++) begin
             lane_select_a[lane]  = 5'd0;
             lane_select_b[lane]  = 5'd0;
@@ -2110,6 +2106,7 @@ module grid_fit #(
             lane_negate[lane]    = 1'b0;
             lane_capture[lane]   = 1'b0;
             lane_query[lane]     = 1'b0;
+            search_valid[lane]   = 1'b0;
         end
 
         case (phase)
@@ -2137,7 +2134,10 @@ module grid_fit #(
                             lane_query[lane] = (tag_address[4] == 8'(group_base) + 8'(lane));
                         end
                     end else begin
-                        search_valid = 1'b1;
+                        // A lane's query dot is word group_base + lane, never its own neighbour
+                        for (int lane = 0; lane < LANES; lane++) begin
+                            search_valid[lane] = (tag_address[4] != 8'(group_base) + 8'(lane));
+                        end
                     end
                 end
             end
@@ -2368,6 +2368,10 @@ module grid_fit #(
                      !((be_dot_re || be_dot_we) && (phase == P_SOLVE)) || (be_dot_addr >= MATRIX_BASE));
     assert property (@(posedge clk) disable iff (!rst_n)
                      !(be_dot_we && ((phase == P_SEARCH) || (phase == P_ASSIGN))) || (be_dot_addr < 8'(kept)));
+
+    // The search group holds while its queries and candidates stream
+    assert property (@(posedge clk) disable iff (!rst_n)
+                     (phase == P_SEARCH) && (step inside {[4'd1 : 4'd3]}) |=> $stable(group_base));
 
     // The FPU takes one operation a cycle
     assert property (@(posedge clk) disable iff (!rst_n) !(convert_valid && delay_valid[3]));

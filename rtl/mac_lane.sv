@@ -26,7 +26,6 @@ module mac_lane (
     input  logic               search_clear,
     input  logic               search_query,
     input  logic               search_valid,
-    input  logic [7:0]         search_address,
 
     output logic signed [39:0] accumulator,
     output logic signed [15:0] shifted,
@@ -182,7 +181,6 @@ module mac_lane (
     // neighbour vector leaves in 1/4 pixel, saturated to -127..127.
     logic        [15:0] query_x;
     logic        [15:0] query_y;
-    logic        [7:0]  query_address;
     logic signed [16:0] difference_x;
     logic signed [16:0] difference_y;
     logic signed [13:0] step_x;
@@ -217,18 +215,16 @@ module mac_lane (
         if (!rst_n) begin
             query_x            <= 16'd0;
             query_y            <= 16'd0;
-            query_address      <= 8'd0;
             candidate_valid    <= 1'b0;
             candidate_distance <= 14'd0;
             candidate_x        <= 8'sd0;
             candidate_y        <= 8'sd0;
         end else begin
             if (search_query) begin
-                query_x       <= features[16 +: 16];
-                query_y       <= features[32 +: 16];
-                query_address <= search_address;
+                query_x <= features[16 +: 16];
+                query_y <= features[32 +: 16];
             end
-            candidate_valid    <= search_valid && (search_address != query_address);
+            candidate_valid    <= search_valid;
             candidate_distance <= distance;
             candidate_x        <= (scaled_x > 10'sd127) ? 8'sd127 : (scaled_x < -10'sd127) ? -8'sd127 : 8'(scaled_x);
             candidate_y        <= (scaled_y > 10'sd127) ? 8'sd127 : (scaled_y < -10'sd127) ? -8'sd127 : 8'(scaled_y);
