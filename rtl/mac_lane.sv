@@ -128,24 +128,19 @@ module mac_lane (
     end
 
     // ------------------------------------------------------------------------
-    // Partial products
+    // Product
     // ------------------------------------------------------------------------
 
-    // Two 16x8 halves go to the accumulator as a carry-save pair, so no path
-    // holds more than one half multiply.
-    logic signed [24:0] product_low;
-    logic signed [24:0] product_high;
+    logic signed [31:0] product;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            product_low      <= 25'sd0;
-            product_high     <= 25'sd0;
+            product          <= 32'sd0;
             stage2_operation <= OP_IDLE;
         end else begin
             stage2_operation <= stage1_operation;
             if (stage1_operation != OP_IDLE) begin
-                product_low  <= operand_a * $signed({1'b0, operand_b[7:0]});
-                product_high <= operand_a * $signed(operand_b[15:8]);
+                product <= operand_a * operand_b;
             end
         end
     end
@@ -155,12 +150,8 @@ module mac_lane (
     // ------------------------------------------------------------------------
 
     logic signed [39:0] addend;
-    logic signed [39:0] term_low;
-    logic signed [39:0] term_high;
 
-    assign addend    = (stage2_operation == OP_ACCUMULATE) ? accumulator : 40'sd0;
-    assign term_low  = 40'(product_low);
-    assign term_high = 40'(product_high) <<< 8;
+    assign addend = (stage2_operation == OP_ACCUMULATE) ? accumulator : 40'sd0;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -168,7 +159,7 @@ module mac_lane (
         end else if (clear) begin
             accumulator <= 40'sd0;
         end else if (stage2_operation != OP_IDLE) begin
-            accumulator <= addend + term_low + term_high;
+            accumulator <= addend + 40'(product);
         end
     end
 
