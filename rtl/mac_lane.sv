@@ -113,6 +113,8 @@ module mac_lane (
     logic        [1:0]  stage1_operation;
     logic        [1:0]  stage2_operation;
 
+    // Operands and product load every cycle without a hold multiplexer. Only
+    // a stage whose operation is not idle passes its value on.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             operand_a        <= 16'sd0;
@@ -120,10 +122,8 @@ module mac_lane (
             stage1_operation <= OP_IDLE;
         end else begin
             stage1_operation <= operation;
-            if (operation != OP_IDLE) begin
-                operand_a <= negate ? -source_a : source_a;
-                operand_b <= source_b;
-            end
+            operand_a        <= negate ? -source_a : source_a;
+            operand_b        <= source_b;
         end
     end
 
@@ -139,9 +139,7 @@ module mac_lane (
             stage2_operation <= OP_IDLE;
         end else begin
             stage2_operation <= stage1_operation;
-            if (stage1_operation != OP_IDLE) begin
-                product <= operand_a * operand_b;
-            end
+            product          <= operand_a * operand_b;
         end
     end
 
