@@ -138,31 +138,40 @@ module gf_feature (
         endcase
     end
 
+    // Slots x, y, u and xu and the fold sums are read only in the cycle after
+    // a load, so they take no hold multiplexer. The others also serve the
+    // second half of a double sum.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             slot_x  <= 16'sd0;
             slot_y  <= 16'sd0;
             slot_u  <= 8'sd0;
-            slot_v  <= 8'sd0;
             slot_xu <= 16'sd0;
+            along   <= 17'sd0;
+            across  <= 17'sd0;
+        end else begin
+            slot_x  <= next_x;
+            slot_y  <= next_y;
+            slot_u  <= (mode == MODE_FOLD) ? vector_a : target_u;
+            slot_xu <= (mode == MODE_POWER) ? 16'(outer_sum) : 16'(product_xu >>> 5);
+            along   <= outer_sum;
+            across  <= 17'(product_yu) - 17'(product_xv);
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            slot_v  <= 8'sd0;
             slot_yu <= 16'sd0;
             slot_xv <= 16'sd0;
             slot_yv <= 16'sd0;
             use_dot <= 1'b0;
-            along   <= 17'sd0;
-            across  <= 17'sd0;
         end else if (enable) begin
-            slot_x  <= next_x;
-            slot_y  <= next_y;
-            slot_u  <= (mode == MODE_FOLD) ? vector_a : target_u;
             slot_v  <= (mode == MODE_FOLD) ? vector_b : target_v;
-            slot_xu <= (mode == MODE_POWER) ? 16'(outer_sum) : 16'(product_xu >>> 5);
             slot_yu <= (mode == MODE_POWER) ? 16'(product_yu <<< 1) : 16'(product_yu >>> 5);
             slot_xv <= 16'(product_xv >>> 5);
             slot_yv <= 16'(product_yv >>> 5);
             use_dot <= dot_field[15];
-            along   <= outer_sum;
-            across  <= 17'(product_yu) - 17'(product_xv);
         end
     end
 

@@ -2373,6 +2373,16 @@ module grid_fit #(
     assert property (@(posedge clk) disable iff (!rst_n)
                      (phase == P_SEARCH) && (step inside {[4'd1 : 4'd3]}) |=> $stable(group_base));
 
+    // Feature slots 1, 2, 3 and 5 have no hold and are read only in the cycle
+    // after a dot's load
+    for (genvar lane = 0; lane < LANES; lane++) begin : g_slot_check
+        assert property (@(posedge clk) disable iff (!rst_n)
+                         (lane_operation[lane] != OP_IDLE)
+                         && ((lane_select_a[lane] inside {5'd1, 5'd2, 5'd3, 5'd5})
+                             || (lane_select_b[lane] inside {5'd1, 5'd2, 5'd3, 5'd5}))
+                         |-> tag_valid[4]);
+    end
+
     // The FPU takes one operation a cycle
     assert property (@(posedge clk) disable iff (!rst_n) !(convert_valid && delay_valid[3]));
 
