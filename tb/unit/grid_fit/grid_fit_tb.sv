@@ -256,18 +256,20 @@ endmodule
 // Bound into every mac_lane by module name. It relies on the lane's ports
 // select_a, select_b, operation, negate, features, constant_a and constant_b,
 // and on its operand_a, operand_b and registers, so a lane whose multiplexer is
-// restricted is still held to every source that the sequencer selects.
+// restricted is still held to every source that the sequencer selects. Slot 0
+// of release 1.0's feature bus was the constant 1, and a register that the
+// lane no longer holds reads as unknown, which fails the check.
 module lane_operand_check (
     input logic               clk,
     input logic               rst_n,
-    input logic [143:0]       features,
+    input logic [143:16]      features,
     input logic [15:0]        constant_a,
     input logic [15:0]        constant_b,
     input logic [4:0]         select_a,
     input logic [4:0]         select_b,
     input logic [1:0]         operation,
     input logic               negate,
-    input logic signed [15:0] registers [8],
+    input logic signed [15:0] registers [5],
     input logic signed [15:0] operand_a,
     input logic signed [15:0] operand_b
 );
@@ -278,7 +280,10 @@ module lane_operand_check (
 
     function automatic logic signed [15:0] source(input logic [4:0] select);
         if (select[4]) begin
-            return registers[select[2:0]];
+            return (select[2:0] < 3'd5) ? registers[select[2:0]] : 16'sbx;
+        end
+        if (select == 5'd0) begin
+            return 16'sd1;
         end
         if (select < 5'd9) begin
             return features[16 * select +: 16];
