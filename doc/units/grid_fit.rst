@@ -24,7 +24,7 @@ The fitter is built from the modules listed in the following table.
        elimination and output
    * - ``mac_lane``
      - ``u_lane[k].u_mac``
-     - 16x16 multiply-accumulate in three stages, eight 16-bit registers,
+     - 16x16 multiply-accumulate in three stages, five 16-bit registers,
        octagonal neighbour search
    * - ``recip_unit``
      - ``u_recip``
@@ -407,13 +407,21 @@ fit failed streams no dot, and ``map_done`` comes with ``fit_ok`` low.
 2.3.9 Lanes and pipelines
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A lane's multiply-accumulate has three stages: operand registers, two 16x8
-partial products, and the 40-bit add of both into the accumulator. The
+A lane's multiply-accumulate has three stages: operand registers, the 16x16
+product, and the 40-bit add of the product into the accumulator. The
 accumulate loop closes in one cycle, so a lane takes one product a cycle, and
-a result can be read three cycles after its last product. The operand buses
-are the dot's features from ``gf_feature``, two constants and the lane's
-registers. The neighbour search of a lane compares each streamed dot with its
-query in two further register stages.
+a result can be read three cycles after its last product. The operand
+registers and the product load in every cycle, and only the accumulator holds.
+Each operand multiplexer takes only the sources that the lane programs
+select: operand a the feature slots x to yv, both constants and registers R0
+to R4, operand b the slots, both constants and R2, with slot 0 the constant
+one. R0 and R1 hold x and y of the lane's dot, and R2 to R4 the map program's
+values e, nu, 1 - e, 1 + e², nv and r, each register taken again once its
+value has been read. The neighbour
+search of a lane compares each streamed dot with its query in two further
+register stages, on 14-bit distances, and saturates the nearest vector to
+8 bits in the lane. The lane control marks each lane's own query dot, so the
+lane keeps no address of it.
 
 Bank reads are registered in the fitter, so a dot read in cycle t reaches the
 features in cycle t + 4 and a lane's accumulator in cycle t + 7. A row update
