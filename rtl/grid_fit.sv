@@ -421,9 +421,12 @@ module grid_fit #(
     // ------------------------------------------------------------------------
 
     // FPR 0..8 hold the pivot row during elimination and the solution
-    // afterwards, 9 the pivot inverse, 10 the row factor, 11 a running total.
-    logic signed [15:0] fpr_mantissa [12];
-    logic signed [9:0]  fpr_exponent [12];
+    // afterwards, 10 and 11 the factors of two rows in turn. Index 9 reads
+    // the reciprocal's output, which holds the pivot inverse.
+    logic signed [15:0] fpr_mantissa [9];
+    logic signed [9:0]  fpr_exponent [9];
+    logic signed [15:0] factor_mantissa [2];
+    logic signed [9:0]  factor_exponent [2];
     logic signed [15:0] coef [8];
 
     logic               issue_valid;
@@ -495,12 +498,15 @@ module grid_fit #(
     logic [25:0] fpr_b;
     logic [25:0] fpr_c;
     logic [25:0] fpr_addend;
+    logic [25:0] fpr_inverse;
+
+    assign fpr_inverse = {recip_exponent, recip_mantissa};
 
     always_comb begin
         fpr_b      = 26'd0;
         fpr_c      = 26'd0;
         fpr_addend = 26'd0;
-        for (int position = 0; position < 12; position++) begin
+        for (int position = 0; position < 9; position++) begin
             if (issue_b == 4'(position)) begin
                 fpr_b = {fpr_exponent[position], fpr_mantissa[position]};
             end
@@ -510,6 +516,26 @@ module grid_fit #(
             if (delay_addend_index[3] == 4'(position)) begin
                 fpr_addend = {fpr_exponent[position], fpr_mantissa[position]};
             end
+        end
+        for (int position = 0; position < 2; position++) begin
+            if (issue_b == 4'(10 + position)) begin
+                fpr_b = {factor_exponent[position], factor_mantissa[position]};
+            end
+            if (issue_c == 4'(10 + position)) begin
+                fpr_c = {factor_exponent[position], factor_mantissa[position]};
+            end
+            if (delay_addend_index[3] == 4'(10 + position)) begin
+                fpr_addend = {factor_exponent[position], factor_mantissa[position]};
+            end
+        end
+        if (issue_b == 4'd9) begin
+            fpr_b = fpr_inverse;
+        end
+        if (issue_c == 4'd9) begin
+            fpr_c = fpr_inverse;
+        end
+        if (delay_addend_index[3] == 4'd9) begin
+            fpr_addend = fpr_inverse;
         end
     end
 
@@ -586,6 +612,63 @@ module grid_fit #(
         .result_mantissa (recip_mantissa),
         .result_exponent (recip_exponent)
     );
+
+    // Register file write port. Bank loads come only in the elimination, a
+    // reciprocal only outside the FPU's traffic, so one port serves all three.
+    logic               matrix_load;
+    logic               fpr_write;
+    logic [3:0]         fpr_write_index;
+    logic [25:0]        fpr_write_value;
+
+    assign matrix_load = (phase == P_SOLVE) && tag_valid[3] && (tag_kind[3] == K_MATRIX);
+
+    always_comb begin
+        fpr_write       = 1'b0;
+        fpr_write_index = result_tag[3:0];
+        fpr_write_value = {result_exponent, result_mantissa};
+        if (matrix_load) begin
+            fpr_write       = 1'b1;
+            fpr_write_index = tag_info[3][3:0];
+            fpr_write_value = read_data[25:0];
+        end else if (recip_done && (recip_destination != 4'd9)) begin
+            fpr_write       = 1'b1;
+            fpr_write_index = recip_destination;
+            fpr_write_value = fpr_inverse;
+        end else if (result_valid && (result_tag[11:10] == DEST_FPR)) begin
+            fpr_write = 1'b1;
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            for (int index = 0; index < 9; index++) begin
+                fpr_mantissa[index] <= 16'sd0;
+                fpr_exponent[index] <= 10'sd0;
+            end
+            for (int index = 0; index < 2; index++) begin
+                factor_mantissa[index] <= 16'sd0;
+                factor_exponent[index] <= 10'sd0;
+            end
+        end else if (fpr_write) begin
+            for (int position = 0; position < 9; position++) begin
+                if (fpr_write_index == 4'(position)) begin
+                    fpr_mantissa[position] <= signed'(fpr_write_value[15:0]);
+                    fpr_exponent[position] <= signed'(fpr_write_value[25:16]);
+                end
+            end
+            for (int position = 0; position < 2; position++) begin
+                if (fpr_write_index == 4'(10 + position)) begin
+                    factor_mantissa[position] <= signed'(fpr_write_value[15:0]);
+                    factor_exponent[position] <= signed'(fpr_write_value[25:16]);
+                end
+            end
+        end
+    end
+
+    // One write a cycle on the register file
+    assert property (@(posedge clk) disable iff (!rst_n)
+                     $onehot0({matrix_load, recip_done && (recip_destination != 4'd9),
+                               result_valid && (result_tag[11:10] == DEST_FPR)}));
 
     // Fixed-point coefficient from a result: 16-bit saturated, with a flag
     logic signed [10:0] fix_shift;
@@ -1052,10 +1135,6 @@ module grid_fit #(
             map_v          <= 16'd0;
             map_done       <= 1'b0;
             fit_ok         <= 1'b0;
-            for (int index = 0; index < 12; index++) begin
-                fpr_mantissa[index] <= 16'sd0;
-                fpr_exponent[index] <= 10'sd0;
-            end
             for (int index = 0; index < 8; index++) begin
                 coef[index] <= 16'sd0;
             end
@@ -1096,14 +1175,6 @@ module grid_fit #(
             // Floating-point results
             if (result_valid) begin
                 case (result_tag[11:10])
-                    DEST_FPR: begin
-                        for (int position = 0; position < 12; position++) begin
-                            if (result_tag[3:0] == 4'(position)) begin
-                                fpr_mantissa[position] <= result_mantissa;
-                                fpr_exponent[position] <= result_exponent;
-                            end
-                        end
-                    end
                     DEST_BANK: begin
                         request_write   <= 1'b1;
                         request_address <= result_tag[7:0];
@@ -1115,14 +1186,6 @@ module grid_fit #(
                     default: begin
                     end
                 endcase
-            end
-            if (recip_done) begin
-                for (int position = 0; position < 12; position++) begin
-                    if (recip_destination == 4'(position)) begin
-                        fpr_mantissa[position] <= recip_mantissa;
-                        fpr_exponent[position] <= recip_exponent;
-                    end
-                end
             end
 
             case (phase)
@@ -2000,12 +2063,6 @@ module grid_fit #(
 
                     // Matrix loads, and products whose first operand is read
                     if (tag_valid[3] && (tag_kind[3] == K_MATRIX)) begin
-                        for (int position = 0; position < 12; position++) begin
-                            if (tag_info[3][3:0] == 4'(position)) begin
-                                fpr_mantissa[position] <= signed'(read_data[15:0]);
-                                fpr_exponent[position] <= signed'(read_data[25:16]);
-                            end
-                        end
                         for (int position = 0; position < 9; position++) begin
                             if (tag_info[3][3:0] == 4'(position)) begin
                                 loaded[position] <= 1'b1;
