@@ -455,7 +455,7 @@ module grid_fit #(
     logic               delay_valid [1:3];
     logic signed [9:0]  delay_exponent [1:3];
     logic [1:0]         delay_addend [1:3];
-    logic [3:0]         delay_addend_index [1:3];
+    logic [2:0]         delay_addend_index [1:3];
     logic               delay_negate [1:3];
     logic [11:0]        delay_tag [1:3];
 
@@ -465,7 +465,7 @@ module grid_fit #(
                 delay_valid[stage]        <= 1'b0;
                 delay_exponent[stage]     <= 10'sd0;
                 delay_addend[stage]       <= ADD_ZERO;
-                delay_addend_index[stage] <= 4'd0;
+                delay_addend_index[stage] <= 3'd0;
                 delay_negate[stage]       <= 1'b0;
                 delay_tag[stage]          <= 12'd0;
             end
@@ -473,7 +473,7 @@ module grid_fit #(
             delay_valid[1]        <= issue_valid;
             delay_exponent[1]     <= operand_b_exponent + operand_c_exponent;
             delay_addend[1]       <= issue_addend;
-            delay_addend_index[1] <= issue_addend_index;
+            delay_addend_index[1] <= issue_addend_index[2:0];
             delay_negate[1]       <= issue_negate;
             delay_tag[1]          <= issue_tag;
             for (int stage = 2; stage <= 3; stage++) begin
@@ -494,50 +494,20 @@ module grid_fit #(
     logic signed [15:0] recip_mantissa;
     logic signed [9:0]  recip_exponent;
 
-    // Register reads, with every index past the file reading zero
+    // Register reads. Port b reads entries 0..7 and the factors, port c
+    // entries 0..8 and the inverse, the addend entries 0..6.
     logic [25:0] fpr_b;
     logic [25:0] fpr_c;
     logic [25:0] fpr_addend;
     logic [25:0] fpr_inverse;
 
     assign fpr_inverse = {recip_exponent, recip_mantissa};
-
-    always_comb begin
-        fpr_b      = 26'd0;
-        fpr_c      = 26'd0;
-        fpr_addend = 26'd0;
-        for (int position = 0; position < 9; position++) begin
-            if (issue_b == 4'(position)) begin
-                fpr_b = {fpr_exponent[position], fpr_mantissa[position]};
-            end
-            if (issue_c == 4'(position)) begin
-                fpr_c = {fpr_exponent[position], fpr_mantissa[position]};
-            end
-            if (delay_addend_index[3] == 4'(position)) begin
-                fpr_addend = {fpr_exponent[position], fpr_mantissa[position]};
-            end
-        end
-        for (int position = 0; position < 2; position++) begin
-            if (issue_b == 4'(10 + position)) begin
-                fpr_b = {factor_exponent[position], factor_mantissa[position]};
-            end
-            if (issue_c == 4'(10 + position)) begin
-                fpr_c = {factor_exponent[position], factor_mantissa[position]};
-            end
-            if (delay_addend_index[3] == 4'(10 + position)) begin
-                fpr_addend = {factor_exponent[position], factor_mantissa[position]};
-            end
-        end
-        if (issue_b == 4'd9) begin
-            fpr_b = fpr_inverse;
-        end
-        if (issue_c == 4'd9) begin
-            fpr_c = fpr_inverse;
-        end
-        if (delay_addend_index[3] == 4'd9) begin
-            fpr_addend = fpr_inverse;
-        end
-    end
+    assign fpr_b       = issue_b[3] ? {factor_exponent[issue_b[0]], factor_mantissa[issue_b[0]]}
+                                    : {fpr_exponent[issue_b[2:0]], fpr_mantissa[issue_b[2:0]]};
+    assign fpr_c       = !issue_c[3] ? {fpr_exponent[issue_c[2:0]], fpr_mantissa[issue_c[2:0]]}
+                       : issue_c[0]  ? fpr_inverse
+                                     : {fpr_exponent[8], fpr_mantissa[8]};
+    assign fpr_addend  = {fpr_exponent[delay_addend_index[3]], fpr_mantissa[delay_addend_index[3]]};
 
     assign constant_value     = fp_constant(issue_constant);
     assign operand_b_mantissa = issue_b_bank ? signed'(read_data[15:0]) : signed'(fpr_b[15:0]);
@@ -665,10 +635,16 @@ module grid_fit #(
         end
     end
 
-    // One write a cycle on the register file
+    // One write a cycle on the register file, and reads inside each port's range
     assert property (@(posedge clk) disable iff (!rst_n)
                      $onehot0({matrix_load, recip_done && (recip_destination != 4'd9),
                                result_valid && (result_tag[11:10] == DEST_FPR)}));
+    assert property (@(posedge clk) disable iff (!rst_n)
+                     !((issue_valid && !issue_b_bank) || recip_start) || (issue_b <= 4'd7) || (issue_b[3:1] == 3'b101));
+    assert property (@(posedge clk) disable iff (!rst_n)
+                     !(issue_valid && !issue_c_constant) || (issue_c <= 4'd9));
+    assert property (@(posedge clk) disable iff (!rst_n)
+                     !(delay_valid[3] && (delay_addend[3] == ADD_FPR)) || (delay_addend_index[3] <= 3'd6));
 
     // Fixed-point coefficient from a result: 16-bit saturated, with a flag
     logic signed [10:0] fix_shift;
