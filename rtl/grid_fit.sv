@@ -646,38 +646,23 @@ module grid_fit #(
     assert property (@(posedge clk) disable iff (!rst_n)
                      !(delay_valid[3] && (delay_addend[3] == ADD_FPR)) || (delay_addend_index[3] <= 3'd6));
 
-    // Fixed-point coefficient from a result: 16-bit saturated, with a flag
+    // Fixed-point coefficient from a result: 16-bit saturated, with a flag.
+    // FPU results are normalized, so any left shift saturates a non-zero
+    // mantissa, and a right shift of 15 or more leaves only its sign.
     logic signed [10:0] fix_shift;
-    logic signed [31:0] fix_wide;
+    logic [3:0]         fix_right;
     logic signed [15:0] fix_value;
     logic               fix_clipped;
 
-    always_comb begin
-        fix_shift   = 11'(result_exponent) + 11'(coef_fraction(result_tag[2:0]));
-        fix_wide    = 32'sd0;
-        fix_clipped = 1'b0;
-        if (result_mantissa == 16'sd0) begin
-            fix_wide = 32'sd0;
-        end else if (fix_shift > 11'sd16) begin
-            fix_clipped = 1'b1;
-            fix_wide    = result_mantissa[15] ? -32'sd32768 : 32'sd32767;
-        end else if (fix_shift >= 11'sd0) begin
-            fix_wide = 32'(result_mantissa) <<< fix_shift[4:0];
-        end else if (fix_shift < -11'sd31) begin
-            fix_wide = result_mantissa[15] ? -32'sd1 : 32'sd0;
-        end else begin
-            fix_wide = 32'(result_mantissa) >>> 5'(-fix_shift);
-        end
-        if (fix_wide > 32'sd32767) begin
-            fix_value   = 16'sh7FFF;
-            fix_clipped = 1'b1;
-        end else if (fix_wide < -32'sd32768) begin
-            fix_value   = 16'sh8000;
-            fix_clipped = 1'b1;
-        end else begin
-            fix_value = fix_wide[15:0];
-        end
-    end
+    assign fix_shift   = 11'(result_exponent) + 11'(coef_fraction(result_tag[2:0]));
+    assign fix_right   = (fix_shift < -11'sd15) ? 4'd15 : 4'(-fix_shift);
+    assign fix_clipped = (result_mantissa != 16'sd0) && (fix_shift > 11'sd0);
+    assign fix_value   = fix_clipped ? (result_mantissa[15] ? 16'sh8000 : 16'sh7FFF)
+                                     : (result_mantissa >>> fix_right);
+
+    // Results are normalized or zero
+    assert property (@(posedge clk) disable iff (!rst_n)
+                     !result_valid || (result_mantissa == 16'sd0) || (result_mantissa[15] != result_mantissa[14]));
 
     // Coefficient writes and the clip flag
     logic coef_clipped;
