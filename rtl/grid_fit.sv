@@ -583,6 +583,13 @@ module grid_fit #(
         .result_exponent (recip_exponent)
     );
 
+    // The reciprocal takes only positive normalized mantissas, except for a
+    // pivot in the elimination, which then ends the frame.
+    assert property (@(posedge clk) disable iff (!rst_n)
+                     !recip_start || (fpr_b[15:14] == 2'b01) || (phase == P_SOLVE));
+    assert property (@(posedge clk) disable iff (!rst_n)
+                     ((phase == P_SOLVE) && recip_done && (fpr_b[15:14] != 2'b01)) |=> (phase == P_FINISH));
+
     // Register file write port. Bank loads come only in the elimination, a
     // reciprocal only outside the FPU's traffic, so one port serves all three.
     logic               matrix_load;
