@@ -59,6 +59,7 @@ module gf_fpu (
     assert property (@(posedge clk) disable iff (!rst_n)
                      !(valid && convert) || (addend_mantissa == 16'sd0));
 
+    // Stage registers load every cycle, and only a valid stage is read
     logic               aligned_valid;
     logic signed [40:0] aligned_greater;
     logic signed [31:0] aligned_lesser;
@@ -75,11 +76,9 @@ module gf_fpu (
         end else begin
             aligned_valid    <= valid;
             aligned_tag      <= tag_in;
-            if (valid) begin
-                aligned_greater  <= greater;
-                aligned_lesser   <= lesser;
-                aligned_exponent <= greater_exponent;
-            end
+            aligned_greater  <= greater;
+            aligned_lesser   <= lesser;
+            aligned_exponent <= greater_exponent;
         end
     end
 
@@ -101,10 +100,8 @@ module gf_fpu (
         end else begin
             sum_valid    <= aligned_valid;
             sum_tag      <= aligned_tag;
-            if (aligned_valid) begin
-                sum          <= aligned_greater + 41'(aligned_lesser);
-                sum_exponent <= aligned_exponent;
-            end
+            sum          <= aligned_greater + 41'(aligned_lesser);
+            sum_exponent <= aligned_exponent;
         end
     end
 
@@ -141,14 +138,12 @@ module gf_fpu (
         end else begin
             result_valid <= sum_valid;
             tag_out      <= sum_tag;
-            if (sum_valid) begin
-                if (sum == 41'sd0) begin
-                    result_mantissa <= 16'sd0;
-                    result_exponent <= 10'sd0;
-                end else begin
-                    result_mantissa <= shifted[40:25];
-                    result_exponent <= sum_exponent + 10'sd25 - 10'(sign_run);
-                end
+            if (sum == 41'sd0) begin
+                result_mantissa <= 16'sd0;
+                result_exponent <= 10'sd0;
+            end else begin
+                result_mantissa <= shifted[40:25];
+                result_exponent <= sum_exponent + 10'sd25 - 10'(sign_run);
             end
         end
     end
