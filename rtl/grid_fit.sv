@@ -1140,6 +1140,20 @@ module grid_fit #(
                 end
             end
 
+            // Operands of the FPU matter only with their valid bit
+            issue_b_bank       <= 1'b0;
+            issue_c            <= 4'd0;
+            issue_c_constant   <= 1'b0;
+            issue_constant     <= CONST_SIXTH;
+            issue_addend       <= ADD_ZERO;
+            issue_addend_index <= 4'd0;
+            issue_negate       <= 1'b0;
+            issue_tag          <= 12'd0;
+            convert_value      <= 40'sd0;
+            convert_exponent   <= 10'sd0;
+            convert_negate     <= 1'b0;
+            convert_tag        <= 12'd0;
+
             // Floating-point results
             if (result_valid) begin
                 case (result_tag[11:10])
