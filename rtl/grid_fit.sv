@@ -1125,6 +1125,12 @@ module grid_fit #(
             map_valid     <= 1'b0;
             map_done      <= 1'b0;
 
+            // Address, data and tag fields matter only with a request
+            request_address <= stream_address;
+            request_data    <= {writeback_field, read_data[31:0]};
+            request_kind    <= stream_kind;
+            request_info    <= 10'd0;
+
             // Read stream
             if (stream_run) begin
                 stream_slot <= stream_double ? !stream_slot : 1'b0;
@@ -2411,6 +2417,10 @@ module grid_fit #(
     // The search group holds while its queries and candidates stream
     assert property (@(posedge clk) disable iff (!rst_n)
                      (phase == P_SEARCH) && (step inside {[4'd1 : 4'd3]}) |=> $stable(group_base));
+
+    // Tag info is zero outside the elimination, so its tags are its own
+    assert property (@(posedge clk) disable iff (!rst_n)
+                     (phase == P_SOLVE) && tag_valid[2] && (tag_kind[2] != K_DOT) |-> ($past(phase, 3) == P_SOLVE));
 
     // Feature slots 1, 2, 3 and 5 have no hold and are read only in the cycle
     // after a dot's load
