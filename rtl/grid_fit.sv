@@ -1131,6 +1131,13 @@ module grid_fit #(
             request_kind    <= stream_kind;
             request_info    <= 10'd0;
 
+            // Kept dot and fold vector, read only in the cycle after
+            move_address <= move_target;
+            fold_u       <= fold_u_class;
+            fold_minus   <= fold_sign;
+            fold_x       <= 8'(fold_a);
+            fold_y       <= 8'(fold_b);
+
             // Read stream
             if (stream_run) begin
                 stream_slot <= stream_double ? !stream_slot : 1'b0;
@@ -1265,7 +1272,6 @@ module grid_fit #(
                     if (tag_valid[3]) begin
                         if ((ring < ring_limit) || ((ring == ring_limit) && (edge_left != 7'd0))) begin
                             move_pending <= 1'b1;
-                            move_address <= move_target;
                             move_target  <= move_target + 8'd1;
                             if (ring == ring_limit) begin
                                 edge_left <= edge_left - 7'd1;
@@ -1437,10 +1443,6 @@ module grid_fit #(
                         4'd1: begin
                             // Classify at the feature stage, add a cycle later
                             fold_valid <= tag_valid[4] && fold_keep;
-                            fold_u     <= fold_u_class;
-                            fold_minus <= fold_sign;
-                            fold_x     <= 8'(fold_a);
-                            fold_y     <= 8'(fold_b);
                             if (tag_valid[4] && tag_last[4]) begin
                                 step <= 4'd6;
                             end
@@ -2421,6 +2423,11 @@ module grid_fit #(
     // Tag info is zero outside the elimination, so its tags are its own
     assert property (@(posedge clk) disable iff (!rst_n)
                      (phase == P_SOLVE) && tag_valid[2] && (tag_kind[2] != K_DOT) |-> ($past(phase, 3) == P_SOLVE));
+
+    // A kept dot's address and a fold vector load every cycle, and are read
+    // only in the cycle after their dot
+    assert property (@(posedge clk) disable iff (!rst_n) move_pending |-> $past(tag_valid[3] && (phase == P_MOVE)));
+    assert property (@(posedge clk) disable iff (!rst_n) fold_valid |-> $past(tag_valid[4] && (phase == P_FOLD)));
 
     // Feature slots 1, 2, 3 and 5 have no hold and are read only in the cycle
     // after a dot's load
