@@ -236,6 +236,17 @@ module grid_fit #(
         return {1'b1, row, column};
     endfunction
 
+    // Initial map values in the bank: u axis x and y, the counts, then the
+    // scaled u count in place of its count
+    function automatic logic [3:0] init_operand(input logic [4:0] step);
+        case (step)
+            5'd6, 5'd15:        return 4'd10;
+            5'd7, 5'd14:        return 4'd11;
+            5'd11:              return 4'd15;
+            default:            return 4'd14;
+        endcase
+    endfunction
+
     // Reference directions for the octants of the fourth-power sum, 127 times
     // (cos, sin) of (22.5 + 45 k) / 4 degrees.
     function automatic logic [15:0] reference_direction(input logic [2:0] octant);
@@ -420,17 +431,15 @@ module grid_fit #(
     // Floating-point registers and pipeline
     // ------------------------------------------------------------------------
 
-    // FPR 0..8 hold the pivot row during elimination and the solution
-    // afterwards, 10 and 11 the factors of two rows in turn. Index 9 reads
-    // the reciprocal's output, which holds the pivot inverse.
-    logic signed [15:0] fpr_mantissa [9];
-    logic signed [9:0]  fpr_exponent [9];
-    logic signed [15:0] factor_mantissa [2];
-    logic signed [9:0]  factor_exponent [2];
+    // FPR 0 and 1 hold the factors of two rows in turn during elimination
+    // and the unknowns of the two right sides in back substitution, FPR 2 the
+    // pivot inverse there. The pivot row and the solution stay in the bank.
+    // Index 8 reads the reciprocal's output, which holds the pivot inverse.
+    logic signed [15:0] fpr_mantissa [3];
+    logic signed [9:0]  fpr_exponent [3];
     logic signed [15:0] coef [8];
 
     logic               issue_valid;
-    logic [3:0]         issue_b;
     logic               issue_b_bank;
     logic [3:0]         issue_c;
     logic               issue_c_constant;
@@ -489,25 +498,24 @@ module grid_fit #(
 
     // Reciprocal
     logic               recip_start;
-    logic [3:0]         recip_destination;
+    logic               pivot_bad;
     logic               recip_done;
     logic signed [15:0] recip_mantissa;
     logic signed [9:0]  recip_exponent;
 
-    // Register reads. Port b reads entries 0..7 and the factors, port c
-    // entries 0..8 and the inverse, the addend entries 0..6.
+    // Register reads. Port b and the addend read FPR 0 only, port c any
+    // entry or the inverse.
     logic [25:0] fpr_b;
     logic [25:0] fpr_c;
     logic [25:0] fpr_addend;
     logic [25:0] fpr_inverse;
 
     assign fpr_inverse = {recip_exponent, recip_mantissa};
-    assign fpr_b       = issue_b[3] ? {factor_exponent[issue_b[0]], factor_mantissa[issue_b[0]]}
-                                    : {fpr_exponent[issue_b[2:0]], fpr_mantissa[issue_b[2:0]]};
-    assign fpr_c       = !issue_c[3] ? {fpr_exponent[issue_c[2:0]], fpr_mantissa[issue_c[2:0]]}
-                       : issue_c[0]  ? fpr_inverse
-                                     : {fpr_exponent[8], fpr_mantissa[8]};
-    assign fpr_addend  = {fpr_exponent[delay_addend_index[3]], fpr_mantissa[delay_addend_index[3]]};
+    assign fpr_b       = {fpr_exponent[0], fpr_mantissa[0]};
+    assign fpr_c       = issue_c[3]  ? fpr_inverse
+                       : issue_c[1]  ? {fpr_exponent[2], fpr_mantissa[2]}
+                                     : {fpr_exponent[issue_c[0]], fpr_mantissa[issue_c[0]]};
+    assign fpr_addend  = fpr_b;
 
     assign constant_value     = fp_constant(issue_constant);
     assign operand_b_mantissa = issue_b_bank ? signed'(read_data[15:0]) : signed'(fpr_b[15:0]);
@@ -576,8 +584,8 @@ module grid_fit #(
         .clk             (clk),
         .rst_n           (rst_n),
         .start           (recip_start),
-        .mantissa        (signed'(fpr_b[15:0])),
-        .exponent        (signed'(fpr_b[25:16])),
+        .mantissa        (operand_b_mantissa),
+        .exponent        (operand_b_exponent),
         .done            (recip_done),
         .result_mantissa (recip_mantissa),
         .result_exponent (recip_exponent)
@@ -586,31 +594,42 @@ module grid_fit #(
     // The reciprocal takes only positive normalized mantissas, except for a
     // pivot in the elimination, which then ends the frame.
     assert property (@(posedge clk) disable iff (!rst_n)
-                     !recip_start || (fpr_b[15:14] == 2'b01) || (phase == P_SOLVE));
+                     !recip_start || (operand_b_mantissa[15:14] == 2'b01) || (phase == P_SOLVE));
     assert property (@(posedge clk) disable iff (!rst_n)
-                     ((phase == P_SOLVE) && recip_done && (fpr_b[15:14] != 2'b01)) |=> (phase == P_FINISH));
+                     ((phase == P_SOLVE) && recip_done && pivot_bad) |=> (phase == P_FINISH));
 
-    // Register file write port. Bank loads come only in the elimination, a
-    // reciprocal only outside the FPU's traffic, so one port serves all three.
+    // A pivot's sign is kept for the check when its reciprocal is done
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            pivot_bad <= 1'b0;
+        end else if (recip_start) begin
+            pivot_bad <= (operand_b_mantissa <= 16'sd0);
+        end
+    end
+
+    // Register file writes: the reciprocal in the initial map, FPU results and
+    // unknowns on their way to the bank through one port, and bank loads of
+    // the pivot inverse into FPR 2, which no result writes in the solve.
     logic               matrix_load;
+    logic               unknown_capture;
     logic               fpr_write;
-    logic [3:0]         fpr_write_index;
+    logic [1:0]         fpr_write_index;
     logic [25:0]        fpr_write_value;
 
-    assign matrix_load = (phase == P_SOLVE) && tag_valid[3] && (tag_kind[3] == K_MATRIX);
+    assign matrix_load     = (phase == P_SOLVE) && tag_valid[3] && (tag_kind[3] == K_MATRIX);
+    assign unknown_capture = result_valid && (result_tag[11:10] == DEST_BANK) && result_tag[9];
 
     always_comb begin
         fpr_write       = 1'b0;
-        fpr_write_index = result_tag[3:0];
+        fpr_write_index = result_tag[1:0];
         fpr_write_value = {result_exponent, result_mantissa};
-        if (matrix_load) begin
+        if (recip_done && (phase == P_INIT)) begin
             fpr_write       = 1'b1;
-            fpr_write_index = tag_info[3][3:0];
-            fpr_write_value = read_data[25:0];
-        end else if (recip_done && (recip_destination != 4'd9)) begin
-            fpr_write       = 1'b1;
-            fpr_write_index = recip_destination;
+            fpr_write_index = 2'd0;
             fpr_write_value = fpr_inverse;
+        end else if (unknown_capture) begin
+            fpr_write       = 1'b1;
+            fpr_write_index = {1'b0, result_tag[8]};
         end else if (result_valid && (result_tag[11:10] == DEST_FPR)) begin
             fpr_write = 1'b1;
         end
@@ -618,40 +637,48 @@ module grid_fit #(
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            for (int index = 0; index < 9; index++) begin
+            for (int index = 0; index < 3; index++) begin
                 fpr_mantissa[index] <= 16'sd0;
                 fpr_exponent[index] <= 10'sd0;
             end
-            for (int index = 0; index < 2; index++) begin
-                factor_mantissa[index] <= 16'sd0;
-                factor_exponent[index] <= 10'sd0;
-            end
-        end else if (fpr_write) begin
-            for (int position = 0; position < 9; position++) begin
-                if (fpr_write_index == 4'(position)) begin
+        end else begin
+            for (int position = 0; position < 3; position++) begin
+                if (fpr_write && (fpr_write_index == 2'(position))) begin
                     fpr_mantissa[position] <= signed'(fpr_write_value[15:0]);
                     fpr_exponent[position] <= signed'(fpr_write_value[25:16]);
                 end
             end
-            for (int position = 0; position < 2; position++) begin
-                if (fpr_write_index == 4'(10 + position)) begin
-                    factor_mantissa[position] <= signed'(fpr_write_value[15:0]);
-                    factor_exponent[position] <= signed'(fpr_write_value[25:16]);
-                end
+            if (matrix_load) begin
+                fpr_mantissa[2] <= signed'(read_data[15:0]);
+                fpr_exponent[2] <= signed'(read_data[25:16]);
             end
         end
     end
 
     // One write a cycle on the register file, and reads inside each port's range
     assert property (@(posedge clk) disable iff (!rst_n)
-                     $onehot0({matrix_load, recip_done && (recip_destination != 4'd9),
+                     $onehot0({recip_done && (phase == P_INIT), unknown_capture,
                                result_valid && (result_tag[11:10] == DEST_FPR)}));
     assert property (@(posedge clk) disable iff (!rst_n)
-                     !((issue_valid && !issue_b_bank) || recip_start) || (issue_b <= 4'd7) || (issue_b[3:1] == 3'b101));
+                     !(matrix_load && fpr_write) || (fpr_write_index != 2'd2));
     assert property (@(posedge clk) disable iff (!rst_n)
-                     !(issue_valid && !issue_c_constant) || (issue_c <= 4'd9));
+                     !(result_valid && (result_tag[11:10] == DEST_FPR)) || (result_tag[3:0] <= 4'd2));
     assert property (@(posedge clk) disable iff (!rst_n)
-                     !(delay_valid[3] && (delay_addend[3] == ADD_FPR)) || (delay_addend_index[3] <= 3'd6));
+                     !((issue_valid || recip_start) && !issue_b_bank) || (phase == P_INIT));
+
+    // A bank operand is the word read three cycles before its issue, and a
+    // bank addend the word read with the issue
+    assert property (@(posedge clk) disable iff (!rst_n)
+                     !((issue_valid || recip_start) && issue_b_bank) || (tag_valid[3] && (tag_kind[3] == K_QUERY)));
+    assert property (@(posedge clk) disable iff (!rst_n)
+                     !(delay_valid[3] && (delay_addend[3] == ADD_BANK)) || (tag_valid[3] && (tag_kind[3] == K_DOT)));
+    assert property (@(posedge clk) disable iff (!rst_n)
+                     !(delay_valid[3] && (delay_addend[3] == ADD_BANK))
+                     || (tag_address[3] == delay_tag[3][7:0]));
+    assert property (@(posedge clk) disable iff (!rst_n)
+                     !(issue_valid && !issue_c_constant) || (issue_c <= 4'd2) || (issue_c == 4'd8));
+    assert property (@(posedge clk) disable iff (!rst_n)
+                     !(delay_valid[3] && (delay_addend[3] == ADD_FPR)) || (delay_addend_index[3] == 3'd0));
 
     // Fixed-point coefficient from a result: 16-bit saturated, with a flag.
     // FPU results are normalized, so any left shift saturates a non-zero
@@ -756,24 +783,24 @@ module grid_fit #(
     logic               rhs;
     logic [3:0]         settle;
     logic [2:0]         factor_wait;
-    logic [2:0]         next_wait;
-    logic               next_issued;
+    logic [3:0]         factor_row;
     logic               inverse_pending;
-    logic [8:0]         loaded;
+    logic               recip_ahead;
+    logic               recip_ready;
+    logic [10:0]        port_reserved;
+    logic               port_free;
+    logic               update_free;
     logic               bank_result;
     logic [3:0]         variables;
     logic [3:0]         width;
 
     assign bank_result = result_valid && (result_tag[11:10] == DEST_BANK);
 
-    function automatic logic is_loaded(input logic [3:0] index);
-        for (int position = 0; position < 9; position++) begin
-            if (index == 4'(position)) begin
-                return loaded[position];
-            end
-        end
-        return 1'b0;
-    endfunction
+    // Bank slots taken by operations already started, bit k for the port
+    // cycle k after the next. An update reads the pivot row entry, three
+    // cycles later the entry it changes, and writes that seven cycles on.
+    assign port_free   = !port_reserved[0] && !bank_result;
+    assign update_free = port_free && !port_reserved[3] && !port_reserved[10];
     assign variables = projective ? 4'd8 : 4'd3;
     assign width     = projective ? 4'd9 : 4'd5;
     assign sum_total = projective ? 5'd22 : 5'd11;
@@ -1074,13 +1101,13 @@ module grid_fit #(
             rhs            <= 1'b0;
             settle         <= 4'd0;
             factor_wait    <= 3'd0;
-            next_wait      <= 3'd0;
-            next_issued    <= 1'b0;
+            factor_row     <= 4'd0;
             inverse_pending <= 1'b0;
-            loaded         <= 9'd0;
+            recip_ahead    <= 1'b0;
+            recip_ready    <= 1'b0;
+            port_reserved  <= 11'd0;
             request_info   <= 10'd0;
             issue_valid    <= 1'b0;
-            issue_b        <= 4'd0;
             issue_b_bank   <= 1'b0;
             issue_c        <= 4'd0;
             issue_c_constant <= 1'b0;
@@ -1095,7 +1122,6 @@ module grid_fit #(
             convert_negate <= 1'b0;
             convert_tag    <= 12'd0;
             recip_start    <= 1'b0;
-            recip_destination <= 4'd0;
             lane_clear     <= 1'b0;
             search_clear   <= 1'b0;
             map_valid      <= 1'b0;
@@ -1543,80 +1569,30 @@ module grid_fit #(
                                 convert_value    <= 40'(init_sum);
                                 convert_exponent <= 10'sd0;
                                 convert_negate   <= init_step[1] ? axis_v_negate : axis_u_negate;
-                                convert_tag      <= {DEST_FPR, 6'd0, 4'(init_step)};
+                                convert_tag      <= init_step[1] ? {DEST_FPR, 8'd0, init_step[0] ? 2'd1 : 2'd2}
+                                                                 : {DEST_BANK, 2'd0, matrix_address(3'd0, 4'd10 + 4'(init_step))};
                             end
                             5'd4, 5'd5: begin
                                 convert_valid    <= 1'b1;
                                 convert_value    <= 40'(init_count);
                                 convert_exponent <= 10'sd0;
                                 convert_negate   <= 1'b0;
-                                convert_tag      <= {DEST_FPR, 6'd0, 4'(init_step)};
+                                convert_tag      <= {DEST_BANK, 2'd0, matrix_address(3'd0, 4'd10 + 4'(init_step))};
                             end
                             5'd8: begin
-                                recip_start       <= 1'b1;
-                                issue_b           <= 4'd6;
-                                issue_b_bank      <= 1'b0;
-                                recip_destination <= 4'd6;
+                                recip_start <= 1'b1;
+                            end
+                            5'd9: begin
+                                issue_valid      <= 1'b1;
+                                issue_c_constant <= 1'b1;
+                                issue_constant   <= CONST_INIT;
+                                issue_tag        <= {DEST_FPR, 10'd0};
                             end
                             default: begin
-                                issue_valid      <= 1'b1;
-                                issue_b_bank     <= 1'b0;
-                                issue_c_constant <= 1'b0;
-                                issue_addend     <= ADD_ZERO;
-                                issue_negate     <= 1'b0;
-                                case (init_step)
-                                    5'd6: begin
-                                        issue_b <= 4'd0;
-                                        issue_c <= 4'd3;
-                                        issue_tag <= {DEST_FPR, 6'd0, 4'd6};
-                                    end
-                                    5'd7: begin
-                                        issue_b <= 4'd1;
-                                        issue_c <= 4'd2;
-                                        issue_addend <= ADD_FPR;
-                                        issue_addend_index <= 4'd6;
-                                        issue_negate <= 1'b1;
-                                        issue_tag <= {DEST_FPR, 6'd0, 4'd6};
-                                    end
-                                    5'd9: begin
-                                        issue_b <= 4'd6;
-                                        issue_c_constant <= 1'b1;
-                                        issue_constant <= CONST_INIT;
-                                        issue_tag <= {DEST_FPR, 6'd0, 4'd6};
-                                    end
-                                    5'd10: begin
-                                        issue_b <= 4'd6;
-                                        issue_c <= 4'd4;
-                                        issue_tag <= {DEST_FPR, 6'd0, 4'd4};
-                                    end
-                                    5'd11: begin
-                                        issue_b <= 4'd6;
-                                        issue_c <= 4'd5;
-                                        issue_tag <= {DEST_FPR, 6'd0, 4'd5};
-                                    end
-                                    5'd12: begin
-                                        issue_b <= 4'd4;
-                                        issue_c <= 4'd3;
-                                        issue_tag <= {DEST_COEF, 7'd0, 3'd0};
-                                    end
-                                    5'd13: begin
-                                        issue_b <= 4'd4;
-                                        issue_c <= 4'd2;
-                                        issue_negate <= 1'b1;
-                                        issue_tag <= {DEST_COEF, 7'd0, 3'd1};
-                                    end
-                                    5'd14: begin
-                                        issue_b <= 4'd5;
-                                        issue_c <= 4'd1;
-                                        issue_negate <= 1'b1;
-                                        issue_tag <= {DEST_COEF, 7'd0, 3'd3};
-                                    end
-                                    default: begin
-                                        issue_b <= 4'd5;
-                                        issue_c <= 4'd0;
-                                        issue_tag <= {DEST_COEF, 7'd0, 3'd4};
-                                    end
-                                endcase
+                                // The product's first operand comes from the bank
+                                request_read    <= 1'b1;
+                                request_address <= matrix_address(3'd0, init_operand(init_step));
+                                request_kind    <= K_QUERY;
                             end
                         endcase
                     end else if (result_valid || recip_done) begin
@@ -1635,6 +1611,44 @@ module grid_fit #(
                             stage   <= 3'd0;
                             step    <= 4'd0;
                         end
+                    end
+                    if (tag_valid[2] && (tag_kind[2] == K_QUERY)) begin
+                        issue_valid  <= 1'b1;
+                        issue_b_bank <= 1'b1;
+                        case (init_step)
+                            5'd6: begin
+                                issue_c   <= 4'd1;
+                                issue_tag <= {DEST_FPR, 10'd0};
+                            end
+                            5'd7: begin
+                                issue_c      <= 4'd2;
+                                issue_addend <= ADD_FPR;
+                                issue_negate <= 1'b1;
+                                issue_tag    <= {DEST_FPR, 10'd0};
+                            end
+                            5'd10: begin
+                                issue_tag <= {DEST_BANK, 2'd0, matrix_address(3'd0, 4'd14)};
+                            end
+                            5'd11: begin
+                                issue_tag <= {DEST_FPR, 10'd0};
+                            end
+                            5'd12: begin
+                                issue_c   <= 4'd1;
+                                issue_tag <= {DEST_COEF, 7'd0, 3'd0};
+                            end
+                            5'd13: begin
+                                issue_c      <= 4'd2;
+                                issue_negate <= 1'b1;
+                                issue_tag    <= {DEST_COEF, 7'd0, 3'd1};
+                            end
+                            5'd14: begin
+                                issue_negate <= 1'b1;
+                                issue_tag    <= {DEST_COEF, 7'd0, 3'd3};
+                            end
+                            default: begin
+                                issue_tag <= {DEST_COEF, 7'd0, 3'd4};
+                            end
+                        endcase
                     end
                 end
 
@@ -1821,10 +1835,18 @@ module grid_fit #(
                             step             <= 4'd4;
                         end
                         4'd4: begin
-                            step       <= 4'd0;
-                            wait_count <= 5'd6;
-                            pivot      <= 4'd0;
-                            phase      <= P_SOLVE;
+                            step            <= 4'd0;
+                            wait_count      <= 5'd6;
+                            pivot           <= 4'hF;
+                            row             <= 4'hF;
+                            factor_row      <= 4'hF;
+                            settle          <= 4'd0;
+                            factor_wait     <= 3'd0;
+                            inverse_pending <= 1'b0;
+                            recip_ahead     <= 1'b0;
+                            recip_ready     <= 1'b0;
+                            port_reserved   <= 11'd0;
+                            phase           <= P_SOLVE;
                         end
                         default: begin
                             // The chunk's writes leave the FPU before the port is read again
@@ -1844,206 +1866,137 @@ module grid_fit #(
                 end
 
                 // ------------------------------------------------------------
-                // Elimination without pivoting on the symmetric system. A row
-                // update reads its entry and issues its product in one cycle,
-                // and the FPU writes it back seven cycles later, so reads wait
-                // for cycles in which no result is written.
+                // Elimination without pivoting on the symmetric system, with
+                // the pivot row read from the bank for every product. The
+                // next pivot's reciprocal runs once the last factor is out.
                 P_SOLVE: begin
+                    port_reserved <= {1'b0, port_reserved[10:1]};
                     if (settle != 4'd0) begin
                         settle <= settle - 4'd1;
                     end
                     if (factor_wait != 3'd0) begin
                         factor_wait <= factor_wait - 3'd1;
                     end
-                    if (next_wait != 3'd0) begin
-                        next_wait <= next_wait - 3'd1;
+                    if (recip_done) begin
+                        recip_ready <= 1'b1;
+                        if (pivot_bad) begin
+                            failed <= 1'b1;
+                            phase  <= P_FINISH;
+                        end
                     end
                     case (step)
                         4'd0: begin
-                            if (settle == 4'd0) begin
-                                column <= pivot;
-                                loaded <= 9'd0;
-                                step   <= 4'd1;
-                            end
-                        end
-                        4'd1: begin
-                            if (!bank_result) begin
+                            if (inverse_pending && port_free) begin
+                                request_write   <= 1'b1;
+                                request_address <= matrix_address(3'(pivot), pivot);
+                                request_data    <= {22'd0, recip_exponent, recip_mantissa};
+                                inverse_pending <= 1'b0;
+                                if (pivot == variables - 4'd1) begin
+                                    step <= 4'd1;
+                                end
+                            end else if ((row >= variables) && recip_ready && !inverse_pending) begin
+                                // Next pivot, once every update of this one is out
+                                pivot           <= pivot + 4'd1;
+                                row             <= pivot + 4'd2;
+                                column          <= pivot + 4'd2;
+                                factor_row      <= pivot + 4'd2;
+                                recip_ahead     <= 1'b0;
+                                recip_ready     <= 1'b0;
+                                inverse_pending <= 1'b1;
+                            end else if ((factor_row < variables) && !recip_ahead && port_free
+                                         && ((factor_row == row) || ((factor_row == row + 4'd1) && (column != row)))) begin
+                                // Factor of a row, one row ahead of the updates
+                                request_read    <= 1'b1;
+                                request_address <= matrix_address(3'(pivot), factor_row);
+                                request_kind    <= K_QUERY;
+                                request_info    <= {2'd1, 7'd0, factor_row[0]};
+                                factor_row      <= factor_row + 4'd1;
+                                factor_wait     <= 3'd6;
+                            end else if (((pivot + 4'd1) < variables) && !recip_ahead && (factor_row >= variables)
+                                         && ((row != pivot + 4'd1) || (column != row)) && (settle == 4'd0) && port_free) begin
+                                // Next pivot into the reciprocal, once this pivot's update
+                                // of its diagonal has been issued and written
+                                request_read    <= 1'b1;
+                                request_address <= matrix_address(3'(pivot + 4'd1), pivot + 4'd1);
+                                request_kind    <= K_QUERY;
+                                request_info    <= {2'd3, 8'd0};
+                                recip_ahead     <= 1'b1;
+                            end else if ((row < variables) && update_free && (factor_row > row)
+                                         && ((factor_row != row + 4'd1) || (factor_wait == 3'd0))) begin
                                 request_read    <= 1'b1;
                                 request_address <= matrix_address(3'(pivot), column);
-                                request_kind    <= K_MATRIX;
-                                request_info    <= {6'd0, column};
-                                column          <= column + 4'd1;
-                                if (column == width - 4'd1) begin
-                                    step <= 4'd2;
+                                request_kind    <= K_QUERY;
+                                request_info    <= {2'd0, row[0], row[2:0], column};
+                                port_reserved   <= {1'b0, port_reserved[10:1]} | 11'h204;
+                                if ((row == pivot + 4'd1) && (column == row)) begin
+                                    settle <= 4'd10;
                                 end
+                                if (column == width - 4'd1) begin
+                                    row    <= row + 4'd1;
+                                    column <= row + 4'd1;
+                                end else begin
+                                    column <= column + 4'd1;
+                                end
+                            end
+                        end
+                        4'd1, 4'd3: begin
+                            // Pivot inverse of the column into FPR 2
+                            if (port_free) begin
+                                request_read    <= 1'b1;
+                                request_address <= (step == 4'd1) ? matrix_address(3'(pivot), pivot)
+                                                                  : matrix_address(3'(pivot - 4'd1), pivot - 4'd1);
+                                request_kind    <= K_MATRIX;
+                                step            <= step + 4'd1;
                             end
                         end
                         4'd2: begin
-                            if (is_loaded(pivot)) begin
-                                recip_start       <= 1'b1;
-                                issue_b           <= pivot;
-                                issue_b_bank      <= 1'b0;
-                                recip_destination <= 4'd9;
-                                step              <= 4'd3;
-                            end
-                        end
-                        4'd3: begin
-                            if (recip_done) begin
-                                if (signed'(fpr_b[15:0]) <= 16'sd0) begin
-                                    failed <= 1'b1;
-                                    phase  <= P_FINISH;
+                            // Unknowns of the column, right side times the inverse
+                            if ((settle == 4'd0) && port_free && !port_reserved[10]) begin
+                                request_read    <= 1'b1;
+                                request_address <= matrix_address(3'(pivot), variables + 4'(rhs));
+                                request_kind    <= K_QUERY;
+                                request_info    <= {2'd2, rhs, 3'(pivot + (rhs ? 4'd3 : 4'd0)), 4'd0};
+                                port_reserved   <= {1'b0, port_reserved[10:1]} | 11'h200;
+                                if (!projective && !rhs) begin
+                                    rhs <= 1'b1;
+                                end else begin
+                                    rhs         <= 1'b0;
+                                    factor_wait <= 3'd6;
+                                    row         <= pivot - 4'd1;
+                                    if (pivot == 4'd0) begin
+                                        settle <= 4'd11;
+                                        step   <= 4'd5;
+                                    end else begin
+                                        step <= 4'd3;
+                                    end
                                 end
-                                inverse_pending <= 1'b1;
-                                row             <= pivot + 4'd1;
-                                next_issued     <= 1'b0;
-                                step            <= ((pivot + 4'd1) < variables) ? 4'd4 : 4'd6;
                             end
                         end
                         4'd4: begin
-                            // Factor of the first row of the pivot
-                            if (is_loaded(row)) begin
-                                issue_valid      <= 1'b1;
-                                issue_b          <= row;
-                                issue_b_bank     <= 1'b0;
-                                issue_c          <= 4'd9;
-                                issue_c_constant <= 1'b0;
-                                issue_addend     <= ADD_ZERO;
-                                issue_negate     <= 1'b0;
-                                issue_tag        <= {DEST_FPR, 6'd0, 3'd5, row[0]};
-                                factor_wait      <= 3'd7;
-                                column           <= row;
-                                step             <= 4'd5;
-                            end
-                        end
-                        4'd5: begin
-                            if (inverse_pending && !bank_result) begin
-                                request_write   <= 1'b1;
-                                request_address <= matrix_address(3'(pivot), pivot);
-                                request_data    <= {22'd0, recip_exponent, recip_mantissa};
-                                inverse_pending <= 1'b0;
-                            end else if ((factor_wait == 3'd0) && is_loaded(column) && !bank_result) begin
-                                request_read     <= 1'b1;
-                                request_address  <= matrix_address(3'(row), column);
-                                request_kind     <= K_DOT;
-                                issue_valid      <= 1'b1;
-                                issue_b          <= {3'd5, row[0]};
-                                issue_b_bank     <= 1'b0;
-                                issue_c          <= column;
-                                issue_c_constant <= 1'b0;
-                                issue_addend     <= ADD_BANK;
-                                issue_negate     <= 1'b1;
-                                issue_tag        <= {DEST_BANK, 2'd0, matrix_address(3'(row), column)};
-                                column           <= column + 4'd1;
-                                if (column == width - 4'd1) begin
-                                    if (row == pivot + 4'd1) begin
-                                        settle <= 4'd8;
-                                    end
-                                    row <= row + 4'd1;
-                                    if ((row + 4'd1) < variables) begin
-                                        column      <= row + 4'd1;
-                                        factor_wait <= next_issued ? next_wait : 3'd0;
-                                        next_issued <= 1'b0;
-                                        if (!next_issued) begin
-                                            step <= 4'd4;
-                                        end
-                                    end else begin
-                                        pivot <= pivot + 4'd1;
-                                        step  <= 4'd0;
-                                    end
-                                end
-                            end else if (!next_issued && ((row + 4'd1) < variables) && is_loaded(row + 4'd1)) begin
-                                // The next row's factor goes in while this row waits on the port
-                                issue_valid      <= 1'b1;
-                                issue_b          <= row + 4'd1;
-                                issue_b_bank     <= 1'b0;
-                                issue_c          <= 4'd9;
-                                issue_c_constant <= 1'b0;
-                                issue_addend     <= ADD_ZERO;
-                                issue_negate     <= 1'b0;
-                                issue_tag        <= {DEST_FPR, 6'd0, 3'd5, !row[0]};
-                                next_issued      <= 1'b1;
-                                next_wait        <= 3'd7;
-                            end
-                        end
-                        4'd6: begin
-                            // Last pivot: its inverse, then the right sides
-                            if (!bank_result) begin
-                                request_write   <= 1'b1;
-                                request_address <= matrix_address(3'(pivot), pivot);
-                                request_data    <= {22'd0, recip_exponent, recip_mantissa};
-                                inverse_pending <= 1'b0;
-                                settle          <= 4'd8;
-                                column          <= 4'd0;
-                                rhs             <= 1'b0;
-                                step            <= 4'd7;
-                            end
-                        end
-                        4'd7: begin
-                            // Right sides into FPR p + 3k
-                            if (settle == 4'd0) begin
+                            // Take the unknowns out of the right sides above, the nearest first
+                            if (update_free && (factor_wait == 3'd0)) begin
                                 request_read    <= 1'b1;
-                                request_address <= matrix_address(3'(column), variables + 4'(rhs));
-                                request_kind    <= K_MATRIX;
-                                request_info    <= {6'd0, column + (rhs ? 4'd3 : 4'd0)};
-                                if (!projective && !rhs) begin
-                                    rhs <= 1'b1;
-                                end else begin
-                                    rhs    <= 1'b0;
-                                    column <= column + 4'd1;
-                                    if (column == variables - 4'd1) begin
-                                        pivot  <= variables - 4'd1;
-                                        settle <= 4'd4;
-                                        step   <= 4'd8;
-                                    end
-                                end
-                            end
-                        end
-                        4'd8: begin
-                            // Unknown of this column: right side times the pivot inverse
-                            if (settle == 4'd0) begin
-                                request_read    <= 1'b1;
-                                request_address <= matrix_address(3'(pivot), pivot);
+                                request_address <= matrix_address(3'(row), pivot);
                                 request_kind    <= K_QUERY;
-                                request_info    <= {1'b1, 1'b0, 4'd0, pivot + (rhs ? 4'd3 : 4'd0)};
-                                if (!projective && !rhs) begin
-                                    rhs <= 1'b1;
-                                end else begin
-                                    rhs    <= 1'b0;
-                                    row    <= pivot;
-                                    settle <= (pivot == 4'd0) ? 4'd10 : (projective ? 4'd7 : 4'd8);
-                                    column <= 4'd14;
-                                    step   <= (pivot == 4'd0) ? 4'd10 : 4'd9;
-                                end
-                            end
-                        end
-                        4'd9: begin
-                            // Take it out of the right sides above, the nearest first
-                            if (settle == 4'd0) begin
-                                request_read    <= 1'b1;
-                                request_address <= matrix_address(3'(row - 4'd1), pivot);
-                                request_kind    <= K_QUERY;
-                                request_info    <= {1'b0, 1'b0, pivot + (rhs ? 4'd3 : 4'd0), row - 4'd1 + (rhs ? 4'd3 : 4'd0)};
-                                if (row == pivot) begin
-                                    column <= 4'd7;
+                                request_info    <= {2'd0, rhs, row[2:0], variables + 4'(rhs)};
+                                port_reserved   <= {1'b0, port_reserved[10:1]} | 11'h204;
+                                if (row == pivot - 4'd1) begin
+                                    settle <= 4'd10;
                                 end
                                 if (!projective && !rhs) begin
                                     rhs <= 1'b1;
                                 end else begin
                                     rhs <= 1'b0;
                                     row <= row - 4'd1;
-                                    if (row == 4'd1) begin
-                                        pivot  <= pivot - 4'd1;
-                                        settle <= (column > 4'd7) ? 4'd7 : column;
-                                        step   <= 4'd8;
+                                    if (row == 4'd0) begin
+                                        pivot <= pivot - 4'd1;
+                                        step  <= 4'd2;
                                     end
                                 end
                             end
-                            if (column != 4'd0 && column <= 4'd7) begin
-                                column <= column - 4'd1;
-                            end
                         end
                         default: begin
-                            // The last unknown leaves the FPU, then the coefficients
+                            // The last unknown reaches the bank, then the coefficients
                             if (settle == 4'd0) begin
                                 phase <= P_COEF;
                                 step  <= 4'd0;
@@ -2051,44 +2004,52 @@ module grid_fit #(
                         end
                     endcase
 
-                    // Matrix loads, and products whose first operand is read
-                    if (tag_valid[3] && (tag_kind[3] == K_MATRIX)) begin
-                        for (int position = 0; position < 9; position++) begin
-                            if (tag_info[3][3:0] == 4'(position)) begin
-                                loaded[position] <= 1'b1;
-                            end
-                        end
-                    end
+                    // Products whose first operand is read: row updates, factors,
+                    // unknowns and the pivot for the reciprocal
                     if (tag_valid[2] && (tag_kind[2] == K_QUERY)) begin
-                        issue_valid        <= 1'b1;
-                        issue_b_bank       <= 1'b1;
-                        issue_c            <= tag_info[2][9] ? tag_info[2][3:0] : tag_info[2][7:4];
-                        issue_c_constant   <= 1'b0;
-                        issue_addend       <= tag_info[2][9] ? ADD_ZERO : ADD_FPR;
-                        issue_addend_index <= tag_info[2][3:0];
-                        issue_negate       <= !tag_info[2][9];
-                        issue_tag          <= {DEST_FPR, 6'd0, tag_info[2][3:0]};
+                        issue_b_bank <= 1'b1;
+                        case (tag_info[2][9:8])
+                            2'd0: begin
+                                issue_valid     <= 1'b1;
+                                issue_c         <= {3'd0, tag_info[2][7]};
+                                issue_addend    <= ADD_BANK;
+                                issue_negate    <= 1'b1;
+                                issue_tag       <= {DEST_BANK, 2'd0, matrix_address(tag_info[2][6:4], tag_info[2][3:0])};
+                                request_read    <= 1'b1;
+                                request_address <= matrix_address(tag_info[2][6:4], tag_info[2][3:0]);
+                                request_kind    <= K_DOT;
+                            end
+                            2'd1: begin
+                                issue_valid <= 1'b1;
+                                issue_c     <= 4'd8;
+                                issue_tag   <= {DEST_FPR, 9'd0, tag_info[2][0]};
+                            end
+                            2'd2: begin
+                                issue_valid <= 1'b1;
+                                issue_c     <= 4'd2;
+                                issue_tag   <= {DEST_BANK, 1'b1, tag_info[2][7], matrix_address(tag_info[2][6:4], 4'd15)};
+                            end
+                            default: begin
+                                recip_start <= 1'b1;
+                                recip_ahead <= 1'b1;
+                            end
+                        endcase
                     end
                 end
 
                 // ------------------------------------------------------------
-                // Coefficients for the lanes
+                // Coefficients for the lanes, from the unknowns in the bank
                 P_COEF: begin
                     if (step < 4'd8) begin
                         if (projective || (step < 4'd6)) begin
-                            issue_valid      <= 1'b1;
-                            issue_b          <= step;
-                            issue_b_bank     <= 1'b0;
-                            issue_c_constant <= 1'b1;
-                            issue_constant   <= (step < 4'd6) ? CONST_SIXTH : CONST_ONE;
-                            issue_addend     <= ADD_ZERO;
-                            issue_negate     <= 1'b0;
-                            issue_tag        <= {DEST_COEF, 7'd0, 3'(step)};
+                            request_read    <= 1'b1;
+                            request_address <= matrix_address(3'(step), 4'd15);
+                            request_kind    <= K_QUERY;
                         end else begin
                             coef[3'(step)] <= 16'sd0;
                         end
                         step       <= step + 4'd1;
-                        wait_count <= 5'd8;
+                        wait_count <= 5'd11;
                     end else if (wait_count != 5'd0) begin
                         wait_count <= wait_count - 5'd1;
                     end else if (coef_clipped) begin
@@ -2102,6 +2063,13 @@ module grid_fit #(
                             stage <= stage + 3'd1;
                             phase <= P_ASSIGN;
                         end
+                    end
+                    if (tag_valid[2] && (tag_kind[2] == K_QUERY)) begin
+                        issue_valid      <= 1'b1;
+                        issue_b_bank     <= 1'b1;
+                        issue_c_constant <= 1'b1;
+                        issue_constant   <= (tag_address[2][6:4] < 3'd6) ? CONST_SIXTH : CONST_ONE;
+                        issue_tag        <= {DEST_COEF, 7'd0, tag_address[2][6:4]};
                     end
                 end
 
@@ -2410,9 +2378,9 @@ module grid_fit #(
 
     // Dot reads stay inside the frame's list, matrix accesses inside scratch
     assert property (@(posedge clk) disable iff (!rst_n)
-                     !(be_dot_re && (phase != P_SOLVE)) || (9'(be_dot_addr) < count));
+                     !(be_dot_re && (phase != P_INIT) && (phase != P_SOLVE) && (phase != P_COEF)) || (9'(be_dot_addr) < count));
     assert property (@(posedge clk) disable iff (!rst_n)
-                     !((be_dot_re || be_dot_we) && (phase == P_SOLVE)) || (be_dot_addr >= MATRIX_BASE));
+                     !((be_dot_re || be_dot_we) && ((phase == P_INIT) || (phase == P_SOLVE) || (phase == P_COEF))) || (be_dot_addr >= MATRIX_BASE));
     assert property (@(posedge clk) disable iff (!rst_n)
                      !(be_dot_we && ((phase == P_SEARCH) || (phase == P_ASSIGN))) || (be_dot_addr < 8'(kept)));
 
@@ -2453,6 +2421,58 @@ module grid_fit #(
     assert property (@(posedge clk) disable iff (!rst_n)
                      !((phase == P_FOLD) && tag_valid[4])
                      || ((fold_a == 16'(signed'(fold_a[7:0]))) && (fold_b == 16'(signed'(fold_b[7:0])))));
+
+    // A bank read never finds its word still waiting for an FPU result
+    logic [8:0] pending_write [1:2];
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            pending_write[1] <= 9'd0;
+            pending_write[2] <= 9'd0;
+        end else begin
+            pending_write[1] <= {delay_valid[3] && (delay_tag[3][11:10] == DEST_BANK), delay_tag[3][7:0]};
+            pending_write[2] <= pending_write[1];
+        end
+    end
+
+    function automatic logic write_pending(input logic valid, input logic [11:0] tag, input logic [7:0] address);
+        return valid && (tag[11:10] == DEST_BANK) && (tag[7:0] == address);
+    endfunction
+
+    assert property (@(posedge clk) disable iff (!rst_n)
+                     !be_dot_re || !(write_pending(delay_valid[1], delay_tag[1], be_dot_addr)
+                                     || write_pending(delay_valid[2], delay_tag[2], be_dot_addr)
+                                     || write_pending(delay_valid[3], delay_tag[3], be_dot_addr)
+                                     || (pending_write[1][8] && (pending_write[1][7:0] == be_dot_addr))
+                                     || (pending_write[2][8] && (pending_write[2][7:0] == be_dot_addr))
+                                     || write_pending(result_valid, result_tag, be_dot_addr)));
+
+    // The next pivot is read for its reciprocal only once this pivot's
+    // update of it is written. A late write of the pivot before can also set
+    // the flag, so the check covers the ordering within one pivot.
+    logic       next_pivot_read;
+    logic       next_pivot_written;
+    logic [3:0] written_pivot;
+
+    assign next_pivot_read = be_dot_re && (phase == P_SOLVE) && (request_kind == K_QUERY)
+                             && (be_dot_addr == matrix_address(3'(pivot + 4'd1), pivot + 4'd1));
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            next_pivot_written <= 1'b0;
+            written_pivot      <= 4'd0;
+        end else begin
+            written_pivot <= pivot;
+            if ((phase != P_SOLVE) || (pivot != written_pivot) || next_pivot_read) begin
+                next_pivot_written <= 1'b0;
+            end else if (be_dot_we && (be_dot_addr == matrix_address(3'(pivot + 4'd1), pivot + 4'd1))) begin
+                next_pivot_written <= 1'b1;
+            end
+        end
+    end
+
+    assert property (@(posedge clk) disable iff (!rst_n)
+                     !next_pivot_read || (pivot == 4'hF) || next_pivot_written);
 
     // The map is only streamed in the output phase
     assert property (@(posedge clk) disable iff (!rst_n) !map_valid || (phase == P_OUTPUT));
