@@ -2,9 +2,9 @@
 # wires.tcl: extraction of the routed design and its corner copies
 # ============================================================================
 
-# The via values of setup.tcl are kept in the database, and the extractor
-# reads them too, at a tenth of the kit's cut resistance. Each extraction
-# first restores the cut resistance of the kit's technology LEF, in ohms.
+# The extractor reads the cut resistance kept in the database, which a
+# database of an earlier flow may hold at other values. Each extraction first
+# sets that of the kit's technology LEF, in ohms.
 set cut_resistance {
     Via1     20.0
     Via2     20.0
