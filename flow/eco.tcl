@@ -20,12 +20,6 @@ extract_scenes $results/6_2_eco_before.spef
 report_scenes "ECO before"
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
-# The repair works on the coupling bound, so that setup at the slow corner
-# and hold at the fast corner still close with every aggressor switching.
-bound_scenes $results/6_2_eco_before.spef
-report_bounds "ECO bound before"
-report_tns
-
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
@@ -34,10 +28,20 @@ report_tns
 # repair and go back before the changed nets are routed.
 remove_fillers
 global_route -start_incremental
+
+# Slew and capacitance are repaired on the nominal wires. On the factor-2
+# wires the long reset and SPI nets read slews that the repair met with chains
+# of buffers in series, which cost the nominal setup 1.5 to 2.3 ns in the
+# trial layouts of the smaller outline.
 repair_design -slew_margin 5 -cap_margin 5
-# The repair prices new and moved nets on global routes without coupling,
-# and the bound lost up to 0.06 ns to the detailed routes that followed, so
-# both checks keep a margin.
+
+# Setup and hold are repaired on the coupling bound, so that they still close
+# with every aggressor switching. The repair prices new and moved nets on
+# global routes without coupling, and the bound lost up to 0.06 ns to the
+# detailed routes that followed, so both keep a margin.
+bound_scenes $results/6_2_eco_before.spef
+report_bounds "ECO bound before"
+report_tns
 repair_timing -setup -setup_margin 0.1
 repair_timing -hold  -hold_margin 0.05
 detailed_placement
