@@ -46,7 +46,7 @@ lassign [macro_size [dict get $macros u_dots_ram0]] dots_width  dots_height
 lassign [macro_size [dict get $macros u_acc_ram]]   acc_width   acc_height
 lassign [macro_size [dict get $macros u_xtab_ram]]  table_width table_height
 
-set north_row [expr {$ram2p_width + $dots_width + 2 * $halo}]
+set north_row [expr {$ram2p_width + 2 * $table_width + 4 * $halo}]
 if {$north_row > $core_ux - $core_lx} {
     error [format "macros: the north row needs %.1f um, the core is %.1f um wide" \
         $north_row [expr {$core_ux - $core_lx}]]
@@ -56,33 +56,29 @@ if {$north_row > $core_ux - $core_lx} {
 # end keeps a strip along the west edge.
 set acc_centre 0.40
 
+# The grid fitter streams both dot banks for most of a frame, so both stand
+# on the east edge with the fitter between them: u_dots_ram1 in the south
+# corner and u_dots_ram0 above the accumulator's halo, facing it. The
+# position tables take the north-east corner, side by side and two halos
+# apart, beside the decoder that reads them.
 set places [list \
     u_raw_ram   R0 $core_lx                          [expr {$core_uy - $ram2p_height}] \
-    u_dots_ram0 R0 [expr {$core_ux - $dots_width}]   [expr {$core_uy - $dots_height}] \
+    u_dots_ram0 R0 [expr {$core_ux - $dots_width}]   [expr {$core_cy + $acc_height / 2 + 2 * $halo}] \
     u_bkg_ram   MX $core_lx                          $core_ly \
     u_dots_ram1 MX [expr {$core_ux - $dots_width}]   $core_ly \
     u_acc_ram   R0 [expr {$core_lx + $acc_centre * ($core_ux - $core_lx) - $acc_width / 2}] \
                    [expr {$core_cy - $acc_height / 2}] \
-    u_xtab_ram  MX [expr {$core_ux - $table_width}]  $core_cy \
-    u_ytab_ram  R0 [expr {$core_ux - $table_width}]  [expr {$core_cy - $table_height}] \
+    u_xtab_ram  R0 [expr {$core_ux - $table_width}]  [expr {$core_uy - $table_height}] \
+    u_ytab_ram  R0 [expr {$core_ux - 2 * $table_width - 2 * $halo}] [expr {$core_uy - $table_height}] \
 ]
 
 # Places go down onto the site and row grid of the core, so that the cut rows
-# end cleanly. The tables stay back to back at the row edge nearest the middle,
-# one row apart: abutting, their NWell columns join across the shared edge
-# and break the kit's NWell rules (NW.b, NW.b1).
+# end cleanly.
 set site_width 0.48
 set row_height 3.78
-set table_row [expr {$core_ly + floor(($core_cy - $core_ly) / $row_height) * $row_height}]
 foreach {owner orient x y} $places {
     set x [expr {$core_lx + floor(($x - $core_lx) / $site_width + 1e-6) * $site_width}]
-    if {$owner eq "u_xtab_ram"} {
-        set y $table_row
-    } elseif {$owner eq "u_ytab_ram"} {
-        set y [expr {$table_row - $row_height - $table_height}]
-    } else {
-        set y [expr {$core_ly + floor(($y - $core_ly) / $row_height + 1e-6) * $row_height}]
-    }
+    set y [expr {$core_ly + floor(($y - $core_ly) / $row_height + 1e-6) * $row_height}]
     set inst [dict get $macros $owner]
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
     $inst setPlacementStatus FIRM

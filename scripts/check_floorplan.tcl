@@ -90,13 +90,13 @@ if {[info exists env(CHECK_ROUTED)] && $env(CHECK_ROUTED)} {
 # ----------------------------------------------------------------------------
 # Outline
 # ----------------------------------------------------------------------------
-# The outline frozen with the RTL (Chitinar-DPD Specification, section 9.1):
-# a 2,295 um square die, and a core of 3,298 sites by 419 rows whose lower
-# left corner stands 355.20 um and 355.32 um in from the die's. The figures
-# are written out here rather than read from the floorplan script, so that a
+# The outline of release 1.1 (Chitinar-DPD Specification, section 9.1): a
+# 2,238 um square die, and a core of 3,178 sites by 404 rows whose lower left
+# corner stands 355.20 um and 355.32 um in from the die's. The figures are
+# written out here rather than read from the floorplan script, so that a
 # changed script shows as a failure.
-set frozen_die  {0.0 0.0 2295.0 2295.0}
-set frozen_core {355.20 355.32 1938.24 1939.14}
+set frozen_die  {0.0 0.0 2238.0 2238.0}
+set frozen_core {355.20 355.32 1880.64 1882.44}
 set die_now  [list [microns [$die xMin]] [microns [$die yMin]] [microns [$die xMax]] [microns [$die yMax]]]
 set core_now [list [microns [$core xMin]] [microns [$core yMin]] [microns [$core xMax]] [microns [$core yMax]]]
 proc same_box {a b} {
@@ -191,15 +191,16 @@ report pad_cells [expr {![llength $wrong_master] && ![llength $wrong_edge_name]}
 # Place: which core edges the macro touches. Pins: the side of its signal pins.
 set macro_plan {
     u_raw_ram   {orient R0 edges {north west} pins south}
-    u_dots_ram0 {orient R0 edges {north east} pins south}
+    u_dots_ram0 {orient R0 edges {east}       pins south}
     u_bkg_ram   {orient MX edges {south west} pins north}
     u_dots_ram1 {orient MX edges {south east} pins north}
     u_acc_ram   {orient R0 edges {}           pins south}
-    u_xtab_ram  {orient MX edges {east}       pins north}
-    u_ytab_ram  {orient R0 edges {east}       pins south}
+    u_xtab_ram  {orient R0 edges {north east} pins south}
+    u_ytab_ram  {orient R0 edges {north}      pins south}
 }
 # Macros go down onto the row grid, so an edge counts within one row.
 set edge_tolerance 3.78
+set halo           40.0
 
 set core_lx [microns [$core xMin]]
 set core_ly [microns [$core yMin]]
@@ -266,18 +267,23 @@ if {[dict size $macros] == 7} {
         expr {([microns [$box yMin]] + [microns [$box yMax]]) / 2}
     }
     set acc   [dict get $macros u_acc_ram]
+    set dots0 [dict get $macros u_dots_ram0]
     set xtab  [dict get $macros u_xtab_ram]
     set ytab  [dict get $macros u_ytab_ram]
     report place_acc_west [expr {[centre $acc x] < $core_cx}] \
         [format "accumulator centre at x %.1f, core centre %.1f" [centre $acc x] $core_cx]
-    # The tables stand one above the other, at most two rows apart, because
-    # abutted NWell columns of the two macros break the kit's spacing rule.
-    set seam [microns [[$ytab getBBox] yMax]]
-    set gap [expr {[microns [[$xtab getBBox] yMin]] - $seam}]
-    report place_tables [expr {$gap >= -0.001 && $gap <= 2 * $edge_tolerance + 0.001
-                              && $seam - $core_ly > 0.25 * ($core_uy - $core_ly)
-                              && $core_uy - $seam > 0.25 * ($core_uy - $core_ly)}] \
-        [format "xtab %.2f um above ytab at y %.1f, core %.1f to %.1f" $gap $seam $core_ly $core_uy]
+    # The upper dot bank stands above the accumulator's halo, in the upper
+    # half of the east edge, facing the grid fitter below it.
+    set dots_gap [expr {[microns [[$dots0 getBBox] yMin]] - [microns [[$acc getBBox] yMax]]}]
+    report place_dots0 [expr {$dots_gap >= 2 * $halo - $edge_tolerance && [centre $dots0 y] > $core_cy
+                             && [centre $dots0 y] < $core_cy + 0.25 * ($core_uy - $core_ly)}] \
+        [format "u_dots_ram0 %.1f um above the accumulator, centre at y %.1f, core centre %.1f" \
+            $dots_gap [centre $dots0 y] $core_cy]
+    # The tables stand side by side, two halos apart, so that their NWell
+    # columns never meet.
+    set table_gap [expr {[microns [[$xtab getBBox] xMin]] - [microns [[$ytab getBBox] xMax]]}]
+    report place_tables [expr {abs($table_gap - 2 * $halo) <= 0.48 + 0.001}] \
+        [format "xtab %.2f um east of ytab, plan %.0f" $table_gap [expr {2 * $halo}]]
 }
 
 # ----------------------------------------------------------------------------
@@ -329,7 +335,6 @@ report supplies [expr {![llength $open_supplies]}] \
 # ----------------------------------------------------------------------------
 # Rows stop 40 um short of every SRAM, so that no cell is placed in a halo
 # once it is legalized, and no cell may lie on an SRAM before that either.
-set halo 40.0
 set margin [expr {int($halo * $dbu)}]
 set crossing_rows {}
 foreach row [$block getRows] {
