@@ -42,7 +42,10 @@ REGION_FUNCTIONS = [
     (r"^(Stages|Map groups|Map step|First dots|Port slots|Rounding to the nearest|Dots from this group)",
      "Assignment (map step) and output"),
     (r"^One adder pair for both sums", "Reference direction and folds"),
-    (r"^Initial map operands", "Initial map"),
+    (r"^(Initial map operands|Initial map values in the bank)", "Initial map"),
+    (r"^FPU results are normalized", "Coefficients: conversion and load"),
+    (r"^Register file writes", "Matrix store: pivot-row registers, read and write selection"),
+    (r"^(A pivot's sign|The next pivot is read|Bank slots taken)", "Matrix store: sums and elimination control"),
     (r"^Matrix store and elimination", "Matrix store: sums and elimination control"),
     (r"^Sequencer$", "Sequencer, bank port and stream"),
     (r"^Lane-indexed reads", "Lane selects"),
@@ -79,7 +82,9 @@ REGISTER_FUNCTIONS = [
     (r"^(init_)", "Initial map"),
     (r"^(stage|projective|used|base|group_cycle|u_result|v_result|field_result|map_)",
      "Assignment (map step) and output"),
-    (r"^(store_)", "Matrix store: sums and elimination control"),
+    (r"^(store_|port_reserved|factor_row|recip_ahead|recip_ready|pivot_bad|next_pivot)",
+     "Matrix store: sums and elimination control"),
+    (r"^v_reversed", "Initial map"),
     (r"^(across|along|use_dot)", "Reference direction and folds"),
 ]
 SEQUENCER = "Sequencer, bank port and stream"
