@@ -330,7 +330,9 @@ value being m 2^e. A multiply-add r = a ± b c forms the exact product of the
 mantissas on lane 0, aligns the smaller of the product and a 2^15 to the
 larger by an arithmetic shift of at most 31 bits, dropping the bits shifted
 out, adds, and normalizes by an arithmetic shift (floor). A reciprocal gives
-floor(2^29 / \|m\|) with the sign of m and the exponent -29 - e, normalized.
+floor(2^29 / m) with the exponent -29 - e, normalized. It only ever takes a
+pivot, and a pivot that is not positive ends the frame, so its input is
+positive.
 
 The system is solved by elimination without pivoting, since its matrix is
 symmetric positive definite. For each pivot p the pivot's reciprocal
@@ -338,7 +340,12 @@ replaces it, each later row q takes the factor M[p][q] / M[p][p] and
 M[q][c] -= factor M[p][c] for c ≥ q. Back substitution runs by columns. The
 unknown of column c is its right side times the pivot's reciprocal, and is
 then taken out of the right sides of rows 0..c-1. A pivot that is not positive
-ends the frame with ``fit_ok`` low. The coefficients pass to the lanes in the
+ends the frame with ``fit_ok`` low. The pivot row, the right sides and the
+unknowns stay in the bank throughout. The fitter holds three floating-point
+registers: two for the row factors, which also take the unknowns in back
+substitution, and one for the pivot's reciprocal. The next pivot goes to the
+reciprocal once the current pivot's update of its diagonal has been written
+back. The coefficients pass to the lanes in the
 fixed-point formats of the following table, and one that saturates ends the
 frame with ``fit_ok`` low.
 
@@ -425,9 +432,12 @@ lane keeps no address of it.
 
 Bank reads are registered in the fitter, so a dot read in cycle t reaches the
 features in cycle t + 4 and a lane's accumulator in cycle t + 7. A row update
-of the elimination reads its entry, issues its product in the same cycle, and
-its result is written back seven cycles later, so the port is shared by
-reads and writes in alternate cycles.
+of the elimination takes three slots of the bank's port: the pivot row's
+entry is read, the row's own entry is read three cycles later as the product
+issues, and the result is written back ten cycles after the first read. The
+solve keeps a reservation of the port's next eleven cycles, so that no read
+meets a write, and the initial map and the coefficient load issue their
+products three cycles after the reads of their bank operands.
 
 2.3.10 Cycles
 ~~~~~~~~~~~~~
@@ -435,7 +445,7 @@ reads and writes in alternate cycles.
 The following table gives the cycles of each step for a 100-dot frame (unit
 case 15) at 2, 4 and 6 lanes, from the unit testbench on the RTL. A frame with
 more than 100 dots adds its selection, four passes over its dots and a move at
-two cycles a dot: 899 cycles for 146 dots (unit case 12, 22,712 cycles at 2
+two cycles a dot: 899 cycles for 146 dots (unit case 12, 23,083 cycles at 2
 lanes), and about 1,550 for a full bank of 256.
 
 .. list-table::
@@ -459,9 +469,9 @@ lanes), and about 1,550 for a full bank of 256.
      - 436
      - 436
    * - Initial map
-     - 115
-     - 115
-     - 115
+     - 139
+     - 139
+     - 139
    * - Map passes (5 stages and output)
      - 5,622
      - 2,922
@@ -471,25 +481,27 @@ lanes), and about 1,550 for a full bank of 256.
      - 4,222
      - 3,169
    * - Elimination and coefficients
-     - 2,682
-     - 2,682
-     - 2,682
+     - 3,029
+     - 3,029
+     - 3,029
    * - Start and end
      - 2
      - 2
      - 2
    * - Total
-     - 21,813
-     - 13,367
-     - 10,936
+     - 22,184
+     - 13,738
+     - 11,307
 
-Lane work is about 33,800 lane cycles and serial work about 4,900 cycles. At
-the chip's 2 lanes a frame takes 21,813 cycles, and with the symbol reader's 2
+Lane work is about 33,800 lane cycles and serial work about 5,300 cycles. At
+the chip's 2 lanes a frame takes 22,184 cycles, and with the symbol reader's 2
 and the decoder's 70 cycles after ``map_done`` the back end stays within its
 48,000 / 2 = 24,000. The fitter misses the 10,500 cycles planned for it at 4
 lanes and, with the decoder, the 8,000 at 6 lanes, because its serial work is
 more than twice the 2,160 cycles allowed. The five floating-point
-eliminations alone take about 2,700 cycles.
+eliminations alone take about 3,000 cycles, 371 more than in release 1.0,
+because each row update takes three slots of the bank's port now that the
+pivot row stays in the bank.
 
 2.3.11 Robustness
 ~~~~~~~~~~~~~~~~~
@@ -549,21 +561,36 @@ stages never leave. The figures come from ``python3 -m dpd.gridfit_testgen``
 2.3.12 Verification
 ~~~~~~~~~~~~~~~~~~~
 
-The unit testbench runs the RTL against the reference model on 32 dot lists:
+The unit testbench runs the RTL against the reference model on 46 dot lists:
 16 random poses, rotations of 0, 15, 30 and 45 degrees at 11 pixels, a 13.2
 pixel pitch with tilt, 60 scattered dots with no grid, two dots tied as the
-anchor, repeated dots, 256 dots, and lists that end the fit on each failure
-check (all dots in one place, one line, a line and a pair, a 3-pixel grid,
-two lines, 5 dots and an empty list). The scattered dots and the 256 dots
-fail the last stage's 11/16 rule. The testbench compares ``fit_ok`` and every
-map word. It passes at 2, 4 and 6 lanes from random register states, and after frames
-cut by reset early and late. Assertions in the RTL check that the port never
-reads and writes in one cycle, that dot reads stay below the frame's dot
-count, that the elimination stays in the scratch words, that write-backs stay
-in the kept list, that the FPU takes one operation a cycle, and that map words
-leave only in the output pass. No case reaches the check on a non-positive
-cross product of the two directions, which the folds' choice of sign leaves
-only for parallel directions.
+anchor, repeated dots, 256 dots, lists that end the fit on a failure check
+(all dots in one place, one line, a line and a pair, a 3-pixel grid, 5 dots
+and an empty list), and a list of two lines, which fits. The scattered dots
+and the 256 dots fail the last stage's 11/16 rule. Cases 32 and 33 are two
+random poses whose fit depends on the reference octant, and cases 34 to 45
+end the fit on the stage minimum of each stage, on a non-positive pivot in
+stages 1 and 2, and on a coefficient out of range after each stage's solve.
+The testbench compares ``fit_ok``, every map word and each case's cycles,
+which must equal the expected counts committed for each ``LANES`` value. A
+checker bound into every lane compares its operand registers in every
+working cycle with what the full operand multiplexer of release 1.0 would
+have loaded from the same selects. The testbench passes at 2, 4 and 6 lanes
+from random register states, and after frames cut by reset early and late.
+
+Assertions in the RTL check that the port never reads and writes in one
+cycle, that dot reads stay below the frame's dot count, that the elimination
+stays in the scratch words, that write-backs stay in the kept list, that the
+FPU takes one operation a cycle, and that map words leave only in the output
+pass. Others hold the properties that the smaller datapaths rely on: the
+lane selects take only the sources that the multiplexers hold, the register
+file has one write a cycle, results are normalized and products fit 32 bits,
+only positive pivots reach the reciprocal, a bank operand is the word read
+three cycles before its issue, and the next pivot is read only after its
+diagonal is written. No case reaches the check on a non-positive cross
+product of the two directions, which the folds' choice of sign leaves only
+for parallel directions, nor a non-positive pivot in stages 3 and 4, which
+no list of a 30,000-list search reached.
 
 2.3.13 Area recovery
 ~~~~~~~~~~~~~~~~~~~~
@@ -667,3 +694,46 @@ sequencer, such as a select that never takes some value or two register
 writes that never meet in one cycle, adds an assertion for it, which both
 testbenches check. The cycles of every unit case are compared with release
 1.0's.
+
+The review of the plan (Chitinar-DPD Design Review Findings, section 3)
+found that the listed changes fall about 1,400 cells short, so the pivot row
+went into the bank as a second attempt. Three attempts were made, and their
+results in the chip's synthesis are given in the following table (run
+gfit_recovery).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Attempt
+     - ``u_gfit`` cells
+     - Cycles, case 12
+     - Decode cycles x lanes
+   * - Release 1.0
+     - 25,125
+     - 22,712
+     - 45,676
+   * - 1. Planned changes 1 to 11
+     - 20,402
+     - 22,712
+     - 45,676
+   * - 2. Pivot row, right sides and unknowns in the bank
+     - 18,817 (with 3)
+     - 23,083
+     - 46,418
+   * - 3. Registers that load every cycle, second pass over the sequencer
+     - about -50 (within the synthesis' spread)
+     - 22,712
+     - 45,676
+
+The fitter ends at 18,817 cells, 25% below release 1.0 and 1,317 above the
+target of 17,500. The unit synthesis gives 17,220 cells, and the chip's
+synthesis about 9% more. Under the chip's constraints it builds nearly every
+multiplexer of the fitter from gate pairs (3 two-input multiplexer cells in
+``u_gfit`` against 512 in the unit synthesis at the first attempt). The cause
+of that choice was not traced further. By run gfit_recovery
+the two lanes hold 5,753 cells of the unit synthesis (33%), the feature
+stage 2,461, the adder path 1,485, the assignment and output 1,126, and the
+sums and elimination control 1,043. The lanes' two 16x16 multipliers and
+accumulators and the feature stage's four 16x8 products are needed at the
+stated throughput, and the remaining control is spread over the phases.
