@@ -17,3 +17,8 @@ release_1_0_eco,1e12371 (clean clone) with release bars on the same layout,2,met
 extraction_correlation,2257f22 (finishing stage on the release 1.0 ECO database),2,finishing and routed timing,54844,1.007,0.000,0.080,none,not run,55.86,2295,extraction_correlation.rst
 extraction_correlation_eco,2257f22 (ECO and finishing from the release 1.0 routed database),2,ECO repair and sign-off slack,55252,1.015,0.000,0.112,none,router 0,not measured,2295,extraction_correlation.rst
 crosstalk_fix,f4aa600 (ECO and finishing from the release 1.0 routed database),2,ECO repair on the crosstalk bound and sign-off slack,56065,1.017,0.000,0.130,none,router 0,not measured,2295,crosstalk_bound.rst
+floorplan_1_1_t1,working tree after the first area-recovery attempt (trial outline 3210 x 408 sites),2,finishing with an east host strip,not kept,-1.102,not read,0.124,none,router 0,not measured,2253,floorplan_1_1.rst
+floorplan_1_1_t3,working tree after the first area-recovery attempt (trial outline),2,finishing with the host strip for u_regs and u_mbist,53561,-0.390,not read,0.077,none,router 0,not measured,2253,floorplan_1_1.rst
+floorplan_1_1_t4,working tree after the first area-recovery attempt (trial outline),2,finishing without host strip and release 1.0 SRAM places,50603,1.001,0.000,0.127,none,router 0,not measured,2253,floorplan_1_1.rst
+floorplan_1_1_t6,working tree after the first area-recovery attempt (trial outline),2,finishing with the release 1.1 SRAM places and bound repair,51011,0.759,0.000,0.122,none,router 0,not measured,2253,floorplan_1_1.rst
+release_1_1_layout,9d23b5c,2,finishing,48385,0.985,0.000,0.131,none,router 0,56.30,2238,floorplan_1_1.rst

@@ -3,151 +3,169 @@
 
 The chip is a square die with the pad ring on its edge and one flat core
 inside a supply ring. Data flows from west to east. The sensor pads and the
-front end lie on the west side, the back end in the middle and the position
-tables, host interface and BIST controller on the east side. The seven SRAMs
-lie along the north and south edges of the core, with the accumulator west of
-the centre and the two position tables at the east edge. The layout picture of
-the README shows the placed design.
+front end lie on the west side with the two line buffers, the blob extractor
+around the accumulator west of the centre, and the grid fitter on the east
+side between the two dot banks, which it streams for most of a frame. The
+position tables take the north-east corner beside the sequence decoder, and
+the host registers lie north of the centre among the units that they
+configure. The layout picture of the README shows the placed design.
 
 9.1 Die and core
 ----------------
 
-The chip holds about 55,000 placed cells. The 31,000 cells of the
-requirements were an estimate made before any synthesis. The first synthesis
-of the whole chip (run lanes_trial) gave 47,351, 56,099 and 64,783 cells at
-``LANES`` = 2, 4 and 6, so the chip is built with 2 lanes and the planned
-size was corrected to about 55,000 placed cells. The clean rebuild (run
-signoff_clean_rebuild) synthesizes to 45,829 cells and holds 54,844 placed
-cells after routing.
+The chip holds about 48,400 placed cells in release 1.1. The 31,000 cells of
+the requirements were an estimate made before any synthesis. The first
+synthesis of the whole chip (run lanes_trial) gave 47,351, 56,099 and 64,783
+cells at ``LANES`` = 2, 4 and 6, so the chip is built with 2 lanes. Release
+1.0 synthesized to 45,829 cells and held 54,844 after routing. The grid
+fitter's area recovery (run gfit_recovery) took the synthesized chip to
+39,224 cells, and the outline was derived again for release 1.1.
 
-The outline is an input of the layout. It was derived once from the
-synthesized netlist of the frozen RTL, after every flip-flop had been swapped
-to its scan twin:
+The outline is an input of the layout. It is derived once from the
+synthesized netlist, after every flip-flop has been swapped to its scan
+twin:
 
 .. math::
 
    A_{core} = \frac{A_{cells} + A_{SRAM}}{0.522}
 
-Design repair, setup repair and the buffer tree of ``scan_en`` added
-36,500 um2 of cells by legal placement in run first_commit, 2.8% of the cell
-and SRAM area, so the core was sized at 52.2% rather than 53%. The core is
-square to within one row. Around it the die holds the core ring (35 um) and
-the pad ring, whose 320 um a side are 180 um of pad, 70 um of bond pad and
-70 um of seal ring offset. The core's lower left corner goes up to the next site in x (0.48 um)
-and the next row in y (3.78 um), and the die is rounded up to a whole micron.
-The west edge carries 15 pads of 80 um and a filler beside each, so the die
-is never smaller than 1,856 um.
+Design repair, setup repair and the buffer tree of ``scan_en`` add about 3%
+of the cell and SRAM area by legal placement, so the core is sized at 52.2%
+rather than 53%. The core is square to within one row. Around it the die
+holds the core ring (35 um) and the pad ring, whose 320 um a side are 180 um
+of pad, 70 um of bond pad and 70 um of seal ring offset. The core's lower
+left corner goes up to the next site in x (0.48 um) and the next row in y
+(3.78 um), and the die is rounded up to a whole micron. The west edge
+carries 15 pads of 80 um and a filler beside each, so the die is never
+smaller than 1,856 um.
 
-The derivation is given in the following table for run core_sizing, which
-first sized the core at 52.2%, and for run signoff_clean_rebuild, whose
-netlist and outline were frozen. Both are at ``LANES`` = 2.
+The derivation is given in the following table for release 1.0 (run
+signoff_clean_rebuild) and release 1.1 (commit 9d23b5c), both at ``LANES`` =
+2.
 
 .. list-table::
    :header-rows: 1
    :widths: 34 24 24 18
 
    * - Quantity
-     - core_sizing
-     - signoff_clean_rebuild
+     - Release 1.0
+     - Release 1.1
      - Source
+   * - Synthesized cells
+     - 45,829
+     - 39,224
+     - netlist
    * - Cell area after the scan swap
-     - 791,617 um2
      - 790,108 um2
+     - 696,105 um2
      - netlist
    * - SRAM area (seven macros)
      - 518,032 um2
      - 518,032 um2
      - macro LEF
    * - Core, at 52.2%
-     - 1,584.00 x 1,583.82 um (3,300 sites, 419 rows)
      - 1,583.04 x 1,583.82 um (3,298 sites, 419 rows)
+     - 1,525.44 x 1,527.12 um (3,178 sites, 404 rows)
      - derived
    * - Margin from die edge to core (x, y)
      - 355.20 um, 355.32 um
      - 355.20 um, 355.32 um
      - pad ring, core ring, grid
    * - Die
-     - 2,295 um square
-     - 2,295 um square
+     - 2,295 um square (5,267,025 um2)
+     - 2,238 um square (5,008,644 um2)
      - derived
    * - Cells after legal placement
-     - 50,407 cells, 824,099 um2
      - 50,445 cells, 821,312 um2
+     - 43,378 cells, 726,435 um2
      - placement
    * - Placed utilization
-     - 53.50%
+     - 53.42%
      - 53.42%
      - placement
+   * - Cells after routing
+     - 54,844
+     - 48,385
+     - routed layout
 
-The outline of run signoff_clean_rebuild is frozen. Its die is 2,295 um
-square (5,267,025 um2, the sign-off limit on die area), and its core of 3,298
-sites by 419 rows (1,583.04 x 1,583.82 um) has its lower left corner 355.20 um
-and 355.32 um in from the die's. The floorplan stage
-sets this outline whatever the netlist, and prints the netlist's cell area
-and the utilization that follows from it. The floorplan check (section 12.6)
-fails when the die or the core differs from the frozen outline and when the
-placed utilization leaves 53% by more than one point, so a netlist that grows
-or shrinks shows as a change of utilization.
+The outline of release 1.1 is fixed in the floorplan stage, which sets it
+whatever the netlist and prints the netlist's cell area and the utilization
+that follows from it. The floorplan check (section 12.6) fails when the die
+or the core differs from that outline and when the placed utilization
+leaves 53% by more than one point, so a netlist that grows or shrinks shows
+as a change of utilization.
 
-The north edge must hold ``u_raw_ram`` and ``u_dots_ram0`` with 80 um of
-halo between them, which needs a core of at least 1,379.3 um. The floorplan
-stops with an error on a narrower core rather than moving a macro.
+The north edge must hold ``u_raw_ram`` and both position tables with a
+halo on each side of every macro, which needs a core of at least 1,336.4 um.
+The floorplan stops with an error on a narrower core rather than moving a
+macro.
 
-The synthesized cells of each unit at ``LANES`` = 2, without pads and macros,
-are given in the following table, from run core_sizing. Register counts are
-those before the scan swap.
+The cells of each unit at ``LANES`` = 2, without pads and macros, are given
+in the following table for release 1.0 (run release_1_0) and release 1.1
+(commit 9d23b5c), as synthesized and after legal placement. Placement
+counts a cell by the unit in its name, so buffers that repair adds between
+units count apart, and synthesis varies by some cells between runs of an
+unchanged unit.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 20 20 20
+   :widths: 40 15 15 15 15
 
    * - Unit
-     - Cells
-     - Flops
-     - Area (um2)
+     - Synthesized, 1.0
+     - Synthesized, 1.1
+     - Placed, 1.0
+     - Placed, 1.1
    * - Grid fitter with two lanes (``u_gfit``)
-     - 25,306
-     - 2,673
-     - 342,308
+     - 25,125
+     - 18,817
+     - 22,784
+     - 17,812
    * - Blob extractor (``u_blob``)
-     - 7,240
-     - 1,259
-     - 119,031
+     - 7,360
+     - 7,161
+     - 6,435
+     - 6,600
    * - Registers (``u_regs``)
-     - 3,849
-     - 972
-     - 72,810
+     - 3,883
+     - 3,893
+     - 3,492
+     - 3,522
    * - Sequence decoder (``u_seqd``)
-     - 2,221
-     - 284
-     - 32,261
+     - 2,232
+     - 2,178
+     - 2,064
+     - 2,072
    * - Pixel front end (``u_fe``)
-     - 2,131
-     - 471
-     - 37,589
+     - 2,158
+     - 2,155
+     - 2,031
+     - 2,041
    * - Symbol reader (``u_sym``)
-     - 1,697
-     - 328
-     - 27,951
+     - 1,730
+     - 1,739
+     - 1,636
+     - 1,654
    * - SPI slave (``u_spi``)
+     - 667
      - 662
-     - 204
-     - 14,430
-   * - SRAM wrappers, collars and BIST controller
-     - 1,843
-     - 513
-     - 37,436
-   * - Core level and clocks (``u_clkrst``)
-     - 772
-     - 60
-     - 9,328
+     - 615
+     - 613
+   * - SRAM wrappers, collars, BIST controller, core level and clocks
+     - 2,642
+     - 2,619
+     - 2,298
+     - 2,299
+   * - Repair buffers, ``scan_en`` tree and tie cells
+     - 0
+     - 0
+     - 9,090
+     - 6,765
    * - Total
-     - 45,721
-     - 6,764
-     - 693,144
-
-Legal placement of that run held 50,407 cells, with the buffers and sizes of
-design and setup repair.
+     - 45,797
+     - 39,224
+     - 50,445
+     - 43,378
 
 9.2 Pad ring
 ------------
@@ -195,7 +213,8 @@ to the core's site and row grid. The places are given in the following table.
      - North edge, flush with the west and north core edges
    * - ``u_dots_ram0``
      - R0
-     - North edge, flush with the east and north core edges
+     - East edge, its south edge two halos above the accumulator's north
+       edge, facing the grid fitter below it
    * - ``u_bkg_ram``
      - MX
      - South edge, flush with the west and south core edges
@@ -207,13 +226,27 @@ to the core's site and row grid. The places are given in the following table.
      - Centred vertically, its centre at 0.4 of the core width, which leaves
        the front end a strip along the west edge
    * - ``u_xtab_ram``
-     - MX
-     - East edge, its south edge on the row nearest the core's middle
+     - R0
+     - North edge, flush with the east and north core edges
    * - ``u_ytab_ram``
      - R0
-     - East edge, below ``u_xtab_ram``, back to back with it and one row
-       (3.78 um) apart, because abutting macros join their NWell columns and
-       break the kit's NWell spacing rules
+     - North edge, west of ``u_xtab_ram`` and two halos (80 um) from it, so
+       that the NWell columns of the two macros never meet
+
+Release 1.0 had ``u_dots_ram0`` in the north-east corner and the tables back
+to back at the middle of the east edge, so the grid fitter reached across the
+decoder to its upper bank. In release 1.1 the fitter lies between its two
+banks and the decoder beside the tables (layout picture of the README).
+
+The architecture puts the host registers, the SPI slave and the BIST
+controller at the east edge. Trial layouts of the smaller outline held
+``u_regs`` and ``u_mbist`` to a 200 um strip along the east edge beside the
+SPI pads (run floorplan_1_1). The recovery paths of the core reset into the
+registers then crossed the core and ended 0.39 ns below zero at the slow
+corner after routing, while with the registers placed freely they settle
+north of the centre among the units that they configure and the chip closes
+with +1.0 ns. The plan was changed: the host registers are placed freely,
+and the SPI slave, which is placed freely too, stays beside its pads.
 
 Each macro has a halo of 40 um. Rows are cut back by 40 um around it, and a
 placement blockage covers it with its halo. Macros are placed FIRM.
