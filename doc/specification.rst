@@ -157,10 +157,37 @@ cycles. Its work is split into lane work, which divides by ``LANES``, and
 serial work, which does not (reciprocals and hand-overs between steps). For 6
 lanes to meet 48,000/6 = 8,000 cycles with lane work of 35,000 cycles, serial
 work would have to stay under 2,160 cycles. The grid fitter's serial work is
-about 4,900 cycles, mostly its five eliminations, so only ``LANES`` = 2 meets
-the budget. The chip is built with 2 lanes (section 9.1), and the workload
-gave 22,838 decode cycles, or 45,676 times the lanes against 48,000, in run
-signoff_clean_rebuild. The serial work is a limit of the design rather than
+about 5,300 cycles, mostly its five eliminations, so only ``LANES`` = 2 meets
+the budget. The chip is built with 2 lanes (section 9.1). The sizing of
+release 1.1 is given in the following table, from the chip's synthesis, legal
+placement and the testbench's workload run at each value (run lanes_1_1).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 16 16 16 16 24
+
+   * - ``LANES``
+     - Synthesized cells
+     - Of them ``u_gfit``
+     - Placed cells
+     - Decode cycles
+     - Decode cycles x lanes
+   * - 2
+     - 39,224
+     - 18,817
+     - 43,378
+     - 23,209
+     - 46,418, meets 48,000
+   * - 4
+     - 46,832
+     - 26,294
+     - 51,391
+     - 14,763
+     - 59,052, misses 48,000
+
+At 4 lanes the placed design also fills 58% of release 1.1's core. Release
+1.0 gave 22,838 decode cycles at 2 lanes; the grid fitter's solve from the
+bank takes 371 cycles more a frame. The serial work is a limit of the design rather than
 a missed target, because any number of lanes from 2 to 6 is allowed. It
 stops the chip from using 4 lanes, the planned value. All lanes receive the
 same dot word from the one read port of the dot list. The cycle count of each

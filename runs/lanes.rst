@@ -51,3 +51,28 @@ specification allows, so it was set as the default of ``dpd_core`` and
 of 62,000 cells. The throughput at 2 lanes is measured by the testbench's
 workload run (decode cycles times lanes at most 48,000). The worst path of this
 run is treated in the record of run setup_repair.
+
+4. Run lanes_1_1
+================
+
+After the grid fitter's area recovery (commit 47bd920) the chip was
+synthesized and placed on release 1.1's outline at ``LANES`` = 2 and 4, in
+copies whose only change was the default of ``LANES`` in ``dpd_core``, and
+the testbench's workload ran at each value. The results are given in the
+following table, from ``build/syn/units.rpt``, the placement log and
+``FIGURE`` lines of ``+test=workload``.
+
+======  ===========  =======  ======  ======  ============  ============
+LANES   Synthesized  u_gfit   Placed  Core    Decode        Decode x
+                                      fill    cycles        lanes
+======  ===========  =======  ======  ======  ============  ============
+2       39,224       18,817   43,378  53.4%   23,209        46,418
+4       46,832       26,294   51,391  58.0%   14,763        59,052
+======  ===========  =======  ======  ======  ============  ============
+
+Each lane adds about 3,740 synthesized cells. Only 2 lanes meets the budget
+of 48,000, and 2 lanes is also nearer the 31,000 cells of the estimate, so
+``LANES`` stays 2. The frame takes 85,996 cycles at 2 lanes and 85,992 at 4,
+about 1,340 frames/s, because the front end sets the frame period. The
+4-lane copy was placed only; its clock tree, routing and sign-off were not
+run, and it fails the floorplan check's utilization rule (58.03%).
