@@ -335,17 +335,22 @@ present. The following weaknesses are known:
   alone.
 - A line cut short by the sensor is outside the sensor limits and is not
   sent. With such a line the chip was seen to report dots in a blank frame.
-- In run signoff_clean_rebuild four mutants of the all draw and one of the
-  control draw survived, none visible at the pins. Three are registers
-  rewritten in every cycle with their reset lost (``sym_read`` s1_code in
-  the all draw, ``mbist_ctrl`` pass in the all draw and done in the control
-  draw). The others are bit 0 of a line buffer's BIST address inverted
-  (March C- still passes) and the reciprocal's exponent bit 8 stuck at 1,
-  which needs an input exponent of -29 or below, a near-singular fit that no
-  case and no random pose reached.
+- With release 1.1's RTL (run sources_1_1, commit 6f276da) four mutants of
+  the all draw and two of the control draw survive, none visible at the
+  pins, and the draw catches 26 of 30 and 18 of 20. Three are registers
+  rewritten in every cycle with their reset lost (``sym_read`` s1_code and
+  ``mbist_ctrl`` pass in the all draw, ``mbist_ctrl`` done in the control
+  draw), and one is bit 0 of a line buffer's BIST address inverted (March
+  C- still passes), as in release 1.0. The reciprocal's divisor bit 1 stuck
+  at 0 moves a pivot's reciprocal by about two units of its last place,
+  which changes map words by a unit or so but no symbol of the chip's
+  cases; the grid fitter's unit testbench, which compares every map word,
+  was seen to catch it (case 0, map word fed4fbfc against fed4fbfd). In the control draw, the match of ``P_INIT`` held at 1 in
+  the logic of ``issue_valid`` only matters where the initial map's issue
+  condition holds, which its step counter keeps to that phase.
   Other survivors led to the cases margin0 and margin2 (row search),
   setting0 (label reuse), margin1 (lane 0's negated operand, which shows at
   2 lanes alone) and margin3 (table-valid test).
-- Gate-level runs and coverage are judged by the sign-off command. In run
-  signoff_clean_rebuild its coverage check measured 97.8% of lines and
-  97.2% of branches.
+- Gate-level runs and coverage are judged by the sign-off command. On
+  release 1.1's RTL (run sources_1_1) its coverage check measured 98.4% of
+  lines and 98.0% of branches.
