@@ -57,7 +57,7 @@ clean clone and ended SIGNOFF PASS, and ``eco_led`` did the same for the ECO.
 Run ``signoff_one_piece`` later built and signed off both in one
 ``make signoff`` with the same layout and the same figures, and run
 ``release_1_0`` did so again under the release bars for release 1.0 (commit
-1e12371, tag ``v1.0``), with every project check, the views and BIST.
+1e12371), with every project check, the views and BIST.
 Figures that rest on the kit's typical SRAM views alone are marked as
 estimates.
 

@@ -4,7 +4,7 @@ Release 1.0
 1. Run
 ------
 
-Release 1.0 is commit 1e12371, tagged ``v1.0``. On a fresh clone of that
+Release 1.0 is commit 1e12371. On a fresh clone of that
 commit, with an empty build folder, ``make signoff SIGNOFF_RELEASE=--release``
 rebuilt the synthesis, every layout stage, the merged GDS and the hand-off
 views, and ran the whole sign-off of ``dpd_chip`` under the release bars.
