@@ -248,9 +248,10 @@ module mac_lane (
     assert property (@(posedge clk) disable iff (!rst_n)
                      (operation == OP_IDLE) || (select_b inside {[5'd0 : 5'd10], 5'd18}));
 
-    // The distance fits its 14 bits and stays below the start value
+    // The distance of a streamed dot fits its 14 bits and stays below the
+    // start value
     assert property (@(posedge clk) disable iff (!rst_n)
-                     (17'(larger) + 17'(smaller >> 2) + 17'(smaller >> 3)) < 17'h3FFF);
+                     !search_valid || ((17'(larger) + 17'(smaller >> 2) + 17'(smaller >> 3)) < 17'h3FFF));
 
     // Only R2 to R4 take the accumulator
     assert property (@(posedge clk) disable iff (!rst_n) !write_enable || (write_register inside {[3'd2 : 3'd4]}));
