@@ -229,6 +229,16 @@ the ECO netlist it was given ``VERIFY_NETLIST=build/eco/final.v`` and
 ``BENCH_FILES`` pointed at the ECO's patched bench in ``build/eco/src/tb``,
 because that bench checks ``pix_led``.
 
+4a. Release 1.1 layout
+======================
+
+The same four runs passed in run signoff_1_1 on the netlists of release
+1.1's layout (``build/flow/final.v`` and ``build/eco/final.v`` of commit
+8c5b792): the host read 0x00000003 on both without a fault and 0x00001001
+on both with the planted fault in ``u_dots_ram1``, and DONE was read 11,418
+cycles after the start, with ``BIST_EN`` high for 10,246 cycles at the
+macros, as on release 1.0's netlists.
+
 5. Limits
 =========
 

@@ -22,3 +22,4 @@ floorplan_1_1_t3,working tree after the first area-recovery attempt (trial outli
 floorplan_1_1_t4,working tree after the first area-recovery attempt (trial outline),2,finishing without host strip and release 1.0 SRAM places,50603,1.001,0.000,0.127,none,router 0,not measured,2253,floorplan_1_1.rst
 floorplan_1_1_t6,working tree after the first area-recovery attempt (trial outline),2,finishing with the release 1.1 SRAM places and bound repair,51011,0.759,0.000,0.122,none,router 0,not measured,2253,floorplan_1_1.rst
 release_1_1_layout,9d23b5c,2,finishing,48385,0.985,0.000,0.131,none,router 0,56.30,2238,floorplan_1_1.rst
+signoff_1_1,8c5b792 (make signoff with the record),2,whole sign-off of the chip and the LED ECO,48385,1.069,0.000,0.133,none,0,56.30,2238,signoff_1_1.rst
