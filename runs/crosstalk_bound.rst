@@ -475,6 +475,30 @@ LED ECO gave the finishing stage's slacks before its change, and the views
 wrote their three corner SPEF files (capacitance units 1.12, 1.0 and 0.88 pF)
 and the typical timing model.
 
+5a. Release 1.1 layout (run crosstalk_1_1)
+========================================
+
+On the trial layouts of the smaller outline the ECO stage's design repair,
+run on the factor-2 wires, met the slews of the long reset and SPI nets
+with chains of buffers in series and cost the nominal setup 1.5 to 2.3 ns
+(run floorplan_1_1). Since commit 780812e the ECO stage repairs slew and
+capacitance on the nominal wires and only setup and hold on the bound. On
+release 1.1's layout the stage closed its own bounds at +0.106 ns (setup)
+and +0.045 ns (hold) with 703 hold buffers. The report on the sign-off run
+signoff_1_1's own extraction gives the figures of the following table, in
+ns, with the nominal slacks equal to the sign-off command's.
+
+==============================  =========  =========  ===========  ========
+Bound                           Nominal    Bound      Change       Failing
+==============================  =========  =========  ===========  ========
+Setup, slow, every net x2       +1.0689    +0.5969    -0.4720      0
+Hold, fast, data x0, clock x2   +0.1326    +0.1096    -0.0229      0
+==============================  =========  =========  ===========  ========
+
+The setup bound's worst path runs in the sequence decoder::
+
+    Crosstalk: slow  setup bound (data x2, clock x2)  setup +0.5969 ns  u_core.u_seqd.state[1]$_DFFE_PN0P_/Q to u_core.u_seqd.xtab_addr[5]$_DFFE_PN0P_/D
+
 6. Failing inputs
 -----------------
 

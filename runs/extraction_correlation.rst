@@ -124,6 +124,32 @@ Sign-off, slack only       +1.015    +0.352    +3.256    +0.112
 Flow (finishing stage)     +1.006    +0.354    +3.252    +0.116
 =========================  ========  ========  ========  ========
 
+3a. Release 1.1 layout
+======================
+
+On release 1.1's layout (commit 8c5b792, sign-off run signoff_1_1) the
+flow's finishing stage and the sign-off command read the worst slacks of
+the following table, in ns.
+
+=====================  ==========  ==========  ==========
+Figure                 Flow        Sign-off    Difference
+=====================  ==========  ==========  ==========
+Setup, slow            +0.985      +1.069      -0.084
+Hold, fast             +0.131      +0.133      -0.002
+=====================  ==========  ==========  ==========
+
+The worst setup path is the same in both, from ``u_feature.slot_y[1]`` to
+``u_lane[1].u_mac.candidate_distance[8]``. Timed in OpenROAD on each file,
+its data arrives at 9.121 ns on the flow's wires and at 9.025 ns on
+sign-off's, with the capture clock 13 ps apart. The path runs through a
+chain of about 34 cells of the lane's distance logic on short nets, on which
+the router's extractor gives more capacitance than sign-off's (up to 1.9
+times on short data nets, section 3), so the 30 ps target is met at the fast
+corner's hold and missed by 54 ps at the slow corner's setup, on the safe
+side. The flow's extraction was not changed again. Over the 1,267 clock nets
+of the layout the flow's wire resistance lies within 0.978 to 1.014 times
+the insertion check's (median 0.996).
+
 4. Not checked
 ==============
 
