@@ -168,7 +168,8 @@ scaled by 1.12 to maximum RC. The two differ mostly in wire resistance, which
 the second puts 40 to 95% higher on the long trunk nets. The flow's extraction
 then read the estimates' via resistance, a tenth of the kit's, and since run
 extraction_correlation it reads the kit's, within 8% of the second on every
-trunk net. A spread is the latest minus the earliest late arrival.
+trunk net. Since release 1.1 the estimates before extraction take the kit's
+via resistance too. A spread is the latest minus the earliest late arrival.
 
 .. list-table::
    :header-rows: 1
@@ -264,7 +265,9 @@ against the wires.
 
 The ECO stage extracts the routed wires with the flow's extraction rules,
 takes out decap and fill, repairs slew (5% in hand), setup (0.1 ns) and hold
-(0.05 ns), puts the decap and fill back and routes the changed nets. Setup
+(0.05 ns), puts the decap and fill back and routes the changed nets. Slew is
+repaired on the nominal wires, because on the factor-2 wires the long reset
+and SPI nets took chains of buffers in series (run floorplan_1_1). Setup
 and hold are repaired on the project's crosstalk bound. The coupling
 capacitors of the stage's extraction are grounded at a Miller factor of 2 on
 every net for setup at the slow corner, and at 0 on data nets and 2 on clock
