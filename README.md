@@ -8,99 +8,136 @@ results, registers and memory BIST over an SPI slave and gets one interrupt per
 decoded frame. The chip, `dpd_chip`, is built in IHP SG13G2 at 115.2 MHz: one
 flat core with seven SRAMs inside a 50-pad ring.
 
-![Placed chip with its standard cells coloured by unit (legend in the picture), the seven SRAMs and the pad ring, drawn by make picture from the layout of commit dc0101a](doc/layout.png)
+![Placed chip with its standard cells coloured by unit (legend in the picture), the seven SRAMs and the pad ring, drawn by make picture from the layout of commit 8c5b792](doc/layout.png)
 
 `doc/layout_wiring.png` shows the Metal4 wiring of the same layout.
 
 ## Status
 
-**Release 1.0** is commit 1e12371, tagged `v1.0`. On a fresh clone of it,
-with an empty build folder, `make signoff SIGNOFF_RELEASE=--release` rebuilt
-the chip from the committed files to the merged GDS and the hand-off views,
-ran the whole sign-off of `dpd_chip` under the release bars (SIGNOFF PASS,
-31 checks passed, three had nothing to judge) and beside it the project's
-checks of the routed chip, the floorplan and the pinout checks. It then
-built the LED ECO and ran its whole sign-off under the release bars
-(`signoff/dpd_chip_eco.toml`, SIGNOFF PASS, 32 passed), its layer and view
-checks, and memory BIST over SPI on both final netlists, with and without a
-planted fault. Everything passed, and make ended with status 0 after 118
-minutes (`runs/release_1_0.rst`, run release_1_0). The sign-off command
-writes no record in a release run, so its record check compared the figures
-with those that run signoff_one_piece wrote into `runs/signoff.csv`, and
-every one was equal. The figures below come from run release_1_0 unless the
-table names another, and `runs/runs.csv` lists every layout run. The
-commits after 1e12371 add the release record, the duty-cycle and
-port-slack reports and documents. None of them changes the RTL, the constraints or the layout.
+**Release 1.0** is commit 1e12371. On a fresh clone of it, with an empty
+build folder, `make signoff SIGNOFF_RELEASE=--release` rebuilt the chip
+from the committed files, ran the whole sign-off of `dpd_chip` and of the LED
+ECO (`dpd_chip_eco`) under the release bars, both SIGNOFF PASS, the
+project's checks and memory BIST on both final netlists, and ended with
+status 0 (`runs/release_1_0.rst`, run release_1_0). Release 1.0 stays the
+signed-off release until release 1.1 is released.
 
-**RTL freeze** is declared at commit 79ce8c1, the last commit that touched
-`rtl/`. From here on an RTL change needs a reason from a report, a review or
-a failing test. The LED ECO changes the RTL only as a patch in `eco/`.
+**Release 1.1** is in progress on main. The grid fitter's area was
+recovered with every output bit of every frame unchanged (runs
+gfit_breakdown_1_0 and gfit_recovery), the chip moved to a smaller outline
+with both dot banks beside the fitter (run floorplan_1_1), the flow's
+extraction was brought to sign-off's (run extraction_correlation), and the
+flow closes a crosstalk bound of its own (runs crosstalk_1_0, crosstalk_fix
+and crosstalk_1_1). An ordinary `make signoff` with the record on commit
+8c5b792's layout, run signoff_1_1, gave SIGNOFF PASS for `dpd_chip` (30
+passed) and for the LED ECO (31 passed, frozen 11 of 11), and wrote the
+figures into `runs/signoff.csv` (`runs/signoff_1_1.rst`). Of the project's
+checks only the four-state run of the RTL failed, on a lane assertion that
+read unknown feature slots, which commit 86ebddc fixed without changing the
+netlist. The release run of 1.1 on a fresh clone has not been made yet.
+
+The main figures of both are given in the following table.
+
+| Figure | Release 1.0 (1e12371, release_1_0) | Main (signoff_1_1) |
+|---|---|---|
+| Grid fitter `u_gfit`, synthesized cells | 25,125 | 18,817 |
+| Chip, synthesized cells | 45,829 | 39,256 |
+| Routed cells | 54,844 | 48,385 |
+| Die | 2,295 um square, 5,267,025 um2 | 2,238 um square, 5,008,644 um2 |
+| Placed utilization | 53.42% | 53.42% |
+| Setup slack, slow corner (func, bist) | +1.015 ns | +1.069 ns |
+| Hold slack, fast corner | +0.084 ns | +0.133 ns |
+| Decode cycles x lanes | 45,676 | 46,418 |
+| Frame rate | 1,340 frames/s | 1,340 frames/s |
+| Power, workload, typical corner | 30.88 mW | 30.47 mW |
+| Static IR drop, functional (VDD, VSS) | 0.278%, 0.221% | 0.284%, 0.219% |
+| Clock insertion, latest pin | 2.384 ns | 2.117 ns |
+| Spare distance | 131.1 um | 125.6 um |
+
+**RTL freeze** was declared at commit 79ce8c1 for release 1.0. Release 1.1
+lifted it for the grid fitter and its submodules, for the reason that the
+units report gives. The last commit that touches `rtl/` is 86ebddc, which
+changes only an assertion, so its netlist equals the one signed off in run
+signoff_1_1. The LED ECO changes the RTL only as a patch in `eco/`.
 
 The chip is one flat level with no hardened partition, so the sign-off
 command times it whole and the project's flat timing across a hierarchy does
 not apply.
 
 The following table gives each target of the specification against the
-measured result.
+result measured on main, from run signoff_1_1 unless the row names another
+run. Release 1.0's figures are in `runs/release_1_0.rst`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 8.68 ns (115.2 MHz) | setup slack +1.015 ns at the slow corner, TNS 0 in every mode | release_1_0 |
-| Hold | met at the fast corner | +0.084 ns (fast), +0.190 ns (typical), +0.349 ns (slow) | release_1_0 |
-| Port budgets (pixel 22.5 ns, SPI 45 ns, `rst_n`/`irq` 40%) | met in every mode | met (slack check 63 of 63 items) | release_1_0 |
-| Clock insertion from the `clk` pad | at most 3.5 ns | 2.384 ns at the latest pin, 2.124 ns mean, slow corner | `make check-clock-insertion`, release_1_0 |
-| Back-end cycles x lanes | at most 48,000 | 22,838 x 2 = 45,676 | `+test=workload` in release_1_0 |
-| Frame rate | at least 500 frames/s | 1,340 frames/s (85,996 cycles a frame) | `+test=workload` in release_1_0 |
-| Placed cells | about 55,000 planned (the requirements' 31,000 was an estimate) | 54,844 routed (50,445 at placement), `LANES` = 2 | release_1_0 |
-| Die | 2,295 um square, at most 5,267,025 um2 | 2,295 um square, the frozen outline | release_1_0 |
-| Starting utilization | 53% | 53.4% at legal placement, 55.9% routed | floorplan check, release_1_0 |
-| Static IR drop, 1.25 x the higher load | at most 2% (24 mV) per rail | scan shift binds: VDD 7.59 mV (0.63%), VSS 5.36 mV (0.45%); functional 4.29 / 3.40 mV | `make verify` in release_1_0 |
-| Static IR drop, functional load | at most 2% | VDD 0.278% (3.34 mV), VSS 0.221% (2.65 mV) | release_1_0 |
-| DRC | clean, no waiver | clean: 591 rules and density under the release bars, all 863 rules on the same layout in signoff_one_piece | release_1_0, signoff_one_piece |
-| LVS | clean | clean | release_1_0 |
-| Antennas | clean | clean | release_1_0 |
-| Routing | no violation, no open net | 0 violations, 0 opens | release_1_0 |
-| Spare groups | every cell within 150 um | 131.1 um worst | `make check-spares` in release_1_0 |
-| Scan | four chains | 4 chains of 1,687 to 1,688 flops, shift simulated through each | `make verify` in release_1_0 |
-| Memory BIST on the final netlists | passes, read over SPI | all seven SRAMs pass on the frozen and the ECO netlist; a planted fault in `u_dots_ram1` is read as that SRAM's failure alone | `make bist-record bist-fault` in release_1_0, `runs/bist_final.rst` |
-| RTL against the final netlist | equal | 6,514 of 6,766 registers proved, the rest equal over 64 random runs | release_1_0 |
-| Coverage | 90% lines and branches | 97.8% lines, 97.2% branches | release_1_0 |
-| Mutants | 26 of 30, 14 of 20 | 26 of 30, 19 of 20 | release_1_0 |
-| Metal-only LED ECO | base layers equal to the frozen GDS | SIGNOFF PASS with the frozen table (0 cells added or moved, 3 nets rerouted); only Metal2 to Metal5 and their vias differ from the frozen GDS | release_1_0 (ECO) |
-| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | built for the chip and the ECO by `make views`; the committed LEF and Liberty files equal a fresh build | `make views` and the rebuilt check (4 of 4 for each) in release_1_0 |
-| CI | within 20 minutes | 473 s (7.9 min) at commit 21d8640; 545 s at ec0aa4b beside a whole sign-off run | `.ci/run` on a fresh clone with an empty HOME |
+| Core clock | 8.68 ns (115.2 MHz) | setup slack +1.069 ns at the slow corner, TNS 0 in every mode | signoff_1_1 |
+| Hold | met at the fast corner | +0.133 ns (fast), +0.218 ns (typical), +0.328 ns (slow) | signoff_1_1 |
+| Port budgets (pixel 22.5 ns, SPI 45 ns, `rst_n`/`irq` 40%) | met in every mode | met (slack check 63 of 63 items) | signoff_1_1 |
+| Clock insertion from the `clk` pad | at most 3.5 ns | 2.117 ns at the latest pin, 2.083 ns mean at the port registers, slow corner | `make check-clock-insertion` in signoff_1_1 |
+| Back-end cycles x lanes | at most 48,000 | 23,209 x 2 = 46,418 | `+test=workload` in signoff_1_1 |
+| Frame rate | at least 500 frames/s | 1,340 frames/s (85,996 cycles a frame) | `+test=workload` in signoff_1_1 |
+| Grid fitter cells | at most 17,500 in the chip's synthesis (area recovery of release 1.1) | 18,817, missed after three attempts (open items) | gfit_recovery |
+| Placed cells | nearest 31,000 within the budget, `LANES` 2 to 6 | 48,385 routed (43,378 at placement), `LANES` = 2; 51,391 placed at 4 lanes, which misses the budget | signoff_1_1, lanes_1_1 |
+| Die | square, from the netlist at 53%, at most 5,267,025 um2 | 2,238 um square, 5,008,644 um2 | signoff_1_1 |
+| Starting utilization | 53% | 53.4% at legal placement, 56.3% routed | floorplan check, signoff_1_1 |
+| Static IR drop, 1.25 x the higher load | at most 2% (24 mV) per rail | scan shift binds: VDD 7.69 mV (0.64%), VSS 6.10 mV (0.51%); functional 4.38 / 3.38 mV | `make verify` in signoff_1_1 |
+| Static IR drop, functional load | at most 2% | VDD 0.284% (3.41 mV), VSS 0.219% (2.63 mV) | signoff_1_1 |
+| DRC | clean, no waiver | clean in all 863 rules and density | signoff_1_1 |
+| LVS | clean | clean | signoff_1_1 |
+| Antennas | clean | clean | signoff_1_1 |
+| Routing | no violation, no open net | 0 violations, 0 opens | signoff_1_1 |
+| Spare groups | every cell within 150 um | 125.6 um worst | `make check-spares` in signoff_1_1 |
+| Scan | four chains | 4 chains of 1,544 to 1,545 flops, shift simulated through each | `make verify` in signoff_1_1 |
+| Memory BIST on the final netlists | passes, read over SPI | all seven SRAMs pass on the frozen and the ECO netlist (0x00000003); a planted fault in `u_dots_ram1` is read as that SRAM's failure alone (0x00001001) | `make bist-record bist-fault` in signoff_1_1 |
+| RTL against the final netlist | equal | 6,039 of 6,177 registers proved, the rest equal over 64 random runs | signoff_1_1 |
+| Coverage | 90% lines and branches | 98.4% lines, 98.0% branches | signoff_1_1 |
+| Mutants | 26 of 30, 14 of 20 | 26 of 30, 18 of 20 | signoff_1_1 |
+| Metal-only LED ECO | base layers equal to the frozen GDS | SIGNOFF PASS with the frozen table (0 cells added, moved or resized); only the routing layers differ from the frozen GDS | signoff_1_1 (ECO) |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | built for the chip and the ECO by `make views`; the committed LEF and Liberty files equal a fresh build | rebuilt check (4 of 4) in signoff_1_1 |
+| Crosstalk bound (the project's own analysis) | setup and hold at least 0 with coupling at Miller factors 2 (setup, slow) and 0 / 2 (hold, fast) | +0.597 ns setup, +0.110 ns hold | `make crosstalk-report`, run crosstalk_1_1 |
+| CI | within 20 minutes | 531 s (8.9 min) at commit cc93092 | `.ci/run` on a fresh clone with an empty HOME |
 
 ## Open items
 
-The design is signed off, and `signoff/pending` holds no row. The following
-items are open or are limits of the design.
+Release 1.0 is signed off, and `signoff/pending` holds no row. Main's layout
+passed an ordinary sign-off run. The following items are open or are
+limits of the design.
 
+- Release 1.1 is not released. Its release run on a fresh clone, and the
+  integration notes, the BIST record and the port and duty-cycle reports
+  from its layout, are still to be made. `doc/integration.rst` and
+  `runs/bist_final.rst` describe release 1.0; the pinout, the views and the
+  layout pictures are release 1.1's.
+- The grid fitter ends at 18,817 synthesized cells in the chip, 1,317 above
+  the target of 17,500 that release 1.1 set, after three attempts (run
+  gfit_recovery; Chitinar-DPD Specification, section 2.3.13). By function
+  the lanes hold 33% of it, the feature stage 14% and the adder path 9%.
+  The unit synthesis gives 17,220 cells, and the chip's synthesis builds
+  the fitter's multiplexers from gate pairs, for a reason not traced.
+- The chip holds 48,385 routed cells against the requirements' estimate of
+  31,000. Only `LANES` = 2 meets the back-end budget (run lanes_1_1).
 - Under the release bars the DRC check runs 591 rules, without the kit's
-  extra rules for designs of over 10,000 cells. Those ran only in the
-  ordinary run signoff_one_piece, which passed all 863 on the same layout.
-  A release run cannot write the record, so release 1.0 was judged against
-  the figures of that run.
-- The grid fitter is about three times its planned size, so the chip holds
-  about 55,000 cells against the first estimate of 31,000. Its serial work of
-  about 4,900 cycles lets only `LANES` = 2 meet the back-end budget, which
-  the requirements accept (2 to 6 lanes) and which 2 lanes meet.
+  extra rules for designs of over 10,000 cells. Release 1.0 passed all 863
+  in the ordinary run signoff_one_piece, and main's layout in signoff_1_1.
 - In the model, 3.5% of strongly tilted random frames carry a wrong symbol,
   which the decoder mostly reports as an undecodable frame.
 - The testbench does not start a table rebuild in the middle of a decode.
-- Four mutants of the all-module draw and one of the control draw survive,
+- Four mutants of the all-module draw and two of the control draw survive,
   none visible at the pins (test plan, section 7). The all-module draw
   catches 26 of 30, exactly the bar.
 - The sign-off antenna check cannot see the output pads' inputs, whose LEF
   gives no gate area. Each of them carries a diode.
-- The flow's own extraction gives the long clock trunk nets 40 to 95% less
-  wire resistance than the extraction of the insertion check, so the flow's
-  timing may be optimistic on long wires. Sign-off extracts afresh.
+- On main's layout the flow's worst setup slack at the slow corner reads
+  0.084 ns below sign-off's, because the router's extractor gives short
+  data nets more capacitance than sign-off's (run extraction_correlation,
+  section 3a). The 30 ps target holds for hold at the fast corner.
 - The sign-off timer has no coupling analysis. Crosstalk is bounded only by
   the project's own timing with coupling grounded at Miller factors of 0 and
-  2 (``make crosstalk-report``), which the flow's ECO stage repairs against.
+  2 (`make crosstalk-report`), which the flow's ECO stage repairs against.
   No timing windows and no noise glitches are analysed.
-- The host registers lie north of the core's centre, not at the east edge
-  that the floorplan plans for the host interface.
+- The host registers lie north of the core's centre. The architecture puts
+  them at the east edge, but held there their reset paths failed by 0.39 ns
+  in the trials (run floorplan_1_1), so the plan was changed.
 - The timing models carry the output pad cell's own limits (2.1 pF), below a
   10 pF board load, give the I/O supply the core voltage, and hold none of
   the chip's exceptions, which the integrator applies (integration notes,
@@ -109,7 +146,7 @@ items are open or are limits of the design.
 - The BIST record runs without delays and plants only single stuck-at cells.
 - The duty cycle of `clk` was timed from 20% to 80% in functional mode alone
   (`make duty-cycle-report`), by the timer, without the pad's and the
-  board's own distortion.
+  board's own distortion, on release 1.0's layout.
 
 ## Building and testing
 
@@ -123,8 +160,7 @@ the layout flow through global placement with an equivalence check of its
 netlist against the RTL, and runs the sign-off command's early checks and the
 project's floorplan, scan and four-state checks on the placed design. The
 steps run side by side, and the mutant check takes most of the time. CI
-passed in 473 seconds on a fresh clone of commit 21d8640 with an empty HOME,
-and in 545 seconds at ec0aa4b while a whole sign-off run went on beside it. `make`
+passed in 531 seconds on a fresh clone of commit cc93092 with an empty HOME. `make`
 alone rebuilds every result from the committed files, through the merged GDS
 and the hand-off views of the chip and of the LED ECO.
 
