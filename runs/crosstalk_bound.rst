@@ -476,7 +476,7 @@ wrote their three corner SPEF files (capacitance units 1.12, 1.0 and 0.88 pF)
 and the typical timing model.
 
 5a. Release 1.1 layout (run crosstalk_1_1)
-========================================
+==========================================
 
 On the trial layouts of the smaller outline the ECO stage's design repair,
 run on the factor-2 wires, met the slews of the long reset and SPI nets

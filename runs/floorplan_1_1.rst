@@ -21,21 +21,62 @@ corner's hold slack of the finished layout, and the crosstalk bounds after
 the ECO stage (setup with every coupling capacitor at factor 2, slow corner;
 hold with data nets at 0 and clock nets at 2, fast corner), in ns.
 
-====  ====================================================  =======  =====  ============  ===========
-Run   Floorplan and flow                                    Setup    Hold   Setup bound   Hold bound
-====  ====================================================  =======  =====  ============  ===========
-t1    Host strip 200 um wide along the east edge between     -1.102   0.124   -1.678        -0.045
-      the dot banks, with the SPI slave
-t2    Host strip for ``u_regs`` and ``u_mbist`` only, as     -2.904   0.110   -5.176        -0.169
-      tall as their cells need at 60%
-t3    t2, vias estimated at the kit's resistance, slew       -0.390   0.077   -3.586        -0.176
-      repaired on nominal wires in the ECO stage
-t4    t3 without the host strip, SRAMs as release 1.0        +1.001   0.127   -1.320        +0.056
-t5    t4 with ``u_dots_ram0`` on the east edge above the     +0.884   0.122   -1.135        +0.076
-      accumulator and the tables in the north-east corner
-t6    t5, setup also repaired on the bound in the ECO stage  +0.759   0.122   +0.119        +0.077
-1.1   t6 on the release 1.1 netlist and outline              +0.985   0.131   +0.106        +0.045
-====  ====================================================  =======  =====  ============  ===========
+.. list-table::
+   :header-rows: 1
+   :widths: 6 46 12 12 12 12
+
+   * - Run
+     - Floorplan and flow
+     - Setup
+     - Hold
+     - Setup bound
+     - Hold bound
+   * - t1
+     - Host strip 200 um wide along the east edge between the dot banks, with
+       the SPI slave
+     - -1.102
+     - 0.124
+     - -1.678
+     - -0.045
+   * - t2
+     - Host strip for ``u_regs`` and ``u_mbist`` only, as tall as their cells
+       need at 60%
+     - -2.904
+     - 0.110
+     - -5.176
+     - -0.169
+   * - t3
+     - t2, vias estimated at the kit's resistance, slew repaired on nominal
+       wires in the ECO stage
+     - -0.390
+     - 0.077
+     - -3.586
+     - -0.176
+   * - t4
+     - t3 without the host strip, SRAMs as release 1.0
+     - +1.001
+     - 0.127
+     - -1.320
+     - +0.056
+   * - t5
+     - t4 with ``u_dots_ram0`` on the east edge above the accumulator and the
+       tables in the north-east corner
+     - +0.884
+     - 0.122
+     - -1.135
+     - +0.076
+   * - t6
+     - t5, setup also repaired on the bound in the ECO stage
+     - +0.759
+     - 0.122
+     - +0.119
+     - +0.077
+   * - 1.1
+     - t6 on the release 1.1 netlist and outline
+     - +0.985
+     - 0.131
+     - +0.106
+     - +0.045
 
 3. Findings
 ===========

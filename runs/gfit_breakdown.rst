@@ -26,39 +26,91 @@ The following table gives the cells of each function from run
 gfit_breakdown_1_0. Submodules are counted exactly and own-level registers by
 name.
 
-==========================================================  ======  =====  =====
-Function                                                    Cells   Flops  Share
-==========================================================  ======  =====  =====
-Lanes, two (multiply-accumulate, registers, neighbours)      7,197    744  30.3%
-Feature stage                                                2,839    179  12.0%
-Matrix store: pivot-row registers, read and write selection  2,350    346   9.9%
-Floating-point add path (issue, delay line, ``gf_fpu``)      1,964    378   8.3%
-Matrix store: sums and elimination control                   1,830      3   7.7%
-Assignment (map step) and output                             1,461    156   6.2%
-Reference direction and folds                                1,161    213   4.9%
-Sequencer, bank port and stream                                995    257   4.2%
-Coefficients: conversion and load                              986    129   4.2%
-Initial map                                                    734      6   3.1%
-Reciprocal                                                     625     97   2.6%
-Selection and move                                             546     68   2.3%
-Tables (stages, sums, matrix entries, directions)              511      0   2.2%
-Anchor and neighbour search                                    392     99   1.7%
-Lane selects                                                   162      0   0.7%
-Total                                                       23,752  2,675
-==========================================================  ======  =====  =====
+.. list-table::
+   :header-rows: 1
+   :widths: 58 14 14 14
+
+   * - Function
+     - Cells
+     - Flops
+     - Share
+   * - Lanes, two (multiply-accumulate, registers, neighbours)
+     - 7,197
+     - 744
+     - 30.3%
+   * - Feature stage
+     - 2,839
+     - 179
+     - 12.0%
+   * - Matrix store: pivot-row registers, read and write selection
+     - 2,350
+     - 346
+     - 9.9%
+   * - Floating-point add path (issue, delay line, ``gf_fpu``)
+     - 1,964
+     - 378
+     - 8.3%
+   * - Matrix store: sums and elimination control
+     - 1,830
+     - 3
+     - 7.7%
+   * - Assignment (map step) and output
+     - 1,461
+     - 156
+     - 6.2%
+   * - Reference direction and folds
+     - 1,161
+     - 213
+     - 4.9%
+   * - Sequencer, bank port and stream
+     - 995
+     - 257
+     - 4.2%
+   * - Coefficients: conversion and load
+     - 986
+     - 129
+     - 4.2%
+   * - Initial map
+     - 734
+     - 6
+     - 3.1%
+   * - Reciprocal
+     - 625
+     - 97
+     - 2.6%
+   * - Selection and move
+     - 546
+     - 68
+     - 2.3%
+   * - Tables (stages, sums, matrix entries, directions)
+     - 511
+     - 0
+     - 2.2%
+   * - Anchor and neighbour search
+     - 392
+     - 99
+     - 1.7%
+   * - Lane selects
+     - 162
+     - 0
+     - 0.7%
+   * - Total
+     - 23,752
+     - 2,675
+     - 100%
 
 The modules of the unit synthesis are listed in the following table.
 
-=============  ======  =====
-Module         Cells   Flops
-=============  ======  =====
-``grid_fit``   11,414  1,458
-``mac_lane``    3,588    372
-``mac_lane``    3,609    372
-``gf_feature``  2,839    179
-``gf_fpu``      1,682    202
-``recip_unit``    620     92
-=============  ======  =====
+==============  ======  =====
+Module          Cells   Flops
+==============  ======  =====
+``grid_fit``    11,414  1,458
+``mac_lane``     3,588    372
+``mac_lane``     3,609    372
+``gf_feature``   2,839    179
+``gf_fpu``       1,682    202
+``recip_unit``     620     92
+==============  ======  =====
 
 3. Registers by name
 ====================
@@ -66,21 +118,43 @@ Module         Cells   Flops
 The largest groups of the own level's registers are given in the following
 table. The full list is in ``build/gfit/breakdown.txt``.
 
-==================================  =====  =====================================
-Registers                           Flops  Function
-==================================  =====  =====================================
-``fpr_mantissa``, ``fpr_exponent``    312  Pivot row, inverse, factors, 12 x 26
-``coef``                              128  Coefficients, 8 x 16
-``tag_address``, ``tag_info``          70  Read tags
-``read_data``, ``be_dot_wdata``        96  Bank port
-``convert_value``                      40  Integer to floating-point input
-``best_distance``                      35  Anchor search
-``u_result``, ``v_result``,            96  Map results of each lane
-``field_result``
-``delay_tag``, ``delay_exponent``      60  Adder path delay line
-``ring_counter``                       27  Selection
-Sums, axes, folds, anchor (16 bits)   192  Directions and anchor
-==================================  =====  =====================================
+.. list-table::
+   :header-rows: 1
+   :widths: 44 12 44
+
+   * - Registers
+     - Flops
+     - Function
+   * - ``fpr_mantissa``, ``fpr_exponent``
+     - 312
+     - Pivot row, inverse, factors, 12 x 26
+   * - ``coef``
+     - 128
+     - Coefficients, 8 x 16
+   * - ``tag_address``, ``tag_info``
+     - 70
+     - Read tags
+   * - ``read_data``, ``be_dot_wdata``
+     - 96
+     - Bank port
+   * - ``convert_value``
+     - 40
+     - Integer to floating-point input
+   * - ``best_distance``
+     - 35
+     - Anchor search
+   * - ``u_result``, ``v_result``, ``field_result``
+     - 96
+     - Map results of each lane
+   * - ``delay_tag``, ``delay_exponent``
+     - 60
+     - Adder path delay line
+   * - ``ring_counter``
+     - 27
+     - Selection
+   * - Sums, axes, folds, anchor (16 bits)
+     - 192
+     - Directions and anchor
 
 4. Findings
 ===========

@@ -22,14 +22,30 @@ The following table gives the cells of ``u_gfit`` in the chip's synthesis
 (``build/syn/units.rpt``), the whole fitter in the unit synthesis, and the
 cycles of unit case 12 (146 dots, the longest case) at 2 lanes.
 
-====================================================  ========  ========  =======
-State                                                 Chip      Unit      Case 12
-====================================================  ========  ========  =======
-Release 1.0                                           25,125    23,752    22,712
-Attempt 1: planned changes 1 to 11                    20,402    18,577    22,712
-Attempt 3 on top of attempt 1                         20,358    18,445    22,712
-Attempt 2 on top of attempts 1 and 3 (commit 6f276da) 18,817    17,220    23,083
-====================================================  ========  ========  =======
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - State
+     - Chip
+     - Unit
+     - Case 12
+   * - Release 1.0
+     - 25,125
+     - 23,752
+     - 22,712
+   * - Attempt 1: planned changes 1 to 11
+     - 20,402
+     - 18,577
+     - 22,712
+   * - Attempt 3 on top of attempt 1
+     - 20,358
+     - 18,445
+     - 22,712
+   * - Attempt 2 on top of attempts 1 and 3 (commit 6f276da)
+     - 18,817
+     - 17,220
+     - 23,083
 
 Attempt 1 made the planned changes of the Chitinar-DPD Specification,
 section 2.3.13. The lanes went to five registers, one 16x16 product register
@@ -67,26 +83,61 @@ synthesis of commit 6f276da (``build/gfit/breakdown.txt``), against release
 1.0 (run gfit_breakdown_1_0). Submodules are counted exactly and the own
 level's other cells are shared out by a cost model, as there.
 
-======================================================  =======  =======
-Function                                                1.0      1.1
-======================================================  =======  =======
-Lanes, two                                              7,197    5,753
-Feature stage                                           2,839    2,461
-Floating-point add path                                 1,964    1,485
-Assignment (map step) and output                        1,461    1,126
-Matrix store: sums and elimination control              1,830    1,043
-Sequencer, bank port and stream                           995      780
-Coefficients: conversion and load                         986      720
-Reference direction and folds                           1,161      574
-Initial map                                               734      541
-Selection and move                                        546      515
-Reciprocal                                                625      513
-Tables                                                    511      502
-Matrix store: pivot-row registers and their selection   2,350      440
-Anchor and neighbour search                               392      391
-Lane selects                                              162      376
-Total                                                  23,752   17,220
-======================================================  =======  =======
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Function
+     - 1.0
+     - 1.1
+   * - Lanes, two
+     - 7,197
+     - 5,753
+   * - Feature stage
+     - 2,839
+     - 2,461
+   * - Floating-point add path
+     - 1,964
+     - 1,485
+   * - Assignment (map step) and output
+     - 1,461
+     - 1,126
+   * - Matrix store: sums and elimination control
+     - 1,830
+     - 1,043
+   * - Sequencer, bank port and stream
+     - 995
+     - 780
+   * - Coefficients: conversion and load
+     - 986
+     - 720
+   * - Reference direction and folds
+     - 1,161
+     - 574
+   * - Initial map
+     - 734
+     - 541
+   * - Selection and move
+     - 546
+     - 515
+   * - Reciprocal
+     - 625
+     - 513
+   * - Tables
+     - 511
+     - 502
+   * - Matrix store: pivot-row registers and their selection
+     - 2,350
+     - 440
+   * - Anchor and neighbour search
+     - 392
+     - 391
+   * - Lane selects
+     - 162
+     - 376
+   * - Total                                                  2
+     - 3,752   1
+     - 7,220
 
 4. Verification
 ===============
