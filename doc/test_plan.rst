@@ -223,9 +223,9 @@ period, not a limit of the chip.
 All ten runs pass on the RTL, built with Verilator 5.046 (``--binary
 --timing -O2``, the kit's SRAM models with FUNCTIONAL), and in the four-state
 simulator, where the pin monitor finds no unknown output after reset. In run
-signoff_clean_rebuild, at ``LANES`` = 2, the sign-off bench check passed
-14 of 14 items, and the workload run gave the figures listed in the following
-table.
+signoff_1_1, at ``LANES`` = 2, the sign-off bench check passed 14 of 14
+items, and the workload run gave the figures listed in the following table.
+Release 1.0 gave 22,838 decode cycles (run signoff_clean_rebuild).
 
 .. list-table::
    :header-rows: 1
@@ -235,13 +235,13 @@ table.
      - Value
      - Goal
    * - decode_cycles
-     - 22,838
+     - 23,209
      - none
    * - lanes
      - 2
      - 2 to 6
    * - decode_cycles x lanes
-     - 45,676
+     - 46,418
      - at most 48,000
    * - frame_cycles
      - 85,996

@@ -148,7 +148,7 @@ of the mean wherever the port registers lie, 50 ps inside that window.
 The trunk, the nets of the tree that reach no register, is routed at the
 default width and spacing. The ``clk`` pad sits in the middle of the north
 edge, and the chain from the pad to the tree's first branch runs 3.2 mm on
-Metal4 and Metal5 across the 2,295 um die, with 0.21 ns of wire delay at
+Metal4 and Metal5 across release 1.0's 2,295 um die, with 0.21 ns of wire delay at
 maximum RC. Wires of double width would save about half of that, 0.1 ns,
 against 1.1 ns of room under the 3.5 ns insertion limit. A delay in the trunk
 is common to every register below it, so it moves their arrivals together and
