@@ -51,15 +51,29 @@ rebuilt from the repository by the make target given.
      - ``make bist-record``
      - ``build/bist``
 
-The figures in this document come from the runs named beside them. The
-whole sign-off run ``signoff_clean_rebuild`` built the frozen chip from a
-clean clone and ended SIGNOFF PASS, and ``eco_led`` did the same for the ECO.
-Run ``signoff_one_piece`` later built and signed off both in one
-``make signoff`` with the same layout and the same figures, and run
-``release_1_0`` did so again under the release bars for release 1.0 (commit
-1e12371), with every project check, the views and BIST.
-Figures that rest on the kit's typical SRAM views alone are marked as
-estimates.
+Release 1.0 is commit 1e12371. The whole sign-off run
+``signoff_clean_rebuild`` built its frozen chip from a clean clone and ended
+SIGNOFF PASS, and ``eco_led`` did the same for the ECO. Run
+``signoff_one_piece`` later built and signed off both in one ``make signoff``
+with the same layout and the same figures, and run ``release_1_0`` did so
+again under the release bars, with every project check, the views and BIST.
+
+Release 1.1 recovers area in the grid fitter, with the function at the pins
+unchanged, and moves the chip to a smaller outline. Its layout, built from
+commit 8c5b792, passed the whole sign-off of the frozen chip and of the ECO
+in the ordinary run ``signoff_1_1``, together with the project checks, the
+views and BIST. Of the project checks only the four-state simulation of the
+RTL failed there, on a lane assertion that later commit 86ebddc corrected
+without changing the netlist. Release 1.1 has not been released yet, because
+its release run on a fresh clone under the release bars is still to be
+made.
+
+The figures in this document describe release 1.1's layout and come from
+the runs named beside them: ``signoff_1_1`` and the project's port and
+duty-cycle reports on its layout and sign-off outputs (runs
+``port_slack_1_1`` and ``duty_cycle_1_1``). A figure that still comes from
+release 1.0 or an earlier layout says so, with the reason. Figures that rest
+on the kit's typical SRAM views alone are marked as estimates.
 
 2. Pinout
 =========
@@ -72,6 +86,10 @@ because the kit provides them only as a layout. They are added to the GDS, a
 70 um square per pad, each 8 um beyond the outer edge of its pad cell and
 joined to it on every metal layer of the bond pad. The LED ECO moves no pad,
 so the table below holds for both chips.
+
+The table is generated from release 1.1's layout. Its die is 2,238 um
+square (5,008,644 um2, run ``signoff_1_1``), against 2,295 um for release
+1.0, and the pad order is that of release 1.0.
 
 .. include:: pinout.rst
 
@@ -168,22 +186,21 @@ does not move.
 The falling edge times no path. ``make duty-cycle-report`` timed the routed
 chip at the slow corner, on the maximum-RC wires of the insertion check, with
 the high phase of ``clk`` at 20, 30, 40, 50, 60, 70 and 80% of the period.
-The worst setup slack (+0.8987 ns on those wires, against +1.015 ns at
-sign-off) and the worst hold slack (+0.3143 ns) stayed the same at every
-step, while the falling edge at a register's clock pin moved with the
-waveform. The falling edge enters only the cells' minimum pulse widths,
-which the sign-off command checks at the 50% waveform. In functional mode
-they leave at least 3.3655 ns in either phase at the slow corner (3.7177 ns
-typical, 3.9439 ns fast), so either phase may shrink at the pin to
-0.974 ns, a duty cycle of 11.2% to 88.8%. The chip is therefore specified
-for a duty cycle of 20% to 80% at the ``clk`` pin, the range that was
-timed. These figures come from run ``duty_cycle_1_0``, on the layout and
-the sign-off report of run ``release_1_0``. In scan shift only the 50%
-waveform was timed.
+The worst setup slack (+1.069 ns on those wires, as at sign-off) and the
+worst hold slack (+0.328 ns) stayed the same at every step, while the
+falling edge at a register's clock pin moved with the waveform. The falling
+edge enters only the cells' minimum pulse widths, which the sign-off command
+checks at the 50% waveform. In functional mode they leave at least
+3.3669 ns in either phase at the slow corner (3.7149 ns typical, 3.9359 ns
+fast), so either phase may shrink at the pin to 0.973 ns, a duty cycle of
+11.2% to 88.8%. The chip is therefore specified for a duty cycle of 20% to
+80% at the ``clk`` pin, the range that was timed. These figures come from
+run ``duty_cycle_1_1``, on the layout and the sign-off report of run
+``signoff_1_1``. In scan shift only the 50% waveform was timed.
 
-The clock reaches its latest register or SRAM pin 2.384 ns after the ``clk``
+The clock reaches its latest register or SRAM pin 2.117 ns after the ``clk``
 pin at the slow corner, against the specification's 3.5 ns
-(``check-clock-insertion``, ``signoff_clean_rebuild``).
+(``check-clock-insertion``, ``signoff_1_1``).
 
 4.2 Reset
 ---------
@@ -193,8 +210,8 @@ so it needs no timing against ``clk``. Its release passes through a two-stage
 synchronizer, and the core leaves reset on the second or third ``clk`` edge
 after ``rst_n`` rises. The clock must therefore run at the release. The
 constraints time the release with 3.47 ns (40% of the period) of board delay
-after a rising ``clk`` at the pin, and the chip met that with +2.155 ns at
-the slow corner (``port_slack_1_0``). A release at any other time is safe as
+after a rising ``clk`` at the pin, and the chip met that with +1.911 ns at
+the slow corner (``port_slack_1_1``). A release at any other time is safe as
 well, because of the synchronizer, and moves the exit from reset by one
 cycle at most. Every simulation holds ``rst_n`` low for 16 core cycles with the
 clock running. A shorter pulse was not simulated.
@@ -281,24 +298,28 @@ given in the Chitinar-DPD Specification, section 2.1.2.
      - Hold (ns)
      - Run
    * - Pixel inputs
-     - +4.041
-     - +2.364
-     - ``port_slack_1_0``
+     - +4.162
+     - +2.350
+     - ``port_slack_1_1``
    * - Pixel outputs
-     - +3.164
-     - +7.705
-     - ``port_slack_1_0``
-   * - ``pix_led`` after the ECO
-     - +2.851
-     - +7.827
-     - ``eco_led``
+     - +3.315
+     - +7.826
+     - ``port_slack_1_1``
+   * - Pixel outputs after the ECO
+     - +2.969
+     - +7.829
+     - ``port_slack_1_1``
 
-The first two rows come from ``make port-slack-report`` on the layout and
-the sign-off extraction of release 1.0 (run ``port_slack_1_0``), because the
-sign-off report gives the worst port path of each kind alone. Its worst
-output setup slack (+3.164 ns at ``pix_rst_n``) is 0.06 ns below the
-sign-off command's (+3.225 ns), and every port budget was met in the release
-run (``release_1_0``, 63 of 63 slack items).
+The rows come from the project's port report on the sign-off extraction of
+run ``signoff_1_1`` (run ``port_slack_1_1``), because the sign-off report
+gives the worst port path of each kind alone. The first two rows were timed
+on the frozen chip by ``make port-slack-report``, and the third on the ECO's
+layout with the extraction of its own sign-off. After the ECO the worst
+output setup path ends at ``pix_led`` and the worst hold path at
+``pix_exp``. Where the sign-off report names the same path, the two agree
+(+3.315 ns at ``pix_exp``, and +2.969 ns at ``pix_led`` after the ECO).
+Every port budget was met in both sign-off runs of ``signoff_1_1`` (63 of 63
+slack items each).
 
 6. SPI port
 ===========
@@ -331,16 +352,16 @@ requirements at the chip's pins are given in the following table.
      - at most 10 pF
 
 At 10 MHz the input budget leaves the chip 5 ns before the rising edge,
-which ``spi_mosi`` and ``spi_cs_n`` met with +3.263 ns. ``spi_miso``
-showed +47.79 ns of setup and +2.216 ns of hold (``port_slack_1_0``, setup at
+which ``spi_mosi`` and ``spi_cs_n`` met with +2.641 ns. ``spi_miso``
+showed +47.26 ns of setup and +2.327 ns of hold (``port_slack_1_1``, setup at
 the slow corner, hold at the fast corner). A faster SCK than 10 MHz
 was neither timed nor simulated.
 
 ``irq`` is high while a completed frame has not been acknowledged
 (Chitinar-DPD Interface, section 7). It changes only on the ``clk`` edges
 that raise ``pix_clk``, and it is valid at its pin within four core cycles,
-less 3.47 ns, of such an edge, which it met with +23.14 ns of setup and
-+2.640 ns of hold (``port_slack_1_0``). The host should read it as a level.
+less 3.47 ns, of such an edge, which it met with +23.18 ns of setup and
++2.490 ns of hold (``port_slack_1_1``). The host should read it as a level.
 
 7. Scan test
 ============
@@ -388,19 +409,19 @@ pads. The tester holds the pins as given in the following table.
 With ``test_mode`` at 1 every clock gate is open, the SPI registers run on
 ``clk`` and ``rst_n`` resets the core directly. Chain k runs from
 ``scan_in[k]`` on the north side to ``scan_out[k]`` on the south side. The
-four chains hold 1,687 to 1,688 flops each (``signoff_clean_rebuild``). The
+four chains hold 1,544 to 1,545 flops each (``signoff_1_1``). The
 spare groups' flops are tied and lie in no chain. The length and the first and
 last flop of each chain are written by the layout to
-``build/flow/scan_chains.rpt``. One load of the longest chain takes 1,688
-shift cycles, 67.5 us at 25 MHz.
+``build/flow/scan_chains.rpt``. One load of the longest chain takes 1,545
+shift cycles, 61.8 us at 25 MHz.
 
 The tester drives every input between 4 ns and 16 ns after the rising
 ``clk`` at the pin, and strobes every output 16 ns before the next rising
-edge. The shift mode met these budgets with +15.774 ns of setup slack at the
-slow corner and +0.084 ns of hold at the fast corner
-(``signoff_clean_rebuild``). Capture cycles are timed at 40 ns as well, not
-at 115.2 MHz. A shift simulation of the routed netlist passed each chain
-through exactly its listed length. No test patterns or fault coverage figures
+edge. The shift mode met these budgets with +15.586 ns of setup slack at the
+slow corner and +0.133 ns of hold at the fast corner (``signoff_1_1``).
+Capture cycles are timed at 40 ns as well, not at 115.2 MHz. A shift
+simulation of the routed netlist passed each chain through exactly its
+listed length. No test patterns or fault coverage figures
 are delivered.
 
 8. Memory BIST
@@ -450,14 +471,16 @@ checks that a start is refused during a table build, with capture enabled,
 during a streaming frame and while the back end decodes. It decodes a frame
 before and after BIST. It passed on the routed netlist of the frozen chip,
 with the kit's cell, pad and SRAM models, as ``verify-bist-netlist`` of
-``signoff_clean_rebuild``, and the ECO's netlist passed the sign-off
-command's gate-level runs (``eco_led``, 20 of 20 items).
+``signoff_1_1``, and the ECO's netlist passed the sign-off command's
+gate-level runs (``signoff_1_1``, 20 of 20 items).
 
 ``make bist-record`` starts BIST over SPI on the routed netlists of the
-frozen chip and of the ECO and counts the operations at every SRAM port. In
-the run of the record "Memory BIST on the final netlists", both netlists read
+frozen chip and of the ECO and counts the operations at every SRAM port.
+On release 1.1's netlists, in run ``signoff_1_1``, both netlists read
 ``0x00000003``, and every port saw five reads and five writes of each word,
-as the following table gives. ``BIST_EN`` stood high for 10,246 cycles.
+as the following table gives. ``BIST_EN`` stood high for 10,246 cycles. The
+netlists of release 1.0 gave the same results in the run of the record
+"Memory BIST on the final netlists".
 
 .. list-table::
    :header-rows: 1
@@ -495,9 +518,9 @@ as the following table gives. ``BIST_EN`` stood high for 10,246 cycles.
      - pass
 
 ``make bist-fault`` repeats the run with one cell of ``u_dots_ram1`` stuck
-at 0 in a copy of the SRAM model. Both netlists then read ``0x00001001``
-(done, no pass, ``u_dots_ram1`` failed alone), while ``u_dots_ram0``, built
-from the same macro, passed.
+at 0 in a copy of the SRAM model. In ``signoff_1_1`` both netlists then
+read ``0x00001001`` (done, no pass, ``u_dots_ram1`` failed alone), while
+``u_dots_ram0``, built from the same macro, passed.
 
 9. Power and IR drop
 ====================
@@ -517,14 +540,14 @@ measured.
      - Run
    * - Functional, ``+test=workload`` (dense frames decoded back to back),
        whole run
-     - 30.9 mW
-     - ``signoff_clean_rebuild``
+     - 30.5 mW
+     - ``signoff_1_1``
    * - Functional, the decode of one frame while the next is captured
      - 50.0 mW
-     - Project checks on the first routed layout of the flow
+     - Project checks on the flow's first routed layout, before release 1.0
    * - Scan shift with random fill at 25 MHz
-     - 44.0 mW
-     - Project checks on the first routed layout of the flow
+     - 42.4 mW
+     - ``signoff_1_1``, ``verify-ir``
 
 The core grid is fed from the five ``VDD`` and five ``VSS`` pads alone. The
 static IR drop of each rail is given in the following table, against the
@@ -541,24 +564,28 @@ not analysed.
      - ``VSS``
      - Run
    * - Scan shift, 1.25 times
-     - 7.59 mV (0.63%)
-     - 5.36 mV (0.45%)
-     - ``signoff_clean_rebuild``, ``verify-ir``
+     - 7.69 mV (0.64%)
+     - 6.10 mV (0.51%)
+     - ``signoff_1_1``, ``verify-ir``
    * - Functional, whole run, 1.25 times
-     - 4.29 mV (0.36%)
-     - 3.40 mV (0.28%)
-     - ``signoff_clean_rebuild``, ``verify-ir``
+     - 4.38 mV (0.37%)
+     - 3.38 mV (0.28%)
+     - ``signoff_1_1``, ``verify-ir``
    * - Functional, whole run, 1.0 times
-     - 3.34 mV (0.28%)
-     - 2.65 mV (0.22%)
-     - ``signoff_clean_rebuild``, sign-off ``ir``
+     - 3.41 mV (0.28%)
+     - 2.63 mV (0.22%)
+     - ``signoff_1_1``, sign-off ``ir``
    * - Functional, one frame's decode, 1.25 times
      - 7.14 mV (0.60%)
      - 5.26 mV (0.44%)
-     - Project checks on the first routed layout of the flow
+     - Project checks on the flow's first routed layout, before release 1.0
 
-The scan load binds on both rails. The decode window draws more power than
-the scan load, but its worst drop is lower on both rails.
+The scan load binds on both rails of release 1.1. The decode window of one
+frame was analysed only on the flow's first routed layout, before release
+1.0, where it drew more power than the scan load but gave a lower worst drop
+on both rails. No make target cuts that window from the workload's
+activity, so it was not repeated on a later layout, and its two rows are
+still those of that layout.
 
 10. Views
 =========
@@ -598,9 +625,10 @@ following table.
      - Slow (1.08 V, 125 C), typical (1.2 V, 25 C), fast (1.32 V, -40 C)
 
 The LEF and the three Liberty models of each chip are also kept in the
-repository under ``views/chip`` and ``views/eco``. Each whole sign-off run
-rebuilds them and proves the kept files equal to the new ones, and two
-builds of the views came out byte for byte equal.
+repository under ``views/chip`` and ``views/eco``, written from release
+1.1's layout. Each whole sign-off run rebuilds them and proves the kept
+files equal to the new ones, as ``signoff_1_1`` did. Two builds of release
+1.0's views came out byte for byte equal.
 
 The LEF places each of the 50 pins on its bond pad on TopMetal2, where the
 merged GDS draws it, and blocks the bond pads and their exit strips on
@@ -641,9 +669,13 @@ and the models' voltage map gives the I/O supply the core voltage.
 
 The following limits of the design are known:
 
-- The grid fitter is about three times its planned size, so the chip holds
-  about 55,000 cells against the estimated 31,000. Its serial work of about
-  4,900 cycles lets only two transform lanes meet the back-end budget.
+- Release 1.1 has not been released. Its release run on a fresh clone,
+  under the release bars, is still to be made.
+- After the area recovery of release 1.1 the grid fitter holds 18,817
+  synthesized cells, 1,317 above the target of 17,500 (run
+  ``gfit_recovery``), and the chip holds 48,385 routed cells
+  (``signoff_1_1``) against the estimated 31,000. Only two transform lanes
+  meet the back-end budget (run ``lanes_1_1``).
 - In the reference model, 3.5% of strongly tilted random frames carry a
   wrong symbol, which the decoder mostly reports as undecodable.
 - The testbench does not start a table rebuild in the middle of a decode.
@@ -660,9 +692,12 @@ The following limits of the design are known:
 - Capture in scan mode is timed at 40 ns only, and no test patterns are
   delivered.
 - The slack of each port group comes from the project's own report on the
-  sign-off extraction, which reads up to 0.06 ns below the sign-off
-  command's worst path of each kind. The ECO's port groups other than
-  ``pix_led`` were not reported apart.
+  sign-off extraction. On release 1.0's layout it read up to 0.06 ns below
+  the sign-off command's worst path of each kind, and on release 1.1's it
+  agreed wherever both name the same path. The hold slack of ``pix_led``
+  after the ECO was not reported apart, because the worst hold path of the
+  pixel outputs ends at ``pix_exp``.
 - Under the release bars the DRC check of run ``release_1_0`` ran 591 of the
   kit's rules, without its extra rules. All 863 ran and passed on the same
-  layout in run ``signoff_one_piece``.
+  layout in run ``signoff_one_piece``, and on release 1.1's layout in the
+  ordinary run ``signoff_1_1``.
