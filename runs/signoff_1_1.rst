@@ -61,13 +61,13 @@ The following table gives the figures of run signoff_1_1 against release
      - signoff_1_1
    * - Setup slack, func and bist, slow / typical / fast (ns)
      - +1.015 / +3.270 / +3.256
-     - +1.069 / +3.182 / +3.902
+     - +1.069 / +3.182 / +3.201
    * - Hold slack, slow / typical / fast (ns)
      - +0.349 / +0.190 / +0.084
      - +0.328 / +0.218 / +0.133
    * - Setup slack, shift, slow / typical / fast (ns)
      - +15.774 / +18.759 / +20.298
-     - +17.563 / +20.084 / +21.498
+     - +15.586 / +18.721 / +20.342
    * - Synthesized cells (sign-off count)
      - 45,829
      - 39,256
@@ -114,17 +114,85 @@ The following table gives the figures of run signoff_1_1 against release
      - 26 of 30, 19 of 20
      - 26 of 30, 18 of 20
 
+The setup slack of each mode and corner is the worst of the register and
+output paths, as in release 1.0's column. The worst register path alone
+has +3.902 ns in ``func`` at the fast corner, and in ``shift`` it has
++17.563, +20.084 and +21.498 ns at the slow, typical and fast corners.
+
 Some worst paths moved. The slow corner's setup now ends in the lane's
 neighbour search (``u_feature.slot_y[1]`` to
-``u_lane[1].u_mac.candidate_distance[8]``), and the typical and fast
-corners' in the reset input (``rst_n`` to ``u_clkrst.u_rst_mux``). Hold at
+``u_lane[1].u_mac.candidate_distance[8]``), the typical corner's in the
+reset input (``rst_n`` to ``u_clkrst.u_rst_mux``) and the fast corner's at
+the output ``pix_exp``. In ``shift`` it ends at ``scan_out[0]``. Hold at
 the fast corner ends at ``u_blob.s1_col[2]``.
+
+3a. Port, duty-cycle and clock-tree reports
+===========================================
+
+After the run, the project's three reports on the routed chip were run on
+its layout and its sign-off outputs, at commit 7eb2411, whose flow and
+scripts equal those of 8c5b792. The synthesized netlist in the build folder
+is older than ``rtl/mac_lane.sv`` of commit 86ebddc, which changes an
+assertion alone, so each report was run as ``make -o build/flow/final.def
+<target>`` to keep the layout from being rebuilt. In the main working copy,
+with the netlist held old, ``make -q`` found ``build/flow/final.def`` up to
+date.
+
+``make port-slack-report`` (run port_slack_1_1) timed each port group at
+the slow and fast corners on the sign-off extraction. The same script was
+then run on the ECO's DEF with the parasitics of the ECO's sign-off, in a
+folder of its own. The main lines follow, the last two from the ECO.
+
+.. code-block:: text
+
+   Port: pixel_inputs  slow setup   +4.1615 ns  pix_d[1] to u_core.u_fe.u_capture.sample_data[1]$_DFFE_PN0P_/D
+   Port: pixel_outputs slow setup   +3.3151 ns  u_core.u_fe.u_strobe.pix_exp$_DFFE_PN0P_/Q to pix_exp
+   Port: spi_inputs    slow setup   +2.6412 ns  spi_cs_n to u_core.u_spi.word_addr[5]$_DFFE_PN0P_/RESET_B
+   Port: spi_miso      slow setup  +47.2568 ns  u_core.u_spi.spi_miso$_DFF_PN0_/Q to spi_miso
+   Port: rst_n         slow setup   +1.9107 ns  rst_n to u_core.u_clkrst.u_rst_mux.u_cell/A1
+   Port: irq           slow setup  +23.1789 ns  u_core.u_regs.irq$_DFFE_PN0P_/Q to irq
+   Port: pixel_inputs  fast hold    +2.3497 ns  pix_d[7] to u_core.u_fe.u_capture.sample_data[7]$_DFFE_PN0P_/D
+   Port: pixel_outputs fast hold    +7.8260 ns  u_core.u_fe.u_strobe.pix_led$_DFFE_PN0P_/Q to pix_led
+   Port: spi_miso      fast hold    +2.3272 ns  u_core.u_spi.spi_miso$_DFF_PN0_/Q to spi_miso
+   Port: irq           fast hold    +2.4901 ns  u_core.u_regs.irq$_DFFE_PN0P_/Q to irq
+   Port: pixel_outputs slow setup   +2.9691 ns  u_core.u_fe.u_strobe.pix_led$_DFFE_PN0P_/Q to pix_led
+   Port: pixel_outputs fast hold    +7.8290 ns  u_core.u_fe.u_strobe.pix_exp$_DFFE_PN0P_/Q to pix_exp
+
+Every path that the sign-off report also names reads the same slack to
+0.1 ps, where release 1.0's report read up to 0.06 ns below it. On the ECO
+every other group equals the frozen chip's. The hold of ``pix_led`` after
+the ECO is covered by the group's worst, at ``pix_exp``, and was not
+reported apart.
+
+``make duty-cycle-report`` (run duty_cycle_1_1) timed the chip with the
+high phase of ``clk`` from 20% to 80% and read the pulse widths of the
+sign-off report.
+
+.. code-block:: text
+
+   Duty: as read   setup +1.0689 ns  hold +0.3279 ns
+   Duty: high 20.0% (1.736 ns)  setup +1.0689 ns  hold +0.3279 ns  probe fall moved -2.6040 ns
+   Duty: high 80.0% (6.944 ns)  setup +1.0689 ns  hold +0.3279 ns  probe fall moved +2.6040 ns
+   DUTY CYCLE REPORT DONE
+   Pulse width: narrowest margin 3.3669 ns (slow_1p08V_125C); either phase of the 8.68 ns clock may shrink to 0.973 ns, a duty cycle of 11.2% to 88.8%
+
+``make clock-tree-report`` gave the following lines on the maximum-RC
+wires, and its insertion check the same 2.117 ns as the run.
+
+.. code-block:: text
+
+   Clock: flops       6052 pins, arrival 2.007 to 2.117 ns, mean 2.069 ns, spread 0.110 ns (0.353 ns late minus early)
+   Clock: SRAMs         18 pins, arrival 2.017 to 2.076 ns, mean 2.053 ns, spread 0.060 ns (0.303 ns late minus early)
+   Trunk: 218 nets reach no register, 65296 um of wire, 98.2% of it on Metal4 and Metal5
+
+All three ended with status 0, and their figures went into the integration
+notes.
 
 4. Not covered
 ==============
 
 This was an ordinary run, not the release run on a fresh clone with the
 release bars, which release 1.1 still needs. The port-slack, duty-cycle and
-clock-tree reports were not run on this layout except the clock-tree
-figures of run extraction_correlation, section 3a, and the crosstalk report
-(run crosstalk_1_1).
+clock-tree reports were run after it (section 3a). The decode window's
+power and IR drop, which the integration notes give from the flow's first
+routed layout, were not analysed on this layout.
