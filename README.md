@@ -103,11 +103,11 @@ Release 1.0 is signed off, and `signoff/pending` holds no row. Main's layout
 passed an ordinary sign-off run. The following items are open or are
 limits of the design.
 
-- Release 1.1 is not released. Its release run on a fresh clone, and the
-  integration notes, the BIST record and the port and duty-cycle reports
-  from its layout, are still to be made. `doc/integration.rst` and
-  `runs/bist_final.rst` describe release 1.0; the pinout, the views and the
-  layout pictures are release 1.1's.
+- Release 1.1 is not released. Its release run on a fresh clone with the
+  release bars, and its record, are still to be made. The integration
+  notes, the pinout, the views, the layout pictures, the BIST record and the
+  port, duty-cycle and clock-tree reports give main's layout (run
+  signoff_1_1 and the runs that it names).
 - The grid fitter ends at 18,817 synthesized cells in the chip, 1,317 above
   the target of 17,500 that release 1.1 set, after three attempts (run
   gfit_recovery; Chitinar-DPD Specification, section 2.3.13). By function
@@ -146,7 +146,7 @@ limits of the design.
 - The BIST record runs without delays and plants only single stuck-at cells.
 - The duty cycle of `clk` was timed from 20% to 80% in functional mode alone
   (`make duty-cycle-report`), by the timer, without the pad's and the
-  board's own distortion, on release 1.0's layout.
+  board's own distortion.
 
 ## Building and testing
 
