@@ -119,3 +119,11 @@ $(GFIT_DIR)/breakdown.txt: $(GFIT_DIR)/synth/stat.rpt $(GFIT_DIR)/words.json scr
 	    $(if $(wildcard $(SYN_DIR)/units.rpt),--units $(SYN_DIR)/units.rpt) > $@.tmp
 	mv $@.tmp $@
 	cat $@
+
+# Cells of the fitter by kind in the chip's synthesis and in the unit
+# synthesis, for comparing how each builds the multiplexers
+.PHONY: gfit-cell-types
+gfit-cell-types: $(SYN_DIR)/dpd_chip.v $(GFIT_DIR)/synth/stat.rpt scripts/cell_types.py
+	python3 scripts/cell_types.py $(SYN_DIR)/dpd_chip.v --unit u_gfit --masters > $(GFIT_DIR)/cell_types_chip.txt
+	python3 scripts/cell_types.py $(GFIT_DIR)/synth/grid_fit.v --top grid_fit --masters > $(GFIT_DIR)/cell_types_unit.txt
+	paste $(GFIT_DIR)/cell_types_chip.txt $(GFIT_DIR)/cell_types_unit.txt | grep -E "^(Cells|Kind)"
