@@ -23,3 +23,4 @@ floorplan_1_1_t4,working tree after the first area-recovery attempt (trial outli
 floorplan_1_1_t6,working tree after the first area-recovery attempt (trial outline),2,finishing with the release 1.1 SRAM places and bound repair,51011,0.759,0.000,0.122,none,router 0,not measured,2253,floorplan_1_1.rst
 release_1_1_layout,9d23b5c,2,finishing,48385,0.985,0.000,0.131,none,router 0,56.30,2238,floorplan_1_1.rst
 signoff_1_1,8c5b792 (make signoff with the record),2,whole sign-off of the chip and the LED ECO,48385,1.069,0.000,0.133,none,0,56.30,2238,signoff_1_1.rst
+gfit_mux_trace,89d7254 and trial copies of its RTL and synthesis scripts,2,synthesis trials of the grid fitter,not placed,not read,not read,not read,not routed,not routed,not measured,not measured,gfit_recovery.rst

@@ -730,8 +730,10 @@ The fitter ends at 18,817 cells, 25% below release 1.0 and 1,317 above the
 target of 17,500. The unit synthesis gives 17,220 cells, and the chip's
 synthesis about 9% more. Under the chip's constraints it builds nearly every
 multiplexer of the fitter from gate pairs (3 two-input multiplexer cells in
-``u_gfit`` against 512 in the unit synthesis at the first attempt). The cause
-of that choice was not traced further. By run gfit_recovery
+``u_gfit`` against 512 in the unit synthesis at the first attempt). It does
+so because it cannot show that their selects are known after reset, since
+the fitter's clock, reset and inputs pass the pads, the reset's scan bypass,
+the clock gate, the SRAMs and the extractor (run gfit_mux_trace). By run gfit_recovery
 the two lanes hold 5,753 cells of the unit synthesis (33%), the feature
 stage 2,461, the adder path 1,485, the assignment and output 1,126, and the
 sums and elimination control 1,043. The lanes' two 16x16 multipliers and

@@ -112,8 +112,10 @@ limits of the design.
   the target of 17,500 that release 1.1 set, after three attempts (run
   gfit_recovery; Chitinar-DPD Specification, section 2.3.13). By function
   the lanes hold 33% of it, the feature stage 14% and the adder path 9%.
-  The unit synthesis gives 17,220 cells, and the chip's synthesis builds
-  the fitter's multiplexers from gate pairs, for a reason not traced.
+  The unit synthesis gives 17,220 cells. The chip's synthesis builds the
+  fitter's multiplexers from gate pairs, because it cannot show that their
+  selects are known after reset through the pads, the reset's scan bypass,
+  the clock gate, the SRAM data and the extractor (run gfit_mux_trace).
 - The chip holds 48,385 routed cells against the requirements' estimate of
   31,000. Only `LANES` = 2 meets the back-end budget (run lanes_1_1).
 - Under the release bars the DRC check runs 591 rules, without the kit's
