@@ -135,9 +135,9 @@ level's other cells are shared out by a cost model, as there.
    * - Lane selects
      - 162
      - 376
-   * - Total                                                  2
-     - 3,752   1
-     - 7,220
+   * - Total
+     - 23,752
+     - 17,220
 
 4. Verification
 ===============
@@ -318,5 +318,5 @@ unit synthesis with every input taken as unknown comes within 337 cells of
 the chip's figure and would be the closer estimate of the fitter in the
 chip. Which of the 21 input pads carry the effect, and why a kept border
 alone has it, were not traced. The trial scripts and RTL copies were not
-kept. The breakdown's cost model of section 3 stands on the unit
+kept in the repository. The breakdown's cost model of section 3 stands on the unit
 synthesis and was not run again.

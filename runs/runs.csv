@@ -12,7 +12,7 @@ eco_led,416954f (clean clone) on the 55d8043 layout,2,metal-only ECO and sign-of
 signoff_one_piece,dc0101a (clean clone),2,GDS and sign-off,54844,1.015,0.000,0.084,none,0,55.86,2295,signoff_one_piece.rst
 signoff_one_piece_eco,dc0101a (clean clone) on the same layout,2,metal-only ECO and sign-off,54844,1.015,0.000,0.084,none,0,55.86,2295,signoff_one_piece.rst
 release_rehearsal,f4e38b4 (clean clone) with release bars,2,GDS and sign-off of the chip and the ECO,54844,1.015,0.000,0.084,none,0,55.86,2295,release_rehearsal.rst
-release_1_0,1e12371 (clean clone, tag v1.0) with release bars,2,GDS and sign-off of the chip,54844,1.015,0.000,0.084,none,0,55.86,2295,release_1_0.rst
+release_1_0,1e12371 (clean clone) with release bars,2,GDS and sign-off of the chip,54844,1.015,0.000,0.084,none,0,55.86,2295,release_1_0.rst
 release_1_0_eco,1e12371 (clean clone) with release bars on the same layout,2,metal-only ECO and sign-off,54844,1.015,0.000,0.084,none,0,55.86,2295,release_1_0.rst
 extraction_correlation,2257f22 (finishing stage on the release 1.0 ECO database),2,finishing and routed timing,54844,1.007,0.000,0.080,none,not run,55.86,2295,extraction_correlation.rst
 extraction_correlation_eco,2257f22 (ECO and finishing from the release 1.0 routed database),2,ECO repair and sign-off slack,55252,1.015,0.000,0.112,none,router 0,not measured,2295,extraction_correlation.rst
