@@ -168,7 +168,9 @@ and the decode cycles of the workload stay within the budget at 46,418 of
 
 The chip's synthesis builds ``u_gfit`` from 3 two-input multiplexer cells
 where the unit synthesis uses 396, and its nand, nor and and-or gates make up
-the difference (``make gfit-cell-types`` on commit 89d7254). Run
+the difference (``make gfit-cell-types`` on commit 89d7254). The count
+stops with an error on a netlist that holds no cell of the unit, as it did
+on a one-cell netlist. Run
 gfit_mux_trace traced the choice by single changes of the synthesis inputs,
 at 4 threads and ``LANES`` = 2, on copies of the synthesis scripts and, where
 named, of the RTL, in a build folder outside the repository. No committed
