@@ -127,3 +127,70 @@ gfit-cell-types: $(SYN_DIR)/dpd_chip.v $(GFIT_DIR)/synth/stat.rpt scripts/cell_t
 	python3 scripts/cell_types.py $(SYN_DIR)/dpd_chip.v --unit u_gfit --masters > $(GFIT_DIR)/cell_types_chip.txt
 	python3 scripts/cell_types.py $(GFIT_DIR)/synth/grid_fit.v --top grid_fit --masters > $(GFIT_DIR)/cell_types_unit.txt
 	paste $(GFIT_DIR)/cell_types_chip.txt $(GFIT_DIR)/cell_types_unit.txt | grep -E "^(Cells|Kind)"
+
+# ----------------------------------------------------------------------------
+# Antennas on the final GDS
+# ----------------------------------------------------------------------------
+# The kit's antenna deck counts a diode that only a higher metal joins, and
+# the sign-off check does not see the output pads' inputs. A strict copy of
+# the kit's deck, edited at run time, clears a layer's ratio only where a
+# diode is joined at that layer or below, and judges every gate by the rule
+# without diode. The run takes about 45 minutes on the chip's GDS. The GDS is
+# only read, so that another build's GDS can be named.
+ANTENNA_DECKS     := $(KIT_KLAYOUT)/tech/drc/rule_decks
+ANTENNA_GDS       ?= $(FLOW_DIR)/final.gds
+ANTENNA_ECO_GDS   ?= $(ECO_DIR)/final.gds
+ANTENNA_TOP       ?= dpd_chip
+ANTENNA_DIR       ?= $(BACKEND_CHECKS)/antenna
+ANTENNA_ECO_DIR   ?= $(ECO_DIR)/checks/antenna
+ANTENNA_TEST_DIR  ?= $(BUILD)/antenna_test
+ANTENNA_KLAYOUT   := nice klayout -b
+
+.PHONY: antenna-report antenna-report-eco antenna-report-selftest
+
+antenna-report: $(ANTENNA_DIR)/antenna.lyrdb
+	python3 scripts/antenna_report.py $< --top $(ANTENNA_TOP)
+
+antenna-report-eco:
+	$(MAKE) --no-print-directory antenna-report ANTENNA_GDS=$(ANTENNA_ECO_GDS) ANTENNA_DIR=$(ANTENNA_ECO_DIR)
+
+# Each edit must take, or the copy would be the kit's own deck again.
+# KLayout exits with 0 even where it cannot write the report, so its log is
+# searched for errors too. A relative report path is taken from the GDS's
+# folder, so both paths are made absolute.
+$(ANTENNA_DIR)/antenna.lyrdb: $(ANTENNA_GDS) $(ANTENNA_DECKS)/antenna.drc
+	mkdir -p $(ANTENNA_DIR)
+	rm -f $@ $@.tmp
+	deck_dir=$$(mktemp -d); deck=$$deck_dir/strict.drc; \
+	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+	    -e "s|^ *script_dir = .*|script_dir = '$(ANTENNA_DECKS)'|" $(ANTENNA_DECKS)/antenna.drc > $$deck; \
+	for edit in "put('has_diode', 0)" '{ "d" => diode, var =>' 'area(d) > 0.16 ? 0 : area(#{var})' \
+	        "script_dir = '$(ANTENNA_DECKS)'"; do \
+	    grep -q -F -e "$$edit" $$deck || { echo "ANTENNA REPORT FAIL: the kit's deck did not take the edit $$edit"; \
+	        rm -rf $$deck_dir; exit 1; }; \
+	done; \
+	start=$$(date +%s); \
+	$(ANTENNA_KLAYOUT) -r $$deck -rd input=$(abspath $(ANTENNA_GDS)) -rd topcell=$(ANTENNA_TOP) \
+	    -rd report=$(abspath $@).tmp -rd threads=$(THREADS) > $(ANTENNA_DIR)/antenna.log 2>&1; status=$$?; \
+	rm -rf $$deck_dir; \
+	echo "Antenna: KLayout status $$status after $$(( $$(date +%s) - start )) s on $(ANTENNA_GDS)" | tee -a $(ANTENNA_DIR)/antenna.log; \
+	test $$status -eq 0 || { tail -20 $(ANTENNA_DIR)/antenna.log; echo "ANTENNA REPORT FAIL: KLayout exited with status $$status"; exit 1; }
+	! grep -m 5 "ERROR" $(ANTENNA_DIR)/antenna.log || { echo "ANTENNA REPORT FAIL: KLayout reported errors"; exit 1; }
+	mv $@.tmp $@
+
+# An inverter input on a long wire must fail, and on a short wire, or at a
+# ratio of 210, pass.
+ANTENNA_TEST_CASES := long:fail short:pass margin:pass
+
+antenna-report-selftest:
+	mkdir -p $(ANTENNA_TEST_DIR)
+	$(PYTHON) scripts/antenna_test_gds.py --cells $(KIT_CELLS)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+	    --top antenna_test --out-dir $(ANTENNA_TEST_DIR)
+	status=0; for pair in $(ANTENNA_TEST_CASES); do \
+	    case=$${pair%%:*}; expected=$${pair#*:}; \
+	    if $(MAKE) --no-print-directory antenna-report ANTENNA_GDS=$(ANTENNA_TEST_DIR)/$$case.gds \
+	            ANTENNA_DIR=$(ANTENNA_TEST_DIR)/$$case ANTENNA_TOP=antenna_test; then result=pass; else result=fail; fi; \
+	    if [ $$result = $$expected ]; then echo "Antenna test: $$case gave $$result as expected"; \
+	    else echo "Antenna test: $$case gave $$result, expected $$expected"; status=1; fi; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "ANTENNA SELFTEST PASS"; else echo "ANTENNA SELFTEST FAIL"; fi; exit $$status
