@@ -91,6 +91,8 @@ def main():
         fail(f"{len(missing)} rule categories are missing: {' '.join(missing)}")
 
     # Items
+    if root.find("items") is None:
+        fail("the report holds no item list")
     failing = standing = 0
     items = root.findall("./items/item")
     for item in items:
