@@ -64,9 +64,11 @@ commit 8c5b792, passed the whole sign-off of the frozen chip and of the ECO
 in the ordinary run ``signoff_1_1``, together with the project checks, the
 views and BIST. Of the project checks only the four-state simulation of the
 RTL failed there, on a lane assertion that later commit 86ebddc corrected
-without changing the netlist. Release 1.1 has not been released yet, because
-its release run on a fresh clone under the release bars is still to be
-made.
+without changing the netlist. Release 1.1 is commit 89d7254. Run
+``release_1_1`` rebuilt it on a fresh clone and signed off the chip and the
+ECO under the release bars, with every project check, the views and BIST.
+Every figure that both runs measure came out the same, and the committed
+views equal the ones that the release run built.
 
 The figures in this document describe release 1.1's layout and come from
 the runs named beside them: ``signoff_1_1`` and the project's port and

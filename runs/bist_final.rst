@@ -237,7 +237,9 @@ The same four runs passed in run signoff_1_1 on the netlists of release
 8c5b792): the host read 0x00000003 on both without a fault and 0x00001001
 on both with the planted fault in ``u_dots_ram1``, and DONE was read 11,418
 cycles after the start, with ``BIST_EN`` high for 10,246 cycles at the
-macros, as on release 1.0's netlists.
+macros, as on release 1.0's netlists. The release run release_1_1, on a
+fresh clone of commit 89d7254, read the same registers and cycle counts on
+both of its netlists.
 
 5. Limits
 =========

@@ -8,106 +8,101 @@ results, registers and memory BIST over an SPI slave and gets one interrupt per
 decoded frame. The chip, `dpd_chip`, is built in IHP SG13G2 at 115.2 MHz: one
 flat core with seven SRAMs inside a 50-pad ring.
 
-![Placed chip with its standard cells coloured by unit (legend in the picture), the seven SRAMs and the pad ring, drawn by make picture from the layout of commit 8c5b792](doc/layout.png)
+![Placed chip with its standard cells coloured by unit (legend in the picture), the seven SRAMs and the pad ring, drawn by make picture from the layout of release 1.1, run release_1_1](doc/layout.png)
 
 `doc/layout_wiring.png` shows the Metal4 wiring of the same layout.
 
 ## Status
 
-**Release 1.0** is commit 1e12371. On a fresh clone of it, with an empty
+**Release 1.1** is commit 89d7254. On a fresh clone of it, with an empty
 build folder, `make signoff SIGNOFF_RELEASE=--release` rebuilt the chip
 from the committed files, ran the whole sign-off of `dpd_chip` and of the LED
 ECO (`dpd_chip_eco`) under the release bars, both SIGNOFF PASS, the
 project's checks and memory BIST on both final netlists, and ended with
-status 0 (`runs/release_1_0.rst`, run release_1_0). Release 1.0 stays the
-signed-off release until release 1.1 is released.
+status 0 in 172 minutes (`runs/release_1_1.rst`, run release_1_1). Every
+figure that it recorded equals that of run signoff_1_1, the ordinary run
+with the record on the same layout.
 
-**Release 1.1** is in progress on main. The grid fitter's area was
-recovered with every output bit of every frame unchanged (runs
-gfit_breakdown_1_0 and gfit_recovery), the chip moved to a smaller outline
-with both dot banks beside the fitter (run floorplan_1_1), the flow's
-extraction was brought to sign-off's (run extraction_correlation), and the
-flow closes a crosstalk bound of its own (runs crosstalk_1_0, crosstalk_fix
-and crosstalk_1_1). An ordinary `make signoff` with the record on commit
-8c5b792's layout, run signoff_1_1, gave SIGNOFF PASS for `dpd_chip` (30
-passed) and for the LED ECO (31 passed, frozen 11 of 11), and wrote the
-figures into `runs/signoff.csv` (`runs/signoff_1_1.rst`). Of the project's
-checks only the four-state run of the RTL failed, on a lane assertion that
-read unknown feature slots, which commit 86ebddc fixed without changing the
-netlist. The release run of 1.1 on a fresh clone has not been made yet.
+Against release 1.0 the grid fitter's area was recovered with every output
+bit of every frame unchanged (runs gfit_breakdown_1_0 and gfit_recovery),
+the chip moved to a smaller outline with both dot banks beside the fitter
+(run floorplan_1_1), the flow's extraction was brought to sign-off's (run
+extraction_correlation), and the flow closes a crosstalk bound of its own
+(runs crosstalk_1_0, crosstalk_fix and crosstalk_1_1). Release 1.0 is
+commit 1e12371 (run release_1_0). Commits on main after 89d7254 add
+records, documents and report targets, and change neither the design nor
+the flow.
 
-The main figures of both are given in the following table.
+The main figures of both releases are given in the following table.
 
-| Figure | Release 1.0 (1e12371, release_1_0) | Main (signoff_1_1) |
+| Figure | Release 1.0 (1e12371, release_1_0) | Release 1.1 (89d7254, release_1_1) |
 |---|---|---|
 | Grid fitter `u_gfit`, synthesized cells | 25,125 | 18,817 |
-| Chip, synthesized cells | 45,829 | 39,256 |
-| Routed cells | 54,844 | 48,385 |
+| Chip, synthesized cells (sign-off count) | 45,829 | 39,256 |
+| Placed cells, routed cells | 50,445, 54,844 | 43,378, 48,385 |
 | Die | 2,295 um square, 5,267,025 um2 | 2,238 um square, 5,008,644 um2 |
-| Placed utilization | 53.42% | 53.42% |
+| Utilization, placement / routed | 53.42% / 55.86% | 53.42% / 56.30% |
 | Setup slack, slow corner (func, bist) | +1.015 ns | +1.069 ns |
+| Setup slack, shift, slow corner | +15.774 ns | +15.586 ns |
 | Hold slack, fast corner | +0.084 ns | +0.133 ns |
 | Decode cycles x lanes | 45,676 | 46,418 |
 | Frame rate | 1,340 frames/s | 1,340 frames/s |
 | Power, workload, typical corner | 30.88 mW | 30.47 mW |
 | Static IR drop, functional (VDD, VSS) | 0.278%, 0.221% | 0.284%, 0.219% |
+| Static IR drop, scan shift x 1.25 (VDD, VSS) | 7.59 mV, 5.36 mV | 7.69 mV, 6.10 mV |
 | Clock insertion, latest pin | 2.384 ns | 2.117 ns |
 | Spare distance | 131.1 um | 125.6 um |
+| Coverage, lines / branches | 97.8% / 97.2% | 98.4% / 98.0% |
+| Mutants, all / control | 26 of 30, 19 of 20 | 26 of 30, 18 of 20 |
 
-**RTL freeze** was declared at commit 79ce8c1 for release 1.0. Release 1.1
-lifted it for the grid fitter and its submodules, for the reason that the
-units report gives. The last commit that touches `rtl/` is 86ebddc, which
-changes only an assertion, so its netlist equals the one signed off in run
-signoff_1_1. The LED ECO changes the RTL only as a patch in `eco/`.
+**RTL freeze** holds at release 1.1, whose last commit to touch `rtl/` is
+86ebddc. Release 1.0 froze the RTL at commit 79ce8c1, and release 1.1
+lifted that freeze for the grid fitter and its submodules, for the reason
+that the units report gives. The LED ECO changes the RTL only as a patch in
+`eco/`.
 
 The chip is one flat level with no hardened partition, so the sign-off
 command times it whole and the project's flat timing across a hierarchy does
 not apply.
 
 The following table gives each target of the specification against the
-result measured on main, from run signoff_1_1 unless the row names another
+result of release 1.1, from run release_1_1 unless the row names another
 run. Release 1.0's figures are in `runs/release_1_0.rst`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 8.68 ns (115.2 MHz) | setup slack +1.069 ns at the slow corner, TNS 0 in every mode | signoff_1_1 |
-| Hold | met at the fast corner | +0.133 ns (fast), +0.218 ns (typical), +0.328 ns (slow) | signoff_1_1 |
-| Port budgets (pixel 22.5 ns, SPI 45 ns, `rst_n`/`irq` 40%) | met in every mode | met (slack check 63 of 63 items) | signoff_1_1 |
-| Clock insertion from the `clk` pad | at most 3.5 ns | 2.117 ns at the latest pin, 2.083 ns mean at the port registers, slow corner | `make check-clock-insertion` in signoff_1_1 |
-| Back-end cycles x lanes | at most 48,000 | 23,209 x 2 = 46,418 | `+test=workload` in signoff_1_1 |
-| Frame rate | at least 500 frames/s | 1,340 frames/s (85,996 cycles a frame) | `+test=workload` in signoff_1_1 |
-| Grid fitter cells | at most 17,500 in the chip's synthesis (area recovery of release 1.1) | 18,817, missed after three attempts (open items) | gfit_recovery |
-| Placed cells | nearest 31,000 within the budget, `LANES` 2 to 6 | 48,385 routed (43,378 at placement), `LANES` = 2; 51,391 placed at 4 lanes, which misses the budget | signoff_1_1, lanes_1_1 |
-| Die | square, from the netlist at 53%, at most 5,267,025 um2 | 2,238 um square, 5,008,644 um2 | signoff_1_1 |
-| Starting utilization | 53% | 53.4% at legal placement, 56.3% routed | floorplan check, signoff_1_1 |
-| Static IR drop, 1.25 x the higher load | at most 2% (24 mV) per rail | scan shift binds: VDD 7.69 mV (0.64%), VSS 6.10 mV (0.51%); functional 4.38 / 3.38 mV | `make verify` in signoff_1_1 |
-| Static IR drop, functional load | at most 2% | VDD 0.284% (3.41 mV), VSS 0.219% (2.63 mV) | signoff_1_1 |
-| DRC | clean, no waiver | clean in all 863 rules and density | signoff_1_1 |
-| LVS | clean | clean | signoff_1_1 |
-| Antennas | clean | clean | signoff_1_1 |
-| Routing | no violation, no open net | 0 violations, 0 opens | signoff_1_1 |
-| Spare groups | every cell within 150 um | 125.6 um worst | `make check-spares` in signoff_1_1 |
-| Scan | four chains | 4 chains of 1,544 to 1,545 flops, shift simulated through each | `make verify` in signoff_1_1 |
-| Memory BIST on the final netlists | passes, read over SPI | all seven SRAMs pass on the frozen and the ECO netlist (0x00000003); a planted fault in `u_dots_ram1` is read as that SRAM's failure alone (0x00001001) | `make bist-record bist-fault` in signoff_1_1 |
-| RTL against the final netlist | equal | 6,039 of 6,177 registers proved, the rest equal over 64 random runs | signoff_1_1 |
-| Coverage | 90% lines and branches | 98.4% lines, 98.0% branches | signoff_1_1 |
-| Mutants | 26 of 30, 14 of 20 | 26 of 30, 18 of 20 | signoff_1_1 |
-| Metal-only LED ECO | base layers equal to the frozen GDS | SIGNOFF PASS with the frozen table (0 cells added, moved or resized); only the routing layers differ from the frozen GDS | signoff_1_1 (ECO) |
-| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | built for the chip and the ECO by `make views`; the committed LEF and Liberty files equal a fresh build | rebuilt check (4 of 4) in signoff_1_1 |
+| Core clock | 8.68 ns (115.2 MHz) | setup slack +1.069 ns at the slow corner, TNS 0 in every mode | release_1_1 |
+| Hold | met at the fast corner | +0.133 ns (fast), +0.218 ns (typical), +0.328 ns (slow) | release_1_1 |
+| Port budgets (pixel 22.5 ns, SPI 45 ns, `rst_n`/`irq` 40%) | met in every mode | met (slack check 63 of 63 items) | release_1_1 |
+| Clock insertion from the `clk` pad | at most 3.5 ns | 2.117 ns at the latest pin, 2.083 ns mean at the port registers, slow corner | `make check-clock-insertion` in release_1_1 |
+| Back-end cycles x lanes | at most 48,000 | 23,209 x 2 = 46,418 | `+test=workload` in release_1_1 |
+| Frame rate | at least 500 frames/s | 1,340 frames/s (85,996 cycles a frame) | `+test=workload` in release_1_1 |
+| Grid fitter cells | at most 17,500 in the chip's synthesis (area recovery of release 1.1) | 18,817, missed after three attempts (open items) | units report in release_1_1, gfit_recovery |
+| Placed cells | nearest 31,000 within the budget, `LANES` 2 to 6 | 48,385 routed (43,378 at placement), `LANES` = 2; 51,391 placed at 4 lanes, which misses the budget | release_1_1, lanes_1_1 |
+| Die | square, from the netlist at 53%, at most 5,267,025 um2 | 2,238 um square, 5,008,644 um2 | release_1_1 |
+| Starting utilization | 53% | 53.4% at legal placement, 56.3% routed | floorplan check, release_1_1 |
+| Static IR drop, 1.25 x the higher load | at most 2% (24 mV) per rail | scan shift binds: VDD 7.69 mV (0.64%), VSS 6.10 mV (0.51%); functional 4.38 / 3.38 mV | `make verify` in release_1_1 |
+| Static IR drop, functional load | at most 2% | VDD 0.284% (3.41 mV), VSS 0.219% (2.63 mV) | release_1_1 |
+| DRC | clean, no waiver | clean in the 591 rules and density of the release bars; all 863 rules in signoff_1_1 on the same layout | release_1_1, signoff_1_1 |
+| LVS | clean | clean | release_1_1 |
+| Antennas | clean | clean; a strict copy of the kit's deck finds no item in either GDS | release_1_1, antenna_strict_1_1 |
+| Routing | no violation, no open net | 0 violations, 0 opens | release_1_1 |
+| Spare groups | every cell within 150 um | 125.6 um worst | `make check-spares` in release_1_1 |
+| Scan | four chains | 4 chains of 1,544 to 1,545 flops, shift simulated through each | `make verify` in release_1_1 |
+| Memory BIST on the final netlists | passes, read over SPI | all seven SRAMs pass on the frozen and the ECO netlist (0x00000003); a planted fault in `u_dots_ram1` is read as that SRAM's failure alone (0x00001001) | `make bist-record bist-fault` in release_1_1 |
+| RTL against the final netlist | equal | 6,003 of 6,177 registers proved, the rest equal over 64 random runs | release_1_1 |
+| Coverage | 90% lines and branches | 98.4% lines, 98.0% branches | release_1_1 |
+| Mutants | 26 of 30, 14 of 20 | 26 of 30, 18 of 20 | release_1_1 |
+| Metal-only LED ECO | base layers equal to the frozen GDS | SIGNOFF PASS with the frozen table (0 cells added, moved or resized); only the routing layers differ from the frozen GDS | release_1_1 (ECO) |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | built for the chip and the ECO by `make views`; the committed LEF and Liberty files equal a fresh build | rebuilt check (4 of 4) in release_1_1 |
 | Crosstalk bound (the project's own analysis) | setup and hold at least 0 with coupling at Miller factors 2 (setup, slow) and 0 / 2 (hold, fast) | +0.597 ns setup, +0.110 ns hold | `make crosstalk-report`, run crosstalk_1_1 |
 | CI | within 20 minutes | 531 s (8.9 min) at commit cc93092 | `.ci/run` on a fresh clone with an empty HOME |
 
 ## Open items
 
-Release 1.0 is signed off, and `signoff/pending` holds no row. Main's layout
-passed an ordinary sign-off run. The following items are open or are
-limits of the design.
+Release 1.1 is signed off, and `signoff/pending` holds no row. The
+following items are open or are limits of the design.
 
-- Release 1.1 is not released. Its release run on a fresh clone with the
-  release bars, and its record, are still to be made. The integration
-  notes, the pinout, the views, the layout pictures, the BIST record and the
-  port, duty-cycle and clock-tree reports give main's layout (run
-  signoff_1_1 and the runs that it names).
 - The grid fitter ends at 18,817 synthesized cells in the chip, 1,317 above
   the target of 17,500 that release 1.1 set, after three attempts (run
   gfit_recovery; Chitinar-DPD Specification, section 2.3.13). By function
@@ -120,7 +115,8 @@ limits of the design.
   31,000. Only `LANES` = 2 meets the back-end budget (run lanes_1_1).
 - Under the release bars the DRC check runs 591 rules, without the kit's
   extra rules for designs of over 10,000 cells. Release 1.0 passed all 863
-  in the ordinary run signoff_one_piece, and main's layout in signoff_1_1.
+  in the ordinary run signoff_one_piece, and release 1.1's layout in
+  signoff_1_1.
 - In the model, 3.5% of strongly tilted random frames carry a wrong symbol,
   which the decoder mostly reports as an undecodable frame.
 - The testbench does not start a table rebuild in the middle of a decode.
@@ -128,8 +124,12 @@ limits of the design.
   none visible at the pins (test plan, section 7). The all-module draw
   catches 26 of 30, exactly the bar.
 - The sign-off antenna check cannot see the output pads' inputs, whose LEF
-  gives no gate area. Each of them carries a diode.
-- On main's layout the flow's worst setup slack at the slow corner reads
+  gives no gate area. Each of them carries a diode. A strict copy of the
+  kit's antenna deck (`make antenna-report`, runs antenna_strict_1_1 and
+  antenna_strict_1_1_eco) finds no item in either GDS of release 1.1, but it
+  counts the pad's own diffusion on its input as protection, so a wire into
+  a pad input cannot fail it either.
+- On release 1.1's layout the flow's worst setup slack at the slow corner reads
   0.084 ns below sign-off's, because the router's extractor gives short
   data nets more capacitance than sign-off's (run extraction_correlation,
   section 3a). The 30 ps target holds for hold at the fast corner.
@@ -171,8 +171,8 @@ beside it the project's checks of the routed design and the pinout check,
 then builds the LED ECO and runs its whole sign-off, layer comparison and
 view check, and last runs memory BIST over SPI on both final netlists, with
 and without a planted fault. `SIGNOFF_RELEASE=--release` adds the release
-bars to both whole runs. Each whole run takes 75 to 100 minutes at three
-jobs, and the two overlap.
+bars to both whole runs. Each whole run takes 75 to 110 minutes at three
+jobs, and the two overlap. The release run of 1.1 took 172 minutes in all.
 
 Other targets are listed in the following table.
 
@@ -185,6 +185,9 @@ Other targets are listed in the following table.
 | `make clock-tree-report` | Skew, insertion and trunk wires of `clk` on the final layout |
 | `make port-slack-report` | Worst setup and hold slack of each port group at the slow and fast corners (after `make signoff`) |
 | `make duty-cycle-report` | Worst setup and hold slack of the final layout with the high phase of `clk` at 20 to 80% of its period, and the duty-cycle range that the sign-off run's pulse widths leave (after `make signoff`) |
+| `make crosstalk-report` | Worst setup and hold slack with coupling grounded at Miller factors of 2 (setup, slow corner) and 0 on data, 2 on clock nets (hold, fast corner), the project's own bound (after `make signoff`) |
+| `make antenna-report`, `make antenna-report-eco` | Antennas of the final GDS of the chip or of the ECO under a strict copy of the kit's antenna deck, made at run time (about 45 minutes each); `make antenna-report-selftest` shows it failing on a long wire |
+| `make gfit-breakdown`, `make gfit-cell-types` | The grid fitter's cells by function in a unit synthesis, and its cells by kind in both syntheses |
 | `make picture` | The layout pictures in `doc/` |
 
 ## Tools
