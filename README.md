@@ -96,7 +96,7 @@ run. Release 1.0's figures are in `runs/release_1_0.rst`.
 | Metal-only LED ECO | base layers equal to the frozen GDS | SIGNOFF PASS with the frozen table (0 cells added, moved or resized); only the routing layers differ from the frozen GDS | release_1_1 (ECO) |
 | Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | built for the chip and the ECO by `make views`; the committed LEF and Liberty files equal a fresh build | rebuilt check (4 of 4) in release_1_1 |
 | Crosstalk bound (the project's own analysis) | setup and hold at least 0 with coupling at Miller factors 2 (setup, slow) and 0 / 2 (hold, fast) | +0.597 ns setup, +0.110 ns hold | `make crosstalk-report`, run crosstalk_1_1 |
-| CI | within 20 minutes | 531 s (8.9 min) at commit cc93092 | `.ci/run` on a fresh clone with an empty HOME |
+| CI | within 20 minutes | 759 s (12.7 min) at commit caf96cf | `.ci/run` on a fresh clone with an empty HOME |
 
 ## Open items
 
@@ -162,7 +162,7 @@ the layout flow through global placement with an equivalence check of its
 netlist against the RTL, and runs the sign-off command's early checks and the
 project's floorplan, scan and four-state checks on the placed design. The
 steps run side by side, and the mutant check takes most of the time. CI
-passed in 531 seconds on a fresh clone of commit cc93092 with an empty HOME. `make`
+passed in 759 seconds on a fresh clone of commit caf96cf with an empty HOME. `make`
 alone rebuilds every result from the committed files, through the merged GDS
 and the hand-off views of the chip and of the LED ECO.
 
