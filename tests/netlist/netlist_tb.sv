@@ -31,8 +31,50 @@ module netlist_tb;
         end
     end
 
+    // Window edges
+    // Every edge is printed with its time and the core cycle whose rising
+    // clock edge it follows, so that windows are cut from these lines. At an
+    // interrupt's fall the host has read the frame's result in every run
+    // that streams frames, so the CYCLES word printed there is that frame's.
     always @(posedge bench.irq) begin
         $display("ACTIVITY irq rises at %0.3f ns, cycle %0d", $realtime, bench.cycle);
+    end
+
+    always @(negedge bench.irq) begin
+        $display("ACTIVITY irq falls at %0.3f ns, cycle %0d, result frame %0d cycles %0d", $realtime, bench.cycle,
+                 bench.result_block[bench.WORD_FRAME], bench.result_block[bench.WORD_CYCLES]);
+    end
+
+    always @(posedge bench.pix_fval) begin
+        $display("ACTIVITY fval rises at %0.3f ns, cycle %0d", $realtime, bench.cycle);
+    end
+
+    always @(negedge bench.pix_fval) begin
+        $display("ACTIVITY fval falls at %0.3f ns, cycle %0d", $realtime, bench.cycle);
+    end
+
+    always @(negedge bench.spi_cs_n) begin
+        $display("ACTIVITY select falls at %0.3f ns, cycle %0d", $realtime, bench.cycle);
+    end
+
+    always @(posedge bench.spi_cs_n) begin
+        $display("ACTIVITY select rises at %0.3f ns, cycle %0d", $realtime, bench.cycle);
+    end
+
+    always @(posedge bench.rst_n) begin
+        $display("ACTIVITY reset ends at %0.3f ns, cycle %0d", $realtime, bench.cycle);
+    end
+
+    always @(negedge bench.u_sensor.streaming) begin
+        $display("ACTIVITY sensor stops at %0.3f ns, cycle %0d", $realtime, bench.cycle);
+    end
+
+    always @(posedge bench.u_sensor.streaming) begin
+        $display("ACTIVITY sensor starts at %0.3f ns, cycle %0d", $realtime, bench.cycle);
+    end
+
+    final begin
+        $display("ACTIVITY run ends at %0.3f ns, cycle %0d", $realtime, bench.cycle);
     end
 
 endmodule
