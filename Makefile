@@ -25,6 +25,7 @@ include eco/eco.mk
 -include flow/views.mk
 -include scripts/bist.mk
 -include scripts/docs.mk
+include scripts/power.mk
 
 # ----------------------------------------------------------------------------
 # Targets

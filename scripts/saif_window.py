@@ -23,6 +23,8 @@ def main():
                 value = int(match.group(2)) - int(before[match.group(1)])
                 if value < 0:
                     sys.exit(f"{window_path}: {match.group(1)} falls in line {number}")
+                if value == 0 and match.group(1) == "DURATION":
+                    sys.exit(f"{window_path}: the records stop at the same time, so the window is empty")
                 return f"({match.group(1)} {value})"
 
             window.write(FIELD.sub(subtract, late))
