@@ -28,3 +28,4 @@ antenna_strict_1_1,89d7254 (chip GDS of the release run's fresh clone),2,strict 
 antenna_strict_1_1_eco,89d7254 (LED ECO GDS of the release run's fresh clone),2,strict antenna check of the final GDS,not read,not read,not read,not read,not read,0 antenna items,not measured,2238,antenna_strict.rst
 release_1_1,89d7254 (clean clone) with release bars,2,GDS and sign-off of the chip,48385,1.069,0.000,0.133,none,0,56.30,2238,release_1_1.rst
 release_1_1_eco,89d7254 (clean clone) with release bars on the same layout,2,metal-only ECO and sign-off,48385,1.069,0.000,0.133,none,0,56.30,2238,release_1_1.rst
+power_breakdown_1_1,89d7254 (layout and typical extraction of the release run's fresh clone),2,power by window and unit on the final layout,not read,not read,not read,not read,not read,not read,not measured,2238,power_breakdown_1_1.rst
