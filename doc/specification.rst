@@ -290,3 +290,4 @@ pad sits in the middle of the north edge.
 .. include:: units/layout.rst
 .. include:: units/verification.rst
 .. include:: units/constraints.rst
+.. include:: units/power.rst
