@@ -264,3 +264,76 @@ No fault was found for a memory BIST start, a table rebuild or a reset in
 the middle of a frame: BIST is refused while the back end is busy, a rebuild
 does not touch the fitter, and the fitter has only the core's asynchronous
 reset. The review did not run the chip's testbench, synthesis or timing.
+
+4. Register clock gating
+========================
+
+The power recovery plan (Chitinar-DPD Specification, section 13) was
+reviewed from the requirements and the plan, with the RTL and a trial
+synthesis and layout of the gated design at hand to work cases through:
+scan shift entry and exit, capture, a BIST start, SPI access to gated
+registers, resets with closed gates, the pixel and ``irq`` multicycle paths,
+gate enable timing, insertion, skew and IR. The following table holds one row
+for each finding.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - CG-1
+     - The plan removes the maximum delay from ``rst_n`` and keeps its hold
+       cut. Sign-off's constraint check then fails: ``port_hold: 1 ports
+       are timed against a clock for setup, with hold cut (give an
+       asynchronous one a set_max_delay): rst_n``.
+     - Serious
+     - The maximum delay stays and ends at the synchronizer's clear pins,
+       which synthesis cannot name, so it still gates.
+     - Sign-off's ``constrained`` check, and the gate count of synthesis.
+   * - CG-2
+     - With every gate's test enable on ``test_mode``, a capture runs with
+       every gate open, so no scan pattern sees the enable logic. A nor3
+       that drives only the gates of ``xcoef`` can be stuck at 0 unseen,
+       while XCOEF writes are lost in function. In the trial 588 logic cells
+       fed nothing but gate enables.
+     - Serious
+     - The register clock gates take ``scan_en`` as test enable, so a
+       capture runs their enables. The unit gates keep ``test_mode``.
+     - Floorplan and scan check item ``gate_test_enable``, seen to fail
+       with one gate on ``test_mode``, and the scan shift simulation.
+   * - CG-3
+     - Holding ``test_mode`` at 0 in the equivalence check and sign-off's
+       netlist comparison leaves the reset bypass, the SPI clock and reset
+       muxes and the gates' test enables unproved in test mode.
+     - Minor
+     - With test enables on ``scan_en``, the checks hold ``scan_en`` alone,
+       as up to release 1.1.
+     - Equivalence check and sign-off's ``equiv`` check.
+   * - CG-4
+     - An SPI access could meet a gate on ``spi_clk``. None is there: the
+       125 registers on ``spi_clk`` keep their multiplexers, and the gates of
+       ``u_spi`` hold registers on ``clk``.
+     - Minor
+     - Gates are counted by clock and unit in the release's run record.
+     - Run record of release 1.2.
+   * - CG-5
+     - The plan expects the clock tree to shrink. In the trial it grew from
+       1,266 to 2,201 buffers, because each gated bank of 3 to 6 bits gets a
+       leaf of its own, and the spread over all clock pins rose from 0.111 ns
+       to 0.390 ns, above the 0.25 ns of section 10.3. The port registers
+       stayed within 0.061 ns of their mean.
+     - Minor
+     - The clock tree is measured on the gated layout and section 10.3 is
+       brought to it.
+     - ``make clock-tree-report`` on the release 1.2 layout.
+
+Gate enable setup and hold passed at every gate in the trial, every enable
+starts in the ``clk`` domain, registers behind a unit gate and an inferred
+gate are timed through both, and neither ``irq`` nor the pixel outputs lost
+slack that matters. A reset needs no gate state, since every gated flop has
+an asynchronous clear and the clock runs in reset. The review ran no bench
+case again; functional cases rest on the trial's equivalence check.

@@ -142,15 +142,18 @@ lie behind them where their registers do. Registers without an enable, and
 enables shared by fewer than four bits, keep their clock.
 
 Each gate's test enable (``SCE``) is tied low by synthesis and taken to
-``test_mode`` by the layout's scan step, as the unit gates' are, so every
-gate is open in scan shift and capture and every register stays on its
-chain. In ``func`` and ``bist`` the gates work as the enables of the RTL.
+``scan_en`` by the layout's scan step, so every gate is open while the
+chains shift and follows its enable in a capture, where scan patterns test
+the enable logic. The unit gates keep ``test_mode``. Every register stays on
+its chain. In ``func`` and ``bist`` the gates work as the enables of the
+RTL.
 
 Synthesis puts a gate only where the enable is timed to the register's
 clock and no timing exception covers it. Two constraints change for that
 (sections 12.3 and 12.5). The maximum delay from ``rst_n``, which also
-covers every path through the flops' clear pins, is replaced by its input
-budget, and the test pins get an input delay in ``func`` and ``bist``.
+covered every path through the flops' clear pins, now ends at the reset
+synchronizer's clear pins, and the test pins get an input delay in ``func``
+and ``bist``.
 
 The costs are judged as follows:
 
@@ -182,13 +185,16 @@ is new, and the RTL is unchanged.
      - What it shows
    * - Equivalence of the stitched netlist and the RTL
      - The gates stand for the RTL's enables (clock gates taken as
-       enables), with ``scan_en`` and ``test_mode`` held at 0
+       enables), with ``scan_en`` held at 0 and ``test_mode`` free
    * - Sign-off's RTL and netlist comparison, bench and gate-level runs
      - Every run of the locked chip bench passes on the synthesized and
        final netlists
    * - Scan shift simulation
      - Random bits pass through each of the four chains with every gate
-       open by ``test_mode``
+       open by ``scan_en``
+   * - Floorplan and scan check
+     - Every register clock gate's test enable hangs on ``scan_en`` and
+       every unit gate's on ``test_mode``
    * - Four-state simulation
      - No control output is unknown after reset, gates included
    * - Memory BIST over SPI on both final netlists
