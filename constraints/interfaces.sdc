@@ -105,8 +105,14 @@ set_output_delay -clock clk -min 0.0          [get_ports irq]
 
 # rst_n is asynchronous, and its release is resynchronized by sync_2ff,
 # whose first stage may go metastable. It is bounded to one core period from
-# the board's edge, its input delay included, and has no removal check.
-set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n]
+# the board's edge at the synchronizer's clear pins, its input delay
+# included, and has no removal check. The bound names those pins because
+# one from rst_n alone would also cover every path through the flops' clear
+# pins, where synthesis then keeps each hold multiplexer instead of a clock
+# gate. Synthesis keeps the synchronizer as a module, finds no such pin and
+# drops the line.
+set rst_sync_clears [get_pins -hierarchical *u_rst_sync*/RESET_B]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n] -to $rst_sync_clears
 set_false_path -hold -from [get_ports rst_n]
 
 # The irq register loads only on phase-0 edges (assertion irq_on_phase0 in

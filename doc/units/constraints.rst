@@ -128,10 +128,14 @@ has 4 x 8.68 - 3.47 - 0.26 = 30.99 ns. In one cycle it would have
 
 **Reset.** ``rst_n`` has 3.47 ns (40% of the core period) of input delay
 against ``clk``. It is asynchronous, and its release is resynchronized by
-``sync_2ff``, so it is bounded to one core period from the board's edge, its
-input delay included, and its removal check is cut. Test mode bypasses the
-synchronizer through a mux cell, which the case analysis of ``test_mode``
-closes in the functional modes.
+``sync_2ff``, so it is bounded to one core period from the board's edge at
+the synchronizer's clear pins, its input delay included, and its removal
+check is cut. Test mode bypasses the synchronizer through a mux cell, which
+the case analysis of ``test_mode`` closes in the functional modes. Up to
+release 1.1 the bound ran from ``rst_n`` to any pin. It then also covered
+every path through the flops' clear pins, on which synthesis puts no
+register clock gate, so it now names the synchronizer's clear pins (Power,
+section 13.3).
 
 **Chip select.** ``spi_cs_n`` also reaches the core through ``sync_2ff``
 (``u_cs_sync``), which arms the SPI reset after a core reset. That path is
@@ -221,8 +225,8 @@ in the following table.
      - ``func``, ``bist``
      - Held words qualified by ``sync_2ff`` (``crossings`` check of the
        sign-off configuration)
-   * - ``rst_n``: 8.68 ns maximum delay without clock latency, no hold
-       (removal) check
+   * - ``rst_n`` to the clear pins of ``u_rst_sync``: 8.68 ns maximum delay
+       without clock latency; no hold (removal) check from ``rst_n``
      - ``func``, ``bist``
      - The release passes through ``sync_2ff`` (``crossings``)
    * - ``spi_cs_n`` to ``clk``: 50 ns maximum delay without clock latency, no
@@ -270,6 +274,12 @@ constraints. ``shift`` leaves ``scan_en`` free, so that both the shift paths
 and the capture paths (``scan_en`` low, ``test_mode`` high) are timed. In a
 capture the SPI registers and the core registers share ``clk``, and the paths
 between them are timed for setup and hold like any other.
+
+In ``func`` and ``bist`` the test pins also carry an input delay of 0 against
+``clk``. The case analysis makes them constants, so the delay times nothing
+in the layout. Synthesis ignores case analysis, and without the delay it
+takes every register cleared through the reset's test bypass as untimed and
+gives it no clock gate.
 
 12.6 Layout checks
 ------------------
