@@ -18,7 +18,9 @@ set macros {
     RM_IHPSG13_1P_512x16_c2_bm_bist
 }
 
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+# The cells' Liberty is the copy of the kit's OpenROAD platform, which the
+# layout and sign-off read, because its delay tables differ from the kit's.
+read_liberty $env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 read_liberty $kit/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
 foreach macro $macros {
     read_liberty $kit/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib
@@ -32,8 +34,9 @@ foreach macro $macros {
 }
 
 # Pads would otherwise serve as buffers, and scan flops are put in by the
-# layout's scan step, so synthesis uses neither.
-set_dont_use {sg13g2_IOPad* sg13g2_sdf* sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1}
+# layout's scan step, so synthesis uses neither. Register clock gates are
+# the scan-ready latch gate alone.
+set_dont_use {sg13g2_IOPad* sg13g2_sdf* sg13g2_sighold sg13g2_lgcp_1}
 
 # ----------------------------------------------------------------------------
 # Design
@@ -63,11 +66,17 @@ foreach gate [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"] {
 
 read_sdc -read_dir /opt/signoff $env(SYN_SDC)
 
+# Registers that share an enable get a clock gate instead of their hold
+# multiplexers, from four bits up. The gate's test enable is tied low here
+# and taken to scan_en by the layout's scan step.
+set_clock_gating -cells sg13g2_slgcp_1 -min_bits 4
+
 # ----------------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------------
 
 synthesize -stages $out/stages
+write_hints $out/hints
 report_results > $out/results.rpt
 report_checks -path_count 20 > $out/paths.rpt
 report_cell_usage > $out/cells.rpt

@@ -6,7 +6,9 @@ set kit $env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set out $env(UNIT_DIR)
 set_thread_count $env(UNIT_THREADS)
 
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+# The cells' Liberty is the copy of the kit's OpenROAD platform, which the
+# layout and sign-off read, because its delay tables differ from the kit's.
+read_liberty $env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
 read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 

@@ -13,7 +13,9 @@ comma       := ,
 KIT_REF     := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 SRAMS       := RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist \
                RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_512x16_c2_bm_bist
-SLOW_LIBS   := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+# The cells' Liberty is the platform's copy, which the layout and sign-off
+# read.
+SLOW_LIBS   := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
                $(foreach sram,$(SRAMS),$(KIT_REF)/sg13g2_sram/lib/$(sram)_slow_1p08V_125C.lib)
 
 # ----------------------------------------------------------------------------
@@ -72,14 +74,16 @@ $(FLOW_DIR)/4_place.odb: $(FLOW_DIR)/3_gplace.odb flow/detail_place.tcl
 # below. Pads are read as plain logic, also in the synthesis stages that
 # guide the search, and the scan outputs, which the RTL ties low, are taken
 # off both designs. Reads past the end of an array are x in the reference,
-# which the netlist may fill with any value.
+# which the netlist may fill with any value. A register clock gate stands
+# for the enable that synthesis took from the RTL, and with scan_en low it
+# follows that enable whatever test_mode is.
 EQ_DIR := $(FLOW_DIR)/eqcheck
 
 $(EQ_DIR)/verdict.txt: $(FLOW_DIR)/3_gplace.odb tools/eq_pads.v tools/eq_supply_pads.v tools/drop_ports.py
 	rm -rf $(EQ_DIR)
 	mkdir -p $(EQ_DIR)/in
-	cp -r $(SYN_DIR)/stages $(EQ_DIR)/in/stages
-	for stage in $(EQ_DIR)/in/stages/*.v; do cat tools/eq_pads.v >> $$stage; done
+	cp -r $(SYN_DIR)/hints $(EQ_DIR)/in/hints
+	for stage in $(EQ_DIR)/in/hints/*.v; do cat tools/eq_pads.v >> $$stage; done
 	cp tools/eq_pads.v $(EQ_DIR)/in/pads.v
 	python3 tools/drop_ports.py $(FLOW_DIR)/3_gplace.v $(EQ_DIR)/in/net.v scan_out
 	$(SYNTHESIS) ref --top dpd_chip $(foreach lib,$(SLOW_LIBS),--lib $(lib)) --all-boxes --names slang \
@@ -98,10 +102,11 @@ $(EQ_DIR)/verdict.txt: $(FLOW_DIR)/3_gplace.odb tools/eq_pads.v tools/eq_supply_
 	  echo "clock: [clk, spi_sck]"; \
 	  echo "control_rule: off"; \
 	  echo "constants: {scan_en: 0}"; \
+	  echo "clock_gates: as_enables"; \
 	  echo "reset: {rst_n: 0}"; \
 	  echo "reset_cycles: 2"; \
 	  echo "ignored_cells: [sg13g2_IOPadVdd, sg13g2_IOPadVss, sg13g2_IOPadIOVdd, sg13g2_IOPadIOVss]"; \
-	  echo "hints: ['in/stages']"; \
+	  echo "hints: ['in/hints']"; \
 	  echo "threads: $(THREADS)"; \
 	  echo "budget_wall_s: 600"; \
 	  echo "report_json: report.json"; \
