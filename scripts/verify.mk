@@ -31,14 +31,15 @@ $(FLOW_DIR)/4_place.v $(FLOW_DIR)/4_place.def: $(FLOW_DIR)/4_place.odb
 # Netlist bench for the workload's activity
 # ----------------------------------------------------------------------------
 # The chip bench runs on the netlist in Verilator, with cell models made
-# from the typical Liberty and the kit's SRAM and pad models.
+# from the platform's typical Liberty, which sign-off reads, and the kit's
+# SRAM and pad models.
 NETLIST_SIM_DIR := $(VERIFY_DIR)/netlist
 NETLIST_BENCH   := $(NETLIST_SIM_DIR)/obj/netlist_tb
 BENCH_FILES     := tb/spi_host.sv tb/sensor_model.sv tb/pin_monitor.sv tb/dpd_tb.sv
 
 $(NETLIST_SIM_DIR)/cells.v:
 	mkdir -p $(NETLIST_SIM_DIR)
-	yosys -q -p "read_liberty -ignore_miss_func $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib; \
+	yosys -q -p "read_liberty -ignore_miss_func $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib; \
 	    write_verilog -noattr $@"
 
 $(NETLIST_BENCH): $(NETLIST_SIM_DIR)/cells.v $(VERIFY_NETLIST) $(BENCH_FILES) tests/netlist/netlist_tb.sv \
