@@ -19,10 +19,11 @@ source flow/scan_swap.tcl
 # Outline
 # ----------------------------------------------------------------------------
 
-# The outline was derived from the scanned netlist of release 1.1's RTL
-# (commit 6f276da) at 52.2% starting utilization, which puts the placed
-# design within a point of 53% (Chitinar-DPD Specification, section 9.1).
-# It is an input of the layout: the core is 3,178 sites by 404 rows. The pad
+# The outline was derived from the scanned netlist of release 1.2, whose
+# register clock gates took the place of most hold multiplexers, at 52.2%
+# starting utilization, which puts the placed design within a point of 53%
+# (Chitinar-DPD Specification, section 9.1). It is an input of the layout:
+# the core is 3,126 sites by 397 rows. The pad
 # ring stands 140 um in from the die edge (70 um seal ring offset and 70 um
 # bond pad) with pads 180 um deep, and the core ring takes 35 um more, so the
 # core's lower left corner lies 355 um in, rounded up to the next site in x
@@ -31,11 +32,11 @@ source flow/scan_swap.tcl
 set ring_offset 140.0
 set site_width  0.48
 set row_height  3.78
-set core_sites  3178
-set core_rows   404
+set core_sites  3126
+set core_rows   397
 set margin_x    [expr {740 * $site_width}]
 set margin_y    [expr {94 * $row_height}]
-set die_side    2238.0
+set die_side    2212.0
 set core_width  [expr {$core_sites * $site_width}]
 set core_height [expr {$core_rows * $row_height}]
 

@@ -51,3 +51,89 @@ foreach inst [$block getInsts] {
 }
 
 puts "Scan: $swapped flops swapped to scan flops, $left latches left out"
+
+# ----------------------------------------------------------------------------
+# Test enables of the register clock gates
+# ----------------------------------------------------------------------------
+# Synthesis ties the test enable of each clock gate that it puts in low,
+# through a tree of buffers from one tie cell. Each is taken to scan_en, so
+# that every gate is open while the chains shift and follows its enable in
+# a capture, where the enable logic is then tested. The unit gates keep
+# test_mode. The tie cell and buffers that are left without a load go.
+proc tied_low {net} {
+    while {$net ne "NULL"} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return 0
+        }
+        set master [[$driver getMaster] getName]
+        if {[string match sg13g2_tielo* $master]} {
+            return 1
+        }
+        if {![string match sg13g2_buf_* $master]} {
+            return 0
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return 0
+}
+
+set retied 0
+set ties {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} {
+        continue
+    }
+    set enable [$inst findITerm SCE]
+    set net [$enable getNet]
+    if {$net eq "NULL" || ![tied_low $net]} {
+        continue
+    }
+    $enable disconnect
+    $enable connect $scan_enable
+    if {[lsearch -exact $ties [$net getName]] < 0} {
+        lappend ties [$net getName]
+    }
+    incr retied
+}
+
+set removed 0
+while {[llength $ties] > 0} {
+    set net [$block findNet [lindex $ties 0]]
+    set ties [lrange $ties 1 end]
+    if {$net eq "NULL"} {
+        continue
+    }
+    set driver ""
+    set loads 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        } else {
+            incr loads
+        }
+    }
+    if {$loads > 0 || $driver eq ""} {
+        continue
+    }
+    if {![regexp {^sg13g2_(buf|tielo)} [[$driver getMaster] getName]]} {
+        error "clock gate test enable driven by [[$driver getMaster] getName] [$driver getName]"
+    }
+    foreach iterm [$driver getITerms] {
+        set input [$iterm getNet]
+        if {$input ne "NULL" && [$iterm isInputSignal] && ![$input isSpecial]
+            && [lsearch -exact $ties [$input getName]] < 0} {
+            lappend ties [$input getName]
+        }
+    }
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    incr removed
+}
+
+puts "Scan: $retied clock gates take scan_en as test enable, $removed tie cells and buffers removed"

@@ -90,13 +90,13 @@ if {[info exists env(CHECK_ROUTED)] && $env(CHECK_ROUTED)} {
 # ----------------------------------------------------------------------------
 # Outline
 # ----------------------------------------------------------------------------
-# The outline of release 1.1 (Chitinar-DPD Specification, section 9.1): a
-# 2,238 um square die, and a core of 3,178 sites by 404 rows whose lower left
+# The outline of release 1.2 (Chitinar-DPD Specification, section 9.1): a
+# 2,212 um square die, and a core of 3,126 sites by 397 rows whose lower left
 # corner stands 355.20 um and 355.32 um in from the die's. The figures are
 # written out here rather than read from the floorplan script, so that a
 # changed script shows as a failure.
-set frozen_die  {0.0 0.0 2238.0 2238.0}
-set frozen_core {355.20 355.32 1880.64 1882.44}
+set frozen_die  {0.0 0.0 2212.0 2212.0}
+set frozen_core {355.20 355.32 1855.68 1855.98}
 set die_now  [list [microns [$die xMin]] [microns [$die yMin]] [microns [$die xMax]] [microns [$die yMax]]]
 set core_now [list [microns [$core xMin]] [microns [$core yMin]] [microns [$core xMax]] [microns [$core yMax]]]
 proc same_box {a b} {
@@ -479,12 +479,16 @@ report scan_chain_ends [expr {![llength $bad_ends] && [llength $chain_ends] == $
     "last flops [join $chain_ends { }]"
 
 # Every scan enable pin hangs on the scan_en pad through buffers, delay cells
-# and an even number of inverters.
-set enable_pad [$block findInst u_pad_scan_en]
-set enabled {}
-set inverted {}
-if {$enable_pad ne "NULL"} {
-    set queue [list [list [[$enable_pad findITerm p2c] getNet] 0]]
+# and an even number of inverters, and so does the test enable of every
+# register clock gate, so that capture tests the gates' enables. The unit
+# gates' test enables hang on the test_mode pad in the same way.
+proc test_pins {block pad} {
+    set found {}
+    set inst [$block findInst $pad]
+    if {$inst eq "NULL"} {
+        return $found
+    }
+    set queue [list [list [[$inst findITerm p2c] getNet] 0]]
     while {[llength $queue]} {
         set queue [lassign $queue item]
         lassign $item net parity
@@ -494,7 +498,7 @@ if {$enable_pad ne "NULL"} {
             set inst [$iterm getInst]
             set master [[$inst getMaster] getName]
             if {[[$iterm getMTerm] getName] eq "SCE"} {
-                dict set [expr {$parity ? "inverted" : "enabled"}] [$inst getName] 1
+                dict set found [$inst getName] $parity
             } elseif {[regexp {^sg13g2_(buf|dlygate|inv)} $master -> kind]} {
                 set next [expr {$kind eq "inv" ? !$parity : $parity}]
                 foreach out [$inst getITerms] {
@@ -503,10 +507,48 @@ if {$enable_pad ne "NULL"} {
             }
         }
     }
+    return $found
 }
-set stray [expr {[dict size $scan_flops] - [dict size $enabled]}]
-report scan_enable [expr {[dict size $scan_flops] && $stray == 0 && ![dict size $inverted]}] \
-    "[dict size $enabled] of [dict size $scan_flops] scan enables on the scan_en tree, [dict size $inverted] inverted"
+
+set on_scan_en   [test_pins $block u_pad_scan_en]
+set on_test_mode [test_pins $block u_pad_test_mode]
+set unit_gate_pattern {u_core.u_clkrst.u_*_gate.u_cell}
+set enabled   0
+set inverted  0
+set gates     0
+set unit_gates 0
+set gate_faults {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {[dict exists $scan_flops $name]} {
+        if {[dict exists $on_scan_en $name]} {
+            incr enabled
+            incr inverted [dict get $on_scan_en $name]
+        }
+    } elseif {$master eq "sg13g2_slgcp_1"} {
+        if {[string match $unit_gate_pattern $name]} {
+            incr unit_gates
+            set want $on_test_mode
+            set other $on_scan_en
+            set pad test_mode
+        } else {
+            incr gates
+            set want $on_scan_en
+            set other $on_test_mode
+            set pad scan_en
+        }
+        if {![dict exists $want $name] || [dict get $want $name] || [dict exists $other $name]} {
+            lappend gate_faults "$name not on $pad alone"
+        }
+    }
+}
+set stray [expr {[dict size $scan_flops] - $enabled}]
+report scan_enable [expr {[dict size $scan_flops] && $stray == 0 && !$inverted}] \
+    "$enabled of [dict size $scan_flops] scan enables on the scan_en tree, $inverted inverted"
+report gate_test_enable [expr {$gates + $unit_gates > 0 && ![llength $gate_faults]}] \
+    [expr {[llength $gate_faults] ? "[llength $gate_faults] clock gates misplaced, first [lrange $gate_faults 0 2]"
+           : "$gates register clock gates on scan_en, $unit_gates unit gates on test_mode"}]
 
 # ----------------------------------------------------------------------------
 # Routing layers

@@ -102,7 +102,7 @@ reason = "Output pads drive the 10 pF board load, which their delay tables cover
 hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "The layout swaps every flop for its scan twin and stitches four chains by location after global placement"
+reason = "The layout swaps every flop for its scan twin, takes the test enable of every register clock gate from scan_en, where synthesis tied it low, and stitches four chains by location after global placement"
 
 # ----------------------------------------------------------------------------
 # Crossings
