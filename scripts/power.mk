@@ -122,3 +122,25 @@ power-correlation: $(POWER_DIR)/summary.txt
 	$(POWER_BREAKDOWN) --signoff $(POWER_SIGNOFF) --signoff-report $(dir $(POWER_SIGNOFF))../report.json \
 	    --out $(POWER_DIR)/correlation.txt > $(POWER_DIR)/correlation.log 2>&1; status=$$?; \
 	    sed -n '/^Whole run against/,$$p' $(POWER_DIR)/correlation.txt; test $$status -eq 0
+
+# ----------------------------------------------------------------------------
+# IR drop of a window
+# ----------------------------------------------------------------------------
+# The static drop of each rail at 1.25 times a window's load, for the
+# integration notes, on the same wires as the IR-drop check of make verify.
+POWER_IR_WINDOWS ?= decode
+
+.PHONY: power-window-ir
+
+power-window-ir: $(foreach window,$(POWER_IR_WINDOWS),$(POWER_DIR)/ir/$(window)/result.txt)
+	cat $^
+
+$(POWER_DIR)/ir/%/result.txt: $(POWER_DIR)/windows/%.saif $(POWER_DEF) scripts/ir_drop.tcl
+	mkdir -p $(@D)
+	IR_DEF=$(POWER_DEF) IR_SPEF=$(VERIFY_SPEF) IR_THREADS=$(IR_THREADS) IR_SCALE=$(IR_SCALE) \
+	IR_LIMIT_PCT=$(IR_LIMIT_PCT) IR_LOAD=functional IR_DIR=$(@D) IR_SDC=constraints/func.sdc \
+	IR_SAIF=$< IR_SCOPE=$(POWER_SCOPE) \
+	    openroad -exit -no_init -threads $(IR_THREADS) scripts/ir_drop.tcl > $(@D)/run.log 2>&1 \
+	    || { tail -20 $(@D)/run.log; exit 1; }
+	test $$(grep -c '^IR functional' $@) -eq 2 || { echo "POWER IR FAIL: $@ holds no result of each rail"; exit 1; }
+	! grep ' FAIL' $@ || { echo "POWER IR FAIL: a rail of window $* is over the limit"; exit 1; }
