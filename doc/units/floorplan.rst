@@ -13,13 +13,16 @@ configure. The layout picture of the README shows the placed design.
 9.1 Die and core
 ----------------
 
-The chip holds about 48,400 placed cells in release 1.1. The 31,000 cells of
-the requirements were an estimate made before any synthesis. The first
-synthesis of the whole chip (run lanes_trial) gave 47,351, 56,099 and 64,783
-cells at ``LANES`` = 2, 4 and 6, so the chip is built with 2 lanes. Release
-1.0 synthesized to 45,829 cells and held 54,844 after routing. The grid
-fitter's area recovery (run gfit_recovery) took the synthesized chip to
-39,224 cells, and the outline was derived again for release 1.1.
+The chip holds about 48,400 placed cells in release 1.1 and 43,400 in release
+1.2. The 31,000 cells of the requirements were an estimate made before any
+synthesis. The first synthesis of the whole chip (run lanes_trial) gave
+47,351, 56,099 and 64,783 cells at ``LANES`` = 2, 4 and 6, so the chip is
+built with 2 lanes. Release 1.0 synthesized to 45,829 cells and held 54,844
+after routing. The grid fitter's area recovery (run gfit_recovery) took the
+synthesized chip to 39,224 cells, and the outline was derived again for
+release 1.1. In release 1.2 register clock gates took the place of most hold
+multiplexers (section 13.3), the chip synthesized to 32,326 cells, and the
+outline was derived a third time.
 
 The outline is an input of the layout. It is derived once from the
 synthesized netlist, after every flip-flop has been swapped to its scan
@@ -40,55 +43,65 @@ carries 15 pads of 80 um and a filler beside each, so the die is never
 smaller than 1,856 um.
 
 The derivation is given in the following table for release 1.0 (run
-signoff_clean_rebuild) and release 1.1 (commit 9d23b5c), both at ``LANES`` =
-2.
+signoff_clean_rebuild), release 1.1 (commit 9d23b5c) and release 1.2 (run
+signoff_1_2), all at ``LANES`` = 2.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 24 24 18
+   :widths: 25 21 21 21 12
 
    * - Quantity
      - Release 1.0
      - Release 1.1
+     - Release 1.2
      - Source
    * - Synthesized cells
      - 45,829
      - 39,224
+     - 32,326
      - netlist
    * - Cell area after the scan swap
      - 790,108 um2
      - 696,105 um2
+     - 656,493 um2
      - netlist
    * - SRAM area (seven macros)
+     - 518,032 um2
      - 518,032 um2
      - 518,032 um2
      - macro LEF
    * - Core, at 52.2%
      - 1,583.04 x 1,583.82 um (3,298 sites, 419 rows)
      - 1,525.44 x 1,527.12 um (3,178 sites, 404 rows)
+     - 1,500.48 x 1,500.66 um (3,126 sites, 397 rows)
      - derived
    * - Margin from die edge to core (x, y)
+     - 355.20 um, 355.32 um
      - 355.20 um, 355.32 um
      - 355.20 um, 355.32 um
      - pad ring, core ring, grid
    * - Die
      - 2,295 um square (5,267,025 um2)
      - 2,238 um square (5,008,644 um2)
+     - 2,212 um square (4,892,944 um2)
      - derived
    * - Cells after legal placement
      - 50,445 cells, 821,312 um2
      - 43,378 cells, 726,435 um2
+     - 36,829 cells, 691,352 um2
      - placement
    * - Placed utilization
      - 53.42%
      - 53.42%
+     - 53.71%
      - placement
    * - Cells after routing
      - 54,844
      - 48,385
+     - 43,401
      - routed layout
 
-The outline of release 1.1 is fixed in the floorplan stage, which sets it
+The outline of release 1.2 is fixed in the floorplan stage, which sets it
 whatever the netlist and prints the netlist's cell area and the utilization
 that follows from it. The floorplan check (section 12.6) fails when the die
 or the core differs from that outline and when the placed utilization
@@ -101,71 +114,94 @@ The floorplan stops with an error on a narrower core rather than moving a
 macro.
 
 The cells of each unit at ``LANES`` = 2, without pads and macros, are given
-in the following table for release 1.0 (run release_1_0) and release 1.1
-(commit 9d23b5c), as synthesized and after legal placement. Placement
-counts a cell by the unit in its name, so buffers that repair adds between
-units count apart, and synthesis varies by some cells between runs of an
-unchanged unit.
+in the following table for release 1.0 (run release_1_0), release 1.1
+(commit 9d23b5c) and release 1.2 (run signoff_1_2), as synthesized and after
+legal placement. Placement counts a cell by the unit in its name, so buffers
+that repair adds between units count apart, and synthesis varies by some
+cells between runs of an unchanged unit. A register clock gate counts in the
+unit of its registers.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 15 15 15 15
+   :widths: 28 12 12 12 12 12 12
 
    * - Unit
      - Synthesized, 1.0
      - Synthesized, 1.1
+     - Synthesized, 1.2
      - Placed, 1.0
      - Placed, 1.1
+     - Placed, 1.2
    * - Grid fitter with two lanes (``u_gfit``)
      - 25,125
      - 18,817
+     - 16,898
      - 22,784
      - 17,812
+     - 15,812
    * - Blob extractor (``u_blob``)
      - 7,360
      - 7,161
+     - 5,172
      - 6,435
      - 6,600
+     - 4,764
    * - Registers (``u_regs``)
      - 3,883
      - 3,893
+     - 1,977
      - 3,492
      - 3,522
+     - 1,862
    * - Sequence decoder (``u_seqd``)
      - 2,232
      - 2,178
+     - 1,913
      - 2,064
      - 2,072
+     - 1,831
    * - Pixel front end (``u_fe``)
      - 2,158
      - 2,155
+     - 1,567
      - 2,031
      - 2,041
+     - 1,507
    * - Symbol reader (``u_sym``)
      - 1,730
      - 1,739
+     - 1,734
      - 1,636
      - 1,654
+     - 1,638
    * - SPI slave (``u_spi``)
      - 667
      - 662
+     - 548
      - 615
      - 613
+     - 514
    * - SRAM wrappers, collars, BIST controller, core level and clocks
      - 2,642
      - 2,619
+     - 2,517
      - 2,298
      - 2,299
+     - 2,257
    * - Repair buffers, ``scan_en`` tree and tie cells
+     - 0
      - 0
      - 0
      - 9,090
      - 6,765
+     - 6,644
    * - Total
      - 45,797
      - 39,224
+     - 32,326
      - 50,445
      - 43,378
+     - 36,829
 
 9.2 Pad ring
 ------------

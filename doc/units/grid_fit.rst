@@ -739,3 +739,9 @@ stage 2,461, the adder path 1,485, the assignment and output 1,126, and the
 sums and elimination control 1,043. The lanes' two 16x16 multipliers and
 accumulators and the feature stage's four 16x8 products are needed at the
 stated throughput, and the remaining control is spread over the phases.
+
+In release 1.2 synthesis puts register clock gates in place of the hold
+multiplexers of every enable shared by four or more bits (section 13.3). The
+fitter's RTL is unchanged, and the chip's synthesis gives it 16,898 cells,
+below the 17,500 that release 1.1 missed, with 255 register clock gates, 80
+of them in its two lanes (run signoff_1_2).

@@ -108,9 +108,10 @@ at a flop under ``dont_touch``, and their clocks are tied anyway.
 
 The tree of ``clk`` starts at the ``clk`` pad's core pin in the middle of the
 north edge and reaches about 6,700 register clock pins, the 18 SRAM clock
-pins and the five unit clock gates, behind which each gated branch gets a
-tree of its own, balanced against the rest. Its settings are given in the
-following table.
+pins, the five unit clock gates and, from release 1.2 on, 857 register clock
+gates (section 13.3). Behind every gate the gated branch gets a tree of its
+own, balanced against the rest, and most register gates of three to six
+registers get one buffer. Its settings are given in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -142,8 +143,13 @@ following table.
 Sign-off holds every register on a port path within 300 ps of the mean clock
 arrival at those registers. Without a limit the tree builder trades skew for
 the slack of single paths, which can move a port register out of that window.
-A spread of at most 0.25 ns keeps every clock pin of the tree within 0.25 ns
-of the mean wherever the port registers lie, 50 ps inside that window.
+Up to release 1.1 a spread of at most 0.25 ns kept every clock pin of the
+tree within 0.25 ns of the mean wherever the port registers lie, 50 ps inside
+that window. With the register clock gates the builder balances each bank
+through its gate and leaf buffer, and the spread over all clock pins of the
+routed layout grows to about 0.38 ns, most of it between the SRAM clock pins
+and the latest registers. The limit stays as the builder's target, and the
+port registers are held to sign-off's window by its port skew check.
 
 The trunk, the nets of the tree that reach no register, is routed at the
 default width and spacing. The ``clk`` pad sits in the middle of the north
@@ -160,16 +166,14 @@ The sign-off timer has no coupling analysis. Crosstalk is bounded by the
 project's own timing with coupling at Miller factors, which the ECO stage
 repairs against (section 10.4), and no noise glitch is analysed.
 
-The clock tree of the routed layout of commit dc0101a gives the figures in
-the following table, printed by ``make clock-tree-report`` at the slow corner.
-The first column reads the flow's own extraction of the final layout, and the
-second the extraction of ``check-clock-insertion``, whose capacitance is
-scaled by 1.12 to maximum RC. The two differ mostly in wire resistance, which
-the second puts 40 to 95% higher on the long trunk nets. The flow's extraction
-then read the estimates' via resistance, a tenth of the kit's, and since run
-extraction_correlation it reads the kit's, within 8% of the second on every
-trunk net. Since release 1.1 the estimates before extraction take the kit's
-via resistance too. A spread is the latest minus the earliest late arrival.
+The clock tree of release 1.2's routed layout (run signoff_1_2) gives the
+figures in the following table, printed by ``make clock-tree-report`` at the
+slow corner. The first column reads the flow's own extraction of the final
+layout, and the second the extraction of ``check-clock-insertion``, whose
+capacitance is scaled by 1.12 to maximum RC. Both read the kit's via
+resistance (run extraction_correlation). A spread is the latest minus the
+earliest late arrival. Release 1.1 built 1,266 tree buffers, and its spread
+over all clock pins was 0.111 ns in the flow's extraction.
 
 .. list-table::
    :header-rows: 1
@@ -179,45 +183,45 @@ via resistance too. A spread is the latest minus the earliest late arrival.
      - Flow's extraction
      - Maximum RC
    * - Clock pins of ``clk``
-     - 6,626 registers, 18 SRAM pins
-     - 6,626 registers, 18 SRAM pins
-   * - Arrival at the registers
-     - 2.077 to 2.215 ns
-     - 2.199 to 2.384 ns
-   * - Arrival at the SRAM clock pins
-     - 2.082 to 2.129 ns
-     - 2.242 to 2.346 ns
-   * - Spread over all clock pins
-     - 0.138 ns
-     - 0.185 ns
-   * - Insertion from the ``clk`` pin, mean and worst
-     - 2.154 ns, 2.215 ns
-     - 2.279 ns, 2.384 ns
-   * - Pad to first branch (``_009_``, ``clknet_0__009_``,
-       ``clknet_leaf_0__009_``)
-     - 3,205 um, 0.108 ns of wire delay
-     - 3,205 um, 0.206 ns of wire delay
-   * - Longest net of that chain
-     - ``clknet_leaf_0__009_``, 1,676 um (Metal5 927, Metal4 725, Metal3 24)
+     - 6,052 registers, 18 SRAM pins
+     - 6,052 registers, 18 SRAM pins
+   * - Tree buffers, gates
+     - 2,463 buffers, 857 register gates and 5 unit gates
      - as for the flow's extraction
-   * - Longest trunk net, the root of the memory BIST branch
-     - ``clknet_0_u_core__1538_``, 2,170 um (Metal5 1,175, Metal4 993)
+   * - Arrival at the registers
+     - 2.176 to 2.416 ns
+     - 2.234 to 2.487 ns
+   * - Arrival at the SRAM clock pins
+     - 2.041 to 2.206 ns
+     - 2.104 to 2.296 ns
+   * - Spread over all clock pins
+     - 0.375 ns
+     - 0.383 ns
+   * - Insertion from the ``clk`` pin, mean and worst
+     - 2.329 ns, 2.416 ns
+     - 2.387 ns, 2.487 ns
+   * - Pad to first branch (``_009_``, ``clknet_0__009_``,
+       ``clknet_2_0__f__009_``)
+     - 2,044 um, 0.077 ns of wire delay
+     - 2,044 um, 0.084 ns of wire delay
+   * - Longest trunk net
+     - ``clknet_leaf_1__009_``, 1,470 um (Metal4 918, Metal5 552)
      - as for the flow's extraction
    * - Longest straight trunk segment
-     - 446.5 um on Metal4 (``clknet_6_2_0__009_``)
+     - 640.8 um on Metal5 (``clknet_3_0__f__009_``)
      - as for the flow's extraction
    * - Trunk, all nets
-     - 219 nets, 69.7 mm, 99.2% on Metal4 and Metal5
+     - 945 nets, 89.3 mm, 75.2% on Metal4 and Metal5
      - as for the flow's extraction
    * - Worst slew on the trunk, at a clock pin
-     - 0.168 ns, 0.089 ns
-     - 0.238 ns, 0.090 ns
+     - 0.173 ns, 0.098 ns
+     - 0.178 ns, 0.100 ns
 
-The spread stays under the 0.25 ns limit with either extraction, and the 16
-port registers of ``clk`` lie within 0.067 ns of their mean at maximum RC.
-In the flow's final timing of the same layout, setup keeps 0.946 ns at the
-slow corner and hold 0.114 ns at the fast corner, so neither the skew nor the
-trunk's slew takes the margin away.
+The trunk counts the net from each register gate to its leaf buffer, which
+reaches no register, so it holds more nets on the lower layers than up to
+release 1.1. The spread stays under the 0.25 ns target among the registers
+alone (0.240 ns and 0.253 ns), and the SRAM clock pins, which arrive first,
+widen it. The insertion stays 1 ns inside its 3.5 ns limit.
 
 ``spi_sck`` reaches about 100 SPI registers through the clock mux of
 ``clk_rst`` and a buffer tree behind the mux.

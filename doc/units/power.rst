@@ -127,7 +127,9 @@ it falls short.
      - RTL change in the wake logic
      - Covered by register gating of the front end
    * - Clock tree buffering
-     - Follows from register gating, which halves the root tree's sinks
+     - Follows from register gating. The tree builder gives each gated bank
+       a leaf buffer of its own, so the tree grows (finding CG-5), but those
+       leaves switch only while their gate is open
      - None
      - No separate change
 
@@ -135,7 +137,12 @@ it falls short.
 --------------------------
 
 Synthesis turns each enable that at least four register bits share into a
-latch clock gate and drops the bits' hold multiplexers. A gate drives
+latch clock gate and drops the bits' hold multiplexers. In release 1.2 it
+puts in 857 gates for 3,832 of the 6,177 registers: 255 in the grid fitter,
+248 in the blob extractor, 193 in the host registers, 100 in the front end,
+37 in the sequence decoder, 16 in the SPI slave's core side, 6 at the core
+level and 2 in the BIST controller. Every one gates ``clk``; the registers on
+``spi_clk`` keep their multiplexers. A gate drives
 three to six bits, as far as one gate cell can drive. The
 five unit gates of section 5 stay as instantiated, and the inferred gates
 lie behind them where their registers do. Registers without an enable, and
@@ -203,3 +210,76 @@ is new, and the RTL is unchanged.
      - Clock-gating checks of every gate, setup, hold, insertion and skew
    * - ``make power-windows`` on the new layout
      - Each window and the average at 500 frames/s against release 1.1
+
+13.5 Results
+------------
+
+The power of release 1.2's layout in each window is given in the following
+table against release 1.1 (runs power_breakdown_1_2 and power_breakdown_1_1,
+sign-off's typical extraction).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 12 12 12 12
+
+   * - Group (mW), 1.2 against 1.1
+     - Whole
+     - Decode
+     - Frame
+     - Idle
+     - Scan shift
+   * - Clock network and gates
+     - 6.96 (7.99)
+     - 10.56 (12.04)
+     - 7.28 (8.36)
+     - 3.87 (4.54)
+     - 3.22 (2.94)
+   * - Registers
+     - 5.59 (16.25)
+     - 12.38 (27.61)
+     - 6.08 (18.16)
+     - 2.15 (9.49)
+     - 13.52 (15.52)
+   * - Other logic
+     - 0.87 (1.03)
+     - 2.95 (3.24)
+     - 0.93 (1.10)
+     - 0.01 (0.02)
+     - 15.21 (16.89)
+   * - SRAM macros
+     - 1.88 (1.88)
+     - 3.82 (3.82)
+     - 2.11 (2.11)
+     - 0.26 (0.26)
+     - 5.87 (5.88)
+   * - Pads
+     - 3.59 (3.59)
+     - 3.58 (3.58)
+     - 3.60 (3.60)
+     - 3.58 (3.58)
+     - 6.96 (6.96)
+   * - Total
+     - 18.89 (30.74)
+     - 33.29 (50.29)
+     - 20.00 (33.32)
+     - 9.87 (17.89)
+     - 44.77 (48.19)
+
+Every window draws less than in release 1.1. The registers' power falls to
+a third in the whole run and the frame period, to less than half in the
+decode, where the lanes load in most cycles, and to less than a quarter idle, where
+the host registers and the front end now hold behind closed gates. In scan
+shift every gate is open, so the clock group rises by 0.28 mW with the gates'
+own clock pins, while the hold cells that random fill toggled are gone. The
+SRAMs and pads are unchanged. The registers that keep their clock are those
+without an enable, such as the SRAM wrappers' read-data registers, and those
+in sets under four bits, such as the symbol reader's 2-bit symbols. At
+500 frames/s the core averages
+
+.. math::
+
+   P_{500} = \frac{85{,}996 \times 16.40 + (230{,}400 - 85{,}996) \times 6.28}{230{,}400} = 10.06\ \mathrm{mW}
+
+against 20.06 mW for release 1.1. The static drop of the decode window at
+1.25 times its load is 4.97 mV on ``VDD`` and 3.50 mV on ``VSS``
+(``make power-window-ir``).
