@@ -70,12 +70,22 @@ ECO under the release bars, with every project check, the views and BIST.
 Every figure that both runs measure came out the same, and the committed
 views equal the ones that the release run built.
 
-The figures in this document describe release 1.1's layout and come from
-the runs named beside them: ``signoff_1_1`` and the project's port and
-duty-cycle reports on its layout and sign-off outputs (runs
-``port_slack_1_1`` and ``duty_cycle_1_1``). A figure that still comes from
-release 1.0 or an earlier layout says so, with the reason. Figures that rest
-on the kit's typical SRAM views alone are marked as estimates.
+Release 1.2 cuts the chip's power by register clock gates, which synthesis
+puts in place of most hold multiplexers, with the function at the pins
+unchanged, and moves the chip to a 2,212 um outline. Its layout passed the
+whole sign-off of the frozen chip and of the ECO in the ordinary run
+``signoff_1_2``, together with the project checks, the views and BIST. Its
+release run on a fresh clone has not been made, so release 1.1 stays the
+signed-off release, and its figures stand in the record of run
+``release_1_1``.
+
+The figures in this document describe release 1.2's layout and come from
+the runs named beside them: ``signoff_1_2`` and the project's port,
+duty-cycle and power reports on its layout and sign-off outputs (runs
+``port_slack_1_2``, ``duty_cycle_1_2`` and ``power_breakdown_1_2``). A
+figure that still comes from an earlier layout says so, with the reason.
+Figures that rest on the kit's typical SRAM views alone are marked as
+estimates.
 
 2. Pinout
 =========
@@ -89,9 +99,10 @@ because the kit provides them only as a layout. They are added to the GDS, a
 joined to it on every metal layer of the bond pad. The LED ECO moves no pad,
 so the table below holds for both chips.
 
-The table is generated from release 1.1's layout. Its die is 2,238 um
-square (5,008,644 um2, run ``signoff_1_1``), against 2,295 um for release
-1.0, and the pad order is that of release 1.0.
+The table is generated from release 1.2's layout. Its die is 2,212 um
+square (4,892,944 um2, run ``signoff_1_2``), against 2,238 um for release
+1.1 and 2,295 um for release 1.0, and the pad order is that of release
+1.0.
 
 .. include:: pinout.rst
 
@@ -188,21 +199,23 @@ does not move.
 The falling edge times no path. ``make duty-cycle-report`` timed the routed
 chip at the slow corner, on the maximum-RC wires of the insertion check, with
 the high phase of ``clk`` at 20, 30, 40, 50, 60, 70 and 80% of the period.
-The worst setup slack (+1.069 ns on those wires, as at sign-off) and the
-worst hold slack (+0.328 ns) stayed the same at every step, while the
+The worst setup slack (+1.063 ns on those wires, as at sign-off) and the
+worst hold slack (+0.330 ns) stayed the same at every step, while the
 falling edge at a register's clock pin moved with the waveform. The falling
 edge enters only the cells' minimum pulse widths, which the sign-off command
 checks at the 50% waveform. In functional mode they leave at least
-3.3669 ns in either phase at the slow corner (3.7149 ns typical, 3.9359 ns
-fast), so either phase may shrink at the pin to 0.973 ns, a duty cycle of
+3.3703 ns in either phase at the slow corner (3.7124 ns typical, 3.9311 ns
+fast), so either phase may shrink at the pin to 0.970 ns, a duty cycle of
 11.2% to 88.8%. The chip is therefore specified for a duty cycle of 20% to
 80% at the ``clk`` pin, the range that was timed. These figures come from
-run ``duty_cycle_1_1``, on the layout and the sign-off report of run
-``signoff_1_1``. In scan shift only the 50% waveform was timed.
+run ``duty_cycle_1_2``, on the layout and the sign-off report of run
+``signoff_1_2``. In scan shift only the 50% waveform was timed.
 
-The clock reaches its latest register or SRAM pin 2.117 ns after the ``clk``
+The clock reaches its latest register or SRAM pin 2.487 ns after the ``clk``
 pin at the slow corner, against the specification's 3.5 ns
-(``check-clock-insertion``, ``signoff_1_1``).
+(``check-clock-insertion``, ``signoff_1_2``). The register clock gates put
+one more cell into most branches, which moved it from 2.117 ns in release
+1.1.
 
 4.2 Reset
 ---------
@@ -212,8 +225,9 @@ so it needs no timing against ``clk``. Its release passes through a two-stage
 synchronizer, and the core leaves reset on the second or third ``clk`` edge
 after ``rst_n`` rises. The clock must therefore run at the release. The
 constraints time the release with 3.47 ns (40% of the period) of board delay
-after a rising ``clk`` at the pin, and the chip met that with +1.911 ns at
-the slow corner (``port_slack_1_1``). A release at any other time is safe as
+after a rising ``clk`` at the pin, bounded at the synchronizer's clear
+pins to one core period without clock latency, and the chip met that with
++1.416 ns at the slow corner (``port_slack_1_2``). A release at any other time is safe as
 well, because of the synchronizer, and moves the exit from reset by one
 cycle at most. Every simulation holds ``rst_n`` low for 16 core cycles with the
 clock running. A shorter pulse was not simulated.
@@ -300,28 +314,28 @@ given in the Chitinar-DPD Specification, section 2.1.2.
      - Hold (ns)
      - Run
    * - Pixel inputs
-     - +4.162
-     - +2.350
-     - ``port_slack_1_1``
+     - +4.291
+     - +2.227
+     - ``port_slack_1_2``
    * - Pixel outputs
-     - +3.315
-     - +7.826
-     - ``port_slack_1_1``
+     - +3.281
+     - +7.802
+     - ``port_slack_1_2``
    * - Pixel outputs after the ECO
-     - +2.969
-     - +7.829
-     - ``port_slack_1_1``
+     - +2.913
+     - +7.802
+     - ``port_slack_1_2``
 
 The rows come from the project's port report on the sign-off extraction of
-run ``signoff_1_1`` (run ``port_slack_1_1``), because the sign-off report
+run ``signoff_1_2`` (run ``port_slack_1_2``), because the sign-off report
 gives the worst port path of each kind alone. The first two rows were timed
 on the frozen chip by ``make port-slack-report``, and the third on the ECO's
-layout with the extraction of its own sign-off. After the ECO the worst
-output setup path ends at ``pix_led`` and the worst hold path at
-``pix_exp``. Where the sign-off report names the same path, the two agree
-(+3.315 ns at ``pix_exp``, and +2.969 ns at ``pix_led`` after the ECO).
-Every port budget was met in both sign-off runs of ``signoff_1_1`` (63 of 63
-slack items each).
+layout with the extraction of its own sign-off. The worst output setup path
+ends at ``pix_stby`` on the frozen chip and at ``pix_led`` after the ECO,
+and the worst hold path at ``pix_led`` and ``pix_exp``. Where the sign-off
+report names the same path, the two agree (+3.281 ns at ``pix_stby``, and
++2.913 ns at ``pix_led`` after the ECO). Every port budget was met in both
+sign-off runs of ``signoff_1_2`` (63 of 63 slack items each).
 
 6. SPI port
 ===========
@@ -354,16 +368,16 @@ requirements at the chip's pins are given in the following table.
      - at most 10 pF
 
 At 10 MHz the input budget leaves the chip 5 ns before the rising edge,
-which ``spi_mosi`` and ``spi_cs_n`` met with +2.641 ns. ``spi_miso``
-showed +47.26 ns of setup and +2.327 ns of hold (``port_slack_1_1``, setup at
+which ``spi_mosi`` and ``spi_cs_n`` met with +2.604 ns. ``spi_miso``
+showed +47.34 ns of setup and +2.303 ns of hold (``port_slack_1_2``, setup at
 the slow corner, hold at the fast corner). A faster SCK than 10 MHz
 was neither timed nor simulated.
 
 ``irq`` is high while a completed frame has not been acknowledged
 (Chitinar-DPD Interface, section 7). It changes only on the ``clk`` edges
 that raise ``pix_clk``, and it is valid at its pin within four core cycles,
-less 3.47 ns, of such an edge, which it met with +23.18 ns of setup and
-+2.490 ns of hold (``port_slack_1_1``). The host should read it as a level.
+less 3.47 ns, of such an edge, which it met with +22.65 ns of setup and
++2.646 ns of hold (``port_slack_1_2``). The host should read it as a level.
 
 7. Scan test
 ============
@@ -408,10 +422,13 @@ pads. The tester holds the pins as given in the following table.
      - chain data
      - 0
 
-With ``test_mode`` at 1 every clock gate is open, the SPI registers run on
-``clk`` and ``rst_n`` resets the core directly. Chain k runs from
+With ``test_mode`` at 1 the five unit clock gates are open, the SPI
+registers run on ``clk`` and ``rst_n`` resets the core directly. The 857
+register clock gates take ``scan_en`` as test enable, so they are open while
+the chains shift and follow their enables in a capture cycle, where a
+pattern can test the enable logic. Chain k runs from
 ``scan_in[k]`` on the north side to ``scan_out[k]`` on the south side. The
-four chains hold 1,544 to 1,545 flops each (``signoff_1_1``). The
+four chains hold 1,544 to 1,545 flops each (``signoff_1_2``). The
 spare groups' flops are tied and lie in no chain. The length and the first and
 last flop of each chain are written by the layout to
 ``build/flow/scan_chains.rpt``. One load of the longest chain takes 1,545
@@ -419,8 +436,8 @@ shift cycles, 61.8 us at 25 MHz.
 
 The tester drives every input between 4 ns and 16 ns after the rising
 ``clk`` at the pin, and strobes every output 16 ns before the next rising
-edge. The shift mode met these budgets with +15.586 ns of setup slack at the
-slow corner and +0.133 ns of hold at the fast corner (``signoff_1_1``).
+edge. The shift mode met these budgets with +14.278 ns of setup slack at the
+slow corner and +0.112 ns of hold at the fast corner (``signoff_1_2``).
 Capture cycles are timed at 40 ns as well, not at 115.2 MHz. A shift
 simulation of the routed netlist passed each chain through exactly its
 listed length. No test patterns or fault coverage figures
@@ -473,16 +490,16 @@ checks that a start is refused during a table build, with capture enabled,
 during a streaming frame and while the back end decodes. It decodes a frame
 before and after BIST. It passed on the routed netlist of the frozen chip,
 with the kit's cell, pad and SRAM models, as ``verify-bist-netlist`` of
-``signoff_1_1``, and the ECO's netlist passed the sign-off command's
-gate-level runs (``signoff_1_1``, 20 of 20 items).
+``signoff_1_2``, and the ECO's netlist passed the sign-off command's
+gate-level runs (``signoff_1_2``, 20 of 20 items).
 
 ``make bist-record`` starts BIST over SPI on the routed netlists of the
 frozen chip and of the ECO and counts the operations at every SRAM port.
-On release 1.1's netlists, in run ``signoff_1_1``, both netlists read
+On release 1.2's netlists, in run ``signoff_1_2``, both netlists read
 ``0x00000003``, and every port saw five reads and five writes of each word,
 as the following table gives. ``BIST_EN`` stood high for 10,246 cycles. The
-netlists of release 1.0 gave the same results in the run of the record
-"Memory BIST on the final netlists".
+netlists of releases 1.0 and 1.1 gave the same results in the run of the
+record "Memory BIST on the final netlists" and in run ``signoff_1_1``.
 
 .. list-table::
    :header-rows: 1
@@ -520,7 +537,7 @@ netlists of release 1.0 gave the same results in the run of the record
      - pass
 
 ``make bist-fault`` repeats the run with one cell of ``u_dots_ram1`` stuck
-at 0 in a copy of the SRAM model. In ``signoff_1_1`` both netlists then
+at 0 in a copy of the SRAM model. In ``signoff_1_2`` both netlists then
 read ``0x00001001`` (done, no pass, ``u_dots_ram1`` failed alone), while
 ``u_dots_ram0``, built from the same macro, passed.
 
@@ -542,14 +559,29 @@ measured.
      - Run
    * - Functional, ``+test=workload`` (dense frames decoded back to back),
        whole run
-     - 30.5 mW
-     - ``signoff_1_1``
+     - 18.8 mW
+     - ``signoff_1_2``
    * - Functional, the decode of one frame while the next is captured
-     - 50.0 mW
-     - Project checks on the flow's first routed layout, before release 1.0
+     - 33.3 mW
+     - ``power_breakdown_1_2``
+   * - Functional, one frame period at full rate
+     - 20.0 mW
+     - ``power_breakdown_1_2``
+   * - Idle, clock running, every frame decoded, host quiet
+     - 9.9 mW
+     - ``power_breakdown_1_2``
+   * - Average at 500 frames/s, without the pads
+     - 10.1 mW
+     - ``power_breakdown_1_2``
    * - Scan shift with random fill at 25 MHz
-     - 42.4 mW
-     - ``signoff_1_1``, ``verify-ir``
+     - 38.1 mW
+     - ``signoff_1_2``, ``verify-ir``
+
+The windows are cut from the chip bench's runs on the final netlist by
+``make power-windows``, which gives each by group and by unit
+(Chitinar-DPD Specification, section 13.5). Release 1.1 drew 30.5 mW in the
+whole run, 50.3 mW in the decode window, 17.9 mW idle and 42.4 mW in scan
+shift.
 
 The core grid is fed from the five ``VDD`` and five ``VSS`` pads alone. The
 static IR drop of each rail is given in the following table, against the
@@ -566,28 +598,25 @@ not analysed.
      - ``VSS``
      - Run
    * - Scan shift, 1.25 times
-     - 7.69 mV (0.64%)
-     - 6.10 mV (0.51%)
-     - ``signoff_1_1``, ``verify-ir``
+     - 9.29 mV (0.77%)
+     - 4.77 mV (0.40%)
+     - ``signoff_1_2``, ``verify-ir``
    * - Functional, whole run, 1.25 times
-     - 4.38 mV (0.37%)
-     - 3.38 mV (0.28%)
-     - ``signoff_1_1``, ``verify-ir``
+     - 2.43 mV (0.20%)
+     - 1.96 mV (0.16%)
+     - ``signoff_1_2``, ``verify-ir``
    * - Functional, whole run, 1.0 times
-     - 3.41 mV (0.28%)
-     - 2.63 mV (0.22%)
-     - ``signoff_1_1``, sign-off ``ir``
+     - 1.91 mV (0.16%)
+     - 1.55 mV (0.13%)
+     - ``signoff_1_2``, sign-off ``ir``
    * - Functional, one frame's decode, 1.25 times
-     - 7.14 mV (0.60%)
-     - 5.26 mV (0.44%)
-     - Project checks on the flow's first routed layout, before release 1.0
+     - 4.97 mV (0.41%)
+     - 3.50 mV (0.29%)
+     - ``power_breakdown_1_2``, ``make power-window-ir``
 
-The scan load binds on both rails of release 1.1. The decode window of one
-frame was analysed only on the flow's first routed layout, before release
-1.0, where it drew more power than the scan load but gave a lower worst drop
-on both rails. No make target cuts that window from the workload's
-activity, so it was not repeated on a later layout, and its two rows are
-still those of that layout.
+The scan load binds on both rails of release 1.2. The decode window's drop
+is computed on the flow's extraction, as the IR check of ``make verify``
+reads it.
 
 10. Views
 =========
@@ -628,8 +657,8 @@ following table.
 
 The LEF and the three Liberty models of each chip are also kept in the
 repository under ``views/chip`` and ``views/eco``, written from release
-1.1's layout. Each whole sign-off run rebuilds them and proves the kept
-files equal to the new ones, as ``signoff_1_1`` did. Two builds of release
+1.2's layout. Each whole sign-off run rebuilds them and proves the kept
+files equal to the new ones, as ``signoff_1_2`` did. Two builds of release
 1.0's views came out byte for byte equal.
 
 The LEF places each of the 50 pins on its bond pad on TopMetal2, where the
@@ -671,13 +700,15 @@ and the models' voltage map gives the I/O supply the core voltage.
 
 The following limits of the design are known:
 
-- Release 1.1 has not been released. Its release run on a fresh clone,
-  under the release bars, is still to be made.
-- After the area recovery of release 1.1 the grid fitter holds 18,817
-  synthesized cells, 1,317 above the target of 17,500 (run
-  ``gfit_recovery``), and the chip holds 48,385 routed cells
-  (``signoff_1_1``) against the estimated 31,000. Only two transform lanes
-  meet the back-end budget (run ``lanes_1_1``).
+- Release 1.2 has passed its ordinary sign-off run alone. Its release run
+  on a fresh clone, under the release bars, is still to be made, and release
+  1.1 (commit 89d7254) stays the signed-off release.
+- The chip holds 43,401 routed cells (``signoff_1_2``) against the estimated
+  31,000. Only two transform lanes meet the back-end budget (run
+  ``lanes_1_1``).
+- Registers without an enable, and those whose enable is shared by fewer
+  than four bits, keep their clock: 5.6 mW of the workload's 18.8 mW are
+  registers (``power_breakdown_1_2``).
 - In the reference model, 3.5% of strongly tilted random frames carry a
   wrong symbol, which the decoder mostly reports as undecodable.
 - The testbench does not start a table rebuild in the middle of a decode.
@@ -692,14 +723,14 @@ The following limits of the design are known:
   supplies were not measured. The duty cycle of ``clk`` was timed from 20% to
   80% in functional mode alone, by the timer, without the pad and board.
 - Capture in scan mode is timed at 40 ns only, and no test patterns are
-  delivered.
+  delivered. In capture the register clock gates follow their enables.
 - The slack of each port group comes from the project's own report on the
   sign-off extraction. On release 1.0's layout it read up to 0.06 ns below
-  the sign-off command's worst path of each kind, and on release 1.1's it
-  agreed wherever both name the same path. The hold slack of ``pix_led``
+  the sign-off command's worst path of each kind, and on releases 1.1 and
+  1.2 it agreed wherever both name the same path. The hold slack of ``pix_led``
   after the ECO was not reported apart, because the worst hold path of the
   pixel outputs ends at ``pix_exp``.
 - Under the release bars the DRC check of run ``release_1_0`` ran 591 of the
   kit's rules, without its extra rules. All 863 ran and passed on the same
-  layout in run ``signoff_one_piece``, and on release 1.1's layout in the
-  ordinary run ``signoff_1_1``.
+  layout in run ``signoff_one_piece``, and on the layouts of releases 1.1
+  and 1.2 in the ordinary runs ``signoff_1_1`` and ``signoff_1_2``.

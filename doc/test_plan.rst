@@ -223,8 +223,10 @@ period, not a limit of the chip.
 All ten runs pass on the RTL, built with Verilator 5.046 (``--binary
 --timing -O2``, the kit's SRAM models with FUNCTIONAL), and in the four-state
 simulator, where the pin monitor finds no unknown output after reset. In run
-signoff_1_1, at ``LANES`` = 2, the sign-off bench check passed 14 of 14
-items, and the workload run gave the figures listed in the following table.
+signoff_1_2, at ``LANES`` = 2, the sign-off bench check passed 14 of 14
+items, its gate-level runs on the synthesized and final netlists with their
+register clock gates passed 20 of 20, and the workload run gave the figures
+listed in the following table, as in run signoff_1_1.
 Release 1.0 gave 22,838 decode cycles (run signoff_clean_rebuild).
 
 .. list-table::
@@ -353,4 +355,5 @@ present. The following weaknesses are known:
   2 lanes alone) and margin3 (table-valid test).
 - Gate-level runs and coverage are judged by the sign-off command. On
   release 1.1's RTL (run sources_1_1) its coverage check measured 98.4% of
-  lines and 98.0% of branches.
+  lines and 98.0% of branches. Release 1.2 changes no RTL, and run
+  signoff_1_2 gave the same coverage and the same six survivors.

@@ -29,3 +29,7 @@ antenna_strict_1_1_eco,89d7254 (LED ECO GDS of the release run's fresh clone),2,
 release_1_1,89d7254 (clean clone) with release bars,2,GDS and sign-off of the chip,48385,1.069,0.000,0.133,none,0,56.30,2238,release_1_1.rst
 release_1_1_eco,89d7254 (clean clone) with release bars on the same layout,2,metal-only ECO and sign-off,48385,1.069,0.000,0.133,none,0,56.30,2238,release_1_1.rst
 power_breakdown_1_1,89d7254 (layout and typical extraction of the release run's fresh clone),2,power by window and unit on the final layout,not read,not read,not read,not read,not read,not read,not measured,2238,power_breakdown_1_1.rst
+clock_gating,working tree at 12eb5fe with gating in synthesis (trial),2,GDS on release 1.1's outline; sign-off timing and power only,36635,0.787,0.000,0.111,none,not run,51.74,2238,clock_gating.rst
+signoff_1_2,bb219ed (working copy),2,GDS and sign-off of the chip,43401,1.063,0.000,0.112,none,0,57.30,2212,signoff_1_2.rst
+power_breakdown_1_2,bb219ed (layout and typical extraction of run signoff_1_2),2,power by window and unit on the final layout,not read,not read,not read,not read,not read,not read,not measured,2212,power_breakdown_1_2.rst
+signoff_1_2_eco,bb219ed (working copy) on the same layout,2,metal-only ECO and sign-off,43401,1.063,0.000,0.112,none,0,57.30,2212,signoff_1_2.rst

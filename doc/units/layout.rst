@@ -172,8 +172,9 @@ slow corner. The first column reads the flow's own extraction of the final
 layout, and the second the extraction of ``check-clock-insertion``, whose
 capacitance is scaled by 1.12 to maximum RC. Both read the kit's via
 resistance (run extraction_correlation). A spread is the latest minus the
-earliest late arrival. Release 1.1 built 1,266 tree buffers, and its spread
-over all clock pins was 0.111 ns in the flow's extraction.
+earliest late arrival. Release 1.1 built 1,266 tree buffers, and ``make
+clock-tree-report`` on the layout of run release_1_1 gave a spread of
+0.113 ns over all clock pins in the flow's extraction.
 
 .. list-table::
    :header-rows: 1

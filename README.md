@@ -14,109 +14,134 @@ flat core with seven SRAMs inside a 50-pad ring.
 
 ## Status
 
-**Release 1.1** is commit 89d7254. On a fresh clone of it, with an empty
-build folder, `make signoff SIGNOFF_RELEASE=--release` rebuilt the chip
-from the committed files, ran the whole sign-off of `dpd_chip` and of the LED
-ECO (`dpd_chip_eco`) under the release bars, both SIGNOFF PASS, the
-project's checks and memory BIST on both final netlists, and ended with
-status 0 in 172 minutes (`runs/release_1_1.rst`, run release_1_1). Every
-figure that it recorded equals that of run signoff_1_1, the ordinary run
-with the record on the same layout.
+**Release 1.1** is commit 89d7254 and stays the signed-off release. On a
+fresh clone of it, with an empty build folder, `make signoff
+SIGNOFF_RELEASE=--release` rebuilt the chip from the committed files, ran
+the whole sign-off of `dpd_chip` and of the LED ECO (`dpd_chip_eco`) under
+the release bars, both SIGNOFF PASS, the project's checks and memory BIST on
+both final netlists, and ended with status 0 in 172 minutes
+(`runs/release_1_1.rst`, run release_1_1). Release 1.0 is commit 1e12371
+(run release_1_0).
 
-Against release 1.0 the grid fitter's area was recovered with every output
-bit of every frame unchanged (runs gfit_breakdown_1_0 and gfit_recovery),
-the chip moved to a smaller outline with both dot banks beside the fitter
-(run floorplan_1_1), the flow's extraction was brought to sign-off's (run
-extraction_correlation), and the flow closes a crosstalk bound of its own
-(runs crosstalk_1_0, crosstalk_fix and crosstalk_1_1). Release 1.0 is
-commit 1e12371 (run release_1_0). Commits on main after 89d7254 add
-records, documents and report targets, and change neither the design nor
-the flow.
+**Release 1.2** is under way on main. It cuts the chip's power with register
+clock gates, which synthesis puts in place of the hold multiplexers of every
+enable that four or more bits share, with the RTL and the function at the
+pins unchanged (Chitinar-DPD Specification, section 13; runs
+power_breakdown_1_1, clock_gating and power_breakdown_1_2). The chip moved to
+a 2,212 um outline derived from the smaller netlist. The ordinary run
+signoff_1_2 built the layout of commit bb219ed, which later commits leave
+unchanged, and gave SIGNOFF PASS for `dpd_chip` and `dpd_chip_eco`, with the
+project's checks and memory BIST on both final netlists
+(`runs/signoff_1_2.rst`). The workload power fell from 30.47 mW to 18.80 mW,
+and the average at 500 frames/s from 20.06 mW to 10.06 mW. The release run
+on a fresh clone has not been made.
 
-The main figures of both releases are given in the following table.
+The main figures are given in the following table. The last column is main
+at commit bb219ed, not a release.
 
-| Figure | Release 1.0 (1e12371, release_1_0) | Release 1.1 (89d7254, release_1_1) |
-|---|---|---|
-| Grid fitter `u_gfit`, synthesized cells | 25,125 | 18,817 |
-| Chip, synthesized cells (sign-off count) | 45,829 | 39,256 |
-| Placed cells, routed cells | 50,445, 54,844 | 43,378, 48,385 |
-| Die | 2,295 um square, 5,267,025 um2 | 2,238 um square, 5,008,644 um2 |
-| Utilization, placement / routed | 53.42% / 55.86% | 53.42% / 56.30% |
-| Setup slack, slow corner (func, bist) | +1.015 ns | +1.069 ns |
-| Setup slack, shift, slow corner | +15.774 ns | +15.586 ns |
-| Hold slack, fast corner | +0.084 ns | +0.133 ns |
-| Decode cycles x lanes | 45,676 | 46,418 |
-| Frame rate | 1,340 frames/s | 1,340 frames/s |
-| Power, workload, typical corner | 30.88 mW | 30.47 mW |
-| Static IR drop, functional (VDD, VSS) | 0.278%, 0.221% | 0.284%, 0.219% |
-| Static IR drop, scan shift x 1.25 (VDD, VSS) | 7.59 mV, 5.36 mV | 7.69 mV, 6.10 mV |
-| Clock insertion, latest pin | 2.384 ns | 2.117 ns |
-| Spare distance | 131.1 um | 125.6 um |
-| Coverage, lines / branches | 97.8% / 97.2% | 98.4% / 98.0% |
-| Mutants, all / control | 26 of 30, 19 of 20 | 26 of 30, 18 of 20 |
+| Figure | Release 1.0 (1e12371, release_1_0) | Release 1.1 (89d7254, release_1_1) | Main (bb219ed, signoff_1_2) |
+|---|---|---|---|
+| Grid fitter `u_gfit`, synthesized cells | 25,125 | 18,817 | 16,898 |
+| Chip, synthesized cells (sign-off count) | 45,829 | 39,256 | 32,358 |
+| Register clock gates, registers behind them | 0 | 0 | 857, 3,832 of 6,177 |
+| Placed cells, routed cells | 50,445, 54,844 | 43,378, 48,385 | 36,829, 43,401 |
+| Die | 2,295 um square, 5,267,025 um2 | 2,238 um square, 5,008,644 um2 | 2,212 um square, 4,892,944 um2 |
+| Utilization, placement / routed | 53.42% / 55.86% | 53.42% / 56.30% | 53.71% / 57.30% |
+| Setup slack, slow corner (func, bist) | +1.015 ns | +1.069 ns | +1.063 ns |
+| Setup slack, shift, slow corner | +15.774 ns | +15.586 ns | +14.278 ns |
+| Hold slack, fast corner | +0.084 ns | +0.133 ns | +0.112 ns |
+| Decode cycles x lanes | 45,676 | 46,418 | 46,418 |
+| Frame rate | 1,340 frames/s | 1,340 frames/s | 1,340 frames/s |
+| Power, workload, typical corner (sign-off) | 30.88 mW | 30.47 mW | 18.80 mW |
+| Power, decode of one frame / frame period / idle | not measured | 50.29 / 33.32 / 17.89 mW | 33.29 / 20.00 / 9.87 mW |
+| Power, scan shift | not measured | 48.19 mW | 44.77 mW |
+| Core power at 500 frames/s | not measured | 20.06 mW | 10.06 mW |
+| Static IR drop, functional (VDD, VSS) | 0.278%, 0.221% | 0.284%, 0.219% | 0.159%, 0.129% |
+| Static IR drop, scan shift x 1.25 (VDD, VSS) | 7.59 mV, 5.36 mV | 7.69 mV, 6.10 mV | 9.29 mV, 4.77 mV |
+| Clock insertion, latest pin | 2.384 ns | 2.117 ns | 2.487 ns |
+| Clock tree buffers, spread over all clock pins | not measured | 1,266, 0.113 ns | 2,463, 0.375 ns |
+| Spare distance | 131.1 um | 125.6 um | 121.6 um |
+| Coverage, lines / branches | 97.8% / 97.2% | 98.4% / 98.0% | 98.4% / 98.0% |
+| Mutants, all / control | 26 of 30, 19 of 20 | 26 of 30, 18 of 20 | 26 of 30, 18 of 20 |
+
+The windows and scan-shift power come from `make power-windows` (runs
+power_breakdown_1_1 and power_breakdown_1_2), the rest of each column from
+the run that heads it.
 
 **RTL freeze** holds at release 1.1, whose last commit to touch `rtl/` is
 86ebddc. Release 1.0 froze the RTL at commit 79ce8c1, and release 1.1
 lifted that freeze for the grid fitter and its submodules, for the reason
-that the units report gives. The LED ECO changes the RTL only as a patch in
-`eco/`.
+that the units report gives. Release 1.2 changes no RTL file. The LED ECO
+changes the RTL only as a patch in `eco/`.
 
 The chip is one flat level with no hardened partition, so the sign-off
 command times it whole and the project's flat timing across a hierarchy does
 not apply.
 
 The following table gives each target of the specification against the
-result of release 1.1, from run release_1_1 unless the row names another
-run. Release 1.0's figures are in `runs/release_1_0.rst`.
+result of main at commit bb219ed, from the ordinary run signoff_1_2 unless
+the row names another run. Release 1.1's figures are in
+`runs/release_1_1.rst` and release 1.0's in `runs/release_1_0.rst`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 8.68 ns (115.2 MHz) | setup slack +1.069 ns at the slow corner, TNS 0 in every mode | release_1_1 |
-| Hold | met at the fast corner | +0.133 ns (fast), +0.218 ns (typical), +0.328 ns (slow) | release_1_1 |
-| Port budgets (pixel 22.5 ns, SPI 45 ns, `rst_n`/`irq` 40%) | met in every mode | met (slack check 63 of 63 items) | release_1_1 |
-| Clock insertion from the `clk` pad | at most 3.5 ns | 2.117 ns at the latest pin, 2.083 ns mean at the port registers, slow corner | `make check-clock-insertion` in release_1_1 |
-| Back-end cycles x lanes | at most 48,000 | 23,209 x 2 = 46,418 | `+test=workload` in release_1_1 |
-| Frame rate | at least 500 frames/s | 1,340 frames/s (85,996 cycles a frame) | `+test=workload` in release_1_1 |
-| Grid fitter cells | at most 17,500 in the chip's synthesis (area recovery of release 1.1) | 18,817, missed after three attempts (open items) | units report in release_1_1, gfit_recovery |
-| Placed cells | nearest 31,000 within the budget, `LANES` 2 to 6 | 48,385 routed (43,378 at placement), `LANES` = 2; 51,391 placed at 4 lanes, which misses the budget | release_1_1, lanes_1_1 |
-| Die | square, from the netlist at 53%, at most 5,267,025 um2 | 2,238 um square, 5,008,644 um2 | release_1_1 |
-| Starting utilization | 53% | 53.4% at legal placement, 56.3% routed | floorplan check, release_1_1 |
-| Static IR drop, 1.25 x the higher load | at most 2% (24 mV) per rail | scan shift binds: VDD 7.69 mV (0.64%), VSS 6.10 mV (0.51%); functional 4.38 / 3.38 mV | `make verify` in release_1_1 |
-| Static IR drop, functional load | at most 2% | VDD 0.284% (3.41 mV), VSS 0.219% (2.63 mV) | release_1_1 |
-| DRC | clean, no waiver | clean in the 591 rules and density of the release bars; all 863 rules in signoff_1_1 on the same layout | release_1_1, signoff_1_1 |
-| LVS | clean | clean | release_1_1 |
-| Antennas | clean | clean; a strict copy of the kit's deck finds no item in either GDS | release_1_1, antenna_strict_1_1 |
-| Routing | no violation, no open net | 0 violations, 0 opens | release_1_1 |
-| Spare groups | every cell within 150 um | 125.6 um worst | `make check-spares` in release_1_1 |
-| Scan | four chains | 4 chains of 1,544 to 1,545 flops, shift simulated through each | `make verify` in release_1_1 |
-| Memory BIST on the final netlists | passes, read over SPI | all seven SRAMs pass on the frozen and the ECO netlist (0x00000003); a planted fault in `u_dots_ram1` is read as that SRAM's failure alone (0x00001001) | `make bist-record bist-fault` in release_1_1 |
-| RTL against the final netlist | equal | 6,003 of 6,177 registers proved, the rest equal over 64 random runs | release_1_1 |
-| Coverage | 90% lines and branches | 98.4% lines, 98.0% branches | release_1_1 |
-| Mutants | 26 of 30, 14 of 20 | 26 of 30, 18 of 20 | release_1_1 |
-| Metal-only LED ECO | base layers equal to the frozen GDS | SIGNOFF PASS with the frozen table (0 cells added, moved or resized); only the routing layers differ from the frozen GDS | release_1_1 (ECO) |
-| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | built for the chip and the ECO by `make views`; the committed LEF and Liberty files equal a fresh build | rebuilt check (4 of 4) in release_1_1 |
-| Crosstalk bound (the project's own analysis) | setup and hold at least 0 with coupling at Miller factors 2 (setup, slow) and 0 / 2 (hold, fast) | +0.597 ns setup, +0.110 ns hold | `make crosstalk-report`, run crosstalk_1_1 |
-| CI | within 20 minutes | 759 s (12.7 min) at commit caf96cf | `.ci/run` on a fresh clone with an empty HOME |
+| Core clock | 8.68 ns (115.2 MHz) | setup slack +1.063 ns at the slow corner, TNS 0 in every mode, every clock gate's check met | signoff_1_2 |
+| Hold | met at the fast corner | +0.112 ns (fast), +0.198 ns (typical), +0.330 ns (slow) | signoff_1_2 |
+| Port budgets (pixel 22.5 ns, SPI 45 ns, `rst_n`/`irq` 40%) | met in every mode | met (slack check 63 of 63 items) | signoff_1_2 |
+| Clock insertion from the `clk` pad | at most 3.5 ns | 2.487 ns at the latest pin, 2.344 ns mean at the port registers, slow corner | `make check-clock-insertion` in signoff_1_2 |
+| Workload power (power recovery of release 1.2) | at most 24.4 mW at the typical corner, 20% below release 1.1 | 18.80 mW, 38% below; every window lower (specification, section 13.5) | signoff_1_2, power_breakdown_1_2 |
+| Back-end cycles x lanes | at most 48,000 | 23,209 x 2 = 46,418 | `+test=workload` in signoff_1_2 |
+| Frame rate | at least 500 frames/s | 1,340 frames/s (85,996 cycles a frame) | `+test=workload` in signoff_1_2 |
+| Synthesized cells (release 1.2) | at most release 1.1's 39,256 | 32,358 | signoff_1_2 |
+| Grid fitter cells | at most 17,500 in the chip's synthesis (area recovery of release 1.1) | 16,898 | units report in signoff_1_2 |
+| Placed cells | nearest 31,000 within the budget, `LANES` 2 to 6 | 43,401 routed (36,829 at placement), `LANES` = 2; 4 lanes missed the back-end budget in release 1.1 | signoff_1_2, lanes_1_1 |
+| Die | square, from the netlist at 53%, at most 5,267,025 um2 | 2,212 um square, 4,892,944 um2 | signoff_1_2 |
+| Starting utilization | 53% | 53.7% at legal placement, 57.3% routed | floorplan check, signoff_1_2 |
+| Static IR drop, 1.25 x the higher load | at most 2% (24 mV) per rail | scan shift binds: VDD 9.29 mV (0.77%), VSS 4.77 mV (0.40%); functional 2.43 / 1.96 mV, decode window 4.97 / 3.50 mV | `make verify` and `make power-window-ir` in signoff_1_2 |
+| Static IR drop, functional load | at most 2% | VDD 0.159% (1.91 mV), VSS 0.129% (1.55 mV) | signoff_1_2 |
+| DRC | clean, no waiver | clean in all 863 rules and density | signoff_1_2 |
+| LVS | clean | clean | signoff_1_2 |
+| Antennas | clean | clean | signoff_1_2 |
+| Routing | no violation, no open net | 0 violations, 0 opens | signoff_1_2 |
+| Spare groups | every cell within 150 um | 121.6 um worst | `make check-spares` in signoff_1_2 |
+| Scan | four chains, every clock gate open in shift | 4 chains of 1,544 to 1,545 flops, shift simulated through each; 857 register gates on `scan_en`, 5 unit gates on `test_mode` | `make verify`, floorplan check in signoff_1_2 |
+| Memory BIST on the final netlists | passes, read over SPI | all seven SRAMs pass on the frozen and the ECO netlist (0x00000003); a planted fault in `u_dots_ram1` is read as that SRAM's failure alone (0x00001001) | `make bist-record bist-fault` in signoff_1_2 |
+| RTL against the final netlist | equal | 6,007 of 6,177 registers proved, the rest equal over random runs; the stitched netlist proved equal with clock gates taken as enables | signoff_1_2, `make equivalence` |
+| Coverage | 90% lines and branches | 98.4% lines, 98.0% branches | signoff_1_2 |
+| Mutants | 26 of 30, 14 of 20 | 26 of 30, 18 of 20 | signoff_1_2 |
+| Metal-only LED ECO | base layers equal to the frozen GDS | SIGNOFF PASS with the frozen table (0 cells added, moved or resized); only the routing layers differ from the frozen GDS | signoff_1_2 (ECO) |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | built for the chip and the ECO by `make views`; the committed LEF and Liberty files equal a fresh build | rebuilt check (4 of 4) in signoff_1_2 |
+| Crosstalk bound (the project's own analysis) | setup and hold at least 0 with coupling at Miller factors 2 (setup, slow) and 0 / 2 (hold, fast) | +0.732 ns setup, +0.109 ns hold | `make crosstalk-report` after signoff_1_2 |
+| CI | within 20 minutes | 744 s (12.4 min) at commit b2d76c0, beside a sign-off run | `.ci/run` on a fresh clone with an empty HOME |
 
 ## Open items
 
-Release 1.1 is signed off, and `signoff/pending` holds no row. The
-following items are open or are limits of the design.
+Release 1.1 is signed off, and `signoff/pending` holds no row. Release 1.2
+passed its ordinary sign-off run, and the following items are open or are
+limits of the design.
 
-- The grid fitter ends at 18,817 synthesized cells in the chip, 1,317 above
-  the target of 17,500 that release 1.1 set, after three attempts (run
-  gfit_recovery; Chitinar-DPD Specification, section 2.3.13). By function
-  the lanes hold 33% of it, the feature stage 14% and the adder path 9%.
-  The unit synthesis gives 17,220 cells. The chip's synthesis builds the
-  fitter's multiplexers from gate pairs, because it cannot show that their
-  selects are known after reset through the pads, the reset's scan bypass,
-  the clock gate, the SRAM data and the extractor (run gfit_mux_trace).
-- The chip holds 48,385 routed cells against the requirements' estimate of
+- Release 1.2 has had no release run on a fresh clone with the release bars.
+- The registers that keep their clock draw 5.56 mW of the 18.80 mW workload
+  power: those without an enable, such as the SRAM wrappers' read-data
+  registers (320, clocked in every cycle), and those whose enable is shared
+  by fewer than four bits, such as the symbol reader's 2-bit symbols (302).
+  The clock tree's buffers draw 5.6 mW, and the pads 3.6 mW (run
+  power_breakdown_1_2).
+- The clock tree builder gives each gated bank a leaf buffer of its own, so
+  the tree holds 2,463 buffers against release 1.1's 1,266, and the spread
+  over all clock pins is 0.375 ns, above the builder's 0.25 ns target. The
+  port registers lie within 0.122 ns of their mean, inside sign-off's
+  0.3 ns (Chitinar-DPD Specification, section 10.3).
+- The scan-shift IR drop on `VDD` rose from 7.69 mV to 9.29 mV at 1.25 times
+  the load, under the 24 mV limit, although the scan load's power fell.
+- The register clock gates take `scan_en` as test enable, so a capture tests
+  their enables, but no test patterns or fault coverage figures are
+  delivered.
+- The chip holds 43,401 routed cells against the requirements' estimate of
   31,000. Only `LANES` = 2 meets the back-end budget (run lanes_1_1).
 - Under the release bars the DRC check runs 591 rules, without the kit's
-  extra rules for designs of over 10,000 cells. Release 1.0 passed all 863
-  in the ordinary run signoff_one_piece, and release 1.1's layout in
-  signoff_1_1.
+  extra rules for designs of over 10,000 cells. The ordinary runs pass all
+  863 (signoff_one_piece, signoff_1_1, signoff_1_2).
 - In the model, 3.5% of strongly tilted random frames carry a wrong symbol,
   which the decoder mostly reports as an undecodable frame.
 - The testbench does not start a table rebuild in the middle of a decode.
@@ -126,13 +151,14 @@ following items are open or are limits of the design.
 - The sign-off antenna check cannot see the output pads' inputs, whose LEF
   gives no gate area. Each of them carries a diode. A strict copy of the
   kit's antenna deck (`make antenna-report`, runs antenna_strict_1_1 and
-  antenna_strict_1_1_eco) finds no item in either GDS of release 1.1, but it
+  antenna_strict_1_1_eco) found no item in either GDS of release 1.1, but it
   counts the pad's own diffusion on its input as protection, so a wire into
-  a pad input cannot fail it either.
-- On release 1.1's layout the flow's worst setup slack at the slow corner reads
-  0.084 ns below sign-off's, because the router's extractor gives short
-  data nets more capacitance than sign-off's (run extraction_correlation,
-  section 3a). The 30 ps target holds for hold at the fast corner.
+  a pad input cannot fail it either. It was not run on release 1.2's GDS.
+- On release 1.2's layout the flow's worst setup slack at the slow corner
+  reads 0.136 ns below sign-off's (0.927 against 1.063 ns), because the
+  router's extractor gives short data nets more capacitance than sign-off's
+  (run extraction_correlation, section 3a). Hold at the fast corner reads
+  0.111 against 0.112 ns.
 - The sign-off timer has no coupling analysis. Crosstalk is bounded only by
   the project's own timing with coupling grounded at Miller factors of 0 and
   2 (`make crosstalk-report`), which the flow's ECO stage repairs against.
@@ -149,6 +175,9 @@ following items are open or are limits of the design.
 - The duty cycle of `clk` was timed from 20% to 80% in functional mode alone
   (`make duty-cycle-report`), by the timer, without the pad's and the
   board's own distortion.
+- Every step reads the platform's cell Liberty, which sign-off reads, from
+  release 1.2 on. The simulations read the kit's Verilog cell models, and
+  the pads and SRAMs keep the kit's own Liberty, as sign-off does for them.
 
 ## Building and testing
 
@@ -162,7 +191,8 @@ the layout flow through global placement with an equivalence check of its
 netlist against the RTL, and runs the sign-off command's early checks and the
 project's floorplan, scan and four-state checks on the placed design. The
 steps run side by side, and the mutant check takes most of the time. CI
-passed in 759 seconds on a fresh clone of commit caf96cf with an empty HOME. `make`
+passed in 744 seconds on a fresh clone of commit b2d76c0 with an empty HOME,
+while a sign-off run took part of the machine. `make`
 alone rebuilds every result from the committed files, through the merged GDS
 and the hand-off views of the chip and of the LED ECO.
 
@@ -171,8 +201,9 @@ beside it the project's checks of the routed design and the pinout check,
 then builds the LED ECO and runs its whole sign-off, layer comparison and
 view check, and last runs memory BIST over SPI on both final netlists, with
 and without a planted fault. `SIGNOFF_RELEASE=--release` adds the release
-bars to both whole runs. Each whole run takes 75 to 110 minutes at three
-jobs, and the two overlap. The release run of 1.1 took 172 minutes in all.
+bars to both whole runs. Each whole run takes 75 to 170 minutes at three
+jobs, and the two overlap. The release run of 1.1 took 172 minutes in all,
+and the chip's whole run of release 1.2 (signoff_1_2) 167 minutes.
 
 Other targets are listed in the following table.
 
@@ -188,6 +219,7 @@ Other targets are listed in the following table.
 | `make crosstalk-report` | Worst setup and hold slack with coupling grounded at Miller factors of 2 (setup, slow corner) and 0 on data, 2 on clock nets (hold, fast corner), the project's own bound (after `make signoff`) |
 | `make antenna-report`, `make antenna-report-eco` | Antennas of the final GDS of the chip or of the ECO under a strict copy of the kit's antenna deck, made at run time (about 45 minutes each); `make antenna-report-selftest` shows it failing on a long wire |
 | `make gfit-breakdown`, `make gfit-cell-types` | The grid fitter's cells by function in a unit synthesis, and its cells by kind in both syntheses |
+| `make power-windows`, `make power-window-ir`, `make power-correlation` | Power of the whole workload, the decode of one frame, one frame period, idle and scan shift, by group, unit and hold cells, with the average at 500 frames/s; the IR drop of the decode window; the whole run against sign-off's power of each instance (after `make signoff`) |
 | `make picture` | The layout pictures in `doc/` |
 
 ## Tools
