@@ -18,12 +18,11 @@ followed.
 2. No gate at first
 ===================
 
-Synthesis with ``set_clock_gating -cells sg13g2_slgcp_1 -min_bits 4`` and the
-functional constraints put in no gate at all::
-
-   Note: [SEQ-011] module dpd_chip: 0 clock gates for 0 bits, of which 0 keep
-   a multiplexer; no gate for 0 bits in small sets and 13 with a late or
-   untimed enable; 30 register bits are kept
+Synthesis with register clock gating asked for from four bits up, with the
+``sg13g2_slgcp_1`` gate and the functional constraints, put in no gate at
+all. Its report counted no gate, 13 enables that it took as late or untimed,
+and no set under four bits, so it had not taken the other enables as
+candidates at all. The tool's own message is kept with the tools' notes.
 
 The host registers alone, synthesized with their ports timed, took 162 gates
 for 944 bits, so the cause lay in the chip's context. Synthesis keeps the
@@ -131,7 +130,7 @@ led to the following changes.
      PASS gate_test_enable: 857 register clock gates on scan_en, 5 unit gates on test_mode
 
 - The equivalence checks hold ``scan_en`` alone again (CG-3). The check of
-  the stitched netlist passed with ``constants: scan_en=0`` and clock gates
+  the stitched netlist passed with ``scan_en`` held at 0 and the clock gates
   taken as enables.
 - Synthesis, the equivalence check, the netlist bench and the IR-drop check
   read the platform's cell Liberty, which sign-off reads. With it synthesis
