@@ -2,35 +2,15 @@
 # ir_drop.tcl: static drop per core rail on one load
 # ============================================================================
 
-set kit     $env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set load    $env(IR_LOAD)
 set out_dir $env(IR_DIR)
 set_thread_count $env(IR_THREADS)
-
-set sram_masters {
-    RM_IHPSG13_2P_256x32_c2_bm_bist
-    RM_IHPSG13_1P_256x64_c2_bm_bist
-    RM_IHPSG13_1P_256x48_c2_bm_bist
-    RM_IHPSG13_1P_512x16_c2_bm_bist
-}
 
 # ----------------------------------------------------------------------------
 # Layout and typical libraries
 # ----------------------------------------------------------------------------
 
-read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
-read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
-read_lef $kit/sg13g2_io/lef/sg13g2_io.lef
-read_lef $env(FLOW_HOME)/platforms/ihp-sg13g2/lef/bondpad_70x70.lef
-foreach master $sram_masters {
-    read_lef $kit/sg13g2_sram/lef/$master.lef
-}
-
-read_liberty $env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib
-read_liberty $kit/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib
-foreach master $sram_masters {
-    read_liberty $kit/sg13g2_sram/lib/${master}_typ_1p20V_25C.lib
-}
+source scripts/typical_design.tcl
 
 read_def $env(IR_DEF)
 read_sdc $env(IR_SDC)

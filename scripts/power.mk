@@ -89,14 +89,14 @@ $(POWER_DIR)/windows/decode.saif $(POWER_DIR)/windows/frame.saif $(POWER_DIR)/wi
 # ----------------------------------------------------------------------------
 POWER_ENV = POWER_DEF=$(POWER_DEF) POWER_SPEF=$(POWER_SPEF) POWER_THREADS=$(POWER_THREADS) POWER_SCOPE=$(POWER_SCOPE)
 
-$(POWER_DIR)/%/instances.tsv: $(POWER_DIR)/windows/%.saif $(POWER_DEF) $(POWER_SPEF) scripts/power_window.tcl
+$(POWER_DIR)/%/instances.tsv: $(POWER_DIR)/windows/%.saif $(POWER_DEF) $(POWER_SPEF) scripts/power_window.tcl scripts/typical_design.tcl
 	mkdir -p $(@D)
 	$(POWER_ENV) POWER_WINDOW=$* POWER_OUT=$(@D) POWER_SDC=constraints/func.sdc POWER_SAIF=$< \
 	    openroad -exit -no_init -threads $(POWER_THREADS) scripts/power_window.tcl > $(@D)/power.log 2>&1 \
 	    || { tail -20 $(@D)/power.log; exit 1; }
 	grep -q '^POWER WINDOW DONE $*' $(@D)/power.log
 
-$(POWER_DIR)/scan/instances.tsv: $(POWER_DEF) $(POWER_SPEF) scripts/power_window.tcl
+$(POWER_DIR)/scan/instances.tsv: $(POWER_DEF) $(POWER_SPEF) scripts/power_window.tcl scripts/typical_design.tcl
 	mkdir -p $(@D)
 	$(POWER_ENV) POWER_WINDOW=scan POWER_OUT=$(@D) POWER_SDC=constraints/shift.sdc POWER_SAIF= \
 	    openroad -exit -no_init -threads $(POWER_THREADS) scripts/power_window.tcl > $(@D)/power.log 2>&1 \
@@ -135,7 +135,7 @@ POWER_IR_WINDOWS ?= decode
 power-window-ir: $(foreach window,$(POWER_IR_WINDOWS),$(POWER_DIR)/ir/$(window)/result.txt)
 	cat $^
 
-$(POWER_DIR)/ir/%/result.txt: $(POWER_DIR)/windows/%.saif $(POWER_DEF) scripts/ir_drop.tcl
+$(POWER_DIR)/ir/%/result.txt: $(POWER_DIR)/windows/%.saif $(POWER_DEF) scripts/ir_drop.tcl scripts/typical_design.tcl
 	mkdir -p $(@D)
 	IR_DEF=$(POWER_DEF) IR_SPEF=$(VERIFY_SPEF) IR_THREADS=$(IR_THREADS) IR_SCALE=$(IR_SCALE) \
 	IR_LIMIT_PCT=$(IR_LIMIT_PCT) IR_LOAD=functional IR_DIR=$(@D) IR_SDC=constraints/func.sdc \

@@ -68,14 +68,14 @@ $(IR_ACTIVITY): $(NETLIST_BENCH)
 	    test $$status -eq 0 && grep -q '^BENCH PASS' $(NETLIST_SIM_DIR)/workload.log
 	mv $@.part $@
 
-$(IR_DIR)/functional/result.txt: $(IR_ACTIVITY) $(VERIFY_DEF) $(VERIFY_SPEF) scripts/ir_drop.tcl
+$(IR_DIR)/functional/result.txt: $(IR_ACTIVITY) $(VERIFY_DEF) $(VERIFY_SPEF) scripts/ir_drop.tcl scripts/typical_design.tcl
 	mkdir -p $(IR_DIR)/functional
 	$(IR_ENV) IR_LOAD=functional IR_DIR=$(IR_DIR)/functional IR_SDC=constraints/func.sdc \
 	    IR_SAIF=$(IR_ACTIVITY) IR_SCOPE=netlist_tb/bench/dut \
 	    openroad -exit -no_init -threads $(IR_THREADS) scripts/ir_drop.tcl > $(IR_DIR)/functional/run.log 2>&1 \
 	    || { tail -20 $(IR_DIR)/functional/run.log; exit 1; }
 
-$(IR_DIR)/scan/result.txt: $(VERIFY_DEF) $(VERIFY_SPEF) scripts/ir_drop.tcl
+$(IR_DIR)/scan/result.txt: $(VERIFY_DEF) $(VERIFY_SPEF) scripts/ir_drop.tcl scripts/typical_design.tcl
 	mkdir -p $(IR_DIR)/scan
 	$(IR_ENV) IR_LOAD=scan IR_DIR=$(IR_DIR)/scan IR_SDC=constraints/shift.sdc \
 	    openroad -exit -no_init -threads $(IR_THREADS) scripts/ir_drop.tcl > $(IR_DIR)/scan/run.log 2>&1 \
