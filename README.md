@@ -112,7 +112,7 @@ the row names another run. Release 1.1's figures are in
 | Metal-only LED ECO | base layers equal to the frozen GDS | SIGNOFF PASS with the frozen table (0 cells added, moved or resized); only the routing layers differ from the frozen GDS | signoff_1_2 (ECO) |
 | Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | built for the chip and the ECO by `make views`; the committed LEF and Liberty files equal a fresh build | rebuilt check (4 of 4) in signoff_1_2 |
 | Crosstalk bound (the project's own analysis) | setup and hold at least 0 with coupling at Miller factors 2 (setup, slow) and 0 / 2 (hold, fast) | +0.732 ns setup, +0.109 ns hold | `make crosstalk-report` after signoff_1_2 |
-| CI | within 20 minutes | 744 s (12.4 min) at commit b2d76c0, beside a sign-off run | `.ci/run` on a fresh clone with an empty HOME |
+| CI | within 20 minutes | 834 s (13.9 min) at commit a73eff9 | `.ci/run` on a fresh clone with an empty HOME |
 
 ## Open items
 
@@ -191,8 +191,8 @@ the layout flow through global placement with an equivalence check of its
 netlist against the RTL, and runs the sign-off command's early checks and the
 project's floorplan, scan and four-state checks on the placed design. The
 steps run side by side, and the mutant check takes most of the time. CI
-passed in 744 seconds on a fresh clone of commit b2d76c0 with an empty HOME,
-while a sign-off run took part of the machine. `make`
+passed in 834 seconds on a fresh clone of commit a73eff9 with an empty
+HOME. `make`
 alone rebuilds every result from the committed files, through the merged GDS
 and the hand-off views of the chip and of the LED ECO.
 
