@@ -1,6 +1,6 @@
-=====================================================
-Runs antenna_strict_1_1: strict antennas on the GDS
-=====================================================
+===========================================================
+Runs antenna_strict_1_1 and 1_2: strict antennas on the GDS
+===========================================================
 
 1. Check
 ========
@@ -179,6 +179,62 @@ An earlier run of the same edited deck, written by hand on the same chip
 GDS at 15 threads, took 43 minutes, ended with status 0 and wrote a report
 equal to that of antenna_strict_1_1 but for its generator line.
 
+3a. Release 1.2
+===============
+
+Runs antenna_strict_1_2 and antenna_strict_1_2_eco read the final GDS files
+of the chip and of the LED ECO built in run signoff_1_2 (commit bb219ed),
+linked into a scratch folder. Both ran one after the other at 4 threads in
+the working copy of commit 3afa587, beside release 1.2's release run, by the
+following commands:
+
+.. code-block:: text
+
+   make antenna-report ANTENNA_GDS=<scratch>/dpd_chip.gds ANTENNA_DIR=<scratch>/chip
+   make antenna-report ANTENNA_GDS=<scratch>/dpd_chip_eco.gds ANTENNA_DIR=<scratch>/eco
+
+The release run of commit 3afa587 (run release_1_2) rebuilt the layout on a
+fresh clone while these ran. Its final DEF files have the same MD5 sums as
+those of run signoff_1_2 (026e0fa6... for the chip, 3f8db2b1... for the
+ECO), and a comparison of the GDS files record by record found them equal
+but for the dates in the library and structure headers (718 of 9,393,535
+records in the chip, 718 of 9,393,525 in the ECO). The reports therefore
+hold for the released GDS too. The results are given in the following
+table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 30 12 12 22
+
+   * - Run
+     - GDS
+     - Polygons
+     - KLayout
+     - Verdict
+   * - antenna_strict_1_2
+     - chip, SHA-256 7d225d6c...
+     - 26,019,905
+     - 2,593 s
+     - PASS, 0 items
+   * - antenna_strict_1_2_eco
+     - LED ECO, SHA-256 04481056...
+     - 26,019,905
+     - 2,659 s
+     - PASS, 0 items
+
+Both ended as follows:
+
+.. code-block:: text
+
+   Antenna: KLayout status 0 after 2593 s on <scratch>/dpd_chip.gds
+   Antenna: 31 rule categories, 0 items, 0 standing (ratio 200 to 220), 0 failing
+   ANTENNA REPORT PASS: <scratch>/chip/antenna.lyrdb
+   Antenna: KLayout status 0 after 2659 s on <scratch>/dpd_chip_eco.gds
+   Antenna: 31 rule categories, 0 items, 0 standing (ratio 200 to 220), 0 failing
+   ANTENNA REPORT PASS: <scratch>/eco/antenna.lyrdb
+
+The limits of section 4 hold for these runs as for release 1.1's.
+
 4. Limits
 =========
 
@@ -198,5 +254,5 @@ The check has the following limits:
 - The target runs neither in CI nor in ``make signoff``, and takes about 45
   minutes on each chip. Its verdict is the project's own and is not part of
   the sign-off.
-- The release run had not ended when these runs were made, so its own
-  verdicts were not read.
+- Neither release run, of 1.1 or of 1.2, had ended when its antenna runs
+  were made, so its own verdicts were not read at the time.

@@ -33,3 +33,5 @@ clock_gating,working tree at 12eb5fe with gating in synthesis (trial),2,GDS on r
 signoff_1_2,bb219ed (working copy),2,GDS and sign-off of the chip,43401,1.063,0.000,0.112,none,0,57.30,2212,signoff_1_2.rst
 power_breakdown_1_2,bb219ed (layout and typical extraction of run signoff_1_2),2,power by window and unit on the final layout,not read,not read,not read,not read,not read,not read,not measured,2212,power_breakdown_1_2.rst
 signoff_1_2_eco,bb219ed (working copy) on the same layout,2,metal-only ECO and sign-off,43401,1.063,0.000,0.112,none,0,57.30,2212,signoff_1_2.rst
+antenna_strict_1_2,bb219ed (chip GDS of run signoff_1_2; release_1_2's differs only in header dates),2,strict antenna check of the final GDS,not read,not read,not read,not read,not read,0 antenna items,not measured,2212,antenna_strict.rst
+antenna_strict_1_2_eco,bb219ed (LED ECO GDS of run signoff_1_2; release_1_2's differs only in header dates),2,strict antenna check of the final GDS,not read,not read,not read,not read,not read,0 antenna items,not measured,2212,antenna_strict.rst

@@ -150,10 +150,11 @@ limits of the design.
   catches 26 of 30, exactly the bar.
 - The sign-off antenna check cannot see the output pads' inputs, whose LEF
   gives no gate area. Each of them carries a diode. A strict copy of the
-  kit's antenna deck (`make antenna-report`, runs antenna_strict_1_1 and
-  antenna_strict_1_1_eco) found no item in either GDS of release 1.1, but it
-  counts the pad's own diffusion on its input as protection, so a wire into
-  a pad input cannot fail it either. It was not run on release 1.2's GDS.
+  kit's antenna deck (`make antenna-report`) found no item in either GDS of
+  release 1.1 (runs antenna_strict_1_1 and antenna_strict_1_1_eco) or of
+  release 1.2's layout (runs antenna_strict_1_2 and antenna_strict_1_2_eco),
+  but it counts the pad's own diffusion on its input as protection, so a
+  wire into a pad input cannot fail it either.
 - On release 1.2's layout the flow's worst setup slack at the slow corner
   reads 0.136 ns below sign-off's (0.927 against 1.063 ns), because the
   router's extractor gives short data nets more capacitance than sign-off's
