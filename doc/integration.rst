@@ -74,15 +74,20 @@ Release 1.2 cuts the chip's power by register clock gates, which synthesis
 puts in place of most hold multiplexers, with the function at the pins
 unchanged, and moves the chip to a 2,212 um outline. Its layout passed the
 whole sign-off of the frozen chip and of the ECO in the ordinary run
-``signoff_1_2``, together with the project checks, the views and BIST. Its
-release run on a fresh clone has not been made, so release 1.1 stays the
-signed-off release, and its figures stand in the record of run
-``release_1_1``.
+``signoff_1_2``, together with the project checks, the views and BIST.
+Release 1.2 is commit 3afa587. Run ``release_1_2`` rebuilt it on a fresh
+clone and signed off the chip and the ECO under the release bars, with
+every project check, the views and BIST. Its final DEF files equal those of
+``signoff_1_2`` byte for byte, every figure that both runs measure came out
+the same, and the committed views equal the ones that the release run
+built.
 
 The figures in this document describe release 1.2's layout and come from
 the runs named beside them: ``signoff_1_2`` and the project's port,
 duty-cycle and power reports on its layout and sign-off outputs (runs
-``port_slack_1_2``, ``duty_cycle_1_2`` and ``power_breakdown_1_2``). A
+``port_slack_1_2``, ``duty_cycle_1_2`` and ``power_breakdown_1_2``). The
+same reports, run in the release's clone on the outputs of
+``release_1_2``, printed the same figures. A
 figure that still comes from an earlier layout says so, with the reason.
 Figures that rest on the kit's typical SRAM views alone are marked as
 estimates.
@@ -658,7 +663,7 @@ following table.
 The LEF and the three Liberty models of each chip are also kept in the
 repository under ``views/chip`` and ``views/eco``, written from release
 1.2's layout. Each whole sign-off run rebuilds them and proves the kept
-files equal to the new ones, as ``signoff_1_2`` did. Two builds of release
+files equal to the new ones, as ``signoff_1_2`` and ``release_1_2`` did. Two builds of release
 1.0's views came out byte for byte equal.
 
 The LEF places each of the 50 pins on its bond pad on TopMetal2, where the
@@ -700,9 +705,6 @@ and the models' voltage map gives the I/O supply the core voltage.
 
 The following limits of the design are known:
 
-- Release 1.2 has passed its ordinary sign-off run alone. Its release run
-  on a fresh clone, under the release bars, is still to be made, and release
-  1.1 (commit 89d7254) stays the signed-off release.
 - The chip holds 43,401 routed cells (``signoff_1_2``) against the estimated
   31,000. Only two transform lanes meet the back-end budget (run
   ``lanes_1_1``).
@@ -718,7 +720,10 @@ The following limits of the design are known:
 - The host was simulated at 10 MHz alone, and the sensor at its minimum
   blanking alone.
 - The sign-off antenna check cannot see the output pads' inputs, whose LEF
-  gives no gate area. Each of them carries a diode.
+  gives no gate area. Each of them carries a diode. A strict copy of the
+  kit's antenna deck found no item in release 1.2's GDS of the chip or of
+  the ECO (runs ``antenna_strict_1_2`` and ``antenna_strict_1_2_eco``), but
+  it counts the pad's own diffusion as protection of its input.
 - The power of the I/O supply, dynamic IR drop and the sequence of the two
   supplies were not measured. The duty cycle of ``clk`` was timed from 20% to
   80% in functional mode alone, by the timer, without the pad and board.
@@ -730,7 +735,7 @@ The following limits of the design are known:
   1.2 it agreed wherever both name the same path. The hold slack of ``pix_led``
   after the ECO was not reported apart, because the worst hold path of the
   pixel outputs ends at ``pix_exp``.
-- Under the release bars the DRC check of run ``release_1_0`` ran 591 of the
-  kit's rules, without its extra rules. All 863 ran and passed on the same
-  layout in run ``signoff_one_piece``, and on the layouts of releases 1.1
-  and 1.2 in the ordinary runs ``signoff_1_1`` and ``signoff_1_2``.
+- Under the release bars the DRC checks of runs ``release_1_0``,
+  ``release_1_1`` and ``release_1_2`` ran 591 of the kit's rules, without
+  its extra rules. All 863 ran and passed on the same layouts in the
+  ordinary runs ``signoff_one_piece``, ``signoff_1_1`` and ``signoff_1_2``.

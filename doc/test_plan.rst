@@ -226,8 +226,9 @@ simulator, where the pin monitor finds no unknown output after reset. In run
 signoff_1_2, at ``LANES`` = 2, the sign-off bench check passed 14 of 14
 items, its gate-level runs on the synthesized and final netlists with their
 register clock gates passed 20 of 20, and the workload run gave the figures
-listed in the following table, as in run signoff_1_1.
-Release 1.0 gave 22,838 decode cycles (run signoff_clean_rebuild).
+listed in the following table, as in run signoff_1_1. The release run
+release_1_2, on a fresh clone of commit 3afa587, gave the same verdicts and
+figures. Release 1.0 gave 22,838 decode cycles (run signoff_clean_rebuild).
 
 .. list-table::
    :header-rows: 1
@@ -355,5 +356,6 @@ present. The following weaknesses are known:
   2 lanes alone) and margin3 (table-valid test).
 - Gate-level runs and coverage are judged by the sign-off command. On
   release 1.1's RTL (run sources_1_1) its coverage check measured 98.4% of
-  lines and 98.0% of branches. Release 1.2 changes no RTL, and run
-  signoff_1_2 gave the same coverage and the same six survivors.
+  lines and 98.0% of branches. Release 1.2 changes no RTL, and runs
+  signoff_1_2 and release_1_2 gave the same coverage and the same six
+  survivors.

@@ -241,6 +241,20 @@ macros, as on release 1.0's netlists. The release run release_1_1, on a
 fresh clone of commit 89d7254, read the same registers and cycle counts on
 both of its netlists.
 
+4b. Release 1.2 layout
+======================
+
+The same four runs passed in run signoff_1_2 on the netlists of release
+1.2's layout, in which register clock gates stand in front of most of the
+registers, and again in the release run release_1_2 on a fresh clone of
+commit 3afa587, whose netlists are the same files (sha256 ``e64e247e...``
+for ``build/flow/final.v`` and ``3afd7bc1...`` for ``build/eco/final.v`` in
+both runs). On each netlist the host read 0x00000003 without a fault and
+0x00001001 with the planted fault in ``u_dots_ram1``, and DONE was read
+11,418 cycles after the start, with ``BIST_EN`` high for 10,246 cycles at
+the macros, as on the netlists of releases 1.0 and 1.1. Every port saw five
+reads and five writes of each word with no unknown control.
+
 5. Limits
 =========
 

@@ -35,3 +35,5 @@ power_breakdown_1_2,bb219ed (layout and typical extraction of run signoff_1_2),2
 signoff_1_2_eco,bb219ed (working copy) on the same layout,2,metal-only ECO and sign-off,43401,1.063,0.000,0.112,none,0,57.30,2212,signoff_1_2.rst
 antenna_strict_1_2,bb219ed (chip GDS of run signoff_1_2; release_1_2's differs only in header dates),2,strict antenna check of the final GDS,not read,not read,not read,not read,not read,0 antenna items,not measured,2212,antenna_strict.rst
 antenna_strict_1_2_eco,bb219ed (LED ECO GDS of run signoff_1_2; release_1_2's differs only in header dates),2,strict antenna check of the final GDS,not read,not read,not read,not read,not read,0 antenna items,not measured,2212,antenna_strict.rst
+release_1_2,3afa587 (clean clone) with release bars,2,GDS and sign-off of the chip,43401,1.063,0.000,0.112,none,0,57.30,2212,release_1_2.rst
+release_1_2_eco,3afa587 (clean clone) with release bars on the same layout,2,metal-only ECO and sign-off,43401,1.063,0.000,0.112,none,0,57.30,2212,release_1_2.rst

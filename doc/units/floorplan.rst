@@ -44,7 +44,8 @@ smaller than 1,856 um.
 
 The derivation is given in the following table for release 1.0 (run
 signoff_clean_rebuild), release 1.1 (commit 9d23b5c) and release 1.2 (run
-signoff_1_2), all at ``LANES`` = 2.
+signoff_1_2, whose layout the release run release_1_2 rebuilt byte for
+byte), all at ``LANES`` = 2.
 
 .. list-table::
    :header-rows: 1

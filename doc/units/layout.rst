@@ -166,9 +166,10 @@ The sign-off timer has no coupling analysis. Crosstalk is bounded by the
 project's own timing with coupling at Miller factors, which the ECO stage
 repairs against (section 10.4), and no noise glitch is analysed.
 
-The clock tree of release 1.2's routed layout (run signoff_1_2) gives the
-figures in the following table, printed by ``make clock-tree-report`` at the
-slow corner. The first column reads the flow's own extraction of the final
+The clock tree of release 1.2's routed layout (run signoff_1_2, and the
+same report in the clone of the release run release_1_2) gives the figures
+in the following table, printed by ``make clock-tree-report`` at the slow
+corner. The first column reads the flow's own extraction of the final
 layout, and the second the extraction of ``check-clock-insertion``, whose
 capacitance is scaled by 1.12 to maximum RC. Both read the kit's via
 resistance (run extraction_correlation). A spread is the latest minus the

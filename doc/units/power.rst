@@ -216,7 +216,9 @@ is new, and the RTL is unchanged.
 
 The power of release 1.2's layout in each window is given in the following
 table against release 1.1 (runs power_breakdown_1_2 and power_breakdown_1_1,
-sign-off's typical extraction).
+sign-off's typical extraction). The same target, run in the clone of
+release 1.2's release run (release_1_2) on its layout, printed the same
+summary line for line.
 
 .. list-table::
    :header-rows: 1

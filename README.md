@@ -8,38 +8,39 @@ results, registers and memory BIST over an SPI slave and gets one interrupt per
 decoded frame. The chip, `dpd_chip`, is built in IHP SG13G2 at 115.2 MHz: one
 flat core with seven SRAMs inside a 50-pad ring.
 
-![Placed chip with its standard cells coloured by unit (legend in the picture), the seven SRAMs and the pad ring, drawn by make picture from the layout of release 1.1, run release_1_1](doc/layout.png)
+![Placed chip with its standard cells coloured by unit (legend in the picture), the seven SRAMs and the pad ring, drawn by make picture from the layout of release 1.2, run release_1_2](doc/layout.png)
 
 `doc/layout_wiring.png` shows the Metal4 wiring of the same layout.
 
 ## Status
 
-**Release 1.1** is commit 89d7254 and stays the signed-off release. On a
-fresh clone of it, with an empty build folder, `make signoff
+**Release 1.2** is commit 3afa587 and is the signed-off release. It cuts
+the chip's power with register clock gates, which synthesis puts in place of
+the hold multiplexers of every enable that four or more bits share, with the
+RTL and the function at the pins unchanged (Chitinar-DPD Specification,
+section 13; runs power_breakdown_1_1, clock_gating and power_breakdown_1_2),
+on a 2,212 um outline derived from the smaller netlist. On a fresh clone of
+commit 3afa587, with an empty build folder, `make signoff
 SIGNOFF_RELEASE=--release` rebuilt the chip from the committed files, ran
 the whole sign-off of `dpd_chip` and of the LED ECO (`dpd_chip_eco`) under
 the release bars, both SIGNOFF PASS, the project's checks and memory BIST on
-both final netlists, and ended with status 0 in 172 minutes
-(`runs/release_1_1.rst`, run release_1_1). Release 1.0 is commit 1e12371
-(run release_1_0).
+both final netlists, and ended with status 0 in 183 minutes
+(`runs/release_1_2.rst`, run release_1_2). Its final DEF files equal those
+of the ordinary run signoff_1_2 byte for byte. The clone had no copy of the
+locked limits beside it, so those two runs left the lock check out; both
+whole runs were made again on the release's build with the locked files in
+place, under the release bars, and gave SIGNOFF PASS with the lock check
+passed (3 of 3 items for the chip, 2 of 2 for the ECO) and the same
+figures. The workload power fell
+from release 1.1's 30.47 mW to 18.80 mW, and the average at 500 frames/s
+from 20.06 mW to 10.06 mW.
 
-**Release 1.2** is under way on main. It cuts the chip's power with register
-clock gates, which synthesis puts in place of the hold multiplexers of every
-enable that four or more bits share, with the RTL and the function at the
-pins unchanged (Chitinar-DPD Specification, section 13; runs
-power_breakdown_1_1, clock_gating and power_breakdown_1_2). The chip moved to
-a 2,212 um outline derived from the smaller netlist. The ordinary run
-signoff_1_2 built the layout of commit bb219ed, which later commits leave
-unchanged, and gave SIGNOFF PASS for `dpd_chip` and `dpd_chip_eco`, with the
-project's checks and memory BIST on both final netlists
-(`runs/signoff_1_2.rst`). The workload power fell from 30.47 mW to 18.80 mW,
-and the average at 500 frames/s from 20.06 mW to 10.06 mW. The release run
-on a fresh clone has not been made.
+Release 1.1 is commit 89d7254 (run release_1_1) and release 1.0 commit
+1e12371 (run release_1_0).
 
-The main figures are given in the following table. The last column is main
-at commit bb219ed, not a release.
+The main figures are given in the following table.
 
-| Figure | Release 1.0 (1e12371, release_1_0) | Release 1.1 (89d7254, release_1_1) | Main (bb219ed, signoff_1_2) |
+| Figure | Release 1.0 (1e12371, release_1_0) | Release 1.1 (89d7254, release_1_1) | Release 1.2 (3afa587, release_1_2) |
 |---|---|---|---|
 | Grid fitter `u_gfit`, synthesized cells | 25,125 | 18,817 | 16,898 |
 | Chip, synthesized cells (sign-off count) | 45,829 | 39,256 | 32,358 |
@@ -64,9 +65,12 @@ at commit bb219ed, not a release.
 | Coverage, lines / branches | 97.8% / 97.2% | 98.4% / 98.0% | 98.4% / 98.0% |
 | Mutants, all / control | 26 of 30, 19 of 20 | 26 of 30, 18 of 20 | 26 of 30, 18 of 20 |
 
-The windows and scan-shift power come from `make power-windows` (runs
-power_breakdown_1_1 and power_breakdown_1_2), the rest of each column from
-the run that heads it.
+The windows and scan-shift power come from `make power-windows` (run
+power_breakdown_1_1 for release 1.1, and for release 1.2 run
+power_breakdown_1_2 and the same target in the release's clone, which gave
+the same figures), the clock tree buffers and spread from `make
+clock-tree-report`, and the rest of each column from the run that heads
+it.
 
 **RTL freeze** holds at release 1.1, whose last commit to touch `rtl/` is
 86ebddc. Release 1.0 froze the RTL at commit 79ce8c1, and release 1.1
@@ -79,48 +83,46 @@ command times it whole and the project's flat timing across a hierarchy does
 not apply.
 
 The following table gives each target of the specification against the
-result of main at commit bb219ed, from the ordinary run signoff_1_2 unless
-the row names another run. Release 1.1's figures are in
+result of release 1.2 (commit 3afa587), from its release run release_1_2
+unless the row names another run. Release 1.1's figures are in
 `runs/release_1_1.rst` and release 1.0's in `runs/release_1_0.rst`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 8.68 ns (115.2 MHz) | setup slack +1.063 ns at the slow corner, TNS 0 in every mode, every clock gate's check met | signoff_1_2 |
-| Hold | met at the fast corner | +0.112 ns (fast), +0.198 ns (typical), +0.330 ns (slow) | signoff_1_2 |
-| Port budgets (pixel 22.5 ns, SPI 45 ns, `rst_n`/`irq` 40%) | met in every mode | met (slack check 63 of 63 items) | signoff_1_2 |
-| Clock insertion from the `clk` pad | at most 3.5 ns | 2.487 ns at the latest pin, 2.344 ns mean at the port registers, slow corner | `make check-clock-insertion` in signoff_1_2 |
-| Workload power (power recovery of release 1.2) | at most 24.4 mW at the typical corner, 20% below release 1.1 | 18.80 mW, 38% below; every window lower (specification, section 13.5) | signoff_1_2, power_breakdown_1_2 |
-| Back-end cycles x lanes | at most 48,000 | 23,209 x 2 = 46,418 | `+test=workload` in signoff_1_2 |
-| Frame rate | at least 500 frames/s | 1,340 frames/s (85,996 cycles a frame) | `+test=workload` in signoff_1_2 |
-| Synthesized cells (release 1.2) | at most release 1.1's 39,256 | 32,358 | signoff_1_2 |
-| Grid fitter cells | at most 17,500 in the chip's synthesis (area recovery of release 1.1) | 16,898 | units report in signoff_1_2 |
-| Placed cells | nearest 31,000 within the budget, `LANES` 2 to 6 | 43,401 routed (36,829 at placement), `LANES` = 2; 4 lanes missed the back-end budget in release 1.1 | signoff_1_2, lanes_1_1 |
-| Die | square, from the netlist at 53%, at most 5,267,025 um2 | 2,212 um square, 4,892,944 um2 | signoff_1_2 |
-| Starting utilization | 53% | 53.7% at legal placement, 57.3% routed | floorplan check, signoff_1_2 |
-| Static IR drop, 1.25 x the higher load | at most 2% (24 mV) per rail | scan shift binds: VDD 9.29 mV (0.77%), VSS 4.77 mV (0.40%); functional 2.43 / 1.96 mV, decode window 4.97 / 3.50 mV | `make verify` and `make power-window-ir` in signoff_1_2 |
-| Static IR drop, functional load | at most 2% | VDD 0.159% (1.91 mV), VSS 0.129% (1.55 mV) | signoff_1_2 |
-| DRC | clean, no waiver | clean in all 863 rules and density | signoff_1_2 |
-| LVS | clean | clean | signoff_1_2 |
-| Antennas | clean | clean | signoff_1_2 |
-| Routing | no violation, no open net | 0 violations, 0 opens | signoff_1_2 |
-| Spare groups | every cell within 150 um | 121.6 um worst | `make check-spares` in signoff_1_2 |
-| Scan | four chains, every clock gate open in shift | 4 chains of 1,544 to 1,545 flops, shift simulated through each; 857 register gates on `scan_en`, 5 unit gates on `test_mode` | `make verify`, floorplan check in signoff_1_2 |
-| Memory BIST on the final netlists | passes, read over SPI | all seven SRAMs pass on the frozen and the ECO netlist (0x00000003); a planted fault in `u_dots_ram1` is read as that SRAM's failure alone (0x00001001) | `make bist-record bist-fault` in signoff_1_2 |
-| RTL against the final netlist | equal | 6,007 of 6,177 registers proved, the rest equal over random runs; the stitched netlist proved equal with clock gates taken as enables | signoff_1_2, `make equivalence` |
-| Coverage | 90% lines and branches | 98.4% lines, 98.0% branches | signoff_1_2 |
-| Mutants | 26 of 30, 14 of 20 | 26 of 30, 18 of 20 | signoff_1_2 |
-| Metal-only LED ECO | base layers equal to the frozen GDS | SIGNOFF PASS with the frozen table (0 cells added, moved or resized); only the routing layers differ from the frozen GDS | signoff_1_2 (ECO) |
-| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | built for the chip and the ECO by `make views`; the committed LEF and Liberty files equal a fresh build | rebuilt check (4 of 4) in signoff_1_2 |
-| Crosstalk bound (the project's own analysis) | setup and hold at least 0 with coupling at Miller factors 2 (setup, slow) and 0 / 2 (hold, fast) | +0.732 ns setup, +0.109 ns hold | `make crosstalk-report` after signoff_1_2 |
+| Core clock | 8.68 ns (115.2 MHz) | setup slack +1.063 ns at the slow corner, TNS 0 in every mode, every clock gate's check met | release_1_2 |
+| Hold | met at the fast corner | +0.112 ns (fast), +0.198 ns (typical), +0.330 ns (slow) | release_1_2 |
+| Port budgets (pixel 22.5 ns, SPI 45 ns, `rst_n`/`irq` 40%) | met in every mode | met (slack check 63 of 63 items) | release_1_2 |
+| Clock insertion from the `clk` pad | at most 3.5 ns | 2.487 ns at the latest pin, 2.344 ns mean at the port registers, slow corner | `make check-clock-insertion` in release_1_2 |
+| Workload power (power recovery of release 1.2) | at most 24.4 mW at the typical corner, 20% below release 1.1 | 18.80 mW, 38% below; every window lower (specification, section 13.5) | release_1_2, power_breakdown_1_2 |
+| Back-end cycles x lanes | at most 48,000 | 23,209 x 2 = 46,418 | `+test=workload` in release_1_2 |
+| Frame rate | at least 500 frames/s | 1,340 frames/s (85,996 cycles a frame) | `+test=workload` in release_1_2 |
+| Synthesized cells (release 1.2) | at most release 1.1's 39,256 | 32,358 | release_1_2 |
+| Grid fitter cells | at most 17,500 in the chip's synthesis (area recovery of release 1.1) | 16,898 | units report in release_1_2 |
+| Placed cells | nearest 31,000 within the budget, `LANES` 2 to 6 | 43,401 routed (36,829 at placement), `LANES` = 2; 4 lanes missed the back-end budget in release 1.1 | release_1_2, lanes_1_1 |
+| Die | square, from the netlist at 53%, at most 5,267,025 um2 | 2,212 um square, 4,892,944 um2 | release_1_2 |
+| Starting utilization | 53% | 53.7% at legal placement, 57.3% routed | floorplan check, release_1_2 |
+| Static IR drop, 1.25 x the higher load | at most 2% (24 mV) per rail | scan shift binds: VDD 9.29 mV (0.77%), VSS 4.77 mV (0.40%); functional 2.43 / 1.96 mV, decode window 4.97 / 3.50 mV | `make verify` and `make power-window-ir` in release_1_2 |
+| Static IR drop, functional load | at most 2% | VDD 0.159% (1.91 mV), VSS 0.129% (1.55 mV) | release_1_2 |
+| DRC | clean, no waiver | clean in the release bars' 591 rules and density; clean in all 863 in signoff_1_2, on the same layout | release_1_2, signoff_1_2 |
+| LVS | clean | clean | release_1_2 |
+| Antennas | clean | clean | release_1_2 |
+| Routing | no violation, no open net | 0 violations, 0 opens | release_1_2 |
+| Spare groups | every cell within 150 um | 121.6 um worst | `make check-spares` in release_1_2 |
+| Scan | four chains, every clock gate open in shift | 4 chains of 1,544 to 1,545 flops, shift simulated through each; 857 register gates on `scan_en`, 5 unit gates on `test_mode` | `make verify`, floorplan check in release_1_2 |
+| Memory BIST on the final netlists | passes, read over SPI | all seven SRAMs pass on the frozen and the ECO netlist (0x00000003); a planted fault in `u_dots_ram1` is read as that SRAM's failure alone (0x00001001) | `make bist-record bist-fault` in release_1_2 |
+| RTL against the final netlist | equal | 6,007 of 6,177 registers proved, the rest equal over random runs; the stitched netlist proved equal with clock gates taken as enables | release_1_2, `make equivalence` |
+| Coverage | 90% lines and branches | 98.4% lines, 98.0% branches | release_1_2 |
+| Mutants | 26 of 30, 14 of 20 | 26 of 30, 18 of 20 | release_1_2 |
+| Metal-only LED ECO | base layers equal to the frozen GDS | SIGNOFF PASS with the frozen table (0 cells added, moved or resized); only the routing layers differ from the frozen GDS | release_1_2 (ECO) |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | built for the chip and the ECO by `make views`; the committed LEF and Liberty files equal a fresh build | rebuilt check (4 of 4) in release_1_2 |
+| Crosstalk bound (the project's own analysis) | setup and hold at least 0 with coupling at Miller factors 2 (setup, slow) and 0 / 2 (hold, fast) | +0.732 ns setup, +0.109 ns hold | `make crosstalk-report` after release_1_2 |
 | CI | within 20 minutes | 834 s (13.9 min) at commit a73eff9 | `.ci/run` on a fresh clone with an empty HOME |
 
 ## Open items
 
-Release 1.1 is signed off, and `signoff/pending` holds no row. Release 1.2
-passed its ordinary sign-off run, and the following items are open or are
-limits of the design.
+Release 1.2 is signed off, and `signoff/pending` holds no row. The
+following items are open or are limits of the design.
 
-- Release 1.2 has had no release run on a fresh clone with the release bars.
 - The registers that keep their clock draw 5.56 mW of the 18.80 mW workload
   power: those without an enable, such as the SRAM wrappers' read-data
   registers (320, clocked in every cycle), and those whose enable is shared
@@ -203,8 +205,8 @@ then builds the LED ECO and runs its whole sign-off, layer comparison and
 view check, and last runs memory BIST over SPI on both final netlists, with
 and without a planted fault. `SIGNOFF_RELEASE=--release` adds the release
 bars to both whole runs. Each whole run takes 75 to 170 minutes at three
-jobs, and the two overlap. The release run of 1.1 took 172 minutes in all,
-and the chip's whole run of release 1.2 (signoff_1_2) 167 minutes.
+jobs, and the two overlap. The release runs took 172 minutes in all for
+release 1.1 and 183 minutes for release 1.2.
 
 Other targets are listed in the following table.
 
