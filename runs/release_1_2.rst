@@ -270,4 +270,5 @@ changes only routing layers and three nets. The antenna check of the
 sign-off command cannot see the output pads' inputs. The strict copy of the
 kit's antenna deck found no item in either GDS, but it counts the pads' own
 diffusion as protection of their inputs. CI was not part of this run. It
-passed in 834 s on a fresh clone of commit a73eff9 with an empty HOME.
+passed in 735 s on a fresh clone of commit acaddfc, which adds this record,
+with an empty HOME.

@@ -72,10 +72,10 @@ the same figures), the clock tree buffers and spread from `make
 clock-tree-report`, and the rest of each column from the run that heads
 it.
 
-**RTL freeze** holds at release 1.1, whose last commit to touch `rtl/` is
-86ebddc. Release 1.0 froze the RTL at commit 79ce8c1, and release 1.1
-lifted that freeze for the grid fitter and its submodules, for the reason
-that the units report gives. Release 1.2 changes no RTL file. The LED ECO
+**RTL freeze** holds at commit 86ebddc, the last to touch `rtl/`, through
+releases 1.1 and 1.2. Release 1.0 froze the RTL at commit 79ce8c1, and
+release 1.1 lifted that freeze for the grid fitter and its submodules, for
+the reason that the units report gives. Release 1.2 changes no RTL file. The LED ECO
 changes the RTL only as a patch in `eco/`.
 
 The chip is one flat level with no hardened partition, so the sign-off
@@ -116,7 +116,7 @@ unless the row names another run. Release 1.1's figures are in
 | Metal-only LED ECO | base layers equal to the frozen GDS | SIGNOFF PASS with the frozen table (0 cells added, moved or resized); only the routing layers differ from the frozen GDS | release_1_2 (ECO) |
 | Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | built for the chip and the ECO by `make views`; the committed LEF and Liberty files equal a fresh build | rebuilt check (4 of 4) in release_1_2 |
 | Crosstalk bound (the project's own analysis) | setup and hold at least 0 with coupling at Miller factors 2 (setup, slow) and 0 / 2 (hold, fast) | +0.732 ns setup, +0.109 ns hold | `make crosstalk-report` after release_1_2 |
-| CI | within 20 minutes | 834 s (13.9 min) at commit a73eff9 | `.ci/run` on a fresh clone with an empty HOME |
+| CI | within 20 minutes | 735 s (12.3 min) at commit acaddfc | `.ci/run` on a fresh clone with an empty HOME |
 
 ## Open items
 
@@ -194,7 +194,7 @@ the layout flow through global placement with an equivalence check of its
 netlist against the RTL, and runs the sign-off command's early checks and the
 project's floorplan, scan and four-state checks on the placed design. The
 steps run side by side, and the mutant check takes most of the time. CI
-passed in 834 seconds on a fresh clone of commit a73eff9 with an empty
+passed in 735 seconds on a fresh clone of commit acaddfc with an empty
 HOME. `make`
 alone rebuilds every result from the committed files, through the merged GDS
 and the hand-off views of the chip and of the LED ECO.
