@@ -388,44 +388,78 @@ less 3.47 ns, of such an edge, which it met with +22.65 ns of setup and
 ============
 
 The chip has full scan in four chains, shifted at 25 MHz from dedicated
-pads. The tester holds the pins as given in the following table.
+pads. Production test loads the chains, applies one capture cycle and
+unloads them, with the unload of each pattern overlapped with the load of the
+next (Chitinar-DPD Specification, section 7.1). The tester holds the pins as
+given in the following table.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 18 18 42
+   :widths: 20 13 13 20 14 20
 
    * - Pin
+     - Test setup
      - Shift
      - Capture
+     - Reset capture
      - Function and BIST
    * - ``test_mode``
+     - 1
+     - 1
      - 1
      - 1
      - 0
    * - ``scan_en``
      - 1
-     - 0
+     - 1
+     - 0, then 1 after the capture edge
+     - 1
      - 0
    * - ``scan_in[3:0]``
+     - 0
      - chain data
-     - any
+     - pattern value
+     - held
      - 0
    * - ``clk``
+     - 0
      - 40 ns
-     - 40 ns
+     - 0, then one pulse
+     - 0
      - 8.68 ns
    * - ``spi_sck``
      - 0
      - 0
+     - 0
+     - 0
      - from the host
    * - ``rst_n``
+     - 0, then 1
      - 1
      - 1
+     - 0 for one cycle
      - from the board
-   * - ``scan_out[3:0]``
-     - chain data
-     - chain data
+   * - Pixel and SPI inputs
      - 0
+     - held
+     - pattern value
+     - held
+     - from the sensor and host
+   * - ``scan_out[3:0]``
+     - not strobed
+     - chain data
+     - strobed
+     - not strobed
+     - 0
+
+Every tester cycle lasts 40 ns. The tester pulses ``clk`` high from 0 ns to
+20 ns, drives every input at 4 ns, which lies between 4 ns and 16 ns after the
+rising ``clk`` at the pin, and strobes every output at 24 ns, 16 ns before the
+next rising edge. A capture takes two cycles: the first applies the pattern's
+inputs with ``scan_en`` low and strobes the outputs with ``clk`` low, and the
+second pulses ``clk`` once and returns ``scan_en`` to 1 at 4 ns, after the
+capture edge. A reset capture holds ``rst_n`` low for one cycle with ``clk``
+low, which clears every scan flop whose reset comes from ``rst_n``.
 
 With ``test_mode`` at 1 the five unit clock gates are open, the SPI
 registers run on ``clk`` and ``rst_n`` resets the core directly. The 857
@@ -437,11 +471,11 @@ four chains hold 1,544 to 1,545 flops each (``signoff_1_2``). The
 spare groups' flops are tied and lie in no chain. The length and the first and
 last flop of each chain are written by the layout to
 ``build/flow/scan_chains.rpt``. One load of the longest chain takes 1,545
-shift cycles, 61.8 us at 25 MHz.
+shift cycles, 61.8 us at 25 MHz. The read data of the seven SRAMs is unknown
+in a capture, because the SRAMs are clocked with arbitrary controls while
+the chains shift, so every expected bit that depends on it is masked.
 
-The tester drives every input between 4 ns and 16 ns after the rising
-``clk`` at the pin, and strobes every output 16 ns before the next rising
-edge. The shift mode met these budgets with +14.278 ns of setup slack at the
+The shift mode met the tester's budgets with +14.278 ns of setup slack at the
 slow corner and +0.112 ns of hold at the fast corner (``signoff_1_2``).
 Capture cycles are timed at 40 ns as well, not at 115.2 MHz. A shift
 simulation of the routed netlist passed each chain through exactly its

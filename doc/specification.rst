@@ -271,10 +271,98 @@ The design has three modes, each with its own constraints:
 - ``shift``: ``test_mode`` is 1 and ``clk`` runs at 40 ns. The clock mux feeds
   ``clk`` to the SPI registers, every clock gate is open and the reset
   synchronizer is bypassed. ``scan_en`` is left free in the constraints, so
-  shift and capture paths are both timed. Four chains of about 1,690 flops
-  each run from ``scan_in[3:0]`` on the north edge to ``scan_out[3:0]`` on the
-  south edge, stitched by location. No chain ends on a synchronizer's first
-  stage.
+  shift and capture paths are both timed. Four chains of 1,544 to 1,545 flops
+  (release 1.2) run from ``scan_in[3:0]`` on the north edge to
+  ``scan_out[3:0]`` on the south edge, stitched by location. No chain ends on
+  a synchronizer's first stage.
+
+7.1 Scan test protocol
+----------------------
+
+Production test of stuck-at faults loads the chains, applies one capture
+cycle and unloads the chains, with the unload of each pattern overlapped with
+the load of the next. Loads, unloads and captures all run at the shift mode's
+40 ns period, because the ``shift`` constraints time the capture paths at
+40 ns (``scan_en`` free) and at-speed logic test is not one of the design's
+modes. Every tester cycle is 40 ns long: ``clk`` rises at 0 ns and falls at
+20 ns when it is pulsed, every other input changes at 4 ns and every output
+is strobed at 24 ns, inside the budgets of the integration notes (Chitinar-DPD
+Integration Notes, section 7). The pins are held as the following table gives.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 15 15 26 22
+
+   * - Pin
+     - Test setup
+     - Shift
+     - Capture
+     - Reset capture
+   * - ``test_mode``
+     - 1
+     - 1
+     - 1
+     - 1
+   * - ``scan_en``
+     - 1
+     - 1
+     - 0, back to 1 at 4 ns after the capture edge
+     - 1
+   * - ``clk``
+     - 0
+     - pulsed every cycle
+     - 0 in the strobe cycle, then one pulse
+     - 0
+   * - ``rst_n``
+     - 0 for one cycle, then 1
+     - 1
+     - 1
+     - 0 for one cycle, then 1
+   * - ``spi_sck``
+     - 0
+     - 0
+     - 0
+     - 0
+   * - ``scan_in[3:0]``
+     - 0
+     - chain data
+     - pattern value
+     - held
+   * - ``pix_d[7:0]``, ``pix_fval``, ``pix_lval``, ``spi_cs_n``, ``spi_mosi``
+     - 0
+     - held
+     - pattern value
+     - held
+
+A capture takes two cycles. In the first, ``scan_en`` falls, the pattern's
+input values are applied and the outputs are strobed, with ``clk`` held low.
+The second pulses ``clk`` once, and that edge captures the next state into
+every scan flop whose clocks are enabled. With ``scan_en`` low the 857 register
+clock gates follow their enables, so a capture tests each gate's enable logic
+through the flops that it holds or clocks. The five unit clock gates stay open,
+because their test enable is ``test_mode``. The SPI registers are clocked by
+``clk`` through the clock mux, and ``rst_n`` reaches every register's
+asynchronous reset through the synchronizer's bypass mux. No reset is driven
+by a register in test mode, so a capture edge can never reach an asynchronous
+reset.
+
+A reset capture replaces the clock pulse by one cycle of ``rst_n`` low with
+``clk`` stopped. It clears every scan flop whose reset comes from ``rst_n``,
+which tests the reset tree for faults that hold a reset inactive. The first
+pattern is a chain test, which shifts the sequence 0011 through all four
+chains without a capture.
+
+The following values are unknown in a capture, and every expected output bit
+that depends on one is masked:
+
+- The read data of the seven SRAMs. Their clocks run during shift, and their
+  addresses and controls then come from bits in the chains, so their contents
+  and outputs are unknown when the capture cycle starts.
+- The spare groups' flops, which lie in no chain. Their inputs are tied and
+  their outputs drive nothing, so no unknown value leaves them.
+
+The netlist has no undriven and no multi-driven net, and the pads carry no
+unknown value, because the tester drives every input and strobes every output.
 
 8. Pins and budgets
 ===================

@@ -353,8 +353,9 @@ report (``build/flow/scan_chains.rpt``) gives the length and the first and last
 flop of each chain. In run core_sizing each chain held 1,691 flops, more than
 the 1,150 first estimated, because the netlist had 6,764 flops against the
 4,600 estimated, and the links of each chain, from flop centre to flop centre,
-came to 30.8 to 32.1 mm, about 19 um a link. In run signoff_clean_rebuild the
-chains hold 1,687 to 1,688 flops.
+came to 30.8 to 32.1 mm, about 19 um a link. The smaller netlist of release
+1.2 has 6,177 flops in the chains, so they hold 1,544 to 1,545 flops each, with
+25.3 to 28.3 mm of links (run release_1_2).
 
 9.7 Placement
 -------------

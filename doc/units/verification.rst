@@ -79,9 +79,8 @@ netlist, where every clock reaches the flops through the clock tree. With
 ``test_mode`` and ``scan_en`` at 1 and ``clk`` at 40 ns, zeros and then
 random bits are shifted in, at least 512 more than the longest chain, and
 each ``scan_out[i]`` must repeat ``scan_in[i]`` delayed by exactly the length
-that the layout's chain report gives. In run signoff_clean_rebuild the four
-chains of 1,687 to 1,688 flops passed, so no bit was lost or doubled behind
-the tree.
+that the layout's chain report gives. In run release_1_2 the four chains of
+1,544 to 1,545 flops passed, so no bit was lost or doubled behind the tree.
 
 11.3 Memory BIST on the netlist
 -------------------------------
