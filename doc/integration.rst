@@ -395,7 +395,7 @@ given in the following table.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 13 13 20 14 20
+   :widths: 20 13 13 14 14 26
 
    * - Pin
      - Test setup
@@ -412,7 +412,7 @@ given in the following table.
    * - ``scan_en``
      - 1
      - 1
-     - 0, then 1 after the capture edge
+     - 0
      - 1
      - 0
    * - ``scan_in[3:0]``
@@ -422,10 +422,10 @@ given in the following table.
      - held
      - 0
    * - ``clk``
-     - 0
-     - 40 ns
-     - 0, then one pulse
-     - 0
+     - high
+     - pulsed
+     - pulsed
+     - high
      - 8.68 ns
    * - ``spi_sck``
      - 0
@@ -437,7 +437,7 @@ given in the following table.
      - 0, then 1
      - 1
      - 1
-     - 0 for one cycle
+     - 0
      - from the board
    * - Pixel and SPI inputs
      - 0
@@ -452,14 +452,26 @@ given in the following table.
      - not strobed
      - 0
 
-Every tester cycle lasts 40 ns. The tester pulses ``clk`` high from 0 ns to
-20 ns, drives every input at 4 ns, which lies between 4 ns and 16 ns after the
-rising ``clk`` at the pin, and strobes every output at 24 ns, 16 ns before the
-next rising edge. A capture takes two cycles: the first applies the pattern's
-inputs with ``scan_en`` low and strobes the outputs with ``clk`` low, and the
-second pulses ``clk`` once and returns ``scan_en`` to 1 at 4 ns, after the
-capture edge. A reset capture holds ``rst_n`` low for one cycle with ``clk``
-low, which clears every scan flop whose reset comes from ``rst_n``.
+Every tester cycle lasts 40 ns and ends with its clock edge. The tester
+drives every input at 0 ns, strobes every output at 20 ns, and pulses ``clk``
+low from 16 ns to 36 ns, holding it high in a cycle without a pulse. At the
+pins each input therefore changes 4 ns after the rising ``clk``, inside the
+window of 4 ns to 16 ns that the shift mode's constraints give, and each
+output is strobed 16 ns before the next rising edge. A shift cycle's strobe
+shows the last flop of each chain before the cycle's edge. The chains of
+1,544 flops take one padding bit first in each load, and their last unload
+strobe is masked. A capture is one cycle with ``scan_en`` low, in which the
+pattern's inputs are applied and the outputs strobed before the capture edge.
+A reset capture holds ``rst_n`` low for one cycle without a clock pulse,
+which clears every scan flop whose reset comes from ``rst_n`` and leaves the
+320 SRAM read-data registers, which have no reset, at their load.
+
+Scan test ends with ``clk`` high and ``rst_n`` low while ``test_mode`` and
+``scan_en`` fall. The tester then runs ``clk`` for at least 16 cycles with
+``rst_n`` low before it releases ``rst_n``, as after power-up. Without that
+reset the core reset comes from the synchronizer's two flops, which hold what
+the last unload left, and a core left in a BIST state by the last pattern
+can stop the first BIST run.
 
 With ``test_mode`` at 1 the five unit clock gates are open, the SPI
 registers run on ``clk`` and ``rst_n`` resets the core directly. The 857

@@ -284,14 +284,21 @@ cycle and unloads the chains, with the unload of each pattern overlapped with
 the load of the next. Loads, unloads and captures all run at the shift mode's
 40 ns period, because the ``shift`` constraints time the capture paths at
 40 ns (``scan_en`` free) and at-speed logic test is not one of the design's
-modes. Every tester cycle is 40 ns long: ``clk`` rises at 0 ns and falls at
-20 ns when it is pulsed, every other input changes at 4 ns and every output
-is strobed at 24 ns, inside the budgets of the integration notes (Chitinar-DPD
-Integration Notes, section 7). The pins are held as the following table gives.
+modes.
+
+Every tester cycle lasts 40 ns and ends with the clock edge that it applies.
+Every input except ``clk`` changes at 0 ns and every output is strobed at
+20 ns. A pulsed ``clk`` falls at 16 ns and rises at 36 ns, and ``clk`` stays
+high in a cycle without a pulse. Measured from the rising ``clk`` at the pin,
+the inputs change 4 ns after it and the outputs are strobed 16 ns before the
+next, which are the budgets of the integration notes (Chitinar-DPD Integration
+Notes, section 7). Each cycle's inputs are therefore taken by its own edge, and
+its strobe sees the state that the edge of the cycle before left. The pins are
+held as the following table gives.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 15 15 26 22
+   :widths: 22 15 15 24 24
 
    * - Pin
      - Test setup
@@ -306,18 +313,18 @@ Integration Notes, section 7). The pins are held as the following table gives.
    * - ``scan_en``
      - 1
      - 1
-     - 0, back to 1 at 4 ns after the capture edge
+     - 0
      - 1
    * - ``clk``
-     - 0
-     - pulsed every cycle
-     - 0 in the strobe cycle, then one pulse
-     - 0
+     - high
+     - pulsed
+     - pulsed
+     - high
    * - ``rst_n``
      - 0 for one cycle, then 1
      - 1
      - 1
-     - 0 for one cycle, then 1
+     - 0
    * - ``spi_sck``
      - 0
      - 0
@@ -334,35 +341,50 @@ Integration Notes, section 7). The pins are held as the following table gives.
      - pattern value
      - held
 
-A capture takes two cycles. In the first, ``scan_en`` falls, the pattern's
-input values are applied and the outputs are strobed, with ``clk`` held low.
-The second pulses ``clk`` once, and that edge captures the next state into
-every scan flop whose clocks are enabled. With ``scan_en`` low the 857 register
-clock gates follow their enables, so a capture tests each gate's enable logic
-through the flops that it holds or clocks. The five unit clock gates stay open,
-because their test enable is ``test_mode``. The SPI registers are clocked by
-``clk`` through the clock mux, and ``rst_n`` reaches every register's
-asynchronous reset through the synchronizer's bypass mux. No reset is driven
-by a register in test mode, so a capture edge can never reach an asynchronous
-reset.
+A shift cycle drives each ``scan_in[k]``, strobes each ``scan_out[k]``, which
+shows the last flop of chain k, and shifts on its edge. A load takes 1,545
+cycles. The chains of 1,544 flops take one padding bit first, which leaves
+them at the end of the load, and their last strobe of each unload is masked.
+A capture is one cycle with ``scan_en`` low: the pattern's input values are
+applied, the outputs are strobed and the edge captures the next state into
+every scan flop whose clock is enabled. ``scan_en`` returns to 1 at the start
+of the first unload cycle. With ``scan_en`` low the 857 register clock gates
+follow their enables, so a capture tests each gate's enable logic through the
+flops that it holds or clocks. The five unit clock gates stay open, because
+their test enable is ``test_mode``, so their enable logic is not tested. The
+SPI registers are clocked by ``clk`` through the clock mux.
 
-A reset capture replaces the clock pulse by one cycle of ``rst_n`` low with
-``clk`` stopped. It clears every scan flop whose reset comes from ``rst_n``,
-which tests the reset tree for faults that hold a reset inactive. The first
-pattern is a chain test, which shifts the sequence 0011 through all four
-chains without a capture.
+In test mode the asynchronous resets come from the ``rst_n`` pad alone. The
+reset synchronizer's bypass mux resets 5,774 flops, the SPI reset mux 81 and
+the pad itself the synchronizer's two flops. The 320 read-data registers of
+the SRAM wrappers have no reset, and their reset pins are tied inactive. No
+reset is driven by a register in test mode, so a capture edge can never reach
+an asynchronous reset. A reset capture is one cycle with ``rst_n`` low and no
+clock pulse. It clears every flop that ``rst_n`` resets and leaves the
+read-data registers at their load, which tests the reset tree for faults that
+hold a reset inactive. ``rst_n`` returns to 1 at the start of the first unload
+cycle, 36 ns before its first edge. The first pattern is a chain test, which
+shifts the sequence 0011 through all four chains without a capture.
 
 The following values are unknown in a capture, and every expected output bit
 that depends on one is masked:
 
 - The read data of the seven SRAMs. Their clocks run during shift, and their
   addresses and controls then come from bits in the chains, so their contents
-  and outputs are unknown when the capture cycle starts.
+  and outputs are unknown when the capture cycle starts. The read data reaches
+  only the 320 read-data registers.
 - The spare groups' flops, which lie in no chain. Their inputs are tied and
   their outputs drive nothing, so no unknown value leaves them.
 
 The netlist has no undriven and no multi-driven net, and the pads carry no
 unknown value, because the tester drives every input and strobes every output.
+
+Scan test ends with ``clk`` high and ``rst_n`` low while ``test_mode`` and
+``scan_en`` fall. ``clk`` then runs for at least 16 cycles with ``rst_n`` low
+before ``rst_n`` is released, as after power-up. Without that reset the core
+reset would come from the synchronizer, whose two flops hold whatever the last
+unload left, and a core left with its BIST state set by the last pattern can
+stop the first BIST run.
 
 8. Pins and budgets
 ===================
