@@ -13,7 +13,7 @@ The chip, ``dpd_chip``, is built in IHP SG13G2 with a core clock of
 115.2 MHz. It is one flat core with seven SRAMs inside a ring of 50 pads.
 
 After the freeze the LED strobe ``pix_led`` was made active low by a
-metal-only ECO (Chitinar-DPD Specification, section 10.7). The frozen chip
+metal-only ECO (Chitinar-DPD Specification, section 10.8). The frozen chip
 and the ECO's share their pads, pins, timing constraints and base layers,
 and ``pix_led`` is the only pin that behaves differently.
 
@@ -485,7 +485,10 @@ last flop of each chain are written by the layout to
 ``build/flow/scan_chains.rpt``. One load of the longest chain takes 1,545
 shift cycles, 61.8 us at 25 MHz. The read data of the seven SRAMs is unknown
 in a capture, because the SRAMs are clocked with arbitrary controls while
-the chains shift, so every expected bit that depends on it is masked.
+the chains shift. In test mode a mux in front of each of the 320 read-data
+registers replaces it with the XOR of a few of the SRAM's input nets, so the
+patterns observe the logic in front of the SRAMs and no expected bit depends
+on an unknown value.
 
 The shift mode met the tester's budgets with +14.278 ns of setup slack at the
 slow corner and +0.112 ns of hold at the fast corner (``signoff_1_2``).

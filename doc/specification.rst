@@ -366,15 +366,14 @@ hold a reset inactive. ``rst_n`` returns to 1 at the start of the first unload
 cycle, 36 ns before its first edge. The first pattern is a chain test, which
 shifts the sequence 0011 through all four chains without a capture.
 
-The following values are unknown in a capture, and every expected output bit
-that depends on one is masked:
-
-- The read data of the seven SRAMs. Their clocks run during shift, and their
-  addresses and controls then come from bits in the chains, so their contents
-  and outputs are unknown when the capture cycle starts. The read data reaches
-  only the 320 read-data registers.
-- The spare groups' flops, which lie in no chain. Their inputs are tied and
-  their outputs drive nothing, so no unknown value leaves them.
+The read data of the seven SRAMs is unknown in a capture, because their
+clocks run during shift with addresses and controls from bits in the chains.
+In test mode it reaches no register: the layout's observation muxes give the
+320 read-data registers the XOR of the macros' input nets instead (section
+10.4), so a capture also observes the logic in front of the SRAMs. The spare
+groups' flops lie in no chain, and their inputs are tied and their outputs
+drive nothing. No expected bit therefore depends on an unknown value, but an
+expected bit that did would be masked.
 
 The netlist has no undriven and no multi-driven net, and the pads carry no
 unknown value, because the tester drives every input and strobes every output.

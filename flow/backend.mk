@@ -12,9 +12,10 @@ KLAYOUT      := PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) klayout -n sg13g2 -zz
 BACKEND_TCL  := flow/setup.tcl flow/scenes.tcl flow/wires.tcl $(CONSTRAINTS)
 SIGNOFF_DIR  := $(BUILD)/signoff
 
-.PHONY: cts route eco finish gds backend signoff-timing
+.PHONY: cts observe route eco finish gds backend signoff-timing
 
 cts:     $(FLOW_DIR)/5_cts.odb
+observe: $(FLOW_DIR)/5_1_observe.odb
 route:   $(FLOW_DIR)/6_route.odb
 eco:     $(FLOW_DIR)/6_2_eco.odb
 finish:  $(FLOW_DIR)/final.def
@@ -30,7 +31,12 @@ $(FLOW_DIR)/5_cts.odb: $(FLOW_DIR)/4_place.odb flow/cts.tcl $(BACKEND_TCL)
 	    || { tail -20 $(FLOW_DIR)/5_cts.log; exit 1; }
 	grep -E "^CTS:|^tns|CTS-0901" $(FLOW_DIR)/5_cts.log
 
-$(FLOW_DIR)/6_route.odb: $(FLOW_DIR)/5_cts.odb flow/route.tcl $(BACKEND_TCL)
+$(FLOW_DIR)/5_1_observe.odb: $(FLOW_DIR)/5_cts.odb flow/observe.tcl $(BACKEND_TCL)
+	$(LAYOUT_ENV) $(LAYOUT) -exit flow/observe.tcl > $(FLOW_DIR)/5_1_observe.log 2>&1 \
+	    || { tail -20 $(FLOW_DIR)/5_1_observe.log; exit 1; }
+	grep -E "^Observe|^tns" $(FLOW_DIR)/5_1_observe.log
+
+$(FLOW_DIR)/6_route.odb: $(FLOW_DIR)/5_1_observe.odb flow/route.tcl $(BACKEND_TCL)
 	$(LAYOUT_ENV) $(LAYOUT) -exit flow/route.tcl > $(FLOW_DIR)/6_route.log 2>&1 \
 	    || { tail -20 $(FLOW_DIR)/6_route.log; exit 1; }
 	grep -E "^Global route|GRT-9011|DRT-0199|DRT-9905|ANT-0002" $(FLOW_DIR)/6_route.log | tail -20

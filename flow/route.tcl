@@ -3,7 +3,7 @@
 # ============================================================================
 
 set ::clock_tree_built 1
-set previous 5_cts
+set previous 5_1_observe
 source flow/setup.tcl
 source flow/scenes.tcl
 

@@ -99,10 +99,10 @@ reason = "Output pads drive the 10 pF board load, which their delay tables cover
 # Scan
 # ----------------------------------------------------------------------------
 [[inserted]]
-hold   = { scan_en = 0 }
+hold   = { scan_en = 0, "observe_*/S" = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "The layout swaps every flop for its scan twin, takes the test enable of every register clock gate from scan_en, where synthesis tied it low, and stitches four chains by location after global placement"
+reason = "The layout swaps every flop for its scan twin, takes the test enable of every register clock gate from scan_en, where synthesis tied it low, and stitches four chains by location after global placement. After the clock tree it puts a test-mode mux on the read data of every SRAM, whose other input is the XOR of a few of the macro's input nets, so that scan patterns observe the logic in front of the SRAMs; with the mux select held low the read data passes as in the RTL"
 
 # ----------------------------------------------------------------------------
 # Crossings

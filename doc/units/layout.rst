@@ -19,6 +19,10 @@ are listed in the following table.
      - ``5_cts``
      - Spare groups, clock trees, constraints read again behind the tree,
        repair of slew, setup and hold
+   * - SRAM observation
+     - ``5_1_observe``
+     - Test-mode muxes and XOR gates on the SRAMs' read data, legal
+       placement, repair of slew, setup and hold
    * - Route
      - ``6_1_grt``, ``6_route``
      - Global route, repair on global routes, decap and fill in the rows,
@@ -164,7 +168,7 @@ spacing would instead take two to three tracks in place of one along the
 70 mm of trunk, on the two layers that also carry the long signal routes.
 The sign-off timer has no coupling analysis. Crosstalk is bounded by the
 project's own timing with coupling at Miller factors, which the ECO stage
-repairs against (section 10.4), and no noise glitch is analysed.
+repairs against (section 10.5), and no noise glitch is analysed.
 
 The clock tree of release 1.2's routed layout (run signoff_1_2, and the
 same report in the clone of the release run release_1_2) gives the figures
@@ -233,7 +237,74 @@ After the tree, slew and capacitance are repaired with 10% in hand, setup with
 need up to 0.9 ns of hold at the slow corner, against the wire delay that the
 estimate before routing misses.
 
-10.4 Routing
+10.4 SRAM input observation
+---------------------------
+
+Scan patterns cannot see through the seven SRAMs, so the logic in front of
+their inputs and the hold cells that the clock tree stage puts on those inputs
+would go untested. After the clock tree, the layout therefore puts a
+test-mode mux (``sg13g2_mux2_1``, select ``test_mode``) in front of each of
+the 320 read-data registers of the SRAM wrappers. In function the mux passes the read data. In test mode
+it passes the XOR of a few of the macro's input nets, tapped at the macro pins
+behind the hold cells, so that a capture observes every input net and no
+unknown read data reaches a register. The input nets are taken along the pin
+edge in order and shared out in neighbouring groups over the read-data
+registers, so each XOR gate lies near its taps. Nets driven by a tie cell are
+left out, and so are the clock pins. Each gate is placed between its inputs
+and the mux at its register, then the stage legalizes them among the placed
+cells and repairs slew, setup and hold as the clock tree stage does. The RTL
+is unchanged, and sign-off compares the netlist with the RTL with every mux
+select held low. The following table gives the gates by SRAM (run layout_1_3).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 19 19 19 19
+
+   * - SRAM
+     - Input nets
+     - Read-data registers
+     - XOR gates
+     - Muxes
+   * - ``u_acc_ram``
+     - 104
+     - 64
+     - 40
+     - 64
+   * - ``u_bkg_ram``
+     - 86
+     - 64
+     - 22
+     - 64
+   * - ``u_raw_ram``
+     - 83
+     - 64
+     - 19
+     - 64
+   * - ``u_dots_ram0``
+     - 96
+     - 48
+     - 48
+     - 48
+   * - ``u_dots_ram1``
+     - 105
+     - 48
+     - 57
+     - 48
+   * - ``u_xtab_ram``
+     - 39
+     - 16
+     - 23
+     - 16
+   * - ``u_ytab_ram``
+     - 39
+     - 16
+     - 23
+     - 16
+
+The 552 cells left the slow corner's setup slack in function at +0.985 ns and
+the fast corner's hold at +0.109 ns after the ECO stage (run layout_1_3).
+
+10.5 Routing
 ------------
 
 Signals route on Metal2 to Metal5, and nets of the tree that reach no
@@ -282,7 +353,7 @@ nominal wires, and the finishing stage times the nominal wires alone. The
 setup margin covers the wires of the changed nets, which the repair prices
 on global routes without coupling (run crosstalk_fix).
 
-10.5 GDS
+10.6 GDS
 --------
 
 The routed DEF is turned into GDS with the kit's layouts of the cells, pads
@@ -327,7 +398,7 @@ drawing grid, by 2.5 nm at most. The rows of cells
 leave GatPoly under 10% of the die, so the front-end tile is weighted towards
 GatPoly.
 
-10.6 Checks
+10.7 Checks
 -----------
 
 Two checks of the project cover targets that sign-off does not measure. Both
@@ -352,7 +423,7 @@ read the final DEF.
      - A routed trial layout built before the spare groups existed: 0 groups
        (run layout_full_trial)
 
-10.7 LED ECO
+10.8 LED ECO
 ------------
 
 After the freeze, ``pix_led`` is made active low as a metal-only ECO. The RTL
