@@ -40,8 +40,13 @@ if {$load eq "functional"} {
     set_power_activity -input -activity 0.0 -duty 0.5
     set_power_activity -input_ports [get_ports scan_in*] -activity 0.5 -duty 0.5
     set_power_activity -pins [all_registers -edge_triggered -output_pins] -activity 0.5 -duty 0.5
+} elseif {$load eq "pattern"} {
+    # One shift or capture window of the delivered patterns, recorded by
+    # the pattern bench at the tester's rate.
+    read_saif -scope $env(IR_SCOPE) $env(IR_SAIF)
+    report_activity_annotation -report_unannotated
 } else {
-    error "IR_LOAD must be functional or scan, not $load"
+    error "IR_LOAD must be functional, scan or pattern, not $load"
 }
 
 # Output pads draw their drive current from the I/O supply, so their own
