@@ -23,7 +23,9 @@ set test_mode  [[[$block findInst u_pad_test_mode] findITerm p2c] getNet]
 # cells in front of their inputs would go untested. In test mode each
 # read-data register takes, in place of its read data, the XOR of a few of
 # the macro's input nets, tapped at the pins after the hold cells of the
-# clock tree stage. Nets driven by a tie cell carry nothing to observe.
+# clock tree stage. Nets driven by a tie cell carry nothing to observe. Each
+# new net takes its gate's name with _y, because Verilog readers refuse a net
+# and a cell of one name.
 proc pin_centre {iterm} {
     set box [$iterm getBBox]
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -117,7 +119,7 @@ foreach macro $macros {
                 lassign $right net_b xb yb
                 set name observe_${short}_xor${bit}_${level}_[llength $next]
                 set gate [odb::dbInst_create $block $xor_master $name]
-                set gate_net [odb::dbNet_create $block $name]
+                set gate_net [odb::dbNet_create $block ${name}_y]
                 [$gate findITerm A] connect $net_a
                 [$gate findITerm B] connect $net_b
                 [$gate findITerm X] connect $gate_net
@@ -136,7 +138,7 @@ foreach macro $macros {
         # layout put in front of the register
         set name observe_${short}_mux${bit}
         set mux [odb::dbInst_create $block $mux_master $name]
-        set mux_net [odb::dbNet_create $block $name]
+        set mux_net [odb::dbNet_create $block ${name}_y]
         foreach sink $sinks {
             $sink disconnect
         }
