@@ -755,7 +755,10 @@ void build_model(Model& model)
             }, 6);
             gate.cell = (int)c;
             model.cell_gate[c] = (int)gates.size();
-            model.flop_next.push_back(gate.output);
+            // Flops are numbered in chain order, which is not the cell order
+            if (model.flop_next.size() < model.flop_cell.size())
+                model.flop_next.resize(model.flop_cell.size(), -1);
+            model.flop_next[flop] = gate.output;
             model.next_net[gate.output] = 1;
             ++drivers[gate.output];
             gates.push_back(gate);
