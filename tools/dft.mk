@@ -16,3 +16,7 @@ STIL_ACTIVITY   = --activity $(1) --activity-scope stil_tb.dut --activity-from $
 $(DFT_STUBS): $(DFT_NETLIST)
 	mkdir -p $(dir $@)
 	python3 scripts/sim/physical_stubs.py $(DFT_NETLIST) $@ $(CELL_MODELS)
+
+# SAT prover of the redundancy proofs: exit 10 with a model, 20 with a
+# binary LRAT proof of none
+SAT_PROVER := eqcheck sat
