@@ -27,6 +27,9 @@ include eco/eco.mk
 -include scripts/docs.mk
 include scripts/power.mk
 
+# Last, because its rules take a second expansion of their prerequisites.
+include dft/dft.mk
+
 # ----------------------------------------------------------------------------
 # Targets
 # ----------------------------------------------------------------------------
