@@ -20,6 +20,10 @@ DFT_DELIVERED := adjacent
 # every rule that follows.
 .SECONDEXPANSION:
 
+# Every step's result is kept, though later steps are made from it.
+.PRECIOUS: $(DFT_DIR)/%/circuit.txt $(DFT_DIR)/%/patterns.txt $(DFT_DIR)/%/faults.tsv $(DFT_DIR)/%/proofs.tsv \
+           $(DFT_DIR)/%/coverage.txt $(DFT_DIR)/%/dpd_chip.stil $(DFT_DIR)/%/vectors.vec $(DFT_DIR)/%/bench.log
+
 # ----------------------------------------------------------------------------
 # Test generator
 # ----------------------------------------------------------------------------

@@ -79,7 +79,8 @@ checks-final: check-clock-insertion check-spares verify check-views-chip
 # project's checks and the ECO's build are done, so the chip's run, of about
 # the same length, records first. SIGNOFF_RELEASE=--release applies the
 # release bars to both runs. A release run compares its figures with the
-# record and cannot write it, so it runs without --record.
+# record and cannot write it, so it runs without --record. The scan patterns
+# of both final netlists are built and run on them in the STIL bench last.
 SIGNOFF_JOBS_FULL ?= 3
 SIGNOFF_RELEASE   ?=
 SIGNOFF_RECORD    ?= $(if $(SIGNOFF_RELEASE),,--record)
@@ -91,6 +92,7 @@ signoff: gds views-chip
 	$(MAKE) -k checks-final check-floorplan check-pinout || status=1; \
 	$(MAKE) signoff-eco ECO_SIGNOFF_RECORD="$(SIGNOFF_RECORD) $(SIGNOFF_RELEASE)" || status=1; \
 	$(MAKE) -k bist-record bist-fault || status=1; \
+	$(MAKE) -k patterns patterns-self-check patterns-power || status=1; \
 	wait $$chip || status=1; \
 	echo "Sign-off run of the chip (log $(CHECK_DIR)/signoff_chip.log):"; tail -60 $(CHECK_DIR)/signoff_chip.log; \
 	exit $$status
