@@ -337,3 +337,181 @@ gate are timed through both, and neither ``irq`` nor the pixel outputs lost
 slack that matters. A reset needs no gate state, since every gated flop has
 an asynchronous clear and the clock runs in reset. The review ran no bench
 case again; functional cases rest on the trial's equivalence check.
+
+5. Scan test protocol and test generation
+=========================================
+
+The scan test protocol (Chitinar-DPD Specification, section 7.1, and
+Chitinar-DPD Integration Notes, section 7) and the plan of the test generator
+were reviewed before the generator was written, against the requirements, the
+RTL, the routed netlist of release 1.2 and its ``shift`` sign-off reports.
+Cases were worked by tracing the netlist (chains, clocks, resets, clock gates
+and SRAM pins) and by zero-delay simulations of the tester waveform on the
+routed netlist with the kit's cell, pad and SRAM models. The protocol and the
+plan were fixed as each row states.
+The following table holds one row for each finding.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - ST-1
+     - The tester cycle raises ``clk`` at 0 ns and changes the inputs at
+       4 ns, so each shift edge takes the ``scan_in`` bit of the cycle
+       before, and the strobe at 24 ns sees the chain after its own cycle's
+       edge. A load of 1,545 cycles therefore leaves every flop one place
+       off, with the bit driven before the load in the last flop, and the
+       first unload strobe shows the last flop but one. In a zero-delay simulation a
+       random load left 780, 768, 790 and 796 flops of chains 0 to 3 off
+       their load, the capture strobe read ``scan_out`` = 0000 where the
+       last flops were loaded 1110, and 760, 701, 703 and 748 unload strobes
+       missed the plan's expected values while none missed the captured
+       value of the flop one place nearer ``scan_in``. The 0011 chain test
+       passes all the same, because the two offsets cancel. In a
+       second simulation it left 772 flops of each chain off after the load
+       and no unload strobe missed.
+     - Serious
+     - Start each tester cycle 4 ns after the rising edge. Inputs change at
+       0 ns, ``clk`` falls at 16 ns, outputs are strobed at 20 ns and ``clk``
+       rises at 36 ns, and a cycle without a pulse holds ``clk`` high. The
+       pins keep the signed-off relations (inputs 4 ns after the rise,
+       strobe 16 ns before the next rise, 50% duty), and each cycle's data
+       and strobe come before its own edge. A capture becomes one cycle with
+       ``scan_en`` low, and ``scan_en`` returns to 1 in the first unload
+       cycle. Both documents, the STIL waveform table and the procedures
+       change with it. With that waveform the same pattern loaded with no
+       flop off, the capture strobe read 1110 and no unload strobe missed.
+     - The STIL bench, which applies every pattern of the STIL file to each
+       final netlist and compares every unmasked strobe, the capture
+       strobe of each chain's last flop included. The first STIL files,
+       whose unload data the generator had put against the wrong flops,
+       failed it in 6.8 million strobes.
+   * - ST-2
+     - No document says how the tester leaves scan. When ``test_mode``
+       falls with ``rst_n`` high, ``u_rst_mux`` gives the core reset to
+       ``u_rst_sync.q``, which holds whatever the last unload left. In a
+       simulation of the exit the chains were left holding ones, so the core never
+       entered reset. After 60,000 ``clk`` cycles ``be_busy`` and
+       ``blob_busy`` still held STATUS bits 1 and 0 at 1. The BIST unit
+       clock pulsed once after the exit and then stopped, which left
+       ``u_acc_collar.bist_en`` at 1 and ``u_acc_ram`` in BIST mode. Step 2
+       of the BIST sequence (Chitinar-DPD Integration Notes, section 8) then
+       never ends.
+     - Serious
+     - The protocol ends scan with ``rst_n`` low and ``clk`` stopped while
+       ``test_mode`` and ``scan_en`` fall, then runs ``clk`` for at least 16
+       cycles with ``rst_n`` low before its release, as after power-up.
+       Section 7 of the integration notes states it ahead of the BIST
+       sequence.
+     - The STIL file ends with the exit sequence (``test_end``). No bench
+       runs the BIST steps after it, which the run record lists as open.
+   * - ST-3
+     - The logic in front of the SRAMs' functional pins is seen only at
+       those pins, which ATPG treats as a black box, and March C- drives the
+       BIST port instead. ``A_ADDR[3]`` of ``u_dots_ram0`` comes from
+       inverter ``u_core.u_dots_ram0._195_``, hold cells ``hold9467`` and
+       ``hold9466`` and the a22oi ``u_core.u_dots_ram0._194_``, which picks
+       ``u_gfit.be_dot_addr[3]`` or ``u_blob.dot_count[3]``. Any of them
+       stuck folds half of bank 0 onto the other half, which corrupts every
+       frame of more than 8 dots in that bank, and passes both scan and
+       BIST. In the routed netlist 1,878 cells (9,346 pin faults) reach only
+       functional SRAM pins and 657 cells (2,106) only BIST pins. With the D
+       pins of the 320 read-data registers, which capture X, 12,168 of the
+       292,696 uncollapsed faults outside UT and the spare groups are UB.
+       The plan's test coverage keeps UB in its denominator, so it cannot
+       exceed 95.8% uncollapsed, or 97.5% after the review's own approximate
+       equivalence collapse, against the goal of 98%.
+     - Serious
+     - The layout's SRAM observation stage (Chitinar-DPD Specification,
+       section 10.4): in test mode each read-data register takes the XOR of
+       a few of its SRAM's input nets, tapped at the macro pins behind the
+       hold cells. The same change in the SRAM wrappers' RTL was tried
+       first and dropped, because its test-mode logic, which no functional
+       test reaches, left 24 of 30 mutants caught against the 26 required.
+     - The coverage report by unit before and after the observation stage
+       (UB 12,579 and 2,338 faults), and the planted-fault cross-check of
+       the final netlist.
+   * - ST-4
+     - The plan counts every stuck-at-0 on a chain flop's ``SCE`` as
+       detected by the chain test. In 82 chain flops ``D`` and ``SCD`` sit
+       on one net, for example ``u_spi.req_seen`` (both on
+       ``u_core.u_spi._0001_``) and ``u_raw_collar.expect_data[1]`` (both on
+       ``expect_data[0]``), with 27 more in ``u_blob.line_bits`` and 15 in
+       ``u_regs.snap_symbols``. There the fault changes nothing in shift or
+       capture, so it is redundant and inflates coverage by 82 faults.
+     - Minor
+     - A fault is DI only when a fault simulation of the chain test shows
+       it at ``scan_out``. The same test keeps the clock-network rule from
+       passing the ``spi_sck`` side of ``u_spi_clk_mux``.
+     - The generator's unit test ``sequential``, whose flop ``f4`` has
+       ``D`` and ``SCD`` on one net and must come out redundant, and the
+       DI faults of the planted-fault cross-check.
+   * - ST-5
+     - Section 7.1 says that ``rst_n`` reaches every register's reset
+       through the bypass mux, and the plan's front-end check demands it of
+       every chain flop. In the netlist 5,774 flops take their reset from
+       ``u_rst_mux``, 81 SPI flops from ``u_spi_rst_mux`` and the two
+       synchronizer flops straight from the pad. The 320 SRAM read-data
+       registers have ``RESET_B`` tied high from ``u_core._2672_`` through up
+       to 12 inverters. A reset capture
+       leaves those 320 at their load, and a check written to the plan
+       rejects the netlist.
+     - Minor
+     - Section 7.1 and the plan name the four groups, and the expected
+       unload of a reset capture keeps the load of the read-data registers.
+       No ``RESET_B`` is driven by a register in test mode, so the rule that
+       a capture edge never reaches a reset stands.
+     - The front end's reset trace, which fails on any other source, and
+       the reset pattern of every set, which loads ones into every chain
+       flop and passes the STIL bench.
+   * - ST-6
+     - Chains 0 to 2 hold 1,544 flops and chain 3 holds 1,545, but neither
+       the protocol nor the pattern formats say where the spare shift cycle
+       of the shorter chains goes. A writer that pads at the end of the load
+       puts every bit of chains 0 to 2 one flop off, the symptom of ST-1 on
+       three chains.
+     - Minor
+     - The shorter chains take a pad bit first in each load, and their last
+       unload strobe is masked. The review's simulations did this and matched bit
+       for bit.
+     - The STIL bench, whose unloads of all four chains pass bit for bit.
+   * - ST-7
+     - The five unit gates take ``test_mode`` as test enable, so their
+       enable logic is never exercised. 17 cells (120 uncollapsed faults)
+       drive nothing but their ``GATE`` pins, for example
+       ``u_core.u_clkrst.u_dec_gate._07_`` to ``_12_``. Six more, among them
+       the ``spi_sck`` root buffer ``clkbuf_0__018_`` and
+       ``u_spi_rst_mux._02_``, drive only the inputs that the test-mode
+       muxes never select.
+     - Minor
+     - None in the design, because the unit gates keep ``test_mode`` by the
+       decision of the register clock gating review. The coverage report
+       lists these faults as UC with that reason.
+     - The coverage report's table of undetected faults by pin kind.
+
+Several cases held. No register drives an asynchronous reset in test mode,
+and the chain order traced from ``scan_in`` matches the lengths and end flops
+of the layout's chain report, the front end's order and the ECO netlist's.
+SRAM read data reaches nothing but the 320 read-data registers, so no
+unmasked bit depends on it. A change of ``scan_en`` passes a clock gate's
+latch only while ``clk`` is low, when the gate's AND holds ``GCLK`` low, so
+neither waveform makes a glitch at shift exit or after the capture edge. The
+latest ``scan_en`` arrival still leaves +16.96 ns of setup at the gates (slow
+corner). The SPI registers on the clock mux meet hold in ``shift`` with
++0.133 ns at the fast corner, and ``rst_n`` recovery and removal hold with
++16.18 ns and +3.48 ns at the slow corner. ``pix_clk`` is ordinary scan data
+at its pad in test mode. The scan load's IR drop of release 1.2 is
+9.29 mV on ``VDD`` and 4.77 mV on ``VSS`` at 1.25 times the load, against
+24 mV.
+
+Some cases were not taken to the end. The fixed waveform was run with one
+random pattern at zero delay and not with annotated delays. Capture
+responses were compared by flop position and not against a model. The
+collapsed ceiling of ST-3 rests on the review's own collapse of buffers,
+inverters, simple gates and fanout-free nets, and the exit case of ST-2 was
+run with ones left in every chain only.

@@ -494,8 +494,43 @@ The shift mode met the tester's budgets with +14.278 ns of setup slack at the
 slow corner and +0.112 ns of hold at the fast corner (``signoff_1_2``).
 Capture cycles are timed at 40 ns as well, not at 115.2 MHz. A shift
 simulation of the routed netlist passed each chain through exactly its
-listed length. No test patterns or fault coverage figures
-are delivered.
+listed length.
+
+``make patterns`` builds the stuck-at pattern set of each final netlist from
+the committed files and writes it in STIL (IEEE 1450) beside the chip's views,
+as ``build/views/chip/dpd_chip.stil`` and ``build/views/eco/dpd_chip.stil``,
+each with its SHA-256 sum. A file holds the signals and groups, the
+WaveformTable of the tester cycle above, the four chains with their scan cells
+in order from ``scan_in`` to ``scan_out``, the procedures ``load_unload``,
+``capture`` and ``reset_capture``, the macros ``test_setup`` and
+``test_end``, and the patterns, whose scan data is in shift order. An
+expected value that the tester must not compare is an X. The first pattern
+is the chain test and the second the reset capture. Before a set is handed
+on, the four-state pattern bench applies every pattern of the STIL file to
+the final netlist from its pins and compares every unmasked strobe. The
+following table gives the sets of the layout with the SRAM observation stage
+(runs patterns_1_3 and stil_bench_1_3). Coverage is defined in the
+Chitinar-DPD Specification, section 7.2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - ``dpd_chip``
+     - ``dpd_chip_eco``
+   * - Patterns (adjacent fill)
+     - 1,804
+     - 1,794
+   * - Test coverage, uncollapsed and collapsed
+     - 98.77% and 98.84%
+     - 98.77% and 98.84%
+   * - Fault coverage, uncollapsed and collapsed
+     - 94.85% and 93.53%
+     - 94.85% and 93.53%
+   * - Tester cycles and test time at 25 MHz
+     - 2,790,548 cycles, 111.6 ms
+     - 2,775,088 cycles, 111.0 ms
 
 8. Memory BIST
 ==============

@@ -385,6 +385,88 @@ reset would come from the synchronizer, whose two flops hold whatever the last
 unload left, and a core left with its BIST state set by the last pattern can
 stop the first BIST run.
 
+7.2 Stuck-at patterns
+---------------------
+
+The patterns target stuck-at 0 and 1 on every pin of every logic cell of the
+final routed netlist, clock tree buffers, clock gates, tie cells and the
+spare groups included. Pads, SRAMs and the fill, decap and antenna cells are
+left out. Faults are collapsed by equivalence, and every fault falls in one
+of the classes of the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Class
+     - Meaning
+   * - DT
+     - Detected by a pattern, in a three-valued simulation of the filled
+       pattern where an unknown value never detects
+   * - DI
+     - Detected by the chain test, because it stops a chain flop's clock,
+       holds its scan enable or reset, or breaks the scan path
+   * - UT, UU
+     - Untestable, because the site is tied to the stuck value or reaches
+       no observation point
+   * - UR
+     - Untestable, redundant: no test exists even with every pin and SRAM
+       output free and every SRAM input observed, proved by the SAT prover
+       with an LRAT proof that the checker verifies
+   * - UB, UC
+     - Untestable under the protocol, behind an SRAM or held by a pin that
+       the protocol fixes (``test_mode``, ``scan_en``, ``rst_n``,
+       ``spi_sck``)
+   * - AB, ND
+     - Aborted at the solver's limit, or not detected
+
+Test coverage is (DT + DI) / (all - UT - UU - UR), and fault coverage is
+(DT + DI) / all, so faults behind the SRAMs and on held pins count against
+both. Both are given on the uncollapsed and the collapsed list, and the
+target of 98% test coverage holds for each. The generator is the project's
+own (``dft/atpg``). It sets each fault's test by SAT on the fault's cone,
+keeps only the bits that the test needs, merges tests into patterns and fills
+the remaining bits. A fill that repeats the last specified bit of each chain
+(adjacent fill) is delivered, because it cost no coverage and 1.5% more
+patterns than random fill and cuts the transitions of every shift. Runs
+repeat byte for byte at a fixed seed and thread count. The following table
+gives the results on the layout with the SRAM observation stage (run
+patterns_1_3).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - ``dpd_chip``
+     - ``dpd_chip_eco``
+   * - Faults, uncollapsed and collapsed
+     - 309,692 and 222,882
+     - 309,692 and 222,880
+   * - Test coverage, uncollapsed and collapsed
+     - 98.77% and 98.84%
+     - 98.77% and 98.84%
+   * - Fault coverage, uncollapsed and collapsed
+     - 94.85% and 93.53%
+     - 94.85% and 93.53%
+   * - Redundant faults proved (UR)
+     - 677 of 677 collapsed
+     - 677 of 677 collapsed
+   * - Patterns, adjacent fill (random fill)
+     - 1,804 (1,777)
+     - 1,794 (1,767)
+   * - Test time at 25 MHz, adjacent fill
+     - 111.6 ms (2,790,548 cycles)
+     - 111.0 ms (2,775,088 cycles)
+
+The first pattern is the chain test and the second the reset capture, and
+the rest are ordinary captures. The undetected faults lie in the logic whose
+only use is under a held pin (the five unit clock gates' enables and the
+unselected sides of the test-mode muxes, 1,323 faults), behind the SRAMs
+(2,338: the tie cells of unused SRAM inputs, the hold cells that the routing
+stage adds in front of SRAM inputs after the observation taps, and the read
+data side of the observation muxes), and in eight aborted faults.
+
 8. Pins and budgets
 ===================
 

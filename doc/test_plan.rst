@@ -359,3 +359,48 @@ present. The following weaknesses are known:
   lines and 98.0% of branches. Release 1.2 changes no RTL, and runs
   signoff_1_2 and release_1_2 gave the same coverage and the same six
   survivors.
+
+8. Scan patterns
+================
+
+The scan patterns are checked apart from the chip testbench, whose files
+stay locked. The following table gives the checks and what each was seen to
+fail on.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 46 30
+
+   * - Check
+     - What it compares
+     - Seen to fail on
+   * - Generator unit tests (``tests/atpg``, in CI)
+     - Four hand-worked circuits: a consensus redundancy, a fault behind a
+       reconvergent fan-out, faults seen only through a flop, clock gates,
+       an unknown source and tied and unused cells, with the class and the
+       pattern conditions of 77 faults, and every expected unload and
+       output bit against a three-valued evaluator of the circuit file
+     - two answers changed (4 misses), and the generator whose unload
+       data named the wrong flops (10 misses)
+   * - Proof tests (``tests/proof``, in CI)
+     - A redundant and a detectable fault through the SAT prover and the
+       LRAT check
+     - a changed proof hint
+   * - Shift figure tests (``tests/power``, in CI)
+     - Weighted transitions and toggles of short chains against a worked
+       example and a cell-by-cell chain simulation
+     - a wrong expected figure
+   * - STIL bench (``make patterns``)
+     - Every pattern of the STIL file applied to the final netlist from its
+       pins in four states, every unmasked strobe compared
+     - one expected bit flipped (``make patterns-self-check``), and the
+       first pattern files, whose unload data named the wrong flops
+   * - Front end
+     - The chains traced from the pads against the layout's report, the
+       resets and clocks traced, no undriven or multi-driven net
+     - a netlist with one link of chain 2 skipped
+   * - Planted-fault cross-check (``make patterns-cross-check``)
+     - 100 detected, all aborted and 20 untestable faults of a fixed-seed
+       sample, each planted in a copy of the final netlist and run in the
+       STIL bench
+     - an unused fault labelled as detected

@@ -1,0 +1,190 @@
+Scan patterns
+=============
+
+1. Protocol and review
+----------------------
+
+The scan test protocol was written into the specification (section 7.1) and
+the integration notes (section 7) before the generator, and reviewed with the
+plan of the generator. The review found three serious faults and four minor
+ones (Chitinar-DPD Design Review Findings, section 5). The serious ones were
+fixed in the protocol (ST-1, a tester cycle that ends with its own clock edge,
+and ST-2, the exit through a reset) and in the layout (ST-3, the SRAM
+observation stage below).
+
+2. First set, release 1.2 (run atpg_1_2)
+----------------------------------------
+
+The generator (commit 18b91ad) ran on release 1.2's routed netlist at eight
+threads. The fault classes and coverage of its report are given in the
+following table. They rest on the generator's fault simulation, which an
+error of the pattern file's unload data (below) did not touch.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Figure
+     - Uncollapsed
+     - Collapsed
+   * - Faults
+     - 303,480
+     - 218,654
+   * - DT, DI
+     - 206,576, 71,886
+     - 140,828, 60,087
+   * - UT, UU, redundancy candidates
+     - 5,062, 6,413, 729
+     - 4,846, 6,413, 671
+   * - UB (behind an SRAM), UC (held pin), AB
+     - 12,579, 226, 9
+     - 5,692, 108, 9
+   * - Test coverage, candidates proved
+     - 95.60%
+     - 97.19%
+
+UB held coverage under the 98% target. By unit it lay in the SRAM wrappers:
+``u_acc_ram`` 4,736, ``u_dots_ram0`` 2,045, ``u_dots_ram1`` 2,006,
+``u_raw_ram`` 1,418, ``u_bkg_ram`` 1,402, ``u_xtab_ram`` 522 and
+``u_ytab_ram`` 448. Of these, 11,461 faults lay in logic and hold cells that
+feed nothing but SRAM inputs, and 960 on the read-data registers, which
+captured the SRAMs' unknown read data.
+
+3. Observation in the RTL, tried and dropped
+--------------------------------------------
+
+The first DFT change put a test-mode mux in front of the SRAM wrappers'
+read-data registers in the RTL, with the write data, address and controls
+folded in by XOR. On all seven wrappers synthesis gave 33,148 cells, over
+the 33,000 that a DFT change may reach, because the extra loads on the write
+data added 392 buffers. On the three wrappers whose input logic is not seen
+elsewhere (``u_acc_ram``, ``u_dots_ram0`` and ``u_dots_ram1``) it gave
+32,711 cells, and a trial layout routed clean, but the sign-off's mutant
+check caught 24 of 30 mutants against the 26 required. Two of the new
+mutants sat in the test-mode logic, which no functional test can reach
+(``rtl/test_mux.sv`` and the macro enable of ``u_dots_ram0``), and the
+locked bench cannot be changed for them. The hold cells that the clock tree
+stage puts in front of the SRAM pins would also have stayed unobserved,
+because the RTL's taps lie ahead of them. The change was dropped.
+
+4. Observation by the layout (run layout_1_3)
+---------------------------------------------
+
+The layout's SRAM observation stage (commit 1fa1203, Chitinar-DPD
+Specification, section 10.4) inserts the muxes and XOR gates after the clock
+tree, with the taps on the SRAM pins behind the hold cells, and leaves the RTL
+and its mutants unchanged. It added 232 XOR gates and 320 muxes. After the
+ECO stage the worst setup slack at the slow corner read +0.985 ns and hold at
+the fast corner +0.109 ns in the flow's own timing. The first run named each
+new net after its gate, which sign-off's netlist reader refused, and the
+nets were renamed (commit 1a23042).
+
+5. Sets of the new layout (run patterns_1_3)
+--------------------------------------------
+
+The generator with the corrected unload data (commit 2282955) ran on the
+final netlists of the chip and the ECO at four threads, with both fills, and
+every redundancy candidate went to the SAT prover, whose LRAT proof
+``lrat-check`` verified. The following table gives the results.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Figure
+     - Chip, adjacent
+     - Chip, random
+     - ECO, adjacent
+     - ECO, random
+   * - Faults, uncollapsed / collapsed
+     - 309,692 / 222,882
+     - 309,692 / 222,882
+     - 309,692 / 222,880
+     - 309,692 / 222,880
+   * - UR proved, of candidates (collapsed)
+     - 677 of 677
+     - 677 of 677
+     - 677 of 677
+     - 677 of 677
+   * - UB, UC, AB (uncollapsed)
+     - 2,338, 1,323, 8
+     - 2,338, 1,323, 8
+     - 2,338, 1,323, 9
+     - 2,338, 1,323, 9
+   * - Test coverage, uncollapsed / collapsed
+     - 98.77% / 98.84%
+     - 98.77% / 98.84%
+     - 98.77% / 98.84%
+     - 98.77% / 98.84%
+   * - Fault coverage, uncollapsed / collapsed
+     - 94.85% / 93.53%
+     - 94.85% / 93.53%
+     - 94.85% / 93.53%
+     - 94.85% / 93.53%
+   * - Patterns
+     - 1,804
+     - 1,777
+     - 1,794
+     - 1,767
+   * - Generator run time
+     - 388 s
+     - 365 s
+     - 383 s
+     - 370 s
+
+The adjacent fill costs no coverage and 1.5% more patterns, so it is
+delivered. A run of the ECO's adjacent set by ``make`` in another folder gave
+the same fault list and the same STIL data, with only the header's file
+names differing. The remaining UB faults are 618 on tie cells of unused SRAM
+inputs, about 1,080 on hold cells that the routing stage added in front of
+SRAM inputs after the observation taps, and 320 on the read-data inputs of
+the observation muxes. UC holds the enable logic of the five unit clock gates
+and the sides of the test-mode muxes that test mode never selects.
+
+The first pattern files of the generator (commit 18b91ad) failed the STIL
+bench in 6.8 million of 13.8 million strobes on release 1.2's netlist, in
+two and four states, because the file wrote each flop's expected unload
+value against another flop: next-state nets were kept in cell order while
+flops are numbered in chain order. Commit 2282955 fixed the order and added a
+three-valued evaluator of every expected bit to the generator's unit tests,
+which reports ten misses on the engine before the fix.
+
+6. STIL bench (run stil_bench_1_3)
+----------------------------------
+
+The STIL files of the adjacent sets were read back into vectors and applied
+to the final netlists in the four-state simulator, with every unmasked strobe
+compared. The following table gives the results.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Figure
+     - ``dpd_chip``
+     - ``dpd_chip_eco``
+   * - Result
+     - STIL PASS, 1,804 patterns
+     - STIL PASS, 1,794 patterns
+   * - Strobes compared
+     - 11,163,130
+     - 11,101,250
+   * - Tester cycles, test time at 25 MHz
+     - 2,790,548, 111.6 ms
+     - 2,775,088, 111.0 ms
+   * - Simulation time
+     - 8.1 min
+     - 8.8 min
+   * - SHA-256 of the STIL file
+     - dfc49cd5...9d96ee
+     - e51a8070...ba10a
+
+The checksums are those of the files written by hand into
+``/var/cache``-side folders, whose header names the pattern file by a
+shorter path than ``make patterns`` does; the data lines are the same.
+
+The bench was seen to fail: the chip's file with the fifth unload strobe of
+``scan_out[2]`` in the chain test flipped stopped with ``STIL FAIL 1
+mismatches in 1 failing patterns of 2`` (cell 1538 of chain 2). The front end
+refused the chip's netlist with one link of chain 2 skipped
+(``ERROR chain 2: 1542 flops traced, the report lists 1544``).

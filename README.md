@@ -38,6 +38,34 @@ from 20.06 mW to 10.06 mW.
 Release 1.1 is commit 89d7254 (run release_1_1) and release 1.0 commit
 1e12371 (run release_1_0).
 
+**Release 1.3**, the production scan test, is in progress and not yet
+released, so release 1.2 stays the signed-off release. Stuck-at patterns of
+the project's own generator (`dft/`) reached 95.6% test coverage on release
+1.2's netlist, because 12,579 faults lay in the logic and hold cells in front
+of the SRAMs, which the patterns could not see (run atpg_1_2). A new layout
+stage therefore observes the SRAM inputs in test mode, through a mux in front
+of each read-data register and XOR gates tapped at the macro pins (commit
+1fa1203, Chitinar-DPD Specification, section 10.4), with the RTL unchanged.
+On that layout the delivered sets reach 98.77% test coverage uncollapsed and
+98.84% collapsed on both the chip and the ECO, with every redundant fault
+proved and the proof checked, and every pattern of each STIL file passes the
+four-state bench on its final netlist (runs layout_1_3, patterns_1_3 and
+stil_bench_1_3, `runs/scan_patterns.rst`). The new layout's sign-off, its
+ECO, the test power of the patterns and the release run are open (see the
+open items). The following table gives the scan test figures, from commit
+a6fc953 on the layout of commit 1a23042.
+
+| Figure | `dpd_chip` | `dpd_chip_eco` |
+|---|---|---|
+| Faults, uncollapsed / collapsed | 309,692 / 222,882 | 309,692 / 222,880 |
+| Stuck-at test coverage, uncollapsed / collapsed (target 98%) | 98.77% / 98.84% | 98.77% / 98.84% |
+| Fault coverage, uncollapsed / collapsed | 94.85% / 93.53% | 94.85% / 93.53% |
+| Redundant faults proved, collapsed | 677 of 677 | 677 of 677 |
+| Patterns, adjacent fill (random fill) | 1,804 (1,777) | 1,794 (1,767) |
+| Test time at 25 MHz | 111.6 ms | 111.0 ms |
+| STIL bench, four states, every unmasked strobe | PASS, 11,163,130 strobes | PASS, 11,101,250 strobes |
+| Mean shift-window flop toggles, adjacent (random) fill | 590,763 (4,592,579) | not yet measured |
+
 The main figures are given in the following table.
 
 | Figure | Release 1.0 (1e12371, release_1_0) | Release 1.1 (89d7254, release_1_1) | Release 1.2 (3afa587, release_1_2) |
@@ -136,9 +164,20 @@ following items are open or are limits of the design.
   0.3 ns (Chitinar-DPD Specification, section 10.3).
 - The scan-shift IR drop on `VDD` rose from 7.69 mV to 9.29 mV at 1.25 times
   the load, under the 24 mV limit, although the scan load's power fell.
-- The register clock gates take `scan_en` as test enable, so a capture tests
-  their enables, but no test patterns or fault coverage figures are
-  delivered.
+- Release 1.3 is not yet run. The layout with the SRAM observation stage
+  has not passed a whole sign-off of the chip and of the LED ECO, and its
+  BIST, IR, power-window and crosstalk reports are not yet rebuilt, so
+  every figure of the targets table still comes from release 1.2.
+- The test power of the delivered patterns by the timer (shift and capture
+  windows, with static IR at 1.25 times the window) is not yet measured on
+  the new layout. By weighted transitions the adjacent fill's worst shift
+  window toggles 1,545.5 flops a cycle, against the 3,209.5 that the scan IR
+  case assumes (run patterns_1_3).
+- About 270 hold cells that the routing stage adds in front of SRAM inputs
+  after the observation taps stay unobserved (about 1,080 faults), as do the
+  tie cells of unused SRAM inputs (618) and the enable logic of the five unit
+  clock gates, which `test_mode` holds open.
+- No bench runs the BIST steps after the STIL file's exit sequence.
 - The chip holds 43,401 routed cells against the requirements' estimate of
   31,000. Only `LANES` = 2 meets the back-end budget (run lanes_1_1).
 - Under the release bars the DRC check runs 591 rules, without the kit's
@@ -191,8 +230,10 @@ The test command, which CI runs on every landing, is
 It checks that the model's cases are current, runs the sign-off command's
 lock, design, bench, coverage and mutant checks and every unit testbench, runs
 the layout flow through global placement with an equivalence check of its
-netlist against the RTL, and runs the sign-off command's early checks and the
-project's floorplan, scan and four-state checks on the placed design. The
+netlist against the RTL, builds the scan pattern generator and runs its unit
+tests and those of the redundancy proofs and shift figures, and runs the
+sign-off command's early checks and the project's floorplan, scan and
+four-state checks on the placed design. The
 steps run side by side, and the mutant check takes most of the time. CI
 passed in 735 seconds on a fresh clone of commit acaddfc with an empty
 HOME. `make`
@@ -203,7 +244,8 @@ and the hand-off views of the chip and of the LED ECO.
 beside it the project's checks of the routed design and the pinout check,
 then builds the LED ECO and runs its whole sign-off, layer comparison and
 view check, and last runs memory BIST over SPI on both final netlists, with
-and without a planted fault. `SIGNOFF_RELEASE=--release` adds the release
+and without a planted fault, and then builds the scan patterns of both
+final netlists and runs them in the STIL bench. `SIGNOFF_RELEASE=--release` adds the release
 bars to both whole runs. Each whole run takes 75 to 170 minutes at three
 jobs, and the two overlap. The release runs took 172 minutes in all for
 release 1.1 and 183 minutes for release 1.2.
@@ -223,13 +265,16 @@ Other targets are listed in the following table.
 | `make antenna-report`, `make antenna-report-eco` | Antennas of the final GDS of the chip or of the ECO under a strict copy of the kit's antenna deck, made at run time (about 45 minutes each); `make antenna-report-selftest` shows it failing on a long wire |
 | `make gfit-breakdown`, `make gfit-cell-types` | The grid fitter's cells by function in a unit synthesis, and its cells by kind in both syntheses |
 | `make power-windows`, `make power-window-ir`, `make power-correlation` | Power of the whole workload, the decode of one frame, one frame period, idle and scan shift, by group, unit and hold cells, with the average at 500 frames/s; the IR drop of the decode window; the whole run against sign-off's power of each instance (after `make signoff`) |
+| `make patterns` | Stuck-at pattern sets of both final netlists in both fills, checked redundancy proofs, coverage against 98%, and the delivered STIL files in `build/views/chip` and `build/views/eco` after the four-state STIL bench has passed on each netlist (about 40 minutes) |
+| `make patterns-self-check`, `make patterns-cross-check`, `make patterns-power` | The pattern bench failing on a flipped bit and the front end on a broken chain; planted faults of each chip against the generator's classes (about 90 minutes a chip); weighted transitions and capture toggles of every set |
 | `make picture` | The layout pictures in `doc/` |
 
 ## Tools
 
 The project needs the sign-off command `signoff` (its verdict SIGNOFF PASS is
 the only sign-off), OpenROAD, KLayout, Verilator, Python 3 with NumPy, GNU make,
-and the IHP SG13G2 PDK under `$PDK_ROOT`. Synthesis, placement and routing,
+g++ with the CaDiCaL SAT library (Debian's `libcadical-dev`), `lrat-check`
+from Debian's `drat-trim`, and the IHP SG13G2 PDK under `$PDK_ROOT`. Synthesis, placement and routing,
 simulation and the equivalence check run on the tools named in
 [tools/README.rst](tools/README.rst), which gives their versions and which one
 runs each step.
@@ -248,6 +293,7 @@ The repository holds one design, as listed in the following table.
 | `constraints/` | SDC for the modes `func`, `shift` and `bist` |
 | `flow/` | Floorplan, pads, power grid, scan, placement, clock tree, routing, ECO and GDS scripts |
 | `eco/` | The LED ECO: RTL and testbench patches, its layout stage and make rules |
+| `dft/` | Scan pattern generator, STIL writer and bench, redundancy proofs, coverage and test power scripts, and their make rules |
 | `tools/` | Everything specific to the synthesis, layout, simulation and equivalence tools |
 | `scripts/` | The project's checks and the CI and sign-off make rules |
 | `signoff/` | Sign-off configuration, locked limits and the pending list |
