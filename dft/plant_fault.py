@@ -36,6 +36,10 @@ def plant(text, instance, pin, value, direction):
     statement = text[start:end]
     connection = re.compile(r"\.(" + re.escape(pin) + r")\s*\(\s*(\\\S+\s|[^()\s]+)?\s*\)")
     matches = list(connection.finditer(statement))
+    # An output that the netlist leaves out drives nothing, so its fault
+    # changes no net and the copy is the netlist itself.
+    if not matches and direction == "output":
+        return text, "none"
     if len(matches) != 1:
         raise PlantError(f"{instance} ({celltype}) has {len(matches)} connections of pin {pin}")
     net = (matches[0].group(2) or "").strip()
