@@ -179,12 +179,56 @@ compared. The following table gives the results.
      - dfc49cd5...9d96ee
      - e51a8070...ba10a
 
-The checksums are those of the files written by hand into
-``/var/cache``-side folders, whose header names the pattern file by a
-shorter path than ``make patterns`` does; the data lines are the same.
+The checksums are those of files written by the same commands run by hand
+in a folder of their own, whose header line names the pattern file by a
+shorter path than ``make patterns`` writes. Every other line is the same, as
+a make run of the ECO's set showed, so a file built by make has another
+checksum, which the make rule writes beside it.
 
 The bench was seen to fail: the chip's file with the fifth unload strobe of
 ``scan_out[2]`` in the chain test flipped stopped with ``STIL FAIL 1
 mismatches in 1 failing patterns of 2`` (cell 1538 of chain 2). The front end
 refused the chip's netlist with one link of chain 2 skipped
 (``ERROR chain 2: 1542 flops traced, the report lists 1544``).
+
+7. Planted-fault cross-check (run cross_check_1_3)
+--------------------------------------------------
+
+A sample by seed 1 of the chip's adjacent set was planted one fault at a
+time in copies of the final netlist, and the four-state STIL bench ran on
+each copy until its first mismatch, six at a time (about 55 minutes). The
+netlist without a fault passed first. The set holds only eight aborted faults
+and no undetected one, so all eight were taken. The following table gives the
+results.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 15 55
+
+   * - Class
+     - Faults
+     - Bench
+   * - DT
+     - 70
+     - every one failed, at the pattern that the generator names
+   * - DI
+     - 30
+     - every one failed, at the chain test
+   * - AB
+     - 8
+     - every one passed
+   * - UT, UB
+     - 8, 2
+     - every one passed
+   * - UU
+     - 10
+     - five passed; five, stuck outputs of spare cells that the netlist
+       leaves unconnected, could not be planted
+
+The script's verdict was ``CROSS-CHECK FAIL: 5 defects and 0 unchecked of
+128 faults``, because the fault planter refused an output pin with no
+connection. Such a fault changes no net, so its copy is the netlist itself,
+which passed, and the planter now writes that copy (commit e613af5). The
+cross-check was not run again, and the ECO's set has no cross-check. The
+sample held no UR and no UC fault.
+

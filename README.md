@@ -50,7 +50,10 @@ On that layout the delivered sets reach 98.77% test coverage uncollapsed and
 98.84% collapsed on both the chip and the ECO, with every redundant fault
 proved and the proof checked, and every pattern of each STIL file passes the
 four-state bench on its final netlist (runs layout_1_3, patterns_1_3 and
-stil_bench_1_3, `runs/scan_patterns.rst`). The new layout's sign-off, its
+stil_bench_1_3, `runs/scan_patterns.rst`). Of 128 faults of the chip planted
+one at a time, all 100 that the generator calls detected failed the bench at
+the pattern it names, and the 23 others that could be planted passed (run
+cross_check_1_3). The new layout's sign-off, its
 ECO, the test power of the patterns and the release run are open (see the
 open items). The following table gives the scan test figures, from commit
 a6fc953 on the layout of commit 1a23042.
@@ -64,6 +67,7 @@ a6fc953 on the layout of commit 1a23042.
 | Patterns, adjacent fill (random fill) | 1,804 (1,777) | 1,794 (1,767) |
 | Test time at 25 MHz | 111.6 ms | 111.0 ms |
 | STIL bench, four states, every unmasked strobe | PASS, 11,163,130 strobes | PASS, 11,101,250 strobes |
+| Planted faults that fail the bench, of those called detected | 100 of 100 | not run |
 | Mean shift-window flop toggles, adjacent (random) fill | 590,763 (4,592,579) | not yet measured |
 
 The main figures are given in the following table.
