@@ -10,8 +10,10 @@ STIL_MODELS     = $(CELL_MODELS) $(SRAM_MODELS)
 STIL_BENCH_CMD  = $(STIL_SIM) $(STIL_MODELS) $(DFT_STUBS) {netlist} dft/stil_tb.sv
 
 # The record starts at a tick of 1 ps, so the window's first cycle is
-# converted at the tester period of 40 ns. The run stops at +saif_to.
-STIL_ACTIVITY   = --activity $(1) --activity-scope stil_tb.dut --activity-from $$(( $(2) * 40000 )) +saif_to=$(3)
+# converted at the tester period of 40 ns. It starts one tick early,
+# because the simulator leaves out changes at the record's first instant,
+# and the inputs of a cycle change at its 0 ns. The run stops at +saif_to.
+STIL_ACTIVITY   = --activity $(1) --activity-scope stil_tb.dut --activity-from $$(( $(2) * 40000 - 1 )) +saif_to=$(3)
 
 $(DFT_STUBS): $(DFT_NETLIST)
 	mkdir -p $(dir $@)
