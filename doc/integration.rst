@@ -531,6 +531,17 @@ Chitinar-DPD Specification, section 7.2.
    * - Tester cycles and test time at 25 MHz
      - 2,790,548 cycles, 111.6 ms
      - 2,775,088 cycles, 111.0 ms
+   * - Worst shift window: core power, static IR at 1.25 times (VDD, VSS)
+     - 26.05 mW, 3.53 and 2.78 mV
+     - 26.14 mW, 3.53 and 2.78 mV
+   * - Worst capture cycle: core power, static IR at 1.25 times (VDD, VSS)
+     - 30.21 mW, 4.06 and 3.25 mV
+     - 31.58 mW, 4.34 and 3.41 mV
+
+The patterns take the adjacent fill, which repeats the last specified bit of
+each chain, so their shift windows toggle at most 1,545.5 flops a cycle on
+average, against the 3,209.5 of the random fill that the scan IR case
+assumes (run test_power_1_3).
 
 8. Memory BIST
 ==============

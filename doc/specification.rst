@@ -460,7 +460,10 @@ patterns_1_3).
      - 111.0 ms (2,775,088 cycles)
 
 The first pattern is the chain test and the second the reset capture, and
-the rest are ordinary captures. The undetected faults lie in the logic whose
+the rest are ordinary captures. The worst shift window of the delivered sets
+toggles 1,545.5 flops a cycle on average and the worst capture draws
+31.58 mW in the core, within the scan IR case's load (section 13 and run
+test_power_1_3). The undetected faults lie in the logic whose
 only use is under a held pin (the five unit clock gates' enables and the
 unselected sides of the test-mode muxes, 1,323 faults), behind the SRAMs
 (2,338: the tie cells of unused SRAM inputs, the hold cells that the routing

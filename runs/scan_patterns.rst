@@ -232,3 +232,162 @@ which passed, and the planter now writes that copy (commit e613af5). The
 cross-check was not run again, and the ECO's set has no cross-check. The
 sample held no UR and no UC fault.
 
+
+8. Test power (run test_power_1_3)
+----------------------------------
+
+The activity figures of each set come from ``dft/test_power.py`` on its
+pattern file. Weighted transitions follow "Power-Aware Testing for Low-Power
+VLSI Circuits", section "Power Analysis for Power-Aware Test": each
+transition in a chain's shift stream counts the number of shift cycles that
+remain. The following table gives them for the chip.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Figure, chip
+     - Adjacent, mean
+     - Adjacent, peak
+     - Random, mean
+     - Random, peak
+   * - Load weighted transitions
+     - 36,425
+     - 2,382,392
+     - 2,366,184
+     - 2,497,761
+   * - Unload weighted transitions
+     - 551,433
+     - 2,381,620
+     - 2,223,558
+     - 2,403,228
+   * - Flop toggles of a shift window
+     - 590,763
+     - 2,387,797
+     - 4,592,579
+     - 4,856,049
+   * - Flop toggles of a capture
+     - 786
+     - 5,857
+     - 1,367
+     - 5,857
+
+The adjacent set's worst shift window is the chain test's 0011 unload beside
+the reset capture's load of ones, at 1,545.5 flop toggles a cycle and 3,088
+in its busiest cycle. The scan IR case assumes half of the 6,419 registers
+toggling in every cycle, 3,209.5, so no delivered pattern loads the grid
+more than that case. The random set's worst window averages 3,143.1 toggles
+a cycle and its busiest cycle 3,234, above the case, but that set is not
+delivered.
+
+Each worst window was then recorded by the four-state STIL bench on the final
+netlist, on an excerpt of its set (the chain test, the reset capture and the
+worst patterns), because the simulator records at about 17 cycles a second
+from time 0. The excerpt's first 3,093 cycles equal the delivered file's,
+and the bench passed every strobe up to each window's end. The timer gave
+the power of each window by group at the typical corner, and the IR script
+the static drop at 1.25 times it, as the following table gives (mW and mV).
+The core power leaves out the pads, whose drive current the I/O supply
+carries.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 10 10 10 10 10 8 9 9
+
+   * - Window
+     - Registers
+     - Logic
+     - Clock
+     - SRAMs
+     - Pads
+     - Core
+     - VDD
+     - VSS
+   * - Scan IR case of the new layout, chip
+     - 13.62
+     - 15.56
+     - 3.23
+     - 5.87
+     - 6.96
+     - 38.27
+     - 10.72
+     - 4.69
+   * - Chip, adjacent, shift (load 1, unload 0)
+     - 10.13
+     - 2.23
+     - 4.78
+     - 8.91
+     - 4.23
+     - 26.05
+     - 3.53
+     - 2.78
+   * - Chip, adjacent, capture (pattern 63)
+     - 14.53
+     - 4.23
+     - 4.94
+     - 6.51
+     - 1.55
+     - 30.21
+     - 4.06
+     - 3.25
+   * - Chip, reset capture (pattern 1)
+     - 9.12
+     - 6.04
+     - 0.95
+     - 1.41
+     - 17.01
+     - 17.51
+     - 2.42
+     - 1.95
+   * - Chip, random, shift (load 1401, unload 1400)
+     - 13.34
+     - 3.61
+     - 4.86
+     - 5.86
+     - 8.56
+     - 27.68
+     - 3.79
+     - 2.99
+   * - Chip, random, capture (pattern 44)
+     - 14.35
+     - 4.14
+     - 4.70
+     - 2.14
+     - 10.84
+     - 25.32
+     - 3.65
+     - 2.77
+   * - ECO, adjacent, shift (load 1, unload 0)
+     - 10.14
+     - 2.25
+     - 4.84
+     - 8.91
+     - 4.23
+     - 26.14
+     - 3.53
+     - 2.78
+   * - ECO, adjacent, capture (pattern 241)
+     - 14.18
+     - 4.36
+     - 4.83
+     - 8.20
+     - 12.37
+     - 31.58
+     - 4.34
+     - 3.41
+
+Every window stays within the 24 mV limit on both rails. On the new layout
+the scan IR case reads 10.72 mV on ``VDD`` and 4.69 mV on ``VSS``, against
+9.29 mV and 4.77 mV on release 1.2's layout, for a scan shift power of
+45.23 mW against 44.77 mW. Its logic power is far above the windows',
+because the case propagates half an activity through every gate, while the
+zero-delay record counts no glitch. Every IR figure is static, on a window's
+average power.
+
+The windows were recorded and timed by hand with the commands that the make
+rules of ``patterns-power`` hold. Those rules have not run under make yet.
+The simulator's record holds the nets alone, so ``dft/saif_cells.py`` copies
+each net's record onto the pins on it (155,464 pins annotated), and it was
+seen to fail on a record without the reset's change and on a record with one
+net deleted. The ECO's windows read its routed SPEF, for want of a sign-off
+typical SPEF of the ECO.
