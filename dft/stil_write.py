@@ -246,6 +246,11 @@ def write_stil(out, patterns_path, circuit_path, top, protocol, chains, patterns
     setup = "".join("1" if name == clock else str(held.get(name, 1 if name == enable else 0)) for name in inputs)
     ending = " ".join(f"{quoted(name)} = {value};" for name, value in protocol["modes"]["test_end"].items()
                       if isinstance(value, int))
+    # The outputs are strobed once at their reset values before rst_n is
+    # released, which shows that the end reached the core. pix_led is left
+    # out, because its reset level differs between the chip and the LED ECO.
+    in_reset = "".join("HL"[protocol["outputs_in_reset"][name] == 0] if name in protocol["outputs_in_reset"] else "X"
+                       for name in outputs)
     write("MacroDefs {\n")
     write('    "test_setup" {\n')
     write(f'        W "{TABLE}";\n')
@@ -256,7 +261,8 @@ def write_stil(out, patterns_path, circuit_path, top, protocol, chains, patterns
     write(f'        W "{TABLE}";\n')
     write(f'        V {{ {quoted(clock)} = 1; {ending} "all_outputs" = {all_x}; }}\n')
     write(f'        Loop {protocol["reset_cycles_at_end"]} {{ V {{ {quoted(clock)} = P; }} }}\n')
-    write(f'        V {{ {quoted(clock)} = 1; {quoted(reset)} = 1; }}\n')
+    write(f'        V {{ {quoted(clock)} = 1; "all_outputs" = {in_reset}; }}\n')
+    write(f'        V {{ {quoted(clock)} = 1; {quoted(reset)} = 1; "all_outputs" = {all_x}; }}\n')
     write("    }\n")
     write("}\n\n")
 

@@ -408,8 +408,11 @@ The following table holds one row for each finding.
        cycles with ``rst_n`` low before its release, as after power-up.
        Section 7 of the integration notes states it ahead of the BIST
        sequence.
-     - The STIL file ends with the exit sequence (``test_end``). No bench
-       runs the BIST steps after it, which the run record lists as open.
+     - The STIL file ends with the exit sequence (``test_end``), whose last
+       cycle in reset strobes every output but ``pix_led`` at its reset
+       value, which the STIL bench compares. A file that expected
+       ``pix_exp`` high there failed it. No bench runs the BIST steps after
+       the exit.
    * - ST-3
      - The logic in front of the SRAMs' functional pins is seen only at
        those pins, which ATPG treats as a black box, and March C- drives the
