@@ -529,8 +529,8 @@ Chitinar-DPD Specification, section 7.2.
      - 94.85% and 93.53%
      - 94.85% and 93.53%
    * - Tester cycles and test time at 25 MHz
-     - 2,790,548 cycles, 111.6 ms
-     - 2,775,088 cycles, 111.0 ms
+     - 2,790,549 cycles, 111.6 ms
+     - 2,775,089 cycles, 111.0 ms
    * - Worst shift window: core power, static IR at 1.25 times (VDD, VSS)
      - 26.05 mW, 3.53 and 2.78 mV
      - 26.14 mW, 3.53 and 2.78 mV

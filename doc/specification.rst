@@ -456,8 +456,8 @@ patterns_1_3).
      - 1,804 (1,777)
      - 1,794 (1,767)
    * - Test time at 25 MHz, adjacent fill
-     - 111.6 ms (2,790,548 cycles)
-     - 111.0 ms (2,775,088 cycles)
+     - 111.6 ms (2,790,549 cycles)
+     - 111.0 ms (2,775,089 cycles)
 
 The first pattern is the chain test and the second the reset capture, and
 the rest are ordinary captures. The worst shift window of the delivered sets

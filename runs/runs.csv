@@ -37,3 +37,9 @@ antenna_strict_1_2,bb219ed (chip GDS of run signoff_1_2; release_1_2's differs o
 antenna_strict_1_2_eco,bb219ed (LED ECO GDS of run signoff_1_2; release_1_2's differs only in header dates),2,strict antenna check of the final GDS,not read,not read,not read,not read,not read,0 antenna items,not measured,2212,antenna_strict.rst
 release_1_2,3afa587 (clean clone) with release bars,2,GDS and sign-off of the chip,43401,1.063,0.000,0.112,none,0,57.30,2212,release_1_2.rst
 release_1_2_eco,3afa587 (clean clone) with release bars on the same layout,2,metal-only ECO and sign-off,43401,1.063,0.000,0.112,none,0,57.30,2212,release_1_2.rst
+atpg_1_2,18b91ad on the netlist of run signoff_1_2,2,stuck-at patterns (test coverage 95.60% / 97.19% collapsed),not read,not read,not read,not read,not read,not read,57.30,2212,scan_patterns.rst
+rtl_observe_trial,working tree at 80f8002 with test-mode muxes in three SRAM wrappers,2,GDS; mutants 24 of 30 (dropped),not read,0.683,0.000,0.118,none,0,not measured,2212,scan_patterns.rst
+patterns_1_3,2282955 on the netlists of run layout_1_3,2,stuck-at patterns (test coverage 98.77% / 98.84% collapsed),not read,not read,not read,not read,not read,not read,not measured,2212,scan_patterns.rst
+stil_bench_1_3,21c1359 on the netlists of run layout_1_3,2,STIL bench of the delivered sets (both pass),not read,not read,not read,not read,not read,not read,not measured,2212,scan_patterns.rst
+cross_check_1_3,9f28cdb on the chip's netlist of run layout_1_3,2,planted-fault cross-check (100 of 100 detected fail),not read,not read,not read,not read,not read,not read,not measured,2212,scan_patterns.rst
+test_power_1_3,e26795e on the layout of run layout_1_3,2,test power of the pattern windows (IR at most 4.34 mV),not read,not read,not read,not read,not read,not read,not measured,2212,scan_patterns.rst

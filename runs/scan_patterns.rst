@@ -164,20 +164,24 @@ compared. The following table gives the results.
      - ``dpd_chip``
      - ``dpd_chip_eco``
    * - Result
-     - STIL PASS, 1,804 patterns
-     - STIL PASS, 1,794 patterns
+     - STIL PASS
+     - STIL PASS
    * - Strobes compared
-     - 11,163,130
-     - 11,101,250
+     - 11,163,140
+     - 11,101,260
    * - Tester cycles, test time at 25 MHz
-     - 2,790,548, 111.6 ms
-     - 2,775,088, 111.0 ms
+     - 2,790,549, 111.6 ms
+     - 2,775,089, 111.0 ms
    * - Simulation time
-     - 8.1 min
      - 8.8 min
+     - 9.1 min
    * - SHA-256 of the STIL file
-     - dfc49cd5...9d96ee
-     - e51a8070...ba10a
+     - 9740bf21...2ba61f
+     - 95e9cd65...9b7203
+
+Every pattern of both sets passed, with the exit sequence's strobe of the
+outputs at their reset values (commit 21c1359). The same sets without that
+strobe had passed before, with 10 strobes fewer.
 
 The checksums are those of files written by the same commands run by hand
 in a folder of their own, whose header line names the pattern file by a
@@ -229,8 +233,9 @@ The script's verdict was ``CROSS-CHECK FAIL: 5 defects and 0 unchecked of
 128 faults``, because the fault planter refused an output pin with no
 connection. Such a fault changes no net, so its copy is the netlist itself,
 which passed, and the planter now writes that copy (commit e613af5). The
-cross-check was not run again, and the ECO's set has no cross-check. The
-sample held no UR and no UC fault.
+run used the files of commit 9f28cdb and the STIL file without the exit's
+reset strobe. The cross-check was not run again, and the ECO's set has no
+cross-check. The sample held no UR and no UC fault.
 
 
 8. Test power (run test_power_1_3)

@@ -67,7 +67,7 @@ a6fc953 on the layout of commit 1a23042.
 | Redundant faults proved, collapsed | 677 of 677 | 677 of 677 |
 | Patterns, adjacent fill (random fill) | 1,804 (1,777) | 1,794 (1,767) |
 | Test time at 25 MHz | 111.6 ms | 111.0 ms |
-| STIL bench, four states, every unmasked strobe | PASS, 11,163,130 strobes | PASS, 11,101,250 strobes |
+| STIL bench, four states, every unmasked strobe | PASS, 11,163,140 strobes | PASS, 11,101,260 strobes |
 | Planted faults that fail the bench, of those called detected | 100 of 100 | not run |
 | Mean shift-window flop toggles, adjacent (random) fill | 590,763 (4,592,579) | not measured |
 | Worst shift window, adjacent fill: core power, IR at 1.25x (VDD, VSS) | 26.05 mW, 3.53 / 2.78 mV | 26.14 mW, 3.53 / 2.78 mV |
@@ -152,7 +152,7 @@ unless the row names another run. Release 1.1's figures are in
 | Metal-only LED ECO | base layers equal to the frozen GDS | SIGNOFF PASS with the frozen table (0 cells added, moved or resized); only the routing layers differ from the frozen GDS | release_1_2 (ECO) |
 | Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | built for the chip and the ECO by `make views`; the committed LEF and Liberty files equal a fresh build | rebuilt check (4 of 4) in release_1_2 |
 | Crosstalk bound (the project's own analysis) | setup and hold at least 0 with coupling at Miller factors 2 (setup, slow) and 0 / 2 (hold, fast) | +0.732 ns setup, +0.109 ns hold | `make crosstalk-report` after release_1_2 |
-| CI | within 20 minutes | 735 s (12.3 min) at commit acaddfc | `.ci/run` on a fresh clone with an empty HOME |
+| CI | within 20 minutes | 864 s (14.4 min) at commit 55e38a4, beside a sign-off run | `.ci/run` on a fresh clone with an empty HOME |
 
 ## Open items
 
@@ -243,8 +243,8 @@ tests and those of the redundancy proofs and shift figures, and runs the
 sign-off command's early checks and the project's floorplan, scan and
 four-state checks on the placed design. The
 steps run side by side, and the mutant check takes most of the time. CI
-passed in 735 seconds on a fresh clone of commit acaddfc with an empty
-HOME. `make`
+passed in 864 seconds on a fresh clone of commit 55e38a4 (the tree of
+e613af5) with an empty HOME, on a machine busy with a sign-off run. `make`
 alone rebuilds every result from the committed files, through the merged GDS
 and the hand-off views of the chip and of the LED ECO.
 
