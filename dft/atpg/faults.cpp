@@ -51,6 +51,23 @@ struct UnionFind {
     }
 };
 
+// Marks the whole fan-in of the nets on the stack, which are marked already
+void close_fan_in(const Model& model, std::vector<uint8_t>& mark, std::vector<int>& stack)
+{
+    while (!stack.empty()) {
+        int net = stack.back();
+        stack.pop_back();
+        int g = model.driver[net];
+        if (g < 0)
+            continue;
+        for (int input : model.gates[g].inputs)
+            if (!mark[input]) {
+                mark[input] = 1;
+                stack.push_back(input);
+            }
+    }
+}
+
 }  // namespace
 
 std::string pin_name(const Model& model, const Fault& fault)
@@ -193,18 +210,7 @@ Reach observability(const Model& model)
                 mark[net] = 1;
                 stack.push_back(net);
             }
-        while (!stack.empty()) {
-            int net = stack.back();
-            stack.pop_back();
-            int g = model.driver[net];
-            if (g < 0)
-                continue;
-            for (int input : model.gates[g].inputs)
-                if (!mark[input]) {
-                    mark[input] = 1;
-                    stack.push_back(input);
-                }
-        }
+        close_fan_in(model, mark, stack);
     };
     sweep(model.observe_capture, reach.capture);
     sweep(model.observe_memory, reach.memory);
@@ -405,18 +411,7 @@ ScanPath classify_structural(const Model& model, FaultList& list, const Reach& r
                     stack.push_back(gate.inputs[position]);
                 }
         }
-        while (!stack.empty()) {
-            int net = stack.back();
-            stack.pop_back();
-            int g = model.driver[net];
-            if (g < 0)
-                continue;
-            for (int input : model.gates[g].inputs)
-                if (!control[input]) {
-                    control[input] = 1;
-                    stack.push_back(input);
-                }
-        }
+        close_fan_in(model, control, stack);
     }
     std::vector<int> candidates;
     for (int f : list.representatives) {
