@@ -396,3 +396,41 @@ each net's record onto the pins on it (155,464 pins annotated), and it was
 seen to fail on a record without the reset's change and on a record with one
 net deleted. The ECO's windows read its routed SPEF, for want of a sign-off
 typical SPEF of the ECO.
+
+9. Sign-off of the new layout (run signoff_1_3)
+-----------------------------------------------
+
+A whole sign-off run of ``dpd_chip`` on the layout with the SRAM observation
+stage (commit 1a23042, views of commit db5ab75) ran at three jobs beside the
+pattern runs. Every check that it finished passed, as the following table
+gives, and ``equiv`` and ``rtl`` compared the netlist with the observation
+muxes' selects held low (``compared only with scan_en = 0, observe_*/S =
+0``). Its gate-level and mutant checks had not ended when the run was
+stopped for the end of the working session, so the run gave no verdict and
+wrote no record. The mutant check reads only the RTL and the bench, which
+are those of release 1.2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Checks passed
+     - Figures
+   * - rebuilt, lock, design, size, structure, placement, equiv, antenna,
+       crossings, routing, grid, coverage, lvs, power, rtl, parasitics,
+       electrical, slack, corners, bench, drc, ir, macros, exceptions,
+       clocks, constrained, sdc
+     - setup +1.105 ns (slow corner, func), +14.800 ns (shift); hold
+       +0.110 ns (fast), +0.328 ns (slow); slack check 63 of 63 items; LVS
+       26 of 26 items; DRC 3 of 3 items
+   * - Not ended
+     - gatesim, mutants, and the checks after them
+
+The project's checks of the routed chip all passed on the same layout:
+clock insertion 2.496 ns at the latest pin (limit 3.5 ns), spare distance
+121.6 um, the four-state runs of the RTL and the netlist, the scan shift of
+every chain, memory BIST over SPI on the netlist, the IR drop of both loads
+(functional 0.20%, scan 10.72 mV on ``VDD``), the view check, the floorplan
+checks of the placement and of the routed chip, and the pinout check. The
+LED ECO's whole sign-off, its layer check and BIST on its netlist were not
+run on the new layout.
