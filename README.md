@@ -41,26 +41,27 @@ Release 1.1 is commit 89d7254 (run release_1_1) and release 1.0 commit
 **Release 1.3**, the production scan test, is in progress and not yet
 released, so release 1.2 stays the signed-off release. Stuck-at patterns of
 the project's own generator (`dft/`) reached 95.6% test coverage on release
-1.2's netlist, because 12,579 faults lay in the logic and hold cells in front
-of the SRAMs, which the patterns could not see (run atpg_1_2). A new layout
-stage therefore observes the SRAM inputs in test mode, through a mux in front
-of each read-data register and XOR gates tapped at the macro pins (commit
-1fa1203, Chitinar-DPD Specification, section 10.4), with the RTL unchanged.
-On that layout the delivered sets reach 98.77% test coverage uncollapsed and
-98.84% collapsed on both the chip and the ECO, with every redundant fault
-proved and the proof checked, and every pattern of each STIL file passes the
-four-state bench on its final netlist (runs layout_1_3, patterns_1_3 and
-stil_bench_1_3, `runs/scan_patterns.rst`). Every shift and capture window
-of the delivered sets stays under 4.4 mV of static IR drop at 1.25 times its
-load, below the scan IR case (run test_power_1_3). Of 128 faults of the chip planted
-one at a time, all 100 that the generator calls detected failed the bench at
-the pattern it names, and the 23 others that could be planted passed (run
-cross_check_1_3). A whole sign-off run of the new
-layout passed every check that it finished, 27 of them with setup at
+1.2's netlist, because 12,579 faults lay in the logic and hold cells in
+front of the SRAMs, which the patterns could not see (run atpg_1_2). A new
+layout stage therefore observes the SRAM inputs in test mode, through a mux
+in front of each read-data register and XOR gates tapped at the macro pins
+(commit 1fa1203, Chitinar-DPD Specification, section 10.4), with the RTL
+unchanged. On that layout the delivered sets reach 98.77% test coverage
+uncollapsed and 98.84% collapsed on both the chip and the ECO, with every
+redundant fault proved and the proof checked, and every pattern of each STIL
+file passes the four-state bench on its final netlist (runs layout_1_3,
+patterns_1_3 and stil_bench_1_3, `runs/scan_patterns.rst`). Every shift and
+capture window of the delivered sets stays under 4.4 mV of static IR drop at
+1.25 times its load, below the scan IR case (run test_power_1_3). Of 128
+faults of the chip planted one at a time, all 100 that the generator calls
+detected failed the bench at the pattern it names, and the 23 others that
+could be planted passed (run cross_check_1_3). A whole sign-off run of the
+new layout passed every check that it finished, 27 of them with setup at
 +1.105 ns and hold at +0.110 ns, and was stopped before its gate-level and
 mutant checks ended (run signoff_1_3). The ECO's sign-off on the new layout
-and the release run are open (see the open items). The following table gives the scan test figures, from commit
-a6fc953 on the layout of commit 1a23042.
+and the release run are open (see the open items). The following table gives
+the scan test figures, made with commits 2282955 to 21c1359 on the layout of
+commit 1a23042 (the runs of `runs/scan_patterns.rst`).
 
 | Figure | `dpd_chip` | `dpd_chip_eco` |
 |---|---|---|
