@@ -43,5 +43,5 @@ patterns_1_3,2282955 on the netlists of run layout_1_3,2,stuck-at patterns (test
 stil_bench_1_3,21c1359 on the netlists of run layout_1_3,2,STIL bench of the delivered sets (both pass),not read,not read,not read,not read,not read,not read,not measured,2212,scan_patterns.rst
 cross_check_1_3,9f28cdb on the chip's netlist of run layout_1_3,2,planted-fault cross-check (100 of 100 detected fail),not read,not read,not read,not read,not read,not read,not measured,2212,scan_patterns.rst
 test_power_1_3,e26795e on the layout of run layout_1_3,2,test power of the pattern windows (IR at most 4.34 mV),not read,not read,not read,not read,not read,not read,not measured,2212,scan_patterns.rst
-signoff_1_3,1a23042 (views db5ab75) in a working copy,2,GDS and sign-off of the chip (stopped before gatesim and mutants),not read,1.105,0.000,0.110,none,0,not read,2212,scan_patterns.rst
+signoff_1_3,1a23042 (views db5ab75) in a working copy,2,GDS and sign-off of the chip (verdict lost),not read,1.105,0.000,0.110,none,0,not read,2212,scan_patterns.rst
 layout_1_3,1fa1203 and 1a23042 in a working copy,2,GDS with the SRAM observation stage,not read,0.985,0.000,0.109,none,0,not read,2212,scan_patterns.rst

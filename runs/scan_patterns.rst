@@ -402,29 +402,33 @@ typical SPEF of the ECO.
 
 A whole sign-off run of ``dpd_chip`` on the layout with the SRAM observation
 stage (commit 1a23042, views of commit db5ab75) ran at three jobs beside the
-pattern runs. Every check that it finished passed, as the following table
-gives, and ``equiv`` and ``rtl`` compared the netlist with the observation
-muxes' selects held low (``compared only with scan_en = 0, observe_*/S =
-0``). Its gate-level and mutant checks had not ended when the run was
-stopped for the end of the working session, so the run gave no verdict and
-wrote no record. The mutant check reads only the RTL and the bench, which
-are those of release 1.2.
+pattern runs, with ``--record``. Every check whose result was read passed, as
+the following table gives, and ``equiv`` and ``rtl`` compared the netlist
+with the observation muxes' selects held low (``compared only with scan_en =
+0, observe_*/S = 0``). The run went on to its end and wrote its figures into
+``runs/signoff.csv``: setup +1.105 ns, hold +0.110 ns, workload power
+18.85 mW (18.80 mW on release 1.2), cell area 786,116 um2 and wire length
+2.337 m (2.288 m). Its verdict line and report were lost before they were
+read, because a second whole run, started in the same folder by mistake as
+the first ended, emptied the report folder and the log, and was stopped at
+once. So the verdict of the mutant, levels, goals, faults and record checks
+of this run is not known, and the layout is not signed off.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 60
 
-   * - Checks passed
+   * - Checks read as passed
      - Figures
    * - rebuilt, lock, design, size, structure, placement, equiv, antenna,
        crossings, routing, grid, coverage, lvs, power, rtl, parasitics,
        electrical, slack, corners, bench, drc, ir, macros, exceptions,
-       clocks, constrained, sdc
+       clocks, constrained, sdc, gatesim
      - setup +1.105 ns (slow corner, func), +14.800 ns (shift); hold
        +0.110 ns (fast), +0.328 ns (slow); slack check 63 of 63 items; LVS
-       26 of 26 items; DRC 3 of 3 items
-   * - Not ended
-     - gatesim, mutants, and the checks after them
+       26 of 26 items; DRC 3 of 3 items; gate-level bench 20 of 20 items
+   * - Not read
+     - mutants, levels, goals, faults, record, and the verdict
 
 The project's checks of the routed chip all passed on the same layout:
 clock insertion 2.496 ns at the latest pin (limit 3.5 ns), spare distance

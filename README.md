@@ -56,12 +56,13 @@ capture window of the delivered sets stays under 4.4 mV of static IR drop at
 faults of the chip planted one at a time, all 100 that the generator calls
 detected failed the bench at the pattern it names, and the 23 others that
 could be planted passed (run cross_check_1_3). A whole sign-off run of the
-new layout passed every check that it finished, 27 of them with setup at
-+1.105 ns and hold at +0.110 ns, and was stopped before its gate-level and
-mutant checks ended (run signoff_1_3). The ECO's sign-off on the new layout
-and the release run are open (see the open items). The following table gives
-the scan test figures, made with commits 2282955 to 21c1359 on the layout of
-commit 1a23042 (the runs of `runs/scan_patterns.rst`).
+new layout passed every check whose result was read, 28 of them with setup
+at +1.105 ns and hold at +0.110 ns, and recorded its figures, but its
+verdict was lost before it was read, so the new layout is not signed off
+(run signoff_1_3). The ECO's sign-off on the new layout and the release run
+are open (see the open items). The following table gives the scan test
+figures, made with commits 2282955 to 21c1359 on the layout of commit
+1a23042 (the runs of `runs/scan_patterns.rst`).
 
 | Figure | `dpd_chip` | `dpd_chip_eco` |
 |---|---|---|
@@ -177,8 +178,9 @@ following items are open or are limits of the design.
 - The scan-shift IR drop on `VDD` rose from 7.69 mV to 9.29 mV at 1.25 times
   the load, under the 24 mV limit, although the scan load's power fell.
 - Release 1.3 is not yet run. On the layout with the SRAM observation
-  stage the chip's whole sign-off run was stopped before its gate-level and
-  mutant checks ended, the LED ECO's whole sign-off and memory BIST over SPI
+  stage the chip's whole sign-off run lost its verdict (its mutant, levels,
+  goals, faults and record checks were not read), the LED ECO's whole
+  sign-off and memory BIST over SPI
   on its netlist were not run, and the power-window, crosstalk and
   clock-tree reports were not rebuilt, so every figure of the targets table
   still comes from release 1.2. The project's checks of the new routed chip
