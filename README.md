@@ -157,7 +157,7 @@ unless the row names another run. Release 1.1's figures are in
 | Metal-only LED ECO | base layers equal to the frozen GDS | SIGNOFF PASS with the frozen table (0 cells added, moved or resized); only the routing layers differ from the frozen GDS | release_1_2 (ECO) |
 | Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | built for the chip and the ECO by `make views`; the committed LEF and Liberty files equal a fresh build | rebuilt check (4 of 4) in release_1_2 |
 | Crosstalk bound (the project's own analysis) | setup and hold at least 0 with coupling at Miller factors 2 (setup, slow) and 0 / 2 (hold, fast) | +0.732 ns setup, +0.109 ns hold | `make crosstalk-report` after release_1_2 |
-| CI | within 20 minutes | 864 s (14.4 min) at commit 55e38a4, beside a sign-off run | `.ci/run` on a fresh clone with an empty HOME |
+| CI | within 20 minutes | 922 s (15.4 min) at commit 36a9f63, beside a sign-off run | `.ci/run` on a fresh clone with an empty HOME |
 
 ## Open items
 
@@ -252,8 +252,8 @@ tests and those of the redundancy proofs and shift figures, and runs the
 sign-off command's early checks and the project's floorplan, scan and
 four-state checks on the placed design. The
 steps run side by side, and the mutant check takes most of the time. CI
-passed in 864 seconds on a fresh clone of commit 55e38a4 (the tree of
-e613af5) with an empty HOME, on a machine busy with a sign-off run. `make`
+passed in 922 seconds on a fresh clone of commit 36a9f63 with an empty
+HOME, on a machine busy with a sign-off run. `make`
 alone rebuilds every result from the committed files, through the merged GDS
 and the hand-off views of the chip and of the LED ECO.
 
