@@ -150,6 +150,9 @@ module mbist_ctrl (
         end
     end
 
-    assign busy = (state != STATE_IDLE);
+    // busy stays high in the cycle of done, so that the host's DONE, which
+    // host_regs loads from done, and the table generator's rebuild request
+    // take over from busy with no cycle between.
+    assign busy = (state != STATE_IDLE) || done;
 
 endmodule

@@ -41,6 +41,22 @@ fi
 check "$work/host.log" "host_tb"
 
 # ----------------------------------------------------------------------------
+# BIST and STATUS read in every cycle around the end of BIST
+# ----------------------------------------------------------------------------
+
+if verilator --binary --timing --assert -j 2 -Wno-fatal -Wno-lint -Wno-style \
+    --top-module bist_end_tb --Mdir "$work/bist_end" -o bist_end_tb \
+    rtl/dpd_pkg.sv rtl/host_regs.sv rtl/mbist_ctrl.sv rtl/table_gen.sv rtl/seq_axis.sv rtl/seq_dec.sv \
+    tb/unit/host/bist_end_tb.sv > "$work/bist_end_build.log" 2>&1; then
+    "$work/bist_end/bist_end_tb" > "$work/bist_end.log" 2>&1 || true
+else
+    tail -20 "$work/bist_end_build.log"
+    echo "BENCH FAIL: build" > "$work/bist_end.log"
+fi
+grep 'run:' "$work/bist_end.log" || true
+check "$work/bist_end.log" "bist_end_tb"
+
+# ----------------------------------------------------------------------------
 # Memory BIST, on the kit's models and on two faulty copies
 # ----------------------------------------------------------------------------
 
