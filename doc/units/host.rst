@@ -254,6 +254,14 @@ every SRAM sees the same sequence two cycles after the controller's state.
      - 3
      - ``bist_en`` low, ``func_block`` still high
 
+``busy`` is high from the cycle after ``start`` through the cycle of
+``done``, a one-cycle strobe on the edge that leaves DISABLE, 10,252 cycles
+after ``start``. ``host_regs`` sets the BIST register's DONE from ``done`` one
+cycle later, as the table generator holds its rebuild request, so ``busy``
+hands over to DONE and to ``tab_busy`` with no cycle between: after an accepted
+start the BIST register reads BUSY or DONE in every cycle, and STATUS bit 3 or
+bit 2 is 1 until the rebuild ends.
+
 The controller counts over 512 addresses, and a collar of a 256-word SRAM
 takes only the lower half. In the port B pass only the two line buffers'
 collars act. A collar drives the macro's BIST pins from its registers, so the
@@ -279,8 +287,8 @@ model without timing checks.
 2.6.7 Unit tests
 ~~~~~~~~~~~~~~~~
 
-Two unit testbenches run in Verilator from ``tb/unit/host/run.sh``, and their
-runs are listed in the following table.
+Three unit testbenches run in Verilator from ``tb/unit/host/run.sh``, and
+their runs are listed in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -299,6 +307,15 @@ runs are listed in the following table.
        reset (ignored) and 70 ns after reset (accepted), and ``irq`` checked
        against the phase-0 edges in every cycle
      - pass, 94 word checks
+   * - ``bist_end_tb``
+     - Two copies of ``host_regs``, ``seq_dec`` and ``mbist_ctrl``, one
+       reading the BIST register and one STATUS at every edge, from a
+       COMMAND start after the reset's build to 3,000 cycles past the end of
+       BIST: BIST reads 0x4 and then 0x3 with no other value, DONE and the
+       clear STATUS.BIST first read 10,253 cycles after the write's edge,
+       STATUS.TABLES set in that read, and STATUS bits 3:0 at 0 only from
+       the end of the rebuild, at least 1,023 cycles later
+     - pass, 8 checks
    * - ``mbist_tb``
      - The controller, seven collars and seven wrappers on the kit's models
        with functional reads on every port throughout, twice. Then the same
@@ -311,8 +328,10 @@ Each check of these benches was seen to fail once on a changed design: the
 SPI reset held only by ``rst_n`` (the cut read returns data), a snapshot on
 every read, ``irq`` loaded on every edge (the assertion fires), a sticky flag
 without set priority, the prefetch address, a BIST start allowed while
-capturing, an acknowledge compared by order instead of equality, and
-``func_block`` raised only in the march (the collar assertion fires).
+capturing, an acknowledge compared by order instead of equality,
+``func_block`` raised only in the march (the collar assertion fires), and
+``busy`` low in the cycle of ``done`` (``bist_end_tb`` fails 5 of its 8
+checks).
 
 The request registers reset with the core so that they stay stable after
 ``spi_cs_n`` rises. Resetting them with ``spi_cs_n`` instead was not caught by

@@ -50,7 +50,8 @@ The table ports drive one ``sram_1p_512x16`` wrapper each, and the y ports
    * - ``bist_active``, ``bist_done``
      - in
      - 1
-     - BIST owns the tables, and its one-cycle end strobe
+     - BIST owns the tables (high through the cycle of the end strobe), and
+       its one-cycle end strobe
    * - ``tab_busy``
      - out
      - 1
@@ -272,7 +273,9 @@ the following cycle, and the build reruns after BIST.
 ``tab_busy`` is high while a request is held, while a build runs, while
 ``bist_active`` is 1, and in the cycle of the last write. It rises in the
 cycle after the request, and the host refuses coefficient writes while it is
-high. The seeds are loaded as the clear ends, 512 cycles after the build
+high. ``bist_active`` is still 1 in the cycle of ``bist_done``, and the
+request that ``bist_done`` makes is held from the next cycle, so ``tab_busy``
+stays high from the start of BIST to the end of the rebuild after it. The seeds are loaded as the clear ends, 512 cycles after the build
 starts, and the taps are used as the fill runs, so the coefficients must hold
 while ``tab_busy`` is high.
 
