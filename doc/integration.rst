@@ -234,8 +234,15 @@ after a rising ``clk`` at the pin, bounded at the synchronizer's clear
 pins to one core period without clock latency, and the chip met that with
 +1.416 ns at the slow corner (``port_slack_1_2``). A release at any other time is safe as
 well, because of the synchronizer, and moves the exit from reset by one
-cycle at most. Every simulation holds ``rst_n`` low for 16 core cycles with the
-clock running. A shorter pulse was not simulated.
+cycle at most. ``rst_n`` must be held low for at least one ``clk`` period
+(8.68 ns). In functional mode it reaches the reset pins of the synchronizer's
+two registers alone, and every other register is reset by the synchronizer's
+output, which stays low from the fall of ``rst_n`` to the second or third
+``clk`` edge after its rise. The longest reset pulse-width limit of any
+register of the kit with a reset pin is 4.14 ns, at the slow corner and at
+the largest input slew that the kit's Liberty tables hold (2.51 ns), so one
+period covers it. Every simulation holds ``rst_n`` low for 16 core cycles
+with the clock running. A shorter pulse was not simulated.
 
 While ``rst_n`` is low the outputs hold the levels given in the following
 table.
@@ -360,7 +367,8 @@ requirements at the chip's pins are given in the following table.
    * - Item
      - Value
    * - ``spi_sck`` period
-     - at least 100 ns, 50% duty cycle
+     - at least 100 ns, high and low for at least 50 ns each, so the host
+       may pause with ``spi_sck`` low
    * - ``spi_mosi``, ``spi_cs_n`` after the falling ``spi_sck``
      - change no earlier than the edge, settle within 45 ns
    * - ``spi_miso`` after the rising ``spi_sck`` that launches it

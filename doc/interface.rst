@@ -125,7 +125,8 @@ listed in placement order. ``VDD`` and ``VSS`` are core supply pads, and
 3. Reset and start-up
 =====================
 
-While ``rst_n`` is low all registers of the chip hold their reset values,
+``rst_n`` must be held low for at least one ``clk`` period. While ``rst_n``
+is low all registers of the chip hold their reset values,
 ``pix_clk`` is low and the SPI port is idle. The core leaves reset on the
 second or third ``clk`` edge after ``rst_n`` rises. On the first edge after
 that, ``pix_clk`` rises with a full-width pulse.
@@ -137,8 +138,9 @@ tables-busy status.
 
 The SPI port accepts a frame whose ``spi_cs_n`` falls at least 70 ns after
 ``rst_n`` rises, with ``spi_cs_n`` high in between. A frame that starts
-earlier, or that is under way when ``rst_n`` falls, is ignored to its end. It
-returns zeros and writes nothing, and the port accepts the next frame once
+earlier is either ignored to its end or served whole, and one that is under
+way when ``rst_n`` falls is ignored to its end. An ignored frame returns zeros
+and writes nothing, and the port accepts the next frame once
 ``spi_cs_n`` has been high for at least 40 ns.
 
 4. SPI port
@@ -449,7 +451,7 @@ otherwise.
      - The frame met a table build and the tables were not read
    * - 6
      - OVERFLOW
-     - The frame filled its dot bank
+     - A kept dot was dropped because the dot bank was full
    * - 7
      - AMBIGUOUS
      - Two or more orientations were legal

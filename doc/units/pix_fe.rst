@@ -134,8 +134,10 @@ high. The sensor must keep the limits in the following table.
 
    * - Item
      - Value
-   * - Pixels per line, lines per frame
-     - 128, 128
+   * - Pixels per line
+     - 128, more are ignored
+   * - Lines per frame
+     - 1 to 128, more are ignored
    * - Line blanking (``pix_lval`` low inside a frame)
      - at least 32 pixel clock periods
    * - Frame blanking (``pix_fval`` low)
@@ -267,8 +269,8 @@ phase-1 edges. All four are low in reset.
      - Exposure strobe. Rises on the phase-1 edge right after the sample that
        sees ``pix_fval`` fall, and stays high for EXPOSE pixel clock periods.
        A new fall of ``pix_fval`` restarts the count. EXPOSE = 0 gives no
-       strobe. The strobe follows every frame, captured or not, and is held
-       low while ``sensor_run`` is 0
+       strobe. EXPOSE is read when the strobe starts. The strobe follows
+       every frame, captured or not. Clearing ``sensor_run`` ends the strobe
    * - ``pix_led``
      - ``pix_exp`` while ``led_en`` is 1 (active high). The LED ECO makes it
        active low, the inverse of the same register, so the LED is off in reset
