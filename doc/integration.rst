@@ -814,8 +814,12 @@ The following limits of the design are known:
 - Registers without an enable, and those whose enable is shared by fewer
   than four bits, keep their clock: 5.6 mW of the workload's 18.8 mW are
   registers (``power_breakdown_1_2``).
-- In the reference model, 3.5% of strongly tilted random frames carry a
-  wrong symbol, which the decoder mostly reports as undecodable.
+- In the reference model, 3.5% of frames under the full conditions of the
+  specification's robustness section (tilt up to 25 degrees, position
+  noise, missing dots and speckle) hold at least one wrong symbol, and 5 of
+  10,000 clean rendered frames without tilt (0.05%) decode to a wrong
+  position, from dots cut by the image edge (Chitinar-DPD Specification,
+  section 2.3.11).
 - The testbench does not start a table rebuild in the middle of a decode.
   A rebuild commanded during a decode is therefore not covered.
 - A sensor line cut short is outside the sensor limits. With such a line the

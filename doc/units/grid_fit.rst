@@ -550,13 +550,29 @@ The results are given in the following table.
 
 The symbol error rate under full conditions is 0.18 % (87 of 49,082), and 3.5 %
 of frames hold at least one wrong symbol, so the requirement of reading every
-symbol is not met. Without tilt the errors are single symbols that the
-position noise moves across the reader's dead zone. The large misses come
-from strongly tilted frames turned near 45 degrees. The mean neighbour
-direction is then far enough off that the first stages settle on a
-consistent but wrong assignment of a corner of the image, which the later
-stages never leave. The figures come from ``python3 -m dpd.gridfit_testgen``
+symbol is not met. The figures come from ``python3 -m dpd.gridfit_testgen``
 (``survey``) on the reference model, which the RTL matches bit for bit.
+
+Clean frames, without tilt, noise, missing dots or speckle, are misread in
+two ways. Stage 4 takes its 1/6 targets from the stage-3 map, which is
+fitted to grid points while every dot sits 1/6 off its grid point, so the
+stage-3 perspective terms take up part of the printed displacement pattern.
+At a corner the larger offset of a few dots then points the wrong way, the
+last fit fits those wrong targets, and a single cell reads a wrong
+direction. The mean neighbour vectors are biased by the printed
+displacements, shorter than the pitch and turned off it, so the initial map
+can put dots of index 3 at 2.3 to 2.5. Stage 0 keeps any offset within 0.5
+inside radius 2, so it keeps them at index 2 with wrong targets, and the
+later stages settle on that wrong lattice with a spurious perspective, with
+tens of wrong cells. On exact dot positions of 20,000 clean poses, one frame
+read a single corner cell wrong and decoded to a wrong position, and six,
+turned 3 to 20 degrees from an axis, read 26 to 69 cells wrong and were
+undecodable (0.035% of frames, 289 of 1,711,623 symbols). In rendered frames
+a dot whose centre lies just outside the image keeps only its visible part,
+whose centroid moves up to 2 pixels, and its cell reads a wrong direction.
+Of 10,000 clean rendered frames, 6.0% held a wrong symbol, nearly all of
+them such cut dots, 0.22% were undecodable and 0.05% decoded to a wrong
+position, each from one or two cut dots (run ``model_clean_frames``).
 
 2.3.12 Verification
 ~~~~~~~~~~~~~~~~~~~

@@ -200,8 +200,17 @@ following items are open or are limits of the design.
 - Under the release bars the DRC check runs 591 rules, without the kit's
   extra rules for designs of over 10,000 cells. The ordinary runs pass all
   863 (signoff_one_piece, signoff_1_1, signoff_1_2).
-- In the model, 3.5% of strongly tilted random frames carry a wrong symbol,
-  which the decoder mostly reports as an undecodable frame.
+- In the model, 3.5% of frames under the full conditions of the
+  specification's robustness section (tilt up to 25 degrees, position
+  noise, missing dots and speckle) hold at least one wrong symbol
+  (Chitinar-DPD Specification, section 2.3.11).
+- In the model, 5 of 10,000 clean rendered frames without tilt (0.05%)
+  decode to a wrong position, each from one or two dots cut by the image
+  edge, whose centroids move up to 2 pixels; 6.0% of them hold a wrong
+  symbol and 0.22% are undecodable (run model_clean_frames). The grid
+  fitter also misreads exact dot positions in two ways, a single corner cell
+  (1 frame of 20,000, decoded to a wrong position) and a wrong lattice (6
+  frames, undecodable), as section 2.3.11 gives.
 - The testbench does not start a table rebuild in the middle of a decode.
 - Four mutants of the all-module draw and two of the control draw survive,
   none visible at the pins (test plan, section 7). The all-module draw
