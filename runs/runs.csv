@@ -45,3 +45,7 @@ cross_check_1_3,9f28cdb on the chip's netlist of run layout_1_3,2,planted-fault 
 test_power_1_3,e26795e on the layout of run layout_1_3,2,test power of the pattern windows (IR at most 4.34 mV),not read,not read,not read,not read,not read,not read,not measured,2212,scan_patterns.rst
 signoff_1_3,1a23042 (views db5ab75) in a working copy,2,GDS and sign-off of the chip (verdict lost),not read,1.105,0.000,0.110,none,0,not read,2212,scan_patterns.rst
 layout_1_3,1fa1203 and 1a23042 in a working copy,2,GDS with the SRAM observation stage,not read,0.985,0.000,0.109,none,0,not read,2212,scan_patterns.rst
+layout_bist_end,aff0f38 (clean clone),2,GDS with the BIST controller's busy held through done (flow's figures),37005,1.027,0.000,0.109,none,0,53.79,2212,signoff_bist_end.rst
+signoff_bist_end,d898cd3 (clean clone) on the layout of run layout_bist_end,2,sign-off of the chip (SIGNOFF PASS),43830,1.144,0.000,0.108,none,0,57.71,2212,signoff_bist_end.rst
+signoff_bist_end_eco,d898cd3 (clean clone) on the same layout,2,metal-only ECO and sign-off (SIGNOFF PASS),43830,1.144,0.000,0.108,none,0,57.71,2212,signoff_bist_end.rst
+patterns_bist_end,d898cd3 on the netlists of run layout_bist_end,2,stuck-at patterns of both chips (test coverage 98.97% / 98.87% collapsed),not read,not read,not read,not read,not read,not read,not measured,2212,signoff_bist_end.rst

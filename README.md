@@ -8,7 +8,7 @@ results, registers and memory BIST over an SPI slave and gets one interrupt per
 decoded frame. The chip, `dpd_chip`, is built in IHP SG13G2 at 115.2 MHz: one
 flat core with seven SRAMs inside a 50-pad ring.
 
-![Placed chip with its standard cells coloured by unit (legend in the picture), the seven SRAMs and the pad ring, drawn by make picture from the layout of release 1.2, run release_1_2](doc/layout.png)
+![Placed chip with its standard cells coloured by unit (legend in the picture), the seven SRAMs and the pad ring, drawn by make picture from the layout of commit d898cd3, run signoff_bist_end](doc/layout.png)
 
 `doc/layout_wiring.png` shows the Metal4 wiring of the same layout.
 
@@ -38,168 +38,186 @@ from 20.06 mW to 10.06 mW.
 Release 1.1 is commit 89d7254 (run release_1_1) and release 1.0 commit
 1e12371 (run release_1_0).
 
+**The design on main** differs from release 1.2 by one RTL change and by the
+layout's SRAM observation stage of the release 1.3 work, and is signed off
+but not released. The BIST controller's `busy` now stays high in the cycle
+of its `done` strobe (commit aff0f38), so that the BIST register no longer
+reads 0x0, and STATUS bits 3:0 no longer read 0, in the one cycle between
+the end of a BIST run and the rebuild of the tables after it; the unit bench
+`bist_end_tb` fails 5 of its 8 checks on the RTL before the change and
+passes after it. The chip was laid out again from synthesis, with no metal
+ECO. On commit d898cd3 `make signoff`, from a fresh clone with an empty
+build folder, gave SIGNOFF PASS for `dpd_chip` (30 passed) and for the LED
+ECO `dpd_chip_eco` (31 passed, frozen 11 of 11), passed the project's checks
+of the routed chip, memory BIST over SPI on both final netlists, and the
+scan patterns of both in their bench, and ended with status 0 in 128
+minutes (runs layout_bist_end, signoff_bist_end and signoff_bist_end_eco,
+`runs/signoff_bist_end.rst`). The release bars were not applied. Setup
+slack is +1.144 ns at the slow corner, hold +0.108 ns at the fast corner,
+and the workload power 19.33 mW, 0.53 mW above release 1.2's.
+
 **Release 1.3**, the production scan test, is in progress and not yet
 released, so release 1.2 stays the signed-off release. Stuck-at patterns of
 the project's own generator (`dft/`) reached 95.6% test coverage on release
 1.2's netlist, because 12,579 faults lay in the logic and hold cells in
-front of the SRAMs, which the patterns could not see (run atpg_1_2). A new
+front of the SRAMs, which the patterns could not see (run atpg_1_2). A
 layout stage therefore observes the SRAM inputs in test mode, through a mux
 in front of each read-data register and XOR gates tapped at the macro pins
 (commit 1fa1203, Chitinar-DPD Specification, section 10.4), with the RTL
-unchanged. On that layout the delivered sets reach 98.77% test coverage
-uncollapsed and 98.84% collapsed on both the chip and the ECO, with every
-redundant fault proved and the proof checked, and every pattern of each STIL
-file passes the four-state bench on its final netlist (runs layout_1_3,
-patterns_1_3 and stil_bench_1_3, `runs/scan_patterns.rst`). Every shift and
-capture window of the delivered sets stays under 4.4 mV of static IR drop at
-1.25 times its load, below the scan IR case (run test_power_1_3). Of 128
-faults of the chip planted one at a time, all 100 that the generator calls
-detected failed the bench at the pattern it names, and the 23 others that
-could be planted passed (run cross_check_1_3). A whole sign-off run of the
-new layout passed every check whose result was read, 28 of them with setup
-at +1.105 ns and hold at +0.110 ns, and recorded its figures, but its
-verdict was lost before it was read, so the new layout is not signed off
-(run signoff_1_3). The ECO's sign-off on the new layout and the release run
-are open (see the open items). The following table gives the scan test
-figures, made with commits 2282955 to 21c1359 on the layout of commit
-1a23042 (the runs of `runs/scan_patterns.rst`).
+unchanged. On the signed-off layout of main (run signoff_bist_end) the
+delivered sets reach 98.97% test coverage uncollapsed and 98.87% collapsed
+on both the chip and the ECO, with every redundant fault proved and the
+proof checked, and every pattern of each STIL file passes the four-state
+bench on its final netlist; every shift and capture window stays under 4.2
+mV of static IR drop at 1.25 times its load, below the scan IR case. On the
+earlier layout of commit 1a23042, of 128 faults of the chip planted one at
+a time, all 100 that the generator calls detected failed the bench at the
+pattern it names, and the 23 others that could be planted passed (run
+cross_check_1_3, `runs/scan_patterns.rst`). The release run is open (see the
+open items). The following table gives the scan test figures of run
+signoff_bist_end unless a row names another.
 
 | Figure | `dpd_chip` | `dpd_chip_eco` |
 |---|---|---|
-| Faults, uncollapsed / collapsed | 309,692 / 222,882 | 309,692 / 222,880 |
-| Stuck-at test coverage, uncollapsed / collapsed (target 98%) | 98.77% / 98.84% | 98.77% / 98.84% |
-| Fault coverage, uncollapsed / collapsed | 94.85% / 93.53% | 94.85% / 93.53% |
-| Redundant faults proved, collapsed | 677 of 677 | 677 of 677 |
-| Patterns, adjacent fill (random fill) | 1,804 (1,777) | 1,794 (1,767) |
-| Test time at 25 MHz | 111.6 ms | 111.0 ms |
-| STIL bench, four states, every unmasked strobe | PASS, 11,163,140 strobes | PASS, 11,101,260 strobes |
-| Planted faults that fail the bench, of those called detected | 100 of 100 | not run |
-| Mean shift-window flop toggles, adjacent (random) fill | 590,763 (4,592,579) | not measured |
-| Worst shift window, adjacent fill: core power, IR at 1.25x (VDD, VSS) | 26.05 mW, 3.53 / 2.78 mV | 26.14 mW, 3.53 / 2.78 mV |
-| Worst capture, adjacent fill: core power, IR at 1.25x (VDD, VSS) | 30.21 mW, 4.06 / 3.25 mV | 31.58 mW, 4.34 / 3.41 mV |
-| Scan IR case of the new layout (VDD, VSS) | 10.72 / 4.69 mV | 10.72 / 4.69 mV |
+| Faults, uncollapsed / collapsed | 307,038 / 221,674 | 307,038 / 221,672 |
+| Stuck-at test coverage, uncollapsed / collapsed (target 98%) | 98.97% / 98.87% | 98.97% / 98.87% |
+| Fault coverage, uncollapsed / collapsed | 95.04% / 93.55% | 95.04% / 93.55% |
+| Redundant faults proved, collapsed | 663 of 663 | 663 of 663 |
+| Patterns, adjacent fill (random fill) | 1,812 (1,823) | 1,814 (1,829) |
+| Test time at 25 MHz | 112.1 ms | 112.2 ms |
+| STIL bench, four states, every unmasked strobe | PASS, 11,212,644 strobes | PASS, 11,225,020 strobes |
+| Planted faults that fail the bench, of those called detected | 100 of 100 on the layout of 1a23042 (cross_check_1_3) | not run |
+| Worst shift window, adjacent fill: power with the pads, IR at 1.25x (VDD, VSS) | 29.96 mW, 3.50 / 2.75 mV | 30.06 mW, 3.50 / 2.75 mV |
+| Worst capture, adjacent fill: power with the pads, IR at 1.25x (VDD, VSS) | 38.99 mW, 4.19 / 3.21 mV | 35.58 mW, 4.13 / 3.21 mV |
+| Scan IR case (VDD, VSS) | 11.11 / 5.05 mV | 11.11 / 5.05 mV |
 
 The main figures are given in the following table.
 
-| Figure | Release 1.0 (1e12371, release_1_0) | Release 1.1 (89d7254, release_1_1) | Release 1.2 (3afa587, release_1_2) |
-|---|---|---|---|
-| Grid fitter `u_gfit`, synthesized cells | 25,125 | 18,817 | 16,898 |
-| Chip, synthesized cells (sign-off count) | 45,829 | 39,256 | 32,358 |
-| Register clock gates, registers behind them | 0 | 0 | 857, 3,832 of 6,177 |
-| Placed cells, routed cells | 50,445, 54,844 | 43,378, 48,385 | 36,829, 43,401 |
-| Die | 2,295 um square, 5,267,025 um2 | 2,238 um square, 5,008,644 um2 | 2,212 um square, 4,892,944 um2 |
-| Utilization, placement / routed | 53.42% / 55.86% | 53.42% / 56.30% | 53.71% / 57.30% |
-| Setup slack, slow corner (func, bist) | +1.015 ns | +1.069 ns | +1.063 ns |
-| Setup slack, shift, slow corner | +15.774 ns | +15.586 ns | +14.278 ns |
-| Hold slack, fast corner | +0.084 ns | +0.133 ns | +0.112 ns |
-| Decode cycles x lanes | 45,676 | 46,418 | 46,418 |
-| Frame rate | 1,340 frames/s | 1,340 frames/s | 1,340 frames/s |
-| Power, workload, typical corner (sign-off) | 30.88 mW | 30.47 mW | 18.80 mW |
-| Power, decode of one frame / frame period / idle | not measured | 50.29 / 33.32 / 17.89 mW | 33.29 / 20.00 / 9.87 mW |
-| Power, scan shift | not measured | 48.19 mW | 44.77 mW |
-| Core power at 500 frames/s | not measured | 20.06 mW | 10.06 mW |
-| Static IR drop, functional (VDD, VSS) | 0.278%, 0.221% | 0.284%, 0.219% | 0.159%, 0.129% |
-| Static IR drop, scan shift x 1.25 (VDD, VSS) | 7.59 mV, 5.36 mV | 7.69 mV, 6.10 mV | 9.29 mV, 4.77 mV |
-| Clock insertion, latest pin | 2.384 ns | 2.117 ns | 2.487 ns |
-| Clock tree buffers, spread over all clock pins | not measured | 1,266, 0.113 ns | 2,463, 0.375 ns |
-| Spare distance | 131.1 um | 125.6 um | 121.6 um |
-| Coverage, lines / branches | 97.8% / 97.2% | 98.4% / 98.0% | 98.4% / 98.0% |
-| Mutants, all / control | 26 of 30, 19 of 20 | 26 of 30, 18 of 20 | 26 of 30, 18 of 20 |
+| Figure | Release 1.0 (1e12371, release_1_0) | Release 1.1 (89d7254, release_1_1) | Release 1.2 (3afa587, release_1_2) | Main (d898cd3, signoff_bist_end) |
+|---|---|---|---|---|
+| Grid fitter `u_gfit`, synthesized cells | 25,125 | 18,817 | 16,898 | 17,073 |
+| Chip, synthesized cells (sign-off count) | 45,829 | 39,256 | 32,358 | 32,636 |
+| Register clock gates, registers behind them | 0 | 0 | 857, 3,832 of 6,177 | 857, not counted |
+| Placed cells, routed cells | 50,445, 54,844 | 43,378, 48,385 | 36,829, 43,401 | 37,005, 43,830 |
+| Die | 2,295 um square, 5,267,025 um2 | 2,238 um square, 5,008,644 um2 | 2,212 um square, 4,892,944 um2 | 2,212 um square, 4,892,944 um2 |
+| Utilization, placement / routed | 53.42% / 55.86% | 53.42% / 56.30% | 53.71% / 57.30% | 53.79% / 57.71% |
+| Setup slack, slow corner (func, bist) | +1.015 ns | +1.069 ns | +1.063 ns | +1.144 ns |
+| Setup slack, shift, slow corner | +15.774 ns | +15.586 ns | +14.278 ns | +15.520 ns |
+| Hold slack, fast corner | +0.084 ns | +0.133 ns | +0.112 ns | +0.108 ns |
+| Decode cycles x lanes | 45,676 | 46,418 | 46,418 | 46,418 |
+| Frame rate | 1,340 frames/s | 1,340 frames/s | 1,340 frames/s | 1,340 frames/s |
+| Power, workload, typical corner (sign-off) | 30.88 mW | 30.47 mW | 18.80 mW | 19.33 mW |
+| Power, decode of one frame / frame period / idle | not measured | 50.29 / 33.32 / 17.89 mW | 33.29 / 20.00 / 9.87 mW | 34.00 / 20.70 / 10.35 mW |
+| Power, scan shift | not measured | 48.19 mW | 44.77 mW | 45.65 mW |
+| Core power at 500 frames/s | not measured | 20.06 mW | 10.06 mW | 10.17 mW |
+| Static IR drop, functional (VDD, VSS) | 0.278%, 0.221% | 0.284%, 0.219% | 0.159%, 0.129% | 0.175%, 0.143% |
+| Static IR drop, scan shift x 1.25 (VDD, VSS) | 7.59 mV, 5.36 mV | 7.69 mV, 6.10 mV | 9.29 mV, 4.77 mV | 11.11 mV, 5.05 mV |
+| Clock insertion, latest pin | 2.384 ns | 2.117 ns | 2.487 ns | 2.389 ns |
+| Clock tree buffers, spread over all clock pins | not measured | 1,266, 0.113 ns | 2,463, 0.375 ns | 2,456, 0.298 ns |
+| Spare distance | 131.1 um | 125.6 um | 121.6 um | 119.2 um |
+| Coverage, lines / branches | 97.8% / 97.2% | 98.4% / 98.0% | 98.4% / 98.0% | 98.4% / 98.0% |
+| Mutants, all / control | 26 of 30, 19 of 20 | 26 of 30, 18 of 20 | 26 of 30, 18 of 20 | 26 of 30, 18 of 20 |
 
 The windows and scan-shift power come from `make power-windows` (run
 power_breakdown_1_1 for release 1.1, and for release 1.2 run
 power_breakdown_1_2 and the same target in the release's clone, which gave
-the same figures), the clock tree buffers and spread from `make
+the same figures; for main, the same target on the layout of run
+signoff_bist_end), the clock tree buffers and spread from `make
 clock-tree-report`, and the rest of each column from the run that heads
-it.
+it. Main's grid fitter count comes from the synthesis's units report, and
+its registers behind the clock gates were not counted.
 
-**RTL freeze** holds at commit 86ebddc, the last to touch `rtl/`, through
-releases 1.1 and 1.2. Release 1.0 froze the RTL at commit 79ce8c1, and
-release 1.1 lifted that freeze for the grid fitter and its submodules, for
-the reason that the units report gives. Release 1.2 changes no RTL file. The LED ECO
-changes the RTL only as a patch in `eco/`.
+**RTL freeze** held at commit 86ebddc through releases 1.1 and 1.2, and was
+lifted after them for one change alone, the BIST controller's `busy` held
+through `done` (commit aff0f38, now the last to touch `rtl/`). Release 1.0
+froze the RTL at commit 79ce8c1, and release 1.1 lifted that freeze for the
+grid fitter and its submodules, for the reason that the units report gives.
+Release 1.2 changes no RTL file. The LED ECO changes the RTL only as a patch
+in `eco/`.
 
 The chip is one flat level with no hardened partition, so the sign-off
 command times it whole and the project's flat timing across a hierarchy does
 not apply.
 
 The following table gives each target of the specification against the
-result of release 1.2 (commit 3afa587), from its release run release_1_2
-unless the row names another run. Release 1.1's figures are in
-`runs/release_1_1.rst` and release 1.0's in `runs/release_1_0.rst`.
+result of main's layout (commit d898cd3), from its sign-off run
+signoff_bist_end unless the row names another run. Release 1.2's figures
+are in `runs/release_1_2.rst`, release 1.1's in `runs/release_1_1.rst` and
+release 1.0's in `runs/release_1_0.rst`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 8.68 ns (115.2 MHz) | setup slack +1.063 ns at the slow corner, TNS 0 in every mode, every clock gate's check met | release_1_2 |
-| Hold | met at the fast corner | +0.112 ns (fast), +0.198 ns (typical), +0.330 ns (slow) | release_1_2 |
-| Port budgets (pixel 22.5 ns, SPI 45 ns, `rst_n`/`irq` 40%) | met in every mode | met (slack check 63 of 63 items) | release_1_2 |
-| Clock insertion from the `clk` pad | at most 3.5 ns | 2.487 ns at the latest pin, 2.344 ns mean at the port registers, slow corner | `make check-clock-insertion` in release_1_2 |
-| Workload power (power recovery of release 1.2) | at most 24.4 mW at the typical corner, 20% below release 1.1 | 18.80 mW, 38% below; every window lower (specification, section 13.5) | release_1_2, power_breakdown_1_2 |
-| Back-end cycles x lanes | at most 48,000 | 23,209 x 2 = 46,418 | `+test=workload` in release_1_2 |
-| Frame rate | at least 500 frames/s | 1,340 frames/s (85,996 cycles a frame) | `+test=workload` in release_1_2 |
-| Synthesized cells (release 1.2) | at most release 1.1's 39,256 | 32,358 | release_1_2 |
-| Grid fitter cells | at most 17,500 in the chip's synthesis (area recovery of release 1.1) | 16,898 | units report in release_1_2 |
-| Placed cells | nearest 31,000 within the budget, `LANES` 2 to 6 | 43,401 routed (36,829 at placement), `LANES` = 2; 4 lanes missed the back-end budget in release 1.1 | release_1_2, lanes_1_1 |
-| Die | square, from the netlist at 53%, at most 5,267,025 um2 | 2,212 um square, 4,892,944 um2 | release_1_2 |
-| Starting utilization | 53% | 53.7% at legal placement, 57.3% routed | floorplan check, release_1_2 |
-| Static IR drop, 1.25 x the higher load | at most 2% (24 mV) per rail | scan shift binds: VDD 9.29 mV (0.77%), VSS 4.77 mV (0.40%); functional 2.43 / 1.96 mV, decode window 4.97 / 3.50 mV | `make verify` and `make power-window-ir` in release_1_2 |
-| Static IR drop, functional load | at most 2% | VDD 0.159% (1.91 mV), VSS 0.129% (1.55 mV) | release_1_2 |
-| DRC | clean, no waiver | clean in the release bars' 591 rules and density; clean in all 863 in signoff_1_2, on the same layout | release_1_2, signoff_1_2 |
-| LVS | clean | clean | release_1_2 |
-| Antennas | clean | clean | release_1_2 |
-| Routing | no violation, no open net | 0 violations, 0 opens | release_1_2 |
-| Spare groups | every cell within 150 um | 121.6 um worst | `make check-spares` in release_1_2 |
-| Scan | four chains, every clock gate open in shift | 4 chains of 1,544 to 1,545 flops, shift simulated through each; 857 register gates on `scan_en`, 5 unit gates on `test_mode` | `make verify`, floorplan check in release_1_2 |
-| Memory BIST on the final netlists | passes, read over SPI | all seven SRAMs pass on the frozen and the ECO netlist (0x00000003); a planted fault in `u_dots_ram1` is read as that SRAM's failure alone (0x00001001) | `make bist-record bist-fault` in release_1_2 |
-| RTL against the final netlist | equal | 6,007 of 6,177 registers proved, the rest equal over random runs; the stitched netlist proved equal with clock gates taken as enables | release_1_2, `make equivalence` |
-| Coverage | 90% lines and branches | 98.4% lines, 98.0% branches | release_1_2 |
-| Mutants | 26 of 30, 14 of 20 | 26 of 30, 18 of 20 | release_1_2 |
-| Metal-only LED ECO | base layers equal to the frozen GDS | SIGNOFF PASS with the frozen table (0 cells added, moved or resized); only the routing layers differ from the frozen GDS | release_1_2 (ECO) |
-| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | built for the chip and the ECO by `make views`; the committed LEF and Liberty files equal a fresh build | rebuilt check (4 of 4) in release_1_2 |
-| Crosstalk bound (the project's own analysis) | setup and hold at least 0 with coupling at Miller factors 2 (setup, slow) and 0 / 2 (hold, fast) | +0.732 ns setup, +0.109 ns hold | `make crosstalk-report` after release_1_2 |
-| CI | within 20 minutes | 922 s (15.4 min) at commit 36a9f63, beside a sign-off run | `.ci/run` on a fresh clone with an empty HOME |
+| Core clock | 8.68 ns (115.2 MHz) | setup slack +1.144 ns at the slow corner, TNS 0 in every mode, every clock gate's check met | signoff_bist_end |
+| Hold | met at the fast corner | +0.108 ns (fast), +0.198 ns (typical), +0.340 ns (slow) | signoff_bist_end |
+| Port budgets (pixel 22.5 ns, SPI 45 ns, `rst_n`/`irq` 40%) | met in every mode | met (slack check 63 of 63 items); least `rst_n` setup +2.274 ns (slow), pixel input hold +2.212 ns (fast) | signoff_bist_end, `make port-slack-report` |
+| Clock insertion from the `clk` pad | at most 3.5 ns | 2.389 ns at the latest pin, 2.222 ns mean at the port registers, slow corner | `make check-clock-insertion` in signoff_bist_end |
+| Workload power (power recovery of release 1.2) | at most 24.4 mW at the typical corner, 20% below release 1.1 | 19.33 mW, 37% below; every window lower (specification, section 13.5) | signoff_bist_end, `make power-windows` |
+| Back-end cycles x lanes | at most 48,000 | 23,209 x 2 = 46,418 | `+test=workload` in signoff_bist_end |
+| Frame rate | at least 500 frames/s | 1,340 frames/s (85,996 cycles a frame) | `+test=workload` in signoff_bist_end |
+| Synthesized cells (release 1.2) | at most release 1.1's 39,256 | 32,636 | signoff_bist_end |
+| Grid fitter cells | at most 17,500 in the chip's synthesis (area recovery of release 1.1) | 17,073 | units report in signoff_bist_end |
+| Placed cells | nearest 31,000 within the budget, `LANES` 2 to 6 | 43,830 routed (37,005 at placement), `LANES` = 2; 4 lanes missed the back-end budget in release 1.1 | signoff_bist_end, lanes_1_1 |
+| Die | square, from the netlist at 53%, at most 5,267,025 um2 | 2,212 um square, 4,892,944 um2 | signoff_bist_end |
+| Starting utilization | 53% | 53.8% at legal placement, 57.7% routed | floorplan check, signoff_bist_end |
+| Static IR drop, 1.25 x the higher load | at most 2% (24 mV) per rail | scan shift binds: VDD 11.11 mV (0.93%), VSS 5.05 mV (0.42%); functional 2.67 / 2.18 mV, decode window 4.65 / 3.45 mV | `make verify` and `make power-window-ir` in signoff_bist_end |
+| Static IR drop, functional load | at most 2% | VDD 0.175% (2.10 mV), VSS 0.143% (1.72 mV) | signoff_bist_end |
+| DRC | clean, no waiver | clean in all 863 rules and density | signoff_bist_end |
+| LVS | clean | clean | signoff_bist_end |
+| Antennas | clean | clean | signoff_bist_end |
+| Routing | no violation, no open net | 0 violations, 0 opens | signoff_bist_end |
+| Spare groups | every cell within 150 um | 119.2 um worst | `make check-spares` in signoff_bist_end |
+| Scan | four chains, every clock gate open in shift | 4 chains of 1,544 to 1,545 flops, shift simulated through each; 857 register gates on `scan_en`, 5 unit gates on `test_mode` | `make verify`, floorplan check in signoff_bist_end |
+| Memory BIST on the final netlists | passes, read over SPI | all seven SRAMs pass on the frozen and the ECO netlist (0x00000003); a planted fault in `u_dots_ram1` is read as that SRAM's failure alone (0x00001001) | `make bist-record bist-fault` in signoff_bist_end |
+| RTL against the final netlist | equal | 6,043 of 6,177 registers proved, the rest equal over 64 random runs of 20,000 cycles, with `scan_en` and the observation muxes' selects held at 0 | signoff_bist_end |
+| Coverage | 90% lines and branches | 98.4% lines, 98.0% branches | signoff_bist_end |
+| Mutants | 26 of 30, 14 of 20 | 26 of 30, 18 of 20 | signoff_bist_end |
+| Metal-only LED ECO | base layers equal to the frozen GDS | SIGNOFF PASS with the frozen table (0 cells added, moved or resized); only the routing layers differ from the frozen GDS | signoff_bist_end_eco |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | built for the chip and the ECO by `make views`; the committed LEF and Liberty files equal a fresh build | rebuilt check (4 of 4) in signoff_bist_end |
+| Stuck-at test coverage (release 1.3) | at least 98% on both final netlists | 98.97% uncollapsed, 98.87% collapsed, on both | `make patterns` in signoff_bist_end |
+| Crosstalk bound (the project's own analysis) | setup and hold at least 0 with coupling at Miller factors 2 (setup, slow) and 0 / 2 (hold, fast) | +0.757 ns setup, +0.1075 ns hold | `make crosstalk-report` after signoff_bist_end |
+| CI | within 20 minutes | 500 s (8.3 min) at commit aff0f38 | `.ci/run` on a fresh clone with an empty HOME |
 
 ## Open items
 
-Release 1.2 is signed off, and `signoff/pending` holds no row. The
-following items are open or are limits of the design.
+Release 1.2 and main's layout (run signoff_bist_end) are signed off, and
+`signoff/pending` holds no row. The following items are open or are limits
+of the design.
 
-- The registers that keep their clock draw 5.56 mW of the 18.80 mW workload
-  power: those without an enable, such as the SRAM wrappers' read-data
-  registers (320, clocked in every cycle), and those whose enable is shared
-  by fewer than four bits, such as the symbol reader's 2-bit symbols (302).
-  The clock tree's buffers draw 5.6 mW, and the pads 3.6 mW (run
-  power_breakdown_1_2).
+- Registers draw 5.63 mW of the 19.46 mW workload power in `make
+  power-windows` on main's layout, among them those that keep their clock:
+  those without an enable, such as the SRAM wrappers'
+  read-data registers (320, clocked in every cycle), and those whose enable
+  is shared by fewer than four bits, such as the symbol reader's 2-bit
+  symbols (302). The clock tree's buffers draw 6.1 mW, and the pads 3.6 mW.
+- The workload power of main's layout is 0.53 mW above release 1.2's (19.33
+  against 18.80 mW, 0.48 mW above run signoff_1_3's layout with the same
+  observation stage); its synthesis came out 278 cells larger, and the
+  cause was not traced further.
 - The clock tree builder gives each gated bank a leaf buffer of its own, so
-  the tree holds 2,463 buffers against release 1.1's 1,266, and the spread
-  over all clock pins is 0.375 ns, above the builder's 0.25 ns target. The
-  port registers lie within 0.122 ns of their mean, inside sign-off's
-  0.3 ns (Chitinar-DPD Specification, section 10.3).
-- The scan-shift IR drop on `VDD` rose from 7.69 mV to 9.29 mV at 1.25 times
-  the load, under the 24 mV limit, although the scan load's power fell.
-- Release 1.3 is not yet run. On the layout with the SRAM observation
-  stage the chip's whole sign-off run lost its verdict (its mutant, levels,
-  goals, faults and record checks were not read), the LED ECO's whole
-  sign-off and memory BIST over SPI
-  on its netlist were not run, and the power-window, crosstalk and
-  clock-tree reports were not rebuilt, so every figure of the targets table
-  still comes from release 1.2. The project's checks of the new routed chip
-  all passed (run signoff_1_3).
-- The test power of the delivered patterns was measured by the timer on
-  windows that the STIL bench recorded on an excerpt of each set, by hand
-  with the commands of `make patterns-power`, whose rules have not yet run
-  under make (run test_power_1_3). The scan IR case of the new layout reads
-  10.72 mV on `VDD`, up from 9.29 mV, still under 24 mV.
-- About 270 hold cells that the routing stage adds in front of SRAM inputs
-  after the observation taps stay unobserved (about 1,080 faults), as do the
-  tie cells of unused SRAM inputs (618) and the enable logic of the five unit
-  clock gates, which `test_mode` holds open.
+  the tree holds 2,456 buffers against release 1.1's 1,266, and the spread
+  over all clock pins is 0.298 ns, above the builder's 0.25 ns target. The
+  port registers of `clk` lie within 0.131 ns of their mean at the slow
+  corner (Chitinar-DPD Specification, section 10.3).
+- The scan-shift IR drop on `VDD` at 1.25 times the load rose from 7.69 mV
+  (release 1.1) to 9.29 mV (release 1.2) and to 11.11 mV on main's layout
+  with the observation stage, under the 24 mV limit.
+- Release 1.3 is not yet run: the release run from a fresh clone under the
+  release bars, with the patterns inside, is open. The planted-fault
+  cross-check ran on the chip of the earlier layout of commit 1a23042 only
+  (run cross_check_1_3), not on main's layout and not on the ECO. The test
+  power of the ECO's random-fill set is not measured.
+- On the earlier layout, about 270 hold cells that the routing stage adds in
+  front of SRAM inputs after the observation taps stayed unobserved (about
+  1,080 faults, run patterns_1_3), as do the tie cells of unused SRAM
+  inputs (618) and the enable logic of the five unit clock gates, which
+  `test_mode` holds open. On main's layout 1,730 faults lie behind the
+  SRAMs (UB); their cells were not listed again.
 - No bench runs the BIST steps after the STIL file's exit sequence.
-- The chip holds 43,401 routed cells against the requirements' estimate of
+- The chip holds 43,830 routed cells against the requirements' estimate of
   31,000. Only `LANES` = 2 meets the back-end budget (run lanes_1_1).
 - Under the release bars the DRC check runs 591 rules, without the kit's
   extra rules for designs of over 10,000 cells. The ordinary runs pass all
-  863 (signoff_one_piece, signoff_1_1, signoff_1_2).
+  863 (signoff_one_piece, signoff_1_1, signoff_1_2, signoff_bist_end).
 - In the model, 3.5% of frames under the full conditions of the
   specification's robustness section (tilt up to 25 degrees, position
   noise, missing dots and speckle) hold at least one wrong symbol
@@ -221,12 +239,13 @@ following items are open or are limits of the design.
   release 1.1 (runs antenna_strict_1_1 and antenna_strict_1_1_eco) or of
   release 1.2's layout (runs antenna_strict_1_2 and antenna_strict_1_2_eco),
   but it counts the pad's own diffusion on its input as protection, so a
-  wire into a pad input cannot fail it either.
-- On release 1.2's layout the flow's worst setup slack at the slow corner
-  reads 0.136 ns below sign-off's (0.927 against 1.063 ns), because the
-  router's extractor gives short data nets more capacitance than sign-off's
-  (run extraction_correlation, section 3a). Hold at the fast corner reads
-  0.111 against 0.112 ns.
+  wire into a pad input cannot fail it either. It was not run on main's
+  layout.
+- On main's layout the flow's worst setup slack at the slow corner reads
+  0.117 ns below sign-off's (1.027 against 1.144 ns), as on release 1.2's
+  (0.927 against 1.063 ns), because the router's extractor gives short data
+  nets more capacitance than sign-off's (run extraction_correlation,
+  section 3a). Hold at the fast corner reads 0.109 against 0.108 ns.
 - The sign-off timer has no coupling analysis. Crosstalk is bounded only by
   the project's own timing with coupling grounded at Miller factors of 0 and
   2 (`make crosstalk-report`), which the flow's ECO stage repairs against.
@@ -240,6 +259,8 @@ following items are open or are limits of the design.
   section 10). The three SPEF views are equal, because the kit's extraction
   rules hold one corner.
 - The BIST record runs without delays and plants only single stuck-at cells.
+- The integration notes describe release 1.2's layout and name its runs;
+  they are not yet rewritten for main's layout.
 - The duty cycle of `clk` was timed from 20% to 80% in functional mode alone
   (`make duty-cycle-report`), by the timer, without the pad's and the
   board's own distortion.
@@ -261,8 +282,8 @@ tests and those of the redundancy proofs and shift figures, and runs the
 sign-off command's early checks and the project's floorplan, scan and
 four-state checks on the placed design. The
 steps run side by side, and the mutant check takes most of the time. CI
-passed in 922 seconds on a fresh clone of commit 36a9f63 with an empty
-HOME, on a machine busy with a sign-off run. `make`
+passed in 500 seconds on a fresh clone of commit aff0f38 with an empty
+HOME, beside a layout run. `make`
 alone rebuilds every result from the committed files, through the merged GDS
 and the hand-off views of the chip and of the LED ECO.
 
@@ -271,10 +292,12 @@ beside it the project's checks of the routed design and the pinout check,
 then builds the LED ECO and runs its whole sign-off, layer comparison and
 view check, and last runs memory BIST over SPI on both final netlists, with
 and without a planted fault, and then builds the scan patterns of both
-final netlists and runs them in the STIL bench. `SIGNOFF_RELEASE=--release` adds the release
-bars to both whole runs. Each whole run takes 75 to 170 minutes at three
-jobs, and the two overlap. The release runs took 172 minutes in all for
-release 1.1 and 183 minutes for release 1.2.
+final netlists and runs them in the STIL bench, with the self-check and
+the test power. `SIGNOFF_RELEASE=--release` adds the release bars to both
+whole runs. Each whole run takes 70 to 170 minutes at three jobs, and the
+two overlap. The release runs took 172 minutes in all for release 1.1 and
+183 minutes for release 1.2, and run signoff_bist_end 128 minutes with the
+patterns inside.
 
 Other targets are listed in the following table.
 
@@ -291,7 +314,7 @@ Other targets are listed in the following table.
 | `make antenna-report`, `make antenna-report-eco` | Antennas of the final GDS of the chip or of the ECO under a strict copy of the kit's antenna deck, made at run time (about 45 minutes each); `make antenna-report-selftest` shows it failing on a long wire |
 | `make gfit-breakdown`, `make gfit-cell-types` | The grid fitter's cells by function in a unit synthesis, and its cells by kind in both syntheses |
 | `make power-windows`, `make power-window-ir`, `make power-correlation` | Power of the whole workload, the decode of one frame, one frame period, idle and scan shift, by group, unit and hold cells, with the average at 500 frames/s; the IR drop of the decode window; the whole run against sign-off's power of each instance (after `make signoff`) |
-| `make patterns` | Stuck-at pattern sets of both final netlists in both fills, checked redundancy proofs, coverage against 98%, and the delivered STIL files in `build/views/chip` and `build/views/eco` after the four-state STIL bench has passed on each netlist (about 40 minutes) |
+| `make patterns` | Stuck-at pattern sets of both final netlists in both fills, checked redundancy proofs, coverage against 98%, and the delivered STIL files in `build/views/chip` and `build/views/eco` after the four-state STIL bench has passed on each netlist (about 15 minutes beside the sign-off runs of run signoff_bist_end) |
 | `make patterns-self-check`, `make patterns-cross-check`, `make patterns-power` | The pattern bench failing on a flipped bit and the front end on a broken chain; planted faults of each chip against the generator's classes (about 90 minutes a chip); weighted transitions and capture toggles of every set |
 | `make picture` | The layout pictures in `doc/` |
 
