@@ -175,7 +175,7 @@ release 1.0's in `runs/release_1_0.rst`.
 | Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | built for the chip and the ECO by `make views`; the committed LEF and Liberty files equal a fresh build | rebuilt check (4 of 4) in signoff_bist_end |
 | Stuck-at test coverage (release 1.3) | at least 98% on both final netlists | 98.97% uncollapsed, 98.87% collapsed, on both | `make patterns` in signoff_bist_end |
 | Crosstalk bound (the project's own analysis) | setup and hold at least 0 with coupling at Miller factors 2 (setup, slow) and 0 / 2 (hold, fast) | +0.757 ns setup, +0.1075 ns hold | `make crosstalk-report` after signoff_bist_end |
-| CI | within 20 minutes | 500 s (8.3 min) at commit aff0f38 | `.ci/run` on a fresh clone with an empty HOME |
+| CI | within 20 minutes | 387 s (6.5 min) at commit 168e9a2 | `.ci/run` on a fresh clone with an empty HOME |
 
 ## Open items
 
@@ -282,8 +282,8 @@ tests and those of the redundancy proofs and shift figures, and runs the
 sign-off command's early checks and the project's floorplan, scan and
 four-state checks on the placed design. The
 steps run side by side, and the mutant check takes most of the time. CI
-passed in 500 seconds on a fresh clone of commit aff0f38 with an empty
-HOME, beside a layout run. `make`
+passed in 387 seconds on a fresh clone of commit 168e9a2 with an empty
+HOME, beside a planted-fault cross-check. `make`
 alone rebuilds every result from the committed files, through the merged GDS
 and the hand-off views of the chip and of the LED ECO.
 
