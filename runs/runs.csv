@@ -49,3 +49,4 @@ layout_bist_end,aff0f38 (clean clone),2,GDS with the BIST controller's busy held
 signoff_bist_end,d898cd3 (clean clone) on the layout of run layout_bist_end,2,sign-off of the chip (SIGNOFF PASS),43830,1.144,0.000,0.108,none,0,57.71,2212,signoff_bist_end.rst
 signoff_bist_end_eco,d898cd3 (clean clone) on the same layout,2,metal-only ECO and sign-off (SIGNOFF PASS),43830,1.144,0.000,0.108,none,0,57.71,2212,signoff_bist_end.rst
 patterns_bist_end,d898cd3 on the netlists of run layout_bist_end,2,stuck-at patterns of both chips (test coverage 98.97% / 98.87% collapsed),not read,not read,not read,not read,not read,not read,not measured,2212,signoff_bist_end.rst
+cross_check_bist_end,d898cd3 on the netlists of run layout_bist_end,2,planted-fault cross-check of both chips (CROSS-CHECK PASS; 100 of 100 detected fail on each),not read,not read,not read,not read,not read,not read,not measured,2212,signoff_bist_end.rst

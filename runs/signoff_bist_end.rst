@@ -191,12 +191,20 @@ The hand-off files' SHA-256 are facd10b9...bde46c9 for the chip's
 facd10b948b75d71794572b19d48199c9a02a17ca2fb9cdd87802298734b2385) and
 54a90368b2fa4d494ddbe5d6c9f567e6a346ac82ef03599d521154917bde46c9 for the
 ECO's. The pattern bench failed on a flipped bit and the front end refused a
-broken chain (self-check). The planted-fault cross-check was not run on
-this layout.
+broken chain (self-check).
+
+Run cross_check_bist_end: ``make patterns-cross-check`` in the same clone
+after the run above, 25 minutes for the chip and 28 for the ECO at 6 jobs,
+planted faults of each delivered set one at a time in the netlist and ran
+the four-state bench on each. Both gave CROSS-CHECK PASS: on the chip 133
+faults agreed with their classes (the 100 called detected, 75 DT and 25 DI,
+each failed at the pattern named, two DI of them with unknown values only in
+the chain test; 13 AB, 12 UT, 5 UU and 3 UB passed), and on the ECO 134 (100
+detected, 67 DT and 33 DI; 14 AB, 12 UT, 5 UU and 3 UB passed).
 
 6. Not run
 ==========
 
-The strict antenna report, the power correlation and the planted-fault
-cross-check were not run on this layout. The release bars were not applied:
+The strict antenna report and the power correlation were not run on this
+layout, nor the test power of the ECO's random-fill set. The release bars were not applied:
 this layout is not a release.

@@ -69,12 +69,11 @@ delivered sets reach 98.97% test coverage uncollapsed and 98.87% collapsed
 on both the chip and the ECO, with every redundant fault proved and the
 proof checked, and every pattern of each STIL file passes the four-state
 bench on its final netlist; every shift and capture window stays under 4.2
-mV of static IR drop at 1.25 times its load, below the scan IR case. On the
-earlier layout of commit 1a23042, of 128 faults of the chip planted one at
-a time, all 100 that the generator calls detected failed the bench at the
-pattern it names, and the 23 others that could be planted passed (run
-cross_check_1_3, `runs/scan_patterns.rst`). The release run is open (see the
-open items). The following table gives the scan test figures of run
+mV of static IR drop at 1.25 times its load, below the scan IR case. Of the
+faults planted one at a time in each netlist, all 100 that the generator
+calls detected failed the bench at the pattern it names, and the 33 (chip)
+and 34 (ECO) others passed (run cross_check_bist_end). The release run is
+open (see the open items). The following table gives the scan test figures of run
 signoff_bist_end unless a row names another.
 
 | Figure | `dpd_chip` | `dpd_chip_eco` |
@@ -86,7 +85,7 @@ signoff_bist_end unless a row names another.
 | Patterns, adjacent fill (random fill) | 1,812 (1,823) | 1,814 (1,829) |
 | Test time at 25 MHz | 112.1 ms | 112.2 ms |
 | STIL bench, four states, every unmasked strobe | PASS, 11,212,644 strobes | PASS, 11,225,020 strobes |
-| Planted faults that fail the bench, of those called detected | 100 of 100 on the layout of 1a23042 (cross_check_1_3) | not run |
+| Planted faults that fail the bench, of those called detected (cross_check_bist_end) | 100 of 100 | 100 of 100 |
 | Worst shift window, adjacent fill: power with the pads, IR at 1.25x (VDD, VSS) | 29.96 mW, 3.50 / 2.75 mV | 30.06 mW, 3.50 / 2.75 mV |
 | Worst capture, adjacent fill: power with the pads, IR at 1.25x (VDD, VSS) | 38.99 mW, 4.19 / 3.21 mV | 35.58 mW, 4.13 / 3.21 mV |
 | Scan IR case (VDD, VSS) | 11.11 / 5.05 mV | 11.11 / 5.05 mV |
@@ -202,10 +201,8 @@ of the design.
   (release 1.1) to 9.29 mV (release 1.2) and to 11.11 mV on main's layout
   with the observation stage, under the 24 mV limit.
 - Release 1.3 is not yet run: the release run from a fresh clone under the
-  release bars, with the patterns inside, is open. The planted-fault
-  cross-check ran on the chip of the earlier layout of commit 1a23042 only
-  (run cross_check_1_3), not on main's layout and not on the ECO. The test
-  power of the ECO's random-fill set is not measured.
+  release bars, with the patterns inside, is open. The test power of the
+  ECO's random-fill set is not measured.
 - On the earlier layout, about 270 hold cells that the routing stage adds in
   front of SRAM inputs after the observation taps stayed unobserved (about
   1,080 faults, run patterns_1_3), as do the tie cells of unused SRAM
@@ -315,7 +312,7 @@ Other targets are listed in the following table.
 | `make gfit-breakdown`, `make gfit-cell-types` | The grid fitter's cells by function in a unit synthesis, and its cells by kind in both syntheses |
 | `make power-windows`, `make power-window-ir`, `make power-correlation` | Power of the whole workload, the decode of one frame, one frame period, idle and scan shift, by group, unit and hold cells, with the average at 500 frames/s; the IR drop of the decode window; the whole run against sign-off's power of each instance (after `make signoff`) |
 | `make patterns` | Stuck-at pattern sets of both final netlists in both fills, checked redundancy proofs, coverage against 98%, and the delivered STIL files in `build/views/chip` and `build/views/eco` after the four-state STIL bench has passed on each netlist (about 15 minutes beside the sign-off runs of run signoff_bist_end) |
-| `make patterns-self-check`, `make patterns-cross-check`, `make patterns-power` | The pattern bench failing on a flipped bit and the front end on a broken chain; planted faults of each chip against the generator's classes (about 90 minutes a chip); weighted transitions and capture toggles of every set |
+| `make patterns-self-check`, `make patterns-cross-check`, `make patterns-power` | The pattern bench failing on a flipped bit and the front end on a broken chain; planted faults of each chip against the generator's classes (25 to 28 minutes a chip in run cross_check_bist_end); weighted transitions and capture toggles of every set |
 | `make picture` | The layout pictures in `doc/` |
 
 ## Tools
