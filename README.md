@@ -150,7 +150,7 @@ release 1.0's in `runs/release_1_0.rst`.
 | Hold | met at the fast corner | +0.108 ns (fast), +0.198 ns (typical), +0.340 ns (slow) | signoff_bist_end |
 | Port budgets (pixel 22.5 ns, SPI 45 ns, `rst_n`/`irq` 40%) | met in every mode | met (slack check 63 of 63 items); least `rst_n` setup +2.274 ns (slow), pixel input hold +2.212 ns (fast) | signoff_bist_end, `make port-slack-report` |
 | Clock insertion from the `clk` pad | at most 3.5 ns | 2.389 ns at the latest pin, 2.222 ns mean at the port registers, slow corner | `make check-clock-insertion` in signoff_bist_end |
-| Workload power (power recovery of release 1.2) | at most 24.4 mW at the typical corner, 20% below release 1.1 | 19.33 mW, 37% below; every window lower (specification, section 13.5) | signoff_bist_end, `make power-windows` |
+| Workload power (power recovery of release 1.2) | at most 24.4 mW at the typical corner, 20% below release 1.1 | 19.33 mW, 37% below; every window of `make power-windows` lower than release 1.1's (specification, section 13.5) | signoff_bist_end, `make power-windows` |
 | Back-end cycles x lanes | at most 48,000 | 23,209 x 2 = 46,418 | `+test=workload` in signoff_bist_end |
 | Frame rate | at least 500 frames/s | 1,340 frames/s (85,996 cycles a frame) | `+test=workload` in signoff_bist_end |
 | Synthesized cells (release 1.2) | at most release 1.1's 39,256 | 32,636 | signoff_bist_end |
