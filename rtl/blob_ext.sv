@@ -29,6 +29,7 @@ module blob_ext (
 );
 
     typedef struct packed {
+        logic        cut;
         logic        saturated;
         logic [19:0] wy;
         logic [19:0] wx;
@@ -39,7 +40,7 @@ module blob_ext (
 
     // A saturated target takes nothing more. An add that brings a saturated
     // source, or that would take the weight sum past 8191, keeps the target's
-    // sums and sets its flag.
+    // sums and sets its flag. The cut flag is taken in every add.
     function automatic sums_t accumulate(input sums_t target, input sums_t delta);
         logic [13:0] total;
         total      = {1'b0, target.weight} + {1'b0, delta.weight};
@@ -53,15 +54,17 @@ module blob_ext (
                 accumulate.wy     = target.wy + delta.wy;
             end
         end
+        accumulate.cut = target.cut | delta.cut;
     endfunction
 
-    // Entry: weight sum, x sum, y sum, link, saturated flag, two zero bits
+    // Entry: weight sum, x sum, y sum, link, saturated flag, cut flag, a zero
+    // bit
     function automatic sums_t entry_sums(input logic [63:0] entry);
-        entry_sums = {entry[61], entry[52:0]};
+        entry_sums = {entry[62:61], entry[52:0]};
     endfunction
 
     function automatic logic [63:0] entry_word(input sums_t sums, input logic [7:0] link);
-        entry_word = {2'b00, sums.saturated, link, sums.wy, sums.wx, sums.weight};
+        entry_word = {1'b0, sums.cut, sums.saturated, link, sums.wy, sums.wx, sums.weight};
     endfunction
 
     // ------------------------------------------------------------------------
@@ -77,8 +80,11 @@ module blob_ext (
     logic       virtual_fire;
     logic       slot_fire;
 
+    logic       blank_fire;
+
     assign virtual_fire = (slot_wait == 2'd0) & ~px_valid & (line_end_pending | blank_running);
     assign slot_fire    = px_valid | virtual_fire;
+    assign blank_fire   = virtual_fire & ~line_end_pending;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -130,6 +136,8 @@ module blob_ext (
     logic [6:0]   s1_weight;
     logic [6:0]   s1_col;
     logic [6:0]   s1_row;
+    logic         s1_blank;
+    logic         s1_edge;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -138,14 +146,20 @@ module blob_ext (
             s1_weight <= 7'd0;
             s1_col    <= 7'd0;
             s1_row    <= 7'd0;
+            s1_blank  <= 1'b0;
         end else begin
             s1_valid  <= slot_fire;
             s1_dark   <= px_dark;
             s1_weight <= px_weight;
             s1_col    <= px_col;
             s1_row    <= px_row;
+            s1_blank  <= blank_fire;
         end
     end
+
+    // A dark pixel in the first line or in the first or last column cuts its
+    // blob: part of the dot may lie outside the image.
+    assign s1_edge = (s1_row == 7'd0) | (s1_col == 7'd0) | (s1_col == 7'd127);
 
     // Dark bits of the line above. With one line-end slot after column 127
     // a line takes 129 slots, so a 128-slot delay gives up[c+1] at column c
@@ -230,6 +244,8 @@ module blob_ext (
     logic       s2_start;
     logic [6:0] s2_weight;
     logic [6:0] s2_row;
+    logic       s2_blank;
+    logic       s2_edge;
     logic       s2_merge;
     logic [7:0] s2_loser;
     logic       s2_retire;
@@ -244,6 +260,8 @@ module blob_ext (
             s2_start    <= 1'b0;
             s2_weight   <= 7'd0;
             s2_row      <= 7'd0;
+            s2_blank    <= 1'b0;
+            s2_edge     <= 1'b0;
             s2_merge    <= 1'b0;
             s2_loser    <= 8'd0;
             s2_retire   <= 1'b0;
@@ -256,6 +274,8 @@ module blob_ext (
             s2_start    <= run_start;
             s2_weight   <= s1_weight;
             s2_row      <= s1_row;
+            s2_blank    <= s1_blank;
+            s2_edge     <= s1_edge;
             s2_merge    <= s1_valid & merge;
             s2_loser    <= right_label;
             s2_retire   <= retire;
@@ -310,6 +330,8 @@ module blob_ext (
     logic       s3_dark;
     logic       s3_start;
     logic [6:0] s3_weight;
+    logic       s3_blank;
+    logic       s3_edge;
     logic       s3_merge;
     logic [7:0] s3_loser;
     logic       s3_retire;
@@ -324,6 +346,8 @@ module blob_ext (
             s3_dark   <= 1'b0;
             s3_start  <= 1'b0;
             s3_weight <= 7'd0;
+            s3_blank  <= 1'b0;
+            s3_edge   <= 1'b0;
             s3_merge  <= 1'b0;
             s3_loser  <= 8'd0;
             s3_retire <= 1'b0;
@@ -336,6 +360,8 @@ module blob_ext (
             s3_dark   <= s2_dark;
             s3_start  <= s2_start;
             s3_weight <= s2_weight;
+            s3_blank  <= s2_blank;
+            s3_edge   <= s2_edge;
             s3_merge  <= s2_merge;
             s3_loser  <= s2_loser;
             s3_retire <= s2_retire;
@@ -391,7 +417,7 @@ module blob_ext (
     logic  s5_merge;
     logic  [7:0] s5_loser;
 
-    assign pixel_sums = {1'b0, 6'd0, product_y, 6'd0, product_x, 6'd0, s3_weight};
+    assign pixel_sums = {s3_edge, 1'b0, 6'd0, product_y, 6'd0, product_x, 6'd0, s3_weight};
     assign fold_sums  = entry_sums(acc_rdata);
     assign run_delta  = s5_merge ? fold_sums : pixel_sums;
     assign run_next   = (s3_dark & s3_start) ? pixel_sums : accumulate(run_sums, run_delta);
@@ -439,7 +465,10 @@ module blob_ext (
     // Close queue
     // ------------------------------------------------------------------------
 
+    // A label that closes in the blank line has a run in the frame's last
+    // line, so it is queued as cut.
     logic [7:0] queue_labels [QUEUE_DEPTH];
+    logic       queue_cut [QUEUE_DEPTH];
     logic [3:0] queue_head;
     logic [3:0] queue_tail;
     logic [4:0] queue_count;
@@ -452,10 +481,12 @@ module blob_ext (
             queue_count <= 5'd0;
             for (int index = 0; index < QUEUE_DEPTH; index++) begin
                 queue_labels[index] <= 8'd0;
+                queue_cut[index]    <= 1'b0;
             end
         end else begin
             if (close_label) begin
                 queue_labels[queue_tail] <= list_head;
+                queue_cut[queue_tail]    <= s3_blank;
                 queue_tail               <= queue_tail + 4'd1;
             end
             if (queue_take) begin
@@ -480,6 +511,7 @@ module blob_ext (
     logic       fetch;
     logic       fetch_first;
     logic       fetch_second;
+    logic       fetch_cut;
     logic       push_pending;
     logic [7:0] push_label;
     logic       push_now;
@@ -488,6 +520,7 @@ module blob_ext (
     logic       div_busy;
     logic [3:0] div_count;
     logic [12:0] div_weight;
+    logic       div_cut;
     logic       div_done;
     logic       div_load;
 
@@ -545,6 +578,7 @@ module blob_ext (
             push_label   <= 8'd0;
             fetch_first  <= 1'b0;
             fetch_second <= 1'b0;
+            fetch_cut    <= 1'b0;
         end else begin
             // Fresh labels
             if (frame_done) begin
@@ -566,6 +600,7 @@ module blob_ext (
             if (fetch) begin
                 push_pending <= 1'b1;
                 push_label   <= queue_labels[queue_head];
+                fetch_cut    <= queue_cut[queue_head];
             end else if (push_now) begin
                 push_pending <= 1'b0;
             end
@@ -591,6 +626,7 @@ module blob_ext (
             div_busy   <= 1'b0;
             div_count  <= 4'd0;
             div_weight <= 13'd0;
+            div_cut    <= 1'b0;
             div_done   <= 1'b0;
         end else begin
             div_done <= div_busy & (div_count == 4'd1);
@@ -598,6 +634,7 @@ module blob_ext (
                 div_busy   <= 1'b1;
                 div_count  <= 4'd8;
                 div_weight <= acc_rdata[12:0];
+                div_cut    <= fetch_cut | acc_rdata[62];
             end else if (div_busy) begin
                 div_count <= div_count - 4'd1;
                 if (div_count == 4'd1) begin
@@ -635,18 +672,20 @@ module blob_ext (
     logic [15:0] result_x;
     logic [15:0] result_y;
     logic [12:0] result_weight;
+    logic        result_cut;
     logic [17:0] window_span;
     logic [17:0] window_high;
     logic        inside_x;
     logic        inside_y;
     logic        keep;
 
-    // Inside means |x - 64| <= WINDOW, counted in 7.9 units
+    // Inside means |x - 64| <= WINDOW, counted in 7.9 units. A cut blob gives
+    // no dot.
     assign window_span = {2'b00, window, 9'd0};
     assign window_high = 18'd32768 + window_span;
     assign inside_x    = ({2'b00, result_x} + window_span >= 18'd32768) & ({2'b00, result_x} <= window_high);
     assign inside_y    = ({2'b00, result_y} + window_span >= 18'd32768) & ({2'b00, result_y} <= window_high);
-    assign keep        = result_valid & inside_x & inside_y;
+    assign keep        = result_valid & ~result_cut & inside_x & inside_y;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -654,6 +693,7 @@ module blob_ext (
             result_x      <= 16'd0;
             result_y      <= 16'd0;
             result_weight <= 13'd0;
+            result_cut    <= 1'b0;
             dot_we        <= 1'b0;
             dot_count     <= 9'd0;
             dot_overflow  <= 1'b0;
@@ -663,6 +703,7 @@ module blob_ext (
                 result_x      <= quotient_x;
                 result_y      <= quotient_y;
                 result_weight <= div_weight;
+                result_cut    <= div_cut;
             end
             // Dot write and count
             dot_we <= keep & ~dot_count[8];

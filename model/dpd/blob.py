@@ -20,6 +20,7 @@ class Sums:
     wx: int = 0
     wy: int = 0
     saturated: bool = False
+    cut: bool = False
 
     def add(self, weight, wx, wy, saturated=False):
         """Adds sums with the extractor's saturation rule. A saturated
@@ -36,10 +37,13 @@ class Sums:
         self.wy += wy
 
     def add_sums(self, other):
+        """Adds another label's or run's sums. The cut flag is taken
+        whether or not the sums saturate."""
+        self.cut = self.cut or other.cut
         self.add(other.weight, other.wx, other.wy, other.saturated)
 
     def copy(self):
-        return Sums(self.weight, self.wx, self.wy, self.saturated)
+        return Sums(self.weight, self.wx, self.wy, self.saturated, self.cut)
 
 
 @dataclass
@@ -162,19 +166,26 @@ def label_frame(dark, weight):
                             queue[index] = survivor
                     stats["merges"] += 1
 
-            # Pixel, then the merged label's sums
+            # Pixel, then the merged label's sums. A dark pixel in the
+            # first line or in the first or last column cuts its blob.
             if pixel:
+                if row == 0 or col == 0 or col == IMAGE_SIZE - 1:
+                    run.sums.cut = True
                 run.sums.add(pixel_weight, pixel_weight * col, pixel_weight * row)
             if loser is not None:
                 run.sums.add_sums(entries.pop(loser))
                 pool.free(loser)
 
-            # Up-run that no later pixel can touch
+            # Up-run that no later pixel can touch. A label that closes in
+            # the blank line has a run in the frame's last line, so it is cut.
             if left and not middle:
                 label = queue.popleft()
                 held = label in queue or (run is not None and run.label == label)
                 if not held:
-                    closed.append(entries.pop(label))
+                    sums = entries.pop(label)
+                    if row == rows:
+                        sums.cut = True
+                    closed.append(sums)
                     pool.free(label)
                     stats["closes"] += 1
 
@@ -196,6 +207,7 @@ def label_frame(dark, weight):
     assert not queue and not entries
     stats["labels_peak"] = pool.peak
     stats["saturated"] = sum(1 for sums in closed if sums.saturated)
+    stats["cut"] = sum(1 for sums in closed if sums.cut)
     return closed, stats
 
 
@@ -205,13 +217,15 @@ def label_frame(dark, weight):
 
 def extract(dark, weight, window):
     """Dot list of one frame, in bank order, from the dark and weight planes
-    (lists of rows, row 0 first). window is the WINDOW register."""
+    (lists of rows, row 0 first). window is the WINDOW register. A blob cut
+    by an edge of the frame gives no dot, because the centroid of its visible
+    part is not the dot's centre."""
     closed, stats = label_frame(dark, weight)
     dots = []
     overflow = False
     for sums in closed:
         position = centroid(sums)
-        if position is None:
+        if position is None or sums.cut:
             continue
         x, y = position
         if not (in_window(x, window) and in_window(y, window)):

@@ -230,7 +230,8 @@ def sensor_frame(seed, angle, spacing, threshold, style):
 
 def flood_reference(dark, weight, window):
     """8-connected components by flood fill, closed in the order of their
-    last line and the end of their last run on it. Saturation is not
+    last line and the end of their last run on it. A component with a pixel
+    in the first or last line or column gives no dot. Saturation is not
     modelled here, so frames that saturate are not compared."""
     rows = len(dark)
     seen = [[False] * SIZE for _ in range(rows)]
@@ -251,6 +252,8 @@ def flood_reference(dark, weight, window):
                         if 0 <= nr < rows and 0 <= nc < SIZE and dark[nr][nc] and not seen[nr][nc]:
                             seen[nr][nc] = True
                             stack.append((nr, nc))
+            # A blob with a pixel on an edge of the frame gives no dot
+            cut = any(r in (0, rows - 1) or c in (0, SIZE - 1) for r, c in pixels)
             last_row = max(r for r, _ in pixels)
             last_col = max(c for r, c in pixels if r == last_row)
             sums = blob.Sums()
@@ -258,14 +261,14 @@ def flood_reference(dark, weight, window):
                 sums.weight += weight[r][c]
                 sums.wx += weight[r][c] * c
                 sums.wy += weight[r][c] * r
-            blobs.append(((last_row, last_col), sums))
+            blobs.append(((last_row, last_col), sums, cut))
     blobs.sort(key=lambda item: item[0])
     dots = []
     overflow = False
-    for _, sums in blobs:
+    for _, sums, cut in blobs:
         assert sums.weight <= blob.WEIGHT_LIMIT
         position = blob.centroid(sums)
-        if position is None:
+        if position is None or cut:
             continue
         if blob.in_window(position[0], window) and blob.in_window(position[1], window):
             if len(dots) < blob.BANK_WORDS:
@@ -322,12 +325,12 @@ def model_checks():
     assert result.dots == [((20 * 4 + 21 * 12) * 512 // 16, 10 * 512, 16)]
 
     planes = empty()
-    paint_text(planes, 0, 0, "#.#\n.#.", 10)
+    paint_text(planes, 5, 5, "#.#\n.#.", 10)
     result = blob.extract(planes[0], planes[1], 127)
     assert result.count == 1 and result.stats["merges"] == 1
 
     planes = empty()
-    for col in range(65):
+    for col in range(1, 66):
         paint(planes, 5, col, 127)
     result = blob.extract(planes[0], planes[1], 127)
     assert result.stats["saturated"] == 1 and result.dots[0][2] == 64 * 127
