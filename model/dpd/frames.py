@@ -143,6 +143,52 @@ def render_pose(pose, page=None, seed=None, style=None):
     return render(seen.dots, pose.seed if seed is None else seed, style)
 
 
+# ----------------------------------------------------------------------------
+# Sampled discs
+# ----------------------------------------------------------------------------
+
+def render_sampled(dots, radius, paper, ink):
+    """Flat paper with sharp discs. A pixel is darkened by (ink n + 8) / 16,
+    in integers, for each disc, where n counts which of its 4x4 sample
+    points lie inside the disc. Dots whose centre lies more than 4 px
+    outside the image are not drawn."""
+    image = [[paper] * IMAGE_SIZE for _ in range(IMAGE_SIZE)]
+    samples = [(-0.375 + 0.25 * b, -0.375 + 0.25 * a) for a in range(4) for b in range(4)]
+    for x, y in dots:
+        if not (-4.0 <= x <= IMAGE_SIZE - 1 + 4.0 and -4.0 <= y <= IMAGE_SIZE - 1 + 4.0):
+            continue
+        reach = int(math.ceil(radius)) + 1
+        for row in range(max(0, int(math.floor(y)) - reach), min(IMAGE_SIZE, int(math.floor(y)) + reach + 1)):
+            for col in range(max(0, int(math.floor(x)) - reach), min(IMAGE_SIZE, int(math.floor(x)) + reach + 1)):
+                inside = sum(1 for dx, dy in samples
+                             if (col + dx - x) ** 2 + (row + dy - y) ** 2 < radius * radius)
+                image[row][col] = max(0, image[row][col] - (ink * inside + 8) // 16)
+    return image
+
+
+def printed_dots(col, row, spacing, angle, centre_x, centre_y, page=None, reach=12):
+    """Image positions of the printed dots of page grid points (col + u,
+    row + v), u and v from -reach to reach, on a pose without tilt. angle is
+    the pattern's turn in radians; (centre_x, centre_y) is the image position
+    of grid point (col, row). Returns (x, y, col, row, code) tuples."""
+    from .page import DIRECTION_VECTORS, OFFSET_FRACTION, Page
+    if page is None:
+        page = Page()
+    cos_a = math.cos(angle)
+    sin_a = math.sin(angle)
+    dots = []
+    for v in range(-reach, reach + 1):
+        for u in range(-reach, reach + 1):
+            code = page.symbol(col + u, row + v)
+            ox, oy = DIRECTION_VECTORS[code]
+            gu = u + OFFSET_FRACTION * ox
+            gv = v + OFFSET_FRACTION * oy
+            x = centre_x + spacing * (cos_a * gu + sin_a * gv)
+            y = centre_y + spacing * (-sin_a * gu + cos_a * gv)
+            dots.append((x, y, col + u, row + v, code))
+    return dots
+
+
 def flat_bytes(image):
     """Pixels in sensor order: row 0 first, column 0 first within a row."""
     return [value for row in image for value in row]
