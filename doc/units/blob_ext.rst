@@ -159,7 +159,11 @@ following table.
    * - 61
      - saturated
      - Set when an add would take the weight sum past 8,191
-   * - 63:62
+   * - 62
+     - cut
+     - Set when the blob has a dark pixel in the first line or in the first
+       or last column (section 2.2.4)
+   * - 63
      - reserved
      - Written as 0 and never read
 
@@ -171,10 +175,13 @@ Every add into a run's sums or into an entry follows one rule. A saturated
 target takes nothing more. An add that brings a saturated source, or that
 would take the weight sum past 8,191, leaves the target's sums as they are
 and sets its saturated flag. A saturated blob therefore reports the centroid
-and weight of the part that was summed before the limit was reached. The adds
-come in this order: each pixel into its run, then the sums of a label merged
-at that pixel into the run, then, when the run ends, the run into its label's
-entry. A new label takes a copy of its run's sums and flag.
+and weight of the part that was summed before the limit was reached. The cut
+flag is outside this rule. Every add sets the target's cut flag when the
+source's is set, also in a saturated target and in an add that saturates.
+The adds come in this order: each pixel into its run, then the sums of a
+label merged at that pixel into the run, then, when the run ends, the run
+into its label's entry. A new label takes a copy of its run's sums and both
+flags.
 
 2.2.4 Closing and centroids
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -191,13 +198,24 @@ weight sum), unsigned 7.9 pixels with the pixel centre at the integer value.
 The two dividers take 8 cycles, and a queue entry is served every 9 cycles
 while the queue holds work. A label with a weight sum of 0 gives no dot.
 
-A dot is kept when both coordinates lie inside the window, that is when
-(64 - WINDOW) x 512 <= x <= (64 + WINDOW) x 512, and likewise for y, with x
-and y in 7.9 units. A WINDOW of 64 or more keeps every dot. WINDOW is read
-as each dot is checked, so a change takes effect inside a frame. Kept dots are
-written to consecutive addresses from 0 as {weight sum (16 bits, top 3 bits
-0), y, x}. Once 256 dots have been written, a further kept dot is dropped and
-sets ``dot_overflow``.
+A blob that an edge of the frame cuts gives no dot, because the centroid of
+its visible part is not the centre of the printed dot. A blob is cut when it
+has a dark pixel in the first line of the frame (row 0), in column 0 or in
+column 127, or a run in the frame's last line. A dark pixel in row 0, column 0
+or column 127 sets the cut flag of its run, and the adds of section 2.2.3
+carry the flag into the label's entry. A label that closes in the blank line
+has a run in the last line, so it enters the close queue marked as cut. This
+also holds in a frame of fewer than 128 lines, whose last line is not row 127.
+A cut label is read, divided and freed like any other.
+
+A dot is kept when its blob is not cut and both coordinates lie inside the
+window, that is when (64 - WINDOW) x 512 <= x <= (64 + WINDOW) x 512, and
+likewise for y, with x and y in 7.9 units. A WINDOW of 64 or more keeps
+every dot of a blob that is not cut. WINDOW is read as each dot is checked,
+so a change takes effect inside a frame. Kept dots are written to
+consecutive addresses from 0 as {weight sum (16 bits, top 3 bits 0), y, x}.
+Once 256 dots have been written, a further kept dot is dropped and sets
+``dot_overflow``. A cut blob therefore never sets the flag.
 
 2.2.5 Label allocation
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -296,7 +314,7 @@ stream does:
 ``frame_done`` follows ``px_frame_end`` within 620 cycles: up to 8 for the
 line-end slot, 516 for the blank line, up to 80 for the 8 labels that can
 remain queued after 64 labels close in the blank line, and up to 12 to divide
-and write the last dot. The unit testbench measured 596 at most, in the
+and write the last dot. The unit testbench measured 595 at most, in the
 ``dense`` run with the frame end one cycle after the last pixel.
 Assertions check the first, second and last rules, and that neither a pixel
 nor ``px_frame_end`` arrives during the blank line.
@@ -308,7 +326,8 @@ In the chip's synthesis of run core_sizing the extractor holds 7,240 cells,
 1,259 of them registers (section 9.1). Most of them lie in the line list: 65
 labels with a comparator each, so that a merge relabels and a close search
 covers the whole list in one cycle. This is about 2,000 cells above the 5,200
-planned.
+planned. The cut flag of section 2.2.4 is not in that run. It adds 25
+registers, 16 of them the close queue's cut bits.
 
 2.2.9 Verification
 ~~~~~~~~~~~~~~~~~~
@@ -316,9 +335,10 @@ planned.
 The reference model gives the dot list of a frame in bank order, with its
 count and overflow flag, from the dark and weight planes or from the front
 end's stream. It follows the rules of this section slot by slot. On every
-frame that does not saturate, its dot list was checked against an 8-connected
-flood fill that sums each blob and orders blobs by their last line and the
-last column of their last run on it.
+frame in which no saturated blob gives a dot, its dot list was checked
+against an 8-connected flood fill that sums each blob, drops each blob with a
+pixel in the first or last line or column, and orders blobs by their last
+line and the last column of their last run on it.
 
 The unit testbench drives the stream from the model's planes into
 ``blob_ext`` and the kit's SRAM model behind ``sram_1p_256x64``, and checks
@@ -338,8 +358,8 @@ changed this section.
      - Content
      - Result
    * - ``basic``
-     - Single dots, the four corner pixels, WINDOW 127 and 40, merging U,
-       spiral and comb shapes, zero-weight blobs, an empty frame
+     - Single dots, the four corner pixels (cut), WINDOW 127 and 40,
+       merging U, spiral and comb shapes, zero-weight blobs, an empty frame
      - Pass, 5 frames
    * - ``hazard``
      - The merge nearest a pending update of its label, five times, and the
@@ -349,7 +369,8 @@ changed this section.
      - Saturation in one run, over several lines, and only once merged
      - Pass, 1 frame
    * - ``overflow``
-     - 1,849 single-pixel blobs at WINDOW 127 and 20, then single dots
+     - 1,849 single-pixel blobs, 85 of them cut, at WINDOW 127 and 20, then
+       single dots
      - Pass, 3 frames
    * - ``churn``, twice
      - About 1,450 blobs a frame, each line closing the labels of the line
@@ -358,7 +379,7 @@ changed this section.
      - Pass, 3 frames each
    * - ``dense``
      - 64 runs on every other line, a checkerboard (65-entry line list), half
-       dark noise, 64 runs on the last line
+       dark noise, 64 runs on the last line (cut)
      - Pass, 4 frames, close queue peak 8
    * - ``noise``
      - Random planes at densities 0.05 to 0.4, a 57-line and a 1-line frame
@@ -367,22 +388,44 @@ changed this section.
      - Rendered dot patterns through the front-end model, with noise and
        speckle
      - Pass, 3 frames
+   * - ``cut``
+     - Blobs cut by each edge and at each corner, blobs that reach an edge
+       with one pixel or only through the surviving or the merging arm of a
+       merge, blobs one pixel inside every edge and corner, dots on the line
+       above the last among cut blobs on the last line, saturated blobs that
+       reach an edge before, while and after they saturate, 256 dots among
+       cut blobs with and without one more dot, the last line of 57-, 2- and
+       1-line frames. Two rendered dot patterns with a dozen dots cut by the
+       edges, through the front-end model at THRESH ``0x20`` and WINDOW 64
+     - Pass, 12 frames, 755 dots, 366 cut blobs
    * - ``dense``, short gaps
      - 8 cycles between rows, the frame end one cycle after the last pixel,
        700 cycles between frames
-     - Pass, ``frame_done`` 596 cycles after ``px_frame_end``
+     - Pass, ``frame_done`` 595 cycles after ``px_frame_end``
    * - ``noise``, cadence 5 to 8
      - Pixels 5 to 8 cycles apart at random
      - Pass
+   * - ``cut``, short gaps
+     - The gaps of the ``dense`` run with short gaps, so that the dots of
+       the line above the last wait in the close queue ahead of the last
+       line's cut blobs
+     - Pass, close queue peak 6
    * - ``basic``, reset
      - A core reset after 3,000 pixels, then the frames from the first cycle
        after the reset ends
      - Pass
 
 The same runs pass in the four-state simulator. The ``hazard``, ``dense``,
-``sensor`` and reset runs also pass on the synthesized netlist of the
-extractor alone, with the kit's cell models and from unknown register
+``sensor``, reset and both ``cut`` runs also pass on the synthesized netlist
+of the extractor alone, with the kit's cell models and from unknown register
 values.
+
+Both ``cut`` runs were seen to fail on a copy of the extractor without the
+cut flag, built apart from the design. Every frame failed. Eleven wrote their
+cut blobs as dots (17 dots for 5 in the first frame, 100 for 88 and 102 for
+89 in the rendered ones), and the frame of 256 dots among cut blobs also set
+``dot_overflow``. The frame with one more dot gave the right count and flag
+but 256 wrong dot words.
 
 The dot check was seen to fail on a copy of the expected list with one wrong
 word, and the pixel spacing assertion on a run with pixels 3 cycles apart.
@@ -417,6 +460,24 @@ were each caught by a run, as listed in the following table.
      - ``dense``, short gaps
    * - Reset of the open-run flag lost
      - ``hazard``
+   * - Cut flag not set in a saturated target or by an add that saturates
+     - ``cut``, ``noise``
+   * - Cut flag dropped from the sums of a label that merges away
+     - ``cut``, ``noise``, ``sensor``
+   * - Cut flag dropped from the entry read for a run's update
+     - ``cut``, ``dense``
+   * - New label written without its run's cut flag
+     - ``cut``, ``basic``
+   * - Row 0, column 0 or column 127 (each alone) not cutting
+     - ``cut``, ``dense``, ``noise``, ``sensor``
+   * - Label closing in the blank line not queued as cut
+     - ``cut``, ``dense``
+   * - Queued cut mark read at the tail of the close queue
+     - ``cut``, ``basic``
+   * - Entry's cut flag ignored at the centroid read
+     - ``cut``, ``basic``
+   * - Cut blob counted toward the overflow
+     - ``cut``
 
 Two guards were not seen to fail: the one that keeps a freed label's write
 out of the cycle after a reused label's read, and the one that keeps a fetch
@@ -424,5 +485,8 @@ from replacing a freed label that is still waiting for its write. Without
 either, a freed label can drop out of the freed list. Because more than 156
 labels stay free and the list starts afresh in each frame, no frame of the
 runs above shows such a loss. The merge assertion was not seen to fail,
-because no stream that meets the rules of section 2.2.7 reaches it. Mutants
-and coverage were not run on this testbench.
+because no stream that meets the rules of section 2.2.7 reaches it. A fault
+that also marks the last line's line-end slot as blank is caught by no run
+and cannot show, because the only label that can close in that slot has a
+pixel in column 127 and is cut already. Mutants and coverage were not run on
+this testbench.

@@ -225,6 +225,326 @@ def sensor_frame(seed, angle, spacing, threshold, style):
 
 
 # ----------------------------------------------------------------------------
+# Blobs cut by an edge of the frame
+# ----------------------------------------------------------------------------
+
+DIAMOND = """
+..#..
+.###.
+#####
+.###.
+..#..
+"""
+
+# Arms of unequal height joined at the bottom. The left arm's label
+# survives the merge and the right arm's label merges away.
+U_LEFT_HIGH = """
+#....
+#....
+#...#
+#...#
+#####
+"""
+
+U_RIGHT_HIGH = """
+....#
+....#
+#...#
+#...#
+#####
+"""
+
+V_SHAPE = """
+#.....#
+.#...#.
+..#.#..
+...#...
+"""
+
+# The middle arm merges away as the second of two merges in one run
+W_MIDDLE_HIGH = """
+..#..
+#.#.#
+#.#.#
+#####
+"""
+
+# The top run of the surviving arm, or of the arm that merges away, reaches
+# the side of the frame
+HOOK_LEFT = """
+#######
+#......
+#...#..
+#...#..
+#####..
+"""
+
+HOOK_RIGHT = """
+#####
+....#
+.#..#
+.#..#
+.####
+"""
+
+# Shapes whose merge or arm reaches the last line of a frame
+U_FOOT = """
+#...#
+#...#
+#####
+#....
+#....
+"""
+
+U_FOOT_RIGHT = """
+#...#
+#...#
+#####
+....#
+....#
+"""
+
+ARCH = """
+#####
+#...#
+#...#
+#....
+"""
+
+U_LOW = """
+#...#
+#...#
+#...#
+#####
+"""
+
+# Two untilted poses whose edges cut a dozen dots, one of them by a few
+# pixels on the last column: page column and row, spacing, angle (rad),
+# image position of the grid point, dot radius, paper and ink levels.
+PRINTED = [
+    (29843, 577631, 12.876658065663628, 5.830807173297002,
+     65.05156410467194, 61.30840059971708, 2.066645397865331, 209, 148),
+    (54160, 82111, 13.075553118300078, 4.32134174613847,
+     63.51361236105298, 60.78837904919483, 1.8260173921549692, 213, 128),
+]
+
+
+def edge_cuts():
+    """Dots cut by each edge and at each corner, between whole dots."""
+    planes = empty()
+
+    # First and last line
+    disc(planes, -0.4, 30.3, 2.1, 100)
+    disc(planes, 0.6, 50.2, 2.3, 90)
+    disc(planes, 127.5, 40.4, 2.2, 110)
+    disc(planes, 126.6, 60.0, 2.0, 80)
+
+    # First and last column
+    disc(planes, 40.2, -0.5, 2.2, 100)
+    disc(planes, 70.7, 0.4, 2.4, 95)
+    disc(planes, 50.3, 127.6, 2.1, 100)
+    disc(planes, 90.1, 126.7, 2.3, 90)
+
+    # Corners
+    disc(planes, -0.3, -0.6, 2.5, 100)
+    disc(planes, 0.4, 127.3, 2.2, 90)
+    disc(planes, 127.2, 0.5, 2.6, 110)
+    disc(planes, 127.6, 127.4, 2.0, 80)
+
+    # Whole dots
+    for row, col in ((20.4, 20.6), (20.2, 90.3), (64.0, 64.0), (100.7, 30.1), (105.3, 100.8)):
+        disc(planes, row, col, 2.2, 120)
+    return planes
+
+
+def edge_touches():
+    """Blobs that reach an edge with one pixel, straight or diagonal, and
+    blobs one pixel inside every edge and corner."""
+    planes = empty()
+
+    # One pixel on an edge
+    paint_text(planes, 0, 80, DIAMOND, 60)
+    paint_text(planes, 123, 80, DIAMOND, 60)
+    paint_text(planes, 100, 0, DIAMOND, 60)
+    paint_text(planes, 20, 123, DIAMOND, 60)
+
+    # One pixel on an edge, joined only by a corner
+    paint_text(planes, 1, 100, "###\n###\n###", 40)
+    paint(planes, 0, 103, 70)
+    paint_text(planes, 124, 100, "###\n###\n###", 40)
+    paint(planes, 127, 103, 70)
+    paint_text(planes, 80, 1, "###\n###\n###", 40)
+    paint(planes, 79, 0, 70)
+    paint_text(planes, 60, 124, "###\n###\n###", 40)
+    paint(planes, 63, 127, 70)
+
+    # One pixel inside each edge
+    paint_text(planes, 1, 40, DIAMOND, 50)
+    paint_text(planes, 122, 40, DIAMOND, 50)
+    paint_text(planes, 40, 1, DIAMOND, 50)
+    paint_text(planes, 40, 122, DIAMOND, 50)
+
+    # One pixel inside each corner
+    paint_text(planes, 1, 1, "##\n##", 30)
+    paint_text(planes, 1, 125, "##\n##", 30)
+    paint_text(planes, 125, 1, "##\n##", 30)
+    paint_text(planes, 125, 125, "##\n##", 30)
+    paint(planes, 1, 20, 90)
+    paint(planes, 126, 20, 90)
+    paint(planes, 20, 1, 90)
+    paint(planes, 30, 126, 90)
+    return planes
+
+
+def edge_merges():
+    """Blobs that reach an edge through one arm of a merge, in the label that
+    survives and in the one that merges away, and the same shapes one pixel
+    inside the edges."""
+    planes = empty()
+
+    # First line
+    paint_text(planes, 0, 10, U_LEFT_HIGH, 50)
+    paint_text(planes, 0, 20, U_RIGHT_HIGH, 50)
+    paint_text(planes, 0, 30, W_MIDDLE_HIGH, 50)
+    paint_text(planes, 1, 40, U_LEFT_HIGH, 50)
+    paint_text(planes, 1, 50, U_RIGHT_HIGH, 50)
+    paint_text(planes, 1, 60, W_MIDDLE_HIGH, 50)
+
+    # First and last column
+    paint_text(planes, 30, 0, V_SHAPE, 60)
+    paint_text(planes, 30, 121, V_SHAPE, 60)
+    paint_text(planes, 60, 0, HOOK_RIGHT, 45)
+    paint_text(planes, 60, 121, HOOK_LEFT, 45)
+    paint_text(planes, 45, 1, V_SHAPE, 60)
+    paint_text(planes, 45, 120, V_SHAPE, 60)
+    paint_text(planes, 75, 1, HOOK_RIGHT, 45)
+    paint_text(planes, 75, 120, HOOK_LEFT, 45)
+
+    # Last line
+    paint_text(planes, 123, 10, U_FOOT, 40)
+    paint_text(planes, 123, 20, U_FOOT_RIGHT, 40)
+    paint_text(planes, 124, 30, ARCH, 40)
+    paint_text(planes, 124, 40, U_LOW, 40)
+    paint_text(planes, 122, 50, U_FOOT, 40)
+    paint_text(planes, 122, 60, U_FOOT_RIGHT, 40)
+    paint_text(planes, 123, 70, ARCH, 40)
+    paint_text(planes, 123, 80, U_LOW, 40)
+
+    # Whole dots between the shapes
+    disc(planes, 64.0, 64.0, 2.2, 120)
+    disc(planes, 90.5, 90.5, 1.8, 100)
+    return planes
+
+
+def edge_queue():
+    """Single-pixel dots on the line above the last, which close late in the
+    last line. When the frame ends soon after its last pixel, the close queue
+    holds them ahead of the last line's cut runs."""
+    planes = empty()
+    for col in range(65, 127, 2):
+        paint(planes, 126, col, 1 + col % 127)
+    for col in range(1, 62, 2):
+        paint(planes, 127, col, 127 - col)
+    return planes
+
+
+def edge_saturation():
+    """Saturated blobs that reach an edge before, while and after their sums
+    saturate, and whole dots."""
+    planes = empty()
+
+    # Edge pixel added into a saturated entry
+    for row in range(10, 24):
+        for col in range(100, 114):
+            paint(planes, row, col, 100)
+    for col in range(113, SIZE):
+        paint(planes, 24, col, 50)
+
+    # One run, cut before and after it saturates
+    for col in range(0, 81):
+        paint(planes, 40, col, 127)
+    for col in range(47, SIZE):
+        paint(planes, 44, col, 127)
+
+    # Halves that saturate once merged, the cut half surviving, then the cut
+    # half merging away
+    for left, top_left, top_right in ((10, 0, 2), (40, 2, 0)):
+        for row in range(top_left, 20):
+            for col in range(left, left + 6):
+                paint(planes, row, col, 40)
+        for row in range(top_right, 20):
+            for col in range(left + 10, left + 16):
+                paint(planes, row, col, 40)
+        for col in range(left, left + 16):
+            paint(planes, 20, col, 40)
+
+    # Saturated label merging into a cut one
+    for row in range(60, 80):
+        paint(planes, row, 0, 10)
+        paint(planes, row, 1, 10)
+    for row in range(60, 79):
+        for col in range(8, 22):
+            paint(planes, row, col, 100)
+    for col in range(0, 22):
+        paint(planes, 79, col, 10)
+
+    # Whole dots
+    disc(planes, 64.0, 64.0, 2.2, 120)
+    disc(planes, 100.4, 90.6, 2.0, 90)
+    return planes
+
+
+def edge_overflow(extra):
+    """256 whole single-pixel dots among cut ones, which must not count
+    toward the bank's overflow. With extra, one more whole dot closes last
+    and overflows the bank."""
+    planes = empty()
+    kept = 0
+    for row in range(3, SIZE, 3):
+        paint(planes, row, 0, 1 + row % 127)
+        paint(planes, row, 127, 1 + (row * 3) % 127)
+        for col in range(3, 124, 3):
+            if kept < 256:
+                paint(planes, row, col, 1 + (row * 7 + col * 13) % 127)
+                kept += 1
+    for col in range(3, 124, 6):
+        paint(planes, 0, col, 20)
+        paint(planes, 127, col, 30)
+    if extra:
+        paint(planes, 120, 64, 5)
+    return planes
+
+
+def short_edges(rows):
+    """A frame shorter than 128 lines. Blobs on its last line are cut by the
+    blank line that follows it alone, unless the frame has one line."""
+    planes = empty(rows)
+    last = rows - 1
+    paint(planes, 0, 5, 40)
+    paint(planes, 0, 60, 40)
+    for col in (1, 3, 126):
+        paint(planes, last, col, 70)
+    for col in range(20, 31):
+        paint(planes, last, col, 25)
+    if rows > 8:
+        disc(planes, last - 0.5, 50.0, 2.0, 90)
+        disc(planes, last - 3.0, 70.0, 2.0, 90)
+        paint_text(planes, last - 3, 90, ARCH, 40)
+        paint_text(planes, last - 4, 100, ARCH, 40)
+        paint_text(planes, last - 4, 110, DIAMOND, 60)
+        disc(planes, rows / 2.0, 64.0, 2.2, 120)
+    return planes
+
+
+def printed_frame(col, row, spacing, angle, centre_x, centre_y, radius, paper, ink):
+    """Sampled discs of an untilted pose, through the front end at the reset
+    threshold."""
+    printed = frames.printed_dots(col, row, spacing, angle, centre_x, centre_y)
+    image = frames.render_sampled([(dot[0], dot[1]) for dot in printed], radius, paper, ink)
+    return frontend.planes(image, 0x20)
+
+
+# ----------------------------------------------------------------------------
 # Independent reference
 # ----------------------------------------------------------------------------
 
@@ -232,7 +552,8 @@ def flood_reference(dark, weight, window):
     """8-connected components by flood fill, closed in the order of their
     last line and the end of their last run on it. A component with a pixel
     in the first or last line or column gives no dot. Saturation is not
-    modelled here, so frames that saturate are not compared."""
+    modelled here, so frames in which a saturated blob gives a dot are not
+    compared."""
     rows = len(dark)
     seen = [[False] * SIZE for _ in range(rows)]
     blobs = []
@@ -266,9 +587,11 @@ def flood_reference(dark, weight, window):
     dots = []
     overflow = False
     for _, sums, cut in blobs:
+        if cut:
+            continue
         assert sums.weight <= blob.WEIGHT_LIMIT
         position = blob.centroid(sums)
-        if position is None or cut:
+        if position is None:
             continue
         if blob.in_window(position[0], window) and blob.in_window(position[1], window):
             if len(dots) < blob.BANK_WORDS:
@@ -296,18 +619,19 @@ def write_case(name, frame_list, check_flood=True):
     expected = []
     for planes, window in frame_list:
         result = blob.extract(planes[0], planes[1], window)
-        if check_flood and result.stats["saturated"] == 0:
+        closed, _ = blob.label_frame(planes[0], planes[1])
+        if check_flood and not any(sums.saturated and not sums.cut for sums in closed):
             dots, overflow = flood_reference(planes[0], planes[1], window)
             assert dots == result.dots, name
             assert overflow == result.overflow, name
         stimulus += frame_words(planes, window)
         expected.append((int(result.overflow) << 9) | result.count)
         expected += result.words()
-        print("%-10s window %3d: %3d dots%s, %d merges, %d closes, %d saturated, "
+        print("%-10s window %3d: %3d dots%s, %d merges, %d closes, %d saturated, %d cut, "
               "line list peak %d"
               % (name, window, result.count, " (overflow)" if result.overflow else "",
                  result.stats["merges"], result.stats["closes"], result.stats["saturated"],
-                 result.stats["queue_peak"]))
+                 result.stats["cut"], result.stats["queue_peak"]))
     with open(os.path.join(CASES, name + ".stim"), "w") as handle:
         handle.write(HEADER + "\n")
         handle.writelines("%04x\n" % word for word in stimulus)
@@ -346,6 +670,30 @@ def model_checks():
     result = blob.extract(*many_blobs(), 127)
     assert result.count == 256 and result.overflow
 
+    # Cut blobs
+    planes = empty()
+    paint_text(planes, 0, 10, U_RIGHT_HIGH, 50)
+    paint_text(planes, 1, 20, U_RIGHT_HIGH, 50)
+    result = blob.extract(planes[0], planes[1], 127)
+    assert result.count == 1 and result.stats["merges"] == 2 and result.stats["cut"] == 1
+
+    planes = empty()
+    for col in range(47, SIZE):
+        paint(planes, 44, col, 127)
+    result = blob.extract(planes[0], planes[1], 127)
+    assert result.count == 0 and result.stats["saturated"] == 1 and result.stats["cut"] == 1
+
+    planes = empty(57)
+    paint(planes, 56, 64, 9)
+    paint(planes, 54, 64, 9)
+    result = blob.extract(planes[0], planes[1], 127)
+    assert result.dots == [(64 * 512, 54 * 512, 9)]
+
+    result = blob.extract(*edge_overflow(False), 127)
+    assert result.count == 256 and not result.overflow
+    result = blob.extract(*edge_overflow(True), 127)
+    assert result.count == 256 and result.overflow
+
 
 def main():
     os.makedirs(CASES, exist_ok=True)
@@ -366,6 +714,11 @@ def main():
     write_case("sensor", [(sensor_frame(1, 10.0, 12.5, 16, None), 48),
                           (sensor_frame(2, 35.0, 11.2, 20, style), 64),
                           (sensor_frame(3, 80.0, 13.0, 12, style), 30)])
+    write_case("cut", [(edge_cuts(), 127), (edge_touches(), 127), (edge_merges(), 127),
+                       (edge_queue(), 127), (edge_saturation(), 127),
+                       (edge_overflow(False), 127), (edge_overflow(True), 127),
+                       (short_edges(57), 127), (short_edges(2), 127), (short_edges(1), 127)]
+               + [(printed_frame(*figures), 64) for figures in PRINTED])
 
 
 if __name__ == "__main__":

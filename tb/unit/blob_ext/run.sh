@@ -31,8 +31,10 @@ runs="
 +case=dense
 +case=noise
 +case=sensor
++case=cut
 +case=dense +line_gap=8 +frame_gap=700 +end_gap=1
 +case=noise +cadence=5 +jitter=3 +seed=7
++case=cut +line_gap=8 +frame_gap=700 +end_gap=1
 +case=basic +reset_at=3000
 "
 
