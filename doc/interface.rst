@@ -308,7 +308,8 @@ ignored. RS marks read-only registers served from the result snapshot
      - RS
      - ``0x0``
      - Bits 7:0 result status, bits 24:16 dot count (0 to 256), bit 25 dot
-       bank overflow
+       bank overflow. The count leaves out blobs that touch an edge of the
+       frame
    * - ``0x0012``
      - POS_X
      - RS

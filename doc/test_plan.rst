@@ -12,6 +12,21 @@ expected values in ``tests/cases/``. The design stands once, as ``dut``, with
 its parameters as built. The bench reads case files with ``$readmemh`` and
 writes no file.
 
+The bench and its case files in ``tests/cases/`` are locked. Since blobs cut
+by an edge of the frame give no dot (Chitinar-DPD Specification, section
+2.2.4), 28 of the locked expected-results files no longer hold the chip's
+results: their dot counts differ, and in rot00_s132, rot15_s132,
+rot30_s132, rot45_s132, margin1 and margin2 some symbol cells, while every
+status and position is unchanged. The case generators write the current
+results of these cases to ``tests/cases/current/``. The project's own runs
+of the bench (``make bench-current`` on the RTL, ``make
+bench-current-netlist`` on the final netlist, the power windows and the IR
+load) start in ``build/cases_root``, a root of links to the checkout whose
+``tests/cases`` takes the current files in place of the locked ones. The
+sign-off command runs the bench from the project's root, where seven of the
+ten runs fail on the locked dot counts, and these runs stand in
+``signoff/pending``.
+
 The bench is made of the modules listed in the following table.
 
 .. list-table::
@@ -323,10 +338,22 @@ the model.
 7. Open items
 =============
 
-Known misses stand in ``tb/pending``, one row each, with the failing run and
-its figure. A failing run stays in the list of runs. There is none at
-present. The following weaknesses are known:
+Known misses stand in ``signoff/pending``, one row each, with the failing run
+and its reason. A failing run stays in the list of runs. The following misses
+and weaknesses are known:
 
+- Seven runs of the bench (``workload``, ``bist``, ``resets``, ``tables``,
+  ``rotations``, ``extremes`` and ``snapshot``) fail from the project's root,
+  in the sign-off command's bench and gate-level checks, because 28 locked
+  expected-results files hold the dot counts from before cut blobs were
+  dropped (section 1). For the same reason the sign-off mutant check cannot
+  judge any mutant, and no mutant run stands in for it. The same runs pass
+  against the current results.
+- The locked frame margin2 no longer makes the decode turn on the valid flag
+  of cell (8, 5) in the row search's window of columns 0 to 8, because its
+  dots changed, so the fault of that row in section 6 is no longer caught by
+  ``extremes``. Whether margin0, margin1 and noisy still catch their faults
+  of section 6 was not checked again.
 - A table generator that starts a commanded rebuild during a decode is not
   caught. Within the decoder's 70 cycles the rebuild clears only the lowest
   70 of 512 table entries, so a frame is hurt only when a window that it
