@@ -322,12 +322,13 @@ nor ``px_frame_end`` arrives during the blank line.
 2.2.8 Size
 ~~~~~~~~~~
 
-In the chip's synthesis of run core_sizing the extractor holds 7,240 cells,
-1,259 of them registers (section 9.1). Most of them lie in the line list: 65
-labels with a comparator each, so that a merge relabels and a close search
-covers the whole list in one cycle. This is about 2,000 cells above the 5,200
-planned. The cut flag of section 2.2.4 is not in that run. It adds 25
-registers, 16 of them the close queue's cut bits.
+In the chip's synthesis of run layout_cut the extractor holds 5,265 cells,
+1,284 of them registers, against 5,274 and 1,259 before the cut flag (run
+signoff_bist_end). The cut flag adds 25 registers, 16 of them the close
+queue's cut bits. Most of the cells lie in the line list: 65 labels with a
+comparator each, so that a merge relabels and a close search covers the whole
+list in one cycle. The first synthesis, run core_sizing, without register
+clock gates, gave 7,240 cells against the 5,200 planned (section 9.1).
 
 2.2.9 Verification
 ~~~~~~~~~~~~~~~~~~
