@@ -816,10 +816,13 @@ The following limits of the design are known:
   registers (``power_breakdown_1_2``).
 - In the reference model, 3.5% of frames under the full conditions of the
   specification's robustness section (tilt up to 25 degrees, position
-  noise, missing dots and speckle) hold at least one wrong symbol, and 5 of
-  10,000 clean rendered frames without tilt (0.05%) decode to a wrong
-  position, from dots cut by the image edge (Chitinar-DPD Specification,
-  section 2.3.11).
+  noise, missing dots and speckle) hold at least one wrong symbol. Clean
+  frames without tilt decode to a wrong position where the grid fitter
+  misreads a corner of the symbol matrix: 1 of 20,000 exact dot lists (run
+  ``model_clean_frames``), 1 of 10,000 rendered frames and none of 12,000
+  frames of sampled discs. The two rendered sets leave 0.04% and 0.09% of
+  frames undecodable (run ``model_clean_frames_cut``, Chitinar-DPD
+  Specification, section 2.3.11).
 - The testbench does not start a table rebuild in the middle of a decode.
   A rebuild commanded during a decode is therefore not covered.
 - A sensor line cut short is outside the sensor limits. With such a line the

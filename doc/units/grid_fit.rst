@@ -558,21 +558,58 @@ two ways. Stage 4 takes its 1/6 targets from the stage-3 map, which is
 fitted to grid points while every dot sits 1/6 off its grid point, so the
 stage-3 perspective terms take up part of the printed displacement pattern.
 At a corner the larger offset of a few dots then points the wrong way, the
-last fit fits those wrong targets, and a single cell reads a wrong
-direction. The mean neighbour vectors are biased by the printed
-displacements, shorter than the pitch and turned off it, so the initial map
-can put dots of index 3 at 2.3 to 2.5. Stage 0 keeps any offset within 0.5
-inside radius 2, so it keeps them at index 2 with wrong targets, and the
-later stages settle on that wrong lattice with a spurious perspective, with
-tens of wrong cells. On exact dot positions of 20,000 clean poses, one frame
-read a single corner cell wrong and decoded to a wrong position, and six,
-turned 3 to 20 degrees from an axis, read 26 to 69 cells wrong and were
-undecodable (0.035% of frames, 289 of 1,711,623 symbols). In rendered frames
-a dot whose centre lies just outside the image keeps only its visible part,
-whose centroid moves up to 2 pixels, and its cell reads a wrong direction.
-Of 10,000 clean rendered frames, 6.0% held a wrong symbol, nearly all of
-them such cut dots, 0.22% were undecodable and 0.05% decoded to a wrong
-position, each from one or two cut dots (run ``model_clean_frames``).
+last fit fits those wrong targets, and one cell or a few cells of that
+corner read a wrong direction. The mean neighbour vectors are biased by the
+printed displacements, shorter than the pitch and turned off it, so the
+initial map can put dots of index 3 at 2.3 to 2.5. Stage 0 keeps any offset
+within 0.5 inside radius 2, so it keeps them at index 2 with wrong targets,
+and the later stages settle on that wrong lattice with a spurious
+perspective, with tens of wrong cells. On exact dot positions of 20,000
+clean poses, one frame read a single corner cell wrong and decoded to a
+wrong position, and six, turned 3 to 20 degrees from an axis, read 26 to 69
+cells wrong and were undecodable (0.035% of frames, 289 of 1,711,623
+symbols, run ``model_clean_frames``).
+
+A rendered frame also loses every dot that an edge of the frame cuts,
+because the blob extractor drops cut blobs (section 2.2.4). Clean rendered
+frames were measured in two sets: smooth discs with the illumination
+gradient and vignette of the model's renderer, and sharp discs sampled 4x4
+on flat paper. The results are given in the following table (run
+``model_clean_frames_cut``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 14 14 14 16
+
+   * - Set
+     - Frames
+     - Undecodable
+     - Wrong position
+     - Frames with errors
+     - Symbol errors
+   * - Smooth discs, radius 1.5 to 2.0 pixels
+     - 10,000
+     - 4
+     - 1
+     - 5
+     - 111 of 847,423
+   * - Sampled discs, radius 1.6 to 2.2 pixels
+     - 12,000
+     - 11
+     - 0
+     - 4
+     - 263 of 1,012,422
+
+No wrong symbol belongs to a dot whose disc reaches the border, and every
+wrong symbol's centroid lies within 0.13 pixel of its dot's centre. The
+wrong position and one undecodable frame read 3 and 9 cells wrong at one
+corner of the matrix, the first kind of misread, and six undecodable frames
+read 22 to 76 cells wrong, the second kind. Of the other undecodable
+frames, four are ambiguous, three lack 4 full lines because cut dots left
+cells at the matrix edge empty, and one failed the fit. Where the two dots
+nearest the image centre lie within 0.26 pixel of the same distance, the
+centroids can make the farther one the anchor, and the frame then gives
+that dot's position (52 of the sampled frames).
 
 2.3.12 Verification
 ~~~~~~~~~~~~~~~~~~~
