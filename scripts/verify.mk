@@ -14,7 +14,8 @@ VERIFY_CHAINS  ?= $(FLOW_DIR)/scan_chains.rpt
 IR_LIMIT_PCT := 2.0
 IR_SCALE     := 1.25
 
-.PHONY: verify verify-four-state verify-bist-netlist verify-ir bench-current bench-current-netlist
+.PHONY: verify verify-four-state verify-bist-netlist verify-ir bench-current bench-current-netlist \
+        coverage-current
 
 verify: verify-four-state verify-scan verify-bist-netlist verify-ir bench-current-netlist
 
@@ -107,6 +108,37 @@ bench-current-netlist: $(NETLIST_BENCH) $(CASES_STAMP)
 	    ($(IN_CASES_ROOT) $(NETLIST_BENCH) +test=$$test +period_ns=8.68 > $$log 2>&1); result=$$?; \
 	    scripts/judge.sh bench-current-netlist-$$test $$result $$log '^BENCH PASS' || status=1; \
 	done; exit $$status
+
+# ----------------------------------------------------------------------------
+# Coverage on the current results
+# ----------------------------------------------------------------------------
+# The sign-off command's coverage check needs every run of the bench to pass
+# from the project's root, which the locked cases prevent. The simulator's
+# own line and block counters over the same runs stand in, judged on the RTL
+# files alone against the 90% of the coverage check.
+COVERAGE_DIR   := $(CURRENT_DIR)/coverage
+COVERAGE_BENCH := $(COVERAGE_DIR)/obj/dpd_tb
+
+$(COVERAGE_BENCH): $(NETLIST_SIM_DIR)/cells.v $(RTL_FILES) $(BENCH_FILES) tests/models/sg13g2_slgcp_1.v
+	mkdir -p $(COVERAGE_DIR)
+	verilator --binary --timing --coverage-line -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style -Wno-ASSIGNIN \
+	    +define+FUNCTIONAL --timescale 1ns/1ps --x-initial unique --x-assign unique \
+	    --top-module dpd_tb -Mdir $(COVERAGE_DIR)/obj -o dpd_tb \
+	    $(NETLIST_SIM_DIR)/cells.v tests/models/sg13g2_slgcp_1.v $(KIT_REF)/sg13g2_io/verilog/sg13g2_io.v \
+	    $(SRAM_MODELS) $(RTL_FILES) $(BENCH_FILES) \
+	    > $(COVERAGE_DIR)/build.log 2>&1 || { tail -20 $(COVERAGE_DIR)/build.log; exit 1; }
+
+coverage-current: $(COVERAGE_BENCH) $(CASES_STAMP) scripts/coverage_summary.py
+	rm -f $(COVERAGE_DIR)/*.dat
+	status=0; for test in $(BENCH_TESTS); do \
+	    log=$(COVERAGE_DIR)/$$test.log; \
+	    ($(IN_CASES_ROOT) $(COVERAGE_BENCH) +test=$$test +period_ns=8.68 \
+	        +verilator+coverage+file+$(COVERAGE_DIR)/$$test.dat > $$log 2>&1); result=$$?; \
+	    test $$result -eq 0 && grep -q '^BENCH PASS' $$log || { echo "coverage-current: run $$test failed"; status=1; }; \
+	done; \
+	verilator_coverage --write-info $(COVERAGE_DIR)/all.info $(COVERAGE_DIR)/*.dat > $(COVERAGE_DIR)/merge.log 2>&1 || status=1; \
+	python3 scripts/coverage_summary.py $(COVERAGE_DIR)/all.info $(RTL_FILES) > $(COVERAGE_DIR)/summary.txt; result=$$?; \
+	cat $(COVERAGE_DIR)/summary.txt; test $$status -eq 0 && test $$result -eq 0
 
 # ----------------------------------------------------------------------------
 # IR drop on both loads
