@@ -8,7 +8,7 @@ results, registers and memory BIST over an SPI slave and gets one interrupt per
 decoded frame. The chip, `dpd_chip`, is built in IHP SG13G2 at 115.2 MHz: one
 flat core with seven SRAMs inside a 50-pad ring.
 
-![Placed chip with its standard cells coloured by unit (legend in the picture), the seven SRAMs and the pad ring, drawn by make picture from the layout of commit d898cd3, run signoff_bist_end](doc/layout.png)
+![Placed chip with its standard cells coloured by unit (legend in the picture), the seven SRAMs and the pad ring, drawn by make picture from the layout of commit 5d0a70f, run signoff_cut](doc/layout.png)
 
 `doc/layout_wiring.png` shows the Metal4 wiring of the same layout.
 
@@ -38,23 +38,54 @@ from 20.06 mW to 10.06 mW.
 Release 1.1 is commit 89d7254 (run release_1_1) and release 1.0 commit
 1e12371 (run release_1_0).
 
-**The design on main** differs from release 1.2 by one RTL change and by the
-layout's SRAM observation stage of the release 1.3 work, and is signed off
-but not released. The BIST controller's `busy` now stays high in the cycle
-of its `done` strobe (commit aff0f38), so that the BIST register no longer
-reads 0x0, and STATUS bits 3:0 no longer read 0, in the one cycle between
-the end of a BIST run and the rebuild of the tables after it; the unit bench
-`bist_end_tb` fails 5 of its 8 checks on the RTL before the change and
-passes after it. The chip was laid out again from synthesis, with no metal
-ECO. On commit d898cd3 `make signoff`, from a fresh clone with an empty
-build folder, gave SIGNOFF PASS for `dpd_chip` (30 passed) and for the LED
-ECO `dpd_chip_eco` (31 passed, frozen 11 of 11), passed the project's checks
-of the routed chip, memory BIST over SPI on both final netlists, and the
-scan patterns of both in their bench, and ended with status 0 in 128
-minutes (runs layout_bist_end, signoff_bist_end and signoff_bist_end_eco,
-`runs/signoff_bist_end.rst`). The release bars were not applied. Setup
-slack is +1.144 ns at the slow corner, hold +0.108 ns at the fast corner,
-and the workload power 19.33 mW, 0.53 mW above release 1.2's.
+**The design on main** differs from release 1.2 by two RTL changes and by
+the layout's SRAM observation stage of the release 1.3 work, and is **not
+signed off**: its sign-off runs end SIGNOFF OPEN, with the checks that run
+the chip bench's locked cases on the pending list.
+
+- The blob extractor drops every blob that an edge of the frame cuts, that
+  is every blob with a dark pixel in the first line, the first or last
+  column, or the frame's last line, also in frames of fewer than 128 lines
+  (commit 5eb8721, Chitinar-DPD Specification, section 2.2.4). A dot whose
+  centre lay outside the image used to be read from its visible part, whose
+  centroid lay up to 2 pixels off, so a clean frame could decode to a wrong
+  position. The unit case `cut` (14 of 14 runs pass) and the chip-level
+  bench `chip_edge` (5 of 5 frames pass) fail on the RTL before the change,
+  the latter with POS_X 46739 in place of 29843 and three more frames at
+  wrong positions. In the model the wrong positions of clean rendered
+  frames fell from 5 to 1 of 10,000 and from 8 to 0 of 12,000 (run
+  model_clean_frames_cut).
+- The BIST controller's `busy` stays high in the cycle of its `done` strobe
+  (commit aff0f38), so that the BIST register and STATUS never read idle
+  between the end of BIST and the rebuild of the tables.
+
+The chip bench and its case files are locked, and 28 of the locked
+expected-results files hold the dot counts, and in six some symbol cells,
+from before cut blobs were dropped; every status and position in them is
+unchanged. From the project's root 7 of the bench's 10 runs therefore fail,
+and with them the sign-off command's bench, gate-level, coverage, mutant,
+power, IR and goal checks (all listed in `signoff/pending`). The case
+generators write the current results to `tests/cases/current/`, and the
+project's own runs of the locked bench take them from `build/cases_root`
+(Chitinar-DPD Test Plan, section 1): all 10 runs pass on the RTL (`make
+bench-current`, in CI), on the synthesized and on the final netlist (`make
+bench-current-netlist`), and over them the simulator's counters cover
+96.9% of the RTL lines (`make coverage-current`, in CI). The power and IR
+figures below come from the project's own power windows and IR check on the
+same workload.
+
+The chip was laid out again from synthesis, with no metal ECO (run
+layout_cut, fresh clone of commit 80de5d6, views committed in 5d0a70f).
+`make signoff` on that clone gave SIGNOFF FAIL for `dpd_chip` and
+`dpd_chip_eco`, because the coverage, power, IR and goal rows were not yet
+in `signoff/pending` when it started, with every other check passed or
+listed; whole runs of both on the same layout with the rows in place (runs
+signoff_cut and signoff_cut_eco) gave SIGNOFF OPEN, 24 and 25 checks
+passed, with bench, coverage, mutants, gatesim, power, IR and goals open. The project's checks of
+the routed chip, memory BIST over SPI on both final netlists and the scan
+patterns of both passed (`runs/signoff_cut.rst`). Setup slack is +0.891 ns
+at the slow corner and hold +0.117 ns at the fast corner; the whole workload
+window takes 19.16 mW.
 
 **Release 1.3**, the production scan test, is in progress and not yet
 released, so release 1.2 stays the signed-off release. Stuck-at patterns of
@@ -64,71 +95,75 @@ front of the SRAMs, which the patterns could not see (run atpg_1_2). A
 layout stage therefore observes the SRAM inputs in test mode, through a mux
 in front of each read-data register and XOR gates tapped at the macro pins
 (commit 1fa1203, Chitinar-DPD Specification, section 10.4), with the RTL
-unchanged. On the signed-off layout of main (run signoff_bist_end) the
-delivered sets reach 98.97% test coverage uncollapsed and 98.87% collapsed
-on both the chip and the ECO, with every redundant fault proved and the
-proof checked, and every pattern of each STIL file passes the four-state
-bench on its final netlist; every shift and capture window stays under 4.2
-mV of static IR drop at 1.25 times its load, below the scan IR case. Of the
-faults planted one at a time in each netlist, all 100 that the generator
-calls detected failed the bench at the pattern it names, and the 33 (chip)
-and 34 (ECO) others passed (run cross_check_bist_end). The release run is
-open (see the open items). The following table gives the scan test figures of run
-signoff_bist_end unless a row names another.
+unchanged. On main's present layout (run signoff_cut) the delivered sets
+reach 98.94% test coverage uncollapsed and 98.88% collapsed on both the chip
+and the ECO, with every redundant fault proved and the proof checked, and
+every pattern of each STIL file passes the four-state bench on its final
+netlist; every shift and capture window stays under 4.4 mV of static IR
+drop at 1.25 times its load, below the scan IR case. The planted-fault
+cross-check was run on the layout before the cut-blob change alone (run
+cross_check_bist_end: all 100 faults called detected failed the bench at
+the pattern named, on each chip) and not on the present one. The release
+run is open (see the open items). The following table gives the scan test
+figures of run signoff_cut unless a row names another.
 
 | Figure | `dpd_chip` | `dpd_chip_eco` |
 |---|---|---|
-| Faults, uncollapsed / collapsed | 307,038 / 221,674 | 307,038 / 221,672 |
-| Stuck-at test coverage, uncollapsed / collapsed (target 98%) | 98.97% / 98.87% | 98.97% / 98.87% |
-| Fault coverage, uncollapsed / collapsed | 95.04% / 93.55% | 95.04% / 93.55% |
-| Redundant faults proved, collapsed | 663 of 663 | 663 of 663 |
-| Patterns, adjacent fill (random fill) | 1,812 (1,823) | 1,814 (1,829) |
-| Test time at 25 MHz | 112.1 ms | 112.2 ms |
-| STIL bench, four states, every unmasked strobe | PASS, 11,212,644 strobes | PASS, 11,225,020 strobes |
-| Planted faults that fail the bench, of those called detected (cross_check_bist_end) | 100 of 100 | 100 of 100 |
-| Worst shift window, adjacent fill: power with the pads, IR at 1.25x (VDD, VSS) | 29.96 mW, 3.50 / 2.75 mV | 30.06 mW, 3.50 / 2.75 mV |
-| Worst capture, adjacent fill: power with the pads, IR at 1.25x (VDD, VSS) | 38.99 mW, 4.19 / 3.21 mV | 35.58 mW, 4.13 / 3.21 mV |
-| Scan IR case (VDD, VSS) | 11.11 / 5.05 mV | 11.11 / 5.05 mV |
+| Faults, uncollapsed / collapsed | 313,376 / 223,061 | 313,376 / 223,059 |
+| Stuck-at test coverage, uncollapsed / collapsed (target 98%) | 98.94% / 98.88% | 98.94% / 98.88% |
+| Fault coverage, uncollapsed / collapsed | 95.09% / 93.59% | 95.09% / 93.59% |
+| Redundant faults proved, collapsed | 680 of 680 | 680 of 680 |
+| Patterns, adjacent fill (random fill) | 1,743 (1,769) | 1,765 (1,776) |
+| Test time at 25 MHz | 108.3 ms | 109.6 ms |
+| STIL bench, four states, every unmasked strobe | PASS, 10,829,247 strobes | PASS, 10,965,933 strobes |
+| Planted faults that fail the bench, of those called detected (cross_check_bist_end, the layout before the cut-blob change) | 100 of 100 | 100 of 100 |
+| Worst shift window, adjacent fill: power with the pads, IR at 1.25x (VDD, VSS) | 30.13 mW, 3.42 / 2.77 mV | 30.23 mW, 3.42 / 2.77 mV |
+| Worst capture, adjacent fill: power with the pads, IR at 1.25x (VDD, VSS) | 34.69 mW, 4.39 / 3.38 mV | 35.42 mW, 3.98 / 3.03 mV |
+| Scan IR case (VDD, VSS) | 9.71 / 5.00 mV | 9.71 / 5.00 mV |
 
 The main figures are given in the following table.
 
-| Figure | Release 1.0 (1e12371, release_1_0) | Release 1.1 (89d7254, release_1_1) | Release 1.2 (3afa587, release_1_2) | Main (d898cd3, signoff_bist_end) |
+| Figure | Release 1.0 (1e12371, release_1_0) | Release 1.1 (89d7254, release_1_1) | Release 1.2 (3afa587, release_1_2) | Main (5d0a70f, signoff_cut, not signed off) |
 |---|---|---|---|---|
-| Grid fitter `u_gfit`, synthesized cells | 25,125 | 18,817 | 16,898 | 17,073 |
-| Chip, synthesized cells (sign-off count) | 45,829 | 39,256 | 32,358 | 32,636 |
-| Register clock gates, registers behind them | 0 | 0 | 857, 3,832 of 6,177 | 857, not counted |
-| Placed cells, routed cells | 50,445, 54,844 | 43,378, 48,385 | 36,829, 43,401 | 37,005, 43,830 |
+| Grid fitter `u_gfit`, synthesized cells | 25,125 | 18,817 | 16,898 | 16,994 |
+| Chip, synthesized cells (sign-off count) | 45,829 | 39,256 | 32,358 | 32,559 |
+| Register clock gates, registers behind them | 0 | 0 | 857, 3,832 of 6,177 | 858, not counted |
+| Placed cells, routed cells | 50,445, 54,844 | 43,378, 48,385 | 36,829, 43,401 | 37,005, 45,328 |
 | Die | 2,295 um square, 5,267,025 um2 | 2,238 um square, 5,008,644 um2 | 2,212 um square, 4,892,944 um2 | 2,212 um square, 4,892,944 um2 |
-| Utilization, placement / routed | 53.42% / 55.86% | 53.42% / 56.30% | 53.71% / 57.30% | 53.79% / 57.71% |
-| Setup slack, slow corner (func, bist) | +1.015 ns | +1.069 ns | +1.063 ns | +1.144 ns |
-| Setup slack, shift, slow corner | +15.774 ns | +15.586 ns | +14.278 ns | +15.520 ns |
-| Hold slack, fast corner | +0.084 ns | +0.133 ns | +0.112 ns | +0.108 ns |
-| Decode cycles x lanes | 45,676 | 46,418 | 46,418 | 46,418 |
-| Frame rate | 1,340 frames/s | 1,340 frames/s | 1,340 frames/s | 1,340 frames/s |
-| Power, workload, typical corner (sign-off) | 30.88 mW | 30.47 mW | 18.80 mW | 19.33 mW |
-| Power, decode of one frame / frame period / idle | not measured | 50.29 / 33.32 / 17.89 mW | 33.29 / 20.00 / 9.87 mW | 34.00 / 20.70 / 10.35 mW |
-| Power, scan shift | not measured | 48.19 mW | 44.77 mW | 45.65 mW |
-| Core power at 500 frames/s | not measured | 20.06 mW | 10.06 mW | 10.17 mW |
-| Static IR drop, functional (VDD, VSS) | 0.278%, 0.221% | 0.284%, 0.219% | 0.159%, 0.129% | 0.175%, 0.143% |
-| Static IR drop, scan shift x 1.25 (VDD, VSS) | 7.59 mV, 5.36 mV | 7.69 mV, 6.10 mV | 9.29 mV, 4.77 mV | 11.11 mV, 5.05 mV |
-| Clock insertion, latest pin | 2.384 ns | 2.117 ns | 2.487 ns | 2.389 ns |
-| Clock tree buffers, spread over all clock pins | not measured | 1,266, 0.113 ns | 2,463, 0.375 ns | 2,456, 0.298 ns |
-| Spare distance | 131.1 um | 125.6 um | 121.6 um | 119.2 um |
-| Coverage, lines / branches | 97.8% / 97.2% | 98.4% / 98.0% | 98.4% / 98.0% | 98.4% / 98.0% |
-| Mutants, all / control | 26 of 30, 19 of 20 | 26 of 30, 18 of 20 | 26 of 30, 18 of 20 | 26 of 30, 18 of 20 |
+| Utilization, placement / routed | 53.42% / 55.86% | 53.42% / 56.30% | 53.71% / 57.30% | 53.84% / 58.37% |
+| Setup slack, slow corner (func, bist) | +1.015 ns | +1.069 ns | +1.063 ns | +0.891 ns |
+| Setup slack, shift, slow corner | +15.774 ns | +15.586 ns | +14.278 ns | +15.631 ns |
+| Hold slack, fast corner | +0.084 ns | +0.133 ns | +0.112 ns | +0.117 ns |
+| Decode cycles x lanes | 45,676 | 46,418 | 46,418 | 46,154 (printed by the failing workload run) |
+| Frame rate | 1,340 frames/s | 1,340 frames/s | 1,340 frames/s | 1,339 frames/s (printed by the failing workload run) |
+| Power, workload, typical corner (sign-off) | 30.88 mW | 30.47 mW | 18.80 mW | not measured by sign-off; whole window 19.16 mW |
+| Power, decode of one frame / frame period / idle | not measured | 50.29 / 33.32 / 17.89 mW | 33.29 / 20.00 / 9.87 mW | 33.68 / 20.41 / 9.95 mW |
+| Power, scan shift | not measured | 48.19 mW | 44.77 mW | 45.74 mW |
+| Core power at 500 frames/s | not measured | 20.06 mW | 10.06 mW | 10.27 mW |
+| Static IR drop, functional (VDD, VSS) | 0.278%, 0.221% | 0.284%, 0.219% | 0.159%, 0.129% | 0.161%, 0.142% (`make verify-ir`) |
+| Static IR drop, scan shift x 1.25 (VDD, VSS) | 7.59 mV, 5.36 mV | 7.69 mV, 6.10 mV | 9.29 mV, 4.77 mV | 9.71 mV, 5.00 mV |
+| Clock insertion, latest pin | 2.384 ns | 2.117 ns | 2.487 ns | 2.410 ns |
+| Clock tree buffers, spread over all clock pins | not measured | 1,266, 0.113 ns | 2,463, 0.375 ns | 2,493 cells, 0.163 ns |
+| Spare distance | 131.1 um | 125.6 um | 121.6 um | 118.9 um |
+| Coverage, lines / branches | 97.8% / 97.2% | 98.4% / 98.0% | 98.4% / 98.0% | not measured by sign-off; 96.9% of lines by the simulator's counters |
+| Mutants, all / control | 26 of 30, 19 of 20 | 26 of 30, 18 of 20 | 26 of 30, 18 of 20 | not judged |
 
 The windows and scan-shift power come from `make power-windows` (run
 power_breakdown_1_1 for release 1.1, and for release 1.2 run
 power_breakdown_1_2 and the same target in the release's clone, which gave
 the same figures; for main, the same target on the layout of run
-signoff_bist_end), the clock tree buffers and spread from `make
-clock-tree-report`, and the rest of each column from the run that heads
-it. Main's grid fitter count comes from the synthesis's units report, and
-its registers behind the clock gates were not counted.
+signoff_cut, from the root of current cases), the clock tree buffers and
+spread from `make clock-tree-report` (for main, the clock tree's cells in
+the power report), and the rest of each column from the run that heads it.
+Main's grid fitter count comes from the synthesis's units report, its
+registers behind the clock gates were not counted, and its IR drop comes
+from `make verify-ir` on the workload's activity, because sign-off measured
+no power or IR on it (see the open items).
 
 **RTL freeze** held at commit 86ebddc through releases 1.1 and 1.2, and was
-lifted after them for one change alone, the BIST controller's `busy` held
-through `done` (commit aff0f38, now the last to touch `rtl/`). Release 1.0
+lifted after them for two changes, the BIST controller's `busy` held
+through `done` (commit aff0f38) and cut blobs dropped in the blob extractor
+(commit 5eb8721, now the last to touch `rtl/`). Release 1.0
 froze the RTL at commit 79ce8c1, and release 1.1 lifted that freeze for the
 grid fitter and its submodules, for the reason that the units report gives.
 Release 1.2 changes no RTL file. The LED ECO changes the RTL only as a patch
@@ -139,67 +174,93 @@ command times it whole and the project's flat timing across a hierarchy does
 not apply.
 
 The following table gives each target of the specification against the
-result of main's layout (commit d898cd3), from its sign-off run
-signoff_bist_end unless the row names another run. Release 1.2's figures
-are in `runs/release_1_2.rst`, release 1.1's in `runs/release_1_1.rst` and
-release 1.0's in `runs/release_1_0.rst`.
+result of main's layout (commit 5d0a70f), from its sign-off run signoff_cut
+unless the row names another run. Release 1.2's figures are in
+`runs/release_1_2.rst`, release 1.1's in `runs/release_1_1.rst` and release
+1.0's in `runs/release_1_0.rst`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 8.68 ns (115.2 MHz) | setup slack +1.144 ns at the slow corner, TNS 0 in every mode, every clock gate's check met | signoff_bist_end |
-| Hold | met at the fast corner | +0.108 ns (fast), +0.198 ns (typical), +0.340 ns (slow) | signoff_bist_end |
-| Port budgets (pixel 22.5 ns, SPI 45 ns, `rst_n`/`irq` 40%) | met in every mode | met (slack check 63 of 63 items); least `rst_n` setup +2.274 ns (slow), pixel input hold +2.212 ns (fast) | signoff_bist_end, `make port-slack-report` |
-| Clock insertion from the `clk` pad | at most 3.5 ns | 2.389 ns at the latest pin, 2.222 ns mean at the port registers, slow corner | `make check-clock-insertion` in signoff_bist_end |
-| Workload power (power recovery of release 1.2) | at most 24.4 mW at the typical corner, 20% below release 1.1 | 19.33 mW, 37% below; every window of `make power-windows` lower than release 1.1's (specification, section 13.5) | signoff_bist_end, `make power-windows` |
-| Back-end cycles x lanes | at most 48,000 | 23,209 x 2 = 46,418 | `+test=workload` in signoff_bist_end |
-| Frame rate | at least 500 frames/s | 1,340 frames/s (85,996 cycles a frame) | `+test=workload` in signoff_bist_end |
-| Synthesized cells (release 1.2) | at most release 1.1's 39,256 | 32,636 | signoff_bist_end |
-| Grid fitter cells | at most 17,500 in the chip's synthesis (area recovery of release 1.1) | 17,073 | units report in signoff_bist_end |
-| Placed cells | nearest 31,000 within the budget, `LANES` 2 to 6 | 43,830 routed (37,005 at placement), `LANES` = 2; 4 lanes missed the back-end budget in release 1.1 | signoff_bist_end, lanes_1_1 |
-| Die | square, from the netlist at 53%, at most 5,267,025 um2 | 2,212 um square, 4,892,944 um2 | signoff_bist_end |
-| Starting utilization | 53% | 53.8% at legal placement, 57.7% routed | floorplan check, signoff_bist_end |
-| Static IR drop, 1.25 x the higher load | at most 2% (24 mV) per rail | scan shift binds: VDD 11.11 mV (0.93%), VSS 5.05 mV (0.42%); functional 2.67 / 2.18 mV, decode window 4.65 / 3.45 mV | `make verify` and `make power-window-ir` in signoff_bist_end |
-| Static IR drop, functional load | at most 2% | VDD 0.175% (2.10 mV), VSS 0.143% (1.72 mV) | signoff_bist_end |
-| DRC | clean, no waiver | clean in all 863 rules and density | signoff_bist_end |
-| LVS | clean | clean | signoff_bist_end |
-| Antennas | clean | clean | signoff_bist_end |
-| Routing | no violation, no open net | 0 violations, 0 opens | signoff_bist_end |
-| Spare groups | every cell within 150 um | 119.2 um worst | `make check-spares` in signoff_bist_end |
-| Scan | four chains, every clock gate open in shift | 4 chains of 1,544 to 1,545 flops, shift simulated through each; 857 register gates on `scan_en`, 5 unit gates on `test_mode` | `make verify`, floorplan check in signoff_bist_end |
-| Memory BIST on the final netlists | passes, read over SPI | all seven SRAMs pass on the frozen and the ECO netlist (0x00000003); a planted fault in `u_dots_ram1` is read as that SRAM's failure alone (0x00001001) | `make bist-record bist-fault` in signoff_bist_end |
-| RTL against the final netlist | equal | 6,043 of 6,177 registers proved, the rest equal over 64 random runs of 20,000 cycles, with `scan_en` and the observation muxes' selects held at 0 | signoff_bist_end |
-| Coverage | 90% lines and branches | 98.4% lines, 98.0% branches | signoff_bist_end |
-| Mutants | 26 of 30, 14 of 20 | 26 of 30, 18 of 20 | signoff_bist_end |
-| Metal-only LED ECO | base layers equal to the frozen GDS | SIGNOFF PASS with the frozen table (0 cells added, moved or resized); only the routing layers differ from the frozen GDS | signoff_bist_end_eco |
-| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | built for the chip and the ECO by `make views`; the committed LEF and Liberty files equal a fresh build | rebuilt check (4 of 4) in signoff_bist_end |
-| Stuck-at test coverage (release 1.3) | at least 98% on both final netlists | 98.97% uncollapsed, 98.87% collapsed, on both | `make patterns` in signoff_bist_end |
-| Crosstalk bound (the project's own analysis) | setup and hold at least 0 with coupling at Miller factors 2 (setup, slow) and 0 / 2 (hold, fast) | +0.757 ns setup, +0.1075 ns hold | `make crosstalk-report` after signoff_bist_end |
-| CI | within 20 minutes | 387 s (6.5 min) at commit 168e9a2 | `.ci/run` on a fresh clone with an empty HOME |
+| Core clock | 8.68 ns (115.2 MHz) | setup slack +0.891 ns at the slow corner, TNS 0 in every mode, every clock gate's check met | signoff_cut |
+| Hold | met at the fast corner | +0.117 ns (fast), +0.195 ns (typical), +0.327 ns (slow) | signoff_cut |
+| Port budgets (pixel 22.5 ns, SPI 45 ns, `rst_n`/`irq` 40%) | met in every mode | met (slack check 63 of 63 items); least `spi_cs_n` setup +2.776 ns and `rst_n` setup +2.923 ns (slow), pixel input hold +2.207 ns (fast) | signoff_cut, `make port-slack-report` |
+| Clock insertion from the `clk` pad | at most 3.5 ns | 2.410 ns at the latest pin, 2.311 ns mean at the port registers, slow corner | `make check-clock-insertion` in signoff_cut |
+| Workload power (power recovery of release 1.2) | at most 24.4 mW at the typical corner, 20% below release 1.1 | not measured by sign-off (open); the whole workload window of `make power-windows` takes 19.16 mW, 37% below release 1.1's 30.47 mW, and every window is lower than release 1.1's | `make power-windows` on signoff_cut's layout |
+| Back-end cycles x lanes | at most 48,000 | 23,077 x 2 = 46,154, printed by the workload run, which fails on the locked cases and passes on the current ones; sign-off takes no figure (open) | `+test=workload`, `make bench-current` |
+| Frame rate | at least 500 frames/s | 1,339 frames/s (86,020 cycles a frame), from the same run (open) | `+test=workload`, `make bench-current` |
+| Synthesized cells (release 1.2) | at most release 1.1's 39,256 | 32,559 | signoff_cut |
+| Grid fitter cells | at most 17,500 in the chip's synthesis (area recovery of release 1.1) | 16,994 | units report of layout_cut |
+| Placed cells | nearest 31,000 within the budget, `LANES` 2 to 6 | 45,328 routed (37,005 at placement), `LANES` = 2; 4 lanes missed the back-end budget in release 1.1 | signoff_cut, lanes_1_1 |
+| Die | square, from the netlist at 53%, at most 5,267,025 um2 | 2,212 um square, 4,892,944 um2 | signoff_cut |
+| Starting utilization | 53% | 53.8% at legal placement, 58.4% routed | floorplan check, signoff_cut |
+| Static IR drop, 1.25 x the higher load | at most 2% (24 mV) per rail | scan shift binds: VDD 9.71 mV (0.81%), VSS 5.00 mV (0.42%); functional 2.41 / 2.12 mV, decode window 4.60 / 3.38 mV | `make verify` and `make power-window-ir` on signoff_cut's layout |
+| Static IR drop, functional load | at most 2% | not measured by sign-off (open); VDD 0.161% (1.93 mV), VSS 0.142% (1.70 mV) in `make verify-ir` | `make verify` on signoff_cut's layout |
+| DRC | clean, no waiver | clean (drc check 3 of 3 items, the kit's deck and density) | signoff_cut |
+| LVS | clean | clean | signoff_cut |
+| Antennas | clean | clean | signoff_cut |
+| Routing | no violation, no open net | 0 violations, 0 opens | signoff_cut |
+| Spare groups | every cell within 150 um | 118.9 um worst | `make check-spares` in signoff_cut |
+| Scan | four chains, every clock gate open in shift | 4 chains of 1,550 to 1,551 flops, shift simulated through each; 858 register gates on `scan_en`, 5 unit gates on `test_mode` | `make verify`, floorplan check in signoff_cut |
+| Memory BIST on the final netlists | passes, read over SPI | all seven SRAMs pass on the frozen and the ECO netlist (0x00000003); a planted fault in `u_dots_ram1` is read as that SRAM's failure alone (0x00001001) | `make bist-record bist-fault` in signoff_cut |
+| RTL against the final netlist | equal | passed (rtl 7 of 7 items), 135 of 20,131 compare points resting on 20,000 random cycles, with `scan_en` and the observation muxes' selects held at 0 | signoff_cut |
+| Chip bench | every run passes | 3 of 10 runs pass from the project's root, 7 fail on the locked dot counts (open); 10 of 10 pass on the current cases, on the RTL and on the synthesized and final netlists | signoff_cut, `make bench-current bench-current-netlist` |
+| Coverage | 90% lines and branches | not measured by sign-off (open); 96.9% of RTL lines by the simulator's counters over the ten runs on the current cases | `make coverage-current` |
+| Mutants | 26 of 30, 14 of 20 | not judged (open), no stand-in | signoff_cut |
+| Metal-only LED ECO | base layers equal to the frozen GDS | frozen table 11 of 11; only the routing layers differ from the frozen GDS | signoff_cut_eco |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | built for the chip and the ECO by `make views`; the committed LEF and Liberty files equal a fresh build | rebuilt check (4 of 4) in signoff_cut |
+| Stuck-at test coverage (release 1.3) | at least 98% on both final netlists | 98.94% uncollapsed, 98.88% collapsed, on both | `make patterns` in signoff_cut |
+| Crosstalk bound (the project's own analysis) | setup and hold at least 0 with coupling at Miller factors 2 (setup, slow) and 0 / 2 (hold, fast) | +0.569 ns setup, +0.114 ns hold | `make crosstalk-report` on signoff_cut's layout |
+| CI | within 20 minutes | 285 s (4.8 min) at commit b16e032 | `.ci/run` on a fresh clone with an empty HOME |
 
 ## Open items
 
-Release 1.2 and main's layout (run signoff_bist_end) are signed off, and
-`signoff/pending` holds no row. The following items are open or are limits
-of the design.
+Release 1.2 is signed off. Main's layout (runs signoff_cut and
+signoff_cut_eco) is not: `signoff/pending` lists the checks that fail on the
+chip bench's locked cases. The following items are open or are limits of
+the design.
 
-- Registers draw 5.63 mW of the 19.46 mW workload power in `make
+- The chip bench's case files are locked, and 28 expected-results files
+  hold the dot counts, and in rot00_s132, rot15_s132, rot30_s132,
+  rot45_s132, margin1 and margin2 some symbol cells, from before cut blobs
+  were dropped. From the project's root 7 of the 10 runs fail, and with them
+  sign-off's bench (7 items), gate-level (14 items), coverage, mutant,
+  power, IR and goal checks. The locked files want the current results of
+  `tests/cases/current/`. Until then the project's own runs stand in
+  (Chitinar-DPD Test Plan, section 1): all ten runs on the RTL and on both
+  netlists, line coverage by the simulator's counters, the power windows
+  and the IR check. No run stands in for the mutant check, so no mutant was
+  judged on main.
+- The locked frame margin2 no longer makes the decode turn on the row
+  search's window of columns 0 to 8, so the bench no longer catches the
+  fault that it was chosen for (Chitinar-DPD Test Plan, section 7). No pose
+  of 6,000 searched with the current model does. Whether margin0, margin1
+  and noisy still catch their faults was not checked again.
+- Dropping cut blobs takes the outermost dots from the grid fitter. In the
+  model one clean rendered frame of 10,000 (seed 52, frame 1678) decodes to
+  a wrong position that it decoded right with them, by a corner misread, and
+  a few frames became undecodable (run model_clean_frames_cut).
+- Registers draw 5.65 mW of the 19.16 mW whole workload window in `make
   power-windows` on main's layout, among them those that keep their clock:
   those without an enable, such as the SRAM wrappers'
   read-data registers (320, clocked in every cycle), and those whose enable
   is shared by fewer than four bits, such as the symbol reader's 2-bit
-  symbols (302). The clock tree's buffers draw 6.1 mW, and the pads 3.6 mW.
-- The workload power of main's layout is 0.53 mW above release 1.2's (19.33
-  against 18.80 mW, 0.48 mW above run signoff_1_3's layout with the same
-  observation stage); its synthesis came out 278 cells larger, and the
-  cause was not traced further.
+  symbols (302). The clock tree draws 5.8 mW, and the pads 3.6 mW.
+- The sign-off workload power of the layout before the cut-blob change (run
+  signoff_bist_end) was 0.53 mW above release 1.2's (19.33 against 18.80
+  mW), and the cause was not traced. Sign-off measured no power on main's
+  present layout; its whole workload window reads 19.16 mW against 19.46 mW
+  on that layout.
 - The clock tree builder gives each gated bank a leaf buffer of its own, so
-  the tree holds 2,456 buffers against release 1.1's 1,266, and the spread
-  over all clock pins is 0.298 ns, above the builder's 0.25 ns target. The
-  port registers of `clk` lie within 0.131 ns of their mean at the slow
-  corner (Chitinar-DPD Specification, section 10.3).
+  the tree holds 2,493 cells against release 1.1's 1,266 buffers. On main's
+  layout the spread over all clock pins is 0.163 ns (Chitinar-DPD
+  Specification, section 10.3).
 - The scan-shift IR drop on `VDD` at 1.25 times the load rose from 7.69 mV
-  (release 1.1) to 9.29 mV (release 1.2) and to 11.11 mV on main's layout
+  (release 1.1) to 9.29 mV (release 1.2), and is 9.71 mV on main's layout
   with the observation stage, under the 24 mV limit.
+- The layout's clock-tree and ECO stages put in 844 and 1,115 hold buffers,
+  against 678 and 910 before the cut-blob change, and the final layout holds
+  1,498 more cells; setup slack fell from +1.144 to +0.891 ns. The cause was
+  not traced (`runs/signoff_cut.rst`).
 - Release 1.3 is not yet run: the release run from a fresh clone under the
   release bars, with the patterns inside, is open. The test power of the
   ECO's random-fill set is not measured.
@@ -207,10 +268,10 @@ of the design.
   front of SRAM inputs after the observation taps stayed unobserved (about
   1,080 faults, run patterns_1_3), as do the tie cells of unused SRAM
   inputs (618) and the enable logic of the five unit clock gates, which
-  `test_mode` holds open. On main's layout 1,730 faults lie behind the
+  `test_mode` holds open. On main's layout 1,871 faults lie behind the
   SRAMs (UB); their cells were not listed again.
 - No bench runs the BIST steps after the STIL file's exit sequence.
-- The chip holds 43,830 routed cells against the requirements' estimate of
+- The chip holds 45,328 routed cells against the requirements' estimate of
   31,000. Only `LANES` = 2 meets the back-end budget (run lanes_1_1).
 - Under the release bars the DRC check runs 591 rules, without the kit's
   extra rules for designs of over 10,000 cells. The ordinary runs pass all
@@ -219,17 +280,20 @@ of the design.
   specification's robustness section (tilt up to 25 degrees, position
   noise, missing dots and speckle) hold at least one wrong symbol
   (Chitinar-DPD Specification, section 2.3.11).
-- In the model, 5 of 10,000 clean rendered frames without tilt (0.05%)
-  decode to a wrong position, each from one or two dots cut by the image
-  edge, whose centroids move up to 2 pixels; 6.0% of them hold a wrong
-  symbol and 0.22% are undecodable (run model_clean_frames). The grid
-  fitter also misreads exact dot positions in two ways, a single corner cell
-  (1 frame of 20,000, decoded to a wrong position) and a wrong lattice (6
-  frames, undecodable), as section 2.3.11 gives.
+- In the model, clean frames without tilt decode to a wrong position only
+  where the grid fitter misreads cells at a corner of the symbol matrix: 1
+  of 10,000 rendered frames and none of 12,000 frames of sampled discs (run
+  model_clean_frames_cut), and 1 of 20,000 exact dot lists (run
+  model_clean_frames). Of those rendered frames 0.04% and 0.09% are
+  undecodable and 0.05% and 0.03% hold a wrong symbol, none of them from a
+  dot cut by the image edge. The grid fitter's wrong lattice leaves 6 of
+  20,000 exact dot lists and 6 of the 22,000 rendered frames undecodable,
+  as section 2.3.11 gives.
 - The testbench does not start a table rebuild in the middle of a decode.
-- Four mutants of the all-module draw and two of the control draw survive,
-  none visible at the pins (test plan, section 7). The all-module draw
-  catches 26 of 30, exactly the bar.
+- On the RTL before the cut-blob change four mutants of the all-module draw
+  and two of the control draw survived, none visible at the pins (test
+  plan, section 7), and the all-module draw caught 26 of 30, exactly the
+  bar. No mutant was judged on main's RTL.
 - The sign-off antenna check cannot see the output pads' inputs, whose LEF
   gives no gate area. Each of them carries a diode. A strict copy of the
   kit's antenna deck (`make antenna-report`) found no item in either GDS of
@@ -239,10 +303,10 @@ of the design.
   wire into a pad input cannot fail it either. It was not run on main's
   layout.
 - On main's layout the flow's worst setup slack at the slow corner reads
-  0.117 ns below sign-off's (1.027 against 1.144 ns), as on release 1.2's
+  0.117 ns below sign-off's (0.774 against 0.891 ns), as on release 1.2's
   (0.927 against 1.063 ns), because the router's extractor gives short data
   nets more capacitance than sign-off's (run extraction_correlation,
-  section 3a). Hold at the fast corner reads 0.109 against 0.108 ns.
+  section 3a). Hold at the fast corner reads 0.117 against 0.117 ns.
 - The sign-off timer has no coupling analysis. Crosstalk is bounded only by
   the project's own timing with coupling grounded at Miller factors of 0 and
   2 (`make crosstalk-report`), which the flow's ECO stage repairs against.
@@ -271,16 +335,20 @@ The test command, which CI runs on every landing, is
 
     make -k -j 4 --output-sync=target ci
 
-It checks that the model's cases are current, runs the sign-off command's
-lock, design, bench, coverage and mutant checks and every unit testbench, runs
+It checks that the model's cases are current (listing the locked cases
+whose expected results predate dropping cut blobs), runs the sign-off
+command's lock, design, bench, coverage and mutant checks, every unit
+testbench, and the chip bench and its line coverage on the current cases,
+runs
 the layout flow through global placement with an equivalence check of its
 netlist against the RTL, builds the scan pattern generator and runs its unit
 tests and those of the redundancy proofs and shift figures, and runs the
 sign-off command's early checks and the project's floorplan, scan and
 four-state checks on the placed design. The
-steps run side by side, and the mutant check takes most of the time. CI
-passed in 387 seconds on a fresh clone of commit 168e9a2 with an empty
-HOME, beside a planted-fault cross-check. `make`
+steps run side by side. CI passed in 285 seconds on a fresh clone of
+commit b16e032 with an empty HOME, with the sign-off checks of the sources
+SIGNOFF PARTIAL (bench, coverage and mutants open), beside two whole
+sign-off runs. `make`
 alone rebuilds every result from the committed files, through the merged GDS
 and the hand-off views of the chip and of the LED ECO.
 
@@ -293,8 +361,15 @@ final netlists and runs them in the STIL bench, with the self-check and
 the test power. `SIGNOFF_RELEASE=--release` adds the release bars to both
 whole runs. Each whole run takes 70 to 170 minutes at three jobs, and the
 two overlap. The release runs took 172 minutes in all for release 1.1 and
-183 minutes for release 1.2, and run signoff_bist_end 128 minutes with the
-patterns inside.
+183 minutes for release 1.2, run signoff_bist_end 128 minutes with the
+patterns inside, and the `make signoff` of run signoff_cut 152 minutes
+beside two more whole runs.
+
+The chip bench's locked cases are described in the test plan, section 1.
+`make bench-current`, `make bench-current-netlist` and `make
+coverage-current` run the bench from `build/cases_root`, whose
+`tests/cases` takes the model's current results in place of the locked
+files that predate dropping cut blobs.
 
 Other targets are listed in the following table.
 
