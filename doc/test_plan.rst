@@ -237,8 +237,13 @@ period, not a limit of the chip.
 
 All ten runs pass on the RTL, built with Verilator 5.046 (``--binary
 --timing -O2``, the kit's SRAM models with FUNCTIONAL), and in the four-state
-simulator, where the pin monitor finds no unknown output after reset. In run
-signoff_1_2, at ``LANES`` = 2, the sign-off bench check passed 14 of 14
+simulator, where the pin monitor finds no unknown output after reset. Since
+cut blobs are dropped this holds against the current results of section 1
+(``make bench-current``, and ``make bench-current-netlist`` on the
+synthesized and final netlists of run signoff_cut, where the workload run
+gave decode_cycles 23,077 and frame_cycles 86,020), while seven runs fail
+on the locked files. The figures below belong to the RTL before that
+change. In run signoff_1_2, at ``LANES`` = 2, the sign-off bench check passed 14 of 14
 items, its gate-level runs on the synthesized and final netlists with their
 register clock gates passed 20 of 20, and the workload run gave the figures
 listed in the following table, as in run signoff_1_1. The release run
