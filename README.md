@@ -210,7 +210,7 @@ unless the row names another run. Release 1.2's figures are in
 | Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | built for the chip and the ECO by `make views`; the committed LEF and Liberty files equal a fresh build | rebuilt check (4 of 4) in signoff_cut |
 | Stuck-at test coverage (release 1.3) | at least 98% on both final netlists | 98.94% uncollapsed, 98.88% collapsed, on both | `make patterns` in signoff_cut |
 | Crosstalk bound (the project's own analysis) | setup and hold at least 0 with coupling at Miller factors 2 (setup, slow) and 0 / 2 (hold, fast) | +0.569 ns setup, +0.114 ns hold | `make crosstalk-report` on signoff_cut's layout |
-| CI | within 20 minutes | 285 s (4.8 min) at commit b16e032 | `.ci/run` on a fresh clone with an empty HOME |
+| CI | within 20 minutes | 293 s (4.9 min) at commit 186fd7d | `.ci/run` on a fresh clone with an empty HOME |
 
 ## Open items
 
@@ -345,10 +345,10 @@ netlist against the RTL, builds the scan pattern generator and runs its unit
 tests and those of the redundancy proofs and shift figures, and runs the
 sign-off command's early checks and the project's floorplan, scan and
 four-state checks on the placed design. The
-steps run side by side. CI passed in 285 seconds on a fresh clone of
-commit b16e032 with an empty HOME, with the sign-off checks of the sources
-SIGNOFF PARTIAL (bench, coverage and mutants open), beside two whole
-sign-off runs. `make`
+steps run side by side. CI passed in 293 seconds on a fresh clone of
+commit 186fd7d with an empty HOME, with the sign-off checks of the sources
+SIGNOFF PARTIAL (bench, coverage and mutants open), beside a planted-fault
+cross-check. `make`
 alone rebuilds every result from the committed files, through the merged GDS
 and the hand-off views of the chip and of the LED ECO.
 
