@@ -54,3 +54,4 @@ layout_cut,80de5d6 (clean clone),2,GDS with cut blobs dropped (flow's figures),3
 signoff_cut,e1683bb on the layout of run layout_cut,2,sign-off of the chip (SIGNOFF OPEN: locked chip cases),45328,0.891,0.000,0.117,none,0,58.37,2212,signoff_cut.rst
 signoff_cut_eco,e1683bb on the same layout,2,metal-only ECO and sign-off (SIGNOFF OPEN: locked chip cases),45328,0.891,0.000,0.117,none,0,58.37,2212,signoff_cut.rst
 patterns_cut,c5130df on the netlists of run layout_cut,2,stuck-at patterns of both chips (test coverage 98.94% / 98.88% collapsed),not read,not read,not read,not read,not read,not read,not measured,2212,signoff_cut.rst
+cross_check_cut,e1683bb on the netlists of run layout_cut,2,planted-fault cross-check of both chips (CROSS-CHECK PASS; 100 of 100 detected fail on each),not read,not read,not read,not read,not read,not read,not measured,2212,signoff_cut.rst

@@ -284,14 +284,22 @@ chip's ``build/views/chip/dpd_chip.stil`` and
 ECO's. The pattern bench failed on a flipped bit and the front end refused
 a broken chain (self-check).
 
+Run cross_check_cut: ``make patterns-cross-check`` in the same clone after
+the runs above, 33 minutes for the chip and 28 for the ECO at 6 jobs,
+planted faults of each delivered set one at a time in the netlist and ran
+the four-state bench on each. Both gave CROSS-CHECK PASS with 131 faults
+agreeing with their classes. On the chip the 100 called detected (70 DT, 30
+DI) each failed at the pattern named, and 11 AB, 6 UT, 12 UU and 2 UB
+passed. On the ECO the 100 called detected (71 DT, 29 DI) failed, one DI
+with unknown values in the chain test, and 11 AB, 5 UT, 12 UU, 2 UB and 1
+UC passed.
+
 7. Not run or not met
 =====================
 
 - The sign-off command judged no mutant, and no stand-in was run.
 - Sign-off measured no power, IR or coverage; the figures above are the
   project's own.
-- ``make patterns-cross-check`` was not run on this layout; the cross-check
-  of run cross_check_bist_end belongs to the layout before it.
 - The strict antenna report and the power correlation against sign-off's
   power of each instance were not run; the latter has no sign-off power to
   compare with.

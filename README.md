@@ -100,10 +100,10 @@ reach 98.94% test coverage uncollapsed and 98.88% collapsed on both the chip
 and the ECO, with every redundant fault proved and the proof checked, and
 every pattern of each STIL file passes the four-state bench on its final
 netlist; every shift and capture window stays under 4.4 mV of static IR
-drop at 1.25 times its load, below the scan IR case. The planted-fault
-cross-check was run on the layout before the cut-blob change alone (run
-cross_check_bist_end: all 100 faults called detected failed the bench at
-the pattern named, on each chip) and not on the present one. The release
+drop at 1.25 times its load, below the scan IR case. Of the faults planted
+one at a time in each netlist, all 100 that the generator calls detected
+failed the bench at the pattern it names, and the 31 others passed (run
+cross_check_cut). The release
 run is open (see the open items). The following table gives the scan test
 figures of run signoff_cut unless a row names another.
 
@@ -116,7 +116,7 @@ figures of run signoff_cut unless a row names another.
 | Patterns, adjacent fill (random fill) | 1,743 (1,769) | 1,765 (1,776) |
 | Test time at 25 MHz | 108.3 ms | 109.6 ms |
 | STIL bench, four states, every unmasked strobe | PASS, 10,829,247 strobes | PASS, 10,965,933 strobes |
-| Planted faults that fail the bench, of those called detected (cross_check_bist_end, the layout before the cut-blob change) | 100 of 100 | 100 of 100 |
+| Planted faults that fail the bench, of those called detected (cross_check_cut) | 100 of 100 | 100 of 100 |
 | Worst shift window, adjacent fill: power with the pads, IR at 1.25x (VDD, VSS) | 30.13 mW, 3.42 / 2.77 mV | 30.23 mW, 3.42 / 2.77 mV |
 | Worst capture, adjacent fill: power with the pads, IR at 1.25x (VDD, VSS) | 34.69 mW, 4.39 / 3.38 mV | 35.42 mW, 3.98 / 3.03 mV |
 | Scan IR case (VDD, VSS) | 9.71 / 5.00 mV | 9.71 / 5.00 mV |
@@ -387,7 +387,7 @@ Other targets are listed in the following table.
 | `make gfit-breakdown`, `make gfit-cell-types` | The grid fitter's cells by function in a unit synthesis, and its cells by kind in both syntheses |
 | `make power-windows`, `make power-window-ir`, `make power-correlation` | Power of the whole workload, the decode of one frame, one frame period, idle and scan shift, by group, unit and hold cells, with the average at 500 frames/s; the IR drop of the decode window; the whole run against sign-off's power of each instance (after `make signoff`) |
 | `make patterns` | Stuck-at pattern sets of both final netlists in both fills, checked redundancy proofs, coverage against 98%, and the delivered STIL files in `build/views/chip` and `build/views/eco` after the four-state STIL bench has passed on each netlist (about 15 minutes beside the sign-off runs of run signoff_bist_end) |
-| `make patterns-self-check`, `make patterns-cross-check`, `make patterns-power` | The pattern bench failing on a flipped bit and the front end on a broken chain; planted faults of each chip against the generator's classes (25 to 28 minutes a chip in run cross_check_bist_end); weighted transitions and capture toggles of every set |
+| `make patterns-self-check`, `make patterns-cross-check`, `make patterns-power` | The pattern bench failing on a flipped bit and the front end on a broken chain; planted faults of each chip against the generator's classes (28 to 33 minutes a chip in run cross_check_cut); weighted transitions and capture toggles of every set |
 | `make picture` | The layout pictures in `doc/` |
 
 ## Tools
