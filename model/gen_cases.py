@@ -39,19 +39,6 @@ WINDOW_MARGIN_SEED = 131
 WINDOW_MARGIN_COLUMN = 330769
 WINDOW_MARGIN_ROWS = range(390553, 390562)
 
-# Chip cases whose expected-results file is locked with the chip testbench
-# and still holds the results from before blobs cut by an edge of the frame
-# gave no dot. Their dot counts, and in five of them some symbol cells,
-# differ from the model's. The current results go to current/NAME.exp, and
-# the check fails if a listed file agrees with the model.
-LOCKED_BEFORE_CUT = (
-    "altseq0", "dense0", "dense1", "dense2", "margin0", "margin1", "margin3", "noisy",
-    "rot00_s110", "rot00_s120", "rot00_s132", "rot15_s110", "rot15_s120", "rot15_s132",
-    "rot30_s110", "rot30_s120", "rot30_s132", "rot45_s110", "rot45_s120", "rot45_s132",
-    "saturate", "speckle", "tilt25", "turn060", "turn150", "turn240", "turn330",
-)
-CURRENT_DIR = "current"
-
 
 def write_hex(path, values, digits, note=None):
     lines = [HEADER]
@@ -354,9 +341,7 @@ def write_chip_case(out_dir, name, image, frame, note, truth):
     if truth is not None:
         lines.append(f"// page position of the pose: x {truth[0]}, y {truth[1]}")
     lines += [f"{value:x}" for value in frame.expected()]
-    exp_dir = out_dir / CURRENT_DIR if name in LOCKED_BEFORE_CUT else out_dir
-    exp_dir.mkdir(parents=True, exist_ok=True)
-    (exp_dir / f"{name}.exp").write_text("\n".join(lines) + "\n")
+    (out_dir / f"{name}.exp").write_text("\n".join(lines) + "\n")
 
 
 def write_chip_cases(out_dir):
@@ -444,18 +429,6 @@ def chip_register(coef):
 # Main
 # ----------------------------------------------------------------------------
 
-def agreeing_locked(written, committed):
-    """Listed locked cases whose committed expected results equal the
-    model's current ones, or that are missing."""
-    agreeing = []
-    for name in LOCKED_BEFORE_CUT:
-        locked = committed / f"{name}.exp"
-        current = written / CURRENT_DIR / f"{name}.exp"
-        if not locked.is_file() or not current.is_file() or locked.read_bytes() == current.read_bytes():
-            agreeing.append(name)
-    return agreeing
-
-
 def stale_files(written, committed):
     """Files under written whose copy under committed differs or is missing."""
     stale = []
@@ -481,18 +454,10 @@ def main():
             decoder_unit_cases(out / "decoder")
             write_chip_cases(out)
             stale = stale_files(out, Path(args.out))
-            agreeing = agreeing_locked(out, Path(args.out))
         for name in stale:
             print(f"stale case file: {name}")
-        for name in agreeing:
-            print(f"listed as locked with earlier results, but agrees with the model: {name}.exp")
-        for name in LOCKED_BEFORE_CUT:
-            if name not in agreeing:
-                print(f"listed miss: locked {name}.exp holds earlier results, "
-                      f"current results in {CURRENT_DIR}/{name}.exp")
-        failed = stale or agreeing
-        print("cases", "FAIL" if failed else "PASS")
-        raise SystemExit(1 if failed else 0)
+        print("cases", "FAIL" if stale else "PASS")
+        raise SystemExit(1 if stale else 0)
 
     out = Path(args.out)
     summary = decoder_unit_cases(out / "decoder")

@@ -17,7 +17,7 @@ include tools/sim.mk
 # .ci/run makes these with -k and several jobs. The sign-off run of the
 # sources takes longest, so it is named first and starts at once, and the
 # flow, the unit benches and the checks of the placed design run beside it.
-ci: ci-sources ci-cases ci-flow ci-units bench-current coverage-current dft-tests verify-four-state-rtl place early check-floorplan check-scan check-four-state
+ci: ci-sources ci-cases ci-flow ci-units dft-tests verify-four-state-rtl place early check-floorplan check-scan check-four-state
 
 # The mutant runs repeat the bench about fifty times, so they take most of
 # the CI time. The run gets every core but those of one flow step and one

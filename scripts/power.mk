@@ -28,9 +28,9 @@ power-windows: $(POWER_DIR)/summary.txt
 # ----------------------------------------------------------------------------
 # Runs without a record print the events on which the edges are placed, in
 # a twentieth of a recorded run's time.
-$(POWER_DIR)/events/%.log: $(NETLIST_BENCH) $(CASES_STAMP)
+$(POWER_DIR)/events/%.log: $(NETLIST_BENCH)
 	mkdir -p $(@D)
-	($(IN_CASES_ROOT) $(NETLIST_BENCH) +test=$* +period_ns=$(POWER_PERIOD) > $@.part 2>&1); status=$$?; \
+	$(NETLIST_BENCH) +test=$* +period_ns=$(POWER_PERIOD) > $@.part 2>&1; status=$$?; \
 	    test $$status -eq 0 && grep -q '^BENCH PASS' $@.part || { tail -5 $@.part; exit 1; }
 	mv $@.part $@
 
@@ -47,20 +47,19 @@ $(POWER_DIR)/windows.tsv: $(POWER_DIR)/events/workload.log $(POWER_DIR)/events/i
 # same events as its run without a record up to its stop.
 POWER_RECORDS := $(POWER_DIR)/records
 
-$(POWER_RECORDS)/workload.saif $(POWER_RECORDS)/irq.saif: $(POWER_RECORDS)/%.saif: $(NETLIST_BENCH) $(CASES_STAMP)
+$(POWER_RECORDS)/workload.saif $(POWER_RECORDS)/irq.saif: $(POWER_RECORDS)/%.saif: $(NETLIST_BENCH)
 	mkdir -p $(@D)
-	($(IN_CASES_ROOT) $(NETLIST_BENCH) +test=$* +period_ns=$(POWER_PERIOD) +activity=$@.part > $(@D)/$*.log 2>&1); \
-	    status=$$?; \
+	$(NETLIST_BENCH) +test=$* +period_ns=$(POWER_PERIOD) +activity=$@.part > $(@D)/$*.log 2>&1; status=$$?; \
 	    test $$status -eq 0 && grep -q '^BENCH PASS' $(@D)/$*.log || { tail -5 $(@D)/$*.log; exit 1; }
 	mv $@.part $@
 
-$(POWER_RECORDS)/%.saif: $(POWER_DIR)/windows.tsv $(NETLIST_BENCH) $(CASES_STAMP)
+$(POWER_RECORDS)/%.saif: $(POWER_DIR)/windows.tsv $(NETLIST_BENCH)
 	mkdir -p $(@D)
 	run=$$(awk -F'\t' '$$1 == "$*" {print $$2}' $(POWER_DIR)/edges.tsv); \
 	stop=$$(awk -F'\t' '$$1 == "$*" {print $$3}' $(POWER_DIR)/edges.tsv); \
 	    test -n "$$run" && test -n "$$stop" || { echo "POWER RECORD FAIL: no edge $* in $(POWER_DIR)/edges.tsv"; exit 1; }; \
-	    ($(IN_CASES_ROOT) $(NETLIST_BENCH) +test=$$run +period_ns=$(POWER_PERIOD) +stop_ns=$$stop \
-	        +activity=$@.part > $(@D)/$*.log 2>&1) || { tail -5 $(@D)/$*.log; exit 1; }; \
+	    $(NETLIST_BENCH) +test=$$run +period_ns=$(POWER_PERIOD) +stop_ns=$$stop +activity=$@.part \
+	        > $(@D)/$*.log 2>&1 || { tail -5 $(@D)/$*.log; exit 1; }; \
 	    grep -q '^ACTIVITY stopped at' $(@D)/$*.log || { echo "POWER RECORD FAIL: $* did not stop at $$stop ns"; exit 1; }; \
 	    grep '^ACTIVITY' $(@D)/$*.log | grep -v -e '^ACTIVITY stopped' -e '^ACTIVITY run ends' > $(@D)/$*.events; \
 	    grep '^ACTIVITY' $(POWER_DIR)/events/$$run.log | head -n $$(wc -l < $(@D)/$*.events) \

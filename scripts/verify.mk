@@ -14,34 +14,9 @@ VERIFY_CHAINS  ?= $(FLOW_DIR)/scan_chains.rpt
 IR_LIMIT_PCT := 2.0
 IR_SCALE     := 1.25
 
-.PHONY: verify verify-four-state verify-bist-netlist verify-ir bench-current bench-current-netlist \
-        coverage-current
+.PHONY: verify verify-four-state verify-bist-netlist verify-ir
 
-verify: verify-four-state verify-scan verify-bist-netlist verify-ir bench-current-netlist
-
-# ----------------------------------------------------------------------------
-# Cases of the chip bench
-# ----------------------------------------------------------------------------
-# The chip bench reads tests/cases from the folder it runs in. The locked
-# cases listed in model/gen_cases.py hold results from before blobs cut by an
-# edge of the frame gave no dot, so the project's own runs of the chip bench
-# start in a root of links whose tests/cases holds the model's current
-# results in their place. Every other path there leads to the checkout.
-CASES_ROOT    := $(BUILD)/cases_root
-CASES_STAMP   := $(CASES_ROOT)/tests/cases/stamp
-IN_CASES_ROOT := cd $(CASES_ROOT) &&
-
-$(CASES_STAMP): $(wildcard tests/cases/*.* tests/cases/current/*.exp)
-	rm -rf $(CASES_ROOT)
-	mkdir -p $(CASES_ROOT)/tests/cases
-	for entry in $$(ls -A | grep -vx -e tests -e .git); do ln -s $(CURDIR)/$$entry $(CASES_ROOT)/$$entry; done
-	for entry in $$(ls -A tests | grep -vx cases); do ln -s $(CURDIR)/tests/$$entry $(CASES_ROOT)/tests/$$entry; done
-	for entry in $$(ls -A tests/cases | grep -vx current); do ln -s $(CURDIR)/tests/cases/$$entry $(CASES_ROOT)/tests/cases/$$entry; done
-	for file in tests/cases/current/*.exp; do ln -sfn $(CURDIR)/$$file $(CASES_ROOT)/tests/cases/$$(basename $$file); done
-	touch $@
-
-# The bench's runs, as the design file lists them
-BENCH_TESTS := $(shell python3 -c 'import json; print(" ".join(arg.split("=", 1)[1] for arg in json.load(open("design.json"))["bench"]["plusargs"]))')
+verify: verify-four-state verify-scan verify-bist-netlist verify-ir
 
 include tools/verify.mk
 
@@ -77,70 +52,6 @@ $(NETLIST_BENCH): $(NETLIST_SIM_DIR)/cells.v $(VERIFY_NETLIST) $(BENCH_FILES) te
 	    > $(NETLIST_SIM_DIR)/build.log 2>&1 || { tail -20 $(NETLIST_SIM_DIR)/build.log; exit 1; }
 
 # ----------------------------------------------------------------------------
-# Chip bench on the current results
-# ----------------------------------------------------------------------------
-# Every run of the chip bench on the RTL and on the netlist, from the root of
-# current cases. The RTL takes the same cell, pad and SRAM models as the
-# netlist.
-CURRENT_DIR := $(BUILD)/bench_current
-RTL_BENCH   := $(CURRENT_DIR)/rtl/obj/dpd_tb
-
-$(RTL_BENCH): $(NETLIST_SIM_DIR)/cells.v $(RTL_FILES) $(BENCH_FILES) tests/models/sg13g2_slgcp_1.v
-	mkdir -p $(CURRENT_DIR)/rtl
-	verilator --binary --timing -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style -Wno-ASSIGNIN \
-	    +define+FUNCTIONAL --timescale 1ns/1ps --x-initial unique --x-assign unique \
-	    --top-module dpd_tb -Mdir $(CURRENT_DIR)/rtl/obj -o dpd_tb \
-	    $(NETLIST_SIM_DIR)/cells.v tests/models/sg13g2_slgcp_1.v $(KIT_REF)/sg13g2_io/verilog/sg13g2_io.v \
-	    $(SRAM_MODELS) $(RTL_FILES) $(BENCH_FILES) \
-	    > $(CURRENT_DIR)/rtl/build.log 2>&1 || { tail -20 $(CURRENT_DIR)/rtl/build.log; exit 1; }
-
-bench-current: $(RTL_BENCH) $(CASES_STAMP)
-	status=0; for test in $(BENCH_TESTS); do \
-	    log=$(CURRENT_DIR)/rtl/$$test.log; \
-	    ($(IN_CASES_ROOT) $(RTL_BENCH) +test=$$test +period_ns=8.68 > $$log 2>&1); result=$$?; \
-	    scripts/judge.sh bench-current-$$test $$result $$log '^BENCH PASS' || status=1; \
-	done; exit $$status
-
-bench-current-netlist: $(NETLIST_BENCH) $(CASES_STAMP)
-	mkdir -p $(CURRENT_DIR)/netlist
-	status=0; for test in $(BENCH_TESTS); do \
-	    log=$(CURRENT_DIR)/netlist/$$test.log; \
-	    ($(IN_CASES_ROOT) $(NETLIST_BENCH) +test=$$test +period_ns=8.68 > $$log 2>&1); result=$$?; \
-	    scripts/judge.sh bench-current-netlist-$$test $$result $$log '^BENCH PASS' || status=1; \
-	done; exit $$status
-
-# ----------------------------------------------------------------------------
-# Coverage on the current results
-# ----------------------------------------------------------------------------
-# The sign-off command's coverage check needs every run of the bench to pass
-# from the project's root, which the locked cases prevent. The simulator's
-# own line and block counters over the same runs stand in, judged on the RTL
-# files alone against the 90% of the coverage check.
-COVERAGE_DIR   := $(CURRENT_DIR)/coverage
-COVERAGE_BENCH := $(COVERAGE_DIR)/obj/dpd_tb
-
-$(COVERAGE_BENCH): $(NETLIST_SIM_DIR)/cells.v $(RTL_FILES) $(BENCH_FILES) tests/models/sg13g2_slgcp_1.v
-	mkdir -p $(COVERAGE_DIR)
-	verilator --binary --timing --coverage-line -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style -Wno-ASSIGNIN \
-	    +define+FUNCTIONAL --timescale 1ns/1ps --x-initial unique --x-assign unique \
-	    --top-module dpd_tb -Mdir $(COVERAGE_DIR)/obj -o dpd_tb \
-	    $(NETLIST_SIM_DIR)/cells.v tests/models/sg13g2_slgcp_1.v $(KIT_REF)/sg13g2_io/verilog/sg13g2_io.v \
-	    $(SRAM_MODELS) $(RTL_FILES) $(BENCH_FILES) \
-	    > $(COVERAGE_DIR)/build.log 2>&1 || { tail -20 $(COVERAGE_DIR)/build.log; exit 1; }
-
-coverage-current: $(COVERAGE_BENCH) $(CASES_STAMP) scripts/coverage_summary.py
-	rm -f $(COVERAGE_DIR)/*.dat
-	status=0; for test in $(BENCH_TESTS); do \
-	    log=$(COVERAGE_DIR)/$$test.log; \
-	    ($(IN_CASES_ROOT) $(COVERAGE_BENCH) +test=$$test +period_ns=8.68 \
-	        +verilator+coverage+file+$(COVERAGE_DIR)/$$test.dat > $$log 2>&1); result=$$?; \
-	    test $$result -eq 0 && grep -q '^BENCH PASS' $$log || { echo "coverage-current: run $$test failed"; status=1; }; \
-	done; \
-	verilator_coverage --write-info $(COVERAGE_DIR)/all.info $(COVERAGE_DIR)/*.dat > $(COVERAGE_DIR)/merge.log 2>&1 || status=1; \
-	python3 scripts/coverage_summary.py $(COVERAGE_DIR)/all.info $(RTL_FILES) > $(COVERAGE_DIR)/summary.txt; result=$$?; \
-	cat $(COVERAGE_DIR)/summary.txt; test $$status -eq 0 && test $$result -eq 0
-
-# ----------------------------------------------------------------------------
 # IR drop on both loads
 # ----------------------------------------------------------------------------
 # The functional load is the activity of the workload run on the netlist,
@@ -151,8 +62,8 @@ IR_ENV       = IR_DEF=$(VERIFY_DEF) IR_SPEF=$(VERIFY_SPEF) IR_THREADS=$(IR_THREA
                IR_LIMIT_PCT=$(IR_LIMIT_PCT)
 IR_THREADS  ?= 2
 
-$(IR_ACTIVITY): $(NETLIST_BENCH) $(CASES_STAMP)
-	($(IN_CASES_ROOT) $(NETLIST_BENCH) +test=workload +period_ns=8.68 +activity=$@.part > $(NETLIST_SIM_DIR)/workload.log 2>&1); \
+$(IR_ACTIVITY): $(NETLIST_BENCH)
+	$(NETLIST_BENCH) +test=workload +period_ns=8.68 +activity=$@.part > $(NETLIST_SIM_DIR)/workload.log 2>&1; \
 	    status=$$?; grep -E "^(BENCH|bench:|FIGURE)" $(NETLIST_SIM_DIR)/workload.log; \
 	    test $$status -eq 0 && grep -q '^BENCH PASS' $(NETLIST_SIM_DIR)/workload.log
 	mv $@.part $@
