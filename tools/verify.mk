@@ -48,10 +48,10 @@ verify-scan: $(VERIFY_NETLIST) $(VERIFY_CHAINS)
 # ----------------------------------------------------------------------------
 BIST_DIR := $(VERIFY_DIR)/bist
 
-verify-bist-netlist: $(VERIFY_NETLIST) $(CASES_STAMP)
+verify-bist-netlist: $(VERIFY_NETLIST)
 	mkdir -p $(BIST_DIR)
 	python3 scripts/sim/physical_stubs.py $(VERIFY_NETLIST) $(BIST_DIR)/stubs.v $(FOUR_STATE_MODELS)
-	($(IN_CASES_ROOT) poppy sim -nospecify +define+FUNCTIONAL --threads 1 --top dpd_tb $(FOUR_STATE_MODELS) \
+	poppy sim -nospecify +define+FUNCTIONAL --threads 1 --top dpd_tb $(FOUR_STATE_MODELS) \
 	    $(BIST_DIR)/stubs.v $(VERIFY_NETLIST) $(BENCH_FILES) +test=bist +period_ns=8.68 \
-	    > $(BIST_DIR)/run.log 2>&1); status=$$?; grep -E '^(BENCH|bench:)' $(BIST_DIR)/run.log; \
+	    > $(BIST_DIR)/run.log 2>&1; status=$$?; grep -E '^(BENCH|bench:)' $(BIST_DIR)/run.log; \
 	    scripts/judge.sh verify-bist-netlist $$status $(BIST_DIR)/run.log '^BENCH PASS'
