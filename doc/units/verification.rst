@@ -33,20 +33,8 @@ section are listed in the following table.
    * - ``verify-ir``
      - Static drop per core rail on the functional and the scan load
      - Each rail within 2% of 1.2 V at 1.25 times each load
-   * - ``bench-current-netlist``
-     - Every run of the chip bench on the netlist, without delays
-     - ``BENCH PASS`` in each run
-   * - ``bench-current``
-     - Every run of the chip bench on the RTL, in CI
-     - ``BENCH PASS`` in each run
 
-The chip bench's runs here start in ``build/cases_root``, whose
-``tests/cases`` holds the model's current results in place of the 28 locked
-files that predate dropping cut blobs (Chitinar-DPD Test Plan, section 1).
-From the project's root the same RTL build fails 7 of the 10 runs on those
-files, which shows that the runs judge the expected results they are given.
-
-``make verify`` runs the first six on the routed layout (``final.v``,
+``make verify`` runs all five on the routed layout (``final.v``,
 ``final.def``), and ``make verify VERIFY_STAGE=4_place`` on the placed one. A
 known miss stands in ``signoff/pending`` under its target's name, as for the
 other project checks.
