@@ -7,11 +7,12 @@ import argparse
 import random
 import sys
 import tempfile
+from contextlib import contextmanager
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
-from dpd import chip, frames, page, seqdec
+from dpd import chip, frames, gridfit, page, seqdec
 from dpd.symread import CELL_VALID, SymbolMatrix, read_symbols
 
 ROOT = Path(__file__).resolve().parent.parent
@@ -34,6 +35,11 @@ MARGIN_CELL = 5 * 10 + 8
 # Poses of margin1 and margin3, as random_pose seeds
 LANE_MARGIN_SEED = 2068
 WINDOW_MARGIN_SEED = 131
+
+# Since cut blobs give no dot, the pose of margin1 no longer turns on its
+# operand bit. The first later seed whose pose does is written to
+# replacement/margin1.
+LANE_MARGIN_REPLACEMENT_SEED = 5585
 
 # Page cells of margin3 whose x-bits are cleared
 WINDOW_MARGIN_COLUMN = 330769
@@ -311,14 +317,51 @@ class ClearedPage(page.Page):
         return super().x_bit(col, row)
 
 
-def lane_margin_case():
-    """Tilted pose whose symbol row 1 and decode turn on bit 5 of the
-    negated perspective error in the map step. The dot concerned is mapped
-    on lane 0 only at two lanes, so the pose must be found again if LANES
-    changes."""
-    pose = page.random_pose(random.Random(LANE_MARGIN_SEED), tilt_max=25.0, noise=0.1)
+def lane_margin_case(seed=LANE_MARGIN_SEED):
+    """Tilted pose whose decode turns on bit 5 of the negated perspective
+    error in the map step. The dot concerned is mapped on lane 0 only at two
+    lanes, so the pose must be found again if LANES changes."""
+    pose = page.random_pose(random.Random(seed), tilt_max=25.0, noise=0.1)
     note = "tilted pose whose decode turns on the low bits of the map step's negated perspective error"
     return ChipCase("margin1", frames.render_pose(pose), pose, note)
+
+
+@contextmanager
+def lane_operand_bit_lost():
+    """The model with bit 5 of lane 0's negated operand held at 0 in the map
+    step. At two lanes, lane 0 maps the dots at even addresses."""
+    plain_relative = gridfit.GridFit.relative
+    plain_negated = gridfit.negated
+    address = [0]
+
+    def relative(fit, index):
+        address[0] = index
+        return plain_relative(fit, index)
+
+    def negated(value):
+        result = plain_negated(value)
+        if address[0] % 2 == 0:
+            result = gridfit.signed(result & ~0x20, 16)
+        return result
+
+    gridfit.GridFit.relative = relative
+    gridfit.negated = negated
+    try:
+        yield
+    finally:
+        gridfit.GridFit.relative = plain_relative
+        gridfit.negated = plain_negated
+
+
+def turns_on_lane_bit(model, case):
+    """Whether the pose decodes to its position, and loses that decode with
+    the operand bit held."""
+    frame = model.run(case.image)
+    if not frame.result.decoded or (frame.x, frame.y) != case.truth:
+        return False
+    with lane_operand_bit_lost():
+        changed = model.run(case.image)
+    return (changed.status, changed.x, changed.y) != (frame.status, frame.x, frame.y)
 
 
 def window_margin_case():
@@ -417,6 +460,20 @@ def write_chip_cases(out_dir):
         write_chip_case(out_dir, case.name, case.image, frame, case.note, case.truth)
         summary.append(f"{case.name:12s} dots {frame.dot_count:3d} status {frame.status:#04x} "
                        f"x {frame.x:7d} y {frame.y:7d} truth {case.truth}")
+    if turns_on_lane_bit(model, lane_margin_case()):
+        summary.append(f"{'margin1':12s} turns on the operand bit")
+    else:
+        summary.append(f"{'margin1':12s} no longer turns on the operand bit (listed miss)")
+
+    # Replacement for margin1, in the chip bench's format
+    case = lane_margin_case(LANE_MARGIN_REPLACEMENT_SEED)
+    if not turns_on_lane_bit(model, case):
+        raise SystemExit(f"gen_cases: seed {LANE_MARGIN_REPLACEMENT_SEED} does not turn on the operand bit")
+    frame = model.run(case.image)
+    (out_dir / "replacement").mkdir(exist_ok=True)
+    write_chip_case(out_dir / "replacement", case.name, case.image, frame, case.note, case.truth)
+    summary.append(f"{'replacement/margin1':12s} seed {LANE_MARGIN_REPLACEMENT_SEED} dots {frame.dot_count:3d} "
+                   f"status {frame.status:#04x} x {frame.x:7d} y {frame.y:7d} truth {case.truth}")
     return summary
 
 
