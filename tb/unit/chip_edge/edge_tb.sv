@@ -1,5 +1,5 @@
 // ============================================================================
-// edge_tb.sv: chip decodes of frames with edge-cut dots
+// edge_tb.sv: chip decodes of single case frames
 // ============================================================================
 `timescale 1ns/1ps
 
@@ -23,6 +23,7 @@ module edge_tb;
     localparam int WORD_SYMBOLS = 16;
 
     localparam int EXPECT_WORDS  = 18;
+    localparam int CHIP_WORDS    = 15;
     localparam int EXPECT_DOTS   = 0;
     localparam int EXPECT_OVER   = 1;
     localparam int EXPECT_STATUS = 2;
@@ -113,6 +114,8 @@ module edge_tb;
     longint cycle = 0;
     int     failures = 0;
     string  case_name = "";
+    string  case_dir = "chip_edge";
+    bit     chip_format = 1'b0;
 
     always #(PERIOD / 2.0) clk = ~clk;
 
@@ -150,10 +153,12 @@ module edge_tb;
     // ========================================================================
     logic [31:0] expected [EXPECT_WORDS];
 
-    // Bit 32 marks a word that the file did not supply.
+    // Bit 32 marks a word that the file did not supply. A file in the chip
+    // bench's format ends after the symbol rows and stands for a whole frame.
     task automatic load_expected(input string path);
         logic [32:0] staging [EXPECT_WORDS];
         int          handle;
+        int          words;
 
         handle = $fopen(path, "r");
         if (handle == 0)
@@ -162,11 +167,16 @@ module edge_tb;
         for (int i = 0; i < EXPECT_WORDS; i++)
             staging[i] = {1'b1, 32'h0};
         $readmemh(path, staging);
+        words = chip_format ? CHIP_WORDS : EXPECT_WORDS;
         for (int i = 0; i < EXPECT_WORDS; i++) begin
-            if (staging[i][32])
-                $fatal(1, "BENCH FAIL %s has fewer than %0d values", path, EXPECT_WORDS);
+            if (i < words && staging[i][32])
+                $fatal(1, "BENCH FAIL %s has fewer than %0d values", path, words);
+            if (i >= words && !staging[i][32])
+                $fatal(1, "BENCH FAIL %s has more than %0d values", path, words);
             expected[i] = staging[i][31:0];
         end
+        if (chip_format)
+            expected[EXPECT_LINES] = 128;
         if (expected[EXPECT_LINES] == 0 || expected[EXPECT_LINES] > 128)
             $fatal(1, "BENCH FAIL %s gives %0d lines", path, expected[EXPECT_LINES]);
     endtask
@@ -188,9 +198,13 @@ module edge_tb;
         result = block[WORD_RESULT];
         true_x = expected[EXPECT_TRUE_X][19:0];
         true_y = expected[EXPECT_TRUE_Y][19:0];
-        $display("bench: %s read status 0x%02h dots %0d overflow %0d x %0d y %0d, true grid point (%0d, %0d)",
-                 case_name, result[7:0], result[24:16], result[25], block[WORD_POS_X], block[WORD_POS_Y],
-                 true_x, true_y);
+        if (chip_format)
+            $display("bench: %s read status 0x%02h dots %0d overflow %0d x %0d y %0d",
+                     case_name, result[7:0], result[24:16], result[25], block[WORD_POS_X], block[WORD_POS_Y]);
+        else
+            $display("bench: %s read status 0x%02h dots %0d overflow %0d x %0d y %0d, true grid point (%0d, %0d)",
+                     case_name, result[7:0], result[24:16], result[25], block[WORD_POS_X], block[WORD_POS_Y],
+                     true_x, true_y);
 
         check(block[WORD_FRAME] === 32'd1, $sformatf("FRAME read %0d, expected 1", block[WORD_FRAME]));
         check(result[7:0] === expected[EXPECT_STATUS][7:0],
@@ -213,8 +227,11 @@ module edge_tb;
               $sformatf("CYCLES read 0x%08h", block[WORD_CYCLES]));
 
         // A decoded position must be the pose's own grid point, whatever the
-        // expected words say.
-        if (result[0] === 1'b1)
+        // expected words say. The chip bench's format gives no grid point.
+        if (chip_format)
+            check(result[1:0] !== 2'b00 && result[1:0] !== 2'b11,
+                  $sformatf("RESULT status 0x%02h is neither DECODED nor UNDECODABLE", result[7:0]));
+        else if (result[0] === 1'b1)
             check(block[WORD_POS_X] === {12'h0, true_x} && block[WORD_POS_Y] === {12'h0, true_y},
                   $sformatf("decoded (%0d, %0d), the pose is at (%0d, %0d)", block[WORD_POS_X], block[WORD_POS_Y],
                             true_x, true_y));
@@ -233,8 +250,10 @@ module edge_tb;
 
         if (!$value$plusargs("case=%s", case_name))
             $fatal(1, "BENCH FAIL no +case=NAME given");
-        load_expected({"tests/cases/chip_edge/", case_name, ".exp"});
-        u_sensor.load({"tests/cases/chip_edge/", case_name, ".pix"});
+        if ($value$plusargs("dir=%s", case_dir))
+            chip_format = 1'b1;
+        load_expected({"tests/cases/", case_dir, "/", case_name, ".exp"});
+        u_sensor.load({"tests/cases/", case_dir, "/", case_name, ".pix"});
         u_sensor.rows = int'(expected[EXPECT_LINES]);
         u_sensor.line_blank = LINE_BLANK;
 

@@ -11,7 +11,8 @@ pads=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/verilog
 mkdir -p "$work"
 cd "$root"
 
-cases="last_column first_line first_column first_line_2 last_line"
+# Edge-cut frames, then the chip cases in tests/cases/replacement
+cases="last_column first_line first_column first_line_2 last_line replacement/margin1 replacement/margin2"
 total=$(echo $cases | wc -w)
 
 # ----------------------------------------------------------------------------
@@ -55,15 +56,20 @@ fi
 passed=0
 failed=0
 for name in $cases; do
-    "$work/obj/edge_tb" +case=$name > "$work/$name.log" 2>&1
+    case $name in
+        */*) args="+dir=${name%/*} +case=${name#*/}" ;;
+        *)   args="+case=$name" ;;
+    esac
+    log=$work/$(echo $name | tr / _).log
+    "$work/obj/edge_tb" $args > "$log" 2>&1
     status=$?
-    grep '^bench:' "$work/$name.log"
-    if [ $status -eq 0 ] && grep -q '^BENCH PASS$' "$work/$name.log" \
-        && ! grep -Eq 'BENCH FAIL|%Error|Assertion failed' "$work/$name.log"; then
+    grep '^bench:' "$log"
+    if [ $status -eq 0 ] && grep -q '^BENCH PASS$' "$log" \
+        && ! grep -Eq 'BENCH FAIL|%Error|Assertion failed' "$log"; then
         echo "$name: PASS"
         passed=$((passed + 1))
     else
-        grep -E 'BENCH FAIL|%Error|Assertion failed' "$work/$name.log" | head -20
+        grep -E 'BENCH FAIL|%Error|Assertion failed' "$log" | head -20
         echo "$name: FAIL"
         failed=$((failed + 1))
     fi
