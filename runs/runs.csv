@@ -55,3 +55,7 @@ signoff_cut,e1683bb on the layout of run layout_cut,2,sign-off of the chip (SIGN
 signoff_cut_eco,e1683bb on the same layout,2,metal-only ECO and sign-off (SIGNOFF OPEN: locked chip cases),45328,0.891,0.000,0.117,none,0,58.37,2212,signoff_cut.rst
 patterns_cut,c5130df on the netlists of run layout_cut,2,stuck-at patterns of both chips (test coverage 98.94% / 98.88% collapsed),not read,not read,not read,not read,not read,not read,not measured,2212,signoff_cut.rst
 cross_check_cut,e1683bb on the netlists of run layout_cut,2,planted-fault cross-check of both chips (CROSS-CHECK PASS; 100 of 100 detected fail on each),not read,not read,not read,not read,not read,not read,not measured,2212,signoff_cut.rst
+mutants_cases,working tree with the locked cases before 625d537,2,"bench, coverage and mutants of the chip and the ECO without an extra bench (mutants FAIL: 24 of 30)",not read,not read,not read,not read,not read,not read,not measured,2212,signoff_cases.rst
+faults_cases,working tree with the replacement frames before 625d537,2,faults of the extremes run planted in copies of the RTL (margin1 and margin2 caught only by their replacements),not read,not read,not read,not read,not read,not read,not measured,2212,signoff_cases.rst
+signoff_cases,625d537 (clean clone) on a layout equal to that of run layout_cut,2,sign-off of the chip (SIGNOFF PASS),45328,0.891,0.000,0.117,none,0,58.37,2212,signoff_cases.rst
+signoff_cases_eco,625d537 (clean clone) on the same layout,2,metal-only ECO and sign-off (SIGNOFF PASS),45328,0.891,0.000,0.117,none,0,58.37,2212,signoff_cases.rst
