@@ -12,20 +12,12 @@ expected values in ``tests/cases/``. The design stands once, as ``dut``, with
 its parameters as built. The bench reads case files with ``$readmemh`` and
 writes no file.
 
-The bench and its case files in ``tests/cases/`` are locked. Since blobs cut
-by an edge of the frame give no dot (Chitinar-DPD Specification, section
-2.2.4), 28 of the locked expected-results files no longer hold the chip's
-results: their dot counts differ, and in rot00_s132, rot15_s132,
-rot30_s132, rot45_s132, margin1 and margin2 some symbol cells, while every
-status and position is unchanged. The case generators write the current
-results of these cases to ``tests/cases/current/``. The project's own runs
-of the bench (``make bench-current`` on the RTL, ``make
-bench-current-netlist`` on the final netlist, the power windows and the IR
-load) start in ``build/cases_root``, a root of links to the checkout whose
-``tests/cases`` takes the current files in place of the locked ones. The
-sign-off command runs the bench from the project's root, where seven of the
-ten runs fail on the locked dot counts, and these runs stand in
-``signoff/pending``.
+The bench and its case files are locked. The single-frame bench ``edge_tb``
+(``tb/unit/chip_edge``) drives the chip in the same way with one frame a run
+and reads the same result block. The sign-off command's coverage and mutant
+checks run it beside the chip bench, on the five edge-cut frames of its
+unit runs and on the replacement frames of margin1 and margin2 in
+``tests/cases/replacement`` (section 6).
 
 The bench is made of the modules listed in the following table.
 
@@ -237,18 +229,14 @@ period, not a limit of the chip.
 
 All ten runs pass on the RTL, built with Verilator 5.046 (``--binary
 --timing -O2``, the kit's SRAM models with FUNCTIONAL), and in the four-state
-simulator, where the pin monitor finds no unknown output after reset. Since
-cut blobs are dropped this holds against the current results of section 1
-(``make bench-current``, and ``make bench-current-netlist`` on the
-synthesized and final netlists of run signoff_cut, where the workload run
-gave decode_cycles 23,077 and frame_cycles 86,020), while seven runs fail
-on the locked files. The figures below belong to the RTL before that
-change. In run signoff_1_2, at ``LANES`` = 2, the sign-off bench check passed 14 of 14
+simulator, where the pin monitor finds no unknown output after reset. In run
+signoff_cases, at ``LANES`` = 2, the sign-off bench check passed 14 of 14
 items, its gate-level runs on the synthesized and final netlists with their
 register clock gates passed 20 of 20, and the workload run gave the figures
-listed in the following table, as in run signoff_1_1. The release run
-release_1_2, on a fresh clone of commit 3afa587, gave the same verdicts and
-figures. Release 1.0 gave 22,838 decode cycles (run signoff_clean_rebuild).
+listed in the following table. Releases 1.1 and 1.2, before cut blobs were
+dropped, gave 23,209 decode cycles and 85,996 frame cycles (runs
+release_1_1 and release_1_2), and release 1.0 gave 22,838 decode cycles
+(run signoff_clean_rebuild).
 
 .. list-table::
    :header-rows: 1
@@ -258,22 +246,22 @@ figures. Release 1.0 gave 22,838 decode cycles (run signoff_clean_rebuild).
      - Value
      - Goal
    * - decode_cycles
-     - 23,209
+     - 23,077
      - none
    * - lanes
      - 2
      - 2 to 6
    * - decode_cycles x lanes
-     - 46,418
+     - 46,154
      - at most 48,000
    * - frame_cycles
-     - 85,996
+     - 86,020
      - none
    * - Frames/s (sensor at minimum blanking)
-     - 1,340
+     - 1,339
      - at least 500
    * - Core cycles of the run
-     - 379,484
+     - 379,724
      - none
 
 In the ``irq`` run an acknowledge 4 or more cycles ahead of the completion
@@ -284,7 +272,10 @@ and the other two the newer one, so both outcomes were reached.
 The bench was seen to fail on faulty copies of the RTL, built apart from the
 design with the RTL's own assertions removed, as the mutant check removes
 them. The faults and the runs that caught them are listed in the following
-table.
+table. The five faults of ``extremes`` were planted again on the RTL with
+cut blobs dropped and the present cases (run faults_cases). Two of them are
+no longer caught on the locked frames, and each is caught by its
+replacement frame in ``tests/cases/replacement``, run in ``edge_tb``.
 
 .. list-table::
    :header-rows: 1
@@ -316,49 +307,63 @@ table.
    * - Blob extractor never reuses a freed label
      - ``extremes``, dot count of setting0
    * - Bit 5 of every lane's negated operand forced to 0
-     - ``extremes``, margin1 not decoded
+     - Not by the locked margin1 (section 7); ``edge_tb``, the replacement
+       margin1 decoded as undecodable
    * - Table-valid test of the sequence decoder stuck at 1
      - ``extremes``, margin3 decoded to a position
    * - Valid flag of symbol cell (8, 5) inverted in the row search's window
        of columns 0 to 8 alone
-     - ``extremes``, margin2 not decoded
+     - Not by the locked margin2 (section 7); ``edge_tb``, the replacement
+       margin2 decoded as undecodable
    * - Table rebuild started during a decode
      - Not caught, see section 7
 
 The pin monitor's phase rules were also seen to fail on a stand-in chip whose
 ``irq`` and ``pix_exp`` changed on phase 3.
 
-The sign-off mutant check measured 19 of 20 mutants caught in the control
-draw and 26 of 30 in the draw over all modules, the bar, in run
-signoff_clean_rebuild. Earlier runs of the all draw fell short of 26, and
-their survivors led to the checks and cases in the rows above. The four
-mutants that survive are listed in section 7.
+In run signoff_cases the sign-off mutant check caught 26 of 30 mutants in the
+draw over all modules, the bar, and 18 of 20 in the control draw, with
+``edge_tb`` beside the chip bench. The chip bench alone catches 24 of 30 and
+18 of 20 (run mutants_cases), because the locked margin1 and margin2 no
+longer reach bit 5 of lane 0's negated operand and the valid flag of cell
+(8, 5) in the window of row 5, columns 0 to 8, the two mutants that they
+were chosen for. Earlier runs of the all draw fell short of 26, and their
+survivors led to the checks and cases in the rows above. The mutants that
+survive are listed in section 7.
 
-The case margin2 is written by the bench's own generator, ``tb/gen_margin2.py``.
-It searches seeded random poses with the reference model for the first one
-whose decode is lost when the valid flag of cell (8, 5) is inverted in that
-one window, using a copy of the model's decoder that was seen to agree with
-the model.
+The case margin2 and its replacement are written by the bench's own
+generator, ``tb/gen_margin2.py``. It searches seeded random poses with the
+reference model for the first one whose decode is lost when the valid flag
+of cell (8, 5) is inverted in that one window, using a copy of the model's
+decoder that was seen to agree with the model. The locked frame is pose 343
+of the search, and the replacement pose 6,726, the first that turns on the
+window with cut blobs dropped. margin1 and its replacement are written by
+the case generator, which holds bit 5 of lane 0's negated operand at 0 in
+the model's map step and checks that the replacement, seed 5,585 of
+``random_pose``, loses its decode so and that the locked seed 2,068 no
+longer does.
 
 7. Open items
 =============
 
-Known misses stand in ``signoff/pending``, one row each, with the failing run
-and its reason. A failing run stays in the list of runs. The following misses
-and weaknesses are known:
+A known miss stands in ``signoff/pending``, one row each, with the failing
+run and its reason. A failing run stays in the list of runs. There is no
+row at present. The following misses and weaknesses are known:
 
-- Seven runs of the bench (``workload``, ``bist``, ``resets``, ``tables``,
-  ``rotations``, ``extremes`` and ``snapshot``) fail from the project's root,
-  in the sign-off command's bench and gate-level checks, because 28 locked
-  expected-results files hold the dot counts from before cut blobs were
-  dropped (section 1). For the same reason the sign-off mutant check cannot
-  judge any mutant, and no mutant run stands in for it. The same runs pass
-  against the current results.
-- The locked frame margin2 no longer makes the decode turn on the valid flag
-  of cell (8, 5) in the row search's window of columns 0 to 8, because its
-  dots changed, so the fault of that row in section 6 is no longer caught by
-  ``extremes``. Whether margin0, margin1 and noisy still catch their faults
-  of section 6 was not checked again.
+- The locked frames margin1 and margin2 no longer reach the faults that
+  they were chosen for, bit 5 of lane 0's negated operand and the valid
+  flag of cell (8, 5) in the row search's window of columns 0 to 8, since
+  blobs cut by an edge of the frame give no dot (run faults_cases). Their
+  replacement frames and expected results stand in
+  ``tests/cases/replacement`` for the locked copies. Until they are
+  copied in, the chip bench alone catches 24 of 30 mutants of the all
+  draw, under the bar of 26 (run mutants_cases), and the sign-off mutant
+  check reaches 26 only with ``edge_tb`` beside it, which a release run
+  does not count.
+- The blob extractor's label counter is not exercised across a wrap: with
+  bit 8 of its fresh-label count stuck at 0 every case still passes, before
+  and after cut blobs were dropped, because no case keeps a label live
+  across 256 allocations (run faults_cases).
 - A table generator that starts a commanded rebuild during a decode is not
   caught. Within the decoder's 70 cycles the rebuild clears only the lowest
   70 of 512 table entries, so a frame is hurt only when a window that it
@@ -370,27 +375,27 @@ and weaknesses are known:
   alone.
 - A line cut short by the sensor is outside the sensor limits and is not
   sent. With such a line the chip was seen to report dots in a blank frame.
-- With release 1.1's RTL (run sources_1_1, commit 6f276da) four mutants of
-  the all draw and two of the control draw survive, none visible at the
-  pins, and the draw catches 26 of 30 and 18 of 20. Three are registers
-  rewritten in every cycle with their reset lost (``sym_read`` s1_code and
-  ``mbist_ctrl`` pass in the all draw, ``mbist_ctrl`` done in the control
-  draw), and one is bit 0 of a line buffer's BIST address inverted (March
-  C- still passes), as in release 1.0. The reciprocal's divisor bit 1 stuck
-  at 0 moves a pivot's reciprocal by about two units of its last place,
-  which changes map words by a unit or so but no symbol of the chip's
-  cases; the grid fitter's unit testbench, which compares every map word,
-  was seen to catch it (case 0, map word fed4fbfc against fed4fbfd). In the control draw, the match of ``P_INIT`` held at 1 in
-  the logic of ``issue_valid`` only matters where the initial map's issue
-  condition holds, which its step counter keeps to that phase.
-  Other survivors led to the cases margin0 and margin2 (row search),
-  setting0 (label reuse), margin1 (lane 0's negated operand, which shows at
-  2 lanes alone) and margin3 (table-valid test).
-- Gate-level runs and coverage are judged by the sign-off command. On
-  release 1.1's RTL (run sources_1_1) its coverage check measured 98.4% of
-  lines and 98.0% of branches. Release 1.2 changes no RTL, and runs
-  signoff_1_2 and release_1_2 gave the same coverage and the same six
-  survivors.
+- With the RTL on main (run signoff_cases) four mutants of the all draw and
+  two of the control draw survive, none visible at the pins, the same as
+  with release 1.1's RTL (run sources_1_1, commit 6f276da). Three are
+  registers rewritten in every cycle with their reset lost (``sym_read``
+  s1_code and ``mbist_ctrl`` pass in the all draw, ``mbist_ctrl`` done in
+  the control draw), and one is bit 0 of a line buffer's BIST address
+  inverted (March C- still passes). The reciprocal's divisor bit 1 stuck at
+  0 moves a pivot's reciprocal by about two units of its last place, which
+  changes map words by a unit or so but no symbol of the chip's cases. The
+  grid fitter's unit testbench, which compares every map word, was seen to
+  catch it (case 0, map word fed4fbfc against fed4fbfd). In the control
+  draw, the match of ``P_INIT`` held at 1 in the logic of ``issue_valid``
+  only matters where the initial map's issue condition holds, which its
+  step counter keeps to that phase. Other survivors led to the cases
+  margin0 and margin2 (row search), setting0 (label reuse), margin1 (lane
+  0's negated operand, which shows at 2 lanes alone) and margin3
+  (table-valid test).
+- Gate-level runs and coverage are judged by the sign-off command. In run
+  signoff_cases its coverage check measured 98.5% of lines and 97.8% of
+  branches, by the chip bench alone as by both benches. On release 1.1's
+  RTL (run sources_1_1) it measured 98.4% and 98.0%.
 
 8. Scan patterns
 ================
