@@ -42,8 +42,8 @@ The runs are listed below.
   duty-cycle-report picture``, then ``make -k power-window-ir
   power-correlation``.
 - CI: ``.ci/run`` on a fresh clone of commit 625d537 with an empty HOME
-  passed in 403 s, beside a layout run, and again on the
-  commit that records these runs (README).
+  passed in 403 s, beside a layout run, and on a fresh clone of commit
+  ac9624b, which records these runs, in 403 s.
 
 2. Locked frames that no longer reach their faults
 ==================================================

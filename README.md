@@ -8,7 +8,7 @@ results, registers and memory BIST over an SPI slave and gets one interrupt per
 decoded frame. The chip, `dpd_chip`, is built in IHP SG13G2 at 115.2 MHz: one
 flat core with seven SRAMs inside a 50-pad ring.
 
-![Placed chip with its standard cells coloured by unit (legend in the picture), the seven SRAMs and the pad ring, drawn by make picture from the layout of commit 5d0a70f, run signoff_cut](doc/layout.png)
+![Placed chip with its standard cells coloured by unit (legend in the picture), the seven SRAMs and the pad ring, drawn by make picture from the layout of commit 625d537, run signoff_cases](doc/layout.png)
 
 `doc/layout_wiring.png` shows the Metal4 wiring of the same layout.
 
@@ -39,9 +39,18 @@ Release 1.1 is commit 89d7254 (run release_1_1) and release 1.0 commit
 1e12371 (run release_1_0).
 
 **The design on main** differs from release 1.2 by two RTL changes and by
-the layout's SRAM observation stage of the release 1.3 work, and is **not
-signed off**: its sign-off runs end SIGNOFF OPEN, with the checks that run
-the chip bench's locked cases on the pending list.
+the layout's SRAM observation stage of the release 1.3 work. It is signed
+off at commit 625d537: on a fresh clone with an empty build folder, `make
+signoff` rebuilt the layout from synthesis and ran the whole sign-off of
+`dpd_chip` and of the LED ECO, both SIGNOFF PASS (runs signoff_cases and
+signoff_cases_eco, `runs/signoff_cases.rst`), with the project's checks
+and memory BIST over SPI on both final netlists. Its pattern targets stopped
+there at the build of the pattern generator, because the machine lacked
+the SAT library's headers (Debian's `libcadical-dev`, see Tools), and the
+make failed. Once the package was installed, `make patterns
+patterns-self-check patterns-power` ran in the same clone and passed on
+both final netlists, and the STIL files equal those of run signoff_cut.
+Main is not a release.
 
 - The blob extractor drops every blob that an edge of the frame cuts, that
   is every blob with a dark pixel in the first line, the first or last
@@ -59,33 +68,24 @@ the chip bench's locked cases on the pending list.
   (commit aff0f38), so that the BIST register and STATUS never read idle
   between the end of BIST and the rebuild of the tables.
 
-The chip bench and its case files are locked, and 28 of the locked
-expected-results files hold the dot counts, and in six some symbol cells,
-from before cut blobs were dropped; every status and position in them is
-unchanged. From the project's root 7 of the bench's 10 runs therefore fail,
-and with them the sign-off command's bench, gate-level, coverage, mutant,
-power, IR and goal checks (all listed in `signoff/pending`). The case
-generators write the current results to `tests/cases/current/`, and the
-project's own runs of the locked bench take them from `build/cases_root`
-(Chitinar-DPD Test Plan, section 1): all 10 runs pass on the RTL (`make
-bench-current`, in CI), on the synthesized and on the final netlist (`make
-bench-current-netlist`), and over them the simulator's counters cover
-96.9% of the RTL lines (`make coverage-current`, in CI). The power and IR
-figures below come from the project's own power windows and IR check on the
-same workload.
+The chip bench and its case files are locked, and their expected results
+hold the chip's results with cut blobs dropped. Two locked frames no longer
+reach the faults that they were chosen for: margin1 misses bit 5 of lane
+0's negated operand, and margin2 misses the row search's window of row 5,
+columns 0 to 8. The chip bench alone therefore catches 24 of the 30 mutants
+of the sign-off draw over all modules, under the bar of 26 (run
+mutants_cases). Replacement frames with their expected results stand in
+`tests/cases/replacement` for the locked copies. The single-frame chip
+bench `edge_tb` runs them, and the sign-off command counts it as an extra
+bench, with which the draw catches 26 of 30. A release run does not count an
+extra bench, so release 1.3 waits for the locked copies to be replaced
+(Chitinar-DPD Test Plan, section 7).
 
-The chip was laid out again from synthesis, with no metal ECO (run
-layout_cut, fresh clone of commit 80de5d6, views committed in 5d0a70f).
-`make signoff` on that clone gave SIGNOFF FAIL for `dpd_chip` and
-`dpd_chip_eco`, because the coverage, power, IR and goal rows were not yet
-in `signoff/pending` when it started, with every other check passed or
-listed; whole runs of both on the same layout with the rows in place (runs
-signoff_cut and signoff_cut_eco) gave SIGNOFF OPEN, 24 and 25 checks
-passed, with bench, coverage, mutants, gatesim, power, IR and goals open. The project's checks of
-the routed chip, memory BIST over SPI on both final netlists and the scan
-patterns of both passed (`runs/signoff_cut.rst`). Setup slack is +0.891 ns
-at the slow corner and hold +0.117 ns at the fast corner; the whole workload
-window takes 19.16 mW.
+The layout is the one of run layout_cut, rebuilt from synthesis with no
+metal ECO: the final DEF of run signoff_cases is byte for byte that of run
+layout_cut (views committed in 5d0a70f). Setup slack is +0.891 ns at the
+slow corner and hold +0.117 ns at the fast corner, and sign-off gives the
+workload 19.03 mW.
 
 **Release 1.3**, the production scan test, is in progress and not yet
 released, so release 1.2 stays the signed-off release. Stuck-at patterns of
@@ -95,7 +95,7 @@ front of the SRAMs, which the patterns could not see (run atpg_1_2). A
 layout stage therefore observes the SRAM inputs in test mode, through a mux
 in front of each read-data register and XOR gates tapped at the macro pins
 (commit 1fa1203, Chitinar-DPD Specification, section 10.4), with the RTL
-unchanged. On main's present layout (run signoff_cut) the delivered sets
+unchanged. On main's layout (run signoff_cases) the delivered sets
 reach 98.94% test coverage uncollapsed and 98.88% collapsed on both the chip
 and the ECO, with every redundant fault proved and the proof checked, and
 every pattern of each STIL file passes the four-state bench on its final
@@ -103,9 +103,9 @@ netlist; every shift and capture window stays under 4.4 mV of static IR
 drop at 1.25 times its load, below the scan IR case. Of the faults planted
 one at a time in each netlist, all 100 that the generator calls detected
 failed the bench at the pattern it names, and the 31 others passed (run
-cross_check_cut). The release
-run is open (see the open items). The following table gives the scan test
-figures of run signoff_cut unless a row names another.
+cross_check_cut, on the same layout). The release run is open (see the open
+items). The following table gives the scan test figures of run
+signoff_cases unless a row names another.
 
 | Figure | `dpd_chip` | `dpd_chip_eco` |
 |---|---|---|
@@ -123,7 +123,7 @@ figures of run signoff_cut unless a row names another.
 
 The main figures are given in the following table.
 
-| Figure | Release 1.0 (1e12371, release_1_0) | Release 1.1 (89d7254, release_1_1) | Release 1.2 (3afa587, release_1_2) | Main (5d0a70f, signoff_cut, not signed off) |
+| Figure | Release 1.0 (1e12371, release_1_0) | Release 1.1 (89d7254, release_1_1) | Release 1.2 (3afa587, release_1_2) | Main (625d537, signoff_cases) |
 |---|---|---|---|---|
 | Grid fitter `u_gfit`, synthesized cells | 25,125 | 18,817 | 16,898 | 16,994 |
 | Chip, synthesized cells (sign-off count) | 45,829 | 39,256 | 32,358 | 32,559 |
@@ -134,31 +134,30 @@ The main figures are given in the following table.
 | Setup slack, slow corner (func, bist) | +1.015 ns | +1.069 ns | +1.063 ns | +0.891 ns |
 | Setup slack, shift, slow corner | +15.774 ns | +15.586 ns | +14.278 ns | +15.631 ns |
 | Hold slack, fast corner | +0.084 ns | +0.133 ns | +0.112 ns | +0.117 ns |
-| Decode cycles x lanes | 45,676 | 46,418 | 46,418 | 46,154 (printed by the failing workload run) |
-| Frame rate | 1,340 frames/s | 1,340 frames/s | 1,340 frames/s | 1,339 frames/s (printed by the failing workload run) |
-| Power, workload, typical corner (sign-off) | 30.88 mW | 30.47 mW | 18.80 mW | not measured by sign-off; whole window 19.16 mW |
+| Decode cycles x lanes | 45,676 | 46,418 | 46,418 | 46,154 |
+| Frame rate | 1,340 frames/s | 1,340 frames/s | 1,340 frames/s | 1,339 frames/s |
+| Power, workload, typical corner (sign-off) | 30.88 mW | 30.47 mW | 18.80 mW | 19.03 mW |
 | Power, decode of one frame / frame period / idle | not measured | 50.29 / 33.32 / 17.89 mW | 33.29 / 20.00 / 9.87 mW | 33.68 / 20.41 / 9.95 mW |
 | Power, scan shift | not measured | 48.19 mW | 44.77 mW | 45.74 mW |
 | Core power at 500 frames/s | not measured | 20.06 mW | 10.06 mW | 10.27 mW |
-| Static IR drop, functional (VDD, VSS) | 0.278%, 0.221% | 0.284%, 0.219% | 0.159%, 0.129% | 0.161%, 0.142% (`make verify-ir`) |
+| Static IR drop, functional (VDD, VSS) | 0.278%, 0.221% | 0.284%, 0.219% | 0.159%, 0.129% | 0.158%, 0.139% |
 | Static IR drop, scan shift x 1.25 (VDD, VSS) | 7.59 mV, 5.36 mV | 7.69 mV, 6.10 mV | 9.29 mV, 4.77 mV | 9.71 mV, 5.00 mV |
 | Clock insertion, latest pin | 2.384 ns | 2.117 ns | 2.487 ns | 2.410 ns |
 | Clock tree buffers, spread over all clock pins | not measured | 1,266, 0.113 ns | 2,463, 0.375 ns | 2,493 cells, 0.163 ns |
 | Spare distance | 131.1 um | 125.6 um | 121.6 um | 118.9 um |
-| Coverage, lines / branches | 97.8% / 97.2% | 98.4% / 98.0% | 98.4% / 98.0% | not measured by sign-off; 96.9% of lines by the simulator's counters |
-| Mutants, all / control | 26 of 30, 19 of 20 | 26 of 30, 18 of 20 | 26 of 30, 18 of 20 | not judged |
+| Coverage, lines / branches | 97.8% / 97.2% | 98.4% / 98.0% | 98.4% / 98.0% | 98.5% / 97.8% |
+| Mutants, all / control | 26 of 30, 19 of 20 | 26 of 30, 18 of 20 | 26 of 30, 18 of 20 | 26 of 30 (24 by the chip bench alone), 18 of 20 |
 
 The windows and scan-shift power come from `make power-windows` (run
 power_breakdown_1_1 for release 1.1, and for release 1.2 run
 power_breakdown_1_2 and the same target in the release's clone, which gave
-the same figures; for main, the same target on the layout of run
-signoff_cut, from the root of current cases), the clock tree buffers and
-spread from `make clock-tree-report` (for main, the clock tree's cells in
-the power report), and the rest of each column from the run that heads it.
-Main's grid fitter count comes from the synthesis's units report, its
-registers behind the clock gates were not counted, and its IR drop comes
-from `make verify-ir` on the workload's activity, because sign-off measured
-no power or IR on it (see the open items).
+the same figures; for main, the same target in the clone of run
+signoff_cases), the clock tree buffers and spread from `make
+clock-tree-report` (for main, the clock tree's cells in the power report),
+and the rest of each column from the run that heads it. Main's grid fitter
+count comes from the synthesis's units report, and its registers behind the
+clock gates were not counted. Main's mutant figures count the single-frame
+chip bench beside the chip bench (see the status above).
 
 **RTL freeze** held at commit 86ebddc through releases 1.1 and 1.2, and was
 lifted after them for two changes, the BIST controller's `busy` held
@@ -174,67 +173,64 @@ command times it whole and the project's flat timing across a hierarchy does
 not apply.
 
 The following table gives each target of the specification against the
-result of main's layout (commit 5d0a70f), from its sign-off run signoff_cut
+result of main (commit 625d537), from its sign-off run signoff_cases
 unless the row names another run. Release 1.2's figures are in
 `runs/release_1_2.rst`, release 1.1's in `runs/release_1_1.rst` and release
 1.0's in `runs/release_1_0.rst`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 8.68 ns (115.2 MHz) | setup slack +0.891 ns at the slow corner, TNS 0 in every mode, every clock gate's check met | signoff_cut |
-| Hold | met at the fast corner | +0.117 ns (fast), +0.195 ns (typical), +0.327 ns (slow) | signoff_cut |
-| Port budgets (pixel 22.5 ns, SPI 45 ns, `rst_n`/`irq` 40%) | met in every mode | met (slack check 63 of 63 items); least `spi_cs_n` setup +2.776 ns and `rst_n` setup +2.923 ns (slow), pixel input hold +2.207 ns (fast) | signoff_cut, `make port-slack-report` |
-| Clock insertion from the `clk` pad | at most 3.5 ns | 2.410 ns at the latest pin, 2.311 ns mean at the port registers, slow corner | `make check-clock-insertion` in signoff_cut |
-| Workload power (power recovery of release 1.2) | at most 24.4 mW at the typical corner, 20% below release 1.1 | not measured by sign-off (open); the whole workload window of `make power-windows` takes 19.16 mW, 37% below release 1.1's 30.47 mW, and every window is lower than release 1.1's | `make power-windows` on signoff_cut's layout |
-| Back-end cycles x lanes | at most 48,000 | 23,077 x 2 = 46,154, printed by the workload run, which fails on the locked cases and passes on the current ones; sign-off takes no figure (open) | `+test=workload`, `make bench-current` |
-| Frame rate | at least 500 frames/s | 1,339 frames/s (86,020 cycles a frame), from the same run (open) | `+test=workload`, `make bench-current` |
-| Synthesized cells (release 1.2) | at most release 1.1's 39,256 | 32,559 | signoff_cut |
+| Core clock | 8.68 ns (115.2 MHz) | setup slack +0.891 ns at the slow corner, TNS 0 in every mode, every clock gate's check met | signoff_cases |
+| Hold | met at the fast corner | +0.117 ns (fast), +0.195 ns (typical), +0.327 ns (slow) | signoff_cases |
+| Port budgets (pixel 22.5 ns, SPI 45 ns, `rst_n`/`irq` 40%) | met in every mode | met (slack check 63 of 63 items); least `spi_cs_n` setup +2.776 ns and `rst_n` setup +2.923 ns (slow), pixel input hold +2.207 ns (fast) | signoff_cases, `make port-slack-report` |
+| Clock insertion from the `clk` pad | at most 3.5 ns | 2.410 ns at the latest pin, 2.311 ns mean at the port registers, slow corner | `make check-clock-insertion` in signoff_cases |
+| Workload power (power recovery of release 1.2) | at most 24.4 mW at the typical corner, 20% below release 1.1 | 19.03 mW, 38% below release 1.1's 30.47 mW; the whole workload window of `make power-windows` takes 19.16 mW | signoff_cases, `make power-windows` |
+| Back-end cycles x lanes | at most 48,000 | 23,077 x 2 = 46,154 (goal check passed) | signoff_cases |
+| Frame rate | at least 500 frames/s | 1,339 frames/s (86,020 cycles a frame, goal check passed) | signoff_cases |
+| Synthesized cells (release 1.2) | at most release 1.1's 39,256 | 32,559 | signoff_cases |
 | Grid fitter cells | at most 17,500 in the chip's synthesis (area recovery of release 1.1) | 16,994 | units report of layout_cut |
-| Placed cells | nearest 31,000 within the budget, `LANES` 2 to 6 | 45,328 routed (37,005 at placement), `LANES` = 2; 4 lanes missed the back-end budget in release 1.1 | signoff_cut, lanes_1_1 |
-| Die | square, from the netlist at 53%, at most 5,267,025 um2 | 2,212 um square, 4,892,944 um2 | signoff_cut |
-| Starting utilization | 53% | 53.8% at legal placement, 58.4% routed | floorplan check, signoff_cut |
-| Static IR drop, 1.25 x the higher load | at most 2% (24 mV) per rail | scan shift binds: VDD 9.71 mV (0.81%), VSS 5.00 mV (0.42%); functional 2.41 / 2.12 mV, decode window 4.60 / 3.38 mV | `make verify` and `make power-window-ir` on signoff_cut's layout |
-| Static IR drop, functional load | at most 2% | not measured by sign-off (open); VDD 0.161% (1.93 mV), VSS 0.142% (1.70 mV) in `make verify-ir` | `make verify` on signoff_cut's layout |
-| DRC | clean, no waiver | clean (drc check 3 of 3 items, the kit's deck and density) | signoff_cut |
-| LVS | clean | clean | signoff_cut |
-| Antennas | clean | clean | signoff_cut |
-| Routing | no violation, no open net | 0 violations, 0 opens | signoff_cut |
-| Spare groups | every cell within 150 um | 118.9 um worst | `make check-spares` in signoff_cut |
-| Scan | four chains, every clock gate open in shift | 4 chains of 1,550 to 1,551 flops, shift simulated through each; 858 register gates on `scan_en`, 5 unit gates on `test_mode` | `make verify`, floorplan check in signoff_cut |
-| Memory BIST on the final netlists | passes, read over SPI | all seven SRAMs pass on the frozen and the ECO netlist (0x00000003); a planted fault in `u_dots_ram1` is read as that SRAM's failure alone (0x00001001) | `make bist-record bist-fault` in signoff_cut |
-| RTL against the final netlist | equal | passed (rtl 7 of 7 items), 135 of 20,131 compare points resting on 20,000 random cycles, with `scan_en` and the observation muxes' selects held at 0 | signoff_cut |
-| Chip bench | every run passes | 3 of 10 runs pass from the project's root, 7 fail on the locked dot counts (open); 10 of 10 pass on the current cases, on the RTL and on the synthesized and final netlists | signoff_cut, `make bench-current bench-current-netlist` |
-| Coverage | 90% lines and branches | not measured by sign-off (open); 96.9% of RTL lines by the simulator's counters over the ten runs on the current cases | `make coverage-current` |
-| Mutants | 26 of 30, 14 of 20 | not judged (open), no stand-in | signoff_cut |
-| Metal-only LED ECO | base layers equal to the frozen GDS | frozen table 11 of 11; only the routing layers differ from the frozen GDS | signoff_cut_eco |
-| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | built for the chip and the ECO by `make views`; the committed LEF and Liberty files equal a fresh build | rebuilt check (4 of 4) in signoff_cut |
-| Stuck-at test coverage (release 1.3) | at least 98% on both final netlists | 98.94% uncollapsed, 98.88% collapsed, on both | `make patterns` in signoff_cut |
-| Crosstalk bound (the project's own analysis) | setup and hold at least 0 with coupling at Miller factors 2 (setup, slow) and 0 / 2 (hold, fast) | +0.569 ns setup, +0.114 ns hold | `make crosstalk-report` on signoff_cut's layout |
-| CI | within 20 minutes | 293 s (4.9 min) at commit 186fd7d | `.ci/run` on a fresh clone with an empty HOME |
+| Placed cells | nearest 31,000 within the budget, `LANES` 2 to 6 | 45,328 routed (37,005 at placement), `LANES` = 2; 4 lanes missed the back-end budget in release 1.1 | signoff_cases, lanes_1_1 |
+| Die | square, from the netlist at 53%, at most 5,267,025 um2 | 2,212 um square, 4,892,944 um2 | signoff_cases |
+| Starting utilization | 53% | 53.8% at legal placement, 58.4% routed | floorplan check, signoff_cases |
+| Static IR drop, 1.25 x the higher load | at most 2% (24 mV) per rail | scan shift binds: VDD 9.71 mV (0.81%), VSS 5.00 mV (0.42%); functional 2.41 / 2.12 mV, decode window 4.60 / 3.38 mV | `make verify` and `make power-window-ir` in the clone of signoff_cases |
+| Static IR drop, functional load | at most 2% | VDD 0.158% (1.90 mV), VSS 0.139% (1.67 mV) (ir check 2 of 2 items) | signoff_cases |
+| DRC | clean, no waiver | clean (drc check 3 of 3 items, the kit's deck and density) | signoff_cases |
+| LVS | clean | clean | signoff_cases |
+| Antennas | clean | clean | signoff_cases |
+| Routing | no violation, no open net | 0 violations, 0 opens | signoff_cases |
+| Spare groups | every cell within 150 um | 118.9 um worst | `make check-spares` in signoff_cases |
+| Scan | four chains, every clock gate open in shift | 4 chains of 1,550 to 1,551 flops, shift simulated through each; 858 register gates on `scan_en`, 5 unit gates on `test_mode` | `make verify`, floorplan check in signoff_cases |
+| Memory BIST on the final netlists | passes, read over SPI | all seven SRAMs pass on the frozen and the ECO netlist (0x00000003); a planted fault in `u_dots_ram1` is read as that SRAM's failure alone (0x00001001) | `make bist-record bist-fault` in signoff_cases |
+| RTL against the final netlist | equal | passed (rtl 7 of 7 items), 135 of 20,131 compare points resting on 20,000 random cycles, with `scan_en` and the observation muxes' selects held at 0 | signoff_cases |
+| Chip bench | every run passes | 10 of 10 runs from the project's root (bench check 14 of 14 items), and on the synthesized and final netlists (20 of 20) | signoff_cases |
+| Coverage | 90% lines and branches | 98.5% of lines, 97.8% of branches | signoff_cases |
+| Mutants | 26 of 30, 14 of 20 | 26 of 30 and 18 of 20 with the single-frame chip bench beside the chip bench; 24 of 30 by the chip bench alone, under the bar (open) | signoff_cases, mutants_cases |
+| Metal-only LED ECO | base layers equal to the frozen GDS | frozen table 11 of 11; only the routing layers differ from the frozen GDS | signoff_cases_eco |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | built for the chip and the ECO by `make views`; the committed LEF and Liberty files equal a fresh build | rebuilt check (4 of 4) in signoff_cases |
+| Stuck-at test coverage (release 1.3) | at least 98% on both final netlists | 98.94% uncollapsed, 98.88% collapsed, on both | `make patterns` in signoff_cases |
+| Crosstalk bound (the project's own analysis) | setup and hold at least 0 with coupling at Miller factors 2 (setup, slow) and 0 / 2 (hold, fast) | +0.569 ns setup, +0.114 ns hold | `make crosstalk-report` in the clone of signoff_cases |
+| CI | within 20 minutes | 403 s (6.7 min) at commit ac9624b; later commits change only documents | `.ci/run` on a fresh clone with an empty HOME |
 
 ## Open items
 
-Release 1.2 is signed off. Main's layout (runs signoff_cut and
-signoff_cut_eco) is not: `signoff/pending` lists the checks that fail on the
-chip bench's locked cases. The following items are open or are limits of
-the design.
+Release 1.2 is the last signed-off release, and main is signed off at
+commit 625d537 (runs signoff_cases and signoff_cases_eco). The following
+items are open or are limits of the design.
 
-- The chip bench's case files are locked, and 28 expected-results files
-  hold the dot counts, and in rot00_s132, rot15_s132, rot30_s132,
-  rot45_s132, margin1 and margin2 some symbol cells, from before cut blobs
-  were dropped. From the project's root 7 of the 10 runs fail, and with them
-  sign-off's bench (7 items), gate-level (14 items), coverage, mutant,
-  power, IR and goal checks. The locked files want the current results of
-  `tests/cases/current/`. Until then the project's own runs stand in
-  (Chitinar-DPD Test Plan, section 1): all ten runs on the RTL and on both
-  netlists, line coverage by the simulator's counters, the power windows
-  and the IR check. No run stands in for the mutant check, so no mutant was
-  judged on main.
-- The locked frame margin2 no longer makes the decode turn on the row
-  search's window of columns 0 to 8, so the bench no longer catches the
-  fault that it was chosen for (Chitinar-DPD Test Plan, section 7). No pose
-  of 6,000 searched with the current model does. Whether margin0, margin1
-  and noisy still catch their faults was not checked again.
+- The locked chip frames margin1 and margin2 no longer reach the faults
+  that they were chosen for (bit 5 of lane 0's negated operand, and the
+  valid flag of cell (8, 5) in the row search's window of row 5, columns 0
+  to 8), because their dots changed when cut blobs were dropped (run
+  faults_cases). The chip bench alone catches 24 of 30 mutants of the
+  all-module draw, under the bar of 26 (run mutants_cases). The replacement
+  frames in `tests/cases/replacement` (margin1 from seed 5,585 of the case
+  generator, margin2 from pose 6,726 of `tb/gen_margin2.py`) catch both
+  faults, and with them in `edge_tb`, an extra bench of the sign-off
+  command, the draw catches 26 of 30. A release run does not count an extra
+  bench, so its mutant check fails until the locked copies are replaced.
+- The blob extractor's label counter is not exercised across a wrap: bit 8
+  of its fresh-label count stuck at 0 passes every case, before and after
+  cut blobs were dropped (run faults_cases).
 - Dropping cut blobs takes the outermost dots from the grid fitter. In the
   model one clean rendered frame of 10,000 (seed 52, frame 1678) decodes to
   a wrong position that it decoded right with them, by a corner misread, and
@@ -245,11 +241,10 @@ the design.
   read-data registers (320, clocked in every cycle), and those whose enable
   is shared by fewer than four bits, such as the symbol reader's 2-bit
   symbols (302). The clock tree draws 5.8 mW, and the pads 3.6 mW.
-- The sign-off workload power of the layout before the cut-blob change (run
-  signoff_bist_end) was 0.53 mW above release 1.2's (19.33 against 18.80
-  mW), and the cause was not traced. Sign-off measured no power on main's
-  present layout; its whole workload window reads 19.16 mW against 19.46 mW
-  on that layout.
+- Sign-off's workload power on main's layout is 19.03 mW, 0.23 mW above
+  release 1.2's 18.80 mW, and the layout before the cut-blob change (run
+  signoff_bist_end) read 19.33 mW. The cause of the rise over release 1.2
+  was not traced.
 - The clock tree builder gives each gated bank a leaf buffer of its own, so
   the tree holds 2,493 cells against release 1.1's 1,266 buffers. On main's
   layout the spread over all clock pins is 0.163 ns (Chitinar-DPD
@@ -290,10 +285,10 @@ the design.
   20,000 exact dot lists and 6 of the 22,000 rendered frames undecodable,
   as section 2.3.11 gives.
 - The testbench does not start a table rebuild in the middle of a decode.
-- On the RTL before the cut-blob change four mutants of the all-module draw
-  and two of the control draw survived, none visible at the pins (test
-  plan, section 7), and the all-module draw caught 26 of 30, exactly the
-  bar. No mutant was judged on main's RTL.
+- On main's RTL four mutants of the all-module draw and two of the control
+  draw survive, none visible at the pins (test plan, section 7), and the
+  all-module draw catches 26 of 30 with the single-frame chip bench beside
+  the chip bench, exactly the bar (run signoff_cases).
 - The sign-off antenna check cannot see the output pads' inputs, whose LEF
   gives no gate area. Each of them carries a diode. A strict copy of the
   kit's antenna deck (`make antenna-report`) found no item in either GDS of
@@ -335,22 +330,18 @@ The test command, which CI runs on every landing, is
 
     make -k -j 4 --output-sync=target ci
 
-It checks that the model's cases are current (listing the locked cases
-whose expected results predate dropping cut blobs), runs the sign-off
-command's lock, design, bench, coverage and mutant checks, every unit
-testbench, and the chip bench and its line coverage on the current cases,
-runs
+It checks that the model's cases are current, runs the sign-off command's
+lock, design, bench, coverage and mutant checks, every unit testbench, runs
 the layout flow through global placement with an equivalence check of its
 netlist against the RTL, builds the scan pattern generator and runs its unit
 tests and those of the redundancy proofs and shift figures, and runs the
 sign-off command's early checks and the project's floorplan, scan and
-four-state checks on the placed design. The
-steps run side by side. CI passed in 293 seconds on a fresh clone of
-commit 186fd7d with an empty HOME, with the sign-off checks of the sources
-SIGNOFF PARTIAL (bench, coverage and mutants open), beside a planted-fault
-cross-check. `make`
-alone rebuilds every result from the committed files, through the merged GDS
-and the hand-off views of the chip and of the LED ECO.
+four-state checks on the placed design. The steps run side by side. CI
+passed in 403 seconds on a fresh clone of commit ac9624b with an empty HOME,
+with the sign-off checks of the sources SIGNOFF PARTIAL (lock, design,
+bench, coverage and mutants passed). `make` alone
+rebuilds every result from the committed files, through the merged GDS and
+the hand-off views of the chip and of the LED ECO.
 
 `make signoff` rebuilds the layout and runs the whole sign-off of the chip,
 beside it the project's checks of the routed design and the pinout check,
@@ -362,14 +353,8 @@ the test power. `SIGNOFF_RELEASE=--release` adds the release bars to both
 whole runs. Each whole run takes 70 to 170 minutes at three jobs, and the
 two overlap. The release runs took 172 minutes in all for release 1.1 and
 183 minutes for release 1.2, run signoff_bist_end 128 minutes with the
-patterns inside, and the `make signoff` of run signoff_cut 152 minutes
-beside two more whole runs.
-
-The chip bench's locked cases are described in the test plan, section 1.
-`make bench-current`, `make bench-current-netlist` and `make
-coverage-current` run the bench from `build/cases_root`, whose
-`tests/cases` takes the model's current results in place of the locked
-files that predate dropping cut blobs.
+patterns inside, and run signoff_cases 99 minutes to the end of both whole
+runs and BIST, with the pattern targets 43 minutes more.
 
 Other targets are listed in the following table.
 
