@@ -103,9 +103,6 @@ module grid_fit #(
     // residual 6 f - 256 o within 320/1536, which is |f| <= 96 on the axis
     // whose target moved (o = sign f) and |f| <= 53 on the other (o = 0).
     function automatic logic [7:0] stage_tolerance(input logic [2:0] stage, input logic moved);
-        if (stage == 3'd0) begin
-            return 8'd128;
-        end
         if (stage == LAST_STAGE) begin
             return moved ? 8'd96 : 8'd53;
         end
@@ -867,6 +864,7 @@ module grid_fit #(
 
     logic signed [1:0]    offset_u;
     logic signed [1:0]    offset_v;
+    logic [8:0]           offset_margin;
 
     always_comb begin
         offset_u = 2'sd0;
@@ -882,8 +880,13 @@ module grid_fit #(
 
     assign target_u        = 7'(index_u) * 7'sd6 + 7'(offset_u);
     assign target_v        = 7'(index_v) * 7'sd6 + 7'(offset_v);
+    // The last stage also leaves out a dot whose two offsets differ by less
+    // than 16/256, since its printed direction is not known from the map
+    assign offset_margin   = (size_fraction_u >= size_fraction_v) ? (size_fraction_u - size_fraction_v)
+                                                                  : (size_fraction_v - size_fraction_u);
     assign assign_fits     = (size_fraction_u <= 9'(stage_tolerance(stage, offset_u != 2'sd0)))
-                           && (size_fraction_v <= 9'(stage_tolerance(stage, offset_v != 2'sd0)));
+                           && (size_fraction_v <= 9'(stage_tolerance(stage, offset_v != 2'sd0)))
+                           && ((stage != LAST_STAGE) || (offset_margin >= 9'd16));
     assign assign_inside   = (size_index_u <= 9'(stage_radius(stage))) && (size_index_v <= 9'(stage_radius(stage)));
     assign assign_valid    = (size_index_u <= 9'd10) && (size_index_v <= 9'd10);
     assign assign_use      = assign_fits && assign_inside && assign_valid;

@@ -15,13 +15,17 @@ INDEX_LIMIT = 10
 
 # Stage table: radius, projective, compensated, tolerance
 STAGES = (
-    (2, False, False, 128),
+    (2, False, False, 90),
     (3, True, False, 90),
     (5, True, False, 90),
     (15, True, False, 90),
     (15, True, True, 320),
 )
 MIN_USED = (4, 8, 8, 8, 8)
+
+# The compensated stage leaves out a dot whose two offsets differ by less
+# than this (1/256 grid unit), since its printed direction is not known
+DIRECTION_MARGIN = 16
 
 # Reference directions for the eight octants of the fourth-power sum,
 # 127 * (cos, sin) of (22.5 + 45 k) / 4 degrees
@@ -425,7 +429,8 @@ class GridFit:
                 else:
                     target_v += (frac_v > 0) - (frac_v < 0)
                 fits = (abs(6 * u - 256 * target_u) <= tolerance
-                        and abs(6 * v - 256 * target_v) <= tolerance)
+                        and abs(6 * v - 256 * target_v) <= tolerance
+                        and abs(abs(frac_u) - abs(frac_v)) >= DIRECTION_MARGIN)
             else:
                 fits = abs(frac_u) <= tolerance and abs(frac_v) <= tolerance
             inside = abs(index_u) <= radius and abs(index_v) <= radius
