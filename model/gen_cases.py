@@ -39,7 +39,7 @@ WINDOW_MARGIN_SEED = 131
 # Since cut blobs give no dot, the pose of margin1 no longer turns on its
 # operand bit. The first later seed whose pose does is written to
 # replacement/margin1.
-LANE_MARGIN_REPLACEMENT_SEED = 5585
+LANE_MARGIN_REPLACEMENT_SEED = 17679
 
 # Page cells of margin3 whose x-bits are cleared
 WINDOW_MARGIN_COLUMN = 330769
@@ -477,6 +477,78 @@ def write_chip_cases(out_dir):
     return summary
 
 
+# ----------------------------------------------------------------------------
+# Clean frames
+# ----------------------------------------------------------------------------
+
+# Frames without tilt, noise, missing dots, speckle or a dot cut by an edge,
+# drawn as sharp discs, that the grid fitter misread before its stage 0 took
+# the 90/256 test and its last stage left out dots of unknown direction:
+# col, row, angle, spacing, centre_u, centre_v, radius, paper, ink
+CLEAN_POSES = {
+    "frame_a": (1046594, 249997, 77.687347442, 13.1566, -0.298160215, 0.030458785, 1.692, 228, 124),
+    "frame_b": (269618, 57340, 343.281933375, 13.0397, -0.433726854, -0.243829723, 1.612, 232, 98),
+    "frame_c": (558132, 634375, 118.075142421, 11.9504, -0.086903887, 0.118475885, 1.856, 212, 98),
+}
+
+# What each frame must give: status, position (None where undecodable) and
+# SYMBOLS rows that the printed dots fix. Frame a's cell (8, 1) read left
+# for up, frame b's cells (9, 7) and (9, 8) read left for down, and frame c
+# was read on a wrong lattice.
+CLEAN_EXPECTED = {
+    "frame_a": (0x0D, (1046594, 249997), {1: 0x05968000}),
+    "frame_b": (0x02, None, {7: 0x3C9F6F00, 8: 0x3FDFDD80}),
+    "frame_c": (0x0D, (558132, 634375),
+                dict(enumerate((0x0002CA00, 0x00DBEFC0, 0x2597CFC0, 0x3DF749F8, 0x2EBFCB30,
+                                0x37F24DB5, 0x3793EDB5, 0x2EFA6B7C, 0x04F75DF0, 0x07B6CE00)))),
+}
+
+
+def clean_frame(name):
+    """Image and dot count of a clean frame: a dot is drawn only where its
+    grid point lies at least radius + 2 + 0.2 spacing pixels inside every
+    edge, so that no dot is cut."""
+    col, row, angle, spacing, centre_u, centre_v, radius, paper, ink = CLEAN_POSES[name]
+    pose = page.Pose(col=col, row=row, angle=angle, spacing=spacing,
+                     centre_u=centre_u, centre_v=centre_v)
+    margin = radius + 2.0 + 0.2 * spacing
+    dots = []
+    for dot in page.pose_dots(pose).dots:
+        grid_x, grid_y = page.project(pose, dot.col - col - centre_u, dot.row - row - centre_v)
+        if margin <= grid_x <= 127 - margin and margin <= grid_y <= 127 - margin:
+            dots.append((dot.x, dot.y))
+    return frames.render_sampled(dots, radius, paper, ink), len(dots)
+
+
+def write_clean_cases(out_dir):
+    """Chip cases of the clean frames, in the single-frame bench's format.
+    Fails where the model does not give the results that the printed dots
+    fix."""
+    out_dir.mkdir(parents=True, exist_ok=True)
+    model = chip.Chip()
+    summary = []
+    for name in CLEAN_POSES:
+        image, count = clean_frame(name)
+        frame = model.run(image)
+        status, position, rows = CLEAN_EXPECTED[name]
+        words = frame.expected()[5:]
+        misses = [f"row {row} {words[row]:#010x} for {word:#010x}" for row, word in rows.items()
+                  if words[row] != word]
+        if frame.status != status:
+            misses.append(f"status {frame.status:#04x} for {status:#04x}")
+        if position is not None and (frame.x, frame.y) != position:
+            misses.append(f"position {frame.x} {frame.y} for {position[0]} {position[1]}")
+        if frame.dot_count != count:
+            misses.append(f"{frame.dot_count} dots for {count} drawn")
+        if misses:
+            raise SystemExit(f"gen_cases: clean {name}: " + ", ".join(misses))
+        note = "clean frame, every cell read as printed"
+        write_chip_case(out_dir, name, image, frame, note, position)
+        summary.append(f"clean/{name:8s} dots {frame.dot_count:3d} status {frame.status:#04x} "
+                       f"x {frame.x:7d} y {frame.y:7d}")
+    return summary
+
+
 def chip_register(coef):
     taps, seed = page.coef_fields(coef)
     return (seed << 16) | taps
@@ -510,6 +582,7 @@ def main():
             out = Path(scratch)
             decoder_unit_cases(out / "decoder")
             write_chip_cases(out)
+            write_clean_cases(out / "clean")
             stale = stale_files(out, Path(args.out))
         for name in stale:
             print(f"stale case file: {name}")
@@ -519,6 +592,7 @@ def main():
     out = Path(args.out)
     summary = decoder_unit_cases(out / "decoder")
     summary += write_chip_cases(out)
+    summary += write_clean_cases(out / "clean")
     if args.verbose:
         print("\n".join(summary))
 

@@ -71,7 +71,7 @@ module grid_fit_tb;
     logic [31:0] expect_file [103];
     logic [31:0] maps [$];
     int          errors = 0;
-    int          cases = 46;
+    int          cases = 51;
     int          first = 0;
     int          gap = 1;
     int          cycles;
