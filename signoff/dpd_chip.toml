@@ -28,15 +28,17 @@ sdc  = ["constraints/bist.sdc"]
 # ----------------------------------------------------------------------------
 # Extra bench
 # ----------------------------------------------------------------------------
-# Single frames through the chip: the edge-cut frames, and the replacements
-# for the chip cases margin1 and margin2, whose frames no longer reach the
-# lane operand bit and the row-search window that they were chosen for.
+# Single frames through the chip: the edge-cut frames, the replacements for
+# the chip cases margin1 and margin2, whose frames no longer reach the lane
+# operand bit and the row-search window that they were chosen for, and the
+# clean frames that the grid fitter once misread.
 [[extra_bench]]
 top       = "edge_tb"
 files     = ["tb/spi_host.sv", "tb/sensor_model.sv", "tb/pin_monitor.sv", "tb/unit/chip_edge/edge_tb.sv"]
 timescale = "1ns/1ps"
 plusargs  = ["+case=last_column", "+case=first_line", "+case=first_column", "+case=first_line_2",
-             "+case=last_line", "+dir=replacement +case=margin1", "+dir=replacement +case=margin2"]
+             "+case=last_line", "+case=last_column_2", "+dir=replacement +case=margin1", "+dir=replacement +case=margin2",
+             "+dir=clean +case=frame_a", "+dir=clean +case=frame_b", "+dir=clean +case=frame_c"]
 
 # ----------------------------------------------------------------------------
 # Corners

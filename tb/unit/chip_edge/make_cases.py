@@ -51,18 +51,29 @@ class Case:
     lines: int
     edge: str
     note: str
+    moves: bool = True
 
 
 # The last three poses are from make_cases.py --search. first_column is
 # pose 536 of seed 2, which moves the position also with every cut blob
 # kept. No such pose came up for the first line in 6000 poses each of seeds
 # 1 and 2, so first_line_2 is pose 1651 of seed 1, which moves the position
-# only with the first line's cut blobs kept alone. last_line is pose 815 of
-# seed 1.
+# only with the first line's cut blobs kept alone. last_line is pose 1069 of
+# seed 1, since the grid fitter's last stage leaves out dots of unknown
+# direction (Chitinar-DPD Specification, section 2.3.7) and pose 815 no
+# longer moves. With that rule the cut blobs of the last column of
+# last_column no longer move its position, and no pose of 6000 of seed 1
+# did, so the case holds the frame whose cut blobs add two dots when kept:
+# the bench still sees a lost last-column rule in the dot count.
+# last_column_2 is pose 1863 of seed 2, which moves the position only with
+# the last column's cut blobs kept alone.
 CASES = [
     Case("last_column", 29843, 577631, 12.876658065663628, 5.830807173297002,
          65.05156410467194, 61.30840059971708, 2.066645397865331, 209, 148, SIZE, RIGHT,
-         "dots cut by the last column move the x decode when kept"),
+         "dots cut by the last column add dots when kept", moves=False),
+    Case("last_column_2", 718113, 11203, 12.698017116317288, 3.9068228807755867,
+         64.81966340604822, 66.87620834748084, 1.8118653340528619, 205, 143, SIZE, RIGHT,
+         "dots cut by the last column move the decode when only they are kept"),
     Case("first_line", 54160, 82111, 13.075553118300078, 4.32134174613847,
          63.51361236105298, 60.78837904919483, 1.8260173921549692, 213, 128, SIZE, TOP,
          "dots cut by the first line move the y decode when kept"),
@@ -72,9 +83,9 @@ CASES = [
     Case("first_column", 678976, 267167, 12.82971332352761, 5.277386516117733,
          67.02308030583549, 60.87643630716137, 1.7662752592094806, 200, 126, SIZE, LEFT,
          "dots cut by the first column move the y decode when kept"),
-    Case("last_line", 216777, 608041, 12.509099185637401, 2.851811106435893,
-         62.04950607142219, 67.70750134764911, 1.698129927499926, 215, 144, 124, BOTTOM,
-         "frame of 124 lines, dots cut by its last line move the x decode when kept"),
+    Case("last_line", 540721, 77922, 11.200458574997196, 2.5528046145113823,
+         64.89497982354244, 64.44752394731313, 2.000349782968921, 205, 141, 108, BOTTOM,
+         "frame of 108 lines, dots cut by its last line move the x decode when kept"),
 ]
 
 
@@ -255,7 +266,10 @@ def build(case):
     same = decode(sent, EDGES)
     assert same.expected() == frame.expected(), f"{case.name}: edge decode differs from the model"
     without = decode(sent, [edge for edge in EDGES if edge != case.edge])
-    assert wrong(without, position), f"{case.name}: the {case.edge} rule alone does not move the position"
+    if case.moves:
+        assert wrong(without, position), f"{case.name}: the {case.edge} rule alone does not move the position"
+    else:
+        assert without.dot_count != frame.dot_count, f"{case.name}: the {case.edge} rule alone changes no dot"
     kept = decode(sent, ())
     assert kept.expected()[:5] != frame.expected()[:5], f"{case.name}: cut blobs do not change the result"
 

@@ -11,8 +11,10 @@ pads=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/verilog
 mkdir -p "$work"
 cd "$root"
 
-# Edge-cut frames, then the chip cases in tests/cases/replacement
-cases="last_column first_line first_column first_line_2 last_line replacement/margin1 replacement/margin2"
+# Edge-cut frames, the chip cases in tests/cases/replacement, then the clean
+# frames that the grid fitter once misread
+cases="last_column first_line first_column first_line_2 last_line last_column_2 replacement/margin1 replacement/margin2
+       clean/frame_a clean/frame_b clean/frame_c"
 total=$(echo $cases | wc -w)
 
 # ----------------------------------------------------------------------------
