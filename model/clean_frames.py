@@ -407,6 +407,8 @@ def main():
     parser.add_argument("--sampled-count", type=int, default=3000)
     parser.add_argument("--detail", action="store_true",
                         help="list every frame with a wrong symbol and all its cells")
+    parser.add_argument("--require-exact", action="store_true",
+                        help="fail unless every dot list fits and reads every symbol")
     args = parser.parse_args()
     parts = args.parts or PARTS
     if not set(parts) <= set(PARTS):
@@ -431,16 +433,26 @@ def main():
         for part, seed, found in pool.imap_unordered(run_job, jobs):
             results[part][seed] = found
 
+    failed = False
     if results["dotlists"]:
         show_dotlists(results["dotlists"])
+        if args.require_exact:
+            misses = sum(found["fit_failed"] + found["frames_with_errors"] + found["symbol_errors"]
+                         for found in results["dotlists"].values())
+            symbols = sum(found["symbols"] for found in results["dotlists"].values())
+            exact = misses == 0 and symbols > 0 and len(results["dotlists"]) == len(args.dotlist_seeds)
+            print(f"\nexact dot lists: {'PASS' if exact else 'FAIL'}")
+            failed = not exact
+    elif args.require_exact:
+        print("\nexact dot lists: FAIL, the dotlists part was not run")
+        failed = True
     if results["rendered"]:
         show_frames("Rendered poses without tilt (smooth discs, gradient, vignette)",
                     results["rendered"], args.detail)
     if results["sampled"]:
         show_frames("Sampled discs on flat paper", results["sampled"], args.detail)
-    failed = False
     if "cases" in parts:
-        failed = show_cases(run_cases())
+        failed = show_cases(run_cases()) or failed
 
     print(f"\nrun time {time.time() - start:.0f} s, {args.processes} processes")
     return 1 if failed else 0

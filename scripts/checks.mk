@@ -6,7 +6,7 @@ SIGNOFF_CONFIG ?= signoff/dpd_chip.toml
 PLACED_DEF     ?= build/flow/4_place.def
 CHECK_DIR      ?= build/sig
 
-.PHONY: ci ci-cases ci-sources ci-units early check-floorplan checks-final signoff
+.PHONY: ci ci-cases ci-model ci-sources ci-units early check-floorplan checks-final signoff
 
 include tools/sim.mk
 -include scripts/verify.mk
@@ -17,7 +17,7 @@ include tools/sim.mk
 # .ci/run makes these with -k and several jobs. The sign-off run of the
 # sources takes longest, so it is named first and starts at once, and the
 # flow, the unit benches and the checks of the placed design run beside it.
-ci: ci-sources ci-cases ci-flow ci-units dft-tests verify-four-state-rtl place early check-floorplan check-scan check-four-state
+ci: ci-sources ci-cases ci-model ci-flow ci-units dft-tests verify-four-state-rtl place early check-floorplan check-scan check-four-state
 
 # The mutant runs repeat the bench about fifty times, so they take most of
 # the CI time. The run gets every core but those of one flow step and one
@@ -28,6 +28,11 @@ SOURCES_DIR  ?= $(BUILD)/signoff/dpd_chip.sources
 # A stale case fails on its own, so that the sign-off run still goes on.
 ci-cases:
 	python3 model/gen_cases.py --check
+
+# The grid fitter must read every symbol of 20,000 exact clean dot lists
+# (Chitinar-DPD Specification, section 2.3.11).
+ci-model:
+	python3 model/clean_frames.py dotlists --require-exact
 
 ci-sources:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(SOURCES_DIR)
