@@ -814,14 +814,15 @@ The following limits of the design are known:
 - Registers without an enable, and those whose enable is shared by fewer
   than four bits, keep their clock: 5.6 mW of the workload's 18.8 mW are
   registers (``power_breakdown_1_2``).
-- In the reference model, 3.5% of frames under the full conditions of the
+- In the reference model, 4.0% of frames under the full conditions of the
   specification's robustness section (tilt up to 25 degrees, position
-  noise, missing dots and speckle) hold at least one wrong symbol. Clean
-  frames without tilt decode to a wrong position where the grid fitter
-  misreads a corner of the symbol matrix: 1 of 20,000 exact dot lists (run
-  ``model_clean_frames``), 1 of 10,000 rendered frames and none of 12,000
-  frames of sampled discs. The two rendered sets leave 0.04% and 0.09% of
-  frames undecodable (run ``model_clean_frames_cut``, Chitinar-DPD
+  noise, missing dots and speckle) hold at least one wrong symbol, and
+  about 1% of fits fail (6 of 600, four of them in frames tilted 17 to 25
+  degrees, and 45 of 4,000 further poses). Clean frames without tilt read every symbol on
+  exact dot positions (20,000 lists) and in 22,000 rendered frames, and no
+  rendered clean frame decodes to a wrong position; 1 of 10,000 smooth and 7
+  of 12,000 sampled frames are undecodable, by ambiguity, cells left empty
+  by cut dots or a failed fit (run ``gfit_clean_stages``, Chitinar-DPD
   Specification, section 2.3.11).
 - The testbench does not start a table rebuild in the middle of a decode.
   A rebuild commanded during a decode is therefore not covered.

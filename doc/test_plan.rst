@@ -15,9 +15,13 @@ writes no file.
 The bench and its case files are locked. The single-frame bench ``edge_tb``
 (``tb/unit/chip_edge``) drives the chip in the same way with one frame a run
 and reads the same result block. The sign-off command's coverage and mutant
-checks run it beside the chip bench, on the five edge-cut frames of its
-unit runs and on the replacement frames of margin1 and margin2 in
-``tests/cases/replacement`` (section 6).
+checks run it beside the chip bench, on the six edge-cut frames of its
+unit runs, on the replacement frames of margin1 and margin2 in
+``tests/cases/replacement`` (section 6), and on the three clean frames in
+``tests/cases/clean``, which the grid fitter misread before its stage 0 took
+the 90/256 test and its last stage left out dots of unknown direction
+(Chitinar-DPD Specification, section 2.3.7). The RTL reads every cell of
+them as printed.
 
 The bench is made of the modules listed in the following table.
 
@@ -339,9 +343,11 @@ decoder that was seen to agree with the model. The locked frame is pose 343
 of the search, and the replacement pose 6,726, the first that turns on the
 window with cut blobs dropped. margin1 and its replacement are written by
 the case generator, which holds bit 5 of lane 0's negated operand at 0 in
-the model's map step and checks that the replacement, seed 5,585 of
+the model's map step and checks that the replacement, seed 17,679 of
 ``random_pose``, loses its decode so and that the locked seed 2,068 no
-longer does.
+longer does. Seed 5,585 held that place until the grid fitter's last stage
+left out dots of unknown direction, with which it no longer turns on the
+bit (run gfit_clean_stages).
 
 7. Open items
 =============

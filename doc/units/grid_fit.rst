@@ -242,7 +242,12 @@ initial map is affine: h1 = 4 nu Vy / (1.18 C), h2 = -4 nu Vx / (1.18 C),
 h4 = -4 nv Uy / (1.18 C), h5 = 4 nv Ux / (1.18 C), with C = Ux Vy - Uy Vx, and
 h3 = h6 = h7 = h8 = 0. The factor 1.18 makes up for nearest neighbours, whose
 mean is shorter than the grid pitch because every dot sits off its grid point.
-C ≤ 0 ends the frame with ``fit_ok`` low.
+C ≤ 0 ends the frame with ``fit_ok`` low. The printed displacements also turn
+the mean vectors off the grid's axes, by a few degrees in some frames, and
+the map is relative to the anchor, which sits 1/6 off its grid point. Its
+error therefore grows with the distance from the anchor, so stage 0 fits
+only dots within radius 2 and leaves out a dot whose offset from its nearest
+grid point exceeds 90/256 (section 2.3.7).
 
 2.3.7 Fit stages
 ~~~~~~~~~~~~~~~~
@@ -266,7 +271,7 @@ passes, and fits the stage's model by least squares to the kept dots.
    * - 0
      - 2
      - Affine
-     - (i, j), offsets within 0.5
+     - (i, j), offsets within 90/256
      - 4
    * - 1
      - 3
@@ -286,16 +291,31 @@ passes, and fits the stage's model by least squares to the kept dots.
    * - 4
      - 15
      - Perspective
-     - Grid point plus 1/6 along the larger offset, within 320/1536
+     - Grid point plus 1/6 along the larger offset, within 320/1536, and
+       the two offsets differing by at least 16/256
      - 8
 
 The radius bounds \|i\| and \|j\|, and a dot beyond 10 in either index is
 never kept. A stage that keeps fewer dots than its minimum ends the frame with
 ``fit_ok`` low, and so does a last stage that keeps fewer than 11/16 of the
-kept dots. On 600 random poses no frame failed this way, while 189 of 200
-random lists with no grid do. Stage 4 moves the target by one sixth of a grid
-unit toward the dot's own offset (the symbol's printed displacement), so the
-last fit sees only the position noise. Targets are held in sixths of a grid
+kept dots. On the 600 random poses of section 2.3.11, 6 frames failed this
+way, while 189 of 200 random lists with no grid do. Stage 4 moves the target
+by one sixth of a grid unit toward the dot's own offset (the symbol's printed
+displacement), so the last fit sees only the position noise.
+
+Two of the tests guard against a wrong target. The initial map is biased by
+the printed displacements, and it is relative to the anchor, which itself
+sits 1/6 off its grid point, so near the edge of radius 2 it can be off by
+nearly half a grid unit. A dot of index 3 can then map to 2.5 or less. Stage 0
+takes the same 90/256 test as stages 1 to 3, so a dot that lies that far from
+the grid point nearest it is left out rather than fitted to the wrong point.
+Stages 1 to 3 fit each dot to its grid point while every dot sits 1/6 off
+it, so the stage-3 perspective terms take up part of the printed
+displacement pattern, most of all near a matrix edge. Where the stage-3 map
+gives a dot two offsets that differ by less than 16/256, the larger one does
+not tell its printed direction, and stage 4 leaves the dot out, so that the
+last fit does not bend toward a wrong target. The symbol reader reads every
+dot from the last map, left out or not. Targets are held in sixths of a grid
 unit, t = 6 i + o with o in -1..1, and written into the weight field as in
 the following table.
 
@@ -523,59 +543,62 @@ The results are given in the following table.
      - Symbol errors
      - Symbols
    * - Full conditions, seed 11
-     - 0
-     - 6
-     - 52
-     - 16,479
+     - 4
+     - 7
+     - 24
+     - 16,240
    * - Full conditions, seed 12
-     - 0
-     - 11
-     - 12
-     - 16,457
+     - 2
+     - 13
+     - 14
+     - 16,300
    * - Full conditions, seed 13
      - 0
      - 4
-     - 23
+     - 5
      - 16,146
    * - No tilt, seed 21
      - 0
-     - 8
-     - 8
+     - 6
+     - 6
      - 16,334
    * - Tilt, no noise, missing dots or speckle, seed 22
      - 0
-     - 2
-     - 90
+     - 0
+     - 0
      - 17,088
 
-The symbol error rate under full conditions is 0.18 % (87 of 49,082), and 3.5 %
-of frames hold at least one wrong symbol, so the requirement of reading every
-symbol is not met. The figures come from ``python3 -m dpd.gridfit_testgen``
-(``survey``) on the reference model, which the RTL matches bit for bit.
+The symbol error rate under full conditions is 0.088 % (43 of 48,686), and
+4.0 % of frames hold at least one wrong symbol, so the requirement of reading
+every symbol is not met. The figures come from ``python3 -m
+dpd.gridfit_testgen`` (``survey``) on the reference model, which the RTL
+matches bit for bit. Six of the 600 fits fail, against none before stage 0
+took the 90/256 test and stage 4 left out dots of unknown direction, and 24
+frames hold a wrong symbol, against 21; the symbol errors fell from 87 to 43
+(run ``gfit_clean_stages``). Four of the six failed fits are tilted 17 to 25
+degrees and were read without error before: with stage 0's test, fewer of
+their dots pass stage 0, and the later stages settle on a worse map. One has
+a speckle dot as its anchor, and one held 46 wrong symbols before. On 4,000
+further poses under full conditions (seeds 14 to 33), the rules turn 2,557
+symbol errors in 221 frames and 6 failed fits into 294 errors in 188 frames
+and 45 failed fits.
 
-Clean frames, without tilt, noise, missing dots or speckle, are misread in
-two ways. Stage 4 takes its 1/6 targets from the stage-3 map, which is
-fitted to grid points while every dot sits 1/6 off its grid point, so the
-stage-3 perspective terms take up part of the printed displacement pattern.
-At a corner the larger offset of a few dots then points the wrong way, the
-last fit fits those wrong targets, and one cell or a few cells of that
-corner read a wrong direction. The mean neighbour vectors are biased by the
-printed displacements, shorter than the pitch and turned off it, so the
-initial map can put dots of index 3 at 2.3 to 2.5. Stage 0 keeps any offset
-within 0.5 inside radius 2, so it keeps them at index 2 with wrong targets,
-and the later stages settle on that wrong lattice with a spurious
-perspective, with tens of wrong cells. On exact dot positions of 20,000
-clean poses, one frame read a single corner cell wrong and decoded to a
-wrong position, and six, turned 3 to 20 degrees from an axis, read 26 to 69
-cells wrong and were undecodable (0.035% of frames, 289 of 1,711,623
-symbols, run ``model_clean_frames``).
+Clean frames, without tilt, noise, missing dots or speckle, read every
+symbol on exact dot positions: 20,000 clean poses (seeds 41 to 44, 5,000
+each) fit without a failure and without a wrong symbol. The bench of the
+model runs this survey and fails on any miss. Before the two tests of
+section 2.3.7, seven of these poses were misread: one read a corner cell
+wrong, the stage-3 map having taken up part of the printed displacements,
+and decoded to a wrong position; six, turned 3 to 20 degrees from an axis,
+were fitted by stage 0 to a lattice one index off along a row of radius 2
+and read 26 to 69 cells wrong (run ``model_clean_frames``).
 
 A rendered frame also loses every dot that an edge of the frame cuts,
 because the blob extractor drops cut blobs (section 2.2.4). Clean rendered
 frames were measured in two sets: smooth discs with the illumination
 gradient and vignette of the model's renderer, and sharp discs sampled 4x4
 on flat paper. The results are given in the following table (run
-``model_clean_frames_cut``).
+``gfit_clean_stages``).
 
 .. list-table::
    :header-rows: 1
@@ -589,41 +612,49 @@ on flat paper. The results are given in the following table (run
      - Symbol errors
    * - Smooth discs, radius 1.5 to 2.0 pixels
      - 10,000
-     - 4
      - 1
-     - 5
-     - 111 of 847,423
+     - 0
+     - 0
+     - 0 of 847,423
    * - Sampled discs, radius 1.6 to 2.2 pixels
      - 12,000
-     - 11
+     - 7
      - 0
-     - 4
-     - 263 of 1,012,422
+     - 0
+     - 0 of 1,012,431
 
-No wrong symbol belongs to a dot whose disc reaches the border, and every
-wrong symbol's centroid lies within 0.13 pixel of its dot's centre. The
-wrong position and one undecodable frame read 3 and 9 cells wrong at one
-corner of the matrix, the first kind of misread, and six undecodable frames
-read 22 to 76 cells wrong, the second kind. Of the other undecodable
-frames, four are ambiguous, three lack 4 full lines because cut dots left
-cells at the matrix edge empty, and one failed the fit. Where the two dots
-nearest the image centre lie within 0.26 pixel of the same distance, the
-centroids can make the farther one the anchor, and the frame then gives
-that dot's position (52 of the sampled frames).
+No frame of either set reads a wrong symbol or decodes to a wrong position.
+Of the undecodable frames, four are ambiguous, three lack 4 full lines
+because cut dots left cells at the matrix edge empty, and one failed the
+fit. Where the two dots nearest the image centre lie within 0.26 pixel of
+the same distance, the centroids can make the farther one the anchor, and
+the frame then gives that dot's position (52 of the sampled frames). The
+chip cases ``frame_a``, ``frame_b`` and ``frame_c`` in ``tests/cases/clean``
+are three clean frames of sampled discs that the fitter misread before the
+tests of section 2.3.7: the single-frame chip bench checks that the RTL
+reads every cell of them as printed.
 
 2.3.12 Verification
 ~~~~~~~~~~~~~~~~~~~
 
-The unit testbench runs the RTL against the reference model on 46 dot lists:
+The unit testbench runs the RTL against the reference model on 51 dot lists:
 16 random poses, rotations of 0, 15, 30 and 45 degrees at 11 pixels, a 13.2
 pixel pitch with tilt, 60 scattered dots with no grid, two dots tied as the
-anchor, repeated dots, 256 dots, lists that end the fit on a failure check
-(all dots in one place, one line, a line and a pair, a 3-pixel grid, 5 dots
-and an empty list), and a list of two lines, which fits. The scattered dots
-and the 256 dots fail the last stage's 11/16 rule. Cases 32 and 33 are two
-random poses whose fit depends on the reference octant, and cases 34 to 45
-end the fit on the stage minimum of each stage, on a non-positive pivot in
-stages 1 and 2, and on a coefficient out of range after each stage's solve.
+anchor, repeated dots, 256 dots, and lists that end the fit on a failure check
+(all dots in one place, one line, a line and a pair, a 3-pixel grid, two
+lines, 5 dots and an empty list). The scattered dots and the 256 dots fail
+the last stage's 11/16 rule. The two lines of dots sit on their grid points
+with no printed displacement, so each dot's two offsets differ by less than
+16/256 and stage 4 keeps none of them. Cases 32 and 33 are two random poses
+whose fit depends on the reference octant, and cases 34 to 47 end the fit on
+the stage minimum of each stage, on the 11/16 rule, on a non-positive pivot
+in stages 0, 1 and 2, and on a coefficient out of range after each stage's
+solve. Cases 48 to 50 are the dot lists that the blob extractor gives for the
+clean chip cases ``frame_a``, ``frame_b`` and ``frame_c`` (section 2.3.11):
+frame c was fitted on a wrong lattice, and frames a and b read corner cells
+wrong, before stage 0 took the 90/256 test and stage 4 left out dots of
+unknown direction. On the RTL before that change the bench reports 1,855
+mismatches and fails.
 The testbench compares ``fit_ok``, every map word and each case's cycles,
 which must equal the expected counts committed for each ``LANES`` value. A
 checker bound into every lane compares its operand registers in every
