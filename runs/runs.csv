@@ -59,3 +59,6 @@ mutants_cases,working tree with the locked cases before 625d537,2,"bench, covera
 faults_cases,working tree with the replacement frames before 625d537,2,faults of the extremes run planted in copies of the RTL (margin1 and margin2 caught only by their replacements),not read,not read,not read,not read,not read,not read,not measured,2212,signoff_cases.rst
 signoff_cases,625d537 (clean clone) on a layout equal to that of run layout_cut,2,sign-off of the chip (SIGNOFF PASS),45328,0.891,0.000,0.117,none,0,58.37,2212,signoff_cases.rst
 signoff_cases_eco,625d537 (clean clone) on the same layout,2,metal-only ECO and sign-off (SIGNOFF PASS),45328,0.891,0.000,0.117,none,0,58.37,2212,signoff_cases.rst
+signoff_gfit_views,d58a206 (clean clone),2,"sign-off of the chip and the ECO with the grid fitter's new stage tests (rebuilt FAIL: views of the layout before; stopped after 26 checks of the chip), then patterns and BIST on the same netlists",45372,not read,not read,not read,none,not read,58.38,2212,signoff_gfit.rst
+signoff_gfit,dde3a8e (clean clone) on a layout equal to that of run signoff_gfit_views,2,sign-off of the chip (SIGNOFF PASS),45372,0.890,0.000,0.107,none,0,58.38,2212,signoff_gfit.rst
+signoff_gfit_eco,dde3a8e (clean clone) on the same layout,2,metal-only ECO and sign-off (SIGNOFF PASS),not read,0.890,0.000,0.107,none,0,not read,2212,signoff_gfit.rst
