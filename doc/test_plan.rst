@@ -234,7 +234,7 @@ period, not a limit of the chip.
 All ten runs pass on the RTL, built with Verilator 5.046 (``--binary
 --timing -O2``, the kit's SRAM models with FUNCTIONAL), and in the four-state
 simulator, where the pin monitor finds no unknown output after reset. In run
-signoff_cases, at ``LANES`` = 2, the sign-off bench check passed 14 of 14
+signoff_gfit, at ``LANES`` = 2, the sign-off bench check passed 14 of 14
 items, its gate-level runs on the synthesized and final netlists with their
 register clock gates passed 20 of 20, and the workload run gave the figures
 listed in the following table. Releases 1.1 and 1.2, before cut blobs were
@@ -325,9 +325,9 @@ replacement frame in ``tests/cases/replacement``, run in ``edge_tb``.
 The pin monitor's phase rules were also seen to fail on a stand-in chip whose
 ``irq`` and ``pix_exp`` changed on phase 3.
 
-In run signoff_cases the sign-off mutant check caught 26 of 30 mutants in the
-draw over all modules, the bar, and 18 of 20 in the control draw, with
-``edge_tb`` beside the chip bench. The chip bench alone catches 24 of 30 and
+In run signoff_gfit, as in run signoff_cases, the sign-off mutant check
+caught 26 of 30 mutants in the draw over all modules, the bar, and 18 of 20
+in the control draw, with ``edge_tb`` beside the chip bench. The chip bench alone catches 24 of 30 and
 18 of 20 (run mutants_cases), because the locked margin1 and margin2 no
 longer reach bit 5 of lane 0's negated operand and the valid flag of cell
 (8, 5) in the window of row 5, columns 0 to 8, the two mutants that they
@@ -381,7 +381,7 @@ row at present. The following misses and weaknesses are known:
   alone.
 - A line cut short by the sensor is outside the sensor limits and is not
   sent. With such a line the chip was seen to report dots in a blank frame.
-- With the RTL on main (run signoff_cases) four mutants of the all draw and
+- With the RTL on main (run signoff_gfit) four mutants of the all draw and
   two of the control draw survive, none visible at the pins, the same as
   with release 1.1's RTL (run sources_1_1, commit 6f276da). Three are
   registers rewritten in every cycle with their reset lost (``sym_read``
@@ -399,7 +399,7 @@ row at present. The following misses and weaknesses are known:
   0's negated operand, which shows at 2 lanes alone) and margin3
   (table-valid test).
 - Gate-level runs and coverage are judged by the sign-off command. In run
-  signoff_cases its coverage check measured 98.5% of lines and 97.8% of
+  signoff_gfit its coverage check measured 98.5% of lines and 97.8% of
   branches, by the chip bench alone as by both benches. On release 1.1's
   RTL (run sources_1_1) it measured 98.4% and 98.0%.
 
