@@ -52,9 +52,9 @@ The runs are listed below.
     SIGNOFF PASS dpd_chip_eco: 31 passed; not applicable: levels, faults, record
 
 The ECO's run gave the same timing and power figures and the same mutant
-survivors (26 of 30 and 18 of 20), and its frozen
-check passed 11 of 11 items. Every check of the chip's run passed: rebuilt 4 of 4 items, lock 3 of 3,
-design 14 of 14, size, structure, equiv 6 of 6, crossings 13 of 13,
+survivors (26 of 30 and 18 of 20), and its frozen check passed 11 of 11
+items. Every check of the chip's run passed: rebuilt 4 of 4 items, lock 3
+of 3, design 14 of 14, size, structure, equiv 6 of 6, crossings 13 of 13,
 placement, antenna, routing 6 of 6 (0 of 44,399 signal nets open, 0
 violations), lvs 26 of 26, rtl 7 of 7, grid 11 of 11, bench 14 of 14,
 parasitics, electrical 28 of 28, corners 15 of 15, slack 63 of 63, power 4
