@@ -234,7 +234,7 @@ unless the row names another run. Release 1.2's figures are in
 | Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | built for the chip and the ECO by `make views`; the committed LEF and Liberty files (commit dde3a8e) equal a fresh build | rebuilt check (4 of 4) in signoff_gfit |
 | Stuck-at test coverage (release 1.3) | at least 98% on both final netlists | 98.98% uncollapsed, 98.88% collapsed, on both | `make patterns` in the clone of signoff_gfit_views, on the same layout |
 | Crosstalk bound (the project's own analysis) | setup and hold at least 0 with coupling at Miller factors 2 (setup, slow) and 0 / 2 (hold, fast) | not run on this layout; +0.569 ns setup, +0.114 ns hold on the layout of signoff_cases | `make crosstalk-report` in the clone of signoff_cases |
-| CI | within 20 minutes | 403 s (6.7 min) at commit ac9624b; later commits change only documents | `.ci/run` on a fresh clone with an empty HOME |
+| CI | within 20 minutes | 573 s (9.6 min) at commit c3aac94; later commits change only documents | `.ci/run` on a fresh clone with an empty HOME |
 
 ## Open items
 
@@ -373,9 +373,9 @@ netlist against the RTL, builds the scan pattern generator and runs its unit
 tests and those of the redundancy proofs and shift figures, and runs the
 sign-off command's early checks and the project's floorplan, scan and
 four-state checks on the placed design. The steps run side by side. CI
-passed in 518 seconds on a fresh clone of commit 762fa70 with an empty HOME,
-beside a sign-off run on the same machine, with the sign-off checks of the
-sources SIGNOFF PARTIAL (lock, design, bench, coverage and mutants passed). `make` alone
+passed in 573 seconds on a fresh clone of commit c3aac94 with an empty HOME,
+with the sign-off checks of the sources SIGNOFF PARTIAL (lock, design,
+bench, coverage and mutants passed). `make` alone
 rebuilds every result from the committed files, through the merged GDS and
 the hand-off views of the chip and of the LED ECO.
 
